@@ -1,0 +1,622 @@
+Morioka-IRT interface
+=====================
+
+Morioka-IRT is seen from outside through its four RMII ports, the register
+ring, the IRT cycle pins and the test pins. This document gives everything
+that a board, a controller or a testbench can observe, and the rules that
+decide the outcome wherever two requests meet on one address or resource.
+All sizes are in bytes unless a unit is given, and bit 0 is the least
+significant bit.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 133 MHz (7.5 ns); the test clock in test mode
+   * - ``clk_rmii``
+     - in
+     -
+     - RMII reference clock, 50 MHz, shared by the four ports
+   * - ``clk_ring``
+     - in
+     -
+     - register ring clock, 10 MHz
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
+     - in
+     - ``clk_rmii`` rising
+     - RMII receive, N = 1 to 4
+   * - ``portN_txd[1:0]``, ``portN_tx_en``
+     - out
+     - ``clk_rmii`` rising
+     - RMII transmit, N = 1 to 4
+   * - ``ring_in``, ``ring_frame``
+     - in
+     - ``clk_ring`` rising
+     - ring command bits and command strobe
+   * - ``ring_out``
+     - out
+     - ``clk_ring`` rising
+     - ring response bits
+   * - ``cycle_start_in``
+     - in
+     - asynchronous
+     - IRT cycle start pulse, at least four core cycles wide
+   * - ``sync_out``
+     - out
+     - ``clk_core``
+     - high for eight core cycles at each IRT cycle start
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects the scan modes
+   * - ``scan_en``
+     - in
+     - static in each mode
+     - 1 shifts the scan chains (with ``test_mode`` = 1)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - group clock
+     - scan chain ends; chains 2g and 2g+1 shift in group g
+
+Ports 1 and 2 are the ring ports, and port 4 faces the local controller's
+MAC. In this document a port mask has bit N-1 for port N.
+
+RMII ports
+----------
+
+Each port follows the RMII specification at 100 Mb/s full duplex. On
+receive, ``crs_dv`` high and the dibits are sampled on each rising edge of
+``clk_rmii``; the first byte after the preamble and the start-of-frame
+delimiter (SFD, 0xD5) is destination address byte 0. Dibits are sent least
+significant first, as the RMII specification gives. A frame ends when
+``crs_dv`` is sampled low on a byte boundary. ``rx_er`` high at any sample of
+a frame marks the frame bad. On transmit, ``tx_en`` rises with the first
+preamble dibit; every frame is sent as seven bytes of 0x55, the SFD, the
+frame and a frame check sequence (FCS) that the port computes afresh, and
+``tx_en`` stays low for at least 12 byte times between frames.
+
+The received FCS is checked and removed. A frame that ends with a wrong
+FCS, with ``rx_er``, shorter than 64 bytes (FCS included) or longer than
+1,536 bytes, is bad. A bad frame that has already started on an egress
+port is ended there with the inverted FCS, so that the next station
+discards it; a bad frame that has not started is dropped. Bytes after
+byte 1,536 are not forwarded.
+
+Frame classes and forwarding
+----------------------------
+
+The EtherType is bytes 12 and 13, or bytes 16 and 17 behind a VLAN tag
+(0x8100 at bytes 12 and 13). An IRT frame has EtherType 0x8892 and its
+16-bit frame ID in the two bytes that follow the EtherType (bytes 14 and
+15, or 18 and 19). The frame ID is looked up in the frame-ID table at
+index ``frame_id[7:0]``; the entry matches when it is valid and its stored
+frame ID equals the whole frame ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Egress ports
+     - When it is sent
+   * - IRT, matching entry
+     - entry's egress mask, less the receive port and ports in reset
+     - cut-through, when the entry's window opens on each egress port
+   * - IRT, matching entry, redundant, second copy in one IRT cycle
+     - none (discarded and counted)
+     -
+   * - IRT without a matching entry, and every other EtherType (non-IRT)
+     - ``DEFAULT_EGRESS`` field of the receive port, less the receive port
+       and ports in reset
+     - stored whole, then in arrival order per egress port, outside windows
+
+A frame is sent unchanged, apart from the residence time of sync frames and
+a new FCS. Frames with an empty egress set are discarded.
+
+Sync frames
+~~~~~~~~~~~
+
+An entry whose class is sync marks a sync frame. The four bytes that
+follow its frame ID hold a big-endian delay in nanoseconds. On each egress
+port the port adds the frame's residence time, ``TX_STAMP - RX_STAMP`` of
+that frame modulo 2\ :sup:`32`, to this field, and sends the new FCS. The
+receive stamp is taken when the core sees the SFD, and the transmit stamp
+when the frame's first word enters the port's transmit FIFO. Both are the
+low 32 bits of the nanosecond time base, and both are kept in the port's
+stamp registers for the last frame.
+
+Planned redundancy
+~~~~~~~~~~~~~~~~~~
+
+A redundant entry's frame is expected twice in each IRT cycle, once on
+each ring port. The first copy to be decided is forwarded and writes the
+current IRT cycle number into the entry (``last_cycle``, ``last_valid``);
+a later copy whose entry holds the current cycle number is discarded.
+The entry also records that the first copy is still being received
+(``in_flight``). A second copy decided while the first is in flight waits
+until the first copy ends. If the first copy ends bad or is aborted by a
+port reset, ``last_valid`` is cleared and the waiting or later copy is
+forwarded; if the first copy ends good, the waiting copy is discarded.
+Decisions are taken one at a time, so two copies never both see the old
+cycle number.
+
+A planned-redundant frame from port 4 with egress mask 0011 is the
+controller's frame sent on both ring ports; it is one frame and one
+thread, and its buffer is freed after both copies are sent.
+
+Windows
+~~~~~~~
+
+The schedule plans transmit windows on each port inside the IRT cycle. An
+IRT frame waits until the window named by its entry is open on an egress
+port, and its first word then enters that port's transmit FIFO within 9
+core cycles of the cycle timer reaching the window start, when the frame
+was decided before the window opened and the port was idle. A window is
+open while ``start <= timer < end``. A frame whose window opens while its
+lookup is still running is sent as soon as the decision returns, since
+the decision tests the open level. The shortest window offset after the
+SFD for which the 9-cycle bound holds is 1.8 us (2.1 us behind a VLAN
+tag): the frame ID is complete 16 byte times (1.28 us) after the SFD, and
+the lookup and the first-word read take at most 64 core cycles (0.48 us)
+with all four ports deciding together.
+
+To keep a thread free for each receiving port, a received IRT frame must
+not wait for its window longer than the reception of one minimum frame,
+so the planner gives each IRT frame a window that opens no later than
+6.7 us after the frame's own end on the wire. This is the longest window
+offset: at most one received, unsent IRT frame per receive port.
+
+A frame that has waited for its window, or at the head of an egress queue,
+for two whole IRT cycles is dropped on that port and counted in
+``STAT_TIMEOUT_DROPS``; this also ends a wait for a window that a table
+swap has removed.
+
+Non-IRT frames
+~~~~~~~~~~~~~~
+
+A non-IRT frame is stored whole, then joins the queue of each of its
+egress ports. Each port sends its queue in arrival order. A frame starts
+only when the port is idle and its preamble, frame, FCS and inter-frame
+gap end before the port's next window start in the current IRT cycle, or
+before the cycle's end when no later window remains. The time needed is
+taken as 11 core cycles per byte over 24 more bytes than the stored frame
+(preamble, SFD, FCS and gap).
+
+Non-IRT frames hold at most ``THREADS - 8`` threads and 64 buffer chunks
+together. A non-IRT frame that finds its share full at its EtherType, or
+that would need a 65th chunk, is dropped and counted in
+``STAT_NONIRT_DROPS``. This keeps one thread for each receiving port and
+one for each received IRT frame that waits for its window.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Affects
+     - Outcome
+   * - ``rst_n`` low
+     - everything
+     - all state cleared; after release the core clears the tables and
+       links the free list (about 260 core cycles), and the ring answers
+       busy until then
+   * - ``CONTROL.port_reset[N-1]``
+     - both sides of port N
+     - the port ignores received frames and keeps ``tx_en`` low; a frame
+       being received on it is aborted and its buffer freed; it is removed
+       from every waiting frame's egress set; a frame being sent on it is
+       cut
+   * - ``CONTROL.engine_reset``
+     - engine and buffer free list
+     - every thread is freed and the free list is linked again; the
+       tables are kept; each port that is sending ends its frame with the
+       inverted FCS; no port detects an SFD until the relink ends
+
+A port detects an SFD only while it is ready: the core is out of reset and
+has cleared its tables, no BIST runs, the engine is not in reset or
+relinking, and the port itself is not in reset. A port that becomes ready
+in the middle of a frame waits for ``crs_dv`` low before it looks for the
+next SFD, so it never takes part of a frame. The first frame whose SFD
+comes in the first core cycle after a reset ends is received normally.
+
+IRT cycle
+---------
+
+The cycle timer counts core cycles from 0 to ``CYCLE_LENGTH - 1`` and
+starts a new IRT cycle when it wraps. At each cycle start the IRT cycle
+number advances by one, ``sync_out`` pulses for eight core cycles, and the
+phase tables swap if a swap is armed.
+
+``cycle_start_in`` is synchronized and its rising edge is compared with the
+timer. A pulse that comes while ``timer >= CYCLE_LENGTH - CYCLE_TOLERANCE``
+is early: it starts the new cycle at once, with everything that a wrap
+does. A pulse that comes while ``0 < timer <= CYCLE_TOLERANCE`` is late: the
+cycle that has just begun is lengthened by ``timer`` counts, and the timer
+is not moved back, so no window opens twice and the cycle number moves
+once. A pulse at ``timer = 0`` changes nothing. Every other pulse is ignored
+and counted in ``STAT_CYCLE_START_IGNORED``. The realignment happens 3 to 4
+core cycles after the pin's rising edge.
+
+Register ring
+-------------
+
+The ring is a serial link clocked by ``clk_ring``. A command is 48 bits
+sent most significant bit first on ``ring_in`` while ``ring_frame`` is
+high, one bit per rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - 1 for a write, 0 for a read
+   * - 46:32
+     - register address
+   * - 31:0
+     - write data (any value for a read)
+
+The response to a command is sent on ``ring_out`` during the next command,
+also most significant bit first. While ``ring_frame`` is low, ``ring_out``
+holds bit 47 of the pending response; after each rising edge at which
+``ring_frame`` is high it moves to the next bit, so the master samples bit
+47 - k at the same edge k at which the chip samples command bit 47 - k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - status: 0 done, 1 busy (not executed), 2 error (not executed), 3
+       framing error
+   * - 45:32
+     - bits 13:0 of the command's address
+   * - 31:0
+     - read data; for a write, the data written
+
+``ring_frame`` must stay high for exactly 48 edges; a command of another
+length is not executed and answers with status 3. Between commands
+``ring_frame`` must stay low for at least 8 edges, which covers the
+crossing into the core and the longest register access. A command that
+ends while the previous one is still executing is not executed and answers
+busy. While the core is in reset, clearing its tables or running BIST,
+every command answers busy and is not executed. An address with no
+register, a write to a read-only register, and a BIST start while a port
+or the engine is out of reset, answer with status 2.
+
+Registers
+---------
+
+Registers are 32 bits wide; unused bits read 0 and are ignored on write.
+RW registers read back what was written. Statistics registers count up,
+saturate at their maximum, and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x49525401
+     - constant
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     -
+     - [0] ready, [1] clearing, [2] BIST running, [3] BIST done, [4] BIST
+       failed, [5] swap armed, [6] engine in reset or relinking, [11:8]
+       ports in reset
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - 0
+     - [3:0] port reset (bit N-1 holds port N in reset), [4] engine reset
+   * - 0x0003
+     - ``CYCLE_LENGTH``
+     - RW
+     - 133333
+     - [17:0] IRT cycle length in core cycles, at least 1,000
+   * - 0x0004
+     - ``CYCLE_TOLERANCE``
+     - RW
+     - 16
+     - [15:0] realignment window of ``cycle_start_in``, in core cycles
+   * - 0x0005
+     - ``SWAP``
+     - RW
+     - 0
+     - [0] write 1 to arm a swap of the phase tables at the next cycle
+       start; reads 1 until the swap is done
+   * - 0x0006
+     - ``DEFAULT_EGRESS``
+     - RW
+     - 0
+     - [4N-1:4N-4] egress mask of non-IRT frames received on port N
+   * - 0x0007
+     - ``CYCLE_NUMBER``
+     - RO
+     - 0
+     - [15:0] IRT cycle number
+   * - 0x0008
+     - ``CYCLE_TIMER``
+     - RO
+     - 0
+     - [17:0] cycle timer
+   * - 0x0009
+     - ``BIST``
+     - RW
+     - 0
+     - write [0] = 1 to start; reads [0] running, [1] done, [2] failed
+   * - 0x000A
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - [11:0] one bit per failing SRAM: [0] frame-ID table, [1] phase
+       table 0, [2] phase table 1, [3] descriptors, [11:4] banks 0 to 7
+   * - 0x000B
+     - ``TIME_INC``
+     - RW
+     - 1920
+     - [15:0] time base increment per core cycle, in 1/256 ns
+   * - 0x000C
+     - ``TIME_LO``
+     - RO
+     -
+     - time base [31:0] in ns; a read also latches [63:32] for
+       ``TIME_HI``
+   * - 0x000D
+     - ``TIME_HI``
+     - RO
+     -
+     - time base [63:32] as latched
+   * - 0x000E
+     - ``TIME_SET_LO``
+     - RW
+     - 0
+     - [31:0] of the time to load
+   * - 0x000F
+     - ``TIME_SET_HI``
+     - RW
+     - 0
+     - a write loads ``{TIME_SET_HI, TIME_SET_LO}`` into the time base
+   * - 0x0010
+     - ``TABLE_ADDR``
+     - RW
+     - 0
+     - [7:0] entry index, [9:8] table: 0 frame-ID, 1 phase shadow, 2
+       phase active (read only), 3 descriptors (read only)
+   * - 0x0011
+     - ``TABLE_DATA_LO``
+     - RW
+     - 0
+     - entry bits [31:0]
+   * - 0x0012
+     - ``TABLE_DATA_HI``
+     - RW
+     - 0
+     - entry bits [63:32]
+   * - 0x0013
+     - ``TABLE_CMD``
+     - WO
+     -
+     - 1 writes the entry from the data registers, 2 reads it into them
+   * - 0x0020
+     - ``STAT_DECISION_GAP``
+     - RO
+     - 0
+     - longest gap in core cycles between two decisions while another
+       request waited (figure ``decision_cycles``)
+   * - 0x0021
+     - ``STAT_WINDOW_LATENCY``
+     - RO
+     - 0
+     - longest window-open latency in core cycles over windows without
+       contention (figure ``window_latency_cycles``)
+   * - 0x0022
+     - ``STAT_DECISIONS``
+     - RO
+     - 0
+     - decisions taken
+   * - 0x0023
+     - ``STAT_DUPLICATES``
+     - RO
+     - 0
+     - redundant second copies discarded
+   * - 0x0024
+     - ``STAT_NONIRT_DROPS``
+     - RO
+     - 0
+     - non-IRT frames dropped for want of share or chunks
+   * - 0x0025
+     - ``STAT_TIMEOUT_DROPS``
+     - RO
+     - 0
+     - frames dropped on a port after waiting two IRT cycles
+   * - 0x0026
+     - ``STAT_CYCLE_START_IGNORED``
+     - RO
+     - 0
+     - ``cycle_start_in`` pulses outside the tolerance
+   * - 0x0027
+     - ``STAT_FREE_CHUNKS``
+     - RO
+     - 256
+     - chunks on the free list now
+   * - 0x0028
+     - ``STAT_FREE_THREADS``
+     - RO
+     - ``THREADS``
+     - threads free now
+   * - 0x0030 + N-1
+     - ``PORTN_RX_FRAMES``
+     - RO
+     - 0
+     - frames received on port N (good and bad)
+   * - 0x0034 + N-1
+     - ``PORTN_TX_FRAMES``
+     - RO
+     - 0
+     - frames sent on port N
+   * - 0x0038 + N-1
+     - ``PORTN_RX_ERRORS``
+     - RO
+     - 0
+     - bad frames received on port N
+   * - 0x0040 + 2(N-1)
+     - ``PORTN_RX_STAMP``
+     - RO
+     - 0
+     - receive stamp of the last frame on port N, ns [31:0]
+   * - 0x0041 + 2(N-1)
+     - ``PORTN_TX_STAMP``
+     - RO
+     - 0
+     - transmit stamp of the last frame on port N, ns [31:0]
+
+The window latency counts from the core cycle in which the cycle timer
+equals the window start (cycle 0) to the cycle in which the first word is
+written into the transmit FIFO. Only windows whose frame was staged before
+the window opened, with the transmitter idle, are counted. The decision
+gap counts the core cycles from one decision's completion to the next's,
+for each decision whose request was already waiting when the previous one
+completed.
+
+Table entries
+-------------
+
+Tables are read and written through ``TABLE_ADDR``, ``TABLE_DATA_LO``,
+``TABLE_DATA_HI`` and ``TABLE_CMD``. A ring write to the frame-ID table waits
+for a decision in progress and then writes the whole entry, hardware
+fields included; a decision that starts after it reads the new entry.
+Writes to the phase tables go to the shadow table. While a swap is armed, a
+phase table write answers busy and is not executed, so a table is never
+written as it becomes active.
+
+Frame-ID entry (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - ``valid``
+   * - 62:47
+     - ``frame_id``
+   * - 46:43
+     - ``egress`` port mask
+   * - 42:35
+     - ``window`` ID
+   * - 34:33
+     - ``class``: 0 IRT, 1 sync, 2 and 3 as IRT
+   * - 32
+     - ``redundant``
+   * - 31:16
+     - ``last_cycle`` (written by the hardware)
+   * - 15
+     - ``last_valid`` (written by the hardware)
+   * - 14
+     - ``in_flight`` (written by the hardware)
+   * - 13:0
+     - reserved, written as 0
+
+Phase entry (48 bits, ``TABLE_DATA_HI`` [15:0] holds bits 47:32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - ``valid``; the walk of a table stops at the first invalid entry
+   * - 46:45
+     - ``port`` (0 for port 1 to 3 for port 4)
+   * - 44:37
+     - ``window`` ID
+   * - 36:19
+     - ``start`` in core cycles from the cycle start
+   * - 18:1
+     - ``end`` (the window is open while ``start <= timer < end``)
+   * - 0
+     - reserved
+
+Entries must be sorted by ``start``, and the windows of one port must not
+overlap. Several entries can share a window ID, one for each port, so that
+a frame with several egress ports has a window on each.
+
+Descriptor entry (32 bits, read only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - next chunk
+   * - 23:17
+     - bytes in this chunk, 1 to 64
+   * - 16
+     - last chunk of its frame
+   * - 15:0
+     - reserved
+
+Memory BIST
+-----------
+
+BIST runs March C- on all twelve SRAMs at once through their BIST ports,
+with solid and checkerboard backgrounds. It starts by a write of 1 to
+``BIST`` while every port and the engine are held in reset by ``CONTROL``.
+It takes about 2,600 core cycles, then the core clears the tables and
+links the free list again, and the ring answers busy throughout. The
+result then stands in ``BIST`` and ``BIST_RESULT``, and the tables must be
+loaded again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ring write and a decision on one frame-ID entry
+     - the decision in progress finishes first; the write follows; the
+       next decision reads the written entry
+   * - two copies of a redundant frame
+     - decisions are serialized; the first decided is forwarded, the other
+       discarded, or held while the first is in flight (see planned
+       redundancy)
+   * - ring write to the shadow phase table at a swap
+     - refused with status busy while the swap is armed
+   * - abort of a frame and a transmit of its chunks
+     - the abort stops the transmit on every port, which ends with the
+       inverted FCS; the chunks are freed after that
+   * - BIST and traffic
+     - BIST starts only with every port and the engine in reset, so no
+       frame is in flight; the tables must be reloaded after it
+   * - two frames for one window on one port
+     - sent in the order of their decisions, each when the port is idle
+   * - non-IRT frames for one port
+     - sent in arrival order
+   * - engine reset during a ring table access
+     - the access completes; the tables are kept

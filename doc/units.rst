@@ -1,0 +1,391 @@
+Morioka-IRT units and their boundaries
+======================================
+
+This is the contract between the RTL units of ``irt_core``. Every signal
+here is on ``clk_core`` unless its name or row says otherwise, every reset
+is active low and asynchronous in assertion, and a "pulse" is high for one
+core cycle. Words carry frame bytes in network order: byte k of a word is
+bits ``[63-8k -: 8]``. ``THREADS`` is the number of thread contexts
+(parameter of ``irt_core`` and ``engine``, default 8, range 6 to 12), and
+``TW = $clog2(THREADS)``.
+
+Hierarchy and instance names
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``morioka_irt``
+     - ``morioka_irt``
+     - pads ``u_pad_<pin>``, supply pads, ``u_core``
+   * - ``u_core``
+     - ``irt_core``
+     - every unit below
+   * - ``u_clock_control``
+     - ``clock_control``
+     - ``u_mux_rmii``, ``u_mux_ring`` (``clock_mux``), the twelve group gates
+       (``clock_gate``), the shift phase counter
+   * - ``u_reset_core``, ``u_reset_ring``, ``u_reset_rmii1`` to ``4``
+     - ``reset_sync``
+     - reset synchronizers
+   * - ``u_port1`` to ``u_port4``
+     - ``port``
+     - ``u_rmii_rx``, ``u_rmii_tx``, ``u_rx_fifo``, ``u_tx_fifo``,
+       ``u_rx``, ``u_tx``, ``u_rx_crc``, ``u_tx_crc``, ``u_stamp``,
+       ``u_residence``
+   * - ``u_engine``
+     - ``engine``
+     - ``u_scheduler``, ``u_pipeline``, ``u_context<t>``
+   * - ``u_lookup``
+     - ``lookup``
+     - ``u_lookup_table`` (``sram_256x64``) and its collar
+   * - ``u_schedule``
+     - ``schedule``
+     - ``u_phase_table0``, ``u_phase_table1`` (``sram_256x48``) and collars
+   * - ``u_buffer``
+     - ``buffer``
+     - ``u_xbar``, ``u_bank0`` to ``u_bank7`` (``buffer_bank``, each with
+       ``u_sram`` and ``u_collar``), ``u_descriptors``
+       (``buffer_descriptors`` with its ``sram_256x32``), ``u_freelist``
+   * - ``u_time``
+     - ``time_base``
+     - 64-bit time base
+   * - ``u_ring_serial``, ``u_ring_regs``
+     - ``ring_serial``, ``ring_regs``
+     - register ring
+   * - ``u_bist``
+     - ``bist_sequencer``
+     - March C- sequencer
+
+Every SRAM macro is instance ``u_macro`` inside its wrapper, so its full
+name ends in ``u_bank3/u_sram/u_macro`` or ``u_phase_table0/u_macro``.
+
+Clocks, groups and resets
+-------------------------
+
+``clock_control`` gives each domain four group clocks. In functional modes
+every gate is open. In test mode the rmii and ring domains are muxed to
+``clk_core``, and gate g passes only the pulses for which the two-bit
+phase counter (on the ungated ``clk_core``, reset by ``rst_n``) equals g, in
+capture as in shift, so group g is clocked on every fourth pulse, a
+quarter period after group g-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group clock
+     - Registers
+   * - ``clk_core_group[0]``
+     - core side of ports 1 to 4 (``port_rx``, ``port_tx``, ``time_stamp``,
+       ``time_residence``, core side of both FIFOs)
+   * - ``clk_core_group[1]``
+     - contexts of even threads
+   * - ``clk_core_group[2]``
+     - contexts of odd threads, scheduler and pipeline
+   * - ``clk_core_group[3]``
+     - lookup, schedule, buffer, time base, ring registers, BIST, the
+       core side of the ring handshake
+   * - ``clk_rmii_group[N-1]``
+     - RMII side of port N (receiver, transmitter, CRC, FIFO RMII side)
+   * - ``clk_ring_group[g]``
+     - bits ``[12g+11:12g]`` of the ring's 48-bit command and response
+       shift registers; the ring's control flops are on group 3
+
+Reset synchronizers and the phase counter sit on the ungated clocks and
+are not scanned. Each synchronizer asserts asynchronously and releases
+after two edges of its clock; in test mode its output is ``rst_n`` from the
+pad. Resets inside ``irt_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Used by
+   * - ``rst_core_n``
+     - ``u_reset_core``
+     - every core-domain register not listed below
+   * - ``rst_ring_n``
+     - ``u_reset_ring``
+     - ``ring_serial``
+   * - ``rst_rmii_n[N-1]``
+     - ``u_reset_rmiiN`` from ``rst_n & ~port_reset[N-1]``
+     - RMII side of port N
+   * - ``port_core_reset[N-1]``
+     - ``ring_regs`` (synchronous level)
+     - core side of port N, as a synchronous clear
+   * - ``engine_reset``
+     - ``ring_regs`` (synchronous level)
+     - engine and free list, as a synchronous clear
+
+Ready levels
+------------
+
+``ring_regs`` gives ``core_ready`` (clear and relink done, no BIST) and
+``port_ready[3:0]`` (``core_ready`` and the engine not in reset or relinking
+and port N not in reset). ``port_ready[N-1]`` crosses into the RMII domain
+through ``sync_2ff`` inside the port, where it enables SFD detection (with
+the wait for ``crs_dv`` low). ``core_ready`` crosses into the ring domain
+through ``sync_2ff``.
+
+Port to engine (receive)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rx_start``
+     - 1
+     - pulse: an SFD arrived (the port was ready)
+   * - ``rx_stamp``
+     - 64
+     - time base in ns when ``rx_start`` pulsed, held until the next start
+   * - ``rx_header_valid``
+     - 1
+     - pulse once the EtherType and frame ID are known (after byte 15, or
+       19 behind a VLAN tag, or at the frame's end if it is shorter)
+   * - ``rx_ethertype``, ``rx_frame_id``, ``rx_vlan``
+     - 16, 16, 1
+     - held from ``rx_header_valid`` to the next ``rx_start``
+   * - ``rx_word_valid``
+     - 1
+     - pulse: one word of the frame (at most one every 8 core cycles)
+   * - ``rx_word``
+     - 64
+     - the word; bytes beyond ``rx_word_bytes`` are 0
+   * - ``rx_word_bytes``
+     - 4
+     - valid bytes, 1 to 8 (8 except in the last word)
+   * - ``rx_word_last``
+     - 1
+     - with the last word: the frame ends, FCS removed
+   * - ``rx_word_bad``
+     - 1
+     - with the last word: FCS error, ``rx_er``, runt or giant
+
+The engine takes every word in the cycle it is offered; ports never wait.
+A frame's header pulse comes before or with its third word.
+
+Engine to port (transmit)
+-------------------------
+
+The engine drives one shared transmit bus and a strobe for each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tx_word``, ``tx_bytes``, ``tx_last``, ``tx_bad``
+     - 64, 4, 1, 1
+     - a word, its valid bytes, last word, end with inverted FCS
+   * - ``tx_thread``
+     - ``TW``
+     - thread of the word
+   * - ``tx_window``
+     - 8
+     - window ID of a first word, or 0 with ``tx_anytime``
+   * - ``tx_anytime``
+     - 1
+     - first word of a non-IRT frame (no window; the gap rule applies)
+   * - ``tx_frame_bytes``
+     - 11
+     - with a non-IRT first word: the stored frame's length
+   * - ``tx_sync``, ``tx_rx_stamp``
+     - 1, 32
+     - with a first word: sync frame and its receive stamp
+   * - ``tx_stage[3:0]``
+     - 4
+     - pulse per port: load the first word into the port's staging
+       register
+   * - ``tx_write[3:0]``
+     - 4
+     - pulse per port: append a later word to the port's word queue
+   * - ``tx_abort[3:0]``
+     - 4
+     - pulse per port: the frame ends now with the inverted FCS
+   * - ``stage_free[3:0]``
+     - 4
+     - from port: staging register empty and no frame being sent
+   * - ``tx_started[3:0]``
+     - 4
+     - from port: pulse when the staged word entered the transmit FIFO
+       (the frame has started; ``tx_start_thread`` names its thread)
+   * - ``tx_space[3:0]``
+     - 4
+     - from port: the word queue can take two more words
+   * - ``tx_done[3:0]``
+     - 4
+     - from port: pulse when the last word entered the transmit FIFO
+
+The staging register holds one first word with its thread, window, sync
+flag and stamps. It moves into the transmit FIFO when it is valid, the
+transmitter is idle and either its window is open on the port
+(``window_open[N-1]`` and ``open_window[N-1] == tx_window``) or it is a
+non-IRT word (``tx_anytime``), which moves at once. A staging register is
+loaded only while ``stage_free`` is high, so a later frame never
+overwrites an earlier one.
+
+The engine decides what to stage. For port N it stages the first word of
+an IRT frame whose window is the port's open window, or its next window
+(``next_window[N-1]``). Only when no decided IRT frame waits for that
+window does it stage the head of the port's non-IRT queue, and then only
+if ``gap_cycles[N-1] >= 11 * (frame_bytes + 24) + 32``; the 32 cycles
+cover the staging read and leave the port idle before the window, so an
+IRT frame decided meanwhile is staged in time.
+
+``engine_reset`` also goes to every ``port_tx``: a frame being sent ends at
+once with the inverted FCS, and the staging register and word queue are
+emptied.
+
+Engine and lookup
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lookup_request``
+     - 1
+     - request a decision; held until ``lookup_accept``
+   * - ``lookup_thread``, ``lookup_frame_id``, ``lookup_port``
+     - ``TW``, 16, 2
+     - the request
+   * - ``lookup_accept``
+     - 1
+     - the request is taken
+   * - ``decision_valid``
+     - 1
+     - pulse: a decision for ``decision_thread``
+   * - ``decision_match``, ``decision_discard``, ``decision_hold``
+     - 1, 1, 1
+     - entry found; redundant copy to discard; copy to hold until the
+       first copy ends
+   * - ``decision_egress``, ``decision_window``, ``decision_class``
+     - 4, 8, 2
+     - from the entry (``egress`` not yet masked)
+   * - ``frame_end_valid``, ``frame_end_id``, ``frame_end_bad``
+     - 1, 16, 1
+     - a redundant frame that was decided as first copy has ended; clear
+       ``in_flight``, and ``last_valid`` as well if it was bad or aborted
+   * - ``first_copy_done``
+     - 1
+     - pulse when a ``frame_end`` has been written back, so held copies
+       ask again
+
+Decisions are serialized: read, compare and write-back take at most eight
+cycles, and ``lookup_accept`` is not given while one is in progress or a
+ring access is pending. The lookup counts the decision gap for
+``STAT_DECISION_GAP``.
+
+Engine and buffer
+-----------------
+
+The buffer has two halves (banks 0 to 3 and 4 to 7). The engine issues at
+most one bank request per half per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bank_request[1:0]``
+     - 2
+     - per half: a request this cycle
+   * - ``bank_write[1:0]``
+     - 2
+     - per half: write (else read)
+   * - ``bank_chunk[h]``, ``bank_word[h]``
+     - 8, 3
+     - per half: chunk (bits 7:5 give the bank) and word in it
+   * - ``bank_wdata[h]``
+     - 64
+     - per half: write data
+   * - ``bank_tag[h]``
+     - ``TW`` + 4
+     - per half: returned with the read data
+   * - ``bank_rvalid[1:0]``, ``bank_rdata[h]``, ``bank_rtag[h]``
+     - 
+     - per half: read data four cycles after the request
+   * - ``chunk_alloc``
+     - 1
+     - pulse: take the head chunk (``chunk_free_id`` is valid while
+       ``chunk_available``)
+   * - ``chunk_link``
+     - 1
+     - pulse: write descriptor ``link_chunk`` with next, byte count, last
+   * - ``chain_free``
+     - 1
+     - pulse: append the chain ``free_first`` to ``free_last`` to the free
+       list in one descriptor write
+   * - ``descriptor_read``, ``descriptor_data``
+     -
+     - read a chunk's descriptor; data four cycles later with its tag
+   * - ``free_count``
+     - 9
+     - chunks on the free list
+   * - ``relink_busy``
+     - 1
+     - clearing or relinking (after ``rst_n``, ``engine_reset`` or BIST)
+
+A chain is freed by its thread once the frame's last copy is sent or the
+frame is dropped, so no chunk is freed while a port still reads it.
+
+Engine and schedule
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``window_open[3:0]``, ``open_window[N-1]``
+     - 4, 8 each
+     - per port: a window is open, and its ID
+   * - ``window_strobe[3:0]``
+     - 4
+     - per port: pulse in cycle 1 of a window
+   * - ``next_window[N-1]``, ``next_valid[3:0]``
+     - 8 each, 4
+     - per port: the ID of the port's next window in this cycle
+   * - ``gap_cycles[N-1]``
+     - 18 each
+     - per port: cycles until its next window start, or the cycle's end
+   * - ``cycle_start``
+     - 1
+     - pulse at each IRT cycle start
+   * - ``cycle_number``
+     - 16
+     - current IRT cycle number
+
+Ring registers
+--------------
+
+``ring_serial`` hands a command to ``ring_regs`` with a toggle that crosses
+through ``sync_2ff``, the command word held stable until the answer's
+toggle returns. ``ring_regs`` holds the registers of the interface
+document, reaches the tables through each unit's ring port (request,
+write, table, index, 64-bit data, done), and collects statistics from the
+units as pulses or values.
+
+BIST
+----
+
+``bist_sequencer`` drives one shared bus to the twelve ``bist_collar``
+instances: ``bist_active``, ``bist_read``, ``bist_write``, ``bist_address[7:0]``,
+``bist_pattern[1:0]`` (data bits of even and odd columns) and
+``bist_expect[1:0]``. Each collar registers the bus, drives its SRAM's BIST
+port, compares the registered read data and returns a sticky
+``bist_fail``. The enables stay low for one cycle either side of an
+``A_BIST_EN`` edge.
