@@ -42,8 +42,8 @@ module ring_regs (
   // lookup
   input  logic        decision_valid,
   input  logic        decision_discard,
-  input  logic        decision_gap_valid,
   input  logic [15:0] decision_gap,
+  output logic        decision_gap_clear,
 
   // buffer
   input  logic [8:0]  free_count,
@@ -58,14 +58,16 @@ module ring_regs (
   input  logic [3:0]  rx_frame,
   input  logic [3:0]  rx_error,
   input  logic [3:0]  tx_frame,
-  input  logic [31:0] rx_stamp [4],
-  input  logic [31:0] tx_stamp [4],
+  input  logic [3:0][31:0] rx_stamp,
+  input  logic [3:0][31:0] tx_stamp,
   input  logic [3:0]  latency_valid,
-  input  logic [15:0] latency [4],
+  input  logic [3:0][3:0] latency,
 
   // BIST
   output logic        bist_start,
   input  logic        bist_running,
+  input  logic        bist_done,
+  input  logic        bist_failed,
   input  logic [11:0] bist_result,
 
   // table ring ports
@@ -78,6 +80,7 @@ module ring_regs (
   output logic        schedule_ring_request,
   output logic        schedule_ring_active,
   input  logic        schedule_ring_done,
+  input  logic        schedule_ring_refused,
   input  logic [47:0] schedule_ring_rdata,
   output logic        buffer_ring_request,
   input  logic        buffer_ring_done,
@@ -133,18 +136,16 @@ module ring_regs (
   logic [63:0] table_data;
   logic        clearing;
   logic        clear_settled;
-  logic        bist_active;
-  logic        bist_seen;
-  logic        bist_done;
+  logic        bist_running_last;
   logic        bist_finish;
+  logic        core_idle;
   logic        table_pending;
   logic [31:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
-  logic [15:0] decision_gap_max;
-  logic [15:0] latency_max;
-  logic [15:0] latency_report [4];
-  logic [15:0] latency_pair [2];
-  logic [15:0] latency_new;
+  logic [3:0]  latency_max;
+  logic [3:0]  latency_report [4];
+  logic [3:0]  latency_pair [2];
+  logic [3:0]  latency_new;
 
   logic [1:0]  status;
   logic [31:0] read_data;
@@ -153,7 +154,6 @@ module ring_regs (
   logic        executed;
   logic        table_command;
   logic        table_read;
-  logic        table_busy;
   logic        table_refused;
   logic        bist_refused;
   logic [1:0]  table_kind;
@@ -184,9 +184,9 @@ module ring_regs (
       ADDR_STATUS: begin
         read_data[0] = core_ready;
         read_data[1] = clearing;
-        read_data[2] = bist_active;
+        read_data[2] = bist_running;
         read_data[3] = bist_done;
-        read_data[4] = bist_done && bist_result != '0;
+        read_data[4] = bist_failed;
         read_data[5] = swap_armed;
         read_data[6] = engine_reset || relink_busy;
         read_data[11:8] = port_reset;
@@ -206,9 +206,9 @@ module ring_regs (
         writable = 1'b0;
       end
       ADDR_BIST: begin
-        read_data[0] = bist_active;
+        read_data[0] = bist_running;
         read_data[1] = bist_done;
-        read_data[2] = bist_done && bist_result != '0;
+        read_data[2] = bist_failed;
       end
       ADDR_BIST_RESULT: begin
         read_data[11:0] = bist_result;
@@ -229,8 +229,8 @@ module ring_regs (
       ADDR_TABLE_DATA_LO: read_data = table_data[31:0];
       ADDR_TABLE_DATA_HI: read_data = table_data[63:32];
       ADDR_TABLE_CMD: read_data = '0;
-      ADDR_STAT_DECISION_GAP: read_data[15:0] = decision_gap_max;
-      ADDR_STAT_WINDOW_LATENCY: read_data[15:0] = latency_max;
+      ADDR_STAT_DECISION_GAP: read_data[15:0] = decision_gap;
+      ADDR_STAT_WINDOW_LATENCY: read_data[3:0] = latency_max;
       ADDR_STAT_FREE_CHUNKS: begin
         read_data[8:0] = free_count;
         writable = 1'b0;
@@ -260,7 +260,6 @@ module ring_regs (
   assign table_command = write && address == ADDR_TABLE_CMD && (data == 32'd1 || data == 32'd2);
   assign table_read = data[1];
   assign table_refused = !table_read && table_kind[1];
-  assign table_busy = !table_read && table_kind == 2'd1 && swap_armed;
   assign bist_refused = write && address == ADDR_BIST && data[0] && control != 5'h1F;
 
   always_comb begin
@@ -272,8 +271,6 @@ module ring_regs (
       status = STATUS_ERROR;
     end else if (table_command && table_refused) begin
       status = STATUS_ERROR;
-    end else if (table_command && table_busy) begin
-      status = STATUS_BUSY;
     end else begin
       status = STATUS_DONE;
     end
@@ -294,6 +291,8 @@ module ring_regs (
       if (request) begin
         answer_status <= status;
         answer_data <= read_data;
+      end else if (schedule_ring_refused) begin
+        answer_status <= STATUS_BUSY;
       end
       if (request && !(executed && table_command)) begin
         answer_toggle <= !answer_toggle;
@@ -383,15 +382,9 @@ module ring_regs (
         schedule_ring_active <= table_kind == 2'd2;
         buffer_ring_request <= table_kind == 2'd3;
       end else begin
-        if (lookup_ring_done) begin
-          lookup_ring_request <= 1'b0;
-        end
-        if (schedule_ring_done) begin
-          schedule_ring_request <= 1'b0;
-        end
-        if (buffer_ring_done) begin
-          buffer_ring_request <= 1'b0;
-        end
+        lookup_ring_request <= 1'b0;
+        schedule_ring_request <= 1'b0;
+        buffer_ring_request <= 1'b0;
       end
     end
   end
@@ -429,7 +422,7 @@ module ring_regs (
     return 15'(32'h30 + i - COUNT_PORT_RX_FRAMES);
   endfunction
 
-  // longest decision gap and window latency
+  // longest window latency over the four ports
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       latency_report[n] = latency_valid[n] ? latency[n] : '0;
@@ -442,36 +435,30 @@ module ring_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision_gap_max <= '0;
       latency_max <= '0;
-    end else begin
-      if (executed && write && address == ADDR_STAT_DECISION_GAP) begin
-        decision_gap_max <= '0;
-      end else if (decision_gap_valid && decision_gap > decision_gap_max) begin
-        decision_gap_max <= decision_gap;
-      end
-      if (executed && write && address == ADDR_STAT_WINDOW_LATENCY) begin
-        latency_max <= '0;
-      end else if (latency_new > latency_max) begin
-        latency_max <= latency_new;
-      end
+    end else if (executed && write && address == ADDR_STAT_WINDOW_LATENCY) begin
+      latency_max <= '0;
+    end else if (latency_new > latency_max) begin
+      latency_max <= latency_new;
     end
   end
 
+  // the lookup keeps the longest decision gap itself
+  assign decision_gap_clear = executed && write && address == ADDR_STAT_DECISION_GAP;
+
   // Table clears follow rst_n and every BIST. The units raise their busy levels in
   // the cycle after clear_start, so one settling cycle passes before they are read.
-  assign bist_finish = bist_active && bist_seen && !bist_running;
+  assign bist_finish = bist_running_last && !bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_settled <= 1'b0;
       clear_start <= 1'b1;
-      bist_active <= 1'b0;
-      bist_seen <= 1'b0;
-      bist_done <= 1'b0;
+      bist_running_last <= 1'b0;
     end else begin
       clear_start <= bist_finish;
+      bist_running_last <= bist_running;
       if (bist_finish) begin
         clearing <= 1'b1;
         clear_settled <= 1'b0;
@@ -480,28 +467,22 @@ module ring_regs (
       end else if (!lookup_clearing && !schedule_clearing && !relink_busy) begin
         clearing <= 1'b0;
       end
-      if (bist_start) begin
-        bist_active <= 1'b1;
-        bist_seen <= 1'b0;
-        bist_done <= 1'b0;
-      end else if (bist_finish) begin
-        bist_active <= 1'b0;
-        bist_done <= 1'b1;
-      end else if (bist_running) begin
-        bist_seen <= 1'b1;
-      end
     end
   end
 
-  // ready levels, registered because they cross into the ring and rmii domains
+  // Ready levels are registered because they cross into the ring and rmii domains.
+  // The sequencer raises bist_running a cycle after the start, and clearing follows
+  // its fall a cycle late, so both of those cycles are covered here.
+  assign core_idle = !clearing && !bist_start && !bist_running && !bist_finish;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
       port_ready <= '0;
     end else begin
-      core_ready <= !clearing && !bist_active && !bist_start;
+      core_ready <= core_idle;
       for (int n = 0; n < 4; n++) begin
-        port_ready[n] <= !clearing && !bist_active && !bist_start && !engine_reset && !relink_busy && !port_reset[n];
+        port_ready[n] <= core_idle && !engine_reset && !relink_busy && !port_reset[n];
       end
     end
   end

@@ -42,8 +42,8 @@ module ring_tb;
   logic [4:0]  free_threads = 5'd8;
   logic        decision_valid = 1'b0;
   logic        decision_discard = 1'b0;
-  logic        decision_gap_valid = 1'b0;
   logic [15:0] decision_gap = '0;
+  logic        decision_gap_clear;
   logic [8:0]  free_count = 9'd256;
   logic [15:0] time_inc;
   logic        time_load;
@@ -52,13 +52,16 @@ module ring_tb;
   logic [3:0]  rx_frame = '0;
   logic [3:0]  rx_error = '0;
   logic [3:0]  tx_frame = '0;
-  logic [31:0] rx_stamp [4];
-  logic [31:0] tx_stamp [4];
+  logic [3:0][31:0] rx_stamp;
+  logic [3:0][31:0] tx_stamp;
   logic [3:0]  latency_valid = '0;
-  logic [15:0] latency [4];
+  logic [3:0][3:0] latency;
   logic        bist_start;
   logic        bist_running = 1'b0;
+  logic        bist_done = 1'b0;
+  logic        bist_failed = 1'b0;
   logic [11:0] bist_result = '0;
+  logic [11:0] bist_fail = '0;
   logic [7:0]  table_index;
   logic        table_write;
   logic [63:0] table_wdata;
@@ -68,6 +71,7 @@ module ring_tb;
   logic        schedule_ring_request;
   logic        schedule_ring_active;
   logic        schedule_ring_done = 1'b0;
+  logic        schedule_ring_refused = 1'b0;
   logic [47:0] schedule_ring_rdata = '0;
   logic        buffer_ring_request;
   logic        buffer_ring_done = 1'b0;
@@ -127,8 +131,8 @@ module ring_tb;
     .free_threads(free_threads),
     .decision_valid(decision_valid),
     .decision_discard(decision_discard),
-    .decision_gap_valid(decision_gap_valid),
     .decision_gap(decision_gap),
+    .decision_gap_clear(decision_gap_clear),
     .free_count(free_count),
     .time_inc(time_inc),
     .time_load(time_load),
@@ -143,6 +147,8 @@ module ring_tb;
     .latency(latency),
     .bist_start(bist_start),
     .bist_running(bist_running),
+    .bist_done(bist_done),
+    .bist_failed(bist_failed),
     .bist_result(bist_result),
     .table_index(table_index),
     .table_write(table_write),
@@ -153,6 +159,7 @@ module ring_tb;
     .schedule_ring_request(schedule_ring_request),
     .schedule_ring_active(schedule_ring_active),
     .schedule_ring_done(schedule_ring_done),
+    .schedule_ring_refused(schedule_ring_refused),
     .schedule_ring_rdata(schedule_ring_rdata),
     .buffer_ring_request(buffer_ring_request),
     .buffer_ring_done(buffer_ring_done),
@@ -179,8 +186,20 @@ module ring_tb;
   always @(posedge clk_core) begin
     if (bist_start) begin
       bist_running <= 1'b1;
+      bist_done <= 1'b0;
+      bist_failed <= 1'b0;
+      bist_result <= '0;
       repeat (100) @(posedge clk_core);
       bist_running <= 1'b0;
+      bist_done <= 1'b1;
+      bist_failed <= bist_fail != '0;
+      bist_result <= bist_fail;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (decision_gap_clear) begin
+      decision_gap <= '0;
     end
   end
 
@@ -192,17 +211,19 @@ module ring_tb;
 
   always @(posedge clk_core) begin
     if (lookup_ring_request || schedule_ring_request || buffer_ring_request) begin
+      automatic logic [2:0] unit = {buffer_ring_request, schedule_ring_request, lookup_ring_request};
       repeat (table_delay) @(posedge clk_core);
-      if (lookup_ring_request) begin
+      if (unit[0]) begin
         if (table_write) begin
           lookup_table[table_index] = table_wdata;
         end
         lookup_ring_rdata <= lookup_table[table_index];
         lookup_ring_done <= 1'b1;
-      end else if (schedule_ring_request) begin
-        if (table_write) begin
+      end else if (unit[1]) begin
+        if (table_write && !swap_armed) begin
           phase_shadow[table_index] = table_wdata[47:0];
         end
+        schedule_ring_refused <= table_write && swap_armed;
         schedule_ring_rdata <= schedule_ring_active ? phase_active[table_index] : phase_shadow[table_index];
         schedule_ring_done <= 1'b1;
       end else begin
@@ -212,6 +233,7 @@ module ring_tb;
       @(posedge clk_core);
       lookup_ring_done <= 1'b0;
       schedule_ring_done <= 1'b0;
+      schedule_ring_refused <= 1'b0;
       buffer_ring_done <= 1'b0;
       lookup_ring_rdata <= 'x;
       schedule_ring_rdata <= 'x;
@@ -274,7 +296,7 @@ module ring_tb;
   endtask
 
   initial begin
-    foreach (rx_stamp[n]) begin
+    for (int n = 0; n < 4; n++) begin
       rx_stamp[n] = 32'h1000_0000 + n;
       tx_stamp[n] = 32'h2000_0000 + n;
       latency[n] = '0;
@@ -452,22 +474,16 @@ module ring_tb;
 
     // longest gap and latency
     @(negedge clk_core);
-    decision_gap_valid = 1'b1;
     decision_gap = 16'd7;
     @(negedge clk_core);
-    decision_gap = 16'd5;
-    @(negedge clk_core);
-    decision_gap_valid = 1'b0;
-    decision_gap = 16'd99;
-    @(negedge clk_core);
     latency_valid = 4'b1010;
-    latency[0] = 16'd30;
-    latency[1] = 16'd4;
-    latency[2] = 16'd31;
-    latency[3] = 16'd6;
+    latency[0] = 4'd13;
+    latency[1] = 4'd4;
+    latency[2] = 4'd14;
+    latency[3] = 4'd6;
     @(negedge clk_core);
     latency_valid = 4'b0100;
-    latency[2] = 16'd3;
+    latency[2] = 4'd3;
     @(negedge clk_core);
     latency_valid = '0;
     expect_read(15'h0020, 32'd7, "STAT_DECISION_GAP");
@@ -505,7 +521,7 @@ module ring_tb;
     expect_write(15'h0002, 32'h1F, DONE, "CONTROL all");
     expect_write(15'h0009, 32'h0, DONE, "BIST write of 0");
     expect_read(15'h0009, 32'h0, "BIST idle");
-    bist_result = 12'h021;
+    bist_fail = 12'h021;
     expect_write(15'h0009, 32'h1, DONE, "BIST start");
     check(!core_ready, "not ready during BIST");
     access(1'b0, 15'h0000, 32'h0, status, value);
@@ -514,7 +530,7 @@ module ring_tb;
     expect_read(15'h0009, 32'h6, "BIST done and failed");
     expect_read(15'h000A, 32'h021, "BIST_RESULT");
     expect_read(15'h0001, 32'h0000_0F59, "STATUS after BIST");
-    bist_result = 12'h000;
+    bist_fail = 12'h000;
     expect_write(15'h0009, 32'h1, DONE, "BIST start again");
     wait (core_ready);
     expect_read(15'h0009, 32'h2, "BIST done and passed");
