@@ -1,0 +1,233 @@
+// Core side of the receive path: bytes from the receive FIFO become words.
+// A frame starts on an entry with the start flag while the port is ready,
+// and is dropped from there on if the port stops being ready. The header is
+// parsed on the bytes as they arrive, and a four-byte delay line takes the
+// FCS off the words, so the last data byte leaves it with the end entry.
+// Bytes past the 1,536th are not forwarded, and the word that holds byte
+// 1,535 waits for the frame's end to carry the last and bad flags.
+module port_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        port_ready,
+
+  input  logic        read_empty,
+  input  logic [7:0]  read_byte,
+  input  logic        read_start,
+  input  logic        read_end,
+  input  logic        read_bad,
+  output logic        read_enable,
+
+  output logic        stamp_capture,
+
+  output logic        rx_start,
+  output logic        rx_header_valid,
+  output logic [15:0] rx_ethertype,
+  output logic [15:0] rx_frame_id,
+  output logic        rx_vlan,
+  output logic        rx_word_valid,
+  output logic [63:0] rx_word,
+  output logic [3:0]  rx_word_bytes,
+  output logic        rx_word_last,
+  output logic        rx_word_bad,
+
+  output logic        stat_rx_frame,
+  output logic        stat_rx_error
+);
+
+  localparam logic [10:0] MINIMUM_LAST = 11'd63;
+  localparam logic [10:0] LIMIT = 11'd1536;
+  localparam logic [15:0] VLAN_TYPE = 16'h8100;
+
+  logic        entry_valid;
+  logic [7:0]  entry_byte;
+  logic        entry_start;
+  logic        entry_end;
+  logic        entry_bad;
+  logic        active;
+  logic        take;
+  logic [10:0] index;
+  logic [10:0] index_next;
+  logic [10:0] position;
+  logic [7:0]  delay [4];
+  logic [2:0]  delay_count;
+  logic        leave;
+  logic [10:0] data_index;
+  logic        place;
+  logic [63:0] word;
+  logic [63:0] word_next;
+  logic [3:0]  word_count;
+  logic [3:0]  word_count_next;
+  logic        last;
+  logic        emit;
+  logic        bad;
+  logic        header_done;
+  logic        header_fire;
+  logic        header_done_now;
+  logic        type_high;
+  logic        type_low;
+  logic        id_high;
+  logic        id_low;
+
+  // FIFO read, one entry per cycle
+  assign read_enable = !read_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_byte <= '0;
+      entry_start <= 1'b0;
+      entry_end <= 1'b0;
+      entry_bad <= 1'b0;
+    end else if (clear) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= !read_empty;
+      entry_byte <= read_byte;
+      entry_start <= read_start;
+      entry_end <= read_end;
+      entry_bad <= read_bad;
+    end
+  end
+
+  // frame bytes and their position
+  assign take = entry_valid && port_ready && (entry_start || active);
+  assign position = entry_start ? '0 : index;
+  assign index_next = &position ? position : position + 1'b1;
+  assign stamp_capture = take && entry_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      index <= '0;
+    end else if (clear || !port_ready) begin
+      active <= 1'b0;
+    end else if (take) begin
+      active <= !entry_end;
+      index <= index_next;
+    end
+  end
+
+  // header parse, the tag moves the fields by four bytes
+  assign header_done_now = header_done && !entry_start;
+  assign header_fire = take && !header_done_now && (entry_end || (position == 11'd15 && !rx_vlan) || (position == 11'd19 && rx_vlan));
+  assign type_high = position == 11'd12 || (position == 11'd16 && rx_vlan);
+  assign type_low = position == 11'd13 || (position == 11'd17 && rx_vlan);
+  assign id_high = position == 11'd14 || (position == 11'd18 && rx_vlan);
+  assign id_low = position == 11'd15 || (position == 11'd19 && rx_vlan);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_ethertype <= '0;
+      rx_frame_id <= '0;
+      rx_vlan <= 1'b0;
+      header_done <= 1'b0;
+    end else if (clear) begin
+      header_done <= 1'b0;
+    end else if (take) begin
+      header_done <= header_done_now || header_fire;
+      if (entry_start) begin
+        rx_ethertype <= '0;
+        rx_frame_id <= '0;
+        rx_vlan <= 1'b0;
+      end
+      if (type_high) begin
+        rx_ethertype[15:8] <= entry_byte;
+      end
+      if (type_low) begin
+        rx_ethertype[7:0] <= entry_byte;
+      end
+      if (position == 11'd13) begin
+        rx_vlan <= {rx_ethertype[15:8], entry_byte} == VLAN_TYPE;
+      end
+      if (id_high) begin
+        rx_frame_id[15:8] <= entry_byte;
+      end
+      if (id_low) begin
+        rx_frame_id[7:0] <= entry_byte;
+      end
+    end
+  end
+
+  // FCS delay line
+  assign leave = take && !entry_start && delay_count[2];
+  assign data_index = position - 11'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        delay[i] <= '0;
+      end
+      delay_count <= '0;
+    end else if (take) begin
+      delay[0] <= entry_byte;
+      delay[1] <= delay[0];
+      delay[2] <= delay[1];
+      delay[3] <= delay[2];
+      if (entry_start) begin
+        delay_count <= 3'd1;
+      end else if (!delay_count[2]) begin
+        delay_count <= delay_count + 1'b1;
+      end
+    end
+  end
+
+  // word assembly
+  assign place = leave && data_index < LIMIT;
+  assign last = take && entry_end;
+  assign bad = entry_bad || position < MINIMUM_LAST || position >= LIMIT;
+
+  always_comb begin
+    word_next = word;
+    word_count_next = word_count;
+    if (place) begin
+      word_next[8 * (7 - word_count[2:0]) +: 8] = delay[3];
+      word_count_next = word_count + 1'b1;
+    end
+  end
+
+  // the word with byte 1,535 is held for the flags at the frame's end
+  assign emit = last || (place && word_count_next[3] && data_index != LIMIT - 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+      word_count <= '0;
+    end else if (clear || stamp_capture || emit) begin
+      word <= '0;
+      word_count <= '0;
+    end else begin
+      word <= word_next;
+      word_count <= word_count_next;
+    end
+  end
+
+  // outputs to the engine and the statistics
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_start <= 1'b0;
+      rx_header_valid <= 1'b0;
+      rx_word_valid <= 1'b0;
+      rx_word <= '0;
+      rx_word_bytes <= '0;
+      rx_word_last <= 1'b0;
+      rx_word_bad <= 1'b0;
+      stat_rx_frame <= 1'b0;
+      stat_rx_error <= 1'b0;
+    end else begin
+      rx_start <= stamp_capture && !clear;
+      rx_header_valid <= header_fire && !clear;
+      rx_word_valid <= emit && !clear;
+      stat_rx_frame <= last && !clear;
+      stat_rx_error <= last && bad && !clear;
+      if (emit) begin
+        rx_word <= word_next;
+        // a frame of four bytes or fewer still ends with one word
+        rx_word_bytes <= word_count_next == 4'd0 ? 4'd1 : word_count_next;
+        rx_word_last <= last;
+        rx_word_bad <= last && bad;
+      end
+    end
+  end
+
+endmodule

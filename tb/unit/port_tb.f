@@ -1,0 +1,12 @@
+rtl/sync_2ff.sv
+rtl/port_crc32.sv
+rtl/port_fifo.sv
+rtl/port_rmii_rx.sv
+rtl/port_rmii_tx.sv
+rtl/port_rx.sv
+rtl/port_tx.sv
+rtl/time_stamp.sv
+rtl/time_residence.sv
+rtl/time_base.sv
+rtl/port.sv
+tb/unit/port_tb.sv
