@@ -3,7 +3,10 @@
 // cycle it arrives. Register accesses answer at once, and table commands answer when
 // the unit's ring port reports done. The module also keeps the statistics, the ready
 // levels of the core and ports, and the tracking of table clears and BIST.
-module ring_regs (
+module ring_regs #(
+  parameter int THREADS = 8,
+  localparam int TW = $clog2(THREADS)
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -19,7 +22,6 @@ module ring_regs (
   output logic        engine_reset,
   output logic        core_ready,
   output logic [3:0]  port_ready,
-  output logic        clear_start,
   input  logic        lookup_clearing,
   input  logic        schedule_clearing,
   input  logic        relink_busy,
@@ -37,7 +39,7 @@ module ring_regs (
   output logic [15:0] default_egress,
   input  logic        nonirt_drop,
   input  logic        timeout_drop,
-  input  logic [4:0]  free_threads,
+  input  logic [TW:0] free_threads,
 
   // lookup
   input  logic        decision_valid,
@@ -135,9 +137,6 @@ module ring_regs (
   logic [9:0]  table_address;
   logic [63:0] table_data;
   logic        clearing;
-  logic        clear_settled;
-  logic        bist_running_last;
-  logic        bist_finish;
   logic        core_idle;
   logic        table_pending;
   logic [31:0] counter [COUNTERS];
@@ -236,7 +235,7 @@ module ring_regs (
         writable = 1'b0;
       end
       ADDR_STAT_FREE_THREADS: begin
-        read_data[4:0] = free_threads;
+        read_data[TW:0] = free_threads;
         writable = 1'b0;
       end
       default: begin
@@ -446,34 +445,25 @@ module ring_regs (
   // the lookup keeps the longest decision gap itself
   assign decision_gap_clear = executed && write && address == ADDR_STAT_DECISION_GAP;
 
-  // Table clears follow rst_n and every BIST. The units raise their busy levels in
-  // the cycle after clear_start, so one settling cycle passes before they are read.
-  assign bist_finish = bist_running_last && !bist_running;
-
+  // The units clear their tables and link the free list after reset and after every
+  // BIST, and their busy levels are high from reset and from the start of BIST on.
+  // A relink held off by CONTROL.engine_reset is not waited for, because BIST needs
+  // the engine in reset and the core must answer the write that releases it. A relink
+  // after an engine reset alone keeps only the ports waiting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
-      clear_settled <= 1'b0;
-      clear_start <= 1'b1;
-      bist_running_last <= 1'b0;
-    end else begin
-      clear_start <= bist_finish;
-      bist_running_last <= bist_running;
-      if (bist_finish) begin
-        clearing <= 1'b1;
-        clear_settled <= 1'b0;
-      end else if (clearing && !clear_settled) begin
-        clear_settled <= 1'b1;
-      end else if (!lookup_clearing && !schedule_clearing && !relink_busy) begin
-        clearing <= 1'b0;
-      end
+    end else if (bist_running) begin
+      clearing <= 1'b1;
+    end else if (!lookup_clearing && !schedule_clearing && !(relink_busy && !engine_reset)) begin
+      clearing <= 1'b0;
     end
   end
 
   // Ready levels are registered because they cross into the ring and rmii domains.
-  // The sequencer raises bist_running a cycle after the start, and clearing follows
-  // its fall a cycle late, so both of those cycles are covered here.
-  assign core_idle = !clearing && !bist_start && !bist_running && !bist_finish;
+  // The sequencer raises bist_running a cycle after the start, so the start itself
+  // is covered here.
+  assign core_idle = !clearing && !bist_start && !bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

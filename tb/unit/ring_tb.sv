@@ -25,10 +25,11 @@ module ring_tb;
   logic        engine_reset;
   logic        core_ready;
   logic [3:0]  port_ready;
-  logic        clear_start;
-  logic        lookup_clearing = 1'b0;
-  logic        schedule_clearing = 1'b0;
-  logic        relink_busy = 1'b0;
+  logic        lookup_clearing;
+  logic        schedule_clearing;
+  logic        relink_busy;
+  logic        relink_held = 1'b0;
+  int          clear_count;
   logic [17:0] cycle_length;
   logic [15:0] cycle_tolerance;
   logic        swap_arm;
@@ -39,7 +40,7 @@ module ring_tb;
   logic [15:0] default_egress;
   logic        nonirt_drop = 1'b0;
   logic        timeout_drop = 1'b0;
-  logic [4:0]  free_threads = 5'd8;
+  logic [3:0]  free_threads = 4'd8;
   logic        decision_valid = 1'b0;
   logic        decision_discard = 1'b0;
   logic [15:0] decision_gap = '0;
@@ -114,7 +115,6 @@ module ring_tb;
     .engine_reset(engine_reset),
     .core_ready(core_ready),
     .port_ready(port_ready),
-    .clear_start(clear_start),
     .lookup_clearing(lookup_clearing),
     .schedule_clearing(schedule_clearing),
     .relink_busy(relink_busy),
@@ -170,18 +170,19 @@ module ring_tb;
   always #50 clk_ring = !clk_ring;
 
   // unit stand-ins: clears, BIST and the three table ports
-  always @(posedge clk_core) begin
-    if (clear_start) begin
-      lookup_clearing <= 1'b1;
-      schedule_clearing <= 1'b1;
-      relink_busy <= 1'b1;
-      repeat (clear_cycles) @(posedge clk_core);
-      lookup_clearing <= 1'b0;
-      schedule_clearing <= 1'b0;
-      repeat (20) @(posedge clk_core);
-      relink_busy <= 1'b0;
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= clear_cycles;
+    end else if (bist_running) begin
+      clear_count <= clear_cycles;
+    end else if (clear_count != 0) begin
+      clear_count <= clear_count - 1;
     end
   end
+
+  assign lookup_clearing = clear_count > 20;
+  assign schedule_clearing = clear_count > 10;
+  assign relink_busy = clear_count != 0 || engine_reset || relink_held;
 
   always @(posedge clk_core) begin
     if (bist_start) begin
@@ -506,11 +507,11 @@ module ring_tb;
     // relink after the engine reset keeps the ring working and the ports not ready
     expect_write(15'h0002, 32'h0, DONE, "CONTROL release");
     @(negedge clk_core);
-    relink_busy = 1'b1;
+    relink_held = 1'b1;
     repeat (3) @(negedge clk_core);
     check(port_ready == '0 && core_ready, "ports wait for the relink");
     expect_read(15'h0001, 32'h0000_0041, "STATUS while relinking");
-    relink_busy = 1'b0;
+    relink_held = 1'b0;
     repeat (3) @(negedge clk_core);
     check(port_ready == 4'hF, "ports ready after the relink");
 
