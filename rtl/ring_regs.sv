@@ -239,16 +239,24 @@ module ring_regs #(
         writable = 1'b0;
       end
       default: begin
-        if (address >= 15'h0022 && address <= 15'h0026) begin
-          read_data = counter[{2'd0, address[2:0] - 3'd2}];
-        end else if (address >= 15'h0030 && address <= 15'h003B) begin
-          read_data = counter[5'd5 + {1'b0, address[3:0]}];
-        end else if (address >= 15'h0040 && address <= 15'h0047) begin
-          read_data = address[0] ? tx_stamp[address[2:1]] : rx_stamp[address[2:1]];
-          writable = 1'b0;
-        end else begin
-          known = 1'b0;
-          writable = 1'b0;
+        known = 1'b0;
+        writable = 1'b0;
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (address == counter_address(i)) begin
+            read_data = counter[i];
+            known = 1'b1;
+            writable = 1'b1;
+          end
+        end
+        for (int n = 0; n < 4; n++) begin
+          if (address == 15'(32'h40 + 2 * n)) begin
+            read_data = rx_stamp[n];
+            known = 1'b1;
+          end
+          if (address == 15'(32'h41 + 2 * n)) begin
+            read_data = tx_stamp[n];
+            known = 1'b1;
+          end
         end
       end
     endcase
