@@ -1,0 +1,46 @@
+# Synthesis (gatesyn) and equivalence (eqcheck) of the chip top, included by the Makefile.
+# THREADS is the design's parameter and JOBS the worker threads of each tool.
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach size,256x64 256x48 256x32,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/morioka_irt.v
+
+# a new THREADS value makes the netlist stale
+SYNTH_SETTINGS := $(SYNTH_DIR)/settings
+$(shell mkdir -p $(SYNTH_DIR) && echo "THREADS=$(THREADS)" | cmp -s - $(SYNTH_SETTINGS) || echo "THREADS=$(THREADS)" > $(SYNTH_SETTINGS))
+
+.PHONY: synth eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SETTINGS)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(JOBS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells.rpt | head -8
+
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the
+# real folder with its inputs in in/. The scan outputs and their pads leave both sides.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck
+EQ_DROP = python3 tools/eqcheck/drop_outputs.py --top morioka_irt --port scan_out
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top morioka_irt -G THREADS=$(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
+		--findings $(EQ_DIR)/reference.findings -o $(EQ_DIR)/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	$(EQ_DROP) $(EQ_DIR)/reference.v $(EQ_DIR)/in/reference.v
+	cp $(EQ_DIR)/reference.v.boxes $(EQ_DIR)/in/reference.v.boxes
+	$(EQ_DROP) $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	$(EQ_DROP) $(EQ_STAGES) $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" -e "s|@JOBS@|$(JOBS)|" \
+		tools/eqcheck/morioka_irt.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
