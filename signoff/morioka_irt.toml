@@ -1,0 +1,46 @@
+# Morioka-IRT chip level, as implemented
+include = "signoff/morioka_irt.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/morioka_irt.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# asynchronous inputs of the specification
+[[crossing]]
+scheme = "synchroniser"
+from = ["cycle_start_in"]
+reason = "IRT cycle start pulse from the board, asynchronous to every clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+mode = "func"
