@@ -1,0 +1,449 @@
+`timescale 1ns / 1ps
+
+// Schedule unit: cycle timer and cycle_start_in, table swap, and every
+// port's window outputs against a model of the active phase table
+module schedule_tb;
+
+  localparam int LENGTH = 1200;
+  localparam int TOLERANCE = 16;
+
+  logic             clk = 1'b0;
+  logic             rst_n = 1'b0;
+  logic             cycle_start_in = 1'b0;
+  logic [17:0]      cycle_length = 18'(LENGTH);
+  logic [15:0]      cycle_tolerance = 16'(TOLERANCE);
+  logic             cycle_start;
+  logic [15:0]      cycle_number;
+  logic [17:0]      cycle_timer;
+  logic             sync_out;
+  logic             start_ignored;
+  logic             swap_arm = 1'b0;
+  logic             swap_armed;
+  logic [3:0]       window_open;
+  logic [3:0][7:0]  open_window;
+  logic [3:0]       window_strobe;
+  logic [3:0][7:0]  next_window;
+  logic [3:0]       next_valid;
+  logic [3:0][17:0] gap_cycles;
+  logic             ring_request = 1'b0;
+  logic             ring_write = 1'b0;
+  logic             ring_table = 1'b0;
+  logic [7:0]       ring_index = '0;
+  logic [47:0]      ring_write_data = '0;
+  logic [47:0]      ring_read_data;
+  logic             ring_done;
+  logic             ring_refused;
+  logic             clear_busy;
+  logic [1:0]       bist_fail;
+
+  int errors = 0;
+  int strobes = 0;
+  int opens = 0;
+  int next_late = 0;
+  int gap_exact = 0;
+  int gap_checked = 0;
+
+  always #3.75 clk = ~clk;
+
+  schedule dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .cycle_start_in  (cycle_start_in),
+    .cycle_length    (cycle_length),
+    .cycle_tolerance (cycle_tolerance),
+    .cycle_start     (cycle_start),
+    .cycle_number    (cycle_number),
+    .cycle_timer     (cycle_timer),
+    .sync_out        (sync_out),
+    .start_ignored   (start_ignored),
+    .swap_arm        (swap_arm),
+    .swap_armed      (swap_armed),
+    .window_open     (window_open),
+    .open_window     (open_window),
+    .window_strobe   (window_strobe),
+    .next_window     (next_window),
+    .next_valid      (next_valid),
+    .gap_cycles      (gap_cycles),
+    .ring_request    (ring_request),
+    .ring_write      (ring_write),
+    .ring_table      (ring_table),
+    .ring_index      (ring_index),
+    .ring_write_data (ring_write_data),
+    .ring_read_data  (ring_read_data),
+    .ring_done       (ring_done),
+    .ring_refused    (ring_refused),
+    .clear_busy      (clear_busy),
+    .bist_active     (1'b0),
+    .bist_read       (1'b0),
+    .bist_write      (1'b0),
+    .bist_address    (8'd0),
+    .bist_pattern    (2'd0),
+    .bist_expect     (2'd0),
+    .bist_fail       (bist_fail)
+  );
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR at %0t: %s", $time, what);
+  endtask
+
+  // Model of both tables; writes go to the shadow, a swap flips them
+  logic [47:0] tables [2][256];
+  int          active = 0;
+  logic        check_windows = 1'b0;
+
+  function automatic logic [47:0] phase(input int port, input int window, input int start, input int stop);
+    return {1'b1, 2'(port), 8'(window), 18'(start), 18'(stop), 1'b0};
+  endfunction
+
+  // Window outputs one cycle after the timer value they follow
+  always @(posedge clk) begin
+    int          timer;
+    int          table_now;
+    logic [3:0]  open_model;
+    logic [3:0]  strobe_model;
+    logic [7:0]  open_id [4];
+    logic [3:0]  next_model;
+    logic [7:0]  next_id [4];
+    int          next_start [4];
+    logic        armed_before;
+    timer = int'(cycle_timer);
+    table_now = active;
+    armed_before = swap_armed;
+    open_model = '0;
+    strobe_model = '0;
+    next_model = '0;
+    for (int p = 0; p < 4; p++) begin
+      open_id[p] = '0;
+      next_id[p] = '0;
+      next_start[p] = LENGTH;
+    end
+    for (int i = 0; i < 256; i++) begin
+      logic [47:0] e;
+      int p;
+      e = tables[table_now][i];
+      if (!e[47]) begin
+        break;
+      end
+      p = int'(e[46:45]);
+      if (int'(e[36:19]) <= timer && timer < int'(e[18:1])) begin
+        open_model[p] = 1'b1;
+        open_id[p] = e[44:37];
+      end
+      if (int'(e[36:19]) == timer) begin
+        strobe_model[p] = 1'b1;
+      end
+      if (!next_model[p] && int'(e[36:19]) > timer) begin
+        next_model[p] = 1'b1;
+        next_id[p] = e[44:37];
+        next_start[p] = int'(e[36:19]);
+      end
+    end
+    #0.1;
+    if (rst_n && cycle_start && armed_before) begin
+      active = 1 - active;
+    end
+    if (rst_n && check_windows) begin
+      for (int p = 0; p < 4; p++) begin
+        int gap_model;
+        gap_model = next_start[p] - timer - 1;
+        if (gap_model < 0) begin
+          gap_model = 0;
+        end
+        opens += window_open[p];
+        strobes += window_strobe[p];
+        if (window_open[p] !== open_model[p] || (open_model[p] && open_window[p] !== open_id[p])) begin
+          fail($sformatf("port %0d at timer %0d: open %b window %0d, expected %b window %0d",
+                         p, timer, window_open[p], open_window[p], open_model[p], open_id[p]));
+        end
+        if (window_strobe[p] !== strobe_model[p]) begin
+          fail($sformatf("port %0d at timer %0d: strobe %b", p, timer, window_strobe[p]));
+        end
+        if (next_valid[p] && !(next_model[p] && next_window[p] == next_id[p])) begin
+          fail($sformatf("port %0d at timer %0d: next window %0d, expected %b %0d",
+                         p, timer, next_window[p], next_model[p], next_id[p]));
+        end
+        if (!next_valid[p] && next_model[p]) begin
+          next_late++;
+          if (next_start[p] - timer < 8) begin
+            fail($sformatf("port %0d at timer %0d: next window %0d starting at %0d still unknown",
+                           p, timer, next_id[p], next_start[p]));
+          end
+        end
+        gap_checked++;
+        if (int'(gap_cycles[p]) > gap_model) begin
+          fail($sformatf("port %0d at timer %0d: gap %0d over %0d", p, timer, gap_cycles[p], gap_model));
+        end else if (int'(gap_cycles[p]) == gap_model) begin
+          gap_exact++;
+        end
+      end
+    end
+  end
+
+  // The timer counts up by one, or wraps to 0 with a cycle start
+  int last_timer = -1;
+  int last_number = 0;
+  int sync_high = 0;
+  always @(posedge clk) begin
+    #0.2;
+    if (rst_n) begin
+      if (cycle_start) begin
+        if (cycle_timer != 0 || cycle_number != 16'(last_number + 1)) begin
+          fail("cycle start without wrap or number step");
+        end
+        if (sync_high != 0 && sync_high != 8) begin
+          fail($sformatf("sync_out high for %0d cycles", sync_high));
+        end
+        if (!sync_out) begin
+          fail("sync_out low at cycle start");
+        end
+        sync_high = 0;
+      end else if (last_timer >= 0 && cycle_timer != 18'(last_timer + 1)) begin
+        fail($sformatf("timer moved from %0d to %0d", last_timer, cycle_timer));
+      end
+      sync_high += sync_out;
+      if (sync_out && sync_high > 8) begin
+        fail("sync_out longer than eight cycles");
+      end
+      last_timer = int'(cycle_timer);
+      last_number = int'(cycle_number);
+    end
+  end
+
+  task automatic ring_access(input logic write, input logic active_table, input logic [7:0] index,
+                             input logic [47:0] data, output logic refused, output logic [47:0] read_data);
+    @(posedge clk);
+    #1;
+    ring_request = 1'b1;
+    ring_write = write;
+    ring_table = active_table;
+    ring_index = index;
+    ring_write_data = data;
+    @(posedge clk);
+    #1;
+    ring_request = 1'b0;
+    fork
+      begin
+        repeat (20) @(posedge clk);
+        fail("ring access did not finish");
+      end
+      do begin
+        @(posedge clk);
+        #0.3;
+      end while (!ring_done);
+    join_any
+    disable fork;
+    refused = ring_refused;
+    read_data = ring_read_data;
+    if (write && !refused) begin
+      tables[1 - active][index] = data;
+    end
+    if (!write && read_data !== tables[active_table ? active : 1 - active][index]) begin
+      fail($sformatf("ring read %h at %0d, expected %h", read_data, index,
+                     tables[active_table ? active : 1 - active][index]));
+    end
+  endtask
+
+  task automatic load_shadow(input logic [47:0] entries [$]);
+    logic        refused;
+    logic [47:0] read_data;
+    foreach (entries[i]) begin
+      ring_access(1'b1, 1'b0, 8'(i), entries[i], refused, read_data);
+    end
+    ring_access(1'b1, 1'b0, 8'(entries.size()), 48'h0, refused, read_data);
+  endtask
+
+  task automatic swap_tables();
+    logic        refused;
+    logic [47:0] read_data;
+    @(posedge clk);
+    #1;
+    swap_arm = 1'b1;
+    @(posedge clk);
+    #1;
+    swap_arm = 1'b0;
+    ring_access(1'b1, 1'b0, 8'd3, 48'h123, refused, read_data);
+    if (!refused) begin
+      fail("write while armed was not refused");
+    end
+    wait (!swap_armed);
+  endtask
+
+  // Random table: per port, windows in order without overlap, at least 20
+  // cycles long, then all sorted by start
+  task automatic random_table(output logic [47:0] entries [$]);
+    entries.delete();
+    for (int p = 0; p < 4; p++) begin
+      int t;
+      t = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(0, 100);
+      while (1) begin
+        int start;
+        int stop;
+        start = t + (($urandom_range(0, 2) == 0) ? 0 : $urandom_range(1, 150));
+        stop = start + $urandom_range(20, 200);
+        if (stop > LENGTH) begin
+          break;
+        end
+        entries.push_back(phase(p, $urandom_range(1, 255), start, stop));
+        t = stop;
+      end
+    end
+    entries.sort() with (item[36:19]);
+  endtask
+
+  // Raise cycle_start_in for six cycles once the timer reaches a value
+  task automatic pulse_at(input int timer);
+    wait (cycle_timer == 18'(timer));
+    #1;
+    cycle_start_in = 1'b1;
+    repeat (6) @(posedge clk);
+    #1;
+    cycle_start_in = 1'b0;
+  endtask
+
+  // Cycle length from the cycle start just seen, counted in edges
+  task automatic count_cycle(output int length);
+    length = int'(cycle_timer);
+    do begin
+      @(posedge clk);
+      #0.3;
+      length++;
+    end while (!cycle_start);
+  endtask
+
+  task automatic measure_cycle(output int length);
+    do begin
+      @(posedge clk);
+      #0.3;
+    end while (!cycle_start);
+    count_cycle(length);
+  endtask
+
+  initial begin
+    logic [47:0] entries [$];
+    logic        refused;
+    logic [47:0] read_data;
+    int          length;
+    int          ignored_before;
+    int          number_before;
+
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 256; i++) begin
+        tables[t][i] = '0;
+      end
+    end
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    // Clear after reset
+    repeat (2) @(posedge clk);
+    if (!clear_busy) begin
+      fail("no clear after reset");
+    end
+    wait (!clear_busy);
+    ring_access(1'b0, 1'b1, 8'd5, '0, refused, read_data);
+    ring_access(1'b0, 1'b0, 8'd200, '0, refused, read_data);
+    check_windows = 1'b1;
+
+    // Windows at the cycle start on every port, back to back on port 1,
+    // up to the cycle end on port 4
+    entries = '{phase(0, 11, 0, 40), phase(1, 21, 0, 30), phase(2, 31, 0, 25), phase(3, 41, 0, 100),
+                phase(1, 22, 30, 60), phase(2, 32, 50, 90), phase(0, 12, 100, 400), phase(1, 23, 100, 110),
+                phase(3, 42, 300, 1200), phase(2, 33, 600, 700), phase(1, 24, 1000, 1199)};
+    load_shadow(entries);
+    swap_tables();
+    repeat (3 * LENGTH) @(posedge clk);
+
+    // Random tables
+    for (int n = 0; n < 6; n++) begin
+      random_table(entries);
+      load_shadow(entries);
+      ring_access(1'b0, 1'b1, 8'($urandom_range(0, 20)), '0, refused, read_data);
+      swap_tables();
+      for (int k = 0; k < 2 * LENGTH / 100; k++) begin
+        repeat ($urandom_range(50, 150)) @(posedge clk);
+        ring_access(1'b0, 1'($urandom), 8'($urandom_range(0, 40)), '0, refused, read_data);
+      end
+    end
+    check_windows = 1'b0;
+
+    // Early pulse: a new cycle at once
+    measure_cycle(length);
+    number_before = int'(cycle_number);
+    fork
+      pulse_at(LENGTH - 12);
+      count_cycle(length);
+    join
+    if (length < LENGTH - 10 || length > LENGTH - 6 || cycle_number != 16'(number_before + 1)) begin
+      fail($sformatf("early pulse: cycle of %0d", length));
+    end
+
+    // Late pulse: the cycle is longer by the timer value, timer not moved back
+    count_cycle(length);
+    fork
+      pulse_at(2);
+      count_cycle(length);
+    join
+    if (length < LENGTH + 5 || length > LENGTH + 6) begin
+      fail($sformatf("late pulse: cycle of %0d", length));
+    end
+
+    // A pulse acting at timer 0 changes nothing
+    wait (cycle_timer == 18'(LENGTH - 4));
+    #1;
+    cycle_start_in = 1'b1;
+    count_cycle(length);
+    fork
+      count_cycle(length);
+      begin
+        repeat (6) @(posedge clk);
+        #1;
+        cycle_start_in = 1'b0;
+      end
+    join
+    if (length != LENGTH) begin
+      fail($sformatf("pulse at the wrap: cycle of %0d", length));
+    end
+
+    // A pulse outside the tolerance is ignored and counted
+    ignored_before = 0;
+    fork
+      pulse_at(LENGTH / 2);
+      begin
+        do begin
+          @(posedge clk);
+          #0.3;
+        end while (!start_ignored);
+        ignored_before = 1;
+      end
+      count_cycle(length);
+    join
+    if (length != LENGTH || ignored_before != 1) begin
+      fail($sformatf("ignored pulse: cycle of %0d", length));
+    end
+
+    $display("opens %0d, strobes %0d, next late %0d, gaps exact %0d of %0d",
+             opens, strobes, next_late, gap_exact, gap_checked);
+    if (strobes < 50 || gap_exact < gap_checked * 8 / 10) begin
+      fail("window checks too thin");
+    end
+    if (bist_fail !== '0) begin
+      fail("bist_fail set without BIST");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
