@@ -102,7 +102,7 @@ module lookup_tb;
   logic        lookup_accept_seen;
   int          now = 0;
   int          last_decision = 0;
-  int          waited = 0;
+  logic        waited = 1'b0;
   int          longest_gap = 0;
 
   function automatic logic [63:0] entry(input logic [15:0] id, input logic [3:0] egress,
@@ -270,6 +270,8 @@ module lookup_tb;
         cycle_number = cycle_number + 16'd1;
       end
     end
+    @(posedge clk);
+    #1;
     lookup_request = 1'b0;
     frame_end_valid = 1'b0;
   endtask
@@ -368,7 +370,7 @@ module lookup_tb;
     @(posedge clk);
     #1;
     stat_gap_clear = 1'b0;
-    waited = 0;
+    waited = 1'b0;
     fork
       random_engine();
       random_ring();
