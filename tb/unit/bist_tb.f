@@ -1,0 +1,21 @@
++define+FUNCTIONAL
+--timescale 1ns/1ps
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+rtl/sync_2ff.sv
+rtl/sram_256x64.sv
+rtl/sram_256x48.sv
+rtl/sram_256x32.sv
+rtl/bist_collar.sv
+rtl/bist_sequencer.sv
+rtl/lookup.sv
+rtl/schedule.sv
+rtl/buffer_bank.sv
+rtl/buffer_xbar.sv
+rtl/buffer_descriptors.sv
+rtl/buffer_freelist.sv
+rtl/buffer.sv
+tb/unit/bist_enable_check.sv
+tb/unit/bist_tb.sv
