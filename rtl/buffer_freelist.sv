@@ -33,6 +33,7 @@ module buffer_freelist (
   input  logic [7:0] pull_next
 );
 
+  logic       engine_reset_last;
   logic       relinking;
   logic [7:0] relink_index;
   logic       front_valid;
@@ -49,7 +50,17 @@ module buffer_freelist (
   logic       take_last;
   logic       push;
 
-  assign restart = engine_reset || bist_hold;
+  // The relink starts as engine_reset rises and runs while it stays high,
+  // because the ring answers busy until it ends and is needed to release it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_reset_last <= 1'b0;
+    end else begin
+      engine_reset_last <= engine_reset;
+    end
+  end
+
+  assign restart = (engine_reset && !engine_reset_last) || bist_hold;
 
   // Relink
   assign relink_request = relinking && !restart;
