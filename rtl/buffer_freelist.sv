@@ -1,5 +1,5 @@
 // Free list of buffer chunks. Free chunks are linked through the next field
-// of their descriptors from list_head to list_tail; the first two are pulled
+// of their descriptors from list_head to list_tail. The first two are pulled
 // off the list into a small queue ahead of time, so an allocation never
 // waits for a descriptor read. A freed chain is appended with one write to
 // the descriptor of the old tail. After reset, engine reset and BIST the

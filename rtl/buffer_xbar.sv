@@ -1,6 +1,6 @@
 // Engine-to-bank crossbar. Each half (banks 0 to 3, banks 4 to 7) takes at
 // most one request a cycle and spreads it over one write bus to its four
-// banks; the read data comes back on one read bus, registered here four
+// banks. The read data comes back on one read bus, registered here four
 // cycles after the request with the request's tag.
 module buffer_xbar #(
   parameter int TAG_WIDTH = 7

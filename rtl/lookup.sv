@@ -2,7 +2,7 @@
 // a read of the entry at frame_id[7:0], three cycles to the read register,
 // then the compare and, where the entry changes, the write-back, so a
 // decision takes four cycles and the next one reads the written entry.
-// Ring accesses go first, then queued frame ends, then decisions; after
+// Ring accesses go first, then queued frame ends, then decisions. After
 // reset and after BIST every entry is written with zeros.
 module lookup #(
   parameter int THREADS = 8,

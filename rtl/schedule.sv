@@ -359,7 +359,7 @@ module schedule (
   // Walk control
   // walk_stage counts a read from the slice register (1) to the entry in
   // the read register (3). A pass ends at an invalid entry or after entry
-  // 255; the pass for the current cycle is followed by one for the next.
+  // 255, and the pass for the current cycle is followed by one for the next.
   assign walk_stop = bist_hold || clearing;
   assign next_table = active_table ^ swap_armed;
   assign walk_stale = walk_next_cycle && (walk_table != next_table);
