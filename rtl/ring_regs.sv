@@ -455,15 +455,13 @@ module ring_regs #(
 
   // The units clear their tables and link the free list after reset and after every
   // BIST, and their busy levels are high from reset and from the start of BIST on.
-  // A relink held off by CONTROL.engine_reset is not waited for, because BIST needs
-  // the engine in reset and the core must answer the write that releases it. A relink
-  // after an engine reset alone keeps only the ports waiting.
+  // A relink after an engine reset alone keeps only the ports waiting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
     end else if (bist_running) begin
       clearing <= 1'b1;
-    end else if (!lookup_clearing && !schedule_clearing && !(relink_busy && !engine_reset)) begin
+    end else if (!lookup_clearing && !schedule_clearing && !relink_busy) begin
       clearing <= 1'b0;
     end
   end

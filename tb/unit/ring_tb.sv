@@ -182,7 +182,7 @@ module ring_tb;
 
   assign lookup_clearing = clear_count > 20;
   assign schedule_clearing = clear_count > 10;
-  assign relink_busy = clear_count != 0 || engine_reset || relink_held;
+  assign relink_busy = clear_count != 0 || relink_held;
 
   always @(posedge clk_core) begin
     if (bist_start) begin
