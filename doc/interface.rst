@@ -586,7 +586,7 @@ Memory BIST
 BIST runs March C- on all twelve SRAMs at once through their BIST ports,
 with solid and checkerboard backgrounds. It starts by a write of 1 to
 ``BIST`` while every port and the engine are held in reset by ``CONTROL``.
-It takes about 2,600 core cycles, then the core clears the tables and
+It takes 5,130 core cycles (March C- twice, once per background), then the core clears the tables and
 links the free list again, and the ring answers busy throughout. The
 result then stands in ``BIST`` and ``BIST_RESULT``, and the tables must be
 loaded again.
