@@ -3,10 +3,7 @@
 // cycle it arrives. Register accesses answer at once, and table commands answer when
 // the unit's ring port reports done. The module also keeps the statistics, the ready
 // levels of the core and ports, and the tracking of table clears and BIST.
-module ring_regs #(
-  parameter int THREADS = 8,
-  localparam int TW = $clog2(THREADS)
-) (
+module ring_regs (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -39,11 +36,11 @@ module ring_regs #(
   output logic [15:0] default_egress,
   input  logic        nonirt_drop,
   input  logic        timeout_drop,
-  input  logic [TW:0] free_threads,
+  input  logic        duplicate,
+  input  logic [4:0]  free_threads,
 
   // lookup
   input  logic        decision_valid,
-  input  logic        decision_discard,
   input  logic [15:0] decision_gap,
   output logic        decision_gap_clear,
 
@@ -235,7 +232,7 @@ module ring_regs #(
         writable = 1'b0;
       end
       ADDR_STAT_FREE_THREADS: begin
-        read_data[TW:0] = free_threads;
+        read_data[4:0] = free_threads;
         writable = 1'b0;
       end
       default: begin
@@ -398,7 +395,7 @@ module ring_regs #(
 
   // event counters, saturating and cleared by a write
   assign counter_event[COUNT_DECISIONS] = decision_valid;
-  assign counter_event[1] = decision_valid && decision_discard;
+  assign counter_event[1] = duplicate;
   assign counter_event[2] = nonirt_drop;
   assign counter_event[3] = timeout_drop;
   assign counter_event[4] = cycle_start_ignored;

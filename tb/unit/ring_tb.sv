@@ -40,9 +40,9 @@ module ring_tb;
   logic [15:0] default_egress;
   logic        nonirt_drop = 1'b0;
   logic        timeout_drop = 1'b0;
-  logic [3:0]  free_threads = 4'd8;
+  logic [4:0]  free_threads = 5'd8;
   logic        decision_valid = 1'b0;
-  logic        decision_discard = 1'b0;
+  logic        duplicate = 1'b0;
   logic [15:0] decision_gap = '0;
   logic        decision_gap_clear;
   logic [8:0]  free_count = 9'd256;
@@ -128,9 +128,9 @@ module ring_tb;
     .default_egress(default_egress),
     .nonirt_drop(nonirt_drop),
     .timeout_drop(timeout_drop),
+    .duplicate(duplicate),
     .free_threads(free_threads),
     .decision_valid(decision_valid),
-    .decision_discard(decision_discard),
     .decision_gap(decision_gap),
     .decision_gap_clear(decision_gap_clear),
     .free_count(free_count),
@@ -432,10 +432,10 @@ module ring_tb;
     repeat (3) pulse(decision_valid);
     @(negedge clk_core);
     decision_valid = 1'b1;
-    decision_discard = 1'b1;
+    duplicate = 1'b1;
     @(negedge clk_core);
     decision_valid = 1'b0;
-    decision_discard = 1'b0;
+    duplicate = 1'b0;
     repeat (2) pulse(nonirt_drop);
     repeat (5) pulse(timeout_drop);
     pulse(cycle_start_ignored);
