@@ -1,0 +1,306 @@
+// One thread of the frame engine: the frame's state in flops, the events that
+// the hardware posts to it directly, and the event request it raises to the
+// scheduler. The shared pipeline reads the state through its multiplexer and
+// writes it back whole in its write-back stage; only allocation, the decision,
+// first_copy_done and cycle_start write fields here without the pipeline.
+module engine_context #(
+  parameter  int THREADS = 8,
+  parameter  int THREAD = 0,
+  localparam int TW = $clog2(THREADS)
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            engine_reset,
+
+  // allocation at rx_start
+  input  logic            allocate,
+  input  logic [1:0]      allocate_port,
+  input  logic [31:0]     allocate_stamp,
+
+  // write-back from the pipeline
+  input  logic            write_back,
+  input  logic            wb_busy,
+  input  logic            wb_receiving,
+  input  logic [2:0]      wb_phase,
+  input  logic            wb_sync,
+  input  logic            wb_chain_valid,
+  input  logic            wb_need_chunk,
+  input  logic            wb_report_end,
+  input  logic [7:0]      wb_first_chunk,
+  input  logic [7:0]      wb_current_chunk,
+  input  logic [10:0]     wb_rx_bytes,
+  input  logic            wb_rx_bad,
+  input  logic [15:0]     wb_frame_id,
+  input  logic [3:0]      wb_egress,
+  input  logic            wb_start_done,
+  input  logic            wb_decision_done,
+  input  logic            wb_timer_clear,
+
+  // events posted by other units
+  input  logic            decision_valid,
+  input  logic [TW-1:0]   decision_thread,
+  input  logic            decision_match,
+  input  logic            decision_discard,
+  input  logic            decision_hold,
+  input  logic [3:0]      decision_egress,
+  input  logic [7:0]      decision_window,
+  input  logic [1:0]      decision_class,
+  input  logic            first_copy_done,
+  input  logic            cycle_start,
+  input  logic [3:0]      port_core_reset,
+  input  logic [3:0]      window_open,
+  input  logic [3:0][7:0] open_window,
+  input  logic [3:0]      next_valid,
+  input  logic [3:0][7:0] next_window,
+
+  // pipeline status seen by this thread
+  input  logic [3:0]      word_waiting,
+  input  logic [3:0]      header_waiting,
+  input  logic            chunk_ready,
+  input  logic            lookup_idle,
+  input  logic            frame_end_ready,
+  input  logic            stage_lock,
+  input  logic [3:0]      owned,
+  input  logic [3:0]      started,
+  input  logic [3:0]      port_event,
+  input  logic [3:0]      stage_ok,
+  input  logic [3:0]      open_wanted,
+  input  logic [3:0]      queue_head,
+  input  logic [3:0]      queue_stage_ok,
+  input  logic [3:0]      queue_expired,
+
+  // state for the pipeline
+  output logic            busy,
+  output logic            receiving,
+  output logic [1:0]      rx_port,
+  output logic [2:0]      phase,
+  output logic            sync,
+  output logic            chain_valid,
+  output logic            need_chunk,
+  output logic            report_end,
+  output logic [7:0]      first_chunk,
+  output logic [7:0]      current_chunk,
+  output logic [10:0]     rx_bytes,
+  output logic            rx_bad,
+  output logic [31:0]     stamp,
+  output logic [15:0]     frame_id,
+  output logic [3:0]      egress,
+  output logic            expired,
+  output logic            start_pending,
+  output logic            decision_pending,
+  output logic [1:0]      decision_kind,
+  output logic [3:0]      decision_ports,
+  output logic            decision_sync,
+  output logic [7:0]      window,
+  output logic            copy_done,
+
+  // to the scheduler and the staging choice
+  output logic            event_request,
+  output logic [1:0]      priority_level,
+  output logic [3:0]      want_open,
+  output logic [3:0]      want_next
+);
+
+  // Phase codes, shared with engine_pipeline
+  localparam logic [2:0] HEADER = 3'd0;
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] DECIDE = 3'd2;
+  localparam logic [2:0] HOLD = 3'd3;
+  localparam logic [2:0] IRT = 3'd4;
+  localparam logic [2:0] STORE = 3'd5;
+  localparam logic [2:0] QUEUED = 3'd6;
+  localparam logic [2:0] DROP = 3'd7;
+
+  // Decision kinds
+  localparam logic [1:0] NO_MATCH = 2'd0;
+  localparam logic [1:0] MATCH = 2'd1;
+  localparam logic [1:0] DISCARD = 2'd2;
+  localparam logic [1:0] HELD = 2'd3;
+
+  logic       decision_mine;
+  logic [1:0] timer;
+  logic [3:0] rx_port_bit;
+  logic       irt;
+  logic       can_free;
+  logic       waiting_ports;
+  logic       can_stage;
+
+  assign decision_mine = decision_valid && busy && decision_thread == TW'(THREAD);
+
+  // Frame state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      receiving <= 1'b0;
+      phase <= HEADER;
+      sync <= 1'b0;
+      chain_valid <= 1'b0;
+      need_chunk <= 1'b0;
+      report_end <= 1'b0;
+      rx_bytes <= '0;
+      rx_bad <= 1'b0;
+      egress <= '0;
+    end else if (engine_reset) begin
+      busy <= 1'b0;
+    end else if (allocate) begin
+      busy <= 1'b1;
+      receiving <= 1'b1;
+      phase <= HEADER;
+      sync <= 1'b0;
+      chain_valid <= 1'b0;
+      need_chunk <= 1'b0;
+      report_end <= 1'b0;
+      rx_bytes <= '0;
+      rx_bad <= 1'b0;
+      egress <= '0;
+    end else if (write_back) begin
+      busy <= wb_busy;
+      receiving <= wb_receiving;
+      phase <= wb_phase;
+      sync <= wb_sync;
+      chain_valid <= wb_chain_valid;
+      need_chunk <= wb_need_chunk;
+      report_end <= wb_report_end;
+      rx_bytes <= wb_rx_bytes;
+      rx_bad <= wb_rx_bad;
+      egress <= wb_egress;
+    end
+  end
+
+  // Fields that need no reset value: each is written before it is read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_port <= '0;
+      stamp <= '0;
+      first_chunk <= '0;
+      current_chunk <= '0;
+      frame_id <= '0;
+    end else if (allocate) begin
+      rx_port <= allocate_port;
+      stamp <= allocate_stamp;
+    end else if (write_back) begin
+      first_chunk <= wb_first_chunk;
+      current_chunk <= wb_current_chunk;
+      frame_id <= wb_frame_id;
+    end
+  end
+
+  // Start and decision events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      decision_pending <= 1'b0;
+      decision_kind <= NO_MATCH;
+      decision_ports <= '0;
+      decision_sync <= 1'b0;
+      window <= '0;
+      copy_done <= 1'b0;
+    end else begin
+      if (allocate) begin
+        start_pending <= 1'b1;
+      end else if (write_back && wb_start_done) begin
+        start_pending <= 1'b0;
+      end
+
+      if (allocate) begin
+        decision_pending <= 1'b0;
+      end else if (decision_mine) begin
+        decision_pending <= 1'b1;
+      end else if (write_back && wb_decision_done) begin
+        decision_pending <= 1'b0;
+      end
+
+      if (decision_mine) begin
+        if (decision_match && decision_discard) begin
+          decision_kind <= DISCARD;
+        end else if (decision_match && decision_hold) begin
+          decision_kind <= HELD;
+        end else if (decision_match) begin
+          decision_kind <= MATCH;
+        end else begin
+          decision_kind <= NO_MATCH;
+        end
+        decision_ports <= decision_egress;
+        decision_sync <= decision_class == 2'd1;
+        window <= decision_window;
+      end
+
+      // A first copy that ends after this thread's decision lets a held copy ask again.
+      if (allocate || decision_mine) begin
+        copy_done <= 1'b0;
+      end else if (first_copy_done) begin
+        copy_done <= 1'b1;
+      end
+    end
+  end
+
+  // Wait timer, counting IRT cycle starts while the frame waits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else if (allocate || (write_back && wb_timer_clear)) begin
+      timer <= '0;
+    end else if (cycle_start && (phase == IRT || phase == HOLD) && timer != 2'd3) begin
+      timer <= timer + 2'd1;
+    end
+  end
+
+  assign expired = timer == 2'd3;
+
+  // Staging wishes
+  assign irt = busy && phase == IRT && rx_bytes != '0;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      want_open[p] = irt && egress[p] && !owned[p] && window_open[p] && window == open_window[p];
+      want_next[p] = irt && egress[p] && !owned[p] && next_valid[p] && window == next_window[p];
+    end
+  end
+
+  // Event request
+  assign rx_port_bit = 4'b0001 << rx_port;
+  assign waiting_ports = (egress & ~started) != '0;
+  assign can_stage = !stage_lock && (stage_ok & (want_open | (want_next & ~open_wanted))) != '0;
+  assign can_free = !receiving && egress == '0 && owned == '0 && !report_end && !start_pending && !decision_pending
+      && (phase == IRT || phase == QUEUED || phase == DROP);
+
+  always_comb begin
+    event_request = 1'b0;
+    if (busy) begin
+      event_request = (start_pending && chunk_ready)
+          || (receiving && (port_core_reset & rx_port_bit) != '0)
+          || (need_chunk && chain_valid && receiving && rx_bytes < 11'd1536 && chunk_ready)
+          || (receiving && !start_pending && (word_waiting & rx_port_bit) != '0
+              && (!(need_chunk && chain_valid && rx_bytes < 11'd1536) || chunk_ready))
+          || (phase == HEADER && (header_waiting & rx_port_bit) != '0)
+          || decision_pending
+          || (egress & port_core_reset) != '0
+          || (owned & port_event) != '0
+          || (phase == IRT && expired && waiting_ports)
+          || (phase == HOLD && (expired || copy_done))
+          || (queue_head & queue_expired) != '0
+          || (phase == IRT && can_stage)
+          || (!stage_lock && (queue_head & queue_stage_ok) != '0)
+          || (phase == LOOKUP && lookup_idle)
+          || (phase == STORE && !receiving)
+          || (report_end && !receiving && frame_end_ready)
+          || can_free;
+    end
+  end
+
+  // Sync frames first, then IRT and undecided frames, then the rest
+  always_comb begin
+    if (sync) begin
+      priority_level = 2'd2;
+    end else if (phase == STORE || phase == QUEUED || phase == DROP) begin
+      priority_level = 2'd0;
+    end else begin
+      priority_level = 2'd1;
+    end
+  end
+
+  // A decision only answers this thread's own request.
+  decision_expected: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+    !(decision_mine && phase != DECIDE && !(write_back && wb_phase == DECIDE)));
+
+endmodule

@@ -1,0 +1,1390 @@
+// Shared pipeline of the frame engine. The registered one-hot choice reads the
+// chosen context through an AND-OR multiplexer, execute performs the highest
+// action that the thread's state asks for (start, abort, receive word, header,
+// decision, transmit, staging, lookup request, queueing or free) and registers
+// every request that leaves the engine, and write-back returns the new state
+// to the context a cycle later. The per-port transmit pointers, the non-IRT
+// queues, thread allocation and the receive holding registers live here too.
+module engine_pipeline #(
+  parameter  int THREADS = 8,
+  parameter  int COPIES = 8,
+  localparam int TW = $clog2(THREADS)
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           engine_reset,
+  input  logic [3:0]                     port_core_reset,
+  input  logic [15:0]                    default_egress,
+
+  // scheduler
+  input  logic [COPIES-1:0][THREADS-1:0] choice,
+  input  logic                           choice_valid,
+  input  logic [TW-1:0]                  choice_thread,
+
+  // contexts
+  input  logic [THREADS-1:0]             busy,
+  input  logic [THREADS-1:0]             receiving,
+  input  logic [THREADS-1:0][1:0]        rx_port,
+  input  logic [THREADS-1:0][2:0]        phase,
+  input  logic [THREADS-1:0]             sync,
+  input  logic [THREADS-1:0]             chain_valid,
+  input  logic [THREADS-1:0]             need_chunk,
+  input  logic [THREADS-1:0]             report_end,
+  input  logic [THREADS-1:0][7:0]        first_chunk,
+  input  logic [THREADS-1:0][7:0]        current_chunk,
+  input  logic [THREADS-1:0][10:0]       rx_bytes,
+  input  logic [THREADS-1:0]             rx_bad,
+  input  logic [THREADS-1:0][31:0]       stamp,
+  input  logic [THREADS-1:0][15:0]       frame_id,
+  input  logic [THREADS-1:0][3:0]        egress,
+  input  logic [THREADS-1:0]             expired,
+  input  logic [THREADS-1:0]             start_pending,
+  input  logic [THREADS-1:0]             decision_pending,
+  input  logic [THREADS-1:0][1:0]        decision_kind,
+  input  logic [THREADS-1:0][3:0]        decision_ports,
+  input  logic [THREADS-1:0]             decision_sync,
+  input  logic [THREADS-1:0][7:0]        window,
+  input  logic [THREADS-1:0]             copy_done,
+  input  logic [THREADS-1:0][3:0]        want_open,
+  input  logic [THREADS-1:0][3:0]        want_next,
+
+  // allocation and write-back to the contexts
+  output logic [THREADS-1:0]             allocate,
+  output logic [1:0]                     allocate_port,
+  output logic [31:0]                    allocate_stamp,
+  output logic [THREADS-1:0]             write_back,
+  output logic                           wb_busy,
+  output logic                           wb_receiving,
+  output logic [2:0]                     wb_phase,
+  output logic                           wb_sync,
+  output logic                           wb_chain_valid,
+  output logic                           wb_need_chunk,
+  output logic                           wb_report_end,
+  output logic [7:0]                     wb_first_chunk,
+  output logic [7:0]                     wb_current_chunk,
+  output logic [10:0]                    wb_rx_bytes,
+  output logic                           wb_rx_bad,
+  output logic [15:0]                    wb_frame_id,
+  output logic [3:0]                     wb_egress,
+  output logic                           wb_start_done,
+  output logic                           wb_decision_done,
+  output logic                           wb_timer_clear,
+
+  // status for the contexts' event requests
+  output logic [3:0]                     word_waiting,
+  output logic [3:0]                     header_waiting,
+  output logic                           chunk_ready,
+  output logic                           lookup_idle,
+  output logic                           frame_end_ready,
+  output logic                           stage_lock,
+  output logic [THREADS-1:0][3:0]        owned,
+  output logic [THREADS-1:0][3:0]        started,
+  output logic [3:0]                     port_event,
+  output logic [3:0]                     stage_ok,
+  output logic [3:0]                     open_wanted,
+  output logic [THREADS-1:0][3:0]        queue_head,
+  output logic [3:0]                     queue_stage_ok,
+  output logic [3:0]                     queue_expired,
+
+  // ports, receive
+  input  logic [3:0]                     rx_start,
+  input  logic [3:0][63:0]               rx_stamp,
+  input  logic [3:0]                     rx_header_valid,
+  input  logic [3:0][15:0]               rx_ethertype,
+  input  logic [3:0][15:0]               rx_frame_id,
+  input  logic [3:0]                     rx_word_valid,
+  input  logic [3:0][63:0]               rx_word,
+  input  logic [3:0][3:0]                rx_word_bytes,
+  input  logic [3:0]                     rx_word_last,
+  input  logic [3:0]                     rx_word_bad,
+
+  // ports, transmit
+  output logic [63:0]                    tx_word,
+  output logic [3:0]                     tx_bytes,
+  output logic                           tx_last,
+  output logic                           tx_bad,
+  output logic [TW-1:0]                  tx_thread,
+  output logic [7:0]                     tx_window,
+  output logic                           tx_anytime,
+  output logic [10:0]                    tx_frame_bytes,
+  output logic                           tx_sync,
+  output logic [31:0]                    tx_rx_stamp,
+  output logic [3:0]                     tx_stage,
+  output logic [3:0]                     tx_write,
+  output logic [3:0]                     tx_abort,
+  input  logic [3:0]                     stage_free,
+  input  logic [3:0]                     tx_started,
+  input  logic [3:0][TW-1:0]             tx_start_thread,
+  input  logic [3:0]                     tx_space,
+  input  logic [3:0]                     tx_done,
+
+  // lookup
+  output logic                           lookup_request,
+  output logic [TW-1:0]                  lookup_thread,
+  output logic [15:0]                    lookup_frame_id,
+  output logic [1:0]                     lookup_port,
+  input  logic                           lookup_accept,
+  output logic                           frame_end_valid,
+  output logic [15:0]                    frame_end_id,
+  output logic                           frame_end_bad,
+
+  // buffer
+  output logic [1:0]                     bank_request,
+  output logic [1:0]                     bank_write,
+  output logic [1:0][7:0]                bank_chunk,
+  output logic [1:0][2:0]                bank_word,
+  output logic [1:0][63:0]               bank_wdata,
+  output logic [1:0][TW+3:0]             bank_tag,
+  input  logic [1:0]                     bank_rvalid,
+  input  logic [1:0][63:0]               bank_rdata,
+  input  logic [1:0][TW+3:0]             bank_rtag,
+  output logic                           chunk_alloc,
+  input  logic [7:0]                     chunk_free_id,
+  input  logic                           chunk_available,
+  output logic                           chunk_link,
+  output logic [7:0]                     link_chunk,
+  output logic [7:0]                     link_next,
+  output logic [6:0]                     link_bytes,
+  output logic                           link_last,
+  output logic                           chain_free,
+  output logic [7:0]                     free_first,
+  output logic [7:0]                     free_last,
+  output logic [8:0]                     free_length,
+  output logic                           descriptor_read,
+  output logic [7:0]                     descriptor_chunk,
+  output logic [TW+3:0]                  descriptor_tag,
+  input  logic                           descriptor_rvalid,
+  input  logic [31:0]                    descriptor_data,
+  input  logic [TW+3:0]                  descriptor_rtag,
+
+  // schedule
+  input  logic [3:0]                     window_open,
+  input  logic [3:0][7:0]                open_window,
+  input  logic [3:0][7:0]                next_window,
+  input  logic [3:0]                     next_valid,
+  input  logic [3:0][17:0]               gap_cycles,
+  input  logic                           cycle_start,
+
+  // statistics
+  output logic                           nonirt_drop,
+  output logic                           timeout_drop,
+  output logic                           duplicate,
+  output logic [4:0]                     free_threads
+);
+
+  localparam logic [2:0] HEADER = 3'd0;
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] DECIDE = 3'd2;
+  localparam logic [2:0] HOLD = 3'd3;
+  localparam logic [2:0] IRT = 3'd4;
+  localparam logic [2:0] STORE = 3'd5;
+  localparam logic [2:0] QUEUED = 3'd6;
+  localparam logic [2:0] DROP = 3'd7;
+
+  localparam logic [1:0] NO_MATCH = 2'd0;
+  localparam logic [1:0] MATCH = 2'd1;
+  localparam logic [1:0] DISCARD = 2'd2;
+  localparam logic [1:0] HELD = 2'd3;
+
+  localparam int NONIRT_THREADS = (THREADS > 8) ? THREADS - 8 : 0;
+  localparam int QUEUE_DEPTH = (NONIRT_THREADS > 0) ? NONIRT_THREADS : 1;
+  localparam int QW = $clog2(QUEUE_DEPTH + 1);
+  localparam int NONIRT_CHUNKS = 64;
+  localparam int MAX_BYTES = 1536;
+  localparam int LINE = 5;
+
+  localparam int READ_BITS = 109;
+  localparam int SLICE = (READ_BITS + COPIES - 1) / COPIES;
+
+  // ---------------------------------------------------------------------------
+  // Context read
+  // ---------------------------------------------------------------------------
+
+  logic [THREADS-1:0][READ_BITS-1:0] context_bits;
+  logic [READ_BITS-1:0]              read_next;
+  logic [READ_BITS-1:0]              read_bits;
+  logic                              read_valid;
+  logic [TW-1:0]                     read_thread;
+  logic [THREADS-1:0]                read_onehot;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      context_bits[t] = {receiving[t], rx_port[t], phase[t], sync[t], chain_valid[t], need_chunk[t],
+                         report_end[t], first_chunk[t], current_chunk[t], rx_bytes[t], rx_bad[t],
+                         stamp[t], frame_id[t], egress[t], expired[t], start_pending[t],
+                         decision_pending[t], decision_kind[t], decision_ports[t], decision_sync[t],
+                         window[t], copy_done[t]};
+    end
+  end
+
+  // AND-OR multiplexer, each slice selected by its own copy of the choice
+  always_comb begin
+    for (int b = 0; b < READ_BITS; b++) begin
+      read_next[b] = 1'b0;
+      for (int t = 0; t < THREADS; t++) begin
+        read_next[b] = read_next[b] | (choice[b / SLICE][t] & context_bits[t][b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_bits <= '0;
+      read_thread <= '0;
+      read_onehot <= '0;
+    end else if (engine_reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= choice_valid;
+      read_bits <= read_next;
+      read_thread <= choice_thread;
+      read_onehot <= choice[COPIES-1];
+    end
+  end
+
+  logic        r_receiving;
+  logic [1:0]  r_rx_port;
+  logic [2:0]  r_phase;
+  logic        r_sync;
+  logic        r_chain_valid;
+  logic        r_need_chunk;
+  logic        r_report_end;
+  logic [7:0]  r_first_chunk;
+  logic [7:0]  r_current_chunk;
+  logic [10:0] r_rx_bytes;
+  logic        r_rx_bad;
+  logic [31:0] r_stamp;
+  logic [15:0] r_frame_id;
+  logic [3:0]  r_egress;
+  logic        r_expired;
+  logic        r_start_pending;
+  logic        r_decision_pending;
+  logic [1:0]  r_decision_kind;
+  logic [3:0]  r_decision_ports;
+  logic        r_decision_sync;
+  logic [7:0]  r_window;
+  logic        r_copy_done;
+
+  assign {r_receiving, r_rx_port, r_phase, r_sync, r_chain_valid, r_need_chunk, r_report_end,
+          r_first_chunk, r_current_chunk, r_rx_bytes, r_rx_bad, r_stamp, r_frame_id, r_egress,
+          r_expired, r_start_pending, r_decision_pending, r_decision_kind, r_decision_ports,
+          r_decision_sync, r_window, r_copy_done} = read_bits;
+
+  // ---------------------------------------------------------------------------
+  // Engine state outside the contexts
+  // ---------------------------------------------------------------------------
+
+  // receive holding registers
+  logic [3:0][63:0] hold_word;
+  logic [3:0][3:0]  hold_bytes;
+  logic [3:0]       hold_last;
+  logic [3:0]       hold_bad;
+  logic [3:0]       word_full;
+  logic [3:0]       header_full;
+  logic [3:0]       start_waiting;
+
+  // transmit side of each port
+  logic [3:0]          port_busy;
+  logic [3:0][TW-1:0]  port_owner;
+  logic [3:0]          port_delivered;
+  logic [3:0]          port_started;
+  logic [3:0]          port_done;
+  logic [3:0][7:0]     port_chunk;
+  logic [3:0][2:0]     port_word;
+  logic [3:0]          port_chunk_ok;
+  logic [3:0]          port_desc_wait;
+  logic [3:0][7:0]     port_lag;
+  logic [3:0]          port_outstanding;
+
+  // bank read line, entry 0 is the request itself
+  logic [LINE-1:0]               line_valid;
+  logic [LINE-1:0][TW-1:0]       line_thread;
+  logic [LINE-1:0][3:0]          line_ports;
+  logic [LINE-1:0]               line_first;
+  logic [LINE-1:0][3:0]          line_bytes;
+  logic [LINE-1:0]               line_last;
+  logic [LINE-1:0]               line_bad;
+
+  // non-IRT queues
+  logic [3:0][QUEUE_DEPTH-1:0][TW-1:0] queue_thread;
+  logic [3:0][QUEUE_DEPTH-1:0][14:0]   queue_need;
+  logic [3:0][QW-1:0]                  queue_count;
+  logic [3:0][1:0]                     head_timer;
+  logic [3:0]                          gap_ok;
+  logic [3:0]                          want_any;
+
+  logic [3:0] nonirt_threads;
+  logic [6:0] nonirt_chunks;
+  logic [1:0] frame_end_wait;
+
+  // ---------------------------------------------------------------------------
+  // Status for the contexts
+  // ---------------------------------------------------------------------------
+
+  assign word_waiting = word_full;
+  assign header_waiting = header_full;
+  assign lookup_idle = !lookup_request;
+  assign frame_end_ready = frame_end_wait == 2'd0;
+
+  // The free list shows its next chunk the cycle after an alloc pulse.
+  assign chunk_ready = chunk_available && !chunk_alloc;
+
+  always_comb begin
+    stage_lock = 1'b0;
+    for (int i = 0; i < LINE; i++) begin
+      stage_lock = stage_lock | (line_valid[i] & line_first[i]);
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        owned[t][p] = port_busy[p] && port_owner[p] == TW'(t);
+        started[t][p] = owned[t][p] && port_started[p];
+        queue_head[t][p] = queue_count[p] != '0 && queue_thread[p][0] == TW'(t);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      open_wanted[p] = 1'b0;
+      want_any[p] = 1'b0;
+      for (int t = 0; t < THREADS; t++) begin
+        open_wanted[p] = open_wanted[p] | want_open[t][p];
+        want_any[p] = want_any[p] | want_open[t][p] | want_next[t][p];
+      end
+    end
+  end
+
+  logic [3:0] port_ready;
+  logic [3:0] port_needs_descriptor;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      stage_ok[p] = !port_busy[p] && stage_free[p] && !port_core_reset[p];
+      queue_stage_ok[p] = stage_ok[p] && queue_count[p] != '0 && !want_any[p] && gap_ok[p];
+      queue_expired[p] = queue_count[p] != '0 && head_timer[p] == 2'd3;
+      port_ready[p] = port_busy[p] && port_started[p] && !port_done[p] && port_lag[p] != '0 && port_chunk_ok[p]
+          && !port_outstanding[p] && tx_space[p] && !port_core_reset[p];
+      port_needs_descriptor[p] = port_busy[p] && !port_chunk_ok[p] && !port_desc_wait[p] && port_lag[p] != '0
+          && !port_core_reset[p];
+      port_event[p] = port_ready[p] || port_needs_descriptor[p] || (port_busy[p] && port_done[p]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Execute
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  rx_bit;
+  logic [3:0]  owned_mine;
+  logic [3:0]  started_mine;
+  logic [3:0]  delivered_mine;
+  logic [3:0]  unstarted_mine;
+  logic [3:0]  head_mine;
+  logic [7:0]  words_received;
+  logic [4:0]  chunks_held;
+  logic [3:0]  default_ports;
+  logic [3:0]  match_ports;
+  logic        share_ok;
+  logic [14:0] gap_need;
+  logic [3:0]  hold_word_bytes;
+  logic [10:0] bytes_after_word;
+  logic [5:0]  final_bytes;
+  logic        write_ok;
+  logic        nonirt_full;
+
+  assign rx_bit = 4'b0001 << r_rx_port;
+  assign owned_mine = owned[read_thread];
+  assign started_mine = owned_mine & port_started;
+  assign delivered_mine = owned_mine & port_delivered;
+  assign unstarted_mine = owned_mine & ~port_started;
+  assign head_mine = queue_head[read_thread];
+  assign words_received = 8'((r_rx_bytes + 11'd7) >> 3);
+  assign chunks_held = r_rx_bytes[10:6] + 5'd1 - {4'd0, r_need_chunk};
+  assign default_ports = default_egress[4 * r_rx_port +: 4] & ~rx_bit & ~port_core_reset;
+  assign match_ports = (!r_receiving && r_rx_bad) ? 4'd0 : (r_decision_ports & ~rx_bit & ~port_core_reset);
+  assign share_ok = nonirt_threads != 4'(NONIRT_THREADS)
+      && ({1'b0, nonirt_chunks} + {3'd0, chunks_held}) <= 8'(NONIRT_CHUNKS);
+  assign gap_need = {r_rx_bytes, 3'd0} + {3'd0, r_rx_bytes, 1'b0} + {4'd0, r_rx_bytes} + 15'd296;
+  assign hold_word_bytes = hold_bytes[r_rx_port];
+  assign bytes_after_word = r_rx_bytes + {7'd0, hold_word_bytes};
+  assign write_ok = r_chain_valid && r_rx_bytes < 11'(MAX_BYTES);
+  assign nonirt_full = r_phase == STORE && nonirt_chunks >= 7'(NONIRT_CHUNKS);
+  assign final_bytes = write_ok ? bytes_after_word[5:0] : r_rx_bytes[5:0];
+
+  // Ports to stage: an IRT frame for the open or next window, or a queue head
+  logic [3:0] stage_ports;
+  logic       stage_irt;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      stage_ports[p] = r_phase == IRT && r_rx_bytes != '0 && r_egress[p] && !owned_mine[p] && stage_ok[p]
+          && ((window_open[p] && open_window[p] == r_window)
+              || (next_valid[p] && next_window[p] == r_window && !open_wanted[p]));
+      stage_ports[p] = stage_ports[p] || (r_phase == QUEUED && head_mine[p] && queue_stage_ok[p]);
+    end
+  end
+
+  assign stage_irt = r_phase == IRT;
+
+  // Transmit reads: the lowest ready port, and every port at the same place
+  logic [3:0] ready_mine;
+  logic [3:0] descriptor_mine;
+  logic [1:0] read_first;
+  logic [1:0] descriptor_first;
+  logic [3:0] read_ports;
+  logic [3:0] descriptor_read_ports;
+  logic       read_last;
+
+  assign ready_mine = owned_mine & port_ready;
+  assign descriptor_mine = owned_mine & port_needs_descriptor;
+
+  always_comb begin
+    read_first = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (ready_mine[p]) begin
+        read_first = 2'(p);
+      end
+    end
+    descriptor_first = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (descriptor_mine[p]) begin
+        descriptor_first = 2'(p);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_ports[p] = ready_mine[p] && port_chunk[p] == port_chunk[read_first] && port_word[p] == port_word[read_first];
+      descriptor_read_ports[p] = descriptor_mine[p] && port_chunk[p] == port_chunk[descriptor_first];
+    end
+  end
+
+  assign read_last = !r_receiving && port_lag[read_first] == 8'd1;
+
+  // Action enables
+  logic can_free;
+  logic do_start;
+  logic do_abort;
+  logic do_alloc;
+  logic do_word;
+  logic do_reset_ports;
+  logic do_done;
+  logic do_header;
+  logic do_decision;
+  logic do_timeout;
+  logic do_stage;
+  logic do_descriptor;
+  logic do_read;
+  logic do_lookup;
+  logic do_queue;
+  logic do_retry;
+  logic do_free;
+  logic do_report;
+
+  assign can_free = !r_receiving && r_egress == '0 && owned_mine == '0 && !r_report_end && !r_start_pending
+      && !r_decision_pending && (r_phase == IRT || r_phase == QUEUED || r_phase == DROP);
+
+  always_comb begin
+    do_start = 1'b0;
+    do_abort = 1'b0;
+    do_alloc = 1'b0;
+    do_word = 1'b0;
+    do_reset_ports = 1'b0;
+    do_done = 1'b0;
+    do_header = 1'b0;
+    do_decision = 1'b0;
+    do_timeout = 1'b0;
+    do_stage = 1'b0;
+    do_descriptor = 1'b0;
+    do_read = 1'b0;
+    do_lookup = 1'b0;
+    do_queue = 1'b0;
+    do_retry = 1'b0;
+    do_free = 1'b0;
+    if (!read_valid) begin
+    end else if (r_start_pending) begin
+      do_start = chunk_ready;
+    end else if (r_receiving && port_core_reset[r_rx_port]) begin
+      do_abort = 1'b1;
+    end else if (word_full[r_rx_port] && r_receiving && (!(r_need_chunk && write_ok) || chunk_ready)) begin
+      do_word = 1'b1;
+    end else if (r_need_chunk && write_ok && r_receiving && chunk_ready) begin
+      do_alloc = 1'b1;
+    end else if ((r_egress & port_core_reset) != '0) begin
+      do_reset_ports = 1'b1;
+    end else if ((owned_mine & port_done) != '0) begin
+      do_done = 1'b1;
+    end else if (r_phase == HEADER && header_full[r_rx_port]) begin
+      do_header = 1'b1;
+    end else if (r_decision_pending) begin
+      do_decision = 1'b1;
+    end else if ((r_phase == IRT && r_expired && (r_egress & ~started_mine) != '0)
+                 || (r_phase == HOLD && r_expired) || (head_mine & queue_expired) != '0) begin
+      do_timeout = 1'b1;
+    end else if (stage_ports != '0 && !stage_lock) begin
+      do_stage = 1'b1;
+    end else if (descriptor_mine != '0) begin
+      do_descriptor = 1'b1;
+    end else if (ready_mine != '0) begin
+      do_read = 1'b1;
+    end else if (r_phase == LOOKUP && !lookup_request) begin
+      do_lookup = 1'b1;
+    end else if (r_phase == STORE && !r_receiving) begin
+      do_queue = 1'b1;
+    end else if (r_phase == HOLD && r_copy_done) begin
+      do_retry = 1'b1;
+    end else if (can_free) begin
+      do_free = 1'b1;
+    end
+  end
+
+  // frame ends are spaced so the lookup's frame-end queue never fills
+  assign do_report = read_valid && r_report_end && !r_receiving && frame_end_ready;
+
+  // Execute results
+  logic              wb_busy_next;
+  logic              wb_receiving_next;
+  logic [2:0]        wb_phase_next;
+  logic              wb_sync_next;
+  logic              wb_chain_valid_next;
+  logic              wb_need_chunk_next;
+  logic              wb_report_end_next;
+  logic [7:0]        wb_first_chunk_next;
+  logic [7:0]        wb_current_chunk_next;
+  logic [10:0]       wb_rx_bytes_next;
+  logic              wb_rx_bad_next;
+  logic [15:0]       wb_frame_id_next;
+  logic [3:0]        wb_egress_next;
+  logic              wb_timer_clear_next;
+
+  logic              bank_next;
+  logic              bank_write_next;
+  logic [7:0]        bank_chunk_next;
+  logic [2:0]        bank_word_next;
+  logic [3:0]        bank_ports_next;
+  logic              bank_first_next;
+  logic [3:0]        bank_bytes_next;
+  logic              bank_last_next;
+  logic              bank_bad_next;
+  logic              alloc_next;
+  logic              link_next_valid;
+  logic [7:0]        link_chunk_next;
+  logic [7:0]        link_next_chunk;
+  logic [6:0]        link_bytes_next;
+  logic              link_last_next;
+  logic              free_next;
+  logic              lookup_next;
+  logic              nonirt_drop_next;
+  logic              timeout_drop_next;
+  logic              duplicate_next;
+  logic [3:0]        nonirt_threads_next;
+  logic [6:0]        nonirt_chunks_next;
+  logic              consume_word;
+  logic              consume_header;
+
+  logic [3:0]        release_ports;
+  logic [3:0]        abort_ports;
+  logic [3:0]        grow_ports;
+  logic [3:0]        push_ports;
+  logic [3:0]        pop_ports;
+
+  always_comb begin
+    wb_busy_next = 1'b1;
+    wb_receiving_next = r_receiving;
+    wb_phase_next = r_phase;
+    wb_sync_next = r_sync;
+    wb_chain_valid_next = r_chain_valid;
+    wb_need_chunk_next = r_need_chunk;
+    wb_report_end_next = r_report_end && !do_report;
+    wb_first_chunk_next = r_first_chunk;
+    wb_current_chunk_next = r_current_chunk;
+    wb_rx_bytes_next = r_rx_bytes;
+    wb_rx_bad_next = r_rx_bad;
+    wb_frame_id_next = r_frame_id;
+    wb_egress_next = r_egress;
+    wb_timer_clear_next = 1'b0;
+
+    bank_next = 1'b0;
+    bank_write_next = 1'b0;
+    bank_chunk_next = r_first_chunk;
+    bank_word_next = 3'd0;
+    bank_ports_next = 4'd0;
+    bank_first_next = 1'b0;
+    bank_bytes_next = 4'd8;
+    bank_last_next = 1'b0;
+    bank_bad_next = 1'b0;
+    alloc_next = 1'b0;
+    link_next_valid = 1'b0;
+    link_chunk_next = r_current_chunk;
+    link_next_chunk = chunk_free_id;
+    link_bytes_next = 7'd64;
+    link_last_next = 1'b0;
+    free_next = 1'b0;
+    lookup_next = 1'b0;
+    nonirt_drop_next = 1'b0;
+    timeout_drop_next = 1'b0;
+    duplicate_next = 1'b0;
+    nonirt_threads_next = nonirt_threads;
+    nonirt_chunks_next = nonirt_chunks;
+    consume_word = 1'b0;
+    consume_header = 1'b0;
+
+    release_ports = 4'd0;
+    abort_ports = 4'd0;
+    grow_ports = 4'd0;
+    push_ports = 4'd0;
+    pop_ports = 4'd0;
+
+    // first chunk ahead of the first word
+    if (do_start) begin
+      alloc_next = 1'b1;
+      wb_first_chunk_next = chunk_free_id;
+      wb_current_chunk_next = chunk_free_id;
+      wb_chain_valid_next = 1'b1;
+    end
+
+    // receive port reset: the frame ends on every port it reached
+    if (do_abort) begin
+      wb_receiving_next = 1'b0;
+      wb_rx_bad_next = 1'b1;
+      wb_egress_next = 4'd0;
+      release_ports = owned_mine;
+      abort_ports = delivered_mine;
+      free_next = r_chain_valid;
+      wb_chain_valid_next = 1'b0;
+      if (r_phase == STORE) begin
+        nonirt_threads_next = nonirt_threads - 4'd1;
+        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+      end
+      if (r_phase != DECIDE && r_phase != IRT) begin
+        wb_phase_next = DROP;
+      end
+    end
+
+    // next chunk when the word before it found none ready, or a non-IRT frame
+    // that would need a 65th
+    if (do_alloc) begin
+      if (nonirt_full) begin
+        wb_phase_next = DROP;
+        free_next = 1'b1;
+        wb_chain_valid_next = 1'b0;
+        nonirt_threads_next = nonirt_threads - 4'd1;
+        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_drop_next = 1'b1;
+      end else begin
+        alloc_next = 1'b1;
+        link_next_valid = 1'b1;
+        wb_current_chunk_next = chunk_free_id;
+        wb_need_chunk_next = 1'b0;
+        if (r_phase == STORE) begin
+          nonirt_chunks_next = nonirt_chunks + 7'd1;
+        end
+      end
+    end
+
+    // Receive word. The next chunk is taken in the turn that fills the current
+    // one, so a word seldom waits for a chunk. A word that still finds none
+    // takes it in its own turn, and a last word there leaves its chunk's byte
+    // count unwritten, because its descriptor port is busy with the link.
+    if (do_word) begin
+      consume_word = 1'b1;
+      if (write_ok && r_need_chunk && nonirt_full) begin
+        wb_phase_next = DROP;
+        free_next = 1'b1;
+        wb_chain_valid_next = 1'b0;
+        nonirt_threads_next = nonirt_threads - 4'd1;
+        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_drop_next = 1'b1;
+      end else if (write_ok) begin
+        bank_next = 1'b1;
+        bank_write_next = 1'b1;
+        bank_chunk_next = r_current_chunk;
+        bank_word_next = r_rx_bytes[5:3];
+        wb_rx_bytes_next = bytes_after_word;
+        grow_ports = owned_mine;
+        if (r_need_chunk) begin
+          alloc_next = 1'b1;
+          link_next_valid = 1'b1;
+          bank_chunk_next = chunk_free_id;
+          wb_current_chunk_next = chunk_free_id;
+          wb_need_chunk_next = 1'b0;
+          if (r_phase == STORE) begin
+            nonirt_chunks_next = nonirt_chunks + 7'd1;
+          end
+        end else if (bytes_after_word[5:0] == 6'd0) begin
+          if (!hold_last[r_rx_port] && chunk_ready && !nonirt_full && bytes_after_word < 11'(MAX_BYTES)) begin
+            alloc_next = 1'b1;
+            link_next_valid = 1'b1;
+            wb_current_chunk_next = chunk_free_id;
+            if (r_phase == STORE) begin
+              nonirt_chunks_next = nonirt_chunks + 7'd1;
+            end
+          end else begin
+            wb_need_chunk_next = 1'b1;
+          end
+        end
+      end
+      if (hold_last[r_rx_port]) begin
+        wb_receiving_next = 1'b0;
+        wb_rx_bad_next = hold_bad[r_rx_port];
+        if (!link_next_valid) begin
+          link_next_valid = wb_chain_valid_next;
+          link_chunk_next = wb_current_chunk_next;
+          link_next_chunk = 8'd0;
+          link_bytes_next = (final_bytes == 6'd0) ? 7'd64 : {1'b0, final_bytes};
+          link_last_next = 1'b1;
+        end
+        if (hold_bad[r_rx_port]) begin
+          if (r_phase == HEADER || r_phase == LOOKUP || r_phase == HOLD) begin
+            wb_phase_next = DROP;
+          end else if (r_phase == IRT) begin
+            release_ports = unstarted_mine;
+            abort_ports = unstarted_mine & port_delivered;
+            wb_egress_next = r_egress & started_mine;
+          end
+        end
+      end
+    end
+
+    // port reset on an egress port
+    if (do_reset_ports) begin
+      wb_egress_next = r_egress & ~port_core_reset;
+    end
+
+    // last word sent on a port
+    if (do_done) begin
+      wb_egress_next = r_egress & ~(owned_mine & port_done);
+      release_ports = owned_mine & port_done;
+    end
+
+    // EtherType and frame ID
+    if (do_header) begin
+      consume_header = 1'b1;
+      if (rx_ethertype[r_rx_port] == 16'h8892) begin
+        wb_frame_id_next = rx_frame_id[r_rx_port];
+        wb_phase_next = LOOKUP;
+      end else if (default_ports != '0 && share_ok) begin
+        wb_phase_next = STORE;
+        wb_egress_next = default_ports;
+        nonirt_threads_next = nonirt_threads + 4'd1;
+        nonirt_chunks_next = nonirt_chunks + {2'd0, chunks_held};
+      end else begin
+        wb_phase_next = DROP;
+        free_next = r_chain_valid;
+        wb_chain_valid_next = 1'b0;
+        nonirt_drop_next = default_ports != '0;
+      end
+    end
+
+    // decision
+    if (do_decision) begin
+      if (r_phase == DECIDE) begin
+        case (r_decision_kind)
+          DISCARD: begin
+            duplicate_next = 1'b1;
+            wb_phase_next = DROP;
+            free_next = r_chain_valid;
+            wb_chain_valid_next = 1'b0;
+          end
+          HELD: begin
+            if (!r_receiving && r_rx_bad) begin
+              wb_phase_next = DROP;
+              free_next = r_chain_valid;
+              wb_chain_valid_next = 1'b0;
+            end else begin
+              wb_phase_next = r_copy_done ? LOOKUP : HOLD;
+            end
+          end
+          MATCH: begin
+            wb_report_end_next = 1'b1;
+            wb_sync_next = r_decision_sync;
+            wb_timer_clear_next = 1'b1;
+            if (match_ports == '0) begin
+              wb_phase_next = DROP;
+              free_next = r_chain_valid;
+              wb_chain_valid_next = 1'b0;
+            end else begin
+              wb_phase_next = IRT;
+              wb_egress_next = match_ports;
+            end
+          end
+          NO_MATCH: begin
+            if (!r_receiving && r_rx_bad) begin
+              wb_phase_next = DROP;
+              free_next = r_chain_valid;
+              wb_chain_valid_next = 1'b0;
+            end else if (default_ports != '0 && share_ok) begin
+              wb_phase_next = STORE;
+              wb_egress_next = default_ports;
+              nonirt_threads_next = nonirt_threads + 4'd1;
+              nonirt_chunks_next = nonirt_chunks + {2'd0, chunks_held};
+            end else begin
+              wb_phase_next = DROP;
+              free_next = r_chain_valid;
+              wb_chain_valid_next = 1'b0;
+              nonirt_drop_next = default_ports != '0;
+            end
+          end
+        endcase
+      end
+    end
+
+    // two whole IRT cycles of waiting
+    if (do_timeout) begin
+      timeout_drop_next = 1'b1;
+      if (r_phase == IRT) begin
+        release_ports = unstarted_mine;
+        abort_ports = unstarted_mine & port_delivered;
+        wb_egress_next = r_egress & started_mine;
+      end else if (r_phase == HOLD) begin
+        wb_phase_next = DROP;
+        free_next = r_chain_valid;
+        wb_chain_valid_next = 1'b0;
+      end else begin
+        pop_ports = head_mine & queue_expired;
+        wb_egress_next = r_egress & ~(head_mine & queue_expired);
+      end
+    end
+
+    // first word into the staging registers
+    if (do_stage) begin
+      bank_next = 1'b1;
+      bank_chunk_next = r_first_chunk;
+      bank_ports_next = stage_ports;
+      bank_first_next = 1'b1;
+      if (!stage_irt) begin
+        pop_ports = stage_ports;
+      end
+    end
+
+
+    // later word for the started ports
+    if (do_read) begin
+      bank_next = 1'b1;
+      bank_chunk_next = port_chunk[read_first];
+      bank_word_next = port_word[read_first];
+      bank_ports_next = read_ports;
+      bank_last_next = read_last;
+      bank_bad_next = read_last && r_rx_bad;
+      if (read_last && r_rx_bytes[2:0] != 3'd0) begin
+        bank_bytes_next = {1'b0, r_rx_bytes[2:0]};
+      end
+    end
+
+    if (do_lookup) begin
+      lookup_next = 1'b1;
+      wb_phase_next = DECIDE;
+    end
+
+    // stored whole: join the queues, or go if bad or left with no port
+    if (do_queue) begin
+      if (r_rx_bad || (r_egress & ~port_core_reset) == '0) begin
+        wb_busy_next = 1'b0;
+        free_next = r_chain_valid;
+        wb_chain_valid_next = 1'b0;
+        nonirt_threads_next = nonirt_threads - 4'd1;
+        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+      end else begin
+        wb_phase_next = QUEUED;
+        wb_egress_next = r_egress & ~port_core_reset;
+        push_ports = r_egress & ~port_core_reset;
+      end
+    end
+
+    if (do_retry) begin
+      wb_phase_next = LOOKUP;
+    end
+
+    if (do_free) begin
+      wb_busy_next = 1'b0;
+      free_next = r_chain_valid;
+      wb_chain_valid_next = 1'b0;
+      if (r_phase == QUEUED) begin
+        nonirt_threads_next = nonirt_threads - 4'd1;
+        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Execute registers: write-back and every request leaving the engine
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_back <= '0;
+      wb_busy <= 1'b0;
+      wb_receiving <= 1'b0;
+      wb_phase <= HEADER;
+      wb_sync <= 1'b0;
+      wb_chain_valid <= 1'b0;
+      wb_need_chunk <= 1'b0;
+      wb_report_end <= 1'b0;
+      wb_first_chunk <= '0;
+      wb_current_chunk <= '0;
+      wb_rx_bytes <= '0;
+      wb_rx_bad <= 1'b0;
+      wb_frame_id <= '0;
+      wb_egress <= '0;
+      wb_start_done <= 1'b0;
+      wb_decision_done <= 1'b0;
+      wb_timer_clear <= 1'b0;
+    end else begin
+      write_back <= (read_valid && !engine_reset) ? read_onehot : '0;
+      wb_busy <= wb_busy_next;
+      wb_receiving <= wb_receiving_next;
+      wb_phase <= wb_phase_next;
+      wb_sync <= wb_sync_next;
+      wb_chain_valid <= wb_chain_valid_next;
+      wb_need_chunk <= wb_need_chunk_next;
+      wb_report_end <= wb_report_end_next;
+      wb_first_chunk <= wb_first_chunk_next;
+      wb_current_chunk <= wb_current_chunk_next;
+      wb_rx_bytes <= wb_rx_bytes_next;
+      wb_rx_bad <= wb_rx_bad_next;
+      wb_frame_id <= wb_frame_id_next;
+      wb_egress <= wb_egress_next;
+      wb_start_done <= do_start;
+      wb_decision_done <= do_decision;
+      wb_timer_clear <= wb_timer_clear_next;
+    end
+  end
+
+  // bank request, shared by both halves; the chunk's top bit picks the half
+  logic                bank_valid;
+  logic                bank_is_write;
+  logic [7:0]          bank_address_chunk;
+  logic [2:0]          bank_address_word;
+  logic [63:0]         bank_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+      bank_is_write <= 1'b0;
+      bank_address_chunk <= '0;
+      bank_address_word <= '0;
+      bank_data <= '0;
+    end else begin
+      bank_valid <= bank_next && !engine_reset;
+      bank_is_write <= bank_write_next;
+      bank_address_chunk <= bank_chunk_next;
+      bank_address_word <= bank_word_next;
+      if (do_word) begin
+        bank_data <= hold_word[r_rx_port];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      bank_request[h] = bank_valid && bank_address_chunk[7] == 1'(h);
+      bank_write[h] = bank_is_write;
+      bank_chunk[h] = bank_address_chunk;
+      bank_word[h] = bank_address_word;
+      bank_wdata[h] = bank_data;
+      bank_tag[h] = {line_thread[0], line_ports[0]};
+    end
+  end
+
+  // descriptors and chunks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_alloc <= 1'b0;
+      chunk_link <= 1'b0;
+      link_chunk <= '0;
+      link_next <= '0;
+      link_bytes <= '0;
+      link_last <= 1'b0;
+      chain_free <= 1'b0;
+      free_first <= '0;
+      free_last <= '0;
+      free_length <= '0;
+      descriptor_read <= 1'b0;
+      descriptor_chunk <= '0;
+      descriptor_tag <= '0;
+    end else begin
+      chunk_alloc <= alloc_next && !engine_reset;
+      chunk_link <= link_next_valid && !engine_reset;
+      link_chunk <= link_chunk_next;
+      link_next <= link_next_chunk;
+      link_bytes <= link_bytes_next;
+      link_last <= link_last_next;
+      chain_free <= free_next && !engine_reset;
+      free_first <= r_first_chunk;
+      free_last <= r_current_chunk;
+      free_length <= {4'd0, chunks_held};
+      descriptor_read <= do_descriptor && !engine_reset;
+      descriptor_chunk <= port_chunk[descriptor_first];
+      descriptor_tag <= {read_thread, descriptor_read_ports};
+    end
+  end
+
+  // lookup request, held until accepted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_request <= 1'b0;
+      lookup_thread <= '0;
+      lookup_frame_id <= '0;
+      lookup_port <= '0;
+    end else if (engine_reset) begin
+      lookup_request <= 1'b0;
+    end else if (lookup_next) begin
+      lookup_request <= 1'b1;
+      lookup_thread <= read_thread;
+      lookup_frame_id <= r_frame_id;
+      lookup_port <= r_rx_port;
+    end else if (lookup_accept) begin
+      lookup_request <= 1'b0;
+    end
+  end
+
+  logic [4:0] busy_count;
+
+  always_comb begin
+    busy_count = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      busy_count = busy_count + {4'd0, busy[t]};
+    end
+  end
+
+  // frame ends and statistics
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_valid <= 1'b0;
+      frame_end_id <= '0;
+      frame_end_bad <= 1'b0;
+      frame_end_wait <= '0;
+      nonirt_drop <= 1'b0;
+      timeout_drop <= 1'b0;
+      duplicate <= 1'b0;
+      nonirt_threads <= '0;
+      nonirt_chunks <= '0;
+      free_threads <= '0;
+    end else if (engine_reset) begin
+      frame_end_valid <= 1'b0;
+      frame_end_wait <= '0;
+      nonirt_drop <= 1'b0;
+      timeout_drop <= 1'b0;
+      duplicate <= 1'b0;
+      nonirt_threads <= '0;
+      nonirt_chunks <= '0;
+      free_threads <= 5'(THREADS);
+    end else begin
+      frame_end_valid <= do_report;
+      if (do_report) begin
+        frame_end_id <= r_frame_id;
+        frame_end_bad <= r_rx_bad;
+      end
+      if (do_report) begin
+        frame_end_wait <= 2'd3;
+      end else if (frame_end_wait != 2'd0) begin
+        frame_end_wait <= frame_end_wait - 2'd1;
+      end
+      nonirt_drop <= nonirt_drop_next;
+      timeout_drop <= timeout_drop_next;
+      duplicate <= duplicate_next;
+      nonirt_threads <= nonirt_threads_next;
+      nonirt_chunks <= nonirt_chunks_next;
+      free_threads <= 5'(THREADS) - busy_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read lines and the transmit bus
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_thread <= '0;
+      line_ports <= '0;
+      line_first <= '0;
+      line_bytes <= '0;
+      line_last <= '0;
+      line_bad <= '0;
+    end else if (engine_reset) begin
+      line_valid <= '0;
+    end else begin
+      line_valid[0] <= bank_next && !bank_write_next;
+      line_thread[0] <= read_thread;
+      line_ports[0] <= bank_ports_next;
+      line_first[0] <= bank_first_next;
+      line_bytes[0] <= bank_bytes_next;
+      line_last[0] <= bank_last_next;
+      line_bad[0] <= bank_bad_next;
+      for (int i = 1; i < LINE; i++) begin
+        line_valid[i] <= line_valid[i-1];
+        line_thread[i] <= line_thread[i-1];
+        line_ports[i] <= line_ports[i-1] & ~release_ports & ~port_core_reset;
+        line_first[i] <= line_first[i-1];
+        line_bytes[i] <= line_bytes[i-1];
+        line_last[i] <= line_last[i-1];
+        line_bad[i] <= line_bad[i-1];
+      end
+    end
+  end
+
+  logic [3:0] deliver_ports;
+  logic [3:0] descriptor_return;
+
+  assign deliver_ports = line_valid[LINE-1] ? (line_ports[LINE-1] & ~release_ports & ~port_core_reset) : 4'd0;
+
+  // A descriptor answer counts only for ports that still wait for it under the same thread.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      descriptor_return[p] = descriptor_rvalid && descriptor_rtag[p] && port_busy[p] && port_desc_wait[p]
+          && port_owner[p] == descriptor_rtag[TW+3:4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_word <= '0;
+      tx_bytes <= '0;
+      tx_last <= 1'b0;
+      tx_bad <= 1'b0;
+      tx_thread <= '0;
+      tx_stage <= '0;
+      tx_write <= '0;
+      tx_abort <= '0;
+      tx_window <= '0;
+      tx_anytime <= 1'b0;
+      tx_frame_bytes <= '0;
+      tx_sync <= 1'b0;
+      tx_rx_stamp <= '0;
+    end else begin
+      if (line_valid[LINE-1]) begin
+        tx_word <= bank_rvalid[1] ? bank_rdata[1] : bank_rdata[0];
+        tx_bytes <= line_bytes[LINE-1];
+        tx_last <= line_last[LINE-1];
+        tx_bad <= line_bad[LINE-1];
+        tx_thread <= line_thread[LINE-1];
+      end
+      tx_stage <= (line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
+      tx_write <= (!line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
+      tx_abort <= engine_reset ? 4'd0 : abort_ports;
+      // first-word fields stay put until the word is staged, since staging reads never overlap
+      if (do_stage) begin
+        tx_window <= stage_irt ? r_window : 8'd0;
+        tx_anytime <= !stage_irt;
+        tx_frame_bytes <= r_rx_bytes;
+        tx_sync <= stage_irt && r_sync;
+        tx_rx_stamp <= r_stamp;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmit pointers of the ports
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_busy <= '0;
+      port_owner <= '0;
+      port_delivered <= '0;
+      port_started <= '0;
+      port_done <= '0;
+      port_chunk <= '0;
+      port_word <= '0;
+      port_chunk_ok <= '0;
+      port_desc_wait <= '0;
+      port_lag <= '0;
+      port_outstanding <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (engine_reset || port_core_reset[p] || release_ports[p]) begin
+          port_busy[p] <= 1'b0;
+        end else if (do_stage && stage_ports[p]) begin
+          port_busy[p] <= 1'b1;
+          port_owner[p] <= read_thread;
+          port_delivered[p] <= 1'b0;
+          port_started[p] <= 1'b0;
+          port_done[p] <= 1'b0;
+          port_chunk[p] <= r_first_chunk;
+          port_word[p] <= 3'd1;
+          port_chunk_ok[p] <= 1'b1;
+          port_desc_wait[p] <= 1'b0;
+          port_lag[p] <= words_received - 8'd1;
+          port_outstanding[p] <= 1'b0;
+        end else begin
+          if (deliver_ports[p] && line_first[LINE-1]) begin
+            port_delivered[p] <= 1'b1;
+          end
+          if (tx_started[p] && port_delivered[p]) begin
+            port_started[p] <= 1'b1;
+          end
+          if (tx_done[p]) begin
+            port_done[p] <= 1'b1;
+          end
+          if (do_read && read_ports[p]) begin
+            port_word[p] <= port_word[p] + 3'd1;
+            port_outstanding[p] <= 1'b1;
+            if (port_word[p] == 3'd7 && !read_last) begin
+              port_chunk_ok[p] <= 1'b0;
+            end
+          end else if (deliver_ports[p] && !line_first[LINE-1]) begin
+            port_outstanding[p] <= 1'b0;
+          end
+          if (do_read && read_ports[p]) begin
+            port_lag[p] <= port_lag[p] - 8'd1;
+          end else if (do_word && write_ok && grow_ports[p]) begin
+            port_lag[p] <= port_lag[p] + 8'd1;
+          end
+          if (do_descriptor && descriptor_read_ports[p]) begin
+            port_desc_wait[p] <= 1'b1;
+          end else if (descriptor_return[p]) begin
+            port_chunk[p] <= descriptor_data[31:24];
+            port_chunk_ok[p] <= 1'b1;
+            port_desc_wait[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Non-IRT queues, one per egress port in order of the frames' ends
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_thread <= '0;
+      queue_need <= '0;
+      queue_count <= '0;
+      head_timer <= '0;
+      gap_ok <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        gap_ok[p] <= gap_cycles[p] >= {3'd0, queue_need[p][0]};
+        if (engine_reset || port_core_reset[p]) begin
+          queue_count[p] <= '0;
+          head_timer[p] <= '0;
+        end else if (pop_ports[p]) begin
+          for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+            queue_thread[p][i] <= queue_thread[p][i+1];
+            queue_need[p][i] <= queue_need[p][i+1];
+          end
+          queue_count[p] <= queue_count[p] - 1'b1;
+          head_timer[p] <= '0;
+        end else if (push_ports[p]) begin
+          queue_thread[p][queue_count[p]] <= read_thread;
+          queue_need[p][queue_count[p]] <= gap_need;
+          queue_count[p] <= queue_count[p] + 1'b1;
+        end else if (cycle_start && queue_count[p] != '0 && head_timer[p] != 2'd3) begin
+          head_timer[p] <= head_timer[p] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive holding registers and thread allocation
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_word <= '0;
+      hold_bytes <= '0;
+      hold_last <= '0;
+      hold_bad <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_word_valid[p]) begin
+          hold_word[p] <= rx_word[p];
+          hold_bytes[p] <= rx_word_bytes[p];
+          hold_last[p] <= rx_word_last[p];
+          hold_bad[p] <= rx_word_bad[p];
+        end
+      end
+    end
+  end
+
+  logic [3:0]         start_take;
+  logic [1:0]         start_port;
+  logic [THREADS-1:0] free_pick;
+
+  always_comb begin
+    start_port = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (start_waiting[p]) begin
+        start_port = 2'(p);
+      end
+    end
+    start_take = (start_waiting != '0) ? (4'b0001 << start_port) : 4'd0;
+    free_pick = ~(busy | allocate) & ((busy | allocate) + 1'b1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_full <= '0;
+      header_full <= '0;
+      start_waiting <= '0;
+      allocate <= '0;
+      allocate_port <= '0;
+      allocate_stamp <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (engine_reset || port_core_reset[p] || rx_start[p]) begin
+          word_full[p] <= 1'b0;
+        end else if (rx_word_valid[p]) begin
+          word_full[p] <= 1'b1;
+        end else if (consume_word && r_rx_port == 2'(p)) begin
+          word_full[p] <= 1'b0;
+        end
+        if (engine_reset || port_core_reset[p] || rx_start[p]) begin
+          header_full[p] <= 1'b0;
+        end else if (rx_header_valid[p]) begin
+          header_full[p] <= 1'b1;
+        end else if (consume_header && r_rx_port == 2'(p)) begin
+          header_full[p] <= 1'b0;
+        end
+        if (engine_reset || port_core_reset[p]) begin
+          start_waiting[p] <= 1'b0;
+        end else if (rx_start[p]) begin
+          start_waiting[p] <= 1'b1;
+        end else if (start_take[p]) begin
+          start_waiting[p] <= 1'b0;
+        end
+      end
+      // a start that finds every thread busy is lost, and its words find no thread
+      allocate <= (start_waiting != '0 && !engine_reset) ? free_pick : '0;
+      allocate_port <= start_port;
+      allocate_stamp <= rx_stamp[start_port][31:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] receive_owned;
+
+  always_comb begin
+    receive_owned = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      receive_owned[rx_port[t]] = receive_owned[rx_port[t]] | (busy[t] & receiving[t]);
+    end
+  end
+
+  word_overrun: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+    (rx_word_valid & word_full & receive_owned & ~(consume_word ? rx_bit : 4'd0) & ~port_core_reset) == '0);
+
+  read_return: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+    (bank_rvalid != '0) == line_valid[LINE-1]);
+
+  read_tag: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+    !line_valid[LINE-1] || bank_rtag[bank_rvalid[1]][TW+3:4] == line_thread[LINE-1]);
+
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    start_thread: assert property (@(posedge clk) disable iff (!rst_n || engine_reset || port_core_reset[p])
+      !(tx_started[p] && port_busy[p]) || (port_delivered[p] && tx_start_thread[p] == port_owner[p]));
+  end
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+    (push_ports & {queue_count[3] == QW'(QUEUE_DEPTH), queue_count[2] == QW'(QUEUE_DEPTH),
+                   queue_count[1] == QW'(QUEUE_DEPTH), queue_count[0] == QW'(QUEUE_DEPTH)}) == '0);
+
+endmodule
