@@ -1,0 +1,51 @@
+# Floorplan: die and core, rows, pad ring, SRAM strips and keep-outs
+
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+read_verilog $::env(PNR_NETLIST)
+link_design $design
+read_constraints
+check_endpoints
+set_dont_use $dont_use
+source $platform/setRC.tcl
+
+# Die and core
+# The core is square and its corner sits on a multiple of both the site width (0.48) and the
+# horizontal track pitch (0.42), so that cell pins fall on the routing tracks.
+set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $row_site] ne "NULL"} {
+    set site [$lib findSite $row_site]
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {floor($core_size / $site_width) * $site_width}]
+set core_height [expr {floor($core_size / $row_height) * $row_height}]
+set pad_offset [expr {$sealring_space + $bondpad_depth}]
+set pad_depth [ord::dbu_to_microns [[[ord::get_db] findMaster sg13g2_IOPadIn] getHeight]]
+set grid_step 3.36
+set margin [expr {ceil(($pad_offset + $pad_depth + $core_to_pads) / $grid_step) * $grid_step}]
+set die_size [expr {ceil(2 * $margin + max($core_width, $core_height))}]
+initialize_floorplan -site $row_site \
+  -die_area [list 0 0 $die_size $die_size] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+make_tracks
+set_routing_layers -signal $signal_layers
+
+source $flow_dir/pads.tcl
+source $flow_dir/macros.tcl
+
+# Keep-outs
+# The kit has no tap or end cap cells, so the rows are only cut around the SRAMs.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach passage $passages {
+  create_blockage -region $passage -max_density $passage_density
+}
+
+puts "die $die_size um, core $core_width x $core_height um at $margin um"
+report_design_area
+write_db $out_dir/1_floorplan.odb

@@ -1,0 +1,64 @@
+# Layout settings of morioka_irt, by stage
+
+# floorplan
+set core_size 1830
+set core_to_pads 70
+set bondpad_depth 70
+set sealring_space 70
+set row_site CoreSite
+set macro_halo 10
+set channel_height 100
+set passage_min 100
+set passage_density 50
+
+# pad order, west and east from south to north, north and south from west to east
+set pads_west {
+  port2_txd[1] port2_txd[0] port2_tx_en port2_rx_er port2_crs_dv port2_rxd[1] port2_rxd[0]
+  @iovss @vss @vdd @iovdd
+  port1_rxd[0] port1_rxd[1] port1_crs_dv port1_rx_er port1_tx_en port1_txd[0] port1_txd[1]
+}
+set pads_east {
+  port4_txd[1] port4_txd[0] port4_tx_en port4_rx_er port4_crs_dv port4_rxd[1] port4_rxd[0]
+  @iovss @vss @vdd @iovdd
+  port3_rxd[0] port3_rxd[1] port3_crs_dv port3_rx_er port3_tx_en port3_txd[0] port3_txd[1]
+}
+set pads_north {
+  test_mode scan_en @vdd @vss ring_in ring_frame ring_out @iovdd clk_core @iovss
+  clk_ring clk_rmii rst_n @vss @vdd cycle_start_in sync_out
+}
+set pads_south {
+  scan_in[0] scan_out[0] scan_in[2] scan_out[2] scan_in[4] scan_out[4] scan_in[6] scan_out[6]
+  @iovdd @vdd @vss @iovss
+  scan_in[1] scan_out[1] scan_in[3] scan_out[3] scan_in[5] scan_out[5] scan_in[7] scan_out[7]
+}
+
+# power grid
+set ring_width 20
+set ring_spacing 5
+set ring_offset 5
+set strap_width 6
+set strap_pitch 60
+set rail_width 0.44
+set sram_strap_width 2
+set sram_strap_pitch 20
+
+# timing: every mode is timed, and results are reported for the first
+set modes {func bist capture shift}
+
+# placement
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set place_density 0.62
+set utilization_max 56
+
+# scan
+set scan_groups 4
+set chains_per_group 2
+set lockup_cell sg13g2_dllrq_1
+set group_gate_cell sg13g2_lgcp_1
+set scan_cells {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}

@@ -1,0 +1,113 @@
+# Libraries, settings and checks shared by the layout stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  set core_size $::env(CORE_SIZE)
+}
+
+set design morioka_irt
+set out_dir $::env(PNR_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set lefs [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_io/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+  lappend lefs $kit/sg13g2_sram/lef/$master.lef
+}
+
+# slow corner
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+# Repair never picks pads, clock gates, the bus holder or the second-size reset flop.
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Each mode has its own constraints and a scene at the slow corner. A constraint must match every
+# object that it names, and no endpoint may be left untimed by all modes.
+set constraints_dir constraints
+if {[info exists ::env(PNR_CONSTRAINTS)] && $::env(PNR_CONSTRAINTS) ne ""} {
+  set constraints_dir $::env(PNR_CONSTRAINTS)
+}
+
+proc read_constraints {} {
+  global modes constraints_dir slow_libs
+  foreach mode $modes {
+    tee -variable messages [list read_sdc -mode $mode $constraints_dir/$mode.sdc]
+    set misses [regexp -all -inline -line {^.*STA-\d+\].*(?:not found|does nothing|nothing is named).*$} $messages]
+    if {[llength $misses] > 0} {
+      error "$mode constraints name objects that do not exist:\n[join $misses \n]"
+    }
+  }
+  foreach mode $modes {
+    define_scene $mode -mode $mode -liberty $slow_libs
+  }
+  set_scene [lindex $modes 0]
+}
+
+proc check_endpoints {} {
+  global modes
+  set untimed {}
+  foreach mode $modes {
+    set_mode $mode
+    tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints}
+    set pins [dict create]
+    foreach line [regexp -all -inline -line {^  \S+$} $report] {
+      dict set pins [string trim $line] 1
+    }
+    if {$mode eq [lindex $modes 0]} {
+      set untimed [dict keys $pins]
+    } else {
+      set kept {}
+      foreach pin $untimed {
+        if {[dict exists $pins $pin]} {
+          lappend kept $pin
+        }
+      }
+      set untimed $kept
+    }
+  }
+  set_scene [lindex $modes 0]
+  if {[llength $untimed] > 0} {
+    error "[llength $untimed] endpoints are timed in no mode:\n[join $untimed \n]"
+  }
+}
+
+# Every supply pin of every cell must sit on a supply net.
+proc check_supplies {} {
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open_pins
+      }
+    }
+  }
+  if {$open_pins > 0} {
+    error "$open_pins supply pins are not connected"
+  }
+}
+
+proc load_stage {odb} {
+  global dont_use platform
+  read_db $odb
+  read_constraints
+  set_dont_use $dont_use
+  source $platform/setRC.tcl
+}

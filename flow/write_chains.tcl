@@ -1,0 +1,67 @@
+# Chain description for the tester, read back from the placed database
+#
+# One line per chain (index, shift group, length in flops, scan-in and scan-out pads), then one
+# line per cell from scan-in to scan-out. Bit 0 is the flop next to the scan-in pad, and lockup
+# latches are listed where they sit but take no shift cycle. A cell whose data arrives inverted,
+# through an odd number of inverters that repair put in, is marked "inverted".
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+read_db $::env(PNR_DIR)/4_place.odb
+set block [ord::get_db_block]
+set masters [scan_masters]
+
+set out [open $::env(PNR_DIR)/morioka_irt.chains w]
+puts $out "# chain group length scan_in scan_out"
+set total 0
+for {set chain 0} {$chain < $scan_groups * $chains_per_group} {incr chain} {
+  set cells [lrange [walk_chain $block $chain] 0 end-1]
+  set groups {}
+  set flops {}
+  foreach entry $cells {
+    set cell [lindex $entry 0]
+    if {[[$cell getMaster] getName] in $masters} {
+      lappend flops $cell
+      set group [gate_group [group_gate $cell]]
+      if {$group ni $groups} {
+        lappend groups $group
+      }
+    }
+  }
+  if {[llength $groups] != 1} {
+    error "chain $chain spans groups $groups"
+  }
+  set scan_in [[pad_pin_of_port $block "scan_in\[$chain\]" p2c] getInst]
+  set scan_out [[pad_pin_of_port $block "scan_out\[$chain\]" c2p] getInst]
+  puts $out "chain $chain $groups [llength $flops] scan_in\[$chain\] scan_out\[$chain\]"
+  set bit 0
+  set parity 0
+  foreach entry [walk_chain $block $chain] {
+    lassign $entry cell inversions
+    set name [string map {\\ {}} [$cell getName]]
+    set parity [expr {($parity + $inversions) % 2}]
+    set mark [expr {$parity ? " inverted" : ""}]
+    if {[[$cell getMaster] getName] in $masters} {
+      puts $out "  $bit $name$mark"
+      incr bit
+    } elseif {$cell eq $scan_out} {
+      puts $out "  out $name$mark"
+    } else {
+      puts $out "  lockup $name$mark"
+    }
+  }
+  puts "chain $chain: group $groups, [llength $flops] flops, pads [$scan_in getName] and [$scan_out getName]"
+  incr total [llength $flops]
+}
+close $out
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $masters} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != $total} {
+  error "[expr {$scan_flops - $total}] scan flops are on no chain"
+}
+puts "$total scan flops on [expr {$scan_groups * $chains_per_group}] chains"
