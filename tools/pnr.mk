@@ -1,0 +1,70 @@
+# Place and route (laypnr) from the netlist to the placed chip, included by the Makefile.
+# Each stage saves a database in $(PNR_DIR) and runs again only when the content of one of its
+# inputs changes: its .sum file, a digest of those inputs, is rewritten only then.
+
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/morioka_irt.v
+PNR_CONSTRAINTS ?= constraints
+CORE_SIZE ?=
+PNR_THREADS := 4
+PNR := laypnr -threads $(PNR_THREADS) -no_init -exit
+export PNR_DIR PNR_NETLIST PNR_CONSTRAINTS CORE_SIZE
+
+PLACED_DB := $(PNR_DIR)/4_place.odb
+PLACED_DEF := $(PNR_DIR)/morioka_irt.placed.def
+PLACED_NETLIST := $(PNR_DIR)/morioka_irt.placed.v
+PLACED_CHAINS := $(PNR_DIR)/morioka_irt.chains
+PLACED_PICTURE := $(PNR_DIR)/morioka_irt.placed.png
+
+PNR_COMMON := flow/setup.tcl flow/settings.tcl $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
+PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
+PNR_INPUTS_2_scan := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/scan.tcl flow/scan_swap.tcl
+PNR_INPUTS_3_power := $(PNR_COMMON) $(PNR_DIR)/2_scan.odb flow/power.tcl
+PNR_INPUTS_4_place := $(PNR_COMMON) $(PNR_DIR)/3_power.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl
+PNR_INPUTS_5_chains := flow/settings.tcl flow/scan.tcl flow/write_chains.tcl $(PLACED_DB)
+
+.PHONY: floorplan scan-swap power-grid place chains placed-picture pnr-force
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan-swap: $(PNR_DIR)/2_scan.odb
+power-grid: $(PNR_DIR)/3_power.odb
+place: $(PLACED_DB) $(PLACED_CHAINS)
+chains: $(PLACED_CHAINS)
+placed-picture: $(PLACED_PICTURE)
+
+$(PNR_DIR)/%.sum: pnr-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(PNR_INPUTS_$*); echo "$(PNR) $(CORE_SIZE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+pnr-force:
+
+# a digest reads the stage before it, so that stage comes first
+$(PNR_DIR)/1_floorplan.sum: $(PNR_NETLIST)
+$(PNR_DIR)/2_scan.sum: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_power.sum: $(PNR_DIR)/2_scan.odb
+$(PNR_DIR)/4_place.sum: $(PNR_DIR)/3_power.odb
+$(PNR_DIR)/5_chains.sum: $(PLACED_DB)
+
+# one stage: script, database, log
+define pnr_stage
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
+	$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+		|| { grep -v '^read ' $(PNR_DIR)/$(1).log | tail -30; exit 1; }
+endef
+$(eval $(call pnr_stage,1_floorplan,floorplan))
+$(eval $(call pnr_stage,2_scan,scan_swap))
+$(eval $(call pnr_stage,3_power,power))
+$(eval $(call pnr_stage,4_place,place))
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+$(PLACED_CHAINS): $(PNR_DIR)/5_chains.sum
+	$(PNR) flow/write_chains.tcl > $(PNR_DIR)/5_chains.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/5_chains.log; exit 1; }
+	@grep -h "scan flops on" $(PNR_DIR)/5_chains.log
+
+# laypnr draws no pictures: openroad reads the DEF and saves one
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
