@@ -110,7 +110,7 @@ module port #(
   logic [31:0] tx_stamp;
   logic        staged_sync;
   logic [31:0] staged_rx_stamp;
-  logic        word_load;
+  logic        queue_valid;
   logic [1:0]  word_index;
   logic [63:0] queue_word;
   logic [63:0] residence_word;
@@ -158,9 +158,10 @@ module port #(
     .crc    (rx_crc)
   );
 
-  // Bytes arrive every 80 ns and the core takes each one within about four
-  // core cycles (30 ns) of its write, so one entry is in use and a second can
-  // be in the crossing; four entries keep the full flag from ever rising.
+  // Bytes arrive every 80 ns and the core takes each one about four core
+  // cycles (30 ns) after its write, so at most one entry is in use and a
+  // second can be in the crossing. Four entries keep the full flag from ever
+  // rising, because the core side never waits.
   port_fifo #(.WIDTH(11), .DEPTH(4)) u_rx_fifo (
     .write_clk    (clk_rmii),
     .write_rst_n  (rst_rmii_n),
@@ -256,7 +257,7 @@ module port #(
     .start           (tx_capture),
     .staged_sync     (staged_sync),
     .staged_rx_stamp (staged_rx_stamp),
-    .word_load       (word_load),
+    .queue_valid     (queue_valid),
     .word_index      (word_index),
     .queue_word      (queue_word),
     .residence_word  (residence_word),
@@ -270,19 +271,21 @@ module port #(
     .clear      (port_core_reset),
     .start      (tx_capture),
     .sync       (staged_sync),
-    .time_low   (time_ns[31:0]),
+    .tx_stamp   (tx_stamp),
     .rx_stamp   (staged_rx_stamp),
-    .word_load  (word_load),
+    .word_valid (queue_valid),
     .word_index (word_index),
     .word_in    (queue_word),
     .word_out   (residence_word)
   );
 
-  // The core writes a word in eight cycles and the wire takes 640 ns for it,
-  // so the FIFO only has to take the staged word whole at the window start and
-  // cover the pointer crossing (under one byte time). Eight entries do both;
-  // the four-word queue in front of it is the real reserve.
-  port_fifo #(.WIDTH(11), .DEPTH(8)) u_tx_fifo (
+  // The wire takes a byte every 80 ns, and the core refills a freed entry
+  // about four core cycles (30 ns) after the read, through the pointer
+  // crossing, so two entries would keep the wire fed. Four give the crossing a
+  // spare. At the window start only the first byte must go in at once, and
+  // the rest have the 640 ns of preamble, so the depth doesn't hold the start
+  // back. The reserve against the engine is the word queue.
+  port_fifo #(.WIDTH(11), .DEPTH(4)) u_tx_fifo (
     .write_clk    (clk_core),
     .write_rst_n  (rst_core_n),
     .write_clear  (port_core_reset),

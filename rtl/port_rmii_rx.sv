@@ -150,21 +150,11 @@ module port_rmii_rx (
     end
   end
 
-  // push to the receive FIFO
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable <= 1'b0;
-      write_byte <= '0;
-      write_start <= 1'b0;
-      write_end <= 1'b0;
-      write_bad <= 1'b0;
-    end else begin
-      write_enable <= boundary && held_valid;
-      write_byte <= held_byte;
-      write_start <= held_start;
-      write_end <= frame_end;
-      write_bad <= frame_end && (error || crc != RESIDUE);
-    end
-  end
+  // push to the receive FIFO at the boundary after each byte
+  assign write_enable = boundary && held_valid;
+  assign write_byte = held_byte;
+  assign write_start = held_start;
+  assign write_end = frame_end;
+  assign write_bad = frame_end && (error || crc != RESIDUE);
 
 endmodule

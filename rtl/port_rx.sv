@@ -39,11 +39,6 @@ module port_rx (
   localparam logic [10:0] LIMIT = 11'd1536;
   localparam logic [15:0] VLAN_TYPE = 16'h8100;
 
-  logic        entry_valid;
-  logic [7:0]  entry_byte;
-  logic        entry_start;
-  logic        entry_end;
-  logic        entry_bad;
   logic        active;
   logic        take;
   logic [10:0] index;
@@ -54,8 +49,6 @@ module port_rx (
   logic        leave;
   logic [10:0] data_index;
   logic        place;
-  logic [63:0] word;
-  logic [63:0] word_next;
   logic [3:0]  word_count;
   logic [3:0]  word_count_next;
   logic        last;
@@ -69,32 +62,14 @@ module port_rx (
   logic        id_high;
   logic        id_low;
 
-  // FIFO read, one entry per cycle
+  // every entry is taken in the cycle it shows at the FIFO head
   assign read_enable = !read_empty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= 1'b0;
-      entry_byte <= '0;
-      entry_start <= 1'b0;
-      entry_end <= 1'b0;
-      entry_bad <= 1'b0;
-    end else if (clear) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= !read_empty;
-      entry_byte <= read_byte;
-      entry_start <= read_start;
-      entry_end <= read_end;
-      entry_bad <= read_bad;
-    end
-  end
-
   // frame bytes and their position
-  assign take = entry_valid && port_ready && (entry_start || active);
-  assign position = entry_start ? '0 : index;
+  assign take = !read_empty && port_ready && (read_start || active);
+  assign position = read_start ? '0 : index;
   assign index_next = &position ? position : position + 1'b1;
-  assign stamp_capture = take && entry_start;
+  assign stamp_capture = take && read_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,14 +78,14 @@ module port_rx (
     end else if (clear || !port_ready) begin
       active <= 1'b0;
     end else if (take) begin
-      active <= !entry_end;
+      active <= !read_end;
       index <= index_next;
     end
   end
 
   // header parse, the tag moves the fields by four bytes
-  assign header_done_now = header_done && !entry_start;
-  assign header_fire = take && !header_done_now && (entry_end || (position == 11'd15 && !rx_vlan) || (position == 11'd19 && rx_vlan));
+  assign header_done_now = header_done && !read_start;
+  assign header_fire = take && !header_done_now && (read_end || (position == 11'd15 && !rx_vlan) || (position == 11'd19 && rx_vlan));
   assign type_high = position == 11'd12 || (position == 11'd16 && rx_vlan);
   assign type_low = position == 11'd13 || (position == 11'd17 && rx_vlan);
   assign id_high = position == 11'd14 || (position == 11'd18 && rx_vlan);
@@ -126,31 +101,31 @@ module port_rx (
       header_done <= 1'b0;
     end else if (take) begin
       header_done <= header_done_now || header_fire;
-      if (entry_start) begin
+      if (read_start) begin
         rx_ethertype <= '0;
         rx_frame_id <= '0;
         rx_vlan <= 1'b0;
       end
       if (type_high) begin
-        rx_ethertype[15:8] <= entry_byte;
+        rx_ethertype[15:8] <= read_byte;
       end
       if (type_low) begin
-        rx_ethertype[7:0] <= entry_byte;
+        rx_ethertype[7:0] <= read_byte;
       end
       if (position == 11'd13) begin
-        rx_vlan <= {rx_ethertype[15:8], entry_byte} == VLAN_TYPE;
+        rx_vlan <= {rx_ethertype[15:8], read_byte} == VLAN_TYPE;
       end
       if (id_high) begin
-        rx_frame_id[15:8] <= entry_byte;
+        rx_frame_id[15:8] <= read_byte;
       end
       if (id_low) begin
-        rx_frame_id[7:0] <= entry_byte;
+        rx_frame_id[7:0] <= read_byte;
       end
     end
   end
 
   // FCS delay line
-  assign leave = take && !entry_start && delay_count[2];
+  assign leave = take && !read_start && delay_count[2];
   assign data_index = position - 11'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,11 +135,11 @@ module port_rx (
       end
       delay_count <= '0;
     end else if (take) begin
-      delay[0] <= entry_byte;
+      delay[0] <= read_byte;
       delay[1] <= delay[0];
       delay[2] <= delay[1];
       delay[3] <= delay[2];
-      if (entry_start) begin
+      if (read_start) begin
         delay_count <= 3'd1;
       end else if (!delay_count[2]) begin
         delay_count <= delay_count + 1'b1;
@@ -172,43 +147,40 @@ module port_rx (
     end
   end
 
-  // word assembly
+  // Word assembly. The word register is the output word: the engine takes it
+  // in the cycle after the pulse is set, and the next byte comes at least
+  // eight cycles later, when it starts a new word with the rest cleared.
   assign place = leave && data_index < LIMIT;
-  assign last = take && entry_end;
-  assign bad = entry_bad || position < MINIMUM_LAST || position >= LIMIT;
-
-  always_comb begin
-    word_next = word;
-    word_count_next = word_count;
-    if (place) begin
-      word_next[8 * (7 - word_count[2:0]) +: 8] = delay[3];
-      word_count_next = word_count + 1'b1;
-    end
-  end
+  assign last = take && read_end;
+  assign bad = read_bad || position < MINIMUM_LAST || position >= LIMIT;
+  assign word_count_next = word_count + {3'd0, place};
 
   // the word with byte 1,535 is held for the flags at the frame's end
   assign emit = last || (place && word_count_next[3] && data_index != LIMIT - 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word <= '0;
+      rx_word <= '0;
       word_count <= '0;
-    end else if (clear || stamp_capture || emit) begin
-      word <= '0;
+    end else if (clear || stamp_capture) begin
+      rx_word <= '0;
       word_count <= '0;
     end else begin
-      word <= word_next;
-      word_count <= word_count_next;
+      if (place && word_count == 4'd0) begin
+        rx_word <= {delay[3], 56'd0};
+      end else if (place) begin
+        rx_word[8 * (7 - word_count[2:0]) +: 8] <= delay[3];
+      end
+      word_count <= emit ? 4'd0 : word_count_next;
     end
   end
 
-  // outputs to the engine and the statistics
+  // pulses and flags to the engine and the statistics
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_start <= 1'b0;
       rx_header_valid <= 1'b0;
       rx_word_valid <= 1'b0;
-      rx_word <= '0;
       rx_word_bytes <= '0;
       rx_word_last <= 1'b0;
       rx_word_bad <= 1'b0;
@@ -221,7 +193,6 @@ module port_rx (
       stat_rx_frame <= last && !clear;
       stat_rx_error <= last && bad && !clear;
       if (emit) begin
-        rx_word <= word_next;
         // a frame of four bytes or fewer still ends with one word
         rx_word_bytes <= word_count_next == 4'd0 ? 4'd1 : word_count_next;
         rx_word_last <= last;

@@ -1,8 +1,9 @@
 // Core side of the transmit path: staging register, word queue and byte writer.
 // The engine loads a frame's first word into the staging register and later
-// words into a four-word queue. The staged word enters the transmit FIFO when
+// words into a three-word queue. The staged word enters the transmit FIFO when
 // the transmitter is idle and its window is open on the port, or at once for
-// a non-IRT word, and the byte writer then drains the queue one byte a cycle.
+// a non-IRT word. The byte writer then reads each word in place, the staged
+// one first and then the queue head, one byte a cycle while the FIFO has room.
 // An abort drops the staged word and the queue, and a frame in progress is
 // closed with one more entry flagged end and bad, so the wire sees a bad FCS.
 module port_tx #(
@@ -48,7 +49,7 @@ module port_tx #(
   output logic                       start,
   output logic                       staged_sync,
   output logic [31:0]                staged_rx_stamp,
-  output logic                       word_load,
+  output logic                       queue_valid,
   output logic [1:0]                 word_index,
   output logic [63:0]                queue_word,
   input  logic [63:0]                residence_word,
@@ -70,28 +71,34 @@ module port_tx #(
   logic             staged_anytime;
 
   // word queue
-  logic [63:0]      queue_words [4];
-  logic [3:0]       queue_bytes [4];
-  logic             queue_last [4];
-  logic             queue_bad [4];
+  logic [63:0]      queue_words [3];
+  logic [3:0]       queue_bytes [3];
+  logic             queue_last [3];
+  logic             queue_bad [3];
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
-  logic [2:0]       queue_count;
+  logic [1:0]       queue_count;
+  logic             queue_pop;
+  logic [3:0]       head_bytes;
+  logic             head_last;
+  logic             head_bad;
 
   // byte writer
-  logic [63:0]      shift_word;
-  logic [3:0]       shift_count;
-  logic             shift_last;
-  logic             shift_bad;
   logic             sending;
+  logic             from_stage;
+  logic [2:0]       byte_index;
   logic             abort_pending;
+  logic [63:0]      word;
+  logic [3:0]       word_bytes;
+  logic             word_last;
+  logic             word_bad;
+  logic             word_ready;
+  logic             byte_last;
+  logic             byte_write;
 
   logic             abort;
   logic             idle;
   logic             move;
-  logic             move_end;
-  logic             shift_write;
-  logic             shift_end;
   logic             abort_write;
   logic             measure;
   logic             measuring;
@@ -100,37 +107,74 @@ module port_tx #(
   assign abort = tx_abort || engine_reset;
   assign idle = !sending && !abort_pending && write_empty && !busy;
   assign move = staged_valid && idle && (staged_anytime || (window_open && open_window == staged_window)) && !abort && !clear;
-  assign move_end = staged_last && staged_bytes == 4'd1;
-  assign shift_write = shift_count != 4'd0 && !write_full && !abort;
-  assign shift_end = shift_last && shift_count == 4'd1;
-  assign abort_write = abort_pending && !write_full;
-  assign word_load = sending && shift_count == 4'd0 && queue_count != 3'd0 && !abort;
 
   assign start = move;
   assign stage_free = !staged_valid && !sending && !abort_pending;
-  assign tx_space = queue_count <= 3'd2;
-  assign queue_word = queue_words[queue_head];
+  assign tx_space = queue_count <= 2'd1;
+  assign queue_valid = queue_count != 2'd0;
+
+  // queue head, entry 2 also for the pointer value 3 that never occurs
+  always_comb begin
+    case (queue_head)
+      2'd0: begin
+        queue_word = queue_words[0];
+        head_bytes = queue_bytes[0];
+        head_last = queue_last[0];
+        head_bad = queue_bad[0];
+      end
+      2'd1: begin
+        queue_word = queue_words[1];
+        head_bytes = queue_bytes[1];
+        head_last = queue_last[1];
+        head_bad = queue_bad[1];
+      end
+      default: begin
+        queue_word = queue_words[2];
+        head_bytes = queue_bytes[2];
+        head_last = queue_last[2];
+        head_bad = queue_bad[2];
+      end
+    endcase
+  end
+
+  // current word: the staged one, then the queue head with the residence added
+  always_comb begin
+    if (from_stage) begin
+      word = staged_word;
+      word_bytes = staged_bytes;
+      word_last = staged_last;
+      word_bad = staged_bad;
+      word_ready = 1'b1;
+    end else begin
+      word = residence_word;
+      word_bytes = head_bytes;
+      word_last = head_last;
+      word_bad = head_bad;
+      word_ready = queue_valid;
+    end
+  end
+
+  // The move writes byte 0 of the staged word in the window's first cycle.
+  assign byte_write = (move || (sending && word_ready && !write_full)) && !abort;
+  assign byte_last = {1'b0, byte_index} == word_bytes - 1'b1;
+  assign abort_write = abort_pending && !write_full;
+  assign queue_pop = byte_write && byte_last && !from_stage;
 
   // FIFO entry
   always_comb begin
-    write_enable = move || shift_write || abort_write;
-    write_byte = shift_word[63:56];
-    write_start = 1'b0;
-    write_end = shift_end;
-    write_bad = shift_end && shift_bad;
-    if (move) begin
-      write_byte = staged_word[63:56];
-      write_start = 1'b1;
-      write_end = move_end;
-      write_bad = move_end && staged_bad;
-    end else if (abort_write) begin
+    write_enable = byte_write || abort_write;
+    write_byte = word[8 * (7 - byte_index) +: 8];
+    write_start = move;
+    write_end = byte_last && word_last;
+    write_bad = byte_last && word_last && word_bad;
+    if (abort_write) begin
       write_byte = '0;
       write_end = 1'b1;
       write_bad = 1'b1;
     end
   end
 
-  // staging register
+  // staging register, read in place until the frame's last byte is written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -162,7 +206,7 @@ module port_tx #(
   // word queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         queue_words[i] <= '0;
         queue_bytes[i] <= '0;
         queue_last[i] <= 1'b0;
@@ -187,66 +231,57 @@ module port_tx #(
       queue_count <= '0;
     end else begin
       if (tx_write) begin
-        queue_tail <= queue_tail + 1'b1;
+        queue_tail <= queue_tail == 2'd2 ? 2'd0 : queue_tail + 1'b1;
       end
-      if (word_load) begin
-        queue_head <= queue_head + 1'b1;
+      if (queue_pop) begin
+        queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 1'b1;
       end
-      queue_count <= queue_count + {2'b00, tx_write} - {2'b00, word_load};
+      queue_count <= queue_count + {1'b0, tx_write} - {1'b0, queue_pop};
     end
   end
 
   // byte writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_word <= '0;
-      shift_count <= '0;
-      shift_last <= 1'b0;
-      shift_bad <= 1'b0;
       sending <= 1'b0;
-      abort_pending <= 1'b0;
+      from_stage <= 1'b1;
+      byte_index <= '0;
       word_index <= '0;
-    end else if (clear) begin
-      shift_count <= '0;
+    end else if (clear || abort) begin
       sending <= 1'b0;
-      abort_pending <= 1'b0;
+      from_stage <= 1'b1;
+      byte_index <= '0;
     end else begin
-      if (abort) begin
-        shift_count <= '0;
-      end else if (move) begin
-        shift_word <= {staged_word[55:0], 8'd0};
-        shift_count <= staged_bytes - 1'b1;
-        shift_last <= staged_last;
-        shift_bad <= staged_bad;
-      end else if (word_load) begin
-        shift_word <= residence_word;
-        shift_count <= queue_bytes[queue_head];
-        shift_last <= queue_last[queue_head];
-        shift_bad <= queue_bad[queue_head];
-      end else if (shift_write) begin
-        shift_word <= {shift_word[55:0], 8'd0};
-        shift_count <= shift_count - 1'b1;
-      end
-
-      if (abort) begin
-        sending <= 1'b0;
-      end else if (move) begin
-        sending <= !move_end;
-      end else if (shift_write && shift_end) begin
-        sending <= 1'b0;
-      end
-
-      if (abort && sending) begin
-        abort_pending <= 1'b1;
-      end else if (abort_write) begin
-        abort_pending <= 1'b0;
-      end
-
       if (move) begin
-        word_index <= 2'd1;
-      end else if (word_load && word_index != 2'd3) begin
-        word_index <= word_index + 1'b1;
+        sending <= 1'b1;
+        word_index <= '0;
       end
+      if (byte_write) begin
+        byte_index <= byte_last ? 3'd0 : byte_index + 1'b1;
+        if (byte_last && word_last) begin
+          sending <= 1'b0;
+          from_stage <= 1'b1;
+        end else if (byte_last) begin
+          from_stage <= 1'b0;
+          if (move) begin
+            word_index <= 2'd1;
+          end else if (word_index != 2'd3) begin
+            word_index <= word_index + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+    end else if (clear) begin
+      abort_pending <= 1'b0;
+    end else if (abort && sending) begin
+      abort_pending <= 1'b1;
+    end else if (abort_write) begin
+      abort_pending <= 1'b0;
     end
   end
 
@@ -258,7 +293,7 @@ module port_tx #(
       tx_done <= 1'b0;
     end else begin
       tx_started <= move;
-      tx_done <= (move && move_end) || (shift_write && shift_end && !clear);
+      tx_done <= byte_write && byte_last && word_last && !clear;
       if (move) begin
         tx_start_thread <= staged_thread;
       end
@@ -292,6 +327,6 @@ module port_tx #(
 
   // the engine stages only into a free register and never overfills the queue
   assert property (@(posedge clk) disable iff (!rst_n || clear) !(tx_stage && !stage_free));
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(tx_write && queue_count == 3'd4));
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !(tx_write && queue_count == 2'd3));
 
 endmodule

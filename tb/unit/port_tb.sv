@@ -275,26 +275,32 @@ module port_tb;
   endtask
 
   // Sends preamble, SFD and the given bytes (FCS included). error_dibit marks
-  // one data dibit with rx_er, toggle_tail drops crs_dv on the odd dibits of
-  // the last two bytes as a PHY does when the carrier ends first, and
-  // ready_at_sfd raises port_ready in the core cycle before the SFD is sampled.
-  bit ready_at_sfd = 1'b0;
+  // one data dibit with rx_er, and toggle_tail drops crs_dv on the odd dibits
+  // of the last two bytes as a PHY does when the carrier ends first. With
+  // ready_at_sfd, port_ready rises at the first core edge ready_delay ns
+  // after the SFD dibit is driven; it is sampled 16 ns after that.
+  bit   ready_at_sfd = 1'b0;
+  real  ready_delay = 8.5;
+  event sfd_driven;
+
+  initial begin
+    forever begin
+      @(sfd_driven);
+      if (ready_at_sfd) begin
+        ready_at_sfd = 1'b0;
+        #(ready_delay);
+        @(posedge clk_core);
+        port_ready <= 1'b1;
+      end
+    end
+  end
 
   task automatic rmii_frame(input logic [7:0] data[$], input int error_dibit, input bit toggle_tail);
     for (int i = 0; i < 31; i++) begin
       rmii_dibit(2'b01, 1'b1, 1'b0);
     end
     rmii_dibit(2'b11, 1'b1, 1'b0);
-    if (ready_at_sfd) begin
-      fork
-        begin
-          #8.5;
-          @(posedge clk_core);
-          port_ready <= 1'b1;
-        end
-      join_none
-      ready_at_sfd = 1'b0;
-    end
+    -> sfd_driven;
     foreach (data[i]) begin
       for (int d = 0; d < 4; d++) begin
         rmii_dibit(data[i][2 * d +: 2], !(toggle_tail && i >= data.size() - 2 && d[0]), 4 * i + d == error_dibit);
@@ -394,6 +400,8 @@ module port_tb;
   int          wire_fcs_state = 0;
   bit          wire_preamble_ok = 1'b0;
   int          wire_gap = 1000;
+  realtime     wire_end_time = 0;
+  realtime     wire_end_previous = 0;
   bit          wire_seen = 1'b0;
   bit          wire_cut_allowed = 1'b0;
 
@@ -436,6 +444,8 @@ module port_tb;
           wire_fcs_state = fcs == expected ? 0 : (fcs == ~expected ? 1 : 2);
         end
         wire_bytes = payload;
+        wire_end_previous = wire_end_time;
+        wire_end_time = $realtime;
         wire_frames++;
         wire_dibits.delete();
       end
@@ -451,6 +461,7 @@ module port_tb;
   int          latency_last = 0;
   int          since_strobe = 0;
   int          started_after_strobe = 0;
+  realtime     started_time = 0;
   logic [31:0] started_stamp;
   logic [TW-1:0] started_thread;
 
@@ -459,6 +470,7 @@ module port_tb;
     if (tx_started) begin
       started_events++;
       started_after_strobe = since_strobe;
+      started_time = $realtime;
       started_stamp = stat_tx_stamp;
       started_thread = tx_start_thread;
       check(stat_tx_frame, "tx frame statistic with tx_started");
@@ -611,46 +623,58 @@ module port_tb;
   logic [31:0] field;
   bit         behind_tag;
 
-  initial begin
-    // reset
-    #30;
-    @(posedge clk_core);
-    rst_core_n = 1'b1;
-    @(posedge clk_rmii);
-    rst_rmii_n = 1'b1;
-    core_wait(10);
-
-    time_base_test();
-    check(stage_free && tx_space && !tx_en, "idle after reset");
-
-    // frames while not ready are ignored
+  // frames while not ready are ignored
+  task automatic receive_not_ready();
     starts_before = rx_starts;
     make_frame(frame_a, 64, 16'h8892, 16'h1234, 1'b0);
     append_fcs(frame_a, 1'b0);
     rmii_frame(frame_a, -1, 1'b0);
     core_wait(20);
     check(rx_starts == starts_before, "no frame taken while not ready");
+  endtask
 
-    // ready in the first core cycle before the SFD is sampled
+  // ready in the core cycle before the SFD is sampled
+  task automatic receive_ready_at_sfd();
     ready_at_sfd = 1'b1;
     receive_case("ready at the SFD", 64, 1'b0, 1'b0, -1, 1'b0, 1'b0);
+  endtask
 
-    // good frames
+  // ready 70 ns after the SFD is sampled is in mid-frame
+  task automatic receive_ready_after_sfd();
+    port_ready = 1'b0;
+    core_wait(10);
+    starts_before = rx_starts;
+    ready_at_sfd = 1'b1;
+    ready_delay = 86.0;
+    make_frame(frame_a, 64, 16'h8892, 16'h1235, 1'b0);
+    append_fcs(frame_a, 1'b0);
+    rmii_frame(frame_a, -1, 1'b0);
+    ready_delay = 8.5;
+    core_wait(20);
+    check(port_ready && rx_starts == starts_before, "frame whose SFD came before ready is skipped");
+  endtask
+
+  // good frames
+  task automatic receive_good_frames();
     receive_case("minimum frame", 60, 1'b0, 1'b0, -1, 1'b0, 1'b0);
     receive_case("odd length", 123, 1'b0, 1'b0, -1, 1'b0, 1'b0);
     receive_case("VLAN frame", 77, 1'b1, 1'b0, -1, 1'b0, 1'b0);
     receive_case("crs_dv toggling at the end", 64, 1'b0, 1'b0, -1, 1'b1, 1'b0);
     receive_case("largest good frame", 1532, 1'b0, 1'b0, -1, 1'b0, 1'b0);
+  endtask
 
-    // bad frames
+  // bad frames
+  task automatic receive_bad_frames();
     receive_case("FCS error", 80, 1'b0, 1'b1, -1, 1'b0, 1'b1);
     receive_case("rx_er", 80, 1'b0, 1'b0, 150, 1'b0, 1'b1);
     receive_case("runt", 59, 1'b0, 1'b0, -1, 1'b0, 1'b1);
     receive_case("short runt", 18, 1'b0, 1'b0, -1, 1'b0, 1'b1);
     receive_case("one byte over", 1533, 1'b0, 1'b0, -1, 1'b0, 1'b1);
     receive_case("giant", 1600, 1'b0, 1'b0, -1, 1'b0, 1'b1);
+  endtask
 
-    // a port that becomes ready in mid-frame waits for the next frame
+  // a port that becomes ready in mid-frame waits for the next frame
+  task automatic receive_ready_mid_frame();
     port_ready = 1'b0;
     core_wait(10);
     starts_before = rx_starts;
@@ -666,8 +690,10 @@ module port_tb;
     core_wait(20);
     check(rx_starts == starts_before, "frame in progress at ready is skipped");
     receive_case("first frame after ready in mid-frame", 64, 1'b0, 1'b0, -1, 1'b0, 1'b0);
+  endtask
 
-    // readiness lost in mid-frame drops the rest of the frame
+  // readiness lost in mid-frame drops the rest of the frame
+  task automatic receive_ready_lost();
     starts_before = rx_starts;
     frames_before = rx_ends;
     make_frame(frame_a, 300, 16'h8892, 16'h0043, 1'b0);
@@ -684,8 +710,10 @@ module port_tb;
     core_wait(20);
     check(rx_starts == starts_before + 1 && rx_ends == frames_before, "frame cut by readiness has no last word");
     receive_case("frame after readiness returns", 64, 1'b0, 1'b0, -1, 1'b0, 1'b0);
+  endtask
 
-    // non-IRT frame moves at once
+  // non-IRT frame moves at once
+  task automatic transmit_non_irt();
     make_frame(frame_a, 100, 16'h0800, 16'h0000, 1'b0);
     frames_before = wire_frames;
     starts_before = started_events;
@@ -696,8 +724,10 @@ module port_tb;
     check_wire("non-IRT frame", frame_a, 0);
     check(started_thread == 3'd5, "tx_start_thread names the thread");
     check(stage_free, "stage free after the frame");
+  endtask
 
-    // IRT frame waits for its window
+  // IRT frame waits for its window
+  task automatic transmit_window();
     make_frame(frame_a, 64, 16'h8892, 16'h0101, 1'b0);
     frames_before = wire_frames;
     starts_before = started_events;
@@ -720,8 +750,10 @@ module port_tb;
     wait_wire(frames_before + 1, 3000);
     close_window();
     check_wire("IRT frame in its window", frame_a, 0);
+  endtask
 
-    // window level one cycle after the strobe
+  // window level one cycle after the strobe
+  task automatic transmit_window_late();
     make_frame(frame_a, 70, 16'h8892, 16'h0102, 1'b0);
     frames_before = wire_frames;
     fork
@@ -736,8 +768,10 @@ module port_tb;
     wait_wire(frames_before + 1, 3000);
     close_window();
     check_wire("IRT frame with late level", frame_a, 0);
+  endtask
 
-    // residence time without and with a VLAN tag, across the 2^32 wrap
+  // residence time without and with a VLAN tag, across the 2^32 wrap
+  task automatic transmit_residence();
     for (int pass = 0; pass < 2; pass++) begin
       behind_tag = pass[0];
       time_load_value = 64'h0000_0002_FFFF_FE00;
@@ -764,15 +798,19 @@ module port_tb;
       check(started_stamp < 32'h0000_1000, "transmit stamp after the wrap");
       check_wire(behind_tag ? "sync frame behind a tag" : "sync frame", expected, 0);
     end
+  endtask
 
-    // bad end from the engine
+  // bad end from the engine
+  task automatic transmit_bad_end();
     make_frame(frame_a, 66, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
     engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b1, 3'd0);
     wait_wire(frames_before + 1, 3000);
     check_wire("frame ending bad", frame_a, 1);
+  endtask
 
-    // back-to-back frames keep the gap (checked by the monitor)
+  // back-to-back frames keep the gap (checked by the monitor)
+  task automatic transmit_back_to_back();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
     make_frame(frame_b, 64, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
@@ -780,8 +818,11 @@ module port_tb;
     engine_frame(frame_b, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd1);
     wait_wire(frames_before + 2, 6000);
     check_wire("second of two frames", frame_b, 0);
+    check(started_time > wire_end_previous + 950.0 && started_time < wire_end_time, "second frame moves only after the first frame's gap");
+  endtask
 
-    // underrun: the FIFO runs empty, the rest of the frame is dropped
+  // underrun: the FIFO runs empty, the rest of the frame is dropped
+  task automatic transmit_underrun();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
     feeder_pause_word = 1;
@@ -797,8 +838,10 @@ module port_tb;
     engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd0);
     wait_wire(frames_before + 2, 3000);
     check_wire("frame after an underrun", frame_a, 0);
+  endtask
 
-    // abort in mid-frame
+  // abort in mid-frame
+  task automatic transmit_abort();
     make_frame(frame_a, 400, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
     fork
@@ -816,8 +859,10 @@ module port_tb;
     check(wire_fcs_state == 1, "aborted frame ends with the inverted FCS");
     check(wire_bytes.size() > 64 && wire_bytes.size() < 200, $sformatf("aborted frame cut at %0d bytes", wire_bytes.size()));
     check(stage_free && tx_space, "staging and queue empty after the abort");
+  endtask
 
-    // engine reset drops a staged frame and ends the frame being sent
+  // engine reset drops a staged frame and ends the frame being sent
+  task automatic transmit_engine_reset();
     make_frame(frame_a, 400, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
     fork
@@ -851,8 +896,10 @@ module port_tb;
     core_wait(1500);
     close_window();
     check(wire_frames == frames_before, "dropped staged word never sent");
+  endtask
 
-    // staged frame dropped by tx_abort
+  // staged frame dropped by tx_abort
+  task automatic transmit_abort_staged();
     make_frame(frame_a, 64, 16'h8892, 16'h0301, 1'b0);
     fork
       engine_frame(frame_a, 8'd8, 1'b0, 1'b0, 32'd0, 1'b0, 3'd0);
@@ -870,8 +917,10 @@ module port_tb;
     core_wait(1500);
     close_window();
     check(wire_frames == frames_before, "aborted staged word never sent");
+  endtask
 
-    // receive and transmit together
+  // receive and transmit together
+  task automatic full_duplex();
     make_frame(frame_b, 500, 16'h0800, 16'h0, 1'b0);
     frames_before = wire_frames;
     fork
@@ -880,8 +929,10 @@ module port_tb;
     join
     wait_wire(frames_before + 1, 8000);
     check_wire("send while receiving", frame_b, 0);
+  endtask
 
-    // port reset in mid-traffic on both sides
+  // port reset in mid-traffic on both sides
+  task automatic port_reset_in_traffic();
     make_frame(frame_a, 600, 16'h0800, 16'h0, 1'b0);
     make_frame(frame_b, 300, 16'h8892, 16'h0400, 1'b0);
     append_fcs(frame_b, 1'b0);
@@ -919,6 +970,66 @@ module port_tb;
     engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd0);
     wait_wire(frames_before + 1, 3000);
     check_wire("frame sent after port reset", frame_a, 0);
+  endtask
+
+  // The tests run in four processes, one after the other, because one
+  // process holding them all is split by Verilator's output stage in a way
+  // that its C++ compiler refuses.
+  int phase = 0;
+
+  initial begin
+    wait (phase == 1);
+    receive_not_ready();
+    receive_ready_at_sfd();
+    receive_ready_after_sfd();
+    receive_good_frames();
+    receive_bad_frames();
+    receive_ready_mid_frame();
+    receive_ready_lost();
+    phase = 2;
+  end
+
+  initial begin
+    wait (phase == 2);
+    transmit_non_irt();
+    transmit_window();
+    transmit_window_late();
+    transmit_residence();
+    phase = 3;
+  end
+
+  initial begin
+    wait (phase == 3);
+    transmit_bad_end();
+    transmit_back_to_back();
+    transmit_underrun();
+    transmit_abort();
+    transmit_engine_reset();
+    transmit_abort_staged();
+    phase = 4;
+  end
+
+  initial begin
+    wait (phase == 4);
+    full_duplex();
+    port_reset_in_traffic();
+    phase = 5;
+  end
+
+  initial begin
+    // reset
+    #30;
+    @(posedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_rmii);
+    rst_rmii_n = 1'b1;
+    core_wait(10);
+
+    time_base_test();
+    check(stage_free && tx_space && !tx_en, "idle after reset");
+
+    phase = 1;
+    wait (phase == 5);
 
     $display("port_tb: %0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
