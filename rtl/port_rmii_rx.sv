@@ -1,10 +1,9 @@
 // RMII receiver: finds the SFD, assembles bytes and checks the FCS.
-// Every input is registered before any logic. A frame is accepted when its
-// first byte is complete and the synchronized ready level is high, so an SFD
-// that comes just after the core became ready is still taken; otherwise the
-// receiver waits for crs_dv low. Each byte is held for one dibit, until the
-// next byte boundary shows whether the frame ended, and is then pushed with
-// its flags. The FCS stays in the stream and the core side removes it.
+// A frame is taken only if the synchronized ready level is high when its
+// first byte is complete, which still admits an SFD that came just after the
+// core became ready; otherwise the receiver waits for crs_dv low. Each byte is
+// pushed with its flags at the next byte boundary, where crs_dv shows whether
+// the frame ended, and the FCS bytes go along for the core side to remove.
 module port_rmii_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,8 +52,8 @@ module port_rmii_rx (
   logic        byte_done;
   logic [7:0]  byte_value;
 
-  // Input flops. crs_dv_q resets high, so a receiver that leaves reset in
-  // mid-frame waits for a real low sample before it hunts for an SFD.
+  // Input flops, with no logic in front of them. crs_dv_q resets high, so a
+  // receiver that leaves reset in mid-frame waits for a real low sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rxd_q <= '0;

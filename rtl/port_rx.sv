@@ -1,10 +1,9 @@
 // Core side of the receive path: bytes from the receive FIFO become words.
-// A frame starts on an entry with the start flag while the port is ready,
-// and is dropped from there on if the port stops being ready. The header is
-// parsed on the bytes as they arrive, and a four-byte delay line takes the
-// FCS off the words, so the last data byte leaves it with the end entry.
+// A frame starts on an entry with the start flag while the port is ready, and
+// is dropped from there on if readiness is lost. The header is parsed as the
+// bytes arrive, while a four-byte delay line keeps the FCS out of the words.
 // Bytes past the 1,536th are not forwarded, and the word that holds byte
-// 1,535 waits for the frame's end to carry the last and bad flags.
+// 1,535 waits for the frame's end to carry the flags.
 module port_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -147,9 +146,9 @@ module port_rx (
     end
   end
 
-  // Word assembly. The word register is the output word: the engine takes it
-  // in the cycle after the pulse is set, and the next byte comes at least
-  // eight cycles later, when it starts a new word with the rest cleared.
+  // Word assembly. The word register is the output word. It is complete while
+  // rx_word_valid is high, and the next byte comes at least eight cycles
+  // later, when it starts a new word with the other bytes cleared.
   assign place = leave && data_index < LIMIT;
   assign last = take && read_end;
   assign bad = read_bad || position < MINIMUM_LAST || position >= LIMIT;

@@ -1,11 +1,9 @@
 // Core side of the transmit path: staging register, word queue and byte writer.
-// The engine loads a frame's first word into the staging register and later
-// words into a three-word queue. The staged word enters the transmit FIFO when
-// the transmitter is idle and its window is open on the port, or at once for
-// a non-IRT word. The byte writer then reads each word in place, the staged
-// one first and then the queue head, one byte a cycle while the FIFO has room.
-// An abort drops the staged word and the queue, and a frame in progress is
-// closed with one more entry flagged end and bad, so the wire sees a bad FCS.
+// The staged first word enters the transmit FIFO when the transmitter is idle
+// and its window is open on the port, or at once for a non-IRT word. The byte
+// writer then reads the staged word and the queue head in place, one byte a
+// cycle while the FIFO has room. An abort drops the staged word and the queue,
+// and closes a frame in progress with one more entry flagged end and bad.
 module port_tx #(
   parameter THREADS = 8
 ) (
