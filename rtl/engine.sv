@@ -130,9 +130,6 @@ module engine #(
   logic [THREADS-1:0][31:0]       stamp;
   logic [THREADS-1:0][15:0]       frame_id;
   logic [THREADS-1:0][3:0]        egress;
-  logic [THREADS-1:0]             expired;
-  logic [THREADS-1:0]             start_pending;
-  logic [THREADS-1:0]             decision_pending;
   logic [THREADS-1:0][1:0]        decision_kind;
   logic [THREADS-1:0][3:0]        decision_ports;
   logic [THREADS-1:0]             decision_sync;
@@ -172,12 +169,30 @@ module engine #(
   logic                           stage_lock;
   logic [THREADS-1:0][3:0]        owned;
   logic [THREADS-1:0][3:0]        started;
-  logic [3:0]                     port_event;
+  logic [3:0]                     port_ready;
+  logic [3:0]                     port_needs_descriptor;
+  logic [3:0]                     port_done;
+  logic [THREADS-1:0][16:0]       actions;
   logic [3:0]                     stage_ok;
   logic [3:0]                     open_wanted;
   logic [THREADS-1:0][3:0]        queue_head;
   logic [3:0]                     queue_stage_ok;
   logic [3:0]                     queue_expired;
+  logic [3:0]                     port_reset;
+  logic                           engine_clear;
+
+  // Both resets are levels from the ring registers, so they are taken a cycle
+  // late to keep their long wires out of execute. Requests that leave the
+  // engine are still held back by engine_reset itself from its first cycle.
+  always_ff @(posedge clk_odd or negedge rst_n) begin
+    if (!rst_n) begin
+      port_reset <= '0;
+      engine_clear <= 1'b0;
+    end else begin
+      port_reset <= port_core_reset;
+      engine_clear <= engine_reset;
+    end
+  end
 
   // Contexts, even threads on clk_even and odd threads on clk_odd
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
@@ -187,7 +202,7 @@ module engine #(
     ) u_context (
       .clk              ((t % 2 == 0) ? clk_even : clk_odd),
       .rst_n            (rst_n),
-      .engine_reset     (engine_reset),
+      .engine_reset     (engine_clear),
       .allocate         (allocate[t]),
       .allocate_port    (allocate_port),
       .allocate_stamp   (allocate_stamp),
@@ -218,7 +233,7 @@ module engine #(
       .decision_class   (decision_class),
       .first_copy_done  (first_copy_done),
       .cycle_start      (cycle_start),
-      .port_core_reset  (port_core_reset),
+      .port_core_reset  (port_reset),
       .window_open      (window_open),
       .open_window      (open_window),
       .next_valid       (next_valid),
@@ -231,7 +246,9 @@ module engine #(
       .stage_lock       (stage_lock),
       .owned            (owned[t]),
       .started          (started[t]),
-      .port_event       (port_event),
+      .port_ready       (port_ready),
+      .port_needs_descriptor (port_needs_descriptor),
+      .port_done        (port_done),
       .stage_ok         (stage_ok),
       .open_wanted      (open_wanted),
       .queue_head       (queue_head[t]),
@@ -252,14 +269,12 @@ module engine #(
       .stamp            (stamp[t]),
       .frame_id         (frame_id[t]),
       .egress           (egress[t]),
-      .expired          (expired[t]),
-      .start_pending    (start_pending[t]),
-      .decision_pending (decision_pending[t]),
       .decision_kind    (decision_kind[t]),
       .decision_ports   (decision_ports[t]),
       .decision_sync    (decision_sync[t]),
       .window           (window[t]),
       .copy_done        (copy_done[t]),
+      .actions          (actions[t]),
       .event_request    (event_request[t]),
       .priority_level   (priority_level[t]),
       .want_open        (want_open[t]),
@@ -273,7 +288,7 @@ module engine #(
   ) u_scheduler (
     .clk            (clk_odd),
     .rst_n          (rst_n),
-    .engine_reset   (engine_reset),
+    .engine_reset   (engine_clear),
     .event_request  (event_request),
     .priority_level (priority_level),
     .choice         (choice),
@@ -288,7 +303,8 @@ module engine #(
     .clk              (clk_odd),
     .rst_n            (rst_n),
     .engine_reset     (engine_reset),
-    .port_core_reset  (port_core_reset),
+    .engine_clear     (engine_clear),
+    .port_core_reset  (port_reset),
     .default_egress   (default_egress),
     .choice           (choice),
     .choice_valid     (choice_valid),
@@ -308,9 +324,6 @@ module engine #(
     .stamp            (stamp),
     .frame_id         (frame_id),
     .egress           (egress),
-    .expired          (expired),
-    .start_pending    (start_pending),
-    .decision_pending (decision_pending),
     .decision_kind    (decision_kind),
     .decision_ports   (decision_ports),
     .decision_sync    (decision_sync),
@@ -318,6 +331,7 @@ module engine #(
     .copy_done        (copy_done),
     .want_open        (want_open),
     .want_next        (want_next),
+    .actions          (actions),
     .allocate         (allocate),
     .allocate_port    (allocate_port),
     .allocate_stamp   (allocate_stamp),
@@ -346,7 +360,9 @@ module engine #(
     .stage_lock       (stage_lock),
     .owned            (owned),
     .started          (started),
-    .port_event       (port_event),
+    .port_ready       (port_ready),
+    .port_needs_descriptor (port_needs_descriptor),
+    .port_done        (port_done),
     .stage_ok         (stage_ok),
     .open_wanted      (open_wanted),
     .queue_head       (queue_head),
@@ -412,13 +428,9 @@ module engine #(
     .descriptor_read  (descriptor_read),
     .descriptor_chunk (descriptor_chunk),
     .descriptor_tag   (descriptor_tag),
-    .descriptor_rvalid (descriptor_rvalid),
+    .descriptor_rvalid(descriptor_rvalid),
     .descriptor_data  (descriptor_data),
     .descriptor_rtag  (descriptor_rtag),
-    .window_open      (window_open),
-    .open_window      (open_window),
-    .next_window      (next_window),
-    .next_valid       (next_valid),
     .gap_cycles       (gap_cycles),
     .cycle_start      (cycle_start),
     .nonirt_drop      (nonirt_drop),

@@ -62,7 +62,9 @@ module engine_context #(
   input  logic            stage_lock,
   input  logic [3:0]      owned,
   input  logic [3:0]      started,
-  input  logic [3:0]      port_event,
+  input  logic [3:0]      port_ready,
+  input  logic [3:0]      port_needs_descriptor,
+  input  logic [3:0]      port_done,
   input  logic [3:0]      stage_ok,
   input  logic [3:0]      open_wanted,
   input  logic [3:0]      queue_head,
@@ -85,9 +87,6 @@ module engine_context #(
   output logic [31:0]     stamp,
   output logic [15:0]     frame_id,
   output logic [3:0]      egress,
-  output logic            expired,
-  output logic            start_pending,
-  output logic            decision_pending,
   output logic [1:0]      decision_kind,
   output logic [3:0]      decision_ports,
   output logic            decision_sync,
@@ -95,6 +94,7 @@ module engine_context #(
   output logic            copy_done,
 
   // to the scheduler and the staging choice
+  output logic [16:0]     actions,
   output logic            event_request,
   output logic [1:0]      priority_level,
   output logic [3:0]      want_open,
@@ -118,12 +118,16 @@ module engine_context #(
   localparam logic [1:0] HELD = 2'd3;
 
   logic       decision_mine;
+  logic       start_pending;
+  logic       decision_pending;
+  logic       expired;
   logic [1:0] timer;
   logic [3:0] rx_port_bit;
   logic       irt;
   logic       can_free;
   logic       waiting_ports;
   logic       can_stage;
+  logic       writes_chunk;
 
   assign decision_mine = decision_valid && busy && decision_thread == TW'(THREAD);
 
@@ -257,36 +261,40 @@ module engine_context #(
     end
   end
 
-  // Event request
+  // Actions the thread asks for, highest priority first; the same order as
+  // action_t in engine_pipeline. Their OR is the event request.
   assign rx_port_bit = 4'b0001 << rx_port;
   assign waiting_ports = (egress & ~started) != '0;
   assign can_stage = !stage_lock && (stage_ok & (want_open | (want_next & ~open_wanted))) != '0;
+  assign writes_chunk = need_chunk && chain_valid && rx_bytes < 11'd1536;
   assign can_free = !receiving && egress == '0 && owned == '0 && !report_end && !start_pending && !decision_pending
       && (phase == IRT || phase == QUEUED || phase == DROP);
 
   always_comb begin
-    event_request = 1'b0;
+    actions = '0;
     if (busy) begin
-      event_request = (start_pending && chunk_ready)
-          || (receiving && (port_core_reset & rx_port_bit) != '0)
-          || (need_chunk && chain_valid && receiving && rx_bytes < 11'd1536 && chunk_ready)
-          || (receiving && !start_pending && (word_waiting & rx_port_bit) != '0
-              && (!(need_chunk && chain_valid && rx_bytes < 11'd1536) || chunk_ready))
-          || (phase == HEADER && (header_waiting & rx_port_bit) != '0)
-          || decision_pending
-          || (egress & port_core_reset) != '0
-          || (owned & port_event) != '0
-          || (phase == IRT && expired && waiting_ports)
-          || (phase == HOLD && (expired || copy_done))
-          || (queue_head & queue_expired) != '0
-          || (phase == IRT && can_stage)
-          || (!stage_lock && (queue_head & queue_stage_ok) != '0)
-          || (phase == LOOKUP && lookup_idle)
-          || (phase == STORE && !receiving)
-          || (report_end && !receiving && frame_end_ready)
-          || can_free;
+      actions[16] = start_pending && chunk_ready;
+      actions[15] = receiving && (port_core_reset & rx_port_bit) != '0;
+      actions[14] = receiving && !start_pending && (word_waiting & rx_port_bit) != '0 && (!writes_chunk || chunk_ready);
+      actions[13] = writes_chunk && receiving && chunk_ready;
+      actions[12] = (egress & port_core_reset) != '0;
+      actions[11] = (owned & port_done) != '0;
+      actions[10] = phase == HEADER && (header_waiting & rx_port_bit) != '0;
+      actions[9] = decision_pending;
+      actions[8] = (phase == IRT && expired && waiting_ports) || (phase == HOLD && expired)
+          || (queue_head & queue_expired) != '0;
+      actions[7] = (phase == IRT && can_stage) || (!stage_lock && (queue_head & queue_stage_ok) != '0);
+      actions[6] = (owned & port_needs_descriptor) != '0;
+      actions[5] = (owned & port_ready) != '0;
+      actions[4] = phase == LOOKUP && lookup_idle;
+      actions[3] = phase == STORE && !receiving;
+      actions[2] = phase == HOLD && copy_done;
+      actions[1] = can_free;
+      actions[0] = report_end && !receiving && frame_end_ready;
     end
   end
+
+  assign event_request = actions != '0;
 
   // Sync frames first, then IRT and undecided frames, then the rest
   always_comb begin

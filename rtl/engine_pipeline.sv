@@ -13,6 +13,7 @@ module engine_pipeline #(
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           engine_reset,
+  input  logic                           engine_clear,
   input  logic [3:0]                     port_core_reset,
   input  logic [15:0]                    default_egress,
 
@@ -37,9 +38,6 @@ module engine_pipeline #(
   input  logic [THREADS-1:0][31:0]       stamp,
   input  logic [THREADS-1:0][15:0]       frame_id,
   input  logic [THREADS-1:0][3:0]        egress,
-  input  logic [THREADS-1:0]             expired,
-  input  logic [THREADS-1:0]             start_pending,
-  input  logic [THREADS-1:0]             decision_pending,
   input  logic [THREADS-1:0][1:0]        decision_kind,
   input  logic [THREADS-1:0][3:0]        decision_ports,
   input  logic [THREADS-1:0]             decision_sync,
@@ -47,6 +45,7 @@ module engine_pipeline #(
   input  logic [THREADS-1:0]             copy_done,
   input  logic [THREADS-1:0][3:0]        want_open,
   input  logic [THREADS-1:0][3:0]        want_next,
+  input  logic [THREADS-1:0][16:0]       actions,
 
   // allocation and write-back to the contexts
   output logic [THREADS-1:0]             allocate,
@@ -79,7 +78,9 @@ module engine_pipeline #(
   output logic                           stage_lock,
   output logic [THREADS-1:0][3:0]        owned,
   output logic [THREADS-1:0][3:0]        started,
-  output logic [3:0]                     port_event,
+  output logic [3:0]                     port_ready,
+  output logic [3:0]                     port_needs_descriptor,
+  output logic [3:0]                     port_done,
   output logic [3:0]                     stage_ok,
   output logic [3:0]                     open_wanted,
   output logic [THREADS-1:0][3:0]        queue_head,
@@ -158,10 +159,6 @@ module engine_pipeline #(
   input  logic [TW+3:0]                  descriptor_rtag,
 
   // schedule
-  input  logic [3:0]                     window_open,
-  input  logic [3:0][7:0]                open_window,
-  input  logic [3:0][7:0]                next_window,
-  input  logic [3:0]                     next_valid,
   input  logic [3:0][17:0]               gap_cycles,
   input  logic                           cycle_start,
 
@@ -193,7 +190,49 @@ module engine_pipeline #(
   localparam int MAX_BYTES = 1536;
   localparam int LINE = 5;
 
-  localparam int READ_BITS = 109;
+  // Context fields as the pipeline reads them, in the order of context_bits
+  typedef struct packed {
+    logic receiving;
+    logic [1:0] rx_port;
+    logic [2:0] phase;
+    logic sync;
+    logic chain_valid;
+    logic need_chunk;
+    logic report_end;
+    logic [7:0] first_chunk;
+    logic [7:0] current_chunk;
+    logic [10:0] rx_bytes;
+    logic rx_bad;
+    logic [31:0] stamp;
+    logic [15:0] frame_id;
+    logic [3:0] egress;
+    logic [1:0] decision_kind;
+    logic [3:0] decision_ports;
+    logic decision_sync;
+    logic [7:0] window;
+    logic copy_done;
+    logic [3:0] want_open;
+    logic [3:0] want_next;
+    logic start;
+    logic rx_abort;
+    logic word;
+    logic alloc;
+    logic reset_ports;
+    logic done;
+    logic header;
+    logic decision;
+    logic timeout;
+    logic stage;
+    logic descriptor;
+    logic read;
+    logic lookup;
+    logic enqueue;
+    logic retry;
+    logic free;
+    logic report;
+  } context_read_t;
+
+  localparam int READ_BITS = $bits(context_read_t);
   localparam int SLICE = (READ_BITS + COPIES - 1) / COPIES;
 
   // ---------------------------------------------------------------------------
@@ -201,8 +240,8 @@ module engine_pipeline #(
   // ---------------------------------------------------------------------------
 
   logic [THREADS-1:0][READ_BITS-1:0] context_bits;
-  logic [READ_BITS-1:0]              read_next;
-  logic [READ_BITS-1:0]              read_bits;
+  context_read_t                     read_next;
+  context_read_t                     read_bits;
   logic                              read_valid;
   logic [TW-1:0]                     read_thread;
   logic [THREADS-1:0]                read_onehot;
@@ -211,9 +250,8 @@ module engine_pipeline #(
     for (int t = 0; t < THREADS; t++) begin
       context_bits[t] = {receiving[t], rx_port[t], phase[t], sync[t], chain_valid[t], need_chunk[t],
                          report_end[t], first_chunk[t], current_chunk[t], rx_bytes[t], rx_bad[t],
-                         stamp[t], frame_id[t], egress[t], expired[t], start_pending[t],
-                         decision_pending[t], decision_kind[t], decision_ports[t], decision_sync[t],
-                         window[t], copy_done[t]};
+                         stamp[t], frame_id[t], egress[t], decision_kind[t], decision_ports[t], decision_sync[t],
+                         window[t], copy_done[t], want_open[t], want_next[t], actions[t]};
     end
   end
 
@@ -233,7 +271,7 @@ module engine_pipeline #(
       read_bits <= '0;
       read_thread <= '0;
       read_onehot <= '0;
-    end else if (engine_reset) begin
+    end else if (engine_clear) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= choice_valid;
@@ -257,19 +295,35 @@ module engine_pipeline #(
   logic [31:0] r_stamp;
   logic [15:0] r_frame_id;
   logic [3:0]  r_egress;
-  logic        r_expired;
-  logic        r_start_pending;
-  logic        r_decision_pending;
   logic [1:0]  r_decision_kind;
   logic [3:0]  r_decision_ports;
   logic        r_decision_sync;
   logic [7:0]  r_window;
   logic        r_copy_done;
+  logic [3:0]  r_want_open;
+  logic [3:0]  r_want_next;
 
-  assign {r_receiving, r_rx_port, r_phase, r_sync, r_chain_valid, r_need_chunk, r_report_end,
-          r_first_chunk, r_current_chunk, r_rx_bytes, r_rx_bad, r_stamp, r_frame_id, r_egress,
-          r_expired, r_start_pending, r_decision_pending, r_decision_kind, r_decision_ports,
-          r_decision_sync, r_window, r_copy_done} = read_bits;
+  assign r_receiving = read_bits.receiving;
+  assign r_rx_port = read_bits.rx_port;
+  assign r_phase = read_bits.phase;
+  assign r_sync = read_bits.sync;
+  assign r_chain_valid = read_bits.chain_valid;
+  assign r_need_chunk = read_bits.need_chunk;
+  assign r_report_end = read_bits.report_end;
+  assign r_first_chunk = read_bits.first_chunk;
+  assign r_current_chunk = read_bits.current_chunk;
+  assign r_rx_bytes = read_bits.rx_bytes;
+  assign r_rx_bad = read_bits.rx_bad;
+  assign r_stamp = read_bits.stamp;
+  assign r_frame_id = read_bits.frame_id;
+  assign r_egress = read_bits.egress;
+  assign r_decision_kind = read_bits.decision_kind;
+  assign r_decision_ports = read_bits.decision_ports;
+  assign r_decision_sync = read_bits.decision_sync;
+  assign r_window = read_bits.window;
+  assign r_copy_done = read_bits.copy_done;
+  assign r_want_open = read_bits.want_open;
+  assign r_want_next = read_bits.want_next;
 
   // ---------------------------------------------------------------------------
   // Engine state outside the contexts
@@ -289,7 +343,6 @@ module engine_pipeline #(
   logic [3:0][TW-1:0]  port_owner;
   logic [3:0]          port_delivered;
   logic [3:0]          port_started;
-  logic [3:0]          port_done;
   logic [3:0][7:0]     port_chunk;
   logic [3:0][2:0]     port_word;
   logic [3:0]          port_chunk_ok;
@@ -308,7 +361,9 @@ module engine_pipeline #(
 
   // non-IRT queues
   logic [3:0][QUEUE_DEPTH-1:0][TW-1:0] queue_thread;
-  logic [3:0][QUEUE_DEPTH-1:0][14:0]   queue_need;
+  logic [3:0][QUEUE_DEPTH-1:0][10:0]   queue_bytes;
+  logic [3:0][14:0]                    head_need;
+  logic [3:0][1:0]                     head_settle;
   logic [3:0][QW-1:0]                  queue_count;
   logic [3:0][1:0]                     head_timer;
   logic [3:0]                          gap_ok;
@@ -317,6 +372,9 @@ module engine_pipeline #(
   logic [3:0] nonirt_threads;
   logic [6:0] nonirt_chunks;
   logic [1:0] frame_end_wait;
+  logic       free_valid;
+  logic [7:0] free_id;
+  logic       chunk_alloc_late;
 
   // ---------------------------------------------------------------------------
   // Status for the contexts
@@ -327,8 +385,19 @@ module engine_pipeline #(
   assign lookup_idle = !lookup_request;
   assign frame_end_ready = frame_end_wait == 2'd0;
 
-  // The free list shows its next chunk the cycle after an alloc pulse.
-  assign chunk_ready = chunk_available && !chunk_alloc;
+  // The free list's head is registered here, so it shows the next chunk two
+  // cycles after an alloc pulse and no alloc goes out in between.
+  assign chunk_ready = free_valid && !chunk_alloc && !chunk_alloc_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_id <= '0;
+    end else begin
+      free_valid <= chunk_available;
+      free_id <= chunk_free_id;
+    end
+  end
 
   always_comb begin
     stage_lock = 1'b0;
@@ -358,19 +427,115 @@ module engine_pipeline #(
     end
   end
 
-  logic [3:0] port_ready;
-  logic [3:0] port_needs_descriptor;
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       stage_ok[p] = !port_busy[p] && stage_free[p] && !port_core_reset[p];
-      queue_stage_ok[p] = stage_ok[p] && queue_count[p] != '0 && !want_any[p] && gap_ok[p];
+      queue_stage_ok[p] = stage_ok[p] && queue_count[p] != '0 && !want_any[p] && gap_ok[p] && head_settle[p] == 2'd0;
       queue_expired[p] = queue_count[p] != '0 && head_timer[p] == 2'd3;
       port_ready[p] = port_busy[p] && port_started[p] && !port_done[p] && port_lag[p] != '0 && port_chunk_ok[p]
           && !port_outstanding[p] && tx_space[p] && !port_core_reset[p];
       port_needs_descriptor[p] = port_busy[p] && !port_chunk_ok[p] && !port_desc_wait[p] && port_lag[p] != '0
           && !port_core_reset[p];
-      port_event[p] = port_ready[p] || port_needs_descriptor[p] || (port_busy[p] && port_done[p]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port view of the chosen thread, decoded beside the context read
+  // ---------------------------------------------------------------------------
+
+  // The chosen thread's ports are decoded from the binary choice while the
+  // context multiplexer runs, so execute starts from registered port bits.
+  // Only port_busy, port_delivered and port_core_reset are taken fresh there:
+  // another thread may stage a port in between, a staged word may arrive, and
+  // a reset may come at any cycle.
+  logic [3:0]      mine_next;
+  logic [3:0]      head_next;
+  logic [3:0]      r_owned;
+  logic [3:0]      r_started;
+  logic [3:0]      r_ready;
+  logic [3:0]      r_needs_descriptor;
+  logic [3:0]      r_done;
+  logic [3:0]      r_head_expired;
+  logic [3:0]      r_queue_stage;
+  logic [3:0]      r_stage_ok;
+  logic [3:0]      r_open_wanted;
+  logic [3:0]      r_lag_one;
+  logic [3:0][3:0] r_same_place;
+  logic [4:0]      r_chunks_held;
+  logic            r_chunk_ready;
+  logic            chunk_ready_now;
+  logic [3:0]      r_rx_bit;
+  logic [3:0]      r_word_bytes;
+  logic            r_word_last;
+  logic            r_word_bad;
+  logic            r_profinet;
+  logic [15:0]     r_rx_frame_id;
+  logic [3:0]      r_default_ports;
+  logic [10:0]     next_rx_bytes;
+  logic            next_need_chunk;
+  logic [1:0]      next_rx_port;
+
+  // chunks held so far: one per 64 bytes received and the chunk ahead
+  assign next_rx_bytes = read_next.rx_bytes;
+  assign next_need_chunk = read_next.need_chunk;
+  assign next_rx_port = read_next.rx_port;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      mine_next[p] = port_busy[p] && port_owner[p] == choice_thread;
+      head_next[p] = queue_count[p] != '0 && queue_thread[p][0] == choice_thread;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_owned <= '0;
+      r_started <= '0;
+      r_ready <= '0;
+      r_needs_descriptor <= '0;
+      r_done <= '0;
+      r_head_expired <= '0;
+      r_queue_stage <= '0;
+      r_stage_ok <= '0;
+      r_open_wanted <= '0;
+      r_lag_one <= '0;
+      r_same_place <= '0;
+      r_chunks_held <= '0;
+      r_chunk_ready <= 1'b0;
+      r_rx_bit <= '0;
+      r_word_bytes <= '0;
+      r_word_last <= 1'b0;
+      r_word_bad <= 1'b0;
+      r_profinet <= 1'b0;
+      r_rx_frame_id <= '0;
+      r_default_ports <= '0;
+    end else begin
+      r_owned <= mine_next;
+      r_started <= mine_next & port_started;
+      r_ready <= mine_next & port_ready;
+      r_needs_descriptor <= mine_next & port_needs_descriptor;
+      r_done <= mine_next & port_done;
+      r_head_expired <= head_next & queue_expired;
+      r_queue_stage <= head_next & queue_stage_ok;
+      r_stage_ok <= stage_ok;
+      r_open_wanted <= open_wanted;
+      r_chunks_held <= next_rx_bytes[10:6] + 5'd1 - {4'd0, next_need_chunk};
+      r_chunk_ready <= free_valid && !chunk_alloc;
+
+      // the receive port's holding register stays put while its word waits
+      r_rx_bit <= 4'b0001 << next_rx_port;
+      r_word_bytes <= hold_bytes[next_rx_port];
+      r_word_last <= hold_last[next_rx_port];
+      r_word_bad <= hold_bad[next_rx_port];
+      r_profinet <= rx_ethertype[next_rx_port] == 16'h8892;
+      r_rx_frame_id <= rx_frame_id[next_rx_port];
+      r_default_ports <= default_egress[4 * next_rx_port +: 4] & ~(4'b0001 << next_rx_port);
+      for (int p = 0; p < 4; p++) begin
+        r_lag_one[p] <= port_lag[p] == 8'd1;
+        for (int q = 0; q < 4; q++) begin
+          r_same_place[p][q] <= port_chunk[p] == port_chunk[q] && port_word[p] == port_word[q];
+        end
+      end
     end
   end
 
@@ -382,51 +547,47 @@ module engine_pipeline #(
   logic [3:0]  owned_mine;
   logic [3:0]  started_mine;
   logic [3:0]  delivered_mine;
+  logic [3:0]  arriving_first;
   logic [3:0]  unstarted_mine;
-  logic [3:0]  head_mine;
   logic [7:0]  words_received;
   logic [4:0]  chunks_held;
   logic [3:0]  default_ports;
   logic [3:0]  match_ports;
   logic        share_ok;
-  logic [14:0] gap_need;
   logic [3:0]  hold_word_bytes;
   logic [10:0] bytes_after_word;
   logic [5:0]  final_bytes;
   logic        write_ok;
   logic        nonirt_full;
+  logic        share_pending;
+  logic        share_hold;
 
-  assign rx_bit = 4'b0001 << r_rx_port;
-  assign owned_mine = owned[read_thread];
-  assign started_mine = owned_mine & port_started;
-  assign delivered_mine = owned_mine & port_delivered;
-  assign unstarted_mine = owned_mine & ~port_started;
-  assign head_mine = queue_head[read_thread];
+  assign rx_bit = r_rx_bit;
+  assign arriving_first = (line_valid[LINE-1] && line_first[LINE-1]) ? line_ports[LINE-1] : 4'd0;
+  assign owned_mine = r_owned & port_busy;
+  assign started_mine = r_started & port_busy;
+  assign delivered_mine = owned_mine & (port_delivered | arriving_first);
+  assign unstarted_mine = owned_mine & ~r_started;
   assign words_received = 8'((r_rx_bytes + 11'd7) >> 3);
-  assign chunks_held = r_rx_bytes[10:6] + 5'd1 - {4'd0, r_need_chunk};
-  assign default_ports = default_egress[4 * r_rx_port +: 4] & ~rx_bit & ~port_core_reset;
+  assign chunks_held = r_chunks_held;
+  assign default_ports = r_default_ports & ~port_core_reset;
   assign match_ports = (!r_receiving && r_rx_bad) ? 4'd0 : (r_decision_ports & ~rx_bit & ~port_core_reset);
   assign share_ok = nonirt_threads != 4'(NONIRT_THREADS)
       && ({1'b0, nonirt_chunks} + {3'd0, chunks_held}) <= 8'(NONIRT_CHUNKS);
-  assign gap_need = {r_rx_bytes, 3'd0} + {3'd0, r_rx_bytes, 1'b0} + {4'd0, r_rx_bytes} + 15'd296;
-  assign hold_word_bytes = hold_bytes[r_rx_port];
+  assign hold_word_bytes = r_word_bytes;
   assign bytes_after_word = r_rx_bytes + {7'd0, hold_word_bytes};
   assign write_ok = r_chain_valid && r_rx_bytes < 11'(MAX_BYTES);
   assign nonirt_full = r_phase == STORE && nonirt_chunks >= 7'(NONIRT_CHUNKS);
+  assign share_hold = share_pending && r_phase == STORE;
   assign final_bytes = write_ok ? bytes_after_word[5:0] : r_rx_bytes[5:0];
 
   // Ports to stage: an IRT frame for the open or next window, or a queue head
   logic [3:0] stage_ports;
   logic       stage_irt;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      stage_ports[p] = r_phase == IRT && r_rx_bytes != '0 && r_egress[p] && !owned_mine[p] && stage_ok[p]
-          && ((window_open[p] && open_window[p] == r_window)
-              || (next_valid[p] && next_window[p] == r_window && !open_wanted[p]));
-      stage_ports[p] = stage_ports[p] || (r_phase == QUEUED && head_mine[p] && queue_stage_ok[p]);
-    end
-  end
+  // op_stage holds the ports that the thread just ahead has staged.
+  assign stage_ports = (r_want_open | (r_want_next & ~r_open_wanted) | r_queue_stage) & r_stage_ok
+      & ~port_busy & ~op_stage & ~port_core_reset;
 
   assign stage_irt = r_phase == IRT;
 
@@ -439,8 +600,8 @@ module engine_pipeline #(
   logic [3:0] descriptor_read_ports;
   logic       read_last;
 
-  assign ready_mine = owned_mine & port_ready;
-  assign descriptor_mine = owned_mine & port_needs_descriptor;
+  assign ready_mine = r_ready & ~port_core_reset;
+  assign descriptor_mine = r_needs_descriptor & ~port_core_reset;
 
   always_comb begin
     read_first = 2'd0;
@@ -455,20 +616,21 @@ module engine_pipeline #(
         descriptor_first = 2'(p);
       end
     end
-    for (int p = 0; p < 4; p++) begin
-      read_ports[p] = ready_mine[p] && port_chunk[p] == port_chunk[read_first] && port_word[p] == port_word[read_first];
-      descriptor_read_ports[p] = descriptor_mine[p] && port_chunk[p] == port_chunk[descriptor_first];
-    end
+    read_ports = ready_mine & r_same_place[read_first];
+    descriptor_read_ports = descriptor_mine & r_same_place[descriptor_first];
   end
 
-  assign read_last = !r_receiving && port_lag[read_first] == 8'd1;
+  assign read_last = !r_receiving && r_lag_one[read_first];
 
-  // Action enables
-  logic can_free;
+  // An alloc by the thread just ahead still shows in chunk_alloc.
+  assign chunk_ready_now = r_chunk_ready && !chunk_alloc;
+
+  // Actions: the context's requests, checked against the resources as they
+  // are now, and the highest of them taken
   logic do_start;
   logic do_abort;
-  logic do_alloc;
   logic do_word;
+  logic do_alloc;
   logic do_reset_ports;
   logic do_done;
   logic do_header;
@@ -482,66 +644,39 @@ module engine_pipeline #(
   logic do_retry;
   logic do_free;
   logic do_report;
-
-  assign can_free = !r_receiving && r_egress == '0 && owned_mine == '0 && !r_report_end && !r_start_pending
-      && !r_decision_pending && (r_phase == IRT || r_phase == QUEUED || r_phase == DROP);
+  logic [15:0] possible;
+  logic [15:0] taken;
 
   always_comb begin
-    do_start = 1'b0;
-    do_abort = 1'b0;
-    do_alloc = 1'b0;
-    do_word = 1'b0;
-    do_reset_ports = 1'b0;
-    do_done = 1'b0;
-    do_header = 1'b0;
-    do_decision = 1'b0;
-    do_timeout = 1'b0;
-    do_stage = 1'b0;
-    do_descriptor = 1'b0;
-    do_read = 1'b0;
-    do_lookup = 1'b0;
-    do_queue = 1'b0;
-    do_retry = 1'b0;
-    do_free = 1'b0;
-    if (!read_valid) begin
-    end else if (r_start_pending) begin
-      do_start = chunk_ready;
-    end else if (r_receiving && port_core_reset[r_rx_port]) begin
-      do_abort = 1'b1;
-    end else if (word_full[r_rx_port] && r_receiving && (!(r_need_chunk && write_ok) || chunk_ready)) begin
-      do_word = 1'b1;
-    end else if (r_need_chunk && write_ok && r_receiving && chunk_ready) begin
-      do_alloc = 1'b1;
-    end else if ((r_egress & port_core_reset) != '0) begin
-      do_reset_ports = 1'b1;
-    end else if ((owned_mine & port_done) != '0) begin
-      do_done = 1'b1;
-    end else if (r_phase == HEADER && header_full[r_rx_port]) begin
-      do_header = 1'b1;
-    end else if (r_decision_pending) begin
-      do_decision = 1'b1;
-    end else if ((r_phase == IRT && r_expired && (r_egress & ~started_mine) != '0)
-                 || (r_phase == HOLD && r_expired) || (head_mine & queue_expired) != '0) begin
-      do_timeout = 1'b1;
-    end else if (stage_ports != '0 && !stage_lock) begin
-      do_stage = 1'b1;
-    end else if (descriptor_mine != '0) begin
-      do_descriptor = 1'b1;
-    end else if (ready_mine != '0) begin
-      do_read = 1'b1;
-    end else if (r_phase == LOOKUP && !lookup_request) begin
-      do_lookup = 1'b1;
-    end else if (r_phase == STORE && !r_receiving) begin
-      do_queue = 1'b1;
-    end else if (r_phase == HOLD && r_copy_done) begin
-      do_retry = 1'b1;
-    end else if (can_free) begin
-      do_free = 1'b1;
+    possible = '0;
+    if (read_valid) begin
+      possible = {read_bits.start && chunk_ready_now,
+                  read_bits.rx_abort,
+                  read_bits.word && (!(r_need_chunk && write_ok) || (chunk_ready_now && !share_hold)),
+                  read_bits.alloc && chunk_ready_now && !share_hold,
+                  read_bits.reset_ports,
+                  read_bits.done && (r_done & port_busy) != '0,
+                  read_bits.header && !share_pending,
+                  read_bits.decision && !share_pending,
+                  read_bits.timeout,
+                  read_bits.stage && stage_ports != '0 && !stage_lock,
+                  read_bits.descriptor && descriptor_mine != '0,
+                  read_bits.read && ready_mine != '0,
+                  read_bits.lookup && !lookup_request,
+                  read_bits.enqueue,
+                  read_bits.retry,
+                  read_bits.free};
+    end
+    for (int i = 0; i < 16; i++) begin
+      taken[i] = possible[i] && (possible >> (i + 1)) == '0;
     end
   end
 
+  assign {do_start, do_abort, do_word, do_alloc, do_reset_ports, do_done, do_header, do_decision, do_timeout,
+          do_stage, do_descriptor, do_read, do_lookup, do_queue, do_retry, do_free} = taken;
+
   // frame ends are spaced so the lookup's frame-end queue never fills
-  assign do_report = read_valid && r_report_end && !r_receiving && frame_end_ready;
+  assign do_report = read_valid && read_bits.report && frame_end_ready;
 
   // Execute results
   logic              wb_busy_next;
@@ -579,8 +714,9 @@ module engine_pipeline #(
   logic              nonirt_drop_next;
   logic              timeout_drop_next;
   logic              duplicate_next;
-  logic [3:0]        nonirt_threads_next;
-  logic [6:0]        nonirt_chunks_next;
+  logic              nonirt_enter;
+  logic              nonirt_leave;
+  logic              nonirt_grow;
   logic              consume_word;
   logic              consume_header;
 
@@ -618,7 +754,7 @@ module engine_pipeline #(
     alloc_next = 1'b0;
     link_next_valid = 1'b0;
     link_chunk_next = r_current_chunk;
-    link_next_chunk = chunk_free_id;
+    link_next_chunk = free_id;
     link_bytes_next = 7'd64;
     link_last_next = 1'b0;
     free_next = 1'b0;
@@ -626,8 +762,9 @@ module engine_pipeline #(
     nonirt_drop_next = 1'b0;
     timeout_drop_next = 1'b0;
     duplicate_next = 1'b0;
-    nonirt_threads_next = nonirt_threads;
-    nonirt_chunks_next = nonirt_chunks;
+    nonirt_enter = 1'b0;
+    nonirt_leave = 1'b0;
+    nonirt_grow = 1'b0;
     consume_word = 1'b0;
     consume_header = 1'b0;
 
@@ -640,8 +777,8 @@ module engine_pipeline #(
     // first chunk ahead of the first word
     if (do_start) begin
       alloc_next = 1'b1;
-      wb_first_chunk_next = chunk_free_id;
-      wb_current_chunk_next = chunk_free_id;
+      wb_first_chunk_next = free_id;
+      wb_current_chunk_next = free_id;
       wb_chain_valid_next = 1'b1;
     end
 
@@ -655,8 +792,7 @@ module engine_pipeline #(
       free_next = r_chain_valid;
       wb_chain_valid_next = 1'b0;
       if (r_phase == STORE) begin
-        nonirt_threads_next = nonirt_threads - 4'd1;
-        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_leave = 1'b1;
       end
       if (r_phase != DECIDE && r_phase != IRT) begin
         wb_phase_next = DROP;
@@ -670,16 +806,15 @@ module engine_pipeline #(
         wb_phase_next = DROP;
         free_next = 1'b1;
         wb_chain_valid_next = 1'b0;
-        nonirt_threads_next = nonirt_threads - 4'd1;
-        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_leave = 1'b1;
         nonirt_drop_next = 1'b1;
       end else begin
         alloc_next = 1'b1;
         link_next_valid = 1'b1;
-        wb_current_chunk_next = chunk_free_id;
+        wb_current_chunk_next = free_id;
         wb_need_chunk_next = 1'b0;
         if (r_phase == STORE) begin
-          nonirt_chunks_next = nonirt_chunks + 7'd1;
+          nonirt_grow = 1'b1;
         end
       end
     end
@@ -694,8 +829,7 @@ module engine_pipeline #(
         wb_phase_next = DROP;
         free_next = 1'b1;
         wb_chain_valid_next = 1'b0;
-        nonirt_threads_next = nonirt_threads - 4'd1;
-        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_leave = 1'b1;
         nonirt_drop_next = 1'b1;
       end else if (write_ok) begin
         bank_next = 1'b1;
@@ -707,28 +841,28 @@ module engine_pipeline #(
         if (r_need_chunk) begin
           alloc_next = 1'b1;
           link_next_valid = 1'b1;
-          bank_chunk_next = chunk_free_id;
-          wb_current_chunk_next = chunk_free_id;
+          bank_chunk_next = free_id;
+          wb_current_chunk_next = free_id;
           wb_need_chunk_next = 1'b0;
           if (r_phase == STORE) begin
-            nonirt_chunks_next = nonirt_chunks + 7'd1;
+            nonirt_grow = 1'b1;
           end
         end else if (bytes_after_word[5:0] == 6'd0) begin
-          if (!hold_last[r_rx_port] && chunk_ready && !nonirt_full && bytes_after_word < 11'(MAX_BYTES)) begin
+          if (!r_word_last && chunk_ready_now && !share_hold && !nonirt_full && bytes_after_word < 11'(MAX_BYTES)) begin
             alloc_next = 1'b1;
             link_next_valid = 1'b1;
-            wb_current_chunk_next = chunk_free_id;
+            wb_current_chunk_next = free_id;
             if (r_phase == STORE) begin
-              nonirt_chunks_next = nonirt_chunks + 7'd1;
+              nonirt_grow = 1'b1;
             end
           end else begin
             wb_need_chunk_next = 1'b1;
           end
         end
       end
-      if (hold_last[r_rx_port]) begin
+      if (r_word_last) begin
         wb_receiving_next = 1'b0;
-        wb_rx_bad_next = hold_bad[r_rx_port];
+        wb_rx_bad_next = r_word_bad;
         if (!link_next_valid) begin
           link_next_valid = wb_chain_valid_next;
           link_chunk_next = wb_current_chunk_next;
@@ -736,12 +870,12 @@ module engine_pipeline #(
           link_bytes_next = (final_bytes == 6'd0) ? 7'd64 : {1'b0, final_bytes};
           link_last_next = 1'b1;
         end
-        if (hold_bad[r_rx_port]) begin
+        if (r_word_bad) begin
           if (r_phase == HEADER || r_phase == LOOKUP || r_phase == HOLD) begin
             wb_phase_next = DROP;
           end else if (r_phase == IRT) begin
             release_ports = unstarted_mine;
-            abort_ports = unstarted_mine & port_delivered;
+            abort_ports = unstarted_mine & (port_delivered | arriving_first);
             wb_egress_next = r_egress & started_mine;
           end
         end
@@ -755,21 +889,20 @@ module engine_pipeline #(
 
     // last word sent on a port
     if (do_done) begin
-      wb_egress_next = r_egress & ~(owned_mine & port_done);
-      release_ports = owned_mine & port_done;
+      wb_egress_next = r_egress & ~(r_done & port_busy);
+      release_ports = r_done & port_busy;
     end
 
     // EtherType and frame ID
     if (do_header) begin
       consume_header = 1'b1;
-      if (rx_ethertype[r_rx_port] == 16'h8892) begin
-        wb_frame_id_next = rx_frame_id[r_rx_port];
+      if (r_profinet) begin
+        wb_frame_id_next = r_rx_frame_id;
         wb_phase_next = LOOKUP;
       end else if (default_ports != '0 && share_ok) begin
         wb_phase_next = STORE;
         wb_egress_next = default_ports;
-        nonirt_threads_next = nonirt_threads + 4'd1;
-        nonirt_chunks_next = nonirt_chunks + {2'd0, chunks_held};
+        nonirt_enter = 1'b1;
       end else begin
         wb_phase_next = DROP;
         free_next = r_chain_valid;
@@ -818,8 +951,7 @@ module engine_pipeline #(
             end else if (default_ports != '0 && share_ok) begin
               wb_phase_next = STORE;
               wb_egress_next = default_ports;
-              nonirt_threads_next = nonirt_threads + 4'd1;
-              nonirt_chunks_next = nonirt_chunks + {2'd0, chunks_held};
+              nonirt_enter = 1'b1;
             end else begin
               wb_phase_next = DROP;
               free_next = r_chain_valid;
@@ -836,15 +968,15 @@ module engine_pipeline #(
       timeout_drop_next = 1'b1;
       if (r_phase == IRT) begin
         release_ports = unstarted_mine;
-        abort_ports = unstarted_mine & port_delivered;
+        abort_ports = unstarted_mine & (port_delivered | arriving_first);
         wb_egress_next = r_egress & started_mine;
       end else if (r_phase == HOLD) begin
         wb_phase_next = DROP;
         free_next = r_chain_valid;
         wb_chain_valid_next = 1'b0;
       end else begin
-        pop_ports = head_mine & queue_expired;
-        wb_egress_next = r_egress & ~(head_mine & queue_expired);
+        pop_ports = r_head_expired & ~port_core_reset;
+        wb_egress_next = r_egress & ~(r_head_expired & ~port_core_reset);
       end
     end
 
@@ -884,8 +1016,7 @@ module engine_pipeline #(
         wb_busy_next = 1'b0;
         free_next = r_chain_valid;
         wb_chain_valid_next = 1'b0;
-        nonirt_threads_next = nonirt_threads - 4'd1;
-        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_leave = 1'b1;
       end else begin
         wb_phase_next = QUEUED;
         wb_egress_next = r_egress & ~port_core_reset;
@@ -902,8 +1033,7 @@ module engine_pipeline #(
       free_next = r_chain_valid;
       wb_chain_valid_next = 1'b0;
       if (r_phase == QUEUED) begin
-        nonirt_threads_next = nonirt_threads - 4'd1;
-        nonirt_chunks_next = nonirt_chunks - {2'd0, chunks_held};
+        nonirt_leave = 1'b1;
       end
     end
   end
@@ -932,7 +1062,7 @@ module engine_pipeline #(
       wb_decision_done <= 1'b0;
       wb_timer_clear <= 1'b0;
     end else begin
-      write_back <= (read_valid && !engine_reset) ? read_onehot : '0;
+      write_back <= (read_valid && !engine_clear) ? read_onehot : '0;
       wb_busy <= wb_busy_next;
       wb_receiving <= wb_receiving_next;
       wb_phase <= wb_phase_next;
@@ -949,6 +1079,59 @@ module engine_pipeline #(
       wb_start_done <= do_start;
       wb_decision_done <= do_decision;
       wb_timer_clear <= wb_timer_clear_next;
+    end
+  end
+
+  // Port and queue operations, applied in the write-back cycle like the
+  // context itself
+  logic [3:0]    op_release;
+  logic [3:0]    op_stage;
+  logic [3:0]    op_read;
+  logic [3:0]    op_descriptor;
+  logic [3:0]    op_grow;
+  logic [3:0]    op_push;
+  logic [3:0]    op_pop;
+  logic          op_read_last;
+  logic [TW-1:0] op_thread;
+  logic [7:0]    op_first_chunk;
+  logic [7:0]    op_lag;
+  logic [10:0]   op_bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_release <= '0;
+      op_stage <= '0;
+      op_read <= '0;
+      op_descriptor <= '0;
+      op_grow <= '0;
+      op_push <= '0;
+      op_pop <= '0;
+      op_read_last <= 1'b0;
+      op_thread <= '0;
+      op_first_chunk <= '0;
+      op_lag <= '0;
+      op_bytes <= '0;
+    end else if (engine_clear) begin
+      op_release <= '0;
+      op_stage <= '0;
+      op_read <= '0;
+      op_descriptor <= '0;
+      op_grow <= '0;
+      op_push <= '0;
+      op_pop <= '0;
+    end else begin
+      op_release <= release_ports;
+      op_stage <= do_stage ? stage_ports : 4'd0;
+      op_read <= do_read ? read_ports : 4'd0;
+      op_descriptor <= do_descriptor ? descriptor_read_ports : 4'd0;
+      op_grow <= (do_word && write_ok) ? grow_ports : 4'd0;
+      op_push <= push_ports;
+      op_pop <= pop_ports;
+      op_read_last <= read_last;
+      op_thread <= read_thread;
+      op_first_chunk <= r_first_chunk;
+      op_lag <= words_received - 8'd1;
+      op_bytes <= r_rx_bytes;
     end
   end
 
@@ -992,6 +1175,7 @@ module engine_pipeline #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_alloc <= 1'b0;
+      chunk_alloc_late <= 1'b0;
       chunk_link <= 1'b0;
       link_chunk <= '0;
       link_next <= '0;
@@ -1006,6 +1190,7 @@ module engine_pipeline #(
       descriptor_tag <= '0;
     end else begin
       chunk_alloc <= alloc_next && !engine_reset;
+      chunk_alloc_late <= chunk_alloc;
       chunk_link <= link_next_valid && !engine_reset;
       link_chunk <= link_chunk_next;
       link_next <= link_next_chunk;
@@ -1059,8 +1244,6 @@ module engine_pipeline #(
       nonirt_drop <= 1'b0;
       timeout_drop <= 1'b0;
       duplicate <= 1'b0;
-      nonirt_threads <= '0;
-      nonirt_chunks <= '0;
       free_threads <= '0;
     end else if (engine_reset) begin
       frame_end_valid <= 1'b0;
@@ -1068,8 +1251,6 @@ module engine_pipeline #(
       nonirt_drop <= 1'b0;
       timeout_drop <= 1'b0;
       duplicate <= 1'b0;
-      nonirt_threads <= '0;
-      nonirt_chunks <= '0;
       free_threads <= 5'(THREADS);
     end else begin
       frame_end_valid <= do_report;
@@ -1085,9 +1266,47 @@ module engine_pipeline #(
       nonirt_drop <= nonirt_drop_next;
       timeout_drop <= timeout_drop_next;
       duplicate <= duplicate_next;
-      nonirt_threads <= nonirt_threads_next;
-      nonirt_chunks <= nonirt_chunks_next;
       free_threads <= 5'(THREADS) - busy_count;
+    end
+  end
+
+  // Non-IRT share, counted in the write-back cycle. While a change is on its
+  // way, share_pending holds back the actions that read the counts.
+  logic       share_enter;
+  logic       share_leave;
+  logic       share_grow;
+  logic [4:0] share_chunks;
+
+  assign share_pending = share_enter || share_leave || share_grow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_enter <= 1'b0;
+      share_leave <= 1'b0;
+      share_grow <= 1'b0;
+      share_chunks <= '0;
+      nonirt_threads <= '0;
+      nonirt_chunks <= '0;
+    end else if (engine_clear) begin
+      share_enter <= 1'b0;
+      share_leave <= 1'b0;
+      share_grow <= 1'b0;
+      nonirt_threads <= '0;
+      nonirt_chunks <= '0;
+    end else begin
+      share_enter <= nonirt_enter;
+      share_leave <= nonirt_leave;
+      share_grow <= nonirt_grow;
+      share_chunks <= chunks_held;
+      if (share_enter) begin
+        nonirt_threads <= nonirt_threads + 4'd1;
+        nonirt_chunks <= nonirt_chunks + {2'd0, share_chunks};
+      end else if (share_leave) begin
+        nonirt_threads <= nonirt_threads - 4'd1;
+        nonirt_chunks <= nonirt_chunks - {2'd0, share_chunks};
+      end else if (share_grow) begin
+        nonirt_chunks <= nonirt_chunks + 7'd1;
+      end
     end
   end
 
@@ -1104,7 +1323,7 @@ module engine_pipeline #(
       line_bytes <= '0;
       line_last <= '0;
       line_bad <= '0;
-    end else if (engine_reset) begin
+    end else if (engine_clear) begin
       line_valid <= '0;
     end else begin
       line_valid[0] <= bank_next && !bank_write_next;
@@ -1129,7 +1348,9 @@ module engine_pipeline #(
   logic [3:0] deliver_ports;
   logic [3:0] descriptor_return;
 
-  assign deliver_ports = line_valid[LINE-1] ? (line_ports[LINE-1] & ~release_ports & ~port_core_reset) : 4'd0;
+  // A word that arrives as its port is released still goes out, together with
+  // tx_abort, which the port obeys first.
+  assign deliver_ports = line_valid[LINE-1] ? (line_ports[LINE-1] & ~port_core_reset) : 4'd0;
 
   // A descriptor answer counts only for ports that still wait for it under the same thread.
   always_comb begin
@@ -1195,19 +1416,19 @@ module engine_pipeline #(
       port_outstanding <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (engine_reset || port_core_reset[p] || release_ports[p]) begin
+        if (engine_clear || port_core_reset[p] || op_release[p]) begin
           port_busy[p] <= 1'b0;
-        end else if (do_stage && stage_ports[p]) begin
+        end else if (op_stage[p]) begin
           port_busy[p] <= 1'b1;
-          port_owner[p] <= read_thread;
+          port_owner[p] <= op_thread;
           port_delivered[p] <= 1'b0;
           port_started[p] <= 1'b0;
           port_done[p] <= 1'b0;
-          port_chunk[p] <= r_first_chunk;
+          port_chunk[p] <= op_first_chunk;
           port_word[p] <= 3'd1;
           port_chunk_ok[p] <= 1'b1;
           port_desc_wait[p] <= 1'b0;
-          port_lag[p] <= words_received - 8'd1;
+          port_lag[p] <= op_lag;
           port_outstanding[p] <= 1'b0;
         end else begin
           if (deliver_ports[p] && line_first[LINE-1]) begin
@@ -1219,21 +1440,21 @@ module engine_pipeline #(
           if (tx_done[p]) begin
             port_done[p] <= 1'b1;
           end
-          if (do_read && read_ports[p]) begin
+          if (op_read[p]) begin
             port_word[p] <= port_word[p] + 3'd1;
             port_outstanding[p] <= 1'b1;
-            if (port_word[p] == 3'd7 && !read_last) begin
+            if (port_word[p] == 3'd7 && !op_read_last) begin
               port_chunk_ok[p] <= 1'b0;
             end
           end else if (deliver_ports[p] && !line_first[LINE-1]) begin
             port_outstanding[p] <= 1'b0;
           end
-          if (do_read && read_ports[p]) begin
+          if (op_read[p]) begin
             port_lag[p] <= port_lag[p] - 8'd1;
-          end else if (do_word && write_ok && grow_ports[p]) begin
+          end else if (op_grow[p]) begin
             port_lag[p] <= port_lag[p] + 8'd1;
           end
-          if (do_descriptor && descriptor_read_ports[p]) begin
+          if (op_descriptor[p]) begin
             port_desc_wait[p] <= 1'b1;
           end else if (descriptor_return[p]) begin
             port_chunk[p] <= descriptor_data[31:24];
@@ -1252,30 +1473,50 @@ module engine_pipeline #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_thread <= '0;
-      queue_need <= '0;
+      queue_bytes <= '0;
       queue_count <= '0;
       head_timer <= '0;
-      gap_ok <= '0;
+      head_settle <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        gap_ok[p] <= gap_cycles[p] >= {3'd0, queue_need[p][0]};
-        if (engine_reset || port_core_reset[p]) begin
+        if (engine_clear || port_core_reset[p]) begin
           queue_count[p] <= '0;
           head_timer[p] <= '0;
-        end else if (pop_ports[p]) begin
+        end else if (op_pop[p]) begin
           for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
             queue_thread[p][i] <= queue_thread[p][i+1];
-            queue_need[p][i] <= queue_need[p][i+1];
+            queue_bytes[p][i] <= queue_bytes[p][i+1];
           end
           queue_count[p] <= queue_count[p] - 1'b1;
           head_timer[p] <= '0;
-        end else if (push_ports[p]) begin
-          queue_thread[p][queue_count[p]] <= read_thread;
-          queue_need[p][queue_count[p]] <= gap_need;
+        end else if (op_push[p]) begin
+          queue_thread[p][queue_count[p]] <= op_thread;
+          queue_bytes[p][queue_count[p]] <= op_bytes;
           queue_count[p] <= queue_count[p] + 1'b1;
         end else if (cycle_start && queue_count[p] != '0 && head_timer[p] != 2'd3) begin
           head_timer[p] <= head_timer[p] + 2'd1;
         end
+
+        if (engine_clear || port_core_reset[p] || op_pop[p] || (op_push[p] && queue_count[p] == '0)) begin
+          head_settle[p] <= 2'b11;
+        end else begin
+          head_settle[p] <= {1'b0, head_settle[p][1]};
+        end
+      end
+    end
+  end
+
+  // Gap rule for each queue head: the wire time of the frame, its preamble,
+  // FCS and gap at 11 cycles a byte, and 32 cycles for the staging read. A new
+  // head waits two cycles for its figure.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_need <= '0;
+      gap_ok <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        head_need[p] <= {queue_bytes[p][0], 3'd0} + {3'd0, queue_bytes[p][0], 1'b0} + {4'd0, queue_bytes[p][0]} + 15'd296;
+        gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
       end
     end
   end
@@ -1327,21 +1568,21 @@ module engine_pipeline #(
       allocate_stamp <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (engine_reset || port_core_reset[p] || rx_start[p]) begin
+        if (engine_clear || port_core_reset[p] || rx_start[p]) begin
           word_full[p] <= 1'b0;
         end else if (rx_word_valid[p]) begin
           word_full[p] <= 1'b1;
         end else if (consume_word && r_rx_port == 2'(p)) begin
           word_full[p] <= 1'b0;
         end
-        if (engine_reset || port_core_reset[p] || rx_start[p]) begin
+        if (engine_clear || port_core_reset[p] || rx_start[p]) begin
           header_full[p] <= 1'b0;
         end else if (rx_header_valid[p]) begin
           header_full[p] <= 1'b1;
         end else if (consume_header && r_rx_port == 2'(p)) begin
           header_full[p] <= 1'b0;
         end
-        if (engine_reset || port_core_reset[p]) begin
+        if (engine_clear || port_core_reset[p]) begin
           start_waiting[p] <= 1'b0;
         end else if (rx_start[p]) begin
           start_waiting[p] <= 1'b1;
@@ -1350,7 +1591,7 @@ module engine_pipeline #(
         end
       end
       // a start that finds every thread busy is lost, and its words find no thread
-      allocate <= (start_waiting != '0 && !engine_reset) ? free_pick : '0;
+      allocate <= (start_waiting != '0 && !engine_clear) ? free_pick : '0;
       allocate_port <= start_port;
       allocate_stamp <= rx_stamp[start_port][31:0];
     end
@@ -1369,22 +1610,22 @@ module engine_pipeline #(
     end
   end
 
-  word_overrun: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+  word_overrun: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
     (rx_word_valid & word_full & receive_owned & ~(consume_word ? rx_bit : 4'd0) & ~port_core_reset) == '0);
 
-  read_return: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+  read_return: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
     (bank_rvalid != '0) == line_valid[LINE-1]);
 
-  read_tag: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
+  read_tag: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
     !line_valid[LINE-1] || bank_rtag[bank_rvalid[1]][TW+3:4] == line_thread[LINE-1]);
 
   for (genvar p = 0; p < 4; p++) begin : g_check
-    start_thread: assert property (@(posedge clk) disable iff (!rst_n || engine_reset || port_core_reset[p])
+    start_thread: assert property (@(posedge clk) disable iff (!rst_n || engine_clear || port_core_reset[p])
       !(tx_started[p] && port_busy[p]) || (port_delivered[p] && tx_start_thread[p] == port_owner[p]));
   end
 
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n || engine_reset)
-    (push_ports & {queue_count[3] == QW'(QUEUE_DEPTH), queue_count[2] == QW'(QUEUE_DEPTH),
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
+    (op_push & {queue_count[3] == QW'(QUEUE_DEPTH), queue_count[2] == QW'(QUEUE_DEPTH),
                    queue_count[1] == QW'(QUEUE_DEPTH), queue_count[0] == QW'(QUEUE_DEPTH)}) == '0);
 
 endmodule

@@ -1,9 +1,9 @@
 // Event scheduler of the frame engine. Each thread's event request is
-// registered as its event flag, and one flagged thread is chosen each cycle:
-// sync frames first, then IRT and undecided frames, then the rest, round robin
-// within a class. The choice is registered one-hot in identical copies that
-// drive slices of the context multiplexer directly, and a chosen thread's flag
-// stays clear until its write-back is done.
+// registered as its event flag, in the flag row of its class, and one flagged
+// thread is chosen each cycle: sync frames first, then IRT and undecided
+// frames, then the rest, round robin within a class. The choice is registered
+// one-hot in identical copies that drive slices of the context multiplexer
+// directly, and a chosen thread's flag stays clear until its write-back.
 module engine_scheduler #(
   parameter  int THREADS = 8,
   parameter  int COPIES = 8,
@@ -19,19 +19,20 @@ module engine_scheduler #(
   output logic [TW-1:0]                  choice_thread
 );
 
-  logic [THREADS-1:0]      event_flag;
+  logic [2:0][THREADS-1:0] event_flag;
   logic [THREADS-1:0]      in_read;
   logic [THREADS-1:0]      in_execute;
   logic [THREADS-1:0]      in_write_back;
-  logic [2:0][THREADS-1:0] class_flags;
   logic [2:0][THREADS-1:0] above_last;
-  logic [1:0]              top_class;
-  logic [THREADS-1:0]      candidates;
-  logic [THREADS-1:0]      upper;
+  logic [2:0][THREADS-1:0] upper;
+  logic [2:0][THREADS-1:0] pick;
+  logic [2:0][THREADS-1:0] above_pick;
+  logic [2:0]              any_flag;
+  logic [2:0]              granted_class;
   logic [THREADS-1:0]      grant;
   logic [TW-1:0]           grant_thread;
 
-  // Event flags, held clear from the choice to the write-back
+  // Event flags by class, held clear from the choice to the write-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_flag <= '0;
@@ -44,39 +45,51 @@ module engine_scheduler #(
       in_execute <= '0;
       in_write_back <= '0;
     end else begin
-      event_flag <= event_request & ~(grant | in_read | in_execute | in_write_back);
+      for (int c = 0; c < 3; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          event_flag[c][t] <= event_request[t] && priority_level[t] == 2'(c)
+              && !(grant[t] || in_read[t] || in_execute[t] || in_write_back[t]);
+        end
+      end
       in_read <= grant;
       in_execute <= in_read;
       in_write_back <= in_execute;
     end
   end
 
-  // Highest class with a flag
+  // Round robin in each class: the first flag above the last grant, else the lowest
   always_comb begin
     for (int c = 0; c < 3; c++) begin
+      logic seen_upper;
+      logic seen_any;
+      any_flag[c] = event_flag[c] != '0;
+      upper[c] = event_flag[c] & above_last[c];
+      seen_upper = 1'b0;
+      seen_any = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
-        class_flags[c][t] = event_flag[t] && priority_level[t] == 2'(c);
+        pick[c][t] = (upper[c] != '0) ? (upper[c][t] && !seen_upper) : (event_flag[c][t] && !seen_any);
+        seen_upper = seen_upper || upper[c][t];
+        seen_any = seen_any || event_flag[c][t];
+      end
+      seen_any = 1'b0;
+      for (int t = 0; t < THREADS; t++) begin
+        above_pick[c][t] = seen_any;
+        seen_any = seen_any || pick[c][t];
       end
     end
-    if (class_flags[2] != '0) begin
-      top_class = 2'd2;
-    end else if (class_flags[1] != '0) begin
-      top_class = 2'd1;
-    end else begin
-      top_class = 2'd0;
-    end
+    granted_class = any_flag[2] ? 3'b100 : (any_flag[1] ? 3'b010 : {2'b00, any_flag[0]});
+    grant = granted_class[2] ? pick[2] : (granted_class[1] ? pick[1] : pick[0]);
   end
-
-  // Round robin: the first flag above the class's last grant, else the lowest
-  assign candidates = class_flags[top_class];
-  assign upper = candidates & above_last[top_class];
-  assign grant = (upper != '0) ? (upper & (~upper + 1'b1)) : (candidates & (~candidates + 1'b1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       above_last <= '0;
-    end else if (grant != '0) begin
-      above_last[top_class] <= ~(grant | (grant - 1'b1));
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        if (granted_class[c]) begin
+          above_last[c] <= above_pick[c];
+        end
+      end
     end
   end
 
@@ -100,7 +113,7 @@ module engine_scheduler #(
       choice_valid <= 1'b0;
     end else begin
       choice <= {COPIES{grant}};
-      choice_valid <= grant != '0;
+      choice_valid <= granted_class != '0;
       choice_thread <= grant_thread;
     end
   end

@@ -8,6 +8,7 @@ module engine_tb;
 
   localparam int CYCLE_LENGTH = 6000;
   localparam int RX_GAP = 10;
+  localparam int FIRST_WORD = 85;
   localparam int TX_GAP = 10;
   localparam int LOOKUP_DELAY = 4;
   localparam int MAX_FRAMES = 16;
@@ -293,7 +294,7 @@ module engine_tb;
     rx_stamp_d[port] <= 64'(cycle_count) * 64'd8 + 64'h1_0000_0000;
     @(negedge clk);
     rx_start_d[port] <= 1'b0;
-    repeat (RX_GAP) @(negedge clk);
+    repeat (FIRST_WORD) @(negedge clk);
     for (int w = 0; w < words; w++) begin
       logic [63:0] data;
       int count;
@@ -419,13 +420,14 @@ module engine_tb;
         end
         queue_count[p] = 0;
       end else begin
+        // an abort wins over a word written in the same cycle
         if (tx_abort[p]) begin
           staged[p] = 1'b0;
           if (sending[p]) begin
             end_frame(p, 1'b1, 1'b1);
           end
         end
-        if (tx_stage[p]) begin
+        if (tx_stage[p] && !tx_abort[p]) begin
           if (!stage_free[p]) begin
             $display("ERROR %0d: port %0d staged while not free", cycle_count, p);
             errors++;
@@ -439,7 +441,7 @@ module engine_tb;
           staged_thread[p] = tx_thread;
           stage_count[p] = stage_count[p] + 1;
         end
-        if (tx_write[p]) begin
+        if (tx_write[p] && !tx_abort[p]) begin
           if (queue_count[p] >= 4) begin
             $display("ERROR %0d: port %0d word queue overfilled", cycle_count, p);
             errors++;
