@@ -46,6 +46,6 @@ foreach passage $passages {
   create_blockage -region $passage -max_density $passage_density
 }
 
-puts "die $die_size um, core $core_width x $core_height um at $margin um"
+puts [format "die %.2f um, core %.2f x %.2f um at %.2f um" $die_size $core_width $core_height $margin]
 report_design_area
 write_db $out_dir/1_floorplan.odb

@@ -6,8 +6,10 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $pad_offset
+# The platform's pad views have no corner site, so both sites are made here.
+make_fake_io_site -name pad_site -width 1 -height $pad_depth
+make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $pad_offset
 
 # A signal pad is found by the port that it drives or reads, a supply pad by its cell.
 # Side names in a supply pad's instance name are honoured, otherwise they are dealt in name order.

@@ -110,18 +110,34 @@ proc pad_pin_of_port {block port pin} {
   error "port $port reaches no pad"
 }
 
-# A synchronizer's first stage takes its data straight from another domain or from a pad.
+# The cell behind a net, past any buffers and inverters.
+proc source_of {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# A synchronizer's first stage is the meta register of sync_2ff, or any flop that takes its data
+# straight from another domain or from a pad.
 proc first_stage {inst domain_of} {
+  if {[regexp {[./]meta(\\?\[|\$|$)} [$inst getName]]} {
+    return 1
+  }
   set data [$inst findITerm D]
   if {[$data getNet] eq "NULL"} {
     return 0
   }
-  set driver [driver_of [$data getNet]]
-  if {$driver eq "NULL"} {
-    return 1
-  }
-  set source [$driver getInst]
-  if {[string match PAD* [[$source getMaster] getType]]} {
+  set source [source_of [$data getNet]]
+  if {$source eq "NULL" || [string match PAD* [[$source getMaster] getType]]} {
     return 1
   }
   set source_name [$source getName]

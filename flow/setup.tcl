@@ -15,21 +15,30 @@ set sram_masters {
   RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+# Views as sign-off reads them: the flow platform's, and the kit's where the platform has none.
+proc view {platform_file kit_file} {
+  if {[file exists $platform_file]} {
+    return $platform_file
+  }
+  return $kit_file
+}
+
 set lefs [list \
-  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $kit/sg13g2_io/lef/sg13g2_io.lef \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
   $platform/lef/bondpad_70x70.lef]
 foreach master $sram_masters {
-  lappend lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend lefs [view $platform/lef/$master.lef $kit/sg13g2_sram/lef/$master.lef]
 }
 
 # slow corner
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
-  lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  set name ${master}_slow_1p08V_125C.lib
+  lappend slow_libs [view $platform/lib/$name $kit/sg13g2_sram/lib/$name]
 }
 foreach lib $slow_libs {
   read_liberty $lib
