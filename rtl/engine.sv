@@ -174,7 +174,7 @@ module engine #(
   logic [3:0]                     port_done;
   logic [THREADS-1:0][16:0]       actions;
   logic [3:0]                     stage_ok;
-  logic [3:0]                     open_wanted;
+  logic [THREADS-1:0][3:0]        stage_allowed;
   logic [THREADS-1:0][3:0]        queue_head;
   logic [3:0]                     queue_stage_ok;
   logic [3:0]                     queue_expired;
@@ -250,7 +250,7 @@ module engine #(
       .port_needs_descriptor (port_needs_descriptor),
       .port_done        (port_done),
       .stage_ok         (stage_ok),
-      .open_wanted      (open_wanted),
+      .stage_allowed    (stage_allowed[t]),
       .queue_head       (queue_head[t]),
       .queue_stage_ok   (queue_stage_ok),
       .queue_expired    (queue_expired),
@@ -364,7 +364,7 @@ module engine #(
     .port_needs_descriptor (port_needs_descriptor),
     .port_done        (port_done),
     .stage_ok         (stage_ok),
-    .open_wanted      (open_wanted),
+    .stage_allowed    (stage_allowed),
     .queue_head       (queue_head),
     .queue_stage_ok   (queue_stage_ok),
     .queue_expired    (queue_expired),

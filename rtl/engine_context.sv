@@ -66,7 +66,7 @@ module engine_context #(
   input  logic [3:0]      port_needs_descriptor,
   input  logic [3:0]      port_done,
   input  logic [3:0]      stage_ok,
-  input  logic [3:0]      open_wanted,
+  input  logic [3:0]      stage_allowed,
   input  logic [3:0]      queue_head,
   input  logic [3:0]      queue_stage_ok,
   input  logic [3:0]      queue_expired,
@@ -265,7 +265,7 @@ module engine_context #(
   // action_t in engine_pipeline. Their OR is the event request.
   assign rx_port_bit = 4'b0001 << rx_port;
   assign waiting_ports = (egress & ~started) != '0;
-  assign can_stage = !stage_lock && (stage_ok & (want_open | (want_next & ~open_wanted))) != '0;
+  assign can_stage = !stage_lock && (stage_ok & stage_allowed) != '0;
   assign writes_chunk = need_chunk && chain_valid && rx_bytes < 11'd1536;
   assign can_free = !receiving && egress == '0 && owned == '0 && !report_end && !start_pending && !decision_pending
       && (phase == IRT || phase == QUEUED || phase == DROP);

@@ -82,7 +82,7 @@ module engine_pipeline #(
   output logic [3:0]                     port_needs_descriptor,
   output logic [3:0]                     port_done,
   output logic [3:0]                     stage_ok,
-  output logic [3:0]                     open_wanted,
+  output logic [THREADS-1:0][3:0]        stage_allowed,
   output logic [THREADS-1:0][3:0]        queue_head,
   output logic [3:0]                     queue_stage_ok,
   output logic [3:0]                     queue_expired,
@@ -211,8 +211,7 @@ module engine_pipeline #(
     logic decision_sync;
     logic [7:0] window;
     logic copy_done;
-    logic [3:0] want_open;
-    logic [3:0] want_next;
+    logic [3:0] stage_allowed;
     logic start;
     logic rx_abort;
     logic word;
@@ -251,7 +250,7 @@ module engine_pipeline #(
       context_bits[t] = {receiving[t], rx_port[t], phase[t], sync[t], chain_valid[t], need_chunk[t],
                          report_end[t], first_chunk[t], current_chunk[t], rx_bytes[t], rx_bad[t],
                          stamp[t], frame_id[t], egress[t], decision_kind[t], decision_ports[t], decision_sync[t],
-                         window[t], copy_done[t], want_open[t], want_next[t], actions[t]};
+                         window[t], copy_done[t], stage_allowed[t], actions[t]};
     end
   end
 
@@ -300,8 +299,7 @@ module engine_pipeline #(
   logic        r_decision_sync;
   logic [7:0]  r_window;
   logic        r_copy_done;
-  logic [3:0]  r_want_open;
-  logic [3:0]  r_want_next;
+  logic [3:0]  r_stage_allowed;
 
   assign r_receiving = read_bits.receiving;
   assign r_rx_port = read_bits.rx_port;
@@ -322,8 +320,7 @@ module engine_pipeline #(
   assign r_decision_sync = read_bits.decision_sync;
   assign r_window = read_bits.window;
   assign r_copy_done = read_bits.copy_done;
-  assign r_want_open = read_bits.want_open;
-  assign r_want_next = read_bits.want_next;
+  assign r_stage_allowed = read_bits.stage_allowed;
 
   // ---------------------------------------------------------------------------
   // Engine state outside the contexts
@@ -372,6 +369,20 @@ module engine_pipeline #(
   logic [3:0] nonirt_threads;
   logic [6:0] nonirt_chunks;
   logic [1:0] frame_end_wait;
+
+  // port and queue operations of the last execute, applied in write-back
+  logic [3:0]    op_release;
+  logic [3:0]    op_stage;
+  logic [3:0]    op_read;
+  logic [3:0]    op_descriptor;
+  logic [3:0]    op_grow;
+  logic [3:0]    op_push;
+  logic [3:0]    op_pop;
+  logic          op_read_last;
+  logic [TW-1:0] op_thread;
+  logic [7:0]    op_first_chunk;
+  logic [7:0]    op_lag;
+  logic [10:0]   op_bytes;
   logic       free_valid;
   logic [7:0] free_id;
   logic       chunk_alloc_late;
@@ -416,6 +427,38 @@ module engine_pipeline #(
     end
   end
 
+  // Staging order. A port stages the open window's frames before the next
+  // window's, and among frames for one window the first decided, which the
+  // age pairs below keep: first_decided bit of pair (i, j), i < j, is set when
+  // thread i's IRT decision came before thread j's.
+  localparam int PAIRS = THREADS * (THREADS - 1) / 2;
+
+  function automatic int pair_index(input int first, input int second);
+    return first * THREADS - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [PAIRS-1:0]               first_decided;
+  logic [THREADS-1:0]             op_decided;
+  logic [3:0]                     open_wanted;
+  logic [3:0][THREADS-1:0]        candidates;
+  logic [THREADS-1:0][3:0]        allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_decided <= '0;
+    end else begin
+      for (int i = 0; i < THREADS; i++) begin
+        for (int j = i + 1; j < THREADS; j++) begin
+          if (op_decided[j]) begin
+            first_decided[pair_index(i, j)] <= 1'b1;
+          end else if (op_decided[i]) begin
+            first_decided[pair_index(i, j)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       open_wanted[p] = 1'b0;
@@ -424,6 +467,32 @@ module engine_pipeline #(
         open_wanted[p] = open_wanted[p] | want_open[t][p];
         want_any[p] = want_any[p] | want_open[t][p] | want_next[t][p];
       end
+      for (int t = 0; t < THREADS; t++) begin
+        candidates[p][t] = open_wanted[p] ? want_open[t][p] : want_next[t][p];
+      end
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        allowed[t][p] = candidates[p][t];
+        for (int j = 0; j < THREADS; j++) begin
+          if (j < t && candidates[p][j] && first_decided[pair_index(j, t)]) begin
+            allowed[t][p] = 1'b0;
+          end
+          if (j > t && candidates[p][j] && !first_decided[pair_index(t, j)]) begin
+            allowed[t][p] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // The permission is a cycle old when it is used; execute checks the port
+  // itself again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_allowed <= '0;
+    end else begin
+      stage_allowed <= allowed;
     end
   end
 
@@ -458,11 +527,11 @@ module engine_pipeline #(
   logic [3:0]      r_head_expired;
   logic [3:0]      r_queue_stage;
   logic [3:0]      r_stage_ok;
-  logic [3:0]      r_open_wanted;
   logic [3:0]      r_lag_one;
   logic [3:0][3:0] r_same_place;
   logic [4:0]      r_chunks_held;
   logic            r_chunk_ready;
+  logic            r_write_ok;
   logic            chunk_ready_now;
   logic [3:0]      r_rx_bit;
   logic [3:0]      r_word_bytes;
@@ -497,11 +566,11 @@ module engine_pipeline #(
       r_head_expired <= '0;
       r_queue_stage <= '0;
       r_stage_ok <= '0;
-      r_open_wanted <= '0;
       r_lag_one <= '0;
       r_same_place <= '0;
       r_chunks_held <= '0;
       r_chunk_ready <= 1'b0;
+      r_write_ok <= 1'b0;
       r_rx_bit <= '0;
       r_word_bytes <= '0;
       r_word_last <= 1'b0;
@@ -518,9 +587,9 @@ module engine_pipeline #(
       r_head_expired <= head_next & queue_expired;
       r_queue_stage <= head_next & queue_stage_ok;
       r_stage_ok <= stage_ok;
-      r_open_wanted <= open_wanted;
       r_chunks_held <= next_rx_bytes[10:6] + 5'd1 - {4'd0, next_need_chunk};
       r_chunk_ready <= free_valid && !chunk_alloc;
+      r_write_ok <= read_next.chain_valid && read_next.rx_bytes < 11'(MAX_BYTES);
 
       // the receive port's holding register stays put while its word waits
       r_rx_bit <= 4'b0001 << next_rx_port;
@@ -576,7 +645,7 @@ module engine_pipeline #(
       && ({1'b0, nonirt_chunks} + {3'd0, chunks_held}) <= 8'(NONIRT_CHUNKS);
   assign hold_word_bytes = r_word_bytes;
   assign bytes_after_word = r_rx_bytes + {7'd0, hold_word_bytes};
-  assign write_ok = r_chain_valid && r_rx_bytes < 11'(MAX_BYTES);
+  assign write_ok = r_write_ok;
   assign nonirt_full = r_phase == STORE && nonirt_chunks >= 7'(NONIRT_CHUNKS);
   assign share_hold = share_pending && r_phase == STORE;
   assign final_bytes = write_ok ? bytes_after_word[5:0] : r_rx_bytes[5:0];
@@ -586,7 +655,7 @@ module engine_pipeline #(
   logic       stage_irt;
 
   // op_stage holds the ports that the thread just ahead has staged.
-  assign stage_ports = (r_want_open | (r_want_next & ~r_open_wanted) | r_queue_stage) & r_stage_ok
+  assign stage_ports = (r_stage_allowed | r_queue_stage) & r_stage_ok
       & ~port_busy & ~op_stage & ~port_core_reset;
 
   assign stage_irt = r_phase == IRT;
@@ -725,6 +794,7 @@ module engine_pipeline #(
   logic [3:0]        grow_ports;
   logic [3:0]        push_ports;
   logic [3:0]        pop_ports;
+  logic              decided_now;
 
   always_comb begin
     wb_busy_next = 1'b1;
@@ -773,6 +843,7 @@ module engine_pipeline #(
     grow_ports = 4'd0;
     push_ports = 4'd0;
     pop_ports = 4'd0;
+    decided_now = 1'b0;
 
     // first chunk ahead of the first word
     if (do_start) begin
@@ -941,6 +1012,7 @@ module engine_pipeline #(
             end else begin
               wb_phase_next = IRT;
               wb_egress_next = match_ports;
+              decided_now = 1'b1;
             end
           end
           NO_MATCH: begin
@@ -1084,18 +1156,6 @@ module engine_pipeline #(
 
   // Port and queue operations, applied in the write-back cycle like the
   // context itself
-  logic [3:0]    op_release;
-  logic [3:0]    op_stage;
-  logic [3:0]    op_read;
-  logic [3:0]    op_descriptor;
-  logic [3:0]    op_grow;
-  logic [3:0]    op_push;
-  logic [3:0]    op_pop;
-  logic          op_read_last;
-  logic [TW-1:0] op_thread;
-  logic [7:0]    op_first_chunk;
-  logic [7:0]    op_lag;
-  logic [10:0]   op_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1111,6 +1171,7 @@ module engine_pipeline #(
       op_first_chunk <= '0;
       op_lag <= '0;
       op_bytes <= '0;
+      op_decided <= '0;
     end else if (engine_clear) begin
       op_release <= '0;
       op_stage <= '0;
@@ -1119,8 +1180,10 @@ module engine_pipeline #(
       op_grow <= '0;
       op_push <= '0;
       op_pop <= '0;
+      op_decided <= '0;
     end else begin
       op_release <= release_ports;
+      op_decided <= decided_now ? read_onehot : '0;
       op_stage <= do_stage ? stage_ports : 4'd0;
       op_read <= do_read ? read_ports : 4'd0;
       op_descriptor <= do_descriptor ? descriptor_read_ports : 4'd0;

@@ -57,24 +57,23 @@ module engine_scheduler #(
     end
   end
 
-  // Round robin in each class: the first flag above the last grant, else the lowest
+  // Round robin in each class: the first flag above the last grant, else the
+  // lowest. Each bit looks at an OR of the bits below it, so the depth grows
+  // with the log of THREADS.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic seen_upper;
-      logic seen_any;
       any_flag[c] = event_flag[c] != '0;
       upper[c] = event_flag[c] & above_last[c];
-      seen_upper = 1'b0;
-      seen_any = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
-        pick[c][t] = (upper[c] != '0) ? (upper[c][t] && !seen_upper) : (event_flag[c][t] && !seen_any);
-        seen_upper = seen_upper || upper[c][t];
-        seen_any = seen_any || event_flag[c][t];
+        logic [THREADS-1:0] below;
+        below = (THREADS'(1) << t) - THREADS'(1);
+        pick[c][t] = (upper[c] != '0) ? (upper[c][t] && (upper[c] & below) == '0)
+                                      : (event_flag[c][t] && (event_flag[c] & below) == '0);
       end
-      seen_any = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
-        above_pick[c][t] = seen_any;
-        seen_any = seen_any || pick[c][t];
+        logic [THREADS-1:0] below;
+        below = (THREADS'(1) << t) - THREADS'(1);
+        above_pick[c][t] = (pick[c] & below) != '0;
       end
     end
     granted_class = any_flag[2] ? 3'b100 : (any_flag[1] ? 3'b010 : {2'b00, any_flag[0]});

@@ -286,7 +286,7 @@ module engine_tb;
   // Receive one frame on a port; a stop below the length cuts it there and leaves the port hanging
   task automatic receive_frame(input int port, input int seed, input logic [15:0] ethertype,
                                input logic [15:0] frame_id, input int length, input bit bad,
-                               input int stop = -1);
+                               input int stop = -1, input int header_word = 1);
     int words;
     words = (length + 7) / 8;
     @(negedge clk);
@@ -311,7 +311,7 @@ module engine_tb;
       rx_bytes_d[port] <= 4'(count);
       rx_last_d[port] <= w == words - 1;
       rx_bad_d[port] <= (w == words - 1) && bad;
-      if (w == 1 || (words == 1 && w == 0)) begin
+      if (w == header_word || (words <= header_word && w == words - 1)) begin
         rx_header_d[port] <= 1'b1;
         rx_ethertype_d[port] <= ethertype;
         rx_frame_id_d[port] <= frame_id;
@@ -1072,6 +1072,37 @@ module engine_tb;
     check_idle("egress reset");
   endtask
 
+  // Three frames for one window on one port leave in the order of their
+  // decisions. C takes the lower thread but shows its header a word later
+  // than B, so it is decided after B.
+  task automatic test_window_order();
+    $display("test: frames for one window leave in decision order");
+    clear_sent();
+    set_entry(16'h0b01, 4'b1000, 8'd50, 2'd0, 1'b0);
+    set_entry(16'h0b02, 4'b1000, 8'd50, 2'd0, 1'b0);
+    set_entry(16'h0b03, 4'b1000, 8'd50, 2'd0, 1'b0);
+    add_window(3, 8'd50, 2000, 2500);
+    wait_timer(100);
+    fork
+      receive_frame(0, 121, PROFINET, 16'h0b01, 100, 1'b0);
+      begin
+        wait_cycles(300);
+        receive_frame(2, 123, PROFINET, 16'h0b03, 80, 1'b0, -1, 2);
+      end
+      begin
+        wait_cycles(305);
+        receive_frame(1, 122, PROFINET, 16'h0b02, 80, 1'b0);
+      end
+    join
+    wait_timer(2000);
+    wait_cycles(800);
+    check(sent_count[3] == 3, $sformatf("port 4 sent %0d frames", sent_count[3]));
+    check_frame(3, 0, 121, PROFINET, 16'h0b01, 100, "first decided");
+    check_frame(3, 1, 122, PROFINET, 16'h0b02, 80, "second decided");
+    check_frame(3, 2, 123, PROFINET, 16'h0b03, 80, "third decided");
+    check_idle("window order");
+  endtask
+
   // Engine reset with several frames in flight frees every thread
   task automatic test_engine_reset();
     $display("test: engine reset");
@@ -1191,6 +1222,7 @@ module engine_tb;
     test_nonirt_gap();
     test_hold(1'b0);
     test_hold(1'b1);
+    test_window_order();
     test_port_reset();
     test_egress_reset();
     test_engine_reset();
