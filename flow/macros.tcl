@@ -5,8 +5,8 @@
 # (two 256x64 macros, 2 x 784.48 um) leaves a passage of 261 um in a 1830 um core and 131 um in a
 # 1700 um core, against the 100 um that its 150 wires need. Each half of the core stacks a bank
 # strip at the edge, the 100 um slice channel, a second bank strip and a table strip back to
-# back with it: 3 x 118.78 + 100 = 456 um. That leaves a middle band of 917 um (1830 core) or
-# 787 um (1700 core) for the engine and the ports.
+# back with it: 3 x 118.78 + 100 = 456 um. Once the strips sit on whole rows, that leaves a middle
+# band of 909 um (1830 core) or 777 um (1700 core) for the engine and the ports.
 #
 # The macro pins lie on the bottom edge, so R0 faces them south and MX faces them north.
 

@@ -93,7 +93,7 @@ proc check_endpoints {} {
   }
   set_scene [lindex $modes 0]
   if {[llength $untimed] > 0} {
-    error "[llength $untimed] endpoints are timed in no mode:\n[join $untimed \n]"
+    error "endpoints timed in no mode ([llength $untimed]):\n[join $untimed \n]"
   }
 }
 
