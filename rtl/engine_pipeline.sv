@@ -875,6 +875,7 @@ module engine_pipeline #(
     if (do_alloc) begin
       if (nonirt_full) begin
         wb_phase_next = DROP;
+        wb_egress_next = 4'd0;
         free_next = 1'b1;
         wb_chain_valid_next = 1'b0;
         nonirt_leave = 1'b1;
@@ -898,6 +899,7 @@ module engine_pipeline #(
       consume_word = 1'b1;
       if (write_ok && r_need_chunk && nonirt_full) begin
         wb_phase_next = DROP;
+        wb_egress_next = 4'd0;
         free_next = 1'b1;
         wb_chain_valid_next = 1'b0;
         nonirt_leave = 1'b1;

@@ -252,6 +252,7 @@ module engine_tb;
   logic [3:0]       rx_bytes_d [4];
   logic             rx_last_d [4];
   logic             rx_bad_d [4];
+  logic [63:0]      last_stamp [4];
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -292,6 +293,7 @@ module engine_tb;
     @(negedge clk);
     rx_start_d[port] <= 1'b1;
     rx_stamp_d[port] <= 64'(cycle_count) * 64'd8 + 64'h1_0000_0000;
+    last_stamp[port] = 64'(cycle_count) * 64'd8 + 64'h1_0000_0000;
     @(negedge clk);
     rx_start_d[port] <= 1'b0;
     repeat (FIRST_WORD) @(negedge clk);
@@ -344,6 +346,7 @@ module engine_tb;
   logic [7:0]  staged_window [4];
   bit          staged_anytime [4];
   bit          staged_sync [4];
+  logic [31:0] staged_stamp [4];
   logic [TW-1:0] staged_thread [4];
   bit          sending [4];
   logic [63:0] queue_word [4][4];
@@ -438,6 +441,7 @@ module engine_tb;
           staged_window[p] = tx_window;
           staged_anytime[p] = tx_anytime;
           staged_sync[p] = tx_sync;
+          staged_stamp[p] = tx_rx_stamp;
           staged_thread[p] = tx_thread;
           stage_count[p] = stage_count[p] + 1;
         end
@@ -900,6 +904,7 @@ module engine_tb;
     check(staged[1] && staged[2] && staged[3], "staged on all three ports");
     check(stage_events == 1 && multi_stage_events == 1, "one read staged all three ports");
     check(staged_sync[1] && staged_sync[3], "sync flag with the first word");
+    check(staged_stamp[2] == last_stamp[0][31:0], "receive stamp with the first word");
     wait_timer(2300);
     wait_cycles(600);
     for (int p = 1; p < 4; p++) begin
@@ -1208,6 +1213,89 @@ module engine_tb;
     check_idle("non-IRT share");
   endtask
 
+  // A held copy whose first copy never ends is dropped after two whole IRT cycles
+  task automatic test_hold_timeout();
+    int count_before;
+    int start;
+    $display("test: held copy times out");
+    clear_sent();
+    count_before = timeout_drops;
+    set_entry(16'h0c0c, 4'b0100, 8'd60, 2'd0, 1'b1);
+    entry_last_cycle[8'h0c] = cycle_number;
+    entry_last_valid[8'h0c] = 1'b1;
+    entry_in_flight[8'h0c] = 1'b1;
+    wait_timer(100);
+    start = cycle_number;
+    receive_frame(1, 131, PROFINET, 16'h0c0c, 100, 1'b0);
+    while (cycle_number < start + 3) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    check(timeout_drops == count_before + 1, "held copy dropped at the third cycle start");
+    check(sent_count[2] == 0, "held copy not sent");
+    entry_valid[8'h0c] = 1'b0;
+    check_idle("hold timeout");
+  endtask
+
+  // A giant frame is cut at 1,536 bytes and, once started, ends with tx_bad
+  task automatic test_giant();
+    $display("test: giant frame");
+    clear_sent();
+    set_entry(16'h0d0d, 4'b0001, 8'd70, 2'd0, 1'b0);
+    add_window(0, 8'd70, 10, CYCLE_LENGTH - 20);
+    wait_timer(100);
+    receive_frame(1, 141, PROFINET, 16'h0d0d, 1600, 1'b1);
+    wait_cycles(400);
+    check(sent_count[0] == 1 && sent_length[0][0] == 1536 && sent_bad[0][0],
+          $sformatf("giant frame sent as %0d bytes, bad %0d", sent_length[0][0], sent_bad[0][0]));
+    check_idle("giant");
+  endtask
+
+  // Non-IRT frames hold 64 chunks at most; the one that needs the 65th is dropped
+  task automatic test_nonirt_chunks();
+    int count_before;
+    int timeouts_before;
+    $display("test: non-IRT chunk limit");
+    clear_sent();
+    count_before = nonirt_drops;
+    timeouts_before = timeout_drops;
+    default_egress <= 16'h0888;
+    wait_timer(10);
+    fork
+      receive_frame(0, 151, IPV4, 16'h0000, 1500, 1'b0);
+      receive_frame(1, 152, IPV4, 16'h0000, 1500, 1'b0);
+      receive_frame(2, 153, IPV4, 16'h0000, 1500, 1'b0);
+    join
+    wait_cycles(50);
+    check(nonirt_drops == count_before + 1, $sformatf("%0d frames dropped at the chunk limit", nonirt_drops - count_before));
+    // the two stored frames never fit a gap; each times out after two whole
+    // cycles at the head of the queue
+    wait_cycles(6 * CYCLE_LENGTH);
+    check(timeout_drops == timeouts_before + 2, "stored frames time out");
+    default_egress <= 16'h0000;
+    check_idle("non-IRT chunks");
+  endtask
+
+  // A port reset empties that port's non-IRT queue
+  task automatic test_queue_reset();
+    $display("test: port reset empties a non-IRT queue");
+    clear_sent();
+    default_egress <= 16'h0044;
+    wait_timer(10);
+    fork
+      receive_frame(0, 161, IPV4, 16'h0000, 700, 1'b0);
+      receive_frame(1, 162, IPV4, 16'h0000, 700, 1'b0);
+    join
+    wait_cycles(20);
+    check(free_threads == 5'(THREADS - 2), "both frames queued");
+    port_core_reset[2] <= 1'b1;
+    wait_cycles(20);
+    port_core_reset[2] <= 1'b0;
+    default_egress <= 16'h0000;
+    check(sent_count[2] == 0, "nothing sent");
+    check_idle("queue reset");
+  endtask
+
   initial begin
     $display("engine_tb: THREADS=%0d", THREADS);
     wait_cycles(5);
@@ -1227,8 +1315,16 @@ module engine_tb;
     test_egress_reset();
     test_engine_reset();
     test_timeout();
+    test_hold_timeout();
     test_bad_frames();
+    test_giant();
     test_nonirt_share();
+    if (THREADS > 10) begin
+      test_nonirt_chunks();
+    end
+    if (THREADS > 9) begin
+      test_queue_reset();
+    end
 
     if (errors == 0) begin
       $display("PASS engine_tb THREADS=%0d decisions=%0d frame_ends=%0d", THREADS, decisions, frame_ends);
