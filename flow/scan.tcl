@@ -15,14 +15,6 @@ proc driver_of {net} {
   return NULL
 }
 
-proc net_name {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  return [$net getName]
-}
-
 # Follows a clock net back through buffers, inverters and inner clock gates to a group gate.
 proc group_gate_of_net {net} {
   global group_gate_cell clock_control_pattern gate_of_net

@@ -15,7 +15,8 @@ set out [open $::env(PNR_DIR)/morioka_irt.chains w]
 puts $out "# chain group length scan_in scan_out"
 set total 0
 for {set chain 0} {$chain < $scan_groups * $chains_per_group} {incr chain} {
-  set cells [lrange [walk_chain $block $chain] 0 end-1]
+  set walk [walk_chain $block $chain]
+  set cells [lrange $walk 0 end-1]
   set groups {}
   set flops {}
   foreach entry $cells {
@@ -36,7 +37,7 @@ for {set chain 0} {$chain < $scan_groups * $chains_per_group} {incr chain} {
   puts $out "chain $chain $groups [llength $flops] scan_in\[$chain\] scan_out\[$chain\]"
   set bit 0
   set parity 0
-  foreach entry [walk_chain $block $chain] {
+  foreach entry $walk {
     lassign $entry cell inversions
     set name [string map {\\ {}} [$cell getName]]
     set parity [expr {($parity + $inversions) % 2}]
