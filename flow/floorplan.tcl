@@ -13,8 +13,10 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 
 # Die and core
-# The core is square and its corner sits on a multiple of both the site width (0.48) and the
-# horizontal track pitch (0.42), so that cell pins fall on the routing tracks.
+# Each side of the core is followed by 70 um for the core ring, the 180 um pad cells, 70 um bond
+# pads and 70 um to the seal ring, so the die is the core plus about 786 um: 2616 um for a 1830 um
+# core and 2486 um for a 1700 um core. The core corner sits on a multiple of both the site width
+# (0.48) and the horizontal track pitch (0.42), so that cell pins fall on the routing tracks.
 set block [ord::get_db_block]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $row_site] ne "NULL"} {

@@ -2,6 +2,7 @@
 
 # floorplan
 set core_size 1830
+# the core ring takes 50 um of this: offset, VDD, gap, VSS
 set core_to_pads 70
 set bondpad_depth 70
 set sealring_space 70
