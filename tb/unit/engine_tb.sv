@@ -1251,12 +1251,15 @@ module engine_tb;
     check_idle("giant");
   endtask
 
-  // Non-IRT frames hold 64 chunks at most; the one that needs the 65th is dropped
+  // Non-IRT frames hold 64 chunks at most; the one that needs the 65th is
+  // dropped. With fewer than three non-IRT threads the share drops it first.
   task automatic test_nonirt_chunks();
+    int stored;
     int count_before;
     int timeouts_before;
     $display("test: non-IRT chunk limit");
     clear_sent();
+    stored = (THREADS > 9) ? 2 : ((THREADS > 8) ? 1 : 0);
     count_before = nonirt_drops;
     timeouts_before = timeout_drops;
     default_egress <= 16'h0888;
@@ -1267,19 +1270,21 @@ module engine_tb;
       receive_frame(2, 153, IPV4, 16'h0000, 1500, 1'b0);
     join
     wait_cycles(50);
-    check(nonirt_drops == count_before + 1, $sformatf("%0d frames dropped at the chunk limit", nonirt_drops - count_before));
+    check(nonirt_drops == count_before + 3 - stored, $sformatf("%0d frames dropped", nonirt_drops - count_before));
     // the two stored frames never fit a gap; each times out after two whole
     // cycles at the head of the queue
     wait_cycles(6 * CYCLE_LENGTH);
-    check(timeout_drops == timeouts_before + 2, "stored frames time out");
+    check(timeout_drops == timeouts_before + stored, "stored frames time out");
     default_egress <= 16'h0000;
     check_idle("non-IRT chunks");
   endtask
 
   // A port reset empties that port's non-IRT queue
   task automatic test_queue_reset();
+    int stored;
     $display("test: port reset empties a non-IRT queue");
     clear_sent();
+    stored = (THREADS > 9) ? 2 : ((THREADS > 8) ? 1 : 0);
     default_egress <= 16'h0044;
     wait_timer(10);
     fork
@@ -1287,7 +1292,7 @@ module engine_tb;
       receive_frame(1, 162, IPV4, 16'h0000, 700, 1'b0);
     join
     wait_cycles(20);
-    check(free_threads == 5'(THREADS - 2), "both frames queued");
+    check(free_threads == 5'(THREADS - stored), "frames queued");
     port_core_reset[2] <= 1'b1;
     wait_cycles(20);
     port_core_reset[2] <= 1'b0;
@@ -1296,36 +1301,54 @@ module engine_tb;
     check_idle("queue reset");
   endtask
 
+  // The tests run in a few initial blocks, one after the other, which keeps
+  // each block small enough for Verilator's C++.
+  int part = 0;
+
   initial begin
     $display("engine_tb: THREADS=%0d", THREADS);
     wait_cycles(5);
     rst_n <= 1'b1;
     wait_cycles(5);
     check(free_threads == 5'(THREADS), "all threads free after reset");
-
     test_next_window();
     test_multi_port();
     test_cut_through();
     test_nonirt_order();
+    part = 1;
+  end
+
+  initial begin
+    wait (part == 1);
     test_nonirt_gap();
     test_hold(1'b0);
     test_hold(1'b1);
     test_window_order();
+    part = 2;
+  end
+
+  initial begin
+    wait (part == 2);
     test_port_reset();
     test_egress_reset();
     test_engine_reset();
     test_timeout();
+    part = 3;
+  end
+
+  initial begin
+    wait (part == 3);
     test_hold_timeout();
     test_bad_frames();
     test_giant();
     test_nonirt_share();
-    if (THREADS > 10) begin
-      test_nonirt_chunks();
-    end
-    if (THREADS > 9) begin
-      test_queue_reset();
-    end
+    part = 4;
+  end
 
+  initial begin
+    wait (part == 4);
+    test_nonirt_chunks();
+    test_queue_reset();
     if (errors == 0) begin
       $display("PASS engine_tb THREADS=%0d decisions=%0d frame_ends=%0d", THREADS, decisions, frame_ends);
     end else begin
