@@ -11,7 +11,7 @@ module engine_tb;
   localparam int FIRST_WORD = 85;
   localparam int TX_GAP = 10;
   localparam int LOOKUP_DELAY = 4;
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 48;
   localparam int MAX_BYTES = 1600;
 
   logic clk = 1'b0;
@@ -1301,6 +1301,79 @@ module engine_tb;
     check_idle("queue reset");
   endtask
 
+  task automatic send_random(input int port, input int count, input int length [256]);
+    wait_cycles(port * 37);
+    for (int k = 0; k < count; k++) begin
+      int seed;
+      seed = 16 * port + k;
+      receive_frame(port, seed, PROFINET, 16'h0e00 + 16'(seed), length[seed], 1'b0);
+      wait_cycles($urandom_range(600, 1200));
+    end
+  endtask
+
+  // Random IRT traffic on all four ports, windows always open: every frame
+  // leaves whole on each of its egress ports, once
+  task automatic test_random(input int frames_per_port);
+    int expected [4][256];
+    int seen [4][256];
+    int length [256];
+    int wrong;
+    $display("test: random IRT traffic, %0d frames a port", frames_per_port);
+    clear_sent();
+    for (int p = 0; p < 4; p++) begin
+      add_window(p, 8'd80, 0, CYCLE_LENGTH);
+      for (int f = 0; f < 256; f++) begin
+        expected[p][f] = 0;
+        seen[p][f] = 0;
+      end
+    end
+    for (int f = 0; f < 64; f++) begin
+      set_entry(16'h0e00 + 16'(f), 4'($urandom_range(1, 15)), 8'd80, 2'($urandom_range(0, 1)), 1'b0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < frames_per_port; k++) begin
+        int seed;
+        seed = 16 * p + k;
+        length[seed] = $urandom_range(64, 400);
+        for (int q = 0; q < 4; q++) begin
+          if (q != p && entry_egress[8'(seed)][q]) begin
+            expected[q][seed] = 1;
+          end
+        end
+      end
+    end
+    fork
+      send_random(0, frames_per_port, length);
+      send_random(1, frames_per_port, length);
+      send_random(2, frames_per_port, length);
+      send_random(3, frames_per_port, length);
+    join
+    wait_cycles(8000);
+    wrong = 0;
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < sent_count[q]; i++) begin
+        int seed;
+        seed = int'(sent_data[q][i][6]) - 6;
+        if (seed < 0 || seed > 63 || expected[q][seed] == 0) begin
+          wrong++;
+        end else begin
+          seen[q][seed]++;
+          check_frame(q, i, seed, PROFINET, 16'h0e00 + 16'(seed), length[seed], "random");
+        end
+      end
+      for (int f = 0; f < 64; f++) begin
+        if (expected[q][f] != seen[q][f]) begin
+          wrong++;
+        end
+      end
+    end
+    check(wrong == 0, $sformatf("random traffic: %0d frames missing, repeated or unexpected", wrong));
+    for (int f = 0; f < 64; f++) begin
+      entry_valid[8'(16'h0e00 + 16'(f))] = 1'b0;
+    end
+    check_idle("random");
+  endtask
+
   // The tests run in a few initial blocks, one after the other, which keeps
   // each block small enough for Verilator's C++.
   int part = 0;
@@ -1349,6 +1422,12 @@ module engine_tb;
     wait (part == 4);
     test_nonirt_chunks();
     test_queue_reset();
+    part = 5;
+  end
+
+  initial begin
+    wait (part == 5);
+    test_random(12);
     if (errors == 0) begin
       $display("PASS engine_tb THREADS=%0d decisions=%0d frame_ends=%0d", THREADS, decisions, frame_ends);
     end else begin
