@@ -108,7 +108,7 @@ module engine #(
   output logic [4:0]           free_threads
 );
 
-  // Each copy of the choice selects about 14 bits of the 109-bit context read.
+  // Each copy of the choice selects 16 bits of the 128-bit context read.
   localparam int COPIES = 8;
 
   logic [COPIES-1:0][THREADS-1:0] choice;

@@ -1,7 +1,7 @@
 // One thread of the frame engine: the frame's state in flops, the events that
-// the hardware posts to it directly, and the event request it raises to the
-// scheduler. The shared pipeline reads the state through its multiplexer and
-// writes it back whole in its write-back stage; only allocation, the decision,
+// the hardware posts to it directly, and the actions it asks the scheduler
+// for. The shared pipeline reads the state through its multiplexer and writes
+// it back whole in its write-back stage. Only allocation, the decision,
 // first_copy_done and cycle_start write fields here without the pipeline.
 module engine_context #(
   parameter  int THREADS = 8,
@@ -261,8 +261,9 @@ module engine_context #(
     end
   end
 
-  // Actions the thread asks for, highest priority first; the same order as
-  // action_t in engine_pipeline. Their OR is the event request.
+  // Actions the thread asks for, highest priority first and in the order of
+  // the action fields of context_read_t in engine_pipeline. Their OR is the
+  // event request.
   assign rx_port_bit = 4'b0001 << rx_port;
   assign waiting_ports = (egress & ~started) != '0;
   assign can_stage = !stage_lock && (stage_ok & stage_allowed) != '0;

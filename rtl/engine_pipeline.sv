@@ -486,8 +486,8 @@ module engine_pipeline #(
     end
   end
 
-  // The permission is a cycle old when it is used; execute checks the port
-  // itself again.
+  // The permission is a cycle old when it is used, so execute checks the
+  // port itself again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_allowed <= '0;
