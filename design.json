@@ -66,7 +66,9 @@
    "model/irt_model.sv",
    "tb/morioka_irt_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "timescale": "1ns/1ps",

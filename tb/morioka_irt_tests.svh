@@ -1,0 +1,871 @@
+// Runs of the chip-level testbench, one task for each +test name
+
+  static function automatic sent_frame irt_frame(int port, int length, bit [15:0] frame_id, bit vlan = 0,
+                                          bit [31:0] delay = 0);
+    return make_frame(port, length, ETHERTYPE_IRT, frame_id, vlan, delay);
+  endfunction
+
+  static function automatic sent_frame plain_frame(int port, int length, bit vlan = 0);
+    return make_frame(port, length, 16'h0800, 0, vlan);
+  endfunction
+
+  // Keeps one port busy with frames until traffic_on falls
+  static task automatic background(int port, int length, bit [15:0] ethertype, bit [15:0] frame_id, realtime gap);
+    while (traffic_on) begin
+      if (rx_queue[port].size() == 0)
+        send_at(make_frame(port, length, ethertype, frame_id), $realtime + 700.0 + gap);
+      @(posedge clk_rmii);
+    end
+  endtask
+
+  // Workload: minimum frames at line rate on all four ports, three per IRT cycle and port.
+  // Frame A's window opens while the four lookups run, so the spread of the four A frames
+  // on the pins bounds the decision gaps; frame B's window opens after its decision, which
+  // gives the window latency; frame C has no egress port left and is discarded.
+  static task automatic test_workload();
+    int length;
+    int offset;
+    int rounds;
+    bit [31:0] values [$];
+    bit [14:0] addresses [$];
+    sent_frame group [$];
+
+    length = 2688;
+    offset = 100;
+    rounds = 12;
+    bring_up(length);
+    for (int p = 0; p < 4; p++) begin
+      bit [3:0] next_port;
+      next_port = 4'b1 << ((p + 1) % 4);
+      load_frame_entry(8'h10 + p, 16'h8010 + 16'(p), next_port, 8'h10 + 8'(p));
+      load_frame_entry(8'h20 + p, 16'h8020 + 16'(p), next_port, 8'h20 + 8'(p));
+      load_frame_entry(8'h30 + p, 16'h8030 + 16'(p), 4'b1 << p, 8'h30 + 8'(p));
+    end
+    for (int p = 0; p < 4; p++)
+      load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + 200, offset + 400);
+    for (int p = 0; p < 4; p++)
+      load_phase_entry(4 + p, (p + 1) % 4, 8'h20 + 8'(p), offset + 1300, offset + 1500);
+    align_cycles(length, 16);
+    swap_tables();
+
+    for (int k = 1; k <= rounds; k++) begin
+      realtime base;
+      base = timer_time(k, offset);
+      for (int p = 0; p < 4; p++) begin
+        sent_frame frame;
+        frame = irt_frame(p, 64, 16'h8010 + 16'(p));
+        send_at(frame, base);
+        group.push_back(frame);
+        send_at(irt_frame(p, 64, 16'h8020 + 16'(p)), base + 896 * period_ns);
+        send_at(irt_frame(p, 64, 16'h8030 + 16'(p)), base + 1792 * period_ns);
+      end
+    end
+    drain(timer_time(rounds + 3, 0) - $realtime);
+
+    // spread of each group of four A frames on the pins
+    for (int k = 0; k + 3 < group.size(); k += 4) begin
+      realtime first;
+      realtime last;
+      first = 1.0e15;
+      last = 0;
+      for (int i = k; i < k + 4; i++) begin
+        int port;
+        port = (group[i].rx_port + 1) % 4;
+        if (group[i].state[port] != EXPECT_SEEN)
+          continue;
+        if (group[i].t_tx[port] < first)
+          first = group[i].t_tx[port];
+        if (group[i].t_tx[port] > last)
+          last = group[i].t_tx[port];
+      end
+      if (last > first && (last - first) / period_ns > decision_spread_max)
+        decision_spread_max = (last - first) / period_ns;
+    end
+
+    addresses = '{REG_STAT_DECISION_GAP, REG_STAT_WINDOW_LATENCY};
+    ring_read_list(addresses, values);
+    $display("FIGURE decision_cycles %0d", values[0]);
+    $display("FIGURE window_latency_cycles %0d", values[1]);
+    note($sformatf("pins: four simultaneous decisions spread over %0.1f cycles; window to tx_en at most %0.1f cycles over %0d frames, of which up to %0.1f are the FIFO allowance",
+                   decision_spread_max, pin_latency_max, pin_latency_frames, FIFO_ALLOWANCE_NS / period_ns));
+    if (values[0] > DECISION_GAP_LIMIT)
+      fail($sformatf("decision_cycles %0d over %0d", values[0], DECISION_GAP_LIMIT));
+    if (values[1] > WINDOW_LATENCY_LIMIT)
+      fail($sformatf("window_latency_cycles %0d over %0d", values[1], WINDOW_LATENCY_LIMIT));
+    if (pin_latency_frames < 4 * rounds - 4)
+      fail($sformatf("only %0d frames met a window on an idle port", pin_latency_frames));
+    if (values[1] > pin_latency_max + 1.0)
+      fail($sformatf("STAT_WINDOW_LATENCY %0d exceeds the %0.1f cycles seen from window start to tx_en", values[1],
+                     pin_latency_max));
+    if (values[0] > decision_spread_max + 3.0)
+      fail($sformatf("STAT_DECISION_GAP %0d exceeds the spread of %0.1f cycles seen at the pins", values[0],
+                     decision_spread_max));
+    check_statistics();
+  endtask
+
+  // Forwarding: table hits and misses, VLAN tags, default egress, sync frames and bad frames
+  static task automatic test_forwarding();
+    int length;
+    sent_frame frame;
+    sent_frame sync_one;
+    sent_frame sync_two;
+    bit [31:0] values [$];
+    bit [14:0] addresses [$];
+    realtime sfd;
+    realtime loaded;
+    bit [31:0] set_low;
+
+    length = 4000;
+    bring_up(length);
+    load_frame_entry(8'h01, 16'h8001, 4'b0100, 8'h01);
+    load_frame_entry(8'h02, 16'h8002, 4'b1100, 8'h02);
+    load_frame_entry(8'h03, 16'h8003, 4'b0110, 8'h03, CLASS_SYNC);
+    load_frame_entry(8'h04, 16'h8004, 4'b1000, 8'h04, CLASS_SYNC);
+    load_frame_entry(8'h05, 16'h8105, 4'b0001, 8'h01);
+    load_phase_entry(0, 2, 8'h01, 200, 1300);
+    load_phase_entry(1, 2, 8'h02, 1300, 2400);
+    load_phase_entry(2, 3, 8'h02, 1300, 2400);
+    load_phase_entry(3, 1, 8'h03, 2400, 3500);
+    load_phase_entry(4, 2, 8'h03, 2400, 3500);
+    load_phase_entry(5, 3, 8'h04, 2400, 3500);
+    set_default_egress(16'h681F);
+    align_cycles(length, 16);
+    swap_tables();
+
+    // hits, two frames for one window, a VLAN tag, misses and other EtherTypes
+    send_at(irt_frame(0, 64, 16'h8001), timer_time(1, 100));
+    send_at(irt_frame(3, 64, 16'h8001), timer_time(1, 300));
+    send_at(irt_frame(1, 100, 16'h8002, 1), timer_time(1, 300));
+    send_at(irt_frame(2, 80, 16'h8005), timer_time(1, 100));
+    send_at(irt_frame(1, 64, 16'h8006), timer_time(1, 1400));
+    send_at(plain_frame(0, 90), timer_time(1, 1200));
+    send_at(plain_frame(3, 64, 1), timer_time(1, 1500));
+    send_at(plain_frame(2, 200), timer_time(1, 2000));
+    drain(timer_time(4, 0) - $realtime);
+
+    // sync frame to two ports, with the time base crossing 2^32 during its residence
+    sfd = timer_time(1, 2000);
+    loaded = $realtime + 2.0 * 5700.0;
+    set_low = 32'hFFFF_FFFF - 32'(longint'((sfd - loaded) * time_increment / 256.0 / period_ns)) - 32'd1500;
+    ring_write(REG_TIME_SET_LO, set_low);
+    ring_write(REG_TIME_SET_HI, 0);
+    sync_one = irt_frame(0, 64, 16'h8003, 0, 32'h0000_1000);
+    send_at(sync_one, sfd);
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 2, REG_PORT_TX_STAMP + 4, REG_TIME_HI};
+    ring_read_list(addresses, values);
+    for (int q = 1; q <= 2; q++)
+      if (sync_one.state[q] == EXPECT_SEEN && sync_one.added[q] != residence_time(values[0], values[q]))
+        fail($sformatf("port %0d: sync frame gained %0d ns, stamps give %0d - %0d", q + 1, sync_one.added[q], values[q],
+                       values[0]));
+    if (values[0] < 32'hFFFF_F000 || values[1] > 32'h0000_1000)
+      note($sformatf("sync stamps 0x%08h and 0x%08h did not straddle the wrap", values[0], values[1]));
+
+    // sync frame behind a VLAN tag, whose delay field wraps
+    sync_two = irt_frame(1, 80, 16'h8004, 1, 32'hFFFF_FF00);
+    send_at(sync_two, timer_time(1, 1900));
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP + 2, REG_PORT_TX_STAMP + 6};
+    ring_read_list(addresses, values);
+    if (sync_two.state[3] != EXPECT_SEEN)
+      fail("VLAN sync frame not seen");
+    else if (sync_two.added[3] != residence_time(values[0], values[1]))
+      fail($sformatf("port 4: sync frame gained %0d ns, stamps give %0d - %0d", sync_two.added[3], values[1], values[0]));
+
+    // bad frames: started ones end with the inverted FCS, others are dropped
+    frame = irt_frame(1, 200, 16'h8001);
+    corrupt_fcs(frame);
+    frame.cut_through = 4'b0100;
+    send_at(frame, timer_time(1, 250));
+    frame = irt_frame(3, 300, 16'h8002);
+    set_rx_error(frame, 150);
+    frame.cut_through = 4'b0000;
+    send_at(frame, timer_time(1, 1000));
+    frame = irt_frame(0, 64, 16'h8003);
+    corrupt_fcs(frame);
+    send_at(frame, timer_time(1, 100));
+    frame = irt_frame(0, 50, 16'h8003);
+    frame.cut_through = 4'b0010;
+    send_at(frame, timer_time(1, 2300));
+    frame = plain_frame(2, 100);
+    corrupt_fcs(frame);
+    send_at(frame, timer_time(1, 500));
+    frame = plain_frame(3, 40);
+    send_at(frame, timer_time(1, 3000));
+    drain(timer_time(4, 0) - $realtime);
+
+    // a frame longer than 1,536 bytes is cut there and ends with the inverted FCS
+    frame = irt_frame(3, 1600, 16'h8002);
+    frame.cut_through = 4'b0100;
+    send_at(frame, timer_time(1, 1000));
+    drain(timer_time(7, 0) - $realtime);
+    check_statistics();
+  endtask
+
+  // Windows: one, two and three egress ports at once, a window that opens during the lookup,
+  // two waiting frames decided against their window order, and two frames for one window
+  static task automatic test_windows();
+    int length;
+    sent_frame late_window;
+    sent_frame early_window;
+
+    length = 8000;
+    bring_up(length);
+    load_frame_entry(8'h11, 16'h8011, 4'b0100, 8'h21);
+    load_frame_entry(8'h12, 16'h8012, 4'b0110, 8'h22);
+    load_frame_entry(8'h13, 16'h8013, 4'b1110, 8'h23);
+    load_frame_entry(8'h14, 16'h8014, 4'b0100, 8'h24);
+    load_frame_entry(8'h15, 16'h8015, 4'b1000, 8'h25);
+    load_frame_entry(8'h16, 16'h8016, 4'b1000, 8'h26);
+    load_frame_entry(8'h17, 16'h8017, 4'b0100, 8'h27);
+    load_phase_entry(0, 2, 8'h21, 600, 700);
+    load_phase_entry(1, 1, 8'h22, 1800, 1900);
+    load_phase_entry(2, 2, 8'h22, 1800, 1900);
+    load_phase_entry(3, 1, 8'h23, 3000, 3100);
+    load_phase_entry(4, 2, 8'h23, 3000, 3100);
+    load_phase_entry(5, 3, 8'h23, 3000, 3100);
+    load_phase_entry(6, 2, 8'h24, 4300, 4500);
+    load_phase_entry(7, 3, 8'h25, 5000, 5100);
+    load_phase_entry(8, 2, 8'h27, 5500, 6900);
+    load_phase_entry(9, 3, 8'h26, 6400, 6500);
+    align_cycles(length, 16);
+    swap_tables();
+
+    send_at(irt_frame(0, 64, 16'h8011), timer_time(1, 340));
+    send_at(irt_frame(3, 64, 16'h8012), timer_time(1, 1540));
+    send_at(irt_frame(0, 64, 16'h8013), timer_time(1, 2740));
+    send_at(irt_frame(1, 64, 16'h8014), timer_time(1, 4100));
+    late_window = irt_frame(0, 64, 16'h8016);
+    early_window = irt_frame(2, 64, 16'h8015);
+    send_at(late_window, timer_time(1, 4400));
+    send_at(early_window, timer_time(1, 4700));
+    send_at(irt_frame(3, 64, 16'h8017), timer_time(1, 5000));
+    send_at(irt_frame(0, 64, 16'h8017), timer_time(1, 5400));
+
+    // the same with VLAN tags at the shortest offset behind a tag
+    send_at(irt_frame(1, 64, 16'h8011, 1), timer_time(2, 320));
+    send_at(irt_frame(3, 68, 16'h8013, 1), timer_time(2, 2720));
+    drain(timer_time(4, 0) - $realtime);
+
+    if (late_window.state[3] == EXPECT_SEEN && early_window.state[3] == EXPECT_SEEN &&
+        late_window.t_tx[3] < early_window.t_tx[3])
+      fail("the frame for the later window left first");
+    check_statistics();
+  endtask
+
+  // Non-IRT frames: arrival order, long frames before a window, overload beside IRT
+  // traffic, frames that can never fit, and the 64-chunk share
+  static task automatic test_nonirt();
+    int length;
+
+    length = 8000;
+    bring_up(length);
+    load_frame_entry(8'h31, 16'h8031, 4'b0100, 8'h31);
+    load_frame_entry(8'h32, 16'h8032, 4'b0010, 8'h32);
+    load_frame_entry(8'h33, 16'h8033, 4'b0001, 8'h33);
+    load_frame_entry(8'h34, 16'h8034, 4'b1000, 8'h34);
+    load_phase_entry(0, 1, 8'h32, 0, 100);
+    load_phase_entry(1, 1, 8'h32, 2000, 2100);
+    load_phase_entry(2, 3, 8'h34, 3000, 3100);
+    load_phase_entry(3, 1, 8'h32, 4000, 4100);
+    load_phase_entry(4, 2, 8'h31, 6000, 6400);
+    load_phase_entry(5, 1, 8'h32, 6000, 6100);
+    load_phase_entry(6, 0, 8'h33, 7000, 7100);
+    set_default_egress(16'h4844);
+    align_cycles(length, 16);
+    swap_tables();
+    note($sformatf("%0d threads, non-IRT share %0d", threads, share));
+
+    // arrival order at port 3
+    send_at(plain_frame(0, 64), timer_time(1, 100));
+    send_at(plain_frame(1, 80), timer_time(1, 150));
+    send_at(plain_frame(3, 64), timer_time(1, 200));
+    send_at(plain_frame(0, 100), timer_time(1, 1100));
+    send_at(plain_frame(1, 64), timer_time(1, 1200));
+    send_at(plain_frame(3, 90), timer_time(1, 1300));
+
+    // long frames stored just before port 3's window; the IRT frame keeps its window
+    send_at(plain_frame(0, 304), timer_time(2, 1700));
+    send_at(plain_frame(1, 304), timer_time(2, 2000));
+    for (int k = 2; k <= 4; k++)
+      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 5600));
+    drain(timer_time(6, 0) - $realtime);
+
+    // overload: ports 1 to 3 send to port 4 at line rate, port 4 sends IRT frames
+    set_default_egress(16'h4888);
+    for (int p = 0; p < 3; p++)
+      stream(p, 8, timer_time(1, 200 + 30 * p), 6720.0, 64, 16'h0800);
+    for (int k = 1; k <= 2; k++) begin
+      send_at(irt_frame(3, 64, 16'h8032), timer_time(k, 1500));
+      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 5500));
+      send_at(irt_frame(3, 64, 16'h8033), timer_time(k, 6400));
+    end
+    drain(timer_time(4, 0) - $realtime);
+
+    // three long frames for port 2, whose windows leave no room for them: one finds no
+    // 65th chunk, the others time out, and a short frame for port 3 still goes
+    set_default_egress(16'h2242);
+    send_at(plain_frame(0, 1404), timer_time(1, 100));
+    send_at(plain_frame(2, 1404), timer_time(1, 100));
+    send_at(plain_frame(3, 1404), timer_time(1, 100));
+    send_at(plain_frame(1, 64), timer_time(2, 4000));
+    send_at(irt_frame(1, 64, 16'h8031), timer_time(2, 5500));
+    drain(timer_time(6, 0) - $realtime);
+    check_statistics();
+  endtask
+
+  // Redundancy: a second good copy, a damaged first copy, a first copy aborted by a port
+  // reset, and the controller's frame sent on both ring ports
+  static task automatic test_redundancy();
+    int length;
+    sent_frame frame;
+    bit [63:0] value;
+    frame_entry_t entry;
+    int cycle_of [4];
+
+    length = 4000;
+    bring_up(length);
+    load_frame_entry(8'h41, 16'h8041, 4'b0100, 8'h41, CLASS_IRT, 1);
+    load_frame_entry(8'h42, 16'h8042, 4'b1000, 8'h42, CLASS_IRT, 1);
+    load_frame_entry(8'h43, 16'h8043, 4'b0011, 8'h43, CLASS_IRT, 1);
+    load_frame_entry(8'h44, 16'h8044, 4'b0100, 8'h41, CLASS_IRT, 1);
+    load_phase_entry(0, 0, 8'h43, 1000, 2000);
+    load_phase_entry(1, 1, 8'h43, 1000, 2000);
+    load_phase_entry(2, 2, 8'h41, 1000, 3500);
+    load_phase_entry(3, 3, 8'h42, 1000, 3500);
+    align_cycles(length, 16);
+    swap_tables();
+
+    // two good copies: the second is held while the first is in flight, then discarded;
+    // a third in the same cycle is discarded at once
+    send_at(irt_frame(0, 64, 16'h8041), timer_time(1, 200));
+    send_at(irt_frame(1, 64, 16'h8041), timer_time(1, 400));
+    send_at(irt_frame(1, 64, 16'h8041), timer_time(1, 1500));
+
+    // a first copy with an FCS error is cut through and ends bad; the held copy goes
+    frame = irt_frame(0, 200, 16'h8042);
+    corrupt_fcs(frame);
+    frame.cut_through = 4'b1000;
+    send_at(frame, timer_time(2, 200));
+    send_at(irt_frame(1, 64, 16'h8042), timer_time(2, 600));
+
+    // a first copy with rx_er ends before its window; the later copy goes
+    frame = irt_frame(0, 64, 16'h8042);
+    set_rx_error(frame, 30);
+    send_at(frame, timer_time(3, 200));
+    send_at(irt_frame(1, 64, 16'h8042), timer_time(3, 1200));
+    wait_until(timer_time(3, 0) + 100.0);
+    cycle_of[0] = current_cycle_number() - 2;
+    cycle_of[1] = current_cycle_number();
+
+    // a first copy aborted by a reset of its port; the held copy goes
+    frame = irt_frame(0, 300, 16'h8044);
+    frame.cut_through = 4'b0100;
+    send_at(frame, timer_time(1, 100));
+    send_at(irt_frame(1, 64, 16'h8044), timer_time(1, 300));
+    cycle_of[2] = current_cycle_number() + 1;
+    wait_until(timer_time(1, 2000) - 48.0 * RING_NS - 200.0);
+    write_control(5'b00001);
+    wait_until(timer_time(0, 3600));
+    release_port(0);
+
+    // the controller's redundant frame, one frame on both ring ports, and a new cycle's copy
+    send_at(irt_frame(3, 64, 16'h8043), timer_time(1, 200));
+    send_at(irt_frame(1, 64, 16'h8041), timer_time(1, 300));
+    cycle_of[3] = current_cycle_number() + 1;
+    drain(timer_time(3, 0) - $realtime);
+
+    table_read(TABLE_FRAME_ID, 8'h41, value);
+    entry = value;
+    if (entry.last_cycle != 16'(cycle_of[3]) || !entry.last_valid || entry.in_flight)
+      fail($sformatf("entry 0x41 holds cycle %0d valid %0d in flight %0d, expected cycle %0d", entry.last_cycle,
+                     entry.last_valid, entry.in_flight, cycle_of[3]));
+    table_read(TABLE_FRAME_ID, 8'h42, value);
+    entry = value;
+    if (entry.last_cycle != 16'(cycle_of[1]) || !entry.last_valid || entry.in_flight)
+      fail($sformatf("entry 0x42 holds cycle %0d valid %0d in flight %0d, expected cycle %0d", entry.last_cycle,
+                     entry.last_valid, entry.in_flight, cycle_of[1]));
+    table_read(TABLE_FRAME_ID, 8'h44, value);
+    entry = value;
+    if (entry.last_cycle != 16'(cycle_of[2]) || !entry.last_valid || entry.in_flight || entry.frame_id != 16'h8044 ||
+        entry.egress != 4'b0100 || !entry.redundant)
+      fail($sformatf("entry 0x44 reads 0x%016h, expected cycle %0d", value, cycle_of[2]));
+    check_statistics();
+  endtask
+
+  // Chip reset in mid-traffic, frames during the clear, and accesses right after it
+  static task automatic test_reset_chip();
+    int length;
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    bit [31:0] expected;
+    realtime released;
+
+    length = 4000;
+    bring_up(length);
+    load_frame_entry(8'h51, 16'h8051, 4'b0100, 8'h51);
+    load_phase_entry(0, 2, 8'h51, 500, 3500);
+    set_default_egress(16'h0008);
+    align_cycles(length, 16);
+    swap_tables();
+
+    traffic_on = 1;
+    fork
+      background(0, 150, ETHERTYPE_IRT, 16'h8051, 2000.0);
+      background(1, 120, ETHERTYPE_IRT, 16'h8051, 3000.0);
+      background(3, 100, 16'h0800, 0, 1500.0);
+    join_none
+    wait_until(timer_time(2, 1700));
+
+    // reset in mid-traffic; the streams go on through the reset and the clear
+    chip_reset();
+    released = $realtime;
+    send_at(plain_frame(2, 64), released + 4500.0 + 635.0);
+    repeat (2) @(posedge clk_ring);
+    #20;
+    ring_read(REG_ID, value);
+    if (value != CHIP_ID)
+      fail($sformatf("first access after the reset read 0x%08h", value));
+
+    // every register is back at its reset value, and the tables are empty
+    addresses = '{REG_CONTROL, REG_CYCLE_LENGTH, REG_CYCLE_TOLERANCE, REG_SWAP, REG_DEFAULT_EGRESS, REG_BIST,
+                  REG_BIST_RESULT, REG_TIME_INC, REG_TABLE_ADDR, REG_STAT_DUPLICATES};
+    ring_read_list(addresses, values);
+    foreach (addresses[i]) begin
+      void'(register_reset(addresses[i], threads, expected));
+      if (values[i] != expected)
+        fail($sformatf("register 0x%04h reads 0x%08h after the reset, expected 0x%08h", addresses[i], values[i], expected));
+    end
+    table_read(TABLE_FRAME_ID, 8'h51, entry);
+    if (entry[63])
+      fail("frame-ID entry still valid after the reset");
+    table_read(TABLE_PHASE_ACTIVE, 0, entry);
+    if (entry[47])
+      fail("phase entry still valid after the reset");
+    traffic_on = 0;
+    for (int p = 0; p < 4; p++)
+      wait_rx_idle(p);
+    drain(20000.0);
+    check_statistics();
+
+    // normal forwarding again
+    ring_write(REG_CYCLE_LENGTH, length);
+    cycle_length = length;
+    load_frame_entry(8'h51, 16'h8051, 4'b0100, 8'h51);
+    load_phase_entry(0, 2, 8'h51, 500, 3500);
+    set_default_egress(16'h0008);
+    align_cycles(length, 16);
+    swap_tables();
+    send_at(irt_frame(0, 64, 16'h8051), timer_time(1, 200));
+    send_at(irt_frame(1, 64, 16'h8051), timer_time(1, 300));
+    send_at(plain_frame(0, 64), timer_time(1, 400));
+    drain(timer_time(3, 0) - $realtime);
+    check_statistics();
+  endtask
+
+  // Table and windows shared by the port and engine reset runs: port p sends to port p+1
+  static task automatic load_ring_traffic_tables(int length);
+    for (int p = 0; p < 4; p++)
+      load_frame_entry(8'h61 + p, 16'h8061 + 16'(p), 4'b1 << ((p + 1) % 4), 8'h61 + 8'(p));
+    for (int p = 0; p < 4; p++)
+      load_phase_entry(p, (p + 1) % 4, 8'h61 + 8'(p), 100, length - 100);
+    set_default_egress(16'h1842);
+    align_cycles(length, 16);
+    swap_tables();
+  endtask
+
+  // Each port's reset alone in mid-traffic, a frame right after each, then full traffic
+  static task automatic test_reset_port();
+    int length;
+    sent_frame frame;
+
+    length = 4000;
+    bring_up(length);
+    load_ring_traffic_tables(length);
+
+    for (int port = 0; port < 4; port++) begin
+      realtime start;
+      bit [4:0] value;
+      start = timer_time(1, 200);
+      for (int p = 0; p < 4; p++) begin
+        frame = irt_frame(p, 300, 16'h8061 + 16'(p));
+        frame.cut_through = 4'b1 << ((p + 1) % 4);
+        send_at(frame, start);
+        send_at(plain_frame(p, 64), start + 26000.0);
+      end
+      wait_until(start + 10000.0 - 48.0 * RING_NS);
+      value = 0;
+      value[port] = 1;
+      write_control(value);
+      send_at(irt_frame(port, 64, 16'h8061 + 16'(port)), $realtime + 3000.0);
+      wait_until($realtime + 8000.0);
+      release_port(port);
+      frame = irt_frame(port, 64, 16'h8061 + 16'(port));
+      send_at(frame, ring_last_end + 250.0 + 31.0 * RMII_NS + 15.0);
+      frame.t_earliest = ring_last_end + 250.0 - 19.0;
+      drain(timer_time(3, 0) - $realtime);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      stream(p, 3, timer_time(1, 300 + 40 * p), 12000.0, 128, ETHERTYPE_IRT, 16'h8061 + 16'(p));
+      send_at(plain_frame(p, 64), timer_time(1, 3000));
+    end
+    drain(timer_time(4, 0) - $realtime);
+    check_statistics();
+  endtask
+
+  // Engine reset in mid-traffic: transmits end bad, tables stay, the free list comes back whole
+  static task automatic test_reset_engine();
+    int length;
+    sent_frame frame;
+    bit [63:0] value;
+    frame_entry_t entry;
+    realtime start;
+
+    length = 4000;
+    bring_up(length);
+    load_ring_traffic_tables(length);
+
+    start = timer_time(1, 200);
+    for (int p = 0; p < 4; p++) begin
+      send_at(irt_frame(p, 300, 16'h8061 + 16'(p)), start);
+      send_at(plain_frame(p, 64), start + 26000.0);
+    end
+    wait_until(start + 10000.0 - 48.0 * RING_NS);
+    write_control(5'b10000);
+    for (int p = 0; p < 4; p++)
+      send_at(irt_frame(p, 64, 16'h8061 + 16'(p)), $realtime + 2500.0);
+    wait_until($realtime + 5000.0);
+    write_control(5'b00000);
+    drain(timer_time(3, 0) - $realtime);
+
+    for (int p = 0; p < 4; p++) begin
+      table_read(TABLE_FRAME_ID, 8'h61 + p, value);
+      entry = value;
+      if (!entry.valid || entry.frame_id != 16'h8061 + 16'(p) || entry.window != 8'h61 + 8'(p))
+        fail($sformatf("frame-ID entry 0x%02h reads 0x%016h after the engine reset", 8'h61 + p, value));
+    end
+    for (int p = 0; p < 4; p++) begin
+      stream(p, 2, timer_time(1, 300 + 40 * p), 12000.0, 128, ETHERTYPE_IRT, 16'h8061 + 16'(p));
+      send_at(plain_frame(p, 64), timer_time(1, 3000));
+    end
+    drain(timer_time(4, 0) - $realtime);
+    check_statistics();
+  endtask
+
+  static task automatic check_cycle_number(string when);
+    bit [31:0] value;
+    ring_read(REG_CYCLE_NUMBER, value);
+    if (value[15:0] != 16'(cycle_number_at(ring_last_read_end)))
+      fail($sformatf("CYCLE_NUMBER %0d %s, expected %0d", value[15:0], when, cycle_number_at(ring_last_read_end)));
+  endtask
+
+  // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
+  static task automatic test_cycle();
+    int length;
+    int tolerance;
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    sent_frame waiting;
+
+    length = 4000;
+    tolerance = 1500;
+    bring_up(length);
+    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
+    load_frame_entry(8'h72, 16'h8072, 4'b1000, 8'h72);
+    load_phase_entry(0, 3, 8'h71, 100, 500);
+    align_cycles(length, tolerance);
+    swap_tables();
+
+    // pulses on time, then one missing
+    pulse_at_timer(1, 0);
+    pulse_at_timer(1, 0);
+    wait_until(timer_time(1, 1000));
+    check_cycle_number("after a missing pulse");
+
+    // early pulse inside the tolerance starts the cycle at once
+    pulse_at_timer(0, length - tolerance + 100);
+    wait_until(timer_time(0, 1000));
+    check_cycle_number("after an early pulse");
+
+    // late pulse: the cycle is lengthened, no window opens twice and the number moves once
+    send_at(irt_frame(0, 64, 16'h8071), timer_time(0, 3000));
+    waiting = irt_frame(1, 64, 16'h8071);
+    send_at(waiting, timer_time(1, 500));
+    pulse_at_timer(1, tolerance - 100);
+    wait_until(timer_time(0, 2000));
+    check_cycle_number("after a late pulse");
+
+    // pulse outside the tolerance is ignored and counted
+    pulse_at_timer(1, length / 2);
+    wait_until(timer_time(1, 1000));
+    check_cycle_number("after an ignored pulse");
+
+    // a write to the shadow table without a swap leaves the windows alone
+    load_phase_entry(0, 3, 8'h72, 600, 900);
+    send_at(irt_frame(2, 64, 16'h8071), timer_time(1, 100));
+    wait_until(timer_time(2, 1000));
+    table_read(TABLE_PHASE_ACTIVE, 0, entry);
+    if (entry[44:37] != 8'h71)
+      fail($sformatf("active phase entry 0 reads 0x%012h without a swap", entry[47:0]));
+
+    // armed swap: the shadow refuses writes until the cycle start, then becomes active. The
+    // data registers are loaded a cycle ahead, so that the refused command falls inside the cycle.
+    table_select(TABLE_PHASE_SHADOW, 1);
+    ring_write(REG_TABLE_DATA_LO, {13'(2000), 18'(2100), 1'b0});
+    ring_write(REG_TABLE_DATA_HI, {16'h0, 1'b1, 2'd3, 8'h71, 5'(2000 >> 13)});
+    table_cache_valid = 0;
+    ring_wait();
+    wait_until(timer_time(1, 100));
+    ring_write(REG_SWAP, 1);
+    ring_wait();
+    swap_armed = 1;
+    swap_armed_at = ring_last_end + EVENT_MARGIN_NS;
+    ring_write(REG_TABLE_CMD, 1, STATUS_BUSY);
+    addresses = '{REG_STATUS, REG_SWAP};
+    ring_read_list(addresses, values);
+    if (!values[0][STATUS_SWAP_ARMED])
+      fail("STATUS does not show the swap armed");
+    if (values[1][0] !== 1'b1)
+      fail("SWAP reads 0 while armed");
+    send_at(irt_frame(2, 64, 16'h8072), timer_time(0, 2500));
+    while (swap_armed)
+      @(posedge clk_core);
+    wait_until(timer_time(0, 1200));
+    table_read(TABLE_PHASE_ACTIVE, 0, entry);
+    if (entry[44:37] != 8'h72)
+      fail($sformatf("active phase entry 0 reads 0x%012h after the swap", entry[47:0]));
+    table_read(TABLE_PHASE_SHADOW, 1, entry);
+    if (entry[47])
+      fail("a phase write refused while armed was executed");
+
+    // a frame whose window the swap removed times out after two cycles
+    send_at(irt_frame(0, 64, 16'h8071), timer_time(1, 100));
+    drain(timer_time(4, 0) - $realtime);
+    check_cycle_number("at the end");
+    check_statistics();
+  endtask
+
+  // BIST: refused while anything is out of reset, then run with the resets held, then reload
+  static task automatic test_bist();
+    int length;
+    bit [31:0] value;
+    bit [63:0] entry;
+    int busy;
+
+    length = 4000;
+    bring_up(length);
+    load_frame_entry(8'h01, 16'h8001, 4'b0010, 8'h01);
+    load_phase_entry(0, 1, 8'h01, 100, 3900);
+    set_default_egress(16'h0002);
+    align_cycles(length, 16);
+    swap_tables();
+    traffic_on = 1;
+    fork
+      background(0, 200, ETHERTYPE_IRT, 16'h8001, 2000.0);
+      background(2, 100, 16'h0800, 0, 3000.0);
+    join_none
+    wait_until(timer_time(1, 1000));
+
+    ring_write(REG_BIST, 1, STATUS_ERROR);
+    write_control(5'b01111);
+    ring_write(REG_BIST, 1, STATUS_ERROR);
+    write_control(5'b10111);
+    ring_write(REG_BIST, 1, STATUS_ERROR);
+    write_control(5'b11111);
+    ring_read(REG_BIST, value);
+    if (value != 0)
+      fail($sformatf("BIST reads 0x%08h after refused starts", value));
+
+    // the run: the ring answers busy, and executes nothing, until BIST and the relink end
+    ring_write(REG_BIST, 1);
+    ring_write(REG_DEFAULT_EGRESS, 32'hFFFF, STATUS_BUSY);
+    busy = 0;
+    do begin
+      ring_read(REG_STATUS, value, -2);
+      if (ring_last_status == STATUS_BUSY)
+        busy++;
+    end while (ring_last_status == STATUS_BUSY && busy < 20);
+    ring_read(REG_STATUS, value);
+    if (busy < 2)
+      fail($sformatf("only %0d commands answered busy during BIST", busy));
+    if (!value[STATUS_READY] || !value[STATUS_BIST_DONE] || value[STATUS_BIST_FAILED] || value[STATUS_BIST_RUNNING] ||
+        !value[STATUS_ENGINE_RESET] || value[11:8] != 4'hF)
+      fail($sformatf("STATUS 0x%08h after BIST", value));
+    ring_read(REG_BIST, value);
+    if (value[2:0] != 3'b010)
+      fail($sformatf("BIST reads 0x%08h after the run", value));
+    ring_read(REG_BIST_RESULT, value);
+    if (value != 0)
+      fail($sformatf("BIST_RESULT 0x%08h", value));
+    ring_read(REG_DEFAULT_EGRESS, value);
+    if (value != 32'h0002)
+      fail($sformatf("DEFAULT_EGRESS 0x%08h: a write during BIST was executed", value));
+    table_read(TABLE_FRAME_ID, 8'h01, entry);
+    if (entry[63])
+      fail("frame-ID entry still valid after BIST");
+    table_read(TABLE_PHASE_ACTIVE, 0, entry);
+    if (entry[47])
+      fail("active phase entry still valid after BIST");
+    model.reset();
+    model.default_egress = 16'h0002;
+    active_table = new();
+    shadow_table = new();
+    for (int i = 0; i < cycles.size(); i++)
+      if (cycles[i].start > $realtime - 40000.0)
+        cycles[i].table_used = active_table;
+    traffic_on = 0;
+    for (int p = 0; p < 4; p++)
+      wait_rx_idle(p);
+
+    // reload and traffic
+    write_control(5'b00000);
+    load_frame_entry(8'h01, 16'h8001, 4'b0010, 8'h01);
+    load_phase_entry(0, 1, 8'h01, 100, 3900);
+    swap_tables();
+    send_at(irt_frame(0, 64, 16'h8001), timer_time(1, 200));
+    send_at(irt_frame(3, 80, 16'h8001), timer_time(1, 300));
+    send_at(plain_frame(2, 64), timer_time(1, 1000));
+    drain(timer_time(3, 0) - $realtime);
+    check_statistics(1);
+  endtask
+
+  // Register ring: reset values, read-back masks, refused accesses, framing errors, time base
+  static task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] entry;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    bit [14:0] read_write [$];
+    bit [14:0] read_only [$];
+    bit [14:0] missing [$];
+    realtime loaded;
+
+    chip_reset();
+    repeat (2) @(posedge clk_ring);
+    #20;
+    wait_ready();
+    ring_read(REG_STAT_FREE_THREADS, value);
+    threads = value;
+    share = nonirt_thread_share(threads);
+
+    // reset values
+    for (int a = 0; a < 16'h48; a++) begin
+      if (register_reset(15'(a), threads, expected))
+        addresses.push_back(15'(a));
+    end
+    ring_read_list(addresses, values);
+    foreach (addresses[i]) begin
+      void'(register_reset(addresses[i], threads, expected));
+      if (values[i] != expected)
+        fail($sformatf("register 0x%04h reads 0x%08h after reset, expected 0x%08h", addresses[i], values[i], expected));
+    end
+
+    // read-back of every RW register, with unused bits ignored
+    read_write = '{REG_CYCLE_TOLERANCE, REG_DEFAULT_EGRESS, REG_TIME_INC, REG_TIME_SET_LO, REG_TABLE_ADDR,
+                   REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_CONTROL};
+    foreach (read_write[i]) begin
+      ring_write(read_write[i], 32'hFFFF_FFFF);
+      ring_read(read_write[i], value);
+      if (value != register_mask(read_write[i]))
+        fail($sformatf("register 0x%04h reads 0x%08h after writing ones", read_write[i], value));
+      ring_write(read_write[i], 32'hA5A5_5A5A);
+      ring_read(read_write[i], value);
+      if (value != (32'hA5A5_5A5A & register_mask(read_write[i])))
+        fail($sformatf("register 0x%04h reads 0x%08h after writing 0xA5A55A5A", read_write[i], value));
+    end
+    ring_write(REG_CONTROL, 0);
+    ring_write(REG_CYCLE_LENGTH, 133333);
+    ring_write(REG_TIME_INC, 1920);
+
+    // refused accesses: read-only registers and addresses without a register
+    read_only = '{REG_ID, REG_STATUS, REG_CYCLE_NUMBER, REG_CYCLE_TIMER, REG_BIST_RESULT, REG_TIME_LO, REG_TIME_HI,
+                  REG_STAT_FREE_CHUNKS, REG_STAT_FREE_THREADS, REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 6};
+    foreach (read_only[i])
+      ring_write(read_only[i], 32'h1234_5678, STATUS_ERROR);
+    missing = '{15'h0014, 15'h001F, 15'h0029, 15'h002F, 15'h003C, 15'h003F, 15'h0048, 15'h0100, 15'h4002, 15'h7FFF};
+    foreach (missing[i]) begin
+      ring_write(missing[i], 32'h0000_0001, STATUS_ERROR);
+      ring_read(missing[i], value, STATUS_ERROR);
+    end
+    ring_read(REG_ID, value);
+    if (value != CHIP_ID)
+      fail($sformatf("ID reads 0x%08h", value));
+    ring_read(REG_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads 0x%08h after refused writes", value));
+
+    // framing errors: 47 and 49 edges are not executed
+    void'(ring_post(1, REG_DEFAULT_EGRESS, 32'h0000_1111, STATUS_FRAMING, 47));
+    void'(ring_post(1, REG_DEFAULT_EGRESS, 32'h0000_2222, STATUS_FRAMING, 49));
+    ring_read(REG_DEFAULT_EGRESS, value);
+    if (value != (32'hA5A5_5A5A & 32'hFFFF))
+      fail($sformatf("DEFAULT_EGRESS reads 0x%08h after framing errors", value));
+
+    // statistics clear on a write
+    set_default_egress(0);
+    send_at(plain_frame(0, 64), $realtime + 2000.0);
+    wait_rx_idle(0);
+    #2000;
+    ring_read(REG_PORT_RX_FRAMES, value);
+    if (value != 1)
+      fail($sformatf("PORT1_RX_FRAMES reads %0d after one frame", value));
+    ring_write(REG_PORT_RX_FRAMES, 32'hFFFF_FFFF);
+    ring_read(REG_PORT_RX_FRAMES, value);
+    if (value != 0)
+      fail($sformatf("PORT1_RX_FRAMES reads %0d after a write", value));
+    rx_frames_min[0] = 0;
+    rx_frames_max[0] = 0;
+
+    // a table command followed at the shortest gap by the data read
+    load_frame_entry(8'h22, 16'h8022, 4'b0100, 8'h22, CLASS_SYNC, 1);
+    table_read(TABLE_FRAME_ID, 8'h22, entry);
+    if (entry != 64'(model.entry[8'h22]))
+      fail($sformatf("frame-ID entry 0x22 reads back 0x%016h, written 0x%016h", entry, 64'(model.entry[8'h22])));
+
+    // time base: a load, the high word latched by the low read, and the increment
+    ring_write(REG_TIME_SET_LO, 32'hFFFF_FF00);
+    ring_write(REG_TIME_SET_HI, 32'h0000_0012);
+    ring_wait();
+    loaded = ring_last_end;
+    ring_read(REG_TIME_LO, low);
+    ring_read(REG_TIME_HI, high);
+    expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * 1920.0 / 256.0 / period_ns));
+    if (high != 32'h13 || low > 32'h0001_0000)
+      fail($sformatf("time base reads 0x%08h_%08h after loading 0x12_FFFFFF00", high, low));
+    ring_write(REG_TIME_INC, 0);
+    ring_read(REG_TIME_LO, low);
+    ring_read(REG_TIME_LO, value);
+    if (value != low)
+      fail($sformatf("time base moved from 0x%08h to 0x%08h with TIME_INC 0", low, value));
+    ring_write(REG_TIME_INC, 1920);
+
+    // the cycle timer runs
+    ring_read(REG_CYCLE_TIMER, low);
+    ring_read(REG_CYCLE_TIMER, high);
+    if (high - low < 32'(int'(4000.0 / period_ns)) || high - low > 32'(int'(20000.0 / period_ns)))
+      fail($sformatf("CYCLE_TIMER went from %0d to %0d in two accesses", low, high));
+
+    // busy while not ready: a BIST run with everything held in reset
+    write_control(5'b11111);
+    ring_write(REG_BIST, 1);
+    ring_write(REG_DEFAULT_EGRESS, 32'h0000_0001, STATUS_BUSY);
+    void'(ring_post(0, REG_ID, 0, STATUS_BUSY));
+    do begin
+      ring_read(REG_STATUS, value, -2);
+    end while (ring_last_status == STATUS_BUSY);
+    ring_read(REG_DEFAULT_EGRESS, value);
+    if (value != 0)
+      fail($sformatf("DEFAULT_EGRESS reads 0x%08h: a write answered busy was executed", value));
+    write_control(5'b00000);
+    wait_ready();
+    drain(5000.0);
+    check_statistics();
+  endtask
