@@ -213,7 +213,9 @@ module morioka_irt_tb;
   sent_frame held_copies [256][$];
   sent_frame nonirt_held [$];
   int        rx_index [4];
-  int        rx_idle [4];
+  realtime   rx_last_end [4];
+  int        rx_queued;
+  int        rx_started;
   int        port_state [4];
   bit        port_reset_held [4];
 
@@ -222,7 +224,6 @@ module morioka_irt_tb;
   bit [1:0]    tx_dibits [4][$];
   realtime     tx_start_time [4];
   realtime     tx_last_end [4];
-  int          tx_idle_dibits [4];
   bit          tx_gap_exempt [4];
   realtime     cut_from [4];
   realtime     cut_until [4];
@@ -258,11 +259,7 @@ module morioka_irt_tb;
   int          cycle_number;
   bit          swap_armed;
   realtime     swap_armed_at;
-  bit          pulse_pending;
-  realtime     pulse_realign;
   int          sync_rises;
-  int          sync_high;
-  bit          sync_previous;
   int          sync_matched;
   realtime     sync_delay;
   bit          sync_delay_known;
@@ -615,57 +612,82 @@ module morioka_irt_tb;
     end
   endfunction
 
+  // Starts each predicted cycle on time, waking at least every microsecond, since a
+  // pulse or a reset can move the next start
   static task automatic cycle_tracker();
     forever begin
-      @(posedge clk_core);
-      if (tracking) begin
-        if ($realtime >= next_start - period_ns / 4.0)
-          start_cycle($realtime);
-        if (pulse_pending && $realtime >= pulse_realign - period_ns / 4.0) begin
-          pulse_pending = 0;
-          apply_pulse($realtime);
-        end
-      end
+      realtime delay;
+      if (!tracking)
+        wait (tracking);
+      delay = next_start - $realtime;
+      if (delay > 1000.0)
+        delay = 1000.0;
+      if (delay > 0.0)
+        #(delay);
+      if (tracking && $realtime >= next_start - period_ns / 4.0)
+        start_cycle(next_start);
     end
   endtask
 
-  // sync_out: one pulse of eight core cycles at each cycle start, at a fixed delay
+  // sync_out: one pulse of eight core cycles at each cycle start, at a fixed delay. The rise
+  // can come at the very edge of the predicted start, so it is matched to the current or
+  // the coming start.
+  static function automatic void match_sync(realtime rise);
+    realtime delay;
+    realtime coming;
+    realtime slack;
+    slack = pulse_realigned ? 1.5 * period_ns : 0.5 * period_ns;
+    coming = rise - next_start - (sync_delay_known ? sync_delay : 0.0);
+    if (coming > -slack && coming < slack && (coming < -0.5 * period_ns || !sync_delay_known || coming > 0.5 * period_ns ||
+        sync_matched == cycles[$].number)) begin
+      if (coming < -0.5 * period_ns || coming > 0.5 * period_ns)
+        realigned(coming);
+      start_cycle(next_start + coming);
+    end
+    delay = rise - cycles[$].start;
+    if (sync_matched == cycles[$].number) begin
+      fail($sformatf("sync_out rose %0.1f ns after the start of cycle %0d, which had its pulse", delay, cycles[$].number));
+      return;
+    end
+    if (!sync_delay_known) begin
+      if (delay < -0.5 * period_ns || delay > 3.5 * period_ns)
+        fail($sformatf("sync_out rose %0.1f ns after the predicted start of cycle %0d", delay, cycles[$].number));
+      sync_delay = delay;
+      sync_delay_known = 1;
+    end else if (delay - sync_delay > -slack && delay - sync_delay < slack) begin
+      if (delay - sync_delay < -0.5 * period_ns || delay - sync_delay > 0.5 * period_ns) begin
+        realigned(delay - sync_delay);
+        cycles[$].start = cycles[$].start + delay - sync_delay;
+        next_start = next_start + delay - sync_delay;
+      end
+    end else begin
+      fail($sformatf("sync_out rose %0.1f ns after the predicted start of cycle %0d, expected %0.1f", delay,
+                     cycles[$].number, sync_delay));
+    end
+    pulse_realigned = 0;
+    sync_matched = cycles[$].number;
+  endfunction
+
+  // The pulse's realignment point is known to a cycle only; we follow the chip's
+  static function automatic void realigned(realtime offset);
+    note($sformatf("realignment after the pulse lands %0.1f cycles from the bench's estimate", offset / period_ns));
+    realignment_offsets.push_back(int'(offset / period_ns));
+  endfunction
+
   static task automatic sync_monitor();
     forever begin
-      @(posedge clk_core);
-      if (monitors_on) begin
-        if (sync_out === 1'b1 && !sync_previous) begin
-          sync_rises++;
-          sync_high = 0;
-          if (tracking && cycles.size() > 0) begin
-            realtime delay;
-            delay = $realtime - cycles[$].start;
-            if (sync_matched == cycles[$].number || delay < -0.5 * period_ns || delay > 3.5 * period_ns)
-              fail($sformatf("sync_out rose %0.1f ns after the predicted start of cycle %0d", delay, cycles[$].number));
-            else if (sync_delay_known && pulse_realigned && delay > sync_delay - 1.5 * period_ns &&
-                     delay < sync_delay + 1.5 * period_ns && (delay < sync_delay - 0.5 * period_ns ||
-                     delay > sync_delay + 0.5 * period_ns)) begin
-              // the pulse's realignment point is known to a cycle only; we follow the chip's
-              note($sformatf("realignment after the pulse lands %0.1f cycles from the bench's estimate",
-                             (delay - sync_delay) / period_ns));
-              realignment_offsets.push_back(int'((delay - sync_delay) / period_ns));
-              cycles[$].start = cycles[$].start + delay - sync_delay;
-              next_start = next_start + delay - sync_delay;
-            end else if (sync_delay_known && (delay < sync_delay - 0.5 * period_ns || delay > sync_delay + 0.5 * period_ns))
-              fail($sformatf("sync_out delay moved from %0.1f to %0.1f ns", sync_delay, delay));
-            pulse_realigned = 0;
-            if (!sync_delay_known) begin
-              sync_delay = delay;
-              sync_delay_known = 1;
-            end
-            sync_matched = cycles[$].number;
-          end
-        end
-        if (sync_out === 1'b1)
-          sync_high++;
-        if (sync_out === 1'b0 && sync_previous && sync_high != 8)
-          fail($sformatf("sync_out high for %0d core cycles", sync_high));
-        sync_previous = sync_out === 1'b1;
+      realtime rise;
+      @(posedge sync_out);
+      rise = $realtime;
+      if (monitors_on && rst_n) begin
+        sync_rises++;
+        if (tracking && cycles.size() == 0 && rise >= next_start - period_ns / 2.0)
+          start_cycle(next_start);
+        if (tracking && cycles.size() > 0)
+          match_sync(rise);
+        @(negedge sync_out);
+        if ($realtime - rise < 7.5 * period_ns || $realtime - rise > 8.5 * period_ns)
+          fail($sformatf("sync_out high for %0.1f core cycles", ($realtime - rise) / period_ns));
       end
     end
   endtask
@@ -676,14 +698,17 @@ module morioka_irt_tb;
     @(posedge clk_core);
     #(period_ns / 2.0);
     cycle_start_in = 1;
-    pulse_pending = tracking && tracked;
     if (!tracked) begin
       next_start = $realtime + 3.5 * period_ns;
       tracking = 1;
     end
-    pulse_realign = $realtime + 3.5 * period_ns;
-    repeat (width) @(posedge clk_core);
-    #(period_ns / 2.0);
+    #(3.5 * period_ns);
+    if (tracked && tracking) begin
+      if ($realtime >= next_start - period_ns / 4.0)
+        start_cycle(next_start);
+      apply_pulse($realtime);
+    end
+    #((width - 3.5) * period_ns);
     cycle_start_in = 0;
   endtask
 
@@ -728,7 +753,6 @@ module morioka_irt_tb;
     cycles.delete();
     sync_matched = cycle_number;
     sync_delay_known = 0;
-    pulse_pending = 0;
     cycle_pulse(6, 0);
     wait (cycles.size() > 0);
     repeat (20) @(posedge clk_core);
@@ -843,6 +867,7 @@ module morioka_irt_tb;
   static function automatic void send_at(sent_frame frame, realtime sfd_time);
     frame.t_earliest = sfd_time - 31.0 * RMII_NS - 15.0 - 19.0;
     rx_queue[frame.rx_port].push_back(frame);
+    rx_queued++;
     all_frames.push_back(frame);
     by_serial[frame.serial] = frame;
   endfunction
@@ -1243,7 +1268,6 @@ module morioka_irt_tb;
     tracking = 0;
     cycles.delete();
     swap_armed = 0;
-    pulse_pending = 0;
     duplicates_min = 0;
     duplicates_max = 0;
     nonirt_drops_min = 0;
@@ -1280,7 +1304,17 @@ module morioka_irt_tb;
 
   static task automatic rmii_source();
     forever begin
-      @(posedge clk_rmii);
+      bit active;
+      active = 0;
+      for (int p = 0; p < 4; p++)
+        if (rx_current[p] != null || crs_dv[p] !== 1'b0)
+          active = 1;
+      if (!active && rx_queued == rx_started) begin
+        wait (rx_queued != rx_started);
+        @(posedge clk_rmii);
+      end else begin
+        @(posedge clk_rmii);
+      end
       #5;
       for (int p = 0; p < 4; p++) begin
         sent_frame frame;
@@ -1290,11 +1324,12 @@ module morioka_irt_tb;
           crs_dv[p] = 0;
           rxd[p] = 2'b00;
           rx_er[p] = 0;
-          if (rx_idle[p] < 1000)
-            rx_idle[p]++;
-          if (rx_queue[p].size() == 0 || rx_idle[p] < 49 || $realtime < rx_queue[p][0].t_earliest)
+          // at least 48 dibits with crs_dv low between frames
+          if (rx_queue[p].size() == 0 || $realtime < rx_last_end[p] + 48.5 * RMII_NS ||
+              $realtime < rx_queue[p][0].t_earliest)
             continue;
           rx_current[p] = rx_queue[p].pop_front();
+          rx_started++;
           rx_index[p] = 0;
           on_rx_start(rx_current[p], sample);
         end
@@ -1310,7 +1345,7 @@ module morioka_irt_tb;
         if (rx_index[p] == frame.dibits()) begin
           on_rx_end(frame, sample);
           rx_current[p] = null;
-          rx_idle[p] = 0;
+          rx_last_end[p] = $realtime;
         end
       end
     end
@@ -1326,17 +1361,26 @@ module morioka_irt_tb;
 
   static task automatic tx_monitor();
     forever begin
+      bit active;
+      active = 0;
+      for (int q = 0; q < 4; q++)
+        if (tx_active[q])
+          active = 1;
+      if (!active && tx_en[0] !== 1'b1 && tx_en[1] !== 1'b1 && tx_en[2] !== 1'b1 && tx_en[3] !== 1'b1)
+        @(posedge tx_en[0] or posedge tx_en[1] or posedge tx_en[2] or posedge tx_en[3]);
       @(negedge clk_rmii);
       if (!monitors_on)
         continue;
       for (int q = 0; q < 4; q++) begin
         if (tx_en[q] === 1'b1) begin
           if (!tx_active[q]) begin
+            int gap;
             tx_active[q] = 1;
             tx_start_time[q] = $realtime - RMII_NS / 2.0;
             tx_dibits[q].delete();
-            if (tx_idle_dibits[q] < 48 && !tx_gap_exempt[q])
-              fail($sformatf("port %0d: gap of %0d dibits before a frame", q + 1, tx_idle_dibits[q]));
+            gap = int'((tx_start_time[q] - tx_last_end[q]) / RMII_NS);
+            if (gap < 48 && !tx_gap_exempt[q])
+              fail($sformatf("port %0d: gap of %0d dibits before a frame", q + 1, gap));
             tx_gap_exempt[q] = 0;
             if (port_reset_held[q] && port_state[q] == PORT_NOT_READY)
               fail($sformatf("port %0d: tx_en rose while the port is held in reset", q + 1));
@@ -1344,10 +1388,7 @@ module morioka_irt_tb;
           tx_dibits[q].push_back(txd[q]);
         end else if (tx_active[q]) begin
           tx_active[q] = 0;
-          tx_idle_dibits[q] = 1;
           tx_end_frame(q, $realtime - RMII_NS / 2.0);
-        end else if (tx_idle_dibits[q] < 1000) begin
-          tx_idle_dibits[q]++;
         end
       end
     end
@@ -1713,16 +1754,22 @@ module morioka_irt_tb;
   endtask
 
   // Unknown values on the control outputs, seen only in a four-state simulation
+  static function automatic void x_check();
+    for (int q = 0; q < 4; q++)
+      if ($isunknown(tx_en[q]) || $isunknown(txd[q]))
+        fail($sformatf("port %0d: tx_en or txd unknown", q + 1));
+    if ($isunknown(ring_out) || $isunknown(sync_out) || $isunknown(scan_out))
+      fail("ring_out, sync_out or scan_out unknown");
+  endfunction
+
   static task automatic x_monitor();
+    wait (x_check_on);
+    x_check();
     forever begin
-      @(negedge clk_rmii);
-      if (x_check_on) begin
-        for (int q = 0; q < 4; q++)
-          if ($isunknown(tx_en[q]) || $isunknown(txd[q]))
-            fail($sformatf("port %0d: tx_en or txd unknown", q + 1));
-        if ($isunknown(ring_out) || $isunknown(sync_out) || $isunknown(scan_out))
-          fail("ring_out, sync_out or scan_out unknown");
-      end
+      @(tx_en[0] or tx_en[1] or tx_en[2] or tx_en[3] or txd[0] or txd[1] or txd[2] or txd[3] or ring_out or sync_out or
+        scan_out);
+      if (x_check_on)
+        x_check();
     end
   endtask
 
@@ -1751,6 +1798,8 @@ module morioka_irt_tb;
     realtime limit;
     failures = 0;
     serial_next = 1;
+    rx_queued = 0;
+    rx_started = 0;
     threads = 8;
     share = 0;
     monitors_on = 0;
@@ -1769,9 +1818,7 @@ module morioka_irt_tb;
     pin_latency_max = 0;
     pin_latency_frames = 0;
     decision_spread_max = 0;
-    sync_previous = 0;
     pulse_realigned = 0;
-    sync_high = 0;
     sync_matched = 0;
     sync_rises = 0;
     cycle_length = 133333;
@@ -1784,12 +1831,11 @@ module morioka_irt_tb;
       rx_er[p] = 0;
       rx_current[p] = null;
       rx_index[p] = 0;
-      rx_idle[p] = 100;
+      rx_last_end[p] = -1.0e9;
       port_state[p] = PORT_NOT_READY;
       port_reset_held[p] = 0;
       tx_active[p] = 0;
       tx_last_end[p] = -1.0e9;
-      tx_idle_dibits[p] = 1000;
       tx_gap_exempt[p] = 1;
       cut_from[p] = 0;
       cut_until[p] = 0;

@@ -21,7 +21,8 @@
   // Workload: minimum frames at line rate on all four ports, three per IRT cycle and port.
   // Frame A's window opens while the four lookups run, so the spread of the four A frames
   // on the pins bounds the decision gaps; frame B's window opens after its decision, which
-  // gives the window latency; frame C has no egress port left and is discarded.
+  // gives the window latency; frame C has no entry and no default egress, so it is looked
+  // up and discarded.
   static task automatic test_workload();
     int length;
     int offset;
@@ -39,7 +40,6 @@
       next_port = 4'b1 << ((p + 1) % 4);
       load_frame_entry(8'h10 + p, 16'h8010 + 16'(p), next_port, 8'h10 + 8'(p));
       load_frame_entry(8'h20 + p, 16'h8020 + 16'(p), next_port, 8'h20 + 8'(p));
-      load_frame_entry(8'h30 + p, 16'h8030 + 16'(p), 4'b1 << p, 8'h30 + 8'(p));
     end
     for (int p = 0; p < 4; p++)
       load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + 200, offset + 400);
