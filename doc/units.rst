@@ -6,7 +6,7 @@ here is on ``clk_core`` unless its name or row says otherwise, every reset
 is active low and asynchronous in assertion, and a "pulse" is high for one
 core cycle. Words carry frame bytes in network order: byte k of a word is
 bits ``[63-8k -: 8]``. ``THREADS`` is the number of thread contexts
-(parameter of ``irt_core`` and ``engine``, default 8, range 6 to 12), and
+(parameter of ``morioka_irt``, ``irt_core``, ``engine`` and ``port``, 12 in this chip, range 6 to 12), and
 ``TW = $clog2(THREADS)``.
 
 Hierarchy and instance names
@@ -31,7 +31,7 @@ Hierarchy and instance names
    * - ``u_reset_core``, ``u_reset_ring``, ``u_reset_rmii1`` to ``4``
      - ``reset_sync``
      - reset synchronizers
-   * - ``u_port1`` to ``u_port4``
+   * - ``ports[0].u_port`` to ``ports[3].u_port``
      - ``port``
      - ``u_rmii_rx``, ``u_rmii_tx``, ``u_rx_fifo``, ``u_tx_fifo``,
        ``u_rx``, ``u_tx``, ``u_rx_crc``, ``u_tx_crc``, ``u_stamp``,
@@ -82,12 +82,12 @@ quarter period after group g-1.
      - core side of ports 1 to 4 (``port_rx``, ``port_tx``, ``time_stamp``,
        ``time_residence``, core side of both FIFOs)
    * - ``clk_core_group[1]``
-     - contexts of even threads
+     - contexts of even threads, schedule, time base, ring registers and
+       the core side of the ring handshake
    * - ``clk_core_group[2]``
      - contexts of odd threads, scheduler and pipeline
    * - ``clk_core_group[3]``
-     - lookup, schedule, buffer, time base, ring registers, BIST, the
-       core side of the ring handshake
+     - lookup, buffer, BIST
    * - ``clk_rmii_group[N-1]``
      - RMII side of port N (receiver, transmitter, CRC, FIFO RMII side)
    * - ``clk_ring_group[g]``

@@ -2,7 +2,7 @@
 // The ports are the chip's pins. The scan chains are stitched in the layout flow, so
 // scan_in and scan_en are not used here and scan_out is tied low until then.
 module irt_core #(
-  parameter int THREADS = 8,
+  parameter int THREADS = 12,
   localparam int TW = $clog2(THREADS)
 ) (
   input  logic       clk_core,
@@ -486,7 +486,7 @@ module irt_core #(
 
   // cycle timer and phase tables
   schedule u_schedule (
-    .clk(clk_core_group[3]),
+    .clk(clk_core_group[1]),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
     .cycle_start_in(cycle_start_in),
@@ -575,7 +575,7 @@ module irt_core #(
 
   // time base
   time_base u_time (
-    .clk(clk_core_group[3]),
+    .clk(clk_core_group[1]),
     .rst_n(rst_core_n),
     .time_inc(time_inc),
     .load(time_load),
@@ -599,7 +599,7 @@ module irt_core #(
   );
 
   ring_regs u_ring_regs (
-    .clk(clk_core_group[3]),
+    .clk(clk_core_group[1]),
     .rst_n(rst_core_n),
     .command(ring_command),
     .request_toggle(ring_request_toggle),

@@ -1,7 +1,7 @@
 // Morioka-IRT chip top: the pad ring around irt_core
 
 module morioka_irt #(
-  parameter int THREADS = 8
+  parameter int THREADS = 12
 ) (
   input  wire clk_core,
   input  wire clk_rmii,
