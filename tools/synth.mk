@@ -25,11 +25,12 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(S
 	@cat $(SYNTH_DIR)/cells.rpt | head -8
 
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the
-# real folder with its inputs in in/. The scan outputs and their pads leave both sides.
+# real folder with its inputs in in/. On both sides the scan outputs and their pads go, and
+# the scan_en pad becomes a wire, so that the job's scan_en = 0 reaches the scan cells.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck
-EQ_DROP = python3 tools/eqcheck/drop_outputs.py --top morioka_irt --port scan_out
+EQ_PREPARE = python3 tools/eqcheck/prepare.py --top morioka_irt --drop scan_out --hold scan_en
 
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
@@ -37,10 +38,10 @@ eqcheck: $(EQ_NETLIST)
 	gatesyn ref --top morioka_irt -G THREADS=$(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
 		--findings $(EQ_DIR)/reference.findings -o $(EQ_DIR)/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	$(EQ_DROP) $(EQ_DIR)/reference.v $(EQ_DIR)/in/reference.v
+	$(EQ_PREPARE) $(EQ_DIR)/reference.v $(EQ_DIR)/in/reference.v
 	cp $(EQ_DIR)/reference.v.boxes $(EQ_DIR)/in/reference.v.boxes
-	$(EQ_DROP) $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
-	$(EQ_DROP) $(EQ_STAGES) $(EQ_DIR)/in/stages
+	$(EQ_PREPARE) $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	$(EQ_PREPARE) $(EQ_STAGES) $(EQ_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" -e "s|@JOBS@|$(JOBS)|" \
 		tools/eqcheck/morioka_irt.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
