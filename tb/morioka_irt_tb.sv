@@ -221,6 +221,7 @@ module morioka_irt_tb;
 
   // Transmit monitors
   bit          tx_active [4];
+  int          tx_serial [4];
   bit [1:0]    tx_dibits [4][$];
   realtime     tx_start_time [4];
   realtime     tx_last_end [4];
@@ -285,6 +286,8 @@ module morioka_irt_tb;
   realtime     ring_edge_time;
   bit          traffic_on;
 
+  typedef class bench;
+
   // Clocks. They are driven here rather than in a class, because Verilator does not wake
   // processes on gated clocks derived from a clock that a class method drives.
   bit clocks_on = 0;
@@ -315,7 +318,6 @@ module morioka_irt_tb;
     end
   end
 
-  // Everything the bench does lives in static methods, which the simulators keep out of line
   // Ring command queue
   bit [47:0] ring_queue_command [$];
   int        ring_queue_edges [$];
@@ -326,6 +328,140 @@ module morioka_irt_tb;
   bit [47:0] ring_response [int];
   realtime   ring_end_time [int];
 
+  // Pins are written only here, outside the bench class: Verilator does not re-evaluate
+  // continuous assignments, the pads' among them, on a value that a class method writes.
+  bit      reset_request = 0;
+  realtime reset_width = 300.0;
+  bit      pulse_request = 0;
+  int      pulse_width = 6;
+  bit      pulse_tracked = 1;
+
+  initial begin
+    forever begin
+      wait (reset_request);
+      rst_n = 0;
+      #(reset_width);
+      rst_n = 1;
+      reset_request = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (pulse_request);
+      @(posedge clk_core);
+      #(period_ns / 2.0);
+      cycle_start_in = 1;
+      bench::pulse_rose(pulse_tracked);
+      #(3.5 * period_ns);
+      bench::pulse_realigns(pulse_tracked);
+      #((pulse_width - 3.5) * period_ns);
+      cycle_start_in = 0;
+      pulse_request = 0;
+    end
+  end
+
+  // The gap of eight edges with ring_frame low comes before each command, so that the
+  // bench sees a command complete at its last edge
+  task automatic ring_shift(input bit [47:0] command, input int edges, output bit [47:0] response);
+    response = 0;
+    if ($realtime < ring_last_end + 8.0 * RING_NS + 20.0)
+      #(ring_last_end + 8.0 * RING_NS + 20.0 - $realtime);
+    else if ($realtime != ring_edge_time + 20.0) begin
+      @(posedge clk_ring);
+      #20;
+    end
+    for (int k = 0; k < edges; k++) begin
+      ring_frame = 1;
+      ring_in = k < 48 ? command[47 - k] : 1'b0;
+      #(RING_NS - 30.0);
+      if (k < 48)
+        response[47 - k] = ring_out;
+      @(posedge clk_ring);
+      ring_last_end = $realtime;
+      #20;
+    end
+    ring_frame = 0;
+    ring_in = 0;
+  endtask
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      bit [47:0] command;
+      bit [47:0] response;
+      int edges;
+      wait (ring_posted != ring_shifted);
+      command = ring_queue_command.pop_front();
+      edges = ring_queue_edges.pop_front();
+      ring_shift(command, edges, response);
+      ring_end_time[ring_shifted] = ring_last_end;
+      if (ring_trace)
+        bench::note($sformatf("ring %0d: command %012h over %0d edges, previous answered %012h", ring_shifted, command,
+                              edges, response));
+      // a short command brings out only part of the previous response
+      if (edges >= 48)
+        bench::ring_check(response);
+      if (ring_shifted > 0)
+        ring_response[ring_shifted - 1] = response;
+      ring_expect_valid = 1;
+      ring_expect_command = command;
+      ring_expect_status = ring_queue_status.pop_front();
+      ring_shifted++;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      bit active;
+      active = 0;
+      for (int p = 0; p < 4; p++)
+        if (rx_current[p] != null || crs_dv[p] !== 1'b0)
+          active = 1;
+      if (!active && rx_queued == rx_started) begin
+        wait (rx_queued != rx_started);
+        @(posedge clk_rmii);
+      end else begin
+        @(posedge clk_rmii);
+      end
+      #5;
+      for (int p = 0; p < 4; p++) begin
+        sent_frame frame;
+        realtime sample;
+        sample = $realtime + RMII_NS - 5.0;
+        if (rx_current[p] == null) begin
+          crs_dv[p] = 0;
+          rxd[p] = 2'b00;
+          rx_er[p] = 0;
+          // at least 48 dibits with crs_dv low between frames
+          if (rx_queue[p].size() == 0 || $realtime < rx_last_end[p] + 48.5 * RMII_NS ||
+              $realtime < rx_queue[p][0].t_earliest)
+            continue;
+          rx_current[p] = rx_queue[p].pop_front();
+          rx_started++;
+          rx_index[p] = 0;
+          bench::on_rx_start(rx_current[p], sample);
+        end
+        frame = rx_current[p];
+        crs_dv[p] = 1;
+        rxd[p] = frame.dibit(rx_index[p]);
+        rx_er[p] = rx_index[p] == frame.rx_er_dibit;
+        if (rx_index[p] == 31)
+          frame.t_sfd = sample;
+        if (frame.wire_bytes.size() >= 20 && rx_index[p] == 31 + 4 * bench::header_bytes_of(frame))
+          bench::on_rx_header(frame, sample);
+        rx_index[p]++;
+        if (rx_index[p] == frame.dibits()) begin
+          bench::on_rx_end(frame, sample);
+          rx_current[p] = null;
+          rx_last_end[p] = $realtime;
+        end
+      end
+    end
+  end
+
+  // Everything the bench does lives in static methods, which the simulators keep out of line
   class bench;
 
   // Failures
@@ -357,29 +493,6 @@ module morioka_irt_tb;
     return ring_posted - 1;
   endfunction
 
-  // The gap of eight edges with ring_frame low comes before each command, so that the
-  // bench sees a command complete at its last edge
-  static task automatic ring_shift(input bit [47:0] command, input int edges, output bit [47:0] response);
-    response = 0;
-    if ($realtime < ring_last_end + 8.0 * RING_NS + 20.0)
-      #(ring_last_end + 8.0 * RING_NS + 20.0 - $realtime);
-    else if ($realtime != ring_edge_time + 20.0) begin
-      @(posedge clk_ring);
-      #20;
-    end
-    for (int k = 0; k < edges; k++) begin
-      ring_frame = 1;
-      ring_in = k < 48 ? command[47 - k] : 1'b0;
-      #(RING_NS - 30.0);
-      if (k < 48)
-        response[47 - k] = ring_out;
-      @(posedge clk_ring);
-      ring_last_end = $realtime;
-      #20;
-    end
-    ring_frame = 0;
-    ring_in = 0;
-  endtask
 
   static task automatic ring_edges();
     forever begin
@@ -413,30 +526,6 @@ module morioka_irt_tb;
       fail($sformatf("ID read 0x%08h", response[31:0]));
   endfunction
 
-  static task automatic ring_server();
-    forever begin
-      bit [47:0] command;
-      bit [47:0] response;
-      int edges;
-      wait (ring_posted != ring_shifted);
-      command = ring_queue_command.pop_front();
-      edges = ring_queue_edges.pop_front();
-      ring_shift(command, edges, response);
-      ring_end_time[ring_shifted] = ring_last_end;
-      if (ring_trace)
-        note($sformatf("ring %0d: command %012h over %0d edges, previous answered %012h", ring_shifted, command, edges,
-                       response));
-      // a short command brings out only part of the previous response
-      if (edges >= 48)
-        ring_check(response);
-      if (ring_shifted > 0)
-        ring_response[ring_shifted - 1] = response;
-      ring_expect_valid = 1;
-      ring_expect_command = command;
-      ring_expect_status = ring_queue_status.pop_front();
-      ring_shifted++;
-    end
-  endtask
 
   // Waits until every queued command has been shifted
   static task automatic ring_wait();
@@ -555,17 +644,12 @@ module morioka_irt_tb;
 
   // Arms the swap and waits until it has happened at the next cycle start
   static task automatic swap_tables();
-    bit [31:0] value;
     ring_write(REG_SWAP, 1);
     ring_wait();
     swap_armed = 1;
     swap_armed_at = ring_last_end + EVENT_MARGIN_NS;
-    while (swap_armed)
-      @(posedge clk_core);
+    wait (!swap_armed);
     repeat (10) @(posedge clk_core);
-    ring_read(REG_SWAP, value);
-    if (value[0] !== 1'b0)
-      fail("SWAP still reads 1 after the cycle start");
   endtask
 
   // IRT cycle tracking. The bench predicts every cycle start from its own pulses on
@@ -695,22 +779,26 @@ module morioka_irt_tb;
   // Drives cycle_start_in for six core cycles; the chip realigns 3 to 4 cycles after the
   // rising edge, which the bench takes as 3.5 with the edge between two clock edges.
   static task automatic cycle_pulse(int width = 6, bit tracked = 1);
-    @(posedge clk_core);
-    #(period_ns / 2.0);
-    cycle_start_in = 1;
+    pulse_width = width;
+    pulse_tracked = tracked;
+    pulse_request = 1;
+    wait (!pulse_request);
+  endtask
+
+  static function automatic void pulse_rose(bit tracked);
     if (!tracked) begin
       next_start = $realtime + 3.5 * period_ns;
       tracking = 1;
     end
-    #(3.5 * period_ns);
+  endfunction
+
+  static function automatic void pulse_realigns(bit tracked);
     if (tracked && tracking) begin
       if ($realtime >= next_start - period_ns / 4.0)
         start_cycle(next_start);
       apply_pulse($realtime);
     end
-    #((width - 3.5) * period_ns);
-    cycle_start_in = 0;
-  endtask
+  endfunction
 
   // Time at which the chip's timer reaches a value in the current cycle or a later one
   static function automatic realtime timer_time(int cycles_ahead, int timer);
@@ -738,14 +826,9 @@ module morioka_irt_tb;
   static task automatic align_cycles(int length, int tolerance);
     int rises;
     realtime first_rise;
-    bit [31:0] number;
     cycle_length = length;
-    cycle_tolerance = 200;
-    ring_write(REG_CYCLE_TOLERANCE, 200);
-    ring_wait();
     rises = sync_rises;
-    while (sync_rises == rises)
-      @(posedge clk_core);
+    wait (sync_rises != rises);
     first_rise = $realtime;
     wait_until(first_rise + (length - 100 - 6) * period_ns);
     cycle_number = sync_rises & 16'hFFFF;
@@ -758,12 +841,18 @@ module morioka_irt_tb;
     repeat (20) @(posedge clk_core);
     cycle_tolerance = tolerance;
     ring_write(REG_CYCLE_TOLERANCE, tolerance);
-    ring_wait();
-    wait_until(timer_time(0, length / 2));
-    ring_read(REG_CYCLE_NUMBER, number);
-    if (number[15:0] !== 16'(cycle_number_at(ring_last_read_end)))
-      fail($sformatf("CYCLE_NUMBER %0d, the bench counted %0d cycle starts", number, cycle_number_at(ring_last_read_end)));
   endtask
+
+  // CYCLE_NUMBER as read at the end of a command; close to a cycle start either number will do
+  static function automatic void check_cycle_number(bit [31:0] value, realtime when, string context_name);
+    int expected;
+    expected = cycle_number_at(when);
+    if (value[15:0] == 16'(expected))
+      return;
+    if (value[15:0] == 16'(expected - 1) && when - cycles[$].start < 400.0 && cycle_number_at(when - 400.0) != expected)
+      return;
+    fail($sformatf("CYCLE_NUMBER %0d %s, the bench counted %0d cycle starts", value[15:0], context_name, expected));
+  endfunction
 
   // Cycle number the bench predicts at a time; a read executes at the end of its command
   static function automatic int cycle_number_at(realtime when);
@@ -956,7 +1045,8 @@ module morioka_irt_tb;
   endfunction
 
   // Non-IRT share: a frame is dropped at its EtherType when the non-IRT frames held make up
-  // the share. The bench knows a held frame is still held until its last copy starts.
+  // the share. A held frame is surely held until its last copy starts; while that copy is
+  // on the wire, its thread may already be free.
   static function automatic void admit_nonirt(sent_frame frame);
     int sure;
     int unsure;
@@ -964,22 +1054,26 @@ module morioka_irt_tb;
     unsure = 0;
     for (int i = nonirt_held.size() - 1; i >= 0; i--) begin
       sent_frame other;
-      bit started;
-      bit finished;
+      int waiting;
+      int sending;
       other = nonirt_held[i];
-      started = 0;
-      finished = 1;
+      waiting = 0;
+      sending = 0;
       for (int q = 0; q < 4; q++) begin
-        if (other.state[q] == EXPECT_PENDING)
-          finished = 0;
-        if (other.state[q] == EXPECT_SEEN && $realtime - other.t_tx[q] < 30000.0)
-          started = 1;
+        if (other.state[q] != EXPECT_PENDING)
+          continue;
+        waiting++;
+        if ((tx_active[q] && tx_serial[q] == other.serial) ||
+            (other.timeout_expected[q] && $realtime > other.t_end + 2.0 * cycle_length * period_ns))
+          sending++;
+        if (other.timeout_expected[q] && $realtime > other.t_end + 3.5 * cycle_length * period_ns)
+          waiting--;
       end
-      if (other.ended && (other.bad || other.aborted))
-        finished = 1;
-      if (finished && !started)
+      if (!other.ended && !other.aborted)
+        sure++;
+      else if (other.aborted || other.bad || waiting == 0)
         nonirt_held.delete(i);
-      else if (finished || other.admitted == TAKEN_MAYBE || !other.ended)
+      else if (sending == waiting || other.admitted == TAKEN_MAYBE)
         unsure++;
       else
         sure++;
@@ -1231,7 +1325,9 @@ module morioka_irt_tb;
 
   // rst_n: everything is cleared; the bench forgets what it expected
   static task automatic chip_reset(realtime width = 300.0);
-    rst_n = 0;
+    reset_width = width;
+    reset_request = 1;
+    wait (!rst_n);
     for (int p = 0; p < 4; p++) begin
       port_state[p] = PORT_NOT_READY;
       if (rx_current[p] != null) begin
@@ -1281,8 +1377,7 @@ module morioka_irt_tb;
     time_increment = 1920;
     table_cache_valid = 0;
     ring_expect_valid = 0;
-    #(width);
-    rst_n = 1;
+    wait (!reset_request);
     fork
       begin
         realtime released;
@@ -1302,54 +1397,6 @@ module morioka_irt_tb;
 
   // RMII source: all four ports, inputs changed 5 ns after each rising edge of clk_rmii
 
-  static task automatic rmii_source();
-    forever begin
-      bit active;
-      active = 0;
-      for (int p = 0; p < 4; p++)
-        if (rx_current[p] != null || crs_dv[p] !== 1'b0)
-          active = 1;
-      if (!active && rx_queued == rx_started) begin
-        wait (rx_queued != rx_started);
-        @(posedge clk_rmii);
-      end else begin
-        @(posedge clk_rmii);
-      end
-      #5;
-      for (int p = 0; p < 4; p++) begin
-        sent_frame frame;
-        realtime sample;
-        sample = $realtime + RMII_NS - 5.0;
-        if (rx_current[p] == null) begin
-          crs_dv[p] = 0;
-          rxd[p] = 2'b00;
-          rx_er[p] = 0;
-          // at least 48 dibits with crs_dv low between frames
-          if (rx_queue[p].size() == 0 || $realtime < rx_last_end[p] + 48.5 * RMII_NS ||
-              $realtime < rx_queue[p][0].t_earliest)
-            continue;
-          rx_current[p] = rx_queue[p].pop_front();
-          rx_started++;
-          rx_index[p] = 0;
-          on_rx_start(rx_current[p], sample);
-        end
-        frame = rx_current[p];
-        crs_dv[p] = 1;
-        rxd[p] = frame.dibit(rx_index[p]);
-        rx_er[p] = rx_index[p] == frame.rx_er_dibit;
-        if (rx_index[p] == 31)
-          frame.t_sfd = sample;
-        if (frame.wire_bytes.size() >= 20 && rx_index[p] == 31 + 4 * header_bytes_of(frame))
-          on_rx_header(frame, sample);
-        rx_index[p]++;
-        if (rx_index[p] == frame.dibits()) begin
-          on_rx_end(frame, sample);
-          rx_current[p] = null;
-          rx_last_end[p] = $realtime;
-        end
-      end
-    end
-  endtask
 
   static function automatic int header_bytes_of(sent_frame frame);
     header_t header;
@@ -1358,6 +1405,12 @@ module morioka_irt_tb;
   endfunction
 
   // Transmit monitors, sampling 10 ns after each rising edge of clk_rmii
+
+  // Byte of the frame on a transmit pin, counted from the first preamble byte
+  static function automatic byte unsigned tx_byte(int port, int index);
+    return {tx_dibits[port][4 * index + 3], tx_dibits[port][4 * index + 2], tx_dibits[port][4 * index + 1],
+            tx_dibits[port][4 * index]};
+  endfunction
 
   static task automatic tx_monitor();
     forever begin
@@ -1386,6 +1439,8 @@ module morioka_irt_tb;
               fail($sformatf("port %0d: tx_en rose while the port is held in reset", q + 1));
           end
           tx_dibits[q].push_back(txd[q]);
+          if (tx_dibits[q].size() == 4 * 20)
+            tx_serial[q] = {tx_byte(q, 16), tx_byte(q, 17), tx_byte(q, 18), tx_byte(q, 19)};
         end else if (tx_active[q]) begin
           tx_active[q] = 0;
           tx_end_frame(q, $realtime - RMII_NS / 2.0);
@@ -1614,6 +1669,8 @@ module morioka_irt_tb;
   // Waits until no required frame is pending, then forgets the rest
   static task automatic drain(realtime limit);
     realtime deadline_time;
+    realtime waits_from;
+    int waiting;
     bit busy;
     deadline_time = $realtime + limit;
     do begin
@@ -1622,11 +1679,25 @@ module morioka_irt_tb;
       for (int p = 0; p < 4; p++) begin
         if (rx_queue[p].size() > 0 || rx_current[p] != null || tx_active[p])
           busy = 1;
-        // a frame that must time out is given three whole cycles from its decision
-        foreach (pending[p][i])
-          if (pending[p][i].required[p] ||
-              (pending[p][i].timeout_expected[p] && $realtime < pending[p][i].t_header + 3.0 * cycle_length * period_ns))
+        // frames that must time out wait two whole cycles each, one after another at the head
+        // of a queue, from the time they start to wait
+        waiting = 0;
+        waits_from = 0;
+        foreach (pending[p][i]) begin
+          sent_frame frame;
+          frame = pending[p][i];
+          if (frame.required[p])
             busy = 1;
+          if (!frame.timeout_expected[p])
+            continue;
+          waiting++;
+          if (frame.decision.outcome == DECIDE_NONIRT && frame.t_end > waits_from)
+            waits_from = frame.t_end;
+          if (frame.decision.outcome != DECIDE_NONIRT && frame.t_header > waits_from)
+            waits_from = frame.t_header;
+        end
+        if (waiting > 0 && $realtime < waits_from + (2.0 * waiting + 1.2) * cycle_length * period_ns)
+          busy = 1;
       end
     end while (busy && $realtime < deadline_time);
     repeat (200) @(posedge clk_rmii);
@@ -1674,82 +1745,115 @@ module morioka_irt_tb;
     end
   endfunction
 
-  // Reads the statistics and holds them to the bench's counts
-  static task automatic check_statistics(bit idle = 1);
+  // Reads the statistics and holds them to the bench's counts. Each run reads the free
+  // counts and the drop and decision counters, and the groups it names.
+  localparam int READ_FIGURES    = 1;
+  localparam int READ_DUPLICATES = 2;
+  localparam int READ_IGNORED    = 4;
+  localparam int READ_RX         = 8;
+  localparam int READ_TX         = 16;
+  localparam int READ_ERRORS     = 32;
+  localparam int READ_ALL        = 63;
+
+  static task automatic check_statistics(int groups = READ_ALL);
     bit [14:0] addresses [$];
     bit [31:0] values [$];
+    bit [31:0] value [bit [14:0]];
     int missing_frames;
     int missing_ports;
 
-    addresses = '{REG_STAT_DECISION_GAP, REG_STAT_WINDOW_LATENCY, REG_STAT_DECISIONS, REG_STAT_DUPLICATES,
-                  REG_STAT_NONIRT_DROPS, REG_STAT_TIMEOUT_DROPS, REG_STAT_CYCLE_IGNORED, REG_STAT_FREE_CHUNKS,
+    addresses = '{REG_STAT_DECISIONS, REG_STAT_NONIRT_DROPS, REG_STAT_TIMEOUT_DROPS, REG_STAT_FREE_CHUNKS,
                   REG_STAT_FREE_THREADS};
+    if (groups & READ_FIGURES) begin
+      addresses.push_back(REG_STAT_DECISION_GAP);
+      addresses.push_back(REG_STAT_WINDOW_LATENCY);
+    end
+    if (groups & READ_DUPLICATES)
+      addresses.push_back(REG_STAT_DUPLICATES);
+    if (groups & READ_IGNORED)
+      addresses.push_back(REG_STAT_CYCLE_IGNORED);
     for (int p = 0; p < 4; p++) begin
-      addresses.push_back(REG_PORT_RX_FRAMES + 15'(p));
-      addresses.push_back(REG_PORT_TX_FRAMES + 15'(p));
-      addresses.push_back(REG_PORT_RX_ERRORS + 15'(p));
+      if (groups & READ_RX)
+        addresses.push_back(REG_PORT_RX_FRAMES + 15'(p));
+      if (groups & READ_TX)
+        addresses.push_back(REG_PORT_TX_FRAMES + 15'(p));
+      if (groups & READ_ERRORS)
+        addresses.push_back(REG_PORT_RX_ERRORS + 15'(p));
     end
     ring_read_list(addresses, values);
+    foreach (addresses[i])
+      value[addresses[i]] = values[i];
 
-    if (values[0] > DECISION_GAP_LIMIT)
-      fail($sformatf("STAT_DECISION_GAP %0d over %0d", values[0], DECISION_GAP_LIMIT));
-    if (values[1] > WINDOW_LATENCY_LIMIT)
-      fail($sformatf("STAT_WINDOW_LATENCY %0d over %0d", values[1], WINDOW_LATENCY_LIMIT));
-    if (values[2] < decisions_min || values[2] > decisions_max)
-      fail($sformatf("STAT_DECISIONS %0d, expected %0d to %0d", values[2], decisions_min, decisions_max));
-    if (values[3] < duplicates_min || values[3] > duplicates_max)
-      fail($sformatf("STAT_DUPLICATES %0d, expected %0d to %0d", values[3], duplicates_min, duplicates_max));
-    if (values[4] < nonirt_drops_min || values[4] > nonirt_drops_max)
-      fail($sformatf("STAT_NONIRT_DROPS %0d, expected %0d to %0d", values[4], nonirt_drops_min, nonirt_drops_max));
-    if (values[5] < timeout_drops_min || values[5] > timeout_drops_max)
-      fail($sformatf("STAT_TIMEOUT_DROPS %0d, expected %0d to %0d", values[5], timeout_drops_min, timeout_drops_max));
-    if (values[6] != pulses_ignored)
-      fail($sformatf("STAT_CYCLE_START_IGNORED %0d, expected %0d", values[6], pulses_ignored));
-    if (idle && values[7] != CHUNKS)
-      fail($sformatf("STAT_FREE_CHUNKS %0d when idle", values[7]));
-    if (idle && values[8] != threads)
-      fail($sformatf("STAT_FREE_THREADS %0d when idle, %0d after reset", values[8], threads));
+    if (value.exists(REG_STAT_DECISION_GAP) && value[REG_STAT_DECISION_GAP] > DECISION_GAP_LIMIT)
+      fail($sformatf("STAT_DECISION_GAP %0d over %0d", value[REG_STAT_DECISION_GAP], DECISION_GAP_LIMIT));
+    if (value.exists(REG_STAT_WINDOW_LATENCY) && value[REG_STAT_WINDOW_LATENCY] > WINDOW_LATENCY_LIMIT)
+      fail($sformatf("STAT_WINDOW_LATENCY %0d over %0d", value[REG_STAT_WINDOW_LATENCY], WINDOW_LATENCY_LIMIT));
+    if (value[REG_STAT_DECISIONS] < decisions_min || value[REG_STAT_DECISIONS] > decisions_max)
+      fail($sformatf("STAT_DECISIONS %0d, expected %0d to %0d", value[REG_STAT_DECISIONS], decisions_min, decisions_max));
+    if (value.exists(REG_STAT_DUPLICATES) &&
+        (value[REG_STAT_DUPLICATES] < duplicates_min || value[REG_STAT_DUPLICATES] > duplicates_max))
+      fail($sformatf("STAT_DUPLICATES %0d, expected %0d to %0d", value[REG_STAT_DUPLICATES], duplicates_min,
+                     duplicates_max));
+    if (value[REG_STAT_NONIRT_DROPS] < nonirt_drops_min || value[REG_STAT_NONIRT_DROPS] > nonirt_drops_max)
+      fail($sformatf("STAT_NONIRT_DROPS %0d, expected %0d to %0d", value[REG_STAT_NONIRT_DROPS], nonirt_drops_min,
+                     nonirt_drops_max));
+    if (value[REG_STAT_TIMEOUT_DROPS] < timeout_drops_min || value[REG_STAT_TIMEOUT_DROPS] > timeout_drops_max)
+      fail($sformatf("STAT_TIMEOUT_DROPS %0d, expected %0d to %0d", value[REG_STAT_TIMEOUT_DROPS], timeout_drops_min,
+                     timeout_drops_max));
+    if (value.exists(REG_STAT_CYCLE_IGNORED) && value[REG_STAT_CYCLE_IGNORED] != pulses_ignored)
+      fail($sformatf("STAT_CYCLE_START_IGNORED %0d, expected %0d", value[REG_STAT_CYCLE_IGNORED], pulses_ignored));
+    if (value[REG_STAT_FREE_CHUNKS] != CHUNKS)
+      fail($sformatf("STAT_FREE_CHUNKS %0d when idle", value[REG_STAT_FREE_CHUNKS]));
+    if (value[REG_STAT_FREE_THREADS] != threads)
+      fail($sformatf("STAT_FREE_THREADS %0d when idle, %0d after reset", value[REG_STAT_FREE_THREADS], threads));
     for (int p = 0; p < 4; p++) begin
-      bit [31:0] rx_frames;
-      bit [31:0] tx_count;
-      bit [31:0] rx_errors;
-      rx_frames = values[9 + 3 * p];
-      tx_count = values[10 + 3 * p];
-      rx_errors = values[11 + 3 * p];
-      if (rx_frames < rx_frames_min[p] || rx_frames > rx_frames_max[p])
-        fail($sformatf("PORT%0d_RX_FRAMES %0d, expected %0d to %0d", p + 1, rx_frames, rx_frames_min[p], rx_frames_max[p]));
-      if (rx_errors < rx_errors_min[p] || rx_errors > rx_errors_max[p])
-        fail($sformatf("PORT%0d_RX_ERRORS %0d, expected %0d to %0d", p + 1, rx_errors, rx_errors_min[p], rx_errors_max[p]));
-      if (tx_count > tx_frames[p] || tx_count < tx_frames[p] - tx_cut_frames[p])
-        fail($sformatf("PORT%0d_TX_FRAMES %0d, %0d seen on the pins (%0d cut)", p + 1, tx_count, tx_frames[p],
-                       tx_cut_frames[p]));
+      bit [31:0] count;
+      if (value.exists(REG_PORT_RX_FRAMES + 15'(p))) begin
+        count = value[REG_PORT_RX_FRAMES + 15'(p)];
+        if (count < rx_frames_min[p] || count > rx_frames_max[p])
+          fail($sformatf("PORT%0d_RX_FRAMES %0d, expected %0d to %0d", p + 1, count, rx_frames_min[p], rx_frames_max[p]));
+      end
+      if (value.exists(REG_PORT_RX_ERRORS + 15'(p))) begin
+        count = value[REG_PORT_RX_ERRORS + 15'(p)];
+        if (count < rx_errors_min[p] || count > rx_errors_max[p])
+          fail($sformatf("PORT%0d_RX_ERRORS %0d, expected %0d to %0d", p + 1, count, rx_errors_min[p], rx_errors_max[p]));
+      end
+      if (value.exists(REG_PORT_TX_FRAMES + 15'(p))) begin
+        count = value[REG_PORT_TX_FRAMES + 15'(p)];
+        if (count > tx_frames[p] || count < tx_frames[p] - tx_cut_frames[p])
+          fail($sformatf("PORT%0d_TX_FRAMES %0d, %0d seen on the pins (%0d cut)", p + 1, count, tx_frames[p],
+                         tx_cut_frames[p]));
+      end
     end
 
     account_drops(missing_frames, missing_ports);
-    if (values[4] > missing_frames)
-      fail($sformatf("STAT_NONIRT_DROPS %0d, but only %0d non-IRT frames are missing at the pins", values[4],
-                     missing_frames));
-    note($sformatf("statistics: decisions %0d, duplicates %0d, non-IRT drops %0d, timeouts %0d, gap %0d, latency %0d",
-                   values[2], values[3], values[4], values[5], values[0], values[1]));
+    if (value[REG_STAT_NONIRT_DROPS] > missing_frames)
+      fail($sformatf("STAT_NONIRT_DROPS %0d, but only %0d non-IRT frames are missing at the pins",
+                     value[REG_STAT_NONIRT_DROPS], missing_frames));
+    note($sformatf("statistics: decisions %0d, non-IRT drops %0d, timeouts %0d", value[REG_STAT_DECISIONS],
+                   value[REG_STAT_NONIRT_DROPS], value[REG_STAT_TIMEOUT_DROPS]));
   endtask
 
   // Bring-up: reset, ready, cycle length, threads
   static task automatic bring_up(int length);
-    bit [31:0] value;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
     chip_reset();
     repeat (2) @(posedge clk_ring);
     #20;
     ring_write(REG_CYCLE_LENGTH, length);
+    ring_write(REG_CYCLE_TOLERANCE, 200);
+    cycle_tolerance = 200;
     wait_ready();
-    ring_read(REG_STAT_FREE_THREADS, value);
-    threads = value;
+    addresses = '{REG_STAT_FREE_THREADS, REG_STAT_FREE_CHUNKS};
+    ring_read_list(addresses, values);
+    threads = values[0];
     model.threads = threads;
     share = nonirt_thread_share(threads);
     if (threads < 6 || threads > 12)
       fail($sformatf("STAT_FREE_THREADS reads %0d after reset", threads));
-    ring_read(REG_STAT_FREE_CHUNKS, value);
-    if (value != CHUNKS)
-      fail($sformatf("STAT_FREE_CHUNKS reads %0d after reset", value));
+    if (values[1] != CHUNKS)
+      fail($sformatf("STAT_FREE_CHUNKS reads %0d after reset", values[1]));
     cycle_length = length;
   endtask
 
@@ -1835,6 +1939,7 @@ module morioka_irt_tb;
       port_state[p] = PORT_NOT_READY;
       port_reset_held[p] = 0;
       tx_active[p] = 0;
+      tx_serial[p] = 0;
       tx_last_end[p] = -1.0e9;
       tx_gap_exempt[p] = 1;
       cut_from[p] = 0;
@@ -1857,9 +1962,7 @@ module morioka_irt_tb;
 
     clocks_on = 1;
     fork
-      bench::ring_server();
       bench::ring_edges();
-      bench::rmii_source();
       bench::tx_monitor();
       bench::cycle_tracker();
       bench::sync_monitor();

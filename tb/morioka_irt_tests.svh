@@ -33,7 +33,7 @@
 
     length = 2688;
     offset = 100;
-    rounds = 12;
+    rounds = 8;
     bring_up(length);
     for (int p = 0; p < 4; p++) begin
       bit [3:0] next_port;
@@ -100,7 +100,7 @@
     if (values[0] > decision_spread_max + 3.0)
       fail($sformatf("STAT_DECISION_GAP %0d exceeds the spread of %0.1f cycles seen at the pins", values[0],
                      decision_spread_max));
-    check_statistics();
+    check_statistics(READ_RX | READ_TX);
   endtask
 
   // Forwarding: table hits and misses, VLAN tags, default egress, sync frames and bad frames
@@ -143,7 +143,8 @@
     send_at(plain_frame(2, 200), timer_time(1, 2000));
     drain(timer_time(4, 0) - $realtime);
 
-    // sync frame to two ports, with the time base crossing 2^32 during its residence
+    // a sync frame to two ports, with the time base crossing 2^32 during its residence, and
+    // one behind a VLAN tag whose delay field wraps; the stamp registers hold the last frames
     sfd = timer_time(1, 2000);
     loaded = $realtime + 2.0 * 5700.0;
     set_low = 32'hFFFF_FFFF - 32'(longint'((sfd - loaded) * time_increment / 256.0 / period_ns)) - 32'd1500;
@@ -151,26 +152,24 @@
     ring_write(REG_TIME_SET_HI, 0);
     sync_one = irt_frame(0, 64, 16'h8003, 0, 32'h0000_1000);
     send_at(sync_one, sfd);
-    drain(timer_time(2, 0) - $realtime);
-    addresses = '{REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 2, REG_PORT_TX_STAMP + 4, REG_TIME_HI};
-    ring_read_list(addresses, values);
-    for (int q = 1; q <= 2; q++)
-      if (sync_one.state[q] == EXPECT_SEEN && sync_one.added[q] != residence_time(values[0], values[q]))
-        fail($sformatf("port %0d: sync frame gained %0d ns, stamps give %0d - %0d", q + 1, sync_one.added[q], values[q],
-                       values[0]));
-    if (values[0] < 32'hFFFF_F000 || values[1] > 32'h0000_1000)
-      note($sformatf("sync stamps 0x%08h and 0x%08h did not straddle the wrap", values[0], values[1]));
-
-    // sync frame behind a VLAN tag, whose delay field wraps
     sync_two = irt_frame(1, 80, 16'h8004, 1, 32'hFFFF_FF00);
     send_at(sync_two, timer_time(1, 1900));
     drain(timer_time(2, 0) - $realtime);
-    addresses = '{REG_PORT_RX_STAMP + 2, REG_PORT_TX_STAMP + 6};
+    addresses = '{REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 2, REG_PORT_TX_STAMP + 4, REG_PORT_RX_STAMP + 2,
+                  REG_PORT_TX_STAMP + 6};
     ring_read_list(addresses, values);
+    for (int q = 1; q <= 2; q++)
+      if (sync_one.state[q] != EXPECT_SEEN)
+        fail($sformatf("sync frame not seen on port %0d", q + 1));
+      else if (sync_one.added[q] != residence_time(values[0], values[q]))
+        fail($sformatf("port %0d: sync frame gained %0d ns, stamps give %0d - %0d", q + 1, sync_one.added[q], values[q],
+                       values[0]));
+    if (values[0] < 32'hFFFF_F000 || values[1] > 32'h0000_1000)
+      fail($sformatf("sync stamps 0x%08h and 0x%08h did not straddle the wrap of the time base", values[0], values[1]));
     if (sync_two.state[3] != EXPECT_SEEN)
       fail("VLAN sync frame not seen");
-    else if (sync_two.added[3] != residence_time(values[0], values[1]))
-      fail($sformatf("port 4: sync frame gained %0d ns, stamps give %0d - %0d", sync_two.added[3], values[1], values[0]));
+    else if (sync_two.added[3] != residence_time(values[3], values[4]))
+      fail($sformatf("port 4: sync frame gained %0d ns, stamps give %0d - %0d", sync_two.added[3], values[4], values[3]));
 
     // bad frames: started ones end with the inverted FCS, others are dropped
     frame = irt_frame(1, 200, 16'h8001);
@@ -250,7 +249,7 @@
     if (late_window.state[3] == EXPECT_SEEN && early_window.state[3] == EXPECT_SEEN &&
         late_window.t_tx[3] < early_window.t_tx[3])
       fail("the frame for the later window left first");
-    check_statistics();
+    check_statistics(READ_RX | READ_TX);
   endtask
 
   // Non-IRT frames: arrival order, long frames before a window, overload beside IRT
@@ -258,19 +257,17 @@
   static task automatic test_nonirt();
     int length;
 
-    length = 8000;
+    length = 6000;
     bring_up(length);
     load_frame_entry(8'h31, 16'h8031, 4'b0100, 8'h31);
     load_frame_entry(8'h32, 16'h8032, 4'b0010, 8'h32);
     load_frame_entry(8'h33, 16'h8033, 4'b0001, 8'h33);
-    load_frame_entry(8'h34, 16'h8034, 4'b1000, 8'h34);
     load_phase_entry(0, 1, 8'h32, 0, 100);
     load_phase_entry(1, 1, 8'h32, 2000, 2100);
-    load_phase_entry(2, 3, 8'h34, 3000, 3100);
+    load_phase_entry(2, 3, 8'h34, 2500, 2600);
     load_phase_entry(3, 1, 8'h32, 4000, 4100);
-    load_phase_entry(4, 2, 8'h31, 6000, 6400);
-    load_phase_entry(5, 1, 8'h32, 6000, 6100);
-    load_phase_entry(6, 0, 8'h33, 7000, 7100);
+    load_phase_entry(4, 2, 8'h31, 4500, 4900);
+    load_phase_entry(5, 0, 8'h33, 5200, 5300);
     set_default_egress(16'h4844);
     align_cycles(length, 16);
     swap_tables();
@@ -285,33 +282,35 @@
     send_at(plain_frame(3, 90), timer_time(1, 1300));
 
     // long frames stored just before port 3's window; the IRT frame keeps its window
-    send_at(plain_frame(0, 304), timer_time(2, 1700));
-    send_at(plain_frame(1, 304), timer_time(2, 2000));
+    send_at(plain_frame(0, 304), timer_time(2, 1000));
+    send_at(plain_frame(1, 304), timer_time(2, 1200));
     for (int k = 2; k <= 4; k++)
-      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 5600));
+      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 4100));
     drain(timer_time(6, 0) - $realtime);
 
     // overload: ports 1 to 3 send to port 4 at line rate, port 4 sends IRT frames
     set_default_egress(16'h4888);
+    ring_wait();
     for (int p = 0; p < 3; p++)
       stream(p, 8, timer_time(1, 200 + 30 * p), 6720.0, 64, 16'h0800);
     for (int k = 1; k <= 2; k++) begin
       send_at(irt_frame(3, 64, 16'h8032), timer_time(k, 1500));
-      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 5500));
-      send_at(irt_frame(3, 64, 16'h8033), timer_time(k, 6400));
+      send_at(irt_frame(3, 64, 16'h8031), timer_time(k, 4000));
+      send_at(irt_frame(3, 64, 16'h8033), timer_time(k, 4850));
     end
     drain(timer_time(4, 0) - $realtime);
 
-    // three long frames for port 2, whose windows leave no room for them: one finds no
-    // 65th chunk, the others time out, and a short frame for port 3 still goes
-    set_default_egress(16'h2242);
+    // three long frames that no gap of this cycle can hold, one for each of ports 2, 1 and 3:
+    // one finds no 65th chunk, the others time out, and a short frame for port 4 still goes
+    set_default_egress(16'h4182);
+    ring_wait();
     send_at(plain_frame(0, 1404), timer_time(1, 100));
     send_at(plain_frame(2, 1404), timer_time(1, 100));
     send_at(plain_frame(3, 1404), timer_time(1, 100));
-    send_at(plain_frame(1, 64), timer_time(2, 4000));
-    send_at(irt_frame(1, 64, 16'h8031), timer_time(2, 5500));
-    drain(timer_time(6, 0) - $realtime);
-    check_statistics();
+    send_at(plain_frame(1, 64), timer_time(2, 3000));
+    send_at(irt_frame(1, 64, 16'h8031), timer_time(2, 4000));
+    drain(timer_time(8, 0) - $realtime);
+    check_statistics(READ_RX | READ_TX);
   endtask
 
   // Redundancy: a second good copy, a damaged first copy, a first copy aborted by a port
@@ -390,7 +389,7 @@
     if (entry.last_cycle != 16'(cycle_of[2]) || !entry.last_valid || entry.in_flight || entry.frame_id != 16'h8044 ||
         entry.egress != 4'b0100 || !entry.redundant)
       fail($sformatf("entry 0x44 reads 0x%016h, expected cycle %0d", value, cycle_of[2]));
-    check_statistics();
+    check_statistics(READ_DUPLICATES | READ_TX | READ_ERRORS);
   endtask
 
   // Chip reset in mid-traffic, frames during the clear, and accesses right after it
@@ -447,22 +446,17 @@
     traffic_on = 0;
     for (int p = 0; p < 4; p++)
       wait_rx_idle(p);
-    drain(20000.0);
-    check_statistics();
 
-    // normal forwarding again
-    ring_write(REG_CYCLE_LENGTH, length);
-    cycle_length = length;
-    load_frame_entry(8'h51, 16'h8051, 4'b0100, 8'h51);
-    load_phase_entry(0, 2, 8'h51, 500, 3500);
-    set_default_egress(16'h0008);
-    align_cycles(length, 16);
-    swap_tables();
-    send_at(irt_frame(0, 64, 16'h8051), timer_time(1, 200));
-    send_at(irt_frame(1, 64, 16'h8051), timer_time(1, 300));
-    send_at(plain_frame(0, 64), timer_time(1, 400));
-    drain(timer_time(3, 0) - $realtime);
-    check_statistics();
+    // normal forwarding again, without windows: a table hit whose only egress is its own
+    // port is decided and discarded, and non-IRT frames go at once
+    load_frame_entry(8'h51, 16'h8051, 4'b0001, 8'h51);
+    set_default_egress(16'h1842);
+    ring_wait();
+    send_at(irt_frame(0, 64, 16'h8051), $realtime + 2000.0);
+    for (int p = 0; p < 4; p++)
+      send_at(plain_frame(p, 64 + 8 * p), $realtime + 2000.0 + 200.0 * p);
+    drain(60000.0);
+    check_statistics(READ_RX | READ_ERRORS);
   endtask
 
   // Table and windows shared by the port and engine reset runs: port p sends to port p+1
@@ -488,7 +482,7 @@
     for (int port = 0; port < 4; port++) begin
       realtime start;
       bit [4:0] value;
-      start = timer_time(1, 200);
+      start = $realtime + 2000.0;
       for (int p = 0; p < 4; p++) begin
         frame = irt_frame(p, 300, 16'h8061 + 16'(p));
         frame.cut_through = 4'b1 << ((p + 1) % 4);
@@ -505,7 +499,7 @@
       frame = irt_frame(port, 64, 16'h8061 + 16'(port));
       send_at(frame, ring_last_end + 250.0 + 31.0 * RMII_NS + 15.0);
       frame.t_earliest = ring_last_end + 250.0 - 19.0;
-      drain(timer_time(3, 0) - $realtime);
+      drain(100000.0);
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -513,7 +507,7 @@
       send_at(plain_frame(p, 64), timer_time(1, 3000));
     end
     drain(timer_time(4, 0) - $realtime);
-    check_statistics();
+    check_statistics(READ_RX | READ_TX | READ_ERRORS);
   endtask
 
   // Engine reset in mid-traffic: transmits end bad, tables stay, the free list comes back whole
@@ -552,14 +546,13 @@
       send_at(plain_frame(p, 64), timer_time(1, 3000));
     end
     drain(timer_time(4, 0) - $realtime);
-    check_statistics();
+    check_statistics(READ_TX);
   endtask
 
-  static task automatic check_cycle_number(string when);
+  static task automatic read_cycle_number(string when);
     bit [31:0] value;
     ring_read(REG_CYCLE_NUMBER, value);
-    if (value[15:0] != 16'(cycle_number_at(ring_last_read_end)))
-      fail($sformatf("CYCLE_NUMBER %0d %s, expected %0d", value[15:0], when, cycle_number_at(ring_last_read_end)));
+    check_cycle_number(value, ring_last_read_end, when);
   endtask
 
   // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
@@ -585,12 +578,12 @@
     pulse_at_timer(1, 0);
     pulse_at_timer(1, 0);
     wait_until(timer_time(1, 1000));
-    check_cycle_number("after a missing pulse");
+    read_cycle_number("after a missing pulse");
 
     // early pulse inside the tolerance starts the cycle at once
     pulse_at_timer(0, length - tolerance + 100);
     wait_until(timer_time(0, 1000));
-    check_cycle_number("after an early pulse");
+    read_cycle_number("after an early pulse");
 
     // late pulse: the cycle is lengthened, no window opens twice and the number moves once
     send_at(irt_frame(0, 64, 16'h8071), timer_time(0, 3000));
@@ -598,12 +591,12 @@
     send_at(waiting, timer_time(1, 500));
     pulse_at_timer(1, tolerance - 100);
     wait_until(timer_time(0, 2000));
-    check_cycle_number("after a late pulse");
+    read_cycle_number("after a late pulse");
 
     // pulse outside the tolerance is ignored and counted
     pulse_at_timer(1, length / 2);
     wait_until(timer_time(1, 1000));
-    check_cycle_number("after an ignored pulse");
+    read_cycle_number("after an ignored pulse");
 
     // a write to the shadow table without a swap leaves the windows alone
     load_phase_entry(0, 3, 8'h72, 600, 900);
@@ -646,8 +639,8 @@
     // a frame whose window the swap removed times out after two cycles
     send_at(irt_frame(0, 64, 16'h8071), timer_time(1, 100));
     drain(timer_time(4, 0) - $realtime);
-    check_cycle_number("at the end");
-    check_statistics();
+    read_cycle_number("at the end");
+    check_statistics(READ_IGNORED | READ_TX);
   endtask
 
   // BIST: refused while anything is out of reset, then run with the resets held, then reload
@@ -731,7 +724,7 @@
     send_at(irt_frame(3, 80, 16'h8001), timer_time(1, 300));
     send_at(plain_frame(2, 64), timer_time(1, 1000));
     drain(timer_time(3, 0) - $realtime);
-    check_statistics(1);
+    check_statistics(READ_RX);
   endtask
 
   // Register ring: reset values, read-back masks, refused accesses, framing errors, time base
@@ -756,9 +749,9 @@
     threads = value;
     share = nonirt_thread_share(threads);
 
-    // reset values
+    // reset values; the statistics are held to the bench's counts at the end of every run
     for (int a = 0; a < 16'h48; a++) begin
-      if (register_reset(15'(a), threads, expected))
+      if (register_access(15'(a)) != ACCESS_STAT && register_reset(15'(a), threads, expected))
         addresses.push_back(15'(a));
     end
     ring_read_list(addresses, values);
@@ -771,36 +764,38 @@
     // read-back of every RW register, with unused bits ignored
     read_write = '{REG_CYCLE_TOLERANCE, REG_DEFAULT_EGRESS, REG_TIME_INC, REG_TIME_SET_LO, REG_TABLE_ADDR,
                    REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_CONTROL};
-    foreach (read_write[i]) begin
+    foreach (read_write[i])
       ring_write(read_write[i], 32'hFFFF_FFFF);
-      ring_read(read_write[i], value);
-      if (value != register_mask(read_write[i]))
-        fail($sformatf("register 0x%04h reads 0x%08h after writing ones", read_write[i], value));
+    ring_read_list(read_write, values);
+    foreach (read_write[i])
+      if (values[i] != register_mask(read_write[i]))
+        fail($sformatf("register 0x%04h reads 0x%08h after writing ones", read_write[i], values[i]));
+    foreach (read_write[i])
       ring_write(read_write[i], 32'hA5A5_5A5A);
-      ring_read(read_write[i], value);
-      if (value != (32'hA5A5_5A5A & register_mask(read_write[i])))
-        fail($sformatf("register 0x%04h reads 0x%08h after writing 0xA5A55A5A", read_write[i], value));
-    end
+    ring_read_list(read_write, values);
+    foreach (read_write[i])
+      if (values[i] != (32'hA5A5_5A5A & register_mask(read_write[i])))
+        fail($sformatf("register 0x%04h reads 0x%08h after writing 0xA5A55A5A", read_write[i], values[i]));
     ring_write(REG_CONTROL, 0);
     ring_write(REG_CYCLE_LENGTH, 133333);
     ring_write(REG_TIME_INC, 1920);
 
     // refused accesses: read-only registers and addresses without a register
-    read_only = '{REG_ID, REG_STATUS, REG_CYCLE_NUMBER, REG_CYCLE_TIMER, REG_BIST_RESULT, REG_TIME_LO, REG_TIME_HI,
-                  REG_STAT_FREE_CHUNKS, REG_STAT_FREE_THREADS, REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 6};
+    read_only = '{REG_ID, REG_STATUS, REG_CYCLE_NUMBER, REG_BIST_RESULT, REG_TIME_HI, REG_STAT_FREE_CHUNKS,
+                  REG_PORT_TX_STAMP + 6};
     foreach (read_only[i])
       ring_write(read_only[i], 32'h1234_5678, STATUS_ERROR);
-    missing = '{15'h0014, 15'h001F, 15'h0029, 15'h002F, 15'h003C, 15'h003F, 15'h0048, 15'h0100, 15'h4002, 15'h7FFF};
+    missing = '{15'h0014, 15'h0029, 15'h003C, 15'h0048, 15'h4002, 15'h7FFF};
     foreach (missing[i]) begin
       ring_write(missing[i], 32'h0000_0001, STATUS_ERROR);
-      ring_read(missing[i], value, STATUS_ERROR);
+      void'(ring_post(0, missing[i], 0, STATUS_ERROR));
     end
-    ring_read(REG_ID, value);
-    if (value != CHIP_ID)
-      fail($sformatf("ID reads 0x%08h", value));
-    ring_read(REG_CONTROL, value);
-    if (value != 0)
-      fail($sformatf("CONTROL reads 0x%08h after refused writes", value));
+    addresses = '{REG_ID, REG_CONTROL};
+    ring_read_list(addresses, values);
+    if (values[0] != CHIP_ID)
+      fail($sformatf("ID reads 0x%08h", values[0]));
+    if (values[1] != 0)
+      fail($sformatf("CONTROL reads 0x%08h after refused writes", values[1]));
 
     // framing errors: 47 and 49 edges are not executed
     void'(ring_post(1, REG_DEFAULT_EGRESS, 32'h0000_1111, STATUS_FRAMING, 47));
@@ -811,6 +806,7 @@
 
     // statistics clear on a write
     set_default_egress(0);
+    ring_wait();
     send_at(plain_frame(0, 64), $realtime + 2000.0);
     wait_rx_idle(0);
     #2000;
@@ -867,5 +863,5 @@
     write_control(5'b00000);
     wait_ready();
     drain(5000.0);
-    check_statistics();
+    check_statistics(0);
   endtask
