@@ -1,0 +1,55 @@
+# Netlist simulations (poppy) of scan, memory BIST and the reset check, included by the Makefile.
+# Cells, pads and SRAMs run from the kit's models with zero delay and from X.
+
+TEST_DIR := $(BUILD)/tests
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_MODELS := $(foreach size,256x64 256x48 256x32,$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+# The SRAM models' timing checks only report zero-delay edges here.
+POPPY := poppy sim -nospecify -notimingchecks --seed 1
+
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PLACED_CHAINS)
+BIST_NETLIST ?= $(PLACED_NETLIST)
+
+# $(call sim_result,LOG,PASS LINE): the run's exit status and its pass line decide
+sim_result = status=$$?; grep -v '^ ' $(1) | tail -n 12; [ $$status -eq 0 ] && grep -q '^$(2)' $(1)
+
+.PHONY: scan scan-broken bist bist-fault xcheck
+
+scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(TEST_DIR)/scan
+	$(POPPY) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
+		+chains=$(SCAN_CHAINS) > $(TEST_DIR)/scan/scan.log 2>&1; $(call sim_result,$(TEST_DIR)/scan/scan.log,SCAN PASS)
+
+# A chain with one scan input tied low must fail, on that chain.
+scan-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(TEST_DIR)/scan
+	python3 tests/scan/break_chain.py --chain 5 $(SCAN_NETLIST) $(SCAN_CHAINS) $(TEST_DIR)/scan/broken.v
+	! $(POPPY) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(TEST_DIR)/scan/broken.v tests/scan/scan_tb.sv \
+		+chains=$(SCAN_CHAINS) > $(TEST_DIR)/scan/broken.log 2>&1
+	grep '^chain' $(TEST_DIR)/scan/broken.log
+	grep -q '^chain 5: .* [1-9][0-9]* mismatches' $(TEST_DIR)/scan/broken.log
+	! grep -q '^chain [0-46-7]: .* [1-9][0-9]* mismatches' $(TEST_DIR)/scan/broken.log
+
+bist: $(BIST_NETLIST)
+	@mkdir -p $(TEST_DIR)/bist
+	$(POPPY) --top bist_tb $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv \
+		> $(TEST_DIR)/bist/bist.log 2>&1; $(call sim_result,$(TEST_DIR)/bist/bist.log,BIST PASS)
+
+# The descriptor SRAM is the only 256x32, so a stuck bit in that model must set BIST_RESULT[3] alone.
+bist-fault: $(BIST_NETLIST)
+	@mkdir -p $(TEST_DIR)/bist
+	python3 tests/bist/plant_fault.py --macro RM_IHPSG13_1P_256x32_c2_bm_bist $(TEST_DIR)/bist/stuck_256x32.v
+	$(POPPY) --top bist_tb $(CELL_MODELS) $(filter-out %256x32_c2_bm_bist.v,$(SRAM_MODELS)) \
+		$(TEST_DIR)/bist/stuck_256x32.v $(BIST_NETLIST) tests/bist/bist_tb.sv +expect=008 \
+		> $(TEST_DIR)/bist/fault.log 2>&1; $(call sim_result,$(TEST_DIR)/bist/fault.log,BIST PASS: the planted fault)
+
+# The RTL and the synthesized netlist, each on its own
+xcheck: $(RTL_FILES) $(SYNTH_NETLIST)
+	@mkdir -p $(TEST_DIR)/xcheck
+	$(POPPY) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv \
+		> $(TEST_DIR)/xcheck/rtl.log 2>&1; $(call sim_result,$(TEST_DIR)/xcheck/rtl.log,XCHECK PASS)
+	$(POPPY) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv \
+		> $(TEST_DIR)/xcheck/netlist.log 2>&1; $(call sim_result,$(TEST_DIR)/xcheck/netlist.log,XCHECK PASS)
