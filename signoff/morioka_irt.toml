@@ -30,6 +30,41 @@ scheme = "synchroniser"
 from = ["cycle_start_in"]
 reason = "IRT cycle start pulse from the board, asynchronous to every clock"
 
+
+# board loads: the RMII test load on the ports, 10 pF elsewhere
+[[timing.port]]
+name = "port*"
+load_ff = 25000
+
+[[timing.port]]
+name = "ring_out"
+load_ff = 10000
+
+[[timing.port]]
+name = "sync_out"
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 10000
+
+# the tester's budget in the scan modes
+[[timing.port]]
+name = "*"
+modes = ["capture", "shift"]
+input_ns = [5.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_port*_txd*/pad", "u_pad_port*_tx_en/pad", "u_pad_ring_out/pad", "u_pad_sync_out/pad", "u_pad_scan_out*/pad"]
+reason = "the output pads drive the board's load, which is above their own Liberty limit but inside their delay tables"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives rst_n straight to every clear pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -55,3 +90,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain's tree to another's"
