@@ -2,8 +2,9 @@
 // The staged first word enters the transmit FIFO when the transmitter is idle
 // and its window is open on the port, or at once for a non-IRT word. The byte
 // writer then reads the staged word and the queue head in place, one byte a
-// cycle while the FIFO has room. An abort drops the staged word and the queue,
-// and closes a frame in progress with one more entry flagged end and bad.
+// cycle while the FIFO has room. An abort drops the staged word and the queue
+// and stops the writer, so the transmitter runs dry after the bytes already in
+// the FIFO and ends the frame there with the inverted FCS.
 module port_tx #(
   parameter THREADS = 8
 ) (
@@ -85,7 +86,6 @@ module port_tx #(
   logic             sending;
   logic             from_stage;
   logic [2:0]       byte_index;
-  logic             abort_pending;
   logic [63:0]      word;
   logic [3:0]       word_bytes;
   logic             word_last;
@@ -97,17 +97,16 @@ module port_tx #(
   logic             abort;
   logic             idle;
   logic             move;
-  logic             abort_write;
   logic             measure;
   logic             measuring;
   logic [3:0]       latency_count;
 
   assign abort = tx_abort || engine_reset;
-  assign idle = !sending && !abort_pending && write_empty && !busy;
+  assign idle = !sending && write_empty && !busy;
   assign move = staged_valid && idle && (staged_anytime || (window_open && open_window == staged_window)) && !abort && !clear;
 
   assign start = move;
-  assign stage_free = !staged_valid && !sending && !abort_pending;
+  assign stage_free = !staged_valid && !sending;
   assign tx_space = queue_count <= 2'd1;
   assign queue_valid = queue_count != 2'd0;
 
@@ -155,22 +154,14 @@ module port_tx #(
   // The move writes byte 0 of the staged word in the window's first cycle.
   assign byte_write = (move || (sending && word_ready && !write_full)) && !abort;
   assign byte_last = {1'b0, byte_index} == word_bytes - 1'b1;
-  assign abort_write = abort_pending && !write_full;
   assign queue_pop = byte_write && byte_last && !from_stage;
 
   // FIFO entry
-  always_comb begin
-    write_enable = byte_write || abort_write;
-    write_byte = word[8 * (7 - byte_index) +: 8];
-    write_start = move;
-    write_end = byte_last && word_last;
-    write_bad = byte_last && word_last && word_bad;
-    if (abort_write) begin
-      write_byte = '0;
-      write_end = 1'b1;
-      write_bad = 1'b1;
-    end
-  end
+  assign write_enable = byte_write;
+  assign write_byte = word[8 * (7 - byte_index) +: 8];
+  assign write_start = move;
+  assign write_end = byte_last && word_last;
+  assign write_bad = byte_last && word_last && word_bad;
 
   // staging register, read in place until the frame's last byte is written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,18 +259,6 @@ module port_tx #(
           end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      abort_pending <= 1'b0;
-    end else if (clear) begin
-      abort_pending <= 1'b0;
-    end else if (abort && sending) begin
-      abort_pending <= 1'b1;
-    end else if (abort_write) begin
-      abort_pending <= 1'b0;
     end
   end
 

@@ -571,6 +571,29 @@ module port_tb;
     end
   endtask
 
+  // A cut frame must be a prefix of the frame followed by the inverted FCS of that prefix.
+  task automatic check_cut(input string name, input logic [7:0] data[$]);
+    $display("%0t: %s", $time, name);
+    check(wire_preamble_ok, {name, ": preamble and SFD"});
+    check(wire_fcs_state == 1, $sformatf("%s: FCS state %0d, expected inverted", name, wire_fcs_state));
+    check(wire_bytes.size() >= 1 && wire_bytes.size() < data.size(), $sformatf("%s: cut at %0d of %0d bytes", name, wire_bytes.size(), data.size()));
+    for (int i = 0; i < wire_bytes.size() && i < data.size(); i++) begin
+      if (wire_bytes[i] != data[i]) begin
+        check(1'b0, $sformatf("%s: wire byte %0d is %h, expected %h", name, i, wire_bytes[i], data[i]));
+        break;
+      end
+    end
+  endtask
+
+  // no zero bytes, so that a zero byte the frame never had shows at the cut
+  function automatic void avoid_zero_bytes(ref logic [7:0] data[$]);
+    for (int i = 0; i < data.size(); i++) begin
+      if (data[i] == 8'h00) begin
+        data[i] = 8'h5A;
+      end
+    end
+  endfunction
+
   // schedule model
   task automatic strobe_window(input logic [7:0] id, input bit open_late);
     open_window = id;
@@ -843,6 +866,7 @@ module port_tb;
   // abort in mid-frame
   task automatic transmit_abort();
     make_frame(frame_a, 400, 16'h0800, 16'h0, 1'b0);
+    avoid_zero_bytes(frame_a);
     frames_before = wire_frames;
     fork
       engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd0);
@@ -856,14 +880,34 @@ module port_tb;
     join
     feeder_stop = 1'b0;
     wait_wire(frames_before + 1, 3000);
-    check(wire_fcs_state == 1, "aborted frame ends with the inverted FCS");
+    check_cut("aborted frame", frame_a);
     check(wire_bytes.size() > 64 && wire_bytes.size() < 200, $sformatf("aborted frame cut at %0d bytes", wire_bytes.size()));
     check(stage_free && tx_space, "staging and queue empty after the abort");
+
+    // abort before the preamble ends, with only the first bytes in the FIFO
+    make_frame(frame_a, 200, 16'h0800, 16'h0, 1'b0);
+    avoid_zero_bytes(frame_a);
+    frames_before = wire_frames;
+    fork
+      engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd0);
+      begin
+        core_wait(10);
+        tx_abort = 1'b1;
+        feeder_stop = 1'b1;
+        core_tick();
+        tx_abort = 1'b0;
+      end
+    join
+    feeder_stop = 1'b0;
+    wait_wire(frames_before + 1, 3000);
+    check_cut("frame aborted in its preamble", frame_a);
+    check(wire_bytes.size() <= 8, $sformatf("frame aborted in its preamble cut at %0d bytes", wire_bytes.size()));
   endtask
 
   // engine reset drops a staged frame and ends the frame being sent
   task automatic transmit_engine_reset();
     make_frame(frame_a, 400, 16'h0800, 16'h0, 1'b0);
+    avoid_zero_bytes(frame_a);
     frames_before = wire_frames;
     fork
       engine_frame(frame_a, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd0);
@@ -877,7 +921,7 @@ module port_tb;
     join
     feeder_stop = 1'b0;
     wait_wire(frames_before + 1, 3000);
-    check(wire_fcs_state == 1, "frame cut by engine reset ends with the inverted FCS");
+    check_cut("frame cut by engine reset", frame_a);
     make_frame(frame_a, 64, 16'h8892, 16'h0300, 1'b0);
     frames_before = wire_frames;
     fork
