@@ -124,7 +124,6 @@ module morioka_irt_tb;
     bit          held;
     bit          duplicate;
     int          admitted;
-    bit          chunks_counted;
     int          state [4];
     int          fcs_expect [4];
     bit          required [4];
@@ -155,7 +154,6 @@ module morioka_irt_tb;
       held = 0;
       duplicate = 0;
       admitted = TAKEN_NO;
-      chunks_counted = 0;
       for (int q = 0; q < 4; q++) begin
         state[q] = EXPECT_NONE;
         fcs_expect[q] = FCS_GOOD;
@@ -265,7 +263,6 @@ module morioka_irt_tb;
   realtime     sync_delay;
   bit          sync_delay_known;
   bit          pulse_realigned;
-  int          realignment_offsets [$];
   int          time_increment;
 
   // Ring master
@@ -346,6 +343,8 @@ module morioka_irt_tb;
     end
   end
 
+  // cycle_start_in rises between two clock edges for six core cycles; the chip realigns 3 to
+  // 4 cycles after the rising edge, which the bench takes as 3.5, at a clock edge
   initial begin
     forever begin
       wait (pulse_request);
@@ -361,8 +360,9 @@ module morioka_irt_tb;
     end
   end
 
-  // The gap of eight edges with ring_frame low comes before each command, so that the
-  // bench sees a command complete at its last edge
+  // Ring inputs change 20 ns after the rising edge, and ring_out is sampled 10 ns before the
+  // edge at which the chip samples the same command bit. The gap of eight edges with
+  // ring_frame low comes before each command, so that a command completes at its last edge.
   task automatic ring_shift(input bit [47:0] command, input int edges, output bit [47:0] response);
     response = 0;
     if ($realtime < ring_last_end + 8.0 * RING_NS + 20.0)
@@ -385,6 +385,7 @@ module morioka_irt_tb;
     ring_in = 0;
   endtask
 
+  // Ring shifter
   initial begin
     wait (clocks_on);
     forever begin
@@ -411,6 +412,7 @@ module morioka_irt_tb;
     end
   end
 
+  // RMII source for all four ports: inputs change 5 ns after each rising edge of clk_rmii
   initial begin
     wait (clocks_on);
     forever begin
@@ -479,9 +481,8 @@ module morioka_irt_tb;
     return int'(duration / period_ns);
   endfunction
 
-  // Ring master. Commands are queued by functions and shifted by one process, which checks
-  // each response when the next command brings it out. Inputs change 20 ns after the rising
-  // edge, and ring_out is sampled 10 ns before the edge at which the chip samples the same bit.
+  // Ring master. Commands are queued by functions and shifted by one module process, which
+  // checks each response when the next command brings it out.
 
 
   static function automatic int ring_post(bit write, bit [14:0] address, bit [31:0] data, int expect_status = STATUS_DONE,
@@ -755,7 +756,6 @@ module morioka_irt_tb;
   // The pulse's realignment point is known to a cycle only; we follow the chip's
   static function automatic void realigned(realtime offset);
     note($sformatf("realignment after the pulse lands %0.1f cycles from the bench's estimate", offset / period_ns));
-    realignment_offsets.push_back(int'(offset / period_ns));
   endfunction
 
   static task automatic sync_monitor();
@@ -776,8 +776,7 @@ module morioka_irt_tb;
     end
   endtask
 
-  // Drives cycle_start_in for six core cycles; the chip realigns 3 to 4 cycles after the
-  // rising edge, which the bench takes as 3.5 with the edge between two clock edges.
+  // Asks for a pulse on cycle_start_in and waits for its end
   static task automatic cycle_pulse(int width = 6, bit tracked = 1);
     pulse_width = width;
     pulse_tracked = tracked;
@@ -785,6 +784,7 @@ module morioka_irt_tb;
     wait (!pulse_request);
   endtask
 
+  // The alignment pulse fixes the first predicted cycle start
   static function automatic void pulse_rose(bit tracked);
     if (!tracked) begin
       next_start = $realtime + 3.5 * period_ns;
@@ -792,6 +792,7 @@ module morioka_irt_tb;
     end
   endfunction
 
+  // A cycle due at the same edge starts before the pulse acts
   static function automatic void pulse_realigns(bit tracked);
     if (tracked && tracking) begin
       if ($realtime >= next_start - period_ns / 4.0)
@@ -1395,9 +1396,6 @@ module morioka_irt_tb;
     join_none
   endtask
 
-  // RMII source: all four ports, inputs changed 5 ns after each rising edge of clk_rmii
-
-
   static function automatic int header_bytes_of(sent_frame frame);
     header_t header;
     header = parse_header(frame.data);
@@ -1719,30 +1717,25 @@ module morioka_irt_tb;
     end
   endtask
 
-  // Drops seen at the pins: a non-IRT frame missing on every egress port was dropped at its
-  // EtherType or timed out on each; a partial one timed out on the others.
-  static function automatic void account_drops(output int missing_frames, output int missing_ports);
-    missing_frames = 0;
-    missing_ports = 0;
+  // Non-IRT frames missing on every egress port: dropped at their EtherType or at their 65th
+  // chunk, or timed out on each port, so STAT_NONIRT_DROPS can be no larger
+  static function automatic int missing_nonirt();
+    int missing;
+    missing = 0;
     foreach (all_frames[i]) begin
       sent_frame frame;
-      int seen;
-      int gone;
+      bit seen;
       frame = all_frames[i];
       if (!frame.decided || frame.decision.outcome != DECIDE_NONIRT || frame.taken != TAKEN_YES)
         continue;
       seen = 0;
-      gone = 0;
-      for (int q = 0; q < 4; q++) begin
+      for (int q = 0; q < 4; q++)
         if (frame.state[q] == EXPECT_SEEN)
-          seen++;
-        if (frame.state[q] == EXPECT_GONE)
-          gone++;
-      end
-      if (seen == 0)
-        missing_frames++;
-      missing_ports += gone;
+          seen = 1;
+      if (!seen)
+        missing++;
     end
+    return missing;
   endfunction
 
   // Reads the statistics and holds them to the bench's counts. Each run reads the free
@@ -1760,7 +1753,6 @@ module morioka_irt_tb;
     bit [31:0] values [$];
     bit [31:0] value [bit [14:0]];
     int missing_frames;
-    int missing_ports;
 
     addresses = '{REG_STAT_DECISIONS, REG_STAT_NONIRT_DROPS, REG_STAT_TIMEOUT_DROPS, REG_STAT_FREE_CHUNKS,
                   REG_STAT_FREE_THREADS};
@@ -1826,7 +1818,7 @@ module morioka_irt_tb;
       end
     end
 
-    account_drops(missing_frames, missing_ports);
+    missing_frames = missing_nonirt();
     if (value[REG_STAT_NONIRT_DROPS] > missing_frames)
       fail($sformatf("STAT_NONIRT_DROPS %0d, but only %0d non-IRT frames are missing at the pins",
                      value[REG_STAT_NONIRT_DROPS], missing_frames));
