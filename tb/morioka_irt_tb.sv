@@ -1686,6 +1686,10 @@ module morioka_irt_tb;
           frame = pending[p][i];
           if (frame.required[p])
             busy = 1;
+          // a non-IRT frame that may have been dropped may also still wait in its queue
+          if (!frame.timeout_expected[p] && frame.decision.outcome == DECIDE_NONIRT && frame.admitted == TAKEN_MAYBE &&
+              $realtime < frame.t_end + 2.2 * cycle_length * period_ns)
+            busy = 1;
           if (!frame.timeout_expected[p])
             continue;
           waiting++;
