@@ -106,7 +106,10 @@ module port_tx #(
   assign move = staged_valid && idle && (staged_anytime || (window_open && open_window == staged_window)) && !abort && !clear;
 
   assign start = move;
-  assign stage_free = !staged_valid && !sending;
+
+  // The register is offered only once the wire is idle, gap included, because
+  // the engine applies a non-IRT frame's gap rule when it stages the frame.
+  assign stage_free = !staged_valid && idle;
   assign tx_space = queue_count <= 2'd1;
   assign queue_valid = queue_count != 2'd0;
 

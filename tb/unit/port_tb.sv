@@ -478,6 +478,10 @@ module port_tb;
     if (tx_done) begin
       done_events++;
     end
+    // the staging register is free only with the wire idle and its gap over
+    if (rst_core_n && rst_rmii_n && !wire_cut_allowed && stage_free && (tx_en || wire_gap < 48)) begin
+      check(1'b0, $sformatf("stage free with tx_en %0d after %0d idle dibits", tx_en, wire_gap));
+    end
     if (latency_valid) begin
       latency_events++;
       latency_last = int'(latency_cycles);
