@@ -291,14 +291,17 @@ module scan_tb;
     rst_n = 1'b1;
     compare("reset");
 
+    // +shift_only stops after the random shift, whose activity gives the shift power.
     load("shift");
     load("load 1");
-    capture("capture 1");
-    load("unload 1, load 2");
-    load("unload 2, load 3");
-    capture("capture 2");
-    load("unload 3, load 4");
-    load("unload 4");
+    if (!$test$plusargs("shift_only")) begin
+      capture("capture 1");
+      load("unload 1, load 2");
+      load("unload 2, load 3");
+      capture("capture 2");
+      load("unload 3, load 4");
+      load("unload 4");
+    end
 
     $display("%0d scan_out bits compared, %0d mismatches, %0d slot errors", checked, errors, slot_errors);
     for (int c = 0; c < CHAINS; c++)
