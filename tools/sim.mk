@@ -12,6 +12,8 @@ POPPY := poppy sim -nospecify -notimingchecks --seed 1
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PLACED_CHAINS)
 BIST_NETLIST ?= $(PLACED_NETLIST)
+POWER_NETLIST ?= $(PLACED_NETLIST)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(call sim_result,LOG,PASS LINE): the run's exit status and its pass line decide
 sim_result = status=$$?; grep -v '^ ' $(1) | tail -n 12; [ $$status -eq 0 ] && grep -q '^$(2)' $(1)
@@ -53,3 +55,29 @@ xcheck: $(RTL_FILES) $(SYNTH_NETLIST)
 		> $(TEST_DIR)/xcheck/rtl.log 2>&1; $(call sim_result,$(TEST_DIR)/xcheck/rtl.log,XCHECK PASS)
 	$(POPPY) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv \
 		> $(TEST_DIR)/xcheck/netlist.log 2>&1; $(call sim_result,$(TEST_DIR)/xcheck/netlist.log,XCHECK PASS)
+
+# Activity for power: the random-fill shift from just after reset, and the workload's traffic.
+# A first workload run finds the traffic on the pins; the activity from its start less the
+# activity from its end is the window's.
+SHIFT_ACTIVITY := $(TEST_DIR)/power/shift.saif
+LOAD_ACTIVITY := $(TEST_DIR)/power/workload.saif
+WORKLOAD := $(POPPY) --top morioka_irt_tb --top traffic_window $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) \
+	$(BENCH_FILES) tests/power/traffic_window.sv -I tb +test=workload +period_ns=7.5
+
+$(SHIFT_ACTIVITY): $(POWER_NETLIST) $(SCAN_CHAINS) tests/scan/scan_tb.sv
+	@mkdir -p $(@D)
+	$(POPPY) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) tests/scan/scan_tb.sv +chains=$(SCAN_CHAINS) \
+		+shift_only --activity $@.new --activity-from 40000 > $(@D)/shift.log 2>&1; \
+		$(call sim_result,$(@D)/shift.log,SCAN PASS)
+	mv $@.new $@
+
+$(LOAD_ACTIVITY): $(POWER_NETLIST) $(BENCH_FILES) tests/power/traffic_window.sv tests/power/saif_window.py
+	@mkdir -p $(@D)
+	$(WORKLOAD) > $(@D)/workload.log 2>&1; $(call sim_result,$(@D)/workload.log,BENCH PASS)
+	start=$$(awk '/^FIGURE traffic_start_ns/ {print $$3 * 1000}' $(@D)/workload.log); \
+	end=$$(awk '/^FIGURE traffic_end_ns/ {print $$3 * 1000}' $(@D)/workload.log); \
+	echo "traffic from $$start to $$end ps"; \
+	$(WORKLOAD) --activity $(@D)/from_start.saif --activity-from $$start > $(@D)/from_start.log 2>&1 & \
+	$(WORKLOAD) --activity $(@D)/from_end.saif --activity-from $$end > $(@D)/from_end.log 2>&1 & \
+	wait
+	python3 tests/power/saif_window.py $(@D)/from_start.saif $(@D)/from_end.saif $@
