@@ -1515,7 +1515,11 @@ module morioka_irt_tb;
 
     serial = {payload[8], payload[9], payload[10], payload[11]};
     if (payload[6] != 8'h02 || payload[7] != 8'h00 || !by_serial.exists(serial)) begin
-      fail($sformatf("port %0d: unknown frame of %0d bytes", port + 1, payload.size()));
+      string start;
+      start = "";
+      for (int i = 0; i < 20 && i < payload.size(); i++)
+        start = {start, $sformatf(" %02h", payload[i])};
+      fail($sformatf("port %0d: unknown frame of %0d bytes, starting%s", port + 1, payload.size(), start));
       return;
     end
     frame = by_serial[serial];

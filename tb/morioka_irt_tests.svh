@@ -122,6 +122,8 @@
     load_frame_entry(8'h03, 16'h8003, 4'b0110, 8'h03, CLASS_SYNC);
     load_frame_entry(8'h04, 16'h8004, 4'b1000, 8'h04, CLASS_SYNC);
     load_frame_entry(8'h05, 16'h8105, 4'b0001, 8'h01);
+    load_frame_entry(8'h07, 16'h8007, 4'b0010, 8'h03, 2);
+    load_frame_entry(8'h08, 16'h8008, 4'b1000, 8'h04, 3);
     load_phase_entry(0, 2, 8'h01, 200, 1300);
     load_phase_entry(1, 2, 8'h02, 1300, 2400);
     load_phase_entry(2, 3, 8'h02, 1300, 2400);
@@ -141,6 +143,10 @@
     send_at(plain_frame(0, 90), timer_time(1, 1200));
     send_at(plain_frame(3, 64, 1), timer_time(1, 1500));
     send_at(plain_frame(2, 200), timer_time(1, 2000));
+
+    // classes 2 and 3 are forwarded as IRT, with their delay field untouched
+    send_at(irt_frame(3, 64, 16'h8007, 0, 32'h0000_0100), timer_time(1, 2000));
+    send_at(irt_frame(0, 64, 16'h8008, 0, 32'h0000_0200), timer_time(1, 2100));
     drain(timer_time(4, 0) - $realtime);
 
     // a sync frame to two ports, with the time base crossing 2^32 during its residence, and
