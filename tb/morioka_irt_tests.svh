@@ -549,10 +549,22 @@
     check_statistics(READ_TX);
   endtask
 
+  // CYCLE_NUMBER and CYCLE_TIMER against the bench's prediction; the timer is read a few
+  // core cycles after the command's last edge, once the command has crossed into the core
   static task automatic read_cycle_number(string when);
-    bit [31:0] value;
-    ring_read(REG_CYCLE_NUMBER, value);
-    check_cycle_number(value, ring_last_read_end, when);
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    int first;
+    int expected;
+    first = ring_posted;
+    addresses = '{REG_CYCLE_NUMBER, REG_CYCLE_TIMER};
+    ring_read_list(addresses, values);
+    check_cycle_number(values[0], ring_end_time[first], when);
+    expected = int'((ring_end_time[first + 1] - cycles[$].start) / period_ns);
+    if (expected < 0 || expected >= cycles[$].length)
+      expected = int'((ring_end_time[first + 1] - cycles[$ - 1].start) / period_ns);
+    if (values[1] < expected || values[1] > expected + 40)
+      fail($sformatf("CYCLE_TIMER %0d %s, the bench expected %0d to %0d", values[1], when, expected, expected + 40));
   endtask
 
   // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
