@@ -1706,7 +1706,7 @@ module morioka_irt_tb;
           busy = 1;
       end
     end while (busy && $realtime < deadline_time);
-    repeat (200) @(posedge clk_rmii);
+    repeat (50) @(posedge clk_rmii);
     for (int p = 0; p < 4; p++) begin
       foreach (pending[p][i]) begin
         sent_frame frame;

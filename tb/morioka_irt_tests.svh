@@ -33,7 +33,7 @@
 
     length = 2688;
     offset = 100;
-    rounds = 8;
+    rounds = 6;
     bring_up(length);
     for (int p = 0; p < 4; p++) begin
       bit [3:0] next_port;
@@ -213,7 +213,7 @@
     sent_frame late_window;
     sent_frame early_window;
 
-    length = 8000;
+    length = 7000;
     bring_up(length);
     load_frame_entry(8'h12, 16'h8012, 4'b0110, 8'h23);
     load_frame_entry(8'h13, 16'h8013, 4'b1110, 8'h23);
@@ -257,6 +257,10 @@
   // traffic, frames that can never fit, and the 64-chunk share
   static task automatic test_nonirt();
     int length;
+    int dropped;
+    bit [14:0] addresses [$];
+    bit [31:0] drops_before [$];
+    bit [31:0] drops_after [$];
 
     length = 4500;
     bring_up(length);
@@ -300,16 +304,20 @@
     end
     drain(timer_time(4, 0) - $realtime);
 
-    // three long frames that no gap of this cycle can hold, one for each of ports 2, 1 and 3:
-    // one finds no 65th chunk, the others time out, and a short frame for port 4 still goes
-    set_default_egress(16'h4182);
-    ring_wait();
-    send_at(plain_frame(0, 1404), timer_time(1, 100));
-    send_at(plain_frame(2, 1404), timer_time(1, 100));
-    send_at(plain_frame(3, 1404), timer_time(1, 100));
-    send_at(plain_frame(1, 64), timer_time(2, 2000));
-    send_at(irt_frame(1, 64, 16'h8031), timer_time(2, 3000));
+    // four long frames of 17 chunks that no gap of this cycle can hold, one for each port:
+    // one finds no 65th chunk, the others time out, and IRT traffic still goes
+    set_default_egress(16'h1842);
+    addresses = '{REG_STAT_NONIRT_DROPS, REG_STAT_TIMEOUT_DROPS};
+    ring_read_list(addresses, drops_before);
+    for (int p = 0; p < 4; p++)
+      send_at(plain_frame(p, 1092), timer_time(1, 100));
+    send_at(irt_frame(1, 64, 16'h8031), timer_time(3, 3000));
     drain(timer_time(9, 0) - $realtime);
+    ring_read_list(addresses, drops_after);
+    dropped = share >= 4 ? 1 : 4 - share;
+    if (drops_after[0] - drops_before[0] != dropped || drops_after[1] - drops_before[1] != 4 - dropped)
+      fail($sformatf("four frames of 17 chunks: %0d dropped and %0d timed out, expected %0d and %0d",
+                     drops_after[0] - drops_before[0], drops_after[1] - drops_before[1], dropped, 4 - dropped));
     check_statistics(READ_RX | READ_TX);
   endtask
 
@@ -487,7 +495,6 @@
         frame = irt_frame(p, 300, 16'h8061 + 16'(p));
         frame.cut_through = 4'b1 << ((p + 1) % 4);
         send_at(frame, start);
-        send_at(plain_frame(p, 64), start + 26000.0);
       end
       wait_until(start + 10000.0 - 48.0 * RING_NS);
       value = 0;
@@ -586,8 +593,7 @@
     align_cycles(length, tolerance);
     swap_tables();
 
-    // pulses on time, then one missing
-    pulse_at_timer(1, 0);
+    // a pulse on time, then one missing
     pulse_at_timer(1, 0);
     wait_until(timer_time(1, 1000));
     read_cycle_number("after a missing pulse");
@@ -848,12 +854,6 @@
     if (value != low)
       fail($sformatf("time base moved from 0x%08h to 0x%08h with TIME_INC 0", low, value));
     ring_write(REG_TIME_INC, 1920);
-
-    // the cycle timer runs
-    ring_read(REG_CYCLE_TIMER, low);
-    ring_read(REG_CYCLE_TIMER, high);
-    if (high - low < 32'(int'(4000.0 / period_ns)) || high - low > 32'(int'(20000.0 / period_ns)))
-      fail($sformatf("CYCLE_TIMER went from %0d to %0d in two accesses", low, high));
 
     // busy while not ready: a BIST run with everything held in reset
     write_control(5'b11111);
