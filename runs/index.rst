@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record has
+the paths, the diagnosis and the fix. Slack is at the slow corner in func
+mode unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - First synthesis and the thread count
+     - 4b5f720
+     - synthesis
+     - +0.10 (estimate)
+     -
+     -
+     -
+     -
+     - 900,054
+   * - First placement at twelve threads
+     - 9ccf573
+     - global placement
+     - +0.68
+     - 0
+     -
+     - none estimated
+     -
+     - 1,121,671
