@@ -165,10 +165,17 @@ module port_rx (
       rx_word <= '0;
       word_count <= '0;
     end else begin
+      // Lanes are written under constant selects. A variable lane select
+      // becomes a part-select with a negative offset in the netlist of the
+      // mutation check, and its simulator reads that as offset zero.
       if (place && word_count == 4'd0) begin
         rx_word <= {delay[3], 56'd0};
       end else if (place) begin
-        rx_word[8 * (7 - word_count[2:0]) +: 8] <= delay[3];
+        for (int k = 0; k < 8; k++) begin
+          if (word_count[2:0] == 3'(k)) begin
+            rx_word[63 - 8 * k -: 8] <= delay[3];
+          end
+        end
       end
       word_count <= emit ? 4'd0 : word_count_next;
     end
