@@ -1,0 +1,74 @@
+# Reads the layout named by LAYOUT: a database, or a DEF with the platform's LEF views
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+proc view {platform_file kit_file} {
+  if {[file exists $platform_file]} {
+    return $platform_file
+  }
+  return $kit_file
+}
+
+if {![info exists ::env(LAYOUT)] || ![file exists $::env(LAYOUT)]} {
+  error "LAYOUT must name a database or a DEF"
+}
+set layout $::env(LAYOUT)
+if {[file extension $layout] eq ".def"} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  foreach sram $srams {
+    read_lef [view $platform/lef/$sram.lef $kit/sg13g2_sram/lef/$sram.lef]
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc area_um2 {master} {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Standard cells that carry function: fill, decap and tap cells are not counted.
+proc functional_cell {master} {
+  set type [$master getType]
+  return [expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# Parasitics from SPEF when one is given, else extracted from the wires, else estimated from
+# placement. Timing needs the Liberty views and constraints first.
+proc parasitics {} {
+  global block platform
+  source $platform/setRC.tcl
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  } elseif {$routed} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Prints the figure and exits with 1 when it is above its limit, or at it for a strict one.
+proc figure {name value limit {strict 0}} {
+  puts [format "FIGURE %s %.3f" $name $value]
+  if {$value > $limit || ($strict && $value == $limit)} {
+    puts [format "FAIL: %s %.3f, limit %s" $name $value $limit]
+    exit 1
+  }
+  puts [format "PASS: %s %.3f, limit %s" $name $value $limit]
+}
