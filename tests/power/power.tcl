@@ -1,40 +1,35 @@
 # Power of the chip from a simulation's activity, at the typical corner
 #
-# Arguments come from the environment: POWER_DEF (a placed or routed DEF), POWER_MODE (the mode's
-# constraints) and POWER_ACTIVITY (net activity written by saif_activity.py).
+# Arguments come from the environment: LAYOUT (a DEF or database, as for the figures), POWER_MODE
+# (the mode's constraints) and POWER_ACTIVITY (net activity written by saif_activity.py).
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source [file join [file dirname [info script]] .. figures layout.tcl]
 
-# the platform's views where it has them, as the layout reads them
-proc view {platform_file kit_file} {
-  if {[file exists $platform_file]} {
-    return $platform_file
-  }
-  return $kit_file
-}
-
-# layout
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
-foreach sram $srams {
-  read_lef [view $platform/lef/$sram.lef $kit/sg13g2_sram/lef/$sram.lef]
-}
-
-# typical corner
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach sram $srams {
   read_liberty [view $platform/lib/${sram}_typ_1p20V_25C.lib $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 }
-
-read_def $::env(POWER_DEF)
 read_sdc constraints/$::env(POWER_MODE).sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+parasitics
+
+# Without the clock tree one gate drives thousands of clock pins, with slews far beyond the
+# Liberty tables, and the clock's power comes out several times too low. Such a layout is refused.
+set widest 0
+foreach net [$block getNets] {
+  set clocks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr clocks
+    }
+  }
+  if {$clocks > $widest} {
+    set widest $clocks
+  }
+}
+if {$widest > 64} {
+  error "one net drives $widest clock pins: power needs the layout after its clock tree"
+}
 
 # activity on every pin of each simulated net
 set annotated 0

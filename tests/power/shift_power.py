@@ -18,7 +18,7 @@ IR_MARGIN = 1.25
 
 
 def power(name, mode, activity, layout, folder):
-    environment = dict(os.environ, POWER_DEF=layout, POWER_MODE=mode, POWER_ACTIVITY=activity)
+    environment = dict(os.environ, LAYOUT=layout, POWER_MODE=mode, POWER_ACTIVITY=activity)
     log = os.path.join(folder, f"{name}.log")
     with open(log, "w") as out:
         status = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(HERE, "power.tcl")],
@@ -38,7 +38,7 @@ def power(name, mode, activity, layout, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--layout", required=True, help="a DEF or database of the simulated netlist")
     parser.add_argument("--shift", required=True, help="activity of the random-fill shift")
     parser.add_argument("--load", required=True, help="activity of the workload")
     parser.add_argument("--folder", required=True)
