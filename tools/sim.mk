@@ -12,7 +12,9 @@ POPPY := poppy sim -nospecify -notimingchecks --seed 1
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PLACED_CHAINS)
 BIST_NETLIST ?= $(PLACED_NETLIST)
-POWER_NETLIST ?= $(PLACED_NETLIST)
+# Power needs the clock tree, so it reads the routed netlist and layout.
+POWER_NETLIST ?= $(BUILD)/pnr/morioka_irt.routed.v
+POWER_LAYOUT ?= $(BUILD)/pnr/final.def
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(call sim_result,LOG,PASS LINE): the run's exit status and its pass line decide
