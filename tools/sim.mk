@@ -22,10 +22,13 @@ sim_result = status=$$?; grep -v '^ ' $(1) | tail -n 12; [ $$status -eq 0 ] && g
 
 .PHONY: scan scan-broken bist bist-fault xcheck
 
+# The flops that capture a constant are also checked after each capture.
 scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(TEST_DIR)/scan
+	python3 tests/scan/capture_constants.py $(SCAN_NETLIST) $(TEST_DIR)/scan/constants.txt
 	$(POPPY) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
-		+chains=$(SCAN_CHAINS) > $(TEST_DIR)/scan/scan.log 2>&1; $(call sim_result,$(TEST_DIR)/scan/scan.log,SCAN PASS)
+		+chains=$(SCAN_CHAINS) +constants=$(TEST_DIR)/scan/constants.txt > $(TEST_DIR)/scan/scan.log 2>&1; \
+		$(call sim_result,$(TEST_DIR)/scan/scan.log,SCAN PASS)
 
 # A chain with one scan input tied low must fail, on that chain.
 scan-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
