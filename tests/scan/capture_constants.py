@@ -141,9 +141,9 @@ def main():
     functions = read_liberty(args.liberty)
     instances, assigns = read_netlist(args.netlist)
 
-    values = dict(HELD)
+    values = {}
     readers = defaultdict(list)
-    for index, (master, name, pins) in enumerate(instances):
+    for index, (master, _, pins) in enumerate(instances):
         if master.startswith("sg13g2_IOPadIn") or functions.get(master):
             for net in pins.values():
                 readers[net].append(index)
@@ -161,13 +161,11 @@ def main():
         return woken
 
     # event-driven spread from the held pins, tie cells and constant connections
-    pending = [index for index in range(len(instances)) if instances[index][0] in functions or
-               instances[index][0].startswith("sg13g2_IOPadIn")]
-    for net in list(HELD):
-        del values[net]
-        pending.extend(settle(net, HELD[net]))
+    pending = sorted({index for indices in readers.values() for index in indices})
+    for net, value in HELD.items():
+        pending.extend(settle(net, value))
     while pending:
-        master, name, pins = instances[pending.pop()]
+        master, _, pins = instances[pending.pop()]
         outputs = {}
         if master.startswith("sg13g2_IOPadIn"):
             outputs["p2c"] = values.get(pins.get("pad"))
@@ -183,7 +181,8 @@ def main():
     flops = [(name, pins) for master, name, pins in instances if SCAN_FLOP.match(master)]
     constant = [(name, values.get(pins.get("D"), net_value(pins.get("D")))) for name, pins in flops]
     constant = [(name, value) for name, value in constant if value is not None]
-    if values.get(next((p["p2c"] for m, n, p in instances if n == "u_pad_test_mode"), None)) != 1:
+    test_mode_core = next((pins.get("p2c") for _, name, pins in instances if name == "u_pad_test_mode"), None)
+    if values.get(test_mode_core) != 1:
         sys.exit("test_mode does not reach the core through its pad")
     with open(args.output, "w") as out:
         for name, value in constant:
