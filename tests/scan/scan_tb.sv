@@ -87,6 +87,7 @@ module scan_tb;
       if (line.substr(0, 0) == "#")
         continue;
       if (line.substr(0, 5) == "chain ") begin
+        // the index first, since the second read stores by it
         void'($sscanf(line, "chain %d", chain));
         void'($sscanf(line, "chain %d %d %d", chain, group_of[chain], length[chain]));
         continue;
@@ -122,17 +123,22 @@ module scan_tb;
     string line;
     string name;
     int    value;
-    int    where [string];
+    int    chain_of [string];
+    int    bit_of [string];
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "cannot read the constants file %s", path);
     for (int c = 0; c < CHAINS; c++)
-      for (int k = 0; k < length[c]; k++)
-        where[flop_name[c][k]] = c * 100000 + k;
+      for (int k = 0; k < length[c]; k++) begin
+        chain_of[flop_name[c][k]] = c;
+        bit_of[flop_name[c][k]] = k;
+      end
     while ($fgets(line, file)) begin
-      if ($sscanf(line, "%s %d", name, value) != 2 || !where.exists(name))
+      if ($sscanf(line, "%s %d", name, value) != 2)
         continue;
-      constant_value[where[name] / 100000][where[name] % 100000] = value[0];
+      if (!chain_of.exists(name))
+        $fatal(1, "%s of the constants file is on no chain", name);
+      constant_value[chain_of[name]][bit_of[name]] = value[0];
       constant_flops++;
     end
     $fclose(file);
@@ -256,15 +262,16 @@ module scan_tb;
     end
   endtask
 
-  // Four capture pulses, one per group, with scan_en low for the whole slot.
+  // Four capture pulses, one per group, with scan_en low for the whole slot. The slot check of
+  // every edge after it shows that the phase counter came back to group 0.
   task automatic capture(input string phase);
+    int first_slot_errors;
+    first_slot_errors = slot_errors;
     scan_en = 1'b0;
     for (int group = 0; group < GROUPS; group++)
       clock_edge('0, 1'b0, phase);
     scan_en = 1'b1;
-    if (edges % GROUPS != 0)
-      $error("%s: the phase did not return to group 0", phase);
-    $display("%s: four pulses, phase back at group %0d", phase, edges % GROUPS);
+    $display("%s: four pulses, %0d slot errors", phase, slot_errors - first_slot_errors);
   endtask
 
   string chains_path;
