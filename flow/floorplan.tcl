@@ -35,7 +35,14 @@ set die_size [expr {ceil(2 * $margin + max($core_width, $core_height))}]
 initialize_floorplan -site $row_site \
   -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-make_tracks
+# The lower metals take their tracks on the cells' grid, not on the LEF's pitches, so that pins
+# lie on tracks in both directions. That makes routing about three times as fast.
+foreach layer {TopMetal1 TopMetal2} {
+  make_tracks $layer
+}
+foreach layer $grid_layers {
+  make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
+}
 set_routing_layers -signal $signal_layers
 
 source $flow_dir/pads.tcl

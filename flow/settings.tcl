@@ -7,6 +7,9 @@ set core_to_pads 70
 set bondpad_depth 70
 set sealring_space 70
 set row_site CoreSite
+set grid_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 set macro_halo 10
 set channel_height 100
 set passage_min 100
@@ -51,6 +54,32 @@ set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set place_density 0.62
 set utilization_max 56
+
+# clock tree: IHP's fanout limit of 8 binds the leaves too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 160
+set cts_max_skew 0.25
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.6
+set sram_tap_reach 1200
+set sram_tap_tolerance 0.08
+# first guesses of a tap buffer's delay and of its wire per um, corrected by measurement
+set sram_buffer_delay 0.15
+set sram_wire_delay 0.0004
+
+# repair behind the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing: signals on Metal1 to Metal5, with part of each layer's capacity kept for pin access
+set route_layers Metal1-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan_groups 4

@@ -44,6 +44,15 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 
+# fast corner, read by the stages from the clock tree on
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  set name ${master}_fast_1p32V_m55C.lib
+  lappend fast_libs [view $platform/lib/$name $kit/sg13g2_sram/lib/$name]
+}
+
 # Repair never picks pads, clock gates, the bus holder or the second-size reset flop.
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -54,8 +63,14 @@ if {[info exists ::env(PNR_CONSTRAINTS)] && $::env(PNR_CONSTRAINTS) ne ""} {
   set constraints_dir $::env(PNR_CONSTRAINTS)
 }
 
-proc read_constraints {} {
-  global modes constraints_dir slow_libs
+# Scenes are named after their mode at the slow corner, and MODE_fast at the fast one.
+proc read_constraints {{corners slow}} {
+  global modes constraints_dir slow_libs fast_libs
+  if {"fast" in $corners} {
+    foreach lib $fast_libs {
+      read_liberty $lib
+    }
+  }
   foreach mode $modes {
     tee -variable messages [list read_sdc -mode $mode $constraints_dir/$mode.sdc]
     set misses [regexp -all -inline -line {^.*STA-\d+\].*(?:not found|does nothing|nothing is named).*$} $messages]
@@ -65,6 +80,9 @@ proc read_constraints {} {
   }
   foreach mode $modes {
     define_scene $mode -mode $mode -liberty $slow_libs
+    if {"fast" in $corners} {
+      define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
   }
   set_scene [lindex $modes 0]
 }
@@ -113,10 +131,20 @@ proc check_supplies {} {
   }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners slow}} {
   global dont_use platform
   read_db $odb
-  read_constraints
+  read_constraints $corners
   set_dont_use $dont_use
   source $platform/setRC.tcl
+}
+
+# Behind the tree every clock is timed through its buffers.
+proc propagate_clocks {} {
+  global modes
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_scene [lindex $modes 0]
 }

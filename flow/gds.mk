@@ -1,0 +1,35 @@
+# GDS of the routed chip: the kit's layouts merged in, then the kit's seal ring and metal fill.
+# Included by tools/pnr.mk.
+
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+MERGED_GDS := $(PNR_DIR)/morioka_irt.merged.gds
+SEALED_GDS := $(PNR_DIR)/morioka_irt.sealed.gds
+LAYOUT_PICTURE := doc/morioka_irt_layout.png
+
+.PHONY: gds layout-picture
+
+gds: $(FINAL_GDS)
+layout-picture: $(LAYOUT_PICTURE)
+
+$(MERGED_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd output=$@ > $(PNR_DIR)/9_merge.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/9_merge.log; exit 1; }
+
+# The seal ring fills the die, whose size the DEF gives.
+$(SEALED_GDS): $(MERGED_GDS)
+	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(FINAL_DEF)); \
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$< -rd output=$@ > $(PNR_DIR)/9_seal.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/9_seal.log; exit 1; }
+
+# Metal fill only: the kit's Activ and poly fill takes too long on a die of this size.
+$(FINAL_GDS): $(SEALED_GDS)
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
+		> $(PNR_DIR)/9_fill.log 2>&1 || { tail -20 $(PNR_DIR)/9_fill.log; exit 1; }
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+		> $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

@@ -1,0 +1,39 @@
+# Detailed route, filler cells and the routed views that sign-off reads
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage $out_dir/7_groute.odb {slow fast}
+propagate_clocks
+set_routing_layers -signal $route_layers
+
+# Filler cells go in ahead of detailed routing, which then routes clean around them. Decap cells
+# are left out, since they break the kit's rule M1.b.
+filler_placement $filler_cells
+global_connect
+check_placement
+check_supplies
+
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/8_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+check_antennas
+
+# The views are written ahead of extraction, which drops the router's patches.
+write_db $out_dir/8_route.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $out_dir/$design.routed.v
+
+extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+puts "routed and extracted:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach mode $modes {
+  foreach scene [list $mode ${mode}_fast] {
+    report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
+    report_checks -scenes $scene -path_delay min -group_path_count 1 -format end
+  }
+}
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
