@@ -1,4 +1,4 @@
-# Place and route (laypnr) from the netlist to the placed chip, included by the Makefile.
+# Place and route (laypnr) from the netlist to the routed chip, included by the Makefile.
 # Each stage saves a database in $(PNR_DIR) and runs again only when the content of one of its
 # inputs changes: its .sum file, a digest of those inputs, is rewritten only then.
 
@@ -22,8 +22,12 @@ PNR_INPUTS_2_scan := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/scan.tcl flow
 PNR_INPUTS_3_power := $(PNR_COMMON) $(PNR_DIR)/2_scan.odb flow/power.tcl
 PNR_INPUTS_4_place := $(PNR_COMMON) $(PNR_DIR)/3_power.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl
 PNR_INPUTS_5_chains := flow/settings.tcl flow/scan.tcl flow/write_chains.tcl $(PLACED_DB)
+PNR_INPUTS_5_cts := $(PNR_COMMON) $(PLACED_DB) flow/scan.tcl flow/cts.tcl flow/sram_clocks.tcl
+PNR_INPUTS_6_repair := $(PNR_COMMON) $(PNR_DIR)/5_cts.odb flow/repair.tcl
+PNR_INPUTS_7_groute := $(PNR_COMMON) $(PNR_DIR)/6_repair.odb flow/groute.tcl
+PNR_INPUTS_8_route := $(PNR_COMMON) $(PNR_DIR)/7_groute.odb flow/route.tcl
 
-.PHONY: floorplan scan-swap power-grid place chains placed-picture pnr-force
+.PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan.odb
@@ -31,6 +35,10 @@ power-grid: $(PNR_DIR)/3_power.odb
 place: $(PLACED_DB) $(PLACED_CHAINS)
 chains: $(PLACED_CHAINS)
 placed-picture: $(PLACED_PICTURE)
+cts: $(PNR_DIR)/5_cts.odb
+repair: $(PNR_DIR)/6_repair.odb
+groute: $(PNR_DIR)/7_groute.odb
+route: $(PNR_DIR)/8_route.odb
 
 $(PNR_DIR)/%.sum: pnr-force
 	@mkdir -p $(@D)
@@ -45,6 +53,10 @@ $(PNR_DIR)/2_scan.sum: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_power.sum: $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_place.sum: $(PNR_DIR)/3_power.odb
 $(PNR_DIR)/5_chains.sum: $(PLACED_DB)
+$(PNR_DIR)/5_cts.sum: $(PLACED_DB)
+$(PNR_DIR)/6_repair.sum: $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/7_groute.sum: $(PNR_DIR)/6_repair.odb
+$(PNR_DIR)/8_route.sum: $(PNR_DIR)/7_groute.odb
 
 # one stage: script, database, log
 define pnr_stage
@@ -56,6 +68,12 @@ $(eval $(call pnr_stage,1_floorplan,floorplan))
 $(eval $(call pnr_stage,2_scan,scan_swap))
 $(eval $(call pnr_stage,3_power,power))
 $(eval $(call pnr_stage,4_place,place))
+$(eval $(call pnr_stage,5_cts,cts))
+$(eval $(call pnr_stage,6_repair,repair))
+$(eval $(call pnr_stage,7_groute,groute))
+$(eval $(call pnr_stage,8_route,route))
+
+$(PNR_DIR)/final.def $(PNR_DIR)/morioka_irt.routed.v: $(PNR_DIR)/8_route.odb
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
@@ -68,3 +86,5 @@ $(PLACED_CHAINS): $(PNR_DIR)/5_chains.sum
 $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+include flow/gds.mk
