@@ -1,6 +1,5 @@
 # Project checks that run on open tools: shift power and the layout figures, included by the Makefile.
 
-
 .PHONY: shift-power
 
 shift-power: $(SHIFT_ACTIVITY) $(LOAD_ACTIVITY) $(POWER_LAYOUT)
@@ -9,8 +8,8 @@ shift-power: $(SHIFT_ACTIVITY) $(LOAD_ACTIVITY) $(POWER_LAYOUT)
 	python3 tests/power/shift_power.py --layout $(POWER_LAYOUT) --shift $(TEST_DIR)/power/shift.tcl \
 		--load $(TEST_DIR)/power/workload.tcl --folder $(TEST_DIR)/power
 
-# Layout figures, each with its limit, from the routed layout by default; LAYOUT=... takes any
-# DEF, or a database that the tool reads. SPEF, when set, replaces the estimated parasitics.
+# Layout figures, each with its limit, from the routed layout by default. LAYOUT=... takes any
+# DEF, or a database that FIGURE_TOOL reads, and SPEF=... replaces the extracted parasitics.
 LAYOUT ?= $(BUILD)/pnr/final.def
 SPEF ?=
 FIGURE_TOOL ?= openroad -no_init -exit
