@@ -81,8 +81,9 @@ $(LOAD_ACTIVITY): $(POWER_NETLIST) $(BENCH_FILES) tests/power/traffic_window.sv 
 	$(WORKLOAD) > $(@D)/workload.log 2>&1; $(call sim_result,$(@D)/workload.log,BENCH PASS)
 	start=$$(awk '/^FIGURE traffic_start_ns/ {print $$3 * 1000}' $(@D)/workload.log); \
 	end=$$(awk '/^FIGURE traffic_end_ns/ {print $$3 * 1000}' $(@D)/workload.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] && [ "$$end" -gt "$$start" ] || { echo "no traffic window"; exit 1; }; \
 	echo "traffic from $$start to $$end ps"; \
-	$(WORKLOAD) --activity $(@D)/from_start.saif --activity-from $$start > $(@D)/from_start.log 2>&1 & \
-	$(WORKLOAD) --activity $(@D)/from_end.saif --activity-from $$end > $(@D)/from_end.log 2>&1 & \
-	wait
+	$(WORKLOAD) --activity $(@D)/from_start.saif --activity-from $$start > $(@D)/from_start.log 2>&1 & first=$$!; \
+	$(WORKLOAD) --activity $(@D)/from_end.saif --activity-from $$end > $(@D)/from_end.log 2>&1 & second=$$!; \
+	wait $$first && wait $$second || { echo "a windowed workload run failed"; exit 1; }
 	python3 tests/power/saif_window.py $(@D)/from_start.saif $(@D)/from_end.saif $@
