@@ -27,7 +27,7 @@ PNR_INPUTS_6_repair := $(PNR_COMMON) $(PNR_DIR)/5_cts.odb flow/repair.tcl
 PNR_INPUTS_7_groute := $(PNR_COMMON) $(PNR_DIR)/6_repair.odb flow/groute.tcl
 PNR_INPUTS_8_route := $(PNR_COMMON) $(PNR_DIR)/7_groute.odb flow/route.tcl
 
-.PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route pnr-force
+.PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route layout-figures pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan.odb
@@ -74,6 +74,11 @@ $(eval $(call pnr_stage,7_groute,groute))
 $(eval $(call pnr_stage,8_route,route))
 
 $(PNR_DIR)/final.def $(PNR_DIR)/morioka_irt.routed.v: $(PNR_DIR)/8_route.odb
+
+# timing, area, utilization and clock insertion of the routed chip, for the run records
+layout-figures: $(PNR_DIR)/8_route.odb
+	$(PNR) flow/figures.tcl > $(PNR_DIR)/figures.log 2>&1 || { tail -20 $(PNR_DIR)/figures.log; exit 1; }
+	@grep -v '^read \|^\[' $(PNR_DIR)/figures.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
