@@ -206,9 +206,51 @@ module scan_tb;
     always @(posedge ring_group[g]) pulses[2][g]++;
   end
 
+  // Memory enables of the twelve SRAMs, which test mode must hold low so that no scanned
+  // collar flop reaches an array
+  wire [11:0] sram_enables;
+
+  assign sram_enables[0] = dut.\u_core.u_buffer.u_bank0.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank0.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank0.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[1] = dut.\u_core.u_buffer.u_bank1.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank1.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank1.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[2] = dut.\u_core.u_buffer.u_bank2.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank2.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank2.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[3] = dut.\u_core.u_buffer.u_bank3.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank3.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank3.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[4] = dut.\u_core.u_buffer.u_bank4.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank4.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank4.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[5] = dut.\u_core.u_buffer.u_bank5.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank5.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank5.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[6] = dut.\u_core.u_buffer.u_bank6.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank6.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank6.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[7] = dut.\u_core.u_buffer.u_bank7.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_bank7.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_bank7.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[8] = dut.\u_core.u_buffer.u_descriptors.u_sram.u_macro .A_MEN
+                         | dut.\u_core.u_buffer.u_descriptors.u_sram.u_macro .A_BIST_EN
+                         | dut.\u_core.u_buffer.u_descriptors.u_sram.u_macro .A_BIST_MEN;
+  assign sram_enables[9] = dut.\u_core.u_lookup.u_lookup_table.u_macro .A_MEN
+                         | dut.\u_core.u_lookup.u_lookup_table.u_macro .A_BIST_EN
+                         | dut.\u_core.u_lookup.u_lookup_table.u_macro .A_BIST_MEN;
+  assign sram_enables[10] = dut.\u_core.u_schedule.u_phase_table0.u_macro .A_MEN
+                          | dut.\u_core.u_schedule.u_phase_table0.u_macro .A_BIST_EN
+                          | dut.\u_core.u_schedule.u_phase_table0.u_macro .A_BIST_MEN;
+  assign sram_enables[11] = dut.\u_core.u_schedule.u_phase_table1.u_macro .A_MEN
+                          | dut.\u_core.u_schedule.u_phase_table1.u_macro .A_BIST_EN
+                          | dut.\u_core.u_schedule.u_phase_table1.u_macro .A_BIST_MEN;
+
   // One clk_core edge: drive scan_in on the falling edge, check the slot and scan_out on the next.
   int edges;
   int slot_errors;
+  int sram_errors;
 
   task automatic clock_edge(input bit [7:0] bits, input bit shift, input string phase);
     int group;
@@ -226,6 +268,11 @@ module scan_tb;
             $error("%s: edge %0d (slot %0d) gave %0d pulses to %s group %0d", phase, edges, group, pulses[d][g],
                    d == 0 ? "core" : d == 1 ? "rmii" : "ring", g);
         end
+    if (sram_enables !== '0) begin
+      sram_errors++;
+      if (sram_errors <= 10)
+        $error("%s: edge %0d found SRAM enables %b", phase, edges, sram_enables);
+    end
     for (int c = 0; c < CHAINS; c++)
       if (group_of[c] == group) begin
         if (shift) begin
@@ -310,10 +357,11 @@ module scan_tb;
       load("unload 4");
     end
 
-    $display("%0d scan_out bits compared, %0d mismatches, %0d slot errors", checked, errors, slot_errors);
+    $display("%0d scan_out bits compared, %0d mismatches, %0d slot errors, %0d edges with an SRAM enabled", checked, errors,
+             slot_errors, sram_errors);
     for (int c = 0; c < CHAINS; c++)
       $display("chain %0d: group %0d, %0d flops, %0d mismatches", c, group_of[c], length[c], chain_errors[c]);
-    if (errors == 0 && slot_errors == 0 && checked > 0)
+    if (errors == 0 && slot_errors == 0 && sram_errors == 0 && checked > 0)
       $display("SCAN PASS");
     else
       $error("SCAN FAIL");
