@@ -8,9 +8,9 @@ shift-power: $(SHIFT_ACTIVITY) $(LOAD_ACTIVITY) $(POWER_LAYOUT)
 	python3 tests/power/shift_power.py --layout $(POWER_LAYOUT) --shift $(TEST_DIR)/power/shift.tcl \
 		--load $(TEST_DIR)/power/workload.tcl --folder $(TEST_DIR)/power
 
-# Layout figures, each with its limit, from the routed layout by default. LAYOUT=... takes any
+# Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
 # DEF, or a database that FIGURE_TOOL reads, and SPEF=... replaces the extracted parasitics.
-LAYOUT ?= $(BUILD)/pnr/final.def
+FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
 SPEF ?=
 FIGURE_TOOL ?= openroad -no_init -exit
 
@@ -18,7 +18,7 @@ FIGURE_TOOL ?= openroad -no_init -exit
 
 figures: insertion-delay hold-buffers utilization
 
-insertion-delay hold-buffers utilization: $(LAYOUT)
+insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
-	LAYOUT=$(LAYOUT) SPEF=$(SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
+	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
 		status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/$@.log; exit $$status
