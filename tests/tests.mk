@@ -9,9 +9,9 @@ shift-power: $(SHIFT_ACTIVITY) $(LOAD_ACTIVITY) $(POWER_LAYOUT)
 		--load $(TEST_DIR)/power/workload.tcl --folder $(TEST_DIR)/power
 
 # Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
-# DEF, or a database that FIGURE_TOOL reads, and SPEF=... replaces the extracted parasitics.
+# DEF, or a database that FIGURE_TOOL reads, and FIGURE_SPEF=... replaces the extracted parasitics.
 FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
-SPEF ?=
+FIGURE_SPEF ?=
 FIGURE_TOOL ?= openroad -no_init -exit
 
 .PHONY: figures insertion-delay hold-buffers utilization
@@ -20,5 +20,5 @@ figures: insertion-delay hold-buffers utilization
 
 insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
-	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
+	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
 		status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/$@.log; exit $$status
