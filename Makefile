@@ -13,11 +13,13 @@ EQ_NETLIST ?= $(BUILD)/pnr/morioka_irt.placed.v
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
+include tests/tests.mk
 
 .PHONY: ci bench mutants early check-floorplan model signoff clean
 
 # landing checks
-ci: bench synth place eqcheck early check-floorplan
+ci: bench synth place eqcheck early check-floorplan xcheck
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
