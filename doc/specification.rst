@@ -1,0 +1,795 @@
+Morioka-IRT specification
+=========================
+
+Morioka-IRT is a stand-alone four-port PROFINET IRT switch in IHP SG13G2,
+clocked at 133 MHz (7.5 ns). Frames arrive on four RMII ports, are written
+into a shared 16 KB buffer in 64-byte chunks, and leave cut-through on the
+ports that the frame-ID table names, inside the transmit windows that the
+phase tables plan for each IRT cycle. Frames of any other kind are stored
+whole and sent between the windows. A frame engine with ``THREADS`` = 12
+hardware thread contexts carries each frame from its SFD to its last
+transmitted word.
+
+The engine keeps the multi-pipeline-register organization of the soft-core
+processor paper with a hardware scheduler ("Soft-core processor integration
+based on different instruction set architectures and field programmable
+gate array custom datapath implementation", its sections on the nMPRA
+datapath and the nHSE scheduler), without the processor. Each thread has
+its own copy of the pipeline state in flops, and an event scheduler picks
+the thread that uses the shared pipeline in each cycle.
+
+The chip is one level, ``morioka_irt``, laid out flat with its pad ring: 73
+pads, 12 SRAMs and about 54,000 standard cells before scan. Everything seen
+at the pins and registers is specified in "Morioka-IRT interface", and the
+units, their instance names, clock groups and signals in "Morioka-IRT units
+and their boundaries".
+
+Frame flow
+----------
+
+When a port sees an SFD while it is ready, the engine gives the frame a
+free thread and a first chunk. Receive words (64 bits, at most one every
+eight core cycles per port) go to the thread's current chunk, and a new
+chunk is linked in its descriptor each time one fills. Once the EtherType
+and frame ID are known, the thread asks the lookup for a decision. The
+decision names the egress ports, the window and whether a redundant copy
+is to be forwarded, held or discarded.
+
+For an IRT frame the engine reads the first word of the frame and loads it
+into the staging register of each egress port, as soon as that port is
+free and the frame's window is the port's open or next window. The port
+moves the staged word into its transmit FIFO when the window is open and
+the wire is idle. The engine then reads each later word once and writes it
+into the word queue of every port that has reached it, so a frame to two
+or three ports costs no extra bank reads. When the last copy has been
+sent, or the frame is dropped, the thread frees its chain of chunks with
+one descriptor write and becomes free.
+
+A non-IRT frame (another EtherType, or an IRT frame without a table entry)
+is stored whole and then joins the queue of each of its egress ports in
+the order in which frames ended. A queue head is staged only when no
+decided IRT frame waits for that port's window and the frame, with its
+preamble, FCS and gap, ends before the next window starts.
+
+Rates and the decision budget
+-----------------------------
+
+A minimum frame occupies 84 byte times on the wire (64 bytes with FCS, 8
+of preamble and SFD, 12 of gap). At 100 Mb/s a byte time is 80 ns, so a
+port can deliver one frame every 6.72 us, which is 896 core cycles. With
+all four ports at line rate the engine needs one decision every 224 cycles.
+The lookup runs one operation at a time and a decision takes four cycles
+(slice register, macro access, read register, compare and write-back), so
+it can take one every 4 cycles. Four ports that start together are all
+decided within 16 cycles. The workload run measures the longest gap
+between two decisions while another request waited at 4 cycles, against
+the limit of 8.
+
+The same byte time fixes the gap rule for non-IRT frames. A byte takes
+80 / 7.5 = 10.7 core cycles on the wire, which we round up to 11. A stored
+frame of B bytes then needs 11 (B + 24) cycles, where the 24 bytes are the
+preamble, SFD, FCS and gap. The engine stages a queue head only when the
+port's ``gap_cycles`` is at least 11 (B + 24) + 32, and the 32 cycles
+cover the staging read, so an IRT frame decided meanwhile is still staged
+before its window.
+
+Units
+-----
+
+The units and their boundaries are those of "Morioka-IRT units and their
+boundaries".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - port (4 copies)
+     - ``port``, ``port_rmii_rx``, ``port_rmii_tx``, ``port_crc32``,
+       ``port_fifo``, ``port_rx``, ``port_tx``, ``time_stamp``,
+       ``time_residence``
+     - RMII receive and transmit, CRC-32, one asynchronous FIFO each way,
+       word assembly and header parse, staging register and word queue,
+       stamps and residence time
+   * - frame engine
+     - ``engine``, ``engine_context``, ``engine_scheduler``,
+       ``engine_pipeline``
+     - thread contexts, event scheduler, four-stage pipeline, non-IRT
+       queues and transmit pointers
+   * - lookup
+     - ``lookup``
+     - 256x64 frame-ID table and the decision sequence
+   * - schedule
+     - ``schedule``
+     - cycle timer, two 256x48 phase tables, the table walk and the
+       window state of each port
+   * - buffer
+     - ``buffer``, ``buffer_xbar``, ``buffer_bank``,
+       ``buffer_descriptors``, ``buffer_freelist``
+     - eight 256x64 banks, crossbar, 256x32 descriptor SRAM, free list
+   * - time
+     - ``time_base``
+     - 64-bit time base in ns with an 8-bit fraction
+   * - register ring
+     - ``ring_serial``, ``ring_regs``
+     - serial shift register, handshake, configuration, table access and
+       statistics
+   * - memory BIST
+     - ``bist_sequencer``, ``bist_collar`` (12 copies)
+     - March C- with solid and checkerboard backgrounds
+   * - clocks and resets
+     - ``clock_control``, ``reset_sync``, ``clock_gate``, ``clock_mux``,
+       ``sync_2ff``
+     - test clock muxes, twelve group gates, phase counter, reset
+       synchronizers
+   * - chip top
+     - ``morioka_irt``, ``irt_core``
+     - pads, then the core
+
+At twelve threads the first synthesis gave 10,506 registers, of which 828
+are in each port, 197 in each thread context, 874 in the schedule, 1,624
+in the buffer and 840 in the ring registers. Every SRAM, clock gate, clock
+mux and synchronizer stands behind its wrapper (``sram_256x64``, ``sram_256x48``, ``sram_256x32``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``).
+
+Frame engine
+------------
+
+Each thread context holds its frame's state in flops (phase, receive port,
+frame ID, egress ports and which of them have started, chunk pointers,
+byte count, receive stamp, wait timer) and asks for one action at a time.
+Its action requests, ORed, are its event request. The scheduler keeps the
+event flags in three rows by class (sync frames first, then IRT and
+undecided frames, then stored non-IRT frames) and picks one flagged thread
+each cycle, round robin within a class. The priority follows the frame,
+not the thread number.
+
+The choice is registered one-hot, in eight identical copies (``COPIES``).
+Each copy drives one slice of the AND-OR context multiplexer directly, so
+the choice reaches the multiplexer in the cycle after it is made and each
+copy's select fans out to an eighth of the context bits. The pipeline
+stages are thread choice, context read, execute (bank, lookup, staging and
+free requests, all registered) and write-back to the chosen context. A
+chosen thread's flag stays clear until its write-back, so it is never
+chosen again while its state is in flight. The ``no_rechoice`` assertion
+in the scheduler checks this in every simulation.
+
+Contexts of even threads are clocked by core group 1 and those of odd
+threads by core group 2, with the scheduler and pipeline, so the thread
+flops split evenly over two scan groups.
+
+Thread count
+~~~~~~~~~~~~
+
+The first synthesis (run record "First synthesis and the thread count")
+put one thread context at 1,185 cells, 197 registers and 18,700 um2, and
+the rest of the chip at about 39,400 cells. The thread count therefore
+moves the chip's size far less than the plan assumed, and we chose it
+from the thread budget instead. Each receive port can have one frame in
+reception and one received IRT frame waiting for its window (see R2
+below), which reserves 8 threads for IRT traffic. Non-IRT frames get the
+other ``THREADS`` - 8. With 8 threads or fewer every non-IRT frame would
+be dropped, and with 9 a single stored frame would fill the share. Twelve
+threads give one non-IRT frame per egress port, at 53,593 cells before
+scan (under the ceiling of 64,000) and 0.90 mm2 of cells.
+
+Buffer
+------
+
+A chunk is 64 bytes, eight 64-bit words, so the 16 KB buffer holds 256
+chunks. Each bank is one 256x64 SRAM (2 KB) and holds 32 chunks. A chunk
+number gives the bank in bits 7:5, so bit 7 picks the half, and the bank
+address is the chunk's bits 4:0 followed by the word's three bits. A frame
+of the longest accepted length (1,536 bytes) takes 24 chunks.
+
+The crossbar is built as two halves, banks 0 to 3 and banks 4 to 7. The
+engine issues at most one bank request per half in a cycle, so each half
+needs one write bus and one read bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - write data
+     - 64
+   * - address (chunk bits 4:0, word)
+     - 8
+   * - write, bank selects
+     - 1 + 4
+   * - read data, the OR of the four banks' read registers
+     - 64
+   * - per half
+     - 141
+
+With the shared BIST bus and the collars' fail flags this is about 160
+wires through the passage of each bank strip. A read takes four cycles
+from the engine's request to the read bus register: slice register at the
+bank, macro access, read register at the macro, then the half's read bus
+register. Each bank's read register is zero unless that bank was read,
+so the read bus is a plain OR.
+
+The descriptor SRAM holds one 32-bit entry per chunk (next chunk, byte
+count, last flag). Frames are freed by their thread once the last copy is
+sent, so no reference count is kept.
+
+Lookup and free-list protocol
+-----------------------------
+
+This section gives what the RTL does where frames, the ring and resets
+meet on the frame-ID table and on the free list.
+
+The lookup runs one operation at a time on the table. When it is idle it
+starts, in this order, a pending ring access, then a queued frame end,
+then a decision. A decision reads the entry at ``frame_id[7:0]``, and in
+its fourth cycle compares it and writes it back if it changes, so the next
+operation, started in the cycle after, reads the written entry. A ring
+write takes one cycle and a ring read four, and both wait for the
+operation in progress. ``lookup_accept`` is given only when the lookup
+starts the decision.
+
+For a redundant entry the compare has three outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry holds
+     - Decision
+     - Write-back
+   * - ``last_valid`` clear, or another cycle number
+     - forward (first copy)
+     - ``last_cycle`` = current cycle, ``last_valid`` = 1,
+       ``in_flight`` = 1
+   * - current cycle, ``in_flight`` = 1
+     - hold
+     - none
+   * - current cycle, ``in_flight`` = 0
+     - discard, counted in ``STAT_DUPLICATES``
+     - none
+
+When a frame that was decided as a first copy ends, its thread sends a
+frame end (frame ID and bad flag) to a four-entry queue in the lookup, one
+entry per receive port at most, and the engine spaces frame ends so the
+queue never fills (assertion ``queue_room``). The frame-end operation
+reads the entry, clears ``in_flight``, clears ``last_valid`` too if the
+copy ended bad or was aborted, writes it back, and then pulses
+``first_copy_done``. Every held thread asks for a new decision on that
+pulse. It is then forwarded if ``last_valid`` was cleared and discarded if
+the first copy ended good. A thread that waits in hold counts IRT cycle
+starts like a frame waiting for its window (see R4).
+
+The free list links free chunks through the next field of their
+descriptors from a head to a tail pointer, both in flops. Two chunks are
+always pulled ahead into a small queue, so an allocation never waits for a
+descriptor read, and the last chunk of the list moves into that queue
+without a read, so a chain freed meanwhile never races with a read of the
+tail. A freed chain is appended with one write, of its first chunk into
+the old tail's next field. The descriptor SRAM's single port goes first to
+the engine's link and free writes and reads, in the cycle they are
+offered, then to ring reads, the relink and the free list's pulls.
+
+After ``rst_n``, on the rising edge of ``engine_reset`` and after BIST the
+free list is rebuilt as chunks 0, 1, ..., 255 by 256 descriptor writes,
+and ``relink_busy`` keeps every port from detecting an SFD until it ends.
+An abort (a port reset during reception) ends the frame on every port
+with the inverted FCS, and its thread frees the chain only after the
+ports have stopped reading it.
+
+Windows and the window-open path
+--------------------------------
+
+The schedule walks the active phase table in start order into two slots
+per port, the current or coming window and the one after it, and reads
+the table of the next cycle ahead once the walk of a cycle is done. Its
+outputs are registered from the timer value of the cycle before, so a
+window opens and strobes one cycle after the timer reaches its start. The
+window stays open as a level until its end.
+
+The first word is in the port's staging register before the window opens
+when the frame was decided in time, so the path from the timer to the
+transmit FIFO is short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Window-open path
+   * - before
+     - The decision has returned, and the first word has been read and
+       loaded into the staging register with its thread and window
+       (``tx_stage``).
+   * - 0
+     - The cycle timer equals the window start.
+   * - 1
+     - ``window_open``, ``open_window`` and ``window_strobe`` are
+       registered. The staged word is valid, its window is open and the
+       transmitter is idle, so its first byte is written into the
+       transmit FIFO.
+   * - 2
+     - ``tx_started`` goes to the engine. The port's byte writer goes on
+       from the staged word, and the engine fills the word queue behind it.
+
+The window latency is thus 1 cycle against the limit of 9, and the
+workload run reads 1 from ``STAT_WINDOW_LATENCY``. At the pins
+``tx_en`` rose at most 10.9 core cycles after the window start, which
+includes the crossing into the RMII domain and the first preamble dibit.
+The shortest window offset after the SFD for which the bound holds is
+given in "Morioka-IRT interface", Windows.
+
+Non-IRT frames
+--------------
+
+Non-IRT frames hold at most ``THREADS`` - 8 threads and 64 chunks
+together. The 64 chunks are what the reserved threads leave: 8 IRT frames
+of at most 24 chunks take 192 of the 256. The share is checked at the
+frame's EtherType, for the threads, and at every new chunk, and a frame
+that finds it full is dropped and counted in ``STAT_NONIRT_DROPS``. Each
+egress port has its own queue of threads, as deep as the thread share, in
+the order in which the frames ended.
+
+IRT cycle
+---------
+
+The cycle timer runs free from 0 to ``CYCLE_LENGTH`` - 1, and each wrap
+starts a new IRT cycle. At a cycle start the cycle number advances,
+``sync_out`` pulses for eight cycles, every waiting frame's timer counts
+one, and the phase tables swap if the ring has armed a swap.
+``cycle_start_in`` passes a two-flop synchronizer and an edge detect, and
+its rising edge only realigns the timer within ``CYCLE_TOLERANCE`` of the
+expected start, as R5 below gives. A late pulse adds its timer value to
+the cycle's end, and the cycle is cut at 2\ :sup:`18` counts, so
+``CYCLE_LENGTH`` plus the lateness must stay below that.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_lookup_table``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - frame-ID table
+   * - ``u_phase_table0``, ``u_phase_table1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - phase tables, active and shadow
+   * - ``u_bank0`` to ``u_bank7``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - frame buffer, 32 chunks each
+   * - ``u_descriptors``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - chunk descriptors and free list
+
+The twelve macros take 1,029,813 um2. Every read port is registered at the
+macro edge with no logic between ``A_DOUT`` and the read register. Every
+write is a whole word, so ``A_BM`` and ``A_BIST_BM`` are tied high, and
+``A_DLY`` is tied high as the datasheet asks.
+
+The read budget is what the clock period leaves after the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - clock period
+     - 7.5
+   * - access time, clock to ``A_DOUT`` at the slow corner
+     - -5.15
+   * - setup uncertainty
+     - -0.225
+   * - 5% late derate on the access
+     - -0.26
+   * - read register setup for a slow data edge
+     - about -0.25
+   * - left for the wire to the read register
+     - about 1.6
+   * - with the SRAM clock 0.6 ns ahead of its registers
+     - about 2.2
+
+The early SRAM clock also serves the inputs. ``A_DIN`` needs 1.05 ns of
+hold at 8 ps slew and 0.52 ns at 0.6 ns at the slow corner, while the
+input setup is negative, so moving the macro's clock 0.6 ns ahead of its
+slice registers covers most of the hold and costs the inputs nothing. The
+clock tree takes the SRAM clock pins off the tree and gives each SRAM a
+buffer of its own on the tap that comes closest to the 0.6 ns lead. Each
+collar drives ``A_BIST_DIN`` from two pattern bits (even and odd columns),
+so one hold fix serves 32 pins.
+
+In test mode the wrappers force ``A_MEN``, ``A_BIST_EN`` and
+``A_BIST_MEN`` to 0 and return zero read data, so scanned collar flops
+can't reach an array and no unknown value reaches a scan flop. BIST runs
+only while every port and the engine are held in reset, both memory
+enables stay low for a cycle on each side of an ``A_BIST_EN`` edge, and
+the clear after BIST leaves the tables empty.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_core``
+     - pad
+     - 7.5 ns
+     - engine, lookup, schedule, buffer, time, core side of the ports
+       and ring
+   * - ``clk_rmii``
+     - pad, through ``u_mux_rmii``
+     - 20 ns
+     - RMII side of the four ports
+   * - ``clk_ring``
+     - pad, through ``u_mux_ring``
+     - 100 ns
+     - ring shift registers and their control
+
+The three clocks are asynchronous to each other. The crossings are the
+port FIFOs (Gray pointers through ``sync_2ff``), the ring handshake (a
+toggle with the command held), the ready levels, ``cycle_start_in`` and
+the resets. Each crossing is bounded to one core period in the
+constraints and has no hold check. Each domain is split under four group
+gates, which are open in the functional modes.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer
+in each domain. The RMII side of port N is also reset by its
+``port_reset`` bit, and the core side of a port and the engine take
+their ring reset bits as synchronous clears. In test mode each
+synchronizer passes ``rst_n`` from the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - the three functional clocks
+   * - bist
+     - 0
+     - 0
+     - as func, BIST started through the ring
+   * - capture
+     - 1
+     - 0
+     - every domain on ``clk_core``, 40 ns at the pad, one group per pulse
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` 10 ns at the pad, each group at 40 ns
+
+In test mode ``u_mux_rmii`` and ``u_mux_ring`` put the RMII and ring
+domains on ``clk_core``, and a two-bit phase counter on the ungated
+``clk_core`` steps on every pulse. Group gate g of each domain (twelve
+gates in all) passes only the pulse that follows the counter's step to g,
+so group g is clocked on every fourth pulse, a quarter period after group
+g-1. The gating is the same in capture as in shift, so no two groups are
+ever clocked together, which the few core supply pads could not carry.
+
+A pattern therefore has four capture pulses, one per group in the order
+0 to 3, and the counter is back at group 0 for the next load. Note that a
+group captures after the groups ahead of it have captured, and pattern
+generation must model the four pulses in that order.
+
+Each of the eight chains stays in one group (chains 2g and 2g+1 in group
+g), with a lockup latch where a chain passes from one domain's tree to
+another. After the first placement the 10,492 scan flops formed chains of
+1,392, 1,354, 1,388 and 1,112 flops in groups 0 to 3. The phase counter
+and the reset synchronizers are not scanned.
+
+Floorplan and power
+-------------------
+
+.. image:: morioka_irt_layout.png
+   :width: 400
+
+Core and die
+~~~~~~~~~~~~
+
+Utilization counts the functional standard cells of the routed layout
+(fill, decap and tap cells aside) and the SRAMs, over the core area, and
+must stay at or below 56%. The plan's 0.85 mm2 of cells would have given
+(0.85 + 1.03) / 0.56 = 3.36 mm2, a core of 1.83 mm. As built, synthesis
+gave 0.90 mm2 and the first placement, with scan flops and repair,
+1.12 mm2, so (1.12 + 1.03) / 0.56 = 3.84 mm2 asks for a 1.96 mm core. The
+flow uses a 2.0 mm core (1,999.68 by 1,999.62 um on the site grid), and
+the routed layout comes to 1.17 mm2 of cells, 55.0%.
+
+Each side of the core is followed by 70 um for the core ring, the 180 um
+pad cells, the 70 um bond pads and 70 um to the seal ring. These 390 um,
+rounded up to the 3.36 um grid, give 393.12 um, so the die is the core
+plus 786 um, 2,786 um square. The same floorplan must still fit a core of
+1.70 mm, and does: ``make floorplan CORE_SIZE=1700`` gives a 2,486 um die
+with all 73 pads, passages of 130.4 um and a middle band of 777 um.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signals
+     - Supplies
+   * - west
+     - 18
+     - port 2 (south) and port 1 (north)
+     - VDD, VSS, IOVDD, IOVSS
+   * - east
+     - 18
+     - port 4 (south) and port 3 (north)
+     - VDD, VSS, IOVDD, IOVSS
+   * - north
+     - 17
+     - ``test_mode``, ``scan_en``, ring, ``clk_core``, ``clk_ring``,
+       ``clk_rmii``, ``rst_n``, ``cycle_start_in``, ``sync_out``
+     - two VDD and VSS pairs, IOVDD, IOVSS
+   * - south
+     - 20
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - VDD, VSS, IOVDD, IOVSS
+
+The pad rows run between the 180 um corner cells, so a side offers the die
+less 640 um, 2,146 um at the 2.0 mm core and 1,846 um at 1.70 mm. The
+longest side, south, needs 20 pads of 80 um, 1,600 um, and fits both.
+
+SRAM strips
+~~~~~~~~~~~
+
+The SRAMs lie in horizontal strips in orientations R0 and MX only, with
+their pins (on the macro's bottom edge) facing logic. Each strip puts its
+west macro against the west core edge and its east macro against the east
+edge, and leaves a passage in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the north edge
+     - Orientation
+     - Pins face
+     - Passage at 2.0 mm (um)
+   * - ``u_bank0``, ``u_bank1``
+     - R0
+     - south, the slice channel
+     - 430.4
+   * - slice channel, 100 um
+     -
+     -
+     -
+   * - ``u_bank2``, ``u_bank3``
+     - MX
+     - north, the slice channel
+     - 430.4
+   * - ``u_lookup_table``, ``u_phase_table0``
+     - R0
+     - south, the middle band
+     - 618.6
+   * - middle band, 1,079 um
+     -
+     -
+     -
+   * - ``u_phase_table1``, ``u_descriptors``
+     - MX
+     - north, the middle band
+     - 986.6
+   * - ``u_bank6``, ``u_bank7``
+     - R0
+     - south, the slice channel
+     - 430.4
+   * - slice channel, 100 um
+     -
+     -
+     -
+   * - ``u_bank4``, ``u_bank5``
+     - MX
+     - north, the slice channel
+     - 430.4
+
+Each half stacks 3 x 118.78 um of macros and a 100 um channel, 456 um,
+which leaves the middle band for the engine, the ports, the ring, the
+time base and the clock control. The bank slices and their collars sit in
+the channels. The widest strip leaves a passage of the core less
+2 x 784.48 um, 430 um at 2.0 mm and 130 um at 1.70 mm. The macros block
+Metal1 to Metal4, so the roughly 160 wires of a half cross its strips on
+Metal2 and Metal4 in the passage. With the capacity kept back for pin
+access on those layers there are about 2.5 usable vertical tracks per um,
+so 100 um (``passage_min``) gives about 250 tracks, and the floorplan stops
+with an error below it. The passages carry a partial placement blockage
+of 50% density to keep room for the buses.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has a core ring on TopMetal1 and TopMetal2 fed by every core
+supply pad, TopMetal1 straps north to south and TopMetal2 straps east to
+west (6 um wide at a 60 um pitch), Metal1 rails on the rows, and Metal5
+straps across the SRAMs' Metal4 supply stripes. Five VDD and five VSS pads
+feed the core, one pair on every side and two on the north.
+
+The requirement is a static drop of at most 2% per rail at 1.25 times the
+larger of the full-load and the random-fill shift current. Static drop is
+linear in the current, so that is 2% / 1.25 = 1.6% at the full-load
+current, the limit that sign-off checks, as long as shift power stays
+below full-load power.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Where it comes from
+   * - SRAM read path
+     - about 1.6 ns of wire, 2.2 ns with the early SRAM clock
+     - Memories, above
+   * - context multiplexer
+     - select register to execute register in one cycle
+     - eight copies of the choice, one per slice
+   * - clock insertion
+     - at most 3.5 ns from the pad
+     - through the pad, test mux, group gate and tree
+   * - hold buffers
+     - under 8% of cell area
+     - see below
+   * - RMII output
+     - 12 ns clock-to-out at the pad
+     - 20 ns less the board's 8 ns output delay, of which the 30 mA pad
+       takes about 5.5 ns into 25 pF
+   * - IR drop
+     - 1.6% at full-load current
+     - Power grid and IR drop, above
+
+The hold-buffer budget has two parts. The SRAM inputs would need two
+delay cells per pin at strong slews, 3.2% of cell area or 6.5% with the
+BIST pins, and the early SRAM clocks, two BIST pattern bits per collar and
+the tied masks bring them down to a small share. The 16 RMII inputs have a
+2 ns minimum input delay at the pin, which meets the full insertion delay
+of ``clk_rmii`` at the receive flops, so each needs about 1.7 ns of delay.
+The routed layout has 869 hold cells, 1.1% of the cell area.
+
+Second review of the plan
+-------------------------
+
+A second review of the plan found six cases, which the design settles as
+follows. "Morioka-IRT design review" lists them with the tests that cover
+them.
+
+R1. Staging a first word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second waiting frame must never overwrite the staged first word of the
+frame ahead of it, and a window that opens while the first word is being
+read must not be missed. The staging register of each port holds one
+first word with its thread, window, sync flag and stamps, and is loaded
+only while ``stage_free`` is high, which means empty and with the wire
+idle, gap included (assertion in ``port_tx``). The engine stages only a
+frame whose window is the port's open window or its next window, open
+before next, and in decision order among frames for one window. The
+staged word moves when it is valid, its window is open and the
+transmitter is idle. Because the open state is a level, a word that lands
+after the window has opened moves at once.
+
+R2. Threads for reception
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IRT frames waiting for their windows must not use up the threads that
+reception needs. The planner gives each IRT frame a window no later than
+its longest window offset ("Morioka-IRT interface", Windows), so each
+receive port has at most one received, unsent IRT frame besides the one it
+is receiving. That reserves 8 threads, non-IRT frames are limited to
+``THREADS`` - 8 threads and 64 chunks, and ``THREADS`` must be at least 9
+for any non-IRT traffic. We built 12.
+
+R3. A bad first copy
+~~~~~~~~~~~~~~~~~~~~
+
+A damaged or aborted first copy must not cause the good redundant copy to
+be discarded. The lookup marks the first copy ``in_flight`` and holds a
+copy decided meanwhile. When the first copy ends bad or is aborted, its
+frame end clears ``in_flight`` and ``last_valid``, and the held or later
+copy is forwarded. When it ends good, only ``in_flight`` is cleared and
+the held copy is discarded.
+
+R4. A frame that can never start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame whose window has gone, or a non-IRT frame that no gap can hold,
+must not keep its thread forever. Each waiting thread, and each non-IRT
+queue head, counts IRT cycle starts while it waits. At the third, so after
+two whole IRT cycles, the frame is dropped on that port and counted in
+``STAT_TIMEOUT_DROPS``. This also ends a wait for a window that a table
+swap has removed.
+
+R5. Realigning the cycle timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Realigning the timer must not skip a cycle number or open a window twice.
+A pulse with the timer at ``CYCLE_LENGTH - CYCLE_TOLERANCE`` or above is
+early and acts as a wrap, with the cycle number, ``sync_out`` and a swap.
+A pulse with the timer from 1 to ``CYCLE_TOLERANCE`` is late and
+lengthens the cycle that has just begun by the timer value, without
+moving the timer back. A pulse at timer 0 changes nothing, and any other
+is ignored and counted.
+
+R6. Scan capture
+~~~~~~~~~~~~~~~~
+
+Scan capture must not clock all four groups together nor shift the phase
+of the next load. The gates open by phase in capture as in shift, a
+pattern has four capture pulses, and the phase counter comes back to
+group 0 after them. The netlist scan simulation (``make scan``) loads,
+captures and unloads two consecutive patterns, counts the pulses at each
+of the twelve group gates on every edge, and compares every chain's
+``scan_out`` on every edge.
+
+Results
+-------
+
+The bench figures are from the simulator on the RTL at commit 96685c8,
+where all eleven bench runs pass. The layout figures come from the figure
+scripts on the first routed layout, whose run record is not yet in the
+runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - decision gap
+     - 8 cycles
+     - 4
+     - workload run, ``STAT_DECISION_GAP``
+   * - window-open latency
+     - 9 cycles
+     - 1
+     - workload run, ``STAT_WINDOW_LATENCY``
+   * - standard cells
+     - 64,000
+     - 53,593 before scan
+     - "First synthesis and the thread count"
+   * - slow-corner setup slack, func
+     - not negative
+     - +0.68 ns at placement, ideal clocks
+     - "First placement at twelve threads"
+   * - utilization
+     - 56%
+     - 55.0%
+     - ``make utilization``, routed
+   * - core clock insertion
+     - 3.5 ns
+     - 2.23 ns
+     - ``make insertion-delay``, routed
+   * - hold buffers
+     - 8% of cell area
+     - 1.1%
+     - ``make hold-buffers``, routed
+   * - static IR drop
+     - 1.6% at full load
+     - not yet measured
+     -
+   * - shift power
+     - below full-load power
+     - not yet measured
+     - ``make shift-power``
+
+Timing in every mode at both corners, IR drop, DRC and LVS are judged by
+the sign-off run, which has not yet been made on a routed layout.
