@@ -1,0 +1,242 @@
+Morioka-IRT design review
+=========================
+
+The plan was reviewed for faults that could be shown with a concrete case:
+in ordinary operation (O), at limits and mode changes (L) and in the
+budgets (B). A second review of the plan found six more cases (R). Each
+row gives the failing case, the fix now in the design, and what covers
+it. A bench run is named by its ``+test`` name, and every run also checks
+each transmitted frame against the reference model and reads the
+statistics back at its end. The fixes are described in "Morioka-IRT
+specification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 28 33
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A frame to two or more ports needs a second pass through the
+       pipeline, so port 2 gets its first word at cycle 11 and a sync
+       frame's third port at cycle 14, and a thread chosen again before
+       its write-back sends a word twice.
+     - high
+     - The first word is staged at every egress port once the decision
+       returns, and the open window moves it into the FIFO in cycle 1.
+       Later words are read once for all ports. A thread is not chosen
+       again before its write-back.
+     - ``workload``: ``window_latency_cycles`` (1, limit 9) and the
+       window-to-``tx_en`` time at the pins. ``windows``: frames to two
+       and three ports at once, each port held to the 9-cycle bound by
+       the bench's window check. Every run: the scheduler's
+       ``no_rechoice`` assertion.
+   * - O2
+     - A 1,518-byte non-IRT frame started 1 us before port 3's window
+       holds the wire for 122 us, and the IRT frame leaves outside its
+       window.
+     - high
+     - Non-IRT frames are stored whole and start only if preamble, frame,
+       FCS and gap end before the port's next window.
+     - ``nonirt``: two 284-byte frames stored just before port 3's window
+       while IRT frames wait for it. Every run: the bench fails a
+       non-IRT frame that runs into a window or cycle start, and an IRT
+       frame that starts outside its window.
+   * - O3
+     - Two ports send long frames to port 1, after about 740 us six
+       threads wait, and the next IRT frame finds no thread at its SFD.
+     - high
+     - Non-IRT frames hold at most ``THREADS`` - 8 threads (R2) and 64
+       chunks. A frame that finds the share full is dropped and counted.
+     - ``nonirt``: ports 1 to 3 send to port 4 at line rate while port 4
+       sends IRT frames, which must all leave, with
+       ``STAT_NONIRT_DROPS`` held to the bench's count of the share.
+   * - O4
+     - A window planned 1.5 us after the SFD opens before the decision
+       returns, no flag is set, and the frame waits a whole cycle.
+     - medium
+     - The open window is a level that the staging and the port test.
+       "Morioka-IRT interface" gives the shortest window offset.
+     - ``windows``: a window that opens 1.5 us after the SFD, and a
+       VLAN-tagged frame at the shortest offset. ``workload``: frame A's
+       window opens while the four lookups run.
+   * - O5
+     - Frame A takes thread 6 and frame B thread 1, both wait for port
+       1, and thread priority sends B first.
+     - medium
+     - One queue of threads per egress port, in the order in which the
+       frames ended. Priority follows the frame class.
+     - Every run: the bench's order check of non-IRT frames on each
+       port. ``nonirt``: frames from three ports to port 3.
+   * - L1
+     - ``rst_n`` rises, port 3 is out of reset in 40 ns, and a frame at
+       0.5 us takes a chunk from a half-linked free list and reads an
+       uncleared table entry.
+     - high
+     - A ready level, synchronized into each RMII domain, enables SFD
+       detection after the clear and outside BIST and engine or port
+       reset. A port that becomes ready in a frame waits for ``crs_dv``
+       low.
+     - ``reset_chip``: traffic goes on through the reset and the clear,
+       and no frame taken before the port was ready may appear.
+       ``reset_port``: a frame right after each port's release, which must
+       be received normally. ``reset_engine``, ``bist``: traffic after
+       the relink.
+   * - L2
+     - A port reset at byte 700 holds a thread and 11 chunks for good, a
+       port held in reset lets redundant frames take every thread, and
+       an engine reset with eight long frames loses 192 chunks.
+     - high
+     - An abort frees the frame. A port in reset is masked out of
+       decisions and waiting egress sets. An engine reset relinks the
+       free list, keeps the tables, and ends every transmit with the
+       inverted FCS.
+     - ``reset_port``: each port's reset alone in mid-traffic, then
+       traffic on every port. ``reset_engine``: transmits end with the
+       inverted FCS and the table entries read back whole. Every run:
+       ``STAT_FREE_CHUNKS`` = 256 and ``STAT_FREE_THREADS`` =
+       ``THREADS`` at its end.
+   * - L3
+     - Port 4 sends a long frame while port 3 sends minimum non-IRT
+       frames to port 4, and every thread is held within 54 us.
+     - high
+     - As O3.
+     - As O3.
+   * - L4
+     - A missing ``cycle_start_in`` pulse keeps the cycle number, so both
+       copies of the next cycle are discarded, and a 20 ns glitch
+       forwards both copies and swaps the tables mid-cycle.
+     - high
+     - A free-running timer from ``CYCLE_LENGTH`` advances the cycle
+       number at each wrap. A pulse only realigns it within the
+       tolerance (R5), others are ignored and counted, and the tables
+       swap only when armed.
+     - ``cycle``: pulses on time, missing, early, late and outside the
+       tolerance, with ``CYCLE_NUMBER``, ``CYCLE_TIMER`` and
+       ``STAT_CYCLE_START_IGNORED`` held to the bench's prediction, and
+       a shadow write without a swap, then an armed swap. Every run:
+       ``sync_out`` against the predicted cycle starts.
+   * - L5
+     - BIST started with a bank write pending ends with zeros, so the
+       free list hands out chunk 0 three times and the tables are lost.
+       In shift, scanned collar flops drive the BIST ports at random.
+     - high
+     - BIST starts only with every port and the engine in reset, the
+       enables are low a cycle around each ``A_BIST_EN`` edge, the
+       tables are cleared and the free list relinked with the ring busy,
+       and test mode forces the SRAM enables to 0.
+     - ``bist``: starts refused during traffic until every port and the
+       engine are held in reset, busy answers during the run,
+       ``BIST_RESULT`` 0, empty tables, then reload and traffic.
+       ``make scan``: no SRAM enable at any shift or capture edge.
+       ``make bist``: BIST on the netlist.
+   * - B1
+     - Two 784.48 um macros and a 250 um passage need a 1,819 um core,
+       while 0.74 mm2 of cells at 56% gives 1,778 um.
+     - high
+     - Utilization counts the routed cell area, the outline comes from
+       the first full pass (2.0 mm core), and each passage is sized from
+       its wires (100 um), so the strips fit a 1.70 mm core.
+     - Floorplan check in CI: twelve SRAMs in R0 and MX strips inside the
+       core, keep-outs, four passages, utilization at most 56%. The
+       floorplan stops on a passage under 100 um, and ``make floorplan
+       CORE_SIZE=1700`` leaves 130.4 um.
+   * - B2
+     - 556 crossbar wires and about 200 others cross a 263 um passage
+       with about 770 usable vertical tracks.
+     - high
+     - The banks are multiplexed in the slice channel, one write bus and
+       one read bus per half, about 160 wires per passage.
+     - "First placement at twelve threads": the tightest gcell asks for
+       99% of its tracks, none over 100%. Overflow per passage after
+       global routing is in no run record yet.
+   * - B3
+     - Ring, time base and clock control don't fit the 263 x 119 um gap
+       between banks 0 and 1, and the time unit alone has 26,000 to
+       44,000 um2 of registers.
+     - medium
+     - They lie in the middle band, toward its north end, and the
+       timestamps are in the port logic.
+     - No run record yet. The flow leaves their place to the placer, and
+       at the present placement their registers lie in the north half
+       of the middle band.
+   * - B4
+     - The SRAM input hold was read backwards, and two delay cells per
+       pin take 3.2% of cell area, 6.5% with the BIST pins.
+     - medium
+     - Each SRAM clock is 0.6 ns ahead of its slice registers, each
+       collar drives ``A_BIST_DIN`` from two pattern bits, and the RMII
+       input delay is in the budget.
+     - ``make hold-buffers``: 1.1% of cell area on the first routed
+       layout, limit 8%.
+   * - B5
+     - The window-open table is one cycle short, and any extra crossbar
+       stage makes the first word 9 cycles late.
+     - medium
+     - As O1.
+     - As O1.
+   * - R1
+     - A second frame waiting for a port overwrites the staged first word
+       of the frame ahead, or a window that opens during the first-word
+       read is missed.
+     - high
+     - The staging register holds the word with its thread and window and
+       is loaded only while ``stage_free``, for the port's open or next
+       window in decision order. It moves when valid, its window open
+       and the transmitter idle.
+     - ``windows``: two waiting frames decided against their window
+       order, and two frames for one window, which must leave in
+       decision order. Every run: the ``port_tx`` assertion that no word
+       is staged while ``stage_free`` is low.
+   * - R2
+     - IRT frames waiting for their windows use up the threads that
+       reception needs.
+     - high
+     - Non-IRT frames hold at most ``THREADS`` - 8 threads and 64 chunks,
+       the planner's longest window offset leaves one received IRT frame
+       per receive port, and ``THREADS`` = 12.
+     - ``nonirt``: the overload of O3 and four 17-chunk frames, of which
+       one finds no 65th chunk, with the drop counts held to the
+       bench's share of 4. "First synthesis and the thread count": the
+       choice of 12.
+   * - R3
+     - A damaged or aborted first copy makes the lookup discard the good
+       redundant copy.
+     - high
+     - ``in_flight`` holds a later copy, and a bad or aborted first copy
+       clears ``in_flight`` and ``last_valid``, so the held copy is
+       forwarded.
+     - ``redundancy``: first copies with an FCS error, with ``rx_er`` and
+       aborted by a port reset, each followed by a good copy that must
+       leave, and the entries read back.
+   * - R4
+     - A frame that can never start, because its window is gone or no
+       gap can hold it, keeps its thread forever.
+     - high
+     - It is dropped on that port after waiting two whole IRT cycles and
+       counted in ``STAT_TIMEOUT_DROPS``.
+     - ``cycle``: a frame whose window a swap removed. ``nonirt``: the
+       17-chunk frames that no gap can hold. Both hold
+       ``STAT_TIMEOUT_DROPS`` to the bench's count.
+   * - R5
+     - Realigning the cycle timer skips a cycle number or opens a window
+       twice.
+     - high
+     - An early pulse acts as a wrap. A late pulse lengthens the cycle
+       without moving the timer back.
+     - ``cycle``: an early and a late pulse with ``CYCLE_NUMBER`` and
+       ``CYCLE_TIMER`` read after each, and a frame that waits for its
+       window across the late pulse, which must leave once and inside its
+       window.
+   * - R6
+     - Scan capture clocks all four groups together, or leaves the phase
+       counter off group 0 for the next load.
+     - medium
+     - The gates open by phase in capture as in shift, and a pattern has
+       four capture pulses.
+     - ``make scan``: load, capture and unload of two consecutive
+       patterns on the netlist, with the pulses at all twelve group
+       gates and every chain's ``scan_out`` checked on every edge.
