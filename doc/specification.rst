@@ -40,7 +40,7 @@ into the staging register of each egress port, as soon as that port is
 free and the frame's window is the port's open or next window. The port
 moves the staged word into its transmit FIFO when the window is open and
 the wire is idle. The engine then reads each later word once and writes it
-into the word queue of every port that has reached it, so a frame to two
+into the word queue of each port that has reached it, so a frame to two
 or three ports costs no extra bank reads. When the last copy has been
 sent, or the frame is dropped, the thread frees its chain of chunks with
 one descriptor write and becomes free.
@@ -61,9 +61,9 @@ all four ports at line rate the engine needs one decision every 224 cycles.
 The lookup runs one operation at a time and a decision takes four cycles
 (slice register, macro access, read register, compare and write-back), so
 it can take one every 4 cycles. Four ports that start together are all
-decided within 16 cycles. The workload run measures the longest gap
-between two decisions while another request waited at 4 cycles, against
-the limit of 8.
+decided within 16 cycles. In the workload run the longest gap between two
+decisions, while another request waited, was 4 cycles against the limit
+of 8.
 
 The same byte time fixes the gap rule for non-IRT frames. A byte takes
 80 / 7.5 = 10.7 core cycles on the wire, which we round up to 11. A stored
@@ -129,7 +129,7 @@ boundaries".
 
 At twelve threads the first synthesis gave 10,506 registers, of which 828
 are in each port, 197 in each thread context, 874 in the schedule, 1,624
-in the buffer and 840 in the ring registers. Every SRAM, clock gate, clock
+in the buffer and 840 in the ring registers. Each SRAM, clock gate, clock
 mux and synchronizer stands behind its wrapper (``sram_256x64``, ``sram_256x48``, ``sram_256x32``, ``clock_gate``,
 ``clock_mux``, ``sync_2ff``).
 
@@ -153,7 +153,7 @@ stages are thread choice, context read, execute (bank, lookup, staging and
 free requests, all registered) and write-back to the chosen context. A
 chosen thread's flag stays clear until its write-back, so it is never
 chosen again while its state is in flight. The ``no_rechoice`` assertion
-in the scheduler checks this in every simulation.
+in the scheduler checks this in all simulations.
 
 Contexts of even threads are clocked by core group 1 and those of odd
 threads by core group 2, with the scheduler and pipeline, so the thread
@@ -254,7 +254,7 @@ entry per receive port at most, and the engine spaces frame ends so the
 queue never fills (assertion ``queue_room``). The frame-end operation
 reads the entry, clears ``in_flight``, clears ``last_valid`` too if the
 copy ended bad or was aborted, writes it back, and then pulses
-``first_copy_done``. Every held thread asks for a new decision on that
+``first_copy_done``. All held threads ask for a new decision on that
 pulse. It is then forwarded if ``last_valid`` was cleared and discarded if
 the first copy ended good. A thread that waits in hold counts IRT cycle
 starts like a frame waiting for its window (see R4).
@@ -271,8 +271,8 @@ offered, then to ring reads, the relink and the free list's pulls.
 
 After ``rst_n``, on the rising edge of ``engine_reset`` and after BIST the
 free list is rebuilt as chunks 0, 1, ..., 255 by 256 descriptor writes,
-and ``relink_busy`` keeps every port from detecting an SFD until it ends.
-An abort (a port reset during reception) ends the frame on every port
+and ``relink_busy`` keeps the ports from detecting an SFD until it ends.
+An abort (a port reset during reception) ends the frame on all its ports
 with the inverted FCS, and its thread frees the chain only after the
 ports have stopped reading it.
 
@@ -321,8 +321,8 @@ Non-IRT frames
 --------------
 
 Non-IRT frames hold at most ``THREADS`` - 8 threads and 64 chunks
-together. The 64 chunks are what the reserved threads leave: 8 IRT frames
-of at most 24 chunks take 192 of the 256. The share is checked at the
+together. The 64 chunks are what is left when the 8 reserved threads hold
+IRT frames of 24 chunks each, 192 of the 256. The share is checked at the
 frame's EtherType, for the threads, and at every new chunk, and a frame
 that finds it full is dropped and counted in ``STAT_NONIRT_DROPS``. Each
 egress port has its own queue of threads, as deep as the thread share, in
@@ -333,7 +333,7 @@ IRT cycle
 
 The cycle timer runs free from 0 to ``CYCLE_LENGTH`` - 1, and each wrap
 starts a new IRT cycle. At a cycle start the cycle number advances,
-``sync_out`` pulses for eight cycles, every waiting frame's timer counts
+``sync_out`` pulses for eight cycles, each waiting frame's timer counts
 one, and the phase tables swap if the ring has armed a swap.
 ``cycle_start_in`` passes a two-flop synchronizer and an edge detect, and
 its rising edge only realigns the timer within ``CYCLE_TOLERANCE`` of the
@@ -368,7 +368,7 @@ Memories
      - 416.64 x 118.78
      - chunk descriptors and free list
 
-The twelve macros take 1,029,813 um2. Every read port is registered at the
+The twelve macros take 1,029,813 um2. Each read port is registered at the
 macro edge with no logic between ``A_DOUT`` and the read register. Every
 write is a whole word, so ``A_BM`` and ``A_BIST_BM`` are tied high, and
 ``A_DLY`` is tied high as the datasheet asks.
@@ -407,7 +407,7 @@ so one hold fix serves 32 pins.
 In test mode the wrappers force ``A_MEN``, ``A_BIST_EN`` and
 ``A_BIST_MEN`` to 0 and return zero read data, so scanned collar flops
 can't reach an array and no unknown value reaches a scan flop. BIST runs
-only while every port and the engine are held in reset, both memory
+only while all ports and the engine are held in reset, both memory
 enables stay low for a cycle on each side of an ``A_BIST_EN`` edge, and
 the clear after BIST leaves the tables empty.
 
@@ -507,13 +507,13 @@ must stay at or below 56%. The plan's 0.85 mm2 of cells would have given
 gave 0.90 mm2 and the first placement, with scan flops and repair,
 1.12 mm2, so (1.12 + 1.03) / 0.56 = 3.84 mm2 asks for a 1.96 mm core. The
 flow uses a 2.0 mm core (1,999.68 by 1,999.62 um on the site grid), and
-the routed layout comes to 1.17 mm2 of cells, 55.0%.
+the first routed layout comes to 1.17 mm2 of cells, 55.0%.
 
 Each side of the core is followed by 70 um for the core ring, the 180 um
 pad cells, the 70 um bond pads and 70 um to the seal ring. These 390 um,
 rounded up to the 3.36 um grid, give 393.12 um, so the die is the core
 plus 786 um, 2,786 um square. The same floorplan must still fit a core of
-1.70 mm, and does: ``make floorplan CORE_SIZE=1700`` gives a 2,486 um die
+1.70 mm. With ``make floorplan CORE_SIZE=1700`` it gives a 2,486 um die
 with all 73 pads, passages of 130.4 um and a middle band of 777 um.
 
 Pads
@@ -536,16 +536,19 @@ Pads
      - VDD, VSS, IOVDD, IOVSS
    * - north
      - 17
-     - ``test_mode``, ``scan_en``, ring, ``clk_core``, ``clk_ring``,
-       ``clk_rmii``, ``rst_n``, ``cycle_start_in``, ``sync_out``
+     - ``test_mode``, ``scan_en``, ``ring_in``, ``ring_frame``,
+       ``ring_out``, ``clk_core``, ``clk_ring``, ``clk_rmii``, ``rst_n``,
+       ``cycle_start_in``, ``sync_out``
      - two VDD and VSS pairs, IOVDD, IOVSS
    * - south
      - 20
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - VDD, VSS, IOVDD, IOVSS
 
-The pad rows run between the 180 um corner cells, so a side offers the die
-less 640 um, 2,146 um at the 2.0 mm core and 1,846 um at 1.70 mm. The
+A pad row starts 140 um inside the die edge, behind the seal ring space and
+the bond pads, and runs between the 180 um corner cells, so it offers the
+die size less 640 um. That is 2,146 um at the 2.0 mm core and 1,846 um at
+1.70 mm. The
 longest side, south, needs 20 pads of 80 um, 1,600 um, and fits both.
 
 SRAM strips
@@ -615,11 +618,11 @@ of 50% density to keep room for the buses.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has a core ring on TopMetal1 and TopMetal2 fed by every core
+The grid has a core ring on TopMetal1 and TopMetal2 fed by each core
 supply pad, TopMetal1 straps north to south and TopMetal2 straps east to
 west (6 um wide at a 60 um pitch), Metal1 rails on the rows, and Metal5
 straps across the SRAMs' Metal4 supply stripes. Five VDD and five VSS pads
-feed the core, one pair on every side and two on the north.
+feed the core, one pair on each side and two on the north.
 
 The requirement is a static drop of at most 2% per rail at 1.25 times the
 larger of the full-load and the random-fill shift current. Static drop is
@@ -640,7 +643,7 @@ Budgets
      - about 1.6 ns of wire, 2.2 ns with the early SRAM clock
      - Memories, above
    * - context multiplexer
-     - select register to execute register in one cycle
+     - choice register to context read register in one cycle
      - eight copies of the choice, one per slice
    * - clock insertion
      - at most 3.5 ns from the pad
@@ -650,11 +653,17 @@ Budgets
      - see below
    * - RMII output
      - 12 ns clock-to-out at the pad
-     - 20 ns less the board's 8 ns output delay, of which the 30 mA pad
-       takes about 5.5 ns into 25 pF
+     - 20 ns less the board's 8 ns output delay
    * - IR drop
      - 1.6% at full-load current
      - Power grid and IR drop, above
+
+The insertion limit is felt most at the RMII outputs. ``txd`` and
+``tx_en`` must reach their pads 12 ns after ``clk_rmii`` reaches its pad.
+The 30 mA pad takes about 5.5 ns of that into 25 pF, so 3.5 ns of tree
+leaves about 3 ns for the transmit flop and its wire to the pad. On the
+inputs a late clock helps setup (the data come 10 ns before the next
+edge) and costs hold.
 
 The hold-buffer budget has two parts. The SRAM inputs would need two
 delay cells per pin at strong slews, 3.2% of cell area or 6.5% with the
@@ -662,7 +671,7 @@ BIST pins, and the early SRAM clocks, two BIST pattern bits per collar and
 the tied masks bring them down to a small share. The 16 RMII inputs have a
 2 ns minimum input delay at the pin, which meets the full insertion delay
 of ``clk_rmii`` at the receive flops, so each needs about 1.7 ns of delay.
-The routed layout has 869 hold cells, 1.1% of the cell area.
+The first routed layout has 869 hold cells, 1.1% of the cell area.
 
 Second review of the plan
 -------------------------
@@ -736,8 +745,8 @@ of the next load. The gates open by phase in capture as in shift, a
 pattern has four capture pulses, and the phase counter comes back to
 group 0 after them. The netlist scan simulation (``make scan``) loads,
 captures and unloads two consecutive patterns, counts the pulses at each
-of the twelve group gates on every edge, and compares every chain's
-``scan_out`` on every edge.
+of the twelve group gates at each edge, and compares the ``scan_out`` of
+all eight chains at each edge.
 
 Results
 -------
@@ -792,4 +801,4 @@ runs table.
      - ``make shift-power``
 
 Timing in every mode at both corners, IR drop, DRC and LVS are judged by
-the sign-off run, which has not yet been made on a routed layout.
+the sign-off run, and no run record gives them yet.
