@@ -247,7 +247,10 @@ is early: it starts the new cycle at once, with everything that a wrap
 does. A pulse that comes while ``0 < timer <= CYCLE_TOLERANCE`` is late: the
 cycle that has just begun is lengthened by ``timer`` counts, and the timer
 is not moved back, so no window opens twice and the cycle number moves
-once. A pulse at ``timer = 0`` changes nothing. Every other pulse is ignored
+once. A pulse at ``timer = 0`` changes nothing. A pulse that is both early and late, which can happen only when
+``CYCLE_TOLERANCE`` is at least half of ``CYCLE_LENGTH``, is taken as late. A
+cycle cannot be longer than 2\ :sup:`18` counts, so ``CYCLE_LENGTH`` plus
+``CYCLE_TOLERANCE`` must stay below 262,144. Every other pulse is ignored
 and counted in ``STAT_CYCLE_START_IGNORED``. The realignment happens 3 to 4
 core cycles after the pin's rising edge.
 

@@ -6,7 +6,7 @@ here is on ``clk_core`` unless its name or row says otherwise, every reset
 is active low and asynchronous in assertion, and a "pulse" is high for one
 core cycle. Words carry frame bytes in network order: byte k of a word is
 bits ``[63-8k -: 8]``. ``THREADS`` is the number of thread contexts
-(parameter of ``morioka_irt``, ``irt_core``, ``engine`` and ``port``, 12 in this chip, range 6 to 12), and
+(parameter of ``morioka_irt``, ``irt_core`` and every module that carries a thread number, 12 in this chip; the RTL builds from 6 to 12, but non-IRT frames need at least 9), and
 ``TW = $clog2(THREADS)``.
 
 Hierarchy and instance names
