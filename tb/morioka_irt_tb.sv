@@ -39,6 +39,12 @@ module morioka_irt_tb;
   // Time for a ring write to take effect in the core after its last edge
   localparam real EVENT_MARGIN_NS = 400.0;
 
+  // BIST takes 5,130 cycles and the clear after it about 260; we allow 250 more before the
+  // ring must answer again
+  localparam int BIST_CYCLES = 5130;
+  localparam int BIST_CLEAR_CYCLES = 260;
+  localparam int BIST_READY_MARGIN = 250;
+
   // The interface leaves the cut point of a giant frame open below byte 1,536; we accept
   // a cut up to one word and the FCS earlier.
   localparam int GIANT_CUT_MIN = MAX_FRAME - 4 - 8;

@@ -623,6 +623,9 @@
     table_read(TABLE_PHASE_ACTIVE, 0, entry);
     if (entry[44:37] != 8'h71)
       fail($sformatf("active phase entry 0 reads 0x%012h without a swap", entry[47:0]));
+    table_read(TABLE_PHASE_SHADOW, 0, entry);
+    if (entry[44:37] != 8'h72)
+      fail($sformatf("shadow phase entry 0 reads 0x%012h after its write", entry[47:0]));
 
     // armed swap: the shadow refuses writes until the cycle start, then becomes active. The
     // data registers are loaded a cycle ahead, so that the refused command falls inside the cycle.
@@ -667,6 +670,8 @@
     bit [31:0] value;
     bit [63:0] entry;
     int busy;
+    int command;
+    realtime ready_at;
 
     length = 4000;
     bring_up(length);
@@ -692,15 +697,18 @@
     if (value != 0)
       fail($sformatf("BIST reads 0x%08h after refused starts", value));
 
-    // the run: the ring answers busy, and executes nothing, until BIST and the relink end
-    ring_write(REG_BIST, 1);
+    // the run: the ring answers busy, and executes nothing, until BIST and the relink end,
+    // and a read that ends just after them finds the chip ready
+    command = ring_post(1, REG_BIST, 1);
     ring_write(REG_DEFAULT_EGRESS, 32'hFFFF, STATUS_BUSY);
+    ring_wait();
+    ready_at = ring_end_time[command] + (BIST_CYCLES + BIST_CLEAR_CYCLES + BIST_READY_MARGIN) * period_ns;
     busy = 0;
-    do begin
-      ring_read(REG_STATUS, value, -2);
-      if (ring_last_status == STATUS_BUSY)
-        busy++;
-    end while (ring_last_status == STATUS_BUSY && busy < 20);
+    while (ring_last_end + 3.0 * 56.0 * RING_NS < ready_at) begin
+      ring_read(REG_STATUS, value, STATUS_BUSY);
+      busy++;
+    end
+    wait_until(ready_at - 48.5 * RING_NS);
     ring_read(REG_STATUS, value);
     if (busy < 2)
       fail($sformatf("only %0d commands answered busy during BIST", busy));
@@ -757,6 +765,7 @@
     bit [14:0] read_write [$];
     bit [14:0] read_only [$];
     bit [14:0] missing [$];
+    bit [47:0] carried [2];
     realtime loaded;
 
     chip_reset();
@@ -848,6 +857,19 @@
     expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * 1920.0 / 256.0 / period_ns));
     if (high != 32'h13 || low > 32'h0001_0000)
       fail($sformatf("time base reads 0x%08h_%08h after loading 0x12_FFFFFF00", high, low));
+
+    // loads just below a carry into ns bit 16, after which the upper 48 bits hold alternate
+    // ones and zeros, and then the opposite
+    carried = '{48'h5555_5555_5555, 48'hAAAA_AAAA_AAAA};
+    addresses = '{REG_TIME_LO, REG_TIME_HI};
+    foreach (carried[i]) begin
+      ring_write(REG_TIME_SET_LO, {carried[i][15:0] - 16'd1, 16'hFF00});
+      ring_write(REG_TIME_SET_HI, carried[i][47:16]);
+      ring_read_list(addresses, values);
+      if (values[1] != carried[i][47:16] || values[0][31:16] != carried[i][15:0])
+        fail($sformatf("time base reads 0x%08h_%08h after the carry to 0x%012h_0000", values[1], values[0], carried[i]));
+    end
+
     ring_write(REG_TIME_INC, 0);
     ring_read(REG_TIME_LO, low);
     ring_read(REG_TIME_LO, value);
