@@ -125,11 +125,12 @@
     load_frame_entry(8'h07, 16'h8007, 4'b0010, 8'h03, 2);
     load_frame_entry(8'h08, 16'h8008, 4'b1000, 8'h04, 3);
     load_phase_entry(0, 2, 8'h01, 200, 1300);
-    load_phase_entry(1, 2, 8'h02, 1300, 2400);
-    load_phase_entry(2, 3, 8'h02, 1300, 2400);
-    load_phase_entry(3, 1, 8'h03, 2400, 3500);
-    load_phase_entry(4, 2, 8'h03, 2400, 3500);
-    load_phase_entry(5, 3, 8'h04, 2400, 3500);
+    load_phase_entry(1, 0, 8'h09, 200, 1300);
+    load_phase_entry(2, 2, 8'h02, 1300, 2400);
+    load_phase_entry(3, 3, 8'h02, 1300, 2400);
+    load_phase_entry(4, 1, 8'h03, 2400, 3500);
+    load_phase_entry(5, 2, 8'h03, 2400, 3500);
+    load_phase_entry(6, 3, 8'h04, 2400, 3500);
     set_default_egress(16'h681F);
     align_cycles(length, 16);
     swap_tables();
@@ -147,6 +148,9 @@
     // classes 2 and 3 are forwarded as IRT, with their delay field untouched
     send_at(irt_frame(3, 64, 16'h8007, 0, 32'h0000_0100), timer_time(1, 2000));
     send_at(irt_frame(0, 64, 16'h8008, 0, 32'h0000_0200), timer_time(1, 2100));
+
+    // a sync frame behind a VLAN tag to ports 2 and 3
+    send_at(irt_frame(0, 64, 16'h8003, 1, 32'h0000_0300), timer_time(3, 1800));
     drain(timer_time(4, 0) - $realtime);
 
     // a sync frame to two ports, with the time base crossing 2^32 during its residence, and
@@ -197,6 +201,11 @@
     send_at(frame, timer_time(1, 500));
     frame = plain_frame(3, 40);
     send_at(frame, timer_time(1, 3000));
+
+    // two non-IRT frames for port 1 that end too close to the cycle end and then to its
+    // window start, so both wait in its queue until the window opens
+    send_at(plain_frame(1, 64), timer_time(1, 2600));
+    send_at(plain_frame(1, 64), timer_time(1, 2600));
 
     // a frame longer than 1,536 bytes is cut there and ends with the inverted FCS
     frame = irt_frame(2, 1600, 16'h8002);
@@ -509,11 +518,12 @@
       drain(100000.0);
     end
 
+    // full traffic of the longest frames, which takes the free list round all 256 chunks
     for (int p = 0; p < 4; p++) begin
-      stream(p, 3, timer_time(1, 300 + 40 * p), 12000.0, 128, ETHERTYPE_IRT, 16'h8061 + 16'(p));
+      stream(p, 2, timer_time(1, 300 + 40 * p), 12000.0, MAX_FRAME, ETHERTYPE_IRT, 16'h8061 + 16'(p));
       send_at(plain_frame(p, 64), timer_time(1, 3000));
     end
-    drain(timer_time(4, 0) - $realtime);
+    drain(timer_time(12, 0) - $realtime);
     check_statistics(READ_RX | READ_TX | READ_ERRORS);
   endtask
 
