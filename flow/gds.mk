@@ -31,5 +31,5 @@ $(FINAL_GDS): $(SEALED_GDS)
 		> $(PNR_DIR)/9_fill.log 2>&1 || { tail -20 $(PNR_DIR)/9_fill.log; exit 1; }
 
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
