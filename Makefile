@@ -16,16 +16,16 @@ include tools/pnr.mk
 include tools/sim.mk
 include tests/tests.mk
 
-.PHONY: ci bench mutants early check-floorplan model signoff clean
+.PHONY: ci bench coverage early check-floorplan model signoff clean
 
 # landing checks
 ci: bench synth place eqcheck early check-floorplan xcheck
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+coverage:
+	signoff run $(CONFIG) --only design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -1,0 +1,77 @@
+Mutant runs of the chip bench
+=============================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and runs the eleven bench runs on each. The first draw could not run at
+all: with no mutant on, every frame-carrying run failed on the RTL as the
+mutant flow reads it, because ``port_rx`` wrote each received byte into
+its word with a variable lane select (``rx_word[8*(7-count) +: 8]``). The
+mutant flow writes that as a part-select with a negative offset, which
+Verilator reads as offset 0, so only two bytes of each word survived. The
+lanes are now written by a loop of constant selects (commit eff472c), and
+a proof of the old module against the new one found them equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - first draw after the lane fix
+     - eff472c, 96685c8
+     - 21 of 30
+     - 12 of 20
+   * - with eight new bench checks
+     - eff472c, bf6e209
+     - 25 of 30
+     - 15 of 20
+
+The new checks, all inside the existing runs: a time-base load just below
+a carry into bit 16 and its read-back (ring run), a read-back of the
+shadow phase entry just written (cycle run), a STATUS read timed just
+after BIST and the clear (bist run), a VLAN-tagged sync frame through
+ports 2 and 3 (forwarding run), two non-IRT frames that must wait in port
+1's queue behind its window (forwarding run), and two 1,536-byte frames
+per port that take all 256 chunks (reset_port run). The bench took 29.9 s
+of Verilator time for the eleven runs.
+
+Survivors of the second run and why no short test reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 2
+     - port 1 transmitter ignores the end of its shift
+     - needs the next frame in the transmit FIFO during the last byte,
+       which the port never allows
+   * - 14, 107
+     - free list never valid again after emptying, last chunk never taken
+     - need at least 253 chunks in use at once
+   * - 19
+     - a BIST collar's read flag loses its reset
+     - reloaded at the first clock in reset; matters only in BIST
+   * - 22
+     - core group 2 clock gate enable stuck at 1
+     - differs only in test mode, where the RTL has no scan chains
+   * - 30
+     - phase table 1 BIST read enable stuck at 1
+     - changes read data only on a BIST write cycle, which is never
+       compared
+   * - 90
+     - ``PORT1_RX_FRAMES`` bit 8
+     - needs 256 frames on port 1, about 1.7 ms of traffic
+   * - 99
+     - a staged word bit of port 4 forced at release
+     - overwritten when the next frame is staged, before any read
+   * - 101
+     - thread 8's busy flag
+     - thread 8 is taken only with nine frames in flight
+   * - 103
+     - table walk not stopped during the clear
+     - lets stale entries into the walk for two cycles after the clear
+
+Not run: the draw with another seed.
