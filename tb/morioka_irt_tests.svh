@@ -527,7 +527,80 @@
     check_statistics(READ_RX | READ_TX | READ_ERRORS);
   endtask
 
+  // Every chunk and every thread in use at once. Each port receives a non-IRT frame of 16
+  // chunks, then two IRT frames of 24 chunks back to back, the first of which waits for a
+  // window 6 us after its end, as the planner allows. When the second ends, the non-IRT frames
+  // hold their 64 chunks and the eight IRT frames the other 192, and all twelve threads are
+  // busy. Short frames after them need chunks that came back to the free list.
+  static task automatic fill_buffer();
+    int window_start;
+    int window_end;
+    int long_cycle;
+    int ahead;
+    realtime cycle_start;
+    sent_frame stored [4];
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+
+    if (threads != 12) begin
+      note($sformatf("full buffer skipped: it needs 12 threads, the chip has %0d", threads));
+      return;
+    end
+
+    // The windows start beyond the 4,000-count cycle, so they open only once the long cycle
+    // below is set. Until then each port's gap stays under the 11,560 counts that a stored
+    // frame of 1,024 bytes needs, so the non-IRT frames wait.
+    window_start = 10780;
+    window_end = 46000;
+    long_cycle = 58000;
+    for (int p = 0; p < 4; p++)
+      load_phase_entry(p, (p + 1) % 4, 8'h61 + 8'(p), window_start, window_end);
+    swap_tables();
+
+    // The non-IRT frames end 50 us before the long cycle starts, so they see two cycle starts
+    // before it and are not timed out.
+    ahead = 1;
+    while (timer_time(ahead, 0) - 132400.0 < $realtime + 5000.0)
+      ahead++;
+    cycle_start = timer_time(ahead, 0);
+    for (int p = 0; p < 4; p++) begin
+      stored[p] = plain_frame(p, 1028);
+      send_at(stored[p], cycle_start - 132400.0);
+      send_at(irt_frame(p, MAX_FRAME, 16'h8061 + 16'(p)), cycle_start - 48000.0);
+      send_at(irt_frame(p, 1480, 16'h8061 + 16'(p)), cycle_start - 46500.0);
+      send_at(irt_frame(p, 128, 16'h8061 + 16'(p)), cycle_start + 206000.0);
+    end
+
+    // the cycle that starts at cycle_start is lengthened just after its start
+    wait_until(cycle_start - 3400.0);
+    ring_write(REG_CYCLE_LENGTH, long_cycle);
+    ring_wait();
+    if (ring_last_end < cycle_start + 200.0 || ring_last_end > cycle_start + 20000.0)
+      fail($sformatf("CYCLE_LENGTH written %0.1f ns from the cycle start", ring_last_end - cycle_start));
+    cycle_length = long_cycle;
+    cycles[$].length = long_cycle;
+    next_start = cycles[$].start + long_cycle * period_ns;
+
+    // the long cycle leaves room for the non-IRT frames after the IRT frames
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 4; q++)
+        if (stored[p].state[q] == EXPECT_PENDING) begin
+          stored[p].required[q] = stored[p].taken == TAKEN_YES && stored[p].admitted == TAKEN_YES;
+          stored[p].timeout_expected[q] = 0;
+        end
+
+    // The second IRT frames end 195 us into the cycle and the first ones leave the buffer at
+    // about 203 us, so the threads are read at 192 us and the chunks at 197.6 us.
+    wait_until(cycle_start + 192000.0 - 48.0 * RING_NS - 100.0);
+    addresses = '{REG_STAT_FREE_THREADS, REG_STAT_FREE_CHUNKS};
+    ring_read_list(addresses, values);
+    if (values[0] != 0 || values[1] != 0)
+      fail($sformatf("with the buffer full, STAT_FREE_THREADS reads %0d and STAT_FREE_CHUNKS %0d", values[0], values[1]));
+    drain(long_cycle * period_ns);
+  endtask
+
   // Engine reset in mid-traffic: transmits end bad, tables stay, the free list comes back whole
+  // and can then be used up to its last chunk
   static task automatic test_reset_engine();
     int length;
     sent_frame frame;
@@ -563,6 +636,7 @@
       send_at(plain_frame(p, 64), timer_time(1, 3000));
     end
     drain(timer_time(4, 0) - $realtime);
+    fill_buffer();
     check_statistics(READ_TX);
   endtask
 
