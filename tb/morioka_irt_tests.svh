@@ -557,8 +557,8 @@
       load_phase_entry(p, (p + 1) % 4, 8'h61 + 8'(p), window_start, window_end);
     swap_tables();
 
-    // The non-IRT frames end 50 us before the long cycle starts, so they see two cycle starts
-    // before it and are not timed out.
+    // The non-IRT frames end 50 us before the long cycle starts. They see two cycle starts,
+    // the long cycle's own included, and leave before a third would time them out.
     ahead = 1;
     while (timer_time(ahead, 0) - 132400.0 < $realtime + 5000.0)
       ahead++;
