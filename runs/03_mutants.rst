@@ -26,6 +26,10 @@ a proof of the old module against the new one found them equal.
      - eff472c, bf6e209
      - 25 of 30
      - 15 of 20
+   * - with every chunk and thread in use at once
+     - eff472c, 9e40830
+     - 26 of 30
+     - 17 of 20
 
 The new checks, all inside the existing runs: a time-base load just below
 a carry into bit 16 and its read-back (ring run), a read-back of the
@@ -36,7 +40,18 @@ ports 2 and 3 (forwarding run), two non-IRT frames that must wait in port
 per port that take all 256 chunks (reset_port run). The bench took 29.9 s
 of Verilator time for the eleven runs.
 
-Survivors of the second run and why no short test reaches them:
+The third run adds a stage to the reset_engine run that fills the buffer:
+each port receives a 1,028-byte non-IRT frame and two long IRT frames
+that wait for a window, so all 256 chunks and all 12 threads are in use
+at once and both free counts must read 0; a short IRT frame per port then
+needs chunks freed after the first IRT frames leave. It catches mutants
+14 (freed chains lost once the free list has emptied), 107 (the last chunk
+never handed out) and 101 (thread 8's busy flag). The bench then took 36.1
+s of Verilator time in the mutant run on a loaded machine, against the
+40 s budget.
+
+Survivors of the second run and why no short test reaches them (14, 101
+and 107 were caught in the third run):
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +77,8 @@ Survivors of the second run and why no short test reaches them:
      - changes read data only on a BIST write cycle, which is never
        compared
    * - 90
-     - ``PORT1_RX_FRAMES`` bit 8
-     - needs 256 frames on port 1, about 1.7 ms of traffic
+     - bit 8 of a frame counter (``PORT3_TX_FRAMES`` in the netlist)
+     - needs 256 frames sent on port 3, about 1.5 ms of traffic
    * - 99
      - a staged word bit of port 4 forced at release
      - overwritten when the next frame is staged, before any read
