@@ -23,7 +23,7 @@ type
   ask_t: enum { ASK_PENDING, ASK_TAKEN, ASK_HELD, ASK_DONE };
   decision_t: enum { NO_DECISION, FORWARD, FIRST_COPY, DISCARD, HOLD };
   operation_t: enum { NO_OPERATION, DECIDE, FRAME_END, RING_WRITE, RING_READ };
-  access_t: enum { NO_ACCESS, ENGINE_WRITE, ENGINE_READ, REFILL_READ, RELINK_WRITE };
+  access_t: enum { NO_ACCESS, ENGINE_WRITE, ENGINE_READ, PULL_READ, RELINK_WRITE };
   event_t: enum { NO_EVENT, FRAME_STARTS_X, FRAME_STARTS_Y, HEADER, CHUNK_FULL,
                   FRAME_ENDS_GOOD, FRAME_ENDS_BAD, RING_REQUEST_WRITE, RING_REQUEST_READ,
                   CYCLE_STARTS, ENGINE_RESET_ON, ENGINE_RESET_OFF };
@@ -92,19 +92,23 @@ var
   op_reset: boolean;
   ring_pending: operation_t;
 
-  -- free list and descriptor port
+  -- free list, its queue of two, and the descriptor port
   next: array [chunk_t] of chunk_t;
-  head: chunk_t;
-  tail: chunk_t;
-  count: count_t;
-  head_next: chunk_t;
-  head_next_valid: boolean;
+  list_valid: boolean;
+  list_head: chunk_t;
+  list_tail: chunk_t;
+  pull_busy: boolean;
+  front_valid: boolean;
+  front: chunk_t;
+  back_valid: boolean;
+  back: chunk_t;
+  free_count: count_t;
   slot: access_r;
   macro_out: access_r;
   read_register: access_r;
-  engine_data: access_r;
-  relink_busy: boolean;
-  relink_index: 0..CHUNK_COUNT;
+  read_data: access_r;
+  relinking: boolean;
+  relink_index: chunk_t;
   engine_reset: boolean;
 
   -- environment
@@ -144,7 +148,12 @@ end;
 
 function chunk_available(): boolean;
 begin
-  return !relink_busy & !engine_reset & (count = 1 | count >= 2 & head_next_valid);
+  return front_valid & !engine_reset;
+end;
+
+function queued(): 0..2;
+begin
+  return (front_valid ? 1 : 0) + (back_valid ? 1 : 0);
 end;
 
 -- the reference decision, taken atomically in request order
@@ -226,16 +235,20 @@ begin
       undefine next[c];
     endif;
   end;
-  head := 0;
-  tail := CHUNK_COUNT - 1;
-  count := CHUNK_COUNT;
-  head_next := 1;
-  head_next_valid := true;
+  list_valid := true;
+  list_head := 0;
+  list_tail := CHUNK_COUNT - 1;
+  pull_busy := false;
+  front_valid := false;
+  undefine front;
+  back_valid := false;
+  undefine back;
+  free_count := CHUNK_COUNT;
   clear_access(slot);
   clear_access(macro_out);
   clear_access(read_register);
-  clear_access(engine_data);
-  relink_busy := false;
+  clear_access(read_data);
+  relinking := false;
   relink_index := 0;
   engine_reset := false;
   undefine reference_free;
@@ -262,7 +275,7 @@ begin
   case NO_EVENT:
     return p = 1;
   case FRAME_STARTS_X, FRAME_STARTS_Y:
-    return !receiving[p] & frames_left[p] > 0 & !engine_reset & !relink_busy
+    return !receiving[p] & frames_left[p] > 0 & !engine_reset & !relinking
       & (e = FRAME_STARTS_X | p = 1)
       & exists u: thread_t do !threads[u].active endexists;
   case HEADER, CHUNK_FULL, FRAME_ENDS_GOOD, FRAME_ENDS_BAD:
@@ -290,7 +303,7 @@ begin
   case ENGINE_RESET_ON:
     return p = 1 & resets_left > 0 & !engine_reset;
   case ENGINE_RESET_OFF:
-    return p = 1 & engine_reset & !relink_busy;
+    return p = 1 & engine_reset & !relinking;
   endswitch;
 end;
 
@@ -336,33 +349,52 @@ var
   decided_result: decision_t;
   end_done: boolean;
   u: thread_t;
+  pulled: boolean;
+  pulled_next: chunk_t;
+  allocated: boolean;
+  freed: boolean;
+  freed_first: chunk_t;
+  freed_last: chunk_t;
+  freed_length: length_t;
+  list_valid_was: boolean;
+  list_head_was: chunk_t;
+  list_tail_was: chunk_t;
+  pull_busy_was: boolean;
+  front_valid_was: boolean;
+  back_valid_was: boolean;
+  take_last: boolean;
+  pull_request: boolean;
+  pull_grant: boolean;
+  relink_grant: boolean;
+  push: boolean;
 begin
   clear_access(engine_access);
   decided := false;
   end_done := false;
+  pulled := false;
+  allocated := false;
+  freed := false;
 
-  -- a descriptor read for the engine arrives four cycles after its request
-  if engine_data.kind = ENGINE_READ & !engine_reset then
-    u := engine_data.thread;
+  -- descriptor reads come back four cycles after their request
+  if read_data.kind = ENGINE_READ & !engine_reset then
+    u := read_data.thread;
     if threads[u].active & threads[u].walk_reading then
-      assert engine_data.next = threads[u].chain[1] "descriptor read returns a wrong link";
+      assert read_data.next = threads[u].chain[1] "descriptor read returns a wrong link";
       threads[u].walk_reading := false;
       threads[u].walk_done := true;
     endif;
   endif;
-
-  -- descriptor port: read register, macro, slice register
-  if read_register.kind = ENGINE_READ then
-    engine_data := read_register;
-  else
-    clear_access(engine_data);
+  if read_data.kind = PULL_READ & pull_busy & !relinking then
+    assert read_data.next = reference_free[queued()] "pull reads a stale link";
+    pulled := true;
+    pulled_next := read_data.next;
   endif;
-  if read_register.kind = REFILL_READ then
-    if count >= 2 & !head_next_valid & read_register.chunk = head then
-      assert read_register.next = reference_free[1] "refill reads a stale link";
-      head_next := read_register.next;
-      head_next_valid := true;
-    endif;
+
+  -- descriptor port: output register, read register, macro
+  if read_register.kind = ENGINE_READ | read_register.kind = PULL_READ then
+    read_data := read_register;
+  else
+    clear_access(read_data);
   endif;
   read_register := macro_out;
   clear_access(macro_out);
@@ -373,7 +405,7 @@ begin
     else
       next[slot.chunk] := slot.next;
     endif;
-  case ENGINE_READ, REFILL_READ:
+  case ENGINE_READ, PULL_READ:
     macro_out := slot;
     macro_out.next := next[slot.chunk];
   endswitch;
@@ -540,27 +572,17 @@ begin
   if a != NO_ACTION then
     switch a
     case FIRST_CHUNK, NEXT_CHUNK:
-      reference_free_take(head);
-      threads[t].chain[threads[t].length] := head;
+      reference_free_take(front);
+      threads[t].chain[threads[t].length] := front;
       if a = NEXT_CHUNK then
         engine_access.kind := ENGINE_WRITE;
         engine_access.chunk := threads[t].chain[0];
-        engine_access.next := head;
+        engine_access.next := front;
         engine_access.thread := t;
         threads[t].need_chunk := false;
       endif;
       threads[t].length := threads[t].length + 1;
-      count := count - 1;
-      if count = 0 then
-        undefine head;
-        undefine tail;
-        undefine head_next;
-        head_next_valid := false;
-      else
-        head := head_next;
-        undefine head_next;
-        head_next_valid := false;
-      endif;
+      allocated := true;
     case TAKE_DECISION:
       switch threads[t].decision
       case FORWARD, FIRST_COPY:
@@ -591,45 +613,116 @@ begin
         endif;
       end;
       if threads[t].length > 0 then
-        if count = 0 then
-          head := threads[t].chain[0];
-          head_next_valid := false;
-          undefine head_next;
-        else
+        freed := true;
+        freed_first := threads[t].chain[0];
+        freed_last := threads[t].chain[threads[t].length - 1];
+        freed_length := threads[t].length;
+        if list_valid then
           engine_access.kind := ENGINE_WRITE;
-          engine_access.chunk := tail;
-          engine_access.next := threads[t].chain[0];
+          engine_access.chunk := list_tail;
+          engine_access.next := freed_first;
           engine_access.thread := t;
         endif;
-        tail := threads[t].chain[threads[t].length - 1];
-        count := count + threads[t].length;
       endif;
       clear_thread(t);
     endswitch;
   endif;
 
-  -- the descriptor port for the next cycle: engine, relink, refill
+  -- free list: the last chunk moves into the queue without a read, any
+  -- other head is pulled by a read of its descriptor
+  list_valid_was := list_valid;
+  pull_busy_was := pull_busy;
+  front_valid_was := front_valid;
+  back_valid_was := back_valid;
+  take_last := false;
+  pull_request := false;
+  if list_valid then
+    list_head_was := list_head;
+    list_tail_was := list_tail;
+    take_last := !pull_busy & !(front_valid & back_valid) & list_head = list_tail & !freed & !relinking;
+    pull_request := !pull_busy & !(front_valid & back_valid) & list_head != list_tail & !relinking;
+  endif;
+  relink_grant := relinking & engine_access.kind = NO_ACCESS;
+  pull_grant := pull_request & engine_access.kind = NO_ACCESS & !relinking;
+  push := take_last | pull_grant;
+
+  if allocated then
+    if back_valid_was then
+      front := back;
+      back_valid := push;
+      if push then
+        back := list_head_was;
+      else
+        undefine back;
+      endif;
+    else
+      front_valid := push;
+      if push then
+        front := list_head_was;
+      else
+        undefine front;
+      endif;
+    endif;
+  elsif push then
+    if front_valid_was then
+      back_valid := true;
+      back := list_head_was;
+    else
+      front_valid := true;
+      front := list_head_was;
+    endif;
+  endif;
+
+  if relinking then
+    if relink_grant & relink_index = CHUNK_COUNT - 1 then
+      list_valid := true;
+      list_head := 0;
+      list_tail := CHUNK_COUNT - 1;
+      free_count := CHUNK_COUNT;
+    endif;
+  else
+    if take_last then
+      list_valid := false;
+    endif;
+    if pull_grant then
+      pull_busy := true;
+    elsif pulled then
+      pull_busy := false;
+      list_head := pulled_next;
+    endif;
+    if freed then
+      list_tail := freed_last;
+      if !list_valid_was then
+        list_valid := true;
+        list_head := freed_first;
+      endif;
+    endif;
+    free_count := free_count + (freed ? freed_length : 0) - (allocated ? 1 : 0);
+  endif;
+  if !list_valid then
+    undefine list_head;
+    undefine list_tail;
+  endif;
+
+  -- the descriptor port for the next cycle: engine, relink, pull
   clear_access(slot_next);
-  if relink_busy then
+  if engine_access.kind != NO_ACCESS then
+    slot_next := engine_access;
+  elsif relink_grant then
     slot_next.kind := RELINK_WRITE;
     slot_next.chunk := relink_index;
     if relink_index < CHUNK_COUNT - 1 then
       slot_next.next := relink_index + 1;
     endif;
     if relink_index = CHUNK_COUNT - 1 then
-      relink_busy := false;
+      relinking := false;
       relink_index := 0;
     else
       relink_index := relink_index + 1;
     endif;
-  elsif engine_access.kind != NO_ACCESS then
-    slot_next := engine_access;
-  elsif count >= 2 & !head_next_valid & !engine_reset
-      & !(slot.kind = REFILL_READ & slot.chunk = head)
-      & !(macro_out.kind = REFILL_READ & macro_out.chunk = head)
-      & !(read_register.kind = REFILL_READ & read_register.chunk = head) then
-    slot_next.kind := REFILL_READ;
-    slot_next.chunk := head;
+  elsif pull_grant then
+    slot_next.kind := PULL_READ;
+    slot_next.chunk := list_head_was;
   endif;
   slot := slot_next;
 
@@ -695,8 +788,17 @@ begin
   case ENGINE_RESET_ON:
     resets_left := resets_left - 1;
     engine_reset := true;
-    relink_busy := true;
+    relinking := true;
     relink_index := 0;
+    list_valid := false;
+    undefine list_head;
+    undefine list_tail;
+    pull_busy := false;
+    front_valid := false;
+    undefine front;
+    back_valid := false;
+    undefine back;
+    free_count := 0;
     for v: thread_t do
       clear_thread(v);
     end;
@@ -704,11 +806,6 @@ begin
       receiving[q] := false;
       undefine receive_thread[q];
     end;
-    head := 0;
-    tail := CHUNK_COUNT - 1;
-    count := CHUNK_COUNT;
-    head_next := 1;
-    head_next_valid := true;
     undefine reference_free;
     reference_count := 0;
     for c: chunk_t do
@@ -717,7 +814,7 @@ begin
   case ENGINE_RESET_OFF:
     engine_reset := false;
   endswitch;
-  end;
+end;
 
 ruleset p: port_t; e: event_t do
   rule "cycle, engine idle"
@@ -748,7 +845,10 @@ end;
 -- Every run is finite, so the only way to go on forever is this toggle in a
 -- drained state; a state that can only repeat itself is a deadlock.
 rule "drained"
-  operation = NO_OPERATION & ring_pending = NO_OPERATION & !engine_reset & !relink_busy
+  operation = NO_OPERATION & ring_pending = NO_OPERATION & !engine_reset & !relinking
+  & !pull_busy & (queued() = 2 | !list_valid)
+  & slot.kind = NO_ACCESS & macro_out.kind = NO_ACCESS
+  & read_register.kind = NO_ACCESS & read_data.kind = NO_ACCESS
   & forall v: thread_t do !threads[v].active endforall
   & frames_left[1] = 0 & frames_left[2] = 0
 ==>
@@ -758,10 +858,14 @@ end;
 
 -- checks
 
-invariant "head and next head follow the free list"
-  (count = reference_count)
-  & (count = 0 | head = reference_free[0])
-  & (!head_next_valid | count >= 2 & head_next = reference_free[1]);
+invariant "queue and list hold the free chunks in order"
+  relinking
+  | free_count = reference_count
+    & (!front_valid | front = reference_free[0])
+    & (!back_valid | front_valid & back = reference_free[1])
+    & (!list_valid | pull_busy | list_head = reference_free[queued()])
+    & (!list_valid | list_tail = reference_free[reference_count - 1])
+    & (list_valid | queued() = reference_count);
 
 invariant "flight registers match the reference"
   flight = reference_flight | operation != NO_OPERATION;
