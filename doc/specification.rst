@@ -217,64 +217,254 @@ sent, so no reference count is kept.
 Lookup and free-list protocol
 -----------------------------
 
-This section gives what the RTL does where frames, the ring and resets
-meet on the frame-ID table and on the free list.
+Every thread shares the frame-ID table and the free list, and the pipeline
+reads their state in one cycle and writes it some cycles later. So we
+model-checked this protocol in two Murphi models, kept with their notes
+("Protocol models"): one of the messages between ports, threads, lookup
+and free list, and one of the lookup and free-list pipelines cycle by
+cycle. The rules below are the ones that both models pass with. Writing
+the models forced some of them, and the models found faults in the first
+rules that the others now avoid (see `What the models found`_).
+
+Lookup
+~~~~~~
 
 The lookup runs one operation at a time on the table. When it is idle it
-starts, in this order, a pending ring access, then a queued frame end,
-then a decision. A decision reads the entry at ``frame_id[7:0]``, and in
-its fourth cycle compares it and writes it back if it changes, so the next
+starts, in this order, a pending ring access, then a frame end, then a
+decision. A decision or a frame end reads the entry at ``frame_id[7:0]``
+(slice register, macro access, read register), compares it in its fourth
+cycle and writes it back in the same cycle if it changes, so the next
 operation, started in the cycle after, reads the written entry. A ring
-write takes one cycle and a ring read four, and both wait for the
-operation in progress. ``lookup_accept`` is given only when the lookup
-starts the decision.
+write takes one cycle and a ring read four. Decisions are thus taken one
+at a time, in the order in which they are accepted, and no bypass is
+needed.
 
-For a redundant entry the compare has three outcomes:
+Redundant copies
+~~~~~~~~~~~~~~~~
+
+The entry's hardware fields are ``last_cycle`` (the newest IRT cycle
+decided for this frame ID), ``last_valid`` (``last_cycle`` holds such a
+cycle) and ``forwarded`` (a copy of that cycle was forwarded and has not
+ended bad). The lookup also keeps one in-flight register for each receive
+port, with the thread and cycle of the first copy that port is receiving.
+Every copy is judged by the IRT cycle number at its own SFD (``c``), which
+its thread keeps and sends with its request:
 
 .. list-table::
    :header-rows: 1
 
-   * - Entry holds
+   * - Entry and in-flight registers
      - Decision
-     - Write-back
-   * - ``last_valid`` clear, or another cycle number
-     - forward (first copy)
-     - ``last_cycle`` = current cycle, ``last_valid`` = 1,
-       ``in_flight`` = 1
-   * - current cycle, ``in_flight`` = 1
-     - hold
-     - none
-   * - current cycle, ``in_flight`` = 0
+   * - no valid entry with this frame ID
+     - non-IRT frame, to the receive port's default egress ports
+   * - not redundant
+     - forward
+   * - redundant, ``last_valid`` and ``last_cycle`` newer than ``c``
+     - discard: a copy of a later cycle has already been decided
+   * - redundant, ``last_valid``, ``last_cycle = c``, ``forwarded``, and an
+       in-flight register holds cycle ``c``
+     - hold until ``first_copy_done``, then ask again
+   * - redundant, ``last_valid``, ``last_cycle = c``, ``forwarded``, no
+       copy of ``c`` in flight
      - discard, counted in ``STAT_DUPLICATES``
-     - none
+   * - redundant, anything else
+     - forward as first copy: ``last_cycle = c``, ``last_valid`` and
+       ``forwarded`` set, and the receive port's in-flight register loaded
 
-When a frame that was decided as a first copy ends, its thread sends a
-frame end (frame ID and bad flag) to a four-entry queue in the lookup, one
-entry per receive port at most, and the engine spaces frame ends so the
-queue never fills (assertion ``queue_room``). The frame-end operation
-reads the entry, clears ``in_flight``, clears ``last_valid`` too if the
-copy ended bad or was aborted, writes it back, and then pulses
-``first_copy_done``. All held threads ask for a new decision on that
-pulse. It is then forwarded if ``last_valid`` was cleared and discarded if
-the first copy ended good. A thread that waits in hold counts IRT cycle
-starts like a frame waiting for its window (see R4).
+Cycle numbers compare as 16-bit serial numbers: ``last_cycle`` is newer
+than ``c`` when ``last_cycle - c``, modulo 2\ :sup:`16`, lies between 1 and
+32,767.
 
-The free list links free chunks through the next field of their
-descriptors from a head to a tail pointer, both in flops. Two chunks are
-always pulled ahead into a small queue, so an allocation never waits for a
-descriptor read, and the last chunk of the list moves into that queue
-without a read, so a chain freed meanwhile never races with a read of the
-tail. A freed chain is appended with one write, of its first chunk into
-the old tail's next field. The descriptor SRAM's single port goes first to
-the engine's link and free writes and reads, in the cycle they are
-offered, then to ring reads, the relink and the free list's pulls.
+A thread decided as first copy sends its frame end once its reception has
+ended and it has taken the decision, whichever comes last, and holds
+``frame_end_valid`` until the lookup accepts it. The thread is not freed
+before that. The lookup takes the thread's in-flight register when it
+accepts the frame end, and if the copy ended bad or was aborted while the
+entry still holds its cycle, the write-back clears ``forwarded``, leaving
+``last_cycle`` as it is. Then ``first_copy_done`` pulses. It sets the wake
+flag of every thread that is held and of every thread whose decision has
+not yet been taken, so that a hold which reaches its thread after the
+pulse is not lost, and a held thread with its wake flag set asks again at
+once.
 
+For example, copy A of cycle 12 arrives on port 1 and copy B on port 2 a
+microsecond later. A is decided first: ``last_cycle`` becomes 12 and port
+1's in-flight register holds A. B is held. If A ends good, B asks again
+and is discarded. If A ends with a wrong FCS, ``forwarded`` is cleared, B
+asks again and leaves as the first copy of cycle 12. A copy of cycle 11
+that turns up after that is discarded, because cycle 12 is newer.
+
+Frames leave an egress port in the order of their decisions: the engine
+appends the thread to the queue of each egress port when
+``decision_valid`` pulses, not when the thread is next chosen.
+
+A ring write to a frame-ID entry writes the hardware fields as given. If
+the controller rewrites a redundant entry in the middle of a cycle with
+``last_valid`` clear, the next copy of that cycle is forwarded even if one
+has already left. This is the expected result of such a write, and the
+tables are meant to be loaded before traffic.
+
+Free list
+~~~~~~~~~
+
+The free list links free chunks through the ``next`` field of their
+descriptors from a head to a tail pointer, both in flops. The first two
+chunks are pulled off the list into a small queue ahead of time, so an
+allocation takes the queue's front and never waits for a descriptor read.
+A pull hands the head chunk to the queue at once and reads its descriptor
+to find the new head. The last chunk of the list moves into the queue
+without a read, and not in a cycle in which a chain is freed, so a freed
+chain never races with a read of the tail. A freed chain is appended with
+one write, of its first chunk into the old tail's ``next`` field, or
+becomes the whole list if the list was empty; ``free_length`` gives its
+size for ``free_count``. A pull always reads the head while the tail is
+another chunk, and appends only write the tail, so a pull and an append
+never touch the same descriptor.
+
+The descriptor SRAM's single port goes first to the engine's link and
+free writes and its reads, in the cycle they are offered, then to ring
+reads, the relink and the free list's pulls. A read returns four cycles
+after its request. An egress port reads a chunk's ``next`` only after that
+chunk's link was written, which happens when the next chunk is taken.
 After ``rst_n``, on the rising edge of ``engine_reset`` and after BIST the
-free list is rebuilt as chunks 0, 1, ..., 255 by 256 descriptor writes,
-and ``relink_busy`` keeps the ports from detecting an SFD until it ends.
+free list is rebuilt as chunks 0, 1, ..., 255 by 256 descriptor writes;
+a pull that was on its way is forgotten, and ``relink_busy`` keeps the
+ports from detecting an SFD until the relink ends.
+
+A chain is freed by its thread once the frame's last copy has been sent or
+the frame is dropped, so no chunk is freed while a port still reads it,
+and the descriptor needs no reference count.
+
+Aborts and resets
+~~~~~~~~~~~~~~~~~
+
 An abort (a port reset during reception) ends the frame on all its ports
-with the inverted FCS, and its thread frees the chain only after the
-ports have stopped reading it.
+with the inverted FCS. The engine removes the released ports from every
+word still on its way from the banks, and a word that leaves in the same
+cycle as ``tx_abort`` is dropped, because the port obeys the abort first.
+So no word of the frame reaches a port after its abort. A thread that is
+taken again cannot be staged within the five cycles of a bank read,
+because its new frame's decision comes at least 170 cycles after its SFD.
+If the aborted frame was a first copy, its frame end goes to the lookup as
+bad.
+
+An engine reset frees every thread and relinks the free list without
+touching the tables. While ``engine_reset`` is high the lookup clears its
+in-flight registers and accepts no decision or frame end, and a decision
+in progress goes nowhere. The entries keep their hardware fields, so a
+copy of the current IRT cycle that arrives after the reset may be
+discarded although its first copy was lost with the reset.
+
+What the models check
+~~~~~~~~~~~~~~~~~~~~~
+
+The message model has two ring ports that receive the two copies of a
+redundant frame (three frames, two of them on port 1), a third port that
+only transmits, three threads, four chunks, frames of up to two chunks,
+two IRT cycles, and one port reset, engine reset or ring write at any
+point. The pipeline model has the lookup and free-list pipelines with two
+threads, four chunks, two table entries, two frames, one ring access and
+one engine reset. Together they check that every chunk is free or in
+exactly one frame and none is lost or freed twice, that a port sends only
+its own frame's chunks and in order, that at most one copy leaves in each
+IRT cycle and in cycle order, that a copy is discarded only after a good
+copy of its cycle, that every decision, table write and ring read equals
+the same operations applied atomically in request order, that the free
+list hands out chunks in list order, and that no state deadlocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - messages, one disturbance
+     - 13,112,541
+     - 134 s
+   * - messages, two disturbances
+     - 50,587,367
+     - 812 s
+   * - pipeline
+     - 6,876,155
+     - 228 s
+
+The times are for four threads on the shared project machine. The notes
+with the models say what they leave out; the largest gaps are non-IRT
+frames, windows and the timeout of R4.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Each finding was a counterexample against the rules as first written,
+taken from "Morioka-IRT interface" and "Morioka-IRT units and their
+boundaries". Each becomes a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - No.
+     - Counterexample
+     - Rule now
+   * - M1
+     - Two copies start near the end of a cycle. The first is decided
+       before the wrap and the second after it, sees an older
+       ``last_cycle`` and is forwarded too.
+     - a copy is judged by the cycle number at its SFD
+   * - M2
+     - A first copy's frame end is still queued when the next cycle's
+       first copy is decided, and then clears that copy's in-flight
+       state, so its second copy is discarded while the new first copy
+       may still fail.
+     - in-flight state per receive port with its thread and cycle; a
+       frame end acts only on its own copy
+   * - M3
+     - A word read before an abort reaches the port after ``tx_abort`` and
+       would be sent as part of the next frame.
+     - no word of an aborted frame reaches a port after its abort
+   * - M4
+     - A thread is freed and taken again before its frame end is
+       processed, and the old frame end clears the new frame's in-flight
+       register.
+     - the frame end is held until accepted, and the thread is not freed
+       before
+   * - M5
+     - A runt or aborted first copy ends before its decision returns, so
+       no frame end is ever sent and the second copy is held for good.
+     - the frame end goes out when both the reception has ended and the
+       decision is taken
+   * - M6
+     - ``first_copy_done`` pulses between the hold decision and the
+       thread taking it, so the held copy never wakes.
+     - ``first_copy_done`` also wakes threads whose decision is on its way
+   * - M7
+     - A copy of cycle k is decided after a copy of cycle k+1 from the
+       other ring port, and is forwarded as a second copy of cycle k.
+     - a copy older than ``last_cycle`` is discarded
+   * - M8
+     - A bad first copy of cycle k+1 clears ``last_valid``, and a late copy
+       of cycle k then passes although cycle k's frame has already left.
+     - a bad first copy clears only ``forwarded``
+   * - M9
+     - Two frames for one port are decided in one order and staged in the
+       other, because the second thread was chosen first.
+     - egress queues are appended at ``decision_valid``
+   * - M10
+     - An engine reset during a bad frame end's write-back clears the
+       in-flight register first, so ``forwarded`` stays set.
+     - the frame end takes its in-flight register when it is accepted
+
+M7 and M8 appeared only once M1 was fixed, and M10 only with the
+in-flight registers of M2.
+
+The ``lookup`` and ``engine`` RTL at commit 3b59ade still follow the
+first rules: an ``in_flight`` bit in the entry, a frame-end queue keyed by
+frame ID in which a bad end clears ``last_valid``, and the current cycle
+number in the compare. M1, M2 and M8 apply to them. They already avoid M3
+(words on their way to a released port are cancelled), M5 (the frame end
+waits for both), M6 (a first-copy-done flag that counts from the
+decision) and M9 (staging in decision order), and M4, M7 and M10 do not
+arise with their frame-end queue and cycle rule.
 
 Windows and the window-open path
 --------------------------------
@@ -710,11 +900,12 @@ R3. A bad first copy
 ~~~~~~~~~~~~~~~~~~~~
 
 A damaged or aborted first copy must not cause the good redundant copy to
-be discarded. The lookup marks the first copy ``in_flight`` and holds a
-copy decided meanwhile. When the first copy ends bad or is aborted, its
-frame end clears ``in_flight`` and ``last_valid``, and the held or later
-copy is forwarded. When it ends good, only ``in_flight`` is cleared and
-the held copy is discarded.
+be discarded. The lookup keeps the first copy in flight in its receive
+port's in-flight register and holds a copy of the same cycle decided
+meanwhile. When the first copy ends bad or is aborted, its frame end
+clears ``forwarded`` for that cycle, and the held or later copy is
+forwarded. When it ends good, the held copy is discarded. The full rules
+are in `Redundant copies`_.
 
 R4. A frame that can never start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
