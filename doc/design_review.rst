@@ -98,7 +98,8 @@ specification".
        traffic on every port. ``reset_engine``: transmits end with the
        inverted FCS and the table entries read back whole. Every run:
        ``STAT_FREE_CHUNKS`` = 256 and ``STAT_FREE_THREADS`` =
-       ``THREADS`` at its end.
+       ``THREADS`` at its end. ``make model``: aborts and the relink in
+       both protocol models.
    * - L3
      - Port 4 sends a long frame while port 3 sends minimum non-IRT
        frames to port 4, and every thread is held within 54 us.
@@ -206,12 +207,15 @@ specification".
      - A damaged or aborted first copy makes the lookup discard the good
        redundant copy.
      - high
-     - ``in_flight`` holds a later copy, and a bad or aborted first copy
-       clears ``in_flight`` and ``last_valid``, so the held copy is
-       forwarded.
+     - The first copy stays in its receive port's in-flight register and
+       a copy of its cycle is held meanwhile. A bad or aborted first copy
+       clears ``forwarded`` for its cycle, so the held copy is forwarded.
+       Copies are judged by the cycle of their SFD, and one older than the
+       entry's cycle is discarded.
      - ``redundancy``: first copies with an FCS error, with ``rx_er`` and
        aborted by a port reset, each followed by a good copy that must
-       leave, and the entries read back.
+       leave, and the entries read back. ``make model``: both protocol
+       models, whose findings M1 to M10 still need their bench runs.
    * - R4
      - A frame that can never start, because its window is gone or no
        gap can hold it, keeps its thread forever.
