@@ -285,7 +285,9 @@ Engine and lookup
 Decisions are serialized: read, compare and write-back take at most eight
 cycles, and ``lookup_accept`` is not given while one is in progress or a
 ring access is pending. The lookup counts the decision gap for
-``STAT_DECISION_GAP``.
+``STAT_DECISION_GAP``. The rules for redundant copies and frame ends, as
+the protocol models settled them, are in "Morioka-IRT specification",
+Lookup and free-list protocol.
 
 Engine and buffer
 -----------------
@@ -326,7 +328,8 @@ most one bank request per half per cycle.
      - pulse: write descriptor ``link_chunk`` with next, byte count, last
    * - ``chain_free``
      - 1
-     - pulse: append the chain ``free_first`` to ``free_last`` to the free
+     - pulse: append the chain ``free_first`` to ``free_last``
+       (``free_length`` chunks, 9 bits, for ``free_count``) to the free
        list in one descriptor write
    * - ``descriptor_read``, ``descriptor_data``
      -
