@@ -395,9 +395,10 @@ frames, windows and the timeout of R4.
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each finding was a counterexample against the rules as first written,
-taken from "Morioka-IRT interface" and "Morioka-IRT units and their
-boundaries". Each becomes a bench run.
+Each finding was a counterexample, either against the rules of
+"Morioka-IRT interface" and "Morioka-IRT units and their boundaries" or
+against a rule that we had added for an earlier finding. Each becomes a
+bench run.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +455,9 @@ boundaries". Each becomes a bench run.
        in-flight register first, so ``forwarded`` stays set.
      - the frame end takes its in-flight register when it is accepted
 
-M7 and M8 appeared only once M1 was fixed, and M10 only with the
-in-flight registers of M2.
+M7 and M8 appeared only once copies were judged by their SFD's cycle
+(M1), and M4 and M10 only with the in-flight registers and thread-keyed
+frame ends of M2.
 
 The ``lookup`` and ``engine`` RTL at commit 3b59ade still follow the
 first rules: an ``in_flight`` bit in the entry, a frame-end queue keyed by
