@@ -49,7 +49,7 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+  {*}$cts_tool_options
 propagate_clocks
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage $out_dir/8_route.odb {slow fast}
 propagate_clocks
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+read_spef $out_dir/$design.spef
 set block [ord::get_db_block]
 
 # Cell area by kind, fill and pad ring aside

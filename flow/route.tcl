@@ -18,12 +18,46 @@ detailed_route -output_drc $out_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas
 
+# The chip's ports lie on the bond pads, whose pins reach from Metal2 to TopMetal2. Their shapes
+# move down to the top signal layer, still on the pad's metal, so that no signal net lies above it.
+set block [ord::get_db_block]
+set top_routing [[ord::get_db_tech] findLayer $top_layer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    set high 0
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
+        set layer $top_routing
+        set high 1
+      }
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {!$high} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $moved {*}$shape
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 # The views are written ahead of extraction, which drops the router's patches.
 write_db $out_dir/8_route.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $out_dir/$design.routed.v
 
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out_dir/$design.spef
+read_spef $out_dir/$design.spef
 puts "routed and extracted:"
 report_worst_slack -max
 report_worst_slack -min

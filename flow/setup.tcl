@@ -6,6 +6,12 @@ if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
   set core_size $::env(CORE_SIZE)
 }
 
+# Options of the tool's own for some steps come from the hook that PNR_HOOKS names.
+set cts_tool_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set design morioka_irt
 set out_dir $::env(PNR_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
