@@ -8,7 +8,8 @@ PNR_CONSTRAINTS ?= constraints
 CORE_SIZE ?=
 PNR_THREADS := 4
 PNR := laypnr -threads $(PNR_THREADS) -no_init -exit
-export PNR_DIR PNR_NETLIST PNR_CONSTRAINTS CORE_SIZE
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_DIR PNR_NETLIST PNR_CONSTRAINTS CORE_SIZE PNR_HOOKS
 
 PLACED_DB := $(PNR_DIR)/4_place.odb
 PLACED_DEF := $(PNR_DIR)/morioka_irt.placed.def
@@ -16,7 +17,7 @@ PLACED_NETLIST := $(PNR_DIR)/morioka_irt.placed.v
 PLACED_CHAINS := $(PNR_DIR)/morioka_irt.chains
 PLACED_PICTURE := $(PNR_DIR)/morioka_irt.placed.png
 
-PNR_COMMON := flow/setup.tcl flow/settings.tcl $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
+PNR_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
 PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
 PNR_INPUTS_2_scan := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/scan.tcl flow/scan_swap.tcl
 PNR_INPUTS_3_power := $(PNR_COMMON) $(PNR_DIR)/2_scan.odb flow/power.tcl
