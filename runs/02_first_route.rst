@@ -191,14 +191,19 @@ pads' TopMetal2. A bond pad's pin reaches from Metal2 to TopMetal2, so the
 routed stage now moves the signal ports' shapes to Metal5 on the same pad
 before it writes the DEF. A rebuild with that change gave the same layout
 and slacks, with all 55 signal ports on Metal5 and only the four supply
-ports left on the top metals.
+ports left on the top metals. Sign-off's routing check then passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 882 s
+   figures: wire_length_um=4.4936e+06
 
 Not checked here
 ----------------
 
 The whole run's verdict, and its main and extra DRC decks, had not come
-when this record was written. LVS and the routing check have not been run
-again on the layout with the ports on Metal5.
+when this record was written. LVS has not been run again on the layout with
+the ports on Metal5.
 
 The RMII registers share the core's tree, since the tree builder sees one
 network through the test mux. ``clk_rmii`` therefore arrives 2.1 to 2.5 ns
