@@ -179,6 +179,14 @@ layers cover about 41% of the die. We have not found why yet. The
 back-end deck marks only Pad.fR where the bond pads meet their pad cells,
 which sign-off notes and does not count.
 
+The wells tables of the main deck gave 1,547 markers of NW.b1 (at least
+1.8 um of PWell between NWells of different nets). All of them lie inside
+the SRAMs of the four inner strips, along the edges where those strips meet
+back to back (y from 657.8 to 733.3 um and from 1977.0 to 2052.5 um), and
+none in the two strips at the core's edges. Two of the SRAMs abutted in the
+same way on their own gave no marker, so the abutment alone is not the
+cause. A cut of the chip around one inner SRAM is the next thing to check.
+
 The routing check failed on its top layer alone:
 
 .. code-block:: text
