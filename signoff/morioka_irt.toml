@@ -56,14 +56,20 @@ input_ns = [5.0, 20.0]
 output_ns = [0.0, 20.0]
 
 [[timing.macro_pin]]
-name = ["u_pad_port*_txd*/pad", "u_pad_port*_tx_en/pad", "u_pad_ring_out/pad", "u_pad_sync_out/pad", "u_pad_scan_out*/pad"]
-reason = "the output pads drive the board's load, which is above their own Liberty limit but inside their delay tables"
+name = ["u_pad_*/pad", "IO_BOND_u_pad_*/pad"]
+reason = "the pads' board-side pins see the board's loads (25 pF and 10 pF) and 1 ns input edges, which lie above the pad cells' own Liberty limits but inside their delay tables"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the reset synchronizers are bypassed and the tester drives rst_n straight to every clear pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_control.phase*"]
+reason = "the shift phase counter is cleared straight from the pad so that every scan load starts in phase 0; in the functional modes every group gate is open and the counter's value is not used"
 
 [[crossing]]
 scheme = "reset"
@@ -79,6 +85,28 @@ reason = "scan flops and chains are inserted after the floorplan"
 
 [power]
 mode = "func"
+
+# crossings inside the chip
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.ports[*].u_port.u_rmii_tx.busy", "u_core.ports[*].u_port.u_rx_fifo.read_gray", "u_core.ports[*].u_port.u_rx_fifo.write_gray", "u_core.ports[*].u_port.u_tx_fifo.read_gray", "u_core.ports[*].u_port.u_tx_fifo.write_gray", "u_core.u_ring_regs.answer_toggle", "u_core.u_ring_regs.core_ready", "u_core.u_ring_regs.port_ready", "u_core.u_ring_serial.request_toggle"]
+reason = "Gray-coded FIFO pointers, the ring handshake toggles, and the ready and busy levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_ring_regs.control"]
+reason = "a port reset from the ring registers enters that port's RMII reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_regs.answer_data", "u_core.u_ring_regs.answer_status"]
+to = ["u_core.u_ring_serial.slice[*].response_part"]
+reason = "the answer is held by the core until its toggle, synchronized into the ring domain, loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.ports[*].u_port.u_rx_fifo.memory", "u_core.ports[*].u_port.u_tx_fifo.memory", "u_core.u_ring_serial.slice[*].command_part"]
+reason = "FIFO words read behind the synchronized Gray write pointer, and the ring command held stable until its request toggle has crossed"
 
 # pad views for the locked corners
 [[corner]]
