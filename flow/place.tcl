@@ -35,7 +35,7 @@ foreach mode $modes {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-check_routability -allow_congestion -report_file $out_dir/4_place_congestion.rpt
+report_routability $out_dir/4_place_congestion.rpt
 
 write_db $out_dir/4_place.odb
 write_def $out_dir/$design.placed.def
