@@ -14,7 +14,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/morioka_irt.v
 SYNTH_SETTINGS := $(SYNTH_DIR)/settings
 $(shell mkdir -p $(SYNTH_DIR) && echo "THREADS=$(THREADS)" | cmp -s - $(SYNTH_SETTINGS) || echo "THREADS=$(THREADS)" > $(SYNTH_SETTINGS))
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -32,7 +32,7 @@ EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck
 EQ_PREPARE = python3 tools/eqcheck/prepare.py --top morioka_irt --drop scan_out --hold scan_en
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top morioka_irt -G THREADS=$(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
