@@ -19,7 +19,7 @@ include tests/tests.mk
 .PHONY: ci bench coverage early check-floorplan model signoff clean
 
 # landing checks
-ci: bench synth place eqcheck early check-floorplan xcheck
+ci: bench synth place equivalence early check-floorplan xcheck
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
@@ -37,8 +37,20 @@ check-floorplan: place
 model:
 	bash model/murphi/run.sh $(BUILD)/model
 
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# Every stage from the checkout to the GDS, the sign-off command, then the project's own
+# netlist simulations and figures on the routed chip. Each part runs even when one before
+# it fails, and the target fails if any did.
+ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
+SIGNOFF_SCRIPTS := scan scan-broken bist bist-fault xcheck shift-power figures
+
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$target SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) \
+			|| { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -35,5 +35,51 @@ in group 3, on the trial netlist), which set the longest chain at 2,026.
 Moving the schedule, time base and ring registers to core group 1 gave
 four groups within 20% of each other.
 
-Not yet measured here: global-route congestion per passage, clock trees
-and hold. The routing record gives them.
+Global route per passage
+------------------------
+
+The passages were measured on the global route of the first routed layout
+(the run record "First routed layout", same RTL and floorplan), with
+``flow/passages.py``, which counts the signal nets whose vertical wires
+cross the middle line of each strip's passage, and the gcells there that
+the global router reported over its reduced capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passage (west / east SRAM)
+     - width (um)
+     - nets through
+     - gcells over capacity
+   * - ``u_bank0`` / ``u_bank1``
+     - 430.4
+     - 8
+     - 0
+   * - ``u_bank2`` / ``u_bank3``
+     - 430.4
+     - 193
+     - 0
+   * - ``u_lookup_table`` / ``u_phase_table0``
+     - 618.6
+     - 598
+     - 0
+   * - ``u_phase_table1`` / ``u_descriptors``
+     - 986.6
+     - 404
+     - 0
+   * - ``u_bank6`` / ``u_bank7``
+     - 430.4
+     - 205
+     - 0
+   * - ``u_bank4`` / ``u_bank5``
+     - 430.4
+     - 10
+     - 0
+
+About 200 nets cross each bank passage toward the middle band, against
+the plan's 150 crossbar wires; the rest are BIST, clock and scan nets.
+With the 2.0 mm core each passage is 430 um wide, far above the 100 um
+that the wire count needs, so no passage is congested. At a 1.70 mm core
+the passages would be 130 um wide.
+
+Not measured here: clock trees and hold, which the routing record gives.

@@ -35,3 +35,12 @@ mode unless the record says otherwise.
      - none estimated
      -
      - 1,121,671
+   * - First routed layout
+     - eff472c (RTL), b8b2b71 (flow)
+     - GDS with seal ring and metal fill
+     - +1.06 (all modes)
+     - 0
+     - +0.03
+     - 0
+     - 0 (router); kit deck: density and NW.b1
+     - 1,170,480
