@@ -64,10 +64,9 @@ Everything that names the four team tools lives in `tools/`.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and
-  the derived sizes and margins.
-- `doc/interface.rst`: pins, ring protocol, registers and table formats.
-- `doc/units.rst`: unit boundaries, instance names and clock groups.
-- `doc/design_review.rst`: the review findings and what covers each.
-- `runs/`: the table of runs and a record of each run that decided
-  something.
+The documents are in `doc/`: "Morioka-IRT specification" (with floorplan,
+clocking and the derived sizes and margins), "Morioka-IRT interface"
+(pins, ring protocol, registers and table formats), "Morioka-IRT units and
+their boundaries" and "Morioka-IRT design review" (the review findings and
+what covers each). The runs that decided something are recorded in
+`runs/`, with their table.
