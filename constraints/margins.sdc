@@ -9,7 +9,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The cells allow 2.5 ns edges at the slow corner. We hold every net to 1 ns, the SRAM
-# library's own default, so that SRAM pins and delay tables stay in range.
-set_max_transition 1.0 [current_design]
+# No design-wide transition limit: the SRAM views already hold their pins to 1 ns and the
+# cells to 2.5 ns, and a design-wide limit would also bind the board-side pad nets, whose
+# 25 pF loads give 3.8 ns edges that the RMII pins are built for.
 set_max_fanout 8 [current_design]

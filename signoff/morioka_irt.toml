@@ -56,7 +56,7 @@ input_ns = [5.0, 20.0]
 output_ns = [0.0, 20.0]
 
 [[timing.macro_pin]]
-name = ["u_pad_*/pad", "IO_BOND_u_pad_*/pad"]
+name = ["u_pad_*/pad"]
 reason = "the pads' board-side pins see the board's loads (25 pF and 10 pF) and 1 ns input edges, which lie above the pad cells' own Liberty limits but inside their delay tables"
 
 [[crossing]]
