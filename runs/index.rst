@@ -44,3 +44,12 @@ mode unless the record says otherwise.
      - 0
      - 0 (router); kit deck: density and NW.b1
      - 1,170,480
+   * - Sign-off configuration on the routed chip
+     - 6c3cad9
+     - sign-off checks alone
+     -
+     -
+     -
+     -
+     -
+     -

@@ -43,6 +43,7 @@ run" are from its whole sign-off run, which was stopped in its DRC decks.
 | Line and branch coverage | 90% | 96.8% and 95.3% | sign-off `coverage` |
 | Mutants, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants` |
 | Cells | at most 64,000 before layout | 53,593 after synthesis, 67,172 routed | synthesis, routed layout |
+| Crossings, slew, capacitance and fanout | pass | pass (14 of 14, 37 of 37) | sign-off `crossings`, `electrical`, commit 6c3cad9 |
 | DRC, kit deck | clean | density and NW.b1 misses (see `signoff/pending`) | full run |
 | LVS | clean | pass (before the port pins moved to Metal5) | full run |
 
