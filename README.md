@@ -16,7 +16,12 @@ register ring. The chip is one flat level, `morioka_irt`, with 73 pads,
 ![Routed layout](doc/morioka_irt_layout.png)
 
 **Not signed off.** The open items stand in `signoff/pending` with their
-figures; the table below gives each target against what was measured.
+figures, and the table below gives each target against what was
+measured. The main ones are the kit deck's density and well markers on
+the GDS, and the lookup's redundancy rules, which the protocol models
+showed to fail three cases (the specification gives the rules that pass).
+RTL freeze has not been declared, so the outline (2.0 mm core, 2.786 mm
+die) is not yet fixed.
 
 ## Targets and results
 
