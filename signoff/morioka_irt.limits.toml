@@ -98,3 +98,8 @@ max = 8
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 9
+
+# the outline fixed at RTL freeze: 56% core utilization gives a 2,776 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 7706176

@@ -1,7 +1,11 @@
 # Morioka-IRT chip level, as implemented
-include = "signoff/morioka_irt.limits.toml"
+include = ["signoff/morioka_irt.limits.toml", "signoff/decks/$deck_rules.toml"]
 design = "design.json"
 patience = 3
+
+# -D deck_rules=extra adds the kit's extra DRC rules
+[vars]
+deck_rules = "main"
 
 [files]
 synth = "build/synth/morioka_irt.v"
@@ -128,9 +132,3 @@ reason = "lockup latches where a scan chain passes from one clock domain's tree 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
-
-# The kit's extra rules run single-threaded for over an hour on this die and are left out, as a
-# release run leaves them out above 10,000 cells. They ran on the first routed layout and found
-# nothing (run record "Whole sign-off of the first routed layout").
-[decks]
-extra_rules = false

@@ -1,0 +1,3 @@
+# the kit's main and extra DRC rules
+[decks]
+extra_rules = true
