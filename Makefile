@@ -15,6 +15,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tests/tests.mk
+include flow/pinout.mk
 
 .PHONY: ci bench coverage early check-floorplan model signoff clean
 
