@@ -74,6 +74,245 @@ Pins
 Ports 1 and 2 are the ring ports, and port 4 faces the local controller's
 MAC. In this document a port mask has bit N-1 for port N.
 
+Pad order
+---------
+
+The chip has 73 pads in one ring: the 55 signal pins, five ``VDD`` and five
+``VSS`` pads for the core, and four ``IOVDD`` and four ``IOVSS`` pads for the
+pad cells' own supply. A corner cell closes the ring at each corner, and each
+pad has a 70 um bond pad outside its cell, towards the die edge. Pad 1 is the
+first pad south of the north-west corner, and the numbers run
+counter-clockwise, as is usual for a package: down the west side, east along
+the south side, up the east side and west along the north side. Every signal
+pad is supplied from ``IOVDD`` and ``IOVSS`` and meets the core on ``VDD``.
+The routed chip must keep the order and sides of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Name
+     - Side
+   * - 1
+     - ``port1_txd[1]``
+     - west
+   * - 2
+     - ``port1_txd[0]``
+     - west
+   * - 3
+     - ``port1_tx_en``
+     - west
+   * - 4
+     - ``port1_rx_er``
+     - west
+   * - 5
+     - ``port1_crs_dv``
+     - west
+   * - 6
+     - ``port1_rxd[1]``
+     - west
+   * - 7
+     - ``port1_rxd[0]``
+     - west
+   * - 8
+     - ``IOVDD``
+     - west
+   * - 9
+     - ``VDD``
+     - west
+   * - 10
+     - ``VSS``
+     - west
+   * - 11
+     - ``IOVSS``
+     - west
+   * - 12
+     - ``port2_rxd[0]``
+     - west
+   * - 13
+     - ``port2_rxd[1]``
+     - west
+   * - 14
+     - ``port2_crs_dv``
+     - west
+   * - 15
+     - ``port2_rx_er``
+     - west
+   * - 16
+     - ``port2_tx_en``
+     - west
+   * - 17
+     - ``port2_txd[0]``
+     - west
+   * - 18
+     - ``port2_txd[1]``
+     - west
+   * - 19
+     - ``scan_in[0]``
+     - south
+   * - 20
+     - ``scan_out[0]``
+     - south
+   * - 21
+     - ``scan_in[2]``
+     - south
+   * - 22
+     - ``scan_out[2]``
+     - south
+   * - 23
+     - ``scan_in[4]``
+     - south
+   * - 24
+     - ``scan_out[4]``
+     - south
+   * - 25
+     - ``scan_in[6]``
+     - south
+   * - 26
+     - ``scan_out[6]``
+     - south
+   * - 27
+     - ``IOVDD``
+     - south
+   * - 28
+     - ``VDD``
+     - south
+   * - 29
+     - ``VSS``
+     - south
+   * - 30
+     - ``IOVSS``
+     - south
+   * - 31
+     - ``scan_in[1]``
+     - south
+   * - 32
+     - ``scan_out[1]``
+     - south
+   * - 33
+     - ``scan_in[3]``
+     - south
+   * - 34
+     - ``scan_out[3]``
+     - south
+   * - 35
+     - ``scan_in[5]``
+     - south
+   * - 36
+     - ``scan_out[5]``
+     - south
+   * - 37
+     - ``scan_in[7]``
+     - south
+   * - 38
+     - ``scan_out[7]``
+     - south
+   * - 39
+     - ``port4_txd[1]``
+     - east
+   * - 40
+     - ``port4_txd[0]``
+     - east
+   * - 41
+     - ``port4_tx_en``
+     - east
+   * - 42
+     - ``port4_rx_er``
+     - east
+   * - 43
+     - ``port4_crs_dv``
+     - east
+   * - 44
+     - ``port4_rxd[1]``
+     - east
+   * - 45
+     - ``port4_rxd[0]``
+     - east
+   * - 46
+     - ``IOVSS``
+     - east
+   * - 47
+     - ``VSS``
+     - east
+   * - 48
+     - ``VDD``
+     - east
+   * - 49
+     - ``IOVDD``
+     - east
+   * - 50
+     - ``port3_rxd[0]``
+     - east
+   * - 51
+     - ``port3_rxd[1]``
+     - east
+   * - 52
+     - ``port3_crs_dv``
+     - east
+   * - 53
+     - ``port3_rx_er``
+     - east
+   * - 54
+     - ``port3_tx_en``
+     - east
+   * - 55
+     - ``port3_txd[0]``
+     - east
+   * - 56
+     - ``port3_txd[1]``
+     - east
+   * - 57
+     - ``sync_out``
+     - north
+   * - 58
+     - ``cycle_start_in``
+     - north
+   * - 59
+     - ``VDD``
+     - north
+   * - 60
+     - ``VSS``
+     - north
+   * - 61
+     - ``rst_n``
+     - north
+   * - 62
+     - ``clk_rmii``
+     - north
+   * - 63
+     - ``clk_ring``
+     - north
+   * - 64
+     - ``IOVSS``
+     - north
+   * - 65
+     - ``clk_core``
+     - north
+   * - 66
+     - ``IOVDD``
+     - north
+   * - 67
+     - ``ring_out``
+     - north
+   * - 68
+     - ``ring_frame``
+     - north
+   * - 69
+     - ``ring_in``
+     - north
+   * - 70
+     - ``VSS``
+     - north
+   * - 71
+     - ``VDD``
+     - north
+   * - 72
+     - ``scan_en``
+     - north
+   * - 73
+     - ``test_mode``
+     - north
+
 RMII ports
 ----------
 
