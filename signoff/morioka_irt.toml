@@ -132,3 +132,10 @@ reason = "lockup latches where a scan chain passes from one clock domain's tree 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# pinout of the routed chip against the pad order of the interface document
+[[fault]]
+name = "swapped_pads"
+build = "python3 tests/pinout/swap_pads.py build/handoff/morioka_irt_pinout.csv ring_in ring_out"
+command = "make check-pinout"
+says = "PINOUT FAIL"
