@@ -87,6 +87,12 @@ the south side, up the east side and west along the north side. Every signal
 pad is supplied from ``IOVDD`` and ``IOVSS`` and meets the core on ``VDD``.
 The routed chip must keep the order and sides of this table.
 
+.. image:: morioka_irt_pads.png
+
+The picture is drawn by ``make pad-picture`` from the routed layout of the
+freeze run (run record "RTL freeze and the frozen outline"), with each
+pad's number in its bond pad.
+
 .. list-table::
    :header-rows: 1
 

@@ -5,8 +5,9 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PINOUT_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
 PINOUT := $(HANDOFF_DIR)/morioka_irt_pinout.csv
 PINOUT_CHECKED ?= $(PINOUT)
+PAD_PICTURE := doc/morioka_irt_pads.png
 
-.PHONY: pinout check-pinout check-pinout-swapped
+.PHONY: pinout check-pinout check-pinout-swapped pad-picture
 
 pinout: $(PINOUT)
 
@@ -28,3 +29,10 @@ check-pinout-swapped:
 	grep -q '^pad 63: clk_core on the north side, the pad order has clk_ring$$' $(TEST_DIR)/pinout/swapped.log
 	grep -q '^pad 65: clk_ring on the north side, the pad order has clk_core$$' $(TEST_DIR)/pinout/swapped.log
 	grep -q '^PINOUT FAIL: 2 differences' $(TEST_DIR)/pinout/swapped.log
+
+pad-picture: $(PAD_PICTURE)
+
+# KLayout draws with Qt, whose fonts need its GUI mode (-z); -zz crashes at the first text.
+$(PAD_PICTURE): $(FINAL_DEF) flow/pinout.py flow/pad_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/pad_picture.py -rd def_file=$(FINAL_DEF) \
+		-rd lefs="$(PINOUT_LEFS)" -rd output=$@
