@@ -36,3 +36,6 @@ pad-picture: $(PAD_PICTURE)
 $(PAD_PICTURE): $(FINAL_DEF) flow/pinout.py flow/pad_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/pad_picture.py -rd def_file=$(FINAL_DEF) \
 		-rd lefs="$(PINOUT_LEFS)" -rd output=$@
+
+# the sign-off run holds the committed pinout to the one built here
+signoff: pinout

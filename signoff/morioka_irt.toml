@@ -139,3 +139,8 @@ name = "swapped_pads"
 build = "python3 tests/pinout/swap_pads.py build/handoff/morioka_irt_pinout.csv ring_in ring_out"
 command = "make check-pinout"
 says = "PINOUT FAIL"
+
+# hand-off views kept in the repository
+[[rebuilt]]
+committed = "handoff/morioka_irt_pinout.csv"
+built = "build/handoff/morioka_irt_pinout.csv"
