@@ -57,6 +57,11 @@ its own, and the rest are copies of what the flow and sign-off already use.
 
 Every file must exist and be non-empty, or ``make handoff`` fails.
 
+The pinout ``morioka_irt_pinout.csv`` (pad numbers, bond-pad centres, pad
+cells and supply domains) is written by ``make pinout`` from the routed DEF,
+and ``make check-pinout`` holds it to the pad order and the pins of
+"Morioka-IRT interface".
+
 Timing views
 ------------
 
