@@ -44,6 +44,8 @@ model:
 ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
 # --record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_FLAGS ?=
+# the figures time the clock tree with sign-off's own slow-corner extraction
+SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SCRIPTS := scan scan-broken bist bist-fault xcheck shift-power ir-drop figures
 
 signoff: gds
@@ -51,6 +53,7 @@ signoff: gds
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$target SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) \
+			FIGURE_SPEF=$(SIGNOFF_SLOW_SPEF) \
 			|| { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	exit $$status

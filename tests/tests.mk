@@ -24,9 +24,10 @@ ir-drop: $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) $(IR_LAYOUT)
 		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power/ir --limit-pct $(IR_LIMIT_PCT)
 
 # Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
-# DEF, or a database that FIGURE_TOOL reads, and FIGURE_SPEF=... replaces the extracted parasitics.
+# DEF, or a database that FIGURE_TOOL reads, with the parasitics of FIGURE_SPEF, by default the
+# flow's own extraction of the routed chip (FIGURE_SPEF= extracts from the layout's wires).
 FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
-FIGURE_SPEF ?=
+FIGURE_SPEF ?= $(BUILD)/pnr/morioka_irt.spef
 FIGURE_TOOL ?= openroad -no_init -exit
 
 .PHONY: figures insertion-delay hold-buffers utilization

@@ -56,11 +56,28 @@ proc parasitics {} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } elseif {$routed} {
+    # The extraction stays in the database until it is written out and read back as SPEF.
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $::env(LAYOUT)] figures.spef]
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -placement
+    return
   }
+
+  # A timed figure without wires would read short. Only the board-side nets may lack parasitics
+  # (driven by an input port or by a pad's pad pin), since they end at the bond pad.
+  sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    error "no parasitic annotation report"
+  }
+  set board_side [regexp -all -line {^\s+(u_pad_\S+/pad|[^/\s]+)\s*$} $report]
+  if {$unannotated > $board_side} {
+    error "[expr {$unannotated - $board_side}] drivers inside the core have no parasitics"
+  }
+  puts "parasitics on every core driver ($board_side board-side drivers without)"
 }
 
 # Prints the figure and exits with 1 when it is above its limit, or at it for a strict one.
