@@ -477,8 +477,9 @@ so the pad (0.141 ns late at the slow corner) is in.
      - 3.179 (``u_schedule.table_entry[22]``)
    * - the same flop, without the 5% derates
      - 3.028
-   * - core flops, mean, midway between early and late (sign-off)
-     - 2.666 (earliest 2.559)
+   * - core flops and lockup latches, mean, midway between early and late
+       (sign-off)
+     - 2.666 (earliest flop 2.559)
    * - SRAM clock pins, latest late arrival
      - 2.336
    * - group gate outputs, latest late arrival
@@ -512,4 +513,4 @@ flow or sign-off. The upsized gate was a what-if in the timer's memory
 only. The per-period endpoint counts assume the same layout and tree.
 The RMII split was taken from the worst path of each pin, while a pin's
 other edge can have a different pad delay. The hold-buffer and
-utilization figures do not use the timer and were not looked at.
+utilization figures were not looked at.
