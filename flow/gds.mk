@@ -9,11 +9,13 @@ MERGED_GDS := $(PNR_DIR)/morioka_irt.merged.gds
 SEALED_GDS := $(PNR_DIR)/morioka_irt.sealed.gds
 FILLED_GDS := $(PNR_DIR)/morioka_irt.filled.gds
 LAYOUT_PICTURE := doc/morioka_irt_layout.png
+UNITS_PICTURE := doc/morioka_irt_units.png
 
-.PHONY: gds layout-picture
+.PHONY: gds layout-picture units-picture
 
 gds: $(FINAL_GDS)
 layout-picture: $(LAYOUT_PICTURE)
+units-picture: $(UNITS_PICTURE)
 
 # The GDS stages rerun when the routed DEF or a script changes in content, not in date.
 PNR_INPUTS_9_gds := $(FINAL_DEF) flow/gds.py flow/fill.py
@@ -43,3 +45,9 @@ $(FINAL_GDS): $(FILLED_GDS)
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# Cells by unit. KLayout's Qt draws the names, which needs its GUI mode, here without a display.
+$(UNITS_PICTURE): $(FINAL_DEF) flow/units_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/units_picture.py -rd def_file=$(FINAL_DEF) -rd output=$@ -rd width=1000 \
+		> $(PNR_DIR)/units_picture.log 2>&1 || { tail -20 $(PNR_DIR)/units_picture.log; exit 1; }
+	@cat $(PNR_DIR)/units_picture.log
