@@ -29,7 +29,8 @@ PNR_INPUTS_7_groute := $(PNR_COMMON) $(PNR_DIR)/6_repair.odb flow/groute.tcl
 PNR_INPUTS_8_route := $(PNR_COMMON) $(PNR_DIR)/7_groute.odb flow/route.tcl
 PNR_INPUTS_9_eco := $(PNR_COMMON) $(PNR_DIR)/8_route.odb flow/eco.tcl
 
-.PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route eco layout-figures pnr-force
+.PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route eco layout-figures rmii-paths \
+	pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan.odb
@@ -84,6 +85,11 @@ $(PNR_DIR)/final.def $(PNR_DIR)/morioka_irt.routed.v $(PNR_DIR)/morioka_irt.spef
 layout-figures: $(PNR_DIR)/9_eco.odb
 	$(PNR) flow/figures.tcl > $(PNR_DIR)/figures.log 2>&1 || { tail -20 $(PNR_DIR)/figures.log; exit 1; }
 	@grep -v '^read \|^\[' $(PNR_DIR)/figures.log
+
+# wire, delay and slack between each RMII pad and its register, for the specification
+rmii-paths: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/morioka_irt.spef
+	$(PNR) flow/rmii_paths.tcl > $(PNR_DIR)/rmii_paths.log 2>&1 || { tail -20 $(PNR_DIR)/rmii_paths.log; exit 1; }
+	@grep -v '^read \|^\[' $(PNR_DIR)/rmii_paths.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
