@@ -63,6 +63,23 @@ proc worst_path {side scene args} {
   return [lindex $ends 0]
 }
 
+# Cells on the link, by instance and master
+proc link_cells {points first last} {
+  set cells {}
+  for {set index $first} {$index <= $last} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set instance [$pin instance]
+    if {$index == $first} {
+      continue
+    }
+    lappend cells "[get_full_name $instance]:[get_property [get_property $instance liberty_cell] name]"
+  }
+  return $cells
+}
+
 proc arrival {points index} {
   return [get_property [lindex $points $index] arrival]
 }
@@ -104,15 +121,18 @@ foreach port {1 2 3 4} {
       set pad_delay [expr {[arrival $points [expr {$pad + 1}]] - [arrival $points $pad]}]
       set link_delay [expr {[arrival $points $last] - [arrival $points [expr {$pad + 1}]]}]
       set wire [path_wire $points [expr {$pad + 1}] $last]
+      set cells [link_cells $points [expr {$pad + 1}] $last]
       set register [get_full_name [get_property $setup_end endpoint]]
     } else {
       set register [get_full_name [[get_property [lindex $points 0] pin] instance]]
       set pad_delay [expr {[arrival $points [expr {$pad + 1}]] - [arrival $points $pad]}]
       set link_delay [expr {[arrival $points $pad] - [launch_clock_arrival $register func {*}$through]}]
       set wire [path_wire $points 0 $pad]
+      set cells [link_cells $points 0 $pad]
     }
     puts [format "%-14s %-4s %8.0f %8.0f %8.2f %8.2f %8.2f %8.2f %8.2f  %s" $name $side {*}$wire $pad_delay \
       $link_delay [get_property $setup_end slack] [get_property $hold_end slack] \
       [get_property $fast_end slack] $register]
+    puts "               link cells: [expr {[llength $cells] ? [join $cells {, }] : {none}}]"
   }
 }
