@@ -197,6 +197,7 @@ def to_pixels(left, bottom, right, top_edge):
 # the kind with the most cell area in it.
 areas = collections.defaultdict(collections.Counter)
 counts = collections.Counter()
+cell_area = collections.Counter()
 centres = collections.defaultdict(list)
 unassigned = 0
 for name, (master, *_) in cells.items():
@@ -216,6 +217,7 @@ for name, (master, *_) in cells.items():
     counts[kind] += 1
     left, bottom, right, top_edge = box(name)
     centres[kind].append(((left + right) / 2, (bottom + top_edge) / 2))
+    cell_area[kind] += (right - left) * (top_edge - bottom)
     x0, y0, dx, dy = to_pixels(left, bottom, right, top_edge)
     for column in range(int(x0), int(x0 + dx) + 1):
         overlap_x = min(x0 + dx, column + 1) - max(x0, column)
@@ -231,6 +233,24 @@ for key, label, _ in UNITS:
                                      sum(y for _, y in points) / max(len(points), 1)))
 print("%d cells took their unit from their neighbours in %d rounds, %d found none"
       % (sum(1 for name in floating if name in unit_of), rounds, unassigned))
+
+# How full the rows are across the middle band, between the two middle SRAM strips
+sram_boxes = [box(name) for name, (master, *_) in cells.items() if master in SRAMS]
+band_bottom = max(top_edge for _, _, _, top_edge in sram_boxes if top_edge < die[1] / 2)
+band_top = min(bottom for _, bottom, _, _ in sram_boxes if bottom > die[1] / 2)
+columns = collections.defaultdict(lambda: [0.0, 0.0])
+core_left = min(left for left, _, _, _ in sram_boxes)
+for name, (master, x, y, _) in cells.items():
+    if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IO", "sg13g2_Filler", "sg13g2_Corner")):
+        if band_bottom <= y < band_top:
+            left, bottom, right, top_edge = box(name)
+            columns[int((left - core_left) // 50)][1 if FILL.match(name) else 0] += right - left
+print("fill %.3f mm2, other cells %.3f mm2, so %.0f%% of the filled rows hold logic"
+      % (cell_area["fill"] / 1e6, (sum(cell_area.values()) - cell_area["fill"]) / 1e6,
+         100 * (1 - cell_area["fill"] / sum(cell_area.values()))))
+print("middle band, y %.0f to %.0f um, logic share of the rows by 50 um column from the west core edge:"
+      % (band_bottom, band_top))
+print(" ".join("%.0f" % (100 * logic / (logic + fill)) for logic, fill in (columns[key] for key in sorted(columns))))
 
 CENTRE = int(pya.Qt.AlignCenter)
 MIDDLE = int(pya.Qt.AlignVCenter)
