@@ -832,6 +832,141 @@ so 100 um (``passage_min``) gives about 250 tracks, and the floorplan stops
 with an error below it. The passages carry a partial placement blockage
 of 50% density to keep room for the buses.
 
+Where the units landed
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: morioka_irt_units.png
+   :width: 600
+
+The picture shows the routed chip with each standard cell coloured by its
+unit. It is drawn from the routed DEF by ``flow/units_picture.py`` (``make
+units-picture``), and each pixel, about 3.7 um square, takes the colour of
+the kind with the most cell area in it. Registers carry their unit in their
+instance names, but synthesis leaves the logic gates between them unnamed.
+Each of these 41,000 gates therefore takes the unit of the registers it
+connects to, found in rounds outward over the nets of up to 40 pins. The
+clock tree and the repair and hold buffers are spread thinly, so they
+seldom hold a pixel of their own.
+
+The placer kept each unit together and placed it by its SRAMs and its
+wires to the other units rather than by its pads. The buffer slices fill
+the two slice channels, and the crossbar runs north to south through the
+passages, between x = 1,480 and 1,610 um. The lookup lies under
+``u_lookup_table`` in the north-west, with the time base and the ring
+registers beside it, and the free list and descriptor logic just
+north-west of ``u_descriptors``. The schedule takes the west end of the
+band, nearer ``u_phase_table1`` than ``u_phase_table0`` in the north-east
+corner. The engine's contexts and pipeline fill the middle and south of the
+band, with the scheduler at its south edge above the south passage, and
+the BIST sequencer and clock control sit in the centre and north centre.
+Ports 3 and 4 lie in the east half, on the side of their pads. Ports 1 and 2,
+whose pads are on the west side, were pulled to the north centre, and the
+receive registers of port 1 ended up at x = 2,020 um, in the east half.
+
+The grey areas at the west and east ends of the middle band in the layout
+picture are rows that hold only fill cells. No blockage covers them (the
+four partial placement blockages are in the passages), and the power grid
+there is the same as in the rest of the band. The placer spreads the cells
+to its target density of 0.62, at which the 1.18 mm2 of cells need
+1.91 mm2 of rows, while the rows, cells and fill together, come to
+2.56 mm2. It leaves the spare quarter at the ends of the band. The outer 100 um of rows at the
+west end and 140 um at the east end hold under 5% logic, the next 150 um
+on either side 11 to 45%, and the rest of the band 46 to 62%.
+
+Each RMII pin has one register behind its pad: ``rxd_q``, ``crs_dv_q``
+and ``rx_er_q`` in ``u_rmii_rx``, and ``txd`` and ``tx_en`` in
+``u_rmii_tx``. The table gives the routed wire between the pad cell and
+that register, the delay of the pad cell and of the link between the two,
+and the worst slack of each port's pins, as ranges over its four inputs
+or three outputs. The figures come from ``flow/rmii_paths.tcl`` (``make
+rmii-paths``), which times the routed database with its SPEF in
+functional mode at the slow corner, and at the fast corner for hold. An
+input link runs from the pad cell's output to the register's D pin, and
+an output link from the register's clock pin, clock to output included,
+to the pad cell's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Wire (um)
+     - Pad cell (ns)
+     - Link (ns)
+     - Setup slack (ns)
+     - Hold slack, slow and fast (ns)
+   * - 1
+     - inputs
+     - 1,863 to 2,204
+     - 1.41 to 1.51
+     - 0.47 to 0.71
+     - 8.49
+     - 1.43, 1.69
+   * - 1
+     - outputs
+     - 1,087 to 1,384
+     - 6.07 to 6.28
+     - 0.74 to 0.82
+     - 3.12
+     - 7.04, 2.85
+   * - 2
+     - inputs
+     - 953 to 1,739
+     - 1.42 to 1.50
+     - 0.30 to 0.51
+     - 8.93
+     - 1.01, 1.53
+   * - 2
+     - outputs
+     - 990 to 2,338
+     - 6.01 to 6.28
+     - 0.81 to 0.90
+     - 2.95
+     - 7.29, 2.95
+   * - 3
+     - inputs
+     - 127 to 812
+     - 1.30 to 1.40
+     - 0.51 to 0.80
+     - 8.87
+     - 0.99, 1.52
+   * - 3
+     - outputs
+     - 357 to 879
+     - 6.11 to 6.21
+     - 0.57 to 0.71
+     - 3.10
+     - 7.09, 2.87
+   * - 4
+     - inputs
+     - 325 to 436
+     - 1.34 to 1.36
+     - 0.41 to 0.71
+     - 8.87
+     - 1.01, 1.51
+   * - 4
+     - outputs
+     - 250 to 723
+     - 6.08 to 6.26
+     - 0.52 to 0.74
+     - 3.09
+     - 6.98, 2.83
+
+The distance costs little. On the inputs the data arrive 10 ns before the
+capturing edge, so 8.5 ns or more of setup slack remains however far the
+register is. The input links of all four ports take 0.3 to 0.8 ns, but
+for different reasons. Port 1's 1.9 to 2.2 mm of wire passes one buffer or
+inverter and needs no more delay for hold, while the repair put 16 hold
+cells behind 11 of the 12 input pads of ports 2 to 4, whose registers are
+closer. Budgets expects no delay cells on these inputs. On the outputs the pad cell takes 6.0 to 6.3 ns
+into the 25 pF load, more than the 5.5 ns assumed under Budgets, and
+leaves 2.95 to 3.5 ns of setup slack. The links of ports 1 and 2, with
+1.0 to 2.3 mm of wire, take 0.74 to 0.90 ns against 0.52 to 0.74 ns for
+ports 3 and 4, so the distance costs at most about 0.4 ns of that slack.
+The sign-off timing of the same layout, with its own extraction, gives
+slacks within 0.12 ns of these, and 0.90 ns as the worst input hold at
+the slow corner.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
