@@ -839,8 +839,8 @@ Where the units landed
    :width: 600
 
 The picture shows the routed chip with each standard cell coloured by its
-unit. It is drawn from the routed DEF by ``flow/units_picture.py`` (``make
-units-picture``), and each pixel, about 3.7 um square, takes the colour of
+unit. It is drawn from the frozen layout's routed DEF by
+``flow/units_picture.py`` (``make units-picture``), and each pixel, about 3.7 um square, takes the colour of
 the kind with the most cell area in it. Registers carry their unit in their
 instance names, but synthesis leaves the logic gates between them unnamed.
 Each of these 41,000 gates therefore takes the unit of the registers it
@@ -879,7 +879,7 @@ and ``rx_er_q`` in ``u_rmii_rx``, and ``txd`` and ``tx_en`` in
 that register, the delay of the pad cell and of the link between the two,
 and the worst slack of each port's pins, as ranges over its four inputs
 or three outputs. The figures come from ``flow/rmii_paths.tcl`` (``make
-rmii-paths``), which times the routed database with its SPEF in
+rmii-paths``), which times the frozen routed database with its SPEF in
 functional mode at the slow corner, and at the fast corner for hold. An
 input link runs from the pad cell's output to the register's D pin, and
 an output link from the register's clock pin, clock to output included,
