@@ -1,9 +1,4 @@
 # Chain description for the tester, read back from the placed database
-#
-# One line per chain (index, shift group, length in flops, scan-in and scan-out pads), then one
-# line per cell from scan-in to scan-out. Bit 0 is the flop next to the scan-in pad, and lockup
-# latches are listed where they sit but take no shift cycle. A cell whose data arrives inverted,
-# through an odd number of inverters that repair put in, is marked "inverted".
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
@@ -12,7 +7,15 @@ set block [ord::get_db_block]
 set masters [scan_masters]
 
 set out [open $::env(PNR_DIR)/morioka_irt.chains w]
-puts $out "# chain group length scan_in scan_out"
+puts $out "# Scan chains of morioka_irt for the tester, written by flow/write_chains.tcl from the placed database"
+puts $out "#"
+puts $out "# Each chain line gives the chain, its shift group, its length in flops, its scan-in and scan-out"
+puts $out "# ports, and the pad instance and pin that carry each port. The cells follow from scan-in to"
+puts $out "# scan-out: bit 0 is the flop next to the scan-in pad, a lockup latch takes no shift cycle, and"
+puts $out "# \"inverted\" marks a cell whose data arrives through an odd number of inverters. The shift and"
+puts $out "# capture timing of each group is in \"Morioka-IRT integration notes\", section \"Scan on the tester\"."
+puts $out "#"
+puts $out "# chain group length scan_in scan_out scan_in_pad scan_out_pad"
 set total 0
 for {set chain 0} {$chain < $scan_groups * $chains_per_group} {incr chain} {
   set walk [walk_chain $block $chain]
@@ -34,7 +37,15 @@ for {set chain 0} {$chain < $scan_groups * $chains_per_group} {incr chain} {
   }
   set scan_in [[pad_pin_of_port $block "scan_in\[$chain\]" p2c] getInst]
   set scan_out [[pad_pin_of_port $block "scan_out\[$chain\]" c2p] getInst]
-  puts $out "chain $chain $groups [llength $flops] scan_in\[$chain\] scan_out\[$chain\]"
+  set pads {}
+  foreach {port pad} [list "scan_in\[$chain\]" $scan_in "scan_out\[$chain\]" $scan_out] {
+    set pin [$pad findITerm pad]
+    if {$pin eq "NULL" || [$pin getNet] ne [[$block findBTerm $port] getNet]} {
+      error "pad [$pad getName] does not carry $port on its pin pad"
+    }
+    lappend pads [$pad getName]/pad
+  }
+  puts $out "chain $chain $groups [llength $flops] scan_in\[$chain\] scan_out\[$chain\] [join $pads]"
   set bit 0
   set parity 0
   foreach entry $walk {
