@@ -1,20 +1,13 @@
 `timescale 1ns/1ps
-// Memory BIST of the netlist, started and read through the register ring pins only
+// Memory BIST of the netlist, played from the tester's BIST file through the register ring pins
 module bist_tb;
 
   localparam real CORE_NS = 7.5;
   localparam real RMII_NS = 20.0;
   localparam real RING_NS = 100.0;
 
-  localparam logic [14:0] REG_ID = 15'h0000;
-  localparam logic [14:0] REG_STATUS = 15'h0001;
-  localparam logic [14:0] REG_CONTROL = 15'h0002;
   localparam logic [14:0] REG_BIST = 15'h0009;
   localparam logic [14:0] REG_BIST_RESULT = 15'h000A;
-
-  localparam int DONE = 0;
-  localparam int BUSY = 1;
-  localparam int ERROR = 2;
 
   logic clk_core = 1'b0;
   logic clk_rmii = 1'b0;
@@ -80,20 +73,73 @@ module bist_tb;
     forever #(RING_NS / 2.0) clk_ring = ~clk_ring;
   end
 
-  // Ring master. Inputs change 20 ns after a rising edge and ring_out is sampled 10 ns before
-  // the edge at which the chip takes the same command bit. Eight edges of gap come first.
-  bit [47:0] last_response;
+  // Tester's sequence: per step the gap in clk_ring edges, the word on ring_in, and the answer
+  // expected on ring_out during it ("-" for none)
+  int        steps;
+  int        gap [$];
+  bit [47:0] command [$];
+  bit [47:0] answer [$];
+  bit        answered [$];
 
-  task automatic ring_command(input bit write, input bit [14:0] address, input bit [31:0] data);
-    bit [47:0] command;
-    command = {write, address, data};
-    repeat (8) @(posedge clk_ring);
+  task automatic read_sequence(input string path);
+    int        file;
+    string     line;
+    string     answer_text;
+    int        step;
+    int        edges;
+    bit [47:0] word;
+    bit [47:0] expected;
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot read the BIST file %s", path);
+    while ($fgets(line, file)) begin
+      if (line.substr(0, 0) == "#" || $sscanf(line, "%d %d %h %s", step, edges, word, answer_text) != 4)
+        continue;
+      if (step != steps + 1)
+        $fatal(1, "step %0d follows step %0d in %s", step, steps, path);
+      if (answer_text != "-" && $sscanf(answer_text, "%h", expected) != 1)
+        $fatal(1, "step %0d: cannot read the answer %s", step, answer_text);
+      gap.push_back(edges);
+      command.push_back(word);
+      answer.push_back(answer_text == "-" ? '0 : expected);
+      answered.push_back(answer_text != "-");
+      steps++;
+    end
+    $fclose(file);
+    if (steps < 2)
+      $fatal(1, "%s holds %0d steps", path, steps);
+  endtask
+
+  // +failing_srams=MASK expects a failed run, as the interface gives it: the read of BIST has
+  // its failed bit (2) set, and the read of BIST_RESULT gives the mask of the failing SRAMs.
+  bit [31:0] failing_srams;
+
+  function automatic bit [47:0] expected_answer(int step);
+    bit [47:0] previous;
+    bit [47:0] expected;
+    previous = command[step - 1];
+    expected = answer[step];
+    if (failing_srams != 0 && !previous[47]) begin
+      if (previous[46:32] == REG_BIST)
+        expected[2] = 1'b1;
+      else if (previous[46:32] == REG_BIST_RESULT)
+        expected[31:0] = failing_srams;
+    end
+    return expected;
+  endfunction
+
+  // Ring master. Inputs change 20 ns after a rising edge and ring_out is sampled 10 ns before
+  // the edge at which the chip takes the same command bit.
+  bit [47:0] response;
+
+  task automatic ring_command(input int gap_edges, input bit [47:0] word);
+    repeat (gap_edges) @(posedge clk_ring);
     #20;
     for (int k = 0; k < 48; k++) begin
       ring_frame = 1'b1;
-      ring_in = command[47 - k];
+      ring_in = word[47 - k];
       #(RING_NS - 30.0);
-      last_response[47 - k] = ring_out;
+      response[47 - k] = ring_out;
       @(posedge clk_ring);
       #20;
     end
@@ -101,77 +147,41 @@ module bist_tb;
     ring_in = 1'b0;
   endtask
 
-  // The answer to a command comes out during the next one, an ID read.
-  task automatic ring_access(input bit write, input bit [14:0] address, input bit [31:0] data, output int status,
-                             output bit [31:0] value);
-    ring_command(write, address, data);
-    ring_command(1'b0, REG_ID, 0);
-    status = last_response[47:46];
-    value = last_response[31:0];
-    if ($isunknown(last_response))
-      $error("ring answer %012h to address 0x%04h has unknown bits", last_response, address);
-    else if (last_response[45:32] != address[13:0])
-      $error("ring answer names address 0x%04h, expected 0x%04h", last_response[45:32], address[13:0]);
-  endtask
-
-  int        status;
-  bit [31:0] value;
-  int        polls;
-  int        busy_answers;
-  int        expected_result;
+  string     sequence_path;
+  int        errors;
+  bit [47:0] expected;
 
   initial begin
-    if (!$value$plusargs("expect=%h", expected_result))
-      expected_result = 0;
+    if (!$value$plusargs("bist=%s", sequence_path))
+      $fatal(1, "give +bist=FILE");
+    read_sequence(sequence_path);
+    if (!$value$plusargs("failing_srams=%h", failing_srams))
+      failing_srams = 0;
 
-    // reset, then wait for the table clear
+    // The first gap counts from the release of rst_n.
     #200;
     rst_n = 1'b1;
-    do begin
-      ring_access(1'b0, REG_STATUS, 0, status, value);
-      polls++;
-    end while ((status != DONE || !value[0]) && polls < 40);
-    if (status != DONE || !value[0])
-      $fatal(1, "the core is not ready after reset: status %0d, STATUS 0x%08h", status, value);
-    ring_access(1'b0, REG_ID, 0, status, value);
-    if (status != DONE || value != 32'h49525401)
-      $fatal(1, "ID reads 0x%08h with status %0d", value, status);
-    $display("ready after %0d status reads, ID 0x%08h", polls, value);
+    for (int step = 0; step < steps; step++) begin
+      ring_command(gap[step], command[step]);
+      if (!answered[step]) begin
+        $display("step %0d: ring_in %012h, ring_out %012h at %0t", step + 1, command[step], response, $time);
+        continue;
+      end
+      expected = expected_answer(step);
+      $display("step %0d: ring_in %012h, ring_out %012h, expected %012h at %0t", step + 1, command[step], response,
+               expected, $time);
+      if (response !== expected) begin
+        errors++;
+        $error("step %0d: ring_out %012h, expected %012h", step + 1, response, expected);
+      end
+    end
 
-    // ports and engine into reset, then start
-    ring_access(1'b1, REG_CONTROL, 32'h1F, status, value);
-    if (status != DONE)
-      $fatal(1, "CONTROL write answered %0d", status);
-    ring_access(1'b1, REG_BIST, 1, status, value);
-    if (status != DONE)
-      $fatal(1, "BIST start answered %0d", status);
-    $display("BIST started at %0t", $time);
-
-    // poll until the ring answers again and BIST reads done
-    polls = 0;
-    do begin
-      ring_access(1'b0, REG_BIST, 0, status, value);
-      polls++;
-      busy_answers += status == BUSY;
-    end while ((status != DONE || !value[1]) && polls < 200);
-    if (status != DONE || !value[1])
-      $fatal(1, "BIST did not finish: status %0d, BIST 0x%08h", status, value);
-    $display("BIST done at %0t after %0d polls, %0d answered busy: BIST 0x%08h", $time, polls, busy_answers, value);
-    if (busy_answers == 0)
-      $error("no command answered busy while BIST ran");
-    if (value[2] != (expected_result != 0))
-      $error("BIST reads failed = %0d", value[2]);
-
-    ring_access(1'b0, REG_BIST_RESULT, 0, status, value);
-    $display("BIST_RESULT 0x%03h, expected 0x%03h", value[11:0], expected_result[11:0]);
-    if (status != DONE)
-      $error("BIST_RESULT read answered %0d", status);
-    else if (value[11:0] != expected_result[11:0])
-      $error("BIST_RESULT 0x%03h, expected 0x%03h", value[11:0], expected_result[11:0]);
-    else if (value[11:0] == 0)
+    if (errors > 0)
+      $error("BIST FAIL: %0d of %0d answers differ", errors, steps - 1);
+    else if (failing_srams == 0)
       $display("BIST PASS");
     else
-      $display("BIST PASS: the planted fault was found");
+      $display("BIST PASS: the planted fault was found, BIST_RESULT 0x%03h", failing_srams);
     $finish;
   end
 

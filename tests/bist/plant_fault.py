@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of the kit's model of one SRAM size with one read bit stuck at 1 in one word."""
+"""Writes a copy of a netlist whose SRAMs of one size read one bit stuck at 1 in one word."""
 
 import argparse
 import os
@@ -9,6 +9,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--macro", default="RM_IHPSG13_1P_256x32_c2_bm_bist")
     parser.add_argument("--address", type=int, default=17)
@@ -19,19 +20,29 @@ def main():
     wrapper = open(os.path.join(models, args.macro + ".v")).read()
     core = open(os.path.join(models, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")).read()
 
-    # The faulty core gets a name of its own, so that the other sizes keep the kit's.
+    # The faulty model and its core get names of their own, so that the kit's models still
+    # compile beside the netlist and the other SRAM sizes keep them.
     faulty = "SRAM_1P_behavioral_bm_bist_stuck"
+    faulty_macro = args.macro + "_stuck"
     wrapper, wrappers = re.subn(r"\bSRAM_1P_behavioral_bm_bist\b", faulty, wrapper)
+    wrapper, macros = re.subn(rf"\bmodule {args.macro}\b", "module " + faulty_macro, wrapper)
     core, cores = re.subn(r"\bmodule SRAM_1P_behavioral_bm_bist\b", "module " + faulty, core)
     stuck = f"dr_r<=memory[ADDR_MUX] | (P_DATA_WIDTH'(ADDR_MUX == {args.address}) << {args.bit});"
     core, reads = re.subn(r"dr_r<=memory\[ADDR_MUX\];", stuck, core)
-    if wrappers == 0 or cores != 1 or reads != 1:
-        sys.exit(f"the kit's model of {args.macro} has changed: {wrappers} instances, {cores} cores, {reads} reads")
+    if wrappers == 0 or macros != 1 or cores != 1 or reads != 1:
+        sys.exit(f"the kit's model of {args.macro} has changed: {wrappers} instances, {macros} modules, "
+                 f"{cores} cores, {reads} reads")
+
+    netlist, instances = re.subn(rf"^(\s*){args.macro}(\s)", rf"\g<1>{faulty_macro}\g<2>",
+                                 open(args.netlist).read(), flags=re.M)
+    if instances == 0:
+        sys.exit(f"{args.netlist} has no {args.macro}")
 
     with open(args.output, "w") as out:
+        out.write(netlist)
         out.write(core)
         out.write(wrapper)
-    print(f"{args.macro}: word {args.address} reads bit {args.bit} as 1")
+    print(f"{instances} {args.macro}: word {args.address} reads bit {args.bit} as 1")
 
 
 if __name__ == "__main__":
