@@ -231,6 +231,7 @@ module scan_tb;
 
   // Each chain's pads must carry its ports, and its scan-out must follow the model.
   int pad_errors;
+  int chain_pad_errors [CHAINS];
 
   function automatic void compare(string phase);
     logic value;
@@ -240,6 +241,7 @@ module scan_tb;
       if (in_pad_pin[in_pad[c]] !== scan_in[in_port[c]] || in_pad_core[in_pad[c]] !== scan_in[in_port[c]]
           || out_pad_pin[out_pad[c]] !== value || out_pad_core[out_pad[c]] !== value) begin
         pad_errors++;
+        chain_pad_errors[c]++;
         if (pad_errors <= 10)
           $error("%s: chain %0d: pads %s and %s do not carry scan_in[%0d] and scan_out[%0d] at %0t", phase, c,
                  in_pad_name[in_pad[c]], out_pad_name[out_pad[c]], in_port[c], out_port[c], $time);
@@ -420,6 +422,8 @@ module scan_tb;
   string constants_path;
   int    failing;
   string failing_chains;
+  int    wrong_pads;
+  string wrong_pad_chains;
 
   initial begin
     if (!$value$plusargs("chains=%s", chains_path))
@@ -473,9 +477,15 @@ module scan_tb;
         failing++;
         failing_chains = $sformatf("%s %0d", failing_chains, c);
       end
+      if (chain_pad_errors[c] > 0) begin
+        wrong_pads++;
+        wrong_pad_chains = $sformatf("%s %0d", wrong_pad_chains, c);
+      end
     end
     if (failing > 0)
       $display("mismatches on %0d of %0d chains:%s", failing, CHAINS, failing_chains);
+    if (wrong_pads > 0)
+      $display("pad errors on %0d of %0d chains:%s", wrong_pads, CHAINS, wrong_pad_chains);
     if (errors == 0 && slot_errors == 0 && sram_errors == 0 && pad_errors == 0 && checked > 0)
       $display("SCAN PASS");
     else
