@@ -43,7 +43,7 @@ model:
 ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
 # --record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := scan scan-broken bist bist-fault xcheck shift-power ir-drop figures
+SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures
 
 signoff: gds
 	status=0; \

@@ -132,3 +132,35 @@ reason = "lockup latches where a scan chain passes from one clock domain's tree 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# Our own netlist simulations, each seen to fail on a bad input. They run on the routed netlist
+# already built, and the four-state check keeps the synthesized netlist, so no stage reruns.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/scan/break_chain.py --chain 5 build/pnr/morioka_irt.routed.v build/pnr/morioka_irt.chains build/pnr/morioka_irt.routed.v"
+command = "make scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "mismatches on 1 of 8 chains: 5"
+
+[[fault]]
+name = "chain_file_wrong_group"
+build = "sed -i 's/^chain 5 2 /chain 5 3 /' build/pnr/morioka_irt.chains"
+command = "make scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "mismatches on 1 of 8 chains: 5"
+
+[[fault]]
+name = "chain_file_wrong_pad"
+build = "sed -i 's/^\\(chain 5 .*\\) u_pad_scan_in5\\/pad/\\1 u_pad_scan_in4\\/pad/' build/pnr/morioka_irt.chains"
+command = "make scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "pad errors on 1 of 8 chains: 5"
+
+[[fault]]
+name = "stuck_sram_bit"
+build = "python3 tests/bist/plant_fault.py build/pnr/morioka_irt.routed.v build/pnr/morioka_irt.routed.v"
+command = "make bist BIST_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "step 5: ring_out 000900000006, expected 000900000002"
+
+[[fault]]
+name = "sync_out_without_reset"
+patch = "tests/faults/sync_out_no_reset.patch"
+command = "make -o build/synth/morioka_irt.v xcheck"
+says = "sync_out is x at"
