@@ -55,7 +55,10 @@ its own, and the rest are copies of what the flow and sign-off already use.
        and turned into a plain file
      - the tester's BIST run
 
-Every file must exist and be non-empty, or ``make handoff`` fails.
+Every file must exist and be non-empty, or ``make handoff`` fails. The
+scan and BIST simulations (``make scan``, ``make bist``) read the chain
+description and the BIST sequence from ``build/handoff/``, so the files
+handed off are the ones that they prove.
 
 Timing views
 ------------
@@ -113,3 +116,152 @@ which leaves out the bond pads. The SPEF comes from the router's own
 extraction and still names each bond pad on the net of its port. A timer
 warns about those pins (165 warnings in OpenSTA) and drops their small
 share of each port net, which lies on the board side of the pad cell.
+
+Scan on the tester
+------------------
+
+The chip has eight scan chains in four groups, chains 2g and 2g+1 in
+group g, and ``clk_core`` is the test clock. In test mode the RMII and ring
+domains run on ``clk_core`` too, and a two-bit phase counter on the
+ungated ``clk_core`` opens the group gates in turn, so every rising edge
+of ``clk_core`` clocks exactly one group. ``clk_rmii`` and ``clk_ring`` are
+not used and can be held low. The SRAMs stay disabled in test mode, so a
+pattern never reads or writes an array. The chain description
+``morioka_irt.chains`` gives each chain's group, length and cells from
+scan-in to scan-out, its scan-in and scan-out ports, and the pad instance
+and pin that carry each port (``u_pad_scan_in5/pad`` for ``scan_in[5]``).
+
+Entering test mode
+~~~~~~~~~~~~~~~~~~
+
+With ``clk_core`` and ``rst_n`` low, the tester drives ``test_mode`` and
+``scan_en`` high and the functional inputs low. ``rst_n`` stays low for at
+least 30 ns and rises at least 20 ns before the first rising edge of
+``clk_core``. In test mode every reset synchronizer passes ``rst_n`` from
+the pad, so every scan flop resets to 0 and the first unload is known. The
+phase counter is cleared from the pad as well, and the first edge after
+the release clocks group 0. ``test_mode`` must be high before ``rst_n``
+rises, because otherwise the counter has already been stepping in
+functional mode and the group of the first edge is unknown. ``rst_n`` then
+stays high for the whole test, since in test mode it reaches every
+register without a synchronizer.
+
+Group clocks
+~~~~~~~~~~~~
+
+The counter steps at every rising edge of ``clk_core``, and the latch in
+each group gate takes its enable while ``clk_core`` is low. The gate of
+group g therefore passes the pulse that follows the counter's step to g,
+and pulse n after the reset (counting from 0) clocks group n mod 4. A
+group's clock is high while ``clk_core`` is high in that pulse. The gating
+is the same in shift and in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk_core`` at the pad
+     - Each group
+   * - shift
+     - 1
+     - 10 ns period (100 MHz), high for 5 ns
+     - one pulse in 40 ns (25 MHz), 10 ns after the group before
+   * - capture
+     - 0
+     - four pulses of a 40 ns period, high for 20 ns
+     - one pulse, in the order 0 to 3
+
+Shift
+~~~~~
+
+Each group shifts at 25 MHz, so the chip takes one bit per chain, eight
+in all, every 40 ns. A load takes four pulses per flop of the longest
+chain, which is 5,828 pulses (58.3 us) for the 1,457 flops of chains 4
+and 5, and it unloads the previous pattern at the same time. The tester
+changes the ``scan_in`` pins of a group between 5 and 20 ns after that
+group's edge, so each pin is stable from 20 ns before to 5 ns after every
+edge of its group. It strobes the ``scan_out`` pins of a group 20 ns after
+that group's edge, 20 ns before the next one. Within the 40 ns period,
+counted from the edge of group 0, this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - ``clk_core`` rises and falls
+     - ``scan_in`` changes
+     - ``scan_out`` strobed
+   * - 0
+     - 0, 1
+     - 0 and 5 ns
+     - 5 to 20 ns
+     - 20 ns
+   * - 1
+     - 2, 3
+     - 10 and 15 ns
+     - 15 to 30 ns
+     - 30 ns
+   * - 2
+     - 4, 5
+     - 20 and 25 ns
+     - 25 to 40 ns
+     - 0 ns of the next period
+   * - 3
+     - 6, 7
+     - 30 and 35 ns
+     - 35 ns to 10 ns of the next period
+     - 10 ns of the next period
+
+Bit 0 of a chain is the flop next to its scan-in pad, so the first bit
+shifted in ends in the last flop, and the first bit strobed after a
+capture comes from the last flop. A shorter chain takes as many padding
+bits first as it is short of 1,457. These windows are the tester's budget
+in the shift constraints (5 to 20 ns on the inputs, 20 ns on the
+outputs), which sign-off times at every corner.
+
+Capture
+~~~~~~~
+
+A pattern has four capture pulses, one per group in the order 0 to 3,
+as "Clocks, resets and modes" in "Morioka-IRT specification" explains.
+``scan_en`` falls 10 ns after the last shift edge, and the first capture
+pulse rises 30 ns later, 40 ns after that shift edge. The pulses follow at
+40 ns, and ``scan_en`` rises with the fall of the fourth, 20 ns before the
+first shift edge of the next load. The counter is then back at group 0,
+so every load starts with group 0 as the first one did. In capture the
+tester changes the functional inputs between 5 and 20 ns after each
+``clk_core`` edge and strobes the outputs 20 ns before the next, as the
+capture constraints give.
+
+How the simulation shows it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan simulation (``make scan``) drives the netlist with this protocol,
+reading the groups, ports and pads of every chain from the chain
+description in ``build/handoff/``. It loads, captures and unloads two
+patterns, counts the pulses at each of the twelve group gates at every
+edge, checks at every edge that each chain's pads carry its ports, and
+compares ``scan_out`` of every chain at every falling edge of
+``clk_core``, which is 5, 15, 25 and 35 ns after each edge of its group
+and so on both sides of the strobe. Each ``scan_in`` pin is driven to a
+random value 5 ns after its group's edge and to the next bit 15 ns after
+it, so a chain that shifted at another group's edge would take the random
+value. The simulation runs with zero delay, so it shows the order of the
+edges and the windows against them, and the constraints give the times.
+On the routed netlist, ``make scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v``
+printed:
+
+.. code-block:: text
+
+   shift: clk_core 10 ns, high 5 ns; capture: 40 ns, high 20 ns
+   capture 1: four pulses, 0 slot errors
+   capture 2: four pulses, 0 slot errors
+   199448 scan_out bits compared, 0 mismatches, 0 slot errors, 0 edges with an SRAM enabled, 0 pad errors
+   SCAN PASS
+
+The same simulation fails when the chain description puts chain 5 in
+group 3 or gives it the scan-in pad of chain 4, and when one flop of
+chain 5 loses its scan input (run record "Tester files and our own
+checks as sign-off faults").
