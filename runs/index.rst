@@ -80,3 +80,12 @@ mode unless the record says otherwise.
      - 0
      - 0
      - 1,183,141
+   * - Tester files and our own checks as sign-off faults
+     - b96aee5
+     - netlist simulations and sign-off faults
+     -
+     -
+     -
+     -
+     -
+     -
