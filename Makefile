@@ -46,7 +46,7 @@ ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
 SIGNOFF_FLAGS ?=
 # the figures time the clock tree with sign-off's own slow-corner extraction
 SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
-SIGNOFF_SCRIPTS := scan scan-broken bist bist-fault xcheck shift-power ir-drop figures
+SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout check-pinout-swapped
 
 signoff: gds
 	status=0; \

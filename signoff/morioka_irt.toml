@@ -144,3 +144,41 @@ says = "PINOUT FAIL"
 [[rebuilt]]
 committed = "handoff/morioka_irt_pinout.csv"
 built = "build/handoff/morioka_irt_pinout.csv"
+
+# Our own netlist simulations, each seen to fail on a bad input. They run on the routed netlist and
+# the hand-off files already built: make takes those as they are (-o), so that no stage reruns in
+# the copy, and the four-state check keeps the synthesized netlist.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/scan/break_chain.py --chain 5 build/pnr/morioka_irt.routed.v build/handoff/morioka_irt.chains build/pnr/morioka_irt.routed.v"
+command = "make -o build/pnr/morioka_irt.routed.v -o build/handoff/morioka_irt.chains scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "mismatches on 1 of 8 chains: 5"
+needs = ["build/pnr/morioka_irt.routed.v", "build/handoff/morioka_irt.chains"]
+
+[[fault]]
+name = "chain_file_wrong_group"
+build = "sed -i 's/^chain 5 2 /chain 5 3 /' build/handoff/morioka_irt.chains"
+command = "make -o build/pnr/morioka_irt.routed.v -o build/handoff/morioka_irt.chains scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "mismatches on 1 of 8 chains: 5"
+needs = ["build/pnr/morioka_irt.routed.v", "build/handoff/morioka_irt.chains"]
+
+[[fault]]
+name = "chain_file_wrong_pad"
+build = "sed -i 's/^\\(chain 5 .*\\) u_pad_scan_in5\\/pad/\\1 u_pad_scan_in4\\/pad/' build/handoff/morioka_irt.chains"
+command = "make -o build/pnr/morioka_irt.routed.v -o build/handoff/morioka_irt.chains scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "pad errors on 1 of 8 chains: 5"
+needs = ["build/pnr/morioka_irt.routed.v", "build/handoff/morioka_irt.chains"]
+
+[[fault]]
+name = "stuck_sram_bit"
+build = "python3 tests/bist/plant_fault.py build/pnr/morioka_irt.routed.v build/pnr/morioka_irt.routed.v"
+command = "make -o build/pnr/morioka_irt.routed.v -o build/handoff/morioka_irt.bist bist BIST_NETLIST=build/pnr/morioka_irt.routed.v"
+says = "step 5: ring_out 000900000006, expected 000900000002"
+needs = ["build/pnr/morioka_irt.routed.v", "build/handoff/morioka_irt.bist"]
+
+[[fault]]
+name = "sync_out_without_reset"
+patch = "tests/faults/sync_out_no_reset.patch"
+command = "make -o build/synth/morioka_irt.v xcheck"
+says = "sync_out is x at"
+needs = ["build/synth/morioka_irt.v"]
