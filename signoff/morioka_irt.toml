@@ -132,3 +132,16 @@ reason = "lockup latches where a scan chain passes from one clock domain's tree 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# hand-off views committed in handoff/, held equal to the ones make handoff builds
+[[rebuilt]]
+committed = "handoff/morioka_irt.lef"
+built = "build/handoff/morioka_irt.lef"
+
+[[rebuilt]]
+committed = "handoff/morioka_irt_*.lib"
+built = "build/handoff/morioka_irt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/morioka_irt_*.sdc"
+built = "build/handoff/morioka_irt_*.sdc"
