@@ -37,15 +37,16 @@ check-floorplan: place
 model:
 	bash model/murphi/run.sh $(BUILD)/model
 
-# Every stage from the checkout to the GDS, the sign-off command, then the project's own
-# netlist simulations and figures on the routed chip. Each part runs even when one before
-# it fails, and the target fails if any did.
+# Every stage from the checkout to the GDS and the hand-off views, which sign-off holds equal
+# to the committed ones, the sign-off command, then the project's own netlist simulations and
+# figures on the routed chip. Each part runs even when one before it fails, and the target
+# fails if any did.
 ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
 # --record renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan scan-broken bist bist-fault xcheck shift-power ir-drop figures
 
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
