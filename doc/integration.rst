@@ -32,7 +32,8 @@ its own, and the rest are copies of what the flow and sign-off already use.
    * - ``morioka_irt_slow.lib``, ``morioka_irt_typ.lib``,
        ``morioka_irt_fast.lib``
      - timing model of the routed chip with its extracted parasitics, one
-       corner each, functional mode
+       corner each, functional mode, the pad supplies at the corner's I/O
+       voltage
      - timing of the RMII ports, the ring and the cycle pins against the
        parts around the chip
    * - ``morioka_irt.v``
@@ -56,6 +57,16 @@ its own, and the rest are copies of what the flow and sign-off already use.
      - the tester's BIST run
 
 Every file must exist and be non-empty, or ``make handoff`` fails.
+
+The LEF, the three Liberty views and the four SDC files are also committed
+in ``handoff/``. Each begins with a comment line that names the script and
+the make target that wrote it, and none holds a date, a path or a tool
+version, so two builds of one layout give the same files. ``make signoff``
+runs ``make handoff`` first, and sign-off's ``rebuilt`` check then holds
+every committed view equal to the built one (Liberty figures within 1% or
+0.5 ps). A change that moves a view must therefore commit the new view,
+copied from ``build/handoff/``, with it. The netlist, the SPEF and the GDS
+stay build outputs.
 
 Timing views
 ------------
@@ -86,14 +97,54 @@ derates (late 1.05, early 0.95, on cell and net delays) therefore gets the
 chip's flat timing back. On the ports that we compared, the input checks
 agreed within 5 ps, and the outputs came out up to 0.09 ns late, on the
 early side too, so a hold check on a chip output needs that much margin.
-Note that the views give ``IOVDD`` the core voltage in their voltage map,
-which only matters to a tool that checks supplies by voltage.
 
-The views keep every arc of functional mode, but the timing-model writer
-leaves out path exceptions with ``-to`` or ``-through``, such as the 15 ns
-bound on ``sync_out`` and the scan outputs. ``test_mode`` and ``scan_en`` are
-held at 0 in this mode, so they have no arcs. The per-mode SDC files keep
-all of it, and a run with the netlist and SPEF is the full check.
+The timing-model writer gives every supply the core voltage and relates
+no pin to a supply, so ``flow/handoff_timing.tcl`` corrects the view it has
+written. ``IOVDD`` and ``IOVSS`` take the voltages of the corner's pad
+library (the I/O column above), and each of the 55 signal pins gets
+``related_power_pin`` ``IOVDD`` and ``related_ground_pin`` ``IOVSS``, the
+supplies of the pad pin that it is bonded to. ``VDD`` and ``VSS`` keep the
+core voltage. The script stops with an error, and writes no view, if a port
+is bonded to no pad pin with supplies in that library or if a voltage or a
+pin was not found in the written view.
+
+The views keep every arc of functional mode, but some of the chip's
+constraints have no place in them. The per-mode SDC files keep all of it,
+and a run with the netlist and SPEF is the full check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out of the views
+     - What a top that uses them sees
+     - What it must add
+   * - path exceptions with ``-to`` or ``-through``, such as the 15 ns
+       bound on ``sync_out`` and ``scan_out``
+     - these outputs as ordinary outputs of the clock that launches them
+     - the bound of ``constraints/crossings.sdc``
+   * - the asynchronous nature of ``rst_n`` and ``cycle_start_in``
+     - setup and hold checks against the clocks of their synchronizers
+       (``rst_n`` against all three)
+     - a false path, or the 7.5 ns bound from the pad of
+       ``constraints/crossings.sdc``
+   * - the relation between the clocks
+     - three unrelated clock pins
+     - the three clocks declared asynchronous
+   * - the test modes
+     - no arcs on ``test_mode`` and ``scan_en``, which are held at 0, and
+       ``scan_in`` and ``scan_out`` timed as in functional mode
+     - the capture and shift SDC files with the netlist and SPEF (the bist
+       mode has the constraints of func, so its view is the func view)
+   * - the board loads
+     - the pad cells' own limits on the outputs (``max_capacitance`` of 2.1
+       to 9.7 pF by corner and pad, ``max_transition`` 1.2 ns), which the
+       25 pF and 10 pF loads exceed, while the delay tables reach 30 pF on
+       the RMII pads and 15 pF on the others
+     - a waiver of those limits, as sign-off has for the pads' board-side
+       pins
+   * - power
+     - no internal or leakage power
+     - power from the netlist and SPEF
 
 Layout view
 -----------
