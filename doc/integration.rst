@@ -8,6 +8,160 @@ times it against its neighbours, or runs it on the tester. The pins, the
 register ring and the BIST sequence themselves are specified in
 "Morioka-IRT interface".
 
+Power-up and reset
+------------------
+
+The chip has a core supply (``VDD``, ``VSS``) and an I/O supply (``IOVDD``,
+``IOVSS``), with the pads that "Morioka-IRT specification", Pads, lists and
+the voltages of Timing views, below. There is no power-on reset. Every
+register is cleared by ``rst_n`` alone, asynchronously, and each clock
+domain leaves reset through a two-flop synchronizer of its own, on the
+second rising edge of its clock after ``rst_n`` rises. The board brings the
+chip up as follows:
+
+#. Ramp both supplies with ``rst_n`` held low. The pad library gives no
+   order between the two supplies, and we have checked none. The outputs
+   are undefined until both supplies are up and ``rst_n`` has acted.
+#. Start the three clocks, and keep ``rst_n`` low while they run for at
+   least 300 ns (three ``clk_ring`` periods). That is the width that the
+   bench and the four-state reset check use, and a shorter one was not
+   simulated.
+#. Release ``rst_n``. Its rising edge needs no timing against any clock,
+   but every clock must be clean by then, because its first two edges after
+   the release take its domain out of reset.
+#. Wait for ``STATUS.ready`` before the first table write. The core clears
+   the tables and links the free list first, and the ring answers busy
+   until then ("Morioka-IRT interface", Resets).
+
+No pin resets one clock domain alone. Two ring registers reset part of the
+chip while the rest runs, and their outcomes are in "Morioka-IRT
+interface", Resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Registers reset
+     - Released
+   * - ``CONTROL.port_reset[N-1]``
+     - the RMII side of port N, through that port's own reset synchronizer,
+       and the core side of port N as a synchronous clear
+     - on the second ``clk_rmii`` edge after the bit is written 0
+   * - ``CONTROL.engine_reset``
+     - the engine and the buffer free list (``clk_core``)
+     - when the bit is written 0 and the free list is linked again
+
+Clocks
+------
+
+Each clock comes from the board straight to its pad, with no PLL on the
+chip, and the three are asynchronous to each other ("Morioka-IRT
+specification", Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Source on the board
+     - Rate
+   * - ``clk_core``
+     - the board's core clock, or the tester's clock in test mode
+     - 133 MHz
+   * - ``clk_rmii``
+     - the RMII reference clock, which also clocks the four PHYs
+     - 50 MHz
+   * - ``clk_ring``
+     - the ring master, which also drives ``ring_in`` and ``ring_frame``
+     - 10 MHz
+
+The RMII and ring timing below is taken against each clock at the chip's
+own pad. Any skew on the board between the PHYs' reference clock and
+``clk_rmii`` at the chip, or between the ring master's clock and
+``clk_ring``, must therefore come out of the board's share of the budget.
+
+Board loads and I/O timing
+--------------------------
+
+The constraints of every functional mode assume the board below
+(``constraints/board.sdc``, ``rmii.sdc``, ``ring.sdc`` and
+``crossings.sdc``). Every input has a 1 ns transition at its pad. An input
+delay is the time from the clock edge at the chip's pad to the data at its
+pad, and an output delay is the part of the period that the board keeps
+for itself after the chip's output pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Load
+     - Against
+     - Board timing assumed
+   * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
+     -
+     - ``clk_rmii`` rising
+     - input delay 2 ns min, 10 ns max
+   * - ``portN_txd[1:0]``, ``portN_tx_en``
+     - 25 pF
+     - ``clk_rmii`` rising
+     - output delay 8 ns max and 0 min, so at most 12 ns clock-to-out at
+       the pad
+   * - ``ring_in``, ``ring_frame``
+     -
+     - ``clk_ring`` rising
+     - input delay 0 to 50 ns
+   * - ``ring_out``
+     - 10 pF
+     - ``clk_ring`` rising
+     - output delay 50 ns max and 0 min
+   * - ``cycle_start_in``
+     -
+     - asynchronous
+     - a pulse of the width that "Morioka-IRT interface", Pins, gives
+   * - ``sync_out``
+     - 10 pF
+     - asynchronous to the board
+     - the pulse of "Morioka-IRT interface", IRT cycle, whose edges leave
+       the pad at most 15 ns after the ``clk_core`` edge reaches the
+       register that launches them
+   * - ``rst_n``
+     -
+     - asynchronous
+     - see Power-up and reset
+   * - ``scan_out[7:0]``
+     - 10 pF
+     - test mode only
+     - see Test modes and BIST
+
+Test modes and BIST
+-------------------
+
+``test_mode`` and ``scan_en`` select the mode, as the mode table of
+"Morioka-IRT specification", Clocks, resets and modes, gives. Both are
+static in a mode, and the board ties them low. With ``test_mode`` high the
+RMII and ring domains run on ``clk_core``, and the reset synchronizers pass
+``rst_n`` from the pad, so the tester drives the reset like any other
+input. In capture and shift the tester drives its inputs 5 to 20 ns after
+the test clock edge and strobes the outputs 20 ns before the next one
+(``constraints/tester.sdc``, and ``scan.sdc`` for the scan pins in shift,
+where each chain is timed against its group's clock).
+
+The memory BIST needs no test mode. The tester starts it and reads the
+result through the ring pins alone, in functional mode, as "Morioka-IRT
+interface", BIST on the tester, gives step by step, and ``make handoff``
+writes that table as ``morioka_irt.bist``. The run passes when ``BIST``
+reads done and not failed, and each set bit of ``BIST_RESULT`` names a
+failing SRAM ("Morioka-IRT interface", Registers). The project's own BIST
+simulation runs the sequence on the routed netlist, once clean and once
+with a planted SRAM fault (``make bist`` and ``make bist-fault``).
+
+Pinout
+------
+
+The pinout is the generated file ``handoff/morioka_irt_pinout.csv``, the
+one source of it for the package and the board. The order of the pads on
+each side is set in ``flow/settings.tcl``, and "Morioka-IRT
+specification", Pads, gives what each side carries.
+
 Hand-off
 --------
 
@@ -164,3 +318,34 @@ which leaves out the bond pads. The SPEF comes from the router's own
 extraction and still names each bond pad on the net of its port. A timer
 warns about those pins (165 warnings in OpenSTA) and drops their small
 share of each port net, which lies on the board side of the pad cell.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Where it matters
+   * - The Liberty views leave out what Timing views lists, and cover
+       functional mode only.
+     - timing of the chip in a larger design
+   * - The four ``clk_rmii`` group trees are not balanced against each
+       other, and the RMII reset synchronizers clock about 1 ns ahead of
+       the RMII registers. Sign-off's removal checks pass.
+     - nothing outside the chip, because the RMII timing is held at the pads
+   * - The kit's extra DRC rules did not run on the frozen layout with its
+       own Activ and GatPoly fill. The main deck's fill rules and the
+       density deck did, with no marker.
+     - mask data
+   * - The kit's deck marks Pad.fR where the bond pads meet their pad
+       cells. Those markers were noted and not counted.
+     - mask data and assembly
+   * - Six mutants survive the bench (run record "Mutant runs of the chip
+       bench").
+     - none at the pins
+   * - The protocol models' cases M4 and M10 are checked in the lookup's
+       unit bench only, and the chip-level M6 sweep cannot show from the
+       pins that one of its pairs hit the race (run record "Lookup
+       redundancy rules").
+     - none at the pins, because the pins cannot time those races
