@@ -80,3 +80,12 @@ mode unless the record says otherwise.
      - 0
      - 0
      - 1,183,141
+   * - Hand-off views committed and held to the built ones
+     - 538063e
+     - hand-off views, sign-off ``rebuilt`` alone
+     -
+     -
+     -
+     -
+     -
+     -
