@@ -60,10 +60,9 @@ foreach {match supply volts} [regexp -all -inline {voltage_map\s*\(\s*(\w+)\s*,\
 }
 set pad_supplies [dict create]
 foreach line [split $pad_library \n] {
-  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line match cell]} {
-    set pin ""
-  } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line match pin]} {
-  } elseif {[regexp {^\s*related_(power|ground)_pin\s*:\s*"?(\w+)"?} $line match kind supply]} {
+  regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line match cell
+  regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line match pin
+  if {[regexp {^\s*related_(power|ground)_pin\s*:\s*"?(\w+)"?} $line match kind supply]} {
     dict set pad_supplies $cell/$pin $kind $supply
   }
 }
