@@ -39,3 +39,6 @@ $(PAD_PICTURE): $(FINAL_DEF) flow/pinout.py flow/pad_picture.py
 
 # the sign-off run holds the committed pinout to the one built here
 signoff: pinout
+
+# the pinout is a hand-off view too
+handoff: pinout

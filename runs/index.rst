@@ -89,3 +89,12 @@ mode unless the record says otherwise.
      -
      -
      -
+   * - Hand-off views committed and held to the built ones
+     - 538063e
+     - hand-off views, sign-off ``rebuilt`` alone
+     -
+     -
+     -
+     -
+     -
+     -

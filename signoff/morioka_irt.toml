@@ -182,3 +182,16 @@ patch = "tests/faults/sync_out_no_reset.patch"
 command = "make -o build/synth/morioka_irt.v xcheck"
 says = "sync_out is x at"
 needs = ["build/synth/morioka_irt.v"]
+
+# hand-off views committed in handoff/, held equal to the ones make handoff builds
+[[rebuilt]]
+committed = "handoff/morioka_irt.lef"
+built = "build/handoff/morioka_irt.lef"
+
+[[rebuilt]]
+committed = "handoff/morioka_irt_*.lib"
+built = "build/handoff/morioka_irt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/morioka_irt_*.sdc"
+built = "build/handoff/morioka_irt_*.sdc"
