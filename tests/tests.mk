@@ -1,6 +1,6 @@
 # Project checks that run on open tools: shift power, IR drop and the layout figures, included by the Makefile.
 
-.PHONY: shift-power ir-drop
+.PHONY: shift-power ir-drop ir-drop-pictures
 
 SHIFT_POWER_ACTIVITY := $(TEST_DIR)/power/shift.tcl
 LOAD_POWER_ACTIVITY := $(TEST_DIR)/power/workload.tcl
@@ -21,7 +21,14 @@ IR_LAYOUT ?= $(POWER_LAYOUT)
 
 ir-drop: $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) $(IR_LAYOUT)
 	python3 tests/power/ir_drop.py --layout $(IR_LAYOUT) --shift $(SHIFT_POWER_ACTIVITY) \
-		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power/ir --limit-pct $(IR_LIMIT_PCT)
+		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power/ir --limit-pct $(IR_LIMIT_PCT) \
+		--tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# drop maps of a new run into doc/
+IR_PICTURES := $(foreach mode,func shift,$(foreach rail,vdd vss,ir_drop_$(mode)_$(rail).png))
+
+ir-drop-pictures: ir-drop
+	cp $(addprefix $(TEST_DIR)/power/ir/,$(IR_PICTURES)) doc/
 
 # Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
 # DEF, or a database that FIGURE_TOOL reads, and FIGURE_SPEF=... replaces the extracted parasitics.
