@@ -132,3 +132,12 @@ reason = "lockup latches where a scan chain passes from one clock domain's tree 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# A VDD supply pad whose bond pad is off the grid must fail the IR script. The build cuts it off
+# in the copy's routed DEF, and the IR target takes that DEF and the simulated activities as they
+# are (-o), so that no stage or simulation runs again on the copy's file dates.
+[[fault]]
+name = "open_supply_pad"
+build = "python3 tests/power/open_supply_pad.py --pad u_pad_vdd_east0 build/pnr/final.def build/pnr/final.def"
+command = "make ir-drop -o build/pnr/final.def -o build/tests/power/shift.tcl -o build/tests/power/workload.tcl"
+says = "supply pad u_pad_vdd_east0 carries no current"
