@@ -80,3 +80,12 @@ mode unless the record says otherwise.
      - 0
      - 0
      - 1,183,141
+   * - Static IR drop in both modes, pad currents and DC limits
+     - 01582ed
+     - IR analysis of the frozen layout (VDD 0.351%, VSS 0.276%)
+     -
+     -
+     -
+     -
+     -
+     -
