@@ -195,3 +195,13 @@ built = "build/handoff/morioka_irt_*.lib"
 [[rebuilt]]
 committed = "handoff/morioka_irt_*.sdc"
 built = "build/handoff/morioka_irt_*.sdc"
+
+# A VDD supply pad whose bond pad is off the grid must fail the IR script. The build cuts it off
+# in the copy's routed DEF, and the IR target takes that DEF and the simulated activities as they
+# are (-o), so that no stage or simulation runs again on the copy's file dates.
+[[fault]]
+name = "open_supply_pad"
+build = "python3 tests/power/open_supply_pad.py --pad u_pad_vdd_east0 build/pnr/final.def build/pnr/final.def"
+command = "make ir-drop -o build/pnr/final.def -o build/tests/power/shift.tcl -o build/tests/power/workload.tcl"
+says = "supply pad u_pad_vdd_east0 carries no current"
+needs = ["build/pnr/final.def", "build/tests/power/shift.tcl", "build/tests/power/workload.tcl"]
