@@ -668,15 +668,20 @@
     check_statistics(READ_DUPLICATES | READ_TX | READ_ERRORS);
   endtask
 
-  // Chip reset in mid-traffic, frames during the clear, and accesses right after it
+  // Chip reset in mid-traffic, frames during the clear, accesses right after it, and a window
+  // read back just before it that must not open after it
   static task automatic test_reset_chip();
     int length;
+    int stale_start;
+    int stale_end;
     bit [31:0] value;
     bit [63:0] entry;
     bit [14:0] addresses [$];
     bit [31:0] values [$];
     bit [31:0] expected;
     realtime released;
+    realtime stale_opens;
+    sent_frame stale;
 
     length = 4000;
     bring_up(length);
@@ -685,6 +690,15 @@
     set_default_egress(16'h0008);
     align_cycles(length, 16);
     swap_tables();
+
+    // The shadow table's read register is left holding a valid window for port 3. The macro
+    // keeps its read data through rst_n, and the clear after the reset only writes.
+    stale_start = 32000;
+    stale_end = 33000;
+    load_phase_entry(0, 2, 8'h52, stale_start, stale_end);
+    table_read(TABLE_PHASE_SHADOW, 0, entry);
+    if (entry[47:0] != shadow_table.entry[0])
+      fail($sformatf("shadow phase entry 0 reads 0x%012h, written 0x%012h", entry[47:0], shadow_table.entry[0]));
 
     traffic_on = 1;
     fork
@@ -726,13 +740,30 @@
     // normal forwarding again, without windows: a table hit whose only egress is its own
     // port is decided and discarded, and non-IRT frames go at once
     load_frame_entry(8'h51, 16'h8051, 4'b0001, 8'h51);
+    load_frame_entry(8'h52, 16'h8052, 4'b0100, 8'h52);
     set_default_egress(16'h1842);
     ring_wait();
     send_at(irt_frame(0, 64, 16'h8051), $realtime + 2000.0);
     for (int p = 0; p < 4; p++)
       send_at(plain_frame(p, 64 + 8 * p), $realtime + 2000.0 + 200.0 * p);
+
+    // The tables are empty after the reset, so a frame for the window loaded before it waits
+    // through the first cycle, which still runs at the reset length, and times out once the
+    // cycle is shortened. It must be decided well before the old window's start.
+    stale = irt_frame(1, 64, 16'h8052);
+    send_at(stale, $realtime + 4000.0);
+    stale_opens = released + stale_start * period_ns;
+    wait_until(stale_opens - 5000.0);
+    if (!stale.decided)
+      fail($sformatf("frame %0d was not decided 5 us before timer %0d, so it cannot test the old window", stale.serial,
+                     stale_start));
+    wait_until(released + (stale_end + 100) * period_ns);
+    ring_write(REG_CYCLE_LENGTH, length);
+    ring_wait();
+    cycle_length = length;
+    wait_until($realtime + 5.0 * length * period_ns);
     drain(60000.0);
-    check_statistics(READ_RX | READ_ERRORS);
+    check_statistics(READ_RX | READ_TX | READ_ERRORS);
   endtask
 
   // Table and windows shared by the port and engine reset runs: port p sends to port p+1
@@ -1096,7 +1127,8 @@
     check_statistics(READ_RX);
   endtask
 
-  // Register ring: reset values, read-back masks, refused accesses, framing errors, time base
+  // Register ring: reset values, read-back masks, refused accesses, framing errors, time base,
+  // and the frame counters past 255
   static task automatic test_ring();
     bit [31:0] value;
     bit [31:0] expected;
@@ -1234,5 +1266,12 @@
     write_control(5'b00000);
     wait_ready();
     drain(5000.0);
-    check_statistics(0);
+
+    // frame counters past 255: 260 frames from port 1 to the three other ports, a little below
+    // line rate so that the queue empties again after a frame held back at the cycle end
+    set_default_egress(16'h000E);
+    ring_wait();
+    stream(0, 260, $realtime + 10000.0, 7000.0, 64, 16'h0800);
+    drain(260 * 7000.0 + 100000.0);
+    check_statistics(READ_RX | READ_TX);
   endtask
