@@ -34,6 +34,10 @@ a proof of the old module against the new one found them equal.
      - e4a5fc3, 86abb3d
      - 27 of 30
      - 17 of 20
+   * - counters past 255, and a stale window after a chip reset
+     - e4a5fc3, 6b415df
+     - 27 of 30
+     - 19 of 20
 
 The new checks, all inside the existing runs: a time-base load just below
 a carry into bit 16 and its read-back (ring run), a read-back of the
@@ -100,3 +104,94 @@ seen only in BIST or test mode, and one mutant was proved equivalent. The
 twelve runs took 21.5 s of Verilator time on a lightly loaded machine.
 
 Not run: the draw with another seed.
+
+The fifth run answers the six survivors of the fourth. It adds two checks
+inside existing runs, so the bench still has twelve runs, and it draws
+from the frozen RTL with the same seed. Mutants 90 and 103 are now caught,
+and for the other four we found no pin in any mode that can show them.
+
+The ring run now ends with 260 non-IRT frames of 64 bytes from port 1 to
+ports 2, 3 and 4, and then holds ``PORT1_RX_FRAMES`` and the three
+transmit counters to the frames seen on the pins. No register loads a
+counter, and a write only clears it, so the frames themselves must carry
+each counter past 255. They come every 7 us, a little below line rate,
+because a non-IRT frame may not start within 968 core cycles of the cycle
+end, and a frame held there must be made up before the next cycle end.
+Mutant 90 fails the run at the read::
+
+   BENCH FAIL at 2667981.3 ns: PORT3_TX_FRAMES 4, 260 seen on the pins (0 cut)
+
+The reset_chip run now loads a valid shadow phase entry (port 3, window
+0x52, timer 32,000 to 33,000) and reads it back just before the chip
+reset. The read leaves that entry in the phase table's read register,
+which the macro keeps through ``rst_n``, and the clear after the reset
+only writes. The tables are empty after the reset, so an IRT frame for
+window 0x52, sent once its frame-ID entry is loaded again, has no window
+and must wait. Its frame ID is in at about timer 27,900, and the run fails
+if the bench has not seen it 5 us before the old window's start, since
+the check would then prove nothing. After timer 33,100 the cycle is cut
+to 4,000 counts and the frame times out, which ``STAT_TIMEOUT_DROPS`` must
+show.
+Mutant 103 lets the walk run during the clear, so it places the stale
+read register as entry 0 and opens the old window in the first cycle::
+
+   BENCH FAIL at 468563.1 ns: port 3: frame 62 sent, though its window does not exist
+
+Both checks were first seen to fail on hand-made copies of mutants 90 and
+103, built from an edited copy of the RTL outside the repository. The
+bench before these checks passes its reset_chip run on the 103 copy.
+
+The four mutants that still survive are masked by the signals below. Each
+argument comes from reading the RTL. Sign-off's proof ended without an
+answer for each, so they stay survivors, which the bars allow for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Masked by
+   * - 2
+     - port 1 transmitter takes the FIFO head during the last byte
+     - ``idle`` in ``port_tx`` (``!sending && write_empty && !busy``). The
+       next frame's first entry is written only when the FIFO is empty
+       and the transmitter's synchronized ``busy`` has fallen, which is
+       after the gap. So ``read_empty`` is high whenever ``shift_end`` is,
+       and ``take`` is 0 with or without the mutant.
+   * - 22
+     - core group 2 clock gate enable stuck at 1
+     - ``test_mode``. In func and bist every group gate is open anyway. In
+       capture and shift, group 2 (odd thread contexts, scheduler,
+       pipeline) gets every pulse instead of every fourth, but the
+       interface defines what test mode shows only on ``scan_out``, which
+       the RTL ties low until the chains are stitched. The clock unit
+       bench, which sign-off does not run, fails on a copy of this mutant
+       (32 failed checks, the first "core group 2 at pulse 0"). The netlist
+       scan simulation of "Morioka-IRT specification", R6, counts the
+       pulses at all twelve gates (not run here).
+   * - 30
+     - phase table 1 BIST read enable stuck at 1
+     - ``table_entry``, the read register at the macro. A BIST write then
+       also loads ``A_DOUT``, but the read register took the preceding
+       read's word at that same edge, and the collar compares it only in
+       the cycle after a read. The walk and the ring use the read
+       register only after a read of their own, and ``walk_stop`` holds
+       the walk through BIST and the clear after it.
+   * - 99
+     - bit 0 of port 4's word pointer forced to 1 at release
+     - ``port_busy``. The word pointer is read only for a port that is
+       ready or needs a descriptor, both of which need ``port_busy``, and
+       staging sets the pointer to 1 in the cycle that ``port_busy`` rises.
+
+The figures above come from ``signoff run signoff/morioka_irt.toml --only
+lock,design,bench,mutants -j 2`` at commit 6b415df. There the twelve runs
+took 27.0 s of Verilator time, against 23.1 s for the bench of commit
+b5ac409 (``--only design,bench``) on the same machine and the 40 s budget.
+The ring run takes 6.7 s of it, with 2.67 ms simulated, and the whole
+mutant check took 962 s. A coverage run of the same commit (``--only
+design,bench,coverage``) measured 28.1 s of Verilator time and left the
+coverage where the freeze run had it: 97.4% of lines (2,356 of 2,420) and
+96.0% of branches (835 of 870).
+
+Not run: the draw with another seed, and a chip-level run in capture mode,
+where the interface gives no pin an outcome to check.
