@@ -193,5 +193,12 @@ design,bench,coverage``) measured 28.1 s of Verilator time and left the
 coverage where the freeze run had it: 97.4% of lines (2,356 of 2,420) and
 96.0% of branches (835 of 870).
 
-Not run: the draw with another seed, and a chip-level run in capture mode,
-where the interface gives no pin an outcome to check.
+The ring and reset_chip runs also pass on the freeze run's synthesized
+and routed netlists, from three random starts and from all ones. These
+were built by hand from the netlists that the freeze run's gate-level
+check had flattened, so sign-off's ``gatesim`` check itself has not run
+on this bench.
+
+Not run: the draw with another seed, sign-off's ``gatesim`` check, and a
+chip-level run in capture mode, where the interface gives no pin an
+outcome to check.
