@@ -37,11 +37,32 @@ FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
 FIGURE_SPEF ?= $(BUILD)/pnr/morioka_irt.spef
 FIGURE_TOOL ?= openroad -no_init -exit
 
-.PHONY: figures insertion-delay hold-buffers utilization
+.PHONY: figures insertion-delay hold-buffers utilization core-slew
 
-figures: insertion-delay hold-buffers utilization
+figures: insertion-delay hold-buffers utilization core-slew
 
 insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
 	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
 		status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/$@.log; exit $$status
+
+# The specification's transition limits on the core's nets, at the slow corner in every mode: a
+# fifth of the core period on data and 0.4 ns on clocks. They are checked here and not in the
+# constraints, which would also hold the bond pads on the board-side nets to them.
+CORE_SLEW_DATA_NS ?= 1.5
+CORE_SLEW_CLOCK_NS ?= 0.4
+SLEW_MODES := func bist capture shift
+
+core-slew: $(FIGURE_LAYOUT)
+	@mkdir -p $(TEST_DIR)/figures
+	for mode in $(SLEW_MODES); do \
+		SLEW_MODE=$$mode SLEW_DATA_NS=$(CORE_SLEW_DATA_NS) SLEW_CLOCK_NS=$(CORE_SLEW_CLOCK_NS) \
+			LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/core_slew.tcl \
+			> $(TEST_DIR)/figures/core-slew-$$mode.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(SLEW_MODES); do \
+		grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/core-slew-$$mode.log; \
+		grep -q '^PASS: core clock slew' $(TEST_DIR)/figures/core-slew-$$mode.log || status=1; \
+	done; \
+	exit $$status
