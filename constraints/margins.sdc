@@ -9,7 +9,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# No design-wide transition limit: the SRAM views already hold their pins to 1 ns and the
-# cells to 2.5 ns, and a design-wide limit would also bind the board-side pad nets, whose
-# 25 pF loads give 3.8 ns edges that the RMII pins are built for.
+# Transition limits, a fifth of the core period on every net and less on the clock trees.
+# The design limit also reaches the board-side pad nets, whose 25 pF and 10 pF loads give
+# edges of 3.7 to 5.1 ns. Sign-off lists those pins with the pads and holds them to the
+# pads' delay tables instead.
+set_max_transition 1.5 [current_design]
+
+# Sign-off's timer counts the pins of a propagated clock as data, so there the trees are
+# held to 1.5 ns and this tighter clock limit is checked by the router only.
+set_max_transition -clock_path 0.4 [all_clocks]
+
 set_max_fanout 8 [current_design]
