@@ -9,14 +9,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Transition limits, a fifth of the core period on every net and less on the clock trees.
-# The design limit also reaches the board-side pad nets, whose 25 pF and 10 pF loads give
-# edges of 3.7 to 5.1 ns. Sign-off lists those pins with the pads and holds them to the
-# pads' delay tables instead.
+# Transition limit, a fifth of the core period, on every net. It also reaches the
+# board-side pad nets, whose 25 pF and 10 pF loads give edges of 3.7 to 5.1 ns. Sign-off
+# lists those pins with the pads and holds them to the pads' delay tables instead.
 set_max_transition 1.5 [current_design]
 
-# Sign-off's timer counts the pins of a propagated clock as data, so there the trees are
-# held to 1.5 ns and this tighter clock limit is checked by the router only.
-set_max_transition -clock_path 0.4 [all_clocks]
+# The clock trees get no tighter limit of their own. Sign-off's timer counts the pins of a
+# propagated clock as data, and the router takes a -clock_path limit as the slew that the
+# tree's leaves aim at, so any limit that the trunks meet would loosen its 84 ps target.
 
 set_max_fanout 8 [current_design]
