@@ -9,13 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Transition limit, a fifth of the core period, on every net. It also reaches the
-# board-side pad nets, whose 25 pF and 10 pF loads give edges of 3.7 to 5.1 ns. Sign-off
-# lists those pins with the pads and holds them to the pads' delay tables instead.
-set_max_transition 1.5 [current_design]
-
-# The clock trees get no tighter limit of their own. Sign-off's timer counts the pins of a
-# propagated clock as data, and the router takes a -clock_path limit as the slew that the
-# tree's leaves aim at, so any limit that the trunks meet would loosen its 84 ps target.
-
+# No transition limit below the views' own (0.6 ns at the SRAM inputs, 2.5 ns at the cells).
+# A design limit, and a clock's data-path limit alike, also reaches the board-side output
+# nets, whose 25 pF and 10 pF loads give 2.8 to 3.8 ns edges at their bond pads. Sign-off
+# leaves the pads' own pins on those nets unjudged, but holds the bond pads to the limit
+# and can't list them, so any useful limit fails there.
 set_max_fanout 8 [current_design]
