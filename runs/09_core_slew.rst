@@ -143,8 +143,8 @@ while ``-data_path 0.15`` flagged 773 pins of clock tree buffers among
 the data pins.
 The router's timer does apply ``-clock_path`` to the trees, and to the
 clock pads' board-side pins (1.0 to 1.36 ns) as well. Its tree builder
-also takes the limit as the slew that the leaves aim at, within twice the
-libraries' pace. With 0.4 ns that aim went from 83.6 to 167.2 ps, and
+also takes the limit as the slew that the leaves aim at, up to twice its
+own default. With 0.4 ns that aim went from 83.6 to 167.2 ps, and
 the rebuilt core tree (commit fab37d7) came out later:
 
 .. list-table::
