@@ -9,7 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# No design-wide transition limit: the SRAM views already hold their pins to 1 ns and the
-# cells to 2.5 ns, and a design-wide limit would also bind the board-side pad nets, whose
-# 25 pF loads give 3.8 ns edges that the RMII pins are built for.
+# No transition limit below the views' own (0.6 ns at the SRAM inputs, 2.5 ns at the cells).
+# A design limit, and a clock's data-path limit alike, also reaches the board-side output
+# nets, whose 25 pF and 10 pF loads give 2.8 to 3.8 ns edges at their bond pads. Sign-off
+# leaves the pads' own pins on those nets unjudged, but holds the bond pads to the limit
+# and can't list them, so any useful limit fails there.
 set_max_fanout 8 [current_design]
