@@ -697,19 +697,24 @@ and the reset synchronizers are not scanned.
 Transition limits
 ~~~~~~~~~~~~~~~~~
 
-The core's nets are held to the transition limits of their views, 2.5 ns
-at the standard cells and 0.6 ns at most SRAM inputs, the clock pins among
-them, in every mode. The constraints add no limit of their own, because
+The core's nets must meet 1.5 ns on data, a fifth of the core period, and
+0.4 ns on the clock trees, at the slow corner in every mode. A pin that
+carries a clock of the mode counts as a clock pin. The views add their own
+limits on top, 2.5 ns at the standard cells and 0.6 ns at most SRAM
+inputs. The board-side nets, from an input port to its pad and from an
+output pad to its bond pad, are left to the pads' own tables, since their
+25 pF and 10 pF board loads give edges of 3.7 to 5.1 ns.
+
+``make core-slew`` checks the two core limits on the routed layout with
+sign-off's slow-corner extraction, one timing session per mode, and
+``make signoff`` runs it. The limits are not in the constraints, because
 any limit on the design or on a clock's data paths also reaches the
-board-side output nets. Their 25 pF and 10 pF board loads give edges of
-3.7 to 5.1 ns at the pads' ``pad`` pins and 2.8 to 3.8 ns at the bond
-pads.
-Sign-off leaves the pads' own pins unjudged, as they face the board, but
-holds the bond pads to the limit and can't list them. A limit on the
-clock paths alone is no way round either. Sign-off's timer counts the
-pins of a propagated clock as data and never applies it, while the router
-takes it as the slew that its tree's leaves aim at, and 0.4 ns loosened
-that aim from 84 to 167 ps.
+board-side output nets. Sign-off leaves the pads' own pins on those nets
+unjudged, as they face the board, but holds the bond pads to the limit
+and can't list them. A limit on the clock paths alone is no way round
+either. Sign-off's timer counts the pins of a propagated clock as data and
+never applies it, while the router takes it as the slew that its tree's
+leaves aim at, and 0.4 ns loosened that aim from 84 to 167 ps.
 
 The largest transitions of the frozen layout at the slow corner, in
 sign-off's timing of its own extraction (run record "Core transition
@@ -720,31 +725,34 @@ limits"), are:
 
    * - Nets
      - Largest
+     - Limit
      - Where
    * - core data
      - 1.41 ns
+     - 1.5 ns
      - ``u_core.u_buffer.u_bank0.read_register[31]``, a read register's
        output to four loads 800 um away (224 fF)
    * - core clock trees
      - 0.30 ns
+     - 0.4 ns
      - the ``clk_rmii`` pad's core-side output into the root of its tree
    * - SRAM clock pins
      - 0.23 ns
+     - 0.4 ns
      - ``A_CLK`` and ``A_BIST_CLK`` of ``u_phase_table1``
    * - register, gate and mux clock pins
      - 0.09 ns
+     - 0.4 ns
      -
 
 Data transitions are the same in every mode, and the clock figures are
 those of func and bist. In capture and shift the test muxes take
 ``clk_rmii`` and ``clk_ring`` off their trees, and the SRAM clock pins are
-the largest.
-A data limit of 1.5 ns, a fifth of the core period, is met with 0.09 ns
-to spare. A layout rebuilt with it in the constraints reached 1.47 ns in
-sign-off's timing, and sign-off then failed only on the 22 bond pads. The
-limit can go in once sign-off can leave those out like the pads' own
-pins. Sign-off's slow corner has 12% more wire capacitance than the
-router's own extraction, so the router must then aim that much lower.
+the largest. The data limit is met with 0.09 ns to spare. A layout rebuilt
+with 1.5 ns in the router's constraints reached 1.47 ns in sign-off's
+timing, because sign-off's slow corner has 12% more wire capacitance than
+the router's own extraction, so a router limit must aim that much lower to
+gain anything.
 
 Floorplan and power
 -------------------
