@@ -160,7 +160,8 @@ def main():
         sys.exit(f"{args.document}, '{SECTION}': {error}")
 
     title = next(iter(found))
-    out = [f"# Memory BIST on the tester, from \"{title}\", section \"{SECTION}\"", "#"]
+    out = [f"# Memory BIST on the tester, written by flow/bist_sequence.py (make handoff) from \"{title}\",",
+           f"# section \"{SECTION}\"", "#"]
     for paragraph in paragraphs(text):
         out += ["# " + line for line in textwrap.wrap(paragraph, 88)]
         out.append("#")

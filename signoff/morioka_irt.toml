@@ -205,3 +205,12 @@ build = "python3 tests/power/open_supply_pad.py --pad u_pad_vdd_east0 build/pnr/
 command = "make ir-drop -o build/pnr/final.def -o build/tests/power/shift.tcl -o build/tests/power/workload.tcl"
 says = "supply pad u_pad_vdd_east0 carries no current"
 needs = ["build/pnr/final.def", "build/tests/power/shift.tcl", "build/tests/power/workload.tcl"]
+
+# the tester's files, which the scan and BIST simulations read
+[[rebuilt]]
+committed = "handoff/morioka_irt.chains"
+built = "build/handoff/morioka_irt.chains"
+
+[[rebuilt]]
+committed = "handoff/morioka_irt.bist"
+built = "build/handoff/morioka_irt.bist"
