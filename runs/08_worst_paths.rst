@@ -502,8 +502,16 @@ its own active edge.
 The 3.18 ns comes from ``tests/figures/insertion_delay.tcl`` itself, run
 as the make target runs it, with ``SPEF`` naming the freeze run's
 sign-off slow-corner SPEF (``make insertion-delay FIGURE_SPEF=...`` passes
-the same variable). Without ``FIGURE_SPEF`` the target stays at 2.26 ns
-until the figure script reads its extraction back as SPEF.
+the same variable). Without ``FIGURE_SPEF`` the target stayed at 2.26 ns,
+since the figure script never read its extraction back as SPEF.
+
+After this record the figure script was fixed (commit f6b2a1d). It now
+writes its extraction out and reads it back, fails when a core driver has
+no parasitics, and takes the flow's own SPEF by default, which gives
+3.042 ns on the frozen layout. ``make signoff`` passes sign-off's
+slow-corner SPEF, which gives 3.179 ns, and that is the figure that the
+README quotes against the 3.5 ns budget. A SPEF holding a single net made
+the script stop with "67772 drivers inside the core have no parasitics".
 
 Not done here
 -------------
