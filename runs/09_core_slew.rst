@@ -268,3 +268,25 @@ Not checked: the typical and fast corners in our own measurement (sign-off
 judged all three in runs A to E), the bist and capture modes in
 sign-off's timer (their data nets are those of func and shift), and a
 whole sign-off run of the rebuilt layout.
+
+The check that stands in
+------------------------
+
+The limits are then checked by a script of our own, ``make core-slew``
+(commit ccff812), and stated in the specification's "Transition limits":
+1.5 ns on every data pin and 0.4 ns on every pin that carries a clock of
+the mode, at the slow corner in each of the four modes, with the pads'
+``pad`` pins and the bond pads left out. It times the routed layout with
+sign-off's slow-corner SPEF in ``make signoff``. On the frozen layout:
+
+.. code-block:: text
+
+   FIGURE core_data_slew_func_ns 1.413
+   FIGURE core_clock_slew_func_ns 0.302
+   FIGURE core_clock_slew_capture_ns 0.234
+   PASS: core data slew in func 1.413 ns, limit 1.5
+   PASS: core clock slew in func 0.302 ns, limit 0.4
+
+bist gives the func figures and shift those of capture. With limits of
+1.0 and 0.25 ns, as a bad input, the same target failed on the data limit
+in func and shift and on the clock limit in func.
