@@ -107,3 +107,21 @@ mode unless the record says otherwise.
      -
      -
      -
+   * - Worst paths of every mode, and the clock insertion figure
+     - b5ac409 (timing of the frozen layout)
+     - timing runs on the frozen layout
+     - +0.607 (all modes)
+     - 0
+     - +0.074
+     -
+     -
+     -
+   * - Core transition limits
+     - 46cbff0 (rebuilt with a limit), b6797de and ccff812 (own check)
+     - detailed route, sign-off timing
+     - +0.593 (rebuilt), +0.607 (frozen)
+     - 0
+     - +0.081 (rebuilt)
+     - 0
+     - 0 (router)
+     -
