@@ -41,4 +41,4 @@ $(PAD_PICTURE): $(FINAL_DEF) flow/pinout.py flow/pad_picture.py
 signoff: pinout
 
 # the pinout is a hand-off view too
-handoff: pinout
+handoff: $(PINOUT)
