@@ -498,9 +498,14 @@ Known limits
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.
      - mask data and assembly
-   * - Six mutants survive the bench (run record "Mutant runs of the chip
-       bench").
+   * - Four mutants survive the bench, each masked inside the chip (run
+       record "Mutant runs of the chip bench").
      - none at the pins
+   * - Sign-off's own electrical check holds the core only to the views'
+       transition limits, since a limit in the constraints would also
+       hold the bond pads of the board-side nets. The core's 1.5 ns and
+       0.4 ns limits are checked by ``make core-slew``.
+     - none outside the chip
    * - The protocol models' cases M4 and M10 are checked in the lookup's
        unit bench only, and the chip-level M6 sweep cannot show from the
        pins that one of its pairs hit the race (run record "Lookup
