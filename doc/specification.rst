@@ -1018,8 +1018,8 @@ register is. The input links of all four ports take 0.3 to 0.8 ns, but
 for different reasons. Port 1's 1.9 to 2.2 mm of wire passes one buffer or
 inverter and needs no more delay for hold, while the repair put 16 hold
 cells behind 11 of the 12 input pads of ports 2 to 4, whose registers are
-closer. Budgets expects no delay cells on these inputs. On the outputs the pad cell takes 6.0 to 6.3 ns
-into the 25 pF load, more than the 5.5 ns assumed under Budgets, and
+closer. On the outputs the pad cell takes 6.0 to 6.3 ns
+into the 25 pF load, more than the 5.5 ns first assumed under Budgets, and
 leaves 2.95 to 3.5 ns of setup slack. The links of ports 1 and 2, with
 1.0 to 2.3 mm of wire, take 0.74 to 0.90 ns against 0.52 to 0.74 ns for
 ports 3 and 4, so the distance costs at most about 0.4 ns of that slack.
@@ -1082,8 +1082,10 @@ Budgets
 
 The insertion limit is felt most at the RMII outputs. ``txd`` and
 ``tx_en`` must reach their pads 12 ns after ``clk_rmii`` reaches its pad.
-The 30 mA pad takes about 5.5 ns of that into 25 pF, so 3.5 ns of tree
-leaves about 3 ns for the transmit flop and its wire to the pad. On the
+The 30 mA pad was expected to take about 5.5 ns of that into 25 pF, so
+3.5 ns of tree would leave about 3 ns for the transmit flop and its wire
+to the pad. On the frozen layout the pad takes 6.0 to 6.3 ns, and the
+outputs keep 2.95 to 3.5 ns of setup slack on the short ``clk_rmii`` tree. On the
 inputs a late clock helps setup (the data come 10 ns before the next
 edge) and costs hold.
 
@@ -1097,8 +1099,10 @@ the tied masks bring them down to a small share. The 16 RMII inputs have a
 has a short tree of its own, built from its pad after the core tree
 (``rmii_buffer_distance`` of 700 um between its buffers), on which the
 RMII registers see the clock 1.5 to 1.9 ns after the pad at the slow
-corner. The inputs then meet hold with no delay cells, and the RMII
-outputs gain about 1.2 ns of setup. In the test modes the mux's test
+corner, and the RMII outputs gain about 1.2 ns of setup. The inputs
+still take delay cells where their registers lie close to the pads. The
+frozen layout has 16 behind 11 of the 12 input pads of ports 2 to 4 and
+none on port 1 (see "Where the units landed"). In the test modes the mux's test
 input takes the core clock from the tap at which the RMII registers land
 with the core registers, so the crossings between them need no hold cells
 in capture. The layout with that tree has 970 hold cells, 1.1% of the
