@@ -49,7 +49,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout check-pinout-swapped
 
-signoff: gds handoff
+# The simulated activities come first, since the IR script's sign-off fault reads them.
+signoff: gds handoff $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY)
 	status=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
