@@ -1044,8 +1044,8 @@ below full-load power.
 
 Full load is the worse mode on both rails, and its worst pins lie near the
 middle of the core, about 1 mm from the nearest supply pad (the drop is
-under Results). At 1.25 times that current each supply pad carries 12 to
-20.4 mA, under 7% of what the 20 um ring can carry within the kit's DC
+under Results). At 1.25 times that current each supply pad carries 13.4
+to 22.2 mA, under 7.3% of what the 20 um ring can carry within the kit's DC
 limits (15 mA/um on TopMetal1 and 16 mA/um on TopMetal2, SG13G2 Process
 Specification, section 2.15). The kit gives no current limit for the
 supply pad cells themselves. The drop per rail and mode, each pad's

@@ -292,3 +292,44 @@ SRAMs' supply stripes were not held to their limits, and the paths inside
 the pad cells have no limit to be held to. The drop is static, at the
 typical corner only, and covers the core rails but not the pads' own
 supplies.
+
+Figures with wire parasitics
+----------------------------
+
+The power behind these figures was computed without any wire
+capacitance. ``tests/power/power.tcl`` takes its parasitics from the
+figure scripts' common setup, whose extraction never reached the timer
+(run record "Worst paths of every mode, and the clock insertion
+figure"). Once that was fixed (commit f6b2a1d), the same activities on
+the same layout gave more power, and the drop grew with it. From the
+record run of release 1.0 (``make signoff SIGNOFF_FLAGS=--record`` at
+commit 5c5faef, run record "Release 1.0"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without wires
+     - With wires
+   * - core power, full load and shift (mW)
+     - 75.5 and 29.9
+     - 82.17 and 35.03
+   * - drop at full load, VDD and VSS (mV)
+     - 3.37 and 2.65
+     - 3.74 and 3.09
+   * - drop in shift, VDD and VSS (mV)
+     - 1.45 and 1.14
+     - 1.84 and 1.29
+   * - at 1.25 times full load, VDD and VSS
+     - 0.351% and 0.276%
+     - 0.390% and 0.322%
+   * - largest pad current at 1.25 times (mA)
+     - 20.41 (``u_pad_vdd_south0``)
+     - 22.22 (``u_pad_vdd_south0``)
+   * - largest pad current against the ring's DC limit
+     - 6.7%
+     - 7.29%
+
+The worst VDD pin is the same filler cell, and the five pads of each rail
+again add up to the load within 0.1%. The drop maps in ``doc/`` are those
+of the release run.
