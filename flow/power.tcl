@@ -220,11 +220,34 @@ foreach inst [$block getInsts] {
 }
 
 # Vias where the new straps cross the ring, from a second pass over the wires as they stand
+# The bond pads are taken off VDD and VSS for this pass and put back after it. Their pin covers
+# TopMetal1 and TopMetal2 alike, so the pass would otherwise fill each core supply bond pad with
+# TopVia2, which the kit's pad rules (Pad.kR, Pad.gR) advise against under the passivation opening.
+# The bond pad reaches its pad cell on its own metal, and the pad cell keeps its straps.
+set bond_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "COVER"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
+      lappend bond_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
+
+foreach entry $bond_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 
 check_supplies
 foreach net {VDD VSS} {
