@@ -65,16 +65,21 @@ def main():
 
     # the bond pad's pin off the net
     connection = re.compile(rf"\(\s*{re.escape(bond)}\s+pad\s*\)\s*")
+    # a net's connections can run on over several lines
     net = None
+    entry_name = None
     for number, line in enumerate(lines):
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            entry_name = start.group(1)
         if connection.search(line):
-            net = re.match(r"\s*-\s+(\S+)", line).group(1)
+            net = entry_name
             lines[number] = connection.sub("", line)
     if net is None:
         sys.exit(f"no net connects {bond}")
 
-    # The grid's vias and the chip port's shape on the bond pad go too, because either would
-    # still join it to the rail.
+    # The chip port's shape on the bond pad goes too, and any grid shape there, because either
+    # would still join it to the rail. The grid itself leaves the bond pads bare.
     def on_bond(points):
         return points and all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in points)
 
@@ -102,8 +107,8 @@ def main():
         ports[-1].append(line)
     # a port's box is given about its FIXED point
     kept = [port for port in ports[1:] if not on_bond(points_of("".join(port))[-1:])]
-    if vias == 0 or len(kept) == len(ports) - 1:
-        sys.exit(f"no grid shape or port of {net} lies on {bond}")
+    if len(kept) == len(ports) - 1:
+        sys.exit(f"no port of {net} lies on {bond}")
     lines[start + 1:end + 1] = closed(ports[0] + [line for port in kept for line in port])
 
     with open(args.copy, "w") as out:
