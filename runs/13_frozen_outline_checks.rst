@@ -60,10 +60,10 @@ pin has shapes on Metal2 to TopMetal2 and the pad sits on the core
 supply net. The vias join the bond pad's own TopMetal1 and TopMetal2 and
 carry no current that the pad cell does not already carry, but our IR
 analysis puts its sources on the bond pads and reaches the grid through
-them. The fix is to leave those arrays out in the grid script and feed
-the IR sources at the pad cells' supply pins. It changes the layout and
-the IR method, so it was not made in this release and stands open in
-the README's known limits.
+them. The grid script now takes the bond pads off the rails for the pass
+that makes those vias (commit d1a546a, run record "TopVia2 under the core
+supply bond pads"). The rebuilt layout keeps every cell, pin and signal
+wire of the frozen one, and only those ten arrays are gone.
 
 The five other parts of the extra rules, the front-end, wells and
 density decks reported no marker, and the main back-end deck only the
