@@ -4,8 +4,9 @@ TopVia2 under the core supply bond pads
 The kit's extra DRC rules, run on the frozen GDS, left 12,290 markers of
 two recommended rules, all of them inside the bond pads of the ten core
 supply pads (five VDD, five VSS). Neither rule is counted by sign-off, and
-the frozen run passed with 0 counted markers. This record is a prototype
-for the next release and leaves the release candidate as it is.
+the frozen run passed with 0 counted markers. The fix below was made on
+a copy of the frozen build and then taken into release 1.0 (run record
+"Release 1.0"), whose own sign-off covers what this record did not run.
 
 .. list-table:: Frozen extra-rule report (``extra0.lyrdb``)
    :header-rows: 1

@@ -125,3 +125,21 @@ mode unless the record says otherwise.
      - 0
      - 0 (router)
      -
+   * - The die-area goal and the kit's extra rules on the frozen layout
+     - b5ac409
+     - sign-off lock, goals and drc with the extra rules
+     -
+     -
+     -
+     -
+     - 0 counted; 12,290 recommended-rule markers
+     -
+   * - TopVia2 under the core supply bond pads
+     - d1a546a, c7b1a9b
+     - GDS rebuilt from the power stage
+     - +0.607 (SPEF unchanged)
+     - 0
+     - +0.074
+     - 0
+     - 0 counted
+     -
