@@ -1187,9 +1187,9 @@ all eight chains at each edge.
 Results
 -------
 
-The figures below come from the freeze run (run record "RTL freeze and
-the frozen outline"): the whole flow and sign-off from a clean checkout,
-then the project's own scripts on the routed netlist.
+The figures below come from the release run of release 1.0 (run record
+"Release 1.0"): the whole flow and sign-off from a clean checkout, then
+the project's own scripts on the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1218,19 +1218,23 @@ then the project's own scripts on the routed netlist.
      - 56%
      - 55.94%
      - ``make utilization``, routed
-   * - core clock insertion
+   * - core clock insertion, to the latest flop
      - 3.5 ns
-     - 2.26 ns
-     - ``make insertion-delay``, routed
+     - 3.179 ns
+     - ``make insertion-delay`` with sign-off's slow-corner SPEF
+   * - core transitions, data and clocks
+     - 1.5 ns and 0.4 ns
+     - 1.413 ns and 0.302 ns
+     - ``make core-slew``
    * - hold buffers
      - 8% of cell area
      - 1.30%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
-     - VDD 0.351%, VSS 0.276%
+     - VDD 0.392%, VSS 0.323%
      - ``make ir-drop``
    * - shift power
      - below full-load power
-     - 29.8 mW against 75.5 mW
+     - 35.0 mW against 82.2 mW
      - ``make shift-power``

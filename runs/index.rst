@@ -143,3 +143,12 @@ mode unless the record says otherwise.
      - 0
      - 0 counted
      -
+   * - Release 1.0
+     - 5c5faef (record run), 41ff836 (release run)
+     - whole flow and sign-off from clean checkouts, SIGNOFF PASS as a release
+     - +0.607 (all modes and corners)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,183,141
