@@ -491,9 +491,9 @@ Known limits
        other, and the RMII reset synchronizers clock about 1 ns ahead of
        the RMII registers. Sign-off's removal checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
-   * - The kit's extra DRC rules did not run on the frozen layout with its
-       own Activ and GatPoly fill. The main deck's fill rules and the
-       density deck did, with no marker.
+   * - The kit's extra DRC rules are left out of a release run above
+       10,000 cells. They ran in a run of their own on the release GDS
+       (run record "TopVia2 under the core supply bond pads").
      - mask data
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.

@@ -254,3 +254,24 @@ The sign-off ``faults`` group was not run, so ``open_supply_pad`` was
 checked by hand as above and not by sign-off. Timing, antenna and the
 other sign-off groups were not run on the rebuilt layout, whose routed
 netlist and parasitics are unchanged.
+
+Extra rules on the release layout
+---------------------------------
+
+The extra rules then ran whole on the rebuilt GDS of this record, whose
+routed DEF is byte for byte that of the release run (the two GDS files
+differ only in the dates of their library and cell headers):
+
+.. code-block:: text
+
+   signoff run signoff/morioka_irt.toml --only drc -D deck_rules=extra -j 4
+
+   PASS  drc          3 of 3 items passed, 6242 s
+           note: not counted: 911 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+   extra0.log: Number of DRC errors for maximum rule set: 0
+
+The maximum rule set took 4,967 s and found no marker, so Pad.kR and
+Pad.gR are gone. The five other parts of the extra rules, the front-end,
+wells and density decks found none either, and the main back-end deck
+only the 911 Pad.fR markers that sign-off notes.
