@@ -10,7 +10,8 @@ Record run
 ----------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
-5c5faef (no shared lock folder beside it, so ``lock`` printed N/A there).
+5c5faef (placed where the lock check found no locked copy to compare, so
+``lock`` printed N/A there).
 The flow, GDS and hand-off views took 15 minutes and stopped at ``make
 handoff``, whose recipe checked the phony ``pinout`` prerequisite as a
 file. With that fixed (commit 5372fc3) the same build went on, and the
@@ -44,7 +45,8 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-41ff836, beside the shared lock, with an empty build folder, took 75
+41ff836, placed where the lock check compares the locked limits, with an
+empty build folder, took 75
 minutes from synthesis to the last script. The routed DEF is the one of
 the bond pad record, and its cells, pins and signal nets are byte for
 byte the freeze run's. The sign-off command ended:
