@@ -32,7 +32,8 @@ ir-drop-pictures: ir-drop
 
 # Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
 # DEF, or a database that FIGURE_TOOL reads, with the parasitics of FIGURE_SPEF, by default the
-# flow's own extraction of the routed chip (FIGURE_SPEF= extracts from the layout's wires).
+# flow's own extraction of the routed chip (FIGURE_SPEF= extracts from the layout's wires, into a
+# SPEF of each figure's own beside its log).
 FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
 FIGURE_SPEF ?= $(BUILD)/pnr/morioka_irt.spef
 FIGURE_TOOL ?= openroad -no_init -exit
@@ -43,7 +44,8 @@ figures: insertion-delay hold-buffers utilization core-slew
 
 insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
-	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
+	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) EXTRACTED_SPEF=$(TEST_DIR)/figures/$@.spef \
+		$(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
 		status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/$@.log; exit $$status
 
 # The specification's transition limits on the core's nets, at the slow corner in every mode: a
@@ -57,7 +59,8 @@ core-slew: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
 	for mode in $(SLEW_MODES); do \
 		SLEW_MODE=$$mode SLEW_DATA_NS=$(CORE_SLEW_DATA_NS) SLEW_CLOCK_NS=$(CORE_SLEW_CLOCK_NS) \
-			LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/core_slew.tcl \
+			LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) EXTRACTED_SPEF=$(TEST_DIR)/figures/core-slew-$$mode.spef \
+			$(FIGURE_TOOL) tests/figures/core_slew.tcl \
 			> $(TEST_DIR)/figures/core-slew-$$mode.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \

@@ -41,8 +41,8 @@ proc functional_cell {master} {
   return [expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
-# Parasitics from SPEF when one is given, else extracted from the wires, else estimated from
-# placement. Timing needs the Liberty views and constraints first.
+# Parasitics from SPEF when one is given, else extracted from the wires into EXTRACTED_SPEF, else
+# estimated from placement. Timing needs the Liberty views and constraints first.
 proc parasitics {} {
   global block platform
   source $platform/setRC.tcl
@@ -56,10 +56,17 @@ proc parasitics {} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } elseif {$routed} {
+    # Each run writes its extraction to a file of its own, because runs side by side on one
+    # layout would read each other's half-written file.
+    if {![info exists ::env(EXTRACTED_SPEF)] || $::env(EXTRACTED_SPEF) eq ""} {
+      error "EXTRACTED_SPEF must name the file for this run's extracted parasitics"
+    }
+    set spef $::env(EXTRACTED_SPEF)
+
     # The extraction stays in the database until it is written out and read back as SPEF.
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file join [file dirname $::env(LAYOUT)] figures.spef]
+    file mkdir [file dirname $spef]
     write_spef $spef
     read_spef $spef
   } else {

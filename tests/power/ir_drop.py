@@ -169,7 +169,8 @@ def describe(worst, shapes, rail):
 
 
 def drops(name, mode, activity, layout, folder):
-    environment = dict(os.environ, LAYOUT=layout, POWER_MODE=mode, POWER_ACTIVITY=activity, IR_FOLDER=folder)
+    environment = dict(os.environ, LAYOUT=layout, POWER_MODE=mode, POWER_ACTIVITY=activity, IR_FOLDER=folder,
+                       EXTRACTED_SPEF=os.path.join(folder, f"{mode}.spef"))
     log = os.path.join(folder, f"{name}.log")
     with open(log, "w") as out:
         status = subprocess.run(["openroad", "-threads", str(THREADS), "-no_init", "-exit",

@@ -1,7 +1,8 @@
 # Power of the chip from a simulation's activity, at the typical corner
 #
 # Arguments come from the environment: LAYOUT (a DEF or database, as for the figures), POWER_MODE
-# (the mode's constraints) and POWER_ACTIVITY (net activity written by saif_activity.py).
+# (the mode's constraints), POWER_ACTIVITY (net activity written by saif_activity.py) and
+# EXTRACTED_SPEF (where this run writes its extraction).
 
 source [file join [file dirname [info script]] .. figures layout.tcl]
 

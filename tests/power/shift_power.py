@@ -18,7 +18,8 @@ IR_MARGIN = 1.25
 
 
 def power(name, mode, activity, layout, folder):
-    environment = dict(os.environ, LAYOUT=layout, POWER_MODE=mode, POWER_ACTIVITY=activity)
+    environment = dict(os.environ, LAYOUT=layout, POWER_MODE=mode, POWER_ACTIVITY=activity,
+                       EXTRACTED_SPEF=os.path.join(folder, f"{name}.spef"))
     log = os.path.join(folder, f"{name}.log")
     with open(log, "w") as out:
         status = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(HERE, "power.tcl")],
