@@ -11,9 +11,10 @@ $(SHIFT_POWER_ACTIVITY): $(SHIFT_ACTIVITY) tests/power/saif_activity.py
 $(LOAD_POWER_ACTIVITY): $(LOAD_ACTIVITY) tests/power/saif_activity.py
 	python3 tests/power/saif_activity.py --scope morioka_irt_tb/dut $(LOAD_ACTIVITY) $@
 
+# a folder of its own, because the shift simulation already writes power/shift.log
 shift-power: $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) $(POWER_LAYOUT)
 	python3 tests/power/shift_power.py --layout $(POWER_LAYOUT) --shift $(SHIFT_POWER_ACTIVITY) \
-		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power
+		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power/shift_power
 
 # Static drop per rail at 1.25 times the worse mode's current, against IR_LIMIT_PCT of the core supply
 IR_LIMIT_PCT ?= 2
