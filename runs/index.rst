@@ -152,3 +152,12 @@ mode unless the record says otherwise.
      - 0
      - 0
      - 1,183,141
+   * - The IR script's race on its extracted parasitics
+     - 3f2d405, 100d639
+     - project scripts on the release layout, six IR retries passed
+     -
+     -
+     -
+     -
+     -
+     -
