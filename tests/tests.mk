@@ -11,9 +11,10 @@ $(SHIFT_POWER_ACTIVITY): $(SHIFT_ACTIVITY) tests/power/saif_activity.py
 $(LOAD_POWER_ACTIVITY): $(LOAD_ACTIVITY) tests/power/saif_activity.py
 	python3 tests/power/saif_activity.py --scope morioka_irt_tb/dut $(LOAD_ACTIVITY) $@
 
+# a folder of its own, because the shift simulation already writes power/shift.log
 shift-power: $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) $(POWER_LAYOUT)
 	python3 tests/power/shift_power.py --layout $(POWER_LAYOUT) --shift $(SHIFT_POWER_ACTIVITY) \
-		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power
+		--load $(LOAD_POWER_ACTIVITY) --folder $(TEST_DIR)/power/shift_power
 
 # Static drop per rail at 1.25 times the worse mode's current, against IR_LIMIT_PCT of the core supply
 IR_LIMIT_PCT ?= 2
@@ -32,7 +33,8 @@ ir-drop-pictures: ir-drop
 
 # Layout figures, each with its limit, from the routed layout by default. FIGURE_LAYOUT=... takes any
 # DEF, or a database that FIGURE_TOOL reads, with the parasitics of FIGURE_SPEF, by default the
-# flow's own extraction of the routed chip (FIGURE_SPEF= extracts from the layout's wires).
+# flow's own extraction of the routed chip (FIGURE_SPEF= extracts from the layout's wires, into a
+# SPEF of each figure's own beside its log).
 FIGURE_LAYOUT ?= $(BUILD)/pnr/final.def
 FIGURE_SPEF ?= $(BUILD)/pnr/morioka_irt.spef
 FIGURE_TOOL ?= openroad -no_init -exit
@@ -43,7 +45,8 @@ figures: insertion-delay hold-buffers utilization core-slew
 
 insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
-	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
+	LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) EXTRACTED_SPEF=$(TEST_DIR)/figures/$@.spef \
+		$(FIGURE_TOOL) tests/figures/$(subst -,_,$@).tcl > $(TEST_DIR)/figures/$@.log 2>&1; \
 		status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL\|rror' $(TEST_DIR)/figures/$@.log; exit $$status
 
 # The specification's transition limits on the core's nets, at the slow corner in every mode: a
@@ -57,7 +60,8 @@ core-slew: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
 	for mode in $(SLEW_MODES); do \
 		SLEW_MODE=$$mode SLEW_DATA_NS=$(CORE_SLEW_DATA_NS) SLEW_CLOCK_NS=$(CORE_SLEW_CLOCK_NS) \
-			LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) $(FIGURE_TOOL) tests/figures/core_slew.tcl \
+			LAYOUT=$(FIGURE_LAYOUT) SPEF=$(FIGURE_SPEF) EXTRACTED_SPEF=$(TEST_DIR)/figures/core-slew-$$mode.spef \
+			$(FIGURE_TOOL) tests/figures/core_slew.tcl \
 			> $(TEST_DIR)/figures/core-slew-$$mode.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
