@@ -18,7 +18,7 @@ PLACED_CHAINS := $(PNR_DIR)/morioka_irt.chains
 PLACED_PICTURE := $(PNR_DIR)/morioka_irt.placed.png
 
 PNR_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
-PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
+PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/port_regions.tcl
 PNR_INPUTS_2_scan := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/scan.tcl flow/scan_swap.tcl
 PNR_INPUTS_3_power := $(PNR_COMMON) $(PNR_DIR)/2_scan.odb flow/power.tcl
 PNR_INPUTS_4_place := $(PNR_COMMON) $(PNR_DIR)/3_power.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl

@@ -4,6 +4,10 @@
 # it also copies the clock muxes, whose copies the RMII test clock tap would leave unfed.
 set cts_tool_options [list -max_skew $cts_max_skew -no_gate_clones]
 
+# laypnr's hold repair pads ends that meet the margin narrowly as well. On the routed chip only
+# the ends that miss the margin are repaired.
+set eco_hold_tool_options [list -hold_missed_only]
+
 # laypnr estimates routability at placement, congested gcells to a report.
 proc report_routability {report_file} {
   check_routability -allow_congestion -report_file $report_file
