@@ -165,18 +165,31 @@ while {[llength [$net getITerms]] == 1} {
 }
 puts "$stripped cells of the clk_rmii tree taken out"
 
-# The mux and its group gates move to the RMII reset synchronizers, the mux's only other loads,
-# which the placer puts amid the port registers. The tree behind the mux then starts from one point.
+# The mux moves to the centre of the RMII reset synchronizers, its only other loads, one in each
+# port. Each group gate clocks one port's RMII registers and moves to their centre, so its tree
+# stays inside the port and the four trees match, while the mux's own tree reaches the four gates.
 set hub_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
 set hub_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 $rmii_mux setLocation $hub_x $hub_y
-set offset 0
+puts [format "RMII clock mux at %.1f %.1f um" [ord::dbu_to_microns $hub_x] [ord::dbu_to_microns $hub_y]]
 foreach gate $rmii_gates {
-  incr offset [ord::microns_to_dbu 10]
-  $gate setLocation [expr {$hub_x + $offset}] $hub_y
+  set gate_xs {}
+  set gate_ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend gate_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend gate_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set gate_x [expr {round([tcl::mathop::+ {*}$gate_xs] / double([llength $gate_xs]))}]
+  set gate_y [expr {round([tcl::mathop::+ {*}$gate_ys] / double([llength $gate_ys]))}]
+  $gate setLocation $gate_x $gate_y
+  puts [format "  %s, %d registers, at %.1f %.1f um" [$gate getName] [llength $gate_xs] \
+    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
 }
 detailed_placement
-puts [format "RMII clock mux and gates at %.1f %.1f um" [ord::dbu_to_microns $hub_x] [ord::dbu_to_microns $hub_y]]
 
 # clk_rmii's own tree, with longer runs between buffers than the core's, which shortens it. The
 # pad's net goes last and on its own: built together with the others, its buffers came out weak.

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # Hold repair
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
 set added {}
 foreach inst [$block getInsts] {

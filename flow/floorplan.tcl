@@ -47,6 +47,7 @@ set_routing_layers -signal $signal_layers
 
 source $flow_dir/pads.tcl
 source $flow_dir/macros.tcl
+source $flow_dir/port_regions.tcl
 
 # Keep-outs
 # The kit has no tap or end cap cells, so the rows are only cut around the SRAMs.

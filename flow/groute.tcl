@@ -18,6 +18,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Long paths that the placement estimate passed come short once their wires are routed. They are
+# repaired here, the cells that moved are legalized and their nets routed again.
+repair_timing -setup -setup_margin $groute_setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "after setup repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Diodes go in beside the gates, and the routes that they touch follow.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement

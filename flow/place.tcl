@@ -8,6 +8,16 @@ set_routing_layers -signal $signal_layers
 global_placement -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
 
+# The port regions guide the first placement only. Within them the timing-driven pass kept no
+# resized cells, and the clock, repair and hold buffers that come later join no region.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # The scan enable and the long chain links get their buffer trees here.

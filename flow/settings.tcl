@@ -16,6 +16,10 @@ set channel_height 100
 set strip_gap 10
 set passage_min 100
 set passage_density 50
+# Port regions: release 1.0 placed 82,000 um2 of cells a port, 1.19 times the port's netlist
+# before scan, and its band held about 55% logic.
+set port_area_growth 1.19
+set port_region_density 0.55
 
 # pad order, west and east from south to north, north and south from west to east
 set pads_west {
@@ -81,8 +85,12 @@ set tap_wire_delay 0.0004
 # repair behind the tree
 set setup_margin 0.05
 set hold_margin 0.1
-# hold margin of the ECO on the routed chip, whose parasitics are extracted
-set eco_hold_margin 0.05
+# Setup is repaired again at global route up to this slack. Release 1.0 read 1.06 ns there and
+# 0.607 ns at sign-off, whose extraction of the routed wires is slower than the estimate.
+set groute_setup_margin 1.2
+# Hold margin of the ECO on the routed chip, whose parasitics are extracted. Only the ends under it
+# are repaired. Sign-off's own extraction read hold 0.026 ns below this in release 1.0.
+set eco_hold_margin 0.15
 
 # routing: signals on Metal1 to Metal5, with part of each layer's capacity kept for pin access
 set route_layers Metal1-Metal5

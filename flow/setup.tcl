@@ -9,6 +9,7 @@ if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
 # Options of the tool's own for some steps come from the hook that PNR_HOOKS names.
 # Without it the placement's routability estimate is skipped, since it is only a report.
 set cts_tool_options {}
+set eco_hold_tool_options {}
 proc report_routability {report_file} {
   close [open $report_file w]
 }
