@@ -161,3 +161,12 @@ mode unless the record says otherwise.
      -
      -
      -
+   * - Port regions: each port's logic at its own pads
+     - acede76
+     - detailed route, ECO and sign-off timing (run t1)
+     - +1.143 (all modes and corners)
+     - 0
+     - +0.117
+     - 408 edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     -
