@@ -256,9 +256,13 @@ propagated, so its arcs carry the insertion delay of the chip's own trees
 and its checks at the inputs hold the chip's 5% on-chip variation. The
 clock-to-output arcs carry no derate. A top that applies the chip's own
 derates (late 1.05, early 0.95, on cell and net delays) therefore gets the
-chip's flat timing back. On the ports that we compared, the input checks
-agreed within 5 ps, and the outputs came out up to 0.09 ns late, on the
-early side too, so a hold check on a chip output needs that much margin.
+chip's flat timing back. We compared the two on the RMII and ring ports
+of release 1.1 at the slow and fast corners, with ``constraints/func.sdc``
+applied both to the views in a top of their own and to the routed chip with
+its SPEF. The views' setup slacks came out up to 4 ps larger than the flat
+ones on the inputs and up to 7 ps smaller on the outputs, and every hold
+slack agreed within 1 ps. The views of release 1.0 gave the same agreement
+in the same comparison.
 
 The timing-model writer gives every supply the core voltage and relates
 no pin to a supply, so ``flow/handoff_timing.tcl`` corrects the view it has
@@ -511,3 +515,271 @@ Known limits
        pins that one of its pairs hit the race (run record "Lookup
        redundancy rules").
      - none at the pins, because the pins cannot time those races
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the RTL, the outline, the pad ring, the pinout and the
+constraints of release 1.0 (commit 41ff836). Only the placement changed.
+The logic of ports 1 and 2 now lies at the west end of the middle band and
+that of ports 3 and 4 at the east end, each beside its pads. Three kinds of
+hand-off file changed with it: the LEF, the three Liberty views and the
+chain description. The LEF keeps the outline and the 59 pins, and only its
+obstructions follow the new layout. The four SDC files, ``morioka_irt.bist``
+and ``morioka_irt_pinout.csv`` are byte for byte those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - tester
+     - the order of the flops in every chain
+     - load the release 1.1 chain description, and generate the scan
+       patterns again from it or map them to the new order
+   * - board designer
+     - the I/O timing figures below, all still inside the board timing of
+       Board loads and I/O timing
+     - nothing
+   * - package, and a top that uses the views
+     - the LEF's obstructions and the Liberty figures
+     - take the release 1.1 LEF and Liberty views
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched in placement order, so moving the ports reordered
+them. Every chain keeps its group, its length, its scan-in and scan-out
+ports and their pads, and no flop changed group. The shift and capture
+protocol of Scan on the tester therefore stays as it was, with 5,828
+pulses a load, and so do test-mode entry and the BIST sequence. Within a
+group, flops moved between its two chains, and of the 10,759 flops only
+27 kept their chain and bit. The ten lockup latches sit at other places in
+the chains, and still take no shift cycle. No cell is marked inverted in
+either release.
+
+The names below leave out the ``u_core.`` prefix and the cell suffix
+(``$_DFFE_PP0P_`` and the like) that the chain description carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Length
+     - Bit 0, release 1.0 and 1.1
+     - Last bit, release 1.0 and 1.1
+     - Flops at a new bit
+     - From the other chain of the group
+     - Lockup latches, 1.0 and 1.1
+   * - 0
+     - 0
+     - 1,390
+     - ``ports[0].u_port.u_tx.staged_window[5]``,
+       ``ports[1].u_port.u_tx_fifo.memory[3][8]``
+     - ``ports[0].u_port.u_rmii_tx.shift[7]``,
+       ``ports[0].u_port.u_rmii_rx.dibit[0]``
+     - 1,389
+     - 518
+     - 2, 1
+   * - 1
+     - 0
+     - 1,390
+     - ``ports[3].u_port.u_rx.delay[0][5]``,
+       ``ports[3].u_port.u_busy_sync.meta``
+     - ``ports[0].u_port.u_rmii_rx.shift[0]``,
+       ``u_ring_serial.slice[0].command_part[10]``
+     - 1,390
+     - 518
+     - 1, 2
+   * - 2
+     - 1
+     - 1,405
+     - ``u_schedule.u_phase_collar1.sram_bist_address[6]``,
+       ``ports[1].u_port.u_rmii_tx.txd[1]``
+     - ``ports[1].u_port.u_rmii_rx.error``,
+       ``u_ring_regs.port_ready[0]``
+     - 1,405
+     - 799
+     - 2, 1
+   * - 3
+     - 1
+     - 1,405
+     - ``u_engine.g_thread[2].u_context.first_chunk[1]``,
+       ``u_engine.g_thread[10].u_context.first_chunk[1]``
+     - ``ports[1].u_port.u_rx_fifo.write_binary[1]``,
+       ``u_ring_serial.slice[1].command_part[0]``
+     - 1,405
+     - 799
+     - 1, 1
+   * - 4
+     - 2
+     - 1,457
+     - ``u_engine.u_pipeline.first_decided[2]``,
+       ``u_engine.g_thread[3].u_context.frame_id[14]``
+     - ``u_ring_serial.slice[2].command_part[7]``,
+       ``u_engine.u_pipeline.lookup_request``
+     - 1,456
+     - 596
+     - 1, 0
+   * - 5
+     - 2
+     - 1,457
+     - ``u_engine.u_pipeline.link_bytes[3]`` in both
+     - ``ports[2].u_port.u_rx_fifo.memory[3][6]``,
+       ``ports[2].u_port.u_rx_crc.crc[0]``
+     - 1,451
+     - 596
+     - 1, 2
+   * - 6
+     - 3
+     - 1,127
+     - ``u_buffer.u_bank4.sram_write_data[50]``,
+       ``u_buffer.u_bank4.sram_write_data[49]``
+     - ``u_ring_serial.slice[3].response_part[10]``,
+       ``u_ring_serial.slice[3].response_part[11]``
+     - 1,114
+     - 136
+     - 1, 1
+   * - 7
+     - 3
+     - 1,128
+     - ``u_buffer.u_bank5.sram_write_data[63]``,
+       ``u_buffer.u_bank5.sram_write_data[57]``
+     - ``ports[3].u_port.u_tx_fifo.u_write_sync.q[0]``,
+       ``ports[3].u_port.u_rx_fifo.memory[0][6]``
+     - 1,122
+     - 136
+     - 1, 2
+
+The scan simulation of How the simulation shows it, on the routed netlist
+of release 1.1, passed with the new description (199,448 ``scan_out`` bits
+compared, 0 mismatches). With the description of release 1.0 it failed,
+with 1,680 mismatches on chains 2 to 7.
+
+I/O timing
+~~~~~~~~~~
+
+The figures below are read from the Liberty views, with a 1 ns transition
+on every input and clock pin, the board loads of Board loads and I/O timing
+on top of each output's own 1.62 pF, and the clocks propagated, so that
+they count from the clock edge at its pad. A setup or hold figure is the
+larger of the rising and falling data checks. A clock-to-out maximum is
+the later edge of the late arcs, and a minimum the earlier edge of the
+early arcs. The RMII rows give the worst of the four ports, and the views
+give each pin. All figures are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow, 1.0
+     - Slow, 1.1
+     - Fast, 1.0
+     - Fast, 1.1
+   * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
+     - setup
+     - 1.286
+     - 0.248
+     - 0.909
+     - 0.484
+   * -
+     - hold
+     - 0.961
+     - 1.482
+     - 0.439
+     - 0.682
+   * - ``portN_txd[1:0]``, ``portN_tx_en``
+     - clock-to-out, max
+     - 8.409
+     - 8.104
+     - 3.723
+     - 3.624
+   * -
+     - clock-to-out, min
+     - 7.404
+     - 7.522
+     - 3.034
+     - 3.077
+   * - ``ring_in``
+     - setup
+     - 2.771
+     - 2.549
+     - 1.588
+     - 1.505
+   * -
+     - hold
+     - -0.806
+     - -0.633
+     - -0.353
+     - -0.302
+   * - ``ring_frame``
+     - setup
+     - 4.933
+     - 4.389
+     - 2.483
+     - 2.278
+   * -
+     - hold
+     - -1.175
+     - -0.684
+     - -0.489
+     - -0.303
+   * - ``ring_out``
+     - clock-to-out, max
+     - 7.116
+     - 6.826
+     - 3.029
+     - 2.908
+   * -
+     - clock-to-out, min
+     - 6.529
+     - 6.315
+     - 2.565
+     - 2.470
+   * - ``sync_out``
+     - clock-to-out, max
+     - 9.671
+     - 8.884
+     - 4.126
+     - 3.814
+   * -
+     - clock-to-out, min
+     - 9.091
+     - 8.332
+     - 3.664
+     - 3.354
+   * - ``cycle_start_in``
+     - setup
+     - -0.474
+     - -0.590
+     - 0.184
+     - 0.126
+   * -
+     - hold
+     - 2.080
+     - 2.206
+     - 0.921
+     - 0.984
+
+The RMII inputs moved most. In release 1.0 the port logic lay away from
+the pads, with delay cells behind the inputs of ports 2 to 4, and in
+release 1.1 it lies beside them with no delay cell. The window in which
+the data must be stable therefore moved 0.4 to 1.2 ns later against the
+clock at the slow corner, and its width stayed at about 1.5 ns. Against
+the input delays that the board timing assumes (2 ns min, 10 ns max), the
+inputs now keep at least 9.75 ns of setup margin (8.71 ns before) and
+0.52 ns of hold margin (1.04 ns before), both at the slow corner. The flat
+timing of the routed chip, which adds the constraints' 0.05 ns hold
+uncertainty, gives 0.47 ns. The outputs leave the pad at most 8.10 ns
+after the clock, against the 12 ns allowed, and at least 3.08 ns after
+it. The ring pins, ``sync_out`` and ``cycle_start_in`` moved by less than
+0.8 ns, far inside their budgets.
+
+The scan pins also moved in the views, which time them as in functional
+mode through whichever flop now begins or ends each chain. ``scan_in[2]``
+is now checked against ``clk_rmii`` instead of ``clk_core``, and
+``scan_out[1]`` to ``scan_out[4]`` are launched by other clocks than
+before. The board ties ``test_mode`` low, so none of this reaches it.
