@@ -898,58 +898,108 @@ Where the units landed
 .. image:: morioka_irt_units.png
    :width: 600
 
-The picture shows the routed chip with each standard cell coloured by its
-unit. It is drawn from the frozen layout's routed DEF by
-``flow/units_picture.py`` (``make units-picture``), and each pixel, about 3.7 um square, takes the colour of
-the kind with the most cell area in it. Registers carry their unit in their
-instance names, but synthesis leaves the logic gates between them unnamed.
-Each of these 41,000 gates therefore takes the unit of the registers it
-connects to, found in rounds outward over the nets of up to 40 pins. The
-clock tree and the repair and hold buffers are spread thinly, so they
-seldom hold a pixel of their own.
+The picture shows the routed chip of release 1.1 with each standard cell
+coloured by its unit. It is drawn from the routed DEF by
+``flow/units_picture.py`` (``make units-picture``), and each pixel, about
+3.7 um square, takes the colour of the kind with the most cell area in it.
+Registers carry their unit in their instance names, but synthesis leaves
+the logic gates between them unnamed. Each of these gates, and each repair
+buffer, therefore takes the unit of the registers it connects to, found in
+rounds outward over the nets of up to 40 pins (51,728 cells on this
+layout). The clock tree and the repair and hold buffers are spread thinly,
+so they seldom hold a pixel of their own.
 
-The placer kept each unit together and placed it by its SRAMs and its
-wires to the other units rather than by its pads. The buffer slices fill
-the two slice channels, and the crossbar runs north to south through the
-passages, between x = 1,480 and 1,610 um. The lookup lies under
-``u_lookup_table`` in the north-west, with the time base and the ring
-registers beside it, and the free list and descriptor logic just
-north-west of ``u_descriptors``. The schedule takes the west end of the
-band, nearer ``u_phase_table1`` than ``u_phase_table0`` in the north-east
-corner. The engine's contexts and pipeline fill the middle and south of the
-band, with the scheduler at its south edge above the south passage, and
-the BIST sequencer and clock control sit in the centre and north centre.
-Ports 3 and 4 lie in the east half, on the side of their pads. Ports 1 and 2,
-whose pads are on the west side, were pulled to the north centre, and the
+Left to itself, the placer keeps each unit together and places it by its
+SRAMs and its wires to the other units rather than by its pads. In release
+1.0 it pulled ports 1 and 2 to the north centre of the band, and the
 receive registers of port 1 ended up at x = 2,020 um, in the east half.
+Release 1.1 therefore gives each port a region at its own end of the
+middle band for the first global placement. Ports 1 and 2 take the west
+end and ports 3 and 4 the east end, the odd port in the north half as its
+pads are. A port's logic is its registers (``u_core.ports[n]``), its RMII
+reset synchronizer and the unnamed gates that join them by connectivity,
+found as for the picture. Each region is about 300 by 515 um, sized from
+the port's netlist cell area times 1.19 (the growth from scan and repair
+in release 1.0) over 0.55 (the band's logic share in release 1.0).
 
-The grey areas at the west and east ends of the middle band in the layout
-picture are rows that hold only fill cells. No blockage covers them (the
-four partial placement blockages are in the passages), and the power grid
-there is the same as in the rest of the band. The placer spreads the cells
-to its target density of 0.62, at which the 1.18 mm2 of cells need
-1.91 mm2 of rows, while the rows, cells and fill together, come to
-2.56 mm2. It leaves the spare quarter at the ends of the band. The outer 100 um of rows at the
-west end and 140 um at the east end hold under 5% logic, the next 150 um
-on either side 11 to 45%, and the rest of the band 46 to 62%.
+The regions bind the first placement only. With them kept, the
+timing-driven pass could place no resized cell inside them, so that pass
+runs without them, and the placement ends with +0.51 ns of setup slack.
+The pass draws each port somewhat inward. About half of a port's cells lie
+in its region and 67 to 76% within 100 um of it. The rest spread up to
+about 300 um further towards the centre, and 38 to 257 cells of a port lie
+farther still, among the units they connect to. The port centres are at
+x = 710 to 717 um (ports 1 and 2) and 2,034 to 2,050 um (ports 3 and 4),
+each in its half of the band.
+
+The rest of the logic keeps the middle of the band. The engine's contexts
+and pipeline fill the middle and south between x = 1,000 and 1,700 um,
+with the scheduler at the south edge above the south passage. The lookup
+lies under the east half of ``u_lookup_table`` in the north-west, beside
+port 1, and the schedule in the north centre next to it. The ring takes
+the north-east, between the schedule and port 3 and under the west end of
+``u_phase_table0``, with the time base inside it and the clock control
+to its west. The free list and descriptor logic sits just north-west of
+``u_descriptors``, and the BIST sequencer east of the centre, against
+port 4. The buffer slices fill the two slice channels, and the crossbar
+runs north to south through the passages, between x = 1,490 and 1,600 um.
+Against release 1.0, the schedule has left the west end for the centre
+and the ring has moved from the north-west to the north-east. The engine,
+the crossbar and the free list stay about where they were.
+
+The grey areas at the west and east ends of the middle band in the picture
+are rows that hold only fill cells. No blockage covers them (the four
+partial placement blockages are in the passages), and the power grid there
+is the same as in the rest of the band. The placer spreads the cells to
+its target density of 0.62, at which the 1.19 mm2 of cells need 1.92 mm2
+of rows, while the rows, cells and fill together, come to 2.56 mm2. The
+spare quarter again ends up at the ends of the band. The ports lie there
+now, but they fill the inner part of their regions and leave the outer 100
+um almost empty. The table gives the logic share of the band's rows by 50
+um column from the west core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the west core edge (um)
+     - Release 1.1
+     - Release 1.0
+   * - 0 to 100
+     - 1 to 2%
+     - 1 to 4%
+   * - 100 to 250
+     - 16 to 57%
+     - 26 to 45%
+   * - 250 to 1,750
+     - 42 to 63%
+     - 45 to 62%
+   * - 1,750 to 1,900
+     - 15 to 55%
+     - 1 to 40%
+   * - 1,900 to 1,990 (east edge)
+     - 1 to 3%
+     - 1%
 
 Each RMII pin has one register behind its pad: ``rxd_q``, ``crs_dv_q``
 and ``rx_er_q`` in ``u_rmii_rx``, and ``txd`` and ``tx_en`` in
 ``u_rmii_tx``. The table gives the routed wire between the pad cell and
 that register, the delay of the pad cell and of the link between the two,
 and the worst slack of each port's pins, as ranges over its four inputs
-or three outputs. The figures come from ``flow/rmii_paths.tcl`` (``make
-rmii-paths``), which times the frozen routed database with its SPEF in
-functional mode at the slow corner, and at the fast corner for hold. An
-input link runs from the pad cell's output to the register's D pin, and
-an output link from the register's clock pin, clock to output included,
-to the pad cell's input.
+or three outputs. An input link runs from the pad cell's output to the
+register's D pin, and an output link from the register's clock pin, clock
+to output included, to the pad cell's input. The figures come from
+``flow/rmii_paths.tcl`` (``make rmii-paths``), which times the routed
+database with its SPEF in functional mode at the slow corner, and at the
+fast corner for hold. Release 1.1's were taken on the release 1.1
+development build at commit 5eeac14, and release 1.0's with the same
+script on that release's routed database.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Pins
+     - Release
      - Wire (um)
      - Pad cell (ns)
      - Link (ns)
@@ -957,6 +1007,15 @@ to the pad cell's input.
      - Hold slack, slow and fast (ns)
    * - 1
      - inputs
+     - 1.1
+     - 258 to 451
+     - 1.33 to 1.36
+     - 0.00 to 0.15
+     - 9.52
+     - 0.58, 1.33
+   * -
+     -
+     - 1.0
      - 1,863 to 2,204
      - 1.41 to 1.51
      - 0.47 to 0.71
@@ -964,6 +1023,15 @@ to the pad cell's input.
      - 1.43, 1.69
    * - 1
      - outputs
+     - 1.1
+     - 557 to 821
+     - 5.98 to 5.99
+     - 0.56 to 0.62
+     - 3.41
+     - 7.10, 2.87
+   * -
+     -
+     - 1.0
      - 1,087 to 1,384
      - 6.07 to 6.28
      - 0.74 to 0.82
@@ -971,6 +1039,15 @@ to the pad cell's input.
      - 7.04, 2.85
    * - 2
      - inputs
+     - 1.1
+     - 268 to 370
+     - 1.34 to 1.36
+     - 0.00 to 0.10
+     - 9.68
+     - 0.47, 1.27
+   * -
+     -
+     - 1.0
      - 953 to 1,739
      - 1.42 to 1.50
      - 0.30 to 0.51
@@ -978,6 +1055,15 @@ to the pad cell's input.
      - 1.01, 1.53
    * - 2
      - outputs
+     - 1.1
+     - 515 to 750
+     - 5.98 to 5.99
+     - 0.55 to 0.65
+     - 3.27
+     - 7.20, 2.92
+   * -
+     -
+     - 1.0
      - 990 to 2,338
      - 6.01 to 6.28
      - 0.81 to 0.90
@@ -985,6 +1071,15 @@ to the pad cell's input.
      - 7.29, 2.95
    * - 3
      - inputs
+     - 1.1
+     - 199 to 430
+     - 1.32 to 1.37
+     - 0.00 to 0.10
+     - 9.68
+     - 0.48, 1.28
+   * -
+     -
+     - 1.0
      - 127 to 812
      - 1.30 to 1.40
      - 0.51 to 0.80
@@ -992,6 +1087,15 @@ to the pad cell's input.
      - 0.99, 1.52
    * - 3
      - outputs
+     - 1.1
+     - 528 to 789
+     - 5.98 to 5.99
+     - 0.54 to 0.62
+     - 3.31
+     - 7.17, 2.91
+   * -
+     -
+     - 1.0
      - 357 to 879
      - 6.11 to 6.21
      - 0.57 to 0.71
@@ -999,6 +1103,15 @@ to the pad cell's input.
      - 7.09, 2.87
    * - 4
      - inputs
+     - 1.1
+     - 189 to 430
+     - 1.32 to 1.36
+     - 0.00 to 0.10
+     - 9.63
+     - 0.53, 1.30
+   * -
+     -
+     - 1.0
      - 325 to 436
      - 1.34 to 1.36
      - 0.41 to 0.71
@@ -1006,26 +1119,43 @@ to the pad cell's input.
      - 1.01, 1.51
    * - 4
      - outputs
+     - 1.1
+     - 512 to 768
+     - 5.98 to 5.99
+     - 0.54 to 0.63
+     - 3.35
+     - 7.13, 2.90
+   * -
+     -
+     - 1.0
      - 250 to 723
      - 6.08 to 6.26
      - 0.52 to 0.74
      - 3.09
      - 6.98, 2.83
 
-The distance costs little. On the inputs the data arrive 10 ns before the
-capturing edge, so 8.5 ns or more of setup slack remains however far the
-register is. The input links of all four ports take 0.3 to 0.8 ns, but
-for different reasons. Port 1's 1.9 to 2.2 mm of wire passes one buffer or
-inverter and needs no more delay for hold, while the repair put 16 hold
-cells behind 11 of the 12 input pads of ports 2 to 4, whose registers are
-closer. On the outputs the pad cell takes 6.0 to 6.3 ns
-into the 25 pF load, more than the 5.5 ns first assumed under Budgets, and
-leaves 2.95 to 3.5 ns of setup slack. The links of ports 1 and 2, with
-1.0 to 2.3 mm of wire, take 0.74 to 0.90 ns against 0.52 to 0.74 ns for
-ports 3 and 4, so the distance costs at most about 0.4 ns of that slack.
-The sign-off timing of the same layout, with its own extraction, gives
-slacks within 0.12 ns of these, and 0.90 ns as the worst input hold at
-the slow corner.
+The distance costs little either way. On the inputs the data arrive 10 ns
+before the capturing edge, so the setup slack is large however far the
+register is. In release 1.0 port 1's inputs ran 1.9 to 2.2 mm through one
+buffer or inverter, while ports 2 to 4 had delay cells on 11 of their 12
+inputs, so every input link took 0.3 to 0.8 ns. In release 1.1 every
+input register lies 0.19 to 0.45 mm of wire from its pad, the only cell on
+a link is the inverter on ``crs_dv``, and the links take 0.15 ns or less.
+Hold slack therefore fell to 0.47 to 0.68 ns at the slow corner and 1.27
+to 1.37 ns at the fast corner, also because the ``clk_rmii`` trees are
+0.09 to 0.20 ns later than before. Both stay well above the ECO's 0.15 ns
+hold margin (see "Budgets").
+
+On the outputs the pad cell takes about 6 ns into the 25 pF load, more
+than the 5.5 ns first assumed under Budgets. The output wires are now 0.5
+to 0.8 mm on every port, each driven through two to four inverters of the
+repair, and the pad cell takes 5.98 to 5.99 ns. The worst output setup
+slack went from 2.95 ns (port 2) to 3.27 ns, and the outputs of all four
+ports now keep 3.27 to 3.46 ns. The sign-off timing of release 1.1
+(timing only), with its own extraction, gives slacks within 0.14 ns of
+these. Its worst input hold at the slow corner is 0.34 ns
+(``port2_rxd[1]``), which is also the worst hold end of func mode at that
+corner, and 1.21 ns at the fast corner.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1097,16 +1227,40 @@ the tied masks bring them down to a small share. The 16 RMII inputs have a
 ``clk_rmii`` at the receive flops. On the core's tree that insertion was
 2.4 to 3.1 ns, and the inputs took 18 hold cells. ``clk_rmii`` therefore
 has a short tree of its own, built from its pad after the core tree
-(``rmii_buffer_distance`` of 700 um between its buffers), on which the
-RMII registers see the clock 1.5 to 1.9 ns after the pad at the slow
-corner, and the RMII outputs gain about 1.2 ns of setup. The inputs
-still take delay cells where their registers lie close to the pads. The
-frozen layout has 16 behind 11 of the 12 input pads of ports 2 to 4 and
-none on port 1 (see "Where the units landed"). In the test modes the mux's test
-input takes the core clock from the tap at which the RMII registers land
-with the core registers, so the crossings between them need no hold cells
-in capture. The layout with that tree has 970 hold cells, 1.1% of the
+(``rmii_buffer_distance`` of 700 um between its buffers), and the RMII
+outputs gain about 1.2 ns of setup from it. Each group gate is placed at
+the centre of the registers that it clocks, so its tree stays inside its
+port, and the mux at the centre of the four reset synchronizers. On
+release 1.1 the RMII registers see the clock 1.76 to 1.89 ns after the pad
+at the slow corner, within 9 ps in each port's tree (1.56 to 1.77 ns on
+release 1.0).
+
+The RMII inputs need no delay cells. Release 1.0 had 16 behind 11 of the
+12 input pads of ports 2 to 4 and none on port 1, but no check needed
+them. They were padding that the router's hold repair in the ECO adds at
+ends that already meet its margin. Timed just before the ECO, every RMII
+input met hold in every mode and corner, with 0.60 ns or more at the slow
+corner (run record "RMII clock trees and inputs, release 1.0 and 1.1").
+The ECO now repairs only ends that miss its 0.15 ns margin
+(``eco_hold_margin``). The RMII inputs have none, so release 1.1 has no
+delay cell behind them, and they keep 0.47 ns or more of hold slack at the
+slow corner and 1.27 ns at the fast corner (see "Where the units
+landed"). In the test modes the mux's test input takes the core clock
+from the tap at which the RMII registers land with the core registers, so
+the crossings between them need no hold cells in capture. The layout with that tree has 970 hold cells, 1.1% of the
 cell area.
+
+The four RMII reset synchronizers (``u_reset_rmii1`` to ``u_reset_rmii4``)
+see the clock ahead of the registers that they release. The RTL clocks
+them from the ungated mux output so that they run in every mode, while
+the registers sit behind the group gates and their trees. Aligning the
+two would take delay cells in a clock branch, so the synchronizers keep
+their lead. On release 1.1 they see the clock at 1.13 ns (ports 1 and 2)
+and 1.22 ns (ports 3 and 4), 0.59 to 0.75 ns before the mean of their
+registers (0.71 to 0.92 ns on release 1.0). The lead costs removal slack,
+which stays positive. ``make rmii-paths`` gives at least 0.52 ns at the
+slow corner and 0.16 ns at the fast corner, and the sign-off timing of
+release 1.1 gives 0.521 ns and 0.139 ns in func mode.
 
 Second review of the plan
 -------------------------
