@@ -388,3 +388,246 @@ inputs.
 Release 1.1
 -----------
 
+The layout of release 1.1 places each port's logic in a region at its end
+of the middle band for the first placement, puts each group gate at the
+centre of the registers that it clocks and the mux at the centre of the
+four reset synchronizers, and lets the ECO repair hold only at ends under
+its 0.15 ns margin. The figures come from ``make rmii-paths`` at commit
+5eeac14, run on a copy of the release 1.1 development build (no release
+run yet). The same script at the same commit, pointed at release 1.0's
+routed database and SPEF, gives every release 1.0 figure above unchanged.
+
+Group trees and reset synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registers
+     - Mean
+     - Earliest
+     - Latest
+     - Synchronizer
+     - Synchronizer less mean
+     - Released
+     - Recovery slow / fast
+     - Removal slow / fast
+   * - 1
+     - 184
+     - 1.764
+     - 1.760
+     - 1.768
+     - 1.134
+     - -0.630
+     - 184
+     - 17.211 / 18.731
+     - 0.571 / 0.193
+   * - 2
+     - 184
+     - 1.883
+     - 1.878
+     - 1.886
+     - 1.134
+     - -0.749
+     - 184
+     - 17.526 / 18.883
+     - 0.580 / 0.172
+   * - 3
+     - 184
+     - 1.856
+     - 1.853
+     - 1.862
+     - 1.219
+     - -0.637
+     - 184
+     - 17.683 / 18.933
+     - 0.523 / 0.164
+   * - 4
+     - 184
+     - 1.806
+     - 1.801
+     - 1.810
+     - 1.219
+     - -0.587
+     - 184
+     - 16.872 / 18.602
+     - 1.027 / 0.365
+
+The clock tree stage placed the group gates at their ports, at (646, 1,749)
+and (628, 1,008) um for ports 1 and 2 and at (2,182, 1,745) and
+(2,204, 1,048) um for ports 3 and 4, and the mux at (1,371, 1,594) um.
+Each tree now spans at most 9 ps, and the four lie between 1.760 and
+1.886 ns, against 1.556 to 1.768 ns before. Port 1's tree is still the
+earliest, by 0.04 to 0.12 ns.
+
+Each synchronizer joins its port's region for the first placement. The
+four now lie in pairs on the inner side of the ports, those of ports 1 and
+2 at x = 828 to 845 um and those of ports 3 and 4 at x = 1,884 to 1,900
+um, all in the north half of the band, so port 2's sits beside port 1's,
+about 420 um north of the centre of its own port. The two pairs see the
+clock at 1.134 and 1.219 ns, 0.59 to 0.75 ns ahead of their registers'
+mean, where release 1.0 had 0.71 to 0.92 ns. The RTL clocks them from the
+ungated mux output, ahead of the group gates, so that they run in every
+mode, and only delay cells in a clock branch could line them up with the
+registers. We keep the lead. Its removal slack is 0.52 ns or more at the
+slow corner and 0.16 ns or more at the fast corner. The sign-off
+timing-only run of the same layout gives 0.521 ns at the slow corner
+(``u_reset_rmii3`` to ``held_byte[1]`` of port 3's receiver) and 0.139 ns
+at the fast corner (``u_reset_rmii2`` to ``u_read_sync.q[2]`` of port 2's
+receive FIFO) in func mode.
+
+Cells behind the RMII inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same measure as for release 1.0, with the input's hold slack in func
+mode beside it (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Cells (delay)
+     - Delay cells
+     - Hold slack slow / fast
+   * - ``port1_rxd[0]``
+     - none
+     - 0
+     - 0.58 / 1.33
+   * - ``port1_rxd[1]``
+     - none
+     - 0
+     - 0.60 / 1.33
+   * - ``port1_crs_dv``
+     - ``_052338_`` ``sg13g2_inv_1`` (0.106)
+     - 0
+     - 0.68 / 1.37
+   * - ``port1_rx_er``
+     - none
+     - 0
+     - 0.61 / 1.34
+   * - ``port2_rxd[0]``
+     - none
+     - 0
+     - 0.49 / 1.27
+   * - ``port2_rxd[1]``
+     - none
+     - 0
+     - 0.47 / 1.27
+   * - ``port2_crs_dv``
+     - ``_052732_`` ``sg13g2_inv_1`` (0.075)
+     - 0
+     - 0.53 / 1.29
+   * - ``port2_rx_er``
+     - none
+     - 0
+     - 0.49 / 1.28
+   * - ``port3_rxd[0]``
+     - none
+     - 0
+     - 0.48 / 1.28
+   * - ``port3_rxd[1]``
+     - none
+     - 0
+     - 0.49 / 1.28
+   * - ``port3_crs_dv``
+     - ``_052740_`` ``sg13g2_inv_1`` (0.069)
+     - 0
+     - 0.54 / 1.31
+   * - ``port3_rx_er``
+     - none
+     - 0
+     - 0.53 / 1.30
+   * - ``port4_rxd[0]``
+     - none
+     - 0
+     - 0.53 / 1.30
+   * - ``port4_rxd[1]``
+     - none
+     - 0
+     - 0.53 / 1.30
+   * - ``port4_crs_dv``
+     - ``_053044_`` ``sg13g2_inv_1`` (0.071)
+     - 0
+     - 0.59 / 1.32
+   * - ``port4_rx_er``
+     - none
+     - 0
+     - 0.57 / 1.31
+
+The script counts 0 delay cells on every port, so its table of hold paths
+through delay cells is empty. The only cell left on any input is the
+inverter on ``crs_dv`` from synthesis. The repair buffers that port 1's
+long wires needed are gone with the wires, which now run 189 to 451 um.
+The ECO's repair reported 254 ends under its 0.15 ns margin, resized 73
+cells and added 190 hold buffers, none of them on an RMII input. The inputs keep
+0.47 to 0.68 ns of hold slack at the slow corner and 1.27 to 1.37 ns at
+the fast corner. The sign-off timing-only run gives 0.338 ns at the slow
+corner (``port2_rxd[1]``), which is also the worst hold end of func mode
+there, and 1.206 ns at the fast corner. With its own extraction it gives
+every input 0.09 to 0.14 ns less hold slack than the script at the slow
+corner and 0.05 to 0.07 ns less at the fast corner.
+
+Before and after
+----------------
+
+Slacks are the worst in func mode (ns), from ``make rmii-paths`` unless
+the row says sign-off. Release 1.0's sign-off is the release run's whole
+sign-off, and release 1.1's the timing-only run of the development build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - port centres, ports 1 to 4 (um)
+     - (1,671, 1,619), (1,620, 1,688), (1,948, 1,528), (1,815, 1,341)
+     - (717, 1,549), (710, 1,185), (2,034, 1,534), (2,050, 1,200)
+   * - input wire, pad cell to register (um)
+     - 127 to 2,204
+     - 189 to 451
+   * - input link delay (ns)
+     - 0.30 to 0.80
+     - 0.00 to 0.15
+   * - delay cells behind the inputs, ports 1 to 4
+     - 0, 3, 8, 5
+     - 0, 0, 0, 0
+   * - input hold slack, slow / fast
+     - 0.99 / 1.51
+     - 0.47 / 1.27
+   * - input hold slack, slow / fast, sign-off
+     - 0.897 / 1.453
+     - 0.338 / 1.206
+   * - output setup slack
+     - 2.95
+     - 3.27
+   * - ``clk_rmii`` at the registers, slow (ns)
+     - 1.556 to 1.768
+     - 1.760 to 1.886
+   * - widest tree, earliest to latest (ps)
+     - 26
+     - 9
+   * - synchronizers' arrival (ns)
+     - 0.847 to 0.848
+     - 1.134 to 1.219
+   * - synchronizer's lead on its registers' mean (ns)
+     - 0.713 to 0.917
+     - 0.587 to 0.749
+   * - recovery slack, slow / fast
+     - 16.703 / 18.553
+     - 16.872 / 18.602
+   * - removal slack, slow / fast
+     - 0.538 / 0.171
+     - 0.523 / 0.164
+   * - removal slack, slow / fast, sign-off
+     - 0.504 / 0.136
+     - 0.521 / 0.139
+   * - ECO hold repair (its margin)
+     - 4 ends reported, 127 buffers (0.05 ns)
+     - 254 ends reported, 190 buffers, 73 cells resized (0.15 ns)
+
+The port centres are those that the unit picture script
+(``make units-picture``) prints, run on each release's routed DEF. Nothing here was checked by a whole sign-off of release 1.1, and
+the figures of its release run may differ from these of the development
+build.
