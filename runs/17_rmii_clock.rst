@@ -627,7 +627,7 @@ sign-off, and release 1.1's the timing-only run of the development build.
      - 4 ends reported, 127 buffers (0.05 ns)
      - 254 ends reported, 190 buffers, 73 cells resized (0.15 ns)
 
-The port centres are those that the unit picture script
-(``make units-picture``) prints, run on each release's routed DEF. Nothing here was checked by a whole sign-off of release 1.1, and
-the figures of its release run may differ from these of the development
-build.
+The port centres are those that the unit picture script (``make
+units-picture``) prints, run on each release's routed DEF. Nothing here
+was checked by a whole sign-off of release 1.1, and the figures of its
+release run may differ from these of the development build.
