@@ -28,12 +28,12 @@ recovery, removal and gating checks. Only reports were added:
 Each run used ``openroad -no_init -exit`` with two threads and took
 about 35 s. All eight runs gave sign-off's figures to the last digit
 (setup and hold: func and bist +0.607119 / +0.074126 ns, capture
-+9.517205 / +0.091877 ns, shift +3.325996 / +0.099175 ns), so the paths
++9.517205 / +0.091877 ns, shift +3.325995 / +0.099175 ns), so the paths
 below are the ones that sign-off judged. Nothing in the repository
 changed for this record apart from the record itself.
 
-Worst path of each mode
------------------------
+Worst path of each mode, release 1.0
+------------------------------------
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner
 (1.32 V, -40 C). Levels are the cells between the launching register and
@@ -53,7 +53,7 @@ removal (CRPR) that the slack then gives back.
      - Cell / wire delay (ns)
      - Launch / capture clock (ns)
      - Skew (ns)
-   * - func, setup
+   * - func and bist, setup
      - +0.607
      - ``u_engine.g_thread[3].u_context.phase[1]`` to
        ``u_engine.u_pipeline.stage_allowed[27]``
@@ -61,7 +61,7 @@ removal (CRPR) that the slack then gives back.
      - 6.184 / 0.046 (99.3% cell)
      - 2.759 / 2.526
      - -0.233 (CRPR +0.144)
-   * - func, hold
+   * - func and bist, hold
      - +0.074
      - ``u_lookup.table_write_data[18]`` to the lookup table SRAM,
        ``A_DIN[18]`` (hold time 0.389 ns)
@@ -69,20 +69,6 @@ removal (CRPR) that the slack then gives back.
      - 0.266 / 0.006 (98%)
      - 1.121 / 0.965
      - -0.156, which helps hold
-   * - bist, setup
-     - +0.607
-     - the same path as func
-     - 13
-     - 6.184 / 0.046
-     - 2.759 / 2.526
-     - -0.233
-   * - bist, hold
-     - +0.074
-     - the same path as func
-     - 1
-     - 0.266 / 0.006
-     - 1.121 / 0.965
-     - -0.156
    * - capture, setup
      - +9.517
      - ``u_schedule.sync_out`` to the ``sync_out`` pin, against the
@@ -116,15 +102,284 @@ removal (CRPR) that the slack then gives back.
      - 1.092 / 1.288
      - +0.196
 
-bist is timed as func and gives the same paths. The two test-mode hold
-paths are a register feeding the first stage of a synchronizer directly.
-In func mode these are crossings with no hold check, and in capture and
-shift they share one clock, whose capture side arrives 0.18 to 0.20 ns
-later.
+bist is timed as func and gives the same paths, so it shares func's
+rows. The two test-mode hold paths are a register feeding the first
+stage of a synchronizer directly. In func mode these are crossings with
+no hold check, and in capture and shift they share one clock, whose
+capture side arrives 0.18 to 0.20 ns later.
 
 The wire's RC delay is at most 2% of any of these paths, but the wires
 still cost time through the load they put on the gates. On the 14 nets of the func
 setup path, wire capacitance is 237 fF of 379 fF (63%).
+
+Release 1.1
+-----------
+
+Release 1.1 places each port in a region at its pads, at the west
+(``ports[0]`` and ``ports[1]``, x = 484 to 932 um) and east (``ports[2]``
+and ``ports[3]``, x = 1,740 to 2,314 um) ends of the middle band, and
+repairs setup again at global route up to +1.2 ns (commit acede76). Its
+timing-only sign-off run t1 of the development build at commit 5eeac14
+gave +1.143 ns setup and +0.117 ns hold over all modes. We timed that
+run's ``final.odb`` again as above, with the same script, Liberty views
+and the run's own SPEF of each corner. The constraints are byte for byte
+those that t1 read, and the reports were written with ``-format
+full_clock_expanded`` to give the clock arrivals. Each of the eight runs
+took 34 to 49 s with two threads, and all gave t1's figures to the last
+digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - func and bist
+     - +1.143248
+     - +0.127085
+   * - capture
+     - +8.522774
+     - +0.116674
+   * - shift
+     - +3.850475
+     - +0.135324
+
+The slow-corner hold and fast-corner setup slacks of each run matched t1
+too. The same script on release 1.0's sign-off outputs gave +0.607119 /
++0.290683 ns (func, slow corner) and +9.517205 / +0.310322 ns (capture,
+slow corner), as that sign-off did, and +3.325995 ns in shift mode
+(the figure above read +3.325996 before, one digit off sign-off's). The
+columns are those of release 1.0's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack (ns)
+     - Start and end
+     - Levels
+     - Cell / wire delay (ns)
+     - Launch / capture clock (ns)
+     - Skew (ns)
+   * - func and bist, setup
+     - +1.143
+     - ``u_ring_serial.slice[2].command_part[8]`` (``clk_ring``) to
+       ``u_ring_regs.answer_data[9]`` (``clk_core``), against the 7.5 ns
+       crossing bound
+     - 12
+     - 5.916 / 0.107 (98.2% cell)
+     - not counted, since the bound starts at the clock pin
+     - (crossing)
+   * - func and bist, setup inside ``clk_core``
+     - +1.260
+     - ``u_engine.u_scheduler.choice[94]`` to
+       ``u_engine.u_pipeline.r_word_bytes[3]``
+     - 8
+     - 5.231 / 0.132 (97.5%)
+     - 3.086 / 2.806
+     - -0.280 (CRPR +0.206)
+   * - func and bist, hold
+     - +0.127
+     - ``u_buffer.u_bank6.sram_write_data[26]`` to bank 6's SRAM,
+       ``A_DIN[26]`` (hold time 0.391 ns), through one delay cell
+     - 1
+     - 0.357 / 0.006 (98%)
+     - 1.168 / 1.044
+     - -0.124, which helps hold
+   * - capture, setup
+     - +8.523
+     - ``u_ring_serial.slice[0].command_part[10]``, the last flop of
+       chain 1, to the ``scan_out[1]`` pin, against the tester's 20 ns
+       output delay at 40 ns
+     - 4 and the pad
+     - 8.016 (5.052 of it the pad into 10 pF) / 0.243
+     - 2.994 / 0 at the pin
+     - (output)
+   * - capture, hold
+     - +0.117
+     - ``u_ring_serial.request_toggle`` to its synchronizer
+       ``u_ring_regs.u_sync_request.meta``, through one hold buffer
+     - 1
+     - 0.214 / 0.001
+     - 1.103 / 1.270
+     - +0.167
+   * - shift, setup
+     - +3.850
+     - ``u_engine.u_pipeline.bank_data[35]`` (``clk_scan2``) to the
+       lockup latch ``scan_lockup_5``, which closes half a period later
+     - 1
+     - 1.693 / 0.096 (94.6%)
+     - 3.095 / 3.764
+     - +0.669 (CRPR +0.195)
+   * - shift, hold
+     - +0.135
+     - ``ports[0].u_port.u_rx_fifo.read_gray[1]`` to its synchronizer
+       ``u_read_sync.meta[1]`` (``clk_scan0``), direct
+     - 0
+     - 0.161 / 0.001
+     - 1.144 / 1.270
+     - +0.126
+
+Before and after, release 1.0 against 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup 1.0 (ns)
+     - Setup 1.1 (ns)
+     - Hold 1.0 (ns)
+     - Hold 1.1 (ns)
+     - Worst setup path, 1.0 and 1.1
+   * - func and bist
+     - +0.607
+     - +1.143
+     - +0.074
+     - +0.127
+     - engine arbiter, then the ring crossing
+   * - capture
+     - +9.517
+     - +8.523
+     - +0.092
+     - +0.117
+     - ``sync_out``, then ``scan_out[1]``
+   * - shift
+     - +3.326
+     - +3.850
+     - +0.099
+     - +0.135
+     - engine arbiter, then ``scan_lockup_5``
+
+Release 1.0's worst path, from the context register
+``g_thread[3].u_context.phase[1]`` through the arbiter to
+``stage_allowed[27]``, still has 13 levels in 1.1 but a slack of
++1.984 ns. Its cell delay fell from 6.184 to 4.834 ns. The 260 um wire on
+``remap14370`` (``nor3_1``, 68 fF) is gone: the cone now lies between
+x = 1,304 and 1,621 um, and its NOR gates are of size 2. The clock
+reaches both of its ends about 0.33 ns later than in 1.0 (launch
+3.089 ns), and the skew hardly changed (-0.254 ns). Sign-off's mean
+``clk_core`` arrival went from 2.666 to 2.855 ns. In func mode only one
+endpoint is now under +1.2 ns, against 115 in release 1.0, and 140 are
+under +1.5 ns, against 361, which is what the second setup repair at
+global route aimed at.
+
+The one endpoint under +1.2 ns is the ring crossing into
+``u_ring_regs.answer_data[9]``. The same path had +2.260 ns in 1.0, with
+10 levels all between x = 960 and 1,225 um. In 1.1 the serial ring sits
+near the north edge of the core, east of the middle, and its command
+decode (``_055087_``, an ``or3_2`` at (1,658, 1,746) um, 145 fF) runs
+about 630 um west and 200 um south to the read mux gate
+``_065012_`` at (1,007, 1,546) um. That gate picks ``rx_stamp[9]`` of
+``ports[0]`` or ``ports[1]``, which now sit at the west end. From there a
+``buf_1`` drives 119 fF 590 um back east to a ``nand4_1`` at
+(1,690, 1,569) um. The two long nets take 1.27 ns of the path, and the
+``nand4_1`` behind the second one 1.04 ns. The crossing bound ignores the
+tree, so the clock can't help here. Because the ring registers' read mux
+takes the ports' stamps, its paths now run from the ring to a port region
+at one end of the band and back.
+
+Capture mode's worst path is a scan chain's last flop driving its
+scan-out pad. Chains are stitched after the first global placement.
+Each group's flops are split at their median x into the group's two
+chains, and each chain takes its domains in turn, nearest first, from
+its scan-in pad on the south side. A chain therefore ends wherever the
+last domain's nearest-neighbour walk ends. Group 0 holds the ports'
+registers and the 24 flops of ``u_ring_serial.slice[0]``, which are on
+``clk_ring``.
+
+- In release 1.0 the ring flops (x = 1,000 um) fell into the west half,
+  chain 0. Chain 1 ended on ``ports[0].u_port.u_rmii_rx.shift[0]`` at
+  (2,035, 1,395) um, 1,580 um (Manhattan) from the ``scan_out[1]`` pad at
+  (1,710, 140) um. One ``buf_2`` drove the pad: +10.496 ns.
+- In release 1.1 the west half holds only ports 0 and 1 (x = 502 to
+  932 um), so the ring flops at x = 1,516 to 1,554 um joined chain 1.
+  Chain 1 walks the ports' ``clk_core`` flops from port 3 to port 0,
+  then 14 of port 0's ``clk_rmii`` flops, and last the ring flops near
+  the north edge. It ends on ``command_part[10]`` at (1,552, 1,909) um,
+  1,927 um from the same pad.
+  The pad is reached through four repeaters, the first three shared
+  with the flop's functional loads (``inv_1``, ``inv_1``, ``buf_1`` with
+  162 fF, then a ``buf_2`` with 267 fF into the pad). The pin moves
+  11.25 ns after the clock edge at the ``clk_core`` pin, against 9.28 ns
+  in 1.0: 1.63 ns more in the data path and 0.35 ns later clock at the
+  flop (2.994 against 2.649 ns).
+
+So release 1.0's chain 1 did end nearer its pad, by about 350 um, and
+with one repeater instead of four. ``sync_out`` itself improved from
++9.517 to +10.459 ns, and the other scan-out pins moved by -1.37 to
++1.06 ns. ``scan_out[3]`` (+10.507 to +9.618 ns) now ends in a ring flop
+too, and ``scan_out[6]`` (+10.495 to +9.125 ns) ends in one as before,
+but about 800 um farther from its pad. Against the tester's budget the
+margin is still above 8 ns, so nothing needs mending. To end each chain
+closer to its pad, the walk would have to take last a domain that lies
+near the pad.
+
+In shift mode the engine's context-to-pipeline paths are now at +3.864
+ns and over, and the worst path is the half-period step into the lockup
+latch ``scan_lockup_5`` of chain 5, between the engine's run and the
+ring's. The latch sits at (1,682, 1,875) um next to the ring flops, 725
+um north of ``bank_data[35]``, which reaches it through one ``buf_1``
+driving 175 fF. The same latch had +3.771 ns in release 1.0, from
+another flop.
+
+Ports and the core
+~~~~~~~~~~~~~~~~~~
+
+Worst func setup path at the slow corner from each port's registers
+(``u_core.ports[n].*``) to the engine's and back, and from the schedule's
+to the port. These come from ``report_checks -from`` and ``-to`` with the
+registers of the two units, in the same runs. No path joins a port's 827
+registers to the 1,637 registers and SRAMs of ``u_buffer`` (the crossbar
+``u_xbar`` and the banks) in either direction, in either release: every
+frame word passes the engine's pipeline, so the port-to-crossbar path is
+a port-to-engine path and then an engine-to-buffer one. Nor does a port
+register reach the schedule's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Port to engine, 1.0 / 1.1 (ns)
+     - Engine to port, 1.0 / 1.1 (ns)
+     - Schedule to port, 1.0 / 1.1 (ns)
+   * - ``ports[0]`` (``port1_*`` pins)
+     - +1.706 / +1.777
+     - +2.415 / +1.634
+     - +1.801 / +1.885
+   * - ``ports[1]`` (``port2_*``)
+     - +1.755 / +1.454
+     - +2.077 / +2.730
+     - +2.099 / +1.921
+   * - ``ports[2]`` (``port3_*``)
+     - +1.962 / +1.637
+     - +2.174 / +1.835
+     - +1.301 / +1.942
+   * - ``ports[3]`` (``port4_*``)
+     - +1.852 / +2.329
+     - +2.351 / +2.784
+     - +1.848 / +2.161
+   * - engine and buffer
+     - +1.980 / +1.799 (engine to buffer)
+     - +2.624 / +3.119 (buffer to engine)
+     -
+
+The port-to-engine paths start at the transmit FIFO's ``write_gray`` or
+``u_tx.queue_count`` and end at ``u_pipeline.read_bits[7]`` or
+``u_scheduler.event_flag``, with 10 to 18 levels. The engine-to-port
+paths start at ``u_pipeline.tx_abort`` or ``tx_write``, and the
+schedule-to-port ones at ``open_window``, and end in the port's ``u_tx``
+or ``u_tx_fifo``. The worst of all of them went from +1.301 ns (release
+1.0, ``u_schedule.open_window[22]`` to ``ports[2]``) to +1.454 ns
+(release 1.1, ``ports[1].u_port.u_tx_fifo.write_gray[0]`` to
+``u_pipeline.read_bits[7]``, 17 levels), so no port path sets the slack.
+What the move costs shows in the skew: the ports' registers now see the
+clock 0.44 to 0.52 ns before the engine's (launch 3.07 to 3.15 ns,
+capture 2.61 to 2.64 ns) on these paths, against 0.24 to 0.27 ns in 1.0,
+which takes 0.2 to 0.3 ns from each engine-to-port path. The paths
+towards the engine gain the other way (skew -0.10 to -0.17 ns against
+-0.19 to -0.28 ns).
+
+The next three sections are on release 1.0's layout.
 
 What sets the setup slack
 -------------------------
@@ -522,3 +777,8 @@ only. The per-period endpoint counts assume the same layout and tree.
 The RMII split was taken from the worst path of each pin, while a pin's
 other edge can have a different pad delay. The hold-buffer and
 utilization figures were not looked at.
+
+For release 1.1 we again changed nothing but this record and ran no flow
+stage or sign-off. We did not redo the endpoint sort, the period what-ifs,
+the RMII pins or the insertion figures on its layout. The port paths are
+the worst of each unit pair at the slow corner in func mode only.
