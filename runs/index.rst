@@ -170,3 +170,21 @@ mode unless the record says otherwise.
      - 408 edges over the adjusted capacity, all with free tracks
      - 0 (router)
      -
+   * - RMII clock trees and inputs, release 1.0 and 1.1
+     - 06b72e1 (script), 5eeac14 (release 1.1 development build)
+     - RMII paths on the routed layouts of both releases
+     -
+     -
+     - RMII inputs +0.47 (1.1) and +0.99 (1.0), slow corner
+     -
+     -
+     -
+   * - Worst paths of every mode on the release 1.1 layout
+     - 5eeac14 (sign-off timing run t1)
+     - timing runs on the release 1.1 development layout
+     - +1.143 (all modes)
+     - 0
+     - +0.117
+     -
+     -
+     -
