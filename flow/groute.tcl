@@ -20,7 +20,7 @@ report_tns
 
 # Long paths that the placement estimate passed come short once their wires are routed. They are
 # repaired here, the cells that moved are legalized and their nets routed again.
-repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin {*}$groute_setup_tool_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -10,6 +10,7 @@ if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
 # Without it the placement's routability estimate is skipped, since it is only a report.
 set cts_tool_options {}
 set eco_hold_tool_options {}
+set groute_setup_tool_options {}
 proc report_routability {report_file} {
   close [open $report_file w]
 }
