@@ -128,6 +128,47 @@ the ports' buses to the engine and crossbar now cross the band. The worst
 port-to-engine and port-to-schedule paths at global route stay between
 +1.60 and +3.01 ns (release 1.0: +1.91 to +2.98 ns).
 
+The first record run on this layout (``make signoff SIGNOFF_FLAGS=--record``
+at commit 6de049d) ended in ``SIGNOFF PASS``, but ``make figures``
+failed:
+
+.. code-block:: text
+
+   FIGURE utilization_pct 56.063
+   FAIL: utilization_pct 56.063, limit 56
+
+Release 1.0 had 55.941%. The layout had 4,800 um2 more cells, and the
+repair at global route had added 6,300 um2 of them. By default the
+router's setup repair there sizes every cell for slack and area, and it
+resized 2,395 cells, 2,266 of them up, most on paths that had met their
+margin. Margins of 1.0 and 1.1 ns gave +1.26 ns as well and saved only
+400 and 2,400 um2. With the repair held to the cells of the paths under
+the margin (commit d4dc4b0), it resized 91 cells for the same +1.26 ns
+and 380 um2:
+
+.. list-table:: Setup repair at global route (``7_groute.log``)
+   :header-rows: 1
+
+   * - Repair
+     - Cells resized
+     - Worst slack after (ns)
+     - Design area after (um2)
+   * - none (release 1.0 flow)
+     -
+     - +0.89
+     - 2,209,587
+   * - every cell, 1.2 ns margin
+     - 2,395
+     - +1.26
+     - 2,215,857
+   * - paths under 1.2 ns only
+     - 91
+     - +1.26
+     - 2,209,971
+
+The routed layout after the ECO has 2,211,849 um2 of design area, against
+2,212,954 um2 in release 1.0 and 2,217,788 um2 in the first record run.
+
 Hold repair on the routed chip
 ------------------------------
 
@@ -163,8 +204,8 @@ the flow in release 1.0.
      - +0.11
    * - 1.1, kept
      - 0.15, missed ends only
-     - 254
-     - 190
+     - 249
+     - 174
      - 0
      - +0.15
 
