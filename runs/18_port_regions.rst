@@ -212,10 +212,13 @@ the flow in release 1.0.
 Result
 ------
 
-Sign-off's timing checks on the kept layout (``signoff run ... --only
-timing``, run ``t1`` in the development build at commit acede76) passed
-with the slacks below. The whole sign-off and the project's scripts ran
-in the record and release runs (run record "Release 1.1").
+Sign-off's timing checks on the layout with the wider repair (``signoff
+run ... --only timing``, run ``t1`` in the development build at commit
+acede76) gave +1.143 ns setup and +0.117 ns hold. The record run of the
+kept layout (``make signoff SIGNOFF_FLAGS=--record`` at commit d3e7adb)
+ended in ``SIGNOFF PASS`` with the slacks below. The narrower repair gave
+back 0.34 ns of the wider one's setup slack, which stays above release
+1.0's in every mode.
 
 .. list-table:: Worst slack by mode, all corners (ns)
    :header-rows: 1
@@ -227,21 +230,23 @@ in the record and release runs (run record "Release 1.1").
      - 1.1 hold
    * - func, bist
      - +0.607
-     - +1.143
+     - +0.800
      - +0.074
-     - +0.127
+     - +0.131
    * - capture
      - +9.517
-     - +8.523
+     - +8.717
      - +0.092
-     - +0.117
+     - +0.121
    * - shift
      - +3.326
-     - +3.850
+     - +3.501
      - +0.099
-     - +0.135
+     - +0.141
 
-Capture's worst setup fell by 1 ns. It is the output path to
+The worst func path is now the scheduler's choice register into the
+pipeline (``u_scheduler.choice[88]`` to ``u_pipeline.r_word_bytes[2]``).
+Capture's worst setup fell by 0.8 ns. It is the output path to
 ``scan_out[1]`` from the last flop of chain 1, which is stitched by
 nearest neighbour from its scan-in pad and now ends in the ring's
 registers in the north, against the tester's 20 ns output budget at

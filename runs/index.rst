@@ -162,14 +162,14 @@ mode unless the record says otherwise.
      -
      -
    * - Port regions: each port's logic at its own pads
-     - acede76
-     - detailed route, ECO and sign-off timing (run t1)
-     - +1.143 (all modes and corners)
+     - acede76 (run t1), d3e7adb (record run)
+     - whole flow and sign-off, SIGNOFF PASS in the record run
+     - +0.800 (all modes and corners)
      - 0
-     - +0.117
+     - +0.121
      - 408 edges over the adjusted capacity, all with free tracks
-     - 0 (router)
-     -
+     - 0
+     - 1,182,036
    * - RMII clock trees and inputs, release 1.0 and 1.1
      - 06b72e1 (script), 5eeac14 (release 1.1 development build)
      - RMII paths on the routed layouts of both releases
