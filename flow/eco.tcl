@@ -27,6 +27,23 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
+# Core transitions
+# The specification holds the core's data nets to 1.5 ns at the slow corner, which the constraints
+# cannot carry: sign-off would hold the board-side bond pad nets to it too. So the limit is set
+# here, 1.25 ns because sign-off's extraction reads about 12% more wire capacitance than ours, and
+# the nets on the pads' board side keep the pads' own limits.
+set core_transition_limit 1.25
+set board_nets {}
+foreach inst [$block getInsts] {
+  set pad_pin [$inst findITerm pad]
+  if {[[$inst getMaster] isPad] && $pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+    lappend board_nets [get_nets -of_objects [get_pins [$inst getName]/pad]]
+  }
+}
+set_dont_touch $board_nets
+set_max_transition $core_transition_limit [current_design]
+repair_design
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
