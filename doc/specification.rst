@@ -905,7 +905,7 @@ coloured by its unit. It is drawn from the routed DEF by
 Registers carry their unit in their instance names, but synthesis leaves
 the logic gates between them unnamed. Each of these gates, and each repair
 buffer, therefore takes the unit of the registers it connects to, found in
-rounds outward over the nets of up to 40 pins (51,728 cells on this
+rounds outward over the nets of up to 40 pins (51,712 cells on this
 layout). The clock tree and the repair and hold buffers are spread thinly,
 so they seldom hold a pixel of their own.
 
@@ -951,7 +951,7 @@ The grey areas at the west and east ends of the middle band in the picture
 are rows that hold only fill cells. No blockage covers them (the four
 partial placement blockages are in the passages), and the power grid there
 is the same as in the rest of the band. The placer spreads the cells to
-its target density of 0.62, at which the 1.19 mm2 of cells need 1.92 mm2
+its target density of 0.62, at which the 1.18 mm2 of cells need 1.91 mm2
 of rows, while the rows, cells and fill together, come to 2.56 mm2. The
 spare quarter again ends up at the ends of the band. The ports lie there
 now, but they fill the inner part of their regions and leave the outer 100
@@ -991,7 +991,7 @@ to output included, to the pad cell's input. The figures come from
 ``flow/rmii_paths.tcl`` (``make rmii-paths``), which times the routed
 database with its SPEF in functional mode at the slow corner, and at the
 fast corner for hold. Release 1.1's were taken on the release 1.1
-development build at commit 5eeac14, and release 1.0's with the same
+development build at commit d3e7adb, and release 1.0's with the same
 script on that release's routed database.
 
 .. list-table::
@@ -1043,8 +1043,8 @@ script on that release's routed database.
      - 268 to 370
      - 1.34 to 1.36
      - 0.00 to 0.10
-     - 9.68
-     - 0.47, 1.27
+     - 9.69
+     - 0.46, 1.26
    * -
      -
      - 1.0
@@ -1058,9 +1058,9 @@ script on that release's routed database.
      - 1.1
      - 515 to 750
      - 5.98 to 5.99
-     - 0.55 to 0.65
-     - 3.27
-     - 7.20, 2.92
+     - 0.55 to 0.64
+     - 3.26
+     - 7.21, 2.93
    * -
      -
      - 1.0
@@ -1076,7 +1076,7 @@ script on that release's routed database.
      - 1.32 to 1.37
      - 0.00 to 0.10
      - 9.68
-     - 0.48, 1.28
+     - 0.47, 1.28
    * -
      -
      - 1.0
@@ -1090,9 +1090,9 @@ script on that release's routed database.
      - 1.1
      - 528 to 789
      - 5.98 to 5.99
-     - 0.54 to 0.62
-     - 3.31
-     - 7.17, 2.91
+     - 0.55 to 0.63
+     - 3.30
+     - 7.18, 2.91
    * -
      -
      - 1.0
@@ -1108,7 +1108,7 @@ script on that release's routed database.
      - 1.32 to 1.36
      - 0.00 to 0.10
      - 9.63
-     - 0.53, 1.30
+     - 0.53, 1.29
    * -
      -
      - 1.0
@@ -1141,21 +1141,22 @@ buffer or inverter, while ports 2 to 4 had delay cells on 11 of their 12
 inputs, so every input link took 0.3 to 0.8 ns. In release 1.1 every
 input register lies 0.19 to 0.45 mm of wire from its pad, the only cell on
 a link is the inverter on ``crs_dv``, and the links take 0.15 ns or less.
-Hold slack therefore fell to 0.47 to 0.68 ns at the slow corner and 1.27
+Hold slack therefore fell to 0.46 to 0.68 ns at the slow corner and 1.26
 to 1.37 ns at the fast corner, also because the ``clk_rmii`` trees are
-0.09 to 0.20 ns later than before. Both stay well above the ECO's 0.15 ns
+about 0.1 to 0.2 ns later than before. Both stay well above the ECO's 0.15 ns
 hold margin (see "Budgets").
 
 On the outputs the pad cell takes about 6 ns into the 25 pF load, more
 than the 5.5 ns first assumed under Budgets. The output wires are now 0.5
 to 0.8 mm on every port, each driven through two to four inverters of the
 repair, and the pad cell takes 5.98 to 5.99 ns. The worst output setup
-slack went from 2.95 ns (port 2) to 3.27 ns, and the outputs of all four
-ports now keep 3.27 to 3.46 ns. The sign-off timing of release 1.1
-(timing only), with its own extraction, gives slacks within 0.14 ns of
-these. Its worst input hold at the slow corner is 0.34 ns
-(``port2_rxd[1]``), which is also the worst hold end of func mode at that
-corner, and 1.21 ns at the fast corner.
+slack went from 2.95 ns (port 2) to 3.26 ns, and the outputs of all four
+ports now keep 3.26 to 3.46 ns. On the earlier development layout of
+release 1.1 (commit 5eeac14), the timing-only sign-off with its own
+extraction gave slacks within 0.14 ns of the script's. Its worst input
+hold at the slow corner was 0.34 ns (``port2_rxd[1]``), which was also the
+worst hold end of func mode at that corner, and 1.21 ns at the fast
+corner.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1232,7 +1233,7 @@ outputs gain about 1.2 ns of setup from it. Each group gate is placed at
 the centre of the registers that it clocks, so its tree stays inside its
 port, and the mux at the centre of the four reset synchronizers. On
 release 1.1 the RMII registers see the clock 1.76 to 1.89 ns after the pad
-at the slow corner, within 9 ps in each port's tree (1.56 to 1.77 ns on
+at the slow corner, within 10 ps in each port's tree (1.56 to 1.77 ns on
 release 1.0).
 
 The RMII inputs need no delay cells. Release 1.0 had 16 behind 11 of the
@@ -1243,8 +1244,8 @@ input met hold in every mode and corner, with 0.60 ns or more at the slow
 corner (run record "RMII clock trees and inputs, release 1.0 and 1.1").
 The ECO now repairs only ends that miss its 0.15 ns margin
 (``eco_hold_margin``). The RMII inputs have none, so release 1.1 has no
-delay cell behind them, and they keep 0.47 ns or more of hold slack at the
-slow corner and 1.27 ns at the fast corner (see "Where the units
+delay cell behind them, and they keep 0.46 ns or more of hold slack at the
+slow corner and 1.26 ns at the fast corner (see "Where the units
 landed"). In the test modes the mux's test input takes the core clock
 from the tap at which the RMII registers land with the core registers, so
 the crossings between them need no hold cells in capture. The layout with that tree has 970 hold cells, 1.1% of the
@@ -1255,12 +1256,13 @@ see the clock ahead of the registers that they release. The RTL clocks
 them from the ungated mux output so that they run in every mode, while
 the registers sit behind the group gates and their trees. Aligning the
 two would take delay cells in a clock branch, so the synchronizers keep
-their lead. On release 1.1 they see the clock at 1.13 ns (ports 1 and 2)
+their lead. On release 1.1 they see the clock at 1.14 ns (ports 1 and 2)
 and 1.22 ns (ports 3 and 4), 0.59 to 0.75 ns before the mean of their
 registers (0.71 to 0.92 ns on release 1.0). The lead costs removal slack,
-which stays positive. ``make rmii-paths`` gives at least 0.52 ns at the
-slow corner and 0.16 ns at the fast corner, and the sign-off timing of
-release 1.1 gives 0.521 ns and 0.139 ns in func mode.
+which stays positive. ``make rmii-paths`` gives at least 0.516 ns at the
+slow corner and 0.161 ns at the fast corner. The timing-only sign-off of
+the earlier development layout (commit 5eeac14) gave 0.521 ns and
+0.139 ns in func mode.
 
 Second review of the plan
 -------------------------
