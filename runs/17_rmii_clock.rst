@@ -392,10 +392,12 @@ The layout of release 1.1 places each port's logic in a region at its end
 of the middle band for the first placement, puts each group gate at the
 centre of the registers that it clocks and the mux at the centre of the
 four reset synchronizers, and lets the ECO repair hold only at ends under
-its 0.15 ns margin. The figures come from ``make rmii-paths`` at commit
-5eeac14, run on a copy of the release 1.1 development build (no release
-run yet). The same script at the same commit, pointed at release 1.0's
-routed database and SPEF, gives every release 1.0 figure above unchanged.
+its 0.15 ns margin. Its setup repair at global route changes only the
+cells of the paths under its margin. The figures come from ``make
+rmii-paths`` on the release 1.1 development build at commit d3e7adb. The
+script has not changed since commit 06b72e1, and pointed at release 1.0's
+routed database and SPEF it gave every release 1.0 figure above
+unchanged.
 
 Group trees and reset synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,50 +417,50 @@ Group trees and reset synchronizers
      - Removal slow / fast
    * - 1
      - 184
-     - 1.764
-     - 1.760
-     - 1.768
-     - 1.134
+     - 1.766
+     - 1.762
+     - 1.771
+     - 1.136
      - -0.630
      - 184
-     - 17.211 / 18.731
-     - 0.571 / 0.193
+     - 17.210 / 18.731
+     - 0.570 / 0.192
    * - 2
      - 184
-     - 1.883
-     - 1.878
-     - 1.886
-     - 1.134
-     - -0.749
+     - 1.890
+     - 1.885
+     - 1.892
+     - 1.136
+     - -0.754
      - 184
-     - 17.526 / 18.883
-     - 0.580 / 0.172
+     - 17.532 / 18.886
+     - 0.566 / 0.167
    * - 3
      - 184
+     - 1.860
      - 1.856
-     - 1.853
-     - 1.862
-     - 1.219
-     - -0.637
+     - 1.865
+     - 1.222
+     - -0.638
      - 184
-     - 17.683 / 18.933
-     - 0.523 / 0.164
+     - 17.688 / 18.935
+     - 0.516 / 0.161
    * - 4
      - 184
-     - 1.806
-     - 1.801
-     - 1.810
-     - 1.219
+     - 1.809
+     - 1.803
+     - 1.813
+     - 1.222
      - -0.587
      - 184
-     - 16.872 / 18.602
-     - 1.027 / 0.365
+     - 16.880 / 18.605
+     - 1.016 / 0.360
 
 The clock tree stage placed the group gates at their ports, at (646, 1,749)
 and (628, 1,008) um for ports 1 and 2 and at (2,182, 1,745) and
 (2,204, 1,048) um for ports 3 and 4, and the mux at (1,371, 1,594) um.
-Each tree now spans at most 9 ps, and the four lie between 1.760 and
-1.886 ns, against 1.556 to 1.768 ns before. Port 1's tree is still the
+Each tree now spans at most 10 ps, and the four lie between 1.762 and
+1.892 ns, against 1.556 to 1.768 ns before. Port 1's tree is still the
 earliest, by 0.04 to 0.12 ns.
 
 Each synchronizer joins its port's region for the first placement. The
@@ -466,16 +468,16 @@ four now lie in pairs on the inner side of the ports, those of ports 1 and
 2 at x = 828 to 845 um and those of ports 3 and 4 at x = 1,884 to 1,900
 um, all in the north half of the band, so port 2's sits beside port 1's,
 about 420 um north of the centre of its own port. The two pairs see the
-clock at 1.134 and 1.219 ns, 0.59 to 0.75 ns ahead of their registers'
+clock at 1.136 and 1.222 ns, 0.59 to 0.75 ns ahead of their registers'
 mean, where release 1.0 had 0.71 to 0.92 ns. The RTL clocks them from the
 ungated mux output, ahead of the group gates, so that they run in every
 mode, and only delay cells in a clock branch could line them up with the
-registers. We keep the lead. Its removal slack is 0.52 ns or more at the
-slow corner and 0.16 ns or more at the fast corner. The sign-off
-timing-only run of the same layout gives 0.521 ns at the slow corner
-(``u_reset_rmii3`` to ``held_byte[1]`` of port 3's receiver) and 0.139 ns
-at the fast corner (``u_reset_rmii2`` to ``u_read_sync.q[2]`` of port 2's
-receive FIFO) in func mode.
+registers. We keep the lead. Its removal slack is 0.516 ns or more at
+the slow corner and 0.161 ns or more at the fast corner. On the earlier
+development layout (commit 5eeac14), the sign-off timing-only run gave
+0.521 ns at the slow corner (``u_reset_rmii3`` to ``held_byte[1]`` of
+port 3's receiver) and 0.139 ns at the fast corner (``u_reset_rmii2`` to
+``u_read_sync.q[2]`` of port 2's receive FIFO) in func mode.
 
 Cells behind the RMII inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,35 +511,35 @@ mode beside it (ns).
    * - ``port2_rxd[0]``
      - none
      - 0
-     - 0.49 / 1.27
+     - 0.47 / 1.27
    * - ``port2_rxd[1]``
      - none
      - 0
-     - 0.47 / 1.27
+     - 0.46 / 1.26
    * - ``port2_crs_dv``
      - ``_052732_`` ``sg13g2_inv_1`` (0.075)
      - 0
-     - 0.53 / 1.29
+     - 0.52 / 1.29
    * - ``port2_rx_er``
      - none
      - 0
-     - 0.49 / 1.28
+     - 0.48 / 1.27
    * - ``port3_rxd[0]``
      - none
      - 0
-     - 0.48 / 1.28
+     - 0.47 / 1.28
    * - ``port3_rxd[1]``
      - none
      - 0
-     - 0.49 / 1.28
+     - 0.48 / 1.28
    * - ``port3_crs_dv``
-     - ``_052740_`` ``sg13g2_inv_1`` (0.069)
+     - ``_052740_`` ``sg13g2_inv_1`` (0.068)
      - 0
-     - 0.54 / 1.31
+     - 0.53 / 1.30
    * - ``port3_rx_er``
      - none
      - 0
-     - 0.53 / 1.30
+     - 0.52 / 1.30
    * - ``port4_rxd[0]``
      - none
      - 0
@@ -545,11 +547,11 @@ mode beside it (ns).
    * - ``port4_rxd[1]``
      - none
      - 0
-     - 0.53 / 1.30
+     - 0.53 / 1.29
    * - ``port4_crs_dv``
      - ``_053044_`` ``sg13g2_inv_1`` (0.071)
      - 0
-     - 0.59 / 1.32
+     - 0.58 / 1.32
    * - ``port4_rx_er``
      - none
      - 0
@@ -559,21 +561,23 @@ The script counts 0 delay cells on every port, so its table of hold paths
 through delay cells is empty. The only cell left on any input is the
 inverter on ``crs_dv`` from synthesis. The repair buffers that port 1's
 long wires needed are gone with the wires, which now run 189 to 451 um.
-The ECO's repair reported 254 ends under its 0.15 ns margin, resized 73
-cells and added 190 hold buffers, none of them on an RMII input. The inputs keep
-0.47 to 0.68 ns of hold slack at the slow corner and 1.27 to 1.37 ns at
-the fast corner. The sign-off timing-only run gives 0.338 ns at the slow
-corner (``port2_rxd[1]``), which is also the worst hold end of func mode
-there, and 1.206 ns at the fast corner. With its own extraction it gives
-every input 0.09 to 0.14 ns less hold slack than the script at the slow
-corner and 0.05 to 0.07 ns less at the fast corner.
+The ECO's repair reported 249 ends under its 0.15 ns margin, resized 75
+cells and added 174 hold buffers, none of them on an RMII input. The
+inputs keep 0.46 to 0.68 ns of hold slack at the slow corner and 1.26 to
+1.37 ns at the fast corner. On the earlier development layout (commit
+5eeac14), the sign-off timing-only run gave 0.338 ns at the slow corner
+(``port2_rxd[1]``), which was also the worst hold end of func mode there,
+and 1.206 ns at the fast corner. With its own extraction it gave every
+input 0.09 to 0.14 ns less hold slack than the script at the slow corner
+and 0.05 to 0.07 ns less at the fast corner.
 
 Before and after
 ----------------
 
 Slacks are the worst in func mode (ns), from ``make rmii-paths`` unless
 the row says sign-off. Release 1.0's sign-off is the release run's whole
-sign-off, and release 1.1's the timing-only run of the development build.
+sign-off, and release 1.1's the timing-only run of the earlier development
+layout (commit 5eeac14).
 
 .. list-table::
    :header-rows: 1
@@ -595,37 +599,37 @@ sign-off, and release 1.1's the timing-only run of the development build.
      - 0, 0, 0, 0
    * - input hold slack, slow / fast
      - 0.99 / 1.51
-     - 0.47 / 1.27
+     - 0.46 / 1.26
    * - input hold slack, slow / fast, sign-off
      - 0.897 / 1.453
      - 0.338 / 1.206
    * - output setup slack
      - 2.95
-     - 3.27
+     - 3.26
    * - ``clk_rmii`` at the registers, slow (ns)
      - 1.556 to 1.768
-     - 1.760 to 1.886
+     - 1.762 to 1.892
    * - widest tree, earliest to latest (ps)
      - 26
-     - 9
+     - 10
    * - synchronizers' arrival (ns)
      - 0.847 to 0.848
-     - 1.134 to 1.219
+     - 1.136 to 1.222
    * - synchronizer's lead on its registers' mean (ns)
      - 0.713 to 0.917
-     - 0.587 to 0.749
+     - 0.587 to 0.754
    * - recovery slack, slow / fast
      - 16.703 / 18.553
-     - 16.872 / 18.602
+     - 16.880 / 18.605
    * - removal slack, slow / fast
      - 0.538 / 0.171
-     - 0.523 / 0.164
+     - 0.516 / 0.161
    * - removal slack, slow / fast, sign-off
      - 0.504 / 0.136
      - 0.521 / 0.139
    * - ECO hold repair (its margin)
      - 4 ends reported, 127 buffers (0.05 ns)
-     - 254 ends reported, 190 buffers, 73 cells resized (0.15 ns)
+     - 249 ends reported, 174 buffers, 75 cells resized (0.15 ns)
 
 The port centres are those that the unit picture script (``make
 units-picture``) prints, run on each release's routed DEF. Nothing here
