@@ -118,15 +118,16 @@ Release 1.1
 Release 1.1 places each port in a region at its pads, at the west
 (``ports[0]`` and ``ports[1]``, x = 484 to 932 um) and east (``ports[2]``
 and ``ports[3]``, x = 1,740 to 2,314 um) ends of the middle band, and
-repairs setup again at global route up to +1.2 ns (commit acede76). Its
-timing-only sign-off run t1 of the development build at commit 5eeac14
-gave +1.143 ns setup and +0.117 ns hold over all modes. We timed that
-run's ``final.odb`` again as above, with the same script, Liberty views
-and the run's own SPEF of each corner. The constraints are byte for byte
-those that t1 read, and the reports were written with ``-format
-full_clock_expanded`` to give the clock arrivals. Each of the eight runs
-took 34 to 49 s with two threads, and all gave t1's figures to the last
-digit:
+repairs setup again at global route up to +1.2 ns (commit acede76). Since
+commit d4dc4b0 that repair changes only the cells of the paths under its
+margin. The record run of the layout at commit d3e7adb (``make signoff
+SIGNOFF_FLAGS=--record``) gave +0.800 ns setup and +0.121 ns hold over
+all modes. We timed its sign-off outputs again as above, with the same
+script, its ``final.odb``, Liberty views and its own SPEF of each corner.
+The constraints are byte for byte those that the record run read, and the
+reports were written with ``-format full_clock_expanded`` to give the
+clock arrivals. Each of the eight runs took 45 to 83 s with two threads,
+and all gave the record run's figures to the last digit:
 
 .. list-table::
    :header-rows: 1
@@ -135,21 +136,21 @@ digit:
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - func and bist
-     - +1.143248
-     - +0.127085
+     - +0.800283
+     - +0.130871
    * - capture
-     - +8.522774
-     - +0.116674
+     - +8.716757
+     - +0.121119
    * - shift
-     - +3.850475
-     - +0.135324
+     - +3.500897
+     - +0.141195
 
-The slow-corner hold and fast-corner setup slacks of each run matched t1
-too. The same script on release 1.0's sign-off outputs gave +0.607119 /
-+0.290683 ns (func, slow corner) and +9.517205 / +0.310322 ns (capture,
-slow corner), as that sign-off did, and +3.325995 ns in shift mode
-(the figure above read +3.325996 before, one digit off sign-off's). The
-columns are those of release 1.0's table.
+The slow-corner hold and fast-corner setup slacks of each run matched the
+record run too. The same script on release 1.0's sign-off outputs gave
++0.607119 / +0.290683 ns (func, slow corner) and +9.517205 / +0.310322 ns
+(capture, slow corner), as that sign-off did, and +3.325995 ns in shift
+mode (the figure above read +3.325996 before, one digit off sign-off's).
+The columns are those of release 1.0's table.
 
 .. list-table::
    :header-rows: 1
@@ -162,63 +163,64 @@ columns are those of release 1.0's table.
      - Launch / capture clock (ns)
      - Skew (ns)
    * - func and bist, setup
-     - +1.143
-     - ``u_ring_serial.slice[2].command_part[8]`` (``clk_ring``) to
-       ``u_ring_regs.answer_data[9]`` (``clk_core``), against the 7.5 ns
+     - +0.800
+     - ``u_engine.u_scheduler.choice[88]`` to
+       ``u_engine.u_pipeline.r_word_bytes[2]``
+     - 10
+     - 5.651 / 0.150 (97.4% cell)
+     - 3.082 / 2.785
+     - -0.297 (CRPR +0.204)
+   * - func and bist, ring crossing
+     - +0.853
+     - ``u_ring_serial.slice[2].command_part[9]`` (``clk_ring``) to
+       ``u_ring_regs.answer_data[1]`` (``clk_core``), against the 7.5 ns
        crossing bound
-     - 12
-     - 5.916 / 0.107 (98.2% cell)
+     - 13
+     - 6.081 / 0.215 (96.6%)
      - not counted, since the bound starts at the clock pin
      - (crossing)
-   * - func and bist, setup inside ``clk_core``
-     - +1.260
-     - ``u_engine.u_scheduler.choice[94]`` to
-       ``u_engine.u_pipeline.r_word_bytes[3]``
-     - 8
-     - 5.231 / 0.132 (97.5%)
-     - 3.086 / 2.806
-     - -0.280 (CRPR +0.206)
    * - func and bist, hold
-     - +0.127
-     - ``u_buffer.u_bank6.sram_write_data[26]`` to bank 6's SRAM,
-       ``A_DIN[26]`` (hold time 0.391 ns), through one delay cell
-     - 1
-     - 0.357 / 0.006 (98%)
-     - 1.168 / 1.044
-     - -0.124, which helps hold
+     - +0.131
+     - ``u_buffer.u_bank6.sram_write_data[43]`` to bank 6's SRAM,
+       ``A_DIN[43]`` (hold time 0.392 ns), through a ``buf_2`` and one
+       delay cell
+     - 2
+     - 0.350 / 0.005 (98.5%)
+     - 1.177 / 1.039
+     - -0.138, which helps hold
    * - capture, setup
-     - +8.523
+     - +8.717
      - ``u_ring_serial.slice[0].command_part[10]``, the last flop of
        chain 1, to the ``scan_out[1]`` pin, against the tester's 20 ns
        output delay at 40 ns
      - 4 and the pad
-     - 8.016 (5.052 of it the pad into 10 pF) / 0.243
-     - 2.994 / 0 at the pin
+     - 7.824 (5.007 of it the pad into 10 pF) / 0.220
+     - 3.014 / 0 at the pin
      - (output)
    * - capture, hold
-     - +0.117
-     - ``u_ring_serial.request_toggle`` to its synchronizer
-       ``u_ring_regs.u_sync_request.meta``, through one hold buffer
-     - 1
-     - 0.214 / 0.001
-     - 1.103 / 1.270
-     - +0.167
-   * - shift, setup
-     - +3.850
-     - ``u_engine.u_pipeline.bank_data[35]`` (``clk_scan2``) to the
-       lockup latch ``scan_lockup_5``, which closes half a period later
-     - 1
-     - 1.693 / 0.096 (94.6%)
-     - 3.095 / 3.764
-     - +0.669 (CRPR +0.195)
-   * - shift, hold
-     - +0.135
-     - ``ports[0].u_port.u_rx_fifo.read_gray[1]`` to its synchronizer
-       ``u_read_sync.meta[1]`` (``clk_scan0``), direct
+     - +0.121
+     - ``ports[1].u_port.u_tx_fifo.write_gray[0]`` to its synchronizer
+       ``u_write_sync.meta[0]``, direct
      - 0
-     - 0.161 / 0.001
-     - 1.144 / 1.270
-     - +0.126
+     - 0.171 / 0.002
+     - 1.180 / 1.333
+     - +0.153
+   * - shift, setup
+     - +3.501
+     - ``u_engine.g_thread[4].u_context.rx_bytes[7]`` (``clk_scan1``) to
+       ``u_engine.u_pipeline.stage_allowed[29]`` (``clk_scan2``)
+     - 11
+     - 5.739 / 0.042 (99.3%)
+     - 2.973 / 2.758
+     - -0.215 (CRPR +0.098)
+   * - shift, hold
+     - +0.141
+     - ``u_schedule.next_window[21]`` to ``u_schedule.a_window[21]``
+       (``clk_scan1``), direct
+     - 0
+     - 0.148 / 0.001
+     - 1.150 / 1.286
+     - +0.137
 
 Before and after, release 1.0 against 1.1:
 
@@ -233,50 +235,79 @@ Before and after, release 1.0 against 1.1:
      - Worst setup path, 1.0 and 1.1
    * - func and bist
      - +0.607
-     - +1.143
+     - +0.800
      - +0.074
-     - +0.127
-     - engine arbiter, then the ring crossing
+     - +0.131
+     - engine arbiter, then the scheduler's choice into the pipeline
    * - capture
      - +9.517
-     - +8.523
+     - +8.717
      - +0.092
-     - +0.117
+     - +0.121
      - ``sync_out``, then ``scan_out[1]``
    * - shift
      - +3.326
-     - +3.850
+     - +3.501
      - +0.099
-     - +0.135
-     - engine arbiter, then ``scan_lockup_5``
+     - +0.141
+     - engine arbiter in both
+
+Before commit d4dc4b0 the repair at global route resized 2,395 cells for
+slack and area, against 91 now. The timing-only sign-off run t1 of that
+layout (development build at commit 5eeac14) gave +1.143 ns setup, set by
+the ring crossing, and +0.117 ns hold. This section first gave that
+run's paths, timed the same way. Of the cells that both layouts share,
+2,132 are of a smaller size in the final layout than in t1's and 43 of a
+larger one.
 
 Release 1.0's worst path, from the context register
 ``g_thread[3].u_context.phase[1]`` through the arbiter to
 ``stage_allowed[27]``, still has 13 levels in 1.1 but a slack of
-+1.984 ns. Its cell delay fell from 6.184 to 4.834 ns. The 260 um wire on
-``remap14370`` (``nor3_1``, 68 fF) is gone: the cone now lies between
-x = 1,304 and 1,621 um, and its NOR gates are of size 2. The clock
-reaches both of its ends about 0.33 ns later than in 1.0 (launch
-3.089 ns), and the skew hardly changed (-0.254 ns). Sign-off's mean
-``clk_core`` arrival went from 2.666 to 2.855 ns. In func mode only one
-endpoint is now under +1.2 ns, against 115 in release 1.0, and 140 are
-under +1.5 ns, against 361, which is what the second setup repair at
-global route aimed at.
++1.583 ns. Its cell delay fell from 6.184 to 5.210 ns. The 260 um wire
+on ``remap14370`` (``nor3_1``, 68 fF) is gone, and the cone now lies
+between x = 1,304 and 1,621 um. The clock reaches both of its ends about
+0.3 ns later than in 1.0 (launch 3.084 ns), and the skew hardly changed
+(-0.271 ns). Sign-off's mean ``clk_core`` arrival went from 2.666 to
+2.848 ns. In func mode 25 endpoints are now under +1.2 ns, against 115 in
+release 1.0 and 1 on t1's layout, and 609 are under +1.5 ns, against 361
+and 140. Of the 25, 20 are in the engine (14 in the pipeline, 6 in the
+scheduler) and 5 are ring crossings.
 
-The one endpoint under +1.2 ns is the ring crossing into
-``u_ring_regs.answer_data[9]``. The same path had +2.260 ns in 1.0, with
-10 levels all between x = 960 and 1,225 um. In 1.1 the serial ring sits
-near the north edge of the core, east of the middle, and its command
-decode (``_055087_``, an ``or3_2`` at (1,658, 1,746) um, 145 fF) runs
-about 630 um west and 200 um south to the read mux gate
-``_065012_`` at (1,007, 1,546) um. That gate picks ``rx_stamp[9]`` of
-``ports[0]`` or ``ports[1]``, which now sit at the west end. From there a
-``buf_1`` drives 119 fF 590 um back east to a ``nand4_1`` at
-(1,690, 1,569) um. The two long nets take 1.27 ns of the path, and the
-``nand4_1`` behind the second one 1.04 ns. The crossing bound ignores the
-tree, so the clock can't help here. Because the ring registers' read mux
-takes the ports' stamps, its paths now run from the ring to a port region
-at one end of the band and back.
+The worst path starts at the scheduler's one-hot choice
+``u_scheduler.choice[88]`` at (1,213, 873) um and ends at the pipeline's
+``r_word_bytes[2]`` at (1,506, 964) um. On the way it climbs to
+y = 1,300 um, runs west to x = 946 um and comes back east and south.
+Three gates of size 1 drive long nets: ``rebuffer9682`` (``inv_1``,
+123 fF, 0.59 ns) north to the ``a22oi_1`` at (1,275, 1,179) um,
+``_081810_`` (``a22oi_1`` at (947, 1,285) um, 139 fF, 1.46 ns) east to
+``_081812_`` (``nand2_1`` at (1,512, 1,281) um), and that gate (73 fF,
+1.36 ns) south to the register. The last two take 2.8 ns of the 5.65 ns
+of cell delay. On t1's layout the same two registers were joined by the
+same gates at +1.347 ns, with ``rebuffer9682`` an ``inv_2``, and the
+``or2_1`` before ``rebuffer10698`` (``_078292_``) and ``_081812_`` driving
+50 and 65 fF against 69 and 73 fF now. We did not time this path at global route. The likely cause is that
+it was above the repair's margin there, so the narrower repair left its
+cells at their size, and the routed wires then took about 0.5 ns more.
+The net from ``_081810_`` to ``_081812_`` also has the core's worst data
+transition, 1.80 ns at ``_081812_/A`` at the slow corner, over the 1.5 ns
+limit. Sign-off passed, but the core slew figure that the record's ``make
+signoff`` runs after it (``make figures``) failed on this pin in every
+mode, so the record run ended with an error.
+
+The ring crossing that set t1's slack is now second, at +0.853 ns from
+``command_part[9]`` to ``answer_data[1]``. t1's worst path, from
+``command_part[8]`` to ``answer_data[9]``, has +1.055 ns here. The new
+one has the same shape. The serial ring sits near the north edge of the
+core, east of the middle, and its command decode (``_055080_``, an
+``or3_2`` at (1,656, 1,754) um, 200 fF) runs about 780 um west and 220 um
+south to an ``a22oi_1`` (``_067834_``) at (863, 1,527) um, in port 1's
+region. From there a ``buf_1`` drives 227 fF 900 um back east to a
+``nand3_1`` at (1,780, 1,535) um. The drivers of the two long nets take
+1.73 ns of the path, and the ``nand3_1`` behind the second one 0.90 ns.
+On t1's layout the pair had +1.379 ns with the same cells, whose two long
+nets then carried 164 and 202 fF. The crossing bound ignores the tree, so
+the clock can't help here. Like t1's worst path, this one runs from the
+ring to a port region at the west end of the band and back.
 
 Capture mode's worst path is a scan chain's last flop driving its
 scan-out pad. Chains are stitched after the first global placement.
@@ -299,28 +330,27 @@ registers and the 24 flops of ``u_ring_serial.slice[0]``, which are on
   1,927 um from the same pad.
   The pad is reached through four repeaters, the first three shared
   with the flop's functional loads (``inv_1``, ``inv_1``, ``buf_1`` with
-  162 fF, then a ``buf_2`` with 267 fF into the pad). The pin moves
-  11.25 ns after the clock edge at the ``clk_core`` pin, against 9.28 ns
-  in 1.0: 1.63 ns more in the data path and 0.35 ns later clock at the
-  flop (2.994 against 2.649 ns).
+  154 fF, then a ``buf_2`` with 250 fF into the pad). The pin moves
+  11.06 ns after the clock edge at the ``clk_core`` pin, against 9.28 ns
+  in 1.0: 1.41 ns more in the data path and 0.37 ns later clock at the
+  flop (3.014 against 2.649 ns).
 
 So release 1.0's chain 1 did end nearer its pad, by about 350 um, and
 with one repeater instead of four. ``sync_out`` itself improved from
-+9.517 to +10.459 ns, and the other scan-out pins moved by -1.37 to
-+1.06 ns. ``scan_out[3]`` (+10.507 to +9.618 ns) now ends in a ring flop
-too, and ``scan_out[6]`` (+10.495 to +9.125 ns) ends in one as before,
++9.517 to +10.432 ns, and the other scan-out pins moved by -1.30 to
++1.10 ns. ``scan_out[3]`` (+10.507 to +9.539 ns) now ends in a ring flop
+too, and ``scan_out[6]`` (+10.495 to +9.196 ns) ends in one as before,
 but about 800 um farther from its pad. Against the tester's budget the
 margin is still above 8 ns, so nothing needs mending. To end each chain
 closer to its pad, the walk would have to take last a domain that lies
 near the pad.
 
-In shift mode the engine's context-to-pipeline paths are now at +3.864
-ns and over, and the worst path is the half-period step into the lockup
-latch ``scan_lockup_5`` of chain 5, between the engine's run and the
-ring's. The latch sits at (1,682, 1,875) um next to the ring flops, 725
-um north of ``bank_data[35]``, which reaches it through one ``buf_1``
-driving 175 fF. The same latch had +3.771 ns in release 1.0, from
-another flop.
+In shift mode the engine's arbiter is again the worst, at +3.501 ns from
+the context register ``g_thread[4].u_context.rx_bytes[7]`` at
+(1,305, 847) um to ``stage_allowed[29]`` at (1,560, 1,119) um, 11
+levels. The half-period step into the lockup latch ``scan_lockup_5``,
+which set t1's shift slack at +3.850 ns, now has +3.949 ns, against
++3.771 ns in release 1.0.
 
 Ports and the core
 ~~~~~~~~~~~~~~~~~~
@@ -343,24 +373,24 @@ register reach the schedule's.
      - Engine to port, 1.0 / 1.1 (ns)
      - Schedule to port, 1.0 / 1.1 (ns)
    * - ``ports[0]`` (``port1_*`` pins)
-     - +1.706 / +1.777
-     - +2.415 / +1.634
-     - +1.801 / +1.885
+     - +1.706 / +1.351
+     - +2.415 / +2.281
+     - +1.801 / +1.886
    * - ``ports[1]`` (``port2_*``)
-     - +1.755 / +1.454
-     - +2.077 / +2.730
-     - +2.099 / +1.921
+     - +1.755 / +1.390
+     - +2.077 / +2.691
+     - +2.099 / +1.526
    * - ``ports[2]`` (``port3_*``)
-     - +1.962 / +1.637
-     - +2.174 / +1.835
-     - +1.301 / +1.942
+     - +1.962 / +1.595
+     - +2.174 / +2.000
+     - +1.301 / +1.891
    * - ``ports[3]`` (``port4_*``)
-     - +1.852 / +2.329
-     - +2.351 / +2.784
-     - +1.848 / +2.161
+     - +1.852 / +1.832
+     - +2.351 / +2.422
+     - +1.848 / +1.571
    * - engine and buffer
-     - +1.980 / +1.799 (engine to buffer)
-     - +2.624 / +3.119 (buffer to engine)
+     - +1.980 / +1.328 (engine to buffer)
+     - +2.624 / +3.169 (buffer to engine)
      -
 
 The port-to-engine paths start at the transmit FIFO's ``write_gray`` or
@@ -369,15 +399,16 @@ The port-to-engine paths start at the transmit FIFO's ``write_gray`` or
 paths start at ``u_pipeline.tx_abort`` or ``tx_write``, and the
 schedule-to-port ones at ``open_window``, and end in the port's ``u_tx``
 or ``u_tx_fifo``. The worst of all of them went from +1.301 ns (release
-1.0, ``u_schedule.open_window[22]`` to ``ports[2]``) to +1.454 ns
-(release 1.1, ``ports[1].u_port.u_tx_fifo.write_gray[0]`` to
-``u_pipeline.read_bits[7]``, 17 levels), so no port path sets the slack.
-What the move costs shows in the skew: the ports' registers now see the
-clock 0.44 to 0.52 ns before the engine's (launch 3.07 to 3.15 ns,
-capture 2.61 to 2.64 ns) on these paths, against 0.24 to 0.27 ns in 1.0,
-which takes 0.2 to 0.3 ns from each engine-to-port path. The paths
-towards the engine gain the other way (skew -0.10 to -0.17 ns against
--0.19 to -0.28 ns).
+1.0, ``u_schedule.open_window[22]`` to ``ports[2]``) to +1.351 ns
+(release 1.1, ``ports[0].u_port.u_tx_fifo.write_gray[2]`` to
+``u_pipeline.read_bits[7]``, 16 levels), so no port path sets the slack.
+The engine-to-buffer path (``bank_address_chunk[5]`` to bank 1's
+``sram_write_data[51]``) is a little lower still, at +1.328 ns. What the move costs
+shows in the skew: the ports' registers now see the clock 0.45 to
+0.50 ns before the engine's (launch 3.05 to 3.11 ns, capture 2.60 to
+2.65 ns) on the engine-to-port paths, against 0.24 to 0.27 ns in 1.0,
+which takes about 0.2 ns from each of them. The paths towards the engine
+gain the other way (skew -0.12 to -0.19 ns against -0.19 to -0.28 ns).
 
 The next three sections are on release 1.0's layout.
 
@@ -781,4 +812,8 @@ utilization figures were not looked at.
 For release 1.1 we again changed nothing but this record and ran no flow
 stage or sign-off. We did not redo the endpoint sort, the period what-ifs,
 the RMII pins or the insertion figures on its layout. The port paths are
-the worst of each unit pair at the slow corner in func mode only.
+the worst of each unit pair at the slow corner in func mode only. The
+flow's own timing after the ECO, with its own extraction, reports
++1.26 ns of setup slack where the record run gives +0.800 ns, and we did
+not look into the difference. The failing core slew figure is recorded
+here and not mended.
