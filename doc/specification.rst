@@ -1151,12 +1151,11 @@ than the 5.5 ns first assumed under Budgets. The output wires are now 0.5
 to 0.8 mm on every port, each driven through two to four inverters of the
 repair, and the pad cell takes 5.98 to 5.99 ns. The worst output setup
 slack went from 2.95 ns (port 2) to 3.26 ns, and the outputs of all four
-ports now keep 3.26 to 3.46 ns. On the earlier development layout of
-release 1.1 (commit 5eeac14), the timing-only sign-off with its own
-extraction gave slacks within 0.14 ns of the script's. Its worst input
-hold at the slow corner was 0.34 ns (``port2_rxd[1]``), which was also the
-worst hold end of func mode at that corner, and 1.21 ns at the fast
-corner.
+ports now keep 3.26 to 3.46 ns. The sign-off timing of release 1.1 (the
+record run at commit d3e7adb), with its own extraction, gives slacks
+within 0.15 ns of these. Its worst input hold at the slow corner is
+0.32 ns (``port2_rxd[1]``), which is also the worst hold end of func mode
+at that corner, and 1.20 ns at the fast corner.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1260,9 +1259,8 @@ their lead. On release 1.1 they see the clock at 1.14 ns (ports 1 and 2)
 and 1.22 ns (ports 3 and 4), 0.59 to 0.75 ns before the mean of their
 registers (0.71 to 0.92 ns on release 1.0). The lead costs removal slack,
 which stays positive. ``make rmii-paths`` gives at least 0.516 ns at the
-slow corner and 0.161 ns at the fast corner. The timing-only sign-off of
-the earlier development layout (commit 5eeac14) gave 0.521 ns and
-0.139 ns in func mode.
+slow corner and 0.161 ns at the fast corner, and the sign-off timing of
+release 1.1 gives 0.514 ns and 0.134 ns in func mode.
 
 Second review of the plan
 -------------------------

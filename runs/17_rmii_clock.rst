@@ -473,11 +473,11 @@ mean, where release 1.0 had 0.71 to 0.92 ns. The RTL clocks them from the
 ungated mux output, ahead of the group gates, so that they run in every
 mode, and only delay cells in a clock branch could line them up with the
 registers. We keep the lead. Its removal slack is 0.516 ns or more at
-the slow corner and 0.161 ns or more at the fast corner. On the earlier
-development layout (commit 5eeac14), the sign-off timing-only run gave
-0.521 ns at the slow corner (``u_reset_rmii3`` to ``held_byte[1]`` of
-port 3's receiver) and 0.139 ns at the fast corner (``u_reset_rmii2`` to
-``u_read_sync.q[2]`` of port 2's receive FIFO) in func mode.
+the slow corner and 0.161 ns or more at the fast corner. The record run's
+sign-off of the same layout (``make signoff SIGNOFF_FLAGS=--record``)
+gives 0.514 ns at the slow corner (``u_reset_rmii3`` to ``held_byte[1]``
+of port 3's receiver) and 0.134 ns at the fast corner (``u_reset_rmii2``
+to ``u_read_sync.q[2]`` of port 2's receive FIFO) in func mode.
 
 Cells behind the RMII inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,20 +564,19 @@ long wires needed are gone with the wires, which now run 189 to 451 um.
 The ECO's repair reported 249 ends under its 0.15 ns margin, resized 75
 cells and added 174 hold buffers, none of them on an RMII input. The
 inputs keep 0.46 to 0.68 ns of hold slack at the slow corner and 1.26 to
-1.37 ns at the fast corner. On the earlier development layout (commit
-5eeac14), the sign-off timing-only run gave 0.338 ns at the slow corner
-(``port2_rxd[1]``), which was also the worst hold end of func mode there,
-and 1.206 ns at the fast corner. With its own extraction it gave every
-input 0.09 to 0.14 ns less hold slack than the script at the slow corner
-and 0.05 to 0.07 ns less at the fast corner.
+1.37 ns at the fast corner. The record run's sign-off gives 0.325 ns at
+the slow corner (``port2_rxd[1]``), which is also the worst hold end of
+func mode there, and 1.201 ns at the fast corner. With its own extraction
+it gives every input 0.10 to 0.14 ns less hold slack than the script at
+the slow corner and 0.05 to 0.07 ns less at the fast corner.
 
 Before and after
 ----------------
 
 Slacks are the worst in func mode (ns), from ``make rmii-paths`` unless
 the row says sign-off. Release 1.0's sign-off is the release run's whole
-sign-off, and release 1.1's the timing-only run of the earlier development
-layout (commit 5eeac14).
+sign-off, and release 1.1's the record run's whole sign-off at commit
+d3e7adb.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +601,7 @@ layout (commit 5eeac14).
      - 0.46 / 1.26
    * - input hold slack, slow / fast, sign-off
      - 0.897 / 1.453
-     - 0.338 / 1.206
+     - 0.325 / 1.201
    * - output setup slack
      - 2.95
      - 3.26
@@ -626,12 +625,12 @@ layout (commit 5eeac14).
      - 0.516 / 0.161
    * - removal slack, slow / fast, sign-off
      - 0.504 / 0.136
-     - 0.521 / 0.139
+     - 0.514 / 0.134
    * - ECO hold repair (its margin)
      - 4 ends reported, 127 buffers (0.05 ns)
      - 249 ends reported, 174 buffers, 75 cells resized (0.15 ns)
 
 The port centres are those that the unit picture script (``make
-units-picture``) prints, run on each release's routed DEF. Nothing here
-was checked by a whole sign-off of release 1.1, and the figures of its
-release run may differ from these of the development build.
+units-picture``) prints, run on each release's routed DEF. The sign-off
+rows of release 1.1 come from the func mode timing of the record run
+(``sta.tsv`` of the slow and fast corners), whose sign-off passed.
