@@ -169,6 +169,33 @@ and 380 um2:
 The routed layout after the ECO has 2,211,849 um2 of design area, against
 2,212,954 um2 in release 1.0 and 2,217,788 um2 in the first record run.
 
+Core transitions
+----------------
+
+The second record run (``make signoff SIGNOFF_FLAGS=--record`` at commit
+d3e7adb) ended in ``SIGNOFF PASS`` and then failed ``make figures`` on
+the specification's transition limit, in every mode:
+
+.. code-block:: text
+
+   FIGURE core_data_slew_func_ns 1.801
+   FAIL: core data slew in func 1.801 ns, limit 1.5
+
+The net is driven by an ``a22oi_1`` (``_081810_``) into 139 fF, on the
+path that set func setup (+0.800 ns). The wider repair at global route
+had sized that driver up by chance, and release 1.0 stayed under the
+limit the same way (1.413 ns). The flow itself never held the core to
+1.5 ns, because the limit cannot stand in the constraints (run record
+"Core transition limits"). The ECO now sets it on the routed chip, at
+1.25 ns in our timer since sign-off's extraction reads about 12% more
+wire capacitance, with the board-side pad nets left to the pads' own
+limits (commit bd1fbc4). It found 10 nets over the limit and fixed them
+with 8 buffers and 4 resized cells. ``make core-slew`` then read 1.248
+ns with our extraction and 1.392 ns with sign-off's slow-corner one (clock
+nets 0.290 ns), and utilization stayed at 55.915%. The slack and placement figures of the record
+were renewed by a run of those checks alone (``signoff run --only
+slack,placement --record`` at bd1fbc4): setup +0.848 ns, hold +0.121 ns.
+
 Hold repair on the routed chip
 ------------------------------
 
