@@ -682,87 +682,87 @@ give each pin. All figures are in ns.
    * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
      - setup
      - 1.286
-     - 0.248
+     - 0.247
      - 0.909
-     - 0.484
+     - 0.483
    * -
      - hold
      - 0.961
-     - 1.482
+     - 1.493
      - 0.439
-     - 0.682
+     - 0.687
    * - ``portN_txd[1:0]``, ``portN_tx_en``
      - clock-to-out, max
      - 8.409
-     - 8.104
+     - 8.110
      - 3.723
-     - 3.624
+     - 3.627
    * -
      - clock-to-out, min
      - 7.404
-     - 7.522
+     - 7.523
      - 3.034
-     - 3.077
+     - 3.078
    * - ``ring_in``
      - setup
      - 2.771
-     - 2.549
+     - 2.543
      - 1.588
-     - 1.505
+     - 1.503
    * -
      - hold
      - -0.806
-     - -0.633
+     - -0.624
      - -0.353
-     - -0.302
+     - -0.299
    * - ``ring_frame``
      - setup
      - 4.933
-     - 4.389
+     - 4.386
      - 2.483
-     - 2.278
+     - 2.277
    * -
      - hold
      - -1.175
-     - -0.684
+     - -0.677
      - -0.489
-     - -0.303
+     - -0.304
    * - ``ring_out``
      - clock-to-out, max
      - 7.116
-     - 6.826
+     - 6.812
      - 3.029
-     - 2.908
+     - 2.903
    * -
      - clock-to-out, min
      - 6.529
-     - 6.315
+     - 6.313
      - 2.565
-     - 2.470
+     - 2.468
    * - ``sync_out``
      - clock-to-out, max
      - 9.671
-     - 8.884
+     - 8.907
      - 4.126
-     - 3.814
+     - 3.824
    * -
      - clock-to-out, min
      - 9.091
-     - 8.332
+     - 8.350
      - 3.664
-     - 3.354
+     - 3.363
    * - ``cycle_start_in``
      - setup
      - -0.474
-     - -0.590
+     - -0.584
      - 0.184
-     - 0.126
+     - 0.129
    * -
      - hold
      - 2.080
-     - 2.206
+     - 2.199
      - 0.921
-     - 0.984
+     - 0.981
 
 The RMII inputs moved most. In release 1.0 the port logic lay away from
 the pads, with delay cells behind the inputs of ports 2 to 4, and in
@@ -771,9 +771,9 @@ the data must be stable therefore moved 0.4 to 1.2 ns later against the
 clock at the slow corner, and its width stayed at about 1.5 ns. Against
 the input delays that the board timing assumes (2 ns min, 10 ns max), the
 inputs now keep at least 9.75 ns of setup margin (8.71 ns before) and
-0.52 ns of hold margin (1.04 ns before), both at the slow corner. The flat
+0.51 ns of hold margin (1.04 ns before), both at the slow corner. The flat
 timing of the routed chip, which adds the constraints' 0.05 ns hold
-uncertainty, gives 0.47 ns. The outputs leave the pad at most 8.10 ns
+uncertainty, gives 0.46 ns. The outputs leave the pad at most 8.11 ns
 after the clock, against the 12 ns allowed, and at least 3.08 ns after
 it. The ring pins, ``sync_out`` and ``cycle_start_in`` moved by less than
 0.8 ns, far inside their budgets.

@@ -1214,8 +1214,9 @@ The insertion limit is felt most at the RMII outputs. ``txd`` and
 ``tx_en`` must reach their pads 12 ns after ``clk_rmii`` reaches its pad.
 The 30 mA pad was expected to take about 5.5 ns of that into 25 pF, so
 3.5 ns of tree would leave about 3 ns for the transmit flop and its wire
-to the pad. On the frozen layout the pad takes 6.0 to 6.3 ns, and the
-outputs keep 2.95 to 3.5 ns of setup slack on the short ``clk_rmii`` tree. On the
+to the pad. On the release 1.1 layout the pad takes 5.98 to 5.99 ns, and
+the outputs keep 3.26 to 3.46 ns of setup slack on the short ``clk_rmii``
+tree (release 1.0: 6.0 to 6.3 ns and 2.95 to 3.5 ns). On the
 inputs a late clock helps setup (the data come 10 ns before the next
 edge) and costs hold.
 
@@ -1247,8 +1248,8 @@ delay cell behind them, and they keep 0.46 ns or more of hold slack at the
 slow corner and 1.26 ns at the fast corner (see "Where the units
 landed"). In the test modes the mux's test input takes the core clock
 from the tap at which the RMII registers land with the core registers, so
-the crossings between them need no hold cells in capture. The layout with that tree has 970 hold cells, 1.1% of the
-cell area.
+the crossings between them need no hold cells in capture. The release 1.1
+layout has 1,181 hold cells, 1.28% of the cell area.
 
 The four RMII reset synchronizers (``u_reset_rmii1`` to ``u_reset_rmii4``)
 see the clock ahead of the registers that they release. The RTL clocks
