@@ -120,14 +120,19 @@ Release 1.1 places each port in a region at its pads, at the west
 and ``ports[3]``, x = 1,740 to 2,314 um) ends of the middle band, and
 repairs setup again at global route up to +1.2 ns (commit acede76). Since
 commit d4dc4b0 that repair changes only the cells of the paths under its
-margin. The record run of the layout at commit d3e7adb (``make signoff
-SIGNOFF_FLAGS=--record``) gave +0.800 ns setup and +0.121 ns hold over
-all modes. We timed its sign-off outputs again as above, with the same
-script, its ``final.odb``, Liberty views and its own SPEF of each corner.
-The constraints are byte for byte those that the record run read, and the
-reports were written with ``-format full_clock_expanded`` to give the
-clock arrivals. Each of the eight runs took 45 to 83 s with two threads,
-and all gave the record run's figures to the last digit:
+margin. The ECO of commit bd1fbc4 then holds the core's data nets to
+1.25 ns of transition, with 8 buffers and 4 resized cells, and that is the
+layout being released. Its figures come from ``signoff run --only
+slack,placement --record`` on the release 1.1 development build at commit
+bd1fbc4, which gave +0.848 ns setup and +0.121 ns hold over all modes. The
+whole record run at commit d3e7adb, before the transition repair, gave
++0.800 ns and +0.121 ns. We timed the bd1fbc4 run's sign-off outputs
+again as above, with the same script, its ``final.odb``, Liberty views
+and its own SPEF of each corner. The constraints are byte for byte those
+that the run read (the digests in its report match), and the reports were
+written with ``-format full_clock_expanded`` to give the clock arrivals.
+Each of the eight runs took 49 to 93 s with two threads, and all gave the
+run's figures to the last digit:
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +141,17 @@ and all gave the record run's figures to the last digit:
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - func and bist
-     - +0.800283
+     - +0.847595
      - +0.130871
    * - capture
-     - +8.716757
+     - +8.710843
      - +0.121119
    * - shift
-     - +3.500897
+     - +3.521379
      - +0.141195
 
 The slow-corner hold and fast-corner setup slacks of each run matched the
-record run too. The same script on release 1.0's sign-off outputs gave
+bd1fbc4 run too. The same script on release 1.0's sign-off outputs gave
 +0.607119 / +0.290683 ns (func, slow corner) and +9.517205 / +0.310322 ns
 (capture, slow corner), as that sign-off did, and +3.325995 ns in shift
 mode (the figure above read +3.325996 before, one digit off sign-off's).
@@ -163,20 +168,20 @@ The columns are those of release 1.0's table.
      - Launch / capture clock (ns)
      - Skew (ns)
    * - func and bist, setup
-     - +0.800
+     - +0.848
      - ``u_engine.u_scheduler.choice[88]`` to
-       ``u_engine.u_pipeline.r_word_bytes[2]``
-     - 10
-     - 5.651 / 0.150 (97.4% cell)
-     - 3.082 / 2.785
-     - -0.297 (CRPR +0.204)
-   * - func and bist, ring crossing
-     - +0.853
-     - ``u_ring_serial.slice[2].command_part[9]`` (``clk_ring``) to
-       ``u_ring_regs.answer_data[1]`` (``clk_core``), against the 7.5 ns
-       crossing bound
+       ``u_engine.u_pipeline.r_rx_frame_id[6]``
      - 13
-     - 6.081 / 0.215 (96.6%)
+     - 5.690 / 0.148 (97.5% cell)
+     - 3.082 / 2.803
+     - -0.279 (CRPR +0.179)
+   * - func and bist, ring crossing
+     - +1.029
+     - ``u_ring_serial.slice[2].command_part[9]`` (``clk_ring``) to
+       ``u_ring_regs.buffer_ring_request`` (``clk_core``), against the
+       7.5 ns crossing bound
+     - 15
+     - 5.926 / 0.031 (99.5%)
      - not counted, since the bound starts at the clock pin
      - (crossing)
    * - func and bist, hold
@@ -189,12 +194,12 @@ The columns are those of release 1.0's table.
      - 1.177 / 1.039
      - -0.138, which helps hold
    * - capture, setup
-     - +8.717
+     - +8.711
      - ``u_ring_serial.slice[0].command_part[10]``, the last flop of
        chain 1, to the ``scan_out[1]`` pin, against the tester's 20 ns
        output delay at 40 ns
      - 4 and the pad
-     - 7.824 (5.007 of it the pad into 10 pF) / 0.220
+     - 7.822 (5.011 of it the pad into 10 pF) / 0.227
      - 3.014 / 0 at the pin
      - (output)
    * - capture, hold
@@ -206,13 +211,13 @@ The columns are those of release 1.0's table.
      - 1.180 / 1.333
      - +0.153
    * - shift, setup
-     - +3.501
-     - ``u_engine.g_thread[4].u_context.rx_bytes[7]`` (``clk_scan1``) to
-       ``u_engine.u_pipeline.stage_allowed[29]`` (``clk_scan2``)
-     - 11
-     - 5.739 / 0.042 (99.3%)
-     - 2.973 / 2.758
-     - -0.215 (CRPR +0.098)
+     - +3.521
+     - ``u_engine.g_thread[6].u_context.phase[0]`` (``clk_scan1``) to
+       ``u_engine.u_scheduler.event_flag[17]`` (``clk_scan2``)
+     - 15
+     - 5.748 / 0.041 (99.3%)
+     - 2.952 / 2.783
+     - -0.168 (CRPR +0.098)
    * - shift, hold
      - +0.141
      - ``u_schedule.next_window[21]`` to ``u_schedule.a_window[21]``
@@ -235,30 +240,32 @@ Before and after, release 1.0 against 1.1:
      - Worst setup path, 1.0 and 1.1
    * - func and bist
      - +0.607
-     - +0.800
+     - +0.848
      - +0.074
      - +0.131
      - engine arbiter, then the scheduler's choice into the pipeline
    * - capture
      - +9.517
-     - +8.717
+     - +8.711
      - +0.092
      - +0.121
      - ``sync_out``, then ``scan_out[1]``
    * - shift
      - +3.326
-     - +3.501
+     - +3.521
      - +0.099
      - +0.141
-     - engine arbiter in both
+     - engine arbiter, then a context's phase into the scheduler's event
+       flags
 
 Before commit d4dc4b0 the repair at global route resized 2,395 cells for
 slack and area, against 91 now. The timing-only sign-off run t1 of that
 layout (development build at commit 5eeac14) gave +1.143 ns setup, set by
 the ring crossing, and +0.117 ns hold. This section first gave that
 run's paths, timed the same way. Of the cells that both layouts share,
-2,132 are of a smaller size in the final layout than in t1's and 43 of a
-larger one.
+2,131 are of a smaller size in the released layout than in t1's and 46 of
+a larger one (2,132 and 43 at d3e7adb, before the ECO resized four
+cells).
 
 Release 1.0's worst path, from the context register
 ``g_thread[3].u_context.phase[1]`` through the arbiter to
@@ -268,46 +275,55 @@ on ``remap14370`` (``nor3_1``, 68 fF) is gone, and the cone now lies
 between x = 1,304 and 1,621 um. The clock reaches both of its ends about
 0.3 ns later than in 1.0 (launch 3.084 ns), and the skew hardly changed
 (-0.271 ns). Sign-off's mean ``clk_core`` arrival went from 2.666 to
-2.848 ns. In func mode 25 endpoints are now under +1.2 ns, against 115 in
-release 1.0 and 1 on t1's layout, and 609 are under +1.5 ns, against 361
-and 140. Of the 25, 20 are in the engine (14 in the pipeline, 6 in the
-scheduler) and 5 are ring crossings.
+2.848 ns in the record run at d3e7adb. The transition repair left the
+tree alone, and every clock arrival in these reports is as it was there.
+In func mode, sign-off's endpoint list of the bd1fbc4 run has 19
+endpoints under +1.2 ns and 589 under +1.5 ns, each endpoint counted once
+(20 and 605 when an endpoint reached from two clocks counts twice). This
+section gave 25 and 609 for d3e7adb, against 115 and 361 in release 1.0
+and 1 and 140 on t1's layout. Of the 19, 16 are in the engine (10 in the
+pipeline, 6 in the scheduler) and 3 are ring crossings.
 
 The worst path starts at the scheduler's one-hot choice
 ``u_scheduler.choice[88]`` at (1,213, 873) um and ends at the pipeline's
-``r_word_bytes[2]`` at (1,506, 964) um. On the way it climbs to
-y = 1,300 um, runs west to x = 946 um and comes back east and south.
-Three gates of size 1 drive long nets: ``rebuffer9682`` (``inv_1``,
-123 fF, 0.59 ns) north to the ``a22oi_1`` at (1,275, 1,179) um,
-``_081810_`` (``a22oi_1`` at (947, 1,285) um, 139 fF, 1.46 ns) east to
-``_081812_`` (``nand2_1`` at (1,512, 1,281) um), and that gate (73 fF,
-1.36 ns) south to the register. The last two take 2.8 ns of the 5.65 ns
-of cell delay. On t1's layout the same two registers were joined by the
-same gates at +1.347 ns, with ``rebuffer9682`` an ``inv_2``, and the
-``or2_1`` before ``rebuffer10698`` (``_078292_``) and ``_081812_`` driving
-50 and 65 fF against 69 and 73 fF now. We did not time this path at global route. The likely cause is that
-it was above the repair's margin there, so the narrower repair left its
-cells at their size, and the routed wires then took about 0.5 ns more.
-The net from ``_081810_`` to ``_081812_`` also has the core's worst data
-transition, 1.80 ns at ``_081812_/A`` at the slow corner, over the 1.5 ns
-limit. Sign-off passed, but the core slew figure that the record's ``make
-signoff`` runs after it (``make figures``) failed on this pin in every
-mode, so the record run ended with an error.
+``r_rx_frame_id[6]`` at (1,087, 1,153) um. It climbs through
+``rebuffer9682`` (``inv_1``, 123 fF) to the ``a22oi_1`` at
+(1,275, 1,179) um, and the ``or2_2`` ``_079070_`` at (1,324, 1,300) um
+drives 102 fF about 430 um east to x = 1,758 um. After three buffers and
+the ``a22oi_1`` ``_082801_`` at (1,817, 1,319) um, ``rebuffer5437``
+(``buf_1``) drives 160 fF about 660 um back west to the ``nand2_1``
+``_083103_`` at (1,090, 1,315) um, in 0.90 ns and with a 1.02 ns edge at
+its input. That ``nand2_1`` takes another 0.69 ns into the register, so
+the two take 1.59 ns of the 5.69 ns of cell delay. The transition repair
+left the 14 cells of this path at the sizes and places they had at
+d3e7adb, since its worst edge is inside the repair's 1.25 ns limit.
 
-The ring crossing that set t1's slack is now second, at +0.853 ns from
-``command_part[9]`` to ``answer_data[1]``. t1's worst path, from
-``command_part[8]`` to ``answer_data[9]``, has +1.055 ns here. The new
-one has the same shape. The serial ring sits near the north edge of the
-core, east of the middle, and its command decode (``_055080_``, an
-``or3_2`` at (1,656, 1,754) um, 200 fF) runs about 780 um west and 220 um
-south to an ``a22oi_1`` (``_067834_``) at (863, 1,527) um, in port 1's
-region. From there a ``buf_1`` drives 227 fF 900 um back east to a
-``nand3_1`` at (1,780, 1,535) um. The drivers of the two long nets take
-1.73 ns of the path, and the ``nand3_1`` behind the second one 0.90 ns.
-On t1's layout the pair had +1.379 ns with the same cells, whose two long
-nets then carried 164 and 202 fF. The crossing bound ignores the tree, so
-the clock can't help here. Like t1's worst path, this one runs from the
-ring to a port region at the west end of the band and back.
+At d3e7adb the worst path ran from the same register to
+``r_word_bytes[2]`` at +0.800 ns, with the core's worst data transition
+(1.80 ns at ``_081812_/A``, from the ``a22oi_1`` ``_081810_`` into
+139 fF), and the core slew figure failed on that pin. The transition
+repair put a ``buf_2`` (``load_slew16384``) beside ``_081810_`` to drive
+that net, so the edge at ``_081812_/A`` is now 0.46 ns and the path from
+``choice[88]`` to ``r_word_bytes[2]`` has +1.905 ns. On the released
+layout the core's worst data transition at the slow corner, timed in
+func mode with sign-off's SPEF, is 1.39 ns (``_053311_/A2``), inside the
+1.5 ns limit. Another 226 core pins lie between the repair's 1.25 ns and
+that, because the repair measured with the flow's own extraction, which
+reads less wire capacitance than sign-off's.
+
+The ring crossing that set t1's slack is still second, now at +1.029 ns
+from ``command_part[9]`` to ``u_ring_regs.buffer_ring_request``. This
+path has 15 levels on short wires (0.031 ns), and its slowest gate is the
+``nor3_1`` ``_075607_`` at (1,606, 1,780) um into 64 fF (1.03 ns). t1's
+worst path, from ``command_part[8]`` to ``answer_data[9]``, has +1.055 ns.
+At d3e7adb the crossing from ``command_part[9]`` to ``answer_data[1]``
+was second at +0.853 ns, and it now has +1.573 ns. Its command decode
+(``_055080_``, an ``or3_2`` at (1,656, 1,754) um, 200 fF) runs about
+780 um west and 220 um south to an ``a22oi_1`` (``_067834_``) at
+(863, 1,527) um, in port 1's region, and from there a buffer drives
+227 fF 900 um back east to a ``nand3_1`` at (1,780, 1,535) um. The
+transition repair made that buffer (``rebuffer5486``) a ``buf_2``, which
+takes 0.62 ns where the ``buf_1`` took 1.11 ns.
 
 Capture mode's worst path is a scan chain's last flop driving its
 scan-out pad. Chains are stitched after the first global placement.
@@ -332,8 +348,9 @@ registers and the 24 flops of ``u_ring_serial.slice[0]``, which are on
   with the flop's functional loads (``inv_1``, ``inv_1``, ``buf_1`` with
   154 fF, then a ``buf_2`` with 250 fF into the pad). The pin moves
   11.06 ns after the clock edge at the ``clk_core`` pin, against 9.28 ns
-  in 1.0: 1.41 ns more in the data path and 0.37 ns later clock at the
-  flop (3.014 against 2.649 ns).
+  in 1.0: 1.42 ns more in the data path and 0.37 ns later clock at the
+  flop (3.014 against 2.649 ns). Against d3e7adb the slack fell by 6 ps,
+  all of it on the last net into the pad.
 
 So release 1.0's chain 1 did end nearer its pad, by about 350 um, and
 with one repeater instead of four. ``sync_out`` itself improved from
@@ -345,12 +362,15 @@ margin is still above 8 ns, so nothing needs mending. To end each chain
 closer to its pad, the walk would have to take last a domain that lies
 near the pad.
 
-In shift mode the engine's arbiter is again the worst, at +3.501 ns from
-the context register ``g_thread[4].u_context.rx_bytes[7]`` at
-(1,305, 847) um to ``stage_allowed[29]`` at (1,560, 1,119) um, 11
-levels. The half-period step into the lockup latch ``scan_lockup_5``,
-which set t1's shift slack at +3.850 ns, now has +3.949 ns, against
-+3.771 ns in release 1.0.
+In shift mode the worst path runs from the context register
+``g_thread[6].u_context.phase[0]`` at (1,323, 975) um to the scheduler's
+``event_flag[17]`` at (1,152, 998) um, +3.521 ns over 15 levels. At
+d3e7adb the arbiter path from ``g_thread[4].u_context.rx_bytes[7]`` to
+``stage_allowed[29]`` was the worst at +3.501 ns. It now has +3.622 ns,
+because the transition repair put a ``buf_1`` (``load_slew16387``) on
+the 92 fF net of the ``o21ai_1`` ``_082684_`` on it. The half-period step
+into the lockup latch ``scan_lockup_5``, which set t1's shift slack at
++3.850 ns, has +3.949 ns as at d3e7adb, against +3.771 ns in release 1.0.
 
 Ports and the core
 ~~~~~~~~~~~~~~~~~~
@@ -358,9 +378,11 @@ Ports and the core
 Worst func setup path at the slow corner from each port's registers
 (``u_core.ports[n].*``) to the engine's and back, and from the schedule's
 to the port. These come from ``report_checks -from`` and ``-to`` with the
-registers of the two units, in the same runs. No path joins a port's 827
-registers to the 1,637 registers and SRAMs of ``u_buffer`` (the crossbar
-``u_xbar`` and the banks) in either direction, in either release: every
+registers of the two units, in the same runs. On the released layout
+every figure of the 1.1 column came out as at d3e7adb, to the four
+decimals of the reports. No path joins a port's 827 registers to the
+1,637 registers and SRAMs of ``u_buffer`` (the crossbar ``u_xbar`` and
+the banks) in either direction, in either release: every
 frame word passes the engine's pipeline, so the port-to-crossbar path is
 a port-to-engine path and then an engine-to-buffer one. Nor does a port
 register reach the schedule's.
@@ -812,8 +834,11 @@ utilization figures were not looked at.
 For release 1.1 we again changed nothing but this record and ran no flow
 stage or sign-off. We did not redo the endpoint sort, the period what-ifs,
 the RMII pins or the insertion figures on its layout. The port paths are
-the worst of each unit pair at the slow corner in func mode only. The
-flow's own timing after the ECO, with its own extraction, reports
-+1.26 ns of setup slack where the record run gives +0.800 ns, and we did
-not look into the difference. The failing core slew figure is recorded
-here and not mended.
+the worst of each unit pair at the slow corner in func mode only. At
+d3e7adb the flow's own timing after the ECO, with its own extraction,
+reported +1.26 ns of setup slack where sign-off gave +0.800 ns. We did
+not look into that difference, nor at the flow's figure after the
+transition repair. The bd1fbc4 run checked slack and placement only, so
+the core slew figure was not run on the released layout. The 1.39 ns
+above comes from our own timing run, which lowered the limit in memory
+to list every pin over 1.0 ns.
