@@ -171,20 +171,20 @@ mode unless the record says otherwise.
      - 0
      - 1,182,036
    * - RMII clock trees and inputs, release 1.0 and 1.1
-     - 06b72e1 (script), 5eeac14 (release 1.1 development build)
+     - 06b72e1 (script), d3e7adb (release 1.1 development build)
      - RMII paths on the routed layouts of both releases
      -
      -
-     - RMII inputs +0.47 (1.1) and +0.99 (1.0), slow corner
+     - RMII inputs +0.46 (1.1) and +0.99 (1.0), slow corner
      -
      -
      -
    * - Worst paths of every mode on the release 1.1 layout
-     - 5eeac14 (sign-off timing run t1)
-     - timing runs on the release 1.1 development layout
-     - +1.143 (all modes)
+     - bd1fbc4 (sign-off's slack and placement checks with --record)
+     - timing runs on the released layout
+     - +0.848 (all modes)
      - 0
-     - +0.117
+     - +0.121
      -
      -
      -
