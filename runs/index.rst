@@ -188,3 +188,12 @@ mode unless the record says otherwise.
      -
      -
      -
+   * - Release 1.1
+     - d3e7adb and bd1fbc4 (record runs), acfae0a (release run)
+     - whole flow and sign-off from a clean checkout, SIGNOFF PASS as a release
+     - +0.848 (all modes and corners)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,182,114
