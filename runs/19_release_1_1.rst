@@ -186,5 +186,5 @@ took 92 minutes beside the release run:
 
 The deck's own reports of its six extra rule sets hold 0 markers, as on
 release 1.0's layout (run record "TopVia2 under the core supply bond
-pads"). A first run of the extra rules on the GDS of commit d3e7adb was
-stopped once the ECO's transition repair changed the layout.
+pads"). Two earlier runs of the extra rules, on the GDS of the layouts at
+acede76 and d3e7adb, were stopped once those layouts were superseded.
