@@ -12,6 +12,7 @@ module engine #(
   input  logic                 engine_reset,
   input  logic [3:0]           port_core_reset,
   input  logic [15:0]          default_egress,
+  input  logic [3:0]           byte_time,
 
   // ports, receive
   input  logic [3:0]           rx_start,
@@ -319,6 +320,7 @@ module engine #(
     .engine_clear     (engine_clear),
     .port_core_reset  (port_reset),
     .default_egress   (default_egress),
+    .byte_time        (byte_time),
     .choice           (choice),
     .choice_valid     (choice_valid),
     .choice_thread    (choice_thread),

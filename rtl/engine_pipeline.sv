@@ -16,6 +16,7 @@ module engine_pipeline #(
   input  logic                           engine_clear,
   input  logic [3:0]                     port_core_reset,
   input  logic [15:0]                    default_egress,
+  input  logic [3:0]                     byte_time,
 
   // scheduler
   input  logic [COPIES-1:0][THREADS-1:0] choice,
@@ -370,6 +371,7 @@ module engine_pipeline #(
   logic [3:0][QUEUE_DEPTH-1:0][TW-1:0] queue_thread;
   logic [3:0][QUEUE_DEPTH-1:0][10:0]   queue_bytes;
   logic [3:0][14:0]                    head_need;
+  logic [3:0]                          head_byte_time;
   logic [3:0][1:0]                     head_settle;
   logic [3:0][QW-1:0]                  queue_count;
   logic [3:0][1:0]                     head_timer;
@@ -1591,15 +1593,19 @@ module engine_pipeline #(
   end
 
   // Gap rule for each queue head: the wire time of the frame, its preamble,
-  // FCS and gap at 11 cycles a byte, and 32 cycles for the staging read. A new
-  // head waits two cycles for its figure.
+  // FCS and gap at byte_time cycles a byte, and 32 cycles for the staging read.
+  // A new head waits two cycles for its figure. The byte time is registered
+  // here first so that the ring registers' wire and the product each get a
+  // cycle of their own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_byte_time <= 4'd11;
       head_need <= '0;
       gap_ok <= '0;
     end else begin
+      head_byte_time <= byte_time;
       for (int p = 0; p < 4; p++) begin
-        head_need[p] <= {queue_bytes[p][0], 3'd0} + {3'd0, queue_bytes[p][0], 1'b0} + {4'd0, queue_bytes[p][0]} + 15'd296;
+        head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
         gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
       end
     end

@@ -163,6 +163,7 @@ module irt_core #(
   logic [15:0]       decision_gap;
   logic              decision_gap_clear;
   logic [15:0]       default_egress;
+  logic [3:0]        byte_time;
   logic              nonirt_drop;
   logic              timeout_drop;
   logic              duplicate;
@@ -361,6 +362,7 @@ module irt_core #(
     .engine_reset(engine_reset),
     .port_core_reset(port_reset),
     .default_egress(default_egress),
+    .byte_time(byte_time),
     .rx_start(rx_start),
     .rx_stamp(rx_stamp),
     .rx_header_valid(rx_header_valid),
@@ -634,6 +636,7 @@ module irt_core #(
     .cycle_timer(cycle_timer),
     .cycle_start_ignored(cycle_start_ignored),
     .default_egress(default_egress),
+    .byte_time(byte_time),
     .nonirt_drop(nonirt_drop),
     .timeout_drop(timeout_drop),
     .duplicate(duplicate),

@@ -34,6 +34,7 @@ module ring_regs (
 
   // engine
   output logic [15:0] default_egress,
+  output logic [3:0]  byte_time,
   input  logic        nonirt_drop,
   input  logic        timeout_drop,
   input  logic        duplicate,
@@ -110,6 +111,7 @@ module ring_regs (
   localparam logic [14:0] ADDR_TABLE_DATA_LO = 15'h0011;
   localparam logic [14:0] ADDR_TABLE_DATA_HI = 15'h0012;
   localparam logic [14:0] ADDR_TABLE_CMD = 15'h0013;
+  localparam logic [14:0] ADDR_BYTE_TIME = 15'h0014;
   localparam logic [14:0] ADDR_STAT_DECISION_GAP = 15'h0020;
   localparam logic [14:0] ADDR_STAT_WINDOW_LATENCY = 15'h0021;
   localparam logic [14:0] ADDR_STAT_FREE_CHUNKS = 15'h0027;
@@ -225,6 +227,7 @@ module ring_regs (
       ADDR_TABLE_DATA_LO: read_data = table_data[31:0];
       ADDR_TABLE_DATA_HI: read_data = table_data[63:32];
       ADDR_TABLE_CMD: read_data = '0;
+      ADDR_BYTE_TIME: read_data[3:0] = byte_time;
       ADDR_STAT_DECISION_GAP: read_data[15:0] = decision_gap;
       ADDR_STAT_WINDOW_LATENCY: read_data[3:0] = latency_max;
       ADDR_STAT_FREE_CHUNKS: begin
@@ -318,6 +321,7 @@ module ring_regs (
       cycle_length <= 18'd133333;
       cycle_tolerance <= 16'd16;
       default_egress <= '0;
+      byte_time <= 4'd11;
       time_inc <= 16'd1920;
       time_set <= '0;
       time_hi <= '0;
@@ -331,6 +335,7 @@ module ring_regs (
           ADDR_CYCLE_LENGTH: cycle_length <= data[17:0];
           ADDR_CYCLE_TOLERANCE: cycle_tolerance <= data[15:0];
           ADDR_DEFAULT_EGRESS: default_egress <= data[15:0];
+          ADDR_BYTE_TIME: byte_time <= data[3:0];
           ADDR_TIME_INC: time_inc <= data[15:0];
           ADDR_TIME_SET_LO: time_set[31:0] <= data;
           ADDR_TIME_SET_HI: time_set[63:32] <= data;
