@@ -441,8 +441,62 @@ egress ports. Each port sends its queue in arrival order. A frame starts
 only when the port is idle and its preamble, frame, FCS and inter-frame
 gap end before the port's next window start in the current IRT cycle, or
 before the cycle's end when no later window remains. The time needed is
-taken as 11 core cycles per byte over 24 more bytes than the stored frame
-(preamble, SFD, FCS and gap).
+taken as ``BYTE_TIME`` core cycles per byte over 24 more bytes than the
+stored frame (preamble, SFD, FCS and gap), and 32 cycles more for the
+staging read. A stored frame of B bytes therefore starts only while the
+port's next window start is at least ``BYTE_TIME`` (B + 24) + 32 core
+cycles away.
+
+Byte time
+^^^^^^^^^
+
+The chip counts the gap rule in core cycles and cannot know its own clock,
+so the byte time of the wire (80 ns at 100 Mb/s) is set in ``BYTE_TIME``.
+It must be at least the byte time in core cycles rounded up,
+ceil(80 ns / period), and the planning side writes it together with
+``TIME_INC`` and ``CYCLE_LENGTH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Period
+     - ``BYTE_TIME``
+   * - 125 MHz
+     - 8.0 ns
+     - 10
+   * - 133.33 MHz
+     - 7.5 ns
+     - 11 (reset value)
+   * - 166.67 MHz
+     - 6.0 ns
+     - 14
+
+The valid range is 10 to 15, which serves core periods from 8.0 ns down to
+5.34 ns. Every value from 0 to 15 is accepted and used as written, and the
+rule never overflows for any stored length. A value below
+ceil(80 ns / period) lets a frame start that ends on the wire after the
+next window start, so the IRT frame of that window leaves late. At 6.0 ns
+with 11, for example, a stored frame of 1,500 bytes is given
+11 x 1,524 x 6.0 ns = 100.6 us for its 121.9 us on the wire, and can run
+up to 21 us into the window. A value above it only holds frames longer
+than needed: at 8.0 ns with 11, about a tenth of every gap stays idle.
+
+At 8.0 ns, 10 cycles are exactly one byte time, so the byte count has no
+margin for a core clock that runs fast against an RMII reference that runs
+slow. The 32 cycles of the rule cover it. With each clock 100 ppm off in
+the worse direction, the longest stored frame (1,536 bytes) needs 25 ns
+more on the wire than 10 cycles a byte allow, against the 256 ns of the
+32 cycles less the start of the staging read.
+
+A write to ``BYTE_TIME`` is used by every queue-head test from the fourth
+core cycle after the core executes it, which is before its answer leaves
+on ``ring_out``. Each test uses the old or the new value, never a mix. A
+write during traffic changes no frame that has started. A head that waits
+is tested again in every cycle, so a smaller value can let it start at
+once, and a larger value holds a head that the old value would have let
+start. To have every frame judged by one value, write ``BYTE_TIME`` before
+the ports are taken out of reset.
 
 Non-IRT frames hold at most ``THREADS - 8`` threads and 64 buffer chunks
 together. A non-IRT frame that finds its share full at its EtherType, or
@@ -674,6 +728,12 @@ saturate at their maximum, and are cleared by a write of any value.
      - WO
      -
      - 1 writes the entry from the data registers, 2 reads it into them
+   * - 0x0014
+     - ``BYTE_TIME``
+     - RW
+     - 11
+     - [3:0] core cycles per byte on the wire, for the non-IRT gap rule
+       (see byte time); valid range 10 to 15
    * - 0x0020
      - ``STAT_DECISION_GAP``
      - RO
@@ -936,5 +996,8 @@ Where requests meet
      - sent in the order of their decisions, each when the port is idle
    * - non-IRT frames for one port
      - sent in arrival order
+   * - ring write to ``BYTE_TIME`` and a queue-head test
+     - tests from the fourth core cycle after the write use the new value,
+       earlier ones the old; frames already started are not affected
    * - engine reset during a ring table access
      - the access completes; the tables are kept
