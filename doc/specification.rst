@@ -65,13 +65,358 @@ decided within 16 cycles. In the workload run the longest gap between two
 decisions, while another request waited, was 4 cycles against the limit
 of 8.
 
-The same byte time fixes the gap rule for non-IRT frames. A byte takes
-80 / 7.5 = 10.7 core cycles on the wire, which we round up to 11. A stored
-frame of B bytes then needs 11 (B + 24) cycles, where the 24 bytes are the
-preamble, SFD, FCS and gap. The engine stages a queue head only when the
-port's ``gap_cycles`` is at least 11 (B + 24) + 32, and the 32 cycles
-cover the staging read, so an IRT frame decided meanwhile is still staged
-before its window.
+The same byte time fixes the gap rule for non-IRT frames. The engine
+counts the rule in core cycles and cannot know its own clock, so the byte
+time in core cycles is the ring register ``BYTE_TIME`` ("Morioka-IRT
+interface", Byte time). It must be at least 80 ns over the core period,
+rounded up: 11 at 7.5 ns (80 / 7.5 = 10.7, the reset value), 14 at 6.0 ns
+and 10 at 8.0 ns. A stored frame of B bytes then needs ``BYTE_TIME``
+(B + 24) cycles, where the 24 bytes are the preamble, SFD, FCS and gap.
+The engine stages a queue head only when the port's ``gap_cycles`` is at
+least ``BYTE_TIME`` (B + 24) + 32, and the 32 cycles cover the staging
+read, so an IRT frame decided meanwhile is still staged before its window.
+
+Core clock period
+-----------------
+
+The chip is signed off at a core period of 7.5 ns. Its function must hold
+at every period from 6.0 ns, a faster grade of the same die at
+166.67 MHz, to 8.0 ns, for boards that clock it at 125 MHz. Wherever the
+design counts core cycles for a time, that time moves with the period.
+Three ring registers carry the period (``TIME_INC``, ``CYCLE_LENGTH`` and
+``BYTE_TIME``), and "Morioka-IRT integration notes", Core clock
+configuration, gives their values for each clock. Every other count is
+fixed, and the tables below give it in time at each period.
+
+Only 7.5 ns is signed off. Closing timing at 6.0 ns is the next job, and
+the second table lists what it starts from. A period of 8.0 ns adds
+0.5 ns to every setup and recovery check of the 7.5 ns sign-off and
+leaves hold and removal as they are, so we expect it to need no timing
+work, but it has not been timed.
+
+Counts in the design
+~~~~~~~~~~~~~~~~~~~~
+
+"Function" marks an item whose outcome at the pins changes with the
+period. Release 1.2 fixes the gap rule, and documents the others in
+"Morioka-IRT interface" and the integration notes. Each of these has a
+row in "Morioka-IRT design review" (P1 to P5), and P6 there is the 6.0 ns
+timing itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - 7.5 ns
+     - 6.0 ns
+     - 8.0 ns
+     - Kind
+   * - Gap rule of non-IRT frames, ``BYTE_TIME`` (B + 24) + 32 cycles
+       (``ring_regs``, ``head_need`` in ``engine_pipeline``)
+     - 11, 82.5 ns a byte
+     - 14, 84 ns a byte. With the old fixed 11, a stored 1,500-byte
+       frame was given 100.6 us for its 121.9 us on the wire.
+     - 10, exactly one byte time. The 32 cycles (256 ns) cover the
+       staging read, the crossing to the wire and the clocks' tolerance.
+     - function, fixed (P1)
+   * - Reset value of ``TIME_INC``, 1920 (``ring_regs``)
+     - exact
+     - 1536 needed. At 1920 the time base, the stamps and each sync
+       frame's residence time run 25% fast.
+     - 2048 needed. At 1920 they run 6.25% slow.
+     - function, documented (P2)
+   * - Reset value of ``CYCLE_LENGTH``, 133,333 (``ring_regs``)
+     - 1.000 ms
+     - 0.800 ms. 1 ms takes 166,667.
+     - 1.067 ms. 1 ms takes 125,000.
+     - function, documented (P2)
+   * - Cycle timer of 18 bits (``timer`` in ``schedule``, cut at
+       2\ :sup:`18` counts). The longest ``CYCLE_LENGTH`` is
+       262,143 - ``CYCLE_TOLERANCE``, 262,127 at the reset tolerance.
+     - 1.966 ms
+     - 1.573 ms. A cycle of 1.6 ms (266,667 counts) cannot be set.
+     - 2.097 ms. A cycle of 2 ms (250,000 counts) fits.
+     - function, documented (P3)
+   * - ``CYCLE_TOLERANCE``, reset 16 counts (``ring_regs``,
+       ``schedule``)
+     - 120 ns
+     - 96 ns
+     - 128 ns
+     - set in counts by the planning side
+   * - ``cycle_start_in``, at least four cycles wide, through
+       ``u_cycle_start_sync`` and an edge detect. The timer realigns 3
+       to 4 cycles after the rising edge.
+     - 30 ns, realigned after 22.5 to 30 ns
+     - 24 ns, after 18 to 24 ns
+     - 32 ns, after 24 to 32 ns
+     - function, documented (P4)
+   * - ``sync_out``, eight cycles (``sync_remaining`` in ``schedule``,
+       3 bits)
+     - 60 ns
+     - 48 ns
+     - 64 ns
+     - function, documented (P4)
+   * - Window-open bound of 9 cycles (``STAT_WINDOW_LATENCY``,
+       ``latency_count`` in ``port_tx``)
+     - 67.5 ns
+     - 54 ns
+     - 72 ns
+     - none, the bound is in cycles
+   * - Shortest window offset after the SFD: 16 byte times to the frame
+       ID (20 behind a VLAN tag), then at most 64 cycles for four
+       lookups and the first-word read ("Morioka-IRT interface",
+       Windows)
+     - 1.76 us, 2.08 us behind a VLAN tag, given as 1.8 and 2.1 us
+     - 1.66 and 1.98 us
+     - 1.79 and 2.11 us. A VLAN-tagged frame whose window opens 2.1 us
+       after its SFD may have its first word read 12 ns after the window
+       opens.
+     - function, documented (P5)
+   * - Decision budget: a minimum frame every 6.72 us per port, one
+       decision every 4 cycles, four ports within 16 cycles, and the
+       decision gap limit of 8 cycles
+     - a decision needed every 224 cycles, four in 120 ns, limit 60 ns
+     - every 280 cycles, 96 ns, 48 ns
+     - every 210 cycles, 128 ns, 64 ns
+     - none
+   * - Receive words, one per port every 640 ns, against the engine's
+       one every eight cycles
+     - 85 cycles
+     - 107 cycles
+     - 80 cycles
+     - none
+   * - A thread taken again after an abort is decided at least 16 byte
+       times after its new SFD, against the five cycles of a bank read
+       (Aborts and resets)
+     - 170 cycles
+     - 213 cycles
+     - 160 cycles
+     - none
+   * - Table clear and free-list relink after a reset and after BIST,
+       256 cycles each (``clear_index`` in ``schedule``,
+       ``buffer_freelist``)
+     - 1.9 us
+     - 1.5 us
+     - 2.0 us
+     - none
+   * - BIST and the clear after it, about 5,400 cycles, against the 498
+       ``clk_ring`` edges (49.8 us) from step 3 to the end of step 4 of
+       "BIST on the tester"
+     - 40.5 us
+     - 32.4 us
+     - 43.2 us, about 6 us to spare
+     - none
+   * - Ring handshake: the request toggle through ``u_sync_request``,
+       one access, and the answer toggle back, all within the 8 low
+       edges (800 ns) between commands
+     - a few cycles of the 800 ns
+     - the same
+     - the same
+     - none
+   * - Two-flop synchronizers and reset synchronizers (``sync_2ff``,
+       ``reset_sync``)
+     - one period to settle, 7.5 ns
+     - 6.0 ns
+     - 8.0 ns
+     - timing, next job
+   * - Receive and transmit stamps, taken in a core cycle
+       (``time_stamp``)
+     - 7.5 ns steps
+     - 6.0 ns steps
+     - 8.0 ns steps
+     - none
+
+Constraints, flow and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These items belong to timing and leave the function alone. The slacks are
+those of release 1.1's released layout (run records "Release 1.1" and
+"Worst paths of every mode, and the clock insertion figure"). The slacks
+of the read registers, the FIFO pointers, the two pads and the recovery
+come from the sign-off reports of release 1.1's record run at commit
+d3e7adb, the layout before the ECO's transition repair. A slack at another period is the 7.5 ns slack less the
+difference in period, with the uncertainty kept at 0.225 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - 7.5 ns
+     - 6.0 ns
+     - 8.0 ns
+     - Kind
+   * - ``clk_core`` period of func and bist (``constraints/func.sdc``,
+       ``bist.sdc``), ``period_ns`` and ``target_ns`` in
+       ``design.json``, and ``period_ns`` of the locked limits file,
+       which belongs to this specification and is not edited for a grade
+     - signed off
+     - not timed
+     - not timed
+     - timing, next job
+   * - Setup uncertainty of 0.225 ns (``constraints/margins.sdc``, and
+       ``uncertainty_ns`` of every clock in the limits file)
+     - 3% of the period
+     - 3.75% if kept
+     - 2.8%
+     - timing, next job
+   * - Crossing bounds of one core period, ``set_max_delay 7.5`` on the
+       four clock pairs and on the pads of ``rst_n``,
+       ``cycle_start_in`` and ``scan_in`` (``constraints/crossings.sdc``)
+     - ring crossing +1.029 ns (``slice[2].command_part[9]`` to
+       ``buffer_ring_request``), FIFO pointers +6.51 ns,
+       ``cycle_start_in`` +5.56 ns and ``rst_n`` +4.92 ns
+     - at a 6.0 ns bound, ring crossing -0.471 ns, the others above
+       +3.4 ns
+     - 7.5 ns bounds are 0.5 ns tighter than one period
+     - timing, next job
+   * - Bound of 15 ns, two core cycles, on ``sync_out`` and
+       ``scan_out`` (``constraints/crossings.sdc``)
+     - 15 ns
+     - 12 ns for two cycles
+     - 16 ns
+     - timing, next job
+   * - Worst func setup path, ``u_scheduler.choice[88]`` to
+       ``u_pipeline.r_rx_frame_id[6]``, 13 levels, 5.69 ns of cells
+     - +0.848 ns, 19 endpoints under +1.2 ns and 589 under +1.5 ns
+     - -0.652 ns (-0.607 ns with the uncertainty at 3%), 589 endpoints
+       negative
+     - +1.348 ns
+     - timing, next job
+   * - SRAM read path, the period less 5.15 ns of access, 0.225 ns of
+       uncertainty, 0.26 ns of derate and 0.25 ns of setup (Memories).
+       The phase tables' access is 5.26 ns.
+     - 1.6 ns of wire, 2.2 ns with the early SRAM clock. The worst read
+       of each of the twelve macros is at +1.30 to +1.63 ns.
+     - 0.1 ns, 0.7 ns with the early clock (phase tables 0.0 and
+       0.6 ns). Nine macros' reads go to -0.20 to -0.04 ns.
+     - 2.1 ns, 2.7 ns with the early clock
+     - timing, next job
+   * - Recovery of ``u_reset_core`` into the engine's queue registers
+     - +1.72 ns
+     - +0.22 ns
+     - +2.22 ns
+     - timing, next job
+   * - Core data transition limit, a fifth of the period (Transition
+       limits; ``CORE_SLEW_DATA_NS`` in ``tests/tests.mk``,
+       ``core_transition_limit`` of 1.25 ns in ``flow/eco.tcl``)
+     - 1.5 ns, 1.392 ns measured
+     - 1.2 ns, which 1.392 ns fails. The ECO would aim at about
+       1.07 ns.
+     - 1.6 ns
+     - timing, next job
+   * - Clock insertion, at most 3.5 ns (``make insertion-delay``), and
+       ``cts_max_skew`` of 0.25 ns (``flow/settings.tcl``)
+     - 3.171 ns, 42% of the period
+     - 53% of the period
+     - 40% of the period
+     - none, the limit comes from the RMII outputs
+   * - Repair margins and area (``flow/settings.tcl``):
+       ``groute_setup_margin`` 1.2 ns, ``setup_margin`` 0.05 ns,
+       ``sram_clock_lead`` 0.6 ns, utilization at most 56%
+     - utilization 55.915%
+     - about 3,400 um2 of cells left in the frozen outline
+     - as at 7.5 ns
+     - timing, next job
+   * - Synthesis against ``constraints/func.sdc`` (the synthesis script
+       in ``tools/``)
+     - mapped for 7.5 ns
+     - not synthesized
+     - not needed
+     - timing, next job
+   * - Core power at the workload (``make shift-power``) and static IR
+       drop at 1.25 times it (``make ir-drop``). Leakage is 0.016 mW,
+       so power at most follows the frequency.
+     - 82.29 mW, VDD 0.360% and VSS 0.457%, largest pad 21.94 mA (7.31%
+       of the ring's DC limit), shift 35.78 mW
+     - at most 102.9 mW, 0.450% and 0.571%, 27.4 mA (9.1%), shift
+       unchanged
+     - 77.1 to 82.3 mW, no more drop than at 7.5 ns
+     - timing, next job
+   * - Netlist simulations: the workload for power at
+       ``+period_ns=7.5`` (the simulation include in ``tools/``), and
+       ``CORE_NS`` of 7.5 in ``tests/bist/bist_tb.sv`` and
+       ``tests/xcheck/xcheck_tb.sv``
+     - run
+     - not run
+     - not run
+     - timing, next job
+
+Testbench
+~~~~~~~~~
+
+The chip testbench takes the period from ``+period_ns`` (7.5 ns when it
+is not given). Its clock, cycle tracker, ``cycle_start_in`` pulses (six
+cycles), ``sync_out`` check (7.5 to 8.5 cycles) and window check (9
+cycles, 2 more and 100 ns for the crossing to the wire) follow it. Its
+fixed times (100 ns for that crossing, 1,160 ns of idle wire, 300 ns of
+frame order, 600 ns from an SFD to its cycle number and 400 ns for a ring
+write to act) are mostly RMII and ring time. The runs ``period_6ns`` and
+``period_8ns`` run the chip at those periods. As committed at the start
+of release 1.2, the bench also assumes 7.5 ns in these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Assumption
+   * - ``time_increment`` of 1920 and ``cycle_length`` of 133,333 at
+       each reset (``tb/morioka_irt_tb.sv``)
+     - the reset values, right at 7.5 ns only
+   * - ``ring`` run (``tb/morioka_irt_tests.svh``)
+     - writes back ``CYCLE_LENGTH`` 133,333 and ``TIME_INC`` 1920 after
+       its read-back
+   * - ``windows`` run
+     - window offsets in counts: 200 counts from the SFD to the window
+       that "opens 1.5 us after the SFD" and 280 counts for the VLAN
+       frame at the shortest offset, which are 1.2 and 1.68 us at 6.0 ns
+       and 1.6 and 2.24 us at 8.0 ns
+   * - full-buffer case of ``reset_engine``
+     - windows at 10,780 to 46,000 counts of a 58,000-count cycle,
+       against frames sent at fixed times and the free counts read at
+       192 us. The stored 1,024-byte frames cannot start before the
+       windows, since they need 11,560 counts at ``BYTE_TIME`` 11. At
+       8.0 ns (``BYTE_TIME`` 10) they need 10,512 and can.
+   * - unit benches ``tb/unit/port_tb.sv`` and ``tb/unit/ring_tb.sv``
+     - reset values of ``TIME_INC`` and ``CYCLE_LENGTH``, right at every
+       period
+
+For the 6.0 ns grade
+~~~~~~~~~~~~~~~~~~~~
+
+What closing 6.0 ns on this die will meet, from the figures above:
+
+* Constraints. ``clk_core`` at 6.0 ns in func and bist, with the limits
+  file's period and uncertainty changed with this specification. The
+  crossing bounds written as 7.5 ns become 6.0 ns if they keep to one
+  core period, which puts the ring crossing at -0.471 ns, and the
+  ``sync_out`` bound becomes 12 ns if it keeps to two.
+* Transition limit. A fifth of 6.0 ns is 1.2 ns, and release 1.1 reaches
+  1.392 ns. With sign-off's 12% more wire capacitance, the ECO's limit
+  has to come down from 1.25 ns to about 1.07 ns.
+* SRAM read path. At the slow corner the period leaves about 0.1 ns of
+  wire after the macro, 0.7 ns with the 0.6 ns lead, and nothing for the
+  phase tables without the lead. Nine of the twelve read registers miss
+  by up to 0.20 ns (bank 3). Each 0.1 ns more of lead gives the read
+  0.1 ns and takes it from the macro's input setup, which is negative.
+* Critical engine paths. The worst path misses by 0.652 ns and 589
+  endpoints go negative. Of the 19 worst at 7.5 ns, 16 are in the engine
+  (10 in the pipeline, 6 in the scheduler) and 3 are ring crossings. The
+  worst runs from the scheduler's one-hot choice through 13 levels and
+  about 1.1 mm of wire to the pipeline's frame ID.
+* Recovery of the core reset into the engine keeps +0.22 ns.
+* Flow margins. The repair at global route aims at +1.2 ns, and release
+  1.0 lost 0.45 ns of it by sign-off. The frozen outline has utilization
+  55.915% against 56%, which leaves about 3,400 um2 (0.3% of the cell
+  area) for repair cells. Synthesis has to run against 6.0 ns.
+* IR and power. Core power rises to at most 102.9 mW and the static drop
+  to at most 0.571% against 2%, with the largest pad at 9.1% of the
+  ring's DC limit. Shift power stays 35.78 mW, below full load, so the
+  grid and the limit need no change.
+* Hold, capture and shift keep their figures, since their checks and
+  clocks do not depend on the core period.
 
 Units
 -----
