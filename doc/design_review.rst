@@ -10,6 +10,11 @@ each transmitted frame against the reference model and reads the
 statistics back at its end. The fixes are described in "Morioka-IRT
 specification".
 
+Release 1.2 serves every core period from 6.0 to 8.0 ns. A review of each
+count of core cycles that stands for a time found the cases P1 to P6 below,
+each worked at 6.0 or 8.0 ns. "Morioka-IRT specification", Core clock
+period, lists the counts themselves with their values at each period.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 27 7 28 33
@@ -246,3 +251,70 @@ specification".
      - ``make scan``: load, capture and unload of two consecutive
        patterns on the netlist, with the pulses at all twelve group
        gates and every chain's ``scan_out`` checked on every edge.
+   * - P1
+     - At 6.0 ns the gap rule's fixed 11 cycles a byte give a stored
+       1,500-byte frame 100.6 us for its 121.9 us on the wire, so it can
+       run 21 us into the port's next window and that window's IRT frame
+       leaves late. At 8.0 ns about a tenth of every gap stays idle.
+     - high
+     - ``BYTE_TIME`` (0x0014, reset 11) gives the byte time in core
+       cycles, 14 at 6.0 ns and 10 at 8.0 ns. At 8.0 ns the rule's 32
+       cycles cover the clocks' tolerance ("Morioka-IRT interface",
+       Byte time).
+     - ``period_6ns`` and ``period_8ns``: the bench's check that no
+       non-IRT frame runs into a window, at each period. Every other run:
+       the same check at 7.5 ns with the reset value.
+   * - P2
+     - A chip clocked at 6.0 ns and left at its reset values runs IRT
+       cycles of 800 us (133,333 counts), its time base runs 25% fast, so
+       a sync frame that stays 10 us gains 12.5 us of residence, and its
+       gap rule is that of P1.
+     - medium
+     - None in the RTL, which keeps the reset values of 7.5 ns. The
+       planning side writes ``TIME_INC``, ``CYCLE_LENGTH`` and
+       ``BYTE_TIME`` for its clock before traffic ("Morioka-IRT
+       integration notes", Core clock configuration).
+     - ``period_6ns`` and ``period_8ns`` with the values of that table.
+       None for the reset values at another period.
+   * - P3
+     - At 6.0 ns an IRT cycle of 1.6 ms needs 266,667 counts.
+       ``CYCLE_LENGTH`` keeps 18 bits, so the write leaves 4,523 counts
+       and the chip runs cycles of 27 us.
+     - medium
+     - None. The longest cycle is 262,143 - ``CYCLE_TOLERANCE`` counts,
+       1.573 ms at 6.0 ns, 1.966 ms at 7.5 ns and 2.097 ms at 8.0 ns,
+       as the configuration table gives.
+     - none
+   * - P4
+     - A board made for 7.5 ns drives ``cycle_start_in`` pulses of 30 ns,
+       four cycles, which are 3.75 cycles at 8.0 ns, and expects
+       ``sync_out`` for 60 ns, which lasts 48 ns at 6.0 ns.
+     - low
+     - None. Both widths are in core cycles, and the configuration table
+       gives them in ns for each clock. A board that serves every clock
+       drives pulses of at least 32 ns and takes a ``sync_out`` of 48 ns.
+     - ``period_6ns`` and ``period_8ns``: ``cycle_start_in`` pulses of
+       six cycles and the bench's ``sync_out`` check of eight cycles at
+       each period.
+   * - P5
+     - At 8.0 ns a VLAN-tagged IRT frame whose window opens 2.1 us after
+       its SFD, with four ports deciding together, has its first word
+       read up to 12 ns (1.5 cycles) after the window opens.
+     - low
+     - None. The open window is a level, so the staged word moves at
+       once, about 3 cycles after the window start and inside the
+       9-cycle bound. The shortest offsets at each period are in
+       "Morioka-IRT specification", Core clock period (2.2 us behind a
+       VLAN tag at 8.0 ns).
+     - none. ``windows`` places its VLAN frame 280 counts after the SFD,
+       2.24 us at 8.0 ns.
+   * - P6
+     - A board clocks release 1.2 at 166.67 MHz. The worst func setup
+       path, from the scheduler's choice to the pipeline's frame ID,
+       misses by 0.652 ns, 589 endpoints miss, nine SRAM reads miss by
+       up to 0.20 ns and the core's data transitions pass 1.2 ns.
+     - high
+     - None in release 1.2, which is signed off at 7.5 ns only and must
+       not be clocked faster. Closing 6.0 ns is the next job
+       ("Morioka-IRT specification", For the 6.0 ns grade).
+     - none. Sign-off times 7.5 ns alone.
