@@ -79,6 +79,80 @@ own pad. Any skew on the board between the PHYs' reference clock and
 ``clk_rmii`` at the chip, or between the ring master's clock and
 ``clk_ring``, must therefore come out of the board's share of the budget.
 
+Core clock configuration
+------------------------
+
+The chip works at any core clock from 125 MHz (8.0 ns) to 166.67 MHz
+(6.0 ns), provided that three ring registers match the clock:
+``TIME_INC`` is the period in 1/256 ns, ``CYCLE_LENGTH`` the IRT cycle in
+core cycles, and ``BYTE_TIME`` the wire's byte time of 80 ns in core
+cycles, rounded up ("Morioka-IRT interface", Registers and Byte time).
+Their reset values are those of 133.33 MHz. At another clock the
+controller writes all three once ``STATUS.ready`` is set and before
+traffic, and holds the ports in reset through ``CONTROL`` meanwhile if
+frames may already arrive. Until then the time base, the IRT cycle and the
+gap rule keep the values of 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Period
+     - ``TIME_INC``
+     - ``CYCLE_LENGTH`` for 1 ms
+     - Longest ``CYCLE_LENGTH``
+     - ``BYTE_TIME``
+     - ``cycle_start_in`` pulse, at least
+     - ``sync_out`` pulse
+   * - 125 MHz
+     - 8.0 ns
+     - 2048
+     - 125,000
+     - 262,127 (2.097 ms)
+     - 10
+     - 32 ns
+     - 64 ns
+   * - 133.33 MHz
+     - 7.5 ns
+     - 1920 (reset)
+     - 133,333 (reset), 999.998 us
+     - 262,127 (1.966 ms)
+     - 11 (reset)
+     - 30 ns
+     - 60 ns
+   * - 166.67 MHz
+     - 6.0 ns
+     - 1536
+     - 166,667, 1,000.002 us
+     - 262,127 (1.573 ms)
+     - 14
+     - 24 ns
+     - 48 ns
+
+The longest length follows from "Morioka-IRT interface", IRT cycle, which
+keeps ``CYCLE_LENGTH`` plus ``CYCLE_TOLERANCE`` below 262,144 counts, so
+that a late pulse cannot lengthen a cycle past what the timer counts. The
+table takes the reset tolerance of 16 counts, which gives 262,143 - 16 =
+262,127, and each count more of tolerance takes one off. The tolerance is
+in core cycles as well: 16 counts are 128 ns at 125 MHz, 120 ns at
+133.33 MHz and 96 ns at 166.67 MHz.
+
+The pulse widths are those of "Morioka-IRT interface", Pins and IRT
+cycle: ``cycle_start_in`` at least four core cycles wide, and ``sync_out``
+high for eight. A board meant for every clock in the range therefore
+drives ``cycle_start_in`` pulses of at least 32 ns and accepts a
+``sync_out`` pulse as short as 48 ns. The BIST sequence of "BIST on the
+tester" serves the whole range too: at 125 MHz BIST and the table clear
+take about 43.2 us of the 49.8 us that its step 4 leaves them.
+
+Release 1.2's timing is signed off at 7.5 ns (133.33 MHz) only. Nothing
+is timed at 6.0 ns, so this release must not be clocked faster than
+133.33 MHz, and the 166.67 MHz grade waits until 6.0 ns is closed. At
+125 MHz every setup and recovery check of the 7.5 ns sign-off gains
+0.5 ns and no hold or removal check moves, but 8.0 ns has not been timed
+on its own. The I/O timing and the views below are those of the 7.5 ns
+sign-off.
+
 Board loads and I/O timing
 --------------------------
 
