@@ -365,7 +365,12 @@ of release 1.2, the bench also assumes 7.5 ns in these places:
    * - ``time_increment`` of 1920 and ``cycle_length`` of 133,333 at
        each reset (``tb/morioka_irt_tb.sv``)
      - the reset values, right at 7.5 ns only
-   * - ``ring`` run (``tb/morioka_irt_tests.svh``)
+   * - ``workload`` run (``tb/morioka_irt_tests.svh``)
+     - IRT cycles of 2,688 counts with frames 896 counts apart, one
+       minimum frame at line rate at 7.5 ns. At 6.0 ns 896 counts are
+       5.38 us, less than the 6.72 us that a minimum frame holds the
+       wire, and at 8.0 ns they are 7.17 us, below line rate.
+   * - ``ring`` run
      - writes back ``CYCLE_LENGTH`` 133,333 and ``TIME_INC`` 1920 after
        its read-back
    * - ``windows`` run
