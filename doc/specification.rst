@@ -384,6 +384,10 @@ of release 1.2, the bench also assumes 7.5 ns in these places:
        192 us. The stored 1,024-byte frames cannot start before the
        windows, since they need 11,560 counts at ``BYTE_TIME`` 11. At
        8.0 ns (``BYTE_TIME`` 10) they need 10,512 and can.
+   * - reference model (``model/irt_model.sv``)
+     - 11 cycles a byte in its gap rule (``NONIRT_CYCLES_PER_BYTE``),
+       and 0x0014 as an address without a register in its self-test,
+       as in the ``ring`` run's list of such addresses
    * - unit benches ``tb/unit/port_tb.sv`` and ``tb/unit/ring_tb.sv``
      - reset values of ``TIME_INC`` and ``CYCLE_LENGTH``, right at every
        period
