@@ -98,8 +98,8 @@ Counts in the design
 ~~~~~~~~~~~~~~~~~~~~
 
 "Function" marks an item whose outcome at the pins changes with the
-period. Release 1.2 fixes the gap rule, and documents the others in
-"Morioka-IRT interface" and the integration notes. Each of these has a
+period. Release 1.2 fixes the gap rule, and documents the others here
+and in the integration notes. Each of these has a
 row in "Morioka-IRT design review" (P1 to P5), and P6 there is the 6.0 ns
 timing itself.
 
