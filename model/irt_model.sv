@@ -22,6 +22,7 @@ package irt_model;
   localparam bit [14:0] REG_TABLE_DATA_LO        = 15'h0011;
   localparam bit [14:0] REG_TABLE_DATA_HI        = 15'h0012;
   localparam bit [14:0] REG_TABLE_CMD            = 15'h0013;
+  localparam bit [14:0] REG_BYTE_TIME            = 15'h0014;
   localparam bit [14:0] REG_STAT_DECISION_GAP    = 15'h0020;
   localparam bit [14:0] REG_STAT_WINDOW_LATENCY  = 15'h0021;
   localparam bit [14:0] REG_STAT_DECISIONS       = 15'h0022;
@@ -73,8 +74,10 @@ package irt_model;
   localparam int RESERVED_THREADS  = 8;
   localparam int MIN_FRAME         = 64;
   localparam int MAX_FRAME         = 1536;
-  localparam int NONIRT_CYCLES_PER_BYTE = 11;
   localparam int NONIRT_EXTRA_BYTES     = 24;
+  localparam int NONIRT_STAGING_CYCLES  = 32;
+  localparam int BYTE_TIME_RESET        = 11;
+  localparam real WIRE_BYTE_NS          = 80.0;
   localparam int WINDOW_LATENCY_LIMIT   = 9;
   localparam int DECISION_GAP_LIMIT     = 8;
   localparam int TIMEOUT_CYCLES         = 2;
@@ -85,9 +88,30 @@ package irt_model;
   localparam int CLASS_IRT  = 0;
   localparam int CLASS_SYNC = 1;
 
-  // Shortest window offset after the SFD for which the window bound holds, in ns
-  localparam real SHORTEST_OFFSET_NS      = 1800.0;
-  localparam real SHORTEST_OFFSET_VLAN_NS = 2100.0;
+  // Shortest window offset after the SFD for which the window bound holds: the frame ID
+  // complete 16 byte times after the SFD (20 behind a VLAN tag), then 64 core cycles of lookup
+  // and first-word read, rounded up to 100 ns (1.8 us and 2.1 us at 7.5 ns)
+  localparam int LOOKUP_READ_CYCLES = 64;
+
+  function automatic real shortest_offset_ns(bit vlan, real period_ns);
+    real bound;
+    bound = (vlan ? 20.0 : 16.0) * WIRE_BYTE_NS + LOOKUP_READ_CYCLES * period_ns;
+    return 100.0 * $ceil(bound / 100.0 - 1.0e-9);
+  endfunction
+
+  // Planning values for a core period: TIME_INC in 1/256 ns, a 1 ms CYCLE_LENGTH and the
+  // smallest valid BYTE_TIME
+  function automatic int time_inc_for(real period_ns);
+    return int'($floor(256.0 * period_ns + 0.5));
+  endfunction
+
+  function automatic int cycle_length_for(real period_ns);
+    return int'($floor(1.0e6 / period_ns + 0.5));
+  endfunction
+
+  function automatic int byte_time_for(real period_ns);
+    return int'($ceil(WIRE_BYTE_NS / period_ns - 1.0e-9));
+  endfunction
 
   typedef byte unsigned byte_queue_t[$];
 
@@ -126,6 +150,8 @@ package irt_model;
     end
     if (address == REG_TABLE_CMD)
       return ACCESS_WO;
+    if (address == REG_BYTE_TIME)
+      return ACCESS_RW;
     if (address >= REG_STAT_DECISION_GAP && address <= REG_STAT_CYCLE_IGNORED)
       return ACCESS_STAT;
     if (address == REG_STAT_FREE_CHUNKS || address == REG_STAT_FREE_THREADS)
@@ -150,6 +176,7 @@ package irt_model;
       REG_BIST_RESULT:     return 32'h0000_0FFF;
       REG_TIME_INC:        return 32'h0000_FFFF;
       REG_TABLE_ADDR:      return 32'h0000_03FF;
+      REG_BYTE_TIME:       return 32'h0000_000F;
       default:             return 32'hFFFF_FFFF;
     endcase
   endfunction
@@ -163,6 +190,7 @@ package irt_model;
       REG_CYCLE_LENGTH:      value = 133333;
       REG_CYCLE_TOLERANCE:   value = 16;
       REG_TIME_INC:          value = 1920;
+      REG_BYTE_TIME:         value = BYTE_TIME_RESET;
       REG_STAT_FREE_CHUNKS:  value = CHUNKS;
       REG_STAT_FREE_THREADS: value = threads;
       REG_CYCLE_TIMER, REG_TIME_LO, REG_TIME_HI:
@@ -279,13 +307,14 @@ package irt_model;
     return tx_stamp - rx_stamp;
   endfunction
 
-  // Non-IRT transmit rule
-  function automatic int nonirt_cycles(int stored_bytes);
-    return NONIRT_CYCLES_PER_BYTE * (stored_bytes + NONIRT_EXTRA_BYTES);
+  // Non-IRT transmit rule: BYTE_TIME cycles a byte over the stored frame and 24 more bytes,
+  // and the staging read
+  function automatic int nonirt_cycles(int stored_bytes, int byte_time);
+    return byte_time * (stored_bytes + NONIRT_EXTRA_BYTES) + NONIRT_STAGING_CYCLES;
   endfunction
 
-  function automatic bit nonirt_fits(int stored_bytes, int gap_cycles);
-    return nonirt_cycles(stored_bytes) <= gap_cycles;
+  function automatic bit nonirt_fits(int stored_bytes, int gap_cycles, int byte_time);
+    return nonirt_cycles(stored_bytes, byte_time) <= gap_cycles;
   endfunction
 
   function automatic int nonirt_thread_share(int threads);
@@ -370,7 +399,7 @@ package irt_model;
     return difference >= 1 && difference <= 16'd32767;
   endfunction
 
-  // Forwarding state of the chip: frame-ID table, default egress, resets and thread share. The
+  // Forwarding state of the chip: frame-ID table, default egress, byte time, resets and thread share. The
   // lookup also keeps forwarded for each entry and an in-flight register for each receive port,
   // which have no place in the interface's entry format, so they are kept beside the entries.
   class switch_model;
@@ -380,6 +409,7 @@ package irt_model;
     int           flight_owner[4];
     bit [15:0]    flight_cycle[4];
     bit [15:0]    default_egress;
+    bit [3:0]     byte_time;
     bit [3:0]     port_reset;
     int           threads;
 
@@ -396,6 +426,7 @@ package irt_model;
       end
       engine_reset();
       default_egress = 0;
+      byte_time = BYTE_TIME_RESET;
       port_reset = 0;
     endfunction
 
@@ -412,6 +443,10 @@ package irt_model;
     function void write_entry(int index, frame_entry_t value);
       entry[index] = value;
       forwarded[index] = 0;
+    endfunction
+
+    function int nonirt_need(int stored_bytes);
+      return nonirt_cycles(stored_bytes, byte_time);
     endfunction
 
     function bit [3:0] usable_ports(int rx_port);
@@ -489,6 +524,7 @@ package irt_model;
     phase_table table_a;
     switch_model model;
     decision_t decision;
+    bit [31:0] value;
 
     failures = 0;
 
@@ -538,7 +574,7 @@ package irt_model;
     if (48'(phase) != {1'b1, 2'd2, 8'h33, 18'd1000, 18'd1400, 1'b0})
       failures++;
 
-    // Windows and the non-IRT gap rule: a 64-byte frame needs 11 * 88 cycles
+    // Windows, and the non-IRT gap rule for a stored frame of 60 bytes at 10, 11 and 14 cycles a byte
     table_a = new();
     table_a.entry[0] = phase;
     phase.start = 18'd3000;
@@ -549,8 +585,20 @@ package irt_model;
     if (table_a.next_start(2, 1000, 4000) != 3000 || table_a.next_start(2, 3000, 4000) != 4000 ||
         table_a.next_start(1, 0, 4000) != 4000)
       failures++;
-    if (!nonirt_fits(64, 968) || nonirt_fits(64, 967) || chunks_for(1396) != 22 || nonirt_thread_share(12) != 4 ||
+    if (!nonirt_fits(60, 956, 11) || nonirt_fits(60, 955, 11) || !nonirt_fits(60, 872, 10) || nonirt_fits(60, 871, 10) ||
+        !nonirt_fits(60, 1208, 14) || nonirt_fits(60, 1207, 14) || chunks_for(1396) != 22 || nonirt_thread_share(12) != 4 ||
         nonirt_thread_share(8) != 0)
+      failures++;
+    if (nonirt_cycles(MAX_FRAME, 15) != 23432 || nonirt_cycles(0, 0) != 32)
+      failures++;
+
+    // Planning values at 8.0, 7.5 and 6.0 ns, and the shortest window offsets
+    if (byte_time_for(8.0) != 10 || byte_time_for(7.5) != 11 || byte_time_for(6.0) != 14 ||
+        time_inc_for(8.0) != 2048 || time_inc_for(7.5) != 1920 || time_inc_for(6.0) != 1536 ||
+        cycle_length_for(8.0) != 125000 || cycle_length_for(7.5) != 133333 || cycle_length_for(6.0) != 166667)
+      failures++;
+    if (shortest_offset_ns(0, 7.5) != 1800.0 || shortest_offset_ns(1, 7.5) != 2100.0 ||
+        shortest_offset_ns(1, 8.0) != 2200.0 || shortest_offset_ns(0, 6.0) != 1700.0)
       failures++;
 
     // Redundancy: a copy of a cycle with its first copy in flight is held, a bad end releases
@@ -597,6 +645,13 @@ package irt_model;
         cycle_newer(16'h8005, 16'h0005))
       failures++;
 
+    // The model's byte time starts at its reset value and sets the need of a queue head
+    if (model.byte_time != 11 || model.nonirt_need(60) != 956)
+      failures++;
+    model.byte_time = 14;
+    if (model.nonirt_need(60) != 1208)
+      failures++;
+
     // Default egress leaves out the receive port and ports in reset
     model.default_egress = 16'hFFFF;
     model.port_reset = 4'b1000;
@@ -606,7 +661,9 @@ package irt_model;
       failures++;
 
     // Register rules
-    if (register_access(REG_TABLE_CMD) != ACCESS_WO || register_access(15'h0014) != ACCESS_NONE ||
+    if (register_access(REG_TABLE_CMD) != ACCESS_WO || register_access(REG_BYTE_TIME) != ACCESS_RW ||
+        register_access(15'h0015) != ACCESS_NONE || register_mask(REG_BYTE_TIME) != 32'hF ||
+        !register_reset(REG_BYTE_TIME, 12, value) || value != 11 ||
         register_access(REG_STAT_FREE_CHUNKS) != ACCESS_RO || register_access(15'h003B) != ACCESS_STAT ||
         register_access(15'h0047) != ACCESS_RO || register_access(15'h0048) != ACCESS_NONE)
       failures++;

@@ -141,6 +141,8 @@ module morioka_irt_tb;
     bit          tx_seen_bad [4];
     realtime     deadline [4];
     realtime     t_tx [4];
+    realtime     t_gap_end [4];
+    int          byte_time;
     bit [31:0]   added [4];
     bit          timeout_expected [4];
 
@@ -148,6 +150,7 @@ module morioka_irt_tb;
       serial = 0;
       rx_port = 0;
       rx_er_dibit = -1;
+      byte_time = 0;
       bad = 0;
       cut_through = 0;
       taken = TAKEN_NO;
@@ -173,6 +176,7 @@ module morioka_irt_tb;
         tx_seen_bad[q] = 0;
         deadline[q] = 1.0e15;
         t_tx[q] = 0;
+        t_gap_end[q] = 0;
         added[q] = 0;
         timeout_expected[q] = 0;
       end
@@ -276,6 +280,9 @@ module morioka_irt_tb;
   bit          sync_delay_known;
   bit          pulse_realigned;
   int          time_increment;
+  realtime     sync_rise_times [$];
+  real         nonirt_margin_min;
+  int          nonirt_margin_frames;
 
   // Ring master
   bit          ring_expect_valid;
@@ -777,6 +784,9 @@ module morioka_irt_tb;
       rise = $realtime;
       if (monitors_on && rst_n) begin
         sync_rises++;
+        sync_rise_times.push_back(rise);
+        if (sync_rise_times.size() > 16)
+          void'(sync_rise_times.pop_front());
         if (tracking && cycles.size() == 0 && rise >= next_start - period_ns / 2.0)
           start_cycle(next_start);
         if (tracking && cycles.size() > 0)
@@ -994,7 +1004,9 @@ module morioka_irt_tb;
       frame.required[port] = 0;
       frame.timeout_expected[port] = 1;
     end
-    if (nonirt && nonirt_cycles(frame.data.size()) > largest_gap(port)) begin
+    if (nonirt)
+      frame.byte_time = model.byte_time;
+    if (nonirt && model.nonirt_need(frame.data.size()) > largest_gap(port)) begin
       frame.required[port] = 0;
       frame.timeout_expected[port] = 1;
     end
@@ -1372,6 +1384,7 @@ module morioka_irt_tb;
 
   // rst_n: everything is cleared; the bench forgets what it expected
   static task automatic chip_reset(realtime width = 300.0);
+    bit [31:0] value;
     reset_width = width;
     reset_request = 1;
     wait (!rst_n);
@@ -1420,7 +1433,8 @@ module morioka_irt_tb;
     decisions_max = 0;
     pulses_ignored = 0;
     sync_rises = 0;
-    time_increment = 1920;
+    void'(register_reset(REG_TIME_INC, threads, value));
+    time_increment = value;
     table_cache_valid = 0;
     ring_expect_valid = 0;
     wait (!reset_request);
@@ -1663,7 +1677,7 @@ module morioka_irt_tb;
     end
 
     // the 9-cycle bound, for a frame decided before its window opened on an idle port
-    offset = frame.decision.header.vlan ? SHORTEST_OFFSET_VLAN_NS : SHORTEST_OFFSET_NS;
+    offset = shortest_offset_ns(frame.decision.header.vlan, period_ns);
     reference = window_start > frame.t_sfd + offset ? window_start : frame.t_sfd + offset;
     if (tx_last_end[port] + IDLE_MARGIN_NS <= reference && frame.taken == TAKEN_YES && !frame.held) begin
       real latency;
@@ -1696,9 +1710,66 @@ module morioka_irt_tb;
     for (int i = pending[port].size() - 1; i >= 0; i--)
       if (pending[port][i].state[port] == EXPECT_GONE)
         pending[port].delete(i);
-    if (tracking && cycles.size() > 0 && crosses_window(port, t_tx, t_end + 12.0 * 8.0 * 10.0, where))
+    frame.t_gap_end[port] = t_end + 12.0 * WIRE_BYTE_NS;
+    if (!tracking || cycles.size() == 0)
+      return;
+    check_gap_rule(frame, port, t_tx);
+
+    // A byte time below the wire's lets a frame run into the next window, as the interface allows
+    if (frame.byte_time * period_ns < WIRE_BYTE_NS)
+      return;
+    if (crosses_window(port, t_tx, frame.t_gap_end[port], where))
       fail($sformatf("port %0d: non-IRT frame %0d (%0d bytes) runs into the window or cycle start at %0.1f ns",
                      port + 1, frame.serial, frame.data.size(), where));
+    where = next_boundary(port, t_tx);
+    if (where - frame.t_gap_end[port] < nonirt_margin_min)
+      nonirt_margin_min = where - frame.t_gap_end[port];
+    nonirt_margin_frames++;
+  endfunction
+
+  // A non-IRT frame starts only after a head test that found BYTE_TIME (B + 24) + 32 cycles to
+  // the next window or cycle start. The gap is largest at the frame's end and at each window
+  // start after it, so one of those must have allowed the start.
+  static function automatic void check_gap_rule(sent_frame frame, int port, realtime t_tx);
+    int need;
+    real largest;
+    realtime test_time;
+    need = nonirt_cycles(frame.data.size(), frame.byte_time);
+    test_time = frame.t_end;
+    largest = 0;
+    while (test_time < t_tx) begin
+      realtime boundary;
+      boundary = next_boundary(port, test_time);
+      if ((boundary - test_time) / period_ns > largest)
+        largest = (boundary - test_time) / period_ns;
+      test_time = boundary + period_ns / 4.0;
+    end
+    if (largest + 2.0 < need && t_tx >= frame.t_end)
+      fail($sformatf("port %0d: non-IRT frame %0d (%0d bytes) started with at most %0.0f cycles to the next window, its rule needs %0d at byte time %0d",
+                     port + 1, frame.serial, frame.data.size(), largest, need, frame.byte_time));
+  endfunction
+
+  // The first window start or cycle start on a port after a time
+  static function automatic realtime next_boundary(int port, realtime after);
+    realtime best;
+    best = next_start > after ? next_start : after + 1.0e9;
+    foreach (cycles[c]) begin
+      realtime start;
+      start = cycles[c].start;
+      if (start > after && start < best)
+        best = start;
+      for (int i = 0; i < 256; i++) begin
+        phase_entry_t entry;
+        entry = cycles[c].table_used.entry[i];
+        if (!entry.valid)
+          break;
+        if (entry.port != port || entry.start >= cycles[c].length)
+          continue;
+        if (start + entry.start * period_ns > after && start + entry.start * period_ns < best)
+          best = start + entry.start * period_ns;
+      end
+    end
+    return best;
   endfunction
 
   // The residence added to a sync frame must match the pin times it spent in the chip
@@ -1882,6 +1953,21 @@ module morioka_irt_tb;
                    value[REG_STAT_NONIRT_DROPS], value[REG_STAT_TIMEOUT_DROPS]));
   endtask
 
+  static function automatic void set_byte_time(int value);
+    ring_write(REG_BYTE_TIME, value);
+    model.byte_time = value;
+  endfunction
+
+  // TIME_INC and BYTE_TIME for the bench's period, written only where the reset value does not fit
+  static function automatic void configure_period();
+    if (time_inc_for(period_ns) != time_increment) begin
+      ring_write(REG_TIME_INC, time_inc_for(period_ns));
+      time_increment = time_inc_for(period_ns);
+    end
+    if (byte_time_for(period_ns) != model.byte_time)
+      set_byte_time(byte_time_for(period_ns));
+  endfunction
+
   // Bring-up: reset, ready, cycle length, threads
   static task automatic bring_up(int length);
     bit [14:0] addresses [$];
@@ -1892,6 +1978,7 @@ module morioka_irt_tb;
     ring_write(REG_CYCLE_LENGTH, length);
     ring_write(REG_CYCLE_TOLERANCE, 200);
     cycle_tolerance = 200;
+    configure_period();
     wait_ready();
     addresses = '{REG_STAT_FREE_THREADS, REG_STAT_FREE_CHUNKS};
     ring_read_list(addresses, values);
@@ -1948,6 +2035,7 @@ module morioka_irt_tb;
 
   initial begin
     realtime limit;
+    bit [31:0] reset_value;
     failures = 0;
     serial_next = 1;
     rx_queued = 0;
@@ -1973,10 +2061,15 @@ module morioka_irt_tb;
     pulse_realigned = 0;
     sync_matched = 0;
     sync_rises = 0;
-    cycle_length = 133333;
-    cycle_tolerance = 16;
+    void'(register_reset(REG_CYCLE_LENGTH, threads, reset_value));
+    cycle_length = reset_value;
+    void'(register_reset(REG_CYCLE_TOLERANCE, threads, reset_value));
+    cycle_tolerance = reset_value;
     cycle_number = 0;
-    time_increment = 1920;
+    void'(register_reset(REG_TIME_INC, threads, reset_value));
+    time_increment = reset_value;
+    nonirt_margin_min = 1.0e15;
+    nonirt_margin_frames = 0;
     for (int p = 0; p < 4; p++) begin
       rxd[p] = 0;
       crs_dv[p] = 0;

@@ -18,21 +18,32 @@
     end
   endtask
 
-  // Workload: minimum frames at line rate on all four ports, three per IRT cycle and port.
-  // Frame A's window opens while the four lookups run, so the spread of the four A frames
-  // on the pins bounds the decision gaps; frame B's window opens after its decision, which
-  // gives the window latency; frame C has no entry and no default egress, so it is looked
-  // up and discarded.
+  static function automatic int counts(real ns);
+    return int'(ns / period_ns);
+  endfunction
+
   static task automatic test_workload();
+    workload("");
+  endtask
+
+  // Workload: minimum frames at line rate (one every 6.72 us) on all four ports, three per IRT
+  // cycle and port. Frame A's window opens 1.5 us after its SFD, while the four lookups run, so
+  // the spread of the four A frames on the pins bounds the decision gaps; frame B's window
+  // opens 2.28 us after its SFD, after its decision, which gives the window latency; frame C
+  // has no entry and no default egress, so it is looked up and discarded. The figures carry
+  // the suffix in their names.
+  static task automatic workload(string suffix);
     int length;
     int offset;
     int rounds;
+    int line;
     bit [31:0] values [$];
     bit [14:0] addresses [$];
     sent_frame group [$];
 
-    length = 2688;
-    offset = 100;
+    line = counts(6720.0);
+    length = 3 * line;
+    offset = counts(750.0);
     rounds = 6;
     bring_up(length);
     for (int p = 0; p < 4; p++) begin
@@ -42,9 +53,9 @@
       load_frame_entry(8'h20 + p, 16'h8020 + 16'(p), next_port, 8'h20 + 8'(p));
     end
     for (int p = 0; p < 4; p++)
-      load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + 200, offset + 400);
+      load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + counts(1500.0), offset + counts(3000.0));
     for (int p = 0; p < 4; p++)
-      load_phase_entry(4 + p, (p + 1) % 4, 8'h20 + 8'(p), offset + 1300, offset + 1500);
+      load_phase_entry(4 + p, (p + 1) % 4, 8'h20 + 8'(p), offset + counts(9750.0), offset + counts(11250.0));
     align_cycles(length, 16);
     swap_tables();
 
@@ -56,8 +67,8 @@
         frame = irt_frame(p, 64, 16'h8010 + 16'(p));
         send_at(frame, base);
         group.push_back(frame);
-        send_at(irt_frame(p, 64, 16'h8020 + 16'(p)), base + 896 * period_ns);
-        send_at(irt_frame(p, 64, 16'h8030 + 16'(p)), base + 1792 * period_ns);
+        send_at(irt_frame(p, 64, 16'h8020 + 16'(p)), base + line * period_ns);
+        send_at(irt_frame(p, 64, 16'h8030 + 16'(p)), base + 2 * line * period_ns);
       end
     end
     drain(timer_time(rounds + 3, 0) - $realtime);
@@ -84,8 +95,8 @@
 
     addresses = '{REG_STAT_DECISION_GAP, REG_STAT_WINDOW_LATENCY};
     ring_read_list(addresses, values);
-    $display("FIGURE decision_cycles %0d", values[0]);
-    $display("FIGURE window_latency_cycles %0d", values[1]);
+    $display("FIGURE decision_cycles%s %0d", suffix, values[0]);
+    $display("FIGURE window_latency_cycles%s %0d", suffix, values[1]);
     note($sformatf("pins: four simultaneous decisions spread over %0.1f cycles; window to tx_en at most %0.1f cycles over %0d frames, of which up to %0.1f are the FIFO allowance",
                    decision_spread_max, pin_latency_max, pin_latency_frames, FIFO_ALLOWANCE_NS / period_ns));
     if (values[0] > DECISION_GAP_LIMIT)
@@ -948,24 +959,11 @@
       fail($sformatf("CYCLE_TIMER %0d %s, the bench expected %0d to %0d", values[1], when, expected, expected + 40));
   endtask
 
-  // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
-  static task automatic test_cycle();
-    int length;
-    int tolerance;
-    bit [31:0] value;
-    bit [63:0] entry;
-    bit [14:0] addresses [$];
-    bit [31:0] values [$];
+  // Pulses on cycle_start_in: on time, missing, early, late with frames for the window of the
+  // lengthened cycle, and outside the tolerance. Entry 0x71 sends to port 4 in a window from
+  // 100 to 500.
+  static task automatic cycle_pulses(int length, int tolerance);
     sent_frame waiting;
-
-    length = 4000;
-    tolerance = 1500;
-    bring_up(length);
-    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
-    load_frame_entry(8'h72, 16'h8072, 4'b1000, 8'h72);
-    load_phase_entry(0, 3, 8'h71, 100, 500);
-    align_cycles(length, tolerance);
-    swap_tables();
 
     // a pulse on time, then one missing
     pulse_at_timer(1, 0);
@@ -989,6 +987,27 @@
     pulse_at_timer(1, length / 2);
     wait_until(timer_time(1, 1000));
     read_cycle_number("after an ignored pulse");
+  endtask
+
+  // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
+  static task automatic test_cycle();
+    int length;
+    int tolerance;
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+
+    length = 4000;
+    tolerance = 1500;
+    bring_up(length);
+    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
+    load_frame_entry(8'h72, 16'h8072, 4'b1000, 8'h72);
+    load_phase_entry(0, 3, 8'h71, 100, 500);
+    align_cycles(length, tolerance);
+    swap_tables();
+
+    cycle_pulses(length, tolerance);
 
     // a write to the shadow table without a swap leaves the windows alone
     load_phase_entry(0, 3, 8'h72, 600, 900);
@@ -1165,7 +1184,7 @@
 
     // read-back of every RW register, with unused bits ignored; the reset values above hold the zeros
     read_write = '{REG_CYCLE_TOLERANCE, REG_DEFAULT_EGRESS, REG_TIME_INC, REG_TIME_SET_LO, REG_TABLE_ADDR,
-                   REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_CONTROL};
+                   REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_BYTE_TIME, REG_CONTROL};
     foreach (read_write[i])
       ring_write(read_write[i], 32'hA5A5_5A5A);
     ring_read_list(read_write, values);
@@ -1173,15 +1192,23 @@
       if (values[i] != (32'hA5A5_5A5A & register_mask(read_write[i])))
         fail($sformatf("register 0x%04h reads 0x%08h after writing 0xA5A55A5A", read_write[i], values[i]));
     ring_write(REG_CONTROL, 0);
-    ring_write(REG_CYCLE_LENGTH, 133333);
-    ring_write(REG_TIME_INC, 1920);
+    void'(register_reset(REG_CYCLE_LENGTH, threads, expected));
+    ring_write(REG_CYCLE_LENGTH, expected);
+    ring_write(REG_TIME_INC, time_increment);
+
+    // BYTE_TIME keeps its four bits, whatever the upper bits hold
+    ring_write(REG_BYTE_TIME, 32'hFFFF_FFF3);
+    ring_read(REG_BYTE_TIME, value);
+    if (value != 3)
+      fail($sformatf("BYTE_TIME reads 0x%08h after writing 0xFFFFFFF3", value));
+    set_byte_time(model.byte_time);
 
     // refused accesses: read-only registers and addresses without a register
     read_only = '{REG_ID, REG_STATUS, REG_CYCLE_NUMBER, REG_BIST_RESULT, REG_TIME_HI, REG_STAT_FREE_CHUNKS,
                   REG_PORT_TX_STAMP + 6};
     foreach (read_only[i])
       ring_write(read_only[i], 32'h1234_5678, STATUS_ERROR);
-    missing = '{15'h0014, 15'h0029, 15'h003C, 15'h0048, 15'h4002, 15'h7FFF};
+    missing = '{15'h0015, 15'h0029, 15'h003C, 15'h0048, 15'h4002, 15'h7FFF};
     foreach (missing[i]) begin
       ring_write(missing[i], 32'h0000_0001, STATUS_ERROR);
       void'(ring_post(0, missing[i], 0, STATUS_ERROR));
@@ -1229,7 +1256,7 @@
     loaded = ring_last_end;
     ring_read(REG_TIME_LO, low);
     ring_read(REG_TIME_HI, high);
-    expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * 1920.0 / 256.0 / period_ns));
+    expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * time_increment / 256.0 / period_ns));
     if (high != 32'h13 || low > 32'h0001_0000)
       fail($sformatf("time base reads 0x%08h_%08h after loading 0x12_FFFFFF00", high, low));
 
@@ -1250,7 +1277,7 @@
     ring_read(REG_TIME_LO, value);
     if (value != low)
       fail($sformatf("time base moved from 0x%08h to 0x%08h with TIME_INC 0", low, value));
-    ring_write(REG_TIME_INC, 1920);
+    ring_write(REG_TIME_INC, time_increment);
 
     // busy while not ready: a BIST run with everything held in reset
     write_control(5'b11111);
@@ -1275,3 +1302,4 @@
     drain(260 * 7000.0 + 100000.0);
     check_statistics(READ_RX | READ_TX);
   endtask
+
