@@ -340,6 +340,7 @@ module morioka_irt_tb;
   int        ring_queue_status [$];
   int        ring_posted;
   bit        ring_trace;
+  bit        tx_trace;
   int        ring_shifted;
   bit [47:0] ring_response [int];
   realtime   ring_end_time [int];
@@ -1128,7 +1129,9 @@ module morioka_irt_tb;
         if (other.timeout_expected[q] && $realtime > other.t_end + 3.5 * cycle_length * period_ns)
           waiting--;
       end
-      if (!other.ended && !other.aborted)
+      if (!other.ended && !other.aborted && other.admitted == TAKEN_MAYBE)
+        unsure++;
+      else if (!other.ended && !other.aborted)
         sure++;
       else if (other.aborted || other.bad || waiting == 0)
         nonirt_held.delete(i);
@@ -1583,6 +1586,10 @@ module morioka_irt_tb;
     end
     frame = by_serial[serial];
     frame.appeared[port] = 1;
+    if (tx_trace)
+      note($sformatf("port %0d: frame %0d from port %0d, received %0.1f to %0.1f ns, sent %0.1f to %0.1f ns (timer %0d)",
+                     port + 1, serial, frame.rx_port + 1, frame.t_sfd, frame.t_end, t_tx, t_end,
+                     cycles.size() > 0 ? int'((t_tx - cycles[$].start) / period_ns) : -1));
     if (frame.state[port] != EXPECT_PENDING && fcs_state < 0 && t_end >= cut_from[port] && t_end <= cut_until[port])
       return;
     if (frame.state[port] != EXPECT_PENDING) begin
@@ -2093,6 +2100,7 @@ module morioka_irt_tb;
     shadow_table = new();
 
     ring_trace = $test$plusargs("ring_trace");
+    tx_trace = $test$plusargs("tx_trace");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     if (!$value$plusargs("test=%s", test_name))

@@ -704,8 +704,8 @@
 
     // The shadow table's read register is left holding a valid window for port 3. The macro
     // keeps its read data through rst_n, and the clear after the reset only writes.
-    stale_start = 32000;
-    stale_end = 33000;
+    stale_start = counts(240000.0);
+    stale_end = counts(247500.0);
     load_phase_entry(0, 2, 8'h52, stale_start, stale_end);
     table_read(TABLE_PHASE_SHADOW, 0, entry);
     if (entry[47:0] != shadow_table.entry[0])
@@ -839,6 +839,8 @@
     int long_cycle;
     int ahead;
     realtime cycle_start;
+    realtime lead;
+    realtime shift;
     sent_frame stored [4];
     bit [14:0] addresses [$];
     bit [31:0] values [$];
@@ -848,28 +850,37 @@
       return;
     end
 
+    // The non-IRT frames end five thirds of a short cycle before the long cycle starts (50 us at
+    // 7.5 ns), so they see two cycle starts, the long cycle's own included, and leave before a
+    // third would time them out. The IRT frames follow them on the wire 48 us before the long
+    // cycle starts, so where the non-IRT frames end later than 50 us before it, every time
+    // below moves by the difference.
+    lead = 5.0 * cycle_length * period_ns / 3.0;
+    shift = lead < 50000.0 ? 50000.0 - lead : 0.0;
+
     // The windows start beyond the 4,000-count cycle, so they open only once the long cycle
-    // below is set. Until then each port's gap stays under the 11,560 counts that a stored
-    // frame of 1,024 bytes needs, so the non-IRT frames wait.
-    window_start = 10780;
-    window_end = 46000;
-    long_cycle = 58000;
+    // below is set. The first IRT frames end 75 us into it, so the windows open at 80.85 us and
+    // close at 345 us, and the long cycle lasts 435 us. Until the windows open each port's gap
+    // stays under the need of a stored frame of 1,024 bytes (11,560 counts at 11 cycles a byte,
+    // 10,512 at 10), so the non-IRT frames wait.
+    window_start = counts(80850.0 + shift);
+    window_end = counts(345000.0 + shift);
+    long_cycle = counts(435000.0 + shift);
     for (int p = 0; p < 4; p++)
       load_phase_entry(p, (p + 1) % 4, 8'h61 + 8'(p), window_start, window_end);
     swap_tables();
 
-    // The non-IRT frames end 50 us before the long cycle starts. They see two cycle starts,
-    // the long cycle's own included, and leave before a third would time them out.
+    // the non-IRT frames' SFD comes 82.4 us before their end
     ahead = 1;
-    while (timer_time(ahead, 0) - 132400.0 < $realtime + 5000.0)
+    while (timer_time(ahead, 0) - lead - 82400.0 < $realtime + 5000.0)
       ahead++;
     cycle_start = timer_time(ahead, 0);
     for (int p = 0; p < 4; p++) begin
       stored[p] = plain_frame(p, 1028);
-      send_at(stored[p], cycle_start - 132400.0);
-      send_at(irt_frame(p, MAX_FRAME, 16'h8061 + 16'(p)), cycle_start - 48000.0);
-      send_at(irt_frame(p, 1480, 16'h8061 + 16'(p)), cycle_start - 46500.0);
-      send_at(irt_frame(p, 128, 16'h8061 + 16'(p)), cycle_start + 206000.0);
+      send_at(stored[p], cycle_start - lead - 82400.0);
+      send_at(irt_frame(p, MAX_FRAME, 16'h8061 + 16'(p)), cycle_start - 48000.0 + shift);
+      send_at(irt_frame(p, 1480, 16'h8061 + 16'(p)), cycle_start - 46500.0 + shift);
+      send_at(irt_frame(p, 128, 16'h8061 + 16'(p)), cycle_start + 206000.0 + shift);
     end
 
     // the cycle that starts at cycle_start is lengthened just after its start
@@ -892,7 +903,7 @@
 
     // The second IRT frames end 195 us into the cycle and the first ones leave the buffer at
     // about 203 us, so the threads are read at 192 us and the chunks at 197.6 us.
-    wait_until(cycle_start + 192000.0 - 48.0 * RING_NS - 100.0);
+    wait_until(cycle_start + 192000.0 + shift - 48.0 * RING_NS - 100.0);
     addresses = '{REG_STAT_FREE_THREADS, REG_STAT_FREE_CHUNKS};
     ring_read_list(addresses, values);
     if (values[0] != 0 || values[1] != 0)
