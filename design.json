@@ -79,12 +79,12 @@
    "+test=nonirt",
    "+test=redundancy",
    "+test=protocol",
-   "+test=reset_chip",
-   "+test=reset_port",
-   "+test=reset_engine",
+   "+test=resets",
    "+test=cycle",
    "+test=bist",
-   "+test=ring"
+   "+test=ring",
+   "+test=period_6ns",
+   "+test=period_8ns"
   ]
  },
  "spec": "doc/specification.rst",

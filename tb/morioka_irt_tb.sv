@@ -2106,6 +2106,13 @@ module morioka_irt_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
+    // A period run takes its period from its name, ahead of +period_ns
+    case (test_name)
+      "period_6ns": period_ns = 6.0;
+      "period_8ns": period_ns = 8.0;
+      default: ;
+    endcase
+
     if (model_self_test() != 0)
       bench::fail("reference model self-test");
 
@@ -2118,7 +2125,7 @@ module morioka_irt_tb;
       bench::x_monitor();
     join_none
 
-    limit = 4.0e6;
+    limit = test_name == "resets" ? 8.0e6 : 4.0e6;
     fork
       watchdog(limit);
     join_none
@@ -2137,6 +2144,9 @@ module morioka_irt_tb;
       "reset_chip":   bench::test_reset_chip();
       "reset_port":   bench::test_reset_port();
       "reset_engine": bench::test_reset_engine();
+      "resets":       bench::test_resets();
+      "period_6ns":   bench::test_period();
+      "period_8ns":   bench::test_period();
       "cycle":        bench::test_cycle();
       "bist":         bench::test_bist();
       "ring":         bench::test_ring();

@@ -1314,3 +1314,212 @@
     check_statistics(READ_RX | READ_TX);
   endtask
 
+  // The chip, port and engine resets one after another, each from its own bring-up
+  static task automatic test_resets();
+    test_reset_chip();
+    test_reset_port();
+    test_reset_engine();
+  endtask
+
+  // A run at a core period of its own: the workload, then the IRT cycle, sync frames and the
+  // non-IRT gap rule at that period
+  static task automatic test_period();
+    string suffix;
+    suffix = $sformatf("_%0dns", int'(period_ns));
+    note($sformatf("core period %0.1f ns: TIME_INC %0d, 1 ms CYCLE_LENGTH %0d, BYTE_TIME %0d", period_ns,
+                   time_inc_for(period_ns), cycle_length_for(period_ns), byte_time_for(period_ns)));
+    workload(suffix);
+    period_cycles(suffix);
+  endtask
+
+  // A directed non-IRT frame from port 1 to port 3: its start must come after one time, and its
+  // gap must end before another
+  static function automatic void left_between(string name, sent_frame frame, realtime after, realtime gap_before);
+    if (frame.state[2] != EXPECT_SEEN) begin
+      fail($sformatf("case %s: frame %0d never left port 3", name, frame.serial));
+      return;
+    end
+    if (frame.t_tx[2] < after)
+      fail($sformatf("case %s: frame %0d left port 3 at %0.1f ns, before %0.1f ns", name, frame.serial, frame.t_tx[2],
+                     after));
+    if (frame.t_gap_end[2] > gap_before)
+      fail($sformatf("case %s: frame %0d ended its gap on port 3 at %0.1f ns, after %0.1f ns", name, frame.serial,
+                     frame.t_gap_end[2], gap_before));
+    note($sformatf("case %s: frame %0d (%0d bytes) received by %0.1f ns, left port 3 at %0.1f ns, gap ended at %0.1f ns",
+                   name, frame.serial, frame.data.size(), frame.t_end, frame.t_tx[2], frame.t_gap_end[2]));
+  endfunction
+
+  // Queues a frame from port 1 whose last dibit the chip samples at about the given time
+  static function automatic sent_frame plain_ending(int length, realtime end_time);
+    sent_frame frame;
+    frame = plain_frame(0, length);
+    send_at(frame, end_time - frame.wire_bytes.size() * WIRE_BYTE_NS);
+    return frame;
+  endfunction
+
+  // IRT cycle, sync frames and the gap rule at the run's period. The pulses of the cycle run come
+  // first, on cycles of 4,000 counts, then sync frames to ports 2 and 4. The cycle after them is
+  // lengthened to 1 ms, and non-IRT frames from port 1 meet windows on port 3 inside it:
+  //   (a) a frame of 200 stored bytes that fits the gap at 11 cycles a byte but not at 14 waits
+  //       for the window start
+  //   (b) a minimum frame held before a window start has 4 cycles more than its need to the
+  //       next window, so it leaves and its gap ends just before that window; a second one with
+  //       4 cycles less waits for it
+  //   (c) with BYTE_TIME = 11 written, a frame like (a) leaves before its window, and with 14
+  //       written back during that frame, the next one waits
+  // Cases (a) and (c) need a byte time above 11, so they run at 6.0 ns alone; +case=a, b or c
+  // keeps one case.
+  static task automatic period_cycles(string suffix);
+    int length;
+    int tolerance;
+    int long_cycle;
+    int byte_time;
+    int long_gap;
+    int short_gap;
+    int starts [7];
+    string only;
+    bit [31:0] value;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    realtime cycle_start;
+    realtime cycle_end;
+    realtime first_rise;
+    realtime second_rise;
+    realtime at [7];
+    sent_frame sync_one;
+    sent_frame sync_two;
+    sent_frame held_a;
+    sent_frame fits_b;
+    sent_frame short_b;
+    sent_frame sent_c;
+    sent_frame held_c;
+
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    length = 4000;
+    tolerance = 1500;
+    long_cycle = cycle_length_for(period_ns);
+    byte_time = byte_time_for(period_ns);
+    long_gap = (nonirt_cycles(200, BYTE_TIME_RESET) + nonirt_cycles(200, byte_time)) / 2;
+    short_gap = nonirt_cycles(60, byte_time) - 28;
+
+    // window starts in the long cycle: (a), (b) twice as a pair, (c) twice
+    starts[0] = counts(80000.0);
+    starts[1] = counts(140000.0);
+    starts[2] = starts[1] + nonirt_cycles(60, byte_time) + 4;
+    starts[3] = counts(200000.0);
+    starts[4] = starts[3] + nonirt_cycles(60, byte_time) - 4;
+    starts[5] = counts(290000.0);
+    starts[6] = counts(350000.0);
+
+    bring_up(length);
+    ring_read(REG_BYTE_TIME, value);
+    if (value != byte_time)
+      fail($sformatf("BYTE_TIME reads %0d, written %0d", value, byte_time));
+    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
+    load_frame_entry(8'h73, 16'h8073, 4'b1010, 8'h73, CLASS_SYNC);
+    load_frame_entry(8'h74, 16'h8074, 4'b1000, 8'h73, CLASS_SYNC);
+    load_phase_entry(0, 3, 8'h71, 100, 500);
+    load_phase_entry(1, 1, 8'h73, 1000, 3000);
+    load_phase_entry(2, 3, 8'h73, 1000, 3000);
+    for (int i = 0; i < 7; i++)
+      load_phase_entry(3 + i, 2, 8'h7A + 8'(i), starts[i], starts[i] + 50);
+    set_default_egress(16'h0004);
+    align_cycles(length, tolerance);
+    swap_tables();
+    cycle_pulses(length, tolerance);
+
+    // sync frames: to two ports, then behind a VLAN tag with a delay field that wraps
+    sync_one = irt_frame(0, 64, 16'h8073, 0, 32'h0000_1000);
+    send_at(sync_one, timer_time(1, 200));
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 2, REG_PORT_TX_STAMP + 6};
+    ring_read_list(addresses, values);
+    for (int i = 1; i <= 2; i++) begin
+      int port;
+      port = 2 * i - 1;
+      if (sync_one.state[port] != EXPECT_SEEN)
+        fail($sformatf("sync frame %0d not seen on port %0d", sync_one.serial, port + 1));
+      else if (sync_one.added[port] != residence_time(values[0], values[i]))
+        fail($sformatf("port %0d: sync frame gained %0d ns, stamps give %0d - %0d", port + 1, sync_one.added[port],
+                       values[i], values[0]));
+    end
+    sync_two = irt_frame(2, 80, 16'h8074, 1, 32'hFFFF_FF00);
+    send_at(sync_two, timer_time(1, 200));
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP + 4, REG_PORT_TX_STAMP + 6};
+    ring_read_list(addresses, values);
+    if (sync_two.state[3] != EXPECT_SEEN)
+      fail($sformatf("sync frame %0d not seen on port 4", sync_two.serial));
+    else if (sync_two.added[3] != residence_time(values[0], values[1]))
+      fail($sformatf("port 4: sync frame gained %0d ns, stamps give %0d - %0d", sync_two.added[3], values[1], values[0]));
+
+    // The cycle after next is lengthened to 1 ms just after its start
+    cycle_start = timer_time(2, 0);
+    wait_until(cycle_start - 3400.0);
+    ring_write(REG_CYCLE_LENGTH, long_cycle);
+    ring_wait();
+    if (ring_last_end < cycle_start + 200.0 || ring_last_end > cycle_start + 20000.0 ||
+        cycles[$].start < cycle_start - period_ns || cycles[$].start > cycle_start + period_ns)
+      fail($sformatf("CYCLE_LENGTH written %0.1f ns from the cycle start", ring_last_end - cycle_start));
+    cycle_length = long_cycle;
+    cycles[$].length = long_cycle;
+    cycle_start = cycles[$].start;
+    next_start = cycle_start + long_cycle * period_ns;
+    cycle_end = next_start;
+    for (int i = 0; i < 7; i++)
+      at[i] = cycle_start + starts[i] * period_ns;
+    note($sformatf("window starts on port 3 at %0.1f, %0.1f and %0.1f, %0.1f and %0.1f, %0.1f, %0.1f ns", at[0], at[1],
+                   at[2], at[3], at[4], at[5], at[6]));
+
+    if (byte_time > BYTE_TIME_RESET && (only == "" || only == "a"))
+      held_a = plain_ending(204, at[0] - long_gap * period_ns);
+    if (only == "" || only == "b") begin
+      fits_b = plain_ending(64, at[1] - short_gap * period_ns);
+      short_b = plain_ending(64, at[3] - short_gap * period_ns);
+    end
+    if (byte_time > BYTE_TIME_RESET && (only == "" || only == "c")) begin
+      wait_until(cycle_start + 240000.0);
+      set_byte_time(BYTE_TIME_RESET);
+      sent_c = plain_ending(204, at[5] - long_gap * period_ns);
+      wait_until(at[5] - 10000.0);
+      set_byte_time(byte_time);
+      held_c = plain_ending(204, at[6] - long_gap * period_ns);
+    end
+
+    // the whole 1 ms cycle, with its closing sync_out pulse
+    wait_until(cycle_end + 20.0 * period_ns);
+    first_rise = 0;
+    second_rise = 0;
+    foreach (sync_rise_times[i]) begin
+      if (sync_rise_times[i] > cycle_start - period_ns && sync_rise_times[i] < cycle_start + 10.0 * period_ns)
+        first_rise = sync_rise_times[i];
+      if (sync_rise_times[i] > cycle_end - period_ns && sync_rise_times[i] < cycle_end + 10.0 * period_ns)
+        second_rise = sync_rise_times[i];
+    end
+    if (first_rise == 0 || second_rise == 0)
+      fail("no sync_out pulse at one end of the 1 ms cycle");
+    else if (second_rise - first_rise < 1.0e6 - period_ns || second_rise - first_rise > 1.0e6 + period_ns)
+      fail($sformatf("sync_out pulses %0.1f ns apart over the 1 ms cycle", second_rise - first_rise));
+    note($sformatf("1 ms cycle of %0d counts: sync_out pulses %0.1f ns apart", long_cycle, second_rise - first_rise));
+    drain(20000.0);
+
+    if (held_a != null)
+      left_between("a", held_a, at[0], 1.0e15);
+    if (fits_b != null) begin
+      left_between("b", fits_b, at[1], at[2]);
+      left_between("b", short_b, at[4], 1.0e15);
+    end
+    if (sent_c != null) begin
+      if (sent_c.state[2] == EXPECT_SEEN && sent_c.t_tx[2] > at[5])
+        fail($sformatf("case c: frame %0d left port 3 at %0.1f ns, after the window start at %0.1f ns with BYTE_TIME 11",
+                       sent_c.serial, sent_c.t_tx[2], at[5]));
+      left_between("c", sent_c, 0, 1.0e15);
+      left_between("c", held_c, at[6], 1.0e15);
+    end
+    if (nonirt_margin_frames == 0)
+      fail("no non-IRT frame was sent at a valid byte time");
+    else
+      $display("FIGURE nonirt_margin_ns%s %0d", suffix, int'(nonirt_margin_min));
+    check_statistics();
+  endtask
