@@ -111,6 +111,17 @@
     if (values[0] > decision_spread_max + 3.0)
       fail($sformatf("STAT_DECISION_GAP %0d exceeds the spread of %0.1f cycles seen at the pins", values[0],
                      decision_spread_max));
+
+    // In a period run both figures are then cleared by a write, as statistics are
+    if (suffix != "") begin
+      if (values[0] == 0 || values[1] == 0)
+        fail("a figure reads 0 before its clear");
+      ring_write(REG_STAT_DECISION_GAP, 0);
+      ring_write(REG_STAT_WINDOW_LATENCY, 0);
+      ring_read_list(addresses, values);
+      if (values[0] != 0 || values[1] != 0)
+        fail($sformatf("STAT_DECISION_GAP %0d and STAT_WINDOW_LATENCY %0d after a write", values[0], values[1]));
+    end
     check_statistics(READ_RX | READ_TX);
   endtask
 
