@@ -18,21 +18,32 @@
     end
   endtask
 
-  // Workload: minimum frames at line rate on all four ports, three per IRT cycle and port.
-  // Frame A's window opens while the four lookups run, so the spread of the four A frames
-  // on the pins bounds the decision gaps; frame B's window opens after its decision, which
-  // gives the window latency; frame C has no entry and no default egress, so it is looked
-  // up and discarded.
+  static function automatic int counts(real ns);
+    return int'(ns / period_ns);
+  endfunction
+
   static task automatic test_workload();
+    workload("");
+  endtask
+
+  // Workload: minimum frames at line rate (one every 6.72 us) on all four ports, three per IRT
+  // cycle and port. Frame A's window opens 1.5 us after its SFD, while the four lookups run, so
+  // the spread of the four A frames on the pins bounds the decision gaps; frame B's window
+  // opens 2.28 us after its SFD, after its decision, which gives the window latency; frame C
+  // has no entry and no default egress, so it is looked up and discarded. The figures carry
+  // the suffix in their names.
+  static task automatic workload(string suffix);
     int length;
     int offset;
     int rounds;
+    int line;
     bit [31:0] values [$];
     bit [14:0] addresses [$];
     sent_frame group [$];
 
-    length = 2688;
-    offset = 100;
+    line = counts(6720.0);
+    length = 3 * line;
+    offset = counts(750.0);
     rounds = 6;
     bring_up(length);
     for (int p = 0; p < 4; p++) begin
@@ -42,9 +53,9 @@
       load_frame_entry(8'h20 + p, 16'h8020 + 16'(p), next_port, 8'h20 + 8'(p));
     end
     for (int p = 0; p < 4; p++)
-      load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + 200, offset + 400);
+      load_phase_entry(p, (p + 1) % 4, 8'h10 + 8'(p), offset + counts(1500.0), offset + counts(3000.0));
     for (int p = 0; p < 4; p++)
-      load_phase_entry(4 + p, (p + 1) % 4, 8'h20 + 8'(p), offset + 1300, offset + 1500);
+      load_phase_entry(4 + p, (p + 1) % 4, 8'h20 + 8'(p), offset + counts(9750.0), offset + counts(11250.0));
     align_cycles(length, 16);
     swap_tables();
 
@@ -56,8 +67,8 @@
         frame = irt_frame(p, 64, 16'h8010 + 16'(p));
         send_at(frame, base);
         group.push_back(frame);
-        send_at(irt_frame(p, 64, 16'h8020 + 16'(p)), base + 896 * period_ns);
-        send_at(irt_frame(p, 64, 16'h8030 + 16'(p)), base + 1792 * period_ns);
+        send_at(irt_frame(p, 64, 16'h8020 + 16'(p)), base + line * period_ns);
+        send_at(irt_frame(p, 64, 16'h8030 + 16'(p)), base + 2 * line * period_ns);
       end
     end
     drain(timer_time(rounds + 3, 0) - $realtime);
@@ -84,8 +95,8 @@
 
     addresses = '{REG_STAT_DECISION_GAP, REG_STAT_WINDOW_LATENCY};
     ring_read_list(addresses, values);
-    $display("FIGURE decision_cycles %0d", values[0]);
-    $display("FIGURE window_latency_cycles %0d", values[1]);
+    $display("FIGURE decision_cycles%s %0d", suffix, values[0]);
+    $display("FIGURE window_latency_cycles%s %0d", suffix, values[1]);
     note($sformatf("pins: four simultaneous decisions spread over %0.1f cycles; window to tx_en at most %0.1f cycles over %0d frames, of which up to %0.1f are the FIFO allowance",
                    decision_spread_max, pin_latency_max, pin_latency_frames, FIFO_ALLOWANCE_NS / period_ns));
     if (values[0] > DECISION_GAP_LIMIT)
@@ -100,6 +111,17 @@
     if (values[0] > decision_spread_max + 3.0)
       fail($sformatf("STAT_DECISION_GAP %0d exceeds the spread of %0.1f cycles seen at the pins", values[0],
                      decision_spread_max));
+
+    // In a period run both figures are then cleared by a write, as statistics are
+    if (suffix != "") begin
+      if (values[0] == 0 || values[1] == 0)
+        fail("a figure reads 0 before its clear");
+      ring_write(REG_STAT_DECISION_GAP, 0);
+      ring_write(REG_STAT_WINDOW_LATENCY, 0);
+      ring_read_list(addresses, values);
+      if (values[0] != 0 || values[1] != 0)
+        fail($sformatf("STAT_DECISION_GAP %0d and STAT_WINDOW_LATENCY %0d after a write", values[0], values[1]));
+    end
     check_statistics(READ_RX | READ_TX);
   endtask
 
@@ -693,8 +715,8 @@
 
     // The shadow table's read register is left holding a valid window for port 3. The macro
     // keeps its read data through rst_n, and the clear after the reset only writes.
-    stale_start = 32000;
-    stale_end = 33000;
+    stale_start = counts(240000.0);
+    stale_end = counts(247500.0);
     load_phase_entry(0, 2, 8'h52, stale_start, stale_end);
     table_read(TABLE_PHASE_SHADOW, 0, entry);
     if (entry[47:0] != shadow_table.entry[0])
@@ -828,6 +850,8 @@
     int long_cycle;
     int ahead;
     realtime cycle_start;
+    realtime lead;
+    realtime shift;
     sent_frame stored [4];
     bit [14:0] addresses [$];
     bit [31:0] values [$];
@@ -837,28 +861,37 @@
       return;
     end
 
+    // The non-IRT frames end five thirds of a short cycle before the long cycle starts (50 us at
+    // 7.5 ns), so they see two cycle starts, the long cycle's own included, and leave before a
+    // third would time them out. The IRT frames follow them on the wire 48 us before the long
+    // cycle starts, so where the non-IRT frames end later than 50 us before it, every time
+    // below moves by the difference.
+    lead = 5.0 * cycle_length * period_ns / 3.0;
+    shift = lead < 50000.0 ? 50000.0 - lead : 0.0;
+
     // The windows start beyond the 4,000-count cycle, so they open only once the long cycle
-    // below is set. Until then each port's gap stays under the 11,560 counts that a stored
-    // frame of 1,024 bytes needs, so the non-IRT frames wait.
-    window_start = 10780;
-    window_end = 46000;
-    long_cycle = 58000;
+    // below is set. The first IRT frames end 75 us into it, so the windows open at 80.85 us and
+    // close at 345 us, and the long cycle lasts 435 us. Until the windows open each port's gap
+    // stays under the need of a stored frame of 1,024 bytes (11,560 counts at 11 cycles a byte,
+    // 10,512 at 10), so the non-IRT frames wait.
+    window_start = counts(80850.0 + shift);
+    window_end = counts(345000.0 + shift);
+    long_cycle = counts(435000.0 + shift);
     for (int p = 0; p < 4; p++)
       load_phase_entry(p, (p + 1) % 4, 8'h61 + 8'(p), window_start, window_end);
     swap_tables();
 
-    // The non-IRT frames end 50 us before the long cycle starts. They see two cycle starts,
-    // the long cycle's own included, and leave before a third would time them out.
+    // the non-IRT frames' SFD comes 82.4 us before their end
     ahead = 1;
-    while (timer_time(ahead, 0) - 132400.0 < $realtime + 5000.0)
+    while (timer_time(ahead, 0) - lead - 82400.0 < $realtime + 5000.0)
       ahead++;
     cycle_start = timer_time(ahead, 0);
     for (int p = 0; p < 4; p++) begin
       stored[p] = plain_frame(p, 1028);
-      send_at(stored[p], cycle_start - 132400.0);
-      send_at(irt_frame(p, MAX_FRAME, 16'h8061 + 16'(p)), cycle_start - 48000.0);
-      send_at(irt_frame(p, 1480, 16'h8061 + 16'(p)), cycle_start - 46500.0);
-      send_at(irt_frame(p, 128, 16'h8061 + 16'(p)), cycle_start + 206000.0);
+      send_at(stored[p], cycle_start - lead - 82400.0);
+      send_at(irt_frame(p, MAX_FRAME, 16'h8061 + 16'(p)), cycle_start - 48000.0 + shift);
+      send_at(irt_frame(p, 1480, 16'h8061 + 16'(p)), cycle_start - 46500.0 + shift);
+      send_at(irt_frame(p, 128, 16'h8061 + 16'(p)), cycle_start + 206000.0 + shift);
     end
 
     // the cycle that starts at cycle_start is lengthened just after its start
@@ -881,7 +914,7 @@
 
     // The second IRT frames end 195 us into the cycle and the first ones leave the buffer at
     // about 203 us, so the threads are read at 192 us and the chunks at 197.6 us.
-    wait_until(cycle_start + 192000.0 - 48.0 * RING_NS - 100.0);
+    wait_until(cycle_start + 192000.0 + shift - 48.0 * RING_NS - 100.0);
     addresses = '{REG_STAT_FREE_THREADS, REG_STAT_FREE_CHUNKS};
     ring_read_list(addresses, values);
     if (values[0] != 0 || values[1] != 0)
@@ -948,24 +981,11 @@
       fail($sformatf("CYCLE_TIMER %0d %s, the bench expected %0d to %0d", values[1], when, expected, expected + 40));
   endtask
 
-  // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
-  static task automatic test_cycle();
-    int length;
-    int tolerance;
-    bit [31:0] value;
-    bit [63:0] entry;
-    bit [14:0] addresses [$];
-    bit [31:0] values [$];
+  // Pulses on cycle_start_in: on time, missing, early, late with frames for the window of the
+  // lengthened cycle, and outside the tolerance. Entry 0x71 sends to port 4 in a window from
+  // 100 to 500.
+  static task automatic cycle_pulses(int length, int tolerance);
     sent_frame waiting;
-
-    length = 4000;
-    tolerance = 1500;
-    bring_up(length);
-    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
-    load_frame_entry(8'h72, 16'h8072, 4'b1000, 8'h72);
-    load_phase_entry(0, 3, 8'h71, 100, 500);
-    align_cycles(length, tolerance);
-    swap_tables();
 
     // a pulse on time, then one missing
     pulse_at_timer(1, 0);
@@ -989,6 +1009,27 @@
     pulse_at_timer(1, length / 2);
     wait_until(timer_time(1, 1000));
     read_cycle_number("after an ignored pulse");
+  endtask
+
+  // IRT cycle: pulses on time, missing, early, late and outside the tolerance, and the swap
+  static task automatic test_cycle();
+    int length;
+    int tolerance;
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+
+    length = 4000;
+    tolerance = 1500;
+    bring_up(length);
+    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
+    load_frame_entry(8'h72, 16'h8072, 4'b1000, 8'h72);
+    load_phase_entry(0, 3, 8'h71, 100, 500);
+    align_cycles(length, tolerance);
+    swap_tables();
+
+    cycle_pulses(length, tolerance);
 
     // a write to the shadow table without a swap leaves the windows alone
     load_phase_entry(0, 3, 8'h72, 600, 900);
@@ -1165,7 +1206,7 @@
 
     // read-back of every RW register, with unused bits ignored; the reset values above hold the zeros
     read_write = '{REG_CYCLE_TOLERANCE, REG_DEFAULT_EGRESS, REG_TIME_INC, REG_TIME_SET_LO, REG_TABLE_ADDR,
-                   REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_CONTROL};
+                   REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CYCLE_LENGTH, REG_BYTE_TIME, REG_CONTROL};
     foreach (read_write[i])
       ring_write(read_write[i], 32'hA5A5_5A5A);
     ring_read_list(read_write, values);
@@ -1173,15 +1214,23 @@
       if (values[i] != (32'hA5A5_5A5A & register_mask(read_write[i])))
         fail($sformatf("register 0x%04h reads 0x%08h after writing 0xA5A55A5A", read_write[i], values[i]));
     ring_write(REG_CONTROL, 0);
-    ring_write(REG_CYCLE_LENGTH, 133333);
-    ring_write(REG_TIME_INC, 1920);
+    void'(register_reset(REG_CYCLE_LENGTH, threads, expected));
+    ring_write(REG_CYCLE_LENGTH, expected);
+    ring_write(REG_TIME_INC, time_increment);
+
+    // BYTE_TIME keeps its four bits, whatever the upper bits hold
+    ring_write(REG_BYTE_TIME, 32'hFFFF_FFF3);
+    ring_read(REG_BYTE_TIME, value);
+    if (value != 3)
+      fail($sformatf("BYTE_TIME reads 0x%08h after writing 0xFFFFFFF3", value));
+    set_byte_time(model.byte_time);
 
     // refused accesses: read-only registers and addresses without a register
     read_only = '{REG_ID, REG_STATUS, REG_CYCLE_NUMBER, REG_BIST_RESULT, REG_TIME_HI, REG_STAT_FREE_CHUNKS,
                   REG_PORT_TX_STAMP + 6};
     foreach (read_only[i])
       ring_write(read_only[i], 32'h1234_5678, STATUS_ERROR);
-    missing = '{15'h0014, 15'h0029, 15'h003C, 15'h0048, 15'h4002, 15'h7FFF};
+    missing = '{15'h0015, 15'h0029, 15'h003C, 15'h0048, 15'h4002, 15'h7FFF};
     foreach (missing[i]) begin
       ring_write(missing[i], 32'h0000_0001, STATUS_ERROR);
       void'(ring_post(0, missing[i], 0, STATUS_ERROR));
@@ -1229,7 +1278,7 @@
     loaded = ring_last_end;
     ring_read(REG_TIME_LO, low);
     ring_read(REG_TIME_HI, high);
-    expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * 1920.0 / 256.0 / period_ns));
+    expected = 32'hFFFF_FF00 + 32'(longint'(($realtime - 2.0 * 5700.0 - loaded) * time_increment / 256.0 / period_ns));
     if (high != 32'h13 || low > 32'h0001_0000)
       fail($sformatf("time base reads 0x%08h_%08h after loading 0x12_FFFFFF00", high, low));
 
@@ -1250,7 +1299,7 @@
     ring_read(REG_TIME_LO, value);
     if (value != low)
       fail($sformatf("time base moved from 0x%08h to 0x%08h with TIME_INC 0", low, value));
-    ring_write(REG_TIME_INC, 1920);
+    ring_write(REG_TIME_INC, time_increment);
 
     // busy while not ready: a BIST run with everything held in reset
     write_control(5'b11111);
@@ -1274,4 +1323,214 @@
     stream(0, 260, $realtime + 10000.0, 7000.0, 64, 16'h0800);
     drain(260 * 7000.0 + 100000.0);
     check_statistics(READ_RX | READ_TX);
+  endtask
+
+  // The chip, port and engine resets one after another, each from its own bring-up
+  static task automatic test_resets();
+    test_reset_chip();
+    test_reset_port();
+    test_reset_engine();
+  endtask
+
+  // A run at a core period of its own: the workload, then the IRT cycle, sync frames and the
+  // non-IRT gap rule at that period
+  static task automatic test_period();
+    string suffix;
+    suffix = $sformatf("_%0dns", int'(period_ns));
+    note($sformatf("core period %0.1f ns: TIME_INC %0d, 1 ms CYCLE_LENGTH %0d, BYTE_TIME %0d", period_ns,
+                   time_inc_for(period_ns), cycle_length_for(period_ns), byte_time_for(period_ns)));
+    workload(suffix);
+    period_cycles(suffix);
+  endtask
+
+  // A directed non-IRT frame from port 1 to port 3: its start must come after one time, and its
+  // gap must end before another
+  static function automatic void left_between(string name, sent_frame frame, realtime after, realtime gap_before);
+    if (frame.state[2] != EXPECT_SEEN) begin
+      fail($sformatf("case %s: frame %0d never left port 3", name, frame.serial));
+      return;
+    end
+    if (frame.t_tx[2] < after)
+      fail($sformatf("case %s: frame %0d left port 3 at %0.1f ns, before %0.1f ns", name, frame.serial, frame.t_tx[2],
+                     after));
+    if (frame.t_gap_end[2] > gap_before)
+      fail($sformatf("case %s: frame %0d ended its gap on port 3 at %0.1f ns, after %0.1f ns", name, frame.serial,
+                     frame.t_gap_end[2], gap_before));
+    note($sformatf("case %s: frame %0d (%0d bytes) received by %0.1f ns, left port 3 at %0.1f ns, gap ended at %0.1f ns",
+                   name, frame.serial, frame.data.size(), frame.t_end, frame.t_tx[2], frame.t_gap_end[2]));
+  endfunction
+
+  // Queues a frame from port 1 whose last dibit the chip samples at about the given time
+  static function automatic sent_frame plain_ending(int length, realtime end_time);
+    sent_frame frame;
+    frame = plain_frame(0, length);
+    send_at(frame, end_time - frame.wire_bytes.size() * WIRE_BYTE_NS);
+    return frame;
+  endfunction
+
+  // IRT cycle, sync frames and the gap rule at the run's period. The pulses of the cycle run come
+  // first, on cycles of 4,000 counts, then sync frames to ports 2 and 4. The cycle after them is
+  // lengthened to 1 ms, and non-IRT frames from port 1 meet windows on port 3 inside it:
+  //   (a) a frame of 200 stored bytes that fits the gap at 11 cycles a byte but not at 14 waits
+  //       for the window start
+  //   (b) a minimum frame held before a window start has 4 cycles more than its need to the
+  //       next window, so it leaves and its gap ends just before that window; a second one with
+  //       4 cycles less waits for it
+  //   (c) with BYTE_TIME = 11 written, a frame like (a) leaves before its window, and with 14
+  //       written back during that frame, the next one waits
+  // Cases (a) and (c) need a byte time above 11, so they run at 6.0 ns alone; +case=a, b or c
+  // keeps one case.
+  static task automatic period_cycles(string suffix);
+    int length;
+    int tolerance;
+    int long_cycle;
+    int byte_time;
+    int long_gap;
+    int short_gap;
+    int starts [7];
+    string only;
+    bit [31:0] value;
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    realtime cycle_start;
+    realtime cycle_end;
+    realtime first_rise;
+    realtime second_rise;
+    realtime at [7];
+    sent_frame sync_one;
+    sent_frame sync_two;
+    sent_frame held_a;
+    sent_frame fits_b;
+    sent_frame short_b;
+    sent_frame sent_c;
+    sent_frame held_c;
+
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    length = 4000;
+    tolerance = 1500;
+    long_cycle = cycle_length_for(period_ns);
+    byte_time = byte_time_for(period_ns);
+    long_gap = (nonirt_cycles(200, BYTE_TIME_RESET) + nonirt_cycles(200, byte_time)) / 2;
+    short_gap = nonirt_cycles(60, byte_time) - 28;
+
+    // window starts in the long cycle: (a), (b) twice as a pair, (c) twice
+    starts[0] = counts(80000.0);
+    starts[1] = counts(140000.0);
+    starts[2] = starts[1] + nonirt_cycles(60, byte_time) + 4;
+    starts[3] = counts(200000.0);
+    starts[4] = starts[3] + nonirt_cycles(60, byte_time) - 4;
+    starts[5] = counts(290000.0);
+    starts[6] = counts(350000.0);
+
+    bring_up(length);
+    ring_read(REG_BYTE_TIME, value);
+    if (value != byte_time)
+      fail($sformatf("BYTE_TIME reads %0d, written %0d", value, byte_time));
+    load_frame_entry(8'h71, 16'h8071, 4'b1000, 8'h71);
+    load_frame_entry(8'h73, 16'h8073, 4'b1010, 8'h73, CLASS_SYNC);
+    load_frame_entry(8'h74, 16'h8074, 4'b1000, 8'h73, CLASS_SYNC);
+    load_phase_entry(0, 3, 8'h71, 100, 500);
+    load_phase_entry(1, 1, 8'h73, 1000, 3000);
+    load_phase_entry(2, 3, 8'h73, 1000, 3000);
+    for (int i = 0; i < 7; i++)
+      load_phase_entry(3 + i, 2, 8'h7A + 8'(i), starts[i], starts[i] + 50);
+    set_default_egress(16'h0004);
+    align_cycles(length, tolerance);
+    swap_tables();
+    cycle_pulses(length, tolerance);
+
+    // sync frames: to two ports, then behind a VLAN tag with a delay field that wraps
+    sync_one = irt_frame(0, 64, 16'h8073, 0, 32'h0000_1000);
+    send_at(sync_one, timer_time(1, 200));
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP, REG_PORT_TX_STAMP + 2, REG_PORT_TX_STAMP + 6};
+    ring_read_list(addresses, values);
+    for (int i = 1; i <= 2; i++) begin
+      int port;
+      port = 2 * i - 1;
+      if (sync_one.state[port] != EXPECT_SEEN)
+        fail($sformatf("sync frame %0d not seen on port %0d", sync_one.serial, port + 1));
+      else if (sync_one.added[port] != residence_time(values[0], values[i]))
+        fail($sformatf("port %0d: sync frame gained %0d ns, stamps give %0d - %0d", port + 1, sync_one.added[port],
+                       values[i], values[0]));
+    end
+    sync_two = irt_frame(2, 80, 16'h8074, 1, 32'hFFFF_FF00);
+    send_at(sync_two, timer_time(1, 200));
+    drain(timer_time(2, 0) - $realtime);
+    addresses = '{REG_PORT_RX_STAMP + 4, REG_PORT_TX_STAMP + 6};
+    ring_read_list(addresses, values);
+    if (sync_two.state[3] != EXPECT_SEEN)
+      fail($sformatf("sync frame %0d not seen on port 4", sync_two.serial));
+    else if (sync_two.added[3] != residence_time(values[0], values[1]))
+      fail($sformatf("port 4: sync frame gained %0d ns, stamps give %0d - %0d", sync_two.added[3], values[1], values[0]));
+
+    // The cycle after next is lengthened to 1 ms just after its start
+    cycle_start = timer_time(2, 0);
+    wait_until(cycle_start - 3400.0);
+    ring_write(REG_CYCLE_LENGTH, long_cycle);
+    ring_wait();
+    if (ring_last_end < cycle_start + 200.0 || ring_last_end > cycle_start + 20000.0 ||
+        cycles[$].start < cycle_start - period_ns || cycles[$].start > cycle_start + period_ns)
+      fail($sformatf("CYCLE_LENGTH written %0.1f ns from the cycle start", ring_last_end - cycle_start));
+    cycle_length = long_cycle;
+    cycles[$].length = long_cycle;
+    cycle_start = cycles[$].start;
+    next_start = cycle_start + long_cycle * period_ns;
+    cycle_end = next_start;
+    for (int i = 0; i < 7; i++)
+      at[i] = cycle_start + starts[i] * period_ns;
+    note($sformatf("window starts on port 3 at %0.1f, %0.1f and %0.1f, %0.1f and %0.1f, %0.1f, %0.1f ns", at[0], at[1],
+                   at[2], at[3], at[4], at[5], at[6]));
+
+    if (byte_time > BYTE_TIME_RESET && (only == "" || only == "a"))
+      held_a = plain_ending(204, at[0] - long_gap * period_ns);
+    if (only == "" || only == "b") begin
+      fits_b = plain_ending(64, at[1] - short_gap * period_ns);
+      short_b = plain_ending(64, at[3] - short_gap * period_ns);
+    end
+    if (byte_time > BYTE_TIME_RESET && (only == "" || only == "c")) begin
+      wait_until(cycle_start + 240000.0);
+      set_byte_time(BYTE_TIME_RESET);
+      sent_c = plain_ending(204, at[5] - long_gap * period_ns);
+      wait_until(at[5] - 10000.0);
+      set_byte_time(byte_time);
+      held_c = plain_ending(204, at[6] - long_gap * period_ns);
+    end
+
+    // the whole 1 ms cycle, with its closing sync_out pulse
+    wait_until(cycle_end + 20.0 * period_ns);
+    first_rise = 0;
+    second_rise = 0;
+    foreach (sync_rise_times[i]) begin
+      if (sync_rise_times[i] > cycle_start - period_ns && sync_rise_times[i] < cycle_start + 10.0 * period_ns)
+        first_rise = sync_rise_times[i];
+      if (sync_rise_times[i] > cycle_end - period_ns && sync_rise_times[i] < cycle_end + 10.0 * period_ns)
+        second_rise = sync_rise_times[i];
+    end
+    if (first_rise == 0 || second_rise == 0)
+      fail("no sync_out pulse at one end of the 1 ms cycle");
+    else if (second_rise - first_rise < 1.0e6 - period_ns || second_rise - first_rise > 1.0e6 + period_ns)
+      fail($sformatf("sync_out pulses %0.1f ns apart over the 1 ms cycle", second_rise - first_rise));
+    note($sformatf("1 ms cycle of %0d counts: sync_out pulses %0.1f ns apart", long_cycle, second_rise - first_rise));
+    drain(20000.0);
+
+    if (held_a != null)
+      left_between("a", held_a, at[0], 1.0e15);
+    if (fits_b != null) begin
+      left_between("b", fits_b, at[1], at[2]);
+      left_between("b", short_b, at[4], 1.0e15);
+    end
+    if (sent_c != null) begin
+      if (sent_c.state[2] == EXPECT_SEEN && sent_c.t_tx[2] > at[5])
+        fail($sformatf("case c: frame %0d left port 3 at %0.1f ns, after the window start at %0.1f ns with BYTE_TIME 11",
+                       sent_c.serial, sent_c.t_tx[2], at[5]));
+      left_between("c", sent_c, 0, 1.0e15);
+      left_between("c", held_c, at[6], 1.0e15);
+    end
+    if (nonirt_margin_frames == 0)
+      fail("no non-IRT frame was sent at a valid byte time");
+    else
+      $display("FIGURE nonirt_margin_ns%s %0d", suffix, int'(nonirt_margin_min));
+    check_statistics();
   endtask
