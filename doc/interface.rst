@@ -484,10 +484,12 @@ than needed: at 8.0 ns with 11, about a tenth of every gap stays idle.
 
 At 8.0 ns, 10 cycles are exactly one byte time, so the byte count has no
 margin for a core clock that runs fast against an RMII reference that runs
-slow. The 32 cycles of the rule cover it. With each clock 100 ppm off in
-the worse direction, the longest stored frame (1,536 bytes) needs 25 ns
-more on the wire than 10 cycles a byte allow, against the 256 ns of the
-32 cycles less the start of the staging read.
+slow. The 32 cycles of the rule cover it. In the chip testbench at the
+rule's boundary, the staging read and the crossing to the wire took
+181 ns, and a frame that started with the fewest cycles to spare ended,
+with its gap, 99 ns before the window. With
+each clock 100 ppm off in the worse direction, the longest stored frame
+(1,536 bytes) needs 25 ns more on the wire than 10 cycles a byte allow.
 
 A write to ``BYTE_TIME`` is used by every queue-head test from the fourth
 core cycle after the core executes it, which is before its answer leaves
