@@ -371,8 +371,7 @@ module engine_pipeline #(
   logic [3:0][QUEUE_DEPTH-1:0][TW-1:0] queue_thread;
   logic [3:0][QUEUE_DEPTH-1:0][10:0]   queue_bytes;
   logic [3:0][14:0]                    head_need;
-  logic [3:0][3:0]                     head_byte_time;
-  logic [8:0]                          head_extra;
+  logic [3:0]                          head_byte_time;
   logic [3:0][1:0]                     head_settle;
   logic [3:0][QW-1:0]                  queue_count;
   logic [3:0][1:0]                     head_timer;
@@ -1596,23 +1595,17 @@ module engine_pipeline #(
   // Gap rule for each queue head: the wire time of the frame, its preamble,
   // FCS and gap at byte_time cycles a byte, and 32 cycles for the staging read.
   // A new head waits two cycles for its figure. The byte time is registered
-  // here, once for each port, and its share of the 24 extra bytes and the 32
-  // cycles is taken ahead, so the product is five rows added in one cycle.
+  // here first so that the ring registers' wire and the product each get a
+  // cycle of their own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_byte_time <= {4{4'd11}};
-      head_extra <= 9'd296;
+      head_byte_time <= 4'd11;
       head_need <= '0;
       gap_ok <= '0;
     end else begin
-      head_extra <= {1'b0, byte_time, 4'd0} + {2'b0, byte_time, 3'd0} + 9'd32;
+      head_byte_time <= byte_time;
       for (int p = 0; p < 4; p++) begin
-        head_byte_time[p] <= byte_time;
-        head_need[p] <= (head_byte_time[p][0] ? {4'd0, queue_bytes[p][0]} : 15'd0)
-                      + (head_byte_time[p][1] ? {3'd0, queue_bytes[p][0], 1'd0} : 15'd0)
-                      + (head_byte_time[p][2] ? {2'd0, queue_bytes[p][0], 2'd0} : 15'd0)
-                      + (head_byte_time[p][3] ? {1'd0, queue_bytes[p][0], 3'd0} : 15'd0)
-                      + {6'd0, head_extra};
+        head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
         gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
       end
     end
