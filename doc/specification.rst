@@ -416,10 +416,19 @@ What closing 6.0 ns on this die will meet, from the figures above:
   worst runs from the scheduler's one-hot choice through 13 levels and
   about 1.1 mm of wire to the pipeline's frame ID.
 * Recovery of the core reset into the engine keeps +0.22 ns.
+* The gap rule's product. In release 1.2 one ``head_byte_time`` register
+  feeds the four queue heads' products, and the path to ``head_need``
+  has +1.26 ns at 7.5 ns, so it misses by about 0.24 ns at 6.0 ns. A
+  register for each port with the rule's constant taken a cycle ahead
+  cut its logic from 5.43 to 4.01 ns and left +1.83 ns at 7.5 ns, but
+  cost 3,500 um2 more after synthesis, and no layout of it stayed under
+  56% (run record "The byte-time register in the layout, and the room
+  left in the outline").
 * Flow margins. The repair at global route aims at +1.2 ns, and release
   1.0 lost 0.45 ns of it by sign-off. The frozen outline has utilization
-  55.915% against 56%, which leaves about 3,400 um2 (0.3% of the cell
-  area) for repair cells. Synthesis has to run against 6.0 ns.
+  55.938% in release 1.2 (55.915% in 1.1) against 56%, which leaves
+  2,443 um2 (0.2% of the cell area) for repair cells. Synthesis has to
+  run against 6.0 ns.
 * IR and power. Core power rises to at most 102.9 mW and the static drop
   to at most 0.571% against 2%, with the largest pad at 9.1% of the
   ring's DC limit. Shift power stays 35.78 mW, below full load, so the
