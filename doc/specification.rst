@@ -353,8 +353,14 @@ cycles, 2 more and 100 ns for the crossing to the wire) follow it. Its
 fixed times (100 ns for that crossing, 1,160 ns of idle wire, 300 ns of
 frame order, 600 ns from an SFD to its cycle number and 400 ns for a ring
 write to act) are mostly RMII and ring time. The runs ``period_6ns`` and
-``period_8ns`` run the chip at those periods. As committed at the start
-of release 1.2, the bench also assumes 7.5 ns in these places:
+``period_8ns`` take their period from their names and run the chip at
+6.0 and 8.0 ns, with ``TIME_INC``, ``CYCLE_LENGTH`` and ``BYTE_TIME`` set
+for it. Release 1.1's bench also assumed 7.5 ns in the places below.
+Release 1.2's bench takes each of them from its period, and the run
+record "Byte time in the bench, and runs at 6.0 and 8.0 ns" lists every
+line with what it does now. The forwarding, nonirt and protocol runs
+still place their frames in counts chosen at 7.5 ns and fail when forced
+to 6.0 ns, and they run at 7.5 ns only.
 
 .. list-table::
    :header-rows: 1
