@@ -42,7 +42,28 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $board_nets
 set_max_transition $core_transition_limit [current_design]
+
+# The nets behind test_mode, scan_en and rst_n are constant in every mode, so the timer gives them
+# no edge, and a repair had left a 1.75 ns one behind an inv_1. They switch when the tester changes
+# the mode, so the repair runs with each mode's case analysis lifted, and reads it back from the
+# mode's constraints afterwards.
+set mode_ports [get_ports {test_mode scan_en rst_n}]
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis $mode_ports
+}
 repair_design
+foreach mode $modes {
+  set_mode $mode
+  set stream [open $constraints_dir/$mode.sdc]
+  foreach line [split [read $stream] \n] {
+    if {[string match "set_case_analysis *" $line]} {
+      eval $line
+    }
+  }
+  close $stream
+}
+set_mode [lindex $modes 0]
 
 set added {}
 foreach inst [$block getInsts] {
