@@ -418,9 +418,11 @@ open while ``start <= timer < end``. A frame whose window opens while its
 lookup is still running is sent as soon as the decision returns, since
 the decision tests the open level. The shortest window offset after the
 SFD for which the 9-cycle bound holds is 1.8 us (2.1 us behind a VLAN
-tag): the frame ID is complete 16 byte times (1.28 us) after the SFD, and
-the lookup and the first-word read take at most 64 core cycles (0.48 us)
-with all four ports deciding together.
+tag) at 7.5 ns: the frame ID is complete 16 byte times (1.28 us) after
+the SFD, and the lookup and the first-word read take at most 64 core
+cycles (0.48 us) with all four ports deciding together. Rounded up to
+100 ns in the same way, it is 1.7 us (2.1 us) at 6.0 ns and 1.8 us
+(2.2 us) at 8.0 ns.
 
 To keep a thread free for each receiving port, a received IRT frame must
 not wait for its window longer than the reception of one minimum frame,
