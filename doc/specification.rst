@@ -1267,16 +1267,28 @@ Where the units landed
 .. image:: morioka_irt_units.png
    :width: 600
 
-The picture shows the routed chip of release 1.1 with each standard cell
+The picture shows the routed chip of release 1.2 with each standard cell
 coloured by its unit. It is drawn from the routed DEF by
 ``flow/units_picture.py`` (``make units-picture``), and each pixel, about
 3.7 um square, takes the colour of the kind with the most cell area in it.
 Registers carry their unit in their instance names, but synthesis leaves
 the logic gates between them unnamed. Each of these gates, and each repair
 buffer, therefore takes the unit of the registers it connects to, found in
-rounds outward over the nets of up to 40 pins (51,712 cells on this
+rounds outward over the nets of up to 40 pins (52,146 cells on this
 layout). The clock tree and the repair and hold buffers are spread thinly,
 so they seldom hold a pixel of their own.
+
+Release 1.2 is laid out with release 1.1's floorplan, port regions and
+flow, and its units landed where release 1.1's did. The port centres are
+at x = 696 to 728 um (ports 1 and 2) and 2,070 to 2,077 um (ports 3 and
+4), and the RMII input wires run 171 to 422 um. The four ``clk_rmii``
+group trees reach their registers at 1.93 to 2.05 ns, their means 0.10 ns
+apart, the RMII reset synchronizers lead them by 0.68 to 0.76 ns, with
+removal slack of at least +0.51 ns at the slow corner and +0.15 ns at the
+fast, and no delay cell sits on an RMII input (``make rmii-paths`` and
+``make units-picture`` on the release 1.2 development build at commit
+e948bb1). The rest of this section gives release 1.1's figures, which
+were taken on its own layout.
 
 Left to itself, the placer keeps each unit together and places it by its
 SRAMs and its wires to the other units rather than by its pads. In release
