@@ -562,12 +562,23 @@ Known limits
 
    * - Limit
      - Where it matters
+   * - Release 1.2's timing is signed off at 7.5 ns (133.33 MHz) only.
+       Its function is right from 6.0 to 8.0 ns, but no faster clock is
+       timed, and 8.0 ns rests on the 7.5 ns sign-off without a run of
+       its own. The 166.67 MHz grade waits until 6.0 ns is closed. The
+       views' minimum period of ``clk_core`` (6.43 ns at the slow corner)
+       does not make a faster clock safe.
+     - the board's core clock, which must not be faster than 133.33 MHz,
+       and a top that times the chip from the views
    * - The Liberty views leave out what Timing views lists, and cover
        functional mode only.
      - timing of the chip in a larger design
    * - The four ``clk_rmii`` group trees are not balanced against each
-       other, and the RMII reset synchronizers clock about 1 ns ahead of
-       the RMII registers. Sign-off's removal checks pass.
+       other, and the RMII reset synchronizers clock 0.59 to 0.75 ns
+       ahead of the RMII registers in release 1.1 ("Morioka-IRT
+       specification", Budgets). Sign-off's removal checks pass on
+       release 1.1. The lead in release 1.2 was not measured for these
+       notes.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
        10,000 cells. They ran in a run of their own on the release GDS
@@ -577,7 +588,10 @@ Known limits
        cells. Those markers were noted and not counted.
      - mask data and assembly
    * - Four mutants survive the bench, each masked inside the chip (run
-       record "Mutant runs of the chip bench").
+       record "Mutant runs of the chip bench"). Release 1.2's bench
+       leaves the same four, and also counts mutant 19, a BIST collar's
+       read flag that loses its reset, because its proof gave no answer
+       (run record "Byte time in the bench, and runs at 6.0 and 8.0 ns").
      - none at the pins
    * - Sign-off's own electrical check holds the core only to the views'
        transition limits, since a limit in the constraints would also
@@ -589,6 +603,281 @@ Known limits
        pins that one of its pairs hit the race (run record "Lookup
        redundancy rules").
      - none at the pins, because the pins cannot time those races
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds one ring register, ``BYTE_TIME`` at 0x0014 (bits [3:0],
+reset value 11, read and write). It holds the wire's byte time in core
+cycles for the non-IRT gap rule, so that the chip works at any core clock
+from 125 MHz to 166.67 MHz once the registers of Core clock
+configuration match the clock. With the reset value the chip behaves as
+release 1.1. The layout was placed and routed again from the new RTL,
+with the outline, floorplan, port regions and flow of release 1.1. The one change in the
+flow is that the ECO's transition repair now also covers the nets behind
+``test_mode``, ``scan_en`` and ``rst_n``. Timing is signed off at 7.5 ns
+only. The LEF, the three Liberty views and the chain description changed
+with the layout. The four SDC files, ``morioka_irt.bist`` and
+``morioka_irt_pinout.csv`` are byte for byte those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - the controller's software
+     - ``BYTE_TIME``, whose reset value is the one for 133.33 MHz
+     - nothing at 133.33 MHz. At another clock, write ``BYTE_TIME``
+       together with ``TIME_INC`` and ``CYCLE_LENGTH`` (table of Core
+       clock configuration), after ``STATUS.ready`` and before traffic
+   * - tester
+     - ten more scan flops, chains 2 to 5 longer, a new order of the flops
+       in every chain and nine lockup latches instead of ten
+     - load the release 1.2 chain description, and generate the scan
+       patterns again from it and the release 1.2 netlist. A load now
+       takes 5,840 pulses
+   * - board designer
+     - the I/O timing figures below, all still inside the board timing of
+       Board loads and I/O timing. The core clock can also be 125 MHz
+     - nothing at 133.33 MHz. At 125 MHz, drive ``cycle_start_in`` pulses
+       of at least 32 ns and accept ``sync_out`` pulses of 64 ns. Never
+       clock this release faster than 133.33 MHz
+   * - package, and a top that uses the views
+     - the LEF's obstructions and the Liberty figures
+     - take the release 1.2 LEF and Liberty views
+
+The clock range of this release is 125 to 133.33 MHz. The 125 MHz end
+rests on the 7.5 ns sign-off, as Core clock configuration explains, and
+has not been timed on its own. A board meant for the 166.67 MHz grade as
+well drives ``cycle_start_in`` pulses of at least 32 ns and accepts a
+``sync_out`` pulse of 48 ns.
+
+The LEF keeps the 2,776 um outline and its 59 pins, whose shapes and
+antenna figures are unchanged. The obstructions on Metal1 to Metal5 follow
+the new routing, and those on TopMetal1 and TopMetal2 are unchanged. In
+the Liberty views the cell area grew by 670 um2, and the minimum period
+of ``clk_core`` at the slow corner went from 6.24 to 6.43 ns. That figure
+is the model's own and not a sign-off at a faster clock (see Known
+limits).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched in the order of the new placement. Every chain
+keeps its group, its scan-in and scan-out ports and their pads, no flop
+changed group, and no cell is marked inverted in either release. Release
+1.2 has 10,769 scan flops, which are release 1.1's 10,759 and ten more:
+the four bits of ``BYTE_TIME`` (``u_ring_regs.byte_time``), the engine's
+registered copy of them (``u_engine.u_pipeline.head_byte_time``), and bits
+9 and 13 of ``u_engine.u_pipeline.r_same_place``, which release 1.1's
+synthesis had not kept as flops of their own. Chains 2 and 3 grew from
+1,405 to 1,407 flops and chains 4 and 5 from 1,457 to 1,460. The longest
+chain therefore takes 5,840 pulses (58.4 us) a load, and a shorter chain
+takes as many padding bits first as it is short of 1,460. Scan on the
+tester gives 1,457 flops and 5,828 pulses, the figures of release 1.1. The
+protocol is otherwise the same, and so are test-mode entry and the BIST
+sequence.
+
+Of the 10,759 flops in both releases, 8,081 kept their chain and 37 their
+chain and bit. The figures below compare release 1.2's description with
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Length, 1.1 and 1.2
+     - Flops at their 1.1 bit
+     - From the other chain of the group
+     - New flops
+     - Lockup latches, 1.1 and 1.2
+   * - 0
+     - 0
+     - 1,390, 1,390
+     - 6
+     - 42
+     - 0
+     - 1, 1
+   * - 1
+     - 0
+     - 1,390, 1,390
+     - 1
+     - 42
+     - 0
+     - 2, 2
+   * - 2
+     - 1
+     - 1,405, 1,407
+     - 4
+     - 565
+     - 4
+     - 1, 2
+   * - 3
+     - 1
+     - 1,405, 1,407
+     - 0
+     - 567
+     - 0
+     - 1, 0
+   * - 4
+     - 2
+     - 1,457, 1,460
+     - 0
+     - 599
+     - 5
+     - 0, 1
+   * - 5
+     - 2
+     - 1,457, 1,460
+     - 6
+     - 601
+     - 1
+     - 2, 1
+   * - 6
+     - 3
+     - 1,127, 1,127
+     - 11
+     - 131
+     - 0
+     - 1, 1
+   * - 7
+     - 3
+     - 1,128, 1,128
+     - 9
+     - 131
+     - 0
+     - 2, 1
+
+The scan simulation of How the simulation shows it has not yet been run
+on release 1.2's netlist with this description.
+
+I/O timing, release 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are read from the Liberty views in the same way as those of
+I/O timing under Changes since release 1.0, by ``flow/io_timing.tcl``.
+The router runs it as it runs the flow's scripts (``tools/pnr.mk`` gives
+the command), with ``IO_TIMING_VIEW`` naming one view. It times the view
+alone in a top with the board edges and loads of ``constraints/board.sdc``
+and stops if a pin of the table, its setup or hold check, or its late or
+early clock-to-out arc is missing. From the committed views of releases
+1.0 and 1.1 it gives every figure of that table exactly. All figures are
+in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow, 1.1
+     - Slow, 1.2
+     - Fast, 1.1
+     - Fast, 1.2
+   * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
+     - setup
+     - 0.247
+     - 0.042
+     - 0.483
+     - 0.408
+   * -
+     - hold
+     - 1.493
+     - 1.660
+     - 0.687
+     - 0.732
+   * - ``portN_txd[1:0]``, ``portN_tx_en``
+     - clock-to-out, max
+     - 8.110
+     - 8.364
+     - 3.627
+     - 3.703
+   * -
+     - clock-to-out, min
+     - 7.523
+     - 7.717
+     - 3.078
+     - 3.151
+   * - ``ring_in``
+     - setup
+     - 2.543
+     - 3.275
+     - 1.503
+     - 1.775
+   * -
+     - hold
+     - -0.624
+     - -0.664
+     - -0.299
+     - -0.299
+   * - ``ring_frame``
+     - setup
+     - 4.386
+     - 6.723
+     - 2.277
+     - 3.257
+   * -
+     - hold
+     - -0.677
+     - -0.524
+     - -0.304
+     - -0.243
+   * - ``ring_out``
+     - clock-to-out, max
+     - 6.812
+     - 7.025
+     - 2.903
+     - 2.987
+   * -
+     - clock-to-out, min
+     - 6.313
+     - 6.571
+     - 2.468
+     - 2.570
+   * - ``sync_out``
+     - clock-to-out, max
+     - 8.907
+     - 8.662
+     - 3.824
+     - 3.716
+   * -
+     - clock-to-out, min
+     - 8.350
+     - 8.115
+     - 3.363
+     - 3.261
+   * - ``cycle_start_in``
+     - setup
+     - -0.584
+     - -0.512
+     - 0.129
+     - 0.170
+   * -
+     - hold
+     - 2.199
+     - 2.118
+     - 0.981
+     - 0.935
+
+Every RMII figure moved later, by 0.17 to 0.25 ns at the slow corner. The
+inputs' window moved about 0.2 ns later against the clock and kept its
+width, so against the input delays that the board timing assumes (2 ns
+min, 10 ns max) they keep 9.96 ns of setup margin and 0.34 ns of hold
+margin at the slow corner (0.51 ns in release 1.1), and 1.27 ns of hold
+margin at the fast corner. The worst hold is now on ``port4_rxd[1]``. The
+outputs leave the pad at most 8.36 ns after the clock, against the 12 ns
+allowed, and at least 3.15 ns after it. The views' agreement with the
+flat timing (Timing views) was measured on releases 1.0 and 1.1 and not
+again on 1.2.
+
+``ring_frame`` needs 2.34 ns more setup at the slow corner and ``ring_in``
+0.73 ns more. With up to 50 ns of input delay in the 100 ns ``clk_ring``
+period, the ring inputs still keep more than 43 ns of setup margin.
+``ring_out`` leaves 0.21 to 0.26 ns later and ``sync_out`` about 0.24 ns
+earlier, and ``cycle_start_in`` moved by less than 0.1 ns. Among the scan pins, ``scan_out[2]``
+to ``scan_out[4]`` are launched by other clocks than in release 1.1, which
+does not reach the board because it ties ``test_mode`` low.
 
 Changes since release 1.0
 -------------------------
