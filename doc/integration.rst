@@ -465,7 +465,7 @@ Shift
 
 Each group shifts at 25 MHz, so the chip takes one bit per chain, eight
 in all, every 40 ns. A load takes four pulses per flop of the longest
-chain, which is 5,828 pulses (58.3 us) for the 1,457 flops of chains 4
+chain, which is 5,840 pulses (58.4 us) for the 1,460 flops of chains 4
 and 5, and it unloads the previous pattern at the same time. The tester
 changes the ``scan_in`` pins of a group between 5 and 20 ns after that
 group's edge, so each pin is stable from 20 ns before to 5 ns after every
@@ -505,7 +505,7 @@ counted from the edge of group 0, this gives:
 Bit 0 of a chain is the flop next to its scan-in pad, so the first bit
 shifted in ends in the last flop, and the first bit strobed after a
 capture comes from the last flop. A shorter chain takes as many padding
-bits first as it is short of 1,457. These windows are the tester's budget
+bits first as it is short of 1,460. These windows are the tester's budget
 in the shift constraints (5 to 20 ns on the inputs, 20 ns on the
 outputs), which sign-off times at every corner.
 
@@ -574,11 +574,10 @@ Known limits
        functional mode only.
      - timing of the chip in a larger design
    * - The four ``clk_rmii`` group trees are not balanced against each
-       other, and the RMII reset synchronizers clock 0.59 to 0.75 ns
-       ahead of the RMII registers in release 1.1 ("Morioka-IRT
-       specification", Budgets). Sign-off's removal checks pass on
-       release 1.1. The lead in release 1.2 was not measured for these
-       notes.
+       other, and the RMII reset synchronizers clock 0.68 to 0.76 ns
+       ahead of the RMII registers in release 1.2 (0.59 to 0.75 ns in
+       release 1.1; "Morioka-IRT specification", Where the units
+       landed). Sign-off's removal checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
        10,000 cells. They ran in a run of their own on the release GDS
@@ -674,9 +673,8 @@ registered copy of them (``u_engine.u_pipeline.head_byte_time``), and bits
 synthesis had not kept as flops of their own. Chains 2 and 3 grew from
 1,405 to 1,407 flops and chains 4 and 5 from 1,457 to 1,460. The longest
 chain therefore takes 5,840 pulses (58.4 us) a load, and a shorter chain
-takes as many padding bits first as it is short of 1,460. Scan on the
-tester gives 1,457 flops and 5,828 pulses, the figures of release 1.1. The
-protocol is otherwise the same, and so are test-mode entry and the BIST
+takes as many padding bits first as it is short of 1,460, as Scan on the
+tester gives. The protocol is otherwise the same, and so are test-mode entry and the BIST
 sequence.
 
 Of the 10,759 flops in both releases, 8,081 kept their chain and 37 their
