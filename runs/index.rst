@@ -197,3 +197,23 @@ mode unless the record says otherwise.
      - 0
      - 0
      - 1,182,114
+   * - Byte time in the bench, and runs at 6.0 and 8.0 ns
+     - 044f088
+     - bench on the RTL at three core periods, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - The byte-time register in the layout, and the room left in the
+       outline
+     - a787bc1 (kept, run t1), 02e4eda (run t2), and eleven more layouts
+       of three forms and five flow changes
+     - routed, sign-off timing on t1 and t2
+     - +0.682 (t1), +0.825 (t2)
+     - 0
+     - +0.108 (t1), +0.126 (t2)
+     - not reported
+     - 0 after detailed routing (t1)
+     - 1,183,038 (t1)
