@@ -222,3 +222,29 @@ domain runs on one clock.
 What was not run here: the whole sign-off, the project's scripts and the
 extra DRC rules on the abandoned layouts; the first two on the kept
 layout are in the record run of release 1.2.
+
+The ECO's transition repair and test_mode's nets
+------------------------------------------------
+
+``make figures`` on the kept layout failed the core transition limit:
+
+::
+
+   func: 229464 data pins, worst 1.747 ns at _061401_/B1
+   FAIL: core data slew in func 1.747 ns, limit 1.5
+
+The pin sits on a net of ``test_mode``'s fan-out, which a setup repair
+had rebuffered with an ``inv_1`` driving the select of the ring clock's
+test multiplexer and four ``a21oi_2`` gates. The net is constant in every
+mode, so the flow's timer gave it no edge (0.05 ns at the pin) and the
+ECO's transition repair passed it by, while the figure script, which
+reads one mode at a time, gives it the driver's edge. Such a net switches
+when the tester changes the mode, and the specification's limit holds
+every core net. The ECO now lifts each mode's case analysis on
+``test_mode``, ``scan_en`` and ``rst_n`` for its transition repair, and
+reads it back from the mode's constraints afterwards (28eca29). The
+repair then found 28 violations instead of 31 and inserted 31 buffers
+instead of 29, and the worst core data transition fell to 1.234 ns in
+every mode. Utilization went from 55.938% to 55.940%. Release 1.1's
+layout had no net of that kind over the limit (its worst core data
+transition was 1.392 ns).
