@@ -538,15 +538,15 @@ random value 5 ns after its group's edge and to the next bit 15 ns after
 it, so a chain that shifted at another group's edge would take the random
 value. The simulation runs with zero delay, so it shows the order of the
 edges and the windows against them, and the constraints give the times.
-On the routed netlist, ``make scan SCAN_NETLIST=build/pnr/morioka_irt.routed.v``
-printed:
+On the routed netlist of release 1.2, ``make scan
+SCAN_NETLIST=build/pnr/morioka_irt.routed.v`` printed:
 
 .. code-block:: text
 
    shift: clk_core 10 ns, high 5 ns; capture: 40 ns, high 20 ns
    capture 1: four pulses, 0 slot errors
    capture 2: four pulses, 0 slot errors
-   199448 scan_out bits compared, 0 mismatches, 0 slot errors, 0 edges with an SRAM enabled, 0 pad errors
+   199944 scan_out bits compared, 0 mismatches, 0 slot errors, 0 edges with an SRAM enabled, 0 pad errors
    SCAN PASS
 
 The same simulation fails when the chain description puts chain 5 in
@@ -748,8 +748,9 @@ release 1.1's.
      - 0
      - 2, 1
 
-The scan simulation of How the simulation shows it has not yet been run
-on release 1.2's netlist with this description.
+The scan simulation of How the simulation shows it, on the routed netlist
+of release 1.2, passed with the new description (199,944 ``scan_out`` bits
+compared, 0 mismatches) in the record run at commit e948bb1.
 
 I/O timing, release 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
