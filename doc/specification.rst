@@ -1553,10 +1553,11 @@ linear in the current, so that is 2% / 1.25 = 1.6% at the full-load
 current, the limit that sign-off checks, as long as shift power stays
 below full-load power.
 
-Full load is the worse mode on both rails. On release 1.1 its worst pins
-lie in the slice channels between the SRAM strips, at (965, 556) um for
-VDD and (1207, 2170) um for VSS (the drop is under Results). At 1.25
-times that current each supply pad carries 13.6 to 21.9 mA, under 7.4% of
+Full load is the worse mode on both rails. On release 1.2 its worst pins
+lie at (1188, 2037) um for VDD, in the north slice channel, and at
+(1468, 1156) um for VSS, in the centre of the core (the drop is under
+Results). At 1.25 times that current each supply pad carries 13.2 to
+21.4 mA, at most 7.0% of
 what the 20 um ring can carry within the kit's DC limits (15 mA/um on TopMetal1 and 16 mA/um on TopMetal2, SG13G2 Process
 Specification, section 2.15). The kit gives no current limit for the
 supply pad cells themselves. The drop per rail and mode, each pad's
@@ -1723,8 +1724,8 @@ all eight chains at each edge.
 Results
 -------
 
-The figures below come from the release runs of release 1.1 and release
-1.0 (run records "Release 1.1" and "Release 1.0"): each the whole flow
+The figures below come from the release runs of release 1.2 and release
+1.1 (run records "Release 1.2" and "Release 1.1"): each the whole flow
 and sign-off from a clean checkout, then the project's own scripts on the
 routed netlist.
 
@@ -1733,56 +1734,56 @@ routed netlist.
 
    * - Target
      - Limit
+     - Release 1.2
      - Release 1.1
-     - Release 1.0
      - Source
    * - decision gap
      - 8 cycles
+     - 4, and 4 at 6.0 and 8.0 ns
      - 4
-     - 4
-     - workload run, ``STAT_DECISION_GAP``
+     - workload run and period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
+     - 1, and 1 at 6.0 and 8.0 ns
      - 1
-     - 1
-     - workload run, ``STAT_WINDOW_LATENCY``
+     - workload run and period runs, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 54,957 after synthesis, 66,786 placed
-     - 54,957, 67,049
+     - 55,401 after synthesis, 67,184 placed
+     - 54,957, 66,786
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
      - not negative
+     - +0.682 ns and +0.108 ns
      - +0.848 ns and +0.121 ns
-     - +0.607 ns and +0.074 ns
      - sign-off ``slack``
    * - utilization
      - 56%
-     - 55.92%
      - 55.94%
+     - 55.92%
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 2.997 ns
      - 3.171 ns
-     - 3.179 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - core transitions, data and clocks
      - 1.5 ns and 0.4 ns
+     - 1.404 ns and 0.277 ns
      - 1.392 ns and 0.290 ns
-     - 1.413 ns and 0.302 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 1.26%
      - 1.28%
-     - 1.30%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.501%, VSS 0.328%
      - VDD 0.360%, VSS 0.457%
-     - VDD 0.392%, VSS 0.323%
      - ``make ir-drop``
    * - shift power
      - below full-load power
+     - 35.8 mW against 81.2 mW
      - 35.8 mW against 82.3 mW
-     - 35.0 mW against 82.2 mW
      - ``make shift-power``
