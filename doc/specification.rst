@@ -1554,7 +1554,7 @@ current, the limit that sign-off checks, as long as shift power stays
 below full-load power.
 
 Full load is the worse mode on both rails. On release 1.2 its worst pins
-lie at (1188, 2037) um for VDD, in the north slice channel, and at
+lie at (1188, 2037) um for VDD, in the north of the core, and at
 (1468, 1156) um for VSS, in the centre of the core (the drop is under
 Results). At 1.25 times that current each supply pad carries 13.2 to
 21.4 mA, at most 7.0% of
