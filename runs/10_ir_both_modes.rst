@@ -82,7 +82,8 @@ the layers' resistances, because the project's script loads the
 platform's RC settings before the analysis and sign-off sets the
 technology LEF's.
 
-The drop maps below come from the same run. Each shows the mode at its own
+The drop maps below are those in ``doc/``, from the latest release run
+(release 1.2), drawn as in this run. Each shows the mode at its own
 current, on one scale for all four, with the worst drop of each 23 um
 square. The rail's supply pads are black with their current, the ring
 marks the worst pin, and the grey boxes are the SRAMs.
@@ -332,4 +333,4 @@ commit 5c5faef, run record "Release 1.0"):
 
 The worst VDD pin is the same filler cell, and the five pads of each rail
 again add up to the load within 0.1%. The drop maps in ``doc/`` are those
-of the release run.
+of the latest release run.
