@@ -217,3 +217,12 @@ mode unless the record says otherwise.
      - not reported
      - 0 after detailed routing (t1)
      - 1,183,038 (t1)
+   * - Release 1.2
+     - e948bb1 (record run), 731a290 (release run)
+     - whole flow and sign-off from a clean checkout, SIGNOFF PASS as a release
+     - +0.682 (all modes and corners)
+     - 0
+     - +0.108
+     - not reported
+     - 0
+     - 1,183,125
