@@ -172,3 +172,22 @@ The GDS carries the date of its streaming in its headers, so another
 build of the same commit gives the same size and shapes but another
 digest.
 
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran in a run of their own in the background,
+``signoff run signoff/morioka_irt.toml --only drc -D deck_rules=extra -j 2``
+on the development build at e948bb1, whose routed DEF is byte for byte
+the release run's (the GDS differs only in the dates of its headers). It
+took 103 minutes beside the record and release runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6181 s
+           note: not counted: 911 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The deck's own report of the extra rules (``drc/extra.lyrdb``) holds 0
+markers, and so do those of the front-end, well and density rules. The
+911 Pad.fR markers are in the back-end report, as on releases 1.0 and
+1.1.

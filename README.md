@@ -11,132 +11,175 @@ time added with a new FCS. A frame engine with twelve hardware thread
 contexts, an event scheduler and one shared pipeline carries every frame.
 Tables, configuration and a memory BIST are reached through a serial
 register ring. The chip is one flat level, `morioka_irt`, with 73 pads,
-12 SRAMs and about 55,000 standard cells before scan.
+12 SRAMs and about 55,000 standard cells before scan. Its function is
+right at any core clock from 125 MHz (8.0 ns) to 166.67 MHz (6.0 ns) once
+three ring registers are set for the clock, and its timing is signed off
+at 133.33 MHz (7.5 ns) only.
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 1.1, signed off.** Release 1.1 places each port's logic at its
-own pads: ports 1 and 2 at the west end of the middle band, ports 3 and 4
-at the east end (specification, "Where the units landed"). The RTL, the
-outline, the pad ring, the pinout and every target are release 1.0's.
-The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit acfae0a with an empty build folder, rebuilt every stage
-from synthesis to the GDS and the hand-off views and ended in `SIGNOFF
-PASS` (32 checks passed, frozen and levels not applicable) in 72 minutes, with `signoff/pending` empty. Every project
-script then passed on its routed netlist. The figures record
-(`runs/signoff.csv`) was renewed first, by a whole record run at commit
-d3e7adb and, after the ECO's transition repair, by a record run of the
-slack and placement checks at bd1fbc4. The whole record is in `runs/`,
-run record "Release 1.1".
+**Release 1.2, signed off.** Release 1.2 makes the chip's function right
+at every core period from 6.0 to 8.0 ns. The non-IRT gap rule counted a
+byte on the wire as 11 core cycles, right only near 7.5 ns. The byte time
+is now the ring register `BYTE_TIME` (0x0014, reset 11), so a part set up
+as in release 1.1 behaves as before, and the planning side writes 10 at
+125 MHz and 14 at 166.67 MHz with `TIME_INC` and `CYCLE_LENGTH`
+("Morioka-IRT interface", Byte time; "Morioka-IRT integration notes",
+Core clock configuration). The bench runs the workload, the cycle-start
+and `sync_out` checks, sync-frame residence and directed byte-time cases
+at 6.0 and 8.0 ns as well, on the RTL and both netlists. The layout was
+made again from the new RTL with release 1.1's floorplan, port regions
+and flow. The release run, `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout of commit 731a290 with an empty build folder, rebuilt
+every stage from synthesis to the GDS and the hand-off views and ended in
+`SIGNOFF PASS` (32 checks passed, frozen and levels not applicable) in 38 minutes, with
+`signoff/pending` empty. Every project script then passed on its routed
+netlist. The figures record (`runs/signoff.csv`) was renewed first by a
+whole record run at commit e948bb1. The whole record is in `runs/`, run
+record "Release 1.2".
 
-Release 1.0 (run record "Release 1.0") is commit 41ff836. To rebuild it,
-check out that commit in a clean folder beside the locked limits and run
-`make signoff SIGNOFF_FLAGS=--release` with an empty build folder; the
-netlist, SPEF and GDS digests in its record identify the result.
+Release 1.1 (run record "Release 1.1") is commit acfae0a, and release 1.0
+(run record "Release 1.0") is commit 41ff836. To rebuild either, check
+out its commit in a clean folder beside the locked limits and run `make
+signoff SIGNOFF_FLAGS=--release` with an empty build folder; the netlist,
+SPEF and GDS digests in its record identify the result.
 
 ## RTL freeze and outline
 
-RTL freeze is declared at the RTL of commit e4a5fc3; no file in `rtl/` has
-changed since. The outline comes from the routed cell area of the first
-full pass with that RTL at 56% utilization (run record "RTL freeze and the
-frozen outline"), and the locked limits hold the die to it as a goal
-(`die_area_um2` at most 7,706,176 um2):
+RTL freeze was declared at the RTL of commit e4a5fc3. Release 1.2 changes
+the RTL for one reason, the byte time of the gap rule that release 1.2
+requires: `rtl/ring_regs.sv` gains `BYTE_TIME`, and `rtl/irt_core.sv`,
+`rtl/engine.sv` and `rtl/engine_pipeline.sv` carry it to the rule (commit
+a787bc1). No other RTL file has changed since the freeze. The outline
+comes from the routed cell area of the first full pass with the frozen RTL
+at 56% utilization (run record "RTL freeze and the frozen outline"), and
+the locked limits hold the die to it as a goal (`die_area_um2` at most
+7,706,176 um2):
 
 | Figure | Value |
 |---|---|
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
-| Utilization (functional cells and SRAMs over the core), routed | 55.92% (release 1.0: 55.94%) |
+| Utilization (functional cells and SRAMs over the core), routed | 55.94% (release 1.1: 55.92%) |
 
-After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The register and its products cost 444 cells and 4,715 um2 after
+synthesis, 946 cells and 8,907 um2 placed, and 396 cells and 924 um2 in
+the routed layout of the first pass (run record "The byte-time register
+in the layout, and the room left in the outline"), where the repairs'
+share moves by a few thousand um2 from run to run. The outline
+now leaves about 2,400 um2 of cells under 56%. After freeze an RTL change
+needs a reason from a report, a review, a failing test or a release's
+requirement.
 
 ## Targets and results
 
-Every release 1.1 figure below comes from the release run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit acfae0a with an empty
-build folder (run record "Release 1.1"), and every release 1.0 figure
-from that release's run at commit 41ff836 (run record "Release 1.0"),
-unless the row names another run.
+Every release 1.2 figure below comes from the release run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of commit 731a290 with an
+empty build folder (run record "Release 1.2"), and every release 1.1
+figure from that release's run at commit acfae0a (run record "Release
+1.1"), unless the row names another run.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 | +0.848 ns (84 of 84 items pass) | +0.607 ns | sign-off `slack` |
-| Hold, every mode and corner | slack >= 0 | +0.121 ns (fast corner) | +0.074 ns (fast corner) | sign-off `slack` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 (release 1.0's +0.607 ns for this release) | +0.682 ns (84 of 84 items pass) | +0.848 ns | sign-off `slack` |
+| Hold, every mode and corner | slack >= 0 (release 1.0's +0.074 ns for this release) | +0.108 ns (capture, fast corner) | +0.121 ns (capture, fast corner) | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
-| Decisions while another request waits | at most 8 cycles | 4 cycles | 4 cycles | bench, workload run (RTL and routed netlist) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 1 cycle | 1 cycle | bench, workload run (RTL and routed netlist) |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin, sign-off's slow-corner extraction | at most 3.5 ns | 3.171 ns | 3.179 ns | `make insertion-delay` |
-| `clk_rmii` at the RMII registers, slow corner, by port | the four trees matched | 1.76 to 1.89 ns, means 0.12 ns apart | 1.56 to 1.77 ns, 0.20 ns apart | `make rmii-paths` with the flow's extraction, on the development build of bd1fbc4 (the released layout) and on release 1.0's build |
-| Delay cells on the 16 RMII inputs | only where hold needs them | 0 | 16, none needed (run record "RMII clock trees and inputs, release 1.0 and 1.1") | `make rmii-paths`, as above |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.5 ns data, 0.4 ns clocks | 1.392 ns data, 0.290 ns clocks | 1.413 ns data, 0.302 ns clocks | `make core-slew` |
-| Hold buffers | under 8% of cell area | 1.28% | 1.30% | `make hold-buffers` |
-| Core utilization (functional cells and SRAMs over the core) | 56% | 55.92% | 55.94% | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.360%, VSS 0.457% (full load is the worse) | VDD 0.392%, VSS 0.323% | `make ir-drop` |
-| Supply pad current at 1.25 times full load, against the core ring's DC limit | within the limit | at most 21.9 mA, 7.3% of the ring's 300 to 320 mA | at most 22.2 mA, 7.3% of the ring's limit | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.240% | 0.239% | sign-off `ir` |
-| Shift power from the shift simulation | below full-load power | 35.8 mW against 82.3 mW (core) | 35.0 mW against 82.2 mW (core) | `make shift-power` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 199,448 bits, 0 mismatches, 0 slot and 0 pad errors, from the release 1.1 chain description | 199,448 bits, 0 mismatches | `make scan` |
-| Memory BIST on the routed netlist, played from the tester's BIST file | pass, and the documented answers with a planted fault | every answer of the BIST file, result 0x000; planted fault 0x008 | result 0x000; planted fault 0x008 | `make bist`, `make bist-fault` |
+| Decisions while another request waits | at most 8 cycles | 4 cycles; 4 at 6.0 ns and 4 at 8.0 ns | 4 cycles | bench, workload run and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 1 cycle; 1 at 6.0 ns and 1 at 8.0 ns | 1 cycle | bench, workload run and period runs (RTL and both netlists) |
+| Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns; the directed cases fail on release 1.1's rule | 11 cycles a byte, frames 21 us into a window at 6.0 ns | bench, period runs |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin, sign-off's slow-corner extraction | at most 3.5 ns | 2.997 ns | 3.171 ns | `make insertion-delay` |
+| `clk_rmii` at the RMII registers, slow corner, by port | the four trees matched | 1.93 to 2.05 ns, means 0.10 ns apart | 1.76 to 1.89 ns, means 0.12 ns apart | `make rmii-paths` with the flow's extraction, on the development build of e948bb1 and of bd1fbc4 (the released layouts) |
+| Delay cells on the 16 RMII inputs | only where hold needs them | 0 | 0 | `make rmii-paths`, as above |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.5 ns data, 0.4 ns clocks | 1.404 ns data, 0.277 ns clocks | 1.392 ns data, 0.290 ns clocks | `make core-slew` |
+| Hold buffers | under 8% of cell area | 1.26% | 1.28% | `make hold-buffers` |
+| Core utilization (functional cells and SRAMs over the core) | 56% | 55.94% | 55.92% | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.501%, VSS 0.328% (full load is the worse) | VDD 0.360%, VSS 0.457% | `make ir-drop` |
+| Supply pad current at 1.25 times full load, against the core ring's DC limit | within the limit | at most 21.4 mA, 7.0% of the ring's 300 to 320 mA | at most 21.9 mA, 7.3% | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.240% | 0.240% | sign-off `ir` |
+| Shift power from the shift simulation | below full-load power | 35.8 mW against 81.2 mW (core) | 35.8 mW against 82.3 mW | `make shift-power` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 199,944 bits, 0 mismatches, 0 slot and 0 pad errors, from the release 1.2 chain description | 199,448 bits, 0 mismatches | `make scan` |
+| Memory BIST on the routed netlist, played from the tester's BIST file | pass, and the documented answers with a planted fault | every answer of the BIST file, result 0x000; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
 | No unknown control output after reset (four-state) | none | 0 of 22 outputs | 0 of 22 outputs | `make xcheck` |
 | Pinout against the interface document's pad order | match | 73 pads and 4 corners match; a swapped pair fails | the same | `make check-pinout`, `make check-pinout-swapped` |
-| The project's checks on bad inputs | each fails | 7 of 7 faults caught (broken chain, wrong group and pad in the chain file, stuck SRAM bit, reset missing on `sync_out`, open supply pad, swapped pads) | 7 of 7 | sign-off `faults` |
+| The project's checks on bad inputs | each fails | 7 of 7 faults caught | 7 of 7 | sign-off `faults` |
 | Committed hand-off views equal the built ones | equal | 11 of 11 | 11 of 11 | sign-off `rebuilt` |
-| Bench on the RTL and both netlists | all pass | 17 of 17 items, 24 of 24 on the netlists | 17 of 17, 24 of 24 | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90% | 97.4% and 96.0% | 97.4% and 96.0% | sign-off `coverage` |
-| Mutants, all modules and control logic | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off `mutants` |
-| Cells | at most 64,000 | 54,957 after synthesis, 66,786 placed | 54,957 after synthesis, 67,049 placed | sign-off `size` |
+| Bench on the RTL and both netlists | all pass | 17 of 17 items, 24 of 24 on the netlists, with the runs at 6.0 and 8.0 ns | 17 of 17, 24 of 24 | sign-off `bench`, `gatesim` |
+| Line and branch coverage | 90% | 97.5% and 96.2% | 97.4% and 96.0% | sign-off `coverage` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 (sign-off); release 1.1's 27 and 19 (this release) | 26 of 30 and 19 of 20: one short of release 1.1, see known limits | 27 of 30 and 19 of 20 | sign-off `mutants` |
+| Cells | at most 64,000 | 55,401 after synthesis, 67,184 placed | 54,957 after synthesis, 66,786 placed | sign-off `size` |
 | Equivalence of the netlists with the RTL | proven | pass (6 of 6) | pass (6 of 6) | sign-off `equiv` |
 | Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
 | DRC, kit deck with density, after our own fill | no marker | 0 (911 Pad.fR markers where the bond pads meet their pad cells, noted and not counted) | 0 (911 Pad.fR noted) | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's own reports of its extra rule sets (the GDS of the development build at bd1fbc4, whose routed DEF is the release's; 92 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
+| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's report of its extra rules (the GDS of the development build at e948bb1, whose routed DEF is the release's; 103 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-## What release 1.1 closes, and what stays open
+The setup slack fell from +0.848 to +0.682 ns on a path of release 1.1's
+kind, from the scheduler's one-hot choice through the context multiplexer
+to `r_profinet`, where two long nets now have small drivers that the
+flow's own extraction rates 0.39 ns better than sign-off does. The hold
+slack fell from +0.121 to +0.108 ns on `port_ready[2]` into its
+synchronizer in capture mode. Both stay above release 1.0's figures, as
+the release asked (run record "The byte-time register in the layout, and
+the room left in the outline").
 
-Closed in release 1.1:
+## What release 1.2 closes, and what stays open
 
-- The IR script's two analyses, and the shift-power and figure scripts,
-  each extract into a SPEF of their own. They had shared one file beside
-  the layout, and a user's clean `make signoff` on commit b38a530 failed
-  in `make ir-drop` when one analysis read it while the other wrote it.
-  With one analysis started 5 to 15 s late, the old scripts failed that
-  way every time. `make ir-drop` on the fixed scripts passed six retries
-  out of six with identical figures (run record "The IR script's race on
-  its extracted parasitics").
-- Each port's logic lies at its own pads, from port regions in the first
-  placement (run record "Port regions: each port's logic at its own
-  pads"). The RMII input wires are 189 to 451 um long instead of up to
-  2.2 mm, and the four `clk_rmii` group trees lie within 0.12 ns of each
-  other.
-- The 16 delay cells on the RMII inputs of release 1.0 were padding from
-  the ECO's hold repair, which no check needed. The ECO now repairs only
-  the ends under its margin, and release 1.1 has none.
-- Setup is repaired again at global route, where an engine path that the
-  placement estimate had passed came out short, and only the cells of
-  the paths under the margin are changed.
-- The ECO holds the core's data nets to the specification's transition
-  limit, which the constraints cannot carry. Release 1.0 met it by chance
-  (1.413 ns), and a record run of release 1.1 found 1.801 ns on the net
-  that set func setup (run record "Port regions: each port's logic at its
-  own pads").
-- The worst paths of every mode, the hand-off views, the chain
-  description and the integration notes were renewed for the new layout.
+Closed in release 1.2:
 
-Release 1.0 closed sign-off on the frozen outline, the worst paths and
-what sets the setup slack, the core transition limits, the mutant tests,
-the kit's extra rules, the pinout, IR in both modes, the tester files,
-the hand-off views and the project's checks as sign-off faults (run
-record "Release 1.0").
+- The gap rule follows the core clock through `BYTE_TIME`, and the reset
+  value keeps release 1.1's behaviour. A write takes effect at the fourth
+  core cycle, before the ring's answer leaves the chip, and the rule's
+  product sits off the engine's critical paths (+1.26 ns against +0.68 ns
+  at 7.5 ns).
+- Every place that assumed the 7.5 ns period is listed with its effect at
+  6.0 and 8.0 ns (specification, "Core clock period"), and each one that
+  changes the function has a design review row (P1 to P6).
+- The model and the bench take `TIME_INC`, `CYCLE_LENGTH` and `BYTE_TIME`
+  from their period. The period runs check the workload, `sync_out`, the
+  cycle-start realignment, sync-frame residence, a 1 ms cycle and the
+  three directed byte-time cases at 6.0 and 8.0 ns, and the directed
+  cases fail on release 1.1's rule (run record "Byte time in the bench,
+  and runs at 6.0 and 8.0 ns").
+- The ECO's transition repair now also covers the nets behind
+  `test_mode`, `scan_en` and `rst_n`, which are constant in every mode;
+  one of them had a 1.75 ns edge.
+- The interface document, the integration notes (a configuration table
+  for 125, 133.33 and 166.67 MHz, and the changes since release 1.1), the
+  hand-off views and the chain description were renewed.
+
+Release 1.1 placed each port's logic at its own pads, and release 1.0
+closed sign-off on the frozen outline (run records "Release 1.1" and
+"Release 1.0").
 
 Open: the items under known limits below.
 
 ## Known limits
 
+- Release 1.2's timing is signed off at 7.5 ns (133.33 MHz) only, so the
+  chip must not be clocked faster. At 6.0 ns the worst setup path would
+  miss by about 0.8 ns; the specification's "For the 6.0 ns grade" lists
+  what the next release must close, the gap rule's own product among
+  them (+1.26 ns at 7.5 ns). A faster form of the product did not fit
+  the frozen outline's 56%.
+- One mutant fewer is caught than in release 1.1 (26 of 30 against 27).
+  Mutant 19 drops the reset of a BIST collar's read flag, which changes
+  only that SRAM's BIST memory enable while its BIST port is off and the
+  chip is in reset, so no test at the pins can see it. Release 1.1's
+  sign-off set it aside by a proof; in the bench, record and release runs of release 1.2 that proof
+  did not finish within sign-off's CPU limit of 20 s, so it stays a
+  survivor. The other four survivors are release 1.1's (run record
+  "Mutant runs of the chip bench").
+- The bench's forwarding, nonirt and protocol runs place their frames in
+  counts chosen at 7.5 ns and run at 7.5 ns only; the period runs cover
+  6.0 and 8.0 ns.
+- A chip left at its reset values while clocked at another period runs
+  IRT cycles of the wrong length and a time base that runs fast or slow
+  (design review P2), and `CYCLE_LENGTH` cannot give a cycle longer than
+  about 1.57 ms at 6.0 ns (P3).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells,
   so they ran in a run of their own (`signoff run ... --only drc -D
   deck_rules=extra`), on the GDS streamed from the development build at
-  bd1fbc4, whose routed DEF is byte for byte the release run's. The GDS
+  e948bb1, whose routed DEF is byte for byte the release run's. The GDS
   itself differs from the release's in the dates of its headers. The kit's
   own bond pad cell holds TopVia2 of its own, which the deck does not flag.
 - Sign-off's electrical check holds the core only to the views'
@@ -145,30 +188,22 @@ Open: the items under known limits below.
   and sign-off cannot list them as it lists the pads' own pins. The
   core's 1.5 ns and 0.4 ns limits are therefore checked by `make
   core-slew` (run record "Core transition limits").
-- Four mutants survive the bench (27 of 30 and 19 of 20 are caught); the
-  run record "Mutant runs of the chip bench" gives the signal that masks
-  each one.
 - The protocol models' cases M4 and M10 need a frame end or an engine
   reset placed within a few core cycles, which the pins cannot time; they
   are checked in the lookup's unit bench only. The `protocol` run's M6
   sweep cannot show from the pins that one of its pairs hit the race.
-- The RMII reset synchronizers see `clk_rmii` 0.59 to 0.75 ns ahead of
-  the registers that they release (0.71 to 0.92 ns in release 1.0). The
+- The RMII reset synchronizers see `clk_rmii` 0.68 to 0.76 ns ahead of
+  the registers that they release (0.59 to 0.75 ns in release 1.1). The
   RTL clocks them from the ungated mux output so that they run in every
   mode, and matching the group trees would take delay cells in a clock
-  branch. The lead costs removal slack, which sign-off passes (specification,
-  "Budgets").
+  branch. The lead costs removal slack, which sign-off passes.
 - The ports lie at their ends of the middle band, but the timing-driven
   placement draws each about 100 um inwards, so the outer 100 um of the
   band's rows hold only fill (specification, "Where the units landed").
-- In capture mode the worst setup slack fell from +9.5 ns to +8.7 ns. Chain
-  1 now ends on a ring register in the north, about 1.9 mm from its
-  `scan_out[1]` pad, since the chains are stitched by nearest neighbour
-  from the scan-in pad (run record "Worst paths of every mode, and the
-  clock insertion figure").
-- Release 1.1's chain description orders the flops differently from
-  release 1.0's, so the tester's patterns must be generated again from
-  it ("Morioka-IRT integration notes", Changes since release 1.0).
+- Each release's chain description orders the flops differently, and
+  release 1.2 has ten more scan flops, so the tester's patterns must be
+  generated again from release 1.2's netlist and chain description
+  ("Morioka-IRT integration notes", Changes since release 1.1).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
