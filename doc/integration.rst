@@ -580,8 +580,9 @@ Known limits
        landed). Sign-off's removal checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
-       10,000 cells. They ran in a run of their own on the release GDS
-       (run record "TopVia2 under the core supply bond pads").
+       10,000 cells. They ran in a run of their own on the GDS of
+       release 1.2's layout, with no marker (run record "Release
+       1.2").
      - mask data
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.
