@@ -42,7 +42,7 @@
   {
    "port": "clk_core",
    "period_ns": 7.5,
-   "target_ns": 7.5
+   "target_ns": 6.0
   },
   {
    "port": "clk_rmii",

@@ -1,6 +1,6 @@
 # Morioka-IRT memory BIST mode, timed as the functional mode
 
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+create_clock -name clk_core -period 6.0 [get_ports clk_core]
 create_clock -name clk_rmii -period 20.0 [get_ports clk_rmii]
 create_clock -name clk_ring -period 100.0 [get_ports clk_ring]
 
