@@ -8,6 +8,10 @@ set cts_tool_options [list -max_skew $cts_max_skew -no_gate_clones]
 # the ends that miss the margin are repaired.
 set eco_hold_tool_options [list -hold_missed_only]
 
+# On the routed chip setup is repaired by sizing and buffering alone, so that no cell moves
+# and no pin swaps, and only the changed cells' nets are routed again.
+set eco_setup_tool_options [list -sequence {size buffer}]
+
 # laypnr's setup repair at global route sizes every cell for slack and area, most of them on paths
 # that met. Only the cells of the paths under the margin are changed.
 set groute_setup_tool_options [list -few_cells]
