@@ -10,21 +10,25 @@ set ::clock_tree_built 1
 load_stage $out_dir/8_route.odb {slow typ fast}
 propagate_clocks
 set_routing_layers -signal $route_layers
-read_spef $out_dir/8_route.spef
+read_corner_spefs $out_dir/8_route.spef
 set block [ord::get_db_block]
 
 puts "before the ECO:"
+report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold repair
+# Setup repair, by sizing and buffering only, so that no other cell moves and no pins swap
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_tool_options
+
+# Hold repair
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
 # Core transitions
@@ -66,17 +70,27 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
     lappend added $inst
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
   }
 }
-puts "ECO hold buffers: [llength $added]"
+puts "ECO cells added: [llength $added], resized: [llength $resized]"
 
-# Only the new buffers move: every other cell is locked while they are legalized.
+# Only the new and resized cells move: every other cell is locked while they are legalized.
+set changed [concat $added $resized]
+set moving [dict create]
+foreach inst $changed {
+  dict set moving [$inst getName] 1
+}
 set unlocked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && ![dict exists $moving $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unlocked $inst
   }
@@ -90,9 +104,9 @@ global_connect
 check_placement
 check_supplies
 
-# The nets that a new buffer cut lose their wires and are routed again.
+# The nets of every new or resized cell lose their wires and are routed again.
 set rerouted 0
-foreach inst $added {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -120,7 +134,7 @@ write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_f
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out_dir/$design.spef
-read_spef $out_dir/$design.spef
+read_corner_spefs $out_dir/$design.spef
 puts "after the ECO, extracted:"
 report_worst_slack -max
 report_worst_slack -min

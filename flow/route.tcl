@@ -56,7 +56,7 @@ write_db $out_dir/8_route.odb
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out_dir/8_route.spef
-read_spef $out_dir/8_route.spef
+read_corner_spefs $out_dir/8_route.spef
 puts "routed and extracted:"
 report_worst_slack -max
 report_worst_slack -min

@@ -72,7 +72,7 @@ set cts_max_skew 0.25
 # clk_rmii came out shortest and most even at 400 to 700 um between its buffers
 set rmii_buffer_distance 700
 set sram_clock_pins {A_CLK A_BIST_CLK}
-set sram_clock_lead 0.6
+set sram_clock_lead 1.0
 
 # clock taps: a buffer fed from a chosen point of a standing tree
 set tap_buffer sg13g2_buf_8
@@ -84,13 +84,17 @@ set tap_wire_delay 0.0004
 
 # repair behind the tree
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
 # Setup is repaired again at global route up to this slack. Release 1.0 read 1.06 ns there and
 # 0.607 ns at sign-off, whose extraction of the routed wires is slower than the estimate.
 set groute_setup_margin 1.2
+# Setup margin of the ECO on the routed chip, whose parasitics are scaled as sign-off's
+set eco_setup_margin 0.05
 # Hold margin of the ECO on the routed chip, whose parasitics are extracted. Only the ends under it
 # are repaired. Sign-off's own extraction read hold 0.026 ns below this in release 1.0.
 set eco_hold_margin 0.15
+# wire capacitance of the routed chip by corner, as sign-off scales it
+set spef_capacitance_scale {slow 1.12 fast 0.88}
 
 # routing: signals on Metal1 to Metal5, with part of each layer's capacity kept for pin access
 set route_layers Metal1-Metal5

@@ -10,6 +10,7 @@ if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
 # Without it the placement's routability estimate is skipped, since it is only a report.
 set cts_tool_options {}
 set eco_hold_tool_options {}
+set eco_setup_tool_options {-skip_pin_swap -skip_gate_cloning}
 set groute_setup_tool_options {}
 proc report_routability {report_file} {
   close [open $report_file w]
@@ -173,3 +174,16 @@ proc propagate_clocks {} {
   }
   set_scene [lindex $modes 0]
 }
+
+# Sign-off extracts with the same rules and scales the wire capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, which it states in its SPEF files' C_UNIT. The routed stages read the
+# extraction the same way, so that repair on routed wires sees the slack that sign-off will see.
+proc read_corner_spefs {spef} {
+  global spef_capacitance_scale
+  dict for {corner scale} $spef_capacitance_scale {
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > [file rootname $spef]_$corner.spef
+  }
+  read_spef -max [file rootname $spef]_slow.spef
+  read_spef -min [file rootname $spef]_fast.spef
+}
+
