@@ -2,8 +2,9 @@
 #
 # Chains 2g and 2g+1 hold the flops of group g, split at the group's median x, so the even chain
 # takes the west half and the odd chain the east half, as their pads on the south side do. Within
-# a chain the flops of one domain follow each other in nearest-neighbour order, and a lockup latch
-# on the leaving domain's clock sits at each change of domain. Sourced by place.tcl.
+# a chain the flops of one domain follow each other, and a lockup latch on the leaving domain's
+# clock sits at each change of domain. The domain with the flop nearest the scan-out pad comes
+# last and the others first, so that the chain can end next to its pad. Sourced by place.tcl.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -54,6 +55,148 @@ proc nearest_order {insts start} {
     incr left -1
   }
   return $order
+}
+
+# The nearest few other points of each point, over the same grid of bins
+proc neighbours {xs ys count} {
+  global bin_size
+  set bins [dict create]
+  set reach 0
+  set indices [lsearch -all $xs *]
+  foreach x $xs y $ys index $indices {
+    set bx [expr {$x / $bin_size}]
+    set by [expr {$y / $bin_size}]
+    dict lappend bins "$bx $by" $index
+    set reach [expr {max($reach, $bx, $by)}]
+  }
+  set result {}
+  foreach x $xs y $ys index $indices {
+    set bx [expr {$x / $bin_size}]
+    set by [expr {$y / $bin_size}]
+    set found {}
+    for {set radius 0} {$radius <= $reach} {incr radius} {
+      for {set i [expr {$bx - $radius}]} {$i <= $bx + $radius} {incr i} {
+        for {set j [expr {$by - $radius}]} {$j <= $by + $radius} {incr j} {
+          if {max(abs($i - $bx), abs($j - $by)) != $radius || ![dict exists $bins "$i $j"]} {
+            continue
+          }
+          foreach other [dict get $bins "$i $j"] {
+            if {$other != $index} {
+              lappend found [list [expr {abs([lindex $xs $other] - $x) + abs([lindex $ys $other] - $y)}] $other]
+            }
+          }
+        }
+      }
+      # a point in a farther ring of bins is at least this far
+      if {[llength $found] >= $count} {
+        set found [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]]
+        if {[lindex $found end 0] <= $radius * $bin_size} {
+          break
+        }
+      }
+    }
+    lappend result [lmap entry $found {lindex $entry 1}]
+  }
+  return $result
+}
+
+# 2-opt on the path from the scan-in pad through the runs to the scan-out pad. A move reverses a
+# stretch that lies within one run, so every domain keeps its place and its run stays whole.
+# Nearest-neighbour order leaves stray flops for the end of a run, and this pulls them in.
+proc untangle {runs in_point out_point} {
+  set xs [list [lindex $in_point 0]]
+  set ys [list [lindex $in_point 1]]
+  set run_of {-1}
+  set cells {{}}
+  set index 0
+  foreach run $runs {
+    foreach inst $run {
+      lassign [centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+      lappend run_of $index
+      lappend cells $inst
+    }
+    incr index
+  }
+  lappend xs [lindex $out_point 0]
+  lappend ys [lindex $out_point 1]
+  lappend run_of -2
+  lappend cells {}
+
+  set count [llength $xs]
+  set near [neighbours $xs $ys 8]
+  set order [lsearch -all $xs *]
+  set position $order
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set a 0} {$a < $count} {incr a} {
+      foreach c [lindex $near $a] {
+        set low [expr {min([lindex $position $a], [lindex $position $c])}]
+        set high [expr {max([lindex $position $a], [lindex $position $c])}]
+        set moved 0
+        foreach {first last} [list [expr {$low + 1}] $high $low [expr {$high - 1}]] {
+          if {$first >= $last || $first < 1 || $last > $count - 2
+              || [lindex $run_of $first] != [lindex $run_of $last]} {
+            continue
+          }
+          set p [lindex $order [expr {$first - 1}]]
+          set q [lindex $order $first]
+          set r [lindex $order $last]
+          set s [lindex $order [expr {$last + 1}]]
+          set old [expr {abs([lindex $xs $p] - [lindex $xs $q]) + abs([lindex $ys $p] - [lindex $ys $q])
+                         + abs([lindex $xs $r] - [lindex $xs $s]) + abs([lindex $ys $r] - [lindex $ys $s])}]
+          set new [expr {abs([lindex $xs $p] - [lindex $xs $r]) + abs([lindex $ys $p] - [lindex $ys $r])
+                         + abs([lindex $xs $q] - [lindex $xs $s]) + abs([lindex $ys $q] - [lindex $ys $s])}]
+          if {$new < $old} {
+            set order [lreplace $order $first $last {*}[lreverse [lrange $order $first $last]]]
+            for {set k $first} {$k <= $last} {incr k} {
+              lset position [lindex $order $k] $k
+            }
+            set moved 1
+            set improved 1
+            break
+          }
+        }
+        if {$moved} {
+          break
+        }
+      }
+    }
+  }
+
+  set result {}
+  set index 0
+  foreach run $runs {
+    set stretch {}
+    foreach k [lrange $order [expr {$index + 1}] [expr {$index + [llength $run]}]] {
+      lappend stretch [lindex $cells $k]
+    }
+    lappend result $stretch
+    incr index [llength $run]
+  }
+  return $result
+}
+
+# The domain with the flop nearest a point, leaving out one domain
+proc nearest_domain {by_domain point {skip {}}} {
+  set nearest {}
+  set nearest_distance Inf
+  dict for {domain insts} $by_domain {
+    if {$domain eq $skip} {
+      continue
+    }
+    foreach inst $insts {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $domain
+      }
+    }
+  }
+  return $nearest
 }
 
 proc new_net {block name} {
@@ -111,42 +254,47 @@ for {set group 0} {$group < $scan_groups} {incr group} {
     set scan_in [pad_pin_of_port $block "scan_in\[$chain\]" p2c]
     set scan_out [pad_pin_of_port $block "scan_out\[$chain\]" c2p]
 
-    # Domains in turn, each from where the last one ended
+    # Domains in turn, each from where the last one ended, and last the one nearest the scan-out pad
     set by_domain [dict create]
     foreach inst [lindex $halves $part] {
       dict lappend by_domain [dict get $domain_of [$inst getName]] $inst
     }
-    set point [centre [$scan_in getInst]]
-    set order {}
+    set in_point [centre [$scan_in getInst]]
+    set out_point [centre [$scan_out getInst]]
+    set last_domain [nearest_domain $by_domain $out_point]
+    set point $in_point
+    set runs {}
     while {[dict size $by_domain] > 0} {
-      set next_domain {}
-      set next_distance Inf
-      foreach domain [dict keys $by_domain] {
-        foreach inst [dict get $by_domain $domain] {
-          lassign [centre $inst] x y
-          set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-          if {$distance < $next_distance} {
-            set next_distance $distance
-            set next_domain $domain
-          }
-        }
+      set next_domain [nearest_domain $by_domain $point $last_domain]
+      if {$next_domain eq {}} {
+        set next_domain $last_domain
       }
-      set segment [nearest_order [dict get $by_domain $next_domain] $point]
+      # the last domain is walked back from the scan-out pad
+      if {$next_domain eq $last_domain} {
+        set run [lreverse [nearest_order [dict get $by_domain $next_domain] $out_point]]
+      } else {
+        set run [nearest_order [dict get $by_domain $next_domain] $point]
+      }
+      lappend runs $run
+      set point [centre [lindex $run end]]
+      dict unset by_domain $next_domain
+    }
+    set runs [untangle $runs $in_point $out_point]
 
-      # A domain's run must not end on a synchronizer's first stage, since that flop would then
-      # drive a lockup latch or the scan-out pad: its last other flop moves to the end instead.
-      if {[first_stage [lindex $segment end] $domain_of]} {
-        for {set k [expr {[llength $segment] - 2}]} {$k >= 0} {incr k -1} {
-          set inst [lindex $segment $k]
+    # A domain's run must not end on a synchronizer's first stage, since that flop would then
+    # drive a lockup latch or the scan-out pad: its last other flop moves to the end instead.
+    set order {}
+    foreach run $runs {
+      if {[first_stage [lindex $run end] $domain_of]} {
+        for {set k [expr {[llength $run] - 2}]} {$k >= 0} {incr k -1} {
+          set inst [lindex $run $k]
           if {![first_stage $inst $domain_of]} {
-            set segment [linsert [lreplace $segment $k $k] end $inst]
+            set run [linsert [lreplace $run $k $k] end $inst]
             break
           }
         }
       }
-      lappend order {*}$segment
-      set point [centre [lindex $segment end]]
-      dict unset by_domain $next_domain
+      lappend order {*}$run
     }
 
     # Stitch
@@ -188,7 +336,10 @@ for {set group 0} {$group < $scan_groups} {incr group} {
       }
     }
     $scan_out connect $previous_net
-    puts "chain $chain: group $group, [llength $order] flops, from [[$scan_in getInst] getName] to [[$scan_out getInst] getName]"
+    lassign [centre [lindex $order end]] x y
+    set reach [ord::dbu_to_microns [expr {abs($x - [lindex $out_point 0]) + abs($y - [lindex $out_point 1])}]]
+    puts "chain $chain: group $group, [llength $order] flops, from [[$scan_in getInst] getName] to [[$scan_out getInst] getName],\
+      last flop [format %.0f $reach] um from the pad"
   }
 }
 puts "lockup latches: $lockups"
