@@ -226,3 +226,12 @@ mode unless the record says otherwise.
      - not reported
      - 0
      - 1,183,125
+   * - Scan chains that end at their scan-out pads
+     - 644f2b4, against b003464
+     - routed, the flow's own timing
+     - +0.14
+     - 0
+     - +0.15
+     - not reported
+     - 0 after detailed routing
+     - 1,185,801
