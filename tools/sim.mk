@@ -32,10 +32,17 @@ scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 		+chains=$(SCAN_CHAINS) +constants=$(TEST_DIR)/scan/constants.txt > $(TEST_DIR)/scan/scan.log 2>&1; \
 		$(call sim_result,$(TEST_DIR)/scan/scan.log,SCAN PASS)
 
+# BIST runs at each grade's core clock: 166.67 MHz and 133.33 MHz.
+BIST_CORE_NS := 6.0 7.5
+
 bist: $(BIST_NETLIST) $(BIST_SEQUENCE)
 	@mkdir -p $(TEST_DIR)/bist
-	$(POPPY) --top bist_tb $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv +bist=$(BIST_SEQUENCE) \
-		> $(TEST_DIR)/bist/bist.log 2>&1; $(call sim_result,$(TEST_DIR)/bist/bist.log,BIST PASS)
+	status=0; for period in $(BIST_CORE_NS); do \
+		$(POPPY) --top bist_tb $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv +bist=$(BIST_SEQUENCE) \
+			+core_ns=$$period > $(TEST_DIR)/bist/bist_$$period.log 2>&1; \
+		run=$$?; grep -v '^ ' $(TEST_DIR)/bist/bist_$$period.log | tail -n 12; \
+		[ $$run -eq 0 ] && grep -q "^BIST PASS at a $$period ns" $(TEST_DIR)/bist/bist_$$period.log || status=1; \
+	done; exit $$status
 
 # The descriptor SRAM is the only 256x32, so a stuck bit in its model must give the sequence's
 # failed answers with BIST_RESULT[3] alone.
@@ -43,7 +50,7 @@ bist-fault: $(BIST_NETLIST) $(BIST_SEQUENCE)
 	@mkdir -p $(TEST_DIR)/bist
 	python3 tests/bist/plant_fault.py --macro RM_IHPSG13_1P_256x32_c2_bm_bist $(BIST_NETLIST) $(TEST_DIR)/bist/stuck_256x32.v
 	$(POPPY) --top bist_tb $(CELL_MODELS) $(SRAM_MODELS) $(TEST_DIR)/bist/stuck_256x32.v tests/bist/bist_tb.sv \
-		+bist=$(BIST_SEQUENCE) +failing_srams=008 > $(TEST_DIR)/bist/fault.log 2>&1; \
+		+bist=$(BIST_SEQUENCE) +failing_srams=008 +core_ns=6.0 > $(TEST_DIR)/bist/fault.log 2>&1; \
 		$(call sim_result,$(TEST_DIR)/bist/fault.log,BIST PASS: the planted fault)
 
 # The RTL and the synthesized netlist, each on its own
@@ -54,13 +61,14 @@ xcheck: $(RTL_FILES) $(SYNTH_NETLIST)
 	$(POPPY) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) tests/xcheck/xcheck_tb.sv \
 		> $(TEST_DIR)/xcheck/netlist.log 2>&1; $(call sim_result,$(TEST_DIR)/xcheck/netlist.log,XCHECK PASS)
 
-# Activity for power: the random-fill shift from just after reset, and the workload's traffic.
-# A first workload run finds the traffic on the pins; the activity from its start less the
-# activity from its end is the window's.
+# Activity for power: the random-fill shift from just after reset, and the workload's traffic at the
+# signed-off core clock, or at another grade's with WORKLOAD_PERIOD_NS. A first workload run finds the
+# traffic on the pins; the activity from its start less the activity from its end is the window's.
+WORKLOAD_PERIOD_NS ?= 6.0
 SHIFT_ACTIVITY := $(TEST_DIR)/power/shift.saif
 LOAD_ACTIVITY := $(TEST_DIR)/power/workload.saif
 WORKLOAD := $(POPPY) --top morioka_irt_tb --top traffic_window $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) \
-	$(BENCH_FILES) tests/power/traffic_window.sv -I tb +test=workload +period_ns=7.5
+	$(BENCH_FILES) tests/power/traffic_window.sv -I tb +test=workload +period_ns=$(WORKLOAD_PERIOD_NS)
 
 $(SHIFT_ACTIVITY): $(POWER_NETLIST) $(SCAN_CHAINS) tests/scan/scan_tb.sv
 	@mkdir -p $(@D)
