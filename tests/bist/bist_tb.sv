@@ -2,7 +2,7 @@
 // Memory BIST of the netlist, played from the tester's BIST file through the register ring pins
 module bist_tb;
 
-  localparam real CORE_NS = 7.5;
+  real core_ns;
   localparam real RMII_NS = 20.0;
   localparam real RING_NS = 100.0;
 
@@ -60,8 +60,13 @@ module bist_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, with offsets so that no two edges meet
-  always #(CORE_NS / 2.0) clk_core = ~clk_core;
+  // Clocks, with offsets so that no two edges meet. The core clock is the grade's, from
+  // +core_ns (6.0 for the 166.67 MHz part, 7.5 for the 133.33 MHz one).
+  initial begin
+    if (!$value$plusargs("core_ns=%f", core_ns))
+      $fatal(1, "no +core_ns given");
+    forever #(core_ns / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #3.1;
@@ -179,9 +184,10 @@ module bist_tb;
     if (errors > 0)
       $error("BIST FAIL: %0d of %0d answers differ", errors, steps - 1);
     else if (failing_srams == 0)
-      $display("BIST PASS");
+      $display("BIST PASS at a %.1f ns core clock", core_ns);
     else
-      $display("BIST PASS: the planted fault was found, BIST_RESULT 0x%03h", failing_srams);
+      $display("BIST PASS: the planted fault was found, BIST_RESULT 0x%03h, at a %.1f ns core clock", failing_srams,
+               core_ns);
     $finish;
   end
 

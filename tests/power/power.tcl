@@ -12,6 +12,12 @@ foreach sram $srams {
   read_liberty [view $platform/lib/${sram}_typ_1p20V_25C.lib $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 }
 read_sdc constraints/$::env(POWER_MODE).sdc
+
+# POWER_CORE_NS gives the power of a slower grade on the same layout: the core clock is defined again
+# at that period, and the activity must come from a run at the same period.
+if {[info exists ::env(POWER_CORE_NS)] && $::env(POWER_CORE_NS) ne ""} {
+  create_clock -name clk_core -period $::env(POWER_CORE_NS) [get_ports clk_core]
+}
 parasitics
 
 # Without the clock tree one gate drives thousands of clock pins, with slews far beyond the
