@@ -32,11 +32,12 @@ repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_tool_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
 # Core transitions
-# The specification holds the core's data nets to 1.5 ns at the slow corner, which the constraints
-# cannot carry: sign-off would hold the board-side bond pad nets to it too. So the limit is set
-# here, 1.25 ns because sign-off's extraction reads about 12% more wire capacitance than ours, and
-# the nets on the pads' board side keep the pads' own limits.
-set core_transition_limit 1.25
+# The specification holds the core's data nets to a fifth of the period, 1.2 ns at the slow corner,
+# which the constraints cannot carry: sign-off would hold the board-side bond pad nets to it too. So
+# the limit is set here. Release 1.2 read 1.404 ns at sign-off where this stage had held 1.25 ns,
+# from sign-off's 12% more wire capacitance, which the parasitics read here now include. The limit
+# keeps 0.05 ns under the specification's. The nets on the pads' board side keep the pads' own limits.
+set core_transition_limit 1.15
 set board_nets {}
 foreach inst [$block getInsts] {
   set pad_pin [$inst findITerm pad]

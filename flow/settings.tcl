@@ -66,7 +66,9 @@ set utilization_max 56
 
 # clock tree: IHP's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# At 6.0 ns, leaves of 60 um held 3 or 4 registers where most held 6 or 7 at 7.5 ns, for 590 more
+# buffers and 4,000 um2. At 90 um they hold about as many as before, and insertion stays under 3.5 ns.
+set cts_cluster_diameter 90
 set cts_buffer_distance 160
 set cts_max_skew 0.25
 # clk_rmii came out shortest and most even at 400 to 700 um between its buffers
@@ -84,15 +86,16 @@ set tap_wire_delay 0.0004
 
 # repair behind the tree
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.0
 # Setup is repaired again at global route up to this slack. Release 1.0 read 1.06 ns there and
 # 0.607 ns at sign-off, whose extraction of the routed wires is slower than the estimate.
 set groute_setup_margin 1.2
 # Setup margin of the ECO on the routed chip, whose parasitics are scaled as sign-off's
 set eco_setup_margin 0.05
 # Hold margin of the ECO on the routed chip, whose parasitics are extracted. Only the ends under it
-# are repaired. Sign-off's own extraction read hold 0.026 ns below this in release 1.0.
-set eco_hold_margin 0.15
+# are repaired. With the fast corner's capacitance scaled as sign-off's, sign-off read +0.144 ns
+# where this stage read +0.15 ns.
+set eco_hold_margin 0.1
 # wire capacitance of the routed chip by corner, as sign-off scales it
 set spef_capacitance_scale {slow 1.12 fast 0.88}
 

@@ -52,7 +52,7 @@ insertion-delay hold-buffers utilization: $(FIGURE_LAYOUT)
 # The specification's transition limits on the core's nets, at the slow corner in every mode: a
 # fifth of the core period on data and 0.4 ns on clocks. They are checked here and not in the
 # constraints, which would also hold the bond pads on the board-side nets to them.
-CORE_SLEW_DATA_NS ?= 1.5
+CORE_SLEW_DATA_NS ?= 1.2
 CORE_SLEW_CLOCK_NS ?= 0.4
 SLEW_MODES := func bist capture shift
 
