@@ -19,6 +19,7 @@ foreach region [$block getRegions] {
 }
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # The scan enable and the long chain links get their buffer trees here.
 estimate_parasitics -placement

@@ -64,6 +64,25 @@ set top_signal_layer Metal5
 set place_density 0.62
 set utilization_max 56
 
+# spare cells
+# Half a percent of release 1.2's 1,183,125 um2 of cells is about 5,900 um2. A 4 x 3 grid over the
+# middle band and two groups along each slice channel leave no logic more than 300 um from a group,
+# and 16 groups of 22 gates with their 6 tie cells (356 um2 a group) give 5,690 um2.
+set spare_prefix spare_
+set spare_band_grid {4 3}
+set spare_channel_groups 2
+set spare_cells {
+  sg13g2_inv_1 2 sg13g2_inv_4 2
+  sg13g2_nand2_1 2 sg13g2_nand2_2 2
+  sg13g2_nor2_1 2 sg13g2_nor2_2 2
+  sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+  sg13g2_mux2_1 2 sg13g2_buf_4 2
+  sg13g2_dfrbp_1 2
+}
+set spare_tie_cell sg13g2_tielo
+# Liberty's default fanout limit
+set spare_tie_fanout 8
+
 # clock tree: IHP's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
 set cts_cluster_diameter 60
