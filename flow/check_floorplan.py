@@ -23,8 +23,8 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size and output pins of every cell."""
-    sizes, outputs = {}, defaultdict(set)
+    """Size, output pins and signal input pins of every cell."""
+    sizes, outputs, inputs = {}, defaultdict(set), defaultdict(set)
     for path in paths:
         macro = pin = None
         for line in open(path):
@@ -37,7 +37,11 @@ def read_lef(paths):
                 pin = words[1]
             elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
                 outputs[macro].add(pin)
-    return sizes, outputs
+            elif words[:2] == ["DIRECTION", "INPUT"] and macro and pin:
+                inputs[macro].add(pin)
+            elif words[:1] == ["USE"] and words[1] in ("POWER", "GROUND") and macro and pin:
+                inputs[macro].discard(pin)
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -115,7 +119,7 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"), os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", name) for name in os.listdir(os.path.join(kit, "sg13g2_sram", "lef"))]
-    sizes, outputs = read_lef(lefs)
+    sizes, outputs, inputs = read_lef(lefs)
     design = read_def(args.def_file)
     dbu = design["dbu"]
     check = Check()
@@ -125,12 +129,15 @@ def main():
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + sizes["sg13g2_inv_1"][1] * dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     macros = {n: c for n, c in design["cells"].items() if c["master"].startswith(SRAM_PREFIX)}
-    cells = {n: c for n, c in design["cells"].items() if c["master"] in sizes and c["at"] and inside(c["at"], core)
-             and not c["master"].startswith((SRAM_PREFIX, "sg13g2_fill", "sg13g2_decap"))}
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in list(cells.values()) + list(macros.values()))
+    placed = {n: c for n, c in design["cells"].items() if c["master"] in sizes and c["at"] and inside(c["at"], core)
+              and not c["master"].startswith((SRAM_PREFIX, "sg13g2_fill", "sg13g2_decap"))}
+    spares = {n: c for n, c in placed.items() if n.startswith(settings["spare_prefix"])}
+    cells = {n: c for n, c in placed.items() if n not in spares}
+    used = sum(area(c, sizes) for c in list(cells.values()) + list(macros.values()))
     utilization = 100 * used / core_area
     check.expect(utilization <= float(settings["utilization_max"]),
-                 f"utilization {utilization:.1f}% of a {core_area / 1e6:.3f} mm2 core, at most {settings['utilization_max']}%")
+                 f"utilization {utilization:.1f}% of a {core_area / 1e6:.3f} mm2 core, at most {settings['utilization_max']}%"
+                 + " (spare cells aside)")
 
     # Macros: twelve, in strips of R0 and MX, inside the core
     check.expect(len(macros) == 12, f"{len(macros)} SRAMs placed, 12 planned")
@@ -146,7 +153,7 @@ def main():
     # Keep-outs: no cell within the halo of an SRAM, and the passages carry partial blockages
     halo = float(settings["macro_halo"]) * dbu
     intruders = 0
-    for cell in cells.values():
+    for cell in placed.values():
         if cell["at"] is None:
             continue
         x, y = cell["at"]
@@ -178,9 +185,52 @@ def main():
     check.expect(all(layers.index(l) <= top_supply for l in design["special_layers"] if l in layers),
                  f"power grid on {' '.join(sorted(design['special_layers'] & set(layers)))}")
 
-    check_chains(check, settings, design, outputs, args.chains)
+    chained = check_chains(check, settings, design, outputs, args.chains)
+    check_spares(check, settings, design, spares, cells, sizes, inputs, chained)
     print(f"{check.misses} misses")
     return 1 if check.misses else 0
+
+
+def area(cell, sizes):
+    width, height = sizes[cell["master"]]
+    return width * height
+
+
+def check_spares(check, settings, design, spares, cells, sizes, inputs, chained):
+    """Spare groups as planned, each input on a tie cell of its own group, no spare in a chain."""
+    prefix = settings["spare_prefix"]
+    columns, rows = (int(v) for v in settings["spare_band_grid"])
+    # one group row along each of the two slice channels
+    planned_groups = columns * rows + 2 * int(settings["spare_channel_groups"])
+    content = settings["spare_cells"]
+    planned = {content[i]: int(content[i + 1]) for i in range(0, len(content), 2)}
+    tie = settings["spare_tie_cell"]
+
+    groups = defaultdict(lambda: defaultdict(int))
+    for name, cell in spares.items():
+        match = re.match(re.escape(prefix) + r"(\d+)_", name)
+        groups[match.group(1) if match else name][cell["master"]] += 1
+    incomplete = [g for g, kinds in groups.items() if {m: n for m, n in kinds.items() if m != tie} != planned]
+    spare_area = sum(area(c, sizes) for c in spares.values())
+    cell_area = sum(area(c, sizes) for c in cells.values())
+    check.expect(len(groups) == planned_groups and not incomplete,
+                 f"{len(spares)} spare cells in {len(groups)} groups, {planned_groups} planned, "
+                 f"{spare_area:.0f} um2 or {100 * spare_area / cell_area:.2f}% of the cell area"
+                 + (f", groups {sorted(incomplete)} incomplete" if incomplete else ""))
+
+    tied = set()
+    for pins in design["nets"].values():
+        if any(inst in spares and spares[inst]["master"] == tie for inst, _pin in pins):
+            tied.update(pins)
+    open_inputs = [f"{name}/{pin}" for name, cell in spares.items() for pin in sorted(inputs[cell["master"]])
+                   if (name, pin) not in tied]
+    check.expect(not open_inputs, f"every input of the spare cells on a spare tie cell"
+                 + (f", not {len(open_inputs)} such as {open_inputs[:3]}" if open_inputs else ""))
+
+    scan = [n for n, c in spares.items() if c["master"].startswith("sg13g2_sdf")]
+    on_chains = sorted(set(spares) & chained)
+    check.expect(not scan and not on_chains, "no spare cell is a scan flop or on a chain"
+                 + (f", not {scan + on_chains}" if scan or on_chains else ""))
 
 
 def inside(point, box):
@@ -257,6 +307,7 @@ def check_chains(check, settings, design, outputs, path):
     on_chains = sum(len(c["cells"]) for c in chains)
     scan_flops = sum(1 for c in design["cells"].values() if c["master"].startswith("sg13g2_sdf"))
     check.expect(on_chains == scan_flops, f"{on_chains} of {scan_flops} scan flops on chains")
+    return {cell for chain in chains for cell in chain["cells"]}
 
 
 def reaches(design, net_of, pins_of, start, target):

@@ -7,9 +7,9 @@ propagate_clocks
 read_spef $out_dir/$design.spef
 set block [ord::get_db_block]
 
-# Cell area by kind, fill and pad ring aside
-set area [dict create cells 0.0 macros 0.0 hold 0.0 clock 0.0]
-set counts [dict create cells 0 hold 0 clock 0]
+# Cell area by kind, fill and pad ring aside, and the spare cells apart
+set area [dict create cells 0.0 macros 0.0 hold 0.0 clock 0.0 spares 0.0]
+set counts [dict create cells 0 hold 0 clock 0 spares 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] ne "CORE" || [string match sg13g2_fill_* $name]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    dict set area spares [expr {[dict get $area spares] + $size}]
+    dict incr counts spares
     continue
   }
   dict set area cells [expr {[dict get $area cells] + $size}]
@@ -38,6 +43,8 @@ puts [format "standard cells %d, %.0f um2" [dict get $counts cells] [dict get $a
 puts [format "hold buffers %d, %.0f um2, %.2f%% of the cell area" [dict get $counts hold] [dict get $area hold] \
   [expr {100.0 * [dict get $area hold] / [dict get $area cells]}]]
 puts [format "clock buffers %d, %.0f um2" [dict get $counts clock] [dict get $area clock]]
+puts [format "spare cells %d, %.0f um2, %.3f%% of the cell area" [dict get $counts spares] [dict get $area spares] \
+  [expr {100.0 * [dict get $area spares] / [dict get $area cells]}]]
 puts [format "utilization %.1f%% of a %.3f mm2 core" \
   [expr {100.0 * ([dict get $area cells] + [dict get $area macros]) / $core_area}] [expr {$core_area / 1e6}]]
 
