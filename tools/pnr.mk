@@ -21,7 +21,7 @@ PNR_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS) $(wildcard $(PNR_CON
 PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/port_regions.tcl
 PNR_INPUTS_2_scan := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/scan.tcl flow/scan_swap.tcl
 PNR_INPUTS_3_power := $(PNR_COMMON) $(PNR_DIR)/2_scan.odb flow/power.tcl
-PNR_INPUTS_4_place := $(PNR_COMMON) $(PNR_DIR)/3_power.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl
+PNR_INPUTS_4_place := $(PNR_COMMON) $(PNR_DIR)/3_power.odb flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl
 PNR_INPUTS_5_chains := flow/settings.tcl flow/scan.tcl flow/write_chains.tcl $(PLACED_DB)
 PNR_INPUTS_5_cts := $(PNR_COMMON) $(PLACED_DB) flow/scan.tcl flow/cts.tcl flow/sram_clocks.tcl
 PNR_INPUTS_6_repair := $(PNR_COMMON) $(PNR_DIR)/5_cts.odb flow/repair.tcl
@@ -114,10 +114,12 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/morioka_irt.lef $(HANDOFF_DIR)/morioka_ir
 	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/morioka_irt_%.sdc)
 HANDOFF_TIMING_VIEWS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/morioka_irt_%.lib)
 HANDOFF_COPIES := $(HANDOFF_DIR)/morioka_irt.gds $(HANDOFF_DIR)/morioka_irt.spef $(HANDOFF_DIR)/morioka_irt.chains
-HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_DIR)/morioka_irt.bist
+HANDOFF_SPARES := $(HANDOFF_DIR)/morioka_irt.spares
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_DIR)/morioka_irt.bist \
+	$(HANDOFF_SPARES)
 export HANDOFF_DIR
 
-.PHONY: handoff
+.PHONY: handoff spares-list
 
 handoff: $(HANDOFF_FILES)
 	@for file in $^; do [ -s $$file ] || { echo "missing or empty: $$file"; exit 1; }; done
@@ -143,3 +145,10 @@ $(HANDOFF_COPIES):
 $(HANDOFF_DIR)/morioka_irt.bist: doc/interface.rst flow/bist_sequence.py
 	@mkdir -p $(@D)
 	python3 flow/bist_sequence.py doc/interface.rst $@
+
+# spare cells and their places in the routed chip, for metal-only changes
+spares-list: $(HANDOFF_SPARES)
+
+$(HANDOFF_SPARES): $(FINAL_DEF) flow/spares_list.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 flow/spares_list.py $(FINAL_DEF) $@
