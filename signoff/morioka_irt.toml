@@ -214,3 +214,8 @@ built = "build/handoff/morioka_irt.chains"
 [[rebuilt]]
 committed = "handoff/morioka_irt.bist"
 built = "build/handoff/morioka_irt.bist"
+
+# spare cells of the routed chip and their places, for metal-only changes
+[[rebuilt]]
+committed = "handoff/morioka_irt.spares"
+built = "build/handoff/morioka_irt.spares"
