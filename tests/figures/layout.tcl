@@ -75,14 +75,16 @@ proc parasitics {} {
   }
 
   # A timed figure without wires would read short. Only the board-side nets may lack parasitics
-  # (driven by an input port or by a pad's pad pin), since they end at the bond pad.
+  # (driven by an input port or by a pad's pad pin), since they end at the bond pad, and the spare
+  # cells' outputs, which drive nothing.
   sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
     error "no parasitic annotation report"
   }
   set board_side [regexp -all -line {^\s+(u_pad_\S+/pad|[^/\s]+)\s*$} $report]
-  if {$unannotated > $board_side} {
-    error "[expr {$unannotated - $board_side}] drivers inside the core have no parasitics"
+  set spare_outputs [regexp -all -line {^\s+spare_\S+/\S+\s*$} $report]
+  if {$unannotated > $board_side + $spare_outputs} {
+    error "[expr {$unannotated - $board_side - $spare_outputs}] drivers inside the core have no parasitics"
   }
   puts "parasitics on every core driver ($board_side board-side drivers without)"
 }
