@@ -983,6 +983,11 @@ only while all ports and the engine are held in reset, both memory
 enables stay low for a cycle on each side of an ``A_BIST_EN`` edge, and
 the clear after BIST leaves the tables empty.
 
+While the core reset is asserted, every SRAM has ``A_MEN``, ``A_BIST_EN``
+and ``A_BIST_MEN`` low, so no macro is read or written in reset. The core
+reset is asserted when ``rst_n`` falls and released by ``u_reset_core`` at
+the second rising edge of ``clk_core`` after ``rst_n`` rises.
+
 Clocks, resets and modes
 ------------------------
 
