@@ -214,3 +214,12 @@ built = "build/handoff/morioka_irt.chains"
 [[rebuilt]]
 committed = "handoff/morioka_irt.bist"
 built = "build/handoff/morioka_irt.bist"
+
+# SRAM enables in reset, judged at the macros' pins by a checker bound into the design, which
+# the chip bench may not do. An extra bench is not counted at a release.
+[[extra_bench]]
+top = "morioka_irt_tb"
+files = ["model/irt_model.sv", "tb/morioka_irt_tb.sv", "tb/sram_enable_check.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist"]
