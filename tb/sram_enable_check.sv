@@ -15,20 +15,16 @@ module core_reset_monitor (
   logic [1:0] stage;
   bit         acted = 0;
 
-  // core reset synchronizer
+  // The core reset synchronizer. The netlist starts from random states, so nothing is judged
+  // before rst_n has been seen low at a rising edge or has fallen.
   always @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n)
-      stage <= '0;
-    else
-      stage <= {stage[0], 1'b1};
-  end
-
-  // The netlist starts from random states, so nothing is judged before a rising edge has
-  // found rst_n low. held is written only at rising edges and read at falling ones, so the
-  // two never race.
-  always @(posedge clk_core) begin
-    acted = acted || !rst_n;
-    sram_reset::held <= acted && !test_mode && (!rst_n || !stage[0]);
+    if (!rst_n) begin
+      stage = '0;
+      acted = 1;
+    end else begin
+      stage = {stage[0], 1'b1};
+    end
+    sram_reset::held = acted && !test_mode && !stage[1];
   end
 
   // a macro that no checker watches would pass unseen
@@ -40,7 +36,6 @@ module core_reset_monitor (
 endmodule
 
 module sram_enable_check (
-  input logic clock,
   input logic memory_enable,
   input logic bist_enable,
   input logic bist_memory_enable
@@ -48,15 +43,19 @@ module sram_enable_check (
 
   bit counted = 0;
 
-  // pins as the next rising edge will take them
-  always @(negedge clock) begin
+  // A level is judged once its time step has settled, so a pin that a reset leaves high until
+  // the next clock edge is caught as well as one that a clock edge raises.
+  always @(sram_reset::held or memory_enable or bist_enable or bist_memory_enable) begin
     if (sram_reset::held) begin
-      if (!counted)
-        sram_reset::judged++;
-      counted = 1;
-      if (memory_enable || bist_enable || bist_memory_enable)
-        $error("SRAM enabled in reset at %m: A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b", memory_enable, bist_enable,
-               bist_memory_enable);
+      #1ps;
+      if (sram_reset::held) begin
+        if (!counted)
+          sram_reset::judged++;
+        counted = 1;
+        if (memory_enable || bist_enable || bist_memory_enable)
+          $error("SRAM enabled in reset at %m: A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b", memory_enable, bist_enable,
+                 bist_memory_enable);
+      end
     end
   end
 
@@ -69,21 +68,18 @@ bind morioka_irt core_reset_monitor u_core_reset_monitor (
 );
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_enable_check u_sram_enable_check (
-  .clock              (A_CLK),
   .memory_enable      (A_MEN),
   .bist_enable        (A_BIST_EN),
   .bist_memory_enable (A_BIST_MEN)
 );
 
 bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_enable_check u_sram_enable_check (
-  .clock              (A_CLK),
   .memory_enable      (A_MEN),
   .bist_enable        (A_BIST_EN),
   .bist_memory_enable (A_BIST_MEN)
 );
 
 bind RM_IHPSG13_1P_256x32_c2_bm_bist sram_enable_check u_sram_enable_check (
-  .clock              (A_CLK),
   .memory_enable      (A_MEN),
   .bist_enable        (A_BIST_EN),
   .bist_memory_enable (A_BIST_MEN)
