@@ -226,3 +226,13 @@ mode unless the record says otherwise.
      - not reported
      - 0
      - 1,183,125
+   * - SRAM enables in reset, checked at the macro pins
+     - b962dbb
+     - bench, coverage and mutants on the RTL, gatesim on the synthesized
+       and routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
