@@ -235,3 +235,13 @@ mode unless the record says otherwise.
      - not reported
      - 0 after detailed routing
      - 1,185,801
+   * - SRAM enables in reset, checked at the macro pins
+     - b962dbb
+     - bench, coverage and mutants on the RTL, gatesim on the synthesized
+       and routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
