@@ -7,7 +7,7 @@ current_design morioka_irt
 ###############################################################################
 # Timing Constraints
 ###############################################################################
-create_clock -name clk_core -period 7.5000 [get_ports {clk_core}]
+create_clock -name clk_core -period 6.0000 [get_ports {clk_core}]
 set_clock_uncertainty -setup 0.2250 clk_core
 set_clock_uncertainty -hold 0.0500 clk_core
 set_propagated_clock [get_clocks {clk_core}]
@@ -83,16 +83,16 @@ set_output_delay 0.0000 -clock [get_clocks {clk_ring}] -min -add_delay [get_port
 set_output_delay 50.0000 -clock [get_clocks {clk_ring}] -max -add_delay [get_ports {ring_out}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
-    -to [get_clocks {clk_ring}] 7.5000
+    -to [get_clocks {clk_ring}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
-    -to [get_clocks {clk_rmii}] 7.5000
+    -to [get_clocks {clk_rmii}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_ring}]\
-    -to [get_clocks {clk_core}] 7.5000
+    -to [get_clocks {clk_core}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_rmii}]\
-    -to [get_clocks {clk_core}] 7.5000
+    -to [get_clocks {clk_core}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {cycle_start_in}]\
            [get_ports {rst_n}]\
@@ -103,7 +103,7 @@ set_max_delay -ignore_clock_latency\
            [get_ports {scan_in[4]}]\
            [get_ports {scan_in[5]}]\
            [get_ports {scan_in[6]}]\
-           [get_ports {scan_in[7]}]] 7.5000
+           [get_ports {scan_in[7]}]] 6.0000
 set_max_delay -ignore_clock_latency\
     -to [list [get_ports {scan_out[0]}]\
            [get_ports {scan_out[1]}]\
@@ -113,7 +113,7 @@ set_max_delay -ignore_clock_latency\
            [get_ports {scan_out[5]}]\
            [get_ports {scan_out[6]}]\
            [get_ports {scan_out[7]}]\
-           [get_ports {sync_out}]] 15.0000
+           [get_ports {sync_out}]] 12.0000
 set_false_path -hold\
     -from [get_clocks {clk_core}]\
     -to [list [get_clocks {clk_ring}]\
