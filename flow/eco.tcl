@@ -23,21 +23,16 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup repair, by sizing and buffering only, so that no other cell moves and no pins swap
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_tool_options
-
-# Hold repair
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
 # Core transitions
 # The specification holds the core's data nets to a fifth of the period, 1.2 ns at the slow corner,
 # which the constraints cannot carry: sign-off would hold the board-side bond pad nets to it too. So
-# the limit is set here. Release 1.2 read 1.404 ns at sign-off where this stage had held 1.25 ns,
-# from sign-off's 12% more wire capacitance, which the parasitics read here now include. The limit
-# keeps 0.05 ns under the specification's. The nets on the pads' board side keep the pads' own limits.
-set core_transition_limit 1.15
+# the limit is set here, 1.07 ns. Sign-off's timing of the same wires reads about 9% more: a net that
+# this stage read at 1.12 ns, with sign-off's capacitance, measured 1.224 ns in sign-off's timing.
+# The nets on the pads' board side keep the pads' own limits.
+set core_transition_limit 1.07
 set board_nets {}
 foreach inst [$block getInsts] {
   set pad_pin [$inst findITerm pad]
@@ -69,6 +64,13 @@ foreach mode $modes {
   close $stream
 }
 set_mode [lindex $modes 0]
+
+# Setup repair, by sizing and buffering only, so that no other cell moves and no pins swap. It
+# follows the transition repair, whose buffers speed up paths that hold repair must see.
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_tool_options
+
+# Hold repair
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
 set added {}
 set resized {}
