@@ -89,6 +89,8 @@ reason = "scan flops and chains are inserted after the floorplan"
 
 [power]
 mode = "func"
+# the workload at the signed-off core period; the chip bench runs at 7.5 ns unless told
+workload = "test=workload +period_ns=6.0"
 
 # crossings inside the chip
 [[crossing]]
