@@ -34,23 +34,22 @@ TILE_ACTIV = (0.4, 0.2, 4.2, 2.4)
 TILE_GATPOLY = (0.4, 2.8, 4.2, 4.6)
 
 # Metal fill: squares on a pitch where a layer is open, then the space that is left wherever it is at
-# least 1 um wide, as fill of its own shape cut into pieces of at most 9.58 um, well under the 30 um
-# that would need a slit. Squares on a pitch rarely fit between the router's wires, which is where
-# the second step fills. The gaps between squares stay under 1.84 um, so that the second step adds
+# least 1 um wide, as fill of its own shape cut into pieces of at most 4.58 um, since no filler may
+# reach past a 5 um box. Squares on a pitch rarely fit between the router's wires, which is where the
+# second step fills. The gaps between squares stay under 1.84 um, so that the second step adds
 # nothing between them, and their size sets each layer's share of the open area. Metal2 fill keeps
-# 1 um from every transistor, so over the logic it fits only between wires and over filler cells.
-# In release 2.0's layout two 800 um windows over the middle band came to 24.7% and 24.8% of Metal2
-# against the 25% minimum with 4.0 um squares and pieces of at most 4.58 um, and to 25.2% and 25.3%
-# with 4.1 um squares (0.5 um apart, against the filler space of 0.42 um) and these pieces.
+# 1 um from every transistor, so over the logic it fits only between wires and over filler cells,
+# where small squares fit best: with 4.0 um squares two 800 um windows over release 2.0's middle band
+# came to 24.7% and 24.8% of Metal2 against the 25% minimum, and with 3.0 um squares to about 28%.
 METALS = {
     "Metal1": (8, 4.0, 4.6),
-    "Metal2": (10, 4.1, 4.6),
+    "Metal2": (10, 3.0, 3.5),
     "Metal3": (30, 3.0, 4.8),
     "Metal4": (50, 3.0, 4.8),
     "Metal5": (67, 2.5, 4.3),
 }
 MIN_WIDTH = 1.0
-CUT_PITCH = 10.0
+CUT_PITCH = 5.0
 
 started = time.time()
 layout = db.Layout()
