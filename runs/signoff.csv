@@ -7,16 +7,16 @@ morioka_irt,bench_nonirt_margin_ns_8ns,107
 morioka_irt,bench_window_latency_cycles,1
 morioka_irt,bench_window_latency_cycles_6ns,1
 morioka_irt,bench_window_latency_cycles_8ns,1
-morioka_irt,cell_area_um2,1.18312e+06
+morioka_irt,cell_area_um2,1.18897e+06
 morioka_irt,core_area_um2,3.95588e+06
 morioka_irt,die_area_um2,7.70618e+06
-morioka_irt,excepted_endpoints,7651
+morioka_irt,excepted_endpoints,7650
 morioka_irt,exceptions,21
-morioka_irt,hold_slack_ns,0.108356
-morioka_irt,max_delays_ns,62.5
-morioka_irt,period_ns,7.5
-morioka_irt,power_mw,83.0469
-morioka_irt,setup_slack_ns,0.682197
-morioka_irt,synth_cells,55401
-morioka_irt,timed_endpoints,120657
-morioka_irt,wire_length_um,5.26754e+06
+morioka_irt,hold_slack_ns,0.108291
+morioka_irt,max_delays_ns,58
+morioka_irt,period_ns,6
+morioka_irt,power_mw,102.376
+morioka_irt,setup_slack_ns,0.180905
+morioka_irt,synth_cells,54019
+morioka_irt,timed_endpoints,120660
+morioka_irt,wire_length_um,5.3084e+06
