@@ -314,7 +314,8 @@ period, lists the counts themselves with their values at each period.
        misses by 0.652 ns, 589 endpoints miss, nine SRAM reads miss by
        up to 0.20 ns and the core's data transitions pass 1.2 ns.
      - high
-     - None in release 1.2, which is signed off at 7.5 ns only and must
-       not be clocked faster. Closing 6.0 ns is the next job
-       ("Morioka-IRT specification", For the 6.0 ns grade).
-     - none. Sign-off times 7.5 ns alone.
+     - Release 2.0 is signed off at 6.0 ns on the same die, with a
+       larger SRAM clock lead and the ECO repairing on sign-off's corner
+       parasitics ("Morioka-IRT specification", Closing 6.0 ns).
+     - sign-off timing at 6.0 ns in the record and release runs of
+       release 2.0

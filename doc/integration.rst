@@ -66,7 +66,7 @@ specification", Clocks, resets and modes).
      - Rate
    * - ``clk_core``
      - the board's core clock, or the tester's clock in test mode
-     - 133 MHz
+     - 166.67 MHz or 133.33 MHz by the part's grade, or 125 MHz
    * - ``clk_rmii``
      - the RMII reference clock, which also clocks the four PHYs
      - 50 MHz
@@ -145,12 +145,12 @@ drives ``cycle_start_in`` pulses of at least 32 ns and accepts a
 tester" serves the whole range too: at 125 MHz BIST and the table clear
 take about 43.2 us of the 49.8 us that its step 4 leaves them.
 
-Release 1.2's timing is signed off at 7.5 ns (133.33 MHz) only. Nothing
-is timed at 6.0 ns, so this release must not be clocked faster than
-133.33 MHz, and the 166.67 MHz grade waits until 6.0 ns is closed. At
-125 MHz every setup and recovery check of the 7.5 ns sign-off gains
-0.5 ns and no hold or removal check moves, but 8.0 ns has not been timed
-on its own. The I/O timing and the views below are those of the 7.5 ns
+Release 2.0's timing is signed off at 6.0 ns (166.67 MHz), in every
+mode and corner. The 133.33 MHz and 125 MHz parts are the same layout: a
+longer period adds its difference to every setup and recovery check and
+moves no hold or removal check, so those parts keep at least 1.5 ns and
+2.0 ns more setup slack than the sign-off, but neither period is timed on
+its own. The I/O timing and the views below are those of the 6.0 ns
 sign-off.
 
 Board loads and I/O timing
@@ -219,14 +219,50 @@ the test clock edge and strobes the outputs 20 ns before the next one
 (``constraints/tester.sdc``, and ``scan.sdc`` for the scan pins in shift,
 where each chain is timed against its group's clock).
 
+Speed grades
+~~~~~~~~~~~~
+
+The 166.67 MHz and 133.33 MHz parts are one die, one netlist and one set
+of tester files. Nothing on the chip tells them apart: the grade is what
+the tester proves and marks. The only test that runs at the part's own
+core clock is the memory BIST, which the tester runs at 6.0 ns for a
+166.67 MHz part and at 7.5 ns for a 133.33 MHz part. A part that passes
+at 6.0 ns may be sold in either grade. Scan capture runs at 25 MHz and
+shift at 100 MHz at the pad, the same for both grades, so the logic gets
+no test at speed, and its speed rests on sign-off timing alone (Known
+limits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - ``clk_core`` on the tester
+     - Grade
+   * - scan shift
+     - 10 ns at the pad, four group clocks of 40 ns
+     - both
+   * - scan capture
+     - 40 ns
+     - both
+   * - memory BIST, "Morioka-IRT interface", BIST on the tester
+     - 6.0 ns
+     - 166.67 MHz
+   * - memory BIST, the same sequence
+     - 7.5 ns
+     - 133.33 MHz
+
+BIST
+~~~~
+
 The memory BIST needs no test mode. The tester starts it and reads the
 result through the ring pins alone, in functional mode, as "Morioka-IRT
 interface", BIST on the tester, gives step by step, and ``make handoff``
 writes that table as ``morioka_irt.bist``. The run passes when ``BIST``
 reads done and not failed, and each set bit of ``BIST_RESULT`` names a
 failing SRAM ("Morioka-IRT interface", Registers). The project's own BIST
-simulation runs the sequence on the routed netlist, once clean and once
-with a planted SRAM fault (``make bist`` and ``make bist-fault``).
+simulation runs the sequence on the routed netlist at both grades' core
+clocks, and once with a planted SRAM fault at 6.0 ns (``make bist`` and
+``make bist-fault``).
 
 Pinout
 ------
@@ -283,6 +319,10 @@ its own, and the rest are copies of what the flow and sign-off already use.
      - the table "BIST on the tester" in "Morioka-IRT interface", checked
        and turned into a plain file
      - the tester's BIST run
+   * - ``morioka_irt.spares``
+     - list of the spare cells and their tie cells, with cell, place and
+       group, from the routed DEF (``flow/spares_list.py``)
+     - metal-only changes
 
 Every file must exist and be non-empty, or ``make handoff`` fails. The
 scan and BIST simulations (``make scan``, ``make bist``) read the chain
@@ -294,8 +334,8 @@ cells and supply domains) is written by ``make pinout`` from the routed DEF,
 and ``make check-pinout`` holds it to the pad order and the pins of
 "Morioka-IRT interface".
 
-The LEF, the three Liberty views and the four SDC files are also committed
-in ``handoff/``. Each begins with a comment line that names the script and
+The LEF, the three Liberty views, the four SDC files, the chain
+description and the spare list are also committed in ``handoff/``. Each begins with a comment line that names the script and
 the make target that wrote it, and none holds a date, a path or a tool
 version, so two builds of one layout give the same files. ``make signoff``
 runs ``make handoff`` first, and sign-off's ``rebuilt`` check then holds
@@ -562,40 +602,47 @@ Known limits
 
    * - Limit
      - Where it matters
-   * - Release 1.2's timing is signed off at 7.5 ns (133.33 MHz) only.
-       Its function is right from 6.0 to 8.0 ns, but no faster clock is
-       timed, and 8.0 ns rests on the 7.5 ns sign-off without a run of
-       its own. The 166.67 MHz grade waits until 6.0 ns is closed. The
-       views' minimum period of ``clk_core`` (6.43 ns at the slow corner)
-       does not make a faster clock safe.
-     - the board's core clock, which must not be faster than 133.33 MHz,
+   * - Timing is signed off at 6.0 ns (166.67 MHz). The 7.5 ns and
+       8.0 ns parts rest on it, with at least 1.5 ns and 2.0 ns more setup
+       slack, and are not timed on their own. The views' minimum period
+       of ``clk_core`` (5.64 ns at the slow corner) does not make a
+       faster clock safe.
+     - the board's core clock, which must not be faster than 166.67 MHz,
        and a top that times the chip from the views
+   * - The logic has no test at speed: scan capture runs at 25 MHz for
+       both grades, and only the memory BIST runs at the part's core
+       clock. A part's grade rests on BIST at that clock and on sign-off
+       timing (Speed grades).
+     - the tester, and the grade a part is sold as
    * - The Liberty views leave out what Timing views lists, and cover
        functional mode only.
      - timing of the chip in a larger design
    * - The four ``clk_rmii`` group trees are not balanced against each
-       other, and the RMII reset synchronizers clock 0.68 to 0.76 ns
-       ahead of the RMII registers in release 1.2 (0.59 to 0.75 ns in
-       release 1.1; "Morioka-IRT specification", Where the units
-       landed). Sign-off's removal checks pass.
+       other. In release 2.0 they reach their registers at 1.84 to
+       2.48 ns (means 0.6 ns apart, against 0.10 ns in release 1.2),
+       port 3's inputs carry delay cells for hold, and the RMII reset
+       synchronizers clock 0.64 to 1.24 ns ahead of the RMII registers
+       ("Morioka-IRT specification", Where the units landed). Sign-off's
+       removal and port checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
        10,000 cells. They ran in a run of their own on the GDS of
-       release 1.2's layout, with no marker (run record "Release
-       1.2").
+       release 2.0's layout (run record "Release 2.0").
      - mask data
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.
      - mask data and assembly
-   * - Four mutants survive the bench, each masked inside the chip (run
-       record "Mutant runs of the chip bench"). Release 1.2's bench
-       leaves the same four, and also counts mutant 19, a BIST collar's
-       read flag that loses its reset, because its proof gave no answer
-       (run record "Byte time in the bench, and runs at 6.0 and 8.0 ns").
+   * - Four mutants survive the chip bench, each masked inside the chip,
+       and mutant 19 of release 1.2, a BIST collar's read flag that loses
+       its reset, survives it too (26 of 30). The SRAM enable check, an
+       extra bench that holds every SRAM's enables low at the macro pins
+       while the core is in reset, catches mutant 19, but sign-off counts
+       an extra bench in development runs only (run record "SRAM enables
+       in reset, checked at the macro pins").
      - none at the pins
    * - Sign-off's own electrical check holds the core only to the views'
        transition limits, since a limit in the constraints would also
-       hold the bond pads of the board-side nets. The core's 1.5 ns and
+       hold the bond pads of the board-side nets. The core's 1.2 ns and
        0.4 ns limits are checked by ``make core-slew``.
      - none outside the chip
    * - The protocol models' cases M4 and M10 are checked in the lookup's
@@ -603,6 +650,169 @@ Known limits
        pins that one of its pairs hit the race (run record "Lookup
        redundancy rules").
      - none at the pins, because the pins cannot time those races
+
+Changes since release 1.2
+-------------------------
+
+Release 2.0 is the same RTL, die, pad ring and pinout as release 1.2,
+signed off at 6.0 ns (166.67 MHz) instead of 7.5 ns, with spare cells in
+the base layers and the scan chains stitched again so that each ends next
+to its scan-out pad. The function, the registers and their reset values,
+``morioka_irt.bist`` and ``morioka_irt_pinout.csv`` are unchanged. The
+LEF, the three Liberty views, the func and bist SDC files (``clk_core`` at
+6.0 ns), the chain description and the new spare list changed with the
+layout. The capture and shift SDC files are byte for byte release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - the controller's software
+     - nothing
+     - write ``TIME_INC``, ``CYCLE_LENGTH`` and ``BYTE_TIME`` for the
+       part's clock, as before (Core clock configuration)
+   * - tester
+     - the order of the flops in every chain and the places of the
+       lockup latches. The groups, the chain lengths, the pads, the
+       number of lockup latches in each chain and the 5,840 pulses of a
+       load are release 1.2's. The speed grade is new
+     - load the release 2.0 chain description and generate the scan
+       patterns again from it and the release 2.0 netlist. Run BIST at
+       the grade's core clock (Speed grades)
+   * - board designer
+     - the I/O timing figures below, all still inside the board timing
+       of Board loads and I/O timing, and the 166.67 MHz grade
+     - at 166.67 MHz, drive ``cycle_start_in`` pulses of at least 24 ns
+       and accept ``sync_out`` pulses of 48 ns
+   * - package, and a top that uses the views
+     - the LEF's obstructions and the Liberty figures
+     - take the release 2.0 LEF and Liberty views
+   * - whoever makes a metal-only change
+     - 448 spare cells in 16 groups ("Morioka-IRT specification", Spare
+       cells)
+     - take their places from ``morioka_irt.spares``
+
+Of the 10,769 scan flops, 9,127 keep their chain and 11 keep both chain
+and bit. Each chain now takes its other domains first and ends on its
+domain nearest the scan-out pad, so that its last flop lies 344 to
+1,108 um from that pad on the placed chip, where release 1.2's chains
+ended 1,110 to 2,273 um away. The first flop of chains 0, 4, 5 and 6 lies
+1.3 to 1.7 mm from its scan-in pad, with at least 17.7 ns of shift setup
+slack on that link (run record "Scan chains that end at their scan-out
+pads").
+
+The LEF keeps the 2,776 um outline and its 59 pins. In the slow Liberty
+view the minimum period of ``clk_core`` went from 6.43 to 5.64 ns, which
+is the model's own figure and no sign-off below 6.0 ns.
+
+I/O timing, release 1.2 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the committed views by ``flow/io_timing.tcl``, as below. All
+figures are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow, 1.2
+     - Slow, 2.0
+     - Fast, 1.2
+     - Fast, 2.0
+   * - ``portN_rxd[1:0]``, ``portN_crs_dv``, ``portN_rx_er``
+     - setup
+     - 0.042
+     - 0.208
+     - 0.408
+     - 0.460
+   * -
+     - hold
+     - 1.660
+     - 1.559
+     - 0.732
+     - 0.695
+   * - ``portN_txd[1:0]``, ``portN_tx_en``
+     - clock-to-out, max
+     - 8.364
+     - 8.584
+     - 3.703
+     - 3.832
+   * -
+     - clock-to-out, min
+     - 7.717
+     - 7.665
+     - 3.151
+     - 3.141
+   * - ``ring_in``
+     - setup
+     - 3.275
+     - 2.470
+     - 1.775
+     - 1.459
+   * -
+     - hold
+     - -0.664
+     - -0.451
+     - -0.299
+     - -0.217
+   * - ``ring_frame``
+     - setup
+     - 6.723
+     - 5.822
+     - 3.257
+     - 2.840
+   * -
+     - hold
+     - -0.524
+     - -0.927
+     - -0.243
+     - -0.392
+   * - ``ring_out``
+     - clock-to-out, max
+     - 7.025
+     - 7.587
+     - 2.987
+     - 3.223
+   * -
+     - clock-to-out, min
+     - 6.571
+     - 6.960
+     - 2.570
+     - 2.747
+   * - ``sync_out``
+     - clock-to-out, max
+     - 8.662
+     - 8.586
+     - 3.716
+     - 3.668
+   * -
+     - clock-to-out, min
+     - 8.115
+     - 8.065
+     - 3.261
+     - 3.225
+   * - ``cycle_start_in``
+     - setup
+     - -0.512
+     - -0.713
+     - 0.170
+     - 0.105
+   * -
+     - hold
+     - 2.118
+     - 2.339
+     - 0.935
+     - 1.006
+
+Against the input delays of the board timing (2 ns min, 10 ns max), the
+RMII inputs keep 9.79 ns of setup margin and 0.44 ns of hold margin at the
+slow corner (0.34 ns in release 1.2), and 1.31 ns of hold margin at the
+fast corner. The RMII outputs' latest clock-to-out of 8.58 ns keeps
+3.42 ns under the 12 ns of the board timing. The ring pins keep more than
+40 ns of their 50 ns budgets either way.
 
 Changes since release 1.1
 -------------------------

@@ -8,6 +8,13 @@ decide the outcome wherever two requests meet on one address or resource.
 All sizes are in bytes unless a unit is given, and bit 0 is the least
 significant bit.
 
+The chip comes in two speed grades of one die, 166.67 MHz and 133.33 MHz,
+and also runs at 125 MHz. Its function is the same at every core clock
+from 125 MHz to 166.67 MHz once ``TIME_INC``, ``CYCLE_LENGTH`` and
+``BYTE_TIME`` are set for the clock (Byte time, and "Morioka-IRT
+integration notes", Core clock configuration). Timing is signed off at
+166.67 MHz (6.0 ns), and a slower clock only adds setup slack.
+
 Pins
 ----
 
@@ -21,7 +28,8 @@ Pins
    * - ``clk_core``
      - in
      -
-     - core clock, 133 MHz (7.5 ns); the test clock in test mode
+     - core clock, 166.67 MHz (6.0 ns) or 133.33 MHz (7.5 ns) by grade, or
+       125 MHz (8.0 ns); the test clock in test mode
    * - ``clk_rmii``
      - in
      -

@@ -2,7 +2,8 @@ Morioka-IRT specification
 =========================
 
 Morioka-IRT is a stand-alone four-port PROFINET IRT switch in IHP SG13G2,
-clocked at 133 MHz (7.5 ns). Frames arrive on four RMII ports, are written
+clocked at 133 MHz (7.5 ns), and from release 2.0 signed off at 166.67 MHz
+(6.0 ns), so that one layout serves parts of both grades. Frames arrive on four RMII ports, are written
 into a shared 16 KB buffer in 64-byte chunks, and leave cut-through on the
 ports that the frame-ID table names, inside the transmit windows that the
 phase tables plan for each IRT cycle. Frames of any other kind are stored
@@ -79,20 +80,23 @@ read, so an IRT frame decided meanwhile is still staged before its window.
 Core clock period
 -----------------
 
-The chip is signed off at a core period of 7.5 ns. Its function must hold
-at every period from 6.0 ns, a faster grade of the same die at
-166.67 MHz, to 8.0 ns, for boards that clock it at 125 MHz. Wherever the
-design counts core cycles for a time, that time moves with the period.
-Three ring registers carry the period (``TIME_INC``, ``CYCLE_LENGTH`` and
-``BYTE_TIME``), and "Morioka-IRT integration notes", Core clock
-configuration, gives their values for each clock. Every other count is
-fixed, and the tables below give it in time at each period.
+The chip is signed off at a core period of 6.0 ns, the 166.67 MHz grade.
+Its function holds at every period from 6.0 ns to 8.0 ns, for boards that
+clock it at 125 MHz, and the 133.33 MHz grade (7.5 ns) is the same die.
+Wherever the design counts core cycles for a time, that time moves with
+the period. Three ring registers carry the period (``TIME_INC``,
+``CYCLE_LENGTH`` and ``BYTE_TIME``), and "Morioka-IRT integration notes",
+Core clock configuration, gives their values for each clock. Every other
+count is fixed, and the tables below give it in time at each period.
 
-Only 7.5 ns is signed off. Closing timing at 6.0 ns is the next job, and
-the second table lists what it starts from. A period of 8.0 ns adds
-0.5 ns to every setup and recovery check of the 7.5 ns sign-off and
-leaves hold and removal as they are, so we expect it to need no timing
-work, but it has not been timed.
+A longer core period adds its difference to every setup and recovery
+check of the 6.0 ns sign-off, and leaves hold and removal as they are. No
+other check of the functional modes moves with it: the crossings are
+bounded in ns, and the RMII and ring ports are timed against their own
+clocks. A 7.5 ns part therefore keeps at least 1.5 ns more setup slack
+than the signed-off figure, and an 8.0 ns one 2.0 ns more. Capture and
+shift keep their clocks (``clk_core`` at 40 ns and 10 ns at the pad, and
+the group clocks at 40 ns), since the tester sets them for both grades.
 
 Counts in the design
 ~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +105,7 @@ Counts in the design
 period. Release 1.2 fixes the gap rule, and documents the others here
 and in the integration notes. Each of these has a
 row in "Morioka-IRT design review" (P1 to P5), and P6 there is the 6.0 ns
-timing itself.
+timing itself, which release 2.0 closes.
 
 .. list-table::
    :header-rows: 1
@@ -230,118 +234,90 @@ timing itself.
 Constraints, flow and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These items belong to timing and leave the function alone. The slacks are
-those of release 1.1's released layout (run records "Release 1.1" and
-"Worst paths of every mode, and the clock insertion figure"). The slacks
-of the read registers, the FIFO pointers, the two pads and the recovery
-come from the sign-off reports of release 1.1's record run at commit
-d3e7adb, the layout before the ECO's transition repair. A slack at another period is the 7.5 ns slack less the
-difference in period, with the uncertainty kept at 0.225 ns.
+These items belong to timing and leave the function alone. Release 1.2's
+figures are those of its released layout at 7.5 ns, and release 2.0's
+those of its record run at 6.0 ns (run records "Release 1.2" and
+"Release 2.0"). How each class of path was closed is in the run record
+"Closing timing at 6.0 ns on the frozen outline".
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 24 24 24
 
    * - Item
+     - Release 1.2, 7.5 ns
+     - Release 2.0, 6.0 ns
+     - Longer periods on the 2.0 layout
+   * - ``clk_core`` period of func and bist (``constraints/func.sdc``,
+       ``bist.sdc``) and ``target_ns`` in ``design.json``. The limits
+       file's ``period_ns`` of 7.5 ns is the longest allowed, and
+       ``period_ns`` in ``design.json`` stays 7.5 ns, the period of the
+       chip bench's runs
      - 7.5 ns
      - 6.0 ns
-     - 8.0 ns
-     - Kind
-   * - ``clk_core`` period of func and bist (``constraints/func.sdc``,
-       ``bist.sdc``), ``period_ns`` and ``target_ns`` in
-       ``design.json``, and ``period_ns`` of the locked limits file,
-       which belongs to this specification and is not edited for a grade
-     - signed off
-     - not timed
-     - not timed
-     - timing, next job
-   * - Setup uncertainty of 0.225 ns (``constraints/margins.sdc``, and
-       ``uncertainty_ns`` of every clock in the limits file)
+     - 7.5 and 8.0 ns are not timed on their own, see Core clock period
+   * - Setup uncertainty of 0.225 ns (``constraints/margins.sdc``)
      - 3% of the period
-     - 3.75% if kept
-     - 2.8%
-     - timing, next job
-   * - Crossing bounds of one core period, ``set_max_delay 7.5`` on the
-       four clock pairs and on the pads of ``rst_n``,
-       ``cycle_start_in`` and ``scan_in`` (``constraints/crossings.sdc``)
-     - ring crossing +1.029 ns (``slice[2].command_part[9]`` to
-       ``buffer_ring_request``), FIFO pointers +6.51 ns,
-       ``cycle_start_in`` +5.56 ns and ``rst_n`` +4.92 ns
-     - at a 6.0 ns bound, ring crossing -0.471 ns, the others above
-       +3.4 ns
-     - 7.5 ns bounds are 0.5 ns tighter than one period
-     - timing, next job
-   * - Bound of 15 ns, two core cycles, on ``sync_out`` and
-       ``scan_out`` (``constraints/crossings.sdc``)
+     - 3.75%, kept
+     - 3% and 2.8%
+   * - Crossing bounds of one core period on the four clock pairs and on
+       the pads of ``rst_n``, ``cycle_start_in`` and ``scan_in``
+       (``constraints/crossings.sdc``, which gives the reason)
+     - 7.5 ns
+     - 6.0 ns. The ring crossing into the core keeps +0.38 ns
+     - looser than one period
+   * - Bound of two core cycles on ``sync_out`` and ``scan_out``
      - 15 ns
-     - 12 ns for two cycles
-     - 16 ns
-     - timing, next job
-   * - Worst func setup path, ``u_scheduler.choice[88]`` to
-       ``u_pipeline.r_rx_frame_id[6]``, 13 levels, 5.69 ns of cells
-     - +0.848 ns, 19 endpoints under +1.2 ns and 589 under +1.5 ns
-     - -0.652 ns (-0.607 ns with the uncertainty at 3%), 589 endpoints
-       negative
-     - +1.348 ns
-     - timing, next job
-   * - SRAM read path, the period less 5.15 ns of access, 0.225 ns of
-       uncertainty, 0.26 ns of derate and 0.25 ns of setup (Memories).
-       The phase tables' access is 5.26 ns.
-     - 1.6 ns of wire, 2.2 ns with the early SRAM clock. The worst read
-       of each of the twelve macros is at +1.30 to +1.63 ns.
-     - 0.1 ns, 0.7 ns with the early clock (phase tables 0.0 and
-       0.6 ns). Nine macros' reads go to -0.20 to -0.04 ns.
-     - 2.1 ns, 2.7 ns with the early clock
-     - timing, next job
-   * - Recovery of ``u_reset_core`` into the engine's queue registers
-     - +1.72 ns
-     - +0.22 ns
-     - +2.22 ns
-     - timing, next job
+     - 12 ns
+     - looser than two cycles
+   * - Worst setup, every mode and corner
+     - +0.682 ns
+     - @SETUP@
+     - at least 1.5 ns and 2.0 ns more
+   * - SRAM read path: 5.44 ns of access at the slow corner, the wrapper's
+       ``test_mode`` gate and the scan flop's setup, with the SRAM clock
+       early by ``sram_clock_lead``
+     - lead 0.6 ns, reads at +1.30 to +1.63 ns
+     - lead 1.0 ns aimed at, 0.52 to 1.09 ns reached by the tree's taps.
+       Bank reads +0.67 ns, phase tables +0.37 ns
+     - as setup
    * - Core data transition limit, a fifth of the period (Transition
        limits; ``CORE_SLEW_DATA_NS`` in ``tests/tests.mk``,
-       ``core_transition_limit`` of 1.25 ns in ``flow/eco.tcl``)
-     - 1.5 ns, 1.392 ns measured
-     - 1.2 ns, which 1.392 ns fails. The ECO would aim at about
-       1.07 ns.
-     - 1.6 ns
-     - timing, next job
-   * - Clock insertion, at most 3.5 ns (``make insertion-delay``), and
-       ``cts_max_skew`` of 0.25 ns (``flow/settings.tcl``)
-     - 3.171 ns, 42% of the period
-     - 53% of the period
-     - 40% of the period
-     - none, the limit comes from the RMII outputs
-   * - Repair margins and area (``flow/settings.tcl``):
-       ``groute_setup_margin`` 1.2 ns, ``setup_margin`` 0.05 ns,
-       ``sram_clock_lead`` 0.6 ns, utilization at most 56%
-     - utilization 55.915%
-     - about 3,400 um2 of cells left in the frozen outline
-     - as at 7.5 ns
-     - timing, next job
-   * - Synthesis against ``constraints/func.sdc`` (the synthesis script
-       in ``tools/``)
-     - mapped for 7.5 ns
-     - not synthesized
-     - not needed
-     - timing, next job
-   * - Core power at the workload (``make shift-power``) and static IR
-       drop at 1.25 times it (``make ir-drop``). Leakage is 0.016 mW,
-       so power at most follows the frequency.
-     - 82.29 mW, VDD 0.360% and VSS 0.457%, largest pad 21.94 mA (7.31%
-       of the ring's DC limit), shift 35.78 mW
-     - at most 102.9 mW, 0.450% and 0.571%, 27.4 mA (9.1%), shift
-       unchanged
-     - 77.1 to 82.3 mW, no more drop than at 7.5 ns
-     - timing, next job
-   * - Netlist simulations: the workload for power at
-       ``+period_ns=7.5`` (the simulation include in ``tools/``), and
-       ``CORE_NS`` of 7.5 in ``tests/bist/bist_tb.sv`` and
-       ``tests/xcheck/xcheck_tb.sv``
-     - run
-     - not run
-     - not run
-     - timing, next job
+       ``core_transition_limit`` in ``flow/eco.tcl``)
+     - 1.5 ns, 1.404 ns measured, ECO at 1.25 ns
+     - 1.2 ns, @SLEW@ ns measured, ECO at 1.15 ns on sign-off's
+       capacitance
+     - 1.2 ns is tighter than a fifth of 7.5 or 8.0 ns
+   * - Clock insertion, at most 3.5 ns (``make insertion-delay``)
+     - 2.997 ns
+     - @INSERTION@ ns, with leaves of 90 um
+     - unchanged
+   * - Utilization, at most 56% (``make utilization``), spare cells apart
+     - 55.940%
+     - @UTIL@
+     - unchanged
+   * - Synthesis against ``constraints/func.sdc``
+     - 7.5 ns, medium effort, 55,346 cells
+     - 6.0 ns, high effort, 54,049 cells
+     - one netlist
+   * - Routed stages' parasitics and the ECO (``flow/setup.tcl``,
+       ``flow/eco.tcl``)
+     - the extraction as it comes, hold repair in the ECO
+     - wire capacitance scaled by 1.12 (slow) and 0.88 (fast) as
+       sign-off scales it, setup and hold repair in the ECO
+     - as 6.0 ns
+   * - Full-load power at the workload (``make shift-power``), static IR
+       drop at 1.25 times the worse mode (``make ir-drop``)
+     - 83.0 mW by sign-off, VDD 0.501% and VSS 0.328%, largest pad
+       21.41 mA (7.00%)
+     - @POWER@
+     - @POWER133@
+   * - Netlist simulations at the core clock: the workload for power
+       (``WORKLOAD_PERIOD_NS`` in the simulation include in ``tools/``),
+       and BIST (``+core_ns`` of ``tests/bist/bist_tb.sv``)
+     - 7.5 ns
+     - workload at 6.0 ns, BIST at 6.0 and 7.5 ns
+     - BIST at 7.5 ns as well
 
 Testbench
 ~~~~~~~~~
@@ -398,49 +374,24 @@ to 6.0 ns, and they run at 7.5 ns only.
      - reset values of ``TIME_INC`` and ``CYCLE_LENGTH``, right at every
        period
 
-For the 6.0 ns grade
-~~~~~~~~~~~~~~~~~~~~
+Closing 6.0 ns
+~~~~~~~~~~~~~~
 
-What closing 6.0 ns on this die will meet, from the figures above:
-
-* Constraints. ``clk_core`` at 6.0 ns in func and bist, with the limits
-  file's period and uncertainty changed with this specification. The
-  crossing bounds written as 7.5 ns become 6.0 ns if they keep to one
-  core period, which puts the ring crossing at -0.471 ns, and the
-  ``sync_out`` bound becomes 12 ns if it keeps to two.
-* Transition limit. A fifth of 6.0 ns is 1.2 ns, and release 1.1 reaches
-  1.392 ns. With sign-off's 12% more wire capacitance, the ECO's limit
-  has to come down from 1.25 ns to about 1.07 ns.
-* SRAM read path. At the slow corner the period leaves about 0.1 ns of
-  wire after the macro, 0.7 ns with the 0.6 ns lead, and nothing for the
-  phase tables without the lead. Nine of the twelve read registers miss
-  by up to 0.20 ns (bank 3). Each 0.1 ns more of lead gives the read
-  0.1 ns and takes it from the macro's input setup, which is negative.
-* Critical engine paths. The worst path misses by 0.652 ns and 589
-  endpoints go negative. Of the 19 worst at 7.5 ns, 16 are in the engine
-  (10 in the pipeline, 6 in the scheduler) and 3 are ring crossings. The
-  worst runs from the scheduler's one-hot choice through 13 levels and
-  about 1.1 mm of wire to the pipeline's frame ID.
-* Recovery of the core reset into the engine keeps +0.22 ns.
-* The gap rule's product. In release 1.2 one ``head_byte_time`` register
-  feeds the four queue heads' products, and the path to ``head_need``
-  has +1.26 ns at 7.5 ns, so it misses by about 0.24 ns at 6.0 ns. A
-  register for each port with the rule's constant taken a cycle ahead
-  cut its logic from 5.43 to 4.01 ns and left +1.83 ns at 7.5 ns, but
-  cost 3,500 um2 more after synthesis, and no layout of it stayed under
-  56% (run record "The byte-time register in the layout, and the room
-  left in the outline").
-* Flow margins. The repair at global route aims at +1.2 ns, and release
-  1.0 lost 0.45 ns of it by sign-off. The frozen outline has utilization
-  55.938% in release 1.2 (55.915% in 1.1) against 56%, which leaves
-  2,443 um2 (0.2% of the cell area) for repair cells. Synthesis has to
-  run against 6.0 ns.
-* IR and power. Core power rises to at most 102.9 mW and the static drop
-  to at most 0.571% against 2%, with the largest pad at 9.1% of the
-  ring's DC limit. Shift power stays 35.78 mW, below full load, so the
-  grid and the limit need no change.
-* Hold, capture and shift keep their figures, since their checks and
-  clocks do not depend on the core period.
+Release 2.0 closes 6.0 ns with release 1.2's RTL, die, pad ring and
+floorplan. Every class of path that missed after the first placement at
+6.0 ns (the SRAM reads by up to 0.46 ns, then 24 engine and scheduler
+endpoints behind the clock tree) closed in the layout, so the RTL, the
+chip bench and the unit benches are unchanged. Three changes in the flow
+did it. The SRAMs' clock lead went up to 1.0 ns, which their inputs'
++3 ns of setup slack at the slow corner allows, and which only widens
+their hold margin. The routed stages read the
+extraction with sign-off's corner capacitance, so that the ECO repairs
+setup and hold on what sign-off will see, where release 1.2's ECO read
+0.39 ns more slack than sign-off. And the area that the repair took came
+back from the clock tree's leaves, hold padding only where hold fails,
+the transition limit judged on sign-off's capacitance, and synthesis at
+high effort. The run record "Closing timing at 6.0 ns on the frozen
+outline" gives the runs and figures.
 
 Units
 -----
@@ -1064,15 +1015,19 @@ generation must model the four pulses in that order.
 
 Each of the eight chains stays in one group (chains 2g and 2g+1 in group
 g), with a lockup latch where a chain passes from one domain's tree to
-another. After the first placement the 10,492 scan flops formed chains of
-1,392, 1,354, 1,388 and 1,112 flops in groups 0 to 3. The phase counter
-and the reset synchronizers are not scanned.
+another. In release 2.0 the 10,769 scan flops form chains of 1,390,
+1,407, 1,460 and 1,127 or 1,128 flops in groups 0 to 3. Each chain takes
+its other clock domains first and ends on its domain nearest its
+scan-out pad, so that its last flop lies 344 to 1,108 um from that pad on
+the placed chip (run record "Scan chains that end at their scan-out
+pads"). The phase counter and the reset synchronizers are not scanned.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
 
-The core's nets must meet 1.5 ns on data, a fifth of the core period, and
-0.4 ns on the clock trees, at the slow corner in every mode. A pin that
+The core's nets must meet 1.2 ns on data, a fifth of the 6.0 ns core
+period (1.5 ns in release 1.2 at 7.5 ns), and 0.4 ns on the clock trees,
+at the slow corner in every mode. A pin that
 carries a clock of the mode counts as a clock pin. The views add their own
 limits on top, 2.5 ns at the standard cells and 0.6 ns at most SRAM
 inputs. The board-side nets, from an input port to its pad and from an
@@ -1090,9 +1045,14 @@ either. Sign-off's timer counts the pins of a propagated clock as data and
 never applies it, while the router takes it as the slew that its tree's
 leaves aim at, and 0.4 ns loosened that aim from 84 to 167 ps.
 
-The largest transitions of the frozen layout at the slow corner, in
+The ECO holds the core's data nets to 1.07 ns on sign-off's slow-corner
+capacitance (``flow/eco.tcl``), since sign-off's timing of the same wires
+reads about 9% more. In release 2.0's record run the largest data
+transition was 1.122 ns, at ``_076192_/A1``, and the largest clock
+transition 0.281 ns, at the core-side output of the ``clk_rmii`` pad. The
+largest transitions of release 1.0's frozen layout at the slow corner, in
 sign-off's timing of its own extraction (run record "Core transition
-limits"), are:
+limits"), were:
 
 .. list-table::
    :header-rows: 1
@@ -1138,8 +1098,8 @@ Core and die
 ~~~~~~~~~~~~
 
 Utilization counts the functional standard cells of the routed layout
-(fill, decap and tap cells aside) and the SRAMs, over the core area, and
-must stay at or below 56%. The plan's 0.85 mm2 of cells would have given
+(fill, decap, tap and spare cells aside) and the SRAMs, over the core area,
+and must stay at or below 56%. The plan's 0.85 mm2 of cells would have given
 (0.85 + 1.03) / 0.56 = 3.36 mm2, a core of 1.83 mm. As built, synthesis
 gave 0.90 mm2 and the first placement, with scan flops and repair,
 1.12 mm2, so (1.12 + 1.03) / 0.56 = 3.84 mm2 asks for a 1.96 mm core. The
@@ -1157,6 +1117,30 @@ rounded up to the 3.36 um grid, give 393.12 um, so the die is the core
 plus 786 um, rounded up to 2,776 um square (7,706,176 um2). The same
 floorplan must still fit a core of 1.70 mm. With ``make floorplan CORE_SIZE=1700`` it gives a 2,486 um die
 with all 73 pads, passages of 130.4 um and a middle band of 754 um.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the base layers hold spare cells for metal-only changes.
+They are placed after the first global placement (``flow/spares.tcl``) in
+16 groups: a grid of 4 by 3 over the middle band and two along each slice
+channel, so that no logic lies more than about 300 um from a group. Each
+group holds two each of ``inv_1``, ``inv_4``, ``nand2_1``, ``nand2_2``,
+``nor2_1``, ``nor2_2``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``buf_4``
+and ``dfrbp_1``, and six ``tielo`` cells, so that no tie net has more than
+the fanout limit of 8 (355.6 um2 a group). Half a percent of release 1.2's
+cell area is about 5,900 um2, or about 370 um2 for each of 16 groups,
+which this content comes closest to.
+
+Every input is tied low and every output is open. The gates and the tie
+cells are ``dont_touch``, so that repair leaves them. The flops are not,
+because a ``dont_touch`` flop stops the clock tree builder, and they keep
+their clock pin tied low and stay off the scan chains. The 448 cells
+(320 gates, 32 flops and 96 tie cells, 5,690 um2, 0.48% of the cell area)
+are counted apart from utilization, and would add 0.144 points to it.
+``make handoff`` writes their list, with cell, place and group, as
+``morioka_irt.spares``, and the floorplan check holds each group to its
+content, every input to its tie net and every spare off the chains.
 
 Pads
 ~~~~
@@ -1294,6 +1278,32 @@ fast, and no delay cell sits on an RMII input (``make rmii-paths`` and
 ``make units-picture`` on the release 1.2 development build at commit
 e948bb1). The rest of this section gives release 1.1's figures, which
 were taken on its own layout.
+
+Release 2.0 keeps that floorplan and those port regions, and adds the
+spare groups. Its ``clk_rmii`` group trees came out less even: they reach
+their registers at 1.84 to 2.48 ns, means 1.84, 2.09, 2.44 and 1.91 ns for
+ports 1 to 4, and the reset synchronizers lead by 0.64 to 1.24 ns, with
+removal slack of at least +0.63 ns at the slow corner and +0.18 ns at the
+fast. Port 3's registers, clocked latest, need a delay cell on each of its
+four inputs for hold (0.57 ns each, slack -0.02 to -0.10 ns without
+them). Port 1 keeps three buffers from the hold repair ahead of routing
+that the routed layout would not need (+0.24 to +0.30 ns without them).
+Leaves of 60 um for the ``clk_rmii`` trees alone made the spread larger,
+not smaller (1.82 to 2.49 ns), so it does not come from the core tree's
+90 um leaves (``make rmii-paths`` on the development build of commit
+9cf19d3 and on that trial). The RMII I/O timing still keeps its board
+budget ("Morioka-IRT integration notes", Changes since release 1.2).
+
+The outer 100 um of the middle band still holds only fill. In release
+2.0's routed layout the band's rows carry 1.9 and 2.0% of logic in the
+first two 50 um columns from the west core edge, 11.9% from 100 to 150 um
+and over 37% from 150 um on, and the same from the east edge (1.0, 2.0,
+9.2 and 34%). The reason is the placement density: at the target of 0.62
+the band's cells need about three quarters of its rows, and the
+timing-driven placement draws the ports' cells towards the units that
+they talk to, so the quarter that stays free ends up at the band's ends.
+Moving the ports outwards would lengthen the paths from the ports to the
+engine, which have the least slack after the engine's own.
 
 Left to itself, the placer keeps each unit together and places it by its
 SRAMs and its wires to the other units rather than by its pads. In release
