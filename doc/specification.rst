@@ -272,7 +272,7 @@ those of its record run at 6.0 ns (run records "Release 1.2" and
      - looser than two cycles
    * - Worst setup, every mode and corner
      - +0.682 ns
-     - @SETUP@
+     - +0.181 ns (record run at 9cf19d3)
      - at least 1.5 ns and 2.0 ns more
    * - SRAM read path: 5.44 ns of access at the slow corner, the wrapper's
        ``test_mode`` gate and the scan flop's setup, with the SRAM clock
@@ -285,16 +285,16 @@ those of its record run at 6.0 ns (run records "Release 1.2" and
        limits; ``CORE_SLEW_DATA_NS`` in ``tests/tests.mk``,
        ``core_transition_limit`` in ``flow/eco.tcl``)
      - 1.5 ns, 1.404 ns measured, ECO at 1.25 ns
-     - 1.2 ns, @SLEW@ ns measured, ECO at 1.15 ns on sign-off's
+     - 1.2 ns, 1.122 ns measured, ECO at 1.15 ns on sign-off's
        capacitance
      - 1.2 ns is tighter than a fifth of 7.5 or 8.0 ns
    * - Clock insertion, at most 3.5 ns (``make insertion-delay``)
      - 2.997 ns
-     - @INSERTION@ ns, with leaves of 90 um
+     - 3.386 ns, with leaves of 90 um
      - unchanged
    * - Utilization, at most 56% (``make utilization``), spare cells apart
      - 55.940%
-     - @UTIL@
+     - 55.944%
      - unchanged
    * - Synthesis against ``constraints/func.sdc``
      - 7.5 ns, medium effort, 55,346 cells
@@ -310,8 +310,8 @@ those of its record run at 6.0 ns (run records "Release 1.2" and
        drop at 1.25 times the worse mode (``make ir-drop``)
      - 83.0 mW by sign-off, VDD 0.501% and VSS 0.328%, largest pad
        21.41 mA (7.00%)
-     - @POWER@
-     - @POWER133@
+     - 100.79 mW by ``make shift-power`` (102.4 mW by sign-off), VDD 0.467% and VSS 0.470%, largest pad 8.78% of the ring's DC limit, shift 36.01 mW
+     - 81.42 mW at 7.5 ns on the 2.0 layout (``WORKLOAD_PERIOD_NS=7.5``, ``POWER_CORE_NS=7.5``), against release 1.2's 81.15 mW
    * - Netlist simulations at the core clock: the workload for power
        (``WORKLOAD_PERIOD_NS`` in the simulation include in ``tools/``),
        and BIST (``+core_ns`` of ``tests/bist/bist_tb.sv``)
