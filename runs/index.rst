@@ -245,3 +245,23 @@ mode unless the record says otherwise.
      -
      -
      -
+   * - Spare cells for metal-only changes
+     - 3ed21d5 (flow) and its branch's checks
+     - GDS, sign-off drc and lvs
+     - +0.22 (the flow's, after the ECO)
+     - 0
+     - +0.15 (the flow's)
+     - not reported
+     - 0 (router); kit deck: M2Fil.h in one window, also without spares
+     - 1,185,670, and 5,690 of spare cells
+   * - Closing timing at 6.0 ns on the frozen outline
+     - b003464 (run A) to 9cf19d3 (run H, kept)
+     - routed, sign-off timing on B, E and H, record runs at 550d2f5 and
+       9cf19d3
+     - +0.066 (B), +0.164 (E), +0.181 (H), all modes and corners
+     - 0
+     - +0.144 (B), +0.108 (E), +0.108 (H)
+     - not reported
+     - 0 after detailed routing; kit deck: Metal2 density in two windows
+       (E), filler size (H, first fill), then clean
+     - 1,188,970 (H), utilization 55.944%
