@@ -30,4 +30,6 @@ if {$core_um2 <= 0 || $count == 0} {
 
 puts [format "%d cells %.0f um2, SRAMs %.0f um2, core %.0f um2" $count $cells $srams_um2 $core_um2]
 puts [format "spare cells %d, %.0f um2, %.3f%% of the cell area" $spares $spares_um2 [expr {100.0 * $spares_um2 / $cells}]]
+puts [format "FIGURE spare_cells %d" $spares]
+puts [format "FIGURE spare_area_um2 %.1f" $spares_um2]
 figure utilization_pct [expr {100.0 * ($cells + $srams_um2) / $core_um2}] 56
