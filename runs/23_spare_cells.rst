@@ -11,7 +11,7 @@ of the layout where it is.
 The spares are made by ``flow/spares.tcl``, which the placement stage
 sources right after its timing-driven global placement (3ed21d5). The
 layout below was built from synthesis to GDS at that flow, with the
-checks of fa8710f and 9fe2087, the spare list of 574e3ef and the make
+checks of fa8710f and 619f60c, the spare list of 574e3ef and the make
 rules of dea61e5, in a build folder of its own.
 
 The set

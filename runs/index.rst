@@ -246,7 +246,7 @@ mode unless the record says otherwise.
      -
      -
    * - Spare cells for metal-only changes
-     - 3ed21d5 (flow) and its branch's checks
+     - 3ed21d5 (flow), 619f60c (checks)
      - GDS, sign-off drc and lvs
      - +0.22 (the flow's, after the ECO)
      - 0
