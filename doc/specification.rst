@@ -1739,66 +1739,71 @@ all eight chains at each edge.
 Results
 -------
 
-The figures below come from the release runs of release 1.2 and release
-1.1 (run records "Release 1.2" and "Release 1.1"): each the whole flow
-and sign-off from a clean checkout, then the project's own scripts on the
-routed netlist.
+The release 2.0 figures come from its record run at commit 9cf19d3 and
+its release run (run record "Release 2.0"), which built the same layout,
+and the release 1.2 figures from that release's run (run record "Release
+1.2"). Release 2.0 is timed at 6.0 ns and release 1.2 at 7.5 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
+     - Release 2.0
      - Release 1.2
-     - Release 1.1
      - Source
    * - decision gap
      - 8 cycles
      - 4, and 4 at 6.0 and 8.0 ns
-     - 4
+     - the same
      - workload run and period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
      - 1, and 1 at 6.0 and 8.0 ns
-     - 1
+     - the same
      - workload run and period runs, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 55,401 after synthesis, 67,184 placed
-     - 54,957, 66,786
+     - 54,019 after synthesis, 66,824 placed
+     - 55,401, 67,184
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
-     - not negative
-     - +0.682 ns and +0.108 ns
-     - +0.848 ns and +0.121 ns
+     - not negative, hold at least +0.074 ns
+     - +0.181 ns and +0.108 ns at 6.0 ns
+     - +0.682 ns and +0.108 ns at 7.5 ns
      - sign-off ``slack``
-   * - utilization
+   * - utilization, spare cells aside
      - 56%
-     - 55.94%
-     - 55.92%
+     - 55.944%
+     - 55.940%
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 3.386 ns
      - 2.997 ns
-     - 3.171 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - core transitions, data and clocks
-     - 1.5 ns and 0.4 ns
-     - 1.404 ns and 0.277 ns
-     - 1.392 ns and 0.290 ns
+     - a fifth of the period and 0.4 ns
+     - 1.122 ns (limit 1.2 ns) and 0.281 ns
+     - 1.404 ns (limit 1.5 ns) and 0.277 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 1.29%
      - 1.26%
-     - 1.28%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.467%, VSS 0.470%
      - VDD 0.501%, VSS 0.328%
-     - VDD 0.360%, VSS 0.457%
      - ``make ir-drop``
+   * - static IR drop at the workload's power
+     - 1.6%
+     - 0.298%
+     - 0.240%
+     - sign-off ``ir``
    * - shift power
      - below full-load power
+     - 36.0 mW against 100.8 mW
      - 35.8 mW against 81.2 mW
-     - 35.8 mW against 82.3 mW
      - ``make shift-power``
