@@ -918,6 +918,13 @@ The read budget is what the clock period leaves after the macro:
    * - with the SRAM clock 0.6 ns ahead of its registers
      - about 2.2
 
+At 6.0 ns the same budget leaves about 0.1 ns of wire without the early
+clock. Release 2.0 therefore aims each SRAM's clock 1.0 ns ahead of its
+read registers (``sram_clock_lead``). The inputs allow it: with a lead of
+0.6 ns every SRAM input pin had at least +3.08 ns of setup slack at
+6.0 ns. The taps of the standing tree give 0.52 to 1.09 ns, and the reads
+keep +0.37 ns (phase tables) and +0.67 ns (banks) at sign-off.
+
 The early SRAM clock also serves the inputs. ``A_DIN`` needs 1.05 ns of
 hold at 8 ps slew and 0.52 ns at 0.6 ns at the slow corner, while the
 input setup is negative, so moving the macro's clock 0.6 ns ahead of its
@@ -951,7 +958,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk_core``
      - pad
-     - 7.5 ns
+     - 6.0 ns (7.5 ns for the 133.33 MHz grade)
      - engine, lookup, schedule, buffer, time, core side of the ports
        and ring
    * - ``clk_rmii``
