@@ -398,14 +398,14 @@ and a run with the netlist and SPEF is the full check.
    * - Left out of the views
      - What a top that uses them sees
      - What it must add
-   * - path exceptions with ``-to`` or ``-through``, such as the 15 ns
+   * - path exceptions with ``-to`` or ``-through``, such as the 12 ns
        bound on ``sync_out`` and ``scan_out``
      - these outputs as ordinary outputs of the clock that launches them
      - the bound of ``constraints/crossings.sdc``
    * - the asynchronous nature of ``rst_n`` and ``cycle_start_in``
      - setup and hold checks against the clocks of their synchronizers
        (``rst_n`` against all three)
-     - a false path, or the 7.5 ns bound from the pad of
+     - a false path, or the 6.0 ns bound from the pad of
        ``constraints/crossings.sdc``
    * - the relation between the clocks
      - three unrelated clock pins
