@@ -1263,15 +1263,16 @@ Where the units landed
 .. image:: morioka_irt_units.png
    :width: 600
 
-The picture shows the routed chip of release 1.2 with each standard cell
+The picture shows the routed chip of release 2.0 with each standard cell
 coloured by its unit. It is drawn from the routed DEF by
 ``flow/units_picture.py`` (``make units-picture``), and each pixel, about
 3.7 um square, takes the colour of the kind with the most cell area in it.
 Registers carry their unit in their instance names, but synthesis leaves
 the logic gates between them unnamed. Each of these gates, and each repair
 buffer, therefore takes the unit of the registers it connects to, found in
-rounds outward over the nets of up to 40 pins (52,146 cells on this
-layout). The clock tree and the repair and hold buffers are spread thinly,
+rounds outward over the nets of up to 40 pins (51,500 cells on this
+layout, and the 448 spare cells, which connect to no register, take
+none). The clock tree and the repair and hold buffers are spread thinly,
 so they seldom hold a pixel of their own.
 
 Release 1.2 is laid out with release 1.1's floorplan, port regions and
