@@ -542,8 +542,9 @@ counted from the edge of group 0, this gives:
      - 35 ns to 10 ns of the next period
      - 10 ns of the next period
 
-Bit 0 of a chain is the flop next to its scan-in pad, so the first bit
-shifted in ends in the last flop, and the first bit strobed after a
+Bit 0 of a chain is the flop that its scan-in pad drives (in release 2.0
+up to 1.7 mm from the pad; the chain description's header calls it the
+flop next to the pad), so the first bit shifted in ends in the last flop, and the first bit strobed after a
 capture comes from the last flop. A shorter chain takes as many padding
 bits first as it is short of 1,460. These windows are the tester's budget
 in the shift constraints (5 to 20 ns on the inputs, 20 ns on the
