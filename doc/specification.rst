@@ -221,9 +221,10 @@ timing itself, which release 2.0 closes.
    * - Two-flop synchronizers and reset synchronizers (``sync_2ff``,
        ``reset_sync``)
      - one period to settle, 7.5 ns
-     - 6.0 ns
+     - 6.0 ns, which the crossings' one-period bounds and sign-off's
+       crossing check cover in release 2.0
      - 8.0 ns
-     - timing, next job
+     - timing
    * - Receive and transmit stamps, taken in a core cycle
        (``time_stamp``)
      - 7.5 ns steps
