@@ -265,3 +265,13 @@ mode unless the record says otherwise.
      - 0 after detailed routing; kit deck: Metal2 density in two windows
        (E), filler size (H, first fill), then clean
      - 1,188,970 (H), utilization 55.944%
+   * - Release 2.0
+     - 9cf19d3 (record run), bcaafec (release run)
+     - whole flow and sign-off from a clean checkout, SIGNOFF PASS as a
+       release at 6.0 ns
+     - +0.181 (all modes and corners)
+     - 0
+     - +0.108
+     - not reported
+     - 0
+     - 1,188,971, spare cells included
