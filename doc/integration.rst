@@ -627,9 +627,8 @@ Known limits
        removal and port checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
-       10,000 cells. They run in a run of their own on the GDS of
-       release 2.0's layout, which had not finished when the release
-       was recorded (run record "Release 2.0").
+       10,000 cells. They ran in a run of their own on the GDS of
+       release 2.0's layout, with no marker (run record "Release 2.0").
      - mask data
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.

@@ -168,9 +168,19 @@ digest.
 Extra DRC rules
 ---------------
 
-The kit's extra rules run in a run of their own, ``signoff run
-signoff/morioka_irt.toml --only drc -D deck_rules=extra -j 4``, on the
-development build's GDS with the release's fill (commit 411f8c4 and
-later; routed DEF byte for byte the release run's). It had not finished
-when this record was written, so the extra rules are not yet checked on
-release 2.0's GDS.
+The kit's extra rules ran in a run of their own in the background,
+``signoff run signoff/morioka_irt.toml --only drc -D deck_rules=extra -j 4``
+on the development build's GDS with the release's fill (commit 411f8c4
+and later), whose routed DEF is byte for byte the release run's (the GDS
+differs only in the dates of its headers). It took 70 minutes beside the
+release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4225 s
+           note: not counted: 911 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The deck's six reports of the extra rules (``drc/extra0`` to ``extra5``)
+hold 0 markers, and so do those of the front-end, well and density
+rules. The 911 Pad.fR markers are in the back-end report, as in every
+earlier release.

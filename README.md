@@ -105,7 +105,7 @@ and release 2.0 at 6.0 ns.
 | Equivalence of the netlists with the RTL | proven | pass (6 of 6) | pass (6 of 6) | sign-off `equiv` |
 | Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
 | DRC, kit deck with density, after our own fill | no marker | 0 (911 Pad.fR markers where the bond pads meet their pad cells, noted and not counted) | 0 (911 Pad.fR noted) | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | not finished when this release was recorded, see known limits | 0 | sign-off `drc` with `-D deck_rules=extra` |
+| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's reports of its extra rules (the GDS of the development build with the release's fill, whose routed DEF is the release's; 70 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
 Release 2.0 reads its setup slack at 6.0 ns; at 7.5 ns and 8.0 ns the
@@ -178,10 +178,9 @@ Open: the items under known limits below.
   so they run in a run of their own (`signoff run ... --only drc -D
   deck_rules=extra`), on the GDS of the development build at 9cf19d3
   with the release's fill, whose routed DEF is byte for byte the release
-  run's. That run (about 100 minutes) had not finished when this release
-  was recorded, so the extra rules are not yet checked on release 2.0's
-  GDS. The kit's own bond pad cell holds TopVia2 of its own, which the
-  deck does not flag.
+  run's; it passed with no marker. The GDS itself differs from the
+  release's in the dates of its headers. The kit's own bond pad cell holds
+  TopVia2 of its own, which the deck does not flag.
 - Sign-off's electrical check holds the core only to the views'
   transition limits: a limit in the constraints also holds the bond pads
   of the board-side output nets, and sign-off cannot list them as it
