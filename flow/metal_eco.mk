@@ -1,0 +1,70 @@
+# Release 2.1: the metal ECO on release 2.0's routed chip, its GDS and hand-off views, included by the
+# Makefile after tools/pnr.mk and flow/gds.mk. It starts from release 2.0's routed DEF, which the
+# stages above rebuild, and writes only under $(ECO_DIR).
+
+ECO_DIR := $(BUILD)/eco
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_START_DEF := $(FINAL_DEF)
+ECO_START_GDS := $(FINAL_GDS)
+ECO_DEF := $(ECO_PNR_DIR)/final.def
+ECO_DB := $(ECO_PNR_DIR)/10_metal_eco.odb
+ECO_NETLIST := $(ECO_PNR_DIR)/morioka_irt.routed.v
+ECO_SPEF := $(ECO_PNR_DIR)/morioka_irt.spef
+ECO_MERGED_GDS := $(ECO_PNR_DIR)/morioka_irt.merged.gds
+ECO_SEALED_GDS := $(ECO_PNR_DIR)/morioka_irt.sealed.gds
+ECO_GDS := $(ECO_PNR_DIR)/final.gds
+# the masks that the new wiring is drawn on, and the metals among them whose fill it may cut
+ECO_ROUTING_LAYERS := Metal1 Metal2 Metal3
+ECO_ENV := PNR_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_START_DEF=$(ECO_START_DEF)
+
+.PHONY: metal-eco eco-gds eco-handoff eco-figures
+
+metal-eco: $(ECO_DEF) $(ECO_DB)
+eco-gds: $(ECO_GDS)
+
+# The stages rerun when the content of an input changes, not its date.
+ECO_INPUTS_10_route := $(ECO_START_DEF) flow/setup.tcl flow/settings.tcl flow/metal_eco.tcl
+ECO_INPUTS_10_views := $(ECO_DEF) flow/setup.tcl flow/settings.tcl flow/metal_eco_views.tcl $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
+ECO_INPUTS_10_gds := $(ECO_DEF) $(ECO_START_GDS) flow/gds.py flow/eco_fill.py
+
+$(ECO_PNR_DIR)/%.sum: pnr-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS_$*); echo "$(PNR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PNR_DIR)/10_route.sum: $(ECO_START_DEF)
+$(ECO_PNR_DIR)/10_views.sum: $(ECO_DEF)
+$(ECO_PNR_DIR)/10_gds.sum: $(ECO_DEF) $(ECO_START_GDS)
+
+# logic edits and routing of the changed nets alone, then their wiring into the edited DEF
+$(ECO_PNR_DIR)/10_route.def $(ECO_PNR_DIR)/10_edit.def $(ECO_PNR_DIR)/eco_nets.txt &: $(ECO_PNR_DIR)/10_route.sum
+	$(ECO_ENV) $(PNR) flow/metal_eco.tcl > $(ECO_PNR_DIR)/10_route.log 2>&1 \
+		|| { grep -v '^read ' $(ECO_PNR_DIR)/10_route.log | tail -30; exit 1; }
+	@grep -h "ECO nets\|held nets\|Number of violations\|Total wire length on LAYER Metal[1-5]" $(ECO_PNR_DIR)/10_route.log
+	@grep -q "Number of violations = 0" $(ECO_PNR_DIR)/10_route.log || { echo "the ECO nets are not routed clean"; exit 1; }
+
+$(ECO_DEF): $(ECO_PNR_DIR)/10_route.def flow/eco_splice.py
+	python3 flow/eco_splice.py $(ECO_PNR_DIR)/10_edit.def $(ECO_PNR_DIR)/10_route.def $(ECO_PNR_DIR)/eco_nets.txt $@
+
+$(ECO_DB) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_PNR_DIR)/10_views.sum
+	$(ECO_ENV) $(PNR) flow/metal_eco_views.tcl > $(ECO_PNR_DIR)/10_views.log 2>&1 \
+		|| { grep -v '^read ' $(ECO_PNR_DIR)/10_views.log | tail -30; exit 1; }
+	@grep -h "ANT-000[12]\|^worst slack\|^tns" $(ECO_PNR_DIR)/10_views.log
+
+# GDS as for release 2.0, with release 2.0's fill
+$(ECO_MERGED_GDS): $(ECO_PNR_DIR)/10_gds.sum
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DEF) -rd output=$@ > $(ECO_PNR_DIR)/10_merge.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/10_merge.log; exit 1; }
+
+$(ECO_SEALED_GDS): $(ECO_MERGED_GDS)
+	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(ECO_DEF)); \
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$< -rd output=$@ > $(ECO_PNR_DIR)/10_seal.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/10_seal.log; exit 1; }
+
+$(ECO_GDS): $(ECO_SEALED_GDS)
+	klayout -zz -r flow/eco_fill.py -rd input=$< -rd base=$(ECO_START_GDS) -rd output=$@ \
+		-rd changed="$(ECO_ROUTING_LAYERS)" > $(ECO_PNR_DIR)/10_fill.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/10_fill.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/10_fill.log
