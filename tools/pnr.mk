@@ -30,7 +30,7 @@ PNR_INPUTS_8_route := $(PNR_COMMON) $(PNR_DIR)/7_groute.odb flow/route.tcl
 PNR_INPUTS_9_eco := $(PNR_COMMON) $(PNR_DIR)/8_route.odb flow/eco.tcl
 
 .PHONY: floorplan scan-swap power-grid place chains placed-picture cts repair groute route eco layout-figures rmii-paths \
-	pnr-force
+	rmii-trees pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan.odb
@@ -90,6 +90,17 @@ layout-figures: $(PNR_DIR)/9_eco.odb
 rmii-paths: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/morioka_irt.spef
 	$(PNR) flow/rmii_paths.tcl > $(PNR_DIR)/rmii_paths.log 2>&1 || { tail -20 $(PNR_DIR)/rmii_paths.log; exit 1; }
 	@grep -v '^read \|^\[' $(PNR_DIR)/rmii_paths.log
+
+# The clk_rmii trees by port: buffers, nets, sinks and insertion. It reads the stage's database as it
+# stands and rebuilds nothing, so that it can read another build's (PNR_DIR, RMII_TREES_LOG).
+RMII_TREES_STAGE ?= 9_eco
+RMII_TREES_LOG ?= $(PNR_DIR)/rmii_trees_$(RMII_TREES_STAGE).log
+export RMII_TREES_STAGE
+
+rmii-trees:
+	@test -f $(PNR_DIR)/$(RMII_TREES_STAGE).odb || { echo "no $(PNR_DIR)/$(RMII_TREES_STAGE).odb"; exit 1; }
+	$(PNR) flow/rmii_trees.tcl > $(RMII_TREES_LOG) 2>&1 || { tail -20 $(RMII_TREES_LOG); exit 1; }
+	@grep -v '^read \|^\[' $(RMII_TREES_LOG) | sed -n '/^port  *sinks/,$$p'
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
