@@ -275,3 +275,14 @@ mode unless the record says otherwise.
      - not reported
      - 0
      - 1,188,971, spare cells included
+   * - The spread of the ``clk_rmii`` trees in release 2.0
+     - 77577cc (tree report) on 731a290 and bcaafec, fix tried on bcaafec's
+       flow
+     - the trees of both releases read from their databases; fix trial
+       from the power grid to the routed chip
+     - +0.04 (the flow's, fix trial, after the ECO)
+     - 0
+     - +0.10 (the flow's, fix trial)
+     - not reported
+     - 0 after detailed routing (fix trial)
+     -
