@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $out_dir/9_eco.odb
+# release 2.0's routed database, or the one that ROUTED_DB names (the metal ECO's)
+set routed_db $out_dir/9_eco.odb
+if {[info exists ::env(ROUTED_DB)] && $::env(ROUTED_DB) ne ""} {
+  set routed_db $::env(ROUTED_DB)
+}
+load_stage $routed_db
 propagate_clocks
 set handoff_dir $::env(HANDOFF_DIR)
 

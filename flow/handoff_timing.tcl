@@ -40,7 +40,11 @@ if {[info exists ::env(PNR_CONSTRAINTS)] && $::env(PNR_CONSTRAINTS) ne ""} {
   set constraints_dir $::env(PNR_CONSTRAINTS)
 }
 
-read_db $out_dir/9_eco.odb
+set routed_db $out_dir/9_eco.odb
+if {[info exists ::env(ROUTED_DB)] && $::env(ROUTED_DB) ne ""} {
+  set routed_db $::env(ROUTED_DB)
+}
+read_db $routed_db
 read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $out_dir/$design.spef

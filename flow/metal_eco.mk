@@ -68,3 +68,44 @@ $(ECO_GDS): $(ECO_SEALED_GDS)
 		-rd changed="$(ECO_ROUTING_LAYERS)" > $(ECO_PNR_DIR)/10_fill.log 2>&1 \
 		|| { tail -20 $(ECO_PNR_DIR)/10_fill.log; exit 1; }
 	@cat $(ECO_PNR_DIR)/10_fill.log
+
+# Hand-off views of the ECO's chip. The chain and BIST descriptions are release 2.0's: the new flop
+# is outside the chains and the memories are untouched.
+ECO_HANDOFF_LAYOUT_VIEWS := $(ECO_HANDOFF_DIR)/morioka_irt.lef $(ECO_HANDOFF_DIR)/morioka_irt.v \
+	$(HANDOFF_MODES:%=$(ECO_HANDOFF_DIR)/morioka_irt_%.sdc)
+ECO_HANDOFF_TIMING_VIEWS := $(HANDOFF_CORNERS:%=$(ECO_HANDOFF_DIR)/morioka_irt_%.lib)
+ECO_HANDOFF_COPIES := $(ECO_HANDOFF_DIR)/morioka_irt.gds $(ECO_HANDOFF_DIR)/morioka_irt.spef \
+	$(ECO_HANDOFF_DIR)/morioka_irt.chains $(ECO_HANDOFF_DIR)/morioka_irt.bist
+ECO_HANDOFF_FILES := $(ECO_HANDOFF_COPIES) $(ECO_HANDOFF_LAYOUT_VIEWS) $(ECO_HANDOFF_TIMING_VIEWS) \
+	$(ECO_HANDOFF_DIR)/morioka_irt.spares $(ECO_HANDOFF_DIR)/morioka_irt_pinout.csv
+ECO_HANDOFF_ENV := PNR_DIR=$(ECO_PNR_DIR) ROUTED_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-handoff: $(ECO_HANDOFF_FILES)
+	@for file in $^; do [ -s $$file ] || { echo "missing or empty: $$file"; exit 1; }; done
+	@ls -l $^
+
+$(ECO_HANDOFF_LAYOUT_VIEWS) &: $(PNR_COMMON) $(ECO_DB) flow/handoff.tcl
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	$(ECO_HANDOFF_ENV) $(PNR) flow/handoff.tcl > $(ECO_HANDOFF_DIR)/views.log 2>&1 \
+		|| { tail -20 $(ECO_HANDOFF_DIR)/views.log; exit 1; }
+
+$(ECO_HANDOFF_DIR)/morioka_irt_%.lib: $(ECO_DB) $(ECO_SPEF) flow/handoff_timing.tcl $(wildcard $(PNR_CONSTRAINTS)/*.sdc)
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* $(ECO_HANDOFF_ENV) $(PNR) flow/handoff_timing.tcl > $(ECO_HANDOFF_DIR)/timing_$*.log 2>&1 \
+		|| { tail -20 $(ECO_HANDOFF_DIR)/timing_$*.log; exit 1; }
+
+$(ECO_HANDOFF_DIR)/morioka_irt.gds: $(ECO_GDS)
+$(ECO_HANDOFF_DIR)/morioka_irt.spef: $(ECO_SPEF)
+$(ECO_HANDOFF_DIR)/morioka_irt.chains: $(HANDOFF_DIR)/morioka_irt.chains
+$(ECO_HANDOFF_DIR)/morioka_irt.bist: $(HANDOFF_DIR)/morioka_irt.bist
+$(ECO_HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_DIR)/morioka_irt.spares: $(ECO_DEF) flow/spares_list.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 flow/spares_list.py $(ECO_DEF) $@
+
+$(ECO_HANDOFF_DIR)/morioka_irt_pinout.csv: $(ECO_DEF) flow/pinout.py
+	@mkdir -p $(@D)
+	python3 flow/pinout.py --def $(ECO_DEF) $(addprefix --lef ,$(PINOUT_LEFS)) --output $@
