@@ -18,6 +18,7 @@ BIST_SEQUENCE ?= $(HANDOFF_DIR)/morioka_irt.bist
 POWER_NETLIST ?= $(BUILD)/pnr/morioka_irt.routed.v
 POWER_LAYOUT ?= $(BUILD)/pnr/final.def
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INC := tb
 
 # $(call sim_result,LOG,PASS LINE): the run's exit status and its pass line decide
 sim_result = status=$$?; grep -v '^ ' $(1) | tail -n 12; [ $$status -eq 0 ] && grep -q '^$(2)' $(1)
@@ -68,7 +69,7 @@ WORKLOAD_PERIOD_NS ?= 6.0
 SHIFT_ACTIVITY := $(TEST_DIR)/power/shift.saif
 LOAD_ACTIVITY := $(TEST_DIR)/power/workload.saif
 WORKLOAD := $(POPPY) --top morioka_irt_tb --top traffic_window $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) \
-	$(BENCH_FILES) tests/power/traffic_window.sv -I tb +test=workload +period_ns=$(WORKLOAD_PERIOD_NS)
+	$(BENCH_FILES) tests/power/traffic_window.sv -I $(BENCH_INC) +test=workload +period_ns=$(WORKLOAD_PERIOD_NS)
 
 $(SHIFT_ACTIVITY): $(POWER_NETLIST) $(SCAN_CHAINS) tests/scan/scan_tb.sv
 	@mkdir -p $(@D)
