@@ -50,14 +50,29 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout check-pinout-swapped
 
+# Release 2.1, the metal ECO on release 2.0's chip, is signed off after release 2.0 by its own
+# configuration, and the same scripts run on its layout, its patched copy and its hand-off views.
+ECO_SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef
+ECO_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout eco-masks
+ECO_SCRIPT_VARS := TEST_DIR=$(ECO_DIR)/tests SCAN_NETLIST=$(ECO_NETLIST) BIST_NETLIST=$(ECO_NETLIST) \
+	POWER_NETLIST=$(ECO_NETLIST) POWER_LAYOUT=$(ECO_DEF) SCAN_CHAINS=$(ECO_HANDOFF_DIR)/morioka_irt.chains \
+	BIST_SEQUENCE=$(ECO_HANDOFF_DIR)/morioka_irt.bist FIGURE_LAYOUT=$(ECO_DEF) FIGURE_SPEF=$(ECO_SIGNOFF_SLOW_SPEF) \
+	PINOUT_CHECKED=$(ECO_HANDOFF_DIR)/morioka_irt_pinout.csv RTL_FILES="$(ECO_RTL_FILES)" \
+	SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" BENCH_INC=$(ECO_SRC)/tb
+
 # The simulated activities come first, since the IR script's sign-off fault reads them.
-signoff: gds handoff $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY)
+signoff: gds handoff $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) eco-source eco-synth eco-gds eco-handoff
 	status=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$target SCAN_NETLIST=$(ROUTED_NETLIST) BIST_NETLIST=$(ROUTED_NETLIST) \
 			FIGURE_SPEF=$(SIGNOFF_SLOW_SPEF) \
 			|| { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	for target in $(ECO_SCRIPTS); do \
+		$(MAKE) --no-print-directory -o $(ECO_SYNTH_NETLIST) -o $(ECO_NETLIST) -o $(ECO_DEF) $$target $(ECO_SCRIPT_VARS) \
+			|| { echo "FAILED: make $$target (release 2.1)"; status=1; }; \
 	done; \
 	exit $$status
 
