@@ -16,6 +16,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tests/tests.mk
 include flow/pinout.mk
+include eco/eco.mk
 include flow/metal_eco.mk
 
 .PHONY: ci bench coverage early check-floorplan model signoff clean
