@@ -1,0 +1,149 @@
+# Morioka-IRT release 2.1: the sync_out ECO on release 2.0's layout, from the patched copy in build/eco
+include = ["signoff/morioka_irt.limits.toml", "signoff/decks/$deck_rules.toml"]
+design = "build/eco/design.json"
+patience = 3
+
+# -D deck_rules=extra adds the kit's extra DRC rules
+[vars]
+deck_rules = "main"
+
+[files]
+synth = "build/eco/synth/morioka_irt.v"
+# def and gds: the ECO's routed layout in build/eco/pnr
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# asynchronous inputs of the specification
+[[crossing]]
+scheme = "synchroniser"
+from = ["cycle_start_in"]
+reason = "IRT cycle start pulse from the board, asynchronous to every clock"
+
+
+# board loads: the RMII test load on the ports, 10 pF elsewhere
+[[timing.port]]
+name = "port*"
+load_ff = 25000
+
+[[timing.port]]
+name = "ring_out"
+load_ff = 10000
+
+[[timing.port]]
+name = "sync_out"
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 10000
+
+# the tester's budget in the scan modes
+[[timing.port]]
+name = "*"
+modes = ["capture", "shift"]
+input_ns = [5.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "the pads' board-side pins see the board's loads (25 pF and 10 pF) and 1 ns input edges, which lie above the pad cells' own Liberty limits but inside their delay tables"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives rst_n straight to every clear pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_control.phase*"]
+reason = "the shift phase counter is cleared straight from the pad so that every scan load starts in phase 0; in the functional modes every group gate is open and the counter's value is not used"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+mode = "func"
+# the workload at the signed-off core period; the chip bench runs at 7.5 ns unless told
+workload = "test=workload +period_ns=6.0"
+
+# crossings inside the chip
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.ports[*].u_port.u_rmii_tx.busy", "u_core.ports[*].u_port.u_rx_fifo.read_gray", "u_core.ports[*].u_port.u_rx_fifo.write_gray", "u_core.ports[*].u_port.u_tx_fifo.read_gray", "u_core.ports[*].u_port.u_tx_fifo.write_gray", "u_core.u_ring_regs.answer_toggle", "u_core.u_ring_regs.core_ready", "u_core.u_ring_regs.port_ready", "u_core.u_ring_serial.request_toggle"]
+reason = "Gray-coded FIFO pointers, the ring handshake toggles, and the ready and busy levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_ring_regs.control"]
+reason = "a port reset from the ring registers enters that port's RMII reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_regs.answer_data", "u_core.u_ring_regs.answer_status"]
+to = ["u_core.u_ring_serial.slice[*].response_part"]
+reason = "the answer is held by the core until its toggle, synchronized into the ring domain, loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.ports[*].u_port.u_rx_fifo.memory", "u_core.ports[*].u_port.u_tx_fifo.memory", "u_core.u_ring_serial.slice[*].command_part"]
+reason = "FIFO words read behind the synchronized Gray write pointer, and the ring command held stable until its request toggle has crossed"
+
+# pad views for the locked corners
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain's tree to another's"
+
+# the pads' and bond pads' views, which sign-off reads only when named: the kit's lists with these added
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# SRAM enables in reset, judged at the macros' pins by a checker bound into the design, which
+# the chip bench may not do. An extra bench is not counted at a release.
+[[extra_bench]]
+top = "morioka_irt_tb"
+files = ["build/eco/src/model/irt_model.sv", "build/eco/src/tb/morioka_irt_tb.sv", "build/eco/src/tb/sram_enable_check.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist"]
+
+# the stretched pulse, as the bench measures it at the pin
+[[goal]]
+figure = "bench_sync_out_cycles"
+min = 10
