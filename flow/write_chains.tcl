@@ -11,9 +11,10 @@ puts $out "# Scan chains of morioka_irt for the tester, written by flow/write_ch
 puts $out "#"
 puts $out "# Each chain line gives the chain, its shift group, its length in flops, its scan-in and scan-out"
 puts $out "# ports, and the pad instance and pin that carry each port. The cells follow from scan-in to"
-puts $out "# scan-out: bit 0 is the flop next to the scan-in pad, a lockup latch takes no shift cycle, and"
-puts $out "# \"inverted\" marks a cell whose data arrives through an odd number of inverters. The shift and"
-puts $out "# capture timing of each group is in \"Morioka-IRT integration notes\", section \"Scan on the tester\"."
+puts $out "# scan-out: bit 0 is the flop that the scan-in pad drives (the first flop that each bit enters),"
+puts $out "# a lockup latch takes no shift cycle, and \"inverted\" marks a cell whose data arrives through an"
+puts $out "# odd number of inverters. The shift and capture timing of each group is in \"Morioka-IRT"
+puts $out "# integration notes\", section \"Scan on the tester\"."
 puts $out "#"
 puts $out "# chain group length scan_in scan_out scan_in_pad scan_out_pad"
 set total 0
