@@ -7,8 +7,12 @@ Run by KLayout, whose Qt draws the text: QT_QPA_PLATFORM=offscreen klayout -z -r
 import collections
 import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares_list  # noqa: E402
 
 GENERATOR = "flow/units_picture.py (make units-picture)"
 SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
@@ -33,6 +37,8 @@ UNITS = [
     ("clock_tree", "clock tree", "#404040"),
     ("repair", "repair and hold buffers", "#8c8c8c"),
     ("fill", "fill cells", "#dcdcdc"),
+    ("spare_unused", "spare cells, unused", "#000000"),
+    ("spare_used", "spare cells, used", "#ff0000"),
 ]
 
 # hierarchy prefix of a named cell, first match wins
@@ -129,6 +135,15 @@ with open(def_file) as file:  # noqa: F821 (given by -rd)
                 net_text = None
 
 
+# Spare cells and whether a change has taken each, by the rule of the spare list
+settings = spares_list.read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl"))
+spare_prefix = settings["spare_prefix"]
+spares, masters = spares_list.read_spares(def_file, spare_prefix)  # noqa: F821
+spare_nets = spares_list.read_nets(def_file, spare_prefix)  # noqa: F821
+spare_state = spares_list.mark_used(spares, masters, spare_nets, spares_list.read_directions(lefs),
+                                    settings["spare_tie_cell"])
+
+
 def box(name):
     master, x, y, orient = cells[name]
     width, height = sizes[master]
@@ -203,7 +218,9 @@ unassigned = 0
 for name, (master, *_) in cells.items():
     if master in SRAMS or master.startswith(("sg13g2_IO", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         continue
-    if FILL.match(name):
+    if name in spare_state:
+        kind = "spare_" + spare_state[name]
+    elif FILL.match(name):
         kind = "fill"
     elif CLOCK_TREE.match(name):
         kind = "clock_tree"
@@ -259,6 +276,16 @@ image.fill(0xffffff)
 colour_values = {key: int(colour[1:], 16) for key, _, colour in UNITS}
 for (column, row), kinds in areas.items():
     image.setPixel(column, row, colour_values[kinds.most_common(1)[0][0]])
+
+# A spare group is only a few pixels wide, so its cells go over whatever shares their pixels,
+# the used ones last and at least two pixels wide.
+for name, state in sorted(spare_state.items(), key=lambda item: item[1] == "used"):
+    x0, y0, dx, dy = to_pixels(*box(name))
+    if state == "used":
+        x0, y0, dx, dy = x0 - 0.5, y0 - 0.5, max(dx, 2.0), max(dy, 2.0)
+    for column in range(int(x0), int(x0 + dx) + 1):
+        for row in range(int(y0), int(y0 + dy) + 1):
+            image.setPixel(column, row, colour_values["spare_" + state])
 
 painter = pya.QPainter(image)
 painter.setRenderHint(pya.QPainter.Antialiasing, False)
