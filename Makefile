@@ -14,6 +14,7 @@ EQ_NETLIST ?= $(BUILD)/pnr/morioka_irt.placed.v
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include flow/masks.mk
 include tests/tests.mk
 include flow/pinout.mk
 include eco/eco.mk
@@ -53,8 +54,9 @@ SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check
 
 # Release 2.1, the metal ECO on release 2.0's chip, is signed off after release 2.0 by its own
 # configuration, and the same scripts run on its layout, its patched copy and its hand-off views.
+# The mask comparison comes first, since its list is a hand-off view that sign-off holds.
 ECO_SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef
-ECO_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout eco-masks
+ECO_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout
 ECO_SCRIPT_VARS := TEST_DIR=$(ECO_DIR)/tests SCAN_NETLIST=$(ECO_NETLIST) BIST_NETLIST=$(ECO_NETLIST) \
 	POWER_NETLIST=$(ECO_NETLIST) POWER_LAYOUT=$(ECO_DEF) SCAN_CHAINS=$(ECO_HANDOFF_DIR)/morioka_irt.chains \
 	BIST_SEQUENCE=$(ECO_HANDOFF_DIR)/morioka_irt.bist FIGURE_LAYOUT=$(ECO_DEF) FIGURE_SPEF=$(ECO_SIGNOFF_SLOW_SPEF) \
@@ -70,6 +72,7 @@ signoff: gds handoff $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY) eco-source e
 			FIGURE_SPEF=$(SIGNOFF_SLOW_SPEF) \
 			|| { echo "FAILED: make $$target"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-masks || { echo "FAILED: make eco-masks"; status=1; }; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
 	for target in $(ECO_SCRIPTS); do \
 		$(MAKE) --no-print-directory -o $(ECO_SYNTH_NETLIST) -o $(ECO_NETLIST) -o $(ECO_DEF) $$target $(ECO_SCRIPT_VARS) \

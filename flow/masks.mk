@@ -4,8 +4,9 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_BASE_GDS := $(BUILD)/pnr/final.gds
 ECO_FINAL_GDS ?= $(ECO_DIR)/pnr/final.gds
 ECO_MASKS := $(ECO_DIR)/handoff/morioka_irt.masks
-# back-end masks that the ECO leaves as they are, besides every front-end one
-ECO_FROZEN_MASKS ?= TopVia1 TopMetal1 TopVia2 TopMetal2 MIM Vmim Passiv
+# back-end masks that the ECO leaves as they are, besides every front-end one: all but the
+# Metal1 to Metal3 and Via1 and Via2 that its wiring is drawn on
+ECO_FROZEN_MASKS ?= Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 MIM Vmim Passiv
 MASK_THREADS ?= 4
 PYTHON_EXE ?= python3
 MASK_DIFF := $(PYTHON_EXE) flow/mask_diff.py --top morioka_irt --threads $(MASK_THREADS)

@@ -109,3 +109,11 @@ $(ECO_HANDOFF_DIR)/morioka_irt.spares: $(ECO_DEF) flow/spares_list.py flow/setti
 $(ECO_HANDOFF_DIR)/morioka_irt_pinout.csv: $(ECO_DEF) flow/pinout.py
 	@mkdir -p $(@D)
 	python3 flow/pinout.py --def $(ECO_DEF) $(addprefix --lef ,$(PINOUT_LEFS)) --output $@
+
+# The units picture of the ECO's chip, with the spare cells that it used drawn apart. The committed
+# picture is the current release's.
+.PHONY: eco-units-picture
+eco-units-picture: $(ECO_DEF) flow/units_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/units_picture.py -rd def_file=$(ECO_DEF) -rd output=$(UNITS_PICTURE) \
+		-rd width=1000 > $(ECO_PNR_DIR)/units_picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/units_picture.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/units_picture.log

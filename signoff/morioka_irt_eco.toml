@@ -9,7 +9,8 @@ deck_rules = "main"
 
 [files]
 synth = "build/eco/synth/morioka_irt.v"
-# def and gds: the ECO's routed layout in build/eco/pnr
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
 
 [[mode]]
 name = "func"
@@ -147,3 +148,111 @@ plusargs = ["+test=bist"]
 [[goal]]
 figure = "bench_sync_out_cycles"
 min = 10
+
+# The start is release 2.0's routed chip. Cells, their places, the pins, the outline and the clock
+# tree stay, and so does every wire on every routing layer but those of the ECO's nets.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]
+reason = "the ECO connects eight spare cells of group 12 and moves two pins of the sync logic to the new count-done net; its twenty nets are routed again on Metal1 to Metal3, and the spare flop's clock pin joins a leaf net of the core tree"
+except = [
+  "_021117_",
+  "_021121_",
+  "clknet_leaf_405__000992_",
+  "net6221",
+  "net9436",
+  "spare_12_tie0_low",
+  "spare_12_tie2_low",
+  "spare_12_tie3_low",
+  "spare_12_tie5_low",
+  "u_core.u_schedule.sync_count_low",
+  "u_core.u_schedule.sync_count_nonzero",
+  "u_core.u_schedule.sync_count_zero",
+  "u_core.u_schedule.sync_done",
+  "u_core.u_schedule.sync_done_n",
+  "u_core.u_schedule.sync_extend",
+  "u_core.u_schedule.sync_extend_n",
+  "u_core.u_schedule.sync_extend_next",
+  "u_core.u_schedule.sync_extend_next_n",
+  "u_core.u_schedule.sync_remaining[0]",
+  "u_core.u_schedule.sync_remaining[1]",
+  "_064285_",
+  "_067620_",
+  "spare_12_00_inv_1",
+  "spare_12_01_inv_1",
+  "spare_12_03_inv_4",
+  "spare_12_04_nand2_1",
+  "spare_12_05_nand2_1",
+  "spare_12_10_nor2_2",
+  "spare_12_13_a21oi_1",
+  "spare_12_21_dfrbp_1",
+]
+
+# the ECO adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# hand-off views of the ECO's chip, committed in handoff/2.1 and held equal to the ones that
+# make eco-handoff and make eco-masks build
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt.lef"
+built = "build/eco/handoff/morioka_irt.lef"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt_*.lib"
+built = "build/eco/handoff/morioka_irt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt_*.sdc"
+built = "build/eco/handoff/morioka_irt_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt_pinout.csv"
+built = "build/eco/handoff/morioka_irt_pinout.csv"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt.chains"
+built = "build/eco/handoff/morioka_irt.chains"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt.bist"
+built = "build/eco/handoff/morioka_irt.bist"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt.spares"
+built = "build/eco/handoff/morioka_irt.spares"
+
+[[rebuilt]]
+committed = "handoff/2.1/morioka_irt.masks"
+built = "build/eco/handoff/morioka_irt.masks"
+
+# The mask comparison must fail on a front-end shape and on a frozen mask's. Each fault plants one
+# shape in the copy's ECO GDS, which the comparison then takes as it is (-o).
+[[fault]]
+name = "eco_front_end_shape"
+build = "python3 tests/masks/plant_shape.py --layer 5/0 build/eco/pnr/final.gds build/eco/pnr/final.gds"
+command = "make -o build/pnr/final.gds -o build/eco/pnr/final.gds eco-masks"
+says = "MASKS FAIL: GatPoly (front-end) changed"
+needs = ["build/pnr/final.gds", "build/eco/pnr/final.gds"]
+
+[[fault]]
+name = "eco_frozen_mask_shape"
+build = "python3 tests/masks/plant_shape.py --layer 126/0 --box 1400 1400 1410 1410 build/eco/pnr/final.gds build/eco/pnr/final.gds"
+command = "make -o build/pnr/final.gds -o build/eco/pnr/final.gds eco-masks"
+says = "MASKS FAIL: TopMetal1 (frozen) changed"
+needs = ["build/pnr/final.gds", "build/eco/pnr/final.gds"]
