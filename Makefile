@@ -23,7 +23,7 @@ include flow/metal_eco.mk
 .PHONY: ci bench coverage early check-floorplan model signoff clean
 
 # landing checks
-ci: bench synth place equivalence early check-floorplan xcheck
+ci: bench synth place equivalence early check-floorplan xcheck eco-bench
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
