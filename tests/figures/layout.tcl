@@ -83,10 +83,26 @@ proc parasitics {} {
   }
   set board_side [regexp -all -line {^\s+(u_pad_\S+/pad|[^/\s]+)\s*$} $report]
   set spare_outputs [regexp -all -line {^\s+spare_\S+/\S+\s*$} $report]
-  if {$unannotated > $board_side + $spare_outputs} {
-    error "[expr {$unannotated - $board_side - $spare_outputs}] drivers inside the core have no parasitics"
+
+  # A gate whose output a metal change has left without loads drives nothing, like a spare's.
+  set unloaded 0
+  set missing {}
+  foreach {line pin} [regexp -all -inline -line {^\s+([^\s/]+/[^\s/]+)\s*$} $report] {
+    if {[string match u_pad_* $pin] || [string match spare_* $pin]} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 1
+        && [llength [[$iterm getNet] getBTerms]] == 0} {
+      incr unloaded
+    } else {
+      lappend missing $pin
+    }
   }
-  puts "parasitics on every core driver ($board_side board-side drivers without)"
+  if {$unannotated > $board_side + $spare_outputs + $unloaded} {
+    error "[expr {$unannotated - $board_side - $spare_outputs - $unloaded}] drivers inside the core have no parasitics: [lrange $missing 0 9]"
+  }
+  puts "parasitics on every core driver ($board_side board-side drivers and $unloaded unloaded outputs without)"
 }
 
 # Prints the figure and exits with 1 when it is above its limit, or at it for a strict one.
