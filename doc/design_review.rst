@@ -290,12 +290,18 @@ period, lists the counts themselves with their values at each period.
        four cycles, which are 3.75 cycles at 8.0 ns, and expects
        ``sync_out`` for 60 ns, which lasts 48 ns at 6.0 ns.
      - low
-     - None. Both widths are in core cycles, and the configuration table
-       gives them in ns for each clock. A board that serves every clock
-       drives pulses of at least 32 ns and takes a ``sync_out`` of 48 ns.
-     - ``period_6ns`` and ``period_8ns``: ``cycle_start_in`` pulses of
-       six cycles and the bench's ``sync_out`` check of eight cycles at
-       each period.
+     - Release 2.1 stretches ``sync_out`` to ten core cycles (60 ns at
+       6.0 ns, 75 ns at 7.5 ns) by a metal-only ECO on release 2.0's
+       chip, with the ``sync_extend`` flop on a spare. The
+       ``cycle_start_in`` width stays in core cycles, and a board that
+       serves every clock drives pulses of at least 32 ns. Release 2.0
+       and earlier keep the eight-cycle pulse (48 ns at 6.0 ns).
+     - Release 2.1's patched chip bench: the ``sync_out`` check of ten
+       cycles on every pulse of every run (``FIGURE sync_out_cycles``,
+       a sign-off goal of at least 10), cycles of 11 and 10 counts in
+       the ``cycle`` run, and ``period_6ns`` and ``period_8ns``, on the
+       patched RTL and both netlists. Run record "sync_out of ten core
+       cycles".
    * - P5
      - At 8.0 ns a VLAN-tagged IRT frame whose window opens 2.1 us after
        its SFD, with four ports deciding together, has its first word

@@ -103,7 +103,7 @@ gap rule keep the values of 7.5 ns.
      - Longest ``CYCLE_LENGTH``
      - ``BYTE_TIME``
      - ``cycle_start_in`` pulse, at least
-     - ``sync_out`` pulse
+     - ``sync_out`` pulse, release 2.1 (2.0)
    * - 125 MHz
      - 8.0 ns
      - 2048
@@ -111,7 +111,7 @@ gap rule keep the values of 7.5 ns.
      - 262,127 (2.097 ms)
      - 10
      - 32 ns
-     - 64 ns
+     - 80 ns (64 ns)
    * - 133.33 MHz
      - 7.5 ns
      - 1920 (reset)
@@ -119,7 +119,7 @@ gap rule keep the values of 7.5 ns.
      - 262,127 (1.966 ms)
      - 11 (reset)
      - 30 ns
-     - 60 ns
+     - 75 ns (60 ns)
    * - 166.67 MHz
      - 6.0 ns
      - 1536
@@ -127,7 +127,7 @@ gap rule keep the values of 7.5 ns.
      - 262,127 (1.573 ms)
      - 14
      - 24 ns
-     - 48 ns
+     - 60 ns (48 ns)
 
 The longest length follows from "Morioka-IRT interface", IRT cycle, which
 keeps ``CYCLE_LENGTH`` plus ``CYCLE_TOLERANCE`` below 262,144 counts, so
@@ -139,9 +139,10 @@ in core cycles as well: 16 counts are 128 ns at 125 MHz, 120 ns at
 
 The pulse widths are those of "Morioka-IRT interface", Pins and IRT
 cycle: ``cycle_start_in`` at least four core cycles wide, and ``sync_out``
-high for eight. A board meant for every clock in the range therefore
-drives ``cycle_start_in`` pulses of at least 32 ns and accepts a
-``sync_out`` pulse as short as 48 ns. The BIST sequence of "BIST on the
+high for ten (release 2.1) or eight (release 2.0 and earlier). A board
+meant for every clock in the range therefore drives ``cycle_start_in``
+pulses of at least 32 ns and accepts a ``sync_out`` pulse as short as
+60 ns from release 2.1, and 48 ns from release 2.0. The BIST sequence of "BIST on the
 tester" serves the whole range too: at 125 MHz BIST and the table clear
 take about 43.2 us of the 49.8 us that its step 4 leaves them.
 
@@ -320,9 +321,15 @@ its own, and the rest are copies of what the flow and sign-off already use.
        and turned into a plain file
      - the tester's BIST run
    * - ``morioka_irt.spares``
-     - list of the spare cells and their tie cells, with cell, place and
-       group, from the routed DEF (``flow/spares_list.py``)
+     - list of the spare cells and their tie cells, with cell, place,
+       group and whether each is used, from the routed DEF
+       (``flow/spares_list.py``)
      - metal-only changes
+   * - ``morioka_irt.masks`` (release 2.1)
+     - each mask of the GDS compared with release 2.0's, changed or the
+       same, with the changed area (``flow/mask_diff.py``, ``make
+       eco-masks``)
+     - the mask shop, which makes only the changed masks
 
 Every file must exist and be non-empty, or ``make handoff`` fails. The
 scan and BIST simulations (``make scan``, ``make bist``) read the chain
@@ -334,8 +341,14 @@ cells and supply domains) is written by ``make pinout`` from the routed DEF,
 and ``make check-pinout`` holds it to the pad order and the pins of
 "Morioka-IRT interface".
 
+Release 2.1's views come from ``make eco-handoff`` into
+``build/eco/handoff/`` in the same way, from the metal ECO's routed
+database, and its chain and BIST descriptions are release 2.0's.
+
 The LEF, the three Liberty views, the four SDC files, the chain
-description and the spare list are also committed in ``handoff/``. Each begins with a comment line that names the script and
+description, the BIST sequence, the pinout and the spare list are also
+committed, release 2.0's in ``handoff/`` and release 2.1's, with the mask
+list, in ``handoff/2.1/``. Each begins with a comment line that names the script and
 the make target that wrote it, and none holds a date, a path or a tool
 version, so two builds of one layout give the same files. ``make signoff``
 runs ``make handoff`` first, and sign-off's ``rebuilt`` check then holds
@@ -542,10 +555,10 @@ counted from the edge of group 0, this gives:
      - 35 ns to 10 ns of the next period
      - 10 ns of the next period
 
-Bit 0 of a chain is the flop that its scan-in pad drives (in release 2.0
-up to 1.7 mm from the pad; the chain description's header calls it the
-flop next to the pad), so the first bit shifted in ends in the last flop, and the first bit strobed after a
-capture comes from the last flop. A shorter chain takes as many padding
+Bit 0 of a chain is the flop that its scan-in pad drives, which from
+release 2.0 can lie up to 1.7 mm from the pad, so the first bit shifted
+in ends in the last flop, and the first bit strobed after a capture comes
+from the last flop. A shorter chain takes as many padding
 bits first as it is short of 1,460. These windows are the tester's budget
 in the shift constraints (5 to 20 ns on the inputs, 20 ns on the
 outputs), which sign-off times at every corner.
@@ -619,12 +632,14 @@ Known limits
        functional mode only.
      - timing of the chip in a larger design
    * - The four ``clk_rmii`` group trees are not balanced against each
-       other. In release 2.0 they reach their registers at 1.84 to
-       2.48 ns (means 0.6 ns apart, against 0.10 ns in release 1.2),
+       other. In releases 2.0 and 2.1 they reach their registers at 1.84
+       to 2.48 ns (means 0.6 ns apart, against 0.10 ns in release 1.2),
        port 3's inputs carry delay cells for hold, and the RMII reset
-       synchronizers clock 0.64 to 1.24 ns ahead of the RMII registers
-       ("Morioka-IRT specification", Where the units landed). Sign-off's
-       removal and port checks pass.
+       synchronizers clock 0.64 to 1.24 ns ahead of the RMII registers.
+       The cause is the first flops of chains 0 and 5, drawn out of
+       ports 1 and 3 towards their scan-in pads, and the fix waits for
+       the next full-layer release ("Morioka-IRT specification", Where
+       the units landed). Sign-off's removal and port checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
    * - The kit's extra DRC rules are left out of a release run above
        10,000 cells. They ran in a run of their own on the GDS of

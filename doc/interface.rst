@@ -65,7 +65,8 @@ Pins
    * - ``sync_out``
      - out
      - ``clk_core``
-     - high for eight core cycles at each IRT cycle start
+     - high for ten core cycles at each IRT cycle start (eight in
+       release 2.0 and earlier)
    * - ``test_mode``
      - in
      - static
@@ -555,8 +556,19 @@ IRT cycle
 
 The cycle timer counts core cycles from 0 to ``CYCLE_LENGTH - 1`` and
 starts a new IRT cycle when it wraps. At each cycle start the IRT cycle
-number advances by one, ``sync_out`` pulses for eight core cycles, and the
-phase tables swap if a swap is armed.
+number advances by one, ``sync_out`` pulses, and the phase tables swap if
+a swap is armed.
+
+``sync_out`` rises on the core clock edge that starts the cycle and is
+driven from a register, so it never glitches. It stays high for ten core
+cycles in release 2.1 (60 ns at 6.0 ns, 75 ns at 7.5 ns, 80 ns at 8.0 ns)
+and for eight in release 2.0 and earlier. A cycle start while the pulse
+is high restarts its count, so the pulse ends ten cycles after the later
+start and the two pulses merge into one. Pulses of two cycle starts stay
+apart when the starts are at least eleven core cycles apart, and the
+output is then low for ``CYCLE_LENGTH - 10`` cycles between them. With
+``CYCLE_LENGTH`` of 10 or less the output stays high. Both lengths lie far
+below the 1,000 counts that a configuration may use.
 
 ``cycle_start_in`` is synchronized and its rising edge is compared with the
 timer. A pulse that comes while ``timer >= CYCLE_LENGTH - CYCLE_TOLERANCE``

@@ -155,12 +155,18 @@ timing itself, which release 2.0 closes.
      - 24 ns, after 18 to 24 ns
      - 32 ns, after 24 to 32 ns
      - function, documented (P4)
-   * - ``sync_out``, eight cycles (``sync_remaining`` in ``schedule``,
-       3 bits)
+   * - ``sync_out``, eight cycles up to release 2.0 (``sync_remaining`` in
+       ``schedule``, 3 bits)
      - 60 ns
      - 48 ns
      - 64 ns
      - function, documented (P4)
+   * - ``sync_out``, ten cycles from release 2.1 (``sync_remaining`` and
+       ``sync_extend``)
+     - 75 ns
+     - 60 ns
+     - 80 ns
+     - function, fixed (P4)
    * - Window-open bound of 9 cycles (``STAT_WINDOW_LATENCY``,
        ``latency_count`` in ``port_tx``)
      - 67.5 ns
@@ -857,8 +863,14 @@ IRT cycle
 
 The cycle timer runs free from 0 to ``CYCLE_LENGTH`` - 1, and each wrap
 starts a new IRT cycle. At a cycle start the cycle number advances,
-``sync_out`` pulses for eight cycles, each waiting frame's timer counts
-one, and the phase tables swap if the ring has armed a swap.
+``sync_out`` pulses, each waiting frame's timer counts one, and the phase
+tables swap if the ring has armed a swap. The pulse lasts ten cycles
+from release 2.1 and eight before it. A wrap loads ``sync_remaining``
+with 7 and sets ``sync_extend``, the count runs down to 0, and at 0 with
+``sync_extend`` set it loads 1 once more and clears ``sync_extend``, so
+``sync_out`` falls on the tenth edge after the wrap. A wrap within the
+pulse starts the count again, so pulses closer than eleven cycles merge,
+as the interface document gives (IRT cycle).
 ``cycle_start_in`` passes a two-flop synchronizer and an edge detect, and
 its rising edge only realigns the timer within ``CYCLE_TOLERANCE`` of the
 expected start, as R5 below gives. A late pulse adds its timer value to
@@ -1146,9 +1158,39 @@ because a ``dont_touch`` flop stops the clock tree builder, and they keep
 their clock pin tied low and stay off the scan chains. The 448 cells
 (320 gates, 32 flops and 96 tie cells, 5,690 um2, 0.48% of the cell area)
 are counted apart from utilization, and would add 0.144 points to it.
-``make handoff`` writes their list, with cell, place and group, as
-``morioka_irt.spares``, and the floorplan check holds each group to its
-content, every input to its tie net and every spare off the chains.
+``make handoff`` writes their list, with cell, place, group and whether
+each is used, as ``morioka_irt.spares``, and the floorplan check holds
+each group to its content, every input to its tie net and every spare
+off the chains.
+
+The sync_out ECO of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 stretches ``sync_out`` from eight to ten cycles by a change
+of Metal1 to Metal3, Via1 and Via2 alone, on release 2.0's routed chip.
+The RTL change is a patch in ``eco/``, which make applies to a copy in
+the build folder, and ``flow/metal_eco.tcl`` maps it onto spare cells.
+The new ``sync_extend`` flop and its seven gates are spares of group 12,
+the group nearest to the ``sync_out`` register (265 to 299 um away). The
+flop takes ``clk_core`` from a leaf net of the standing tree that had
+five sinks, and the core reset from a reset buffer net of the same tree
+as the register's. The zero count is decoded again at the group from the
+count registers' outputs, since the existing decode gates are
+single-strength NOR gates that would drive the 390 um of wire with a
+transition of about 1 ns, and an ``inv_4`` drives the count-done net
+back to the two gates that load the count and ``sync_out``. The clock
+reaches the new flop at 2.60 ns and the ``sync_out`` register at 2.57 ns
+(slow corner, the flow's extraction).
+
+The 20 nets whose pins change lose their wires and are routed alone on
+Metal1 to Metal3, while every other net is held as fixed wiring, and
+their wiring is spliced into release 2.0's DEF. The GDS takes release
+2.0's fill and leaves out the fill squares and pieces that come within
+the fill spacing of the new wires. ``flow/mask_diff.py`` compares the two
+GDS files mask by mask, and the sign-off configuration of release 2.1
+holds the cells, places, clock tree and every other net's wiring to
+release 2.0's. The run record "The metal ECO of release 2.1" gives the
+mapping, the routes and the figures.
 
 Pads
 ~~~~
@@ -1272,9 +1314,11 @@ Registers carry their unit in their instance names, but synthesis leaves
 the logic gates between them unnamed. Each of these gates, and each repair
 buffer, therefore takes the unit of the registers it connects to, found in
 rounds outward over the nets of up to 40 pins (51,500 cells on this
-layout, and the 448 spare cells, which connect to no register, take
-none). The clock tree and the repair and hold buffers are spread thinly,
-so they seldom hold a pixel of their own.
+layout). The 448 spare cells are drawn apart, black while unused and red
+once a metal change has connected them, by the spare list's rule, so the
+committed picture of release 2.1 shows the eight that its ECO took in
+group 12. The clock tree and the repair and hold buffers are spread
+thinly, so they seldom hold a pixel of their own.
 
 Release 1.2 is laid out with release 1.1's floorplan, port regions and
 flow, and its units landed where release 1.1's did. The port centres are
@@ -1300,8 +1344,17 @@ that the routed layout would not need (+0.24 to +0.30 ns without them).
 Leaves of 60 um for the ``clk_rmii`` trees alone made the spread larger,
 not smaller (1.82 to 2.49 ns), so it does not come from the core tree's
 90 um leaves (``make rmii-paths`` on the development build of commit
-9cf19d3 and on that trial). The RMII I/O timing still keeps its board
-budget ("Morioka-IRT integration notes", Changes since release 1.2).
+9cf19d3 and on that trial). The cause lies in the scan stitch. The first
+flops of chains 0 and 5 sit in ports 1 and 3, and the timing-driven
+placement drew each of them 1.3 to 1.5 mm out of its port to its scan-in
+pad in the south slice channel, so the tree builder delayed every
+register of the two ports to match the far one. Taking the scan-in links
+out of the timing-driven placement brought the four trees within 0.06 ns
+of each other in a trial, with no delay cell on an RMII input, and is
+the fix for the next full-layer release (run record "The spread of the
+clk_rmii trees in release 2.0"). The RMII I/O timing still keeps its
+board budget ("Morioka-IRT integration notes", Changes since release
+1.2).
 
 The outer 100 um of the middle band still holds only fill. In release
 2.0's routed layout the band's rows carry 1.9 and 2.0% of logic in the
