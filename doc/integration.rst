@@ -667,6 +667,43 @@ Known limits
        redundancy rules").
      - none at the pins, because the pins cannot time those races
 
+Changes since release 2.0
+-------------------------
+
+Release 2.1 is release 2.0's chip with a change of five metal and via
+masks: the same die, base layers, cells and places, pad ring, pinout,
+scan chains and clock tree. Its one change of function is the length of
+the ``sync_out`` pulse.
+
+For the board, ``sync_out`` is high for ten core cycles in place of
+eight: 60 ns at 166.67 MHz, 75 ns at 133.33 MHz and 80 ns at 125 MHz. It
+rises on the same clock edge as before, at the same delay from the cycle
+start, and falls two cycles later. A board made for release 1.x parts,
+which expects 60 ns, can therefore take a 166.67 MHz part of release 2.1.
+Two cycle starts closer than eleven core cycles give one merged pulse
+that ends ten cycles after the later start ("Morioka-IRT interface", IRT
+cycle). ``cycle_start_in`` is unchanged.
+
+For the tester, the chain description and the BIST sequence are release
+2.0's, and the new flop (``spare_12_21_dfrbp_1``, the RTL's
+``sync_extend``) is on no chain. Scan can neither load nor unload it,
+and its state after a shift follows the shifted data. It adds the last
+two cycles of the pulse, and reaches the scanned registers
+``sync_out`` and ``sync_remaining[0]`` only through ``sync_done``, when
+the count is zero. Patterns must be generated again from release 2.1's
+netlist (``handoff/2.1``) with the flop as a non-scan cell of unknown
+state: a release 2.0 pattern that captures either register with a zero
+count can disagree with the chip. The cost is the faults on the eight
+spare cells that the ECO connected (24 pins), which scan does not
+reach, against about 244,000 pin connections on the chip's nets. The
+memory BIST and its answers are unchanged.
+
+For the mask shop, Metal1, Via1, Metal2, Via2 and Metal3 change, and
+every other mask, the front end included, is release 2.0's. The new
+wiring lies between (1,405, 1,723) um and (1,650, 1,901) um.
+``handoff/2.1/morioka_irt.masks`` lists each mask with its state and
+changed area.
+
 Changes since release 1.2
 -------------------------
 
