@@ -275,6 +275,15 @@ mode unless the record says otherwise.
      - not reported
      - 0
      - 1,188,971, spare cells included
+   * - sync_out stretched to ten core cycles
+     - b68c0ce
+     - synthesis of the patched copy; bench, coverage and mutants on it
+     - -0.11 (estimate)
+     -
+     -
+     -
+     -
+     - 915,443 (standard cells, synthesis)
    * - The spread of the ``clk_rmii`` trees in release 2.0
      - 77577cc (tree report) on 731a290 and bcaafec, fix tried on bcaafec's
        flow
