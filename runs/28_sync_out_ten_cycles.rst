@@ -132,7 +132,7 @@ offered during the short cycles and no pulse arrives on
 ``cycle_start_in``, so the window, timeout and ignored-pulse checks have
 nothing to judge there. The statistics are read at the end as before.
 
-In the run at b68c0ce the stretch at 10 covered 74 starts::
+In the run at 5a62595 the stretch at 10 covered 74 starts::
 
    [728028.8 ns] CYCLE_LENGTH 10: sync_out high from 692478.8 ns through 74 more starts, fell 10.0 cycles after the last
 
@@ -192,26 +192,26 @@ Every run was made from the worktree at the commit given, with ``-j 4``.
      - Result
    * - release 2.0 bench on the patched RTL, ``signoff run`` on the ECO
        configuration before the bench patch existed
-     - 65f24eb
+     - 5d7251e
      - bench 0 of 12 runs, each with ``sync_out high for 10.0 core
        cycles``
    * - patched bench on release 2.0's RTL (a configuration in the build
        folder naming ``rtl/`` and the copy's bench)
-     - b68c0ce
+     - 5a62595
      - bench 0 of 12 runs, each with ``sync_out high for 8.0 core
        cycles``. The cycle run also fails each new case, among them
        ``sync_out 0 in cycle 8 of a pulse at CYCLE_LENGTH 11``, and
        prints ``FIGURE sync_out_cycles 8``
    * - ``make eco-bench``
-     - b68c0ce
+     - 5a62595
      - design, bench (12 of 12 runs) and mutants pass; lock N/A, since
        the worktree has no locked copy to compare
    * - ``make eco-coverage``
-     - b68c0ce
+     - 5a62595
      - design, bench and coverage pass
    * - ``signoff run signoff/morioka_irt_eco.toml --only
        design,bench,mutants --seed N``
-     - b68c0ce
+     - 5a62595
      - mutants on seeds 1 to 4, below
 
 ``make eco-bench`` took 9 minutes (bench 80 s, mutants 545 s), so the

@@ -18,8 +18,8 @@ ruled out, and a fix for the next full-layer release, tried in a build of
 our own from release 2.0's power-grid database to the routed chip. No
 layout of release 2.0 or 2.1 changes.
 
-The figures come from ``flow/rmii_trees.tcl`` (commit 77577cc), run by
-``make rmii-trees`` (commit 7e004d2), which reads one stage's database as
+The figures come from ``flow/rmii_trees.tcl`` (commit e8f33cf), run by
+``make rmii-trees`` (commit b2861b0), which reads one stage's database as
 it stands and rebuilds nothing. ``RMII_TREES_STAGE`` picks the stage,
 ``PNR_DIR`` the build, and ``RMII_TREES_LOG`` where the full report goes.
 We ran it on the development builds of release 1.2 (731a290, with that

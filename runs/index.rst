@@ -276,7 +276,7 @@ mode unless the record says otherwise.
      - 0
      - 1,188,971, spare cells included
    * - sync_out stretched to ten core cycles
-     - b68c0ce
+     - 5a62595
      - synthesis of the patched copy; bench, coverage and mutants on it
      - -0.11 (estimate)
      -
@@ -285,7 +285,7 @@ mode unless the record says otherwise.
      -
      - 915,443 (standard cells, synthesis)
    * - The spread of the ``clk_rmii`` trees in release 2.0
-     - 77577cc (tree report) on 731a290 and bcaafec, fix tried on bcaafec's
+     - e8f33cf (tree report) on 731a290 and bcaafec, fix tried on bcaafec's
        flow
      - the trees of both releases read from their databases; fix trial
        from the power grid to the routed chip
