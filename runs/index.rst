@@ -295,3 +295,14 @@ mode unless the record says otherwise.
      - not reported
      - 0 after detailed routing (fix trial)
      -
+   * - The metal ECO of release 2.1
+     - 5aa9f62 (stage), ab1b98e (record run of the ECO's configuration)
+     - sync_extend and seven gates on group 12's spares, 20 nets routed
+       alone on Metal1 to Metal3, GDS with release 2.0's fill; sign-off of
+       the ECO's configuration, SIGNOFF PASS
+     - +0.181 (all modes and corners, every item as release 2.0's)
+     - 0
+     - +0.108
+     - not reported
+     - 0 after detailed routing of the 20 nets; kit deck clean
+     - 1,188,971, spare cells included (no cell added)
