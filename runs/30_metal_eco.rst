@@ -211,3 +211,66 @@ The clock reaches the spare flop at 2.60 ns and the ``sync_out``
 register at 2.57 ns (func, slow corner, the capture edge less the
 period). The worst path into the new flop is the wrap, which arrives
 through its buffer tree at 7.47 ns of the 8.47 ns required.
+
+The transitions of the changed nets at their loads, with the ECO's
+database and the slow-corner SPEF of the record run at ab1b98e, in func
+(a short session of the router's timer, worst input pin of each net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Transition (ns)
+   * - ``sync_remaining[0]``, ``sync_remaining[1]``
+     - the count registers (``sdfrbpq_1``)
+     - 0.680, 0.669
+   * - ``_021121_`` (count bit 2, inverted)
+     - ``inv_1``
+     - 0.683
+   * - ``net6221`` (the wrap)
+     - ``buf_1``
+     - 0.440
+   * - ``sync_done``, back to the two O21AI gates
+     - ``inv_4``
+     - 0.172
+   * - ``sync_count_nonzero``, ``sync_extend``, ``sync_extend_next``
+     - spares in the group
+     - 0.198, 0.061, 0.090
+   * - ``clknet_leaf_405__000992_``, ``net9436``
+     - the clock leaf and the reset buffer
+     - 0.067, 0.212
+
+All lie under the ECO's 1.07 ns and the specification's 1.2 ns, and
+``make core-slew`` on the ECO's layout reads the same worst core
+transitions as release 2.0 (1.122 ns data, 0.281 ns clocks).
+
+Sign-off
+--------
+
+The ECO's configuration ran whole with ``--record`` at commit ab1b98e in
+the development build (41 minutes) and ended in ``SIGNOFF PASS
+morioka_irt_eco: 32 passed; not applicable: levels, record``. Frozen
+passed 22 of 22 items: ports, netlist (with the ten cells whose pins the
+ECO moved excepted), placement, base layers, pins, pin order, outline,
+clock tree (the spare flop's clock pin excepted) and every routing layer
+from Metal1 to TopMetal2 (with the twenty nets excepted). Every one of
+the 84 slack items reads the same slack on the same path as release
+2.0's record run at 9cf19d3, since the ECO's paths keep about a
+nanosecond or more; the figures that moved are the wire length (+1.8 mm,
+5,310,192 um), the vias (+113), the timed endpoints (+7, the new flop)
+and the power (102.39 mW against 102.38 mW). Release 2.0's run of the
+same figures is that release's record run.
+
+What the trials showed before the final configuration:
+
+- ``[frozen]`` names its changes by cell for the netlist and the clock
+  tree and by net for the layers. With the layers of the unchanged masks
+  alone, the ECO's nets matched no change and the check failed on the
+  unmatched names; keeping every routing layer, with the ECO's nets
+  excepted, holds all other wiring on Metal1 to Metal3 too.
+- The netlist item showed the two O21AI gates of the sync logic, whose A2
+  moved to ``sync_done``, beside the eight spares.
+
+Not run here: the kit's extra DRC rules, which the release record
+gives, and sign-off at 7.5 ns or 8.0 ns.
