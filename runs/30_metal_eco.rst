@@ -249,7 +249,7 @@ Sign-off
 --------
 
 The ECO's configuration ran whole with ``--record`` at commit ab1b98e in
-the development build (41 minutes) and ended in ``SIGNOFF PASS
+the development build (37 minutes) and ended in ``SIGNOFF PASS
 morioka_irt_eco: 32 passed; not applicable: levels, record``. Frozen
 passed 22 of 22 items: ports, netlist (with the ten cells whose pins the
 ECO moved excepted), placement, base layers, pins, pin order, outline,
