@@ -300,8 +300,8 @@ period, lists the counts themselves with their values at each period.
        cycles on every pulse of every run (``FIGURE sync_out_cycles``,
        a sign-off goal of at least 10), cycles of 11 and 10 counts in
        the ``cycle`` run, and ``period_6ns`` and ``period_8ns``, on the
-       patched RTL and both netlists. Run record "sync_out of ten core
-       cycles".
+       patched RTL and both netlists. Run record "sync_out stretched to
+       ten core cycles".
    * - P5
      - At 8.0 ns a VLAN-tagged IRT frame whose window opens 2.1 us after
        its SFD, with four ports deciding together, has its first word
