@@ -1801,6 +1801,14 @@ all eight chains at each edge.
 Results
 -------
 
+Release 2.1, the metal ECO on release 2.0's chip, reads every figure of
+the table below as release 2.0 does: the same 84 slack items on the same
+paths, the same insertion delay, transitions, hold buffers, utilization
+and IR drop, and 102.39 mW of power against 102.38 mW. Its own figures,
+the ``sync_out`` width of ten cycles, no cell added, removed, resized or
+moved, and five masks changed, are in run record "The metal ECO of
+release 2.1" and the README.
+
 The release 2.0 figures come from its record run at commit 9cf19d3 and
 its release run (run record "Release 2.0"), which built the same layout,
 and the release 1.2 figures from that release's run (run record "Release
