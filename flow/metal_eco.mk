@@ -117,3 +117,9 @@ eco-units-picture: $(ECO_DEF) flow/units_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/units_picture.py -rd def_file=$(ECO_DEF) -rd output=$(UNITS_PICTURE) \
 		-rd width=1000 > $(ECO_PNR_DIR)/units_picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/units_picture.log; exit 1; }
 	@cat $(ECO_PNR_DIR)/units_picture.log
+
+# The layout picture of the ECO's chip, which the README shows
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_DEF) flow/picture.tcl
+	PNR_DIR=$(ECO_PNR_DIR) PICTURE_DEF=$(ECO_DEF) PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(ECO_PNR_DIR)/picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }

@@ -306,3 +306,15 @@ mode unless the record says otherwise.
      - not reported
      - 0 after detailed routing of the 20 nets; kit deck clean
      - 1,188,971, spare cells included (no cell added)
+   * - Release 2.1
+     - ab1b98e (record run of the ECO's configuration), 390b102 (release
+       run)
+     - release 2.0 and the metal ECO from a clean checkout, SIGNOFF PASS
+       for both as a release at 6.0 ns; the kit's extra rules on the 2.1
+       GDS
+     - +0.181 (all modes and corners, both releases)
+     - 0
+     - +0.108
+     - not reported
+     - 0; extra rules 0
+     - 1,188,971, spare cells included

@@ -15,38 +15,55 @@ and about 54,000 standard cells before scan. Its timing is signed off at
 166.67 MHz (6.0 ns), so one layout serves parts of the 166.67 MHz and the
 133.33 MHz (7.5 ns) grade, and its function is right at any core clock
 from 125 MHz to 166.67 MHz once three ring registers are set for the
-clock.
+clock. From release 2.1 its `sync_out` pulse lasts ten core cycles (60 ns
+at 6.0 ns) in place of eight.
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 2.0, signed off at 6.0 ns.** Release 2.0 closes the chip at a
-6.0 ns core clock on release 1.2's RTL, die, pad ring, pinout and
-floorplan, adds 448 spare cells in 16 groups for metal-only changes, and
-stitches the scan chains so that each ends next to its scan-out pad. No
-RTL changed: every class of path that missed at 6.0 ns closed in the
-layout (run record "Closing timing at 6.0 ns on the frozen outline"). The
-release run, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
-of commit bcaafec with an empty build folder, rebuilt every stage from
-synthesis to the GDS and the hand-off views and ended in `SIGNOFF PASS`
-(32 checks passed, frozen and levels not applicable) in 59 minutes,
-with `signoff/pending` empty. Every project script then passed on its
-routed netlist. The figures record (`runs/signoff.csv`) was renewed first
-by a whole record run at commit 9cf19d3, which failed only the DRC of a
-fill that the next commit replaced, on the GDS alone. The whole record is
-in `runs/`, run record "Release 2.0".
+**Release 2.1, a metal-only ECO on release 2.0.** Release 2.1 stretches
+`sync_out` from eight to ten core cycles, so that a 166.67 MHz part gives
+the 60 ns pulse that boards made for release 1.x parts expect (design
+review P4). It is release 2.0's routed chip with one flop and seven gates
+taken from the spare cells of group 12 and 20 nets routed again on
+Metal1 to Metal3: no cell is added, removed, resized or moved, and five
+masks change (Metal1, Via1, Metal2, Via2 and Metal3, listed in
+`handoff/2.1/morioka_irt.masks`). Release 2.0's RTL, bench, model and
+scripts stay as they are. The RTL and bench changes are patches in
+`eco/` that make applies to a copy in the build folder, the ECO is a
+scripted stage on release 2.0's routed DEF (`flow/metal_eco.tcl`), and
+`signoff/morioka_irt_eco.toml` signs it off with the same locked limits,
+a `[frozen]` table and its own goals. `make signoff` builds and signs off
+release 2.0, then the ECO. The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of commit 390b102 with an
+empty build folder, rebuilt both from synthesis to their GDS and hand-off
+views in 90 minutes and ended in `SIGNOFF PASS` for both configurations
+(release 2.0: 32 checks passed; release 2.1: 33 passed, levels not
+applicable), with `signoff/pending` empty and every project script
+passing on both layouts. The ECO's configuration had
+renewed its figures in `runs/signoff.csv` by a record run at commit
+ab1b98e, which also ended in `SIGNOFF PASS`. Run records "sync_out
+stretched to ten core cycles", "The metal ECO of release 2.1" and
+"Release 2.1" give the change, the layout and the release.
 
-Release 1.2 (run record "Release 1.2") is commit 731a290, release 1.1
-(run record "Release 1.1") is commit acfae0a, and release 1.0 (run record
-"Release 1.0") is commit 41ff836. To rebuild one, check out its commit in
-a clean folder beside the locked limits and run `make signoff
-SIGNOFF_FLAGS=--release` with an empty build folder; the netlist, SPEF and
-GDS digests in its record identify the result.
+Release 2.0 (run record "Release 2.0") is commit bcaafec, signed off at
+6.0 ns on release 1.2's RTL with 448 spare cells and chains that end at
+their scan-out pads. Release 1.2 (run record "Release 1.2") is commit
+731a290, release 1.1 (run record "Release 1.1") is commit acfae0a, and
+release 1.0 (run record "Release 1.0") is commit 41ff836. To rebuild
+one, check out its commit in a clean folder beside the locked limits and
+run `make signoff SIGNOFF_FLAGS=--release` with an empty build folder;
+the netlist, SPEF and GDS digests in its record identify the result. A
+checkout of release 2.1 builds release 2.0's layout too, under
+`build/pnr`, with release 2.0's netlist and SPEF digests (the GDS
+differs in its header dates).
 
 ## RTL freeze and outline
 
 RTL freeze was declared at the RTL of commit e4a5fc3. Release 1.2 changed
 the RTL for one reason, the byte time of the gap rule that release 1.2
-required (commit a787bc1), and release 2.0 changes no RTL. The outline
+required (commit a787bc1), release 2.0 changes no RTL, and release 2.1
+changes the `sync_out` block of `schedule` by a patch in `eco/`, applied
+to a copy, so that `rtl/` stays release 2.0's. The outline
 comes from the routed cell area of the first full pass with the frozen RTL
 at 56% utilization (run record "RTL freeze and the frozen outline"), and
 the locked limits hold the die to it as a goal (`die_area_um2` at most
@@ -57,7 +74,7 @@ the locked limits hold the die to it as a goal (`die_area_um2` at most
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
 | Utilization (functional cells and SRAMs over the core, spare cells aside), routed | 55.944% (release 1.2: 55.94%) |
-| Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.48% of the cell area |
+| Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.48% of the cell area; release 2.1 uses 8 of group 12 |
 
 Synthesis at 6.0 ns and high effort gave 54,049 cells and 918,601 um2,
 against release 1.2's 55,346 and 927,920 um2 at 7.5 ns, which paid for
@@ -65,81 +82,79 @@ the repair that 6.0 ns needs.
 
 ## Targets and results
 
-Every release 2.0 figure below comes from the release run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit bcaafec with an
-empty build folder (run record "Release 2.0"), and every release 1.2
-figure from that release's run at commit 731a290 (run record "Release
-1.2"), unless the row names another run. Release 1.2 was timed at 7.5 ns
-and release 2.0 at 6.0 ns.
+Every release 2.1 figure below comes from the release run at commit
+390b102 (run record "Release 2.1"), and every release 2.0 figure from that
+release's run at commit bcaafec (run record "Release 2.0"), unless the row
+names another run. Both are timed at 6.0 ns. Where release 2.1's figure
+moved, the run record "Release 2.1" says why.
 
-| Target | Limit | Release 2.0 | Release 1.2 | Run |
+| Target | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.181 ns (84 of 84 items pass) | +0.682 ns at 7.5 ns | sign-off `slack` |
+| `sync_out` pulse | at least four core cycles; ten for a board made for release 1.x parts at 6.0 ns | 10 cycles in every bench run (60 ns at 6.0 ns) | 8 cycles (48 ns) | bench `FIGURE sync_out_cycles`, sign-off goal `bench_sync_out_cycles` |
+| Cells added, removed, resized or moved by the ECO | 0 | 0, 0, 0, 0 (20 nets routed again) | not applicable | sign-off `frozen` and `goals` |
+| Masks changed against release 2.0 | metal and via masks only, none of the frozen ones | 5 of 21: Metal1, Via1, Metal2, Via2, Metal3 | not applicable | `make eco-masks` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.181 ns (84 of 84 items pass, each as release 2.0's) | +0.181 ns | sign-off `slack` |
 | Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.108 ns | +0.108 ns | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
-| Decisions while another request waits | at most 8 cycles | 4 cycles; 4 at 6.0 ns and 4 at 8.0 ns | 4 cycles | bench, workload run and period runs (RTL and both netlists) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 1 cycle; 1 at 6.0 ns and 1 at 8.0 ns | 1 cycle | bench, workload run and period runs (RTL and both netlists) |
+| Decisions while another request waits | at most 8 cycles | 4 cycles; 4 at 6.0 ns and 4 at 8.0 ns | the same | bench, workload run and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 1 cycle; 1 at 6.0 ns and 1 at 8.0 ns | the same | bench, workload run and period runs (RTL and both netlists) |
 | Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns | the same | bench, period runs |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin, sign-off's slow-corner extraction | at most 3.5 ns | 3.386 ns | 2.997 ns | `make insertion-delay` |
-| `clk_rmii` at the RMII registers, slow corner, by port | the four trees matched | 1.84 to 2.48 ns, means 0.6 ns apart: not met, see known limits | 1.93 to 2.05 ns, means 0.10 ns apart | `make rmii-paths` with the flow's extraction, on the development build of 9cf19d3 and of e948bb1 |
-| Delay cells on the 16 RMII inputs | only where hold needs them | 4 on port 3, which need them, and 3 buffers on port 1 that the routed layout would not need | 0 | `make rmii-paths`, as above |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | a fifth of the period (1.2 ns at 6.0 ns) on data, 0.4 ns on clocks | 1.122 ns data, 0.281 ns clocks | 1.404 ns data (limit 1.5 ns), 0.277 ns clocks | `make core-slew` |
-| Hold buffers | under 8% of cell area | 1.29% | 1.26% | `make hold-buffers` |
-| Core utilization (functional cells and SRAMs over the core, spare cells aside) | 56% | 55.944% | 55.94% | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.467%, VSS 0.470% (full load is the worse) | VDD 0.501%, VSS 0.328% | `make ir-drop` |
-| Supply pad current at 1.25 times full load, against the core ring's DC limit | within the limit | at most 27.3 mA, 8.8% of the ring's 300 to 320 mA | at most 21.4 mA, 7.0% | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.298% | 0.240% | sign-off `ir` |
-| Full-load power at the workload, at 6.0 ns | none | 102.4 mW by sign-off, 100.8 mW by `make shift-power` | 83.0 mW by sign-off at 7.5 ns | sign-off `power`, `make shift-power` |
-| Power at 133.33 MHz on the release 2.0 layout | none | 81.4 mW | 81.2 mW (`make shift-power` at 7.5 ns) | `make shift-power` with `WORKLOAD_PERIOD_NS=7.5 POWER_CORE_NS=7.5` on the development build of 9cf19d3 |
-| Shift power from the shift simulation | below full-load power | 36.0 mW against 100.8 mW (core) | 35.8 mW against 81.2 mW | `make shift-power` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 199,944 bits, 0 mismatches, 0 slot and 0 pad errors, from the release 2.0 chain description | 199,944 bits, 0 mismatches | `make scan` |
-| Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer of the BIST file at 6.0 and 7.5 ns, result 0x000; planted fault 0x008 | at 7.5 ns | `make bist`, `make bist-fault` |
-| No unknown control output after reset (four-state) | none | 0 of 22 outputs | 0 of 22 outputs | `make xcheck` |
-| Pinout against the interface document's pad order | match | 73 pads and 4 corners match; a swapped pair fails | the same | `make check-pinout`, `make check-pinout-swapped` |
-| The project's checks on bad inputs | each fails | 7 of 7 faults caught | 7 of 7 | sign-off `faults` |
-| Committed hand-off views equal the built ones | equal | 12 of 12 | 11 of 11 | sign-off `rebuilt` |
-| Bench on the RTL and both netlists | all pass | 17 of 17 items, 24 of 24 on the netlists | 17 of 17, 24 of 24 | sign-off `bench`, `gatesim` |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin, sign-off's slow-corner extraction | at most 3.5 ns | 3.386 ns | 3.386 ns | `make insertion-delay` |
+| `clk_rmii` at the RMII registers, slow corner, by port | the four trees matched | 1.84 to 2.48 ns, means 0.6 ns apart: not met, cause found, see known limits | the same | `make rmii-paths` and `make rmii-trees` (run record "The spread of the clk_rmii trees in release 2.0") |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | a fifth of the period (1.2 ns at 6.0 ns) on data, 0.4 ns on clocks | 1.122 ns data, 0.281 ns clocks | 1.122 ns, 0.281 ns | `make core-slew` |
+| Hold buffers | under 8% of cell area | 1.29% | 1.29% | `make hold-buffers` |
+| Core utilization (functional cells and SRAMs over the core, spare cells aside, used or not) | 56% | 55.944% | 55.944% | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.467%, VSS 0.470% (full load is the worse) | the same | `make ir-drop` |
+| Supply pad current at 1.25 times full load, against the core ring's DC limit | within the limit | at most 27.3 mA, 8.8% of the ring's 300 to 320 mA | the same | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.298% | 0.298% | sign-off `ir` |
+| Full-load power at the workload, at 6.0 ns | none | 102.4 mW by sign-off, 100.8 mW by `make shift-power` | the same | sign-off `power`, `make shift-power` |
+| Shift power from the shift simulation | below full-load power | 36.0 mW against 100.8 mW (core) | the same | `make shift-power` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 199,944 bits, 0 mismatches, from release 2.0's chain description | the same | `make scan` |
+| Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns, result 0x000; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
+| No unknown control output after reset (four-state) | none | 0 of 22 outputs, on the patched RTL and its synthesis | 0 of 22 | `make xcheck` |
+| Pinout against the interface document's pad order | match | 73 pads and 4 corners match | the same | `make check-pinout` |
+| The project's checks on bad inputs | each fails | 2 of 2 faults caught (a front-end and a frozen mask's shape) | 7 of 7 | sign-off `faults` |
+| Committed hand-off views equal the built ones | equal | 13 of 13 (`handoff/2.1`) | 12 of 12 | sign-off `rebuilt` |
+| Bench on the RTL and both netlists | all pass | 12 of 12 runs of the patched bench on the patched RTL, 24 of 24 on the netlists | 12 of 12, 24 of 24 | sign-off `bench`, `gatesim` |
 | Line and branch coverage | 90% | 97.5% and 96.2% | 97.5% and 96.2% | sign-off `coverage` |
-| Mutants, all modules and control logic | 26 of 30 and 14 of 20 (sign-off); release 1.2's 26 and 19 (this release) | 26 of 30 and 19 of 20 (the release counts the chip bench alone; the record run, with the SRAM enable check, 27 of 30) | 26 of 30 and 19 of 20 | sign-off `mutants` |
-| Cells | at most 64,000 | 54,019 after synthesis, 66,824 placed | 55,401 after synthesis, 67,184 placed | sign-off `size` |
-| Equivalence of the netlists with the RTL | proven | pass (6 of 6) | pass (6 of 6) | sign-off `equiv` |
-| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
-| DRC, kit deck with density, after our own fill | no marker | 0 (911 Pad.fR markers where the bond pads meet their pad cells, noted and not counted) | 0 (911 Pad.fR noted) | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's reports of its extra rules (the GDS of the development build with the release's fill, whose routed DEF is the release's; 70 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 (sign-off); release 2.0's 26 and 19 | 26 of 30 and 19 of 20 (the release counts the chip bench alone; the record run, with the SRAM enable check, 27 of 30) | 26 of 30 and 19 of 20 (27 of 30 in the record run) | sign-off `mutants` |
+| Cells | at most 64,000 | 53,623 after synthesis of the patched RTL, 66,824 placed | 54,019 after synthesis, 66,824 placed | sign-off `size` |
+| Equivalence of the netlists with the RTL | proven | pass: the ECO's netlist against the patched RTL's synthesis and the patched RTL | pass | sign-off `equiv`, `rtl` |
+| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
+| DRC, kit deck with density, after the fill | no marker | 0 (Pad.fR where the bond pads meet their pad cells, noted and not counted) | 0 | sign-off `drc` |
+| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's reports of its extra rules (the GDS of the development build, whose masks are the release run's; 121 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-Release 2.0 reads its setup slack at 6.0 ns; at 7.5 ns and 8.0 ns the
-same layout has at least 1.5 ns and 2.0 ns more. The worst setup paths are
-the scheduler's and the engine pipeline's, at +0.18 and +0.19 ns in
-func at the slow corner on sign-off's parasitics (run record "Closing
-timing at 6.0 ns on the frozen outline").
+Release 2.1's synthesis count is that of the patched RTL, which synthesis
+maps afresh (53,623 cells against 54,019); the layout's cells are release
+2.0's. The worst setup paths are the scheduler's and the engine
+pipeline's, at +0.18 and +0.19 ns in func at the slow corner; the ECO's
+own paths keep about 1 ns or more (run record "The metal ECO of release
+2.1").
 
-## What release 2.0 closes, and what stays open
+## What release 2.1 closes, and what stays open
 
-Closed in release 2.0:
+Closed in release 2.1:
 
-- Timing at 6.0 ns in every mode and corner, with hold above release
-  1.0's +0.074 ns and utilization under 56%, on release 1.2's RTL. The
-  SRAMs' clock lead went from 0.6 to 1.0 ns, the routed stages read the
-  extraction with sign-off's corner capacitance and the ECO repairs setup
-  on it, and the area came back from the clock tree's leaves, hold padding
-  only where hold fails, and synthesis at high effort.
-- Constraints at 6.0 ns in func and bist, with the crossing bounds of one
-  core period and their reasons (`constraints/crossings.sdc`), a core data
-  transition limit of 1.2 ns, and capture and shift on their own clocks.
-- 448 spare cells in 16 groups over the logic band, inputs tied low,
-  outside the chains, counted apart from utilization, with their list in
-  the hand-off (`handoff/morioka_irt.spares`; specification, "Spare
-  cells").
-- Each scan chain ends 344 to 1,108 um from its scan-out pad, where chain
-  1 ended 1.9 mm away (run record "Scan chains that end at their scan-out
-  pads").
-- BIST runs at both grades' core clocks, full-load power and IR are taken
-  at 6.0 ns, and an SRAM enable check at the macro pins catches mutant 19
-  in development runs (run record "SRAM enables in reset, checked at the
-  macro pins").
-- The interface document and the integration notes name the two grades,
-  how the tester tells them apart, and what the tester must regenerate.
+- `sync_out` lasts ten core cycles, 60 ns at 6.0 ns, by a metal-only ECO
+  on release 2.0's chip that adds, removes, resizes and moves no cell and
+  changes five masks. The pulse still rises at the cycle start's edge and
+  is driven from its register, and a cycle start within the pulse
+  restarts its count (run record "sync_out stretched to ten core
+  cycles").
+- The ECO is a scripted stage after release 2.0's layout, with its own
+  database, GDS, hand-off views and sign-off configuration, and `make
+  signoff` signs off both releases from one checkout.
+- `flow/mask_diff.py` compares the two GDS files mask by mask and fails on
+  any front-end or frozen mask; the spare list marks the spares in use,
+  and the units picture draws them apart.
+- The chain description's header names bit 0 as the flop that the
+  scan-in pad drives (review finding R1).
+- The cause of release 2.0's `clk_rmii` spread is found: the first flops
+  of chains 0 and 5 are drawn out of their ports towards their scan-in
+  pads, and the fix for the next full-layer release is recorded (review
+  finding R2, run record "The spread of the clk_rmii trees in release
+  2.0").
 
 Open: the items under known limits below.
 
@@ -159,14 +174,31 @@ Open: the items under known limits below.
   carry the check, since sign-off refuses a `bind` from the bench (run
   record "SRAM enables in reset, checked at the macro pins"). The other
   four survivors are release 1.1's.
-- The four `clk_rmii` group trees came out 0.6 ns apart (1.84 to 2.48 ns
-  at the registers), so port 3's inputs carry four delay cells for hold,
-  and port 1 keeps three buffers from the hold repair ahead of routing
-  that the routed layout would not need. Leaves of 60 um for those trees
-  made the spread larger, so the cause is not the core tree's 90 um
-  leaves, and it was not found. The RMII I/O timing keeps its board budget
-  and sign-off's port checks pass (specification, "Where the units
-  landed").
+- The four `clk_rmii` group trees stay 0.6 ns apart (1.84 to 2.48 ns at
+  the registers), so port 3's inputs carry four delay cells for hold, and
+  port 1 keeps three buffers that the routed layout would not need. The
+  first flops of chains 0 and 5 were drawn 1.3 to 1.5 mm out of ports 1
+  and 3 towards their scan-in pads, and the tree builder balanced each
+  port to its far flop. Taking the scan-in links out of the timing-driven
+  placement brought the trees within 0.06 ns in a trial; it needs a
+  full-layer release. The RMII I/O timing keeps its board budget and
+  sign-off's port checks pass (run record "The spread of the clk_rmii
+  trees in release 2.0").
+- Scan does not reach the ECO's `sync_extend` flop, which is on no chain,
+  or the faults of the eight spare cells that the ECO connected (24
+  pins). Its state after a shift follows the shifted data, so the tester
+  must generate patterns from release 2.1's netlist with it as a non-scan
+  cell of unknown state ("Morioka-IRT integration notes", Changes since
+  release 2.0).
+- Sign-off's mutant draws (the default and seeds 1 to 4) placed no mutant
+  on the new `sync_extend` lines. Six mutants of those lines, made by hand
+  in a copy and run through the patched bench, were caught but one,
+  `sync_extend` without its reset, which changes no output (run record
+  "sync_out stretched to ten core cycles").
+- The ECO leaves release 2.0's zero-count decode gate (`_064284_`) in
+  place with no load, since removing it would change the base layers.
+- The patched bench's twelve runs take 41 s together on the RTL, about
+  1 s over the 40 s that sign-off asks benches to keep to.
 - The bench's forwarding, nonirt and protocol runs place their frames in
   counts chosen at 7.5 ns and run at 7.5 ns only; the period runs cover
   6.0 and 8.0 ns.
@@ -176,11 +208,13 @@ Open: the items under known limits below.
   about 1.57 ms at 6.0 ns (P3).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells,
   so they run in a run of their own (`signoff run ... --only drc -D
-  deck_rules=extra`), on the GDS of the development build at 9cf19d3
-  with the release's fill, whose routed DEF is byte for byte the release
-  run's; it passed with no marker. The GDS itself differs from the
-  release's in the dates of its headers. The kit's own bond pad cell holds
-  TopVia2 of its own, which the deck does not flag.
+  deck_rules=extra`): for release 2.0 on the GDS of the development build
+  at 9cf19d3 with the release's fill, and for release 2.1 on the GDS of the development build, whose
+  masks the mask comparison finds equal to the release run's; both passed
+  with no marker.
+  Each GDS differs from its release run's in the dates of its headers.
+  The kit's own bond pad cell holds TopVia2 of its own, which the deck
+  does not flag.
 - Sign-off's electrical check holds the core only to the views'
   transition limits: a limit in the constraints also holds the bond pads
   of the board-side output nets, and sign-off cannot list them as it
@@ -194,10 +228,10 @@ Open: the items under known limits below.
   placement's density target leaves a quarter of the band free and the
   timing-driven placement draws the ports inwards (specification, "Where
   the units landed").
-- The chain description of release 2.0 orders the flops differently from
-  release 1.2's, so the tester's patterns must be generated again from
-  release 2.0's netlist and chain description ("Morioka-IRT integration
-  notes", Changes since release 1.2).
+- The chain description of release 2.0, which release 2.1 keeps, orders
+  the flops differently from release 1.2's, so the tester's patterns must
+  be generated again ("Morioka-IRT integration notes", Changes since
+  release 1.2 and since release 2.0).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
@@ -212,10 +246,14 @@ Open: the items under known limits below.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): bench and mutants, synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan and scan check, four-state reset check |
+| `bash .ci/run` | the landing checks (the test command): bench and mutants of release 2.0 and of release 2.1's patched copy, synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan and scan check, four-state reset check |
 | `make synth`, `make place`, `make route`, `make eco`, `make gds` | the flow by stage, each stage redone only when the content of its inputs changes |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain description, BIST sequence, spare list, pinout |
-| `make signoff` | every stage from a clean checkout to the GDS and the hand-off views, the simulated activities, the sign-off command, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs it as a release |
+| `make eco-source`, `make eco-synth`, `make eco-bench`, `make eco-coverage` | release 2.1's copy of the RTL, bench and model with the patches of `eco/` applied, its synthesis, and its bench, mutants and coverage under `signoff/morioka_irt_eco.toml` |
+| `make metal-eco`, `make eco-gds`, `make eco-handoff`, `make eco-masks`, `make eco-units-picture`, `make eco-layout-picture` | release 2.1's metal ECO on release 2.0's routed chip, its GDS with release 2.0's fill, its hand-off views in `build/eco/handoff/`, the mask comparison against release 2.0, and the units and layout pictures of the 2.1 chip |
+| `make check-masks` | the mask comparison on copies of release 2.0's GDS with one shape planted (about 10 minutes) |
+| `make rmii-trees` | the `clk_rmii` trees by port from a stage's database |
+| `make signoff` | every stage from a clean checkout to the GDS and the hand-off views, the simulated activities, the sign-off command, then the project's own scripts, for release 2.0's layout and then release 2.1's ECO; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs it as a release |
 | `make scan`, `make bist`, `make bist-fault`, `make xcheck` | netlist simulations of scan and BIST from the tester's files, and the four-state reset check |
 | `make shift-power`, `make ir-drop`, `make ir-drop-pictures` | power of both modes, static IR drop and pad currents, drop maps into `doc/` |
 | `make figures` | insertion delay, hold buffers, utilization and core transitions |
@@ -229,9 +267,11 @@ extra DRC rules, which a release leaves out above 10,000 cells (about 100
 minutes on this die).
 
 The small hand-off views (LEF, Liberty per corner, SDC per mode, chain
-description, BIST sequence, spare list and pinout) are committed in `handoff/`, each
-naming its generator, and sign-off's `rebuilt` check holds them equal to
-the ones that `make handoff` builds. The netlist, SPEF and GDS stay build
+description, BIST sequence, spare list and pinout) are committed in
+`handoff/` for release 2.0 and in `handoff/2.1/`, with the mask list, for
+release 2.1, each naming its generator, and sign-off's `rebuilt` check
+holds them equal to the ones that `make handoff` and `make eco-handoff`
+build. The netlist, SPEF and GDS stay build
 outputs; the release record gives each one's size and SHA-256.
 
 The tools are the ones installed on the team's machine: the `signoff`
