@@ -641,9 +641,14 @@ Known limits
        the next full-layer release ("Morioka-IRT specification", Where
        the units landed). Sign-off's removal and port checks pass.
      - nothing outside the chip, because the RMII timing is held at the pads
+   * - Scan reaches neither release 2.1's ``sync_extend`` flop, which is
+       on no chain, nor the eight spare cells around it (Changes since
+       release 2.0).
+     - the tester's patterns and fault coverage
    * - The kit's extra DRC rules are left out of a release run above
-       10,000 cells. They ran in a run of their own on the GDS of
-       release 2.0's layout, with no marker (run record "Release 2.0").
+       10,000 cells. They ran in runs of their own on the GDS of release
+       2.0's and of release 2.1's layout, with no marker (run records
+       "Release 2.0" and "Release 2.1").
      - mask data
    * - The kit's deck marks Pad.fR where the bond pads meet their pad
        cells. Those markers were noted and not counted.
