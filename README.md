@@ -149,12 +149,12 @@ Closed in release 2.1:
   any front-end or frozen mask; the spare list marks the spares in use,
   and the units picture draws them apart.
 - The chain description's header names bit 0 as the flop that the
-  scan-in pad drives (review finding R1).
+  scan-in pad drives, which since release 2.0's stitch can lie 1.7 mm
+  from it.
 - The cause of release 2.0's `clk_rmii` spread is found: the first flops
   of chains 0 and 5 are drawn out of their ports towards their scan-in
-  pads, and the fix for the next full-layer release is recorded (review
-  finding R2, run record "The spread of the clk_rmii trees in release
-  2.0").
+  pads, and the fix for the next full-layer release is recorded (run
+  record "The spread of the clk_rmii trees in release 2.0").
 
 Open: the items under known limits below.
 
