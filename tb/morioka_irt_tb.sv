@@ -933,6 +933,25 @@ module morioka_irt_tb;
     return 0;
   endfunction
 
+  // Whether one window of a port is open over the whole of an interval
+  static function automatic bit window_open_over(int port, realtime from, realtime to);
+    for (int c = cycles.size() - 1; c >= 0 && c >= cycles.size() - 6; c--) begin
+      for (int i = 0; i < 256; i++) begin
+        phase_entry_t entry;
+        int stop;
+        entry = cycles[c].table_used.entry[i];
+        if (!entry.valid)
+          break;
+        if (entry.port != port || entry.start >= cycles[c].length)
+          continue;
+        stop = entry.stop < cycles[c].length ? int'(entry.stop) : cycles[c].length;
+        if (cycles[c].start + entry.start * period_ns < from && cycles[c].start + stop * period_ns > to)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Whether an interval on a port holds a window start or a cycle start
   static function automatic bit crosses_window(int port, realtime from, realtime to, output realtime where);
     realtime tolerance;
@@ -1026,7 +1045,8 @@ module morioka_irt_tb;
     pending[port].push_back(frame);
   endfunction
 
-  // The longest time from a window start or cycle start to the next window start on a port
+  // The longest time outside a port's windows, from a window end or the cycle start to the next
+  // window start or the cycle end. A window that never opens ends at its start.
   static function automatic int largest_gap(int port);
     int previous;
     int largest;
@@ -1039,9 +1059,12 @@ module morioka_irt_tb;
         break;
       if (entry.port != port || entry.start >= cycle_length)
         continue;
-      if (entry.start - previous > largest)
-        largest = entry.start - previous;
-      previous = entry.start;
+      if (int'(entry.start) - previous > largest)
+        largest = int'(entry.start) - previous;
+      if (int'(entry.start) > previous)
+        previous = int'(entry.start);
+      if (int'(entry.stop) > previous)
+        previous = int'(entry.stop);
     end
     if (cycle_length - previous > largest)
       largest = cycle_length - previous;
@@ -1733,6 +1756,8 @@ module morioka_irt_tb;
     if (!tracking || cycles.size() == 0)
       return;
     check_gap_rule(frame, port, t_tx);
+    if (window_open_over(port, t_tx - FIFO_ALLOWANCE_NS - 2.0 * period_ns, t_tx + 2.0 * period_ns))
+      fail($sformatf("port %0d: non-IRT frame %0d started inside an open window of its port", port + 1, frame.serial));
 
     // A byte time below the wire's lets a frame run into the next window, as the interface allows
     if (frame.byte_time * period_ns < WIRE_BYTE_NS)
@@ -1746,9 +1771,10 @@ module morioka_irt_tb;
     nonirt_margin_frames++;
   endfunction
 
-  // A non-IRT frame starts only after a head test that found BYTE_TIME (B + 24) + 32 cycles to
-  // the next window or cycle start. The gap is largest at the frame's end and at each window
-  // start after it, so one of those must have allowed the start.
+  // A non-IRT frame starts only after a head test, outside its port's windows, that found
+  // BYTE_TIME (B + 24) + 32 cycles to the next window or cycle start. The gap is largest at the
+  // frame's end and at each window end after it, and the window's start bounds it from above,
+  // so the frame's end or one of those starts must give the need.
   static function automatic void check_gap_rule(sent_frame frame, int port, realtime t_tx);
     int need;
     real largest;

@@ -1458,10 +1458,10 @@
   // first, on cycles of 4,000 counts, then sync frames to ports 2 and 4. The cycle after them is
   // lengthened to 1 ms, and non-IRT frames from port 1 meet windows on port 3 inside it:
   //   (a) a frame of 200 stored bytes that fits the gap at 11 cycles a byte but not at 14 waits
-  //       for the window start
-  //   (b) a minimum frame held before a window start has 4 cycles more than its need to the
-  //       next window, so it leaves and its gap ends just before that window; a second one with
-  //       4 cycles less waits for it
+  //       for the window
+  //   (b) a minimum frame held before a window has 4 cycles more than its need from that
+  //       window's end to the next window, so it leaves at the end and its gap ends just before
+  //       the next window; a second one with 4 cycles less waits for the end of the next window
   //   (c) with BYTE_TIME = 11 written, a frame like (a) leaves before its window, and with 14
   //       written back during that frame, the next one waits
   // Cases (a) and (c) need a byte time above 11, so they run at 6.0 ns alone; +case=a, b or c
@@ -1503,9 +1503,9 @@
     // window starts in the long cycle: (a), (b) twice as a pair, (c) twice
     starts[0] = counts(80000.0);
     starts[1] = counts(140000.0);
-    starts[2] = starts[1] + nonirt_cycles(60, byte_time) + 4;
+    starts[2] = starts[1] + 50 + nonirt_cycles(60, byte_time) + 4;
     starts[3] = counts(200000.0);
-    starts[4] = starts[3] + nonirt_cycles(60, byte_time) - 4;
+    starts[4] = starts[3] + 50 + nonirt_cycles(60, byte_time) - 4;
     starts[5] = counts(290000.0);
     starts[6] = counts(350000.0);
 
@@ -1604,8 +1604,8 @@
     if (held_a != null)
       left_between("a", held_a, at[0], 1.0e15);
     if (fits_b != null) begin
-      left_between("b", fits_b, at[1], at[2]);
-      left_between("b", short_b, at[4], 1.0e15);
+      left_between("b", fits_b, at[1] + 50.0 * period_ns, at[2]);
+      left_between("b", short_b, at[4] + 50.0 * period_ns, 1.0e15);
     end
     if (sent_c != null) begin
       if (sent_c.state[2] == EXPECT_SEEN && sent_c.t_tx[2] > at[5])
