@@ -21,7 +21,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # bound from the pad is all that is timed.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n cycle_start_in scan_in*}]
 
-# The board reads sync_out as an asynchronous pulse of eight core cycles, and the scan
+# The board reads sync_out as an asynchronous pulse of ten core cycles, and the scan
 # outputs only matter to the tester. Their edges have to leave the pads within two core
 # cycles of the register's clock edge.
 set_max_delay 12.0 -ignore_clock_latency -to [get_ports {sync_out scan_out*}]
