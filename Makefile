@@ -23,7 +23,7 @@ include flow/pinout.mk
 ci: bench synth place equivalence early check-floorplan xcheck
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
 
 coverage:
 	signoff run $(CONFIG) --only design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/coverage

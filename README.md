@@ -256,7 +256,7 @@ Open: the items under known limits below.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): lock, bench and mutants, synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan and scan check, four-state reset check |
+| `bash .ci/run` | the landing checks (the test command): lock, bench, coverage and mutants (`make bench`), synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan and scan check, four-state reset check |
 | `make synth`, `make place`, `make route`, `make eco`, `make gds` | the flow by stage, each stage redone only when the content of its inputs changes |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain description, BIST sequence, spare list, pinout |
 | `make rmii-trees` | the `clk_rmii` trees by port from a stage's database |
