@@ -196,7 +196,7 @@ for itself after the chip's output pad.
      - 10 pF
      - asynchronous to the board
      - the pulse of "Morioka-IRT interface", IRT cycle, whose edges leave
-       the pad at most 15 ns after the ``clk_core`` edge reaches the
+       the pad at most 12 ns after the ``clk_core`` edge reaches the
        register that launches them
    * - ``rst_n``
      -

@@ -928,8 +928,8 @@ The read budget is what the clock period leaves after the macro:
      - about -0.25
    * - left for the wire to the read register
      - about 1.6
-   * - with the SRAM clock 0.6 ns ahead of its registers
-     - about 2.2
+   * - with the SRAM clock 1.0 ns ahead of its registers
+     - about 2.6
 
 At 6.0 ns the same budget leaves about 0.1 ns of wire without the early
 clock. Release 2.0 therefore aims each SRAM's clock 1.0 ns ahead of its
@@ -940,10 +940,10 @@ keep +0.37 ns (phase tables) and +0.67 ns (banks) at sign-off.
 
 The early SRAM clock also serves the inputs. ``A_DIN`` needs 1.05 ns of
 hold at 8 ps slew and 0.52 ns at 0.6 ns at the slow corner, while the
-input setup is negative, so moving the macro's clock 0.6 ns ahead of its
-slice registers covers most of the hold and costs the inputs nothing. The
-clock tree takes the SRAM clock pins off the tree and gives each SRAM a
-buffer of its own on the tap that comes closest to the 0.6 ns lead. Each
+input setup is negative, so moving the macro's clock 1.0 ns ahead of its
+registers covers most of the hold and costs the inputs nothing. The clock
+tree takes the SRAM clock pins off the tree and gives each SRAM a buffer
+of its own on the tap that comes closest to the 1.0 ns lead. Each
 collar drives ``A_BIST_DIN`` from two pattern bits (even and odd columns),
 so one hold fix serves 32 pins.
 
