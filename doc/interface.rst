@@ -557,7 +557,9 @@ IRT cycle
 The cycle timer counts core cycles from 0 to ``CYCLE_LENGTH - 1`` and
 starts a new IRT cycle when it wraps. At each cycle start the IRT cycle
 number advances by one, ``sync_out`` pulses, and the phase tables swap if
-a swap is armed.
+a swap is armed. A write to ``CYCLE_LENGTH`` takes effect at once: the
+running cycle ends when the timer reaches the new length, or at once if
+the timer has already passed it.
 
 ``sync_out`` rises on the core clock edge that starts the cycle and is
 driven from a register, so it never glitches. It stays high for ten core
@@ -619,7 +621,8 @@ holds bit 47 of the pending response; after each rising edge at which
    * - 45:32
      - bits 13:0 of the command's address
    * - 31:0
-     - read data; for a write, the data written
+     - the register's value for a read that was done, and otherwise bits
+       31:0 of the command as sent (for a write, its data)
 
 ``ring_frame`` must stay high for exactly 48 edges; a command of another
 length is not executed and answers with status 3. Between commands
@@ -628,15 +631,31 @@ crossing into the core and the longest register access. A command that
 ends while the previous one is still executing is not executed and answers
 busy. While the core is in reset, clearing its tables or running BIST,
 every command answers busy and is not executed. An address with no
-register, a write to a read-only register, and a BIST start while a port
-or the engine is out of reset, answer with status 2.
+register, a write to an RO register, a table command that Table entries
+refuses, and a BIST start while a port or the engine is out of reset,
+answer with status 2 and change nothing.
 
 Registers
 ---------
 
-Registers are 32 bits wide; unused bits read 0 and are ignored on write.
-RW registers read back what was written. Statistics registers count up,
-saturate at their maximum, and are cleared by a write of any value.
+Registers are 32 bits wide. Unused bits read 0 and are ignored on write.
+The access column takes these values:
+
+RO
+    A read returns the register's value. A write answers status 2 and
+    changes nothing.
+RW
+    A read returns what was written.
+WC
+    A read returns a count, which saturates at its maximum, or a longest
+    figure. A write of any value clears the register and answers done.
+WS
+    A write with bit 0 set starts the register's action, and a write of 0
+    changes nothing. A read returns the state of the action, not what was
+    written.
+WO
+    A read answers done with data 0. A write is a command (Table
+    entries).
 
 .. list-table::
    :header-rows: 1
@@ -675,10 +694,10 @@ saturate at their maximum, and are cleared by a write of any value.
      - [15:0] realignment window of ``cycle_start_in``, in core cycles
    * - 0x0005
      - ``SWAP``
-     - RW
+     - WS
      - 0
      - [0] write 1 to arm a swap of the phase tables at the next cycle
-       start; reads 1 until the swap is done
+       start, which cannot be withdrawn; reads 1 until the swap is done
    * - 0x0006
      - ``DEFAULT_EGRESS``
      - RW
@@ -696,7 +715,7 @@ saturate at their maximum, and are cleared by a write of any value.
      - [17:0] cycle timer
    * - 0x0009
      - ``BIST``
-     - RW
+     - WS
      - 0
      - write [0] = 1 to start; reads [0] running, [1] done, [2] failed
    * - 0x000A
@@ -752,6 +771,7 @@ saturate at their maximum, and are cleared by a write of any value.
      - WO
      -
      - 1 writes the entry from the data registers, 2 reads it into them
+       (Table entries)
    * - 0x0014
      - ``BYTE_TIME``
      - RW
@@ -760,40 +780,40 @@ saturate at their maximum, and are cleared by a write of any value.
        (see byte time); valid range 10 to 15
    * - 0x0020
      - ``STAT_DECISION_GAP``
-     - RO
+     - WC
      - 0
      - longest gap in core cycles between two decisions while another
        request waited (figure ``decision_cycles``)
    * - 0x0021
      - ``STAT_WINDOW_LATENCY``
-     - RO
+     - WC
      - 0
      - longest window-open latency in core cycles over windows without
        contention (figure ``window_latency_cycles``)
    * - 0x0022
      - ``STAT_DECISIONS``
-     - RO
+     - WC
      - 0
-     - decisions taken
+     - answers of the lookup (see below)
    * - 0x0023
      - ``STAT_DUPLICATES``
-     - RO
+     - WC
      - 0
-     - redundant copies discarded because a copy of their IRT cycle was
-       forwarded (copies of an older cycle are not counted)
+     - redundant copies discarded as second copies of their IRT cycle
+       (Planned redundancy)
    * - 0x0024
      - ``STAT_NONIRT_DROPS``
-     - RO
+     - WC
      - 0
      - non-IRT frames dropped for want of share or chunks
    * - 0x0025
      - ``STAT_TIMEOUT_DROPS``
-     - RO
+     - WC
      - 0
      - frames dropped on a port after waiting two IRT cycles
    * - 0x0026
      - ``STAT_CYCLE_START_IGNORED``
-     - RO
+     - WC
      - 0
      - ``cycle_start_in`` pulses outside the tolerance
    * - 0x0027
@@ -808,17 +828,17 @@ saturate at their maximum, and are cleared by a write of any value.
      - threads free now
    * - 0x0030 + N-1
      - ``PORTN_RX_FRAMES``
-     - RO
+     - WC
      - 0
      - frames received on port N (good and bad)
    * - 0x0034 + N-1
      - ``PORTN_TX_FRAMES``
-     - RO
+     - WC
      - 0
-     - frames sent on port N
+     - frames started on port N (see below)
    * - 0x0038 + N-1
      - ``PORTN_RX_ERRORS``
-     - RO
+     - WC
      - 0
      - bad frames received on port N
    * - 0x0040 + 2(N-1)
@@ -840,13 +860,28 @@ gap counts the core cycles from one decision's completion to the next's,
 for each decision whose request was already waiting when the previous one
 completed.
 
+``STAT_DECISIONS`` counts every answer of the lookup. That is one for
+each frame with EtherType 0x8892, good or bad, which asks once its frame
+ID is in, and one more each time a held redundant copy asks again. A
+decision lost to an engine reset is not counted, and neither is a frame
+that is dropped before it asks, such as a runt that ends with its frame
+ID or soon after.
+
+``PORTN_TX_FRAMES`` counts a frame when its first word enters the port's
+transmit FIFO, so a frame that a port reset cuts before its preamble
+leaves is counted as well.
+
 Table entries
 -------------
 
 Tables are read and written through ``TABLE_ADDR``, ``TABLE_DATA_LO``,
-``TABLE_DATA_HI`` and ``TABLE_CMD``. A ring write to the frame-ID table waits
-for a decision in progress and then writes the whole entry, hardware
-fields included; a decision that starts after it reads the new entry.
+``TABLE_DATA_HI`` and ``TABLE_CMD``. A ``TABLE_CMD`` write of 1 writes the
+entry that ``TABLE_ADDR`` names from the data registers, and a write of 2
+reads it into them. A write of 1 while ``TABLE_ADDR`` names table 2 or 3,
+which are read only, and a write of any value other than 1 and 2, answer
+status 2 and change nothing. A ring write to the frame-ID table waits for
+a decision in progress and then writes the whole entry, hardware fields
+included; a decision that starts after it reads the new entry.
 Writes to the phase tables go to the shadow table. While a swap is armed, a
 phase table write answers busy and is not executed, so a table is never
 written as it becomes active.
