@@ -336,18 +336,22 @@ receive, ``crs_dv`` high and the dibits are sampled on each rising edge of
 ``clk_rmii``; the first byte after the preamble and the start-of-frame
 delimiter (SFD, 0xD5) is destination address byte 0. Dibits are sent least
 significant first, as the RMII specification gives. A frame ends when
-``crs_dv`` is sampled low on a byte boundary. ``rx_er`` high at any sample of
-a frame marks the frame bad. On transmit, ``tx_en`` rises with the first
-preamble dibit; every frame is sent as seven bytes of 0x55, the SFD, the
-frame and a frame check sequence (FCS) that the port computes afresh, and
-``tx_en`` stays low for at least 12 byte times between frames.
+``crs_dv`` is sampled low on a byte boundary. On transmit, ``tx_en`` rises
+with the first preamble dibit; every frame is sent as seven bytes of 0x55,
+the SFD, the frame and a frame check sequence (FCS) that the port computes
+afresh, and ``tx_en`` stays low for at least 12 byte times between frames.
 
-The received FCS is checked and removed. A frame that ends with a wrong
-FCS, with ``rx_er``, shorter than 64 bytes (FCS included) or longer than
-1,536 bytes, is bad. A bad frame that has already started on an egress
-port is ended there with the inverted FCS, so that the next station
-discards it; a bad frame that has not started is dropped. Bytes after
-byte 1,536 are not forwarded.
+The received FCS is checked and removed. A frame is bad if it ends with a
+wrong FCS, if it is shorter than 64 bytes or longer than 1,536 bytes (FCS
+included in both), or if ``rx_er`` is high at any sample from the last
+dibit of its SFD to its end. ``rx_er`` in the preamble is ignored. A frame
+whose last byte is incomplete (a dribble nibble) fails the FCS check, so
+it is bad and counted in ``PORTN_RX_ERRORS``. A bad frame that has
+already started on an egress port is ended there with the inverted FCS,
+so that the next station discards it, and a bad frame that has not
+started is dropped. Bytes after byte 1,536 are not forwarded. A carrier
+without an SFD (a false carrier, or a preamble that stops) is no frame
+and moves no counter.
 
 Frame classes and forwarding
 ----------------------------
@@ -389,27 +393,45 @@ Sync frames
 An entry whose class is sync marks a sync frame. The four bytes that
 follow its frame ID hold a big-endian delay in nanoseconds. On each egress
 port the port adds the frame's residence time, ``TX_STAMP - RX_STAMP`` of
-that frame modulo 2\ :sup:`32`, to this field, and sends the new FCS. The
-receive stamp is taken when the core sees the SFD, and the transmit stamp
-when the frame's first word enters the port's transmit FIFO. Both are the
-low 32 bits of the nanosecond time base, and both are kept in the port's
-stamp registers for the last frame.
+that frame modulo 2\ :sup:`32`, to this field, and sends the new FCS. Both
+stamps are the low 32 bits of the nanosecond time base, and both are kept
+in the port's stamp registers for the last frame.
+
+The stamps are not taken at the pins. The receive stamp is taken when the
+frame's first byte has been assembled and has crossed into the core, about
+140 ns after the chip samples the last dibit of the SFD (at 7.5 ns). The
+transmit stamp is taken when the frame's first word enters the port's
+transmit FIFO, ahead of the crossing to the wire and of the preamble and
+SFD. Take the SFD at each pin as the ``clk_rmii`` edge at which its last
+dibit is sampled, by the chip on receive and by the PHY on transmit. From
+6.0 to 8.0 ns, the residence added is then about 835 to 860 ns shorter
+than the time from the SFD at the receive pins to the SFD at the transmit
+pins. A planner must add this for each hop, or take the line delays with
+stamps at the same points.
 
 Planned redundancy
 ~~~~~~~~~~~~~~~~~~
 
 A redundant entry's frame is expected twice in each IRT cycle, once on
 each ring port. A copy belongs to the IRT cycle in which its SFD arrived,
-even when it is decided after the next cycle has started. The first copy
-of a cycle to be decided is forwarded and writes that cycle into the entry
-(``last_cycle``, ``last_valid``, ``forwarded``). A second copy of the same
-cycle waits while the first is still being received, and is discarded
-once the first has ended good. If the first copy ends bad or is aborted
-by a port reset, ``forwarded`` is cleared and the waiting or a later copy
-of that cycle is forwarded in its place. A copy of a cycle older than the
-entry's ``last_cycle`` is discarded. Decisions are taken one at a time, so
-two copies never both see the old entry. The full rules are in
-"Morioka-IRT specification", Redundant copies.
+even when it is decided after the next cycle has started. The copy of a
+cycle that is decided first is its first copy. It writes the cycle into
+the entry (``last_cycle``, ``last_valid``, ``forwarded``) and is
+forwarded. A second copy of the same cycle waits while the first is still
+being received, and is discarded and counted in ``STAT_DUPLICATES`` once
+the first has ended good. If the first copy ends bad or is aborted by a
+port reset, ``forwarded`` is cleared and the waiting or a later copy of
+that cycle is forwarded in its place. A waiting copy that itself ends bad
+before the first copy ends is dropped and counted in ``PORTN_RX_ERRORS``,
+not in ``STAT_DUPLICATES``. A copy of a cycle older than the entry's
+``last_cycle`` is discarded without being counted. Decisions are taken one
+at a time, so two copies never both see the old entry. The full rules are
+in "Morioka-IRT specification", Redundant copies.
+
+A first copy whose egress set is empty, because its entry names only its
+receive port or only ports in reset, still writes the entry as above and
+is then discarded. The other copy of that cycle is therefore discarded as
+a second copy and counted, unless the empty first copy ends bad.
 
 A planned-redundant frame from port 4 with egress mask 0011 is the
 controller's frame sent on both ring ports; it is one frame and one
@@ -528,28 +550,37 @@ Resets
      - Outcome
    * - ``rst_n`` low
      - everything
-     - all state cleared; after release the core clears the tables and
-       links the free list (about 260 core cycles), and the ring answers
-       busy until then
+     - All state is cleared. After the release the core clears the tables
+       and links the free list (about 260 core cycles), and the ring
+       answers busy until then.
    * - ``CONTROL.port_reset[N-1]``
      - both sides of port N
-     - the port ignores received frames and keeps ``tx_en`` low; a frame
-       being received on it is aborted and its buffer freed; it is removed
-       from every waiting frame's egress set; a frame being sent on it is
-       cut
+     - The port ignores received frames and keeps ``tx_en`` low. A frame
+       being received on it is aborted and its buffer freed, the port is
+       removed from every waiting frame's egress set, and a frame being
+       sent on it is cut. ``PORTN_RX_FRAMES``, ``PORTN_TX_FRAMES`` and
+       ``PORTN_RX_ERRORS`` keep their counts, and ``PORTN_RX_STAMP`` and
+       ``PORTN_TX_STAMP`` are cleared.
    * - ``CONTROL.engine_reset``
      - engine and buffer free list
-     - every thread is freed and the free list is linked again; the
+     - Every thread is freed and the free list is linked again. The
        tables are kept, but the lookup forgets which first copies are
-       being received; each port that is sending ends its frame with the
-       inverted FCS; no port detects an SFD until the relink ends
+       being received. Each port that is sending ends its frame with the
+       inverted FCS, and no port takes a frame until the relink ends.
 
-A port detects an SFD only while it is ready: the core is out of reset and
+A port takes frames only while it is ready: the core is out of reset and
 has cleared its tables, no BIST runs, the engine is not in reset or
-relinking, and the port itself is not in reset. A port that becomes ready
-in the middle of a frame waits for ``crs_dv`` low before it looks for the
-next SFD, so it never takes part of a frame. The first frame whose SFD
-comes in the first core cycle after a reset ends is received normally.
+relinking, and the port itself is not in reset. A frame is taken whole or
+not at all, and each reset leaves the port as follows:
+
+- After ``rst_n`` or a port reset, a port takes no frame whose ``crs_dv``
+  was already high when its RMII side left reset.
+- After an engine reset, and once the core has cleared its tables, a
+  frame is taken whole when its SFD comes once the port is ready, even if
+  its preamble began before. The port reads its ready level through a
+  synchronizer when the first byte after the SFD is complete, so a frame
+  whose SFD came up to about 60 ns before the port became ready may be
+  taken as well. An earlier frame is skipped whole.
 
 IRT cycle
 ---------
@@ -584,6 +615,9 @@ cycle cannot be longer than 2\ :sup:`18` counts, so ``CYCLE_LENGTH`` plus
 ``CYCLE_TOLERANCE`` must stay below 262,144. Every other pulse is ignored
 and counted in ``STAT_CYCLE_START_IGNORED``. The realignment happens 3 to 4
 core cycles after the pin's rising edge.
+A second late pulse in the same cycle replaces the first one's
+lengthening, so the cycle lasts ``CYCLE_LENGTH`` plus the later pulse's
+``timer`` value, and neither pulse is counted.
 
 Register ring
 -------------
@@ -912,8 +946,8 @@ Frame-ID entry (64 bits):
      - ``last_valid``, ``last_cycle`` holds such a cycle (written by the
        hardware)
    * - 14
-     - ``forwarded``, a copy of ``last_cycle`` was forwarded and has not
-       ended bad (written by the hardware)
+     - ``forwarded``, a copy of ``last_cycle`` was decided as first copy
+       and has not ended bad (written by the hardware)
    * - 13:0
      - reserved, written as 0
 
@@ -1040,9 +1074,9 @@ Where requests meet
      - the decision in progress finishes first; the write follows; the
        next decision reads the written entry
    * - two copies of a redundant frame
-     - decisions are serialized; the first decided is forwarded, the other
-       discarded, or held while the first is in flight (see planned
-       redundancy)
+     - decisions are serialized; the first decided is the first copy, and
+       the other is discarded, or held while the first is in flight (see
+       planned redundancy)
    * - ring write to the shadow phase table at a swap
      - refused with status busy while the swap is armed
    * - abort of a frame and a transmit of its chunks
@@ -1055,6 +1089,12 @@ Where requests meet
      - sent in the order of their decisions, each when the port is idle
    * - non-IRT frames for one port
      - sent in arrival order
+   * - ring write to ``DEFAULT_EGRESS`` and a non-IRT frame of that port
+     - the frame takes the old or the new value, never a mix, as the write
+       executes before or after the frame is classed. A frame of another
+       EtherType is classed once its bytes 14 and 15 (18 and 19 behind a
+       VLAN tag) are in, and an IRT frame without a matching entry when
+       its decision returns.
    * - ring write to ``BYTE_TIME`` and a queue-head test
      - tests from the fourth core cycle after the write use the new value,
        earlier ones the old; frames already started are not affected

@@ -571,9 +571,10 @@ Redundant copies
 
 The entry's hardware fields are ``last_cycle`` (the newest IRT cycle
 decided for this frame ID), ``last_valid`` (``last_cycle`` holds such a
-cycle) and ``forwarded`` (a copy of that cycle was forwarded and has not
-ended bad). The lookup also keeps one in-flight register for each receive
-port, with the thread and cycle of the first copy that port is receiving.
+cycle) and ``forwarded`` (a copy of that cycle was decided as first copy
+and has not ended bad). The lookup also keeps one in-flight register for
+each receive port, with the thread and cycle of the first copy that port
+is receiving.
 Every copy is judged by the IRT cycle number at its own SFD (``c``), which
 its thread keeps and sends with its request:
 
@@ -596,7 +597,11 @@ its thread keeps and sends with its request:
      - discard, counted in ``STAT_DUPLICATES``
    * - redundant, anything else
      - forward as first copy: ``last_cycle = c``, ``last_valid`` and
-       ``forwarded`` set, and the receive port's in-flight register loaded
+       ``forwarded`` set, and the receive port's in-flight register
+       loaded. A first copy whose egress set is empty (its entry names
+       only its receive port, or only ports in reset) is decided so too
+       and then discarded, and the other copy of the cycle is still judged
+       as a second copy.
 
 Cycle numbers compare as 16-bit serial numbers: ``last_cycle`` is newer
 than ``c`` when ``last_cycle - c``, modulo 2\ :sup:`16`, lies between 1 and
@@ -656,7 +661,7 @@ chunk's link was written, which happens when the next chunk is taken.
 After ``rst_n``, on the rising edge of ``engine_reset`` and after BIST the
 free list is rebuilt as chunks 0, 1, ..., 255 by 256 descriptor writes;
 a pull that was on its way is forgotten, and ``relink_busy`` keeps the
-ports from detecting an SFD until the relink ends.
+ports from taking a frame until the relink ends.
 
 A chain is freed by its thread once the frame's last copy has been sent or
 the frame is dropped, so no chunk is freed while a port still reads it,
@@ -873,9 +878,11 @@ pulse starts the count again, so pulses closer than eleven cycles merge,
 as the interface document gives (IRT cycle).
 ``cycle_start_in`` passes a two-flop synchronizer and an edge detect, and
 its rising edge only realigns the timer within ``CYCLE_TOLERANCE`` of the
-expected start, as R5 below gives. A late pulse adds its timer value to
-the cycle's end, and the cycle is cut at 2\ :sup:`18` counts, so
-``CYCLE_LENGTH`` plus the lateness must stay below that.
+expected start, as R5 below gives. A late pulse loads its timer value into
+``extension``, which the cycle's end adds, so a second late pulse in the
+same cycle replaces the first one's lengthening. The cycle is cut at
+2\ :sup:`18` counts, so ``CYCLE_LENGTH`` plus the lateness must stay below
+that.
 
 Memories
 --------
