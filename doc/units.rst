@@ -128,8 +128,10 @@ Ready levels
 ``ring_regs`` gives ``core_ready`` (clear and relink done, no BIST) and
 ``port_ready[3:0]`` (``core_ready`` and the engine not in reset or relinking
 and port N not in reset). ``port_ready[N-1]`` crosses into the RMII domain
-through ``sync_2ff`` inside the port, where it enables SFD detection (with
-the wait for ``crs_dv`` low). ``core_ready`` crosses into the ring domain
+through ``sync_2ff`` inside the port, where it is read once the first byte
+after an SFD is complete: a frame that finds it low is skipped whole, and
+a port whose RMII side leaves reset with ``crs_dv`` high skips that frame
+too ("Morioka-IRT interface", Resets). ``core_ready`` crosses into the ring domain
 through ``sync_2ff``.
 
 Port to engine (receive)
