@@ -120,6 +120,7 @@ module engine_pipeline #(
   output logic [3:0]                     tx_write,
   output logic [3:0]                     tx_abort,
   input  logic [3:0]                     stage_free,
+  input  logic [3:0]                     wire_idle,
   input  logic [3:0]                     tx_started,
   input  logic [3:0][TW-1:0]             tx_start_thread,
   input  logic [3:0]                     tx_space,
@@ -1821,16 +1822,26 @@ module engine_pipeline #(
   // A new head waits two cycles for its figure. The byte time is registered
   // here first so that the ring registers' wire and the product each get a
   // cycle of their own.
+  // A head may be staged while the frame before it still drains to the wire:
+  // at most 4 bytes in the FIFO, 1 in the shift register, the FCS and the gap
+  // up to the early busy fall, 20 bytes. The rule then adds 21 byte times.
+  logic [3:0] wire_drained;
+  logic [8:0] drain_need;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_byte_time <= 4'd11;
       head_need <= '0;
       gap_ok <= '0;
+      wire_drained <= '0;
+      drain_need <= '0;
     end else begin
       head_byte_time <= byte_time;
+      wire_drained <= wire_idle;
+      drain_need <= {5'd0, head_byte_time} * 9'd21;
       for (int p = 0; p < 4; p++) begin
         head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
-        gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
+        gap_ok[p] <= {1'b0, gap_cycles[p]} >= {4'd0, head_need[p]} + (wire_drained[p] ? 19'd0 : {10'd0, drain_need});
       end
     end
   end

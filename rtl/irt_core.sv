@@ -88,6 +88,7 @@ module irt_core #(
   logic [3:0]        tx_write;
   logic [3:0]        tx_abort;
   logic [3:0]        stage_free;
+  logic [3:0]        wire_idle;
   logic [3:0]        tx_started;
   logic [3:0][TW-1:0] tx_start_thread;
   logic [3:0]        tx_space;
@@ -337,6 +338,7 @@ module irt_core #(
       .tx_write(tx_write[n]),
       .tx_abort(tx_abort[n]),
       .stage_free(stage_free[n]),
+      .wire_idle(wire_idle[n]),
       .tx_started(tx_started[n]),
       .tx_start_thread(tx_start_thread[n]),
       .tx_space(tx_space[n]),
@@ -390,6 +392,7 @@ module irt_core #(
     .tx_write(tx_write),
     .tx_abort(tx_abort),
     .stage_free(stage_free),
+    .wire_idle(wire_idle),
     .tx_started(tx_started),
     .tx_start_thread(tx_start_thread),
     .tx_space(tx_space),

@@ -2,7 +2,8 @@
 // A frame starts when the FIFO head carries the start flag; entries without
 // it are left from a cut frame and are dropped while idle. The FCS is sent
 // inverted when the last entry is flagged bad or the FIFO runs empty before
-// the last entry, and tx_en then stays low for 12 byte times.
+// the last entry, and tx_en then stays low for 12 byte times. A frame whose
+// start is at the head when the gap ends follows it at once.
 module port_rmii_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +29,11 @@ module port_rmii_tx (
   localparam logic [5:0] PREAMBLE_LAST = 6'd31;
   localparam logic [5:0] FCS_LAST = 6'd15;
   localparam logic [5:0] GAP_LAST = 6'd47;
+
+  // Busy falls four dibits before the gap ends. The core sees it through two
+  // flops, writes the next start, and the FIFO's pointer crossing shows it
+  // here within 80 ns, so the next frame leaves exactly 48 dibits behind.
+  localparam logic [5:0] GAP_FREE = 6'd43;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -140,8 +146,17 @@ module port_rmii_tx (
           txd <= '0;
           tx_en <= 1'b0;
           count <= count + 1'b1;
+          if (count == GAP_FREE) begin
+            busy <= 1'b0;
+          end
           if (count == GAP_LAST) begin
-            state <= IDLE;
+            count <= '0;
+            if (!read_empty && read_start) begin
+              state <= PREAMBLE;
+              busy <= 1'b1;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 

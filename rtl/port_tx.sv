@@ -1,8 +1,10 @@
 // Core side of the transmit path: staging register, word queue and byte writer.
-// The staged first word enters the transmit FIFO when the transmitter is idle
-// and its window is open on the port, or at once for a non-IRT word. The byte
-// writer then reads the staged word and the queue head in place, one byte a
-// cycle while the FIFO has room. An abort drops the staged word and the queue
+// The register takes the next first word as soon as the writer has written
+// the frame before, while that frame still drains to the wire. The staged word
+// enters the transmit FIFO when the transmitter is idle and its window is open
+// on the port, or at once for a non-IRT word. The byte writer reads the
+// staged word and the queue head in place, one byte a cycle while the FIFO has
+// room. An abort drops the staged word and the queue
 // and stops the writer, so the transmitter runs dry after the bytes already in
 // the FIFO and ends the frame there with the inverted FCS.
 module port_tx #(
@@ -28,6 +30,7 @@ module port_tx #(
   input  logic                       tx_abort,
 
   output logic                       stage_free,
+  output logic                       wire_idle,
   output logic                       tx_started,
   output logic [$clog2(THREADS)-1:0] tx_start_thread,
   output logic                       tx_space,
@@ -110,9 +113,11 @@ module port_tx #(
 
   assign start = move;
 
-  // The register is offered only once the wire is idle, gap included, because
-  // the engine applies a non-IRT frame's gap rule when it stages the frame.
-  assign stage_free = !staged_valid && idle;
+  // The sync flag and receive stamp are read until the frame's last byte is
+  // written, so the register is free only once the writer is done. The engine
+  // allows for the wire still busy when it applies a non-IRT gap rule.
+  assign stage_free = !staged_valid && !sending;
+  assign wire_idle = idle;
   assign tx_space = queue_count <= 2'd1;
   assign queue_valid = queue_count != 2'd0;
 

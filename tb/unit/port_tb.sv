@@ -59,6 +59,7 @@ module port_tb;
   logic        tx_write = 1'b0;
   logic        tx_abort = 1'b0;
   logic        stage_free;
+  logic        wire_idle;
   logic        tx_started;
   logic [TW-1:0] tx_start_thread;
   logic        tx_space;
@@ -124,6 +125,7 @@ module port_tb;
     .tx_write        (tx_write),
     .tx_abort        (tx_abort),
     .stage_free      (stage_free),
+    .wire_idle       (wire_idle),
     .tx_started      (tx_started),
     .tx_start_thread (tx_start_thread),
     .tx_space        (tx_space),
@@ -401,6 +403,7 @@ module port_tb;
   int          wire_fcs_state = 0;
   bit          wire_preamble_ok = 1'b0;
   int          wire_gap = 1000;
+  int          wire_gap_last = 1000;
   realtime     wire_end_time = 0;
   realtime     wire_end_previous = 0;
   bit          wire_seen = 1'b0;
@@ -410,6 +413,7 @@ module port_tb;
     if (tx_en) begin
       if (!wire_seen) begin
         check(wire_gap >= 48, $sformatf("gap of %0d dibits before a frame", wire_gap));
+        wire_gap_last = wire_gap;
       end
       wire_seen = 1'b1;
       wire_dibits.push_back(txd);
@@ -460,6 +464,8 @@ module port_tb;
   int          done_events = 0;
   int          latency_events = 0;
   int          latency_last = 0;
+  bit          writing = 1'b0;
+  realtime     stage_time = 0;
   int          since_strobe = 0;
   int          started_after_strobe = 0;
   realtime     started_time = 0;
@@ -476,12 +482,21 @@ module port_tb;
       started_thread = tx_start_thread;
       check(stat_tx_frame, "tx frame statistic with tx_started");
     end
+    if (tx_done || tx_abort || engine_reset || port_core_reset) begin
+      writing = 1'b0;
+    end
     if (tx_done) begin
       done_events++;
     end
-    // the staging register is free only with the wire idle and its gap over
-    if (rst_core_n && rst_rmii_n && !wire_cut_allowed && stage_free && (tx_en || wire_gap < 48)) begin
-      check(1'b0, $sformatf("stage free with tx_en %0d after %0d idle dibits", tx_en, wire_gap));
+    // the staging register is free only once the frame before it is written
+    if (rst_core_n && stage_free && writing) begin
+      check(1'b0, "stage free while a frame is written");
+    end
+    if (tx_started) begin
+      writing = 1'b1;
+    end
+    if (tx_stage) begin
+      stage_time = $realtime;
     end
     if (latency_valid) begin
       latency_events++;
@@ -837,7 +852,8 @@ module port_tb;
     check_wire("frame ending bad", frame_a, 1);
   endtask
 
-  // back-to-back frames keep the gap (checked by the monitor)
+  // Back-to-back frames: the second is staged while the first is still on
+  // the wire and follows it exactly 48 dibits behind, IRT or not.
   task automatic transmit_back_to_back();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
     make_frame(frame_b, 64, 16'h0800, 16'h0, 1'b0);
@@ -846,7 +862,20 @@ module port_tb;
     engine_frame(frame_b, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd1);
     wait_wire(frames_before + 2, 6000);
     check_wire("second of two frames", frame_b, 0);
-    check(started_time > wire_end_previous + 950.0 && started_time < wire_end_time, "second frame moves only after the first frame's gap");
+    check(stage_time < wire_end_previous, "second frame staged before the first frame ended");
+    check(wire_gap_last == 48, $sformatf("gap of %0d dibits between back-to-back frames", wire_gap_last));
+    check(started_time > wire_end_previous + 850.0 && started_time < wire_end_time, "second frame moves at the end of the first frame's gap");
+
+    make_frame(frame_a, 64, 16'h8892, 16'h0110, 1'b0);
+    make_frame(frame_b, 64, 16'h8892, 16'h0111, 1'b0);
+    frames_before = wire_frames;
+    strobe_window(8'd5, 1'b0);
+    engine_frame(frame_a, 8'd5, 1'b0, 1'b0, 32'd0, 1'b0, 3'd2);
+    engine_frame(frame_b, 8'd5, 1'b0, 1'b0, 32'd0, 1'b0, 3'd3);
+    wait_wire(frames_before + 2, 6000);
+    close_window();
+    check_wire("second of two IRT frames", frame_b, 0);
+    check(wire_gap_last == 48, $sformatf("gap of %0d dibits between back-to-back IRT frames", wire_gap_last));
   endtask
 
   // underrun: the FIFO runs empty, the rest of the frame is dropped
