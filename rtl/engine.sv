@@ -41,8 +41,10 @@ module engine #(
   output logic [3:0]           tx_stage,
   output logic [3:0]           tx_write,
   output logic [3:0]           tx_abort,
+  output logic [3:0]           tx_return,
   input  logic [3:0]           stage_free,
   input  logic [3:0]           wire_idle,
+  input  logic [3:0]           tx_returned,
   input  logic [3:0]           tx_started,
   input  logic [3:0][TW-1:0]   tx_start_thread,
   input  logic [3:0]           tx_space,
@@ -105,6 +107,8 @@ module engine #(
   input  logic [3:0][7:0]      open_window,
   input  logic [3:0][7:0]      next_window,
   input  logic [3:0]           next_valid,
+  input  logic [3:0][7:0]      next2_window,
+  input  logic [3:0]           next2_valid,
   input  logic [3:0][17:0]     gap_cycles,
   input  logic                 cycle_start,
   input  logic [15:0]          cycle_number,
@@ -148,6 +152,10 @@ module engine #(
   logic [THREADS-1:0][1:0]        priority_level;
   logic [THREADS-1:0][3:0]        want_open;
   logic [THREADS-1:0][3:0]        want_next;
+  logic [THREADS-1:0][3:0]        want_later;
+  logic [THREADS-1:0][3:0]        stage_stale;
+  logic [3:0]                     open_waiting;
+  logic [3:0]                     next_waiting;
 
   logic [THREADS-1:0]             allocate;
   logic [1:0]                     allocate_port;
@@ -252,6 +260,8 @@ module engine #(
       .open_window      (open_window),
       .next_valid       (next_valid),
       .next_window      (next_window),
+      .next2_valid      (next2_valid),
+      .next2_window     (next2_window),
       .word_waiting     (word_waiting),
       .header_waiting   (header_waiting),
       .chunk_ready      (chunk_ready),
@@ -266,6 +276,8 @@ module engine #(
       .port_done        (port_done),
       .stage_ok         (stage_ok),
       .stage_allowed    (stage_allowed[t]),
+      .open_waiting     (open_waiting),
+      .next_waiting     (next_waiting),
       .queue_head       (queue_head[t]),
       .queue_stage_ok   (queue_stage_ok),
       .queue_expired    (queue_expired),
@@ -295,7 +307,9 @@ module engine #(
       .event_request    (event_request[t]),
       .priority_level   (priority_level[t]),
       .want_open        (want_open[t]),
-      .want_next        (want_next[t])
+      .want_next        (want_next[t]),
+      .want_later       (want_later[t]),
+      .stage_stale      (stage_stale[t])
     );
   end
 
@@ -353,6 +367,8 @@ module engine #(
     .copy_done        (copy_done),
     .want_open        (want_open),
     .want_next        (want_next),
+    .want_later       (want_later),
+    .stage_stale      (stage_stale),
     .actions          (actions),
     .allocate         (allocate),
     .allocate_port    (allocate_port),
@@ -389,6 +405,8 @@ module engine #(
     .port_done        (port_done),
     .stage_ok         (stage_ok),
     .stage_allowed    (stage_allowed),
+    .open_waiting     (open_waiting),
+    .next_waiting     (next_waiting),
     .queue_head       (queue_head),
     .queue_stage_ok   (queue_stage_ok),
     .queue_expired    (queue_expired),
@@ -415,8 +433,10 @@ module engine #(
     .tx_stage         (tx_stage),
     .tx_write         (tx_write),
     .tx_abort         (tx_abort),
+    .tx_return        (tx_return),
     .stage_free       (stage_free),
     .wire_idle        (wire_idle),
+    .tx_returned      (tx_returned),
     .tx_started       (tx_started),
     .tx_start_thread  (tx_start_thread),
     .tx_space         (tx_space),

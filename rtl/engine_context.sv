@@ -55,6 +55,8 @@ module engine_context #(
   input  logic [3:0][7:0] open_window,
   input  logic [3:0]      next_valid,
   input  logic [3:0][7:0] next_window,
+  input  logic [3:0]      next2_valid,
+  input  logic [3:0][7:0] next2_window,
 
   // pipeline status seen by this thread
   input  logic [3:0]      word_waiting,
@@ -71,6 +73,8 @@ module engine_context #(
   input  logic [3:0]      port_done,
   input  logic [3:0]      stage_ok,
   input  logic [3:0]      stage_allowed,
+  input  logic [3:0]      open_waiting,
+  input  logic [3:0]      next_waiting,
   input  logic [3:0]      queue_head,
   input  logic [3:0]      queue_stage_ok,
   input  logic [3:0]      queue_expired,
@@ -104,7 +108,9 @@ module engine_context #(
   output logic            event_request,
   output logic [1:0]      priority_level,
   output logic [3:0]      want_open,
-  output logic [3:0]      want_next
+  output logic [3:0]      want_next,
+  output logic [3:0]      want_later,
+  output logic [3:0]      stage_stale
 );
 
   // Phase codes, shared with engine_pipeline
@@ -296,13 +302,34 @@ module engine_context #(
 
   assign expired = timer == 2'd3;
 
-  // Staging wishes
+  // Staging wishes for the open window, the next one and the one after it
+  logic [3:0] is_open;
+  logic [3:0] is_next;
+  logic [3:0] is_later;
+  logic [3:0] held;
+
   assign irt = busy && phase == IRT && rx_bytes != '0;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      want_open[p] = irt && egress[p] && !owned[p] && window_open[p] && window == open_window[p];
-      want_next[p] = irt && egress[p] && !owned[p] && next_valid[p] && window == next_window[p];
+      is_open[p] = window_open[p] && window == open_window[p];
+      is_next[p] = next_valid[p] && window == next_window[p];
+      is_later[p] = next2_valid[p] && window == next2_window[p];
+      want_open[p] = irt && egress[p] && !owned[p] && is_open[p];
+      want_next[p] = irt && egress[p] && !owned[p] && is_next[p];
+      want_later[p] = irt && egress[p] && !owned[p] && is_later[p];
+    end
+  end
+
+  // A staged frame that has not started gives the register back when its
+  // window is no longer open, next or after next, or when a frame for an
+  // earlier one of these waits.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      held[p] = irt && owned[p] && !started[p];
+      stage_stale[p] = held[p] && !is_open[p]
+          && !(is_next[p] && !open_waiting[p])
+          && !(is_later[p] && !open_waiting[p] && !next_waiting[p]);
     end
   end
 

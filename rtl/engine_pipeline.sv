@@ -49,6 +49,8 @@ module engine_pipeline #(
   input  logic [THREADS-1:0]             copy_done,
   input  logic [THREADS-1:0][3:0]        want_open,
   input  logic [THREADS-1:0][3:0]        want_next,
+  input  logic [THREADS-1:0][3:0]        want_later,
+  input  logic [THREADS-1:0][3:0]        stage_stale,
   input  logic [THREADS-1:0][16:0]       actions,
 
   // allocation and write-back to the contexts
@@ -89,6 +91,8 @@ module engine_pipeline #(
   output logic [3:0]                     port_done,
   output logic [3:0]                     stage_ok,
   output logic [THREADS-1:0][3:0]        stage_allowed,
+  output logic [3:0]                     open_waiting,
+  output logic [3:0]                     next_waiting,
   output logic [THREADS-1:0][3:0]        queue_head,
   output logic [3:0]                     queue_stage_ok,
   output logic [3:0]                     queue_expired,
@@ -119,8 +123,10 @@ module engine_pipeline #(
   output logic [3:0]                     tx_stage,
   output logic [3:0]                     tx_write,
   output logic [3:0]                     tx_abort,
+  output logic [3:0]                     tx_return,
   input  logic [3:0]                     stage_free,
   input  logic [3:0]                     wire_idle,
+  input  logic [3:0]                     tx_returned,
   input  logic [3:0]                     tx_started,
   input  logic [3:0][TW-1:0]             tx_start_thread,
   input  logic [3:0]                     tx_space,
@@ -463,9 +469,10 @@ module engine_pipeline #(
   end
 
   // Staging order. A port stages the open window's frames before the next
-  // window's, and among frames for one window the first decided, which the
-  // age pairs below keep: first_decided bit of pair (i, j), i < j, is set when
-  // thread i's IRT decision came before thread j's.
+  // window's, and those before the frames for the window after it. Among
+  // frames for one window the first decided goes first, which the age pairs
+  // below keep: first_decided bit of pair (i, j), i < j, is set when thread
+  // i's IRT decision came before thread j's.
   localparam int PAIRS = THREADS * (THREADS - 1) / 2;
 
   function automatic int pair_index(input int first, input int second);
@@ -475,6 +482,7 @@ module engine_pipeline #(
   logic [PAIRS-1:0]               first_decided;
   logic [THREADS-1:0]             op_decided;
   logic [3:0]                     open_wanted;
+  logic [3:0]                     next_wanted;
   logic [3:0][THREADS-1:0]        candidates;
   logic [THREADS-1:0][3:0]        allowed;
 
@@ -504,13 +512,20 @@ module engine_pipeline #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       open_wanted[p] = 1'b0;
-      want_any[p] = 1'b0;
+      next_wanted[p] = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
         open_wanted[p] = open_wanted[p] | want_open[t][p];
-        want_any[p] = want_any[p] | want_open[t][p] | want_next[t][p];
+        next_wanted[p] = next_wanted[p] | want_next[t][p];
       end
+      want_any[p] = open_wanted[p] | next_wanted[p];
       for (int t = 0; t < THREADS; t++) begin
-        candidates[p][t] = open_wanted[p] ? want_open[t][p] : want_next[t][p];
+        if (open_wanted[p]) begin
+          candidates[p][t] = want_open[t][p];
+        end else if (next_wanted[p]) begin
+          candidates[p][t] = want_next[t][p];
+        end else begin
+          candidates[p][t] = want_later[t][p];
+        end
       end
     end
     for (int t = 0; t < THREADS; t++) begin
@@ -533,8 +548,33 @@ module engine_pipeline #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_allowed <= '0;
+      open_waiting <= '0;
+      next_waiting <= '0;
     end else begin
       stage_allowed <= allowed;
+      open_waiting <= open_wanted;
+      next_waiting <= next_wanted;
+    end
+  end
+
+  // Give-back of a staged IRT word that can no longer use the register. The
+  // port answers with tx_returned unless it moves the word in that cycle, and
+  // only then is the port released, so the frame's thread, chunks and egress
+  // bit stay as they were and it is staged again later.
+  logic [3:0] stale_ports;
+
+  always_comb begin
+    stale_ports = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      stale_ports = stale_ports | stage_stale[t];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_return <= '0;
+    end else begin
+      tx_return <= stale_ports & port_busy & port_delivered & ~port_started & ~port_core_reset & {4{!engine_clear}};
     end
   end
 
@@ -1663,7 +1703,7 @@ module engine_pipeline #(
       port_outstanding <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (engine_clear || port_core_reset[p] || op_release[p]) begin
+        if (engine_clear || port_core_reset[p] || op_release[p] || (tx_returned[p] && !port_started[p])) begin
           port_busy[p] <= 1'b0;
         end else if (op_stage[p]) begin
           port_busy[p] <= 1'b1;

@@ -87,8 +87,10 @@ module irt_core #(
   logic [3:0]        tx_stage;
   logic [3:0]        tx_write;
   logic [3:0]        tx_abort;
+  logic [3:0]        tx_return;
   logic [3:0]        stage_free;
   logic [3:0]        wire_idle;
+  logic [3:0]        tx_returned;
   logic [3:0]        tx_started;
   logic [3:0][TW-1:0] tx_start_thread;
   logic [3:0]        tx_space;
@@ -123,6 +125,8 @@ module irt_core #(
   logic [3:0]        window_strobe;
   logic [3:0][7:0]   next_window;
   logic [3:0]        next_valid;
+  logic [3:0][7:0]   next2_window;
+  logic [3:0]        next2_valid;
   logic [3:0][17:0]  gap_cycles;
   logic              cycle_start;
   logic [15:0]       cycle_number;
@@ -337,8 +341,10 @@ module irt_core #(
       .tx_stage(tx_stage[n]),
       .tx_write(tx_write[n]),
       .tx_abort(tx_abort[n]),
+      .tx_return(tx_return[n]),
       .stage_free(stage_free[n]),
       .wire_idle(wire_idle[n]),
+      .tx_returned(tx_returned[n]),
       .tx_started(tx_started[n]),
       .tx_start_thread(tx_start_thread[n]),
       .tx_space(tx_space[n]),
@@ -355,6 +361,10 @@ module irt_core #(
       .latency_cycles(latency_cycles[n])
     );
   end
+
+  // The schedule does not yet offer the window after the next one.
+  assign next2_window = '0;
+  assign next2_valid = '0;
 
   // frame engine
   engine #(
@@ -391,8 +401,10 @@ module irt_core #(
     .tx_stage(tx_stage),
     .tx_write(tx_write),
     .tx_abort(tx_abort),
+    .tx_return(tx_return),
     .stage_free(stage_free),
     .wire_idle(wire_idle),
+    .tx_returned(tx_returned),
     .tx_started(tx_started),
     .tx_start_thread(tx_start_thread),
     .tx_space(tx_space),
@@ -449,6 +461,8 @@ module irt_core #(
     .open_window(open_window),
     .next_window(next_window),
     .next_valid(next_valid),
+    .next2_window(next2_window),
+    .next2_valid(next2_valid),
     .gap_cycles(gap_cycles),
     .cycle_start(cycle_start),
     .cycle_number(cycle_number),

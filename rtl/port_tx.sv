@@ -2,11 +2,12 @@
 // The register takes the next first word as soon as the writer has written
 // the frame before, while that frame still drains to the wire. The staged word
 // enters the transmit FIFO when the transmitter is idle and its window is open
-// on the port, or at once for a non-IRT word. The byte writer reads the
+// on the port, or at once for a non-IRT word, and an IRT word that the engine
+// asks back is returned to its thread instead. The byte writer reads the
 // staged word and the queue head in place, one byte a cycle while the FIFO has
-// room. An abort drops the staged word and the queue
-// and stops the writer, so the transmitter runs dry after the bytes already in
-// the FIFO and ends the frame there with the inverted FCS.
+// room. An abort drops the staged word and the queue and stops the writer, so
+// the transmitter runs dry after the bytes already in the FIFO and ends the
+// frame there with the inverted FCS.
 module port_tx #(
   parameter THREADS = 8
 ) (
@@ -28,9 +29,11 @@ module port_tx #(
   input  logic                       tx_stage,
   input  logic                       tx_write,
   input  logic                       tx_abort,
+  input  logic                       tx_return,
 
   output logic                       stage_free,
   output logic                       wire_idle,
+  output logic                       tx_returned,
   output logic                       tx_started,
   output logic [$clog2(THREADS)-1:0] tx_start_thread,
   output logic                       tx_space,
@@ -102,14 +105,20 @@ module port_tx #(
 
   logic             abort;
   logic             idle;
+  logic             window_match;
   logic             move;
+  logic             give_back;
   logic             measure;
   logic             measuring;
   logic [3:0]       latency_count;
 
   assign abort = tx_abort || engine_reset;
   assign idle = !sending && write_empty && !busy;
-  assign move = staged_valid && idle && (staged_anytime || (window_open && open_window == staged_window)) && !abort && !clear;
+  assign window_match = window_open && open_window == staged_window;
+  assign move = staged_valid && idle && (staged_anytime || window_match) && !abort && !clear;
+
+  // The move wins over a give-back asked for in the same cycle.
+  assign give_back = staged_valid && !staged_anytime && tx_return && !move && !abort && !clear;
 
   assign start = move;
 
@@ -180,7 +189,7 @@ module port_tx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
-    end else if (clear || abort || move) begin
+    end else if (clear || abort || move || give_back) begin
       staged_valid <= 1'b0;
     end else if (tx_stage) begin
       staged_valid <= 1'b1;
@@ -306,8 +315,10 @@ module port_tx #(
       tx_started <= 1'b0;
       tx_start_thread <= '0;
       tx_done <= 1'b0;
+      tx_returned <= 1'b0;
     end else begin
       tx_started <= move;
+      tx_returned <= give_back;
       tx_done <= byte_write && byte_last && word_last && !clear;
       if (move) begin
         tx_start_thread <= staged_thread;
@@ -329,7 +340,7 @@ module port_tx #(
       if (move) begin
         latency_cycles <= measuring ? latency_count : 4'd1;
       end
-      if (clear || abort || move) begin
+      if (clear || abort || move || give_back) begin
         measuring <= 1'b0;
       end else if (measure) begin
         measuring <= 1'b1;

@@ -58,8 +58,10 @@ module port_tb;
   logic        tx_stage = 1'b0;
   logic        tx_write = 1'b0;
   logic        tx_abort = 1'b0;
+  logic        tx_return = 1'b0;
   logic        stage_free;
   logic        wire_idle;
+  logic        tx_returned;
   logic        tx_started;
   logic [TW-1:0] tx_start_thread;
   logic        tx_space;
@@ -124,8 +126,10 @@ module port_tb;
     .tx_stage        (tx_stage),
     .tx_write        (tx_write),
     .tx_abort        (tx_abort),
+    .tx_return       (tx_return),
     .stage_free      (stage_free),
     .wire_idle       (wire_idle),
+    .tx_returned     (tx_returned),
     .tx_started      (tx_started),
     .tx_start_thread (tx_start_thread),
     .tx_space        (tx_space),
@@ -464,6 +468,7 @@ module port_tb;
   int          done_events = 0;
   int          latency_events = 0;
   int          latency_last = 0;
+  int          returned_events = 0;
   bit          writing = 1'b0;
   realtime     stage_time = 0;
   int          since_strobe = 0;
@@ -487,6 +492,10 @@ module port_tb;
     end
     if (tx_done) begin
       done_events++;
+    end
+    if (tx_returned) begin
+      returned_events++;
+      check(!tx_started, "no start with a give-back");
     end
     // the staging register is free only once the frame before it is written
     if (rst_core_n && stage_free && writing) begin
@@ -878,6 +887,48 @@ module port_tb;
     check(wire_gap_last == 48, $sformatf("gap of %0d dibits between back-to-back IRT frames", wire_gap_last));
   endtask
 
+  // A staged IRT word asked back returns to the engine unsent, and a move in
+  // the same cycle wins over the request.
+  task automatic transmit_give_back();
+    int returns_before;
+    logic [7:0] word_a[$];
+    make_frame(frame_a, 64, 16'h8892, 16'h0120, 1'b0);
+    word_a = frame_a[0:7];
+    frames_before = wire_frames;
+    starts_before = started_events;
+    returns_before = returned_events;
+    engine_frame(word_a, 8'd6, 1'b0, 1'b0, 32'd0, 1'b0, 3'd4);
+    core_wait(3);
+    check(!stage_free, "word staged");
+    tx_return = 1'b1;
+    core_tick();
+    tx_return = 1'b0;
+    core_wait(3);
+    check(returned_events == returns_before + 1, "one tx_returned");
+    check(stage_free && tx_space, "register free after the give-back");
+    strobe_window(8'd6, 1'b0);
+    core_wait(1500);
+    close_window();
+    check(wire_frames == frames_before && started_events == starts_before, "given-back word never sent");
+
+    frames_before = wire_frames;
+    returns_before = returned_events;
+    fork
+      engine_frame(frame_a, 8'd6, 1'b0, 1'b0, 32'd0, 1'b0, 3'd4);
+      begin
+        core_wait(20);
+        tx_return = 1'b1;
+        strobe_window(8'd6, 1'b0);
+        tx_return = 1'b0;
+        core_wait(3);
+        check(returned_events == returns_before && started_events == starts_before + 1, "move wins over a give-back");
+      end
+    join
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+    check_wire("IRT frame moved against a give-back", frame_a, 0);
+  endtask
+
   // underrun: the FIFO runs empty, the rest of the frame is dropped
   task automatic transmit_underrun();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
@@ -1080,6 +1131,7 @@ module port_tb;
     wait (phase == 3);
     transmit_bad_end();
     transmit_back_to_back();
+    transmit_give_back();
     transmit_underrun();
     transmit_abort();
     transmit_engine_reset();
