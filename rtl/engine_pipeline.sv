@@ -124,6 +124,7 @@ module engine_pipeline #(
   output logic [3:0]                     tx_write,
   output logic [3:0]                     tx_abort,
   output logic [3:0]                     tx_return,
+  output logic [3:0]                     stage_coming,
   input  logic [3:0]                     stage_free,
   input  logic [3:0]                     wire_idle,
   input  logic [3:0]                     tx_returned,
@@ -1628,15 +1629,19 @@ module engine_pipeline #(
     end
   end
 
+  // stage_coming tells a port that a first word is on its way, for the
+  // window latency count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_stage <= '0;
       tx_write <= '0;
       tx_abort <= '0;
+      stage_coming <= '0;
     end else begin
       tx_stage <= (line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
       tx_write <= (!line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
       tx_abort <= engine_reset ? 4'd0 : abort_ports;
+      stage_coming <= (op_stage | (port_busy & ~port_delivered)) & ~op_release & ~port_core_reset;
     end
   end
 

@@ -88,6 +88,7 @@ module irt_core #(
   logic [3:0]        tx_write;
   logic [3:0]        tx_abort;
   logic [3:0]        tx_return;
+  logic [3:0]        stage_coming;
   logic [3:0]        stage_free;
   logic [3:0]        wire_idle;
   logic [3:0]        tx_returned;
@@ -342,6 +343,7 @@ module irt_core #(
       .tx_write(tx_write[n]),
       .tx_abort(tx_abort[n]),
       .tx_return(tx_return[n]),
+      .stage_coming(stage_coming[n]),
       .stage_free(stage_free[n]),
       .wire_idle(wire_idle[n]),
       .tx_returned(tx_returned[n]),
@@ -402,6 +404,7 @@ module irt_core #(
     .tx_write(tx_write),
     .tx_abort(tx_abort),
     .tx_return(tx_return),
+    .stage_coming(stage_coming),
     .stage_free(stage_free),
     .wire_idle(wire_idle),
     .tx_returned(tx_returned),

@@ -30,6 +30,7 @@ module port_tx #(
   input  logic                       tx_write,
   input  logic                       tx_abort,
   input  logic                       tx_return,
+  input  logic                       stage_coming,
 
   output logic                       stage_free,
   output logic                       wire_idle,
@@ -326,8 +327,14 @@ module port_tx #(
     end
   end
 
-  // window latency, counted only for a word staged and idle at the strobe
-  assign measure = window_strobe && staged_valid && !staged_anytime && idle && open_window == staged_window;
+  // Window latency, counted from the strobe when the wire is idle and the
+  // word for the window is staged or already on its way from the engine. A
+  // word on its way that turns out to be for another window, or a new window,
+  // ends the count without a figure.
+  logic stage_other;
+
+  assign measure = window_strobe && idle && ((staged_valid && !staged_anytime && open_window == staged_window) || stage_coming);
+  assign stage_other = tx_stage && (tx_anytime || tx_window != open_window);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,15 +343,17 @@ module port_tx #(
       latency_valid <= 1'b0;
       latency_cycles <= '0;
     end else begin
-      latency_valid <= move && (measure || measuring);
+      latency_valid <= move && !staged_anytime && (measure || measuring);
       if (move) begin
         latency_cycles <= measuring ? latency_count : 4'd1;
       end
-      if (clear || abort || move || give_back) begin
+      if (clear || abort || move || give_back || stage_other) begin
         measuring <= 1'b0;
       end else if (measure) begin
         measuring <= 1'b1;
         latency_count <= 4'd2;
+      end else if (window_strobe || !window_open) begin
+        measuring <= 1'b0;
       end else if (measuring && !(&latency_count)) begin
         latency_count <= latency_count + 1'b1;
       end

@@ -59,6 +59,7 @@ module port_tb;
   logic        tx_write = 1'b0;
   logic        tx_abort = 1'b0;
   logic        tx_return = 1'b0;
+  logic        stage_coming = 1'b0;
   logic        stage_free;
   logic        wire_idle;
   logic        tx_returned;
@@ -127,6 +128,7 @@ module port_tb;
     .tx_write        (tx_write),
     .tx_abort        (tx_abort),
     .tx_return       (tx_return),
+    .stage_coming    (stage_coming),
     .stage_free      (stage_free),
     .wire_idle       (wire_idle),
     .tx_returned     (tx_returned),
@@ -929,6 +931,50 @@ module port_tb;
     check_wire("IRT frame moved against a give-back", frame_a, 0);
   endtask
 
+  // The window latency counts from the strobe for a word still on its way,
+  // and not for one that turns out to be for another window.
+  task automatic transmit_latency_coming();
+    int events_before;
+    make_frame(frame_a, 64, 16'h8892, 16'h0130, 1'b0);
+    frames_before = wire_frames;
+    stage_coming = 1'b1;
+    strobe_window(8'd10, 1'b0);
+    core_wait(3);
+    engine_frame(frame_a, 8'd10, 1'b0, 1'b0, 32'd0, 1'b0, 3'd1);
+    stage_coming = 1'b0;
+    core_wait(3);
+    check(latency_last == 6, $sformatf("window latency %0d for a word on its way, expected 6", latency_last));
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+
+    make_frame(frame_b, 64, 16'h8892, 16'h0131, 1'b0);
+    frame_b = frame_b[0:7];
+    events_before = latency_events;
+    stage_coming = 1'b1;
+    strobe_window(8'd10, 1'b0);
+    core_wait(3);
+    engine_frame(frame_b, 8'd11, 1'b0, 1'b0, 32'd0, 1'b0, 3'd1);
+    stage_coming = 1'b0;
+    core_wait(5);
+    close_window();
+    tx_return = 1'b1;
+    core_tick();
+    tx_return = 1'b0;
+    core_wait(3);
+    make_frame(frame_a, 64, 16'h8892, 16'h0132, 1'b0);
+    frames_before = wire_frames;
+    fork
+      engine_frame(frame_a, 8'd11, 1'b0, 1'b0, 32'd0, 1'b0, 3'd2);
+      begin
+        core_wait(20);
+        strobe_window(8'd11, 1'b0);
+      end
+    join
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+    check(latency_events == events_before + 1 && latency_last == 1, "no figure for a word of another window");
+  endtask
+
   // underrun: the FIFO runs empty, the rest of the frame is dropped
   task automatic transmit_underrun();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
@@ -1132,6 +1178,7 @@ module port_tb;
     transmit_bad_end();
     transmit_back_to_back();
     transmit_give_back();
+    transmit_latency_coming();
     transmit_underrun();
     transmit_abort();
     transmit_engine_reset();
