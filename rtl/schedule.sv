@@ -277,12 +277,14 @@ module schedule (
   // Cycle timer
   // A late pulse adds its timer value to the cycle end. The cycle is cut at
   // 2^18 counts, so CYCLE_LENGTH plus the lateness should stay below that.
+  // A late pulse at CYCLE_LENGTH - 1 holds back the timer's own wrap, so that
+  // the cycle it lengthens is the one that has just begun.
   assign timer_next = {1'b0, timer} + 19'd1;
   assign cycle_end = {1'b0, cycle_length} + {3'b000, extension};
   assign timer_wrap = (timer_next >= cycle_end) || timer_next[18];
   assign start_late = start_pulse && (timer != '0) && (timer <= {2'b00, cycle_tolerance});
   assign start_early = start_pulse && !start_late && (({1'b0, timer} + {3'b000, cycle_tolerance}) >= {1'b0, cycle_length});
-  assign wrap = timer_wrap || start_early;
+  assign wrap = (timer_wrap && !start_late) || start_early;
 
   // A pulse's own tolerance compares are late, so gates that must see a wrap
   // open on any pulse and on the timer's own wrap.

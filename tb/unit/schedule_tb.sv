@@ -391,6 +391,29 @@ module schedule_tb;
       fail($sformatf("late pulse: cycle of %0d", length));
     end
 
+    // Early and late at once, at timer LENGTH - 1: taken as late, so the
+    // cycle that has just begun lasts LENGTH + LENGTH - 1 counts
+    cycle_tolerance = 16'(LENGTH - 1);
+    measure_cycle(length);
+    number_before = int'(cycle_number);
+    ignored_before = 0;
+    fork
+      pulse_at(LENGTH - 4);
+      count_cycle(length);
+      begin
+        repeat (LENGTH + 4) begin
+          @(posedge clk);
+          #0.3;
+          ignored_before += start_ignored;
+        end
+      end
+    join
+    if (length != 2 * LENGTH - 1 || cycle_number != 16'(number_before + 1) || ignored_before != 0) begin
+      fail($sformatf("pulse early and late at timer %0d: cycle of %0d, %0d ignored", LENGTH - 1, length,
+                     ignored_before));
+    end
+    cycle_tolerance = 16'(TOLERANCE);
+
     // A pulse acting at timer 0 changes nothing
     wait (cycle_timer == 18'(LENGTH - 4));
     #1;
