@@ -133,6 +133,7 @@ module schedule (
   logic [3:0]       a_current;
   logic [3:0]       b_current;
   logic [3:0]       a_coming;
+  logic [3:0]       window_held;
   logic [3:0][18:0] gap_target;
   logic [3:0][18:0] gap_next;
   logic [3:0]       port_pending;
@@ -669,10 +670,11 @@ module schedule (
       a_current[p] = a_valid[p] && !a_next[p];
       b_current[p] = b_valid[p] && !b_next[p];
       a_coming[p] = a_current[p] && (timer < a_start[p]);
+      // A non-IRT frame never starts in an open window, so the gap is held at
+      // zero until the window's end and counts from there.
+      window_held[p] = a_current[p] && !a_coming[p];
       if (a_coming[p]) begin
         gap_target[p] = {1'b0, a_start[p]};
-      end else if (b_current[p]) begin
-        gap_target[p] = {1'b0, b_start[p]};
       end else if (walk_next_cycle) begin
         gap_target[p] = cycle_end;
       end else begin
@@ -698,7 +700,7 @@ module schedule (
         window_strobe[p] <= a_current[p] && (timer == a_start[p]);
         next_valid[p] <= a_coming[p] || b_current[p];
         next_window[p] <= a_coming[p] ? a_window[p] : b_window[p];
-        if (gap_target[p] <= timer_next) begin
+        if (window_held[p] || gap_target[p] <= timer_next) begin
           gap_cycles[p] <= '0;
         end else if (gap_next[p][18]) begin
           gap_cycles[p] <= '1;

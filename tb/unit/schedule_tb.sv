@@ -149,7 +149,7 @@ module schedule_tb;
       for (int p = 0; p < 4; p++) begin
         int gap_model;
         gap_model = next_start[p] - timer - 1;
-        if (gap_model < 0) begin
+        if (gap_model < 0 || open_model[p]) begin
           gap_model = 0;
         end
         opens += window_open[p];
