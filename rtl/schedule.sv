@@ -1,9 +1,11 @@
 // IRT cycle timer and the transmit windows of the four ports. The timer
-// wraps at CYCLE_LENGTH (realigned by cycle_start_in within the tolerance),
-// and a walk reads the active phase table in start order into two slots per
-// port: the port's current or coming window and the one after it. Once the
-// walk of a cycle is done it reads the table of the next cycle ahead, tagged
-// as next, so windows that start at timer 0 are in place at the wrap.
+// wraps at CYCLE_LENGTH (realigned by cycle_start_in within the tolerance).
+// Each port walks the active phase table in start order on its own, filling
+// three slots with its current or coming window and the two after it, and then
+// walks the next cycle's table ahead, tagged as next, so that windows at timer
+// 0 are in place at the wrap. The walks share the table's read port, one read
+// a cycle, and a port waits only for its own slots, so its gap follows its own
+// windows.
 module schedule (
   input  logic             clk,
   input  logic             rst_n,
@@ -95,28 +97,50 @@ module schedule (
   logic [7:0]  clear_index;
 
   // Walk
-  logic        walk_next_cycle;
-  logic        walk_complete;
-  logic [7:0]  walk_index;
-  logic [1:0]  walk_stage;
-  logic        walk_table;
-  logic [17:0] walk_floor;
-  logic        walk_stop;
-  logic        walk_restart;
-  logic        walk_stale;
-  logic        walk_pass_start;
-  logic        next_table;
-  logic [47:0] entry;
-  logic        entry_valid;
-  logic [1:0]  entry_port;
-  logic        pending;
-  logic        place;
-  logic        pass_end;
-  logic        ring_on_walk_table;
-  logic        walk_issue;
-  logic [7:0]  issue_index;
+  logic             walk_stop;
+  logic             next_table;
+  logic [2:0]       flight_valid;
+  logic [2:0]       flight_table;
+  logic [2:0][7:0]  flight_index;
+  logic [2:0]       clk_flight;
+  logic             landing;
+  logic             read_table;
+  logic [7:0]       read_index;
+  logic [47:0]      entry;
+  logic             entry_valid;
+  logic [1:0]       entry_port;
+  logic [1:0]       ring_on_table;
+  logic [1:0]       table_walked;
+  logic             walk_waiting;
+  logic [1:0]       issue_turn;
+  logic             walk_issue;
+  logic [1:0]       issue_port;
+  logic             issue_table;
+  logic [7:0]       issue_index;
 
-  // Port slots: A is the current or coming window, B the one after it
+  // Port walks
+  logic [3:0]       walk_next_cycle;
+  logic [3:0]       walk_complete;
+  logic [3:0]       walk_table;
+  logic [3:0]       walk_full;
+  logic [3:0][7:0]  walk_index;
+  logic [3:0][17:0] walk_floor;
+  logic [3:0]       walk_stale;
+  logic [3:0]       walk_restart;
+  logic [3:0]       walk_pass_start;
+  logic [3:0]       walk_blocked;
+  logic [3:0]       walk_match;
+  logic [3:0]       own_entry;
+  logic [3:0]       take;
+  logic [3:0]       place;
+  logic [3:0]       walk_advance;
+  logic [3:0]       pass_end;
+  logic [3:0]       advance_guess;
+  logic [3:0]       covered_now;
+  logic [3:0]       covered_on;
+  logic [3:0]       issue_ready;
+
+  // Port slots: A is the current or coming window, B and C the two after it
   logic [3:0]       a_valid;
   logic [3:0]       a_next;
   logic [3:0][7:0]  a_window;
@@ -125,18 +149,19 @@ module schedule (
   logic [3:0]       b_valid;
   logic [3:0]       b_next;
   logic [3:0][7:0]  b_window;
-  logic [3:0][17:0] b_start;
-  logic [3:0][17:0] b_end;
+  logic [3:0]       c_valid;
+  logic [3:0]       c_next;
   logic [3:0]       retire;
   logic [3:0]       a_taken;
   logic [3:0]       b_taken;
+  logic [3:0]       c_taken;
   logic [3:0]       a_current;
   logic [3:0]       b_current;
   logic [3:0]       a_coming;
   logic [3:0]       window_held;
   logic [3:0][18:0] gap_target;
   logic [3:0][18:0] gap_next;
-  logic [3:0]       port_pending;
+  logic [3:0]       port_landing;
 
   // Gated clocks
   logic [1:0]  read_landing;
@@ -146,7 +171,6 @@ module schedule (
   logic        wrap_possible;
   logic        clk_cycle;
   logic        clk_clear;
-  logic        clk_walk;
 
   // Phase tables and collars
   sram_256x48 u_phase_table0 (
@@ -414,73 +438,189 @@ module schedule (
   assign ring_read_data = table_entry[ring_source];
 
   // Walk control
-  // walk_stage counts a read from the slice register (1) to the entry in
-  // the read register (3). A pass ends at an invalid entry or after entry
-  // 255, and the pass for the current cycle is followed by one for the next.
+  // A read takes three cycles from the slice register to the entry in the read
+  // register, and one can start in every cycle. An entry is taken by every
+  // port walk that waits at its table and index, so walks that keep step share
+  // their reads.
   assign walk_stop = bist_hold || clearing;
   assign next_table = active_table ^ swap_armed;
-  assign walk_stale = walk_next_cycle && (walk_table != next_table);
-  assign walk_restart = walk_stop || (wrap && (!walk_next_cycle || walk_stale));
-  assign entry = table_entry[walk_table];
+  assign landing = flight_valid[2];
+  assign read_table = flight_table[2];
+  assign read_index = flight_index[2];
+  assign entry = table_entry[read_table];
   assign entry_valid = entry[47];
   assign entry_port = entry[46:45];
-  assign pending = (walk_stage == 2'd3) && !walk_complete;
-  assign place = pending && entry_valid && (!a_taken[entry_port] || !b_taken[entry_port]) && !wrap && !walk_stale;
-  assign pass_end = pending && !wrap && !walk_stale && (!entry_valid || (place && walk_index == 8'd255));
-  assign ring_on_walk_table = (ring_read_go && ring_read_table == walk_table) || (ring_write_go && !active_table == walk_table);
-  assign issue_index = place ? walk_index + 8'd1 : walk_index;
-  assign walk_issue = !walk_stop && !wrap && !walk_stale && !walk_complete && !pass_end && !ring_on_walk_table && (walk_stage == 2'd0 || place);
-  assign walk_pass_start = wrap ? (walk_next_cycle && walk_complete) : (walk_stale || (pass_end && !walk_next_cycle));
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      walk_stale[p] = walk_next_cycle[p] && (walk_table[p] != next_table);
+      walk_restart[p] = walk_stop || (wrap && (!walk_next_cycle[p] || walk_stale[p]));
+      walk_blocked[p] = walk_full[p] && c_valid[p];
+      walk_match[p] = landing && !walk_complete[p] && (walk_table[p] == read_table) && (walk_index[p] == read_index);
+      own_entry[p] = entry_port == 2'(p);
+      take[p] = walk_match[p] && !wrap && !walk_stale[p];
+      place[p] = take[p] && entry_valid && own_entry[p] && !c_taken[p];
+      walk_advance[p] = take[p] && entry_valid && (!own_entry[p] || !c_taken[p]);
+      pass_end[p] = take[p] && (!entry_valid || (walk_advance[p] && walk_index[p] == 8'd255));
+      walk_pass_start[p] = wrap ? (walk_next_cycle[p] && walk_complete[p]) : (walk_stale[p] || (pass_end[p] && !walk_next_cycle[p]));
+    end
+  end
+
+  // Read issue
+  // A walk's next read is chosen while an entry lands, before its places are
+  // known, so that the timer stays off the slice address. The walk is taken
+  // one entry on when its own entry finds slot C free before any retire, and
+  // a read that the landing leaves behind lands where no walk waits. A walk
+  // whose index is already on its way is not read again.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      ring_on_table[i] = (ring_read_go && ring_read_table == 1'(i)) || (ring_write_go && !active_table == 1'(i));
+    end
+    for (int p = 0; p < 4; p++) begin
+      advance_guess[p] = walk_match[p] && entry_valid && (!own_entry[p] || !c_valid[p]) && walk_index[p] != 8'd255;
+      covered_now[p] = 1'b0;
+      covered_on[p] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (flight_valid[k] && flight_table[k] == walk_table[p]) begin
+          covered_now[p] = covered_now[p] || flight_index[k] == walk_index[p];
+          covered_on[p] = covered_on[p] || flight_index[k] == walk_index[p] + 8'd1;
+        end
+      end
+      issue_ready[p] = !walk_stop && !walk_complete[p] && !walk_stale[p] && !walk_blocked[p] && (!walk_match[p] || advance_guess[p])
+          && !(advance_guess[p] ? covered_on[p] : covered_now[p]) && !ring_on_table[walk_table[p]];
+    end
+    walk_issue = 1'b0;
+    issue_port = issue_turn;
+    for (int k = 3; k >= 0; k--) begin
+      if (issue_ready[issue_turn + 2'(k)]) begin
+        walk_issue = 1'b1;
+        issue_port = issue_turn + 2'(k);
+      end
+    end
+    issue_table = walk_table[issue_port];
+    issue_index = walk_index[issue_port] + {7'd0, advance_guess[issue_port]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_next_cycle <= 1'b0;
-      walk_complete <= 1'b0;
-      walk_stage <= '0;
-      walk_table <= 1'b0;
-    end else if (walk_restart) begin
-      walk_next_cycle <= 1'b0;
-      walk_complete <= 1'b0;
-      walk_stage <= '0;
-      walk_table <= next_table;
-    end else if (walk_pass_start) begin
-      walk_next_cycle <= 1'b1;
-      walk_complete <= 1'b0;
-      walk_stage <= '0;
-      walk_table <= next_table;
-    end else if (pass_end) begin
-      walk_complete <= 1'b1;
-      walk_stage <= '0;
+      flight_valid <= '0;
+      issue_turn <= '0;
     end else begin
-      if (wrap) begin
-        walk_next_cycle <= 1'b0;
-      end
+      flight_valid <= {flight_valid[1:0], walk_issue};
       if (walk_issue) begin
-        walk_stage <= 2'd1;
-      end else if (place || ring_on_walk_table) begin
-        walk_stage <= 2'd0;
-      end else if (walk_stage == 2'd1 || walk_stage == 2'd2) begin
-        walk_stage <= walk_stage + 2'd1;
+        issue_turn <= issue_port + 2'd1;
       end
     end
   end
 
-  // Walk position
-  // A pass starts or restarts on this cycle's wrap and a place needs an entry in
-  // the read register, so the gate opens on those registered terms.
-  clock_gate_test u_gate_walk (.clk(clk), .enable(!rst_n || walk_stop || wrap_possible || walk_stale || pending), .test_enable(test_enable), .clk_gated(clk_walk));
-
-  always_ff @(posedge clk_walk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_index <= '0;
-      walk_floor <= '0;
-    end else if (walk_restart || walk_pass_start) begin
-      walk_index <= '0;
-      walk_floor <= '0;
-    end else if (place && !pass_end) begin
-      walk_index <= walk_index + 8'd1;
-      walk_floor <= entry[36:19];
+  // Reads in flight
+  always_comb begin
+    walk_waiting = 1'b0;
+    table_walked = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (!walk_complete[p] && !walk_blocked[p]) begin
+        walk_waiting = 1'b1;
+        table_walked[walk_table[p]] = 1'b1;
+      end
     end
+  end
+
+  // The first stage loads whenever a walk may issue, and a stage without a
+  // read in flight holds a value that nothing uses.
+  for (genvar k = 0; k < 3; k++) begin : g_flight
+    logic       flight_load;
+    logic       table_in;
+    logic [7:0] index_in;
+    logic       loaded_table;
+    logic [7:0] loaded_index;
+
+    if (k == 0) begin : g_issue
+      assign flight_load = walk_waiting;
+      assign table_in = issue_table;
+      assign index_in = issue_index;
+    end else begin : g_move
+      assign flight_load = flight_valid[k - 1];
+      assign table_in = flight_table[k - 1];
+      assign index_in = flight_index[k - 1];
+    end
+
+    clock_gate_test u_gate_flight (.clk(clk), .enable(!rst_n || flight_load), .test_enable(test_enable), .clk_gated(clk_flight[k]));
+
+    always_ff @(posedge clk_flight[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        loaded_table <= 1'b0;
+        loaded_index <= '0;
+      end else begin
+        loaded_table <= table_in;
+        loaded_index <= index_in;
+      end
+    end
+
+    assign flight_table[k] = loaded_table;
+    assign flight_index[k] = loaded_index;
+  end
+
+  // Port walks
+  // A current pass that ends starts the port's pass of the next cycle, which
+  // becomes the current one at the wrap. The floor is the start of the last
+  // entry the walk has passed, so the port's unread windows start at or after
+  // it.
+  for (genvar p = 0; p < 4; p++) begin : g_walk
+    logic        clk_walk;
+    logic        next_cycle;
+    logic        complete;
+    logic        walked_table;
+    logic        full;
+    logic [7:0]  index;
+    logic [17:0] floor;
+
+    clock_gate_test u_gate_walk (.clk(clk), .enable(!rst_n || walk_stop || wrap_possible || walk_stale[p] || landing), .test_enable(test_enable), .clk_gated(clk_walk));
+
+    always_ff @(posedge clk_walk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_cycle <= 1'b0;
+        complete <= 1'b0;
+        walked_table <= 1'b0;
+        full <= 1'b0;
+        index <= '0;
+        floor <= '0;
+      end else if (walk_restart[p]) begin
+        next_cycle <= 1'b0;
+        complete <= 1'b0;
+        walked_table <= next_table;
+        full <= 1'b0;
+        index <= '0;
+        floor <= '0;
+      end else if (walk_pass_start[p]) begin
+        next_cycle <= 1'b1;
+        complete <= 1'b0;
+        walked_table <= next_table;
+        full <= 1'b0;
+        index <= '0;
+        floor <= '0;
+      end else if (pass_end[p]) begin
+        complete <= 1'b1;
+        full <= 1'b0;
+      end else begin
+        if (wrap) begin
+          next_cycle <= 1'b0;
+        end
+        if (walk_advance[p]) begin
+          full <= 1'b0;
+          index <= index + 8'd1;
+          floor <= entry[36:19];
+        end else if (take[p] && entry_valid) begin
+          full <= 1'b1;
+        end
+      end
+    end
+
+    assign walk_next_cycle[p] = next_cycle;
+    assign walk_complete[p] = complete;
+    assign walk_table[p] = walked_table;
+    assign walk_full[p] = full;
+    assign walk_index[p] = index;
+    assign walk_floor[p] = floor;
   end
 
   // Table slice registers
@@ -492,16 +632,16 @@ module schedule (
         if (bist_hold) begin
           table_enable[i] <= 1'b0;
         end else begin
-          table_enable[i] <= clearing || (ring_write_go && (!active_table == 1'(i))) || (ring_read_go && (ring_read_table == 1'(i))) || (walk_issue && (walk_table == 1'(i)));
+          table_enable[i] <= clearing || (ring_write_go && (!active_table == 1'(i))) || (ring_read_go && (ring_read_table == 1'(i))) || (walk_issue && (issue_table == 1'(i)));
         end
       end
     end
   end
 
-  // The walk's issue is late, so a table's address gate opens for the whole of a
-  // pass on that table, and for any waiting ring access.
+  // The walk's issue is late, so a table's address gate opens while any walk
+  // on that table can read, and for any waiting ring access.
   for (genvar i = 0; i < 2; i++) begin : g_slice
-    clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || (walk_table == 1'(i) && !walk_complete)), .test_enable(test_enable), .clk_gated(clk_slice[i]));
+    clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || table_walked[i]), .test_enable(test_enable), .clk_gated(clk_slice[i]));
     clock_gate_test u_gate_write_data (.clk(clk), .enable(!rst_n || !bist_hold && (clearing || (ring_write_go && (!active_table == 1'(i))))), .test_enable(test_enable), .clk_gated(clk_write_data[i]));
 
     logic        write;
@@ -522,7 +662,7 @@ module schedule (
         end else if (ring_read_go && (ring_read_table == 1'(i))) begin
           write <= 1'b0;
           address <= ring_index;
-        end else if (walk_issue && (walk_table == 1'(i))) begin
+        end else if (walk_issue && (issue_table == 1'(i))) begin
           write <= 1'b0;
           address <= issue_index;
         end
@@ -543,11 +683,14 @@ module schedule (
   end
 
   // Port slots
+  // The slots fill in order and the next cycle's windows follow the current
+  // ones, so a retire moves every slot up by one.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       retire[p] = a_valid[p] && !a_next[p] && ({1'b0, a_end[p]} <= timer_next);
       a_taken[p] = retire[p] ? b_valid[p] : a_valid[p];
-      b_taken[p] = b_valid[p] && !retire[p];
+      b_taken[p] = retire[p] ? c_valid[p] : b_valid[p];
+      c_taken[p] = c_valid[p] && !retire[p];
     end
   end
 
@@ -557,39 +700,53 @@ module schedule (
       a_next <= '0;
       b_valid <= '0;
       b_next <= '0;
+      c_valid <= '0;
+      c_next <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (walk_restart) begin
+        if (walk_restart[p]) begin
           a_valid[p] <= 1'b0;
           b_valid[p] <= 1'b0;
+          c_valid[p] <= 1'b0;
         end else if (wrap) begin
-          // The next cycle's windows become current, the rest are dropped
+          // The next cycle's windows move to the front, the rest are dropped
           a_next[p] <= 1'b0;
           b_next[p] <= 1'b0;
+          c_next[p] <= 1'b0;
           if (!(a_valid[p] && a_next[p])) begin
-            a_valid[p] <= b_valid[p] && b_next[p];
-            b_valid[p] <= 1'b0;
+            a_valid[p] <= (b_valid[p] && b_next[p]) || (c_valid[p] && c_next[p]);
+            b_valid[p] <= b_valid[p] && b_next[p] && c_valid[p];
+            c_valid[p] <= 1'b0;
           end
-        end else if (walk_stale) begin
+        end else if (walk_stale[p]) begin
           if (a_next[p]) begin
             a_valid[p] <= 1'b0;
             b_valid[p] <= 1'b0;
+            c_valid[p] <= 1'b0;
           end else if (b_next[p]) begin
             b_valid[p] <= 1'b0;
+            c_valid[p] <= 1'b0;
+          end else if (c_next[p]) begin
+            c_valid[p] <= 1'b0;
           end
         end else begin
           if (retire[p]) begin
             a_valid[p] <= b_valid[p];
             a_next[p] <= b_next[p];
-            b_valid[p] <= 1'b0;
+            b_valid[p] <= c_valid[p];
+            b_next[p] <= c_next[p];
+            c_valid[p] <= 1'b0;
           end
-          if (place && (entry_port == 2'(p))) begin
+          if (place[p]) begin
             if (!a_taken[p]) begin
               a_valid[p] <= 1'b1;
-              a_next[p] <= walk_next_cycle;
-            end else begin
+              a_next[p] <= walk_next_cycle[p];
+            end else if (!b_taken[p]) begin
               b_valid[p] <= 1'b1;
-              b_next[p] <= walk_next_cycle;
+              b_next[p] <= walk_next_cycle[p];
+            end else begin
+              c_valid[p] <= 1'b1;
+              c_next[p] <= walk_next_cycle[p];
             end
           end
         end
@@ -597,39 +754,50 @@ module schedule (
     end
   end
 
-  // Slot contents. Slot A takes slot B's window on a wrap or a retire and an entry
-  // on a place, slot B only an entry. The wrap, the retire compare and the place
-  // are late, so the gates open on a possible wrap, on a current window in A and
+  // Slot contents. Slots A and B move up on a wrap or a retire, and every slot
+  // takes an entry on a place. The wrap, the retire compare and the place are
+  // late, so the gates open on a possible wrap, on a current window in A and
   // on an entry for the port in the read register.
   for (genvar p = 0; p < 4; p++) begin : g_slot
     logic        clk_a_slot;
     logic        clk_b_slot;
+    logic        clk_c_slot;
     logic [7:0]  window_a;
     logic [17:0] start_a;
     logic [17:0] end_a;
     logic [7:0]  window_b;
     logic [17:0] start_b;
     logic [17:0] end_b;
+    logic [7:0]  window_c;
+    logic [17:0] start_c;
+    logic [17:0] end_c;
 
-    assign port_pending[p] = pending && entry_port == 2'(p);
+    assign port_landing[p] = landing && entry_port == 2'(p);
 
-    clock_gate_test u_gate_a_slot (.clk(clk), .enable(!rst_n || wrap_possible || a_current[p] || port_pending[p]), .test_enable(test_enable), .clk_gated(clk_a_slot));
-    clock_gate_test u_gate_b_slot (.clk(clk), .enable(!rst_n || port_pending[p]), .test_enable(test_enable), .clk_gated(clk_b_slot));
+    clock_gate_test u_gate_a_slot (.clk(clk), .enable(!rst_n || wrap_possible || a_current[p] || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_a_slot));
+    clock_gate_test u_gate_b_slot (.clk(clk), .enable(!rst_n || wrap_possible || a_current[p] || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_b_slot));
+    clock_gate_test u_gate_c_slot (.clk(clk), .enable(!rst_n || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_c_slot));
 
     always_ff @(posedge clk_a_slot or negedge rst_n) begin
       if (!rst_n) begin
         window_a <= '0;
         start_a <= '0;
         end_a <= '0;
-      end else if (!walk_restart) begin
+      end else if (!walk_restart[p]) begin
         if (wrap) begin
           if (!(a_valid[p] && a_next[p])) begin
-            window_a <= window_b;
-            start_a <= start_b;
-            end_a <= end_b;
+            if (b_valid[p] && b_next[p]) begin
+              window_a <= window_b;
+              start_a <= start_b;
+              end_a <= end_b;
+            end else begin
+              window_a <= window_c;
+              start_a <= start_c;
+              end_a <= end_c;
+            end
           end
-        end else if (!walk_stale) begin
-          if (place && entry_port == 2'(p) && !a_taken[p]) begin
+        end else if (!walk_stale[p]) begin
+          if (place[p] && !a_taken[p]) begin
             window_a <= entry[44:37];
             start_a <= entry[36:19];
             end_a <= entry[18:1];
@@ -647,10 +815,36 @@ module schedule (
         window_b <= '0;
         start_b <= '0;
         end_b <= '0;
-      end else if (!walk_restart && !wrap && !walk_stale && place && entry_port == 2'(p) && a_taken[p]) begin
-        window_b <= entry[44:37];
-        start_b <= entry[36:19];
-        end_b <= entry[18:1];
+      end else if (!walk_restart[p]) begin
+        if (wrap) begin
+          if (!(a_valid[p] && a_next[p])) begin
+            window_b <= window_c;
+            start_b <= start_c;
+            end_b <= end_c;
+          end
+        end else if (!walk_stale[p]) begin
+          if (place[p] && a_taken[p] && !b_taken[p]) begin
+            window_b <= entry[44:37];
+            start_b <= entry[36:19];
+            end_b <= entry[18:1];
+          end else if (retire[p]) begin
+            window_b <= window_c;
+            start_b <= start_c;
+            end_b <= end_c;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk_c_slot or negedge rst_n) begin
+      if (!rst_n) begin
+        window_c <= '0;
+        start_c <= '0;
+        end_c <= '0;
+      end else if (!walk_restart[p] && !wrap && !walk_stale[p] && place[p] && b_taken[p]) begin
+        window_c <= entry[44:37];
+        start_c <= entry[36:19];
+        end_c <= entry[18:1];
       end
     end
 
@@ -658,8 +852,6 @@ module schedule (
     assign a_start[p] = start_a;
     assign a_end[p] = end_a;
     assign b_window[p] = window_b;
-    assign b_start[p] = start_b;
-    assign b_end[p] = end_b;
   end
 
   // Window outputs
@@ -675,11 +867,10 @@ module schedule (
       window_held[p] = a_current[p] && !a_coming[p];
       if (a_coming[p]) begin
         gap_target[p] = {1'b0, a_start[p]};
-      end else if (walk_next_cycle) begin
+      end else if (walk_next_cycle[p]) begin
         gap_target[p] = cycle_end;
       end else begin
-        // Entries not yet read start at or after the last one placed
-        gap_target[p] = {1'b0, walk_floor};
+        gap_target[p] = {1'b0, walk_floor[p]};
       end
       gap_next[p] = gap_target[p] - timer_next;
     end

@@ -172,10 +172,12 @@ module schedule_tb;
                            p, timer, next_id[p], next_start[p]));
           end
         end
+        // Each port's gap follows its own windows alone, and a walk that keeps
+        // ahead of the timer leaves no cycle in which it is short
         gap_checked++;
-        if (int'(gap_cycles[p]) > gap_model) begin
-          fail($sformatf("port %0d at timer %0d: gap %0d over %0d", p, timer, gap_cycles[p], gap_model));
-        end else if (int'(gap_cycles[p]) == gap_model) begin
+        if (int'(gap_cycles[p]) != gap_model) begin
+          fail($sformatf("port %0d at timer %0d: gap %0d, expected %0d", p, timer, gap_cycles[p], gap_model));
+        end else begin
           gap_exact++;
         end
       end
@@ -353,6 +355,20 @@ module schedule_tb;
     entries = '{phase(0, 11, 0, 40), phase(1, 21, 0, 30), phase(2, 31, 0, 25), phase(3, 41, 0, 100),
                 phase(1, 22, 30, 60), phase(2, 32, 50, 90), phase(0, 12, 100, 400), phase(1, 23, 100, 110),
                 phase(3, 42, 300, 1200), phase(2, 33, 600, 700), phase(1, 24, 1000, 1199)};
+    load_shadow(entries);
+    swap_tables();
+    repeat (3 * LENGTH) @(posedge clk);
+
+    // One port with a window every 48 cycles beside ports with none or few:
+    // the busy port's full slots must not hold back the others' gaps
+    entries.delete();
+    for (int i = 0; i < 24; i++) begin
+      entries.push_back(phase(1, 100 + i, 24 + 48 * i, 44 + 48 * i));
+    end
+    entries.push_back(phase(3, 61, 0, 30));
+    entries.push_back(phase(2, 51, 700, 800));
+    entries.push_back(phase(3, 62, 1150, 1190));
+    entries.sort() with (item[36:19]);
     load_shadow(entries);
     swap_tables();
     repeat (3 * LENGTH) @(posedge clk);
