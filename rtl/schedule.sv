@@ -29,6 +29,8 @@ module schedule (
   output logic [3:0]       window_strobe,
   output logic [3:0][7:0]  next_window,
   output logic [3:0]       next_valid,
+  output logic [3:0][7:0]  next2_window,
+  output logic [3:0]       next2_valid,
   output logic [3:0][17:0] gap_cycles,
 
   input  logic             ring_request,
@@ -151,13 +153,14 @@ module schedule (
   logic [3:0][7:0]  b_window;
   logic [3:0]       c_valid;
   logic [3:0]       c_next;
+  logic [3:0][7:0]  c_window;
   logic [3:0]       retire;
   logic [3:0]       a_taken;
   logic [3:0]       b_taken;
   logic [3:0]       c_taken;
   logic [3:0]       a_current;
-  logic [3:0]       b_current;
   logic [3:0]       a_coming;
+  logic [3:0]       a_offered;
   logic [3:0]       window_held;
   logic [3:0][18:0] gap_target;
   logic [3:0][18:0] gap_next;
@@ -852,16 +855,21 @@ module schedule (
     assign a_start[p] = start_a;
     assign a_end[p] = end_a;
     assign b_window[p] = window_b;
+    assign c_window[p] = window_c;
   end
 
   // Window outputs
   // They are registered from the timer value of the cycle before, so a
   // window opens and strobes one cycle after the timer reaches its start.
+  // The windows offered as next and the one after it are the first two slots
+  // after an open window, the next cycle's included, so that a frame for a
+  // window early in the cycle or right behind a short one can be staged in
+  // time.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       a_current[p] = a_valid[p] && !a_next[p];
-      b_current[p] = b_valid[p] && !b_next[p];
       a_coming[p] = a_current[p] && (timer < a_start[p]);
+      a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
       // A non-IRT frame never starts in an open window, so the gap is held at
       // zero until the window's end and counts from there.
       window_held[p] = a_current[p] && !a_coming[p];
@@ -883,14 +891,18 @@ module schedule (
       window_strobe <= '0;
       next_window <= '0;
       next_valid <= '0;
+      next2_window <= '0;
+      next2_valid <= '0;
       gap_cycles <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         window_open[p] <= a_current[p] && (timer >= a_start[p]) && (timer < a_end[p]);
         open_window[p] <= a_window[p];
         window_strobe[p] <= a_current[p] && (timer == a_start[p]);
-        next_valid[p] <= a_coming[p] || b_current[p];
-        next_window[p] <= a_coming[p] ? a_window[p] : b_window[p];
+        next_valid[p] <= a_offered[p] || b_valid[p];
+        next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
+        next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
+        next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
         if (window_held[p] || gap_target[p] <= timer_next) begin
           gap_cycles[p] <= '0;
         end else if (gap_next[p][18]) begin

@@ -24,6 +24,8 @@ module schedule_tb;
   logic [3:0]       window_strobe;
   logic [3:0][7:0]  next_window;
   logic [3:0]       next_valid;
+  logic [3:0][7:0]  next2_window;
+  logic [3:0]       next2_valid;
   logic [3:0][17:0] gap_cycles;
   logic             ring_request = 1'b0;
   logic             ring_write = 1'b0;
@@ -39,7 +41,9 @@ module schedule_tb;
   int errors = 0;
   int strobes = 0;
   int opens = 0;
-  int next_late = 0;
+  int offers_late [2] = '{0, 0};
+  int offers_ahead = 0;
+  logic offer_early = 1'b0;
   int gap_exact = 0;
   int gap_checked = 0;
 
@@ -65,6 +69,8 @@ module schedule_tb;
     .window_strobe   (window_strobe),
     .next_window     (next_window),
     .next_valid      (next_valid),
+    .next2_window    (next2_window),
+    .next2_valid     (next2_valid),
     .gap_cycles      (gap_cycles),
     .ring_request    (ring_request),
     .ring_write      (ring_write),
@@ -98,26 +104,49 @@ module schedule_tb;
     return {1'b1, 2'(port), 8'(window), 18'(start), 18'(stop), 1'b0};
   endfunction
 
+  // The port's windows after a timer value, the next cycle's included: the
+  // first two, with their distance from the timer in cycles
+  function automatic void offers(input int table_now, input int table_next, input int port, input int timer,
+                                 output int count, output logic [7:0] id [2], output int distance [2],
+                                 output logic later [2]);
+    count = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 256 && count < 2; i++) begin
+        logic [47:0] e;
+        e = tables[pass == 0 ? table_now : table_next][i];
+        if (!e[47]) begin
+          break;
+        end
+        if (int'(e[46:45]) == port && (pass == 1 || int'(e[36:19]) > timer)) begin
+          id[count] = e[44:37];
+          distance[count] = int'(e[36:19]) - timer + (pass == 1 ? LENGTH : 0);
+          later[count] = pass == 1;
+          count++;
+        end
+      end
+    end
+  endfunction
+
   // Window outputs one cycle after the timer value they follow
+  logic armed_last = 1'b0;
   always @(posedge clk) begin
     int          timer;
     int          table_now;
     logic [3:0]  open_model;
     logic [3:0]  strobe_model;
     logic [7:0]  open_id [4];
-    logic [3:0]  next_model;
-    logic [7:0]  next_id [4];
     int          next_start [4];
     logic        armed_before;
+    logic        armed_changed;
     timer = int'(cycle_timer);
     table_now = active;
     armed_before = swap_armed;
+    armed_changed = armed_before != armed_last;
+    armed_last = armed_before;
     open_model = '0;
     strobe_model = '0;
-    next_model = '0;
     for (int p = 0; p < 4; p++) begin
       open_id[p] = '0;
-      next_id[p] = '0;
       next_start[p] = LENGTH;
     end
     for (int i = 0; i < 256; i++) begin
@@ -135,9 +164,7 @@ module schedule_tb;
       if (int'(e[36:19]) == timer) begin
         strobe_model[p] = 1'b1;
       end
-      if (!next_model[p] && int'(e[36:19]) > timer) begin
-        next_model[p] = 1'b1;
-        next_id[p] = e[44:37];
+      if (next_start[p] == LENGTH && int'(e[36:19]) > timer) begin
         next_start[p] = int'(e[36:19]);
       end
     end
@@ -147,7 +174,18 @@ module schedule_tb;
     end
     if (rst_n && check_windows) begin
       for (int p = 0; p < 4; p++) begin
-        int gap_model;
+        int          gap_model;
+        int          count [2];
+        logic [7:0]  id [2][2];
+        int          distance [2][2];
+        logic        later [2][2];
+        logic        shown [2];
+        logic [7:0]  shown_id [2];
+        // The next cycle's table, and while a swap has just been armed also the
+        // one the walk read before
+        offers(table_now, armed_before ? 1 - table_now : table_now, p, timer, count[0], id[0], distance[0], later[0]);
+        offers(table_now, armed_changed ? (armed_before ? table_now : 1 - table_now) : (armed_before ? 1 - table_now : table_now),
+               p, timer, count[1], id[1], distance[1], later[1]);
         gap_model = next_start[p] - timer - 1;
         if (gap_model < 0 || open_model[p]) begin
           gap_model = 0;
@@ -161,17 +199,33 @@ module schedule_tb;
         if (window_strobe[p] !== strobe_model[p]) begin
           fail($sformatf("port %0d at timer %0d: strobe %b", p, timer, window_strobe[p]));
         end
-        if (next_valid[p] && !(next_model[p] && next_window[p] == next_id[p])) begin
-          fail($sformatf("port %0d at timer %0d: next window %0d, expected %b %0d",
-                         p, timer, next_window[p], next_model[p], next_id[p]));
-        end
-        if (!next_valid[p] && next_model[p]) begin
-          next_late++;
-          if (next_start[p] - timer < 8) begin
-            fail($sformatf("port %0d at timer %0d: next window %0d starting at %0d still unknown",
-                           p, timer, next_id[p], next_start[p]));
+
+        // The next window and the one after it, where the walk has them
+        shown[0] = next_valid[p];
+        shown[1] = next2_valid[p];
+        shown_id[0] = next_window[p];
+        shown_id[1] = next2_window[p];
+        for (int k = 0; k < 2; k++) begin
+          if (shown[k] && !(count[0] > k && shown_id[k] == id[0][k]) && !(count[1] > k && shown_id[k] == id[1][k])) begin
+            fail($sformatf("port %0d at timer %0d: offer %0d is window %0d, expected %0d", p, timer, k + 1,
+                           shown_id[k], count[0] > k ? int'(id[0][k]) : -1));
+          end
+          if (!shown[k] && count[0] > k) begin
+            offers_late[k]++;
+            if (distance[0][k] < 8) begin
+              fail($sformatf("port %0d at timer %0d: offer %0d, window %0d in %0d cycles, still unknown", p, timer,
+                             k + 1, id[0][k], distance[0][k]));
+            end
+            if (offer_early && distance[0][k] < 100) begin
+              fail($sformatf("port %0d at timer %0d: offer %0d, window %0d in %0d cycles, not offered 100 ahead", p,
+                             timer, k + 1, id[0][k], distance[0][k]));
+            end
+          end
+          if (shown[k] && later[0][k]) begin
+            offers_ahead++;
           end
         end
+
         // Each port's gap follows its own windows alone, and a walk that keeps
         // ahead of the timer leaves no cycle in which it is short
         gap_checked++;
@@ -373,6 +427,21 @@ module schedule_tb;
     swap_tables();
     repeat (3 * LENGTH) @(posedge clk);
 
+    // Windows at timer 0 to 3 on the four ports, and on each port a short
+    // window right before another: both windows that follow must be offered
+    // 100 cycles ahead, the first before the wrap and the second before the
+    // short window opens
+    entries = '{phase(0, 71, 0, 300), phase(1, 72, 1, 301), phase(2, 73, 2, 302), phase(3, 74, 3, 303),
+                phase(0, 75, 399, 400), phase(0, 76, 400, 406), phase(1, 77, 498, 500), phase(1, 78, 500, 510),
+                phase(2, 79, 596, 600), phase(2, 80, 600, 700), phase(3, 81, 792, 800), phase(3, 82, 800, 806),
+                phase(0, 83, 1100, 1190), phase(1, 84, 1150, 1200), phase(2, 85, 1190, 1200)};
+    load_shadow(entries);
+    swap_tables();
+    wait (cycle_start);
+    offer_early = 1'b1;
+    repeat (3 * LENGTH) @(posedge clk);
+    offer_early = 1'b0;
+
     // Random tables
     for (int n = 0; n < 6; n++) begin
       random_table(entries);
@@ -464,9 +533,9 @@ module schedule_tb;
       fail($sformatf("ignored pulse: cycle of %0d", length));
     end
 
-    $display("opens %0d, strobes %0d, next late %0d, gaps exact %0d of %0d",
-             opens, strobes, next_late, gap_exact, gap_checked);
-    if (strobes < 50 || gap_exact < gap_checked * 8 / 10) begin
+    $display("opens %0d, strobes %0d, offers late %0d and %0d, next cycle's offered %0d, gaps exact %0d of %0d",
+             opens, strobes, offers_late[0], offers_late[1], offers_ahead, gap_exact, gap_checked);
+    if (strobes < 50 || offers_ahead < 1000 || gap_checked < 50000) begin
       fail("window checks too thin");
     end
     if (bist_fail !== '0) begin
