@@ -564,10 +564,10 @@ module schedule (
   end
 
   // Port walks
-  // A current pass that ends starts the port's pass of the next cycle, which
-  // becomes the current one at the wrap. The floor is the start of the last
-  // entry the walk has passed, so the port's unread windows start at or after
-  // it.
+  // A pass ends at an invalid entry or after entry 255, and a current pass
+  // that ends starts the port's pass of the next cycle, which becomes the
+  // current one at the wrap. The floor is the start of the last entry the walk
+  // has passed, so the port's unread windows start at or after it.
   for (genvar p = 0; p < 4; p++) begin : g_walk
     logic        clk_walk;
     logic        next_cycle;
