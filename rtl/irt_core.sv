@@ -364,10 +364,6 @@ module irt_core #(
     );
   end
 
-  // The schedule does not yet offer the window after the next one.
-  assign next2_window = '0;
-  assign next2_valid = '0;
-
   // frame engine
   engine #(
     .THREADS(THREADS)
@@ -544,6 +540,8 @@ module irt_core #(
     .window_strobe(window_strobe),
     .next_window(next_window),
     .next_valid(next_valid),
+    .next2_window(next2_window),
+    .next2_valid(next2_valid),
     .gap_cycles(gap_cycles),
     .ring_request(schedule_ring_request),
     .ring_write(table_write),

@@ -58,6 +58,7 @@ module engine_tb;
   logic [3:0]           tx_write;
   logic [3:0]           tx_abort;
   logic [3:0]           stage_free;
+  logic [3:0]           wire_idle;
   logic [3:0]           tx_started;
   logic [3:0][TW-1:0]   tx_start_thread;
   logic [3:0]           tx_space;
@@ -157,6 +158,10 @@ module engine_tb;
     .tx_write          (tx_write),
     .tx_abort          (tx_abort),
     .stage_free        (stage_free),
+    .wire_idle         (wire_idle),
+    .tx_returned       (4'd0),
+    .tx_return         (),
+    .stage_coming      (),
     .tx_started        (tx_started),
     .tx_start_thread   (tx_start_thread),
     .tx_space          (tx_space),
@@ -213,6 +218,8 @@ module engine_tb;
     .open_window       (open_window),
     .next_window       (next_window),
     .next_valid        (next_valid),
+    .next2_window      ('0),
+    .next2_valid       (4'd0),
     .gap_cycles        (gap_cycles),
     .cycle_start       (cycle_start),
     .cycle_number      (16'(cycle_number)),
@@ -391,6 +398,7 @@ module engine_tb;
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       stage_free[p] = !staged[p] && !sending[p];
+      wire_idle[p] = !sending[p];
       tx_space[p] = queue_count[p] <= 2;
       tx_started[p] = started_d[p];
       tx_start_thread[p] = start_thread_d[p];
