@@ -140,6 +140,10 @@ module engine_context #(
   logic       waiting_ports;
   logic       can_stage;
   logic       writes_chunk;
+  logic [3:0] is_open;
+  logic [3:0] is_next;
+  logic [3:0] is_later;
+  logic [3:0] held;
 
   assign decision_mine = decision_valid && busy && decision_thread == TW'(THREAD);
 
@@ -303,11 +307,6 @@ module engine_context #(
   assign expired = timer == 2'd3;
 
   // Staging wishes for the open window, the next one and the one after it
-  logic [3:0] is_open;
-  logic [3:0] is_next;
-  logic [3:0] is_later;
-  logic [3:0] held;
-
   assign irt = busy && phase == IRT && rx_bytes != '0;
 
   always_comb begin
