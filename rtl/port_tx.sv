@@ -351,10 +351,14 @@ module port_tx #(
         measuring <= 1'b0;
       end else if (measure) begin
         measuring <= 1'b1;
-        latency_count <= 4'd2;
       end else if (window_strobe || !window_open) begin
         measuring <= 1'b0;
-      end else if (measuring && !(&latency_count)) begin
+      end
+      // The count runs on outside a measurement, where it is not read, so
+      // that its load does not wait for the window compares above.
+      if (measure) begin
+        latency_count <= 4'd2;
+      end else if (!(&latency_count)) begin
         latency_count <= latency_count + 1'b1;
       end
     end
