@@ -49,6 +49,8 @@ module engine_pipeline #(
   input  logic [THREADS-1:0]             copy_done,
   input  logic [THREADS-1:0][3:0]        want_open,
   input  logic [THREADS-1:0][3:0]        want_next,
+  input  logic [THREADS-1:0][3:0]        want_later,
+  input  logic [THREADS-1:0][3:0]        stage_stale,
   input  logic [THREADS-1:0][16:0]       actions,
 
   // allocation and write-back to the contexts
@@ -89,6 +91,8 @@ module engine_pipeline #(
   output logic [3:0]                     port_done,
   output logic [3:0]                     stage_ok,
   output logic [THREADS-1:0][3:0]        stage_allowed,
+  output logic [3:0]                     open_waiting,
+  output logic [3:0]                     next_waiting,
   output logic [THREADS-1:0][3:0]        queue_head,
   output logic [3:0]                     queue_stage_ok,
   output logic [3:0]                     queue_expired,
@@ -119,7 +123,11 @@ module engine_pipeline #(
   output logic [3:0]                     tx_stage,
   output logic [3:0]                     tx_write,
   output logic [3:0]                     tx_abort,
+  output logic [3:0]                     tx_return,
+  output logic [3:0]                     stage_coming,
   input  logic [3:0]                     stage_free,
+  input  logic [3:0]                     wire_idle,
+  input  logic [3:0]                     tx_returned,
   input  logic [3:0]                     tx_started,
   input  logic [3:0][TW-1:0]             tx_start_thread,
   input  logic [3:0]                     tx_space,
@@ -462,9 +470,10 @@ module engine_pipeline #(
   end
 
   // Staging order. A port stages the open window's frames before the next
-  // window's, and among frames for one window the first decided, which the
-  // age pairs below keep: first_decided bit of pair (i, j), i < j, is set when
-  // thread i's IRT decision came before thread j's.
+  // window's, and those before the frames for the window after it. Among
+  // frames for one window the first decided goes first, which the age pairs
+  // below keep: first_decided bit of pair (i, j), i < j, is set when thread
+  // i's IRT decision came before thread j's.
   localparam int PAIRS = THREADS * (THREADS - 1) / 2;
 
   function automatic int pair_index(input int first, input int second);
@@ -474,7 +483,7 @@ module engine_pipeline #(
   logic [PAIRS-1:0]               first_decided;
   logic [THREADS-1:0]             op_decided;
   logic [3:0]                     open_wanted;
-  logic [3:0][THREADS-1:0]        candidates;
+  logic [3:0]                     next_wanted;
   logic [THREADS-1:0][3:0]        allowed;
 
   logic decided_load;
@@ -500,28 +509,48 @@ module engine_pipeline #(
     end
   end
 
+  // Each rank finds its own first decided frame, and the rank is chosen after
+  // that, so that the wishes' OR runs beside the age pairs and not ahead of
+  // them on this long path.
+  logic [2:0][3:0][THREADS-1:0] rank_wants;
+  logic [2:0][THREADS-1:0][3:0] rank_first;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       open_wanted[p] = 1'b0;
-      want_any[p] = 1'b0;
+      next_wanted[p] = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
         open_wanted[p] = open_wanted[p] | want_open[t][p];
-        want_any[p] = want_any[p] | want_open[t][p] | want_next[t][p];
+        next_wanted[p] = next_wanted[p] | want_next[t][p];
+        rank_wants[0][p][t] = want_open[t][p];
+        rank_wants[1][p][t] = want_next[t][p];
+        rank_wants[2][p][t] = want_later[t][p];
       end
+      want_any[p] = open_wanted[p] | next_wanted[p];
+    end
+    for (int r = 0; r < 3; r++) begin
       for (int t = 0; t < THREADS; t++) begin
-        candidates[p][t] = open_wanted[p] ? want_open[t][p] : want_next[t][p];
+        for (int p = 0; p < 4; p++) begin
+          rank_first[r][t][p] = rank_wants[r][p][t];
+          for (int j = 0; j < THREADS; j++) begin
+            if (j < t && rank_wants[r][p][j] && first_decided[pair_index(j, t)]) begin
+              rank_first[r][t][p] = 1'b0;
+            end
+            if (j > t && rank_wants[r][p][j] && !first_decided[pair_index(t, j)]) begin
+              rank_first[r][t][p] = 1'b0;
+            end
+          end
+        end
       end
     end
     for (int t = 0; t < THREADS; t++) begin
       for (int p = 0; p < 4; p++) begin
-        allowed[t][p] = candidates[p][t];
-        for (int j = 0; j < THREADS; j++) begin
-          if (j < t && candidates[p][j] && first_decided[pair_index(j, t)]) begin
-            allowed[t][p] = 1'b0;
-          end
-          if (j > t && candidates[p][j] && !first_decided[pair_index(t, j)]) begin
-            allowed[t][p] = 1'b0;
-          end
+        if (open_wanted[p]) begin
+          allowed[t][p] = rank_first[0][t][p];
+        end else if (next_wanted[p]) begin
+          allowed[t][p] = rank_first[1][t][p];
+        end else begin
+          allowed[t][p] = rank_first[2][t][p];
         end
       end
     end
@@ -532,8 +561,33 @@ module engine_pipeline #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_allowed <= '0;
+      open_waiting <= '0;
+      next_waiting <= '0;
     end else begin
       stage_allowed <= allowed;
+      open_waiting <= open_wanted;
+      next_waiting <= next_wanted;
+    end
+  end
+
+  // Give-back of a staged IRT word that can no longer use the register. The
+  // port answers with tx_returned unless it moves the word in that cycle, and
+  // only then is the port released, so the frame's thread, chunks and egress
+  // bit stay as they were and it is staged again later.
+  logic [3:0] stale_ports;
+
+  always_comb begin
+    stale_ports = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      stale_ports = stale_ports | stage_stale[t];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_return <= '0;
+    end else begin
+      tx_return <= stale_ports & port_busy & port_delivered & ~port_started & ~port_core_reset & {4{!engine_clear}};
     end
   end
 
@@ -1587,15 +1641,19 @@ module engine_pipeline #(
     end
   end
 
+  // stage_coming tells a port that a first word is on its way, for the
+  // window latency count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_stage <= '0;
       tx_write <= '0;
       tx_abort <= '0;
+      stage_coming <= '0;
     end else begin
       tx_stage <= (line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
       tx_write <= (!line_first[LINE-1] && !engine_reset) ? deliver_ports : 4'd0;
       tx_abort <= engine_reset ? 4'd0 : abort_ports;
+      stage_coming <= (op_stage | (port_busy & ~port_delivered)) & ~op_release & ~port_core_reset;
     end
   end
 
@@ -1662,7 +1720,7 @@ module engine_pipeline #(
       port_outstanding <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (engine_clear || port_core_reset[p] || op_release[p]) begin
+        if (engine_clear || port_core_reset[p] || op_release[p] || (tx_returned[p] && !port_started[p])) begin
           port_busy[p] <= 1'b0;
         end else if (op_stage[p]) begin
           port_busy[p] <= 1'b1;
@@ -1821,16 +1879,26 @@ module engine_pipeline #(
   // A new head waits two cycles for its figure. The byte time is registered
   // here first so that the ring registers' wire and the product each get a
   // cycle of their own.
+  // A head may be staged while the frame before it still drains to the wire:
+  // at most 4 bytes in the FIFO, 1 in the shift register, the FCS and the gap
+  // up to the early busy fall, 20 bytes. The rule then adds 21 byte times.
+  logic [3:0] wire_drained;
+  logic [8:0] drain_need;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_byte_time <= 4'd11;
       head_need <= '0;
       gap_ok <= '0;
+      wire_drained <= '0;
+      drain_need <= '0;
     end else begin
       head_byte_time <= byte_time;
+      wire_drained <= wire_idle;
+      drain_need <= {5'd0, head_byte_time} * 9'd21;
       for (int p = 0; p < 4; p++) begin
         head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
-        gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
+        gap_ok[p] <= {1'b0, gap_cycles[p]} >= {4'd0, head_need[p]} + (wire_drained[p] ? 19'd0 : {10'd0, drain_need});
       end
     end
   end

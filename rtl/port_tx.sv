@@ -1,10 +1,13 @@
 // Core side of the transmit path: staging register, word queue and byte writer.
-// The staged first word enters the transmit FIFO when the transmitter is idle
-// and its window is open on the port, or at once for a non-IRT word. The byte
-// writer then reads the staged word and the queue head in place, one byte a
-// cycle while the FIFO has room. An abort drops the staged word and the queue
-// and stops the writer, so the transmitter runs dry after the bytes already in
-// the FIFO and ends the frame there with the inverted FCS.
+// The register takes the next first word as soon as the writer has written
+// the frame before, while that frame still drains to the wire. The staged word
+// enters the transmit FIFO when the transmitter is idle and its window is open
+// on the port, or at once for a non-IRT word, and an IRT word that the engine
+// asks back is returned to its thread instead. The byte writer reads the
+// staged word and the queue head in place, one byte a cycle while the FIFO has
+// room. An abort drops the staged word and the queue and stops the writer, so
+// the transmitter runs dry after the bytes already in the FIFO and ends the
+// frame there with the inverted FCS.
 module port_tx #(
   parameter THREADS = 8
 ) (
@@ -26,8 +29,12 @@ module port_tx #(
   input  logic                       tx_stage,
   input  logic                       tx_write,
   input  logic                       tx_abort,
+  input  logic                       tx_return,
+  input  logic                       stage_coming,
 
   output logic                       stage_free,
+  output logic                       wire_idle,
+  output logic                       tx_returned,
   output logic                       tx_started,
   output logic [$clog2(THREADS)-1:0] tx_start_thread,
   output logic                       tx_space,
@@ -99,20 +106,28 @@ module port_tx #(
 
   logic             abort;
   logic             idle;
+  logic             window_match;
   logic             move;
+  logic             give_back;
   logic             measure;
   logic             measuring;
   logic [3:0]       latency_count;
 
   assign abort = tx_abort || engine_reset;
   assign idle = !sending && write_empty && !busy;
-  assign move = staged_valid && idle && (staged_anytime || (window_open && open_window == staged_window)) && !abort && !clear;
+  assign window_match = window_open && open_window == staged_window;
+  assign move = staged_valid && idle && (staged_anytime || window_match) && !abort && !clear;
+
+  // The move wins over a give-back asked for in the same cycle.
+  assign give_back = staged_valid && !staged_anytime && tx_return && !move && !abort && !clear;
 
   assign start = move;
 
-  // The register is offered only once the wire is idle, gap included, because
-  // the engine applies a non-IRT frame's gap rule when it stages the frame.
-  assign stage_free = !staged_valid && idle;
+  // The sync flag and receive stamp are read until the frame's last byte is
+  // written, so the register is free only once the writer is done. The engine
+  // allows for the wire still busy when it applies a non-IRT gap rule.
+  assign stage_free = !staged_valid && !sending;
+  assign wire_idle = idle;
   assign tx_space = queue_count <= 2'd1;
   assign queue_valid = queue_count != 2'd0;
 
@@ -175,7 +190,7 @@ module port_tx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
-    end else if (clear || abort || move) begin
+    end else if (clear || abort || move || give_back) begin
       staged_valid <= 1'b0;
     end else if (tx_stage) begin
       staged_valid <= 1'b1;
@@ -301,8 +316,10 @@ module port_tx #(
       tx_started <= 1'b0;
       tx_start_thread <= '0;
       tx_done <= 1'b0;
+      tx_returned <= 1'b0;
     end else begin
       tx_started <= move;
+      tx_returned <= give_back;
       tx_done <= byte_write && byte_last && word_last && !clear;
       if (move) begin
         tx_start_thread <= staged_thread;
@@ -310,8 +327,14 @@ module port_tx #(
     end
   end
 
-  // window latency, counted only for a word staged and idle at the strobe
-  assign measure = window_strobe && staged_valid && !staged_anytime && idle && open_window == staged_window;
+  // Window latency, counted from the strobe when the wire is idle and the
+  // word for the window is staged or already on its way from the engine. A
+  // word on its way that turns out to be for another window, or a new window,
+  // ends the count without a figure.
+  logic stage_other;
+
+  assign measure = window_strobe && idle && ((staged_valid && !staged_anytime && open_window == staged_window) || stage_coming);
+  assign stage_other = tx_stage && (tx_anytime || tx_window != open_window);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,16 +343,22 @@ module port_tx #(
       latency_valid <= 1'b0;
       latency_cycles <= '0;
     end else begin
-      latency_valid <= move && (measure || measuring);
+      latency_valid <= move && !staged_anytime && (measure || measuring);
       if (move) begin
         latency_cycles <= measuring ? latency_count : 4'd1;
       end
-      if (clear || abort || move) begin
+      if (clear || abort || move || give_back || stage_other) begin
         measuring <= 1'b0;
       end else if (measure) begin
         measuring <= 1'b1;
+      end else if (window_strobe || !window_open) begin
+        measuring <= 1'b0;
+      end
+      // The count runs on outside a measurement, where it is not read, so
+      // that its load does not wait for the window compares above.
+      if (measure) begin
         latency_count <= 4'd2;
-      end else if (measuring && !(&latency_count)) begin
+      end else if (!(&latency_count)) begin
         latency_count <= latency_count + 1'b1;
       end
     end

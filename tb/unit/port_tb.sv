@@ -58,7 +58,11 @@ module port_tb;
   logic        tx_stage = 1'b0;
   logic        tx_write = 1'b0;
   logic        tx_abort = 1'b0;
+  logic        tx_return = 1'b0;
+  logic        stage_coming = 1'b0;
   logic        stage_free;
+  logic        wire_idle;
+  logic        tx_returned;
   logic        tx_started;
   logic [TW-1:0] tx_start_thread;
   logic        tx_space;
@@ -123,7 +127,11 @@ module port_tb;
     .tx_stage        (tx_stage),
     .tx_write        (tx_write),
     .tx_abort        (tx_abort),
+    .tx_return       (tx_return),
+    .stage_coming    (stage_coming),
     .stage_free      (stage_free),
+    .wire_idle       (wire_idle),
+    .tx_returned     (tx_returned),
     .tx_started      (tx_started),
     .tx_start_thread (tx_start_thread),
     .tx_space        (tx_space),
@@ -401,6 +409,7 @@ module port_tb;
   int          wire_fcs_state = 0;
   bit          wire_preamble_ok = 1'b0;
   int          wire_gap = 1000;
+  int          wire_gap_last = 1000;
   realtime     wire_end_time = 0;
   realtime     wire_end_previous = 0;
   bit          wire_seen = 1'b0;
@@ -410,6 +419,7 @@ module port_tb;
     if (tx_en) begin
       if (!wire_seen) begin
         check(wire_gap >= 48, $sformatf("gap of %0d dibits before a frame", wire_gap));
+        wire_gap_last = wire_gap;
       end
       wire_seen = 1'b1;
       wire_dibits.push_back(txd);
@@ -460,6 +470,9 @@ module port_tb;
   int          done_events = 0;
   int          latency_events = 0;
   int          latency_last = 0;
+  int          returned_events = 0;
+  bit          writing = 1'b0;
+  realtime     stage_time = 0;
   int          since_strobe = 0;
   int          started_after_strobe = 0;
   realtime     started_time = 0;
@@ -476,12 +489,25 @@ module port_tb;
       started_thread = tx_start_thread;
       check(stat_tx_frame, "tx frame statistic with tx_started");
     end
+    if (tx_done || tx_abort || engine_reset || port_core_reset) begin
+      writing = 1'b0;
+    end
     if (tx_done) begin
       done_events++;
     end
-    // the staging register is free only with the wire idle and its gap over
-    if (rst_core_n && rst_rmii_n && !wire_cut_allowed && stage_free && (tx_en || wire_gap < 48)) begin
-      check(1'b0, $sformatf("stage free with tx_en %0d after %0d idle dibits", tx_en, wire_gap));
+    if (tx_returned) begin
+      returned_events++;
+      check(!tx_started, "no start with a give-back");
+    end
+    // the staging register is free only once the frame before it is written
+    if (rst_core_n && stage_free && writing) begin
+      check(1'b0, "stage free while a frame is written");
+    end
+    if (tx_started) begin
+      writing = 1'b1;
+    end
+    if (tx_stage) begin
+      stage_time = $realtime;
     end
     if (latency_valid) begin
       latency_events++;
@@ -837,7 +863,8 @@ module port_tb;
     check_wire("frame ending bad", frame_a, 1);
   endtask
 
-  // back-to-back frames keep the gap (checked by the monitor)
+  // Back-to-back frames: the second is staged while the first is still on
+  // the wire and follows it exactly 48 dibits behind, IRT or not.
   task automatic transmit_back_to_back();
     make_frame(frame_a, 64, 16'h0800, 16'h0, 1'b0);
     make_frame(frame_b, 64, 16'h0800, 16'h0, 1'b0);
@@ -846,7 +873,106 @@ module port_tb;
     engine_frame(frame_b, 8'd0, 1'b1, 1'b0, 32'd0, 1'b0, 3'd1);
     wait_wire(frames_before + 2, 6000);
     check_wire("second of two frames", frame_b, 0);
-    check(started_time > wire_end_previous + 950.0 && started_time < wire_end_time, "second frame moves only after the first frame's gap");
+    check(stage_time < wire_end_previous, "second frame staged before the first frame ended");
+    check(wire_gap_last == 48, $sformatf("gap of %0d dibits between back-to-back frames", wire_gap_last));
+    check(started_time > wire_end_previous + 850.0 && started_time < wire_end_time, "second frame moves at the end of the first frame's gap");
+
+    make_frame(frame_a, 64, 16'h8892, 16'h0110, 1'b0);
+    make_frame(frame_b, 64, 16'h8892, 16'h0111, 1'b0);
+    frames_before = wire_frames;
+    strobe_window(8'd5, 1'b0);
+    engine_frame(frame_a, 8'd5, 1'b0, 1'b0, 32'd0, 1'b0, 3'd2);
+    engine_frame(frame_b, 8'd5, 1'b0, 1'b0, 32'd0, 1'b0, 3'd3);
+    wait_wire(frames_before + 2, 6000);
+    close_window();
+    check_wire("second of two IRT frames", frame_b, 0);
+    check(wire_gap_last == 48, $sformatf("gap of %0d dibits between back-to-back IRT frames", wire_gap_last));
+  endtask
+
+  // A staged IRT word asked back returns to the engine unsent, and a move in
+  // the same cycle wins over the request.
+  task automatic transmit_give_back();
+    int returns_before;
+    logic [7:0] word_a[$];
+    make_frame(frame_a, 64, 16'h8892, 16'h0120, 1'b0);
+    word_a = frame_a[0:7];
+    frames_before = wire_frames;
+    starts_before = started_events;
+    returns_before = returned_events;
+    engine_frame(word_a, 8'd6, 1'b0, 1'b0, 32'd0, 1'b0, 3'd4);
+    core_wait(3);
+    check(!stage_free, "word staged");
+    tx_return = 1'b1;
+    core_tick();
+    tx_return = 1'b0;
+    core_wait(3);
+    check(returned_events == returns_before + 1, "one tx_returned");
+    check(stage_free && tx_space, "register free after the give-back");
+    strobe_window(8'd6, 1'b0);
+    core_wait(1500);
+    close_window();
+    check(wire_frames == frames_before && started_events == starts_before, "given-back word never sent");
+
+    frames_before = wire_frames;
+    returns_before = returned_events;
+    fork
+      engine_frame(frame_a, 8'd6, 1'b0, 1'b0, 32'd0, 1'b0, 3'd4);
+      begin
+        core_wait(20);
+        tx_return = 1'b1;
+        strobe_window(8'd6, 1'b0);
+        tx_return = 1'b0;
+        core_wait(3);
+        check(returned_events == returns_before && started_events == starts_before + 1, "move wins over a give-back");
+      end
+    join
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+    check_wire("IRT frame moved against a give-back", frame_a, 0);
+  endtask
+
+  // The window latency counts from the strobe for a word still on its way,
+  // and not for one that turns out to be for another window.
+  task automatic transmit_latency_coming();
+    int events_before;
+    make_frame(frame_a, 64, 16'h8892, 16'h0130, 1'b0);
+    frames_before = wire_frames;
+    stage_coming = 1'b1;
+    strobe_window(8'd10, 1'b0);
+    core_wait(3);
+    engine_frame(frame_a, 8'd10, 1'b0, 1'b0, 32'd0, 1'b0, 3'd1);
+    stage_coming = 1'b0;
+    core_wait(3);
+    check(latency_last == 6, $sformatf("window latency %0d for a word on its way, expected 6", latency_last));
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+
+    make_frame(frame_b, 64, 16'h8892, 16'h0131, 1'b0);
+    frame_b = frame_b[0:7];
+    events_before = latency_events;
+    stage_coming = 1'b1;
+    strobe_window(8'd10, 1'b0);
+    core_wait(3);
+    engine_frame(frame_b, 8'd11, 1'b0, 1'b0, 32'd0, 1'b0, 3'd1);
+    stage_coming = 1'b0;
+    core_wait(5);
+    close_window();
+    tx_return = 1'b1;
+    core_tick();
+    tx_return = 1'b0;
+    core_wait(3);
+    make_frame(frame_a, 64, 16'h8892, 16'h0132, 1'b0);
+    frames_before = wire_frames;
+    fork
+      engine_frame(frame_a, 8'd11, 1'b0, 1'b0, 32'd0, 1'b0, 3'd2);
+      begin
+        core_wait(20);
+        strobe_window(8'd11, 1'b0);
+      end
+    join
+    wait_wire(frames_before + 1, 3000);
+    close_window();
+    check(latency_events == events_before + 1 && latency_last == 1, "no figure for a word of another window");
   endtask
 
   // underrun: the FIFO runs empty, the rest of the frame is dropped
@@ -1051,6 +1177,8 @@ module port_tb;
     wait (phase == 3);
     transmit_bad_end();
     transmit_back_to_back();
+    transmit_give_back();
+    transmit_latency_coming();
     transmit_underrun();
     transmit_abort();
     transmit_engine_reset();
