@@ -109,8 +109,8 @@ module engine #(
   input  logic [15:0]          cycle_number,
 
   // statistics
-  output logic                 nonirt_drop,
-  output logic                 timeout_drop,
+  output logic [2:0]           nonirt_drop,
+  output logic [2:0]           timeout_drop,
   output logic [4:0]           free_threads
 );
 

@@ -173,8 +173,8 @@ module engine_pipeline #(
   input  logic [15:0]                    cycle_number,
 
   // statistics
-  output logic                           nonirt_drop,
-  output logic                           timeout_drop,
+  output logic [2:0]                     nonirt_drop,
+  output logic [2:0]                     timeout_drop,
   output logic [4:0]                     free_threads
 );
 
@@ -822,7 +822,7 @@ module engine_pipeline #(
   logic              free_next;
   logic              lookup_next;
   logic              nonirt_drop_next;
-  logic              timeout_drop_next;
+  logic [3:0]        timeout_ports;
   logic              nonirt_enter;
   logic              nonirt_leave;
   logic              nonirt_grow;
@@ -870,7 +870,7 @@ module engine_pipeline #(
     free_next = 1'b0;
     lookup_next = 1'b0;
     nonirt_drop_next = 1'b0;
-    timeout_drop_next = 1'b0;
+    timeout_ports = 4'd0;
     nonirt_enter = 1'b0;
     nonirt_leave = 1'b0;
     nonirt_grow = 1'b0;
@@ -1075,20 +1075,22 @@ module engine_pipeline #(
       end
     end
 
-    // two whole IRT cycles of waiting
+    // two whole IRT cycles of waiting, counted once for each port dropped
     if (do_timeout) begin
-      timeout_drop_next = 1'b1;
       if (r_phase == IRT) begin
         release_ports = unstarted_mine;
         abort_ports = unstarted_mine & (port_delivered | arriving_first);
         wb_egress_next = r_egress & started_mine;
+        timeout_ports = r_egress & ~started_mine & ~port_core_reset;
       end else if (r_phase == HOLD) begin
         wb_phase_next = DROP;
         free_next = r_chain_valid;
         wb_chain_valid_next = 1'b0;
+        timeout_ports = match_ports;
       end else begin
         pop_ports = r_head_expired & ~port_core_reset;
         wb_egress_next = r_egress & ~(r_head_expired & ~port_core_reset);
+        timeout_ports = r_head_expired & ~port_core_reset;
       end
     end
 
@@ -1414,13 +1416,13 @@ module engine_pipeline #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_end_valid <= 1'b0;
-      nonirt_drop <= 1'b0;
-      timeout_drop <= 1'b0;
+      nonirt_drop <= '0;
+      timeout_drop <= '0;
       free_threads <= '0;
     end else if (engine_reset) begin
       frame_end_valid <= 1'b0;
-      nonirt_drop <= 1'b0;
-      timeout_drop <= 1'b0;
+      nonirt_drop <= '0;
+      timeout_drop <= '0;
       free_threads <= 5'(THREADS);
     end else begin
       if (do_report) begin
@@ -1428,8 +1430,8 @@ module engine_pipeline #(
       end else if (frame_end_accept) begin
         frame_end_valid <= 1'b0;
       end
-      nonirt_drop <= nonirt_drop_next;
-      timeout_drop <= timeout_drop_next;
+      nonirt_drop <= {2'd0, nonirt_drop_next};
+      timeout_drop <= 3'(timeout_ports[0]) + 3'(timeout_ports[1]) + 3'(timeout_ports[2]) + 3'(timeout_ports[3]);
       free_threads <= 5'(THREADS) - busy_count;
     end
   end

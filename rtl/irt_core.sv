@@ -165,8 +165,8 @@ module irt_core #(
   logic              decision_gap_clear;
   logic [15:0]       default_egress;
   logic [3:0]        byte_time;
-  logic              nonirt_drop;
-  logic              timeout_drop;
+  logic [2:0]        nonirt_drop;
+  logic [2:0]        timeout_drop;
   logic              duplicate;
   logic [4:0]        free_threads;
   logic [8:0]        free_count;

@@ -36,8 +36,8 @@ module ring_regs (
   // engine
   output logic [15:0] default_egress,
   output logic [3:0]  byte_time,
-  input  logic        nonirt_drop,
-  input  logic        timeout_drop,
+  input  logic [2:0]  nonirt_drop,
+  input  logic [2:0]  timeout_drop,
   input  logic        duplicate,
   input  logic [4:0]  free_threads,
 
@@ -145,6 +145,7 @@ module ring_regs (
   logic        table_pending;
   logic [31:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0][2:0] counter_step;
   logic [3:0]  latency_max;
   logic [3:0]  latency_report [4];
   logic [3:0]  latency_pair [2];
@@ -511,15 +512,24 @@ module ring_regs (
     end
   end
 
-  // event counters, saturating and cleared by a write
+  // Event counters, saturating and cleared by a write. The two drop counters
+  // can step by more than one in a cycle, one count for each frame or port.
   assign counter_event[COUNT_DECISIONS] = decision_valid;
   assign counter_event[1] = duplicate;
-  assign counter_event[2] = nonirt_drop;
-  assign counter_event[3] = timeout_drop;
+  assign counter_event[2] = nonirt_drop != '0;
+  assign counter_event[3] = timeout_drop != '0;
   assign counter_event[4] = cycle_start_ignored;
   assign counter_event[COUNT_PORT_RX_FRAMES +: 4] = rx_frame;
   assign counter_event[COUNT_PORT_TX_FRAMES +: 4] = tx_frame;
   assign counter_event[COUNT_PORT_RX_ERRORS +: 4] = rx_error;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_step[i] = 3'd1;
+    end
+    counter_step[2] = nonirt_drop;
+    counter_step[3] = timeout_drop;
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        clear;
@@ -530,13 +540,29 @@ module ring_regs (
 
     clock_gate_test u_gate_counter (.clk(clk), .enable(!rst_n || clear || counter_event[i]), .test_enable(test_enable), .clk_gated(clk_counter));
 
-    always_ff @(posedge clk_counter or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else if (clear) begin
-        count <= '0;
-      end else if (count != '1) begin
-        count <= count + 32'd1;
+    if (i == 2 || i == 3) begin : g_step
+      logic [32:0] sum;
+
+      assign sum = {1'b0, count} + {30'd0, counter_step[i]};
+
+      always_ff @(posedge clk_counter or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (clear) begin
+          count <= '0;
+        end else begin
+          count <= sum[32] ? '1 : sum[31:0];
+        end
+      end
+    end else begin : g_one
+      always_ff @(posedge clk_counter or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (clear) begin
+          count <= '0;
+        end else if (count != '1) begin
+          count <= count + 32'd1;
+        end
       end
     end
 

@@ -120,8 +120,8 @@ module engine_tb;
   logic [3:0][17:0]     gap_cycles;
   logic                 cycle_start;
 
-  logic                 nonirt_drop;
-  logic                 timeout_drop;
+  logic [2:0]           nonirt_drop;
+  logic [2:0]           timeout_drop;
   logic [4:0]           free_threads;
 
   engine #(
