@@ -188,6 +188,8 @@ module engine #(
   logic [THREADS-1:0][3:0]        queue_head;
   logic [3:0]                     queue_stage_ok;
   logic [3:0]                     queue_expired;
+  logic [THREADS-1:0]             evict;
+  logic [3:0]                     receive_drop;
   logic [3:0]                     port_reset;
   logic                           engine_clear;
 
@@ -268,6 +270,8 @@ module engine #(
       .queue_head       (queue_head[t]),
       .queue_stage_ok   (queue_stage_ok),
       .queue_expired    (queue_expired),
+      .evict            (evict[t]),
+      .receive_drop     (receive_drop),
       .busy             (busy[t]),
       .receiving        (receiving[t]),
       .rx_port          (rx_port[t]),
@@ -391,6 +395,8 @@ module engine #(
     .queue_head       (queue_head),
     .queue_stage_ok   (queue_stage_ok),
     .queue_expired    (queue_expired),
+    .evict            (evict),
+    .receive_drop     (receive_drop),
     .rx_start         (rx_start),
     .rx_stamp         (rx_stamp),
     .rx_header_valid  (rx_header_valid),

@@ -74,6 +74,8 @@ module engine_context #(
   input  logic [3:0]      queue_head,
   input  logic [3:0]      queue_stage_ok,
   input  logic [3:0]      queue_expired,
+  input  logic            evict,
+  input  logic [3:0]      receive_drop,
 
   // state for the pipeline
   output logic            busy,
@@ -321,7 +323,7 @@ module engine_context #(
     actions = '0;
     if (busy) begin
       actions[16] = start_pending && chunk_ready;
-      actions[15] = receiving && (port_core_reset & rx_port_bit) != '0;
+      actions[15] = receiving && ((port_core_reset | receive_drop) & rx_port_bit) != '0;
       actions[14] = receiving && !start_pending && (word_waiting & rx_port_bit) != '0 && (!writes_chunk || chunk_ready);
       actions[13] = writes_chunk && receiving && chunk_ready;
       actions[12] = (egress & port_core_reset) != '0;
@@ -329,7 +331,7 @@ module engine_context #(
       actions[10] = phase == HEADER && (header_waiting & rx_port_bit) != '0;
       actions[9] = decision_pending;
       actions[8] = (phase == IRT && expired && waiting_ports) || (phase == HOLD && expired)
-          || (queue_head & queue_expired) != '0;
+          || (queue_head & queue_expired) != '0 || (phase == QUEUED && evict);
       actions[7] = (phase == IRT && can_stage) || (!stage_lock && (queue_head & queue_stage_ok) != '0);
       actions[6] = (owned & port_needs_descriptor) != '0;
       actions[5] = (owned & port_ready) != '0;

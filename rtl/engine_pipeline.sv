@@ -92,6 +92,8 @@ module engine_pipeline #(
   output logic [THREADS-1:0][3:0]        queue_head,
   output logic [3:0]                     queue_stage_ok,
   output logic [3:0]                     queue_expired,
+  output logic [THREADS-1:0]             evict,
+  output logic [3:0]                     receive_drop,
 
   // ports, receive
   input  logic [3:0]                     rx_start,
@@ -398,6 +400,12 @@ module engine_pipeline #(
   logic [3:0] nonirt_threads;
   logic [6:0] nonirt_chunks;
 
+  // frames that wait for a thread or a chunk
+  logic [3:0] receive_owned;
+  logic [3:0] receive_starved;
+  logic       chunk_wanted;
+  logic [3:0] start_counted;
+
   // port and queue operations of the last execute, applied in write-back
   logic [3:0]    op_release;
   logic [3:0]    op_stage;
@@ -406,6 +414,7 @@ module engine_pipeline #(
   logic [3:0]    op_grow;
   logic [3:0]    op_push;
   logic [3:0]    op_pop;
+  logic [3:0]    op_remove;
   logic          op_read_last;
   logic [TW-1:0] op_thread;
   logic [7:0]    op_first_chunk;
@@ -566,6 +575,7 @@ module engine_pipeline #(
   logic [3:0]      r_needs_descriptor;
   logic [3:0]      r_done;
   logic [3:0]      r_head_expired;
+  logic            r_evict;
   logic [3:0]      r_queue_stage;
   logic [3:0]      r_stage_ok;
   logic [3:0]      r_lag_one;
@@ -605,6 +615,7 @@ module engine_pipeline #(
       r_needs_descriptor <= '0;
       r_done <= '0;
       r_head_expired <= '0;
+      r_evict <= 1'b0;
       r_queue_stage <= '0;
       r_stage_ok <= '0;
       r_lag_one <= '0;
@@ -626,6 +637,7 @@ module engine_pipeline #(
       r_needs_descriptor <= mine_next & port_needs_descriptor;
       r_done <= mine_next & port_done;
       r_head_expired <= head_next & queue_expired;
+      r_evict <= evict[choice_thread];
       r_queue_stage <= head_next & queue_stage_ok;
       r_stage_ok <= stage_ok;
       r_chunks_held <= next_rx_bytes[10:6] + 5'd1 - {4'd0, next_need_chunk};
@@ -834,6 +846,7 @@ module engine_pipeline #(
   logic [3:0]        grow_ports;
   logic [3:0]        push_ports;
   logic [3:0]        pop_ports;
+  logic [3:0]        remove_ports;
   logic              decided_now;
 
   always_comb begin
@@ -882,6 +895,7 @@ module engine_pipeline #(
     grow_ports = 4'd0;
     push_ports = 4'd0;
     pop_ports = 4'd0;
+    remove_ports = 4'd0;
     decided_now = 1'b0;
 
     // first chunk ahead of the first word
@@ -892,8 +906,10 @@ module engine_pipeline #(
       wb_chain_valid_next = 1'b1;
     end
 
-    // receive port reset: the frame ends on every port it reached
+    // Receive port reset, or a receive dropped for want of a chunk: the frame
+    // ends on every port it reached.
     if (do_abort) begin
+      nonirt_drop_next = (port_core_reset & rx_bit) == '0;
       wb_receiving_next = 1'b0;
       wb_rx_bad_next = 1'b1;
       wb_egress_next = 4'd0;
@@ -1087,6 +1103,14 @@ module engine_pipeline #(
         free_next = r_chain_valid;
         wb_chain_valid_next = 1'b0;
         timeout_ports = match_ports;
+      end else if (r_evict && owned_mine == '0) begin
+        wb_busy_next = 1'b0;
+        wb_egress_next = 4'd0;
+        free_next = r_chain_valid;
+        wb_chain_valid_next = 1'b0;
+        nonirt_leave = 1'b1;
+        nonirt_drop_next = 1'b1;
+        remove_ports = r_egress & ~port_core_reset;
       end else begin
         pop_ports = r_head_expired & ~port_core_reset;
         wb_egress_next = r_egress & ~(r_head_expired & ~port_core_reset);
@@ -1208,6 +1232,7 @@ module engine_pipeline #(
       op_grow <= '0;
       op_push <= '0;
       op_pop <= '0;
+      op_remove <= '0;
       op_read_last <= 1'b0;
       op_thread <= '0;
       op_decided <= '0;
@@ -1219,6 +1244,7 @@ module engine_pipeline #(
       op_grow <= '0;
       op_push <= '0;
       op_pop <= '0;
+      op_remove <= '0;
       op_decided <= '0;
     end else begin
       op_release <= release_ports;
@@ -1229,6 +1255,7 @@ module engine_pipeline #(
       op_grow <= (do_word && write_ok) ? grow_ports : 4'd0;
       op_push <= push_ports;
       op_pop <= pop_ports;
+      op_remove <= remove_ports;
       op_read_last <= read_last;
       op_thread <= read_thread;
     end
@@ -1430,7 +1457,8 @@ module engine_pipeline #(
       end else if (frame_end_accept) begin
         frame_end_valid <= 1'b0;
       end
-      nonirt_drop <= {2'd0, nonirt_drop_next};
+      nonirt_drop <= 3'(nonirt_drop_next) + 3'(start_counted[0]) + 3'(start_counted[1]) + 3'(start_counted[2])
+          + 3'(start_counted[3]);
       timeout_drop <= 3'(timeout_ports[0]) + 3'(timeout_ports[1]) + 3'(timeout_ports[2]) + 3'(timeout_ports[3]);
       free_threads <= 5'(THREADS) - busy_count;
     end
@@ -1756,12 +1784,30 @@ module engine_pipeline #(
   // Non-IRT queues, one per egress port in order of the frames' ends
   // ---------------------------------------------------------------------------
 
-  // Queue entries, clocked on a push or a pop of their own port
-  logic [3:0] queue_load;
-  logic [3:0] clk_queue;
+  // Queue entries, clocked on a push, a pop or a removal at their own port.
+  // An evicted frame is removed from wherever it stands, and the entries
+  // behind it move up.
+  logic [3:0]                  queue_load;
+  logic [3:0]                  clk_queue;
+  logic [3:0][QUEUE_DEPTH-1:0] remove_match;
+  logic [3:0][QUEUE_DEPTH-1:0] remove_shift;
+  logic [3:0]                  remove_found;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        remove_match[p][i] = op_remove[p] && QW'(i) < queue_count[p] && queue_thread[p][i] == op_thread;
+      end
+      remove_shift[p][0] = op_pop[p] || remove_match[p][0];
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        remove_shift[p][i] = remove_shift[p][i-1] || remove_match[p][i];
+      end
+      remove_found[p] = remove_match[p] != '0;
+    end
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    assign queue_load[p] = op_pop[p] || op_push[p];
+    assign queue_load[p] = op_pop[p] || op_push[p] || op_remove[p];
 
     clock_gate_test u_gate_queue (.clk(clk), .enable(!rst_n || queue_load[p]), .test_enable(test_enable),
                                   .clk_gated(clk_queue[p]));
@@ -1774,10 +1820,12 @@ module engine_pipeline #(
         thread <= '0;
         bytes <= '0;
       end else if (!engine_clear && !port_core_reset[p]) begin
-        if (op_pop[p]) begin
+        if (op_pop[p] || op_remove[p]) begin
           for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-            thread[i] <= thread[i+1];
-            bytes[i] <= bytes[i+1];
+            if (remove_shift[p][i]) begin
+              thread[i] <= thread[i+1];
+              bytes[i] <= bytes[i+1];
+            end
           end
         end else begin
           thread[queue_count[p]] <= op_thread;
@@ -1800,16 +1848,19 @@ module engine_pipeline #(
         if (engine_clear || port_core_reset[p]) begin
           queue_count[p] <= '0;
           head_timer[p] <= '0;
-        end else if (op_pop[p]) begin
+        end else if (op_pop[p] || remove_match[p][0]) begin
           queue_count[p] <= queue_count[p] - 1'b1;
           head_timer[p] <= '0;
+        end else if (remove_found[p]) begin
+          queue_count[p] <= queue_count[p] - 1'b1;
         end else if (op_push[p]) begin
           queue_count[p] <= queue_count[p] + 1'b1;
         end else if (cycle_start && queue_count[p] != '0 && head_timer[p] != 2'd3) begin
           head_timer[p] <= head_timer[p] + 2'd1;
         end
 
-        if (engine_clear || port_core_reset[p] || op_pop[p] || (op_push[p] && queue_count[p] == '0)) begin
+        if (engine_clear || port_core_reset[p] || op_pop[p] || remove_match[p][0]
+            || (op_push[p] && queue_count[p] == '0)) begin
           head_settle[p] <= 2'b11;
         end else begin
           head_settle[p] <= {1'b0, head_settle[p][1]};
@@ -1872,7 +1923,11 @@ module engine_pipeline #(
     assign hold_bad[p] = bad;
   end
 
+  // A start waits for a thread until its first word arrives. A start that
+  // still finds none is dropped there and counted, unless its frame was
+  // already bad.
   logic [3:0]         start_take;
+  logic [3:0]         start_lost;
   logic [1:0]         start_port;
   logic [THREADS-1:0] free_pick;
 
@@ -1883,8 +1938,10 @@ module engine_pipeline #(
         start_port = 2'(p);
       end
     end
-    start_take = (start_waiting != '0) ? (4'b0001 << start_port) : 4'd0;
     free_pick = ~(busy | allocate) & ((busy | allocate) + 1'b1);
+    start_take = (start_waiting != '0 && free_pick != '0) ? (4'b0001 << start_port) : 4'd0;
+    start_lost = start_waiting & rx_word_valid & ~start_take;
+    start_counted = start_lost & ~(rx_word_last & rx_word_bad);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1913,12 +1970,29 @@ module engine_pipeline #(
           start_waiting[p] <= 1'b0;
         end else if (rx_start[p]) begin
           start_waiting[p] <= 1'b1;
-        end else if (start_take[p]) begin
+        end else if (start_take[p] || start_lost[p]) begin
           start_waiting[p] <= 1'b0;
         end
       end
-      // a start that finds every thread busy is lost, and its words find no thread
-      allocate <= (start_waiting != '0 && !engine_clear) ? free_pick : '0;
+      allocate <= (start_take != '0 && !engine_clear) ? free_pick : '0;
+    end
+  end
+
+  // The cycle of each start is kept from its SFD, since a start may wait.
+  logic [3:0][15:0] start_cycle;
+
+  for (genvar p = 0; p < 4; p++) begin : g_start_cycle
+    logic clk_start_cycle;
+
+    clock_gate_test u_gate_start_cycle (.clk(clk), .enable(!rst_n || rx_start[p]), .test_enable(test_enable),
+                                        .clk_gated(clk_start_cycle));
+
+    always_ff @(posedge clk_start_cycle or negedge rst_n) begin
+      if (!rst_n) begin
+        start_cycle[p] <= '0;
+      end else begin
+        start_cycle[p] <= cycle_number;
+      end
     end
   end
 
@@ -1941,7 +2015,95 @@ module engine_pipeline #(
     end else begin
       allocate_port <= start_port;
       allocate_stamp <= rx_stamp[start_port][31:0];
-      allocate_cycle <= cycle_number;
+      allocate_cycle <= start_cycle[start_port];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Threads and chunks taken back from stored non-IRT frames
+  // ---------------------------------------------------------------------------
+
+  // A start with no free thread, or a receive that waits for a chunk while
+  // the free list is empty, is a shortage. After SHORTAGE_CYCLES of it, so
+  // that a chain on its way back to the free list is not mistaken for one,
+  // a stored non-IRT frame that no port is sending is evicted: its thread
+  // drops it from every queue, frees its chunks and counts it in
+  // STAT_NONIRT_DROPS. One eviction is carried out at a time. With no such
+  // frame, each receive that waits for a chunk is dropped and counted
+  // instead, before its next word can arrive.
+  localparam logic [4:0] SHORTAGE_CYCLES = 5'd16;
+
+  logic [THREADS-1:0] evict_candidates;
+  logic [THREADS-1:0] evict_pick;
+  logic [THREADS-1:0] chunk_wait;
+  logic               shortage;
+  logic [4:0]         shortage_count;
+  logic [4:0]         chunk_short_count;
+  logic [3:0]         word_lost;
+
+  always_comb begin
+    receive_owned = '0;
+    receive_starved = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      chunk_wait[t] = busy[t] && receiving[t] && (chain_valid[t] ? need_chunk[t] && rx_bytes[t] < 11'(MAX_BYTES)
+                                                                 : phase[t] == HEADER);
+      evict_candidates[t] = busy[t] && phase[t] == QUEUED && owned[t] == '0;
+      receive_owned[rx_port[t]] = receive_owned[rx_port[t]] | (busy[t] & receiving[t]);
+      receive_starved[rx_port[t]] = receive_starved[rx_port[t]] | chunk_wait[t];
+    end
+    chunk_wanted = chunk_wait != '0;
+    evict_pick = evict_candidates & (~evict_candidates + 1'b1);
+    shortage = (start_waiting != '0 && free_pick == '0) || (chunk_wanted && !free_valid);
+    word_lost = rx_word_valid & word_full & receive_owned & ~(consume_word ? rx_bit : 4'd0) & ~port_core_reset;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_short_count <= '0;
+    end else if (engine_clear || !chunk_wanted || free_valid) begin
+      chunk_short_count <= '0;
+    end else if (chunk_short_count != SHORTAGE_CYCLES) begin
+      chunk_short_count <= chunk_short_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict <= '0;
+      shortage_count <= '0;
+    end else if (engine_clear) begin
+      evict <= '0;
+      shortage_count <= '0;
+    end else if (evict != '0) begin
+      shortage_count <= '0;
+      if ((evict & evict_candidates) == '0) begin
+        evict <= '0;
+      end
+    end else if (!shortage) begin
+      shortage_count <= '0;
+    end else if (shortage_count != SHORTAGE_CYCLES) begin
+      shortage_count <= shortage_count + 5'd1;
+    end else begin
+      evict <= evict_pick;
+      shortage_count <= '0;
+    end
+  end
+
+  // A word that arrives while the one before it still waits would be lost,
+  // so that receive is dropped too. The word_overrun check below holds that
+  // this never happens in a plan within the longest window offset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_drop <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (engine_clear || port_core_reset[p] || !receive_owned[p] || (do_abort && r_rx_port == 2'(p))) begin
+          receive_drop[p] <= 1'b0;
+        end else if (word_lost[p] || (receive_starved[p] && evict == '0 && evict_pick == '0
+                                      && chunk_short_count == SHORTAGE_CYCLES)) begin
+          receive_drop[p] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1949,17 +2111,8 @@ module engine_pipeline #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  logic [3:0] receive_owned;
-
-  always_comb begin
-    receive_owned = '0;
-    for (int t = 0; t < THREADS; t++) begin
-      receive_owned[rx_port[t]] = receive_owned[rx_port[t]] | (busy[t] & receiving[t]);
-    end
-  end
-
   word_overrun: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
-    (rx_word_valid & word_full & receive_owned & ~(consume_word ? rx_bit : 4'd0) & ~port_core_reset) == '0);
+    word_lost == '0);
 
   read_return: assert property (@(posedge clk) disable iff (!rst_n || engine_clear)
     (bank_rvalid != '0) == line_valid[LINE-1]);
