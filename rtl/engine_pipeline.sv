@@ -569,6 +569,7 @@ module engine_pipeline #(
   // a reset may come at any cycle.
   logic [3:0]      mine_next;
   logic [3:0]      head_next;
+  logic            evict_next;
   logic [3:0]      r_owned;
   logic [3:0]      r_started;
   logic [3:0]      r_ready;
@@ -605,6 +606,10 @@ module engine_pipeline #(
       mine_next[p] = port_busy[p] && port_owner[p] == choice_thread;
       head_next[p] = queue_count[p] != '0 && queue_thread[p][0] == choice_thread;
     end
+    evict_next = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      evict_next = evict_next | (evict[t] && choice_thread == TW'(t));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -637,7 +642,7 @@ module engine_pipeline #(
       r_needs_descriptor <= mine_next & port_needs_descriptor;
       r_done <= mine_next & port_done;
       r_head_expired <= head_next & queue_expired;
-      r_evict <= evict[choice_thread];
+      r_evict <= evict_next;
       r_queue_stage <= head_next & queue_stage_ok;
       r_stage_ok <= stage_ok;
       r_chunks_held <= next_rx_bytes[10:6] + 5'd1 - {4'd0, next_need_chunk};
@@ -1432,6 +1437,24 @@ module engine_pipeline #(
 
   logic [4:0] busy_count;
 
+  // Drops are counted a cycle after they happen, to keep the sums off the
+  // execute and allocation paths.
+  logic       drop_taken;
+  logic [3:0] drop_starts;
+  logic [3:0] drop_ports;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_taken <= 1'b0;
+      drop_starts <= '0;
+      drop_ports <= '0;
+    end else begin
+      drop_taken <= nonirt_drop_next && !engine_reset;
+      drop_starts <= engine_reset ? 4'd0 : start_counted;
+      drop_ports <= engine_reset ? 4'd0 : timeout_ports;
+    end
+  end
+
   always_comb begin
     busy_count = '0;
     for (int t = 0; t < THREADS; t++) begin
@@ -1457,9 +1480,9 @@ module engine_pipeline #(
       end else if (frame_end_accept) begin
         frame_end_valid <= 1'b0;
       end
-      nonirt_drop <= 3'(nonirt_drop_next) + 3'(start_counted[0]) + 3'(start_counted[1]) + 3'(start_counted[2])
-          + 3'(start_counted[3]);
-      timeout_drop <= 3'(timeout_ports[0]) + 3'(timeout_ports[1]) + 3'(timeout_ports[2]) + 3'(timeout_ports[3]);
+      nonirt_drop <= 3'(drop_taken) + 3'(drop_starts[0]) + 3'(drop_starts[1]) + 3'(drop_starts[2])
+          + 3'(drop_starts[3]);
+      timeout_drop <= 3'(drop_ports[0]) + 3'(drop_ports[1]) + 3'(drop_ports[2]) + 3'(drop_ports[3]);
       free_threads <= 5'(THREADS) - busy_count;
     end
   end
@@ -1974,7 +1997,7 @@ module engine_pipeline #(
           start_waiting[p] <= 1'b0;
         end
       end
-      allocate <= (start_take != '0 && !engine_clear) ? free_pick : '0;
+      allocate <= (start_waiting != '0 && !engine_clear) ? free_pick : '0;
     end
   end
 
@@ -2034,12 +2057,16 @@ module engine_pipeline #(
   localparam logic [4:0] SHORTAGE_CYCLES = 5'd16;
 
   logic [THREADS-1:0] evict_candidates;
+  logic [THREADS-1:0] evict_ready;
   logic [THREADS-1:0] evict_pick;
   logic [THREADS-1:0] chunk_wait;
+  logic               shortage_now;
   logic               shortage;
   logic [4:0]         shortage_count;
   logic [4:0]         chunk_short_count;
   logic [3:0]         word_lost;
+  logic [3:0]         word_arrived_full;
+  logic [3:0]         word_consumed;
 
   always_comb begin
     receive_owned = '0;
@@ -2052,9 +2079,26 @@ module engine_pipeline #(
       receive_starved[rx_port[t]] = receive_starved[rx_port[t]] | chunk_wait[t];
     end
     chunk_wanted = chunk_wait != '0;
-    evict_pick = evict_candidates & (~evict_candidates + 1'b1);
-    shortage = (start_waiting != '0 && free_pick == '0) || (chunk_wanted && !free_valid);
+    evict_pick = evict_ready & (~evict_ready + 1'b1);
+    shortage_now = (start_waiting != '0 && free_pick == '0) || (chunk_wanted && !free_valid);
     word_lost = rx_word_valid & word_full & receive_owned & ~(consume_word ? rx_bit : 4'd0) & ~port_core_reset;
+  end
+
+  // The shortage, the candidates and a lost word are registered, to keep
+  // them off the allocation, port and execute paths. A victim that has
+  // changed since is let go.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shortage <= 1'b0;
+      evict_ready <= '0;
+      word_arrived_full <= '0;
+      word_consumed <= '0;
+    end else begin
+      shortage <= shortage_now && !engine_clear;
+      evict_ready <= evict_candidates;
+      word_arrived_full <= engine_clear ? 4'd0 : rx_word_valid & word_full & receive_owned & ~port_core_reset;
+      word_consumed <= consume_word ? rx_bit : 4'd0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2099,8 +2143,9 @@ module engine_pipeline #(
       for (int p = 0; p < 4; p++) begin
         if (engine_clear || port_core_reset[p] || !receive_owned[p] || (do_abort && r_rx_port == 2'(p))) begin
           receive_drop[p] <= 1'b0;
-        end else if (word_lost[p] || (receive_starved[p] && evict == '0 && evict_pick == '0
-                                      && chunk_short_count == SHORTAGE_CYCLES)) begin
+        end else if ((word_arrived_full[p] && !word_consumed[p])
+                     || (receive_starved[p] && evict == '0 && evict_ready == '0
+                         && chunk_short_count == SHORTAGE_CYCLES)) begin
           receive_drop[p] <= 1'b1;
         end
       end
