@@ -2,8 +2,11 @@
 // A frame is taken only if the synchronized ready level is high when its
 // first byte is complete, which still admits an SFD that came just after the
 // core became ready; otherwise the receiver waits for crs_dv low. Each byte is
-// pushed with its flags at the next byte boundary, where crs_dv shows whether
-// the frame ended, and the FCS bytes go along for the core side to remove.
+// pushed with its flags at the next byte boundary, and the FCS bytes go along
+// for the core side to remove. A PHY that has lost carrier but still holds
+// data drops crs_dv on the first dibit of each nibble and raises it on the
+// second, so crs_dv low on a boundary holds the push for one dibit: low again
+// ends the frame there, and high lets it go on.
 module port_rmii_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +42,7 @@ module port_rmii_rx (
   logic [1:0]  rxd_q;
   logic        crs_dv_q;
   logic        rx_er_q;
+  logic        crs_dv_last;
   logic [1:0]  dibit;
   logic [5:0]  shift;
   logic        first;
@@ -49,6 +53,9 @@ module port_rmii_rx (
   logic        sfd;
   logic        boundary;
   logic        frame_end;
+  logic        half_byte;
+  logic        push;
+  logic        end_bad;
   logic        byte_done;
   logic [7:0]  byte_value;
 
@@ -59,16 +66,19 @@ module port_rmii_rx (
       rxd_q <= '0;
       crs_dv_q <= 1'b1;
       rx_er_q <= 1'b0;
+      crs_dv_last <= 1'b1;
     end else begin
       rxd_q <= rxd;
       crs_dv_q <= crs_dv;
       rx_er_q <= rx_er;
+      crs_dv_last <= crs_dv_q;
     end
   end
 
   assign sfd = state == PREAMBLE && crs_dv_q && rxd_q == 2'b11;
   assign boundary = state == FRAME && dibit == 2'd0;
-  assign frame_end = boundary && !crs_dv_q;
+  assign frame_end = state == FRAME && dibit == 2'd1 && !crs_dv_q && !crs_dv_last;
+  assign half_byte = state == FRAME && dibit == 2'd3 && !crs_dv_q && !crs_dv_last;
   assign byte_done = state == FRAME && dibit == 2'd3;
   assign byte_value = {rxd_q, shift};
 
@@ -116,7 +126,7 @@ module port_rmii_rx (
           end else begin
             dibit <= dibit + 1'b1;
             shift <= {rxd_q, shift[5:2]};
-            error <= error | rx_er_q;
+            error <= error | rx_er_q | half_byte;
             if (byte_done) begin
               first <= 1'b0;
             end
@@ -144,16 +154,27 @@ module port_rmii_rx (
       held_byte <= byte_value;
       held_valid <= 1'b1;
       held_start <= first;
-    end else if (boundary || state != FRAME) begin
+    end else if (push || state != FRAME) begin
       held_valid <= 1'b0;
     end
   end
 
-  // push to the receive FIFO at the boundary after each byte
-  assign write_enable = boundary && held_valid;
+  // The FCS check is taken at the boundary, before the dibit that may
+  // already lie past the frame's end enters the CRC.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_bad <= 1'b0;
+    end else if (boundary) begin
+      end_bad <= error || crc != RESIDUE;
+    end
+  end
+
+  // push to the receive FIFO at the boundary after each byte, or a dibit later
+  assign push = held_valid && state == FRAME && ((dibit == 2'd0 && crs_dv_q) || dibit == 2'd1);
+  assign write_enable = push;
   assign write_byte = held_byte;
   assign write_start = held_start;
   assign write_end = frame_end;
-  assign write_bad = frame_end && (error || crc != RESIDUE);
+  assign write_bad = frame_end && end_bad;
 
 endmodule
