@@ -132,6 +132,7 @@ module engine_pipeline #(
   output logic [1:0]                     lookup_port,
   output logic [15:0]                    lookup_cycle,
   input  logic                           lookup_accept,
+  output logic                           lookup_waiting,
   output logic                           frame_end_valid,
   output logic [TW-1:0]                  frame_end_thread,
   output logic [15:0]                    frame_end_id,
@@ -415,13 +416,24 @@ module engine_pipeline #(
   logic [7:0] free_id;
   logic       chunk_alloc_late;
 
+  // lookup request slots
+  logic [1:0]          request_valid;
+  logic                request_head;
+  logic                request_tail;
+  logic [1:0][TW-1:0]  request_thread;
+  logic [1:0][15:0]    request_frame_id;
+  logic [1:0][1:0]     request_port;
+  logic [1:0][15:0]    request_cycle;
+  logic [THREADS-1:0]  lookup_phase;
+
   // ---------------------------------------------------------------------------
   // Status for the contexts
   // ---------------------------------------------------------------------------
 
   assign word_waiting = word_full;
   assign header_waiting = header_full;
-  assign lookup_idle = !lookup_request;
+  // a thread may ask for a lookup while a request slot is free
+  assign lookup_idle = !(&request_valid);
   assign frame_end_ready = !frame_end_valid;
 
   always_comb begin
@@ -772,7 +784,7 @@ module engine_pipeline #(
                   read_bits.stage && stage_ports != '0 && !stage_lock,
                   read_bits.descriptor && descriptor_mine != '0,
                   read_bits.read && ready_mine != '0,
-                  read_bits.lookup && !lookup_request,
+                  read_bits.lookup && lookup_idle,
                   read_bits.enqueue,
                   read_bits.retry,
                   read_bits.free};
@@ -1365,39 +1377,84 @@ module engine_pipeline #(
     end
   end
 
-  // lookup request, held until accepted
+  // Lookup requests, two deep, each held until accepted. A thread can ask
+  // while the request before it still waits, so the lookup finds the next
+  // request as soon as it finishes a decision and does not wait for a turn
+  // of the pipeline.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_request <= 1'b0;
+      request_valid <= '0;
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
     end else if (engine_reset) begin
-      lookup_request <= 1'b0;
-    end else if (lookup_next) begin
-      lookup_request <= 1'b1;
-    end else if (lookup_accept) begin
-      lookup_request <= 1'b0;
+      request_valid <= '0;
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
+    end else begin
+      if (lookup_next) begin
+        request_valid[request_tail] <= 1'b1;
+        request_tail <= !request_tail;
+      end
+      if (lookup_accept) begin
+        request_valid[request_head] <= 1'b0;
+        request_head <= !request_head;
+      end
     end
   end
 
-  // The request's fields are clocked in every turn that may ask for a lookup.
+  assign lookup_request = request_valid[request_head];
+  assign lookup_thread = request_thread[request_head];
+  assign lookup_frame_id = request_frame_id[request_head];
+  assign lookup_port = request_port[request_head];
+  assign lookup_cycle = request_cycle[request_head];
+
+  // A slot's fields are clocked in every turn that may ask for a lookup into it.
   logic lookup_possible;
-  logic clk_lookup;
 
   assign lookup_possible = read_valid && read_bits.lookup;
 
-  clock_gate_test u_gate_lookup (.clk(clk), .enable(!rst_n || lookup_possible), .test_enable(test_enable),
-                                 .clk_gated(clk_lookup));
+  for (genvar slot = 0; slot < 2; slot++) begin : g_lookup_slot
+    logic          clk_request;
+    logic [TW-1:0] slot_thread;
+    logic [15:0]   slot_frame_id;
+    logic [1:0]    slot_port;
+    logic [15:0]   slot_cycle;
 
-  always_ff @(posedge clk_lookup or negedge rst_n) begin
+    clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible && request_tail == 1'(slot)),
+                                    .test_enable(test_enable), .clk_gated(clk_request));
+
+    always_ff @(posedge clk_request or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_thread <= '0;
+        slot_frame_id <= '0;
+        slot_port <= '0;
+        slot_cycle <= '0;
+      end else if (!engine_reset && lookup_next && request_tail == 1'(slot)) begin
+        slot_thread <= read_thread;
+        slot_frame_id <= r_frame_id;
+        slot_port <= r_rx_port;
+        slot_cycle <= read_cycle;
+      end
+    end
+
+    assign request_thread[slot] = slot_thread;
+    assign request_frame_id[slot] = slot_frame_id;
+    assign request_port[slot] = slot_port;
+    assign request_cycle[slot] = slot_cycle;
+  end
+
+  // threads that wait for their turn to ask, for the decision gap
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      lookup_phase[t] = phase[t] == LOOKUP;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_thread <= '0;
-      lookup_frame_id <= '0;
-      lookup_port <= '0;
-      lookup_cycle <= '0;
-    end else if (!engine_reset && lookup_next) begin
-      lookup_thread <= read_thread;
-      lookup_frame_id <= r_frame_id;
-      lookup_port <= r_rx_port;
-      lookup_cycle <= read_cycle;
+      lookup_waiting <= 1'b0;
+    end else begin
+      lookup_waiting <= (busy & lookup_phase) != '0;
     end
   end
 

@@ -100,6 +100,7 @@ module irt_core #(
   logic [1:0]        lookup_port;
   logic [15:0]       lookup_cycle;
   logic              lookup_accept;
+  logic              lookup_waiting;
   logic              decision_valid;
   logic [TW-1:0]     decision_thread;
   logic              decision_match;
@@ -400,6 +401,7 @@ module irt_core #(
     .lookup_port(lookup_port),
     .lookup_cycle(lookup_cycle),
     .lookup_accept(lookup_accept),
+    .lookup_waiting(lookup_waiting),
     .decision_valid(decision_valid),
     .decision_thread(decision_thread),
     .decision_match(decision_match),
@@ -469,6 +471,7 @@ module irt_core #(
     .lookup_port(lookup_port),
     .lookup_cycle(lookup_cycle),
     .lookup_accept(lookup_accept),
+    .lookup_waiting(lookup_waiting),
     .decision_valid(decision_valid),
     .decision_thread(decision_thread),
     .decision_match(decision_match),

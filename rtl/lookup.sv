@@ -20,6 +20,7 @@ module lookup #(
   input  logic [1:0]    lookup_port,
   input  logic [15:0]   lookup_cycle,
   output logic          lookup_accept,
+  input  logic          lookup_waiting,
 
   output logic          decision_valid,
   output logic [TW-1:0] decision_thread,
@@ -487,7 +488,8 @@ module lookup #(
     end
   end
 
-  // Longest gap between decisions while another request waited
+  // Longest gap between decisions while another request waited. A request
+  // waits in the engine's slots or in a thread that has yet to post it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
@@ -495,7 +497,7 @@ module lookup #(
     end else begin
       if (finish_decision) begin
         gap_count <= 16'd1;
-        request_waited <= lookup_request;
+        request_waited <= lookup_request || lookup_waiting;
       end else if (gap_count != 16'hffff) begin
         gap_count <= gap_count + 16'd1;
       end

@@ -65,6 +65,7 @@ module lookup_tb;
     .lookup_port      (lookup_port),
     .lookup_cycle     (lookup_cycle),
     .lookup_accept    (lookup_accept),
+    .lookup_waiting   (1'b0),
     .decision_valid   (decision_valid),
     .decision_thread  (decision_thread),
     .decision_match   (decision_match),
