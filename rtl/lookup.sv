@@ -1,9 +1,11 @@
 // Frame-ID table and forwarding decisions. One operation runs at a time, ring
-// accesses first, then frame ends, then decisions: the entry at frame_id[7:0]
-// is read, compared in the fourth cycle and written back there if it changes,
-// so the next operation reads the written entry. A redundant copy is judged by
-// the IRT cycle of its own SFD against the entry and the in-flight registers,
-// one per receive port, and every entry is cleared after reset and after BIST.
+// accesses first, then frame ends, then decisions, except that a decision
+// whose request waited when the one before it finished lets at most one other
+// operation go ahead of it. The entry at frame_id[7:0] is read, compared in the
+// fourth cycle and written back there if it changes, so the next operation
+// reads the written entry. A redundant copy is judged by the IRT cycle of its
+// own SFD against the entry and the in-flight registers, one per receive port,
+// and every entry is cleared after reset and after BIST.
 module lookup #(
   parameter int THREADS = 8,
   localparam int TW = $clog2(THREADS)
@@ -106,6 +108,8 @@ module lookup #(
   // Decision gap
   logic [15:0] gap_count;
   logic        request_waited;
+  logic [2:0]  due_count;
+  logic        decision_due;
 
   logic        idle;
   logic        start_ring;
@@ -203,9 +207,9 @@ module lookup #(
   // Choice of the next operation. While the engine is in reset only the ring
   // is served.
   assign idle = (stage == 2'd0) && !clearing && !bist_hold;
-  assign start_ring = idle && ring_pending;
-  assign start_frame_end = idle && !ring_pending && !engine_reset && frame_end_valid;
-  assign start_decision = idle && !ring_pending && !engine_reset && !frame_end_valid && lookup_request;
+  assign start_ring = idle && ring_pending && !decision_due;
+  assign start_frame_end = idle && !ring_pending && !decision_due && !engine_reset && frame_end_valid;
+  assign start_decision = idle && !engine_reset && lookup_request && (decision_due || !ring_pending && !frame_end_valid);
   assign lookup_accept = start_decision;
   assign frame_end_accept = start_frame_end;
 
@@ -503,6 +507,22 @@ module lookup #(
       end
     end
   end
+
+  // Turn of a waiting decision. The first free cycle after a decision still
+  // goes to a ring access or a frame end, and in the four after it only the
+  // waiting decision may start, so that it finishes at most 8 cycles after
+  // the one before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_count <= '0;
+    end else if (finish_decision) begin
+      due_count <= (lookup_request || lookup_waiting) ? 3'd5 : 3'd0;
+    end else if (due_count != 3'd0) begin
+      due_count <= due_count - 3'd1;
+    end
+  end
+
+  assign decision_due = due_count != 3'd0 && due_count != 3'd5 && !engine_reset;
 
   clock_gate_test u_gate_gap (.clk(clk), .enable(!rst_n || stat_gap_clear || (finish_decision && request_waited)), .test_enable(test_enable), .clk_gated(clk_gap));
 

@@ -274,7 +274,9 @@ module lookup_tb;
       if ((lookup_accept || frame_end_accept) && (decision_open || end_open)) begin
         fail("operation accepted while another is in progress");
       end
-      if (lookup_accept && frame_end_valid) begin
+      // A decision goes ahead of a waiting frame end only in its turn, the four
+      // cycles after the first free cycle behind a decision whose successor waited.
+      if (lookup_accept && frame_end_valid && !(waited && now - last_decision >= 1 && now - last_decision <= 4)) begin
         fail("decision accepted ahead of a waiting frame end");
       end
 
@@ -933,6 +935,9 @@ module lookup_tb;
       fail($sformatf("decision gap %0d, expected %0d", stat_decision_gap, longest_gap));
     end
     $display("random mix without resets: longest decision gap %0d", stat_decision_gap);
+    if (longest_gap > 8) begin
+      fail($sformatf("decision gap %0d over 8", longest_gap));
+    end
 
     // Random mix with engine resets
     random_resets = 1'b1;
