@@ -1408,10 +1408,12 @@ module engine_pipeline #(
   assign lookup_port = request_port[request_head];
   assign lookup_cycle = request_cycle[request_head];
 
-  // A slot's fields are clocked in every turn that may ask for a lookup into it.
+  // The free slot at the tail takes the fields in every turn that may ask for
+  // a lookup, so the late choice of execute reaches only the valid bits.
+  // Fields taken in a turn that does not ask in the end are never read.
   logic lookup_possible;
 
-  assign lookup_possible = read_valid && read_bits.lookup;
+  assign lookup_possible = read_valid && read_bits.lookup && lookup_idle;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_lookup_slot
     logic          clk_request;
@@ -1429,7 +1431,7 @@ module engine_pipeline #(
         slot_frame_id <= '0;
         slot_port <= '0;
         slot_cycle <= '0;
-      end else if (!engine_reset && lookup_next && request_tail == 1'(slot)) begin
+      end else if (lookup_possible && request_tail == 1'(slot)) begin
         slot_thread <= read_thread;
         slot_frame_id <= r_frame_id;
         slot_port <= r_rx_port;

@@ -511,18 +511,22 @@ module lookup #(
   // Turn of a waiting decision. The first free cycle after a decision still
   // goes to a ring access or a frame end, and in the four after it only the
   // waiting decision may start, so that it finishes at most 8 cycles after
-  // the one before.
+  // the one before. The turn is a flop of its own, since it steers the
+  // choice of the next operation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due_count <= '0;
+      decision_due <= 1'b0;
     end else if (finish_decision) begin
-      due_count <= (lookup_request || lookup_waiting) ? 3'd5 : 3'd0;
-    end else if (due_count != 3'd0) begin
-      due_count <= due_count - 3'd1;
+      due_count <= (lookup_request || lookup_waiting) ? 3'd4 : 3'd0;
+      decision_due <= 1'b0;
+    end else begin
+      if (due_count != 3'd0) begin
+        due_count <= due_count - 3'd1;
+      end
+      decision_due <= due_count != 3'd0;
     end
   end
-
-  assign decision_due = due_count != 3'd0 && due_count != 3'd5 && !engine_reset;
 
   clock_gate_test u_gate_gap (.clk(clk), .enable(!rst_n || stat_gap_clear || (finish_decision && request_waited)), .test_enable(test_enable), .clk_gated(clk_gap));
 
