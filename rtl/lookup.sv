@@ -1,9 +1,11 @@
 // Frame-ID table and forwarding decisions. One operation runs at a time, ring
-// accesses first, then frame ends, then decisions: the entry at frame_id[7:0]
-// is read, compared in the fourth cycle and written back there if it changes,
-// so the next operation reads the written entry. A redundant copy is judged by
-// the IRT cycle of its own SFD against the entry and the in-flight registers,
-// one per receive port, and every entry is cleared after reset and after BIST.
+// accesses first, then frame ends, then decisions, except that a decision
+// whose request waited when the one before it finished lets at most one other
+// operation go ahead of it. The entry at frame_id[7:0] is read, compared in the
+// fourth cycle and written back there if it changes, so the next operation
+// reads the written entry. A redundant copy is judged by the IRT cycle of its
+// own SFD against the entry and the in-flight registers, one per receive port,
+// and every entry is cleared after reset and after BIST.
 module lookup #(
   parameter int THREADS = 8,
   localparam int TW = $clog2(THREADS)
@@ -20,6 +22,7 @@ module lookup #(
   input  logic [1:0]    lookup_port,
   input  logic [15:0]   lookup_cycle,
   output logic          lookup_accept,
+  input  logic          lookup_waiting,
 
   output logic          decision_valid,
   output logic [TW-1:0] decision_thread,
@@ -105,6 +108,8 @@ module lookup #(
   // Decision gap
   logic [15:0] gap_count;
   logic        request_waited;
+  logic [2:0]  due_count;
+  logic        decision_due;
 
   logic        idle;
   logic        start_ring;
@@ -202,9 +207,9 @@ module lookup #(
   // Choice of the next operation. While the engine is in reset only the ring
   // is served.
   assign idle = (stage == 2'd0) && !clearing && !bist_hold;
-  assign start_ring = idle && ring_pending;
-  assign start_frame_end = idle && !ring_pending && !engine_reset && frame_end_valid;
-  assign start_decision = idle && !ring_pending && !engine_reset && !frame_end_valid && lookup_request;
+  assign start_ring = idle && ring_pending && !decision_due;
+  assign start_frame_end = idle && !ring_pending && !decision_due && !engine_reset && frame_end_valid;
+  assign start_decision = idle && !engine_reset && lookup_request && (decision_due || !ring_pending && !frame_end_valid);
   assign lookup_accept = start_decision;
   assign frame_end_accept = start_frame_end;
 
@@ -487,7 +492,8 @@ module lookup #(
     end
   end
 
-  // Longest gap between decisions while another request waited
+  // Longest gap between decisions while another request waited. A request
+  // waits in the engine's slots or in a thread that has yet to post it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
@@ -495,10 +501,30 @@ module lookup #(
     end else begin
       if (finish_decision) begin
         gap_count <= 16'd1;
-        request_waited <= lookup_request;
+        request_waited <= lookup_request || lookup_waiting;
       end else if (gap_count != 16'hffff) begin
         gap_count <= gap_count + 16'd1;
       end
+    end
+  end
+
+  // Turn of a waiting decision. The first free cycle after a decision still
+  // goes to a ring access or a frame end, and in the four after it only the
+  // waiting decision may start, so that it finishes at most 8 cycles after
+  // the one before. The turn is a flop of its own, since it steers the
+  // choice of the next operation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_count <= '0;
+      decision_due <= 1'b0;
+    end else if (finish_decision) begin
+      due_count <= (lookup_request || lookup_waiting) ? 3'd4 : 3'd0;
+      decision_due <= 1'b0;
+    end else begin
+      if (due_count != 3'd0) begin
+        due_count <= due_count - 3'd1;
+      end
+      decision_due <= due_count != 3'd0;
     end
   end
 
