@@ -243,3 +243,11 @@ files = ["model/irt_model.sv", "tb/morioka_irt_tb.sv", "tb/sram_enable_check.sv"
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist"]
+
+# Cases with their expected outcomes, at the pins and in the registers, one run each
+[[extra_bench]]
+top = "morioka_irt_cases_tb"
+files = ["tb/morioka_irt_cases_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=open_window"]
