@@ -58,3 +58,300 @@
           $sformatf("the IRT frame leaves as its decision returns: tx_en %0.0f ns after its SFD, bound %0.0f ns",
                     irt_sent == null ? -1.0 : irt_sent.t_start - irt.t_sfd, window_bound(decision_point(irt)) - irt.t_sfd));
   endtask
+
+  // Whether a frame went out on a port inside a window occurrence: its first dibit no earlier than
+  // the window start, and its first word written before the window's end
+  function automatic bit inside_window(tx_record record, realtime start, realtime stop);
+    return record != null && record.t_start >= start && record.t_start <= stop + CROSSING_CYCLES * period_ns + CROSSING_NS;
+  endfunction
+
+  // Item 2a. Cycles of 10,000 counts. Port 2 has windows 6 (100 to 1,000), 9 (2,000 to 2,500) and
+  // 8 (5,000 to 6,000). In each of the first cycles, X for window 6 keeps port 2 busy until about
+  // timer 2,495, gap included, Y for window 9 is decided at 1,300, and Z for window 8 at 3,600 on
+  // an idle port; X grows by a byte from cycle to cycle, so that one of them ends as window 9
+  // closes. Port 4 has a window 3 of no length at 2,000 and window 4 (3,000 to 3,500): A for
+  // window 3 is decided at 1,000 and B for window 4 at 2,650. Port 3 has windows 1 (200 to 500)
+  // and 9 (6,800 to 7,100): in the last cycle Y for window 9 is decided at 5,200 and Z for window 1
+  // at 6,200, and cycle_start_in starts the next cycle early at 6,500.
+  task automatic test_staged_closed();
+    realtime base;
+    realtime cycle;
+    realtime restart;
+    realtime pulse_rise;
+    rx_frame x_frames [$];
+    rx_frame y_frames [$];
+    rx_frame z_frames [$];
+    rx_frame frame;
+    rx_frame a_frame;
+    rx_frame b_frame;
+    rx_frame y_port3;
+    rx_frame z_port3;
+    tx_record record;
+    int x_lengths [$];
+    int attempts;
+
+    // X of 202 to 204 bytes leaves at timer 112 and ends, with its gap, at about 2,480 to 2,500
+    x_lengths = '{202, 203, 204};
+    attempts = x_lengths.size();
+
+    bring_up(10000);
+    reg_write(REG_CYCLE_TOLERANCE, 4000);
+    load_window(0, 2, 8'h06, 100, 1000);
+    load_window(1, 3, 8'h01, 200, 500);
+    load_window(2, 2, 8'h09, 2000, 2500);
+    load_window(3, 4, 8'h03, 2000, 2000);
+    load_window(4, 4, 8'h04, 3000, 3500);
+    load_window(5, 2, 8'h08, 5000, 6000);
+    load_window(6, 3, 8'h09, 6800, 7100);
+    load_frame_id(16'h8A21, 4'b0010, 8'h06);
+    load_frame_id(16'h8A22, 4'b0010, 8'h09);
+    load_frame_id(16'h8A23, 4'b0010, 8'h08);
+    load_frame_id(16'h8A31, 4'b0100, 8'h09);
+    load_frame_id(16'h8A32, 4'b0100, 8'h01);
+    load_frame_id(16'h8A41, 4'b1000, 8'h03);
+    load_frame_id(16'h8A42, 4'b1000, 8'h04);
+    swap_tables(base);
+
+    // way 1 in cycles 1 to attempts, way 3 in cycle 1
+    for (int c = 1; c <= attempts; c++) begin
+      frame = make_frame(3, x_lengths[c - 1], ETHERTYPE_IRT, 16'h8A21);
+      place(frame, SFD_DIBIT, at_timer(base, c - 1, 9500));
+      send(frame);
+      x_frames.push_back(frame);
+      frame = make_frame(1, 64, ETHERTYPE_IRT, 16'h8A22);
+      place(frame, ID_DIBIT, at_timer(base, c, 1300));
+      send(frame);
+      y_frames.push_back(frame);
+      frame = make_frame(4, 64, ETHERTYPE_IRT, 16'h8A23);
+      place(frame, ID_DIBIT, at_timer(base, c, 3600));
+      send(frame);
+      z_frames.push_back(frame);
+    end
+    a_frame = make_frame(2, 64, ETHERTYPE_IRT, 16'h8A41);
+    place(a_frame, ID_DIBIT, at_timer(base, 1, 1000));
+    send(a_frame);
+    b_frame = make_frame(2, 64, ETHERTYPE_IRT, 16'h8A42);
+    place(b_frame, ID_DIBIT, at_timer(base, 1, 2650));
+    send(b_frame);
+
+    // way 2 in the cycle after them
+    cycle = at_timer(base, attempts + 1, 0);
+    y_port3 = make_frame(1, 64, ETHERTYPE_IRT, 16'h8A31);
+    place(y_port3, ID_DIBIT, at_timer(cycle, 0, 5200));
+    send(y_port3);
+    z_port3 = make_frame(4, 64, ETHERTYPE_IRT, 16'h8A32);
+    place(z_port3, ID_DIBIT, at_timer(cycle, 0, 6200));
+    send(z_port3);
+    pulse_rise = at_timer(cycle, 0, 6500) - 3.5 * period_ns;
+    wait_until(pulse_rise - 1000.0);
+    fork
+      pulse_cycle_start(pulse_rise);
+    join_none
+    do
+      next_cycle_start(restart);
+    while (restart < pulse_rise);
+    wait_until(at_timer(restart, 0, 7300));
+
+    for (int c = 1; c <= attempts; c++) begin
+      realtime start;
+      start = at_timer(base, c, 0);
+      record = sent_on(2, x_frames[c - 1]);
+      note($sformatf("cycle %0d: X of %0d bytes sent on port 2 from timer %0.1f to %0.1f", c, x_lengths[c - 1],
+                     record == null ? -1.0 : timer_at(start, record.t_start), record == null ? -1.0 : timer_at(start, record.t_end)));
+      check("2a", sent_whole(record, x_frames[c - 1]) && inside_window(record, at_timer(start, 0, 100), at_timer(start, 0, 1000)),
+            $sformatf("cycle %0d: X leaves in window 6 (100 to 1000): %s", c, at_text(record, start)));
+      record = sent_on(2, y_frames[c - 1]);
+      note($sformatf("cycle %0d: Y sent on port 2 %s of cycle %0d", c, at_text(record, start), c));
+      record = sent_on(2, z_frames[c - 1]);
+      check("2a", sent_whole(record, z_frames[c - 1]) && record.t_start >= at_timer(start, 0, 5000) &&
+            record.t_start <= window_bound(at_timer(start, 0, 5000)),
+            $sformatf("cycle %0d: Z, decided at 3600 on an idle port, leaves within the bound of window 8 at 5000 (%0.1f): %s",
+                      c, timer_at(start, window_bound(at_timer(start, 0, 5000))), at_text(record, start)));
+    end
+
+    cycle = at_timer(base, 1, 0);
+    record = sent_on(4, b_frame);
+    check("2a", sent_whole(record, b_frame) && record.t_start >= at_timer(cycle, 0, 3000) &&
+          record.t_start <= window_bound(at_timer(cycle, 0, 3000)),
+          $sformatf("B behind a window of no length leaves within the bound of window 4 at 3000 (%0.1f): %s",
+                    timer_at(cycle, window_bound(at_timer(cycle, 0, 3000))), at_text(record, cycle)));
+    check("2a", sent_on(4, a_frame) == null, "A, for a window of no length, is never sent");
+
+    cycle = at_timer(base, attempts + 1, 0);
+    note($sformatf("cycle_start_in rose at timer %0.1f, and the next cycle started at timer %0.1f", timer_at(cycle, pulse_rise),
+                   timer_at(cycle, restart)));
+    record = sent_on(3, z_port3);
+    check("2a", sent_whole(record, z_port3) && record.t_start >= at_timer(restart, 0, 200) &&
+          record.t_start <= window_bound(at_timer(restart, 0, 200)),
+          $sformatf("after the early start, Z leaves within the bound of window 1 at 200 (%0.1f): %s",
+                    timer_at(restart, window_bound(at_timer(restart, 0, 200))), at_text(record, restart)));
+    record = sent_on(3, y_port3);
+    check("2a", sent_whole(record, y_port3) && inside_window(record, at_timer(restart, 0, 6800), at_timer(restart, 0, 7100)),
+          $sformatf("after the early start, Y leaves in window 9 (6800 to 7100) of the new cycle: %s", at_text(record, restart)));
+  endtask
+
+  // Item 2b. Port 3 has windows 20 (1,000 to x) and 21 (x to x + 1,000) of a 20,000-count cycle,
+  // where x is 6 us after the end of frame A. A for window 21 comes from port 1 with its frame ID
+  // at 3,000, and B for window 20 from port 2 with its frame ID at 3,100, while window 20 is open
+  // and port 3 is idle.
+  task automatic test_staged_next();
+    realtime base;
+    rx_frame a_frame;
+    rx_frame b_frame;
+    tx_record record;
+    int a_end;
+    int x;
+
+    // A's frame ID is 48 bytes ahead of its end
+    a_end = 3000 + int'($ceil(48.0 * BYTE_NS / period_ns));
+    x = a_end + int'($ceil(6000.0 / period_ns));
+    bring_up(20000);
+    load_window(0, 3, 8'h20, 1000, x);
+    load_window(1, 3, 8'h21, x, x + 1000);
+    load_frame_id(16'h8B21, 4'b0100, 8'h21);
+    load_frame_id(16'h8B20, 4'b0100, 8'h20);
+    swap_tables(base);
+
+    a_frame = make_frame(1, 64, ETHERTYPE_IRT, 16'h8B21);
+    place(a_frame, ID_DIBIT, at_timer(base, 0, 3000));
+    send(a_frame);
+    b_frame = make_frame(2, 64, ETHERTYPE_IRT, 16'h8B20);
+    place(b_frame, ID_DIBIT, at_timer(base, 0, 3100));
+    send(b_frame);
+    wait_until(at_timer(base, 0, x + 1500));
+
+    note($sformatf("A ends at timer %0.1f, and window 21 opens at %0d", timer_at(base, a_frame.t_end), x));
+    record = sent_on(3, b_frame);
+    check("2b", sent_whole(record, b_frame) && record.t_start <= window_bound(decision_point(b_frame)),
+          $sformatf("B, for the open window 20, leaves as its decision returns, while A waits for window 21: tx_en %s ns after its SFD, bound %0.0f ns",
+                    record == null ? "never" : $sformatf("%0.0f", record.t_start - b_frame.t_sfd),
+                    window_bound(decision_point(b_frame)) - b_frame.t_sfd));
+    record = sent_on(3, a_frame);
+    check("2b", sent_whole(record, a_frame) && record.t_start >= at_timer(base, 0, x) &&
+          record.t_start <= window_bound(at_timer(base, 0, x)),
+          $sformatf("A leaves within the bound of window 21 at %0d (%0.1f): %s", x,
+                    timer_at(base, window_bound(at_timer(base, 0, x))), at_text(record, base)));
+  endtask
+
+  // Window-open latency since the last read: reads STAT_WINDOW_LATENCY and clears it
+  task automatic take_window_latency(output int latency);
+    read_counter(REG_STAT_WINDOW_LATENCY, latency);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+  endtask
+
+  // One frame that leaves at a window start on an idle port, with its decision in the cycle
+  // before: tx_en within the bound, and STAT_WINDOW_LATENCY, cleared before, counts it
+  function automatic void check_window_start(string item, string name, tx_record record, rx_frame frame, realtime start);
+    check(item, sent_whole(record, frame) && record.t_start >= start && record.t_start <= window_bound(start),
+          $sformatf("%s: tx_en %s ns after the window start, bound %0.1f ns (%0.1f cycles)", name,
+                    record == null ? "never" : $sformatf("%0.1f", record.t_start - start), window_bound(start) - start,
+                    (window_bound(start) - start) / period_ns));
+  endfunction
+
+  function automatic void check_latency_counted(string item, string name, int latency);
+    check(item, latency >= 1 && latency <= WINDOW_LATENCY_LIMIT,
+          $sformatf("%s: STAT_WINDOW_LATENCY counts the window, 1 to %0d: it reads %0d", name, WINDOW_LATENCY_LIMIT, latency));
+  endfunction
+
+  // Item 2c. Cycles of 12,000 counts, with windows 300 long: port 1 at timer 0, port 2 at 1,
+  // port 3 at 2 and 500, port 4 at 3. Each frame is decided at timer 3,000 of the cycle before
+  // its window, on an idle port: first one for port 1 alone (a window at 0), then one for port 3
+  // at 2, then the reference at 500, then one for each of the four ports.
+  task automatic test_early_window();
+    realtime base;
+    rx_frame frames [$];
+    rx_frame frame;
+    int latency;
+    int sources [4];
+
+    sources = '{2, 3, 4, 1};
+    bring_up(12000);
+    load_window(0, 1, 8'h40, 0, 300);
+    load_window(1, 2, 8'h41, 1, 301);
+    load_window(2, 3, 8'h42, 2, 302);
+    load_window(3, 4, 8'h43, 3, 303);
+    load_window(4, 3, 8'h45, 500, 800);
+    for (int p = 1; p <= 4; p++)
+      load_frame_id(16'h8C40 + 16'(p - 1), 4'b0001 << (p - 1), 8'h40 + 8'(p - 1));
+    load_frame_id(16'h8C45, 4'b0100, 8'h45);
+    swap_tables(base);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+
+    // port 1 at 0 in cycle 1, port 3 at 2 in cycle 2, port 3 at 500 in cycle 3, four ports in cycle 4
+    frames.push_back(make_frame(2, 64, ETHERTYPE_IRT, 16'h8C40));
+    place(frames[$], ID_DIBIT, at_timer(base, 0, 3000));
+    frames.push_back(make_frame(4, 64, ETHERTYPE_IRT, 16'h8C42));
+    place(frames[$], ID_DIBIT, at_timer(base, 1, 3000));
+    frames.push_back(make_frame(4, 64, ETHERTYPE_IRT, 16'h8C45));
+    place(frames[$], ID_DIBIT, at_timer(base, 2, 3000));
+    for (int p = 1; p <= 4; p++) begin
+      frames.push_back(make_frame(sources[p - 1], 64, ETHERTYPE_IRT, 16'h8C40 + 16'(p - 1)));
+      place(frames[$], ID_DIBIT, at_timer(base, 3, 3000));
+    end
+    foreach (frames[i])
+      send(frames[i]);
+
+    wait_until(at_timer(base, 1, 0) + 1000.0);
+    take_window_latency(latency);
+    check_window_start("2c", "window at timer 0 on port 1", sent_on(1, frames[0]), frames[0], at_timer(base, 1, 0));
+    check_latency_counted("2c", "window at timer 0 on port 1", latency);
+
+    wait_until(at_timer(base, 2, 0) + 1000.0);
+    take_window_latency(latency);
+    check_window_start("2c", "window at timer 2 on port 3", sent_on(3, frames[1]), frames[1], at_timer(base, 2, 2));
+    check_latency_counted("2c", "window at timer 2 on port 3", latency);
+
+    wait_until(at_timer(base, 3, 500) + 1000.0);
+    take_window_latency(latency);
+    check_window_start("2c", "window at timer 500 on port 3", sent_on(3, frames[2]), frames[2], at_timer(base, 3, 500));
+    check_latency_counted("2c", "window at timer 500 on port 3", latency);
+
+    wait_until(at_timer(base, 4, 0) + 1000.0);
+    take_window_latency(latency);
+    for (int p = 1; p <= 4; p++)
+      check_window_start("2c", $sformatf("four ports, window at timer %0d on port %0d", p - 1, p), sent_on(p, frames[2 + p]),
+                         frames[2 + p], at_timer(base, 4, p - 1));
+    check_latency_counted("2c", "four ports at timers 0 to 3", latency);
+  endtask
+
+  // Item 2d. Cycles of 6,000 counts. Port 3 has window 11 (3,999 to 4,000) right before window 12
+  // (4,000 to 4,300), and port 4 has window 13 (3,996 to 4,000) right before window 14, which is
+  // only 6 cycles long (4,000 to 4,006). A frame for window 12 is decided at 2,000 in one cycle,
+  // and one for window 14 at 2,000 in the next, each on an idle port.
+  task automatic test_short_window();
+    realtime base;
+    rx_frame long_window;
+    rx_frame short_window;
+    tx_record record;
+    int latency;
+
+    bring_up(6000);
+    load_window(0, 4, 8'h13, 3996, 4000);
+    load_window(1, 3, 8'h11, 3999, 4000);
+    load_window(2, 3, 8'h12, 4000, 4300);
+    load_window(3, 4, 8'h14, 4000, 4006);
+    load_frame_id(16'h8D12, 4'b0100, 8'h12);
+    load_frame_id(16'h8D14, 4'b1000, 8'h14);
+    swap_tables(base);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+
+    long_window = make_frame(1, 64, ETHERTYPE_IRT, 16'h8D12);
+    place(long_window, ID_DIBIT, at_timer(base, 1, 2000));
+    send(long_window);
+    short_window = make_frame(1, 64, ETHERTYPE_IRT, 16'h8D14);
+    place(short_window, ID_DIBIT, at_timer(base, 2, 2000));
+    send(short_window);
+
+    wait_until(at_timer(base, 1, 4300));
+    take_window_latency(latency);
+    check_window_start("2d", "window 12 behind a window of 1 cycle", sent_on(3, long_window), long_window,
+                       at_timer(base, 1, 4000));
+    check_latency_counted("2d", "window 12 behind a window of 1 cycle", latency);
+
+    wait_until(at_timer(base, 2, 4300));
+    record = sent_on(4, short_window);
+    check("2d", sent_whole(record, short_window) &&
+          inside_window(record, at_timer(base, 2, 4000), at_timer(base, 2, 4006)),
+          $sformatf("a frame for window 14 (4000 to 4006) behind a window of 4 cycles leaves in it: %s",
+                    at_text(record, at_timer(base, 2, 0))));
+  endtask

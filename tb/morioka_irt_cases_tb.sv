@@ -603,7 +603,11 @@ module morioka_irt_cases_tb;
     clocks_on = 1;
 
     case (test_name)
-      "open_window": test_open_window();
+      "open_window":   test_open_window();
+      "staged_closed": test_staged_closed();
+      "staged_next":   test_staged_next();
+      "early_window":  test_early_window();
+      "short_window":  test_short_window();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
