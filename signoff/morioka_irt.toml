@@ -250,4 +250,5 @@ top = "morioka_irt_cases_tb"
 files = ["tb/morioka_irt_cases_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+test=early_window", "+test=short_window"]
+plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+test=early_window", "+test=short_window",
+            "+test=other_windows", "+test=line_rate", "+test=thread_reserve", "+test=crs_toggle"]

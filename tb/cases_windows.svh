@@ -224,7 +224,7 @@
     record = sent_on(3, b_frame);
     check("2b", sent_whole(record, b_frame) && record.t_start <= window_bound(decision_point(b_frame)),
           $sformatf("B, for the open window 20, leaves as its decision returns, while A waits for window 21: tx_en %s ns after its SFD, bound %0.0f ns",
-                    record == null ? "never" : $sformatf("%0.0f", record.t_start - b_frame.t_sfd),
+                    choose(record == null, "never", $sformatf("%0.0f", record == null ? 0.0 : record.t_start - b_frame.t_sfd)),
                     window_bound(decision_point(b_frame)) - b_frame.t_sfd));
     record = sent_on(3, a_frame);
     check("2b", sent_whole(record, a_frame) && record.t_start >= at_timer(base, 0, x) &&
@@ -244,7 +244,8 @@
   function automatic void check_window_start(string item, string name, tx_record record, rx_frame frame, realtime start);
     check(item, sent_whole(record, frame) && record.t_start >= start && record.t_start <= window_bound(start),
           $sformatf("%s: tx_en %s ns after the window start, bound %0.1f ns (%0.1f cycles)", name,
-                    record == null ? "never" : $sformatf("%0.1f", record.t_start - start), window_bound(start) - start,
+                    choose(record == null, "never", $sformatf("%0.1f", record == null ? 0.0 : record.t_start - start)),
+                    window_bound(start) - start,
                     (window_bound(start) - start) / period_ns));
   endfunction
 
@@ -354,4 +355,42 @@
           inside_window(record, at_timer(base, 2, 4000), at_timer(base, 2, 4006)),
           $sformatf("a frame for window 14 (4000 to 4006) behind a window of 4 cycles leaves in it: %s",
                     at_text(record, at_timer(base, 2, 0))));
+  endtask
+
+  // A non-IRT frame that its gap rule lets start at once starts within this time of its end. The
+  // crossing from the wire, the staging read of 32 cycles and the crossing to the wire took 300 ns
+  // in the open_window run, and a microsecond leaves room for either clock's phase.
+  localparam real STORED_START_NS = 1000.0;
+
+  // Item 5. Cycles of 8,000 counts with a byte time of 11. Port 2 has eight windows of 100 cycles,
+  // one every 500 from timer 2,500, and port 1 has none. A 100-byte non-IRT frame from port 3 to
+  // port 1 ends at 2,669, and a 400-byte one in the next cycle at 2,000.
+  task automatic test_other_windows();
+    realtime base;
+    rx_frame short_frame;
+    rx_frame long_frame;
+    tx_record record;
+
+    bring_up(8000);
+    reg_write(REG_DEFAULT_EGRESS, 32'h0000_0100);
+    for (int i = 0; i < 8; i++)
+      load_window(i, 2, 8'h50 + 8'(i), 2500 + 500 * i, 2600 + 500 * i);
+    swap_tables(base);
+
+    short_frame = make_frame(3, 100, ETHERTYPE_OTHER);
+    place(short_frame, last_dibit(short_frame), at_timer(base, 1, 2669));
+    send(short_frame);
+    long_frame = make_frame(3, 400, ETHERTYPE_OTHER);
+    place(long_frame, last_dibit(long_frame), at_timer(base, 2, 2000));
+    send(long_frame);
+    wait_until(at_timer(base, 3, 0));
+
+    record = sent_on(1, short_frame);
+    check("5", sent_whole(record, short_frame) && record.t_start <= short_frame.t_end + STORED_START_NS,
+          $sformatf("the 100-byte frame for port 1, which has no window, starts within %0.0f ns of its end at timer 2669: %s",
+                    STORED_START_NS, at_text(record, at_timer(base, 1, 0))));
+    record = sent_on(1, long_frame);
+    check("5", sent_whole(record, long_frame) && record.t_start <= long_frame.t_end + STORED_START_NS,
+          $sformatf("the 400-byte frame for port 1, with %0d cycles to the cycle's end against its need of %0d, starts within %0.0f ns of its end at timer 2000: %s",
+                    cycle_length - 2000, gap_need(400), STORED_START_NS, at_text(record, at_timer(base, 2, 0))));
   endtask

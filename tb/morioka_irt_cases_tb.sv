@@ -164,6 +164,13 @@ module morioka_irt_cases_tb;
     check("setup", 0, text);
   endfunction
 
+  // A string literal in ?: is padded to the other operand's width in Verilator, so texts are chosen here
+  function automatic string choose(bit condition, string if_true, string if_false);
+    if (condition)
+      return if_true;
+    return if_false;
+  endfunction
+
   function automatic void note(string text);
     $display("[%0.1f ns] %s", $realtime, text);
   endfunction
@@ -435,7 +442,7 @@ module morioka_irt_cases_tb;
     ring_shift({write, address, data}, answer);
     if (ring_pending_valid) begin
       if (answer[47:46] != 2'd0 && !(ring_busy_allowed && answer[47:46] == 2'd1))
-        setup_fault($sformatf("ring %s of 0x%04h answered status %0d", ring_pending[47] ? "write" : "read",
+        setup_fault($sformatf("ring %s of 0x%04h answered status %0d", choose(ring_pending[47], "write", "read"),
                               ring_pending[46:32], answer[47:46]));
       else if (answer[45:32] != ring_pending[45:32])
         setup_fault($sformatf("ring answer names 0x%04h for 0x%04h", answer[45:32], ring_pending[46:32]));
@@ -573,6 +580,7 @@ module morioka_irt_cases_tb;
   endtask
 
   `include "cases_windows.svh"
+  `include "cases_traffic.svh"
 
   // Watchdog
   initial begin
@@ -608,6 +616,10 @@ module morioka_irt_cases_tb;
       "staged_next":   test_staged_next();
       "early_window":  test_early_window();
       "short_window":  test_short_window();
+      "other_windows": test_other_windows();
+      "line_rate":     test_line_rate();
+      "thread_reserve": test_thread_reserve();
+      "crs_toggle":    test_crs_toggle();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
