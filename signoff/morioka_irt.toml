@@ -251,4 +251,5 @@ files = ["tb/morioka_irt_cases_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+test=early_window", "+test=short_window",
-            "+test=other_windows", "+test=line_rate", "+test=thread_reserve", "+test=crs_toggle"]
+            "+test=other_windows", "+test=line_rate", "+test=thread_reserve", "+test=crs_toggle", "+test=timeout_ports",
+            "+test=late_pulse", "+test=decision_gap"]

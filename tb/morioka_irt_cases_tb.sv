@@ -581,6 +581,7 @@ module morioka_irt_cases_tb;
 
   `include "cases_windows.svh"
   `include "cases_traffic.svh"
+  `include "cases_registers.svh"
 
   // Watchdog
   initial begin
@@ -620,6 +621,9 @@ module morioka_irt_cases_tb;
       "line_rate":     test_line_rate();
       "thread_reserve": test_thread_reserve();
       "crs_toggle":    test_crs_toggle();
+      "timeout_ports": test_timeout_ports();
+      "late_pulse":    test_late_pulse();
+      "decision_gap":  test_decision_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
