@@ -28,8 +28,6 @@ module morioka_irt_cases_tb;
   localparam bit [14:0] REG_PORT_TX_FRAMES      = 15'h0034;
   localparam bit [14:0] REG_PORT_RX_ERRORS      = 15'h0038;
 
-  localparam bit [31:0] CHIP_ID = 32'h4952_5401;
-
   localparam int TABLE_FRAME_ID = 0;
   localparam int TABLE_PHASE    = 1;
 
@@ -612,18 +610,18 @@ module morioka_irt_cases_tb;
     clocks_on = 1;
 
     case (test_name)
-      "open_window":   test_open_window();
-      "staged_closed": test_staged_closed();
-      "staged_next":   test_staged_next();
-      "early_window":  test_early_window();
-      "short_window":  test_short_window();
-      "other_windows": test_other_windows();
-      "line_rate":     test_line_rate();
+      "open_window":    test_open_window();
+      "staged_closed":  test_staged_closed();
+      "staged_next":    test_staged_next();
+      "early_window":   test_early_window();
+      "short_window":   test_short_window();
+      "other_windows":  test_other_windows();
+      "line_rate":      test_line_rate();
       "thread_reserve": test_thread_reserve();
-      "crs_toggle":    test_crs_toggle();
-      "timeout_ports": test_timeout_ports();
-      "late_pulse":    test_late_pulse();
-      "decision_gap":  test_decision_gap();
+      "crs_toggle":     test_crs_toggle();
+      "timeout_ports":  test_timeout_ports();
+      "late_pulse":     test_late_pulse();
+      "decision_gap":   test_decision_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
