@@ -150,7 +150,7 @@
     do
       next_cycle_start(restart);
     while (restart < pulse_rise);
-    wait_until(at_timer(restart, 0, 7300));
+    wait_until(at_timer(restart, 0, 8000));
 
     for (int c = 1; c <= attempts; c++) begin
       realtime start;
@@ -349,7 +349,7 @@
                        at_timer(base, 1, 4000));
     check_latency_counted("2d", "window 12 behind a window of 1 cycle", latency);
 
-    wait_until(at_timer(base, 2, 4300));
+    wait_until(at_timer(base, 2, 5000));
     record = sent_on(4, short_window);
     check("2d", sent_whole(record, short_window) &&
           inside_window(record, at_timer(base, 2, 4000), at_timer(base, 2, 4006)),
