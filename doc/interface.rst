@@ -335,18 +335,23 @@ Each port follows the RMII specification at 100 Mb/s full duplex. On
 receive, ``crs_dv`` high and the dibits are sampled on each rising edge of
 ``clk_rmii``; the first byte after the preamble and the start-of-frame
 delimiter (SFD, 0xD5) is destination address byte 0. Dibits are sent least
-significant first, as the RMII specification gives. A frame ends when
-``crs_dv`` is sampled low on a byte boundary. On transmit, ``tx_en`` rises
-with the first preamble dibit; every frame is sent as seven bytes of 0x55,
-the SFD, the frame and a frame check sequence (FCS) that the port computes
-afresh, and ``tx_en`` stays low for at least 12 byte times between frames.
+significant first, as the RMII specification gives. Once the PHY has lost
+carrier while it still holds data, it drives ``crs_dv`` low on the first
+dibit of each nibble and high on the second, so a frame ends when
+``crs_dv`` is sampled low on the first dibit of a byte and again on the
+dibit after it. On transmit, ``tx_en`` rises with the first preamble
+dibit; every frame is sent as seven bytes of 0x55, the SFD, the frame and
+a frame check sequence (FCS) that the port computes afresh. ``tx_en``
+stays low for at least 12 byte times between frames, and for exactly 12
+when the port has its next frame waiting, so a port sends as fast as one
+port receives.
 
 The received FCS is checked and removed. A frame is bad if it ends with a
 wrong FCS, if it is shorter than 64 bytes or longer than 1,536 bytes (FCS
 included in both), or if ``rx_er`` is high at any sample from the last
 dibit of its SFD to its end. ``rx_er`` in the preamble is ignored. A frame
-whose last byte is incomplete (a dribble nibble) fails the FCS check, so
-it is bad and counted in ``PORTN_RX_ERRORS``. A bad frame that has
+whose last byte is incomplete (a dribble nibble, ending after half a
+byte) is bad and counted in ``PORTN_RX_ERRORS``. A bad frame that has
 already started on an egress port is ended there with the inverted FCS,
 so that the next station discards it, and a bad frame that has not
 started is dropped. Bytes after byte 1,536 are not forwarded. A carrier
@@ -444,7 +449,10 @@ The schedule plans transmit windows on each port inside the IRT cycle. An
 IRT frame waits until the window named by its entry is open on an egress
 port, and its first word then enters that port's transmit FIFO within 9
 core cycles of the cycle timer reaching the window start, when the frame
-was decided before the window opened and the port was idle. A window is
+was decided before the window opened and the port was idle. This holds
+wherever the window lies in the cycle: a frame for a window at timer 0 is
+staged before the wrap, and a frame for a window right behind a short one
+is staged before the short one opens. A window is
 open while ``start <= timer < end``. A frame whose window opens while its
 lookup is still running is sent as soon as the decision returns, since
 the decision tests the open level. The shortest window offset after the
@@ -455,30 +463,46 @@ cycles (0.48 us) with all four ports deciding together. Rounded up to
 100 ns in the same way, it is 1.7 us (2.1 us) at 6.0 ns and 1.8 us
 (2.2 us) at 8.0 ns.
 
-To keep a thread free for each receiving port, a received IRT frame must
-not wait for its window longer than the reception of one minimum frame,
-so the planner gives each IRT frame a window that opens no later than
-6.7 us after the frame's own end on the wire. This is the longest window
-offset: at most one received, unsent IRT frame per receive port.
+The planner gives each IRT frame a window in which it starts on each
+egress port no later than 6.7 us after the frame's own end on the wire,
+counting the frames ahead of it in that window. This is the longest
+window offset. A frame keeps its thread and buffer chunks from its SFD
+until its last copy has been sent, so at this offset each receive port
+can hold one frame in reception and one waiting for its window, and each
+egress port one frame being sent: 12 frames and up to 196 chunks, which
+the chip's 12 threads and 256 chunks hold when the non-IRT frames give
+theirs back (see `Non-IRT frames`_).
+
+Each port has a staging register for the first word of the one frame
+that is to leave next. A first word waits there only while its window is
+the port's open window or one of the next two, and only while no frame
+for an earlier one of these waits. Otherwise it goes back to its frame,
+which waits again for a later occurrence of its window or for the
+time-out, so a window that has closed, was cut off by an early cycle
+start or has no length never holds up the port's other windows.
 
 A frame that has waited for its window, or at the head of an egress queue,
 for two whole IRT cycles is dropped on that port and counted in
-``STAT_TIMEOUT_DROPS``; this also ends a wait for a window that a table
-swap has removed.
+``STAT_TIMEOUT_DROPS``, one count for each port on which it is dropped.
+This also ends a wait for a window that a table swap has removed.
 
 Non-IRT frames
 ~~~~~~~~~~~~~~
 
 A non-IRT frame is stored whole, then joins the queue of each of its
-egress ports. Each port sends its queue in arrival order. A frame starts
-only when the port is idle and its preamble, frame, FCS and inter-frame
-gap end before the port's next window start in the current IRT cycle, or
-before the cycle's end when no later window remains. The time needed is
-taken as ``BYTE_TIME`` core cycles per byte over 24 more bytes than the
-stored frame (preamble, SFD, FCS and gap), and 32 cycles more for the
-staging read. A stored frame of B bytes therefore starts only while the
-port's next window start is at least ``BYTE_TIME`` (B + 24) + 32 core
-cycles away.
+egress ports. Each port sends its queue in arrival order. A frame never
+starts while a window of its port is open. Outside the port's windows it
+starts only when its preamble, frame, FCS and inter-frame gap end before
+the port's next window start in the current IRT cycle, or before the
+cycle's end when no later window of that port remains; the windows of
+other ports play no part. The time needed is taken as ``BYTE_TIME`` core
+cycles per byte over 24 more bytes than the stored frame (preamble, SFD,
+FCS and gap), and 32 cycles more for the staging read. A stored frame of
+B bytes therefore starts only while the port's next window start is at
+least ``BYTE_TIME`` (B + 24) + 32 core cycles away. While the port still
+sends the frame before it, the frame may be staged and the rule asks for
+``BYTE_TIME`` (B + 45) + 32, since up to 21 byte times of that frame, its
+FCS and its gap are still to come.
 
 Byte time
 ^^^^^^^^^
@@ -536,8 +560,13 @@ the ports are taken out of reset.
 Non-IRT frames hold at most ``THREADS - 8`` threads and 64 buffer chunks
 together. A non-IRT frame that finds its share full at its EtherType, or
 that would need a 65th chunk, is dropped and counted in
-``STAT_NONIRT_DROPS``. This keeps one thread for each receiving port and
-one for each received IRT frame that waits for its window.
+``STAT_NONIRT_DROPS``. IRT frames at the longest window offset can need
+every thread and up to 196 chunks, so when an arriving frame finds no
+free thread, or a frame being received finds no free chunk, a stored
+non-IRT frame that no port is sending is dropped and counted in
+``STAT_NONIRT_DROPS`` to make room. A frame of any class that still finds
+no thread by the end of its first eight bytes, or no chunk, is dropped
+and counted there too.
 
 Resets
 ------
@@ -594,8 +623,7 @@ the timer has already passed it.
 
 ``sync_out`` rises on the core clock edge that starts the cycle and is
 driven from a register, so it never glitches. It stays high for ten core
-cycles in release 2.1 (60 ns at 6.0 ns, 75 ns at 7.5 ns, 80 ns at 8.0 ns)
-and for eight in release 2.0 and earlier. A cycle start while the pulse
+cycles (60 ns at 6.0 ns, 75 ns at 7.5 ns, 80 ns at 8.0 ns). A cycle start while the pulse
 is high restarts its count, so the pulse ends ten cycles after the later
 start and the two pulses merge into one. Pulses of two cycle starts stay
 apart when the starts are at least eleven core cycles apart, and the
@@ -610,7 +638,9 @@ does. A pulse that comes while ``0 < timer <= CYCLE_TOLERANCE`` is late: the
 cycle that has just begun is lengthened by ``timer`` counts, and the timer
 is not moved back, so no window opens twice and the cycle number moves
 once. A pulse at ``timer = 0`` changes nothing. A pulse that is both early and late, which can happen only when
-``CYCLE_TOLERANCE`` is at least half of ``CYCLE_LENGTH``, is taken as late. A
+``CYCLE_TOLERANCE`` is at least half of ``CYCLE_LENGTH``, is taken as late,
+also at ``timer = CYCLE_LENGTH - 1``, where the timer's own wrap then waits
+for the lengthened end. A
 cycle cannot be longer than 2\ :sup:`18` counts, so ``CYCLE_LENGTH`` plus
 ``CYCLE_TOLERANCE`` must stay below 262,144. Every other pulse is ignored
 and counted in ``STAT_CYCLE_START_IGNORED``. The realignment happens 3 to 4
@@ -822,8 +852,10 @@ WO
      - ``STAT_WINDOW_LATENCY``
      - WC
      - 0
-     - longest window-open latency in core cycles over windows without
-       contention (figure ``window_latency_cycles``)
+     - longest time in core cycles from a window start to the first word
+       of an IRT frame in the transmit FIFO, over frames whose first word
+       was staged or being staged when the window opened on an idle port
+       (figure ``window_latency_cycles``)
    * - 0x0022
      - ``STAT_DECISIONS``
      - WC
@@ -839,12 +871,15 @@ WO
      - ``STAT_NONIRT_DROPS``
      - WC
      - 0
-     - non-IRT frames dropped for want of share or chunks
+     - non-IRT frames dropped for want of share or chunks, or given up
+       for an arriving frame, and frames of any class dropped for want of
+       a thread or chunk (Non-IRT frames)
    * - 0x0025
      - ``STAT_TIMEOUT_DROPS``
      - WC
      - 0
-     - frames dropped on a port after waiting two IRT cycles
+     - one count for each port on which a frame is dropped after waiting
+       two IRT cycles
    * - 0x0026
      - ``STAT_CYCLE_START_IGNORED``
      - WC
@@ -888,11 +923,14 @@ WO
 
 The window latency counts from the core cycle in which the cycle timer
 equals the window start (cycle 0) to the cycle in which the first word is
-written into the transmit FIFO. Only windows whose frame was staged before
-the window opened, with the transmitter idle, are counted. The decision
-gap counts the core cycles from one decision's completion to the next's,
-for each decision whose request was already waiting when the previous one
-completed.
+written into the transmit FIFO. Only frames whose first word was staged,
+or on its way to the staging register, when the window opened with the
+transmitter idle are counted. The decision gap counts the core cycles
+from one decision's completion to the next's, for each decision whose
+request was already waiting when the previous one completed. A request
+waits from the time its frame ID is complete until the lookup accepts
+it, and a waiting decision completes at most 8 cycles after the one
+before it, even when a ring access and a frame end wait too.
 
 ``STAT_DECISIONS`` counts every answer of the lookup. That is one for
 each frame with EtherType 0x8892, good or bad, which asks once its frame
@@ -914,8 +952,10 @@ entry that ``TABLE_ADDR`` names from the data registers, and a write of 2
 reads it into them. A write of 1 while ``TABLE_ADDR`` names table 2 or 3,
 which are read only, and a write of any value other than 1 and 2, answer
 status 2 and change nothing. A ring write to the frame-ID table waits for
-a decision in progress and then writes the whole entry, hardware fields
-included; a decision that starts after it reads the new entry.
+a decision in progress, and for one more decision if a request was
+waiting when that one completed, and then writes the whole entry,
+hardware fields included; a decision that starts after it reads the new
+entry.
 Writes to the phase tables go to the shadow table. While a swap is armed, a
 phase table write answers busy and is not executed, so a table is never
 written as it becomes active.
