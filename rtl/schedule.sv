@@ -126,6 +126,7 @@ module schedule (
   logic [3:0]       walk_table;
   logic [3:0]       walk_full;
   logic [3:0][7:0]  walk_index;
+  logic [3:0][7:0]  walk_following;
   logic [3:0][17:0] walk_floor;
   logic [3:0]       walk_stale;
   logic [3:0]       walk_restart;
@@ -486,7 +487,7 @@ module schedule (
       for (int k = 0; k < 2; k++) begin
         if (flight_valid[k] && flight_table[k] == walk_table[p]) begin
           covered_now[p] = covered_now[p] || flight_index[k] == walk_index[p];
-          covered_on[p] = covered_on[p] || flight_index[k] == walk_index[p] + 8'd1;
+          covered_on[p] = covered_on[p] || flight_index[k] == walk_following[p];
         end
       end
       issue_ready[p] = !walk_stop && !walk_complete[p] && !walk_stale[p] && !walk_blocked[p] && (!walk_match[p] || advance_guess[p])
@@ -501,7 +502,7 @@ module schedule (
       end
     end
     issue_table = walk_table[issue_port];
-    issue_index = walk_index[issue_port] + {7'd0, advance_guess[issue_port]};
+    issue_index = advance_guess[issue_port] ? walk_following[issue_port] : walk_index[issue_port];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -567,7 +568,9 @@ module schedule (
   // A pass ends at an invalid entry or after entry 255, and a current pass
   // that ends starts the port's pass of the next cycle, which becomes the
   // current one at the wrap. The floor is the start of the last entry the walk
-  // has passed, so the port's unread windows start at or after it.
+  // has passed, so the port's unread windows start at or after it. The index
+  // after the walk's own is kept in a register, so that no adder sits before
+  // the read issue.
   for (genvar p = 0; p < 4; p++) begin : g_walk
     logic        clk_walk;
     logic        next_cycle;
@@ -575,6 +578,7 @@ module schedule (
     logic        walked_table;
     logic        full;
     logic [7:0]  index;
+    logic [7:0]  following;
     logic [17:0] floor;
 
     clock_gate_test u_gate_walk (.clk(clk), .enable(!rst_n || walk_stop || wrap_possible || walk_stale[p] || landing), .test_enable(test_enable), .clk_gated(clk_walk));
@@ -586,6 +590,7 @@ module schedule (
         walked_table <= 1'b0;
         full <= 1'b0;
         index <= '0;
+        following <= 8'd1;
         floor <= '0;
       end else if (walk_restart[p]) begin
         next_cycle <= 1'b0;
@@ -593,6 +598,7 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
+        following <= 8'd1;
         floor <= '0;
       end else if (walk_pass_start[p]) begin
         next_cycle <= 1'b1;
@@ -600,6 +606,7 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
+        following <= 8'd1;
         floor <= '0;
       end else if (pass_end[p]) begin
         complete <= 1'b1;
@@ -610,7 +617,8 @@ module schedule (
         end
         if (walk_advance[p]) begin
           full <= 1'b0;
-          index <= index + 8'd1;
+          index <= following;
+          following <= following + 8'd1;
           floor <= entry[36:19];
         end else if (take[p] && entry_valid) begin
           full <= 1'b1;
@@ -623,6 +631,7 @@ module schedule (
     assign walk_table[p] = walked_table;
     assign walk_full[p] = full;
     assign walk_index[p] = index;
+    assign walk_following[p] = following;
     assign walk_floor[p] = floor;
   end
 
@@ -760,7 +769,8 @@ module schedule (
   // Slot contents. Slots A and B move up on a wrap or a retire, and every slot
   // takes an entry on a place. The wrap, the retire compare and the place are
   // late, so the gates open on a possible wrap, on a current window in A and
-  // on an entry for the port in the read register.
+  // on an entry for the port in the read register. A restart clears the valid
+  // bits alone and leaves the contents to be written again.
   for (genvar p = 0; p < 4; p++) begin : g_slot
     logic        clk_a_slot;
     logic        clk_b_slot;
@@ -786,30 +796,26 @@ module schedule (
         window_a <= '0;
         start_a <= '0;
         end_a <= '0;
-      end else if (!walk_restart[p]) begin
-        if (wrap) begin
-          if (!(a_valid[p] && a_next[p])) begin
-            if (b_valid[p] && b_next[p]) begin
-              window_a <= window_b;
-              start_a <= start_b;
-              end_a <= end_b;
-            end else begin
-              window_a <= window_c;
-              start_a <= start_c;
-              end_a <= end_c;
-            end
-          end
-        end else if (!walk_stale[p]) begin
-          if (place[p] && !a_taken[p]) begin
-            window_a <= entry[44:37];
-            start_a <= entry[36:19];
-            end_a <= entry[18:1];
-          end else if (retire[p]) begin
+      end else if (wrap) begin
+        if (!(a_valid[p] && a_next[p])) begin
+          if (b_valid[p] && b_next[p]) begin
             window_a <= window_b;
             start_a <= start_b;
             end_a <= end_b;
+          end else begin
+            window_a <= window_c;
+            start_a <= start_c;
+            end_a <= end_c;
           end
         end
+      end else if (place[p] && !a_taken[p]) begin
+        window_a <= entry[44:37];
+        start_a <= entry[36:19];
+        end_a <= entry[18:1];
+      end else if (retire[p] && !walk_stale[p]) begin
+        window_a <= window_b;
+        start_a <= start_b;
+        end_a <= end_b;
       end
     end
 
@@ -818,24 +824,20 @@ module schedule (
         window_b <= '0;
         start_b <= '0;
         end_b <= '0;
-      end else if (!walk_restart[p]) begin
-        if (wrap) begin
-          if (!(a_valid[p] && a_next[p])) begin
-            window_b <= window_c;
-            start_b <= start_c;
-            end_b <= end_c;
-          end
-        end else if (!walk_stale[p]) begin
-          if (place[p] && a_taken[p] && !b_taken[p]) begin
-            window_b <= entry[44:37];
-            start_b <= entry[36:19];
-            end_b <= entry[18:1];
-          end else if (retire[p]) begin
-            window_b <= window_c;
-            start_b <= start_c;
-            end_b <= end_c;
-          end
+      end else if (wrap) begin
+        if (!(a_valid[p] && a_next[p])) begin
+          window_b <= window_c;
+          start_b <= start_c;
+          end_b <= end_c;
         end
+      end else if (place[p] && a_taken[p] && !b_taken[p]) begin
+        window_b <= entry[44:37];
+        start_b <= entry[36:19];
+        end_b <= entry[18:1];
+      end else if (retire[p] && !walk_stale[p]) begin
+        window_b <= window_c;
+        start_b <= start_c;
+        end_b <= end_c;
       end
     end
 
@@ -844,7 +846,7 @@ module schedule (
         window_c <= '0;
         start_c <= '0;
         end_c <= '0;
-      end else if (!walk_restart[p] && !wrap && !walk_stale[p] && place[p] && b_taken[p]) begin
+      end else if (place[p] && b_taken[p]) begin
         window_c <= entry[44:37];
         start_c <= entry[36:19];
         end_c <= entry[18:1];
