@@ -768,9 +768,11 @@ module schedule (
 
   // Slot contents. Slots A and B move up on a wrap or a retire, and every slot
   // takes an entry on a place. The wrap, the retire compare and the place are
-  // late, so the gates open on a possible wrap, on a current window in A and
-  // on an entry for the port in the read register. A restart clears the valid
-  // bits alone and leaves the contents to be written again.
+  // late, so the gates open on a possible wrap, on a current window in A with
+  // a window behind the slot, and on an entry for the port in the read
+  // register. A slot with no window behind it empties on a retire, so its
+  // contents need no clock then. A restart clears the valid bits alone and
+  // leaves the contents to be written again.
   for (genvar p = 0; p < 4; p++) begin : g_slot
     logic        clk_a_slot;
     logic        clk_b_slot;
@@ -787,8 +789,8 @@ module schedule (
 
     assign port_landing[p] = landing && entry_port == 2'(p);
 
-    clock_gate_test u_gate_a_slot (.clk(clk), .enable(!rst_n || wrap_possible || a_current[p] || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_a_slot));
-    clock_gate_test u_gate_b_slot (.clk(clk), .enable(!rst_n || wrap_possible || a_current[p] || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_b_slot));
+    clock_gate_test u_gate_a_slot (.clk(clk), .enable(!rst_n || wrap_possible || (a_current[p] && b_valid[p]) || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_a_slot));
+    clock_gate_test u_gate_b_slot (.clk(clk), .enable(!rst_n || wrap_possible || (a_current[p] && c_valid[p]) || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_b_slot));
     clock_gate_test u_gate_c_slot (.clk(clk), .enable(!rst_n || port_landing[p]), .test_enable(test_enable), .clk_gated(clk_c_slot));
 
     always_ff @(posedge clk_a_slot or negedge rst_n) begin
