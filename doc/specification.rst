@@ -29,18 +29,26 @@ Frame flow
 ----------
 
 When a port sees an SFD while it is ready, the engine gives the frame a
-free thread and a first chunk. Receive words (64 bits, at most one every
-eight core cycles per port) go to the thread's current chunk, and a new
-chunk is linked in its descriptor each time one fills. Once the EtherType
+free thread and a first chunk. If every thread is busy, the start waits
+for one until the frame's first word arrives (`Non-IRT frames`_).
+Receive words (64 bits, at most one every eight core cycles per port) go
+to the thread's current chunk, and a new chunk is linked in its
+descriptor each time one fills. Once the EtherType
 and frame ID are known, the thread asks the lookup for a decision. The
 decision names the egress ports, the window and whether a redundant copy
 is to be forwarded, held or discarded.
 
 For an IRT frame the engine reads the first word of the frame and loads it
-into the staging register of each egress port, as soon as that port is
-free and the frame's window is the port's open or next window. The port
-moves the staged word into its transmit FIFO when the window is open and
-the wire is idle. The engine then reads each later word once and writes it
+into the staging register of each egress port, as soon as that port's
+register is free and the frame's window is the port's open window, its
+next window or the one after it. The register is free once the port has
+written the frame before into its transmit FIFO, while that frame still
+drains to the wire, so the next first word is already in place when the
+wire goes idle. The port moves the staged word into its transmit FIFO
+when the window is open and the wire is idle, and a port with frames
+waiting sends them 12 byte times apart, as fast as one port receives. A
+staged word that can no longer use the register goes back to its thread
+(R1). The engine then reads each later word once and writes it
 into the word queue of each port that has reached it, so a frame to two
 or three ports costs no extra bank reads. When the last copy has been
 sent, or the frame is dropped, the thread frees its chain of chunks with
@@ -49,8 +57,9 @@ one descriptor write and becomes free.
 A non-IRT frame (another EtherType, or an IRT frame without a table entry)
 is stored whole and then joins the queue of each of its egress ports in
 the order in which frames ended. A queue head is staged only when no
-decided IRT frame waits for that port's window and the frame, with its
-preamble, FCS and gap, ends before the next window starts.
+window of the port is open, no decided IRT frame waits for the port's open
+or next window, and the frame, with its preamble, FCS and gap, ends
+before the port's next window starts.
 
 Rates and the decision budget
 -----------------------------
@@ -61,10 +70,18 @@ port can deliver one frame every 6.72 us, which is 896 core cycles. With
 all four ports at line rate the engine needs one decision every 224 cycles.
 The lookup runs one operation at a time and a decision takes four cycles
 (slice register, macro access, read register, compare and write-back), so
-it can take one every 4 cycles. Four ports that start together are all
-decided within 16 cycles. In the workload run the longest gap between two
-decisions, while another request waited, was 4 cycles against the limit
-of 8.
+it can take one every 4 cycles. The engine holds two requests for it, so
+the next request is normally in place when a decision completes. A ring
+access or a frame end may still take the first free cycle after a
+decision, and a decision that waited then completes at most 8 cycles
+after the one before (`Lookup`_). Four ports whose frame IDs complete
+together are therefore all decided within 28 cycles of the first accept,
+the first decision and three gaps of 8, and within 16 to 18 cycles when
+nothing else waits. In the workload run the longest gap between two
+decisions, while another request waited, was 6 cycles against the limit
+of 8, and 4 and 5 cycles in the period runs at 6.0 and 8.0 ns. The 6
+cycles are those of the fourth of four requests that complete together,
+which waits for a free request slot.
 
 The same byte time fixes the gap rule for non-IRT frames. The engine
 counts the rule in core cycles and cannot know its own clock, so the byte
@@ -76,6 +93,13 @@ and 10 at 8.0 ns. A stored frame of B bytes then needs ``BYTE_TIME``
 The engine stages a queue head only when the port's ``gap_cycles`` is at
 least ``BYTE_TIME`` (B + 24) + 32, and the 32 cycles cover the staging
 read, so an IRT frame decided meanwhile is still staged before its window.
+A head may also be staged while the frame before it still drains to the
+wire, which the port's ``wire_idle`` tells the engine. Up to 20 byte
+times of that frame are then still to come: 4 bytes in the transmit FIFO,
+1 in the transmitter, the 4 bytes of FCS and 11 bytes of gap, up to four
+dibits before the gap ends, where the wire counts as idle again. While
+the wire is not idle the rule adds 21 byte times and asks for
+``BYTE_TIME`` (B + 45) + 32 cycles.
 
 Core clock period
 -----------------
@@ -116,8 +140,9 @@ timing itself, which release 2.0 closes.
      - 6.0 ns
      - 8.0 ns
      - Kind
-   * - Gap rule of non-IRT frames, ``BYTE_TIME`` (B + 24) + 32 cycles
-       (``ring_regs``, ``head_need`` in ``engine_pipeline``)
+   * - Gap rule of non-IRT frames, ``BYTE_TIME`` (B + 24) + 32 cycles,
+       or (B + 45) while the port's wire is busy (``ring_regs``,
+       ``head_need`` and ``drain_need`` in ``engine_pipeline``)
      - 11, 82.5 ns a byte
      - 14, 84 ns a byte. With the old fixed 11, a stored 1,500-byte
        frame was given 100.6 us for its 121.9 us on the wire.
@@ -184,11 +209,11 @@ timing itself, which release 2.0 closes.
        opens.
      - function, documented (P5)
    * - Decision budget: a minimum frame every 6.72 us per port, one
-       decision every 4 cycles, four ports within 16 cycles, and the
+       decision every 4 cycles, four ports within 28 cycles, and the
        decision gap limit of 8 cycles
-     - a decision needed every 224 cycles, four in 120 ns, limit 60 ns
-     - every 280 cycles, 96 ns, 48 ns
-     - every 210 cycles, 128 ns, 64 ns
+     - a decision needed every 224 cycles, four in 210 ns, limit 60 ns
+     - every 280 cycles, 168 ns, 48 ns
+     - every 210 cycles, 224 ns, 64 ns
      - none
    * - Receive words, one per port every 640 ns, against the engine's
        one every eight cycles
@@ -429,7 +454,7 @@ boundaries".
      - 256x64 frame-ID table and the decision sequence
    * - schedule
      - ``schedule``
-     - cycle timer, two 256x48 phase tables, the table walk and the
+     - cycle timer, two 256x48 phase tables, and the table walk and
        window state of each port
    * - buffer
      - ``buffer``, ``buffer_xbar``, ``buffer_bank``,
@@ -493,13 +518,14 @@ The first synthesis (run record "First synthesis and the thread count")
 put one thread context at 1,185 cells, 197 registers and 18,700 um2, and
 the rest of the chip at about 39,400 cells. The thread count therefore
 moves the chip's size far less than the plan assumed, and we chose it
-from the thread budget instead. Each receive port can have one frame in
-reception and one received IRT frame waiting for its window (see R2
-below), which reserves 8 threads for IRT traffic. Non-IRT frames get the
-other ``THREADS`` - 8. With 8 threads or fewer every non-IRT frame would
-be dropped, and with 9 a single stored frame would fill the share. Twelve
-threads give one non-IRT frame per egress port, at 53,593 cells before
-scan (under the ceiling of 64,000) and 0.90 mm2 of cells.
+from the thread budget instead. At the longest window offset IRT frames
+alone can hold 12 threads, one in reception and one waiting for its
+window on each receive port and one being sent on each egress port (see
+R2 below), so ``THREADS`` is 12, at 53,593 cells before scan (under the
+ceiling of 64,000) and 0.90 mm2 of cells. Non-IRT frames may hold up to
+``THREADS`` - 8 of them, and give them back when reception needs them
+(`Non-IRT frames`_). With 8 threads or fewer every non-IRT frame would be
+dropped, and with 9 a single stored frame would fill the share.
 
 Buffer
 ------
@@ -556,15 +582,30 @@ rules that the others now avoid (see `What the models found`_).
 Lookup
 ~~~~~~
 
-The lookup runs one operation at a time on the table. When it is idle it
-starts, in this order, a pending ring access, then a frame end, then a
-decision. A decision or a frame end reads the entry at ``frame_id[7:0]``
-(slice register, macro access, read register), compares it in its fourth
-cycle and writes it back in the same cycle if it changes, so the next
-operation, started in the cycle after, reads the written entry. A ring
-write takes one cycle and a ring read four. Decisions are thus taken one
-at a time, in the order in which they are accepted, and no bypass is
-needed.
+The lookup runs one operation at a time on the table. A decision or a
+frame end reads the entry at ``frame_id[7:0]`` (slice register, macro
+access, read register), compares it in its fourth cycle and writes it
+back in the same cycle if it changes, so the next operation, started in
+the cycle after, reads the written entry. A ring write takes one cycle
+and a ring read four. Decisions are thus taken one at a time, in the
+order in which they are accepted, and no bypass is needed.
+
+The engine holds two lookup requests, taken in order, and offers the
+older one, so a thread can post its request while the one before it
+waits. It also tells the lookup whether a thread waits in its lookup
+phase with its request not yet posted (``lookup_waiting``). When the
+lookup is idle it starts a pending ring access, then a frame end, then a
+decision, with one exception. When a decision completes while another
+request waits, in a slot or in a thread, the first free cycle still goes
+to a ring access or a frame end, ring first, and in the four cycles after
+that cycle only the waiting decision may start. That decision therefore completes
+at most 8 cycles after the one before. A ring access waits at most 7
+cycles for its start, and 4 more during an engine reset, when the turn
+still holds it back. A frame end waits at most 7 cycles, or 15 when a
+ring access takes the free cycle ahead of it. Ring commands come at least
+56 ring clocks apart, so a ring access never takes two turns in a row.
+The decision gap of ``STAT_DECISION_GAP`` counts every decision whose
+request waited, in either place, when the one before it completed.
 
 Redundant copies
 ~~~~~~~~~~~~~~~~
@@ -722,7 +763,13 @@ list hands out chunks in list order, and that no state deadlocks.
 
 The times are for four threads on the shared project machine. The notes
 with the models say what they leave out; the largest gaps are non-IRT
-frames, windows and the timeout of R4.
+frames, windows and the timeout of R4. The pipeline model also takes the
+lookup's operations in the fixed order ring access, frame end, decision,
+without the turn of a waiting decision (`Lookup`_), in which a decision
+may go ahead of a waiting frame end. The lookup's unit testbench checks
+the turn instead: it fails a decision accepted ahead of a waiting frame
+end outside the turn, and a decision gap over 8 cycles in its random
+mix.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -814,12 +861,29 @@ carries, and a frame end that the lookup holds off.
 Windows and the window-open path
 --------------------------------
 
-The schedule walks the active phase table in start order into two slots
-per port, the current or coming window and the one after it, and reads
-the table of the next cycle ahead once the walk of a cycle is done. Its
-outputs are registered from the timer value of the cycle before, so a
-window opens and strobes one cycle after the timer reaches its start. The
-window stays open as a level until its end.
+Each port walks the active phase table in start order on its own and
+fills three slots: its current or coming window and the two after it.
+Once its walk of the current cycle has ended, it walks the table of the
+next cycle ahead, and those slots are tagged as next. The four walks
+share the table's read port, one read a cycle through a three-stage read
+pipeline, and an entry that lands is taken by every walk that waits at
+its table and index. A walk waits only for its own slots, so a port with
+many windows never holds up another port's walk. The outputs are
+registered from the timer value of the cycle before, so a window opens
+and strobes one cycle after the timer reaches its start. The window stays
+open as a level until its end.
+
+Each port is offered three windows for staging: the open window
+(``window_open``, ``open_window``), the next window (``next_valid``,
+``next_window``) and the one after it (``next2_valid``,
+``next2_window``). The next window is the first slot after an open
+window, and once the port has no later window in the current cycle it is
+the next cycle's first. A frame for a window at timer 0 to 3 is therefore
+staged before the wrap, and a frame for a window right behind a short one
+while the short one is still to come. ``gap_cycles`` is held at zero
+while a window of the port is open, and otherwise counts the cycles to
+the port's next window start, or to the cycle's end when the port has no
+later window, so only the port's own windows limit its non-IRT frames.
 
 The first word is in the port's staging register before the window opens
 when the frame was decided in time, so the path from the timer to the
@@ -845,23 +909,49 @@ transmit FIFO is short:
      - ``tx_started`` goes to the engine. The port's byte writer goes on
        from the staged word, and the engine fills the word queue behind it.
 
-The window latency is thus 1 cycle against the limit of 9, and the
-workload run reads 1 from ``STAT_WINDOW_LATENCY``. At the pins
-``tx_en`` rose at most 10.9 core cycles after the window start, which
-includes the crossing into the RMII domain and the first preamble dibit.
-The shortest window offset after the SFD for which the bound holds is
-given in "Morioka-IRT interface", Windows.
+The window latency is thus 1 cycle against the limit of 9. A frame whose
+first word is still being read when its window opens is counted too. The
+engine tells the port that a first word is on its way (``stage_coming``),
+and the port starts the count at the strobe, with the wire idle, when the
+word for that window is staged or on its way. The count stops without a
+figure if the word turns out to be for another window, and on a
+give-back, at the window's end or at a new strobe. The workload run reads
+1 from ``STAT_WINDOW_LATENCY`` at 7.5 and 8.0 ns, and 3 at 6.0 ns, where
+the first word of frame A, whose window opens 1.5 us after its SFD, is
+still on its way at the strobe. At the pins ``tx_en`` rose at most 10.9
+core cycles after the window start at 7.5 ns, which includes the crossing
+into the RMII domain and the first preamble dibit. The shortest window
+offset after the SFD for which the bound holds is given in "Morioka-IRT
+interface", Windows.
 
 Non-IRT frames
 --------------
 
 Non-IRT frames hold at most ``THREADS`` - 8 threads and 64 chunks
-together. The 64 chunks are what is left when the 8 reserved threads hold
-IRT frames of 24 chunks each, 192 of the 256. The share is checked at the
-frame's EtherType, for the threads, and at every new chunk, and a frame
-that finds it full is dropped and counted in ``STAT_NONIRT_DROPS``. Each
-egress port has its own queue of threads, as deep as the thread share, in
-the order in which the frames ended.
+together. The share is checked at the frame's EtherType, for the threads,
+and at every new chunk, and a frame that finds it full is dropped and
+counted in ``STAT_NONIRT_DROPS``. Each egress port has its own queue of
+threads, as deep as the thread share, in the order in which the frames
+ended.
+
+The share bounds the stored frames but reserves nothing for IRT frames,
+which at the longest window offset can hold all 12 threads and 196 of the
+256 chunks (R2). The engine therefore takes threads and chunks back from
+stored frames when reception runs short. A shortage is a start that
+finds no free thread, or a receive that waits for a chunk while the free
+list is empty. After 16 cycles of it, so that a chain on its way back to
+the free list is not taken for one, the engine evicts one stored non-IRT
+frame that no port is sending. Its thread removes it from every port
+queue, wherever it stands, frees its chunks and counts it in
+``STAT_NONIRT_DROPS``, and one eviction runs at a time. A start waits for
+a thread until its first word arrives, and keeps the IRT cycle number of
+its SFD (``start_cycle``). If no stored frame is left to evict, a receive
+that waits for a chunk is dropped like an aborted one before its next
+word can arrive, and a start that still has no thread at its first word
+is dropped. Both are counted in ``STAT_NONIRT_DROPS``, whatever the
+frame's class. A word that still arrives while the one before it waits
+drops its frame as well, and the ``word_overrun`` assertion fails every
+simulation in which that happens.
 
 IRT cycle
 ---------
@@ -1761,24 +1851,50 @@ A second waiting frame must never overwrite the staged first word of the
 frame ahead of it, and a window that opens while the first word is being
 read must not be missed. The staging register of each port holds one
 first word with its thread, window, sync flag and stamps, and is loaded
-only while ``stage_free`` is high, which means empty and with the wire
-idle, gap included (assertion in ``port_tx``). The engine stages only a
-frame whose window is the port's open window or its next window, open
-before next, and in decision order among frames for one window. The
-staged word moves when it is valid, its window is open and the
-transmitter is idle. Because the open state is a level, a word that lands
-after the window has opened moves at once.
+only while ``stage_free`` is high (assertion in ``port_tx``). That means
+empty and with no frame being written into the transmit FIFO, since the
+sync flag and receive stamp are read until the last byte is written. The
+frame before may still drain to the wire. The engine stages only a frame
+whose window is the port's open window, its next window or the one after
+it, in that order, and in decision order among frames for one window.
+The staged word moves when it is valid, its window is open and the wire
+is idle (``wire_idle``). Because the open state is a level, a word that
+lands after the window has opened moves at once.
+
+A staged IRT word that has not moved is asked back (``tx_return``) when
+its window is none of those three any more, or when a frame for an
+earlier one of them waits. The port gives it back with a ``tx_returned``
+pulse unless it moves it in that cycle, and only then does the engine
+release the port. The thread keeps its chunks, egress bit and wait
+timer, and waits to be staged again, and ``PORTN_TX_FRAMES`` counts a
+frame only at its move. A window that has closed, was cut off by an early
+cycle start or has no length therefore never holds the register, and a
+frame for the open window takes the register from one staged for a later
+window.
 
 R2. Threads for reception
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-IRT frames waiting for their windows must not use up the threads that
-reception needs. The planner gives each IRT frame a window no later than
-its longest window offset ("Morioka-IRT interface", Windows), so each
-receive port has at most one received, unsent IRT frame besides the one it
-is receiving. That reserves 8 threads, non-IRT frames are limited to
-``THREADS`` - 8 threads and 64 chunks, and ``THREADS`` must be at least 9
-for any non-IRT traffic. We built 12.
+IRT frames waiting for their windows must not use up the threads and
+chunks that reception needs. A frame keeps its thread and chunks from its
+SFD until its last copy has been sent. The planner starts each IRT frame
+no later than the longest window offset, 6.7 us after its end
+("Morioka-IRT interface", Windows), so each receive port can have one
+frame in reception and one waiting for its window, and each egress port
+one being sent. That is 12 frames, and 196 chunks: 4 x 24 for the frames
+being sent, and 4 x 25 for those waiting and the start of the next. We
+built ``THREADS`` = 12. With fewer threads the IRT frames would have to
+fit in 8, one receiving and one being sent on each port, so every frame
+would have to start on its egress ports before the next frame's SFD, 20
+byte times (1.6 us) after its end, and the longest offset would be
+1.5 us with margin.
+
+No static reserve works at 12 threads, because IRT frames may need all
+of them. Non-IRT frames are limited to ``THREADS`` - 8 threads and 64
+chunks, and ``THREADS`` must be at least 9 for any non-IRT traffic. When
+reception runs short, stored frames give their threads and chunks back,
+and a frame that still finds none is dropped and counted
+(`Non-IRT frames`_).
 
 R3. A bad first copy
 ~~~~~~~~~~~~~~~~~~~~
@@ -1797,9 +1913,11 @@ R4. A frame that can never start
 A frame whose window has gone, or a non-IRT frame that no gap can hold,
 must not keep its thread forever. Each waiting thread, and each non-IRT
 queue head, counts IRT cycle starts while it waits. At the third, so after
-two whole IRT cycles, the frame is dropped on that port and counted in
-``STAT_TIMEOUT_DROPS``. This also ends a wait for a window that a table
-swap has removed.
+two whole IRT cycles, the frame is dropped on each port it still waits
+for: the unstarted egress ports of an IRT frame, the egress ports of a
+held copy, or the ports whose queue head it is. ``STAT_TIMEOUT_DROPS``
+counts one for each of these ports, and steps by up to 4 in a cycle.
+This also ends a wait for a window that a table swap has removed.
 
 R5. Realigning the cycle timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1809,8 +1927,11 @@ A pulse with the timer at ``CYCLE_LENGTH - CYCLE_TOLERANCE`` or above is
 early and acts as a wrap, with the cycle number, ``sync_out`` and a swap.
 A pulse with the timer from 1 to ``CYCLE_TOLERANCE`` is late and
 lengthens the cycle that has just begun by the timer value, without
-moving the timer back. A pulse at timer 0 changes nothing, and any other
-is ignored and counted.
+moving the timer back. A pulse that is both early and late is taken as
+late, also at timer ``CYCLE_LENGTH`` - 1, where the late pulse holds back
+the timer's own wrap in the same cycle (``wrap = (timer_wrap &&
+!start_late) || start_early``). A pulse at timer 0 changes nothing, and
+any other is ignored and counted.
 
 R6. Scan capture
 ~~~~~~~~~~~~~~~~
