@@ -840,9 +840,9 @@ frame ends of M2.
 
 The ``lookup`` and ``engine`` RTL follow these rules, and with them the
 rule of every case from M1 to M10. Each thread takes the IRT cycle number
-when it is given its frame, one to four core cycles after the port's
-``rx_start`` (four ports that start together are served one a cycle), and
-sends it with every request, re-asks included (M1). The lookup compares it
+of its port's ``rx_start``, which the engine keeps for each port
+(``start_cycle``) while the start waits for a thread, and sends it with
+every request, re-asks included (M1). The lookup compares it
 with ``last_cycle`` as a serial number (M7) and keeps the four in-flight
 registers beside the table, so a frame end, which names its thread, acts
 only on its own copy (M2). The engine has one frame-end register, which
