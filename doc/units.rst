@@ -6,7 +6,7 @@ here is on ``clk_core`` unless its name or row says otherwise, every reset
 is active low and asynchronous in assertion, and a "pulse" is high for one
 core cycle. Words carry frame bytes in network order: byte k of a word is
 bits ``[63-8k -: 8]``. ``THREADS`` is the number of thread contexts
-(parameter of ``morioka_irt``, ``irt_core`` and every module that carries a thread number, 12 in this chip; the RTL builds from 6 to 12, but non-IRT frames need at least 9), and
+(parameter of ``morioka_irt``, ``irt_core`` and every module that carries a thread number, 12 in this chip, which the longest window offset needs; the RTL builds from 6 to 12, but non-IRT frames need at least 9), and
 ``TW = $clog2(THREADS)``.
 
 Hierarchy and instance names
@@ -214,9 +214,23 @@ The engine drives one shared transmit bus and a strobe for each port.
    * - ``tx_abort[3:0]``
      - 4
      - pulse per port: the frame ends now with the inverted FCS
+   * - ``tx_return[3:0]``
+     - 4
+     - per port: give the staged IRT word back unless it moves now
+   * - ``stage_coming[3:0]``
+     - 4
+     - per port: a first word is on its way to the staging register
    * - ``stage_free[3:0]``
      - 4
-     - from port: staging register empty and no frame being sent
+     - from port: staging register empty and no frame being written into
+       the transmit FIFO
+   * - ``wire_idle[3:0]``
+     - 4
+     - from port: no frame being written, transmit FIFO empty and
+       transmitter idle, which it is from four dibits before its gap ends
+   * - ``tx_returned[3:0]``
+     - 4
+     - from port: pulse when the staged word was given back
    * - ``tx_started[3:0]``
      - 4
      - from port: pulse when the staged word entered the transmit FIFO
@@ -229,20 +243,46 @@ The engine drives one shared transmit bus and a strobe for each port.
      - from port: pulse when the last word entered the transmit FIFO
 
 The staging register holds one first word with its thread, window, sync
-flag and stamps. It moves into the transmit FIFO when it is valid, the
-transmitter is idle and either its window is open on the port
+flag and stamps. It moves into the transmit FIFO when it is valid,
+``wire_idle`` is high and either its window is open on the port
 (``window_open[N-1]`` and ``open_window[N-1] == tx_window``) or it is a
 non-IRT word (``tx_anytime``), which moves at once. A staging register is
 loaded only while ``stage_free`` is high, so a later frame never
-overwrites an earlier one.
+overwrites an earlier one. ``stage_free`` rises once the byte writer has
+written the last byte of the frame before, while that frame still drains
+to the wire. The transmitter leaves its gap straight into the next
+preamble when a start waits at the FIFO head, so frames that wait leave
+48 dibits (12 byte times) apart.
+
+With ``tx_return`` high, the port drops a staged IRT word that does not
+move in that cycle and pulses ``tx_returned`` in the next. A move in the
+same cycle wins, and a non-IRT word is never given back. The engine
+releases the port only on ``tx_returned``, and the word's thread keeps
+its chunks, egress bit and wait timer, so ``tx_started``, and with it
+``PORTN_TX_FRAMES``, comes only with a move.
 
 The engine decides what to stage. For port N it stages the first word of
-an IRT frame whose window is the port's open window, or its next window
-(``next_window[N-1]``). Only when no decided IRT frame waits for that
-window does it stage the head of the port's non-IRT queue, and then only
-if ``gap_cycles[N-1] >= 11 * (frame_bytes + 24) + 32``; the 32 cycles
-cover the staging read and leave the port idle before the window, so an
-IRT frame decided meanwhile is staged in time.
+an IRT frame whose window is the port's open window, its next window
+(``next_window[N-1]``) or the one after it (``next2_window[N-1]``), in
+that order, and among frames for one window the first decided. It asks
+for a staged word back when its window is none of these any more, or
+when a frame for an earlier one of them waits. Only when no decided IRT
+frame waits for the open or the next window does it stage the head of
+the port's non-IRT queue, and then only if ``gap_cycles[N-1]`` is at
+least ``BYTE_TIME * (frame_bytes + 24) + 32``, with ``21 * BYTE_TIME``
+more while ``wire_idle[N-1]`` is low. The 32 cycles cover the staging
+read and leave the port idle before the window, so an IRT frame decided
+meanwhile is staged in time, and the 21 byte times cover the FIFO, FCS
+and gap of a frame that still drains. The engine registers ``BYTE_TIME``
+and ``wire_idle`` before it uses them.
+
+``stage_coming`` is high from the engine's staging operation until the
+word is delivered with ``tx_stage``. The port counts the window latency
+for ``STAT_WINDOW_LATENCY`` from a ``window_strobe`` at which the wire is
+idle and the word for that window is staged, or on its way by
+``stage_coming``, to the move. A word for another window or a non-IRT
+word, a give-back, the window's end and a new strobe end the count
+without a figure.
 
 ``engine_reset`` also goes to every ``port_tx``: a frame being sent ends at
 once with the inverted FCS, and the staging register and word queue are
@@ -259,15 +299,19 @@ Engine and lookup
      - Meaning
    * - ``lookup_request``
      - 1
-     - request a decision; held until ``lookup_accept``
+     - the older of the two requests that the engine holds; held until
+       ``lookup_accept``
    * - ``lookup_thread``, ``lookup_frame_id``, ``lookup_port``,
        ``lookup_cycle``
      - ``TW``, 16, 2, 16
-     - the request; ``lookup_cycle`` is the IRT cycle number that the
-       thread took when it was given the frame
+     - the request; ``lookup_cycle`` is the IRT cycle number at the
+       frame's ``rx_start``, which the thread took with the frame
    * - ``lookup_accept``
      - 1
      - the request is taken
+   * - ``lookup_waiting``
+     - 1
+     - registered: a thread waits in its lookup phase
    * - ``decision_valid``
      - 1
      - pulse: a decision for ``decision_thread``
@@ -298,11 +342,19 @@ Engine and lookup
      - 1
      - pulse with a delivered discard that ``STAT_DUPLICATES`` counts
 
-Decisions are serialized: read, compare and write-back take at most eight
-cycles, and ``lookup_accept`` is not given while one is in progress, a ring
-access is pending or a frame end waits. While ``engine_reset`` is high the
-lookup accepts no decision or frame end, and a decision in progress is not
-delivered. The lookup counts the decision gap for ``STAT_DECISION_GAP``.
+The engine holds two requests in slots taken in order, so a thread can
+post its request while the one before it waits. Decisions are
+serialized: read, compare and write-back take at most eight cycles, and
+``lookup_accept`` is not given while one is in progress, nor while a ring
+access or a frame end waits, except in the turn of a decision whose
+request waited when the previous one completed. A request waited when
+``lookup_request`` or ``lookup_waiting`` was high as that decision
+completed. The turn is the four cycles after the first free cycle, which
+still goes to a ring access or a frame end, so the waiting decision
+completes at most 8 cycles after the one before. While ``engine_reset``
+is high the lookup accepts no decision or frame end, and a decision in
+progress is not delivered. The lookup counts the decision gap for
+``STAT_DECISION_GAP`` after every decision whose request waited.
 The rules for redundant copies and frame ends, as the protocol models
 settled them, are in "Morioka-IRT specification", Lookup and free-list
 protocol.
@@ -379,10 +431,17 @@ Engine and schedule
      - per port: pulse in cycle 1 of a window
    * - ``next_window[N-1]``, ``next_valid[3:0]``
      - 8 each, 4
-     - per port: the ID of the port's next window in this cycle
+     - per port: the ID of the port's next window, the first after an
+       open one, and the next cycle's first once the port has no later
+       window in this cycle
+   * - ``next2_window[N-1]``, ``next2_valid[3:0]``
+     - 8 each, 4
+     - per port: the ID of the window after the next
    * - ``gap_cycles[N-1]``
      - 18 each
-     - per port: cycles until its next window start, or the cycle's end
+     - per port: 0 while a window of the port is open, and otherwise
+       cycles until the port's next window start, or the cycle's end when
+       it has no later window
    * - ``cycle_start``
      - 1
      - pulse at each IRT cycle start
@@ -398,7 +457,9 @@ through ``sync_2ff``, the command word held stable until the answer's
 toggle returns. ``ring_regs`` holds the registers of the interface
 document, reaches the tables through each unit's ring port (request,
 write, table, index, 64-bit data, done), and collects statistics from the
-units as pulses or values.
+units as pulses or values. The engine's ``nonirt_drop`` and
+``timeout_drop`` are 3-bit counts of the frames and of the ports that one
+cycle drops, and their counters step by that count and saturate.
 
 BIST
 ----
