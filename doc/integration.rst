@@ -655,6 +655,72 @@ Known limits
        redundancy rules").
      - none at the pins, because the pins cannot time those races
 
+Changes since release 3.0
+-------------------------
+
+Release 3.1 mends the forwarding of release 3.0 where frames were lost or
+left late, and keeps its registers, their addresses and reset values, the
+pins and the BIST sequence. What changes for the people around the chip
+is when frames leave, what four counters count, and the netlist that the
+tester's patterns come from. "Morioka-IRT interface" gives every rule
+below in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - board designer
+     - A port with frames waiting sends them exactly 12 byte times apart,
+       so it keeps up with a port that receives at line rate. A PHY that
+       toggles ``crs_dv`` at a frame's end, as the RMII specification
+       allows once carrier is lost, has the frame received whole, and the
+       end of every frame reaches the core one ``clk_rmii`` period (20 ns)
+       later than before.
+     - nothing
+   * - the controller's software and the planner
+     - A non-IRT frame never starts while a window of its egress port is
+       open, and only that port's own windows limit it. An IRT frame must
+       start on each egress port within 6.7 us of its own end, counting
+       the frames ahead of it in its window. A frame-ID table write may
+       wait for one more decision. A ``cycle_start_in`` pulse that is
+       both early and late at timer ``CYCLE_LENGTH`` - 1 lengthens the
+       cycle as a late pulse.
+     - plan windows by that longest offset ("Morioka-IRT interface",
+       Windows), and read the counters as the next table gives
+   * - tester
+     - a new netlist and chain description, since the RTL adds registers
+       (the lookup's second request slot, a third window slot and a walk
+       for each port, the start cycle of each port and others)
+     - generate the scan patterns again from the release 3.1 netlist and
+       chain description, with the functional gates modelled as for
+       release 3.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts now
+   * - ``STAT_TIMEOUT_DROPS``
+     - one for each port on which a frame is dropped after waiting two
+       IRT cycles, so a frame timed out on two ports adds 2
+   * - ``STAT_NONIRT_DROPS``
+     - also stored non-IRT frames given up to make room for arriving
+       frames, and frames of any class dropped for want of a thread or a
+       chunk
+   * - ``STAT_WINDOW_LATENCY``
+     - also frames whose first word was still on its way to the staging
+       register when the window opened
+   * - ``STAT_DECISION_GAP``
+     - also decisions whose thread was still waiting to post its request.
+       The chip bench's workload reads 6 at 7.5 ns, where release 3.0
+       read 4, against the limit of 8
+   * - ``PORTN_TX_FRAMES``
+     - unchanged: a frame when its first word enters the transmit FIFO,
+       so a first word that goes back from the staging register counts
+       only when it is staged again and moves
+
 Changes since release 2.1
 -------------------------
 
@@ -1233,8 +1299,10 @@ group, flops moved between its two chains, and of the 10,759 flops only
 the chains, and still take no shift cycle. No cell is marked inverted in
 either release.
 
-The names below leave out the ``u_core.`` prefix and the cell suffix
-(``$_DFFE_PP0P_`` and the like) that the chain description carries.
+The names below are those of the flops in the release 1.0 and 1.1
+netlists, some of which later RTL no longer has as registers, without the
+``u_core.`` prefix and the cell suffix (``$_DFFE_PP0P_`` and the like)
+that the chain description carries.
 
 .. list-table::
    :header-rows: 1
