@@ -5,10 +5,12 @@ The plan was reviewed for faults that could be shown with a concrete case:
 in ordinary operation (O), at limits and mode changes (L) and in the
 budgets (B). A second review of the plan found six more cases (R). Each
 row gives the failing case, the fix now in the design, and what covers
-it. A bench run is named by its ``+test`` name, and every run also checks
-each transmitted frame against the reference model and reads the
-statistics back at its end. The fixes are described in "Morioka-IRT
-specification".
+it. A bench run is named by its ``+test`` name, and every run of the chip
+bench also checks each transmitted frame against the reference model and
+reads the statistics back at its end. The cases bench
+(``tb/morioka_irt_cases_tb.sv``, ``make cases``) runs single cases, each
+against its expected outcome at the pins and in the registers. The fixes
+are described in "Morioka-IRT specification".
 
 Release 3.0 adds functional clock gates to save power. A review of that
 plan for faults in power, clock gating, scan, IR drop and timing across
@@ -49,12 +51,17 @@ period, lists the counts themselves with their values at each period.
        holds the wire for 122 us, and the IRT frame leaves outside its
        window.
      - high
-     - Non-IRT frames are stored whole and start only if preamble, frame,
-       FCS and gap end before the port's next window.
+     - Non-IRT frames are stored whole, never start while a window of
+       their port is open, and start only if preamble, frame, FCS and
+       gap end before the port's next window, which each port finds in
+       its own walk of the phase table.
      - ``nonirt``: two 284-byte frames stored just before port 3's window
        while IRT frames wait for it. Every run: the bench fails a
-       non-IRT frame that runs into a window or cycle start, and an IRT
-       frame that starts outside its window.
+       non-IRT frame that runs into a window or cycle start or starts
+       inside an open window of its port, and an IRT frame that starts
+       outside its window. Cases bench ``open_window`` and
+       ``other_windows``: a frame held until an open window closes, and
+       frames that another port's windows must not hold.
    * - O3
      - Two ports send long frames to port 1, after about 740 us six
        threads wait, and the next IRT frame finds no thread at its SFD.
@@ -195,24 +202,36 @@ period, lists the counts themselves with their values at each period.
        read is missed.
      - high
      - The staging register holds the word with its thread and window and
-       is loaded only while ``stage_free``, for the port's open or next
-       window in decision order. It moves when valid, its window open
-       and the transmitter idle.
+       is loaded only while ``stage_free``, for the port's open, next or
+       after-next window in that order and in decision order. It moves
+       when valid, its window open and the wire idle. A word whose window
+       is none of these any more, or that has a frame for an earlier one
+       behind it, goes back to its thread.
      - ``windows``: two waiting frames decided against their window
        order, and two frames for one window, which must leave in
        decision order. Every run: the ``port_tx`` assertion that no word
-       is staged while ``stage_free`` is low.
+       is staged while ``stage_free`` is low. Cases bench
+       ``staged_closed``, ``staged_next``, ``early_window`` and
+       ``short_window``: a window that closes, is cut off by an early
+       cycle start or has no length, a frame for the open window decided
+       after one staged for the next, and windows at timer 0 to 3 and
+       behind short ones, each within the 9-cycle bound. Port unit
+       bench: a give-back, and a move that wins over one.
    * - R2
      - IRT frames waiting for their windows use up the threads that
        reception needs.
      - high
-     - Non-IRT frames hold at most ``THREADS`` - 8 threads and 64 chunks,
-       the planner's longest window offset leaves one received IRT frame
-       per receive port, and ``THREADS`` = 12.
+     - At the longest window offset IRT frames can hold 12 threads and
+       196 chunks, and ``THREADS`` = 12. Non-IRT frames hold at most
+       ``THREADS`` - 8 threads and 64 chunks, and give them back when a
+       start finds no thread or a receive no chunk. A frame that still
+       finds none is dropped and counted.
      - ``nonirt``: the overload of O3 and four 17-chunk frames, of which
        one finds no 65th chunk, with the drop counts held to the
-       bench's share of 4. "First synthesis and the thread count": the
-       choice of 12.
+       bench's share of 4. Cases bench ``thread_reserve``: six IRT
+       frames a port on three ports at an offset of 6.6 us, behind four
+       stored frames that hold the non-IRT share, all in their windows.
+       "First synthesis and the thread count": the choice of 12.
    * - R3
      - A damaged or aborted first copy makes the lookup discard the good
        redundant copy.
@@ -232,21 +251,26 @@ period, lists the counts themselves with their values at each period.
      - A frame that can never start, because its window is gone or no
        gap can hold it, keeps its thread forever.
      - high
-     - It is dropped on that port after waiting two whole IRT cycles and
-       counted in ``STAT_TIMEOUT_DROPS``.
+     - It is dropped on each port it waits for after two whole IRT
+       cycles, and ``STAT_TIMEOUT_DROPS`` counts one for each such port.
      - ``cycle``: a frame whose window a swap removed. ``nonirt``: the
        17-chunk frames that no gap can hold. Both hold
-       ``STAT_TIMEOUT_DROPS`` to the bench's count.
+       ``STAT_TIMEOUT_DROPS`` to the bench's count. Cases bench
+       ``timeout_ports``: an IRT and a non-IRT frame timed out on two
+       ports, each counting 2.
    * - R5
      - Realigning the cycle timer skips a cycle number or opens a window
        twice.
      - high
      - An early pulse acts as a wrap. A late pulse lengthens the cycle
-       without moving the timer back.
+       without moving the timer back. A pulse that is both is late, also
+       at timer ``CYCLE_LENGTH`` - 1.
      - ``cycle``: an early and a late pulse with ``CYCLE_NUMBER`` and
        ``CYCLE_TIMER`` read after each, and a frame that waits for its
        window across the late pulse, which must leave once and inside its
-       window.
+       window. Cases bench ``late_pulse``: pulses both early and late at
+       timer 998 and 999 of a 1,000-count cycle. The schedule unit bench:
+       such a pulse at ``CYCLE_LENGTH`` - 1.
    * - R6
      - Scan capture clocks all four groups together, or leaves the phase
        counter off group 0 for the next load.
