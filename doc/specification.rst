@@ -903,8 +903,7 @@ transmit FIFO is short:
    * - 1
      - ``window_open``, ``open_window`` and ``window_strobe`` are
        registered. The staged word is valid, its window is open and the
-       transmitter is idle, so its first byte is written into the
-       transmit FIFO.
+       wire is idle, so its first byte is written into the transmit FIFO.
    * - 2
      - ``tx_started`` goes to the engine. The port's byte writer goes on
        from the staged word, and the engine fills the word queue behind it.
