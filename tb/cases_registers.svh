@@ -91,6 +91,8 @@
   // one RMII period apart, a redundant first copy from port 4 for port 1 ends one RMII period
   // after the first frame ID, and a frame-ID table read ends on the ring about 50 ns after that.
   // The ring's edge moves from attempt to attempt against the frames and the core clock.
+  // Item 7b again, last: port 2's frame ID one RMII period after port 1's, in eight phases of the
+  // core clock against the RMII clock.
   task automatic test_decision_gap();
     realtime base;
     realtime ring_edge;
@@ -99,6 +101,9 @@
     int gap;
     int worst;
     int offsets [8];
+    int phase_gaps [8];
+    bit every_phase;
+    string readings;
 
     offsets = '{50, 30, 70, 10, 90, -10, 110, 130};
     bring_up(6001);
@@ -155,4 +160,28 @@
     check("7a", worst <= DECISION_GAP_LIMIT,
           $sformatf("a ring access and a frame end ahead of a waiting decision: STAT_DECISION_GAP at most %0d in every attempt: the largest is %0d",
                     DECISION_GAP_LIMIT, worst));
+
+    // Port 2 one RMII period behind port 1, the core clock an eighth of its period later each time.
+    // Port 1's frame ID is placed on a 60 ns grid (eight core and three RMII periods), so the two
+    // clocks meet in the moved phase alone.
+    every_phase = 1;
+    readings = "";
+    foreach (phase_gaps[phase]) begin
+      if (phase > 0)
+        shift_core_clock(period_ns / 8.0);
+      first_id = 60.0 * $ceil((ring_end + 3000.0) / 60.0);
+      for (int p = 1; p <= 2; p++) begin
+        frame = make_frame(p, 64, ETHERTYPE_IRT, 16'h8F00 + 16'(p));
+        place(frame, ID_DIBIT, first_id + (p - 1) * RMII_NS);
+        send(frame);
+      end
+      wait_until(first_id + 1000.0);
+      take_counter(REG_STAT_DECISION_GAP, phase_gaps[phase]);
+      if (phase_gaps[phase] < 1 || phase_gaps[phase] > DECISION_GAP_LIMIT)
+        every_phase = 0;
+      readings = {readings, $sformatf(" %0d", phase_gaps[phase])};
+    end
+    check("7b", every_phase,
+          $sformatf("frame IDs one RMII period apart: STAT_DECISION_GAP counts the decision that waited, 1 to %0d, in each of eight core clock phases an eighth of a period apart: it reads%s",
+                    DECISION_GAP_LIMIT, readings));
   endtask

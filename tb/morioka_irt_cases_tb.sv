@@ -119,13 +119,26 @@ module morioka_irt_cases_tb;
 
   bit clocks_on = 0;
 
+  // A stretch of one high phase moves every later core clock edge against the other clocks
+  real core_stretch_ns = 0.0;
+
   initial begin
+    real stretch;
     wait (clocks_on);
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      clk_core = 1;
+      stretch = core_stretch_ns;
+      core_stretch_ns = 0.0;
+      #(period_ns / 2.0 + stretch);
+      clk_core = 0;
     end
   end
+
+  task automatic shift_core_clock(real delay);
+    core_stretch_ns = delay;
+    wait (core_stretch_ns == 0.0);
+  endtask
 
   initial begin
     wait (clocks_on);
@@ -575,6 +588,14 @@ module morioka_irt_cases_tb;
     bit [31:0] data;
     reg_read(address, data);
     value = data;
+  endtask
+
+  // Reads a WC register and clears it, the write bringing out the read's answer
+  task automatic take_counter(input bit [14:0] address, output int value);
+    bit [47:0] answer;
+    ring_command(0, address, 0, answer);
+    ring_command(1, address, 0, answer);
+    value = answer[31:0];
   endtask
 
   `include "cases_windows.svh"
