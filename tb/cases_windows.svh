@@ -315,46 +315,74 @@
     check_latency_counted("2c", "four ports at timers 0 to 3", latency);
   endtask
 
-  // Item 2d. Cycles of 6,000 counts. Port 3 has window 11 (3,999 to 4,000) right before window 12
-  // (4,000 to 4,300), and port 4 has window 13 (3,996 to 4,000) right before window 14, which is
-  // only 6 cycles long (4,000 to 4,006). A frame for window 12 is decided at 2,000 in one cycle,
-  // and one for window 14 at 2,000 in the next, each on an idle port.
+  // Item 2d. Cycles of 6,000 counts. On each port a window of P cycles ends at 4,000, where the
+  // port's next window opens: window 12 (4,000 to 4,300) on ports 1, 2 and 3 behind P = 2, 8 and
+  // 1, and on port 4 window 14, only 6 cycles long (4,000 to 4,006), behind P = 4. Ports 3 and 1
+  // also have window 15 (5,000 to 5,300) behind P = 3 and 6. In cycles 1 to 6 one frame is
+  // decided 2,000 cycles ahead of its window on an idle port.
   task automatic test_short_window();
     realtime base;
-    rx_frame long_window;
-    rx_frame short_window;
+    rx_frame frames [6];
     tx_record record;
     int latency;
+    int spans [6];
+    int ports [6];
+    int sources [6];
+    int starts [6];
+    bit [15:0] frame_ids [6];
+    string name;
 
+    spans = '{1, 4, 2, 8, 3, 6};
+    ports = '{3, 4, 1, 2, 3, 1};
+    sources = '{1, 1, 3, 1, 1, 3};
+    starts = '{4000, 4000, 4000, 4000, 5000, 5000};
+    frame_ids = '{16'h8D12, 16'h8D14, 16'h8D21, 16'h8D22, 16'h8D33, 16'h8D31};
     bring_up(6000);
-    load_window(0, 4, 8'h13, 3996, 4000);
-    load_window(1, 3, 8'h11, 3999, 4000);
-    load_window(2, 3, 8'h12, 4000, 4300);
-    load_window(3, 4, 8'h14, 4000, 4006);
+    load_window(0, 2, 8'h11, 3992, 4000);
+    load_window(1, 4, 8'h13, 3996, 4000);
+    load_window(2, 1, 8'h11, 3998, 4000);
+    load_window(3, 3, 8'h11, 3999, 4000);
+    load_window(4, 1, 8'h12, 4000, 4300);
+    load_window(5, 2, 8'h12, 4000, 4300);
+    load_window(6, 3, 8'h12, 4000, 4300);
+    load_window(7, 4, 8'h14, 4000, 4006);
+    load_window(8, 1, 8'h11, 4994, 5000);
+    load_window(9, 3, 8'h11, 4997, 5000);
+    load_window(10, 1, 8'h15, 5000, 5300);
+    load_window(11, 3, 8'h15, 5000, 5300);
     load_frame_id(16'h8D12, 4'b0100, 8'h12);
     load_frame_id(16'h8D14, 4'b1000, 8'h14);
+    load_frame_id(16'h8D21, 4'b0001, 8'h12);
+    load_frame_id(16'h8D22, 4'b0010, 8'h12);
+    load_frame_id(16'h8D31, 4'b0001, 8'h15);
+    load_frame_id(16'h8D33, 4'b0100, 8'h15);
     swap_tables(base);
     reg_write(REG_STAT_WINDOW_LATENCY, 0);
 
-    long_window = make_frame(1, 64, ETHERTYPE_IRT, 16'h8D12);
-    place(long_window, ID_DIBIT, at_timer(base, 1, 2000));
-    send(long_window);
-    short_window = make_frame(1, 64, ETHERTYPE_IRT, 16'h8D14);
-    place(short_window, ID_DIBIT, at_timer(base, 2, 2000));
-    send(short_window);
+    foreach (frames[c]) begin
+      frames[c] = make_frame(sources[c], 64, ETHERTYPE_IRT, frame_ids[c]);
+      place(frames[c], ID_DIBIT, at_timer(base, c + 1, starts[c] - 2000));
+      send(frames[c]);
+    end
 
-    wait_until(at_timer(base, 1, 4300));
-    take_window_latency(latency);
-    check_window_start("2d", "window 12 behind a window of 1 cycle", sent_on(3, long_window), long_window,
-                       at_timer(base, 1, 4000));
-    check_latency_counted("2d", "window 12 behind a window of 1 cycle", latency);
-
-    wait_until(at_timer(base, 2, 5000));
-    record = sent_on(4, short_window);
-    check("2d", sent_whole(record, short_window) &&
-          inside_window(record, at_timer(base, 2, 4000), at_timer(base, 2, 4006)),
-          $sformatf("a frame for window 14 (4000 to 4006) behind a window of 4 cycles leaves in it: %s",
-                    at_text(record, at_timer(base, 2, 0))));
+    // the counter is read after each window, and the frame has ended on the wire by the time the read is done
+    foreach (frames[c]) begin
+      wait_until(at_timer(base, c + 1, starts[c] + 300));
+      take_counter(REG_STAT_WINDOW_LATENCY, latency);
+      if (ports[c] == 4)
+        name = $sformatf("window 14 of 6 cycles on port 4 behind a window of %0d cycles", spans[c]);
+      else
+        name = $sformatf("window %0d at %0d on port %0d behind a window of %0d cycle%s", starts[c] == 4000 ? 12 : 15,
+                         starts[c], ports[c], spans[c], choose(spans[c] > 1, "s", ""));
+      record = sent_on(ports[c], frames[c]);
+      check_window_start("2d", name, record, frames[c], at_timer(base, c + 1, starts[c]));
+      check_latency_counted("2d", name, latency);
+      if (ports[c] == 4)
+        check("2d", sent_whole(record, frames[c]) &&
+              inside_window(record, at_timer(base, c + 1, 4000), at_timer(base, c + 1, 4006)),
+              $sformatf("a frame for window 14 (4000 to 4006) behind a window of 4 cycles leaves in it: %s",
+                        at_text(record, at_timer(base, c + 1, 0))));
+    end
   endtask
 
   // A non-IRT frame that its gap rule lets start at once starts within this time of its end. The
