@@ -44,6 +44,7 @@ module morioka_irt_cases_tb;
 
   localparam int WINDOW_LATENCY_LIMIT = 9;
   localparam int DECISION_GAP_LIMIT   = 8;
+  localparam int THREADS              = 12;
 
   // The interface gives no delay from the transmit FIFO to tx_en. As in the chip bench's window
   // check, 2 core cycles and 100 ns are allowed for the crossing to the wire and the first dibit.
