@@ -58,6 +58,7 @@ module schedule (
   logic [1:0]        table_write;
   logic [1:0][7:0]   table_address;
   logic [1:0][47:0]  table_write_data;
+  logic [47:0]       write_data;
   logic [1:0][47:0]  table_read_data;
   logic [1:0][47:0]  table_entry;
   logic [1:0]        sram_bist_enable;
@@ -171,7 +172,7 @@ module schedule (
   logic [1:0]  read_landing;
   logic [1:0]  clk_entry;
   logic [1:0]  clk_slice;
-  logic [1:0]  clk_write_data;
+  logic        clk_write_data;
   logic        wrap_possible;
   logic        clk_cycle;
   logic        clk_clear;
@@ -650,15 +651,26 @@ module schedule (
     end
   end
 
+  // Write data
+  // One register serves both tables, because a ring write goes to the shadow
+  // table alone and a clear writes zero to both.
+  clock_gate_test u_gate_write_data (.clk(clk), .enable(!rst_n || !bist_hold && (clearing || ring_write_go)), .test_enable(test_enable), .clk_gated(clk_write_data));
+
+  always_ff @(posedge clk_write_data or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= clearing ? '0 : ring_write_data;
+    end
+  end
+
   // The walk's issue is late, so a table's address gate opens while any walk
   // on that table can read, and for any waiting ring access.
   for (genvar i = 0; i < 2; i++) begin : g_slice
     clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || table_walked[i]), .test_enable(test_enable), .clk_gated(clk_slice[i]));
-    clock_gate_test u_gate_write_data (.clk(clk), .enable(!rst_n || !bist_hold && (clearing || (ring_write_go && (!active_table == 1'(i))))), .test_enable(test_enable), .clk_gated(clk_write_data[i]));
 
     logic        write;
     logic [7:0]  address;
-    logic [47:0] write_data;
 
     always_ff @(posedge clk_slice[i] or negedge rst_n) begin
       if (!rst_n) begin
@@ -678,14 +690,6 @@ module schedule (
           write <= 1'b0;
           address <= issue_index;
         end
-      end
-    end
-
-    always_ff @(posedge clk_write_data[i] or negedge rst_n) begin
-      if (!rst_n) begin
-        write_data <= '0;
-      end else begin
-        write_data <= clearing ? '0 : ring_write_data;
       end
     end
 
