@@ -109,6 +109,9 @@ module schedule (
   logic             landing;
   logic             read_table;
   logic [7:0]       read_index;
+  logic [7:0]       read_following;
+  logic             read_last;
+  logic             following_in_flight;
   logic [47:0]      entry;
   logic             entry_valid;
   logic [1:0]       entry_port;
@@ -127,7 +130,6 @@ module schedule (
   logic [3:0]       walk_table;
   logic [3:0]       walk_full;
   logic [3:0][7:0]  walk_index;
-  logic [3:0][7:0]  walk_following;
   logic [3:0][17:0] walk_floor;
   logic [3:0]       walk_stale;
   logic [3:0]       walk_restart;
@@ -141,7 +143,6 @@ module schedule (
   logic [3:0]       pass_end;
   logic [3:0]       advance_guess;
   logic [3:0]       covered_now;
-  logic [3:0]       covered_on;
   logic [3:0]       issue_ready;
 
   // Port slots: A is the current or coming window, B and C the two after it
@@ -452,6 +453,7 @@ module schedule (
   assign landing = flight_valid[2];
   assign read_table = flight_table[2];
   assign read_index = flight_index[2];
+  assign read_last = read_index == 8'd255;
   assign entry = table_entry[read_table];
   assign entry_valid = entry[47];
   assign entry_port = entry[46:45];
@@ -466,7 +468,7 @@ module schedule (
       take[p] = walk_match[p] && !wrap && !walk_stale[p];
       place[p] = take[p] && entry_valid && own_entry[p] && !c_taken[p];
       walk_advance[p] = take[p] && entry_valid && (!own_entry[p] || !c_taken[p]);
-      pass_end[p] = take[p] && (!entry_valid || (walk_advance[p] && walk_index[p] == 8'd255));
+      pass_end[p] = take[p] && (!entry_valid || (walk_advance[p] && read_last));
       walk_pass_start[p] = wrap ? (walk_next_cycle[p] && walk_complete[p]) : (walk_stale[p] || (pass_end[p] && !walk_next_cycle[p]));
     end
   end
@@ -477,22 +479,29 @@ module schedule (
   // one entry on when its own entry finds slot C free before any retire, and
   // a read that the landing leaves behind lands where no walk waits. A walk
   // whose index is already on its way is not read again.
+  // Every walk that takes the landing entry stands at its index, so the index
+  // after it is the landing's own index + 1. The last stage carries that in a
+  // register, and the walks share it with no adder of their own.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       ring_on_table[i] = (ring_read_go && ring_read_table == 1'(i)) || (ring_write_go && !active_table == 1'(i));
     end
+    following_in_flight = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (flight_valid[k] && flight_table[k] == read_table && flight_index[k] == read_following) begin
+        following_in_flight = 1'b1;
+      end
+    end
     for (int p = 0; p < 4; p++) begin
-      advance_guess[p] = walk_match[p] && entry_valid && (!own_entry[p] || !c_valid[p]) && walk_index[p] != 8'd255;
+      advance_guess[p] = walk_match[p] && entry_valid && (!own_entry[p] || !c_valid[p]) && !read_last;
       covered_now[p] = 1'b0;
-      covered_on[p] = 1'b0;
       for (int k = 0; k < 2; k++) begin
-        if (flight_valid[k] && flight_table[k] == walk_table[p]) begin
-          covered_now[p] = covered_now[p] || flight_index[k] == walk_index[p];
-          covered_on[p] = covered_on[p] || flight_index[k] == walk_following[p];
+        if (flight_valid[k] && flight_table[k] == walk_table[p] && flight_index[k] == walk_index[p]) begin
+          covered_now[p] = 1'b1;
         end
       end
       issue_ready[p] = !walk_stop && !walk_complete[p] && !walk_stale[p] && !walk_blocked[p] && (!walk_match[p] || advance_guess[p])
-          && !(advance_guess[p] ? covered_on[p] : covered_now[p]) && !ring_on_table[walk_table[p]];
+          && !(advance_guess[p] ? following_in_flight : covered_now[p]) && !ring_on_table[walk_table[p]];
     end
     walk_issue = 1'b0;
     issue_port = issue_turn;
@@ -503,7 +512,7 @@ module schedule (
       end
     end
     issue_table = walk_table[issue_port];
-    issue_index = advance_guess[issue_port] ? walk_following[issue_port] : walk_index[issue_port];
+    issue_index = advance_guess[issue_port] ? read_following : walk_index[issue_port];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -565,13 +574,20 @@ module schedule (
     assign flight_index[k] = loaded_index;
   end
 
+  // Index after the landing entry
+  always_ff @(posedge clk_flight[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      read_following <= 8'd1;
+    end else begin
+      read_following <= flight_index[1] + 8'd1;
+    end
+  end
+
   // Port walks
   // A pass ends at an invalid entry or after entry 255, and a current pass
   // that ends starts the port's pass of the next cycle, which becomes the
   // current one at the wrap. The floor is the start of the last entry the walk
-  // has passed, so the port's unread windows start at or after it. The index
-  // after the walk's own is kept in a register, so that no adder sits before
-  // the read issue.
+  // has passed, so the port's unread windows start at or after it.
   for (genvar p = 0; p < 4; p++) begin : g_walk
     logic        clk_walk;
     logic        next_cycle;
@@ -579,7 +595,6 @@ module schedule (
     logic        walked_table;
     logic        full;
     logic [7:0]  index;
-    logic [7:0]  following;
     logic [17:0] floor;
 
     clock_gate_test u_gate_walk (.clk(clk), .enable(!rst_n || walk_stop || wrap_possible || walk_stale[p] || landing), .test_enable(test_enable), .clk_gated(clk_walk));
@@ -591,7 +606,6 @@ module schedule (
         walked_table <= 1'b0;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (walk_restart[p]) begin
         next_cycle <= 1'b0;
@@ -599,7 +613,6 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (walk_pass_start[p]) begin
         next_cycle <= 1'b1;
@@ -607,7 +620,6 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (pass_end[p]) begin
         complete <= 1'b1;
@@ -618,8 +630,7 @@ module schedule (
         end
         if (walk_advance[p]) begin
           full <= 1'b0;
-          index <= following;
-          following <= following + 8'd1;
+          index <= read_following;
           floor <= entry[36:19];
         end else if (take[p] && entry_valid) begin
           full <= 1'b1;
@@ -632,7 +643,6 @@ module schedule (
     assign walk_table[p] = walked_table;
     assign walk_full[p] = full;
     assign walk_index[p] = index;
-    assign walk_following[p] = following;
     assign walk_floor[p] = floor;
   end
 
