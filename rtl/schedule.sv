@@ -164,9 +164,10 @@ module schedule (
   logic [3:0]       a_current;
   logic [3:0]       a_coming;
   logic [3:0]       a_offered;
-  logic [3:0]       window_held;
+  logic [3:0]       a_started;
+  logic [3:0]       a_starting;
   logic [3:0][18:0] gap_target;
-  logic [3:0][18:0] gap_next;
+  logic [3:0][19:0] gap_next;
   logic [3:0]       port_landing;
 
   // Gated clocks
@@ -883,22 +884,29 @@ module schedule (
   // after an open window, the next cycle's included, so that a frame for a
   // window early in the cycle or right behind a short one can be staged in
   // time.
+  // A non-IRT frame never starts in an open window, so the gap is held at
+  // zero until the window's end and counts from there. The gap of a current
+  // window in A is taken to its start, which holds it at zero from the start
+  // to the retire. The same subtraction gives the timer's place against that
+  // start: start - timer - 1 is negative from the start on and all ones
+  // exactly at the start.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       a_current[p] = a_valid[p] && !a_next[p];
-      a_coming[p] = a_current[p] && (timer < a_start[p]);
-      a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
-      // A non-IRT frame never starts in an open window, so the gap is held at
-      // zero until the window's end and counts from there.
-      window_held[p] = a_current[p] && !a_coming[p];
-      if (a_coming[p]) begin
+      if (a_current[p]) begin
         gap_target[p] = {1'b0, a_start[p]};
       end else if (walk_next_cycle[p]) begin
         gap_target[p] = cycle_end;
       end else begin
         gap_target[p] = {1'b0, walk_floor[p]};
       end
-      gap_next[p] = gap_target[p] - timer_next;
+      // Adding the inverted timer subtracts timer + 1 without the timer's own
+      // adder, and bit 19 is the sign.
+      gap_next[p] = {1'b0, gap_target[p]} + {2'b11, ~timer};
+      a_coming[p] = a_current[p] && !gap_next[p][19];
+      a_started[p] = a_current[p] && gap_next[p][19];
+      a_starting[p] = a_current[p] && (&gap_next[p]);
+      a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
     end
   end
 
@@ -914,14 +922,14 @@ module schedule (
       gap_cycles <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        window_open[p] <= a_current[p] && (timer >= a_start[p]) && (timer < a_end[p]);
+        window_open[p] <= a_started[p] && (timer < a_end[p]);
         open_window[p] <= a_window[p];
-        window_strobe[p] <= a_current[p] && (timer == a_start[p]);
+        window_strobe[p] <= a_starting[p];
         next_valid[p] <= a_offered[p] || b_valid[p];
         next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
         next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
         next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
-        if (window_held[p] || gap_target[p] <= timer_next) begin
+        if (gap_next[p][19]) begin
           gap_cycles[p] <= '0;
         end else if (gap_next[p][18]) begin
           gap_cycles[p] <= '1;
