@@ -166,8 +166,10 @@ module schedule (
   logic [3:0]       a_offered;
   logic [3:0]       a_started;
   logic [3:0]       a_starting;
-  logic [3:0][18:0] gap_target;
+  logic [19:0]      cycle_gap;
+  logic [3:0][17:0] gap_target;
   logic [3:0][19:0] gap_next;
+  logic [3:0][19:0] gap_difference;
   logic [3:0]       port_landing;
 
   // Gated clocks
@@ -885,28 +887,26 @@ module schedule (
   // window early in the cycle or right behind a short one can be staged in
   // time.
   // A non-IRT frame never starts in an open window, so the gap is held at
-  // zero until the window's end and counts from there. The gap of a current
-  // window in A is taken to its start, which holds it at zero from the start
-  // to the retire. The same subtraction gives the timer's place against that
-  // start: start - timer - 1 is negative from the start on and all ones
-  // exactly at the start.
+  // zero until the window's end and counts from there. A current window in A
+  // takes the gap to its start, which holds it at zero from the start to the
+  // retire, and the same difference places the timer against that start:
+  // start - timer - 1 is negative from the start on and all ones exactly at
+  // the start. Each difference adds the inverted timer, which subtracts
+  // timer + 1 without the timer's own adder, and has its sign in bit 19. The
+  // ports share the cycle end's difference, so that no window compare waits
+  // for the cycle end's adder.
+  assign cycle_gap = {1'b0, cycle_end} + {2'b11, ~timer};
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       a_current[p] = a_valid[p] && !a_next[p];
-      if (a_current[p]) begin
-        gap_target[p] = {1'b0, a_start[p]};
-      end else if (walk_next_cycle[p]) begin
-        gap_target[p] = cycle_end;
-      end else begin
-        gap_target[p] = {1'b0, walk_floor[p]};
-      end
-      // Adding the inverted timer subtracts timer + 1 without the timer's own
-      // adder, and bit 19 is the sign.
-      gap_next[p] = {1'b0, gap_target[p]} + {2'b11, ~timer};
+      gap_target[p] = a_current[p] ? a_start[p] : walk_floor[p];
+      gap_next[p] = {2'b00, gap_target[p]} + {2'b11, ~timer};
       a_coming[p] = a_current[p] && !gap_next[p][19];
       a_started[p] = a_current[p] && gap_next[p][19];
       a_starting[p] = a_current[p] && (&gap_next[p]);
       a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
+      gap_difference[p] = (!a_current[p] && walk_next_cycle[p]) ? cycle_gap : gap_next[p];
     end
   end
 
@@ -929,12 +929,12 @@ module schedule (
         next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
         next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
         next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
-        if (gap_next[p][19]) begin
+        if (gap_difference[p][19]) begin
           gap_cycles[p] <= '0;
-        end else if (gap_next[p][18]) begin
+        end else if (gap_difference[p][18]) begin
           gap_cycles[p] <= '1;
         end else begin
-          gap_cycles[p] <= gap_next[p][17:0];
+          gap_cycles[p] <= gap_difference[p][17:0];
         end
       end
     end
