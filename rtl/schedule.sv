@@ -58,6 +58,7 @@ module schedule (
   logic [1:0]        table_write;
   logic [1:0][7:0]   table_address;
   logic [1:0][47:0]  table_write_data;
+  logic [47:0]       write_data;
   logic [1:0][47:0]  table_read_data;
   logic [1:0][47:0]  table_entry;
   logic [1:0]        sram_bist_enable;
@@ -108,6 +109,9 @@ module schedule (
   logic             landing;
   logic             read_table;
   logic [7:0]       read_index;
+  logic [7:0]       read_following;
+  logic             read_last;
+  logic             following_in_flight;
   logic [47:0]      entry;
   logic             entry_valid;
   logic [1:0]       entry_port;
@@ -126,7 +130,6 @@ module schedule (
   logic [3:0]       walk_table;
   logic [3:0]       walk_full;
   logic [3:0][7:0]  walk_index;
-  logic [3:0][7:0]  walk_following;
   logic [3:0][17:0] walk_floor;
   logic [3:0]       walk_stale;
   logic [3:0]       walk_restart;
@@ -140,7 +143,6 @@ module schedule (
   logic [3:0]       pass_end;
   logic [3:0]       advance_guess;
   logic [3:0]       covered_now;
-  logic [3:0]       covered_on;
   logic [3:0]       issue_ready;
 
   // Port slots: A is the current or coming window, B and C the two after it
@@ -162,16 +164,19 @@ module schedule (
   logic [3:0]       a_current;
   logic [3:0]       a_coming;
   logic [3:0]       a_offered;
-  logic [3:0]       window_held;
-  logic [3:0][18:0] gap_target;
-  logic [3:0][18:0] gap_next;
+  logic [3:0]       a_started;
+  logic [3:0]       a_starting;
+  logic [19:0]      cycle_gap;
+  logic [3:0][17:0] gap_target;
+  logic [3:0][19:0] gap_next;
+  logic [3:0][19:0] gap_difference;
   logic [3:0]       port_landing;
 
   // Gated clocks
   logic [1:0]  read_landing;
   logic [1:0]  clk_entry;
   logic [1:0]  clk_slice;
-  logic [1:0]  clk_write_data;
+  logic        clk_write_data;
   logic        wrap_possible;
   logic        clk_cycle;
   logic        clk_clear;
@@ -451,6 +456,7 @@ module schedule (
   assign landing = flight_valid[2];
   assign read_table = flight_table[2];
   assign read_index = flight_index[2];
+  assign read_last = read_index == 8'd255;
   assign entry = table_entry[read_table];
   assign entry_valid = entry[47];
   assign entry_port = entry[46:45];
@@ -465,7 +471,7 @@ module schedule (
       take[p] = walk_match[p] && !wrap && !walk_stale[p];
       place[p] = take[p] && entry_valid && own_entry[p] && !c_taken[p];
       walk_advance[p] = take[p] && entry_valid && (!own_entry[p] || !c_taken[p]);
-      pass_end[p] = take[p] && (!entry_valid || (walk_advance[p] && walk_index[p] == 8'd255));
+      pass_end[p] = take[p] && (!entry_valid || (walk_advance[p] && read_last));
       walk_pass_start[p] = wrap ? (walk_next_cycle[p] && walk_complete[p]) : (walk_stale[p] || (pass_end[p] && !walk_next_cycle[p]));
     end
   end
@@ -476,22 +482,29 @@ module schedule (
   // one entry on when its own entry finds slot C free before any retire, and
   // a read that the landing leaves behind lands where no walk waits. A walk
   // whose index is already on its way is not read again.
+  // Every walk that takes the landing entry stands at its index, so the index
+  // after it is the landing's own index + 1. The last stage carries that in a
+  // register, and the walks share it with no adder of their own.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       ring_on_table[i] = (ring_read_go && ring_read_table == 1'(i)) || (ring_write_go && !active_table == 1'(i));
     end
+    following_in_flight = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (flight_valid[k] && flight_table[k] == read_table && flight_index[k] == read_following) begin
+        following_in_flight = 1'b1;
+      end
+    end
     for (int p = 0; p < 4; p++) begin
-      advance_guess[p] = walk_match[p] && entry_valid && (!own_entry[p] || !c_valid[p]) && walk_index[p] != 8'd255;
+      advance_guess[p] = walk_match[p] && entry_valid && (!own_entry[p] || !c_valid[p]) && !read_last;
       covered_now[p] = 1'b0;
-      covered_on[p] = 1'b0;
       for (int k = 0; k < 2; k++) begin
-        if (flight_valid[k] && flight_table[k] == walk_table[p]) begin
-          covered_now[p] = covered_now[p] || flight_index[k] == walk_index[p];
-          covered_on[p] = covered_on[p] || flight_index[k] == walk_following[p];
+        if (flight_valid[k] && flight_table[k] == walk_table[p] && flight_index[k] == walk_index[p]) begin
+          covered_now[p] = 1'b1;
         end
       end
       issue_ready[p] = !walk_stop && !walk_complete[p] && !walk_stale[p] && !walk_blocked[p] && (!walk_match[p] || advance_guess[p])
-          && !(advance_guess[p] ? covered_on[p] : covered_now[p]) && !ring_on_table[walk_table[p]];
+          && !(advance_guess[p] ? following_in_flight : covered_now[p]) && !ring_on_table[walk_table[p]];
     end
     walk_issue = 1'b0;
     issue_port = issue_turn;
@@ -502,7 +515,7 @@ module schedule (
       end
     end
     issue_table = walk_table[issue_port];
-    issue_index = advance_guess[issue_port] ? walk_following[issue_port] : walk_index[issue_port];
+    issue_index = advance_guess[issue_port] ? read_following : walk_index[issue_port];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -564,13 +577,20 @@ module schedule (
     assign flight_index[k] = loaded_index;
   end
 
+  // Index after the landing entry
+  always_ff @(posedge clk_flight[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      read_following <= 8'd1;
+    end else begin
+      read_following <= flight_index[1] + 8'd1;
+    end
+  end
+
   // Port walks
   // A pass ends at an invalid entry or after entry 255, and a current pass
   // that ends starts the port's pass of the next cycle, which becomes the
   // current one at the wrap. The floor is the start of the last entry the walk
-  // has passed, so the port's unread windows start at or after it. The index
-  // after the walk's own is kept in a register, so that no adder sits before
-  // the read issue.
+  // has passed, so the port's unread windows start at or after it.
   for (genvar p = 0; p < 4; p++) begin : g_walk
     logic        clk_walk;
     logic        next_cycle;
@@ -578,7 +598,6 @@ module schedule (
     logic        walked_table;
     logic        full;
     logic [7:0]  index;
-    logic [7:0]  following;
     logic [17:0] floor;
 
     clock_gate_test u_gate_walk (.clk(clk), .enable(!rst_n || walk_stop || wrap_possible || walk_stale[p] || landing), .test_enable(test_enable), .clk_gated(clk_walk));
@@ -590,7 +609,6 @@ module schedule (
         walked_table <= 1'b0;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (walk_restart[p]) begin
         next_cycle <= 1'b0;
@@ -598,7 +616,6 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (walk_pass_start[p]) begin
         next_cycle <= 1'b1;
@@ -606,7 +623,6 @@ module schedule (
         walked_table <= next_table;
         full <= 1'b0;
         index <= '0;
-        following <= 8'd1;
         floor <= '0;
       end else if (pass_end[p]) begin
         complete <= 1'b1;
@@ -617,8 +633,7 @@ module schedule (
         end
         if (walk_advance[p]) begin
           full <= 1'b0;
-          index <= following;
-          following <= following + 8'd1;
+          index <= read_following;
           floor <= entry[36:19];
         end else if (take[p] && entry_valid) begin
           full <= 1'b1;
@@ -631,7 +646,6 @@ module schedule (
     assign walk_table[p] = walked_table;
     assign walk_full[p] = full;
     assign walk_index[p] = index;
-    assign walk_following[p] = following;
     assign walk_floor[p] = floor;
   end
 
@@ -650,15 +664,26 @@ module schedule (
     end
   end
 
+  // Write data
+  // One register serves both tables, because a ring write goes to the shadow
+  // table alone and a clear writes zero to both.
+  clock_gate_test u_gate_write_data (.clk(clk), .enable(!rst_n || !bist_hold && (clearing || ring_write_go)), .test_enable(test_enable), .clk_gated(clk_write_data));
+
+  always_ff @(posedge clk_write_data or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= clearing ? '0 : ring_write_data;
+    end
+  end
+
   // The walk's issue is late, so a table's address gate opens while any walk
   // on that table can read, and for any waiting ring access.
   for (genvar i = 0; i < 2; i++) begin : g_slice
     clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || table_walked[i]), .test_enable(test_enable), .clk_gated(clk_slice[i]));
-    clock_gate_test u_gate_write_data (.clk(clk), .enable(!rst_n || !bist_hold && (clearing || (ring_write_go && (!active_table == 1'(i))))), .test_enable(test_enable), .clk_gated(clk_write_data[i]));
 
     logic        write;
     logic [7:0]  address;
-    logic [47:0] write_data;
 
     always_ff @(posedge clk_slice[i] or negedge rst_n) begin
       if (!rst_n) begin
@@ -678,14 +703,6 @@ module schedule (
           write <= 1'b0;
           address <= issue_index;
         end
-      end
-    end
-
-    always_ff @(posedge clk_write_data[i] or negedge rst_n) begin
-      if (!rst_n) begin
-        write_data <= '0;
-      end else begin
-        write_data <= clearing ? '0 : ring_write_data;
       end
     end
 
@@ -869,22 +886,27 @@ module schedule (
   // after an open window, the next cycle's included, so that a frame for a
   // window early in the cycle or right behind a short one can be staged in
   // time.
+  // A non-IRT frame never starts in an open window, so the gap is held at
+  // zero until the window's end and counts from there. A current window in A
+  // takes the gap to its start, which holds it at zero from the start to the
+  // retire, and the same difference places the timer against that start:
+  // start - timer - 1 is negative from the start on and all ones exactly at
+  // the start. Each difference adds the inverted timer, which subtracts
+  // timer + 1 without the timer's own adder, and has its sign in bit 19. The
+  // ports share the cycle end's difference, so that no window compare waits
+  // for the cycle end's adder.
+  assign cycle_gap = {1'b0, cycle_end} + {2'b11, ~timer};
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       a_current[p] = a_valid[p] && !a_next[p];
-      a_coming[p] = a_current[p] && (timer < a_start[p]);
+      gap_target[p] = a_current[p] ? a_start[p] : walk_floor[p];
+      gap_next[p] = {2'b00, gap_target[p]} + {2'b11, ~timer};
+      a_coming[p] = a_current[p] && !gap_next[p][19];
+      a_started[p] = a_current[p] && gap_next[p][19];
+      a_starting[p] = a_current[p] && (&gap_next[p]);
       a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
-      // A non-IRT frame never starts in an open window, so the gap is held at
-      // zero until the window's end and counts from there.
-      window_held[p] = a_current[p] && !a_coming[p];
-      if (a_coming[p]) begin
-        gap_target[p] = {1'b0, a_start[p]};
-      end else if (walk_next_cycle[p]) begin
-        gap_target[p] = cycle_end;
-      end else begin
-        gap_target[p] = {1'b0, walk_floor[p]};
-      end
-      gap_next[p] = gap_target[p] - timer_next;
+      gap_difference[p] = (!a_current[p] && walk_next_cycle[p]) ? cycle_gap : gap_next[p];
     end
   end
 
@@ -900,19 +922,19 @@ module schedule (
       gap_cycles <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        window_open[p] <= a_current[p] && (timer >= a_start[p]) && (timer < a_end[p]);
+        window_open[p] <= a_started[p] && (timer < a_end[p]);
         open_window[p] <= a_window[p];
-        window_strobe[p] <= a_current[p] && (timer == a_start[p]);
+        window_strobe[p] <= a_starting[p];
         next_valid[p] <= a_offered[p] || b_valid[p];
         next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
         next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
         next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
-        if (window_held[p] || gap_target[p] <= timer_next) begin
+        if (gap_difference[p][19]) begin
           gap_cycles[p] <= '0;
-        end else if (gap_next[p][18]) begin
+        end else if (gap_difference[p][18]) begin
           gap_cycles[p] <= '1;
         end else begin
-          gap_cycles[p] <= gap_next[p][17:0];
+          gap_cycles[p] <= gap_difference[p][17:0];
         end
       end
     end
