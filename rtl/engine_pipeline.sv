@@ -530,11 +530,12 @@ module engine_pipeline #(
     end
   end
 
-  // Each rank finds its own first decided frame, and the rank is chosen after
-  // that, so that the wishes' OR runs beside the age pairs and not ahead of
-  // them on this long path.
-  logic [2:0][3:0][THREADS-1:0] rank_wants;
-  logic [2:0][THREADS-1:0][3:0] rank_first;
+  // The rank is taken from last cycle's wishes (open_waiting, next_waiting),
+  // so that the wishes' OR stays off the age pairs on this long path. While
+  // the rank has changed since then nothing is allowed, and a frame is
+  // staged a cycle later.
+  logic [3:0][THREADS-1:0] candidates;
+  logic [3:0]              rank_kept;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -543,35 +544,27 @@ module engine_pipeline #(
       for (int t = 0; t < THREADS; t++) begin
         open_wanted[p] = open_wanted[p] | want_open[t][p];
         next_wanted[p] = next_wanted[p] | want_next[t][p];
-        rank_wants[0][p][t] = want_open[t][p];
-        rank_wants[1][p][t] = want_next[t][p];
-        rank_wants[2][p][t] = want_later[t][p];
-      end
-      want_any[p] = open_wanted[p] | next_wanted[p];
-    end
-    for (int r = 0; r < 3; r++) begin
-      for (int t = 0; t < THREADS; t++) begin
-        for (int p = 0; p < 4; p++) begin
-          rank_first[r][t][p] = rank_wants[r][p][t];
-          for (int j = 0; j < THREADS; j++) begin
-            if (j < t && rank_wants[r][p][j] && first_decided[pair_index(j, t)]) begin
-              rank_first[r][t][p] = 1'b0;
-            end
-            if (j > t && rank_wants[r][p][j] && !first_decided[pair_index(t, j)]) begin
-              rank_first[r][t][p] = 1'b0;
-            end
-          end
+        if (open_waiting[p]) begin
+          candidates[p][t] = want_open[t][p];
+        end else if (next_waiting[p]) begin
+          candidates[p][t] = want_next[t][p];
+        end else begin
+          candidates[p][t] = want_later[t][p];
         end
       end
+      want_any[p] = open_wanted[p] | next_wanted[p];
+      rank_kept[p] = open_wanted[p] == open_waiting[p] && (open_wanted[p] || next_wanted[p] == next_waiting[p]);
     end
     for (int t = 0; t < THREADS; t++) begin
       for (int p = 0; p < 4; p++) begin
-        if (open_wanted[p]) begin
-          allowed[t][p] = rank_first[0][t][p];
-        end else if (next_wanted[p]) begin
-          allowed[t][p] = rank_first[1][t][p];
-        end else begin
-          allowed[t][p] = rank_first[2][t][p];
+        allowed[t][p] = candidates[p][t] && rank_kept[p];
+        for (int j = 0; j < THREADS; j++) begin
+          if (j < t && candidates[p][j] && first_decided[pair_index(j, t)]) begin
+            allowed[t][p] = 1'b0;
+          end
+          if (j > t && candidates[p][j] && !first_decided[pair_index(t, j)]) begin
+            allowed[t][p] = 1'b0;
+          end
         end
       end
     end
