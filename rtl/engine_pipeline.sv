@@ -440,7 +440,6 @@ module engine_pipeline #(
   logic [1:0][TW-1:0]  request_thread;
   logic [1:0][15:0]    request_frame_id;
   logic [1:0][1:0]     request_port;
-  logic [1:0][15:0]    request_cycle;
   logic [THREADS-1:0]  lookup_phase;
 
   // ---------------------------------------------------------------------------
@@ -1447,17 +1446,6 @@ module engine_pipeline #(
     end
   end
 
-  // The thread's cycle never changes while it holds its frame, so it is taken
-  // from the context in execute rather than through the context read.
-  logic [15:0] read_cycle;
-
-  always_comb begin
-    read_cycle = '0;
-    for (int t = 0; t < THREADS; t++) begin
-      read_cycle = read_cycle | (read_onehot[t] ? cycle[t] : 16'd0);
-    end
-  end
-
   // Lookup requests, two deep, each held until accepted. A thread can ask
   // while the request before it still waits, so the lookup finds the next
   // request as soon as it finishes a decision and does not wait for a turn
@@ -1487,7 +1475,16 @@ module engine_pipeline #(
   assign lookup_thread = request_thread[request_head];
   assign lookup_frame_id = request_frame_id[request_head];
   assign lookup_port = request_port[request_head];
-  assign lookup_cycle = request_cycle[request_head];
+
+  // The thread's cycle never changes while it holds its frame, and a thread
+  // that has asked keeps its frame until its decision, so the request's cycle
+  // is read from the context of the thread at the head.
+  always_comb begin
+    lookup_cycle = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      lookup_cycle = lookup_cycle | (lookup_thread == TW'(t) ? cycle[t] : 16'd0);
+    end
+  end
 
   // The free slot at the tail takes the fields in every turn that may ask for
   // a lookup, so the late choice of execute reaches only the valid bits.
@@ -1501,7 +1498,6 @@ module engine_pipeline #(
     logic [TW-1:0] slot_thread;
     logic [15:0]   slot_frame_id;
     logic [1:0]    slot_port;
-    logic [15:0]   slot_cycle;
 
     clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible && request_tail == 1'(slot)),
                                     .test_enable(test_enable), .clk_gated(clk_request));
@@ -1511,19 +1507,16 @@ module engine_pipeline #(
         slot_thread <= '0;
         slot_frame_id <= '0;
         slot_port <= '0;
-        slot_cycle <= '0;
       end else if (lookup_possible && request_tail == 1'(slot)) begin
         slot_thread <= read_thread;
         slot_frame_id <= r_frame_id;
         slot_port <= r_rx_port;
-        slot_cycle <= read_cycle;
       end
     end
 
     assign request_thread[slot] = slot_thread;
     assign request_frame_id[slot] = slot_frame_id;
     assign request_port[slot] = slot_port;
-    assign request_cycle[slot] = slot_cycle;
   end
 
   // threads that wait for their turn to ask, for the decision gap
