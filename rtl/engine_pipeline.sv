@@ -1353,7 +1353,7 @@ module engine_pipeline #(
     if (!rst_n) begin
       op_bytes <= '0;
     end else begin
-      op_bytes <= r_rx_bytes;
+      op_bytes <= r_rx_bytes + 11'd24;
     end
   end
 
@@ -2003,23 +2003,25 @@ module engine_pipeline #(
   // A head may be staged while the frame before it still drains to the wire:
   // at most 4 bytes in the FIFO, 1 in the shift register, the FCS and the gap
   // up to the early busy fall, 20 bytes. The rule then adds 21 byte times.
-  logic [3:0] wire_drained;
-  logic [8:0] drain_need;
+  // A queue entry holds the frame's bytes plus 24 for its preamble, FCS and
+  // gap, so that no adder stands ahead of the product. The frame has at most
+  // 1,543 bytes, so the entry and the figure cannot overflow. The drain time
+  // and the 32 cycles are registered beside the byte time, and the port's
+  // wire_idle of the same cycle picks them.
+  logic [9:0] drain_need;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_byte_time <= 4'd11;
+      drain_need <= 10'd263;
       head_need <= '0;
       gap_ok <= '0;
-      wire_drained <= '0;
-      drain_need <= '0;
     end else begin
       head_byte_time <= byte_time;
-      wire_drained <= wire_idle;
-      drain_need <= {5'd0, head_byte_time} * 9'd21;
+      drain_need <= {6'd0, byte_time} * 10'd21 + 10'd32;
       for (int p = 0; p < 4; p++) begin
-        head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
-        gap_ok[p] <= {1'b0, gap_cycles[p]} >= {4'd0, head_need[p]} + (wire_drained[p] ? 19'd0 : {10'd0, drain_need});
+        head_need[p] <= {11'd0, head_byte_time} * {4'd0, queue_bytes[p][0]} + (wire_idle[p] ? 15'd32 : {5'd0, drain_need});
+        gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
       end
     end
   end
