@@ -433,14 +433,7 @@ module engine_pipeline #(
   logic [7:0] free_id;
   logic       chunk_alloc_late;
 
-  // lookup request slots
-  logic [1:0]          request_valid;
-  logic                request_head;
-  logic                request_tail;
-  logic [1:0][TW-1:0]  request_thread;
-  logic [1:0][15:0]    request_frame_id;
-  logic [1:0][1:0]     request_port;
-  logic [THREADS-1:0]  lookup_phase;
+  logic [THREADS-1:0] lookup_phase;
 
   // ---------------------------------------------------------------------------
   // Status for the contexts
@@ -448,8 +441,7 @@ module engine_pipeline #(
 
   assign word_waiting = word_full;
   assign header_waiting = header_full;
-  // a thread may ask for a lookup while a request slot is free
-  assign lookup_idle = !(&request_valid);
+  assign lookup_idle = !lookup_request;
   assign frame_end_ready = !frame_end_valid;
 
   always_comb begin
@@ -1446,77 +1438,56 @@ module engine_pipeline #(
     end
   end
 
-  // Lookup requests, two deep, each held until accepted. A thread can ask
-  // while the request before it still waits, so the lookup finds the next
-  // request as soon as it finishes a decision and does not wait for a turn
-  // of the pipeline.
+  // Lookup request, held until accepted. The thread's cycle never changes
+  // while it holds its frame, and a thread that has asked keeps its frame
+  // until its decision, so the request's cycle is read from its context.
+  logic          lookup_possible;
+  logic          clk_request;
+  logic [TW-1:0] request_thread;
+  logic [15:0]   request_frame_id;
+  logic [1:0]    request_port;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= '0;
-      request_head <= 1'b0;
-      request_tail <= 1'b0;
+      lookup_request <= 1'b0;
     end else if (engine_reset) begin
-      request_valid <= '0;
-      request_head <= 1'b0;
-      request_tail <= 1'b0;
-    end else begin
-      if (lookup_next) begin
-        request_valid[request_tail] <= 1'b1;
-        request_tail <= !request_tail;
-      end
-      if (lookup_accept) begin
-        request_valid[request_head] <= 1'b0;
-        request_head <= !request_head;
-      end
+      lookup_request <= 1'b0;
+    end else if (lookup_next) begin
+      lookup_request <= 1'b1;
+    end else if (lookup_accept) begin
+      lookup_request <= 1'b0;
     end
   end
 
-  assign lookup_request = request_valid[request_head];
-  assign lookup_thread = request_thread[request_head];
-  assign lookup_frame_id = request_frame_id[request_head];
-  assign lookup_port = request_port[request_head];
+  assign lookup_thread = request_thread;
+  assign lookup_frame_id = request_frame_id;
+  assign lookup_port = request_port;
 
-  // The thread's cycle never changes while it holds its frame, and a thread
-  // that has asked keeps its frame until its decision, so the request's cycle
-  // is read from the context of the thread at the head.
   always_comb begin
     lookup_cycle = '0;
     for (int t = 0; t < THREADS; t++) begin
-      lookup_cycle = lookup_cycle | (lookup_thread == TW'(t) ? cycle[t] : 16'd0);
+      lookup_cycle = lookup_cycle | (request_thread == TW'(t) ? cycle[t] : 16'd0);
     end
   end
 
-  // The free slot at the tail takes the fields in every turn that may ask for
-  // a lookup, so the late choice of execute reaches only the valid bits.
-  // Fields taken in a turn that does not ask in the end are never read.
-  logic lookup_possible;
-
+  // The request's fields are clocked in every turn that may ask for a lookup,
+  // so the late choice of execute reaches only lookup_request. Fields taken
+  // in a turn that does not ask in the end are never read.
   assign lookup_possible = read_valid && read_bits.lookup && lookup_idle;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_lookup_slot
-    logic          clk_request;
-    logic [TW-1:0] slot_thread;
-    logic [15:0]   slot_frame_id;
-    logic [1:0]    slot_port;
+  clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible), .test_enable(test_enable),
+                                  .clk_gated(clk_request));
 
-    clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible && request_tail == 1'(slot)),
-                                    .test_enable(test_enable), .clk_gated(clk_request));
-
-    always_ff @(posedge clk_request or negedge rst_n) begin
-      if (!rst_n) begin
-        slot_thread <= '0;
-        slot_frame_id <= '0;
-        slot_port <= '0;
-      end else if (lookup_possible && request_tail == 1'(slot)) begin
-        slot_thread <= read_thread;
-        slot_frame_id <= r_frame_id;
-        slot_port <= r_rx_port;
-      end
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      request_thread <= '0;
+      request_frame_id <= '0;
+      request_port <= '0;
+    end else begin
+      request_thread <= read_thread;
+      request_frame_id <= r_frame_id;
+      request_port <= r_rx_port;
     end
-
-    assign request_thread[slot] = slot_thread;
-    assign request_frame_id[slot] = slot_frame_id;
-    assign request_port[slot] = slot_port;
   end
 
   // threads that wait for their turn to ask, for the decision gap
