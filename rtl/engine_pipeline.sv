@@ -433,15 +433,7 @@ module engine_pipeline #(
   logic [7:0] free_id;
   logic       chunk_alloc_late;
 
-  // lookup request slots
-  logic [1:0]          request_valid;
-  logic                request_head;
-  logic                request_tail;
-  logic [1:0][TW-1:0]  request_thread;
-  logic [1:0][15:0]    request_frame_id;
-  logic [1:0][1:0]     request_port;
-  logic [1:0][15:0]    request_cycle;
-  logic [THREADS-1:0]  lookup_phase;
+  logic [THREADS-1:0] lookup_phase;
 
   // ---------------------------------------------------------------------------
   // Status for the contexts
@@ -449,8 +441,7 @@ module engine_pipeline #(
 
   assign word_waiting = word_full;
   assign header_waiting = header_full;
-  // a thread may ask for a lookup while a request slot is free
-  assign lookup_idle = !(&request_valid);
+  assign lookup_idle = !lookup_request;
   assign frame_end_ready = !frame_end_valid;
 
   always_comb begin
@@ -530,11 +521,12 @@ module engine_pipeline #(
     end
   end
 
-  // Each rank finds its own first decided frame, and the rank is chosen after
-  // that, so that the wishes' OR runs beside the age pairs and not ahead of
-  // them on this long path.
-  logic [2:0][3:0][THREADS-1:0] rank_wants;
-  logic [2:0][THREADS-1:0][3:0] rank_first;
+  // The rank is taken from last cycle's wishes (open_waiting, next_waiting),
+  // so that the wishes' OR stays off the age pairs on this long path. While
+  // the rank has changed since then nothing is allowed, and a frame is
+  // staged a cycle later.
+  logic [3:0][THREADS-1:0] candidates;
+  logic [3:0]              rank_kept;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -543,35 +535,27 @@ module engine_pipeline #(
       for (int t = 0; t < THREADS; t++) begin
         open_wanted[p] = open_wanted[p] | want_open[t][p];
         next_wanted[p] = next_wanted[p] | want_next[t][p];
-        rank_wants[0][p][t] = want_open[t][p];
-        rank_wants[1][p][t] = want_next[t][p];
-        rank_wants[2][p][t] = want_later[t][p];
-      end
-      want_any[p] = open_wanted[p] | next_wanted[p];
-    end
-    for (int r = 0; r < 3; r++) begin
-      for (int t = 0; t < THREADS; t++) begin
-        for (int p = 0; p < 4; p++) begin
-          rank_first[r][t][p] = rank_wants[r][p][t];
-          for (int j = 0; j < THREADS; j++) begin
-            if (j < t && rank_wants[r][p][j] && first_decided[pair_index(j, t)]) begin
-              rank_first[r][t][p] = 1'b0;
-            end
-            if (j > t && rank_wants[r][p][j] && !first_decided[pair_index(t, j)]) begin
-              rank_first[r][t][p] = 1'b0;
-            end
-          end
+        if (open_waiting[p]) begin
+          candidates[p][t] = want_open[t][p];
+        end else if (next_waiting[p]) begin
+          candidates[p][t] = want_next[t][p];
+        end else begin
+          candidates[p][t] = want_later[t][p];
         end
       end
+      want_any[p] = open_wanted[p] | next_wanted[p];
+      rank_kept[p] = open_wanted[p] == open_waiting[p] && (open_wanted[p] || next_wanted[p] == next_waiting[p]);
     end
     for (int t = 0; t < THREADS; t++) begin
       for (int p = 0; p < 4; p++) begin
-        if (open_wanted[p]) begin
-          allowed[t][p] = rank_first[0][t][p];
-        end else if (next_wanted[p]) begin
-          allowed[t][p] = rank_first[1][t][p];
-        end else begin
-          allowed[t][p] = rank_first[2][t][p];
+        allowed[t][p] = candidates[p][t] && rank_kept[p];
+        for (int j = 0; j < THREADS; j++) begin
+          if (j < t && candidates[p][j] && first_decided[pair_index(j, t)]) begin
+            allowed[t][p] = 1'b0;
+          end
+          if (j > t && candidates[p][j] && !first_decided[pair_index(t, j)]) begin
+            allowed[t][p] = 1'b0;
+          end
         end
       end
     end
@@ -1361,7 +1345,7 @@ module engine_pipeline #(
     if (!rst_n) begin
       op_bytes <= '0;
     end else begin
-      op_bytes <= r_rx_bytes;
+      op_bytes <= r_rx_bytes + 11'd24;
     end
   end
 
@@ -1454,83 +1438,56 @@ module engine_pipeline #(
     end
   end
 
-  // The thread's cycle never changes while it holds its frame, so it is taken
-  // from the context in execute rather than through the context read.
-  logic [15:0] read_cycle;
+  // Lookup request, held until accepted. The thread's cycle never changes
+  // while it holds its frame, and a thread that has asked keeps its frame
+  // until its decision, so the request's cycle is read from its context.
+  logic          lookup_possible;
+  logic          clk_request;
+  logic [TW-1:0] request_thread;
+  logic [15:0]   request_frame_id;
+  logic [1:0]    request_port;
 
-  always_comb begin
-    read_cycle = '0;
-    for (int t = 0; t < THREADS; t++) begin
-      read_cycle = read_cycle | (read_onehot[t] ? cycle[t] : 16'd0);
-    end
-  end
-
-  // Lookup requests, two deep, each held until accepted. A thread can ask
-  // while the request before it still waits, so the lookup finds the next
-  // request as soon as it finishes a decision and does not wait for a turn
-  // of the pipeline.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= '0;
-      request_head <= 1'b0;
-      request_tail <= 1'b0;
+      lookup_request <= 1'b0;
     end else if (engine_reset) begin
-      request_valid <= '0;
-      request_head <= 1'b0;
-      request_tail <= 1'b0;
-    end else begin
-      if (lookup_next) begin
-        request_valid[request_tail] <= 1'b1;
-        request_tail <= !request_tail;
-      end
-      if (lookup_accept) begin
-        request_valid[request_head] <= 1'b0;
-        request_head <= !request_head;
-      end
+      lookup_request <= 1'b0;
+    end else if (lookup_next) begin
+      lookup_request <= 1'b1;
+    end else if (lookup_accept) begin
+      lookup_request <= 1'b0;
     end
   end
 
-  assign lookup_request = request_valid[request_head];
-  assign lookup_thread = request_thread[request_head];
-  assign lookup_frame_id = request_frame_id[request_head];
-  assign lookup_port = request_port[request_head];
-  assign lookup_cycle = request_cycle[request_head];
+  assign lookup_thread = request_thread;
+  assign lookup_frame_id = request_frame_id;
+  assign lookup_port = request_port;
 
-  // The free slot at the tail takes the fields in every turn that may ask for
-  // a lookup, so the late choice of execute reaches only the valid bits.
-  // Fields taken in a turn that does not ask in the end are never read.
-  logic lookup_possible;
+  always_comb begin
+    lookup_cycle = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      lookup_cycle = lookup_cycle | (request_thread == TW'(t) ? cycle[t] : 16'd0);
+    end
+  end
 
+  // The request's fields are clocked in every turn that may ask for a lookup,
+  // so the late choice of execute reaches only lookup_request. Fields taken
+  // in a turn that does not ask in the end are never read.
   assign lookup_possible = read_valid && read_bits.lookup && lookup_idle;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_lookup_slot
-    logic          clk_request;
-    logic [TW-1:0] slot_thread;
-    logic [15:0]   slot_frame_id;
-    logic [1:0]    slot_port;
-    logic [15:0]   slot_cycle;
+  clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible), .test_enable(test_enable),
+                                  .clk_gated(clk_request));
 
-    clock_gate_test u_gate_request (.clk(clk), .enable(!rst_n || lookup_possible && request_tail == 1'(slot)),
-                                    .test_enable(test_enable), .clk_gated(clk_request));
-
-    always_ff @(posedge clk_request or negedge rst_n) begin
-      if (!rst_n) begin
-        slot_thread <= '0;
-        slot_frame_id <= '0;
-        slot_port <= '0;
-        slot_cycle <= '0;
-      end else if (lookup_possible && request_tail == 1'(slot)) begin
-        slot_thread <= read_thread;
-        slot_frame_id <= r_frame_id;
-        slot_port <= r_rx_port;
-        slot_cycle <= read_cycle;
-      end
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      request_thread <= '0;
+      request_frame_id <= '0;
+      request_port <= '0;
+    end else begin
+      request_thread <= read_thread;
+      request_frame_id <= r_frame_id;
+      request_port <= r_rx_port;
     end
-
-    assign request_thread[slot] = slot_thread;
-    assign request_frame_id[slot] = slot_frame_id;
-    assign request_port[slot] = slot_port;
-    assign request_cycle[slot] = slot_cycle;
   end
 
   // threads that wait for their turn to ask, for the decision gap
@@ -2017,23 +1974,25 @@ module engine_pipeline #(
   // A head may be staged while the frame before it still drains to the wire:
   // at most 4 bytes in the FIFO, 1 in the shift register, the FCS and the gap
   // up to the early busy fall, 20 bytes. The rule then adds 21 byte times.
-  logic [3:0] wire_drained;
-  logic [8:0] drain_need;
+  // A queue entry holds the frame's bytes plus 24 for its preamble, FCS and
+  // gap, so that no adder stands ahead of the product. The frame has at most
+  // 1,543 bytes, so the entry and the figure cannot overflow. The drain time
+  // and the 32 cycles are registered beside the byte time, and the port's
+  // wire_idle of the same cycle picks them.
+  logic [9:0] drain_need;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_byte_time <= 4'd11;
+      drain_need <= 10'd263;
       head_need <= '0;
       gap_ok <= '0;
-      wire_drained <= '0;
-      drain_need <= '0;
     end else begin
       head_byte_time <= byte_time;
-      wire_drained <= wire_idle;
-      drain_need <= {5'd0, head_byte_time} * 9'd21;
+      drain_need <= {6'd0, byte_time} * 10'd21 + 10'd32;
       for (int p = 0; p < 4; p++) begin
-        head_need[p] <= {11'd0, head_byte_time} * ({4'd0, queue_bytes[p][0]} + 15'd24) + 15'd32;
-        gap_ok[p] <= {1'b0, gap_cycles[p]} >= {4'd0, head_need[p]} + (wire_drained[p] ? 19'd0 : {10'd0, drain_need});
+        head_need[p] <= {11'd0, head_byte_time} * {4'd0, queue_bytes[p][0]} + (wire_idle[p] ? 15'd32 : {5'd0, drain_need});
+        gap_ok[p] <= gap_cycles[p] >= {3'd0, head_need[p]};
       end
     end
   end
