@@ -691,8 +691,8 @@ below in full.
        Windows), and read the counters as the next table gives
    * - tester
      - a new netlist and chain description, since the RTL adds registers
-       (the lookup's second request slot, a third window slot and a walk
-       for each port, the start cycle of each port and others)
+       (a third window slot and a walk for each port, the start cycle of
+       each port and others)
      - generate the scan patterns again from the release 3.1 netlist and
        chain description, with the functional gates modelled as for
        release 3.0

@@ -70,18 +70,16 @@ port can deliver one frame every 6.72 us, which is 896 core cycles. With
 all four ports at line rate the engine needs one decision every 224 cycles.
 The lookup runs one operation at a time and a decision takes four cycles
 (slice register, macro access, read register, compare and write-back), so
-it can take one every 4 cycles. The engine holds two requests for it, so
-the next request is normally in place when a decision completes. A ring
-access or a frame end may still take the first free cycle after a
+it can take one every 4 cycles. The engine holds one request for it,
+which the next thread fills once the lookup has accepted the one before.
+A ring access or a frame end may still take the first free cycle after a
 decision, and a decision that waited then completes at most 8 cycles
 after the one before (`Lookup`_). Four ports whose frame IDs complete
 together are therefore all decided within 28 cycles of the first accept,
-the first decision and three gaps of 8, and within 16 to 18 cycles when
-nothing else waits. In the workload run the longest gap between two
-decisions, while another request waited, was 6 cycles against the limit
-of 8, and 4 and 5 cycles in the period runs at 6.0 and 8.0 ns. The 6
-cycles are those of the fourth of four requests that complete together,
-which waits for a free request slot.
+the first decision and three gaps of 8. In the workload run the longest
+gap between two decisions, while another request waited, was 7 cycles
+against the limit of 8, and 7 cycles in the period runs at 6.0 and
+8.0 ns as well.
 
 The same byte time fixes the gap rule for non-IRT frames. The engine
 counts the rule in core cycles and cannot know its own clock, so the byte
@@ -590,13 +588,13 @@ the cycle after, reads the written entry. A ring write takes one cycle
 and a ring read four. Decisions are thus taken one at a time, in the
 order in which they are accepted, and no bypass is needed.
 
-The engine holds two lookup requests, taken in order, and offers the
-older one, so a thread can post its request while the one before it
-waits. It also tells the lookup whether a thread waits in its lookup
-phase with its request not yet posted (``lookup_waiting``). When the
+The engine holds one lookup request, which the next thread fills after
+the accept of the one before. It also tells the lookup whether a thread
+waits in its lookup phase with its request not yet posted
+(``lookup_waiting``). When the
 lookup is idle it starts a pending ring access, then a frame end, then a
 decision, with one exception. When a decision completes while another
-request waits, in a slot or in a thread, the first free cycle still goes
+request waits, posted or in a thread, the first free cycle still goes
 to a ring access or a frame end, ring first, and in the four cycles after
 that cycle only the waiting decision may start. That decision therefore completes
 at most 8 cycles after the one before. A ring access waits at most 7
@@ -915,7 +913,7 @@ and the port starts the count at the strobe, with the wire idle, when the
 word for that window is staged or on its way. The count stops without a
 figure if the word turns out to be for another window, and on a
 give-back, at the window's end or at a new strobe. The workload run reads
-1 from ``STAT_WINDOW_LATENCY`` at 7.5 and 8.0 ns, and 3 at 6.0 ns, where
+1 from ``STAT_WINDOW_LATENCY`` at 7.5 and 8.0 ns, and 5 at 6.0 ns, where
 the first word of frame A, whose window opens 1.5 us after its SFD, is
 still on its way at the strobe. At the pins ``tx_en`` rose at most 10.9
 core cycles after the window start at 7.5 ns, which includes the crossing

@@ -299,8 +299,7 @@ Engine and lookup
      - Meaning
    * - ``lookup_request``
      - 1
-     - the older of the two requests that the engine holds; held until
-       ``lookup_accept``
+     - request a decision; held until ``lookup_accept``
    * - ``lookup_thread``, ``lookup_frame_id``, ``lookup_port``,
        ``lookup_cycle``
      - ``TW``, 16, 2, 16
@@ -342,8 +341,8 @@ Engine and lookup
      - 1
      - pulse with a delivered discard that ``STAT_DUPLICATES`` counts
 
-The engine holds two requests in slots taken in order, so a thread can
-post its request while the one before it waits. Decisions are
+The engine holds one request, which the next thread fills after the
+accept of the one before. Decisions are
 serialized: read, compare and write-back take at most eight cycles, and
 ``lookup_accept`` is not given while one is in progress, nor while a ring
 access or a frame end waits, except in the turn of a decision whose
