@@ -443,31 +443,40 @@
     end
   endtask
 
-  // Item 6. A 100-byte non-IRT frame from port 1 to port 2 whose last 2, 4, 8 or 16 dibits carry
-  // the RMII toggle of crs_dv: low on the first dibit of each nibble and high on the second.
+  // Item 6. On every port in turn, 100-byte non-IRT frames for the next port (port 4's for port 1)
+  // whose last 2, 4, 8 or 16 dibits carry the RMII toggle of crs_dv: low on the first dibit of
+  // each nibble and high on the second.
   task automatic test_crs_toggle();
-    rx_frame frames [$];
+    rx_frame frames [4][$];
+    rx_frame last;
     int toggles [4];
-    int errors;
+    int errors [4];
+    int egress;
 
     toggles = '{2, 4, 8, 16};
     bring_up(100000);
-    reg_write(REG_DEFAULT_EGRESS, 32'h0000_0002);
-    foreach (toggles[i]) begin
-      frames.push_back(make_frame(1, 100, ETHERTYPE_OTHER));
-      frames[$].toggle_dibits = toggles[i];
-      if (i == 0)
-        place(frames[$], 0, ring_end + 2000.0);
-      else
-        place_behind(frames[$], frames[$ - 1], 200);
-      send(frames[$]);
-    end
-    wait_until(frames[$].t_end + 12000.0);
-    read_counter(REG_PORT_RX_ERRORS, errors);
+    reg_write(REG_DEFAULT_EGRESS, 32'h0000_1842);
+    for (int p = 1; p <= 4; p++)
+      foreach (toggles[i]) begin
+        frames[p - 1].push_back(make_frame(p, 100, ETHERTYPE_OTHER));
+        frames[p - 1][$].toggle_dibits = toggles[i];
+        if (last == null)
+          place(frames[p - 1][$], 0, ring_end + 2000.0);
+        else
+          place_behind(frames[p - 1][$], last, 200);
+        last = frames[p - 1][$];
+        send(last);
+      end
+    wait_until(last.t_end + 12000.0);
+    for (int p = 1; p <= 4; p++)
+      read_counter(REG_PORT_RX_ERRORS + 15'(p - 1), errors[p - 1]);
 
-    foreach (toggles[i])
-      check("6", sent_whole(sent_on(2, frames[i]), frames[i]),
-            $sformatf("the frame with crs_dv toggled over its last %0d dibits is received whole and forwarded to port 2: %s",
-                      toggles[i], choose(sent_on(2, frames[i]) == null, "not sent", "sent")));
-    check("6", errors == 0, $sformatf("PORT1_RX_ERRORS stays 0: it reads %0d", errors));
+    for (int p = 1; p <= 4; p++) begin
+      egress = p % 4 + 1;
+      foreach (toggles[i])
+        check("6", sent_whole(sent_on(egress, frames[p - 1][i]), frames[p - 1][i]),
+              $sformatf("the frame from port %0d with crs_dv toggled over its last %0d dibits is received whole and forwarded to port %0d: %s",
+                        p, toggles[i], egress, choose(sent_on(egress, frames[p - 1][i]) == null, "not sent", "sent")));
+      check("6", errors[p - 1] == 0, $sformatf("PORT%0d_RX_ERRORS stays 0: it reads %0d", p, errors[p - 1]));
+    end
   endtask
