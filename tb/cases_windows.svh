@@ -392,11 +392,15 @@
 
   // Item 5. Cycles of 8,000 counts with a byte time of 11. Port 2 has eight windows of 100 cycles,
   // one every 500 from timer 2,500, and port 1 has none. A 100-byte non-IRT frame from port 3 to
-  // port 1 ends at 2,669, and a 400-byte one in the next cycle at 2,000.
+  // port 1 ends at 2,669, and a 400-byte one in the next cycle at 2,000. Then the cycle is made
+  // 20,000 counts long and BIST empties the tables, so port 2 has no window left. In that same
+  // cycle a 200-byte frame from port 3 to port 2 ends at 18,000.
   task automatic test_other_windows();
     realtime base;
+    realtime cycle;
     rx_frame short_frame;
     rx_frame long_frame;
+    rx_frame late_frame;
     tx_record record;
 
     bring_up(8000);
@@ -421,4 +425,26 @@
     check("5", sent_whole(record, long_frame) && record.t_start <= long_frame.t_end + STORED_START_NS,
           $sformatf("the 400-byte frame for port 1, with %0d cycles to the cycle's end against its need of %0d, starts within %0.0f ns of its end at timer 2000: %s",
                     cycle_length - 2000, gap_need(400), STORED_START_NS, at_text(record, at_timer(base, 2, 0))));
+
+    // the new length holds for the cycle that has just started
+    reg_write(REG_CYCLE_LENGTH, 20000);
+    cycle_length = 20000;
+    cycle = sync_rises[$];
+    if (ring_end > at_timer(cycle, 0, 8000))
+      setup_fault("the cycle length of 20,000 was written too late for its cycle");
+    reg_write(REG_DEFAULT_EGRESS, 32'h0000_0200);
+    run_bist();
+    reg_write(REG_CONTROL, 0);
+    late_frame = make_frame(3, 200, ETHERTYPE_OTHER);
+    place(late_frame, last_dibit(late_frame), at_timer(cycle, 0, 18000));
+    if (late_frame.first_sample < ring_end + 2000.0)
+      setup_fault("BIST ended too late for the 200-byte frame");
+    send(late_frame);
+    wait_until(at_timer(cycle, 1, 0) + STORED_START_NS + late_frame.dibits() * RMII_NS + 2000.0);
+
+    record = sent_on(2, late_frame);
+    check("5", sent_whole(record, late_frame) && record.t_start >= at_timer(cycle, 1, 0) &&
+          record.t_start <= at_timer(cycle, 1, 0) + STORED_START_NS,
+          $sformatf("after BIST, the 200-byte frame for port 2, with %0d cycles to the cycle's end against its need of %0d, waits for the next cycle at %0d and starts within %0.0f ns of it: %s",
+                    cycle_length - 18000, gap_need(200), cycle_length, STORED_START_NS, at_text(record, cycle)));
   endtask

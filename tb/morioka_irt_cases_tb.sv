@@ -11,6 +11,7 @@ module morioka_irt_cases_tb;
   localparam bit [14:0] REG_CYCLE_TOLERANCE     = 15'h0004;
   localparam bit [14:0] REG_SWAP                = 15'h0005;
   localparam bit [14:0] REG_DEFAULT_EGRESS      = 15'h0006;
+  localparam bit [14:0] REG_BIST                = 15'h0009;
   localparam bit [14:0] REG_TABLE_ADDR          = 15'h0010;
   localparam bit [14:0] REG_TABLE_DATA_LO       = 15'h0011;
   localparam bit [14:0] REG_TABLE_DATA_HI       = 15'h0012;
@@ -500,6 +501,28 @@ module morioka_irt_cases_tb;
         return;
     end
     setup_fault("the chip never became ready");
+  endtask
+
+  // BIST with every port and the engine held in reset, which they stay in after it. The ring
+  // answers busy through BIST and the table clear, about 5,400 core cycles, so the BIST register
+  // is first read after that time.
+  task automatic run_bist();
+    bit [47:0] answer;
+    reg_write(REG_CONTROL, 32'h0000_001F);
+    reg_write(REG_BIST, 1);
+    wait_until(ring_end + 5400.0 * period_ns);
+    for (int tries = 0; tries < 20; tries++) begin
+      ring_busy_allowed = 1;
+      ring_command(0, REG_BIST, 0, answer);
+      ring_command(0, REG_ID, 0, answer);
+      ring_busy_allowed = 0;
+      if (answer[47:46] == 2'd0 && answer[1]) begin
+        if (answer[2])
+          setup_fault("BIST failed");
+        return;
+      end
+    end
+    setup_fault("BIST never ended");
   endtask
 
   // Tables. The address and data registers keep their values, so only changed ones are written.
