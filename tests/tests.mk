@@ -72,7 +72,13 @@ FIGURE_TOOL ?= openroad -no_init -exit
 
 .PHONY: figures insertion-delay hold-buffers utilization core-slew gate-enables
 
-figures: insertion-delay hold-buffers utilization core-slew gate-enables
+# Each figure runs even when one before it fails, and the target fails if any did.
+FIGURES := insertion-delay hold-buffers utilization core-slew gate-enables
+
+figures:
+	status=0; for figure in $(FIGURES); do \
+		$(MAKE) --no-print-directory $$figure || { echo "FAILED: make $$figure"; status=1; }; \
+	done; exit $$status
 
 insertion-delay hold-buffers utilization gate-enables: $(FIGURE_LAYOUT)
 	@mkdir -p $(TEST_DIR)/figures
