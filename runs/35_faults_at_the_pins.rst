@@ -178,13 +178,64 @@ The locked chip bench failed four of its twelve runs on release 3.0's RTL
 (forwarding, resets and both period runs, each on a non-IRT frame inside
 an open window) and passes all twelve on release 3.1's.
 
+Area
+----
+
+The mends added about 4,000 cells and 455 registers to the synthesized
+chip (44,244 cells and 10,789 registers at release 3.0, 50,476 and 11,345
+after the mends), and the first layout of the mended RTL filled 56.87% of
+the core against the specification's 56%. A synthesis that keeps the
+module hierarchy put the growth in the schedule (+35,200 um2, the four
+walks and the third slot), the engine pipeline (+33,200 um2) and the
+twelve contexts (+11,300 um2). Two passes then took area back without a
+change at the pins, each proved by the locked chip bench and the cases
+bench, and the schedule's by a lockstep bench of the old and new module
+on random tables over 200 seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Area (hierarchy kept)
+     - What moved
+   * - one write-data register for both phase tables; one index + 1
+       register for all walks in the last read stage; one sum per port
+       for the gap, the window compares and the strobe; the cycle end's
+       difference shared
+     - schedule -10,400 um2
+     - nothing at the pins
+   * - the staging order from the last cycle's wishes, with one age
+       network for the three window ranks
+     - engine -11,700 um2
+     - staging one cycle later after a rank change
+   * - the lookup cycle read from the asking thread, the gap rule's byte
+       count kept in the queue, one lookup request register again
+     - engine -6,300 um2
+     - decision gap 7 cycles in the workload and period runs (was 6, 4
+       and 5), window latency 5 at 6.0 ns (was 3); limits 8 and 9
+
+Flat synthesis then gave 48,200 cells, 11,244 registers and 2,978,398 um2
+with SRAMs and pads (2,923,337 at release 3.0), and the routed chip
+56.179%. The next large item found, the start and end fields of the third
+window slot (about 9,700 um2), would have to be read again from the table
+when the slot moves up, which delays a short window behind it by 3 to 4
+cycles, so it was not taken. The 7,100 um2 over 56% stay open in
+``signoff/pending``.
+
 What the cases leave out
 ------------------------
 
-The cases are cut to keep each run under 3 s in Verilator. The line-rate
-streams are 20 frames long instead of 200, the staging case runs three
-cycles instead of ten, and the other-windows case has 8 windows on port
-2 in an 8,000-count cycle instead of 32 in 16,000.
+The cases are cut to keep each run near 3 s in Verilator (all twelve
+took 24 to 25 s). The line-rate streams are 20 frames long instead of
+200, the staging case runs three cycles instead of ten, the other-windows
+case has 8 windows on port 2 in an 8,000-count cycle instead of 32 in
+16,000, and the window behind a short one is run for P = 1, 2, 3, 4, 6
+and 8 (P = 2 passes on release 3.0 too). The chunk case of the reserve
+runs at 7.5 ns with 12 threads only, and no frame in it finds no thread.
+Two runs were extended for surviving mutants: the ``crs_dv`` toggle now
+comes on every receive port, and the other-windows run ends with a BIST
+and a frame that must wait for the next cycle, which catches a walk that
+reads the BIST's last word during the clear.
 
 What stays open
 ---------------
