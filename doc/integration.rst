@@ -714,8 +714,8 @@ below in full.
        register when the window opened
    * - ``STAT_DECISION_GAP``
      - also decisions whose thread was still waiting to post its request.
-       The chip bench's workload reads 6 at 7.5 ns, where release 3.0
-       read 4, against the limit of 8
+       The chip bench's workload reads 7 at 6.0, 7.5 and 8.0 ns, where
+       release 3.0 read 4, against the limit of 8
    * - ``PORTN_TX_FRAMES``
      - unchanged: a frame when its first word enters the transmit FIFO,
        so a first word that goes back from the staging register counts

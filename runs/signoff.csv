@@ -1,24 +1,24 @@
 name,figure,value
-morioka_irt,bench_decision_cycles,4
-morioka_irt,bench_decision_cycles_6ns,4
-morioka_irt,bench_decision_cycles_8ns,4
+morioka_irt,bench_decision_cycles,7
+morioka_irt,bench_decision_cycles_6ns,7
+morioka_irt,bench_decision_cycles_8ns,7
 morioka_irt,bench_nonirt_margin_ns_6ns,402
 morioka_irt,bench_nonirt_margin_ns_8ns,107
 morioka_irt,bench_sync_out_cycles,10
 morioka_irt,bench_window_latency_cycles,1
-morioka_irt,bench_window_latency_cycles_6ns,1
+morioka_irt,bench_window_latency_cycles_6ns,5
 morioka_irt,bench_window_latency_cycles_8ns,1
-morioka_irt,cell_area_um2,1.12922e+06
+morioka_irt,cell_area_um2,1.19826e+06
 morioka_irt,core_area_um2,3.95588e+06
-morioka_irt,core_power_mw,29.6222
+morioka_irt,core_power_mw,31.2453
 morioka_irt,die_area_um2,7.70618e+06
-morioka_irt,excepted_endpoints,6769
+morioka_irt,excepted_endpoints,6801
 morioka_irt,exceptions,21
-morioka_irt,hold_slack_ns,0.0862
+morioka_irt,hold_slack_ns,0.10187
 morioka_irt,max_delays_ns,58
 morioka_irt,period_ns,6
-morioka_irt,power_mw,32.4038
-morioka_irt,setup_slack_ns,0.286395
-morioka_irt,synth_cells,44214
-morioka_irt,timed_endpoints,119859
-morioka_irt,wire_length_um,4.89781e+06
+morioka_irt,power_mw,34.0378
+morioka_irt,setup_slack_ns,0.160334
+morioka_irt,synth_cells,48170
+morioka_irt,timed_endpoints,124916
+morioka_irt,wire_length_um,5.23797e+06
