@@ -721,6 +721,31 @@ below in full.
        so a first word that goes back from the staging register counts
        only when it is staged again and moves
 
+The mends add about 4,000 cells, and the core power moves a little:
+
+.. list-table:: Core power and current, typical corner, 1.2 V
+   :header-rows: 1
+
+   * - Grade and load
+     - Release 3.1
+     - Release 3.0
+     - Source
+   * - 166.67 MHz, full load (the workload)
+     - 31.2 mW, 26.0 mA by sign-off; 34.6 mW, 28.8 mA by ``make shift-power``
+     - 29.6 mW, 24.7 mA; 32.5 mW, 27.1 mA
+     - sign-off ``power`` less the pads; ``make shift-power``
+   * - 166.67 MHz, idle
+     - 30.5 mW, 25.4 mA
+     - 29.1 mW, 24.2 mA
+     - ``make idle-power``
+   * - scan shift, 25 MHz a group
+     - 34.3 mW, 28.6 mA
+     - 32.3 mW, 27.0 mA
+     - ``make shift-power``
+
+The 133.33 MHz grade was not simulated for release 3.1 (release 3.0:
+27.0 mW at full load).
+
 Changes since release 2.1
 -------------------------
 

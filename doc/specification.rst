@@ -1145,8 +1145,8 @@ From release 3.0 a register that holds its value is not clocked. Each
 group of at least eight registers that loads on one condition sits behind
 a functional gate, ``clock_gate_test`` around the kit's ``sg13g2_slgcp_1``,
 whose enable is that condition or a registered superset of it, and whose
-test enable is ``scan_en``. The 222 gates clock 8,200 of the 10,789
-registers (76%), among them every thread context's fields, the
+test enable is ``scan_en``. The 235 gates clock 8,505 of the 11,244
+registers (75.6%), among them every thread context's fields, the
 pipeline's wide registers, the ring registers, the phase table slices and
 slots, the buffer slices, descriptors and free list, the port FIFOs' core
 side and the time base's upper 96 bits. Counters and stages that load
@@ -1944,81 +1944,83 @@ all eight chains at each edge.
 Results
 -------
 
-The release 3.0 figures come from its record run at commit 23bd35a and
-its release run (run record "Release 3.0"), which built the same layout,
-and the release 2.1 figures from that release's run (run record "Release
-2.1"), whose layout figures are release 2.0's. Both are timed at 6.0 ns.
+The release 3.1 figures come from its record run on the layout of commit
+9ea4996 and its release run (run record "Release 3.1"), which built the
+same layout, and the release 3.0 figures from that release's record and
+release runs (run record "Release 3.0"). Both are timed at 6.0 ns. The
+decision gap and window latency of release 3.1 are the worst over the
+chip bench's runs and the cases bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
+     - Release 3.1
      - Release 3.0
-     - Release 2.1
      - Source
    * - core power at the workload, 6.0 ns, pads left out
      - at most 84.526 mW, 0.85 of release 2.1's
-     - 29.62 mW (32.40 mW with the pads)
-     - 99.44 mW (102.39 mW)
+     - 31.25 mW (34.04 mW with the pads)
+     - 29.62 mW (32.40 mW)
      - sign-off ``power``, goal ``core_power_mw``
    * - decision gap
      - 8 cycles
-     - 4, and 4 at 6.0 and 8.0 ns
-     - the same
-     - workload run and period runs, ``STAT_DECISION_GAP``
+     - 8 at most over the cases bench; 7 in the workload and at 6.0 and 8.0 ns
+     - 4 in the workload, 12 in the decision-gap case
+     - cases bench ``decision_gap``, workload and period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
-     - 1, and 1 at 6.0 and 8.0 ns
-     - the same
-     - workload run and period runs, ``STAT_WINDOW_LATENCY``
+     - 5 at most (workload at 6.0 ns); 1 at 7.5 and 8.0 ns and in every case
+     - 1 in the workload; windows at timers 0 to 3 and behind a short one not counted
+     - workload and period runs, cases bench, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 44,214 after synthesis, 58,583 placed
-     - 53,623, 66,824
+     - 48,170 after synthesis, 63,442 placed
+     - 44,214, 58,583
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
      - not negative, hold at least +0.074 ns
+     - +0.160 ns and +0.102 ns
      - +0.286 ns and +0.086 ns
-     - +0.181 ns and +0.108 ns
      - sign-off ``slack``
    * - utilization, spare cells aside, clock gates counted
      - 56%
+     - 56.179%, over
      - 54.434%
-     - 55.944%
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 3.338 ns
      - 3.381 ns
-     - 3.386 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - ``clk_rmii`` means at the RMII registers
      - within 0.15 ns, no delay cell on an RMII input
+     - 1.849 to 1.941 ns, none
      - 1.828 to 1.850 ns, none
-     - 1.841 to 2.441 ns, 4 on port 3
      - ``make rmii-trees``, ``make rmii-paths``
    * - core transitions, data and clocks
      - a fifth of the period and 0.4 ns
-     - 1.110 ns (limit 1.2 ns) and 0.274 ns
-     - 1.122 ns and 0.281 ns
+     - 1.120 ns (limit 1.2 ns) and 0.282 ns
+     - 1.110 ns and 0.274 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 0.985%
      - 1.27%
-     - 1.29%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.483%, VSS 0.338%
      - VDD 0.203%, VSS 0.239%
-     - VDD 0.467%, VSS 0.470%
      - ``make ir-drop``
    * - static IR drop at the workload's power
      - 1.6%
+     - 0.117%
      - 0.102%
-     - 0.298%
      - sign-off ``ir``
    * - shift power
      - below full-load power
+     - 34.31 mW against 34.58 mW
      - 32.34 mW against 32.52 mW
-     - 36.0 mW against 100.8 mW
      - ``make shift-power``

@@ -1,5 +1,5 @@
 Release 3.1: faults at the pins mended in the RTL
-================================================
+=================================================
 
 Release 3.0, driven only through its pins and the register ring, broke
 the interface's rules in nine places, eight of which lose IRT or non-IRT
@@ -14,8 +14,8 @@ Each fault has a run of the cases bench (``tb/morioka_irt_cases_tb.sv``,
 interface document and not from the RTL. Every run failed on the RTL of
 release 3.0 (commit c21f431) and passes on release 3.1's. The figures
 below are the runs' own ``CHECK`` lines, in the simulator at 7.5 ns, on
-the RTL of c21f431 with the cases bench copied in, and on the RTL of the
-merge at d5ec5e9.
+the RTL of c21f431 with the cases bench copied in, and on release 3.1's
+RTL after the area passes (commit 9ea4996).
 
 Causes and mends
 ----------------
@@ -82,9 +82,8 @@ Causes and mends
      - The lookup served a ring access, a frame end and a decision in
        turn, and the gap flag read the engine's one request register,
        which the next thread fills only after the accept.
-     - The engine holds two requests and flags a thread that waits to
-       ask. After a decision with another waiting, at most one ring access
-       or frame end goes first.
+     - The engine flags a thread that waits to ask. After a decision with
+       another waiting, at most one ring access or frame end goes first.
    * - ``STAT_TIMEOUT_DROPS`` counts once for several ports
      - One count for each time-out action.
      - One count for each port on which a frame is dropped.
@@ -110,7 +109,7 @@ Before and after
      - IRT frame for the open window, ``tx_en`` after its SFD (bound
        1,982 ns)
      - 39,580 ns
-     - 1,640 ns
+     - 1,660 ns
    * - ``staged_closed``
      - Z for window 8 at 5,000, cycles 2 and 3 (bound 5,024)
      - 15,010.7 (a cycle late) and 5,928
@@ -143,7 +142,7 @@ Before and after
    * - ``line_rate``
      - IRT frames past their decision bound
      - up to 2,758 ns over
-     - 342 ns inside it
+     - 122 ns inside it at least
    * - ``thread_reserve``
      - IRT frames from port 4 to port 2 in their windows
      - 4 of 6
@@ -172,7 +171,7 @@ Before and after
    * - ``decision_gap``
      - frame IDs in one RMII cycle; ring access and frame end ahead
      - gap register 0; largest gap 12
-     - 4; largest 8
+     - 6; largest 8
 
 The locked chip bench failed four of its twelve runs on release 3.0's RTL
 (forwarding, resets and both period runs, each on a non-IRT frame inside

@@ -350,3 +350,23 @@ mode unless the record says otherwise.
      - none (360 edges over the adjusted capacity, all with free tracks)
      - 0
      - 1,129,219, spare cells included
+   * - Release 3.1: faults at the pins mended in the RTL
+     - 4230191 (mended RTL), 9ca8779 (after the area passes)
+     - GDS with seal ring and fill; sign-off slack and electrical only
+     - +0.191; +0.160 after the area passes
+     - 0
+     - +0.097; +0.102
+     - not reported
+     - 0 after detailed routing
+     - 1,219,892; 1,192,571, spare cells aside
+   * - Release 3.1
+     - 9ea4996 (record run), 3c40c6b (release run)
+     - synthesis to GDS and hand-off views from a clean checkout;
+       SIGNOFF FAIL on mutants alone (23 of 30 by the chip bench),
+       every other check passing; make utilization failing (56.179%)
+     - +0.160 (all modes and corners)
+     - 0
+     - +0.102
+     - none (279 edges over the adjusted capacity)
+     - 0
+     - 1,198,261, spare cells included

@@ -11,7 +11,7 @@ new FCS. A frame engine with twelve hardware thread contexts, an event
 scheduler and one shared pipeline carries every frame. Tables,
 configuration and a memory BIST are reached through a serial register
 ring. The chip is one flat level, `morioka_irt`, with 73 pads, 12 SRAMs
-and about 44,000 standard cells before scan. Its timing is signed off at
+and about 48,000 standard cells before scan. Its timing is signed off at
 166.67 MHz (6.0 ns), so one layout serves parts of the 166.67 MHz and the
 133.33 MHz (7.5 ns) grade, and its function is right at any core clock
 from 125 MHz to 166.67 MHz once three ring registers are set for the
@@ -19,46 +19,51 @@ clock. Its `sync_out` pulse lasts ten core cycles (60 ns at 6.0 ns).
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 3.0, power recovery on the same die.** Release 3.0 gates the
-clock of every group of at least eight registers that loads on an enable:
-222 functional clock gates in the RTL clock 8,200 of the 10,789
-registers, and on the workload they pass 2.7% of the clock pulses. Core
-power at the locked workload at 6.0 ns falls from release 2.1's 99.44 mW
-to 29.62 mW by sign-off (70.2% lower, against the 15% asked), and idle
-power from 103.6 to 29.1 mW. It keeps release 2.1's die, pad ring, pinout
-and outline, takes release 2.1's ten-cycle `sync_out` into the RTL, and
-gives the four `clk_rmii` trees the fix of run record "The spread of the
-clk_rmii trees in release 2.0" (means within 0.022 ns, no delay cell on
-an RMII input). To keep shift power below full-load power, the SRAM
-inputs are held still in test mode and three wide buses are held at zero
-while scan is enabled. Run records "Where release 2.1's power goes",
-"Release 3.0: functional clock gates" and "Release 3.0" give the
-breakdown, the design and the release.
+**Release 3.1, faults at the pins mended.** Release 3.0, driven only
+through its pins and the register ring, lost or delayed IRT and non-IRT
+frames in nine ways that the interface document rules out: non-IRT frames
+started inside open windows, a staged frame could hold a port's staging
+register after its window, windows early in the cycle or behind a short
+one missed the 9-cycle bound, an egress port left 14 byte times between
+frames, the thread reserve did not cover the longest window offset,
+another port's windows held non-IRT frames, a `crs_dv` toggle ended a
+frame, the decision gap reached 12 cycles, and time-outs and one cycle-start
+pulse were miscounted. Release 3.1 mends each cause in the RTL and is laid
+out once, from synthesis, on release 3.0's die, pad ring and floorplan.
+Each fault has a run of the project's cases bench (`make cases`), which
+failed on release 3.0's RTL and passes now, and the locked chip bench,
+which now fails a non-IRT frame inside an open window, passes on the RTL
+and both netlists. Run record "Release 3.1: faults at the pins mended in
+the RTL" gives each cause, mend and before-and-after figure, and run
+record "Release 3.1" the record and release runs. Release 3.0's power
+gating stays: core power at the workload is 31.25 mW at 6.0 ns.
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit fb11acf with an empty build folder, rebuilt the chip
-from synthesis to its GDS and hand-off views in 50 minutes and ended in
-`SIGNOFF FAIL morioka_irt (not signed off): 31 passed; failed: mutants`.
-**Release 3.0 is not signed off**: the chip bench catches 24 of the 30
-mutants drawn over all modules, where a release needs 26, and the row in
-`signoff/pending` that lists the survivors fails a release run (see known
-limits). Every other check passed, among them the core power goal, and
-every project script passed. The record run at commit 23bd35a wrote
-`runs/signoff.csv`, and the release run's routed netlist, SPEF and DEF are
-byte for byte the development build's.
+checkout of commit 3c40c6b with an empty build folder, rebuilt the
+chip from synthesis to its GDS and hand-off views in 57 minutes
+and ended in `SIGNOFF FAIL morioka_irt (not signed off): 31 passed; failed: mutants`. **Release 3.1 is not signed off**, for
+two misses. The chip bench alone catches 23 of the 30 mutants drawn over
+all modules, where a release needs 26 (the cases bench brings it to 26
+in development, but a release counts the chip bench alone). The routed
+chip fills 56.179% of the core against the specification's 56%, so
+`make utilization` fails. Every other check of the sign-off command and
+every other project script passed. The record run at commit 9ea4996, on the
+layout of commit 9ca8779, wrote `runs/signoff.csv`, and the release run's routed netlist,
+SPEF and DEF are byte for byte the development build's.
 
-Earlier releases are rebuilt from their own commits: release 2.1
-(run record "Release 2.1") is commit 390b102, release 2.0 (run record
-"Release 2.0") is commit bcaafec, release 1.2 is 731a290, release 1.1 is
-acfae0a and release 1.0 is 41ff836. Check the commit out in a clean
-folder beside the locked limits and run `make signoff
-SIGNOFF_FLAGS=--release` with an empty build folder; the netlist, SPEF
-and GDS digests in its record identify the result. The lock now holds
-release 2.1's bench, so `signoff lock`, the first check of that run,
-fails on every earlier commit, whose bench is release 2.0's or older, and
-the run ends in `SIGNOFF FAIL` for that reason. We have not rebuilt an
-earlier release against the new lock, so what else such a run gives is
-not known.
+Earlier releases are rebuilt from their own commits: release 3.0
+(run record "Release 3.0") is commit fb11acf, release 2.1 is 390b102,
+release 2.0 is bcaafec, release 1.2 is 731a290, release 1.1 is acfae0a
+and release 1.0 is 41ff836. Check the commit out in a clean folder
+beside the locked limits and run `make signoff SIGNOFF_FLAGS=--release`
+with an empty build folder; the netlist, SPEF and GDS digests in its
+record identify the result. The lock now holds release 3.1's bench, so
+`signoff lock`, the first check of that run, fails on every earlier
+commit, and the run ends in `SIGNOFF FAIL` for that reason. We have not
+rebuilt an earlier release against the new lock, so what else such a run
+gives is not known. No ECO script or metal-change patch is kept for an
+earlier release: release 3.0 took release 2.1's out of the tree, and
+they run at commit 390b102.
 
 ## RTL freeze and outline
 
@@ -70,7 +75,9 @@ Release 3.0 changes the RTL for power alone, and each change names the
 line of the power breakdown that called for it (run record "Release 3.0:
 functional clock gates"): the functional clock gates, two SRAM reads
 whose data could go unused, and the inputs held still in shift; release
-2.1's `sync_out` block is now in `rtl/`. The outline comes from the
+2.1's `sync_out` block is now in `rtl/`. Release 3.1 changes the RTL to
+mend the faults of run record "Release 3.1: faults at the pins mended in
+the RTL", and trims the mends' area without a change at the pins. The outline comes from the
 routed cell area of the first full pass with the frozen RTL at 56%
 utilization (run record "RTL freeze and the frozen outline"), and the
 locked limits hold the die to it as a goal (`die_area_um2` at most
@@ -80,114 +87,119 @@ locked limits hold the die to it as a goal (`die_area_um2` at most
 |---|---|
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
-| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 54.434% (release 2.1: 55.944%) |
+| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 56.179%, over the specification's 56% (release 3.0: 54.434%) |
 | Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.51% of the cell area, all unused |
 
-Synthesis at 6.0 ns and high effort gave 44,214 cells, against
-release 2.1's 54,049: each gated register lost its enable multiplexer,
-which paid for the gates.
+Synthesis at 6.0 ns and high effort gave 48,170 cells and 11,244
+registers, against release 3.0's 44,214 and 10,789: the per-port table
+walks with a third window slot, the staging give-back and the thread
+take-back. Two area passes took 26,300 um2 of it back; the 7,100 um2 that
+stay over 56% are listed in `signoff/pending` (run record "Release 3.1:
+faults at the pins mended in the RTL", Area).
 
 ## Targets and results
 
-Every release 3.0 figure below comes from the release run at commit
-fb11acf (run record "Release 3.0"), and every release 2.1
-figure from that release's run at commit 390b102 (run record "Release
-2.1"), unless the row names another run. Both are timed at 6.0 ns. Where
-release 3.0's figure moved, run record "Release 3.0: functional clock
-gates" says why.
+Every release 3.1 figure below comes from the record run on the layout
+of commit 9ea4996 and the release run at commit 3c40c6b, which
+built the same layout (run record "Release 3.1"), and every release 3.0
+figure from that release's run at commit fb11acf (run record "Release
+3.0"), unless the row names another run. Both are timed at 6.0 ns.
 
-| Target | Limit | Release 3.0 | Release 2.1 | Run |
+| Target | Limit | Release 3.1 | Release 3.0 | Run |
 |---|---|---|---|---|
-| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 0.85 of release 2.1's 99.443 mW, 84.526 mW | 29.62 mW (32.40 mW with the pads' 2.78 mW), 70.2% below release 2.1 | 99.443 mW (102.388 mW with the pads) | sign-off `power` and goal `core_power_mw` |
-| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 29.05 mW | 103.63 mW | `make idle-power` (run record "Release 3.0: functional clock gates") |
-| Full-load core power at 7.5 ns by the shift-power script | none | 26.99 mW | 81.4 mW (release 2.0) | `make shift-power` at 7.5 ns |
-| Shift power from the shift simulation | below full-load power | 32.34 mW against 32.52 mW (core) | 36.0 mW against 100.8 mW | `make shift-power` |
-| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,200 of 10,789 (76.0%) behind 222 gates; 2.68% of the pulses on the workload, 0.01% at idle | none | `make gate-shares` |
-| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.819 ns; the gates lead their registers by 0.32 to 1.13 ns | no gate | `make gate-enables` |
-| `sync_out` pulse | ten core cycles (release 2.1) | 10 cycles in every bench run | 10 cycles | bench `FIGURE sync_out_cycles`, sign-off goal `bench_sync_out_cycles` |
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.286 ns (84 of 84 items pass) | +0.181 ns | sign-off `slack` |
-| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.086 ns | +0.108 ns | sign-off `slack` |
+| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (the decision-gap case); 7 in the workload and at 6.0 and 8.0 ns | 4 in the workload, but 12 in the decision-gap case, and the register missed pairs | cases bench `decision_gap`; chip bench workload and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every case of the cases bench | 1 in the workload, but windows at timers 0 to 3 and behind a short one not counted and up to 360 ns late at the pins | chip bench workload and period runs; cases bench `early_window`, `short_window` |
+| The faults of release 3.0 at the pins | the interface's rules | 12 of 12 runs of the cases bench pass | 12 of 12 fail | `make cases` (RTL) |
+| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 31.25 mW (34.04 mW with the pads' 2.79 mW) | 29.62 mW (32.40 mW) | sign-off `power` and goal `core_power_mw` |
+| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 30.52 mW | 29.05 mW | `make idle-power` on the record run's layout |
+| Shift power from the shift simulation | below full-load power | 34.31 mW against 34.58 mW (core) | 32.34 mW against 32.52 mW | `make shift-power` |
+| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,505 of 11,244 (75.6%) behind 235 gates; 3.29% of the pulses on the workload, 0.01% at idle | 76.0% behind 222 gates; 2.68%, 0.01% | `make gate-shares` on the record run's layout |
+| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.354 ns | +0.819 ns | `make gate-enables` |
+| `sync_out` pulse | ten core cycles | 10 cycles in every bench run | 10 cycles | bench `FIGURE sync_out_cycles`, goal `bench_sync_out_cycles` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.160 ns (84 of 84 items pass) | +0.286 ns | sign-off `slack` |
+| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.102 ns | +0.086 ns | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
-| Decisions while another request waits | at most 8 cycles | 4 cycles; 4 at 6.0 ns and 4 at 8.0 ns | the same | bench, workload run and period runs (RTL and both netlists) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 1 cycle; 1 at 6.0 ns and 1 at 8.0 ns | the same | bench, workload run and period runs (RTL and both netlists) |
 | Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns | the same | bench, period runs |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin, sign-off's slow-corner extraction | at most 3.5 ns | 3.381 ns | 3.386 ns | `make insertion-delay` |
-| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.828 to 1.850 ns, no delay cell | means 0.6 ns apart, 4 delay cells on port 3 | `make rmii-trees`, `make rmii-paths` |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | a fifth of the period (1.2 ns at 6.0 ns) on data, 0.4 ns on clocks | 1.110 ns data, 0.274 ns clocks | 1.122 ns, 0.281 ns | `make core-slew` |
-| Hold buffers | under 8% of cell area | 1.274% | 1.29% | `make hold-buffers` |
-| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 54.434% | 55.944% | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.203%, VSS 0.239% (full load is the worse) | VDD 0.467%, VSS 0.470% | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.102% | 0.298% | sign-off `ir` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 195,352 bits, 0 mismatches, from release 3.0's chain description, with the 169 constant captures that no closed gate can hold | 199,944 bits, 0 mismatches | `make scan` |
-| Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns, result 0x000; planted fault 0x008 | every answer at 6.0 and 7.5 ns; planted fault 0x008 | `make bist`, `make bist-fault` |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.338 ns | 3.381 ns | `make insertion-delay` with sign-off's slow-corner extraction |
+| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.849 to 1.941 ns, no delay cell | 1.828 to 1.850 ns, none | `make rmii-trees`, `make rmii-paths` |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.120 ns data, 0.282 ns clocks | 1.110 ns, 0.274 ns | `make core-slew` |
+| Hold buffers | under 8% of cell area | 0.985% | 1.274% | `make hold-buffers` |
+| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 56.179%: over, see known limits | 54.434% | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.483%, VSS 0.338% | VDD 0.203%, VSS 0.239% | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.117% | 0.102% | sign-off `ir` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 211,304 bits, 0 mismatches | 195,352 bits, 0 mismatches | `make scan` |
+| Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
 | No unknown control output after reset (four-state) | none | 0 of 22 outputs, on the RTL and its synthesis | 0 of 22 | `make xcheck` |
-| Pinout against the interface document's pad order | match | 73 pads and 4 corners match | 73 pads and 4 corners match | `make check-pinout` |
-| The project's checks on bad inputs | each fails | 7 of 7 | 2 of 2 (ECO configuration) | sign-off `faults` |
-| Committed hand-off views equal the built ones | equal | 12 of 12 | 13 of 13 | sign-off `rebuilt` |
-| Bench on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 on the netlists | 12 of 12, 24 of 24 | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90%; release 2.1's 97.5% and 96.2% | 97.7% and 96.0% (the chip bench alone): branches below release 2.1's, see known limits | 97.5% and 96.2% | sign-off `coverage` |
-| Mutants, all modules and control logic | 26 of 30 and 14 of 20 (sign-off); release 2.1's 26 and 19 | 25 of 30 (24 by the chip bench alone) and 17 of 20: open, see known limits | 26 of 30 and 19 of 20 | sign-off `mutants` |
-| Cells | at most 64,000 | 44,214 after synthesis, 58,583 placed | 53,623 after synthesis, 66,824 placed | sign-off `size` |
-| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 6 of 6) | pass | sign-off `equiv`, `rtl` |
-| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
-| DRC, kit deck with density, after the fill | no marker | 0 (Pad.fR where the bond pads meet their pad cells, noted and not counted) | 0 | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | 0 counted, and 0 in the deck's report of its extra rules (the GDS of the development build, which differs from the release run's only in its header dates; 129 minutes) | 0 | sign-off `drc` with `-D deck_rules=extra` |
+| Pinout against the interface document's pad order | match | 73 pads and 4 corners match | the same | `make check-pinout` |
+| The project's checks on bad inputs | each fails | 7 of 7 | 7 of 7 | sign-off `faults` |
+| Committed hand-off views equal the built ones | equal | 12 of 12 | 12 of 12 | sign-off `rebuilt` |
+| Bench on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 on the netlists | the same | sign-off `bench`, `gatesim` |
+| Line and branch coverage | 90% | 97.9% and 96.2% with the cases bench; 97.1% and 95.3% by the chip bench alone | 97.7% and 96.0% | sign-off `coverage` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 with the cases bench; 23 of 30 by the chip bench alone, which a release counts: open | 25 (24) of 30 and 17 of 20 | sign-off `mutants` |
+| Cells | at most 64,000 | 48,170 after synthesis, 63,442 placed | 44,214, 58,583 | sign-off `size` |
+| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass | sign-off `equiv`, `rtl` |
+| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
+| DRC, kit deck with density, after the fill | no marker | 0 | 0 | sign-off `drc` |
+| DRC with the kit's extra rules | no marker | not run for release 3.1 | 0 (release 3.0's development GDS, 129 minutes) | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-The worst setup path is the schedule's timer into a phase table slice's
-address, at +0.286 ns in func at the slow corner. The engine's paths from
-the scheduler's choice and the context write-back, +0.18 and +0.19 ns in
-release 2.1, no longer bind, since the gates took the enable
-multiplexers off their ends. The worst hold is +0.086 ns at the fast
-corner in capture, from a port FIFO's Gray pointer into its
-synchronizer, where both domains run on `clk_core`.
+The worst setup path runs from a thread context's received byte count
+into the engine scheduler's event flags, at +0.160 ns in func at the slow
+corner; the schedule's timer paths, release 3.0's worst, were shortened
+by the per-port walks. The worst hold is +0.102 ns at the fast corner.
 
-## What release 3.0 closes, and what stays open
+## What release 3.1 closes, and what stays open
 
-Closed in release 3.0:
+Closed in release 3.1, each with a run of the cases bench that failed on
+release 3.0's RTL:
 
-- Core power at the workload is 70.2% below release 2.1's, by 222
-  functional clock gates in the RTL, whose test enable is `scan_en`; the
-  twelve group gates are unchanged. The bench, the mutants and the
-  equivalence check see the gates.
-- Release 2.1's ten-cycle `sync_out` is in the RTL and the locked bench,
-  and `sync_extend` is a scan flop. The ECO machinery of release 2.1 left
-  the tree, since release 2.1 is rebuilt from its own commit.
-- The four `clk_rmii` trees are matched (means within 0.022 ns) with no
-  delay cell on an RMII input, since the scan-in links stay out of the
-  timing-driven placement.
-- Shift power stays below full-load power: the SRAM inputs are held still
-  in test mode, and the bank write data, the transmit word and the banks'
-  read data are held at zero while scan is enabled.
+- No non-IRT frame starts while a window of its port is open, and a
+  port's gap depends on its own windows alone (per-port table walks).
+- The staging register holds a frame only while its window can still use
+  it, and the 9-cycle bound holds at any window position.
+- A port with frames waiting sends them 12 byte times apart.
+- Stored non-IRT frames give their threads and chunks back to arriving
+  frames, so the 12 threads cover IRT traffic at the longest window
+  offset, and no frame is lost without a count.
+- A frame ends by the RMII rule for `crs_dv`, the decision gap stays at
+  8 cycles with a ring access and a frame end waiting, and time-outs and
+  the late pulse at `CYCLE_LENGTH - 1` count as the interface says.
+- The landing checks run sign-off's coverage check.
 
-Open: the items under known limits below.
+Open: the items under known limits below, first the mutants and the
+utilization.
 
 ## Known limits
 
-- Mutants: the chip bench catches 24 of the 30 drawn over all modules
-  and 17 of the 20 in control logic, below sign-off's release bar of 26
-  over all modules and below release 2.1's 26 and 19, so the item stands
-  in `signoff/pending` and a release run fails on it. Two survivors leave
-  a functional clock gate open in every cycle (a gate's reset term stuck
-  at 1, a gate's test enable inverted), which changes power alone and no
-  pin; sign-off's proof that would set them aside stops at its 20 s CPU
-  limit or reads the gated registers as free. Four are gaps of the locked
-  chip bench (`port_rmii_tx.sv:61`, `engine_pipeline.sv:283`,
-  `schedule.sv:417` and `:477`), and two change nothing from a start of
-  zeros (the group gate's enable stuck at 1, `busy` without reset). A
-  gate enable stuck at 0 is caught wherever its register is used (run
-  record "Release 3.0: functional clock gates", Mutants).
-- Branch coverage is 96.0% by the chip bench, below release 2.1's
-  96.2%. Inside a gated block, the arm that holds a register now runs only
-  when the gate opens for another register of the block, and the locked
-  bench reaches some of these arms (the free list's restart, the ring
-  registers' done flags) only in cycles where nothing else loads. Line
-  coverage is 97.7%.
-- Shift power is 0.99 of full-load power at 6.0 ns (32.34 mW against
-  32.52 mW), a margin of about 0.2 mW. A part run at 7.5 ns draws 26.99 mW
-  at full load and 32.46 mW in shift (`make shift-power` at 7.5 ns), 1.20
-  times full load; the IR-drop case at 6.0 ns, whose full load is larger
-  than either, covers it.
+- Mutants: the chip bench alone catches 23 of the 30 mutants drawn over
+  all modules, where a release needs 26, so release 3.1 is not signed
+  off. With the cases bench and the SRAM enable check the benches catch
+  26 of 30 and 19 of 20 in control logic, which passes in development and
+  in CI. A release counts the chip bench alone, which is locked. Of the
+  seven that the chip bench misses, three are caught by the project's own
+  benches (a port 4 receive toggle and the pipeline's `read_valid` reset
+  by the cases bench, a BIST collar's read flag by the SRAM enable
+  check), two leave a functional clock gate open and change power alone
+  (a gate's reset term stuck at 1 in `time_base`, a gate's test enable
+  inverted), the group gate's enable stuck at 1 changes nothing from a
+  start of zeros, and `port_rmii_tx`'s take with `shift_end` stuck at 0
+  needs a FIFO entry behind a frame's end entry in its data state, which
+  the transmit path never writes (run record "Release 3.1: faults at the
+  pins mended in the RTL").
+- Utilization: the routed chip fills 56.179% of the core, against the
+  specification's 56%, on the die fixed at RTL freeze (55.3% at
+  placement, which CI's floorplan check holds to 56%). The mends added
+  about 4,000 cells, two area passes took 26,300 um2 back, and the 7,100
+  um2 left stand in `signoff/pending`, so `make utilization` and with it
+  `make signoff` fail.
+- Branch coverage by the chip bench alone is 95.3% (96.2% with the cases
+  bench), and line coverage 97.1% (97.9%), above sign-off's 90%. Inside a
+  gated block, the arm that holds a register runs only when the gate
+  opens for another register of the block.
+- Shift power is 0.99 of full-load power at 6.0 ns (34.31 mW against
+  34.58 mW), a margin of about 0.3 mW. At 7.5 ns release 3.0 drew 26.99
+  mW at full load and 32.46 mW in shift, 1.20 times full load; release 3.1
+  was not run at 7.5 ns, and the IR-drop case at 6.0 ns covers both.
 - The gates' share of the stuck-at coverage is not measured, since the
   project has no fault simulator. Every gate and its enable are exercised
   in capture, where the functional enable decides.
@@ -204,9 +216,19 @@ Open: the items under known limits below.
 - Release 2.1's hand-made mutant "`sync_extend` without reset" changes no
   output, as recorded in run record "sync_out stretched to ten core
   cycles"; it stays a known survivor now that the block is in the RTL.
-- The chip bench's twelve runs take about 72 s together on the RTL with
-  the gates, against the 40 s that sign-off asks benches to keep to; the
-  gated clocks slow the simulator.
+- The chip bench's twelve runs took 54 s together on the RTL in the
+  record run, against the 40 s that sign-off asks benches to keep to; the
+  gated clocks slow the simulator. The cases bench's twelve runs take
+  about 25 s in Verilator.
+- The cases bench shortens some of its cases to keep its runs
+  near 3 s: line-rate streams of 20 frames, three cycles of the staging
+  case, 8 windows in the other-windows case, and P = 5 and 7 of the
+  window behind a short one are not run (run record "Release 3.1: faults
+  at the pins mended in the RTL").
+- With fewer than 12 threads the longest window offset of 6.7 us cannot
+  be held, since a frame keeps its thread until its last copy leaves;
+  the chip is built with 12. A stored non-IRT frame that gives its thread
+  back to an arriving frame is lost, and counted in `STAT_NONIRT_DROPS`.
 - The unit benches of the ring registers, the engine and the BIST fail,
   as they did at release 2.1: the ring bench expects an older register
   map and the BIST bench an older port list of the lookup; the engine
@@ -238,10 +260,10 @@ Open: the items under known limits below.
   placement's density target leaves a quarter of the band free and the
   timing-driven placement draws the ports inwards (specification, "Where
   the units landed").
-- The chain description of release 3.0 orders the flops differently from
-  release 2.1's, so the tester's patterns must be generated again, with
-  the functional gates modelled ("Morioka-IRT integration notes", Changes
-  since release 2.1).
+- The chain description of release 3.1 holds more flops than release
+  3.0's and orders them differently, so the tester's patterns must be
+  generated again, with the functional gates modelled ("Morioka-IRT
+  integration notes", Changes since release 3.0).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
@@ -268,6 +290,7 @@ Open: the items under known limits below.
 | `make pinout`, `make check-pinout`, `make pad-picture` | the pinout from the routed DEF, its check against the interface document, the pad-ring picture |
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
 | `make coverage` | bench coverage on the RTL |
+| `make cases` | the cases bench on the RTL in the simulator: one run for each fault that release 3.1 mends, each with its expected outcome at the pins |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
 `signoff run signoff/morioka_irt.toml -D deck_rules=extra` adds the kit's
