@@ -22,8 +22,11 @@ include flow/pinout.mk
 # landing checks
 ci: bench synth place equivalence early check-floorplan xcheck
 
+# the bench checks run Verilator alone, so they take more jobs than the flow's fixed thread count
+BENCH_JOBS ?= 8
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
 
 coverage:
 	signoff run $(CONFIG) --only design,bench,coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
