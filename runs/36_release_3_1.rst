@@ -139,6 +139,18 @@ read 56.179% against 56% and failed, as listed in ``signoff/pending``.
      - 165,658,690
      - 5e97d276c111ad624830ba3ff8399b85dd72366b2d2f0335d405476d5fe0fa2d
 
+Extra DRC rules
+---------------
+
+``signoff run signoff/morioka_irt.toml --only drc -D deck_rules=extra`` on
+the development build's GDS, which differs from the release run's only in
+its header dates, passed in 64 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3841 s
+           note: not counted: 911 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
 Figures
 -------
 

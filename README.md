@@ -140,7 +140,7 @@ figure from that release's run at commit fb11acf (run record "Release
 | Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass | sign-off `equiv`, `rtl` |
 | Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
 | DRC, kit deck with density, after the fill | no marker | 0 | 0 | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | not run for release 3.1 | 0 (release 3.0's development GDS, 129 minutes) | sign-off `drc` with `-D deck_rules=extra` |
+| DRC with the kit's extra rules | no marker | 0 counted, drc 3 of 3 (the development build's GDS, which differs from the release run's only in its header dates; 64 minutes) | 0 (release 3.0's development GDS, 129 minutes) | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
 The worst setup path runs from a thread context's received byte count
@@ -243,9 +243,9 @@ utilization.
   about 1.57 ms at 6.0 ns (P3).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells,
   so they run in a run of their own (`signoff run ... --only drc -D
-  deck_rules=extra`), for release 3.0 on the GDS of the development build
-  (drc 3 of 3, no marker of the extra rules, 129 minutes), whose bytes
-  differ from the release run's GDS only in the header dates. The kit's own bond pad cell holds TopVia2 of its own, which
+  deck_rules=extra`), for release 3.1 on the GDS of the development build
+  (drc 3 of 3, no counted marker, 64 minutes), whose bytes differ from
+  the release run's GDS only in the header dates. The kit's own bond pad cell holds TopVia2 of its own, which
   the deck does not flag.
 - Sign-off's electrical check holds the core only to the views'
   transition limits: a limit in the constraints also holds the bond pads
@@ -292,6 +292,12 @@ utilization.
 | `make coverage` | bench coverage on the RTL |
 | `make cases` | the cases bench on the RTL in the simulator: one run for each fault that release 3.1 mends, each with its expected outcome at the pins |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
+
+`bash .ci/run` took 15 minutes 13 seconds on a clean clone of commit
+6dcec2e with an empty home folder, on this machine alone (7 checks
+passed); sign-off's bench, coverage and mutant checks run with 8 jobs
+(`BENCH_JOBS`) and take about 12 of those minutes. The cases bench counts in
+the coverage and mutant checks, which fail when any of its runs fails.
 
 `signoff run signoff/morioka_irt.toml -D deck_rules=extra` adds the kit's
 extra DRC rules, which a release leaves out above 10,000 cells (about 100
