@@ -451,8 +451,10 @@ port, and its first word then enters that port's transmit FIFO within 9
 core cycles of the cycle timer reaching the window start, when the frame
 was decided before the window opened and the port was idle. This holds
 wherever the window lies in the cycle: a frame for a window at timer 0 is
-staged before the wrap, and a frame for a window right behind a short one
-is staged before the short one opens. A window is
+staged before the wrap, a frame for a window right behind a short one is
+staged before the short one opens, and a frame for a window behind a run
+of short ones is staged before its window starts (see the staging rule
+below). A window is
 open while ``start <= timer < end``. A frame whose window opens while its
 lookup is still running is sent as soon as the decision returns, since
 the decision tests the open level. The shortest window offset after the
@@ -475,16 +477,32 @@ theirs back (see `Non-IRT frames`_).
 
 Each port has a staging register for the first word of the one frame
 that is to leave next. A first word waits there only while its window is
-the port's open window or one of the next two, and only while no frame
-for an earlier one of these waits. Otherwise it goes back to its frame,
-which waits again for a later occurrence of its window or for the
-time-out, so a window that has closed, was cut off by an early cycle
-start or has no length never holds up the port's other windows.
+the port's open window, one of the next two, or the port's target, and
+only while no frame for an earlier one of these waits. Otherwise it goes
+back to its frame, which waits again for a later occurrence of its window
+or for the time-out, so a window that has closed, was cut off by an early
+cycle start or has no length never holds up the port's other windows.
+
+The target is the earliest window of the port, in the current cycle or
+the next, for which a frame waits and which is neither open nor one of
+the next two. A scan of the phase tables finds it, through the current
+cycle's table and then the next cycle's, and it is offered for staging
+once it starts within 64 core cycles. The scan reads an entry at most
+every other core cycle, in cycles that the window walks leave the read
+port free, so for tables of N valid entries it finds a window within
+4 (N + 4) such cycles. The walks read each entry once in each IRT cycle
+and take every read only while they follow a run of short windows. A
+frame for a window behind a run of short windows is therefore in its
+window when its decision comes that long, and 64 cycles more, before the
+window starts.
 
 A frame that has waited for its window, or at the head of an egress queue,
 for two whole IRT cycles is dropped on that port and counted in
 ``STAT_TIMEOUT_DROPS``, one count for each port on which it is dropped.
-This also ends a wait for a window that a table swap has removed.
+This also ends a wait for a window that a table swap has removed. The
+drop comes at the cycle start that ends the second whole cycle, even when
+the frame's window opens at that cycle start: a staged first word whose
+frame has reached its time-out never moves, so no byte of it leaves.
 
 Non-IRT frames
 ~~~~~~~~~~~~~~

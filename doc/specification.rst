@@ -490,10 +490,10 @@ Each thread context holds its frame's state in flops (phase, receive port,
 frame ID, egress ports and which of them have started, chunk pointers,
 byte count, receive stamp, wait timer) and asks for one action at a time.
 Its action requests, ORed, are its event request. The scheduler keeps the
-event flags in three rows by class (sync frames first, then IRT and
-undecided frames, then stored non-IRT frames) and picks one flagged thread
-each cycle, round robin within a class. The priority follows the frame,
-not the thread number.
+event flags in three rows by class (sync frames and threads that can post
+their lookup request first, then IRT and undecided frames, then stored
+non-IRT frames) and picks one flagged thread each cycle, round robin
+within a class. The priority follows the frame, not the thread number.
 
 The choice is registered one-hot, in eight identical copies (``COPIES``).
 Each copy drives one slice of the AND-OR context multiplexer directly, so
@@ -589,7 +589,10 @@ and a ring read four. Decisions are thus taken one at a time, in the
 order in which they are accepted, and no bypass is needed.
 
 The engine holds one lookup request, which the next thread fills after
-the accept of the one before. It also tells the lookup whether a thread
+the accept of the one before. That thread is then in the scheduler's
+first class, so the request is posted within a few cycles of the accept
+and not behind the word and staging work of the other IRT threads, and a
+waiting decision finds it posted in its turn. The engine also tells the lookup whether a thread
 waits in its lookup phase with its request not yet posted
 (``lookup_waiting``). When the
 lookup is idle it starts a pending ring access, then a frame end, then a
@@ -878,7 +881,27 @@ Each port is offered three windows for staging: the open window
 window, and once the port has no later window in the current cycle it is
 the next cycle's first. A frame for a window at timer 0 to 3 is therefore
 staged before the wrap, and a frame for a window right behind a short one
-while the short one is still to come. ``gap_cycles`` is held at zero
+while the short one is still to come.
+
+For a frame whose window is none of these three a scan looks further
+ahead. In every read cycle that the walks leave free, while such a frame waits, the
+scan reads the next entry of the current cycle's table, and after its
+last entry those of the next cycle's table, in turn. An entry that lands
+is held for a cycle, in which every thread compares it with its window
+and egress ports (``scan_window``, ``scan_port``, ``scan_wanted``). A
+wanted entry that has not ended becomes its port's target when the port
+has none or when it starts before the target. The target is offered for
+staging (``target_valid``, ``target_window``, ``target_soon``) once it
+starts within 64 cycles, after the three slots in rank, and it opens by
+its own timer compare into ``window_open`` and ``open_window``. The
+windows of one port never overlap, so an open target is the port's only
+open window. The target ends with its window, a target of the next cycle
+becomes current at the wrap, and a swap drops it. This serves a window
+behind a run of short windows, which the slots would offer only two
+windows ahead, and a run of short windows on several ports, where the walks,
+at one read a cycle for all four, fall behind the windows.
+
+``gap_cycles`` is held at zero
 while a window of the port is open, and otherwise counts the cycles to
 the port's next window start, or to the cycle's end when the port has no
 later window, so only the port's own windows limit its non-IRT frames.
@@ -1852,15 +1875,19 @@ only while ``stage_free`` is high (assertion in ``port_tx``). That means
 empty and with no frame being written into the transmit FIFO, since the
 sync flag and receive stamp are read until the last byte is written. The
 frame before may still drain to the wire. The engine stages only a frame
-whose window is the port's open window, its next window or the one after
-it, in that order, and in decision order among frames for one window.
+whose window is the port's open window, its next window, the one after
+it or its target, in that order, and in decision order among frames for
+one window.
 The staged word moves when it is valid, its window is open and the wire
 is idle (``wire_idle``). Because the open state is a level, a word that
 lands after the window has opened moves at once.
 
 A staged IRT word that has not moved is asked back (``tx_return``) when
-its window is none of those three any more, or when a frame for an
-earlier one of them waits. The port gives it back with a ``tx_returned``
+its window is none of those four any more, or when a frame for an
+earlier one of them waits. A staged word whose thread has reached its
+time-out is held (``tx_hold``) until the time-out drops it, since the
+time-out reaches execute some cycles after the cycle start at which a
+window may open. The port gives it back with a ``tx_returned``
 pulse unless it moves it in that cycle, and only then does the engine
 release the port. The thread keeps its chunks, egress bit and wait
 timer, and waits to be staged again, and ``PORTN_TX_FRAMES`` counts a

@@ -42,6 +42,7 @@ module engine #(
   output logic [3:0]           tx_write,
   output logic [3:0]           tx_abort,
   output logic [3:0]           tx_return,
+  output logic [3:0]           tx_hold,
   output logic [3:0]           stage_coming,
   input  logic [3:0]           stage_free,
   input  logic [3:0]           wire_idle,
@@ -111,6 +112,13 @@ module engine #(
   input  logic [3:0]           next_valid,
   input  logic [3:0][7:0]      next2_window,
   input  logic [3:0]           next2_valid,
+  input  logic [3:0]           target_valid,
+  input  logic [3:0][7:0]      target_window,
+  input  logic [3:0]           target_soon,
+  output logic                 scan_request,
+  input  logic [7:0]           scan_window,
+  input  logic [1:0]           scan_port,
+  output logic                 scan_wanted,
   input  logic [3:0][17:0]     gap_cycles,
   input  logic                 cycle_start,
   input  logic [15:0]          cycle_number,
@@ -154,8 +162,13 @@ module engine #(
   logic [THREADS-1:0][1:0]        priority_level;
   logic [THREADS-1:0][3:0]        want_open;
   logic [THREADS-1:0][3:0]        want_next;
+  logic [THREADS-1:0][3:0]        want_target;
+  logic [THREADS-1:0]             uncovered;
+  logic [THREADS-1:0]             scan_match;
+  logic [3:0]                     later_waiting;
   logic [THREADS-1:0][3:0]        want_later;
   logic [THREADS-1:0][3:0]        stage_stale;
+  logic [THREADS-1:0]             timed_out;
   logic [3:0]                     open_waiting;
   logic [3:0]                     next_waiting;
 
@@ -266,6 +279,11 @@ module engine #(
       .next_window      (next_window),
       .next2_valid      (next2_valid),
       .next2_window     (next2_window),
+      .target_valid     (target_valid),
+      .target_window    (target_window),
+      .target_soon      (target_soon),
+      .scan_window      (scan_window),
+      .scan_port        (scan_port),
       .word_waiting     (word_waiting),
       .header_waiting   (header_waiting),
       .chunk_ready      (chunk_ready),
@@ -282,6 +300,7 @@ module engine #(
       .stage_allowed    (stage_allowed[t]),
       .open_waiting     (open_waiting),
       .next_waiting     (next_waiting),
+      .later_waiting    (later_waiting),
       .queue_head       (queue_head[t]),
       .queue_stage_ok   (queue_stage_ok),
       .queue_expired    (queue_expired),
@@ -314,8 +333,12 @@ module engine #(
       .priority_level   (priority_level[t]),
       .want_open        (want_open[t]),
       .want_next        (want_next[t]),
+      .want_target      (want_target[t]),
+      .uncovered        (uncovered[t]),
+      .scan_match       (scan_match[t]),
       .want_later       (want_later[t]),
-      .stage_stale      (stage_stale[t])
+      .stage_stale      (stage_stale[t]),
+      .timed_out        (timed_out[t])
     );
   end
 
@@ -373,8 +396,10 @@ module engine #(
     .copy_done        (copy_done),
     .want_open        (want_open),
     .want_next        (want_next),
+    .want_target      (want_target),
     .want_later       (want_later),
     .stage_stale      (stage_stale),
+    .timed_out        (timed_out),
     .actions          (actions),
     .allocate         (allocate),
     .allocate_port    (allocate_port),
@@ -413,6 +438,7 @@ module engine #(
     .stage_allowed    (stage_allowed),
     .open_waiting     (open_waiting),
     .next_waiting     (next_waiting),
+    .later_waiting    (later_waiting),
     .queue_head       (queue_head),
     .queue_stage_ok   (queue_stage_ok),
     .queue_expired    (queue_expired),
@@ -442,6 +468,7 @@ module engine #(
     .tx_write         (tx_write),
     .tx_abort         (tx_abort),
     .tx_return        (tx_return),
+    .tx_hold          (tx_hold),
     .stage_coming     (stage_coming),
     .stage_free       (stage_free),
     .wire_idle        (wire_idle),
@@ -496,5 +523,9 @@ module engine #(
     .timeout_drop     (timeout_drop),
     .free_threads     (free_threads)
   );
+
+  // Scan for windows in no slot
+  assign scan_request = uncovered != '0;
+  assign scan_wanted = scan_match != '0;
 
 endmodule

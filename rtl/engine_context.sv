@@ -57,6 +57,11 @@ module engine_context #(
   input  logic [3:0][7:0] next_window,
   input  logic [3:0]      next2_valid,
   input  logic [3:0][7:0] next2_window,
+  input  logic [3:0]      target_valid,
+  input  logic [3:0][7:0] target_window,
+  input  logic [3:0]      target_soon,
+  input  logic [7:0]      scan_window,
+  input  logic [1:0]      scan_port,
 
   // pipeline status seen by this thread
   input  logic [3:0]      word_waiting,
@@ -75,6 +80,7 @@ module engine_context #(
   input  logic [3:0]      stage_allowed,
   input  logic [3:0]      open_waiting,
   input  logic [3:0]      next_waiting,
+  input  logic [3:0]      later_waiting,
   input  logic [3:0]      queue_head,
   input  logic [3:0]      queue_stage_ok,
   input  logic [3:0]      queue_expired,
@@ -112,7 +118,11 @@ module engine_context #(
   output logic [3:0]      want_open,
   output logic [3:0]      want_next,
   output logic [3:0]      want_later,
-  output logic [3:0]      stage_stale
+  output logic [3:0]      want_target,
+  output logic            uncovered,
+  output logic            scan_match,
+  output logic [3:0]      stage_stale,
+  output logic            timed_out
 );
 
   // Phase codes, shared with engine_pipeline
@@ -145,6 +155,10 @@ module engine_context #(
   logic [3:0] is_open;
   logic [3:0] is_next;
   logic [3:0] is_later;
+  logic [3:0] is_target;
+  logic [3:0] is_target_any;
+  logic [3:0] waiting;
+  logic [3:0] unoffered;
   logic [3:0] held;
 
   assign decision_mine = decision_valid && busy && decision_thread == TW'(THREAD);
@@ -307,30 +321,43 @@ module engine_context #(
   end
 
   assign expired = timer == 2'd3;
+  assign timed_out = expired;
 
-  // Staging wishes for the open window, the next one and the one after it
+  // Staging wishes for the open window, the next one, the one after it and
+  // the port's target
   assign irt = busy && phase == IRT && rx_bytes != '0;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      waiting[p] = irt && egress[p] && !owned[p];
       is_open[p] = window_open[p] && window == open_window[p];
       is_next[p] = next_valid[p] && window == next_window[p];
       is_later[p] = next2_valid[p] && window == next2_window[p];
-      want_open[p] = irt && egress[p] && !owned[p] && is_open[p];
-      want_next[p] = irt && egress[p] && !owned[p] && is_next[p];
-      want_later[p] = irt && egress[p] && !owned[p] && is_later[p];
+      is_target_any[p] = target_valid[p] && window == target_window[p];
+      is_target[p] = is_target_any[p] && target_soon[p];
+      want_open[p] = waiting[p] && is_open[p];
+      want_next[p] = waiting[p] && is_next[p];
+      want_later[p] = waiting[p] && is_later[p];
+      want_target[p] = waiting[p] && is_target[p];
+      unoffered[p] = waiting[p] && !is_open[p] && !is_next[p] && !is_later[p] && !is_target_any[p];
     end
   end
 
+  // A frame whose window is in no slot and is not its port's target asks for
+  // the scan, and answers for the entry that the scan has found.
+  assign uncovered = unoffered != '0;
+  assign scan_match = unoffered[scan_port] && window == scan_window;
+
   // A staged frame that has not started gives the register back when its
-  // window is no longer open, next or after next, or when a frame for an
-  // earlier one of these waits.
+  // window is no longer open, next, after next or the target, or when a
+  // frame for an earlier one of these waits.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       held[p] = irt && owned[p] && !started[p];
       stage_stale[p] = held[p] && !is_open[p]
           && !(is_next[p] && !open_waiting[p])
-          && !(is_later[p] && !open_waiting[p] && !next_waiting[p]);
+          && !(is_later[p] && !open_waiting[p] && !next_waiting[p])
+          && !(is_target[p] && !open_waiting[p] && !next_waiting[p] && !later_waiting[p]);
     end
   end
 
@@ -371,9 +398,12 @@ module engine_context #(
 
   assign event_request = actions != '0;
 
-  // Sync frames first, then IRT and undecided frames, then the rest
+  // Sync frames and lookup requests first, then IRT and undecided frames, then
+  // the rest. A request can only be posted once the one before has been
+  // accepted, and the lookup keeps its turn for it only briefly, so the post
+  // must not wait behind the word and staging work of the other threads.
   always_comb begin
-    if (sync) begin
+    if (sync || (phase == LOOKUP && lookup_idle)) begin
       priority_level = 2'd2;
     end else if (phase == STORE || phase == QUEUED || phase == DROP) begin
       priority_level = 2'd0;

@@ -50,7 +50,9 @@ module engine_pipeline #(
   input  logic [THREADS-1:0][3:0]        want_open,
   input  logic [THREADS-1:0][3:0]        want_next,
   input  logic [THREADS-1:0][3:0]        want_later,
+  input  logic [THREADS-1:0][3:0]        want_target,
   input  logic [THREADS-1:0][3:0]        stage_stale,
+  input  logic [THREADS-1:0]             timed_out,
   input  logic [THREADS-1:0][16:0]       actions,
 
   // allocation and write-back to the contexts
@@ -93,6 +95,7 @@ module engine_pipeline #(
   output logic [THREADS-1:0][3:0]        stage_allowed,
   output logic [3:0]                     open_waiting,
   output logic [3:0]                     next_waiting,
+  output logic [3:0]                     later_waiting,
   output logic [THREADS-1:0][3:0]        queue_head,
   output logic [3:0]                     queue_stage_ok,
   output logic [3:0]                     queue_expired,
@@ -126,6 +129,7 @@ module engine_pipeline #(
   output logic [3:0]                     tx_write,
   output logic [3:0]                     tx_abort,
   output logic [3:0]                     tx_return,
+  output logic [3:0]                     tx_hold,
   output logic [3:0]                     stage_coming,
   input  logic [3:0]                     stage_free,
   input  logic [3:0]                     wire_idle,
@@ -482,10 +486,11 @@ module engine_pipeline #(
   end
 
   // Staging order. A port stages the open window's frames before the next
-  // window's, and those before the frames for the window after it. Among
-  // frames for one window the first decided goes first, which the age pairs
-  // below keep: first_decided bit of pair (i, j), i < j, is set when thread
-  // i's IRT decision came before thread j's.
+  // window's, those before the frames for the window after it, and those
+  // before the frames for the port's target. Among frames for one window the
+  // first decided goes first, which the age pairs below keep: first_decided
+  // bit of pair (i, j), i < j, is set when thread i's IRT decision came before
+  // thread j's.
   localparam int PAIRS = THREADS * (THREADS - 1) / 2;
 
   function automatic int pair_index(input int first, input int second);
@@ -496,6 +501,7 @@ module engine_pipeline #(
   logic [THREADS-1:0]             op_decided;
   logic [3:0]                     open_wanted;
   logic [3:0]                     next_wanted;
+  logic [3:0]                     later_wanted;
   logic [THREADS-1:0][3:0]        allowed;
 
   logic decided_load;
@@ -532,19 +538,24 @@ module engine_pipeline #(
     for (int p = 0; p < 4; p++) begin
       open_wanted[p] = 1'b0;
       next_wanted[p] = 1'b0;
+      later_wanted[p] = 1'b0;
       for (int t = 0; t < THREADS; t++) begin
         open_wanted[p] = open_wanted[p] | want_open[t][p];
         next_wanted[p] = next_wanted[p] | want_next[t][p];
+        later_wanted[p] = later_wanted[p] | want_later[t][p];
         if (open_waiting[p]) begin
           candidates[p][t] = want_open[t][p];
         end else if (next_waiting[p]) begin
           candidates[p][t] = want_next[t][p];
-        end else begin
+        end else if (later_waiting[p]) begin
           candidates[p][t] = want_later[t][p];
+        end else begin
+          candidates[p][t] = want_target[t][p];
         end
       end
       want_any[p] = open_wanted[p] | next_wanted[p];
-      rank_kept[p] = open_wanted[p] == open_waiting[p] && (open_wanted[p] || next_wanted[p] == next_waiting[p]);
+      rank_kept[p] = open_wanted[p] == open_waiting[p]
+          && (open_wanted[p] || (next_wanted[p] == next_waiting[p] && (next_wanted[p] || later_wanted[p] == later_waiting[p])));
     end
     for (int t = 0; t < THREADS; t++) begin
       for (int p = 0; p < 4; p++) begin
@@ -568,10 +579,12 @@ module engine_pipeline #(
       stage_allowed <= '0;
       open_waiting <= '0;
       next_waiting <= '0;
+      later_waiting <= '0;
     end else begin
       stage_allowed <= allowed;
       open_waiting <= open_wanted;
       next_waiting <= next_wanted;
+      later_waiting <= later_wanted;
     end
   end
 
@@ -593,6 +606,16 @@ module engine_pipeline #(
       tx_return <= '0;
     end else begin
       tx_return <= stale_ports & port_busy & port_delivered & ~port_started & ~port_core_reset & {4{!engine_clear}};
+    end
+  end
+
+  // A staged word whose frame has timed out must not move, since the time-out
+  // may reach execute only after the window opens. The time-out then drops
+  // the word before it has reached the FIFO.
+  always_comb begin
+    tx_hold = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      tx_hold = tx_hold | (owned[t] & {4{timed_out[t]}});
     end
   end
 

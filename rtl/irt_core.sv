@@ -88,6 +88,7 @@ module irt_core #(
   logic [3:0]        tx_write;
   logic [3:0]        tx_abort;
   logic [3:0]        tx_return;
+  logic [3:0]        tx_hold;
   logic [3:0]        stage_coming;
   logic [3:0]        stage_free;
   logic [3:0]        wire_idle;
@@ -129,6 +130,13 @@ module irt_core #(
   logic [3:0]        next_valid;
   logic [3:0][7:0]   next2_window;
   logic [3:0]        next2_valid;
+  logic [3:0]        target_valid;
+  logic [3:0][7:0]   target_window;
+  logic [3:0]        target_soon;
+  logic              scan_request;
+  logic [7:0]        scan_window;
+  logic [1:0]        scan_port;
+  logic              scan_wanted;
   logic [3:0][17:0]  gap_cycles;
   logic              cycle_start;
   logic [15:0]       cycle_number;
@@ -344,6 +352,7 @@ module irt_core #(
       .tx_write(tx_write[n]),
       .tx_abort(tx_abort[n]),
       .tx_return(tx_return[n]),
+      .tx_hold(tx_hold[n]),
       .stage_coming(stage_coming[n]),
       .stage_free(stage_free[n]),
       .wire_idle(wire_idle[n]),
@@ -401,6 +410,7 @@ module irt_core #(
     .tx_write(tx_write),
     .tx_abort(tx_abort),
     .tx_return(tx_return),
+    .tx_hold(tx_hold),
     .stage_coming(stage_coming),
     .stage_free(stage_free),
     .wire_idle(wire_idle),
@@ -464,6 +474,13 @@ module irt_core #(
     .next_valid(next_valid),
     .next2_window(next2_window),
     .next2_valid(next2_valid),
+    .target_valid(target_valid),
+    .target_window(target_window),
+    .target_soon(target_soon),
+    .scan_request(scan_request),
+    .scan_window(scan_window),
+    .scan_port(scan_port),
+    .scan_wanted(scan_wanted),
     .gap_cycles(gap_cycles),
     .cycle_start(cycle_start),
     .cycle_number(cycle_number),
@@ -545,6 +562,13 @@ module irt_core #(
     .next_valid(next_valid),
     .next2_window(next2_window),
     .next2_valid(next2_valid),
+    .target_valid(target_valid),
+    .target_window(target_window),
+    .target_soon(target_soon),
+    .scan_request(scan_request),
+    .scan_window(scan_window),
+    .scan_port(scan_port),
+    .scan_wanted(scan_wanted),
     .gap_cycles(gap_cycles),
     .ring_request(schedule_ring_request),
     .ring_write(table_write),

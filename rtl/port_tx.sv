@@ -30,6 +30,7 @@ module port_tx #(
   input  logic                       tx_write,
   input  logic                       tx_abort,
   input  logic                       tx_return,
+  input  logic                       tx_hold,
   input  logic                       stage_coming,
 
   output logic                       stage_free,
@@ -116,7 +117,7 @@ module port_tx #(
   assign abort = tx_abort || engine_reset;
   assign idle = !sending && write_empty && !busy;
   assign window_match = window_open && open_window == staged_window;
-  assign move = staged_valid && idle && (staged_anytime || window_match) && !abort && !clear;
+  assign move = staged_valid && idle && (staged_anytime || window_match) && !tx_hold && !abort && !clear;
 
   // The move wins over a give-back asked for in the same cycle.
   assign give_back = staged_valid && !staged_anytime && tx_return && !move && !abort && !clear;

@@ -5,7 +5,10 @@
 // walks the next cycle's table ahead, tagged as next, so that windows at timer
 // 0 are in place at the wrap. The walks share the table's read port, one read
 // a cycle, and a port waits only for its own slots, so its gap follows its own
-// windows.
+// windows. In the read cycles that the walks leave free, a scan runs through
+// both cycles' tables while a frame waits for a window that is in no slot, and
+// keeps for each port the earliest such window as its target, which is offered
+// for staging shortly before it starts and opens by its own compare.
 module schedule (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,6 +35,14 @@ module schedule (
   output logic [3:0][7:0]  next2_window,
   output logic [3:0]       next2_valid,
   output logic [3:0][17:0] gap_cycles,
+  output logic [3:0]       target_valid,
+  output logic [3:0][7:0]  target_window,
+  output logic [3:0]       target_soon,
+
+  input  logic             scan_request,
+  output logic [7:0]       scan_window,
+  output logic [1:0]       scan_port,
+  input  logic             scan_wanted,
 
   input  logic             ring_request,
   input  logic             ring_write,
@@ -144,6 +155,46 @@ module schedule (
   logic [3:0]       advance_guess;
   logic [3:0]       covered_now;
   logic [3:0]       issue_ready;
+
+  // Scan
+  logic             scan_on;
+  logic             scan_phase;
+  logic [7:0]       scan_index;
+  logic             scan_table;
+  logic             scan_issue;
+  logic [2:0]       scan_flight;
+  logic [2:0]       flight_phase;
+  logic             scan_landing;
+  logic             scan_end;
+  logic             scan_restart;
+  logic             next_table_last;
+  logic             found_valid;
+  logic             found_check;
+  logic             found_wanted;
+  logic             found_phase;
+  logic             found_table;
+  logic [1:0]       found_port;
+  logic [7:0]       found_window;
+  logic [17:0]      found_start;
+  logic [17:0]      found_end;
+  logic             found_past;
+
+  // Targets
+  logic [3:0]       t_valid;
+  logic [3:0]       t_next;
+  logic [3:0]       t_table;
+  logic [3:0][7:0]  t_window;
+  logic [3:0][17:0] t_start;
+  logic [3:0][17:0] t_end;
+  logic [3:0]       t_retire;
+  logic [3:0]       t_stale;
+  logic [3:0]       t_load;
+  logic [3:0]       t_current;
+  logic [3:0][19:0] t_difference;
+  logic [3:0][19:0] t_lead;
+  logic [3:0]       t_started;
+  logic [3:0]       t_starting;
+  logic [3:0]       t_open;
 
   // Port slots: A is the current or coming window, B and C the two after it
   logic [3:0]       a_valid;
@@ -514,8 +565,15 @@ module schedule (
         issue_port = issue_turn + 2'(k);
       end
     end
-    issue_table = walk_table[issue_port];
-    issue_index = advance_guess[issue_port] ? read_following : walk_index[issue_port];
+    scan_issue = scan_on && !scan_flight[0] && !walk_issue && !walk_stop && !ring_on_table[scan_table];
+    issue_table = walk_issue ? walk_table[issue_port] : scan_table;
+    if (!walk_issue) begin
+      issue_index = scan_index;
+    end else if (advance_guess[issue_port]) begin
+      issue_index = read_following;
+    end else begin
+      issue_index = walk_index[issue_port];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -523,11 +581,150 @@ module schedule (
       flight_valid <= '0;
       issue_turn <= '0;
     end else begin
-      flight_valid <= {flight_valid[1:0], walk_issue};
+      flight_valid <= {flight_valid[1:0], walk_issue || scan_issue};
       if (walk_issue) begin
         issue_turn <= issue_port + 2'd1;
       end
     end
+  end
+
+  // Scan
+  // The scan reads the current cycle's table and then the next cycle's, over
+  // and over while a frame waits for a window that is in no slot. Its reads
+  // land like the walks' and a walk waiting at the same index takes them too.
+  // The reads issued behind a table's last entry are dropped as it lands, and
+  // a wrap or a swap starts the scan again from the current table. A read
+  // goes out at most every other cycle, so that each entry found stays for
+  // the two cycles in which the engine's answer is registered and used.
+  assign scan_table = scan_phase ? next_table : active_table;
+  assign scan_restart = walk_stop || wrap || (next_table != next_table_last);
+  assign scan_landing = landing && scan_flight[2] && (read_table == (flight_phase[2] ? next_table : active_table));
+  assign scan_end = scan_landing && (!entry_valid || read_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_on <= 1'b0;
+      scan_phase <= 1'b0;
+      scan_index <= '0;
+      scan_flight <= '0;
+      flight_phase <= '0;
+      next_table_last <= 1'b0;
+      found_valid <= 1'b0;
+      found_check <= 1'b0;
+      found_wanted <= 1'b0;
+    end else begin
+      scan_on <= scan_request && !walk_stop;
+      next_table_last <= next_table;
+      flight_phase <= {flight_phase[1:0], scan_phase};
+      found_valid <= scan_landing && entry_valid && !scan_restart;
+      found_check <= found_valid && !scan_restart;
+      found_wanted <= scan_wanted;
+      if (scan_restart) begin
+        scan_phase <= 1'b0;
+        scan_index <= '0;
+        scan_flight <= '0;
+      end else begin
+        scan_flight <= {scan_flight[1:0] & {2{!scan_end}}, scan_issue && !scan_end};
+        if (scan_end) begin
+          scan_phase <= !flight_phase[2];
+          scan_index <= '0;
+        end else if (scan_issue) begin
+          scan_index <= scan_index + 8'd1;
+        end
+      end
+    end
+  end
+
+  // The entry found is held while the engine answers whether a waiting frame
+  // wants it on its port, and while the answer is used.
+  logic clk_found;
+
+  clock_gate_test u_gate_found (.clk(clk), .enable(!rst_n || scan_landing), .test_enable(test_enable), .clk_gated(clk_found));
+
+  always_ff @(posedge clk_found or negedge rst_n) begin
+    if (!rst_n) begin
+      found_phase <= 1'b0;
+      found_table <= 1'b0;
+      found_port <= '0;
+      found_window <= '0;
+      found_start <= '0;
+      found_end <= '0;
+    end else begin
+      found_phase <= flight_phase[2];
+      found_table <= read_table;
+      found_port <= entry_port;
+      found_window <= entry[44:37];
+      found_start <= entry[36:19];
+      found_end <= entry[18:1];
+    end
+  end
+
+  assign target_window = t_window;
+  assign scan_window = found_window;
+  assign scan_port = found_port;
+  assign found_past = !found_phase && ({1'b0, found_end} <= timer_next);
+
+  // Targets
+  // A wanted entry replaces the port's target when it starts earlier, and a
+  // target ends with its window or when the next cycle's table is swapped.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      t_retire[p] = t_valid[p] && !t_next[p] && ({1'b0, t_end[p]} <= timer_next);
+      t_stale[p] = t_valid[p] && t_next[p] && (t_table[p] != next_table);
+      t_load[p] = found_check && !scan_restart && found_port == 2'(p) && found_wanted && !found_past
+          && (!t_valid[p] || t_retire[p] || t_stale[p] || (t_next[p] && !found_phase)
+              || (t_next[p] == found_phase && found_start < t_start[p]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_valid <= '0;
+      t_next <= '0;
+      t_table <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (walk_stop) begin
+          t_valid[p] <= 1'b0;
+        end else if (wrap) begin
+          t_next[p] <= 1'b0;
+          if (!t_next[p] || t_stale[p]) begin
+            t_valid[p] <= 1'b0;
+          end
+        end else if (t_load[p]) begin
+          t_valid[p] <= 1'b1;
+          t_next[p] <= found_phase;
+          t_table[p] <= found_table;
+        end else if (t_retire[p] || t_stale[p]) begin
+          t_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_target
+    logic       clk_target;
+    logic [7:0] window;
+    logic [17:0] start;
+    logic [17:0] stop;
+
+    clock_gate_test u_gate_target (.clk(clk), .enable(!rst_n || (found_check && found_port == 2'(p))), .test_enable(test_enable), .clk_gated(clk_target));
+
+    always_ff @(posedge clk_target or negedge rst_n) begin
+      if (!rst_n) begin
+        window <= '0;
+        start <= '0;
+        stop <= '0;
+      end else if (t_load[p]) begin
+        window <= found_window;
+        start <= found_start;
+        stop <= found_end;
+      end
+    end
+
+    assign t_window[p] = window;
+    assign t_start[p] = start;
+    assign t_end[p] = stop;
   end
 
   // Reads in flight
@@ -552,7 +749,7 @@ module schedule (
     logic [7:0] loaded_index;
 
     if (k == 0) begin : g_issue
-      assign flight_load = walk_waiting;
+      assign flight_load = walk_waiting || scan_on;
       assign table_in = issue_table;
       assign index_in = issue_index;
     end else begin : g_move
@@ -658,7 +855,7 @@ module schedule (
         if (bist_hold) begin
           table_enable[i] <= 1'b0;
         end else begin
-          table_enable[i] <= clearing || (ring_write_go && (!active_table == 1'(i))) || (ring_read_go && (ring_read_table == 1'(i))) || (walk_issue && (issue_table == 1'(i)));
+          table_enable[i] <= clearing || (ring_write_go && (!active_table == 1'(i))) || (ring_read_go && (ring_read_table == 1'(i))) || ((walk_issue || scan_issue) && (issue_table == 1'(i)));
         end
       end
     end
@@ -680,7 +877,7 @@ module schedule (
   // The walk's issue is late, so a table's address gate opens while any walk
   // on that table can read, and for any waiting ring access.
   for (genvar i = 0; i < 2; i++) begin : g_slice
-    clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || table_walked[i]), .test_enable(test_enable), .clk_gated(clk_slice[i]));
+    clock_gate_test u_gate_slice (.clk(clk), .enable(!rst_n || clearing || ring_pending || table_walked[i] || scan_on), .test_enable(test_enable), .clk_gated(clk_slice[i]));
 
     logic        write;
     logic [7:0]  address;
@@ -699,7 +896,7 @@ module schedule (
         end else if (ring_read_go && (ring_read_table == 1'(i))) begin
           write <= 1'b0;
           address <= ring_index;
-        end else if (walk_issue && (issue_table == 1'(i))) begin
+        end else if ((walk_issue || scan_issue) && (issue_table == 1'(i))) begin
           write <= 1'b0;
           address <= issue_index;
         end
@@ -885,7 +1082,10 @@ module schedule (
   // The windows offered as next and the one after it are the first two slots
   // after an open window, the next cycle's included, so that a frame for a
   // window early in the cycle or right behind a short one can be staged in
-  // time.
+  // time. A target is offered once it starts within 64 cycles, and it opens
+  // on its own compare, since the walks fall behind a run of short windows on
+  // several ports. The windows of one port never overlap, so an open target is
+  // the port's only open window.
   // A non-IRT frame never starts in an open window, so the gap is held at
   // zero until the window's end and counts from there. A current window in A
   // takes the gap to its start, which holds it at zero from the start to the
@@ -907,6 +1107,12 @@ module schedule (
       a_starting[p] = a_current[p] && (&gap_next[p]);
       a_offered[p] = a_coming[p] || (a_valid[p] && a_next[p]);
       gap_difference[p] = (!a_current[p] && walk_next_cycle[p]) ? cycle_gap : gap_next[p];
+      t_current[p] = t_valid[p] && !t_next[p];
+      t_difference[p] = {2'b00, t_start[p]} + {2'b11, ~timer};
+      t_lead[p] = t_next[p] ? (cycle_gap + {2'b00, t_start[p]}) : t_difference[p];
+      t_started[p] = t_current[p] && t_difference[p][19];
+      t_starting[p] = t_current[p] && (&t_difference[p]);
+      t_open[p] = t_started[p] && (timer < t_end[p]);
     end
   end
 
@@ -920,16 +1126,20 @@ module schedule (
       next2_window <= '0;
       next2_valid <= '0;
       gap_cycles <= '0;
+      target_valid <= '0;
+      target_soon <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        window_open[p] <= a_started[p] && (timer < a_end[p]);
-        open_window[p] <= a_window[p];
-        window_strobe[p] <= a_starting[p];
+        window_open[p] <= (a_started[p] && (timer < a_end[p])) || t_open[p];
+        open_window[p] <= t_open[p] ? t_window[p] : a_window[p];
+        window_strobe[p] <= a_starting[p] || t_starting[p];
+        target_valid[p] <= t_valid[p] && !t_stale[p];
+        target_soon[p] <= t_valid[p] && !t_stale[p] && (t_lead[p][19] || t_lead[p][18:6] == '0);
         next_valid[p] <= a_offered[p] || b_valid[p];
         next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
         next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
         next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
-        if (gap_difference[p][19]) begin
+        if (gap_difference[p][19] || t_open[p]) begin
           gap_cycles[p] <= '0;
         end else if (gap_difference[p][18]) begin
           gap_cycles[p] <= '1;

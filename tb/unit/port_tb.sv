@@ -128,6 +128,7 @@ module port_tb;
     .tx_write        (tx_write),
     .tx_abort        (tx_abort),
     .tx_return       (tx_return),
+    .tx_hold         (1'b0),
     .stage_coming    (stage_coming),
     .stage_free      (stage_free),
     .wire_idle       (wire_idle),
