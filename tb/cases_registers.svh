@@ -38,6 +38,103 @@
                     drops[2] - drops[1]));
   endtask
 
+  // Where a time lies, as a timer value and a cycle counted from the one that started at base
+  function automatic string cycle_text(realtime base, realtime when);
+    int cycles_ahead;
+    cycles_ahead = int'($floor(timer_at(base, when) / cycle_length));
+    return $sformatf("from timer %0.1f of cycle k + %0d", timer_at(base, when) - real'(cycles_ahead) * cycle_length,
+                     cycles_ahead);
+  endfunction
+
+  // Item 10. Cycles of 6,000 counts. Port 4 has window 2 (3,000 to 3,500) and no port has window
+  // 1, which the entry of frame ID 0x0613 names for port 3. A frame with that ID from port 1 has
+  // its frame ID at 4,000 of cycle k. At 1,000 of cycle k + 2 the swap is armed for a table that
+  // also holds port 3's window 1 (S to S + 400), so that window is back from the start of cycle
+  // k + 3, the frame's third cycle start, at which it must be dropped. The swap back at cycle k + 4
+  // leaves the window out again for the next S.
+  task automatic test_timeout_window();
+    realtime base;
+    realtime cycle;
+    realtime swapped;
+    rx_frame frame;
+    bit [63:0] without_window;
+    bit [63:0] with_window;
+    bit [63:0] active;
+    int starts [$];
+    int logged;
+    int early;
+    int late;
+    bit quiet;
+    string seen;
+
+    starts = '{0, 1, 2, 3, 4, 5};
+    without_window = phase_entry(4, 8'h02, 3000, 3500);
+    bring_up(6000);
+    load_window(0, 4, 8'h02, 3000, 3500);
+    load_frame_id(16'h0613, 4'b0100, 8'h01);
+    swap_tables(base);
+    reg_write(REG_STAT_TIMEOUT_DROPS, 0);
+
+    // The shadow is the empty table of reset, and each swap hands back the table that was active,
+    // as the reads of entry 0 confirm.
+    load_window(1, 4, 8'h02, 3000, 3500);
+    cycle = at_timer(base, 1, 0);
+
+    foreach (starts[n]) begin
+      frame = make_frame(1, 64, ETHERTYPE_IRT, 16'h0613);
+      place(frame, ID_DIBIT, at_timer(cycle, 0, 4000));
+      send(frame);
+      logged = tx_log[2].size();
+
+      wait_until(at_timer(cycle, 0, 100));
+      table_read(2, 0, active);
+      if (active[47:1] != without_window[47:1])
+        setup_fault($sformatf("S=%0d: the active table's entry 0 in cycle k is 0x%012h, not port 4's window 2",
+                              starts[n], active[47:0]));
+      with_window = phase_entry(3, 8'h01, starts[n], starts[n] + 400);
+      table_write(TABLE_PHASE, 0, with_window);
+
+      // SWAP's last bit is taken within a ring period of timer 1,000
+      wait_until(at_timer(cycle, 2, 1000) - 48.5 * RING_NS);
+      reg_write(REG_SWAP, 1);
+      read_counter(REG_STAT_TIMEOUT_DROPS, early);
+      next_cycle_start(swapped);
+      if (swapped - at_timer(cycle, 3, 0) > 1.0 || at_timer(cycle, 3, 0) - swapped > 1.0)
+        setup_fault($sformatf("S=%0d: cycle k + 3 started at %0.1f ns, planned for %0.1f ns", starts[n], swapped,
+                              at_timer(cycle, 3, 0)));
+
+      wait_until(at_timer(cycle, 3, 100));
+      take_counter(REG_STAT_TIMEOUT_DROPS, late);
+      reg_write(REG_SWAP, 1);
+      table_read(2, 0, active);
+      if (active[47:1] != with_window[47:1])
+        setup_fault($sformatf("S=%0d: the active table's entry 0 in cycle k + 3 is 0x%012h, not port 3's window 1",
+                              starts[n], active[47:0]));
+
+      wait_until(at_timer(cycle, 4, 0));
+      seen = "";
+      for (int i = logged; i < tx_log[2].size(); i++)
+        if (tx_log[2][i].t_start < at_timer(cycle, 4, 0))
+          seen = {seen, $sformatf(", %0d bytes %s %s", tx_log[2][i].bytes.size(), cycle_text(cycle, tx_log[2][i].t_start),
+                                  choose(tx_log[2][i].bytes.size() < 16, "(a fragment)",
+                                         choose(tx_log[2][i].fcs_good, "with a good FCS", "with a bad FCS")))};
+      if (tx_current[2] != null && tx_current[2].t_start < at_timer(cycle, 4, 0))
+        seen = {seen, $sformatf(", a frame still going %s", cycle_text(cycle, tx_current[2].t_start))};
+      quiet = seen == "";
+      if (quiet)
+        seen = "it stayed low";
+      else
+        seen = {"port 3 sent", seen.substr(1, seen.len() - 1)};
+      check("10", quiet,
+            $sformatf("S=%0d: nothing leaves port 3 from cycle k through cycle k + 3, and tx_en stays low: %s", starts[n],
+                      seen));
+      check("10", early == 0 && late == 1,
+            $sformatf("S=%0d: the frame is dropped at its third cycle start and counted once: STAT_TIMEOUT_DROPS reads %0d once the swap is armed in cycle k + 2 and %0d early in cycle k + 3, for 0 and 1",
+                      starts[n], early, late));
+      cycle = at_timer(cycle, 4, 0);
+    end
+  endtask
+
   // Item 9. Cycles of 1,000 counts with a tolerance of 999, so every pulse is both early and late
   // and lengthens its cycle by the timer value at which it reaches the timer compare. A first pulse
   // in the middle of a cycle gives the delay from the pin to the compare, and a second pulse then
@@ -184,4 +281,144 @@
     check("7b", every_phase,
           $sformatf("frame IDs one RMII period apart: STAT_DECISION_GAP counts the decision that waited, 1 to %0d, in each of eight core clock phases an eighth of a period apart: it reads%s",
                     DECISION_GAP_LIMIT, readings));
+  endtask
+
+  // Item 12. Cycles of 16,000 counts, with THREADS 12. DEFAULT_EGRESS sends the non-IRT frames of
+  // ports 2 and 3 to port 1, which has no window while they arrive: a 1,536-byte frame from port 2,
+  // one from port 3 and two minimum frames from port 2 behind them. No gap of the cycle can hold a
+  // 1,536-byte frame, so all four wait. In the next cycle ports 1, 3 and 4 each receive six minimum
+  // IRT frames at line rate, the first SFD at timer 1,000, for ports 3, 1 and 2, and each frame has
+  // a window of its own of 3 us that opens 1.4 us after its end. The case runs in four phases of
+  // the RMII clock against the core clock, a quarter of an RMII period apart.
+  task automatic test_waiting_gap();
+    realtime start;
+    realtime swapped;
+    rx_frame irt [3][6];
+    rx_frame stored [4];
+    int sources [3];
+    int egress [3];
+    int opens [6];
+    int open;
+    int phase_gaps [4];
+    int phase_whole [4];
+    int phase_started [4];
+    int logged;
+    bit every_phase;
+    string gap_readings;
+    string whole_readings;
+    string started_readings;
+
+    sources = '{1, 3, 4};
+    egress = '{3, 1, 2};
+    open = int'($ceil(3000.0 / period_ns));
+    if (gap_need(1536) <= 16000)
+      setup_fault($sformatf("a 1,536-byte frame needs %0d counts, which a cycle of 16,000 holds", gap_need(1536)));
+
+    // a minimum frame ends 5,120 ns after its SFD, and the next one at line rate 6,720 ns later
+    foreach (opens[k])
+      opens[k] = 1000 + int'($ceil((5120.0 + 1400.0 + 6720.0 * k) / period_ns));
+
+    bring_up(16000);
+    reg_write(REG_DEFAULT_EGRESS, 32'h0000_0110);
+    foreach (opens[k])
+      for (int j = 0; j < 3; j++)
+        load_window(3 * k + j, egress[j], 8'hD0 + 8'(k), opens[k], opens[k] + open);
+    for (int r = 0; r < 3; r++)
+      for (int k = 0; k < 6; k++)
+        load_frame_id(16'hAC00 + 16'(16 * r + k), 4'b0001 << (egress[r] - 1), 8'hD0 + 8'(k));
+
+    foreach (phase_gaps[phase]) begin
+      // The window offset moves with the phase across one RMII period, between 1.38 and 1.4 us, and
+      // four phases a quarter period apart meet every 5 ns band of it once.
+      if (phase > 0)
+        shift_core_clock(RMII_NS / 4.0);
+      next_cycle_start(start);
+      start = at_timer(start, 2, 0);
+
+      // port 2's long frame ends first and port 3's before port 2's minimum frames
+      stored[0] = make_frame(2, 1536, ETHERTYPE_OTHER);
+      place(stored[0], last_dibit(stored[0]), start - 15000.0 - 2.0 * 6720.0);
+      stored[1] = make_frame(3, 1536, ETHERTYPE_OTHER);
+      place(stored[1], last_dibit(stored[1]), start - 25000.0);
+      stored[2] = make_frame(2, 64, ETHERTYPE_OTHER);
+      place_behind(stored[2], stored[0]);
+      stored[3] = make_frame(2, 64, ETHERTYPE_OTHER);
+      place_behind(stored[3], stored[2]);
+      foreach (stored[i])
+        send(stored[i]);
+      logged = tx_log[0].size();
+
+      // each first frame ends at the first RMII edge 1.4 us ahead of its window, as in the thread reserve case
+      for (int r = 0; r < 3; r++)
+        for (int k = 0; k < 6; k++) begin
+          irt[r][k] = make_frame(sources[r], 64, ETHERTYPE_IRT, 16'hAC00 + 16'(16 * r + k));
+          if (k == 0)
+            place(irt[r][k], last_dibit(irt[r][k]), at_timer(start, 0, opens[0]) - 1400.0);
+          else
+            place_behind(irt[r][k], irt[r][k - 1]);
+          send(irt[r][k]);
+        end
+      note($sformatf("phase %0d: first SFD at timer %0.1f, window %0.1f ns after the end", phase,
+                     timer_at(start, irt[0][0].t_sfd), at_timer(start, 0, opens[0]) - irt[0][0].t_end));
+
+      // the windows are swapped in for the IRT cycle alone
+      wait_until(start - 40000.0);
+      reg_write(REG_SWAP, 1);
+      reg_write(REG_STAT_DECISION_GAP, 0);
+      next_cycle_start(swapped);
+      if (swapped - start > 1.0 || start - swapped > 1.0)
+        setup_fault($sformatf("phase %0d: the IRT cycle started at %0.1f ns, planned for %0.1f ns", phase, swapped, start));
+
+      wait_until(at_timer(start, 0, 8000));
+      take_counter(REG_STAT_DECISION_GAP, phase_gaps[phase]);
+      reg_write(REG_SWAP, 1);
+
+      phase_whole[phase] = 0;
+      for (int r = 0; r < 3; r++)
+        for (int k = 0; k < 6; k++) begin
+          tx_record record;
+          record = sent_on(egress[r], irt[r][k]);
+          if (sent_whole(record, irt[r][k]) &&
+              inside_window(record, at_timer(start, 0, opens[k]), at_timer(start, 0, opens[k] + open)))
+            phase_whole[phase]++;
+          else
+            note($sformatf("phase %0d: frame %0d from port %0d, for its window at timer %0d, was %s", phase, k + 1,
+                           sources[r], opens[k], choose(record == null, "not sent", at_text(record, start))));
+        end
+      // The engine reset frees the stored frames, which would otherwise wait for their time-out. It
+      // also ends a frame still on the wire, which then enters the transmit log.
+      reg_write(REG_CONTROL, 32'h0000_0010);
+      reg_write(REG_CONTROL, 32'h0000_0000);
+      wait_until(ring_end + 3000.0);
+      phase_started[phase] = 0;
+      for (int i = logged; i < tx_log[0].size(); i++) begin
+        bit known;
+        known = 0;
+        foreach (irt[1][k])
+          if (sent_whole(tx_log[0][i], irt[1][k]))
+            known = 1;
+        if (!known)
+          phase_started[phase]++;
+      end
+    end
+
+    every_phase = 1;
+    gap_readings = "";
+    whole_readings = "";
+    started_readings = "";
+    foreach (phase_gaps[phase]) begin
+      if (phase_gaps[phase] < 1 || phase_gaps[phase] > DECISION_GAP_LIMIT)
+        every_phase = 0;
+      gap_readings = {gap_readings, $sformatf(" %0d", phase_gaps[phase])};
+      whole_readings = {whole_readings, $sformatf(" %0d", phase_whole[phase])};
+      started_readings = {started_readings, $sformatf(" %0d", phase_started[phase])};
+    end
+    check("12", every_phase,
+          $sformatf("IRT frames at line rate on three ports behind four waiting non-IRT frames: STAT_DECISION_GAP counts the decisions that waited, 1 to %0d, in each of four RMII clock phases a quarter period apart: it reads%s",
+                    DECISION_GAP_LIMIT, gap_readings));
+    check("12", phase_whole.sum() == 4 * 18,
+          $sformatf("the 18 IRT frames of each phase leave whole in their windows: it sent%s of 18", whole_readings));
+    check("12", phase_started.sum() == 0,
+          $sformatf("none of the four non-IRT frames for port 1 starts, since the 1,536-byte ones need %0d counts: port 1 sent%s frames besides the IRT frames",
+                    gap_need(1536), started_readings));
   endtask

@@ -448,3 +448,169 @@
           $sformatf("after BIST, the 200-byte frame for port 2, with %0d cycles to the cycle's end against its need of %0d, waits for the next cycle at %0d and starts within %0.0f ns of it: %s",
                     cycle_length - 18000, gap_need(200), cycle_length, STORED_START_NS, at_text(record, cycle)));
   endtask
+
+  // Item 11. Cycles of 16,000 counts. A run of windows of L cycles back to back from timer 4,000,
+  // window 10 + i from 4,000 + iL to 4,000 + (i + 1)L, first on port 3 alone for L = 1, 2, 3, 5 and
+  // 8, then on all four ports at the same timers for L = 1 and 3. In each cycle one frame for each
+  // port with a run, for one of its windows, has its SFD at timer 1,000, so it is decided long
+  // before its window on an idle port. Port 3's frames come from port 1, and on four ports each
+  // port's frame comes from the port before it. Each stage's table is written while the stage
+  // before it runs.
+  localparam int RUN_START = 4000;
+
+  // A table of 40 windows takes 0.9 ms of ring commands on one port and 2.9 ms on four, against
+  // 120 us for each frame, so the runs are 12 windows long on port 3 alone and 8 on four ports.
+  localparam int RUN_WINDOWS       = 12;
+  localparam int RUN_WINDOWS_EVERY = 8;
+
+  function automatic bit [15:0] run_frame_id(int port, int depth);
+    return {8'h90 + 8'(port), 8'(64 * (port - 1) + 10 + depth)};
+  endfunction
+
+  task automatic test_short_run();
+    realtime base;
+    bit [63:0] entries [$];
+    int spans [$];
+    bit every_port [$];
+    int depths [$];
+    int shared [$];
+    int latency;
+    int cycles;
+    int read_timer;
+    int written;
+    bit loaded [int];
+
+    spans = '{1, 2, 3, 5, 8, 1, 3};
+    every_port = '{0, 0, 0, 0, 0, 1, 1};
+    depths = '{1, 2, 3, 7, 11};
+    shared = '{2, 3, 5, 7};
+    // the counter is read once a frame behind the longest run has ended on the wire
+    read_timer = RUN_START + RUN_WINDOWS * 8 + 1000;
+    bring_up(16000);
+
+    foreach (depths[n])
+      load_run_frame_id(3, depths[n], loaded);
+    for (int p = 1; p <= 4; p++)
+      foreach (shared[n])
+        load_run_frame_id(p, shared[n], loaded);
+    run_entries(every_port[0], spans[0], entries);
+    written = 0;
+    write_entries(entries, written, 0.0);
+    swap_tables(base);
+
+    foreach (spans[s]) begin
+      rx_frame frames [$][4];
+      int stage_depths [$][4];
+
+      // on four ports each port meets every depth once
+      cycles = every_port[s] ? shared.size() : depths.size();
+      for (int c = 0; c < cycles; c++) begin
+        rx_frame row [4];
+        int row_depths [4];
+        for (int p = 1; p <= 4; p++) begin
+          row[p - 1] = null;
+          row_depths[p - 1] = -1;
+          if (!every_port[s] && p != 3)
+            continue;
+          row_depths[p - 1] = every_port[s] ? shared[(c + p) % shared.size()] : depths[c];
+          row[p - 1] = make_frame(every_port[s] ? (p + 2) % 4 + 1 : 1, 64, ETHERTYPE_IRT,
+                                  run_frame_id(p, row_depths[p - 1]));
+          place(row[p - 1], SFD_DIBIT, at_timer(base, c, 1000));
+          send(row[p - 1]);
+        end
+        frames.push_back(row);
+        stage_depths.push_back(row_depths);
+      end
+
+      entries.delete();
+      written = 0;
+      if (s + 1 < spans.size())
+        run_entries(every_port[s + 1], spans[s + 1], entries);
+
+      for (int c = 0; c < cycles; c++) begin
+        bit missed;
+        wait_until(at_timer(base, c, read_timer));
+        take_counter(REG_STAT_WINDOW_LATENCY, latency);
+        missed = 0;
+        for (int p = 1; p <= 4; p++) begin
+          tx_record record;
+          realtime start;
+          realtime stop;
+          bit in_window;
+          int depth;
+          string name;
+          string seen;
+          if (frames[c][p - 1] == null)
+            continue;
+          depth = stage_depths[c][p - 1];
+          start = at_timer(base, c, RUN_START + depth * spans[s]);
+          stop = at_timer(base, c, RUN_START + (depth + 1) * spans[s]);
+          name = $sformatf("%swindow %0d (%0d to %0d) on port %0d behind %0d %s of %0d cycle%s",
+                           choose(every_port[s], "four ports, ", ""), 10 + depth, RUN_START + depth * spans[s],
+                           RUN_START + (depth + 1) * spans[s], p, depth, choose(depth == 1, "window", "windows"), spans[s],
+                           choose(spans[s] > 1, "s", ""));
+          record = sent_on(p, frames[c][p - 1]);
+          in_window = sent_whole(record, frames[c][p - 1]) && inside_window(record, start, stop) &&
+                      record.t_start <= window_bound(start);
+          missed |= !in_window;
+          if (record == null)
+            seen = "it was not sent";
+          else
+            seen = $sformatf("tx_en %0.1f ns after it%s", record.t_start - start,
+                             choose(sent_whole(record, frames[c][p - 1]), "", ", not whole"));
+          check("11", in_window,
+                $sformatf("%s: leaves whole inside the window and within the bound, by %0.1f and %0.1f ns after its start: %s",
+                          name, stop + CROSSING_CYCLES * period_ns + CROSSING_NS - start, window_bound(start) - start,
+                          seen));
+          if (!every_port[s])
+            check_latency_counted("11", name, latency);
+        end
+        if (every_port[s])
+          check_latency_counted("11", $sformatf("four ports, windows of %0d cycle%s, cycle %0d", spans[s],
+                                                choose(spans[s] > 1, "s", ""), c + 1), latency);
+
+        // A frame that missed its window would wait for it in the next cycle and hold up the port
+        // for that cycle's frame, so the engine reset clears it.
+        if (missed) begin
+          reg_write(REG_CONTROL, 32'h0000_0010);
+          reg_write(REG_CONTROL, 32'h0000_0000);
+        end
+        write_entries(entries, written, c + 1 < cycles ? at_timer(base, c + 1, read_timer) : 0.0);
+      end
+
+      if (s + 1 < spans.size())
+        swap_tables(base);
+    end
+  endtask
+
+  // The phase table of a stage, ended by an invalid entry, since the shadow may hold a longer table
+  function automatic void run_entries(bit every_port, int span, ref bit [63:0] entries [$]);
+    entries.delete();
+    for (int i = 0; i < (every_port ? RUN_WINDOWS_EVERY : RUN_WINDOWS); i++)
+      for (int p = 1; p <= 4; p++)
+        if (every_port || p == 3)
+          entries.push_back(phase_entry(p, 8'd10 + 8'(i), RUN_START + i * span, RUN_START + (i + 1) * span));
+    entries.push_back(64'd0);
+  endfunction
+
+  // Writes the shadow table's next entries, as many as end on the ring before a deadline, or all of
+  // them with a deadline of 0
+  task automatic write_entries(ref bit [63:0] entries [$], ref int written, input realtime deadline);
+    while (entries.size() > 0) begin
+      realtime first;
+      first = ring_end + 8.0 * RING_NS > $realtime ? ring_end : $realtime;
+      if (deadline > 0.0 &&
+          first + table_write_commands(TABLE_PHASE, written, entries[0]) * RING_COMMAND_NS > deadline - RING_NS)
+        break;
+      table_write(TABLE_PHASE, written, entries[0]);
+      void'(entries.pop_front());
+      written++;
+    end
+  endtask
+
+  task automatic load_run_frame_id(int port, int depth, ref bit loaded [int]);
+    if (loaded.exists(run_frame_id(port, depth)))
+      return;
+    load_frame_id(run_frame_id(port, depth), 4'b0001 << (port - 1), 8'd10 + 8'(depth));
+    loaded[run_frame_id(port, depth)] = 1;
+  endtask

@@ -435,6 +435,9 @@ module morioka_irt_cases_tb;
   bit        ring_pending_valid = 0;
   bit        ring_busy_allowed = 0;
 
+  // From one command's end to the next's: the least gap, the falling edge and 48 bits
+  localparam real RING_COMMAND_NS = 57.0 * RING_NS;
+
   task automatic ring_shift(input bit [47:0] command, output bit [47:0] answer);
     wait_until(ring_end + 8.0 * RING_NS);
     @(negedge clk_ring);
@@ -547,6 +550,33 @@ module morioka_irt_cases_tb;
     table_held_valid = 1;
   endtask
 
+  // Ring commands that a table write needs with the registers as they are held
+  function automatic int table_write_commands(int table_id, int index, bit [63:0] value);
+    bit [31:0] address;
+    int commands;
+    address = {22'd0, 2'(table_id), 8'(index)};
+    commands = 1;
+    if (!table_held_valid || table_address_held != address)
+      commands++;
+    if (!table_held_valid || table_low_held != value[31:0])
+      commands++;
+    if (!table_held_valid || table_high_held != value[63:32])
+      commands++;
+    return commands;
+  endfunction
+
+  // Reads an entry through the data registers, which then no longer hold the last write
+  task automatic table_read(input int table_id, input int index, output bit [63:0] value);
+    bit [14:0] addresses [$];
+    bit [31:0] values [$];
+    reg_write(REG_TABLE_ADDR, {22'd0, 2'(table_id), 8'(index)});
+    reg_write(REG_TABLE_CMD, 2);
+    table_held_valid = 0;
+    addresses = '{REG_TABLE_DATA_LO, REG_TABLE_DATA_HI};
+    reg_read_list(addresses, values);
+    value = {values[1], values[0]};
+  endtask
+
   // A frame-ID entry at index frame_id[7:0]; egress has bit N-1 for port N
   task automatic load_frame_id(bit [15:0] frame_id, bit [3:0] egress, bit [7:0] window, bit redundant = 0);
     bit [63:0] entry;
@@ -559,8 +589,8 @@ module morioka_irt_cases_tb;
     table_write(TABLE_FRAME_ID, frame_id[7:0], entry);
   endtask
 
-  // A phase entry of the shadow table for port 1 to 4
-  task automatic load_window(int index, int port, bit [7:0] window, int start, int stop);
+  // A phase entry for port 1 to 4
+  function automatic bit [63:0] phase_entry(int port, bit [7:0] window, int start, int stop);
     bit [63:0] entry;
     entry = '0;
     entry[47] = 1'b1;
@@ -568,7 +598,12 @@ module morioka_irt_cases_tb;
     entry[44:37] = window;
     entry[36:19] = 18'(start);
     entry[18:1] = 18'(stop);
-    table_write(TABLE_PHASE, index, entry);
+    return entry;
+  endfunction
+
+  // Writes a phase entry into the shadow table
+  task automatic load_window(int index, int port, bit [7:0] window, int start, int stop);
+    table_write(TABLE_PHASE, index, phase_entry(port, window, start, stop));
   endtask
 
   // Bring-up: chip reset, ready, cycle length and the byte time of the clock
@@ -626,11 +661,13 @@ module morioka_irt_cases_tb;
   `include "cases_traffic.svh"
   `include "cases_registers.svh"
 
-  // Watchdog
+  // Watchdog, set for each run before the clocks start
+  realtime watchdog_ns = 3.0e6;
+
   initial begin
     realtime limit;
     wait (clocks_on);
-    limit = 3.0e6;
+    limit = watchdog_ns;
     #(limit);
     check("watchdog", 0, $sformatf("run %s still going after %0.0f us", test_name, limit / 1000.0));
     $display("BENCH FAIL");
@@ -652,6 +689,8 @@ module morioka_irt_cases_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "open_window";
     cycle_length = 133333;
+    if (test_name == "short_run")
+      watchdog_ns = 8.0e6;
     clocks_on = 1;
 
     case (test_name)
@@ -667,6 +706,9 @@ module morioka_irt_cases_tb;
       "timeout_ports":  test_timeout_ports();
       "late_pulse":     test_late_pulse();
       "decision_gap":   test_decision_gap();
+      "timeout_window": test_timeout_window();
+      "short_run":      test_short_run();
+      "waiting_gap":    test_waiting_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
