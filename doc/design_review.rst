@@ -215,8 +215,10 @@ period, lists the counts themselves with their values at each period.
        ``short_window``: a window that closes, is cut off by an early
        cycle start or has no length, a frame for the open window decided
        after one staged for the next, and windows at timer 0 to 3 and
-       behind short ones, each within the 9-cycle bound. Port unit
-       bench: a give-back, and a move that wins over one.
+       behind short ones, each within the 9-cycle bound. Cases bench
+       ``short_run``: windows behind runs of windows of 1 to 8 cycles on
+       port 3 alone, and of 1 and 3 cycles on all four ports at once.
+       Port unit bench: a give-back, and a move that wins over one.
    * - R2
      - IRT frames waiting for their windows use up the threads that
        reception needs.
@@ -257,7 +259,9 @@ period, lists the counts themselves with their values at each period.
        17-chunk frames that no gap can hold. Both hold
        ``STAT_TIMEOUT_DROPS`` to the bench's count. Cases bench
        ``timeout_ports``: an IRT and a non-IRT frame timed out on two
-       ports, each counting 2.
+       ports, each counting 2. ``timeout_window``: a frame whose window a
+       swap brings back at timer 0 to 5 of its third cycle start, where
+       it must be dropped without a dibit on the wire.
    * - R5
      - Realigning the cycle timer skips a cycle number or opens a window
        twice.
