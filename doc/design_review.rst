@@ -203,10 +203,12 @@ period, lists the counts themselves with their values at each period.
      - high
      - The staging register holds the word with its thread and window and
        is loaded only while ``stage_free``, for the port's open, next or
-       after-next window in that order and in decision order. It moves
-       when valid, its window open and the wire idle. A word whose window
-       is none of these any more, or that has a frame for an earlier one
-       behind it, goes back to its thread.
+       after-next window or its target, in that order and in decision
+       order. The target, the earliest later window that a waiting frame
+       wants, is found by a scan of the phase tables and opens on its own
+       compare. The word moves when valid, its window open and the wire
+       idle. A word whose window is none of these any more, or that has a
+       frame for an earlier one behind it, goes back to its thread.
      - ``windows``: two waiting frames decided against their window
        order, and two frames for one window, which must leave in
        decision order. Every run: the ``port_tx`` assertion that no word
@@ -255,6 +257,8 @@ period, lists the counts themselves with their values at each period.
      - high
      - It is dropped on each port it waits for after two whole IRT
        cycles, and ``STAT_TIMEOUT_DROPS`` counts one for each such port.
+       Its staged word is held from that cycle start, so a window that
+       opens there does not start it.
      - ``cycle``: a frame whose window a swap removed. ``nonirt``: the
        17-chunk frames that no gap can hold. Both hold
        ``STAT_TIMEOUT_DROPS`` to the bench's count. Cases bench

@@ -289,7 +289,8 @@
   // 1,536-byte frame, so all four wait. In the next cycle ports 1, 3 and 4 each receive six minimum
   // IRT frames at line rate, the first SFD at timer 1,000, for ports 3, 1 and 2, and each frame has
   // a window of its own of 3 us that opens 1.4 us after its end. The case runs in four phases of
-  // the RMII clock against the core clock, a quarter of an RMII period apart.
+  // the RMII clock against the core clock, a quarter of an RMII period apart, and then again with
+  // the windows 1.37 us after the frames' ends.
   task automatic test_waiting_gap();
     realtime start;
     realtime swapped;
@@ -299,9 +300,10 @@
     int egress [3];
     int opens [6];
     int open;
-    int phase_gaps [4];
-    int phase_whole [4];
-    int phase_started [4];
+    real leads [2];
+    int phase_gaps [8];
+    int phase_whole [8];
+    int phase_started [8];
     int logged;
     bit every_phase;
     string gap_readings;
@@ -314,23 +316,31 @@
     if (gap_need(1536) <= 16000)
       setup_fault($sformatf("a 1,536-byte frame needs %0d counts, which a cycle of 16,000 holds", gap_need(1536)));
 
-    // a minimum frame ends 5,120 ns after its SFD, and the next one at line rate 6,720 ns later
-    foreach (opens[k])
-      opens[k] = 1000 + int'($ceil((5120.0 + 1400.0 + 6720.0 * k) / period_ns));
-
-    bring_up(16000);
-    reg_write(REG_DEFAULT_EGRESS, 32'h0000_0110);
-    foreach (opens[k])
-      for (int j = 0; j < 3; j++)
-        load_window(3 * k + j, egress[j], 8'hD0 + 8'(k), opens[k], opens[k] + open);
-    for (int r = 0; r < 3; r++)
-      for (int k = 0; k < 6; k++)
-        load_frame_id(16'hAC00 + 16'(16 * r + k), 4'b0001 << (egress[r] - 1), 8'hD0 + 8'(k));
+    // The windows open 1.4 us after the frames' ends, and then 1.37 us, where release 3.1's gap
+    // reached 10 in every phase.
+    leads = '{1400.0, 1370.0};
 
     foreach (phase_gaps[phase]) begin
-      // The window offset moves with the phase across one RMII period, between 1.38 and 1.4 us, and
-      // four phases a quarter period apart meet every 5 ns band of it once.
-      if (phase > 0)
+      real lead;
+      lead = leads[phase / 4];
+
+      // a minimum frame ends 5,120 ns after its SFD, and the next one at line rate 6,720 ns later
+      if (phase % 4 == 0) begin
+        foreach (opens[k])
+          opens[k] = 1000 + int'($ceil((5120.0 + lead + 6720.0 * k) / period_ns));
+        bring_up(16000);
+        reg_write(REG_DEFAULT_EGRESS, 32'h0000_0110);
+        foreach (opens[k])
+          for (int j = 0; j < 3; j++)
+            load_window(3 * k + j, egress[j], 8'hD0 + 8'(k), opens[k], opens[k] + open);
+        for (int r = 0; r < 3; r++)
+          for (int k = 0; k < 6; k++)
+            load_frame_id(16'hAC00 + 16'(16 * r + k), 4'b0001 << (egress[r] - 1), 8'hD0 + 8'(k));
+      end
+
+      // The window offset moves with the phase across one RMII period, between the lead less 20 ns
+      // and the lead, and four phases a quarter period apart meet every 5 ns band of it once.
+      if (phase % 4 > 0)
         shift_core_clock(RMII_NS / 4.0);
       next_cycle_start(start);
       start = at_timer(start, 2, 0);
@@ -348,12 +358,12 @@
         send(stored[i]);
       logged = tx_log[0].size();
 
-      // each first frame ends at the first RMII edge 1.4 us ahead of its window, as in the thread reserve case
+      // each first frame ends at the first RMII edge the lead ahead of its window, as in the thread reserve case
       for (int r = 0; r < 3; r++)
         for (int k = 0; k < 6; k++) begin
           irt[r][k] = make_frame(sources[r], 64, ETHERTYPE_IRT, 16'hAC00 + 16'(16 * r + k));
           if (k == 0)
-            place(irt[r][k], last_dibit(irt[r][k]), at_timer(start, 0, opens[0]) - 1400.0);
+            place(irt[r][k], last_dibit(irt[r][k]), at_timer(start, 0, opens[0]) - lead);
           else
             place_behind(irt[r][k], irt[r][k - 1]);
           send(irt[r][k]);
@@ -414,9 +424,9 @@
       started_readings = {started_readings, $sformatf(" %0d", phase_started[phase])};
     end
     check("12", every_phase,
-          $sformatf("IRT frames at line rate on three ports behind four waiting non-IRT frames: STAT_DECISION_GAP counts the decisions that waited, 1 to %0d, in each of four RMII clock phases a quarter period apart: it reads%s",
+          $sformatf("IRT frames at line rate on three ports behind four waiting non-IRT frames, windows 1.4 and 1.37 us after the frames' ends: STAT_DECISION_GAP counts the decisions that waited, 1 to %0d, in each of four RMII clock phases a quarter period apart: it reads%s",
                     DECISION_GAP_LIMIT, gap_readings));
-    check("12", phase_whole.sum() == 4 * 18,
+    check("12", phase_whole.sum() == 8 * 18,
           $sformatf("the 18 IRT frames of each phase leave whole in their windows: it sent%s of 18", whole_readings));
     check("12", phase_started.sum() == 0,
           $sformatf("none of the four non-IRT frames for port 1 starts, since the 1,536-byte ones need %0d counts: port 1 sent%s frames besides the IRT frames",

@@ -689,7 +689,7 @@ module morioka_irt_cases_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "open_window";
     cycle_length = 133333;
-    if (test_name == "short_run")
+    if (test_name == "short_run" || test_name == "waiting_gap")
       watchdog_ns = 8.0e6;
     clocks_on = 1;
 

@@ -290,7 +290,7 @@ utilization.
 | `make pinout`, `make check-pinout`, `make pad-picture` | the pinout from the routed DEF, its check against the interface document, the pad-ring picture |
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
 | `make coverage` | bench coverage on the RTL |
-| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that release 3.1 mends, and `timeout_window`, `short_run` and `waiting_gap`, which the RTL does not pass yet |
+| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 and 3.2 mend |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
 `bash .ci/run` took 15 minutes 13 seconds on a clean clone of commit
