@@ -655,6 +655,63 @@ Known limits
        redundancy rules").
      - none at the pins, because the pins cannot time those races
 
+Changes since release 3.1
+-------------------------
+
+Release 3.2 mends three rules that release 3.1 broke at the pins, and
+keeps the registers, their addresses and reset values, the pins and the
+BIST sequence. "Morioka-IRT interface", Windows, gives the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - the controller's software and the planner
+     - A frame for a window behind a run of short windows, on one port or
+       on all four, is staged before its window starts and leaves in it,
+       when it is decided early enough for the scan of the phase tables
+       to find the window (for tables of N entries, 4 (N + 4) free read
+       cycles and 64 cycles more). A frame whose time-out falls at the
+       cycle start at which its window opens is dropped there and counted
+       once, and no byte of it leaves. A waiting decision completes at
+       most 8 cycles after the one before it at line rate on three ports
+       too.
+     - nothing; windows of any length may stand back to back
+   * - tester
+     - a new netlist and chain description, since the RTL adds registers
+       (the scan of the phase tables with a target window for each port)
+     - generate the scan patterns again from the release 3.2 netlist and
+       chain description
+
+The scan adds about 3,200 cells, and the core power rises a little. Shift
+power is now 1.01 times full-load power, against the specification's
+"below full load", which the IR-drop case at 1.25 times the worse of the
+two covers:
+
+.. list-table:: Core power and current, typical corner, 1.2 V
+   :header-rows: 1
+
+   * - Grade and load
+     - Release 3.2
+     - Release 3.1
+     - Source
+   * - 166.67 MHz, full load (the workload)
+     - 32.4 mW, 27.0 mA by sign-off; 35.9 mW, 29.9 mA by ``make shift-power``
+     - 31.2 mW, 26.0 mA; 34.6 mW, 28.8 mA
+     - sign-off ``power`` less the pads; ``make shift-power``
+   * - 166.67 MHz, idle
+     - 31.7 mW, 26.4 mA
+     - 30.5 mW, 25.4 mA
+     - ``make idle-power``
+   * - scan shift, 25 MHz a group
+     - 36.2 mW, 30.1 mA
+     - 34.3 mW, 28.6 mA
+     - ``make shift-power``
+
+The 133.33 MHz grade was not simulated for releases 3.1 and 3.2.
+
 Changes since release 3.0
 -------------------------
 

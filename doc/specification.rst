@@ -1168,8 +1168,8 @@ From release 3.0 a register that holds its value is not clocked. Each
 group of at least eight registers that loads on one condition sits behind
 a functional gate, ``clock_gate_test`` around the kit's ``sg13g2_slgcp_1``,
 whose enable is that condition or a registered superset of it, and whose
-test enable is ``scan_en``. The 235 gates clock 8,505 of the 11,244
-registers (75.6%), among them every thread context's fields, the
+test enable is ``scan_en``. The 240 gates clock 8,729 of the 11,511
+registers (75.8%), among them every thread context's fields, the
 pipeline's wide registers, the ring registers, the phase table slices and
 slots, the buffer slices, descriptors and free list, the port FIFOs' core
 side and the time base's upper 96 bits. Counters and stages that load
@@ -1971,83 +1971,86 @@ all eight chains at each edge.
 Results
 -------
 
-The release 3.1 figures come from its record run on the layout of commit
-9ea4996 and its release run (run record "Release 3.1"), which built the
-same layout, and the release 3.0 figures from that release's record and
-release runs (run record "Release 3.0"). Both are timed at 6.0 ns. The
-decision gap and window latency of release 3.1 are the worst over the
-chip bench's runs and the cases bench.
+The release 3.2 figures come from its record run on the layout of commit
+fda0335 and its release run (run record "Release 3.2"), which built the
+same layout, and the release 3.1 figures from that release's record and
+release runs (run record "Release 3.1"). Both are timed at 6.0 ns. The
+decision gap and window latency are the worst over the chip bench's runs
+and every run of the cases bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
+     - Release 3.2
      - Release 3.1
-     - Release 3.0
      - Source
    * - core power at the workload, 6.0 ns, pads left out
      - at most 84.526 mW, 0.85 of release 2.1's
-     - 31.25 mW (34.04 mW with the pads)
-     - 29.62 mW (32.40 mW)
+     - 32.44 mW (35.24 mW with the pads)
+     - 31.25 mW (34.04 mW)
      - sign-off ``power``, goal ``core_power_mw``
    * - decision gap
      - 8 cycles
-     - 8 at most over the cases bench; 7 in the workload and at 6.0 and 8.0 ns
-     - 4 in the workload, 12 in the decision-gap case
-     - cases bench ``decision_gap``, workload and period runs, ``STAT_DECISION_GAP``
+     - 8 at most over the cases bench; 6 at line rate on three ports;
+       7 in the workload and at 6.0 and 8.0 ns
+     - 8 in the decision-gap case, 10 at line rate on three ports
+     - cases bench ``decision_gap`` and ``waiting_gap``, workload and
+       period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
-     - 5 at most (workload at 6.0 ns); 1 at 7.5 and 8.0 ns and in every case
-     - 1 in the workload; windows at timers 0 to 3 and behind a short one not counted
+     - 5 at most (workload at 6.0 ns); 1 at 7.5 and 8.0 ns and in every
+       case, runs of short windows included
+     - 5 in the workload; windows behind two or more short ones missed
      - workload and period runs, cases bench, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 48,170 after synthesis, 63,442 placed
-     - 44,214, 58,583
+     - 51,351 after synthesis, 67,400 placed
+     - 48,170, 63,442
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
      - not negative, hold at least +0.074 ns
+     - +0.106 ns and +0.101 ns
      - +0.160 ns and +0.102 ns
-     - +0.286 ns and +0.086 ns
      - sign-off ``slack``
    * - utilization, spare cells aside, clock gates counted
      - 56%
+     - 57.555%, over
      - 56.179%, over
-     - 54.434%
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 3.424 ns
      - 3.338 ns
-     - 3.381 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - ``clk_rmii`` means at the RMII registers
      - within 0.15 ns, no delay cell on an RMII input
+     - 1.833 to 1.853 ns, none
      - 1.849 to 1.941 ns, none
-     - 1.828 to 1.850 ns, none
      - ``make rmii-trees``, ``make rmii-paths``
    * - core transitions, data and clocks
      - a fifth of the period and 0.4 ns
-     - 1.120 ns (limit 1.2 ns) and 0.282 ns
-     - 1.110 ns and 0.274 ns
+     - 1.104 ns (limit 1.2 ns) and 0.268 ns
+     - 1.120 ns and 0.282 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 1.180%
      - 0.985%
-     - 1.27%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.361%, VSS 0.219%
      - VDD 0.483%, VSS 0.338%
-     - VDD 0.203%, VSS 0.239%
      - ``make ir-drop``
    * - static IR drop at the workload's power
      - 1.6%
+     - 0.115%
      - 0.117%
-     - 0.102%
      - sign-off ``ir``
    * - shift power
      - below full-load power
+     - 36.16 mW against 35.89 mW, 1.01 times, over
      - 34.31 mW against 34.58 mW
-     - 32.34 mW against 32.52 mW
      - ``make shift-power``

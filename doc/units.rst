@@ -217,6 +217,10 @@ The engine drives one shared transmit bus and a strobe for each port.
    * - ``tx_return[3:0]``
      - 4
      - per port: give the staged IRT word back unless it moves now
+   * - ``tx_hold[3:0]``
+     - 4
+     - per port: the staged word's thread has reached its time-out, so
+       the word must not move
    * - ``stage_coming[3:0]``
      - 4
      - per port: a first word is on its way to the staging register
@@ -263,10 +267,14 @@ its chunks, egress bit and wait timer, so ``tx_started``, and with it
 
 The engine decides what to stage. For port N it stages the first word of
 an IRT frame whose window is the port's open window, its next window
-(``next_window[N-1]``) or the one after it (``next2_window[N-1]``), in
-that order, and among frames for one window the first decided. It asks
-for a staged word back when its window is none of these any more, or
-when a frame for an earlier one of them waits. Only when no decided IRT
+(``next_window[N-1]``), the one after it (``next2_window[N-1]``) or the
+port's target once it starts within 64 cycles (``target_window[N-1]``,
+``target_soon[N-1]``), in that order, and among frames for one window
+the first decided. It asks for a staged word back when its window is
+none of these any more, or when a frame for an earlier one of them
+waits. It holds a staged word whose thread has reached its time-out
+(``tx_hold``), so that the word never moves, until the time-out drops
+it. Only when no decided IRT
 frame waits for the open or the next window does it stage the head of
 the port's non-IRT queue, and then only if ``gap_cycles[N-1]`` is at
 least ``BYTE_TIME * (frame_bytes + 24) + 32``, with ``21 * BYTE_TIME``
@@ -436,6 +444,19 @@ Engine and schedule
    * - ``next2_window[N-1]``, ``next2_valid[3:0]``
      - 8 each, 4
      - per port: the ID of the window after the next
+   * - ``target_window[N-1]``, ``target_valid[3:0]``, ``target_soon[3:0]``
+     - 8 each, 4, 4
+     - per port: the earliest later window that a waiting frame wants
+       and that is in no slot, and whether it starts within 64 cycles;
+       an open target also drives ``window_open`` and ``open_window``
+   * - ``scan_request``
+     - 1
+     - from the engine: a frame waits for a window that is in no slot
+       and is not its port's target
+   * - ``scan_window``, ``scan_port``, ``scan_wanted``
+     - 8, 2, 1
+     - the entry that the scan of the phase tables has found, and the
+       engine's answer whether a waiting frame wants it on that port
    * - ``gap_cycles[N-1]``
      - 18 each
      - per port: 0 while a window of the port is open, and otherwise
