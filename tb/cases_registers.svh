@@ -290,7 +290,7 @@
   // IRT frames at line rate, the first SFD at timer 1,000, for ports 3, 1 and 2, and each frame has
   // a window of its own of 3 us that opens 1.4 us after its end. The case runs in four phases of
   // the RMII clock against the core clock, a quarter of an RMII period apart, and then again with
-  // the windows 1.37 us after the frames' ends.
+  // the windows 1.37 us after the frames' ends. A last part on all four ports follows.
   task automatic test_waiting_gap();
     realtime start;
     realtime swapped;
@@ -431,4 +431,93 @@
     check("12", phase_started.sum() == 0,
           $sformatf("none of the four non-IRT frames for port 1 starts, since the 1,536-byte ones need %0d counts: port 1 sent%s frames besides the IRT frames",
                     gap_need(1536), started_readings));
+
+    waiting_gap_four_ports();
+  endtask
+
+  // Item 12, last part. Cycles of 8,000 counts and no stored frames. Every port receives three
+  // minimum IRT frames at line rate, the first SFD near timer 1,000, for ports 3, 4, 1 and 2, and
+  // each egress port has one window that opens 1.5 us after the end of port 1's first frame and
+  // holds all three. The frames of a round take threads 0 to 3 and those of the next round 4 to 7.
+  // Ports 2 to 4 run one RMII period behind port 1, so their three requests wait together behind
+  // port 1's. In some phases the last of them in the third round is posted just as the four frames
+  // of the second round read words for the wire, and a request that does not go ahead of these
+  // reads completes 9 or more cycles after the decision before it.
+  task automatic waiting_gap_four_ports();
+    realtime start;
+    rx_frame irt [4][3];
+    int sources [4];
+    int egress [4];
+    int open;
+    int close;
+    real lead;
+    int phase_gaps [8];
+    int phase_whole [8];
+    bit every_phase;
+    string gap_readings;
+    string whole_readings;
+
+    sources = '{1, 2, 3, 4};
+    egress = '{3, 4, 1, 2};
+    lead = 1500.0;
+    open = 1000 + int'($ceil((5120.0 + lead) / period_ns));
+    close = open + int'($ceil((2.0 * 6720.0 + 3000.0) / period_ns));
+
+    // one window and one frame ID for each port
+    bring_up(8000);
+    for (int r = 0; r < 4; r++) begin
+      load_window(r, egress[r], 8'hD8, open, close);
+      load_frame_id(16'hAD00 + 16'(16 * r), 4'b0001 << (egress[r] - 1), 8'hD8);
+    end
+    swap_tables(start);
+    reg_write(REG_STAT_DECISION_GAP, 0);
+
+    // The core clock moves by 2.5 ns from phase to phase, the step of the 7.5 ns and 20 ns grids,
+    // so the eight phases meet every alignment of the two clocks once.
+    foreach (phase_gaps[phase]) begin
+      if (phase > 0)
+        shift_core_clock(RMII_NS / 8.0);
+      next_cycle_start(start);
+
+      // three frames on each port, ports 2 to 4 one RMII period late
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 3; k++) begin
+          irt[r][k] = make_frame(sources[r], 64, ETHERTYPE_IRT, 16'hAD00 + 16'(16 * r));
+          if (k == 0)
+            place(irt[r][k], last_dibit(irt[r][k]), at_timer(start, 0, open) - lead + (r > 0 ? RMII_NS : 0.0));
+          else
+            place_behind(irt[r][k], irt[r][k - 1]);
+          send(irt[r][k]);
+        end
+
+      wait_until(at_timer(start, 0, close) + 1000.0);
+      take_counter(REG_STAT_DECISION_GAP, phase_gaps[phase]);
+
+      phase_whole[phase] = 0;
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 3; k++) begin
+          tx_record record;
+          record = sent_on(egress[r], irt[r][k]);
+          if (sent_whole(record, irt[r][k]) && inside_window(record, at_timer(start, 0, open), at_timer(start, 0, close)))
+            phase_whole[phase]++;
+          else
+            note($sformatf("four ports, phase %0d: frame %0d from port %0d was %s", phase, k + 1, sources[r],
+                           choose(record == null, "not sent", at_text(record, start))));
+        end
+    end
+
+    every_phase = 1;
+    gap_readings = "";
+    whole_readings = "";
+    foreach (phase_gaps[phase]) begin
+      if (phase_gaps[phase] < 1 || phase_gaps[phase] > DECISION_GAP_LIMIT)
+        every_phase = 0;
+      gap_readings = {gap_readings, $sformatf(" %0d", phase_gaps[phase])};
+      whole_readings = {whole_readings, $sformatf(" %0d", phase_whole[phase])};
+    end
+    check("12", every_phase,
+          $sformatf("IRT frames at line rate on all four ports, ports 2 to 4 one RMII period behind port 1, one window on each egress port from 1.5 us after the end of port 1's first frame: STAT_DECISION_GAP counts the decisions that waited, 1 to %0d, in each of eight RMII clock phases an eighth of a period apart: it reads%s",
+                    DECISION_GAP_LIMIT, gap_readings));
+    check("12", phase_whole.sum() == 8 * 12,
+          $sformatf("four ports: the 12 IRT frames of each phase leave whole in their windows: it sent%s of 12", whole_readings));
   endtask
