@@ -119,3 +119,39 @@ from the target register itself; that layout read setup +0.106 ns and
 hold +0.101 ns at 6.0 ns in sign-off's ``--only slack,electrical`` with
 37 of 37 electrical items, and fills 57.555% of the core
 (``make utilization``) against the specification's 56%.
+
+Mutants
+-------
+
+On the mended RTL with the three new runs, sign-off's mutant check caught
+25 of its 30 mutants over all modules, one short of the 26 that
+development needs. Among the survivors was the class compare of one
+thread's context: thread 1 asking for the first class in its header
+phase instead of its lookup phase, which leaves that thread's request in
+the second class as in release 3.1. With the compare wrong in every
+thread, ``waiting_gap`` at 1.37 us reads 10; with thread 1 alone it read
+6 or 7 at every lead from 1.2 to 1.6 us, with or without the stored
+frames. ``waiting_gap`` therefore ends with a part on all four ports:
+three minimum IRT frames a port at line rate, ports 2 to 4 one RMII
+period behind port 1, one window on each egress port from 1.5 us after
+port 1's first frame, in eight core clock phases 2.5 ns apart. Each round
+of frames takes threads 0 to 3 and the next 4 to 7, and the requests of
+ports 2 to 4 wait behind port 1's, so thread 1 posts last in the third
+round. In two of the phases that post meets the word reads of the four
+frames ahead:
+
+.. list-table:: ``waiting_gap``, four-port part, ``STAT_DECISION_GAP`` by phase
+   :header-rows: 1
+
+   * - RTL
+     - Readings
+   * - release 3.2
+     - 6 6 6 6 6 6 6 6
+   * - release 3.2 with thread 1's compare mutated
+     - 6 6 9 6 6 6 6 9
+   * - release 3.1
+     - 10 8 10 10 8 7 7 10
+
+The catch rests on two 2.5 ns bands of the core clock against the RMII
+clock, so a change of timing in the engine can let this mutant through
+again.

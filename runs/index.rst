@@ -370,3 +370,24 @@ mode unless the record says otherwise.
      - none (279 edges over the adjusted capacity)
      - 0
      - 1,198,261, spare cells included
+   * - Release 3.2: three faults that release 3.1 leaves at the pins
+     - fda0335 (mended RTL, scan read every other cycle)
+     - GDS with seal ring and fill; sign-off slack and electrical only
+     - +0.106
+     - 0
+     - +0.101
+     - none (991 edges over the adjusted capacity, all with free tracks)
+     - 0 after detailed routing
+     - 1,252,674, spare cells included
+   * - Release 3.2
+     - 3c5b91f (record run on the layout of fda0335), 7c94077 (release run)
+     - synthesis to GDS and hand-off views from a clean checkout;
+       SIGNOFF FAIL on mutants alone (20 of 30 by the chip bench),
+       every other check passing; make utilization (57.555%) and make
+       shift-power (1.01) failing
+     - +0.106 (all modes and corners)
+     - 0
+     - +0.101
+     - none (991 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 1,252,674, spare cells included

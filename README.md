@@ -11,7 +11,7 @@ new FCS. A frame engine with twelve hardware thread contexts, an event
 scheduler and one shared pipeline carries every frame. Tables,
 configuration and a memory BIST are reached through a serial register
 ring. The chip is one flat level, `morioka_irt`, with 73 pads, 12 SRAMs
-and about 48,000 standard cells before scan. Its timing is signed off at
+and about 51,000 standard cells before scan. Its timing is signed off at
 166.67 MHz (6.0 ns), so one layout serves parts of the 166.67 MHz and the
 133.33 MHz (7.5 ns) grade, and its function is right at any core clock
 from 125 MHz to 166.67 MHz once three ring registers are set for the
@@ -19,51 +19,56 @@ clock. Its `sync_out` pulse lasts ten core cycles (60 ns at 6.0 ns).
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 3.1, faults at the pins mended.** Release 3.0, driven only
-through its pins and the register ring, lost or delayed IRT and non-IRT
-frames in nine ways that the interface document rules out: non-IRT frames
-started inside open windows, a staged frame could hold a port's staging
-register after its window, windows early in the cycle or behind a short
-one missed the 9-cycle bound, an egress port left 14 byte times between
-frames, the thread reserve did not cover the longest window offset,
-another port's windows held non-IRT frames, a `crs_dv` toggle ended a
-frame, the decision gap reached 12 cycles, and time-outs and one cycle-start
-pulse were miscounted. Release 3.1 mends each cause in the RTL and is laid
-out once, from synthesis, on release 3.0's die, pad ring and floorplan.
-Each fault has a run of the project's cases bench (`make cases`), which
-failed on release 3.0's RTL and passes now, and the locked chip bench,
-which now fails a non-IRT frame inside an open window, passes on the RTL
-and both netlists. Run record "Release 3.1: faults at the pins mended in
-the RTL" gives each cause, mend and before-and-after figure, and run
-record "Release 3.1" the record and release runs. Release 3.0's power
-gating stays: core power at the workload is 31.25 mW at 6.0 ns.
+**Release 3.2, three more faults at the pins mended.** Release 3.1, driven
+through its pins and the register ring, still broke three rules of the
+interface document on legal input: a frame whose time-out fell at the
+cycle start at which its window opened could leave whole or as a cut
+fragment, a frame for a window behind a run of two or more short
+windows missed it in every cycle, and a waiting decision could complete
+10 cycles after the one before it. Release 3.2 mends each cause in the
+RTL and is laid out once, from synthesis, on the same die, pad ring and
+floorplan. A staged word whose frame has timed out is held at its port,
+a scan of the phase tables gives each port a target window beyond its
+three slots, and a thread that can post its lookup request is scheduled
+first. Each fault has a run of the cases bench (`make cases`) that
+failed on release 3.1's RTL and passes now, and the locked chip bench
+passes on the RTL and both netlists. Run record "Release 3.2: three
+faults that release 3.1 leaves at the pins" gives each cause, mend and
+before-and-after figure, and run record "Release 3.2" the record and
+release runs.
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit 3c40c6b with an empty build folder, rebuilt the
-chip from synthesis to its GDS and hand-off views in 57 minutes
-and ended in `SIGNOFF FAIL morioka_irt (not signed off): 31 passed; failed: mutants`. **Release 3.1 is not signed off**, for
-two misses. The chip bench alone catches 23 of the 30 mutants drawn over
-all modules, where a release needs 26 (the cases bench brings it to 26
-in development, but a release counts the chip bench alone). The routed
-chip fills 56.179% of the core against the specification's 56%, so
-`make utilization` fails. Every other check of the sign-off command and
-every other project script passed. The record run at commit 9ea4996, on the
-layout of commit 9ca8779, wrote `runs/signoff.csv`, and the release run's routed netlist,
-SPEF and DEF are byte for byte the development build's.
+checkout of commit 7c94077 with an empty build folder, rebuilt the chip
+from synthesis to its GDS and hand-off views in 61 minutes and ended in
+`SIGNOFF FAIL morioka_irt (not signed off): 31 passed; failed: mutants`.
+**Release 3.2 is not signed off**, for three misses. The chip bench
+alone catches 20 of the 30 mutants drawn over all modules, where a
+release needs 26 (with the cases bench the benches catch 26 of 30 in
+development, but a release counts the locked chip bench alone). The
+routed chip fills 57.555% of the core against the specification's 56%,
+so `make utilization` fails, and shift power is 1.01 times full-load
+power, so `make shift-power` fails. Every other check of the sign-off
+command, the record check among them, and every other project script
+passed. The record run at commit 3c5b91f, on the layout of commit
+fda0335, wrote `runs/signoff.csv`, and the release run's synthesized
+netlist, routed netlist, SPEF and DEF are byte for byte the development
+build's. Commits after 7c94077 change the cases bench (a four-port part
+of `waiting_gap`) and documents only.
 
-Earlier releases are rebuilt from their own commits: release 3.0
-(run record "Release 3.0") is commit fb11acf, release 2.1 is 390b102,
-release 2.0 is bcaafec, release 1.2 is 731a290, release 1.1 is acfae0a
-and release 1.0 is 41ff836. Check the commit out in a clean folder
-beside the locked limits and run `make signoff SIGNOFF_FLAGS=--release`
-with an empty build folder; the netlist, SPEF and GDS digests in its
-record identify the result. The lock now holds release 3.1's bench, so
-`signoff lock`, the first check of that run, fails on every earlier
-commit, and the run ends in `SIGNOFF FAIL` for that reason. We have not
-rebuilt an earlier release against the new lock, so what else such a run
-gives is not known. No ECO script or metal-change patch is kept for an
-earlier release: release 3.0 took release 2.1's out of the tree, and
-they run at commit 390b102.
+Earlier releases are rebuilt from their own commits: release 3.1
+(run record "Release 3.1") is commit 3c40c6b, release 3.0 is fb11acf,
+release 2.1 is 390b102, release 2.0 is bcaafec, release 1.2 is 731a290,
+release 1.1 is acfae0a and release 1.0 is 41ff836. Check the commit out
+in a clean folder beside the locked limits and run `make signoff
+SIGNOFF_FLAGS=--release` with an empty build folder; the netlist, SPEF
+and GDS digests in its record identify the result. The lock holds
+release 3.1's bench, so `signoff lock`, the first check of that run,
+fails on every commit before release 3.1, and the run ends in `SIGNOFF
+FAIL` for that reason. We have not rebuilt an earlier release against
+the new lock, so what else such a run gives is not known. No ECO script
+or metal-change patch is kept for an earlier release: release 3.1 and
+release 3.2 were laid out from synthesis and needed none, and release
+3.0 took release 2.1's out of the tree, which run at commit 390b102.
 
 ## RTL freeze and outline
 
@@ -77,7 +82,9 @@ functional clock gates"): the functional clock gates, two SRAM reads
 whose data could go unused, and the inputs held still in shift; release
 2.1's `sync_out` block is now in `rtl/`. Release 3.1 changes the RTL to
 mend the faults of run record "Release 3.1: faults at the pins mended in
-the RTL", and trims the mends' area without a change at the pins. The outline comes from the
+the RTL", and trims the mends' area without a change at the pins.
+Release 3.2 changes the RTL to mend the three faults of run record
+"Release 3.2: three faults that release 3.1 leaves at the pins". The outline comes from the
 routed cell area of the first full pass with the frozen RTL at 56%
 utilization (run record "RTL freeze and the frozen outline"), and the
 locked limits hold the die to it as a goal (`die_area_um2` at most
@@ -87,119 +94,119 @@ locked limits hold the die to it as a goal (`die_area_um2` at most
 |---|---|
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
-| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 56.179%, over the specification's 56% (release 3.0: 54.434%) |
+| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 57.555%, over the specification's 56% (release 3.1: 56.179%) |
 | Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.51% of the cell area, all unused |
 
-Synthesis at 6.0 ns and high effort gave 48,170 cells and 11,244
-registers, against release 3.0's 44,214 and 10,789: the per-port table
-walks with a third window slot, the staging give-back and the thread
-take-back. Two area passes took 26,300 um2 of it back; the 7,100 um2 that
-stay over 56% are listed in `signoff/pending` (run record "Release 3.1:
-faults at the pins mended in the RTL", Area).
+Synthesis at 6.0 ns and high effort gave 51,381 cells and 11,511
+registers, against release 3.1's 48,170 and 11,244: the scan of the phase
+tables with a target window for each port and the target compares in the
+contexts. The area over 56%, about 61,500 um2 of routed cells, is listed
+in `signoff/pending` (run record "Release 3.2: three faults that release
+3.1 leaves at the pins", Area and timing).
 
 ## Targets and results
 
-Every release 3.1 figure below comes from the record run on the layout
-of commit 9ea4996 and the release run at commit 3c40c6b, which
-built the same layout (run record "Release 3.1"), and every release 3.0
-figure from that release's run at commit fb11acf (run record "Release
-3.0"), unless the row names another run. Both are timed at 6.0 ns.
+Every release 3.2 figure below comes from the record run on the layout
+of commit fda0335 and the release run at commit 7c94077, which built the
+same layout (run record "Release 3.2"), and every release 3.1 figure
+from that release's runs at commits 9ea4996 and 3c40c6b (run record
+"Release 3.1"), unless the row names another run. Both are timed at
+6.0 ns. The decision-gap and window-open rows give the worst figure over
+the chip bench's runs and every run of the cases bench.
 
-| Target | Limit | Release 3.1 | Release 3.0 | Run |
+| Target | Limit | Release 3.2 | Release 3.1 | Run |
 |---|---|---|---|---|
-| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (the decision-gap case); 7 in the workload and at 6.0 and 8.0 ns | 4 in the workload, but 12 in the decision-gap case, and the register missed pairs | cases bench `decision_gap`; chip bench workload and period runs (RTL and both netlists) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every case of the cases bench | 1 in the workload, but windows at timers 0 to 3 and behind a short one not counted and up to 360 ns late at the pins | chip bench workload and period runs; cases bench `early_window`, `short_window` |
-| The faults of release 3.0 at the pins | the interface's rules | 12 of 12 runs of the cases bench pass | 12 of 12 fail | `make cases` (RTL) |
-| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 31.25 mW (34.04 mW with the pads' 2.79 mW) | 29.62 mW (32.40 mW) | sign-off `power` and goal `core_power_mw` |
-| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 30.52 mW | 29.05 mW | `make idle-power` on the record run's layout |
-| Shift power from the shift simulation | below full-load power | 34.31 mW against 34.58 mW (core) | 32.34 mW against 32.52 mW | `make shift-power` |
-| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,505 of 11,244 (75.6%) behind 235 gates; 3.29% of the pulses on the workload, 0.01% at idle | 76.0% behind 222 gates; 2.68%, 0.01% | `make gate-shares` on the record run's layout |
-| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.354 ns | +0.819 ns | `make gate-enables` |
+| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `waiting_gap` at line rate on three ports in all eight phases; 7 in the workload and at 6.0 and 8.0 ns | 8 in `decision_gap`, but 10 in the line-rate case of `waiting_gap` (5 of its 8 phases) | cases bench `decision_gap`, `waiting_gap`; chip bench workload and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every case of the cases bench, the runs of short windows included | 5 in the workload; frames behind two or more short windows missed their windows | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run` |
+| The faults at the pins of releases 3.0 and 3.1 | the interface's rules | 15 of 15 runs of the cases bench pass | 12 of 15 pass (`timeout_window`, `short_run`, `waiting_gap` fail) | `make cases` (RTL) |
+| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 32.44 mW (35.24 mW with the pads' 2.79 mW) | 31.25 mW (34.04 mW) | sign-off `power` and goal `core_power_mw` |
+| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 31.67 mW | 30.52 mW | `make idle-power` on the record run's layout |
+| Shift power from the shift simulation | below full-load power | 36.16 mW against 35.89 mW (core), 1.01 times: over, see known limits | 34.31 mW against 34.58 mW | `make shift-power` |
+| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,729 of 11,511 (75.8%) behind 240 gates; 3.20% of the pulses on the workload, 0.01% at idle | 8,505 of 11,244 (75.6%) behind 235 gates; 3.29%, 0.01% | `make gate-shares` on the record run's layout |
+| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.431 ns | +0.354 ns | `make gate-enables` |
 | `sync_out` pulse | ten core cycles | 10 cycles in every bench run | 10 cycles | bench `FIGURE sync_out_cycles`, goal `bench_sync_out_cycles` |
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.160 ns (84 of 84 items pass) | +0.286 ns | sign-off `slack` |
-| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.102 ns | +0.086 ns | sign-off `slack` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.106 ns (84 of 84 items pass) | +0.160 ns | sign-off `slack` |
+| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.101 ns | +0.102 ns | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
 | Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns | the same | bench, period runs |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.338 ns | 3.381 ns | `make insertion-delay` with sign-off's slow-corner extraction |
-| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.849 to 1.941 ns, no delay cell | 1.828 to 1.850 ns, none | `make rmii-trees`, `make rmii-paths` |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.120 ns data, 0.282 ns clocks | 1.110 ns, 0.274 ns | `make core-slew` |
-| Hold buffers | under 8% of cell area | 0.985% | 1.274% | `make hold-buffers` |
-| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 56.179%: over, see known limits | 54.434% | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.483%, VSS 0.338% | VDD 0.203%, VSS 0.239% | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.117% | 0.102% | sign-off `ir` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 211,304 bits, 0 mismatches | 195,352 bits, 0 mismatches | `make scan` |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.424 ns | 3.338 ns | `make insertion-delay` with sign-off's slow-corner extraction |
+| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.833 to 1.853 ns, no delay cell | 1.849 to 1.941 ns, none | `make rmii-trees`, `make rmii-paths` |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.104 ns data, 0.268 ns clocks | 1.120 ns, 0.282 ns | `make core-slew` |
+| Hold buffers | under 8% of cell area | 1.180% | 0.985% | `make hold-buffers` |
+| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 57.555%: over, see known limits | 56.179%, over | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.361%, VSS 0.219% | VDD 0.483%, VSS 0.338% | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.115% | 0.117% | sign-off `ir` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 234,512 bits, 0 mismatches | 211,304 bits, 0 mismatches | `make scan` |
 | Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
 | No unknown control output after reset (four-state) | none | 0 of 22 outputs, on the RTL and its synthesis | 0 of 22 | `make xcheck` |
 | Pinout against the interface document's pad order | match | 73 pads and 4 corners match | the same | `make check-pinout` |
 | The project's checks on bad inputs | each fails | 7 of 7 | 7 of 7 | sign-off `faults` |
 | Committed hand-off views equal the built ones | equal | 12 of 12 | 12 of 12 | sign-off `rebuilt` |
 | Bench on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 on the netlists | the same | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90% | 97.9% and 96.2% with the cases bench; 97.1% and 95.3% by the chip bench alone | 97.7% and 96.0% | sign-off `coverage` |
-| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 with the cases bench; 23 of 30 by the chip bench alone, which a release counts: open | 25 (24) of 30 and 17 of 20 | sign-off `mutants` |
-| Cells | at most 64,000 | 48,170 after synthesis, 63,442 placed | 44,214, 58,583 | sign-off `size` |
+| Line and branch coverage | 90% | 98.0% and 96.4% with the cases bench; 96.9% and 94.9% by the chip bench alone | 97.9% and 96.2%; 97.1% and 95.3% | sign-off `coverage` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the cases bench (development run after commit 86e8c9c); 20 of 30 by the chip bench alone, which a release counts: open | 26 of 30 and 19 of 20 with the cases bench; 23 of 30 by the chip bench alone | sign-off `mutants` |
+| Cells | at most 64,000 | 51,351 after synthesis, 67,400 placed | 48,170, 63,442 | sign-off `size` |
 | Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass | sign-off `equiv`, `rtl` |
 | Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
 | DRC, kit deck with density, after the fill | no marker | 0 | 0 | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | 0 counted, drc 3 of 3 (the development build's GDS, which differs from the release run's only in its header dates; 64 minutes) | 0 (release 3.0's development GDS, 129 minutes) | sign-off `drc` with `-D deck_rules=extra` |
+| DRC with the kit's extra rules | no marker | not run for release 3.2 | 0 counted, drc 3 of 3 (the development build's GDS) | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-The worst setup path runs from a thread context's received byte count
-into the engine scheduler's event flags, at +0.160 ns in func at the slow
-corner; the schedule's timer paths, release 3.0's worst, were shortened
-by the per-port walks. The worst hold is +0.102 ns at the fast corner.
+The worst setup path runs from the ring's command slice into the register
+answer, at +0.106 ns in func at the slow corner, and the next from a
+thread context's window through the staging order into `stage_allowed`,
+at +0.131 ns, which the target rank lengthened. The worst hold is +0.101
+ns at the fast corner, from an RMII reset synchronizer to its transmitter.
 
-## What release 3.1 closes, and what stays open
+## What release 3.2 closes, and what stays open
 
-Closed in release 3.1, each with a run of the cases bench that failed on
-release 3.0's RTL:
+Closed in release 3.2, each with a run of the cases bench that failed on
+release 3.1's RTL:
 
-- No non-IRT frame starts while a window of its port is open, and a
-  port's gap depends on its own windows alone (per-port table walks).
-- The staging register holds a frame only while its window can still use
-  it, and the 9-cycle bound holds at any window position.
-- A port with frames waiting sends them 12 byte times apart.
-- Stored non-IRT frames give their threads and chunks back to arriving
-  frames, so the 12 threads cover IRT traffic at the longest window
-  offset, and no frame is lost without a count.
-- A frame ends by the RMII rule for `crs_dv`, the decision gap stays at
-  8 cycles with a ring access and a frame end waiting, and time-outs and
-  the late pulse at `CYCLE_LENGTH - 1` count as the interface says.
-- The landing checks run sign-off's coverage check.
+- A frame whose time-out falls at the cycle start at which its window
+  opens is dropped there, counted once, and sends no byte.
+- A frame for a window behind a run of short windows, on one port or on
+  all four at once, leaves in its window within the 9-cycle bound.
+- A waiting decision completes at most 8 cycles after the one before it
+  with IRT frames at line rate on three ports.
 
-Open: the items under known limits below, first the mutants and the
-utilization.
+Open: the items under known limits below, first the mutants, the
+utilization and the shift power.
 
 ## Known limits
 
-- Mutants: the chip bench alone catches 23 of the 30 mutants drawn over
-  all modules, where a release needs 26, so release 3.1 is not signed
+- Mutants: the chip bench alone catches 20 of the 30 mutants drawn over
+  all modules, where a release needs 26, so release 3.2 is not signed
   off. With the cases bench and the SRAM enable check the benches catch
-  26 of 30 and 19 of 20 in control logic, which passes in development and
-  in CI. A release counts the chip bench alone, which is locked. Of the
-  seven that the chip bench misses, three are caught by the project's own
-  benches (a port 4 receive toggle and the pipeline's `read_valid` reset
-  by the cases bench, a BIST collar's read flag by the SRAM enable
-  check), two leave a functional clock gate open and change power alone
-  (a gate's reset term stuck at 1 in `time_base`, a gate's test enable
-  inverted), the group gate's enable stuck at 1 changes nothing from a
-  start of zeros, and `port_rmii_tx`'s take with `shift_end` stuck at 0
-  needs a FIFO entry behind a frame's end entry in its data state, which
-  the transmit path never writes (run record "Release 3.1: faults at the
-  pins mended in the RTL").
-- Utilization: the routed chip fills 56.179% of the core, against the
-  specification's 56%, on the die fixed at RTL freeze (55.3% at
-  placement, which CI's floorplan check holds to 56%). The mends added
-  about 4,000 cells, two area passes took 26,300 um2 back, and the 7,100
-  um2 left stand in `signoff/pending`, so `make utilization` and with it
-  `make signoff` fail.
-- Branch coverage by the chip bench alone is 95.3% (96.2% with the cases
-  bench), and line coverage 97.1% (97.9%), above sign-off's 90%. Inside a
+  26 of 30 and 18 of 20 in control logic, which passes in development and
+  in CI; a release counts the chip bench alone, which is locked. Of the
+  four that every bench misses, two leave a functional clock gate open
+  and change power alone (a gate's reset term stuck at 1 in `time_base`,
+  a gate's test enable inverted), the group gate's enable stuck at 1
+  changes nothing from a start of zeros, and `port_rmii_tx`'s take with
+  `shift_end` stuck at 0 needs a FIFO entry behind a frame's end entry in
+  its data state, which the transmit path never writes. The mutant of
+  thread 1's scheduling class is caught only in two 2.5 ns bands of the
+  clock phase in `waiting_gap`'s four-port part (run record "Release
+  3.2: three faults that release 3.1 leaves at the pins", Mutants).
+- Utilization: the routed chip fills 57.555% of the core, against the
+  specification's 56%, on the die fixed at RTL freeze (55.8% at
+  placement, which CI's floorplan check holds to 56%). The mends of
+  releases 3.1 and 3.2 added about 7,200 cells, and about 61,500 um2 of
+  routed cells stand over 56% in `signoff/pending`, so `make
+  utilization` and with it `make signoff` fail.
+- Shift power is 1.01 times full-load power at 6.0 ns (36.16 mW against
+  35.89 mW), where the specification asks for less, so `make
+  shift-power` fails. The registers of the phase-table scan shift like
+  every scan flop and drive their compares in shift; holding their
+  outputs in shift is outside the mends of release 3.2, and the item
+  stands in `signoff/pending`. At 7.5 ns release 3.0 drew 26.99 mW at
+  full load and 32.46 mW in shift; releases 3.1 and 3.2 were not run at
+  7.5 ns, and the IR-drop case at 6.0 ns covers both.
+- Branch coverage by the chip bench alone is 94.9% (96.4% with the cases
+  bench), and line coverage 96.9% (98.0%), above sign-off's 90%. Inside a
   gated block, the arm that holds a register runs only when the gate
   opens for another register of the block.
-- Shift power is 0.99 of full-load power at 6.0 ns (34.31 mW against
-  34.58 mW), a margin of about 0.3 mW. At 7.5 ns release 3.0 drew 26.99
-  mW at full load and 32.46 mW in shift, 1.20 times full load; release 3.1
-  was not run at 7.5 ns, and the IR-drop case at 6.0 ns covers both.
 - The gates' share of the stuck-at coverage is not measured, since the
   project has no fault simulator. Every gate and its enable are exercised
   in capture, where the functional enable decides.
@@ -216,15 +223,20 @@ utilization.
 - Release 2.1's hand-made mutant "`sync_extend` without reset" changes no
   output, as recorded in run record "sync_out stretched to ten core
   cycles"; it stays a known survivor now that the block is in the RTL.
-- The chip bench's twelve runs took 54 s together on the RTL in the
+- The chip bench's twelve runs took 55 s together on the RTL in the
   record run, against the 40 s that sign-off asks benches to keep to; the
-  gated clocks slow the simulator. The cases bench's twelve runs take
-  about 25 s in Verilator.
-- The cases bench shortens some of its cases to keep its runs
-  near 3 s: line-rate streams of 20 frames, three cycles of the staging
-  case, 8 windows in the other-windows case, and P = 5 and 7 of the
-  window behind a short one are not run (run record "Release 3.1: faults
-  at the pins mended in the RTL").
+  gated clocks slow the simulator. The cases bench's fifteen runs take
+  about 70 s in the simulator with parallel runs.
+- The cases bench shortens some of its cases: line-rate streams of 20
+  frames, three cycles of the staging case, 8 windows in the
+  other-windows case, P = 5 and 7 of the window behind a short one not
+  run (run record "Release 3.1: faults at the pins mended in the RTL"),
+  and runs of 12 short windows on one port and 8 on each of four instead
+  of 40, since the ring writes about 45 phase entries a millisecond. The
+  line-rate decision case read 10 on release 3.1 only with the windows
+  1.35 to 1.385 us after the frames' ends, so `waiting_gap` runs at 1.4
+  and at 1.37 us (run record "Release 3.2: three faults that release 3.1
+  leaves at the pins").
 - With fewer than 12 threads the longest window offset of 6.7 us cannot
   be held, since a frame keeps its thread until its last copy leaves;
   the chip is built with 12. A stored non-IRT frame that gives its thread
@@ -243,9 +255,9 @@ utilization.
   about 1.57 ms at 6.0 ns (P3).
 - A release run leaves the kit's extra DRC rules out above 10,000 cells,
   so they run in a run of their own (`signoff run ... --only drc -D
-  deck_rules=extra`), for release 3.1 on the GDS of the development build
-  (drc 3 of 3, no counted marker, 64 minutes), whose bytes differ from
-  the release run's GDS only in the header dates. The kit's own bond pad cell holds TopVia2 of its own, which
+  deck_rules=extra`). For release 3.1 that run on the GDS of the
+  development build passed (drc 3 of 3, no counted marker, 64 minutes);
+  for release 3.2 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
   the deck does not flag.
 - Sign-off's electrical check holds the core only to the views'
   transition limits: a limit in the constraints also holds the bond pads
@@ -260,10 +272,10 @@ utilization.
   placement's density target leaves a quarter of the band free and the
   timing-driven placement draws the ports inwards (specification, "Where
   the units landed").
-- The chain description of release 3.1 holds more flops than release
-  3.0's and orders them differently, so the tester's patterns must be
+- The chain description of release 3.2 holds more flops than release
+  3.1's and orders them differently, so the tester's patterns must be
   generated again, with the functional gates modelled ("Morioka-IRT
-  integration notes", Changes since release 3.0).
+  integration notes", Changes since release 3.1).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
