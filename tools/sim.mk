@@ -126,21 +126,24 @@ $(SHARES_LOG): shares-force $(SHARES_RTL) $(BENCH_FILES) tests/power/traffic_win
 		> $@.new 2>&1; $(call sim_result,$@.new,BENCH PASS)
 	mv $@.new $@
 
-# The cases bench on the RTL, one simulation for each +test run that sign-off lists for it. Each
-# run's exit status and its pass line decide, and the target fails if any run fails.
+# The cases bench on the RTL, one simulation for each +test run that sign-off lists for it, with the
+# defines of its extra bench. A run is one word, the test and then each define behind a comma, and
+# its log is named by the word. Each run's exit status and its pass line decide, and the target
+# fails if any run fails.
 CASES_TOP := morioka_irt_cases_tb
 CASES_FILES := tb/morioka_irt_cases_tb.sv $(wildcard tb/cases_*.svh)
 CASES_RUNS := $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(CONFIG)", "rb")); \
-	print(" ".join(word[6:] for bench in config.get("extra_bench", []) if bench["top"] == "$(CASES_TOP)" \
-	for run in bench["plusargs"] for word in run.split() if word.startswith("+test=")))')
+	print(" ".join(",".join([word[6:]] + bench.get("defines", [])) for bench in config.get("extra_bench", []) \
+	if bench["top"] == "$(CASES_TOP)" for run in bench["plusargs"] for word in run.split() if word.startswith("+test=")))')
 
 .PHONY: cases
 
 cases: $(RTL_FILES) $(CASES_FILES)
 	@mkdir -p $(TEST_DIR)/cases
-	status=0; for run in $(CASES_RUNS); do \
+	status=0; for entry in $(CASES_RUNS); do \
+		IFS=, read -r run defines <<< "$$entry"; name=$$(tr ',=' '__' <<< "$$entry"); \
 		$(POPPY) --top $(CASES_TOP) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/morioka_irt_cases_tb.sv -I tb \
-			+test=$$run > $(TEST_DIR)/cases/$$run.log 2>&1; \
-		result=$$?; grep -E '^(CHECK|BENCH)' $(TEST_DIR)/cases/$$run.log; \
-		[ $$result -eq 0 ] && grep -q '^BENCH PASS' $(TEST_DIR)/cases/$$run.log || { echo "FAILED: cases run $$run"; status=1; }; \
+			$$(tr ',' '\n' <<< "$$defines" | sed -n 's/^./-D &/p') +test=$$run > $(TEST_DIR)/cases/$$name.log 2>&1; \
+		result=$$?; grep -E '^(CHECK|BENCH)' $(TEST_DIR)/cases/$$name.log; \
+		[ $$result -eq 0 ] && grep -q '^BENCH PASS' $(TEST_DIR)/cases/$$name.log || { echo "FAILED: cases run $$name"; status=1; }; \
 	done; exit $$status
