@@ -252,4 +252,14 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+test=early_window", "+test=short_window",
             "+test=other_windows", "+test=line_rate", "+test=thread_reserve", "+test=crs_toggle", "+test=timeout_ports",
-            "+test=late_pulse", "+test=decision_gap", "+test=timeout_window", "+test=short_run", "+test=waiting_gap"]
+            "+test=late_pulse", "+test=decision_gap", "+test=timeout_window", "+test=short_run", "+test=waiting_gap",
+            "+test=far_window", "+test=sync_gap"]
+
+# The sync frames' decision case again with the chip built for 9 threads
+[[extra_bench]]
+top = "morioka_irt_cases_tb"
+files = ["tb/morioka_irt_cases_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+defines = ["CASES_THREADS=9"]
+plusargs = ["+test=sync_gap"]

@@ -283,15 +283,17 @@
                     DECISION_GAP_LIMIT, readings));
   endtask
 
-  // Item 12. Cycles of 16,000 counts, with THREADS 12. DEFAULT_EGRESS sends the non-IRT frames of
-  // ports 2 and 3 to port 1, which has no window while they arrive: a 1,536-byte frame from port 2,
-  // one from port 3 and two minimum frames from port 2 behind them. No gap of the cycle can hold a
-  // 1,536-byte frame, so all four wait. In the next cycle ports 1, 3 and 4 each receive six minimum
-  // IRT frames at line rate, the first SFD at timer 1,000, for ports 3, 1 and 2, and each frame has
-  // a window of its own of 3 us that opens 1.4 us after its end. The case runs in four phases of
-  // the RMII clock against the core clock, a quarter of an RMII period apart, and then again with
-  // the windows 1.37 us after the frames' ends. A last part on all four ports follows.
-  task automatic test_waiting_gap();
+  // Item 12. Cycles of 16,000 counts. DEFAULT_EGRESS sends the non-IRT frames of ports 2 and 3 to
+  // port 1, which has no window while they arrive: a 1,536-byte frame from port 2, one from port 3
+  // and two minimum frames from port 2 behind them. No gap of the cycle can hold a 1,536-byte frame,
+  // so those that the non-IRT share holds wait, all four with THREADS 12. In the next cycle ports 1,
+  // 3 and 4 each receive six minimum IRT frames at line rate, the first SFD at timer 1,000, for
+  // ports 3, 1 and 2, and each frame has a window of its own of 3 us that opens a lead after its
+  // end. The frame-ID entries are of the given class. Each lead runs in four phases of the RMII
+  // clock against the core clock, a quarter of an RMII period apart, and each phase gives the
+  // decision gap, the IRT frames sent whole in their windows and the other frames port 1 started.
+  task automatic waiting_gap_phases(input real leads [$], input bit [1:0] frame_class, output int phase_gaps [$],
+                                    output int phase_whole [$], output int phase_started [$]);
     realtime start;
     realtime swapped;
     rx_frame irt [3][6];
@@ -300,28 +302,24 @@
     int egress [3];
     int opens [6];
     int open;
-    real leads [2];
-    int phase_gaps [8];
-    int phase_whole [8];
-    int phase_started [8];
     int logged;
-    bit every_phase;
-    string gap_readings;
-    string whole_readings;
-    string started_readings;
 
     sources = '{1, 3, 4};
     egress = '{3, 1, 2};
     open = int'($ceil(3000.0 / period_ns));
     if (gap_need(1536) <= 16000)
       setup_fault($sformatf("a 1,536-byte frame needs %0d counts, which a cycle of 16,000 holds", gap_need(1536)));
+    phase_gaps.delete();
+    phase_whole.delete();
+    phase_started.delete();
 
-    // The windows open 1.4 us after the frames' ends, and then 1.37 us, where release 3.1's gap
-    // reached 10 in every phase.
-    leads = '{1400.0, 1370.0};
-
-    foreach (phase_gaps[phase]) begin
+    for (int phase = 0; phase < 4 * leads.size(); phase++) begin
       real lead;
+      int gap;
+      int whole;
+      int started;
+      real short_least;
+      real short_most;
       lead = leads[phase / 4];
 
       // a minimum frame ends 5,120 ns after its SFD, and the next one at line rate 6,720 ns later
@@ -335,7 +333,7 @@
             load_window(3 * k + j, egress[j], 8'hD0 + 8'(k), opens[k], opens[k] + open);
         for (int r = 0; r < 3; r++)
           for (int k = 0; k < 6; k++)
-            load_frame_id(16'hAC00 + 16'(16 * r + k), 4'b0001 << (egress[r] - 1), 8'hD0 + 8'(k));
+            load_frame_id(16'hAC00 + 16'(16 * r + k), 4'b0001 << (egress[r] - 1), 8'hD0 + 8'(k), 0, frame_class);
       end
 
       // The window offset moves with the phase across one RMII period, between the lead less 20 ns
@@ -362,6 +360,7 @@
       for (int r = 0; r < 3; r++)
         for (int k = 0; k < 6; k++) begin
           irt[r][k] = make_frame(sources[r], 64, ETHERTYPE_IRT, 16'hAC00 + 16'(16 * r + k));
+          irt[r][k].sync = frame_class == CLASS_SYNC;
           if (k == 0)
             place(irt[r][k], last_dibit(irt[r][k]), at_timer(start, 0, opens[0]) - lead);
           else
@@ -380,27 +379,39 @@
         setup_fault($sformatf("phase %0d: the IRT cycle started at %0.1f ns, planned for %0.1f ns", phase, swapped, start));
 
       wait_until(at_timer(start, 0, 8000));
-      take_counter(REG_STAT_DECISION_GAP, phase_gaps[phase]);
+      take_counter(REG_STAT_DECISION_GAP, gap);
       reg_write(REG_SWAP, 1);
 
-      phase_whole[phase] = 0;
+      whole = 0;
+      short_least = 1.0e9;
+      short_most = -1.0e9;
       for (int r = 0; r < 3; r++)
         for (int k = 0; k < 6; k++) begin
           tx_record record;
           record = sent_on(egress[r], irt[r][k]);
           if (sent_whole(record, irt[r][k]) &&
-              inside_window(record, at_timer(start, 0, opens[k]), at_timer(start, 0, opens[k] + open)))
-            phase_whole[phase]++;
-          else
+              inside_window(record, at_timer(start, 0, opens[k]), at_timer(start, 0, opens[k] + open))) begin
+            whole++;
+            if (irt[r][k].sync) begin
+              real short;
+              short = residence_short(record, irt[r][k]);
+              short_least = short < short_least ? short : short_least;
+              short_most = short > short_most ? short : short_most;
+            end
+          end else begin
             note($sformatf("phase %0d: frame %0d from port %0d, for its window at timer %0d, was %s", phase, k + 1,
                            sources[r], opens[k], choose(record == null, "not sent", at_text(record, start))));
+          end
         end
+      if (frame_class == CLASS_SYNC && whole > 0)
+        note($sformatf("phase %0d: the residence added is %0.1f to %0.1f ns short of the time between the SFDs at the pins",
+                       phase, short_least, short_most));
       // The engine reset frees the stored frames, which would otherwise wait for their time-out. It
       // also ends a frame still on the wire, which then enters the transmit log.
       reg_write(REG_CONTROL, 32'h0000_0010);
       reg_write(REG_CONTROL, 32'h0000_0000);
       wait_until(ring_end + 3000.0);
-      phase_started[phase] = 0;
+      started = 0;
       for (int i = logged; i < tx_log[0].size(); i++) begin
         bit known;
         known = 0;
@@ -408,9 +419,30 @@
           if (sent_whole(tx_log[0][i], irt[1][k]))
             known = 1;
         if (!known)
-          phase_started[phase]++;
+          started++;
       end
+      phase_gaps.push_back(gap);
+      phase_whole.push_back(whole);
+      phase_started.push_back(started);
     end
+  endtask
+
+  // Item 12 with IRT frames, THREADS 12, at leads of 1.4 and 1.37 us, and then a last part on all
+  // four ports.
+  task automatic test_waiting_gap();
+    real leads [$];
+    int phase_gaps [$];
+    int phase_whole [$];
+    int phase_started [$];
+    bit every_phase;
+    string gap_readings;
+    string whole_readings;
+    string started_readings;
+
+    // The windows open 1.4 us after the frames' ends, and then 1.37 us, where release 3.1's gap
+    // reached 10 in every phase.
+    leads = '{1400.0, 1370.0};
+    waiting_gap_phases(leads, CLASS_IRT, phase_gaps, phase_whole, phase_started);
 
     every_phase = 1;
     gap_readings = "";
@@ -433,6 +465,51 @@
                     gap_need(1536), started_readings));
 
     waiting_gap_four_ports();
+  endtask
+
+  // Item 12 with sync frames, at THREADS 12 or 9: the lead of 1.4 us alone, every frame-ID entry of
+  // class sync. The sync frames' threads read words for the wire as a waiting request is posted,
+  // and the request must not wait behind them.
+  task automatic test_sync_gap();
+    real leads [$];
+    int phase_gaps [$];
+    int phase_whole [$];
+    int phase_started [$];
+    int free_threads;
+    bit every_phase;
+    string gap_readings;
+    string whole_readings;
+    string started_readings;
+
+    leads = '{1400.0};
+    waiting_gap_phases(leads, CLASS_SYNC, phase_gaps, phase_whole, phase_started);
+
+    // the engine reset of the last phase gave every thread back
+    read_counter(REG_STAT_FREE_THREADS, free_threads);
+    if (free_threads != THREADS)
+      setup_fault($sformatf("STAT_FREE_THREADS reads %0d after the engine reset, for a chip of %0d threads", free_threads,
+                            THREADS));
+
+    every_phase = 1;
+    gap_readings = "";
+    whole_readings = "";
+    started_readings = "";
+    foreach (phase_gaps[phase]) begin
+      if (phase_gaps[phase] < 1 || phase_gaps[phase] > DECISION_GAP_LIMIT)
+        every_phase = 0;
+      gap_readings = {gap_readings, $sformatf(" %0d", phase_gaps[phase])};
+      whole_readings = {whole_readings, $sformatf(" %0d", phase_whole[phase])};
+      started_readings = {started_readings, $sformatf(" %0d", phase_started[phase])};
+    end
+    check("12", every_phase,
+          $sformatf("sync frames at line rate on three ports behind waiting non-IRT frames, THREADS %0d, windows 1.4 us after the frames' ends: STAT_DECISION_GAP counts the decisions that waited, 1 to %0d, in each of four RMII clock phases a quarter period apart: it reads%s",
+                    THREADS, DECISION_GAP_LIMIT, gap_readings));
+    check("12", phase_whole.sum() == 4 * 18,
+          $sformatf("the 18 sync frames of each phase leave whole in their windows, each with its residence added: it sent%s of 18",
+                    whole_readings));
+    check("12", phase_started.sum() == 0,
+          $sformatf("none of the non-IRT frames for port 1 starts, since the 1,536-byte ones need %0d counts: port 1 sent%s frames besides the sync frames",
+                    gap_need(1536), started_readings));
   endtask
 
   // Item 12, last part. Cycles of 8,000 counts and no stored frames. Every port receives three

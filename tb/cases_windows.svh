@@ -614,3 +614,147 @@
     load_frame_id(run_frame_id(port, depth), 4'b0001 << (port - 1), 8'd10 + 8'(depth));
     loaded[run_frame_id(port, depth)] = 1;
   endtask
+
+  // Item 13. Cycles of 9,000 counts and a table of 128 entries: first 120 windows of 30 cycles,
+  // alternately on ports 1 and 2, window 20 + i from 100 + 60i, then port 4's windows 104 to 106
+  // of 2 cycles and port 3's windows 100 to 102 of 1 cycle, all ending at 8,000, where port 3's
+  // window 150 and port 4's window 151 open for 12 cycles. Frame 0x0D50 from port 1 for window 150
+  // and 0x0D51 from port 2 for window 151 have their SFD 1.8 or 2.5 us before 8,000, one frame
+  // every other cycle on idle ports. Each leaves in its window of its own cycle, its first word in
+  // the FIFO within the bound. Then window 150 is made 400 cycles long behind three windows of 2
+  // cycles on port 3. Last, both tables without the 120 windows, where the same frames are on time.
+  localparam int FAR_START   = 8000;
+  localparam int FAR_WINDOWS = 120;
+
+  // the counter is read once a frame that left at the window start has ended on the wire
+  localparam int FAR_READ_TIMER = 8900;
+
+  function automatic void far_lead_entries(ref bit [63:0] entries [$]);
+    for (int i = 0; i < FAR_WINDOWS; i++)
+      entries.push_back(phase_entry(i % 2 + 1, 8'd20 + 8'(i), 100 + 60 * i, 130 + 60 * i));
+  endfunction
+
+  function automatic void far_tail_entries(bit long_window, ref bit [63:0] entries [$]);
+    if (long_window) begin
+      entries.push_back(phase_entry(4, 8'd104, 7994, 7996));
+      entries.push_back(phase_entry(3, 8'd100, 7994, 7996));
+      entries.push_back(phase_entry(4, 8'd105, 7996, 7998));
+      entries.push_back(phase_entry(3, 8'd101, 7996, 7998));
+      entries.push_back(phase_entry(4, 8'd106, 7998, 8000));
+      entries.push_back(phase_entry(3, 8'd102, 7998, 8000));
+      entries.push_back(phase_entry(3, 8'd150, FAR_START, 8400));
+    end else begin
+      entries.push_back(phase_entry(4, 8'd104, 7994, 7996));
+      entries.push_back(phase_entry(4, 8'd105, 7996, 7998));
+      entries.push_back(phase_entry(3, 8'd100, 7997, 7998));
+      entries.push_back(phase_entry(4, 8'd106, 7998, 8000));
+      entries.push_back(phase_entry(3, 8'd101, 7998, 7999));
+      entries.push_back(phase_entry(3, 8'd102, 7999, 8000));
+      entries.push_back(phase_entry(3, 8'd150, FAR_START, 8012));
+    end
+    entries.push_back(phase_entry(4, 8'd151, FAR_START, 8012));
+  endfunction
+
+  task automatic far_table(bit lead, bit long_window, output realtime base);
+    bit [63:0] entries [$];
+    int written;
+    if (lead)
+      far_lead_entries(entries);
+    far_tail_entries(long_window, entries);
+    entries.push_back(64'd0);
+    written = 0;
+    write_entries(entries, written, 0.0);
+    swap_tables(base);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+  endtask
+
+  // One frame in cycle c from base, with its SFD at the last RMII edge at least offset_ns ahead of
+  // the window start. The counter is read after that cycle and after the next one, in which a
+  // frame that missed its window would leave.
+  task automatic far_case(string part, realtime base, int c, int source, bit [15:0] frame_id, int egress, int window,
+                          int window_end, real offset_ns);
+    realtime start;
+    rx_frame frame;
+    tx_record record;
+    int latency;
+    int latency_next;
+    int cycle_left;
+    string name;
+    string seen;
+
+    start = at_timer(base, c, FAR_START);
+    frame = make_frame(source, 64, ETHERTYPE_IRT, frame_id);
+    place(frame, SFD_DIBIT, start - offset_ns);
+    if (frame.t_sfd > start - offset_ns + 0.01)
+      place(frame, SFD_DIBIT, start - offset_ns - RMII_NS);
+    if (decision_point(frame) > start + 0.01)
+      setup_fault($sformatf("frame 0x%04h has its SFD less than the shortest window offset ahead of its window", frame_id));
+    send(frame);
+    name = $sformatf("%s, 0x%04h from port %0d for window %0d (%0d to %0d) on port %0d, SFD %0.1f us ahead", part, frame_id,
+                     source, window, FAR_START, window_end, egress, offset_ns / 1000.0);
+    note($sformatf("%s: SFD at timer %0.2f, %0.2f ns ahead of the window start, frame ID complete at %0.2f", name,
+                   timer_at(at_timer(base, c, 0), frame.t_sfd), start - frame.t_sfd, timer_at(at_timer(base, c, 0), frame.t_id)));
+
+    wait_until(at_timer(base, c, FAR_READ_TIMER));
+    take_counter(REG_STAT_WINDOW_LATENCY, latency);
+    wait_until(at_timer(base, c + 1, FAR_READ_TIMER));
+    take_counter(REG_STAT_WINDOW_LATENCY, latency_next);
+
+    record = sent_on(egress, frame);
+    if (record == null) begin
+      seen = "it was not sent";
+    end else begin
+      cycle_left = int'($floor(timer_at(at_timer(base, c, 0), record.t_start) / cycle_length));
+      seen = $sformatf("it left in %s, tx_en %0.1f ns after that cycle's timer %0d%s",
+                       choose(cycle_left == 0, "its own cycle", choose(cycle_left == 1, "the next cycle",
+                                                                       $sformatf("cycle %0d from its own", cycle_left))),
+                       record.t_start - at_timer(base, c + cycle_left, FAR_START), FAR_START,
+                       choose(sent_whole(record, frame), "", ", not whole"));
+    end
+    note($sformatf("%s: %s; STAT_WINDOW_LATENCY read %0d after its own cycle and %0d after the next", name, seen, latency,
+                   latency_next));
+
+    check("13", sent_whole(record, frame) && inside_window(record, start, at_timer(base, c, window_end)),
+          $sformatf("%s: leaves whole inside the window of its own cycle: %s", name, seen));
+    check_window_start("13", name, record, frame, start);
+    check_latency_counted("13", name, latency);
+
+    // A frame still waiting would take the window of the next case, so the engine reset clears it.
+    if (record == null) begin
+      reg_write(REG_CONTROL, 32'h0000_0010);
+      reg_write(REG_CONTROL, 32'h0000_0000);
+    end
+  endtask
+
+  task automatic test_far_window();
+    realtime base;
+    real offsets [2];
+
+    offsets = '{1800.0, 2500.0};
+    bring_up(9000);
+    load_frame_id(16'h0D50, 4'b0100, 8'd150);
+    load_frame_id(16'h0D51, 4'b1000, 8'd151);
+
+    // behind the 120 windows
+    far_table(1, 0, base);
+    foreach (offsets[k])
+      far_case("behind 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
+    foreach (offsets[k])
+      far_case("behind 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
+
+    // window 150 of 400 cycles
+    far_table(1, 1, base);
+    foreach (offsets[k])
+      far_case("behind 120 windows and three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
+
+    // the 120 windows left out
+    far_table(0, 0, base);
+    foreach (offsets[k])
+      far_case("without the 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
+    foreach (offsets[k])
+      far_case("without the 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
+
+    far_table(0, 1, base);
+    foreach (offsets[k])
+      far_case("without the 120 windows, three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
+  endtask

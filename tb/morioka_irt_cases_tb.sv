@@ -35,6 +35,20 @@ module morioka_irt_cases_tb;
   localparam bit [15:0] ETHERTYPE_IRT   = 16'h8892;
   localparam bit [15:0] ETHERTYPE_OTHER = 16'h0800;
 
+  // Frame-ID entry classes
+  localparam bit [1:0] CLASS_IRT  = 2'd0;
+  localparam bit [1:0] CLASS_SYNC = 2'd1;
+
+  // A sync frame's delay field follows the frame ID of an untagged frame. TIME_INC keeps its reset
+  // value, so the time base counts 7.5 ns a core cycle at any other period.
+  localparam int DELAY_BYTE     = 16;
+  localparam int TIME_INC_RESET = 1920;
+
+  // From the SFD at the receive pins to the SFD at the transmit pins, a sync frame spends 835 to
+  // 860 ns more than the residence that it gains. The margin is one RMII period each side.
+  localparam real RESIDENCE_SHORT_MIN_NS = 835.0 - 20.0;
+  localparam real RESIDENCE_SHORT_MAX_NS = 860.0 + 20.0;
+
   localparam real RMII_NS = 20.0;
   localparam real RING_NS = 100.0;
   localparam real BYTE_NS = 80.0;
@@ -45,7 +59,13 @@ module morioka_irt_cases_tb;
 
   localparam int WINDOW_LATENCY_LIMIT = 9;
   localparam int DECISION_GAP_LIMIT   = 8;
-  localparam int THREADS              = 12;
+
+  // The chip's thread count, 12 unless a run builds another
+`ifdef CASES_THREADS
+  localparam int THREADS = `CASES_THREADS;
+`else
+  localparam int THREADS = 12;
+`endif
 
   // The interface gives no delay from the transmit FIFO to tx_en. As in the chip bench's window
   // check, 2 core cycles and 100 ns are allowed for the crossing to the wire and the first dibit.
@@ -72,7 +92,7 @@ module morioka_irt_cases_tb;
   logic [7:0] scan_in = 0;
   wire  [7:0] scan_out;
 
-  morioka_irt dut (
+  morioka_irt #(.THREADS(THREADS)) dut (
     .clk_core       (clk_core),
     .clk_rmii       (clk_rmii),
     .clk_ring       (clk_ring),
@@ -198,6 +218,7 @@ module morioka_irt_cases_tb;
   class rx_frame;
     int           port;
     int           tag;
+    bit           sync;
     byte unsigned bytes [$];
     int           toggle_dibits;
     realtime      first_sample;
@@ -252,6 +273,7 @@ module morioka_irt_cases_tb;
     frame.port = port;
     frame.tag = tag_next;
     tag_next++;
+    frame.sync = 0;
     frame.toggle_dibits = 0;
     for (int i = 0; i < 5; i++)
       frame.bytes.push_back(8'h00);
@@ -384,12 +406,38 @@ module morioka_irt_cases_tb;
     return null;
   endfunction
 
-  // Whether a frame went out whole, with its own bytes and a good FCS
+  // How much less than the time between the SFDs at the pins a sync frame's delay field gained, in
+  // ns of the wire. The PHY samples each dibit at the rising edge after the one that drives it.
+  function automatic real residence_short(tx_record record, rx_frame frame);
+    bit [31:0] sent;
+    bit [31:0] received;
+    int added;
+    realtime tx_sfd;
+    sent = 0;
+    received = 0;
+    for (int i = 0; i < 4; i++) begin
+      sent = {sent[23:0], record.bytes[DELAY_BYTE + i]};
+      received = {received[23:0], frame.bytes[DELAY_BYTE + i]};
+    end
+    added = int'(sent - received);
+    tx_sfd = record.t_start + (SFD_DIBIT + 1) * RMII_NS;
+    return (tx_sfd - frame.t_sfd) - real'(added) * 256.0 * period_ns / TIME_INC_RESET;
+  endfunction
+
+  // Whether a frame went out whole, with its own bytes and a good FCS. A sync frame's delay field
+  // must have gained its residence, and its FCS is then a new one.
   function automatic bit sent_whole(tx_record record, rx_frame frame);
+    real short;
     if (record == null || !record.preamble_good || !record.fcs_good || record.bytes.size() != frame.bytes.size())
       return 0;
+    if (frame.sync) begin
+      short = residence_short(record, frame);
+      if (short < RESIDENCE_SHORT_MIN_NS || short > RESIDENCE_SHORT_MAX_NS)
+        return 0;
+    end
     foreach (frame.bytes[i])
-      if (record.bytes[i] != frame.bytes[i])
+      if (record.bytes[i] != frame.bytes[i] &&
+          !(frame.sync && ((i >= DELAY_BYTE && i < DELAY_BYTE + 4) || i >= frame.bytes.size() - 4)))
         return 0;
     return 1;
   endfunction
@@ -578,13 +626,15 @@ module morioka_irt_cases_tb;
   endtask
 
   // A frame-ID entry at index frame_id[7:0]; egress has bit N-1 for port N
-  task automatic load_frame_id(bit [15:0] frame_id, bit [3:0] egress, bit [7:0] window, bit redundant = 0);
+  task automatic load_frame_id(bit [15:0] frame_id, bit [3:0] egress, bit [7:0] window, bit redundant = 0,
+                               bit [1:0] frame_class = CLASS_IRT);
     bit [63:0] entry;
     entry = '0;
     entry[63] = 1'b1;
     entry[62:47] = frame_id;
     entry[46:43] = egress;
     entry[42:35] = window;
+    entry[34:33] = frame_class;
     entry[32] = redundant;
     table_write(TABLE_FRAME_ID, frame_id[7:0], entry);
   endtask
@@ -691,6 +741,8 @@ module morioka_irt_cases_tb;
     cycle_length = 133333;
     if (test_name == "short_run" || test_name == "waiting_gap")
       watchdog_ns = 8.0e6;
+    if (test_name == "far_window")
+      watchdog_ns = 10.0e6;
     clocks_on = 1;
 
     case (test_name)
@@ -709,6 +761,8 @@ module morioka_irt_cases_tb;
       "timeout_window": test_timeout_window();
       "short_run":      test_short_run();
       "waiting_gap":    test_waiting_gap();
+      "far_window":     test_far_window();
+      "sync_gap":       test_sync_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
 
