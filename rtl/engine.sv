@@ -115,7 +115,8 @@ module engine #(
   input  logic [3:0]           target_valid,
   input  logic [3:0][7:0]      target_window,
   input  logic [3:0]           target_soon,
-  output logic                 scan_request,
+  output logic [3:0]           scan_request,
+  output logic                 scan_renew,
   input  logic [7:0]           scan_window,
   input  logic [1:0]           scan_port,
   output logic                 scan_wanted,
@@ -163,7 +164,9 @@ module engine #(
   logic [THREADS-1:0][3:0]        want_open;
   logic [THREADS-1:0][3:0]        want_next;
   logic [THREADS-1:0][3:0]        want_target;
-  logic [THREADS-1:0]             uncovered;
+  logic [THREADS-1:0][3:0]        uncovered;
+  logic [THREADS-1:0]             uncovered_any;
+  logic [THREADS-1:0]             uncovered_last;
   logic [THREADS-1:0]             scan_match;
   logic [3:0]                     later_waiting;
   logic [THREADS-1:0][3:0]        want_later;
@@ -525,7 +528,26 @@ module engine #(
   );
 
   // Scan for windows in no slot
-  assign scan_request = uncovered != '0;
+  // A thread that newly asks starts the scan again, since its window may lie
+  // behind the entry that the scan has reached.
+  always_comb begin
+    scan_request = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      scan_request = scan_request | uncovered[t];
+      uncovered_any[t] = uncovered[t] != '0;
+    end
+  end
+
+  always_ff @(posedge clk_odd or negedge rst_n) begin
+    if (!rst_n) begin
+      uncovered_last <= '0;
+      scan_renew <= 1'b0;
+    end else begin
+      uncovered_last <= uncovered_any;
+      scan_renew <= (uncovered_any & ~uncovered_last) != '0;
+    end
+  end
+
   assign scan_wanted = scan_match != '0;
 
 endmodule

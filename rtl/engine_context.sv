@@ -119,7 +119,7 @@ module engine_context #(
   output logic [3:0]      want_next,
   output logic [3:0]      want_later,
   output logic [3:0]      want_target,
-  output logic            uncovered,
+  output logic [3:0]      uncovered,
   output logic            scan_match,
   output logic [3:0]      stage_stale,
   output logic            timed_out
@@ -344,8 +344,8 @@ module engine_context #(
   end
 
   // A frame whose window is in no slot and is not its port's target asks for
-  // the scan, and answers for the entry that the scan has found.
-  assign uncovered = unoffered != '0;
+  // the scan on that port, and answers for the entry that the scan has found.
+  assign uncovered = unoffered;
   assign scan_match = unoffered[scan_port] && window == scan_window;
 
   // A staged frame that has not started gives the register back when its
@@ -398,12 +398,14 @@ module engine_context #(
 
   assign event_request = actions != '0;
 
-  // Sync frames and lookup requests first, then IRT and undecided frames, then
-  // the rest. A request can only be posted once the one before has been
+  // Lookup requests first, then sync frames, then IRT and undecided frames,
+  // then the rest. A request can only be posted once the one before has been
   // accepted, and the lookup keeps its turn for it only briefly, so the post
-  // must not wait behind the word and staging work of the other threads.
+  // must not wait behind the word and staging work of any other thread.
   always_comb begin
-    if (sync || (phase == LOOKUP && lookup_idle)) begin
+    if (phase == LOOKUP && lookup_idle) begin
+      priority_level = 2'd3;
+    end else if (sync) begin
       priority_level = 2'd2;
     end else if (phase == STORE || phase == QUEUED || phase == DROP) begin
       priority_level = 2'd0;

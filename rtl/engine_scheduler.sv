@@ -1,7 +1,7 @@
 // Event scheduler of the frame engine. Each thread's event request is
 // registered as its event flag, in the flag row of its class, and one flagged
-// thread is chosen each cycle: sync frames first, then IRT and undecided
-// frames, then the rest, round robin within a class. The choice is registered
+// thread is chosen each cycle: lookup posts first, then sync frames, then IRT
+// and undecided frames, then the rest, round robin within a class. The choice is registered
 // one-hot in identical copies that drive slices of the context multiplexer
 // directly, and a chosen thread's flag stays clear until its write-back.
 module engine_scheduler #(
@@ -20,16 +20,16 @@ module engine_scheduler #(
   output logic [TW-1:0]                  choice_thread
 );
 
-  logic [2:0][THREADS-1:0] event_flag;
+  logic [3:0][THREADS-1:0] event_flag;
   logic [THREADS-1:0]      in_read;
   logic [THREADS-1:0]      in_execute;
   logic [THREADS-1:0]      in_write_back;
-  logic [2:0][THREADS-1:0] above_last;
-  logic [2:0][THREADS-1:0] upper;
-  logic [2:0][THREADS-1:0] pick;
-  logic [2:0][THREADS-1:0] above_pick;
-  logic [2:0]              any_flag;
-  logic [2:0]              granted_class;
+  logic [3:0][THREADS-1:0] above_last;
+  logic [3:0][THREADS-1:0] upper;
+  logic [3:0][THREADS-1:0] pick;
+  logic [3:0][THREADS-1:0] above_pick;
+  logic [3:0]              any_flag;
+  logic [3:0]              granted_class;
   logic [THREADS-1:0]      grant;
   logic [TW-1:0]           grant_thread;
 
@@ -46,7 +46,7 @@ module engine_scheduler #(
       in_execute <= '0;
       in_write_back <= '0;
     end else begin
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < 4; c++) begin
         for (int t = 0; t < THREADS; t++) begin
           event_flag[c][t] <= event_request[t] && priority_level[t] == 2'(c)
               && !(grant[t] || in_read[t] || in_execute[t] || in_write_back[t]);
@@ -62,7 +62,7 @@ module engine_scheduler #(
   // lowest. Each bit looks at an OR of the bits below it, so the depth grows
   // with the log of THREADS.
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 4; c++) begin
       any_flag[c] = event_flag[c] != '0;
       upper[c] = event_flag[c] & above_last[c];
       for (int t = 0; t < THREADS; t++) begin
@@ -77,14 +77,17 @@ module engine_scheduler #(
         above_pick[c][t] = (pick[c] & below) != '0;
       end
     end
-    granted_class = any_flag[2] ? 3'b100 : (any_flag[1] ? 3'b010 : {2'b00, any_flag[0]});
-    grant = granted_class[2] ? pick[2] : (granted_class[1] ? pick[1] : pick[0]);
+    granted_class[3] = any_flag[3];
+    granted_class[2] = any_flag[2] && !any_flag[3];
+    granted_class[1] = any_flag[1] && !any_flag[3] && !any_flag[2];
+    granted_class[0] = any_flag[0] && !any_flag[3] && !any_flag[2] && !any_flag[1];
+    grant = granted_class[3] ? pick[3] : (granted_class[2] ? pick[2] : (granted_class[1] ? pick[1] : pick[0]));
   end
 
   // Round-robin pointers, each clocked only when its class is granted
-  logic [2:0] clk_class;
+  logic [3:0] clk_class;
 
-  for (genvar c = 0; c < 3; c++) begin : g_class
+  for (genvar c = 0; c < 4; c++) begin : g_class
     clock_gate_test u_gate_class (.clk(clk), .enable(!rst_n || granted_class[c]), .test_enable(test_enable),
                                   .clk_gated(clk_class[c]));
 

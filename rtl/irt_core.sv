@@ -133,7 +133,8 @@ module irt_core #(
   logic [3:0]        target_valid;
   logic [3:0][7:0]   target_window;
   logic [3:0]        target_soon;
-  logic              scan_request;
+  logic [3:0]        scan_request;
+  logic              scan_renew;
   logic [7:0]        scan_window;
   logic [1:0]        scan_port;
   logic              scan_wanted;
@@ -478,6 +479,7 @@ module irt_core #(
     .target_window(target_window),
     .target_soon(target_soon),
     .scan_request(scan_request),
+    .scan_renew(scan_renew),
     .scan_window(scan_window),
     .scan_port(scan_port),
     .scan_wanted(scan_wanted),
@@ -566,6 +568,7 @@ module irt_core #(
     .target_window(target_window),
     .target_soon(target_soon),
     .scan_request(scan_request),
+    .scan_renew(scan_renew),
     .scan_window(scan_window),
     .scan_port(scan_port),
     .scan_wanted(scan_wanted),

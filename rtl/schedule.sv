@@ -6,9 +6,10 @@
 // 0 are in place at the wrap. The walks share the table's read port, one read
 // a cycle, and a port waits only for its own slots, so its gap follows its own
 // windows. In the read cycles that the walks leave free, a scan runs through
-// both cycles' tables while a frame waits for a window that is in no slot, and
-// keeps for each port the earliest such window as its target, which is offered
-// for staging shortly before it starts and opens by its own compare.
+// both cycles' tables from behind the asking ports' last slots while a frame
+// waits for a window that is in no slot, and keeps for each port the earliest
+// such window as its target, which is offered for staging shortly before it
+// starts and opens by its own compare.
 module schedule (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,7 +40,8 @@ module schedule (
   output logic [3:0][7:0]  target_window,
   output logic [3:0]       target_soon,
 
-  input  logic             scan_request,
+  input  logic [3:0]       scan_request,
+  input  logic             scan_renew,
   output logic [7:0]       scan_window,
   output logic [1:0]       scan_port,
   input  logic             scan_wanted,
@@ -157,6 +159,13 @@ module schedule (
   logic [3:0]       issue_ready;
 
   // Scan
+  logic [3:0]       scan_asked;
+  logic [3:0]       current_asked;
+  logic [3:0][7:0]  current_from;
+  logic [3:0][7:0]  next_from;
+  logic             current_wanted;
+  logic [7:0]       current_start;
+  logic [7:0]       next_start;
   logic             scan_on;
   logic             scan_phase;
   logic [7:0]       scan_index;
@@ -208,6 +217,7 @@ module schedule (
   logic [3:0]       c_valid;
   logic [3:0]       c_next;
   logic [3:0][7:0]  c_window;
+  logic [3:0][7:0]  c_index;
   logic [3:0]       retire;
   logic [3:0]       a_taken;
   logic [3:0]       b_taken;
@@ -588,21 +598,57 @@ module schedule (
     end
   end
 
+  // Scan start
+  // A port's target can only lie at or behind the entry in its slot C, or
+  // behind its walk while C is empty, because the walk places every entry of
+  // the port that it passes. In each table the scan therefore starts at the
+  // lowest such index among the ports that ask. A port whose walk has passed
+  // the current table, or whose slot C already holds a window of the next
+  // cycle, has no window left in the current table, and a walk that has not
+  // reached the next table leaves all of that table.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      current_asked[p] = scan_asked[p] && (c_valid[p] ? !c_next[p] : !walk_next_cycle[p]);
+      current_from[p] = c_valid[p] ? c_index[p] : walk_index[p];
+      if (c_valid[p] && c_next[p]) begin
+        next_from[p] = c_index[p];
+      end else if (walk_next_cycle[p] && !walk_stale[p]) begin
+        next_from[p] = walk_index[p];
+      end else begin
+        next_from[p] = '0;
+      end
+    end
+    current_wanted = current_asked != '0;
+    current_start = '1;
+    next_start = '1;
+    for (int p = 0; p < 4; p++) begin
+      if (current_asked[p] && current_from[p] < current_start) begin
+        current_start = current_from[p];
+      end
+      if (scan_asked[p] && next_from[p] < next_start) begin
+        next_start = next_from[p];
+      end
+    end
+  end
+
   // Scan
   // The scan reads the current cycle's table and then the next cycle's, over
   // and over while a frame waits for a window that is in no slot. Its reads
   // land like the walks' and a walk waiting at the same index takes them too.
-  // The reads issued behind a table's last entry are dropped as it lands, and
-  // a wrap or a swap starts the scan again from the current table. A read
-  // goes out at most every other cycle, so that each entry found stays for
-  // the two cycles in which the engine's answer is registered and used.
+  // The reads issued behind a table's last entry are dropped as it lands. A
+  // wrap, a swap or a thread that newly asks starts the scan again. At a wrap
+  // the next cycle's start becomes the current one, since the slots and walks
+  // of the next cycle move to the front. A read goes out at most every other
+  // cycle, so that each entry found stays for the two cycles in which the
+  // engine's answer is registered and used.
   assign scan_table = scan_phase ? next_table : active_table;
-  assign scan_restart = walk_stop || wrap || (next_table != next_table_last);
+  assign scan_restart = walk_stop || wrap || (next_table != next_table_last) || scan_renew;
   assign scan_landing = landing && scan_flight[2] && (read_table == (flight_phase[2] ? next_table : active_table));
   assign scan_end = scan_landing && (!entry_valid || read_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_asked <= '0;
       scan_on <= 1'b0;
       scan_phase <= 1'b0;
       scan_index <= '0;
@@ -613,22 +659,32 @@ module schedule (
       found_check <= 1'b0;
       found_wanted <= 1'b0;
     end else begin
-      scan_on <= scan_request && !walk_stop;
+      scan_asked <= walk_stop ? '0 : scan_request;
+      scan_on <= scan_request != '0 && !walk_stop;
       next_table_last <= next_table;
       flight_phase <= {flight_phase[1:0], scan_phase};
       found_valid <= scan_landing && entry_valid && !scan_restart;
       found_check <= found_valid && !scan_restart;
       found_wanted <= scan_wanted;
-      if (scan_restart) begin
+      if (walk_stop) begin
         scan_phase <= 1'b0;
         scan_index <= '0;
         scan_flight <= '0;
+      end else if (wrap) begin
+        scan_phase <= 1'b0;
+        scan_index <= next_start;
+        scan_flight <= '0;
+      end else if (scan_restart || (scan_end && flight_phase[2])) begin
+        scan_phase <= !current_wanted;
+        scan_index <= current_wanted ? current_start : next_start;
+        scan_flight <= '0;
+      end else if (scan_end) begin
+        scan_phase <= 1'b1;
+        scan_index <= next_start;
+        scan_flight <= '0;
       end else begin
-        scan_flight <= {scan_flight[1:0] & {2{!scan_end}}, scan_issue && !scan_end};
-        if (scan_end) begin
-          scan_phase <= !flight_phase[2];
-          scan_index <= '0;
-        end else if (scan_issue) begin
+        scan_flight <= {scan_flight[1:0], scan_issue};
+        if (scan_issue) begin
           scan_index <= scan_index + 8'd1;
         end
       end
@@ -1000,6 +1056,7 @@ module schedule (
     logic [7:0]  window_c;
     logic [17:0] start_c;
     logic [17:0] end_c;
+    logic [7:0]  index_c;
 
     assign port_landing[p] = landing && entry_port == 2'(p);
 
@@ -1062,10 +1119,12 @@ module schedule (
         window_c <= '0;
         start_c <= '0;
         end_c <= '0;
+        index_c <= '0;
       end else if (place[p] && b_taken[p]) begin
         window_c <= entry[44:37];
         start_c <= entry[36:19];
         end_c <= entry[18:1];
+        index_c <= read_index;
       end
     end
 
@@ -1074,6 +1133,7 @@ module schedule (
     assign a_end[p] = end_a;
     assign b_window[p] = window_b;
     assign c_window[p] = window_c;
+    assign c_index[p] = index_c;
   end
 
   // Window outputs
