@@ -126,15 +126,18 @@ $(SHARES_LOG): shares-force $(SHARES_RTL) $(BENCH_FILES) tests/power/traffic_win
 		> $@.new 2>&1; $(call sim_result,$@.new,BENCH PASS)
 	mv $@.new $@
 
-# The cases bench on the RTL, one simulation for each +test run that sign-off lists for it, with the
-# defines of its extra bench. A run is one word, the test and then each define behind a comma, and
-# its log is named by the word. Each run's exit status and its pass line decide, and the target
-# fails if any run fails.
+# The cases bench on the RTL, one simulation for each +test run that sign-off lists for it, and
+# the runs of CASES_BUILDS, which build the chip with another thread count. Sign-off builds its
+# benches with the design's own parameters, so those runs stay out of its list. A run is one word,
+# the test and then each define behind a comma, and its log is named by the word. Each run's exit
+# status and its pass line decide, and the target fails if any run fails.
 CASES_TOP := morioka_irt_cases_tb
+CASES_BUILDS := sync_gap,CASES_THREADS=9
 CASES_FILES := tb/morioka_irt_cases_tb.sv $(wildcard tb/cases_*.svh)
 CASES_RUNS := $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(CONFIG)", "rb")); \
 	print(" ".join(",".join([word[6:]] + bench.get("defines", [])) for bench in config.get("extra_bench", []) \
-	if bench["top"] == "$(CASES_TOP)" for run in bench["plusargs"] for word in run.split() if word.startswith("+test=")))')
+	if bench["top"] == "$(CASES_TOP)" for run in bench["plusargs"] for word in run.split() if word.startswith("+test=")))') \
+	$(CASES_BUILDS)
 
 .PHONY: cases
 
