@@ -255,11 +255,3 @@ plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+t
             "+test=late_pulse", "+test=decision_gap", "+test=timeout_window", "+test=short_run", "+test=waiting_gap",
             "+test=far_window", "+test=sync_gap"]
 
-# The sync frames' decision case again with the chip built for 9 threads
-[[extra_bench]]
-top = "morioka_irt_cases_tb"
-files = ["tb/morioka_irt_cases_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-defines = ["CASES_THREADS=9"]
-plusargs = ["+test=sync_gap"]

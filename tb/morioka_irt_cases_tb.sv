@@ -92,7 +92,13 @@ module morioka_irt_cases_tb;
   logic [7:0] scan_in = 0;
   wire  [7:0] scan_out;
 
+  // The chip keeps its own THREADS unless the build names another; sign-off builds the bench
+  // without it.
+`ifdef CASES_THREADS
   morioka_irt #(.THREADS(THREADS)) dut (
+`else
+  morioka_irt dut (
+`endif
     .clk_core       (clk_core),
     .clk_rmii       (clk_rmii),
     .clk_ring       (clk_ring),
