@@ -155,6 +155,7 @@ module engine_context #(
   logic [3:0] is_open;
   logic [3:0] is_next;
   logic [3:0] is_later;
+  logic [7:0] compared;
   logic [3:0] is_target;
   logic [3:0] is_target_any;
   logic [3:0] waiting;
@@ -327,13 +328,17 @@ module engine_context #(
   // the port's target
   assign irt = busy && phase == IRT && rx_bytes != '0;
 
+  // The compares see zero while scan is enabled, as do the schedule's
+  // window numbers, so that they do not toggle with the shift data.
+  assign compared = window & {8{!test_enable}};
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       waiting[p] = irt && egress[p] && !owned[p];
-      is_open[p] = window_open[p] && window == open_window[p];
-      is_next[p] = next_valid[p] && window == next_window[p];
-      is_later[p] = next2_valid[p] && window == next2_window[p];
-      is_target_any[p] = target_valid[p] && window == target_window[p];
+      is_open[p] = window_open[p] && compared == open_window[p];
+      is_next[p] = next_valid[p] && compared == next_window[p];
+      is_later[p] = next2_valid[p] && compared == next2_window[p];
+      is_target_any[p] = target_valid[p] && compared == target_window[p];
       is_target[p] = is_target_any[p] && target_soon[p];
       want_open[p] = waiting[p] && is_open[p];
       want_next[p] = waiting[p] && is_next[p];
@@ -346,7 +351,7 @@ module engine_context #(
   // A frame whose window is in no slot and is not its port's target asks for
   // the scan on that port, and answers for the entry that the scan has found.
   assign uncovered = unoffered;
-  assign scan_match = unoffered[scan_port] && window == scan_window;
+  assign scan_match = unoffered[scan_port] && compared == scan_window;
 
   // A staged frame that has not started gives the register back when its
   // window is no longer open, next, after next or the target, or when a

@@ -114,20 +114,26 @@ module engine_scheduler #(
   end
 
   // Choice register, one copy for each slice of the context multiplexer
+  logic [COPIES-1:0][THREADS-1:0] chosen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      choice <= '0;
+      chosen <= '0;
       choice_valid <= 1'b0;
       choice_thread <= '0;
     end else if (engine_reset) begin
-      choice <= '0;
+      chosen <= '0;
       choice_valid <= 1'b0;
     end else begin
-      choice <= {COPIES{grant}};
+      chosen <= {COPIES{grant}};
       choice_valid <= granted_class != '0;
       choice_thread <= grant_thread;
     end
   end
+
+  // The multiplexer selects nothing while scan is enabled, so that it does
+  // not toggle with the shift data.
+  assign choice = chosen & {COPIES{{THREADS{!test_enable}}}};
 
   // A thread is never chosen again before its write-back.
   no_rechoice: assert property (@(posedge clk) disable iff (!rst_n)

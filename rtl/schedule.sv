@@ -166,6 +166,12 @@ module schedule (
   logic             current_wanted;
   logic [7:0]       current_start;
   logic [7:0]       next_start;
+  logic             swap_changed;
+  logic             wrap_last;
+  logic             scan_jump;
+  logic             scan_again;
+  logic             jump_phase;
+  logic [7:0]       jump_index;
   logic             scan_on;
   logic             scan_phase;
   logic [7:0]       scan_index;
@@ -231,6 +237,9 @@ module schedule (
   logic [3:0][17:0] gap_target;
   logic [3:0][19:0] gap_next;
   logic [3:0][19:0] gap_difference;
+  logic [3:0][7:0]  open_number;
+  logic [3:0][7:0]  next_number;
+  logic [3:0][7:0]  next2_number;
   logic [3:0]       port_landing;
 
   // Gated clocks
@@ -598,6 +607,10 @@ module schedule (
     end
   end
 
+  function automatic logic [7:0] lowest(logic [7:0] first, logic [7:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
   // Scan start
   // A port's target can only lie at or behind the entry in its slot C, or
   // behind its walk while C is empty, because the walk places every entry of
@@ -609,26 +622,20 @@ module schedule (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       current_asked[p] = scan_asked[p] && (c_valid[p] ? !c_next[p] : !walk_next_cycle[p]);
-      current_from[p] = c_valid[p] ? c_index[p] : walk_index[p];
-      if (c_valid[p] && c_next[p]) begin
+      current_from[p] = current_asked[p] ? (c_valid[p] ? c_index[p] : walk_index[p]) : '1;
+      if (!scan_asked[p]) begin
+        next_from[p] = '1;
+      end else if (c_valid[p] && c_next[p]) begin
         next_from[p] = c_index[p];
-      end else if (walk_next_cycle[p] && !walk_stale[p]) begin
+      end else if (walk_next_cycle[p]) begin
         next_from[p] = walk_index[p];
       end else begin
         next_from[p] = '0;
       end
     end
     current_wanted = current_asked != '0;
-    current_start = '1;
-    next_start = '1;
-    for (int p = 0; p < 4; p++) begin
-      if (current_asked[p] && current_from[p] < current_start) begin
-        current_start = current_from[p];
-      end
-      if (scan_asked[p] && next_from[p] < next_start) begin
-        next_start = next_from[p];
-      end
-    end
+    current_start = lowest(lowest(current_from[0], current_from[1]), lowest(current_from[2], current_from[3]));
+    next_start = lowest(lowest(next_from[0], next_from[1]), lowest(next_from[2], next_from[3]));
   end
 
   // Scan
@@ -636,15 +643,26 @@ module schedule (
   // and over while a frame waits for a window that is in no slot. Its reads
   // land like the walks' and a walk waiting at the same index takes them too.
   // The reads issued behind a table's last entry are dropped as it lands. A
-  // wrap, a swap or a thread that newly asks starts the scan again. At a wrap
-  // the next cycle's start becomes the current one, since the slots and walks
-  // of the next cycle move to the front. A read goes out at most every other
+  // wrap, a swap or a thread that newly asks starts the scan again, and an
+  // entry that lands in the cycle of a wrap or the one after is not used. A
+  // read goes out at most every other
   // cycle, so that each entry found stays for the two cycles in which the
   // engine's answer is registered and used.
   assign scan_table = scan_phase ? next_table : active_table;
-  assign scan_restart = walk_stop || wrap || (next_table != next_table_last) || scan_renew;
+  assign scan_restart = walk_stop || wrap || wrap_last || swap_changed || scan_renew;
   assign scan_landing = landing && scan_flight[2] && (read_table == (flight_phase[2] ? next_table : active_table));
   assign scan_end = scan_landing && (!entry_valid || read_last);
+
+  // Where the scan goes on after a restart or a table's end. The wrap is
+  // late, so the scan starts again in the cycle after it, from the slots and
+  // walks as the wrap has left them. After a swap the walks of the next cycle
+  // start again, so the next cycle's table is read from its first entry.
+  assign swap_changed = next_table != next_table_last;
+  assign scan_again = scan_renew || swap_changed || wrap_last || flight_phase[2];
+  assign scan_jump = walk_stop || wrap_last || swap_changed || scan_renew || scan_end;
+  assign jump_phase = !walk_stop && !(scan_again && current_wanted);
+  assign jump_index = (walk_stop || swap_changed && !current_wanted) ? '0
+      : ((scan_again && current_wanted) ? current_start : next_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -655,6 +673,7 @@ module schedule (
       scan_flight <= '0;
       flight_phase <= '0;
       next_table_last <= 1'b0;
+      wrap_last <= 1'b0;
       found_valid <= 1'b0;
       found_check <= 1'b0;
       found_wanted <= 1'b0;
@@ -662,25 +681,14 @@ module schedule (
       scan_asked <= walk_stop ? '0 : scan_request;
       scan_on <= scan_request != '0 && !walk_stop;
       next_table_last <= next_table;
+      wrap_last <= wrap;
       flight_phase <= {flight_phase[1:0], scan_phase};
       found_valid <= scan_landing && entry_valid && !scan_restart;
       found_check <= found_valid && !scan_restart;
       found_wanted <= scan_wanted;
-      if (walk_stop) begin
-        scan_phase <= 1'b0;
-        scan_index <= '0;
-        scan_flight <= '0;
-      end else if (wrap) begin
-        scan_phase <= 1'b0;
-        scan_index <= next_start;
-        scan_flight <= '0;
-      end else if (scan_restart || (scan_end && flight_phase[2])) begin
-        scan_phase <= !current_wanted;
-        scan_index <= current_wanted ? current_start : next_start;
-        scan_flight <= '0;
-      end else if (scan_end) begin
-        scan_phase <= 1'b1;
-        scan_index <= next_start;
+      if (scan_jump) begin
+        scan_phase <= jump_phase;
+        scan_index <= jump_index;
         scan_flight <= '0;
       end else begin
         scan_flight <= {scan_flight[1:0], scan_issue};
@@ -715,9 +723,11 @@ module schedule (
     end
   end
 
-  assign target_window = t_window;
-  assign scan_window = found_window;
-  assign scan_port = found_port;
+  // The numbers that the contexts compare are zero while scan is enabled, so
+  // that the compares do not toggle with the shift data.
+  assign target_window = t_window & {4{{8{!test_enable}}}};
+  assign scan_window = found_window & {8{!test_enable}};
+  assign scan_port = found_port & {2{!test_enable}};
   assign found_past = !found_phase && ({1'b0, found_end} <= timer_next);
 
   // Targets
@@ -1179,11 +1189,11 @@ module schedule (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= '0;
-      open_window <= '0;
+      open_number <= '0;
       window_strobe <= '0;
-      next_window <= '0;
+      next_number <= '0;
       next_valid <= '0;
-      next2_window <= '0;
+      next2_number <= '0;
       next2_valid <= '0;
       gap_cycles <= '0;
       target_valid <= '0;
@@ -1191,14 +1201,14 @@ module schedule (
     end else begin
       for (int p = 0; p < 4; p++) begin
         window_open[p] <= (a_started[p] && (timer < a_end[p])) || t_open[p];
-        open_window[p] <= t_open[p] ? t_window[p] : a_window[p];
+        open_number[p] <= t_open[p] ? t_window[p] : a_window[p];
         window_strobe[p] <= a_starting[p] || t_starting[p];
         target_valid[p] <= t_valid[p] && !t_stale[p];
         target_soon[p] <= t_valid[p] && !t_stale[p] && (t_lead[p][19] || t_lead[p][18:6] == '0);
         next_valid[p] <= a_offered[p] || b_valid[p];
-        next_window[p] <= a_offered[p] ? a_window[p] : b_window[p];
+        next_number[p] <= a_offered[p] ? a_window[p] : b_window[p];
         next2_valid[p] <= a_offered[p] ? b_valid[p] : c_valid[p];
-        next2_window[p] <= a_offered[p] ? b_window[p] : c_window[p];
+        next2_number[p] <= a_offered[p] ? b_window[p] : c_window[p];
         if (gap_difference[p][19] || t_open[p]) begin
           gap_cycles[p] <= '0;
         end else if (gap_difference[p][18]) begin
@@ -1209,5 +1219,9 @@ module schedule (
       end
     end
   end
+
+  assign open_window = open_number & {4{{8{!test_enable}}}};
+  assign next_window = next_number & {4{{8{!test_enable}}}};
+  assign next2_window = next2_number & {4{{8{!test_enable}}}};
 
 endmodule
