@@ -15,6 +15,8 @@ set groute_setup_tool_options {}
 proc report_routability {report_file} {
   close [open $report_file w]
 }
+proc design_options {} {
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -160,6 +162,7 @@ proc check_supplies {} {
 proc load_stage {odb {corners slow}} {
   global dont_use platform
   read_db $odb
+  design_options
   read_constraints $corners
   set_dont_use $dont_use
   source $platform/setRC.tcl
