@@ -20,3 +20,8 @@ set groute_setup_tool_options [list -few_cells]
 proc report_routability {report_file} {
   check_routability -allow_congestion -report_file $report_file
 }
+
+# laypnr's placement and setup repair give the slack beyond the margin back for area.
+proc design_options {} {
+  set_opt_config -spend_slack 1
+}
