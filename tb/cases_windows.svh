@@ -758,3 +758,70 @@
     foreach (offsets[k])
       far_case("without the 120 windows, three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
   endtask
+
+  // Item 14. Cycles of 24,000 counts. Eight frames from ports 1 and 2 wait for one long window on
+  // port 4 late in the cycle and hold threads 0 to 7. Then port 4 receives two frames for port 3:
+  // the first for the port's third window (timer 13,000), the second for its next window (timer
+  // 8,000). The frame for the third window, on the ninth thread, is decided first but must not
+  // take the staging register from the frame for the next window, which leaves within the bound.
+  task automatic test_ninth_thread();
+    realtime base;
+    rx_frame fillers [8];
+    rx_frame later;
+    rx_frame next;
+    tx_record record;
+    int latency;
+    int whole;
+
+    bring_up(24000);
+    load_window(0, 3, 8'h31, 8000, 8100);
+    load_window(1, 3, 8'h32, 10000, 10100);
+    load_window(2, 3, 8'h33, 13000, 13100);
+    load_window(3, 4, 8'h40, 14000, 23990);
+    foreach (fillers[k])
+      load_frame_id(16'h8E10 + 16'(k), 4'b1000, 8'h40);
+    load_frame_id(16'h8E20, 4'b0100, 8'h33);
+    load_frame_id(16'h8E21, 4'b0100, 8'h31);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+    swap_tables(base);
+
+    // four frames at line rate on each of ports 1 and 2
+    foreach (fillers[k]) begin
+      fillers[k] = make_frame(1 + k % 2, 64, ETHERTYPE_IRT, 16'h8E10 + 16'(k));
+      if (k < 2)
+        place(fillers[k], SFD_DIBIT, at_timer(base, 0, 1000) + k * RMII_NS);
+      else
+        place_behind(fillers[k], fillers[k - 2]);
+      send(fillers[k]);
+    end
+
+    later = make_frame(4, 64, ETHERTYPE_IRT, 16'h8E20);
+    place(later, SFD_DIBIT, fillers[7].t_sfd + 200.0 * period_ns);
+    send(later);
+    next = make_frame(4, 64, ETHERTYPE_IRT, 16'h8E21);
+    place_behind(next, later);
+    send(next);
+    note($sformatf("the last waiting frame's SFD at timer %0.1f, the frame for window 33 at %0.1f, for window 31 at %0.1f",
+                   timer_at(base, fillers[7].t_sfd), timer_at(base, later.t_sfd), timer_at(base, next.t_sfd)));
+    if (decision_point(next) > at_timer(base, 0, 7000))
+      setup_fault("the frame for window 31 is decided less than 1,000 counts ahead of it");
+
+    wait_until(at_timer(base, 0, 9000));
+    take_counter(REG_STAT_WINDOW_LATENCY, latency);
+    record = sent_on(3, next);
+    check_window_start("14", "frame for the next window 31 (8000 to 8100), decided after one for window 33 on the ninth thread",
+                       record, next, at_timer(base, 0, 8000));
+    check_latency_counted("14", "frame for the next window 31", latency);
+
+    wait_until(at_timer(base, 0, 23995));
+    record = sent_on(3, later);
+    check("14", sent_whole(record, later) && inside_window(record, at_timer(base, 0, 13000), at_timer(base, 0, 13100)),
+          $sformatf("the frame for window 33 (13000 to 13100) leaves whole inside it: %s", at_text(record, base)));
+    whole = 0;
+    foreach (fillers[k]) begin
+      record = sent_on(4, fillers[k]);
+      if (sent_whole(record, fillers[k]) && inside_window(record, at_timer(base, 0, 14000), at_timer(base, 0, 23990)))
+        whole++;
+    end
+    check("14", whole == 8, $sformatf("the eight frames for window 40 on port 4 leave whole inside it: %0d of 8", whole));
+  endtask
