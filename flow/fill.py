@@ -41,9 +41,11 @@ TILE_GATPOLY = (0.4, 2.8, 4.2, 4.6)
 # 1 um from every transistor, so over the logic it fits only between wires and over filler cells,
 # where small squares fit best: with 4.0 um squares two 800 um windows over release 2.0's middle band
 # came to 24.7% and 24.8% of Metal2 against the 25% minimum, and with 3.0 um squares to about 28%.
+# Release 3.3's fuller middle band came to 24.1% with 3.0 um squares; 2.0 um squares at the least
+# space of 0.42 um give it 26.0%, against 25.2% for 1.5 um and 25.3% for 2.5 um.
 METALS = {
     "Metal1": (8, 4.0, 4.6),
-    "Metal2": (10, 3.0, 3.5),
+    "Metal2": (10, 2.0, 2.42),
     "Metal3": (30, 3.0, 4.8),
     "Metal4": (50, 3.0, 4.8),
     "Metal5": (67, 2.5, 4.3),
