@@ -8,17 +8,17 @@ morioka_irt,bench_sync_out_cycles,10
 morioka_irt,bench_window_latency_cycles,1
 morioka_irt,bench_window_latency_cycles_6ns,5
 morioka_irt,bench_window_latency_cycles_8ns,1
-morioka_irt,cell_area_um2,1.25267e+06
+morioka_irt,cell_area_um2,1.2976e+06
 morioka_irt,core_area_um2,3.95588e+06
-morioka_irt,core_power_mw,32.4434
+morioka_irt,core_power_mw,32.5417
 morioka_irt,die_area_um2,7.70618e+06
-morioka_irt,excepted_endpoints,6811
+morioka_irt,excepted_endpoints,6794
 morioka_irt,exceptions,21
-morioka_irt,hold_slack_ns,0.100582
+morioka_irt,hold_slack_ns,0.08939
 morioka_irt,max_delays_ns,58
 morioka_irt,period_ns,6
-morioka_irt,power_mw,35.2365
-morioka_irt,setup_slack_ns,0.105752
-morioka_irt,synth_cells,51351
-morioka_irt,timed_endpoints,127875
-morioka_irt,wire_length_um,5.58248e+06
+morioka_irt,power_mw,35.4298
+morioka_irt,setup_slack_ns,0.175005
+morioka_irt,synth_cells,52950
+morioka_irt,timed_endpoints,128607
+morioka_irt,wire_length_um,5.73959e+06
