@@ -759,12 +759,14 @@
       far_case("without the 120 windows, three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
   endtask
 
-  // Item 14. Cycles of 24,000 counts. Eight frames from ports 1 and 2 wait for one long window on
-  // port 4 late in the cycle and hold threads 0 to 7. Then port 4 receives two frames for port 3:
-  // the first for the port's third window (timer 13,000), the second for its next window (timer
-  // 8,000). The frame for the third window, on the ninth thread, is decided first but must not
-  // take the staging register from the frame for the next window, which leaves within the bound.
-  task automatic test_ninth_thread();
+  // Item 14. Cycles of 24,000 counts. Eight frames from two other ports wait for one long window
+  // on a fourth port late in the cycle and hold threads 0 to 7. Then the fourth port receives two
+  // frames for the egress port: the first for the port's third window (timer 13,000), the second
+  // for its next window (timer 8,000). The frame for the third window, on the ninth thread, is
+  // decided first but must not take the staging register from the frame for the next window,
+  // which leaves within the bound. Each thread compares its window with each port's slots apart,
+  // so the case runs once for each egress port, port 3 first.
+  task automatic ninth_case(int egress, int wait_port, int fill_a, int fill_b, bit [15:0] id_base);
     realtime base;
     rx_frame fillers [8];
     rx_frame later;
@@ -772,22 +774,24 @@
     tx_record record;
     int latency;
     int whole;
+    string name;
 
+    name = $sformatf("egress port %0d", egress);
     bring_up(24000);
-    load_window(0, 3, 8'h31, 8000, 8100);
-    load_window(1, 3, 8'h32, 10000, 10100);
-    load_window(2, 3, 8'h33, 13000, 13100);
-    load_window(3, 4, 8'h40, 14000, 23990);
+    load_window(0, egress, 8'h31, 8000, 8100);
+    load_window(1, egress, 8'h32, 10000, 10100);
+    load_window(2, egress, 8'h33, 13000, 13100);
+    load_window(3, wait_port, 8'h40, 14000, 23990);
     foreach (fillers[k])
-      load_frame_id(16'h8E10 + 16'(k), 4'b1000, 8'h40);
-    load_frame_id(16'h8E20, 4'b0100, 8'h33);
-    load_frame_id(16'h8E21, 4'b0100, 8'h31);
+      load_frame_id(id_base + 16'(k), 4'(1 << (wait_port - 1)), 8'h40);
+    load_frame_id(id_base + 16'h10, 4'(1 << (egress - 1)), 8'h33);
+    load_frame_id(id_base + 16'h11, 4'(1 << (egress - 1)), 8'h31);
     reg_write(REG_STAT_WINDOW_LATENCY, 0);
     swap_tables(base);
 
-    // four frames at line rate on each of ports 1 and 2
+    // four frames at line rate on each of the two filler ports
     foreach (fillers[k]) begin
-      fillers[k] = make_frame(1 + k % 2, 64, ETHERTYPE_IRT, 16'h8E10 + 16'(k));
+      fillers[k] = make_frame(k % 2 == 0 ? fill_a : fill_b, 64, ETHERTYPE_IRT, id_base + 16'(k));
       if (k < 2)
         place(fillers[k], SFD_DIBIT, at_timer(base, 0, 1000) + k * RMII_NS);
       else
@@ -795,33 +799,41 @@
       send(fillers[k]);
     end
 
-    later = make_frame(4, 64, ETHERTYPE_IRT, 16'h8E20);
+    later = make_frame(wait_port, 64, ETHERTYPE_IRT, id_base + 16'h10);
     place(later, SFD_DIBIT, fillers[7].t_sfd + 200.0 * period_ns);
     send(later);
-    next = make_frame(4, 64, ETHERTYPE_IRT, 16'h8E21);
+    next = make_frame(wait_port, 64, ETHERTYPE_IRT, id_base + 16'h11);
     place_behind(next, later);
     send(next);
-    note($sformatf("the last waiting frame's SFD at timer %0.1f, the frame for window 33 at %0.1f, for window 31 at %0.1f",
-                   timer_at(base, fillers[7].t_sfd), timer_at(base, later.t_sfd), timer_at(base, next.t_sfd)));
+    note($sformatf("%s: the last waiting frame's SFD at timer %0.1f, the frame for window 33 at %0.1f, for window 31 at %0.1f",
+                   name, timer_at(base, fillers[7].t_sfd), timer_at(base, later.t_sfd), timer_at(base, next.t_sfd)));
     if (decision_point(next) > at_timer(base, 0, 7000))
       setup_fault("the frame for window 31 is decided less than 1,000 counts ahead of it");
 
     wait_until(at_timer(base, 0, 9000));
     take_counter(REG_STAT_WINDOW_LATENCY, latency);
-    record = sent_on(3, next);
-    check_window_start("14", "frame for the next window 31 (8000 to 8100), decided after one for window 33 on the ninth thread",
+    record = sent_on(egress, next);
+    check_window_start("14", $sformatf("%s: frame for the next window 31 (8000 to 8100), decided after one for window 33 on the ninth thread", name),
                        record, next, at_timer(base, 0, 8000));
-    check_latency_counted("14", "frame for the next window 31", latency);
+    check_latency_counted("14", $sformatf("%s: frame for the next window 31", name), latency);
 
     wait_until(at_timer(base, 0, 23995));
-    record = sent_on(3, later);
+    record = sent_on(egress, later);
     check("14", sent_whole(record, later) && inside_window(record, at_timer(base, 0, 13000), at_timer(base, 0, 13100)),
-          $sformatf("the frame for window 33 (13000 to 13100) leaves whole inside it: %s", at_text(record, base)));
+          $sformatf("%s: the frame for window 33 (13000 to 13100) leaves whole inside it: %s", name, at_text(record, base)));
     whole = 0;
     foreach (fillers[k]) begin
-      record = sent_on(4, fillers[k]);
+      record = sent_on(wait_port, fillers[k]);
       if (sent_whole(record, fillers[k]) && inside_window(record, at_timer(base, 0, 14000), at_timer(base, 0, 23990)))
         whole++;
     end
-    check("14", whole == 8, $sformatf("the eight frames for window 40 on port 4 leave whole inside it: %0d of 8", whole));
+    check("14", whole == 8, $sformatf("%s: the eight frames for window 40 on port %0d leave whole inside it: %0d of 8",
+                                      name, wait_port, whole));
+  endtask
+
+  task automatic test_ninth_thread();
+    ninth_case(3, 4, 1, 2, 16'h8E10);
+    ninth_case(1, 4, 2, 3, 16'h8E30);
+    ninth_case(2, 4, 1, 3, 16'h8E50);
+    ninth_case(4, 3, 1, 2, 16'h8E70);
   endtask
