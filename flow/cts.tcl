@@ -193,14 +193,10 @@ detailed_placement
 
 # clk_rmii's own tree, with longer runs between buffers than the core's, which shortens it. The
 # pad's net goes last and on its own: built together with the others, its buffers came out weak.
-# The four port trees take the kit's strongest buffers and inverters alone: with the whole list one
-# port's tree once drove a 522 um branch to a far lockup latch from a buf_8, and its registers
-# came 0.18 ns behind another port's, where the specification allows 0.15 ns between the ports.
 set rmii_options [list \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $rmii_buffer_distance \
-  -buf_list {sg13g2_buf_16 sg13g2_inv_16 sg13g2_inv_8} \
   {*}$cts_tool_options]
 set rmii_net_names {}
 foreach net [lrange $rmii_nets 1 end] {

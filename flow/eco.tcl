@@ -72,44 +72,6 @@ repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_tool_options
 # Hold repair
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
-# Antenna diodes on SRAM inputs
-# An SRAM view puts the gate of each input on Metal3 inside the macro, and the router's antenna
-# check then leaves the Metal2 wire on the pin out. Sign-off's check counts that Metal2 wire against
-# the gate: a route with about 245 um of Metal2 on A_ADDR[3] of a phase table read 245.82 against
-# 200. Each pin listed here gets a diode on its net, just outside the macro's keep-out and facing
-# the pin, so that the wire reaches the diode before it leaves the pin's side, and the net is routed
-# again with the other changed nets.
-set antenna_diode_pins {
-  u_core.u_schedule.u_phase_table1.u_macro A_ADDR[3]
-}
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diode_index 0
-foreach {macro_name pin_name} $antenna_diode_pins {
-  set macro [$block findInst $macro_name]
-  if {$macro eq "NULL"} {
-    error "no macro $macro_name for an antenna diode"
-  }
-  set iterm [$macro findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "$macro_name has no connected pin $pin_name for an antenna diode"
-  }
-  set box [$macro getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set gap [expr {round(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
-  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
-    set diode_y [expr {[$box yMax] + $gap}]
-  } else {
-    set diode_y [expr {[$box yMin] - $gap - [$diode_master getHeight]}]
-  }
-  set diode [odb::dbInst_create $block $diode_master "antenna_eco_$diode_index"]
-  [$diode findITerm A] connect [$iterm getNet]
-  $diode setLocation $pin_x $diode_y
-  $diode setPlacementStatus PLACED
-  puts [format "antenna diode %s on %s/%s, net %s, at %.1f %.1f um" [$diode getName] $macro_name $pin_name \
-    [[$iterm getNet] getName] [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $diode_y]]
-  incr diode_index
-}
-
 set added {}
 set resized {}
 foreach inst [$block getInsts] {

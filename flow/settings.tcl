@@ -90,10 +90,7 @@ set cts_cluster_size 8
 # and leaves of 160 um hold 5.9. The tree then has 3,888 cells instead of 4,410 and insertion falls
 # from 3.33 to 3.02 ns, but its cells are larger, of the same area, and draw as much power.
 set cts_cluster_diameter 160
-# Runs of 240 um between the core tree's buffers: on release 3.3's placement the tree came to 28
-# levels, 3,733 cells and 2.37 to 3.36 ns where 160 um gave 41 levels, 4,457 cells and 3.06 to
-# 3.98 ns, with the same slew at the registers (86 ps) and no worse slack after the tree.
-set cts_buffer_distance 240
+set cts_buffer_distance 160
 set cts_max_skew 0.25
 # clk_rmii came out shortest and most even at 400 to 700 um between its buffers
 set rmii_buffer_distance 700
