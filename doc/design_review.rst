@@ -205,8 +205,9 @@ period, lists the counts themselves with their values at each period.
        is loaded only while ``stage_free``, for the port's open, next or
        after-next window or its target, in that order and in decision
        order. The target, the earliest later window that a waiting frame
-       wants, is found by a scan of the phase tables and opens on its own
-       compare. The word moves when valid, its window open and the wire
+       wants, is found by a scan of the phase tables, which starts in
+       each table behind the asking ports' last slots, and opens on its
+       own compare. The word moves when valid, its window open and the wire
        idle. A word whose window is none of these any more, or that has a
        frame for an earlier one behind it, goes back to its thread.
      - ``windows``: two waiting frames decided against their window
@@ -220,6 +221,11 @@ period, lists the counts themselves with their values at each period.
        behind short ones, each within the 9-cycle bound. Cases bench
        ``short_run``: windows behind runs of windows of 1 to 8 cycles on
        port 3 alone, and of 1 and 3 cycles on all four ports at once.
+       Cases bench ``far_window``: windows at the end of a 128-entry
+       table behind three short windows, decided 1.8 and 2.5 us ahead.
+       Cases bench ``ninth_thread``: on each egress port, a frame on the
+       ninth thread for the port's third window, decided ahead of one
+       for its next window, which leaves first and within the bound.
        Port unit bench: a give-back, and a move that wins over one.
    * - R2
      - IRT frames waiting for their windows use up the threads that

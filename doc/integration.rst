@@ -655,6 +655,64 @@ Known limits
        redundancy rules").
      - none at the pins, because the pins cannot time those races
 
+Changes since release 3.2
+-------------------------
+
+Release 3.3 mends two cases that release 3.2's mends left, and keeps the
+registers, their addresses and reset values, the pins and the BIST
+sequence. "Morioka-IRT interface", Windows and Registers, gives the rules
+in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - the controller's software and the planner
+     - A frame for a window behind a run of short windows far down a
+       full phase table is staged before its window starts and leaves in
+       it, from the shortest window offset of 1.8 us, since the scan of
+       the phase tables starts behind the port's own slots. A waiting
+       decision completes at most 8 cycles after the one before it when
+       the frames at line rate are sync frames too.
+     - nothing
+   * - tester
+     - a new netlist and chain description, since the RTL adds registers
+       (the index of each port's third window, the scan's start) and
+       holds the window compares and the context multiplexer still while
+       ``scan_en`` is high
+     - generate the scan patterns again from the release 3.3 netlist and
+       chain description
+
+Holding the window compares and the context multiplexer still in shift
+brings shift power back below full-load power, at 0.99 times it; the new
+registers add a little to the core power:
+
+.. list-table:: Core power and current, typical corner, 1.2 V
+   :header-rows: 1
+
+   * - Grade and load
+     - Release 3.3
+     - Release 3.2
+     - Source
+   * - 166.67 MHz, full load (the workload)
+     - 32.5 mW, 27.1 mA by sign-off; 36.0 mW, 30.0 mA by ``make shift-power``
+     - 32.4 mW, 27.0 mA; 35.9 mW, 29.9 mA
+     - sign-off ``power`` less the pads; ``make shift-power``
+   * - 166.67 MHz, idle
+     - 31.8 mW, 26.5 mA
+     - 31.7 mW, 26.4 mA
+     - ``make idle-power``
+   * - scan shift, 25 MHz a group
+     - 35.6 mW, 29.7 mA
+     - 36.2 mW, 30.1 mA
+     - ``make shift-power``
+
+Release 3.3's figures come from the record run on the layout of commit
+6e3f3ae, whose netlist the release build reproduces. The 133.33 MHz grade
+was not simulated for release 3.3.
+
 Changes since release 3.1
 -------------------------
 
@@ -672,8 +730,7 @@ BIST sequence. "Morioka-IRT interface", Windows, gives the rules in full.
      - A frame for a window behind a run of short windows, on one port or
        on all four, is staged before its window starts and leaves in it,
        when it is decided early enough for the scan of the phase tables
-       to find the window (for tables of N entries, 4 (N + 4) free read
-       cycles and 64 cycles more). A frame whose time-out falls at the
+       to find the window. A frame whose time-out falls at the
        cycle start at which its window opens is dropped there and counted
        once, and no byte of it leaves. A waiting decision completes at
        most 8 cycles after the one before it at line rate on three ports

@@ -485,16 +485,25 @@ cycle start or has no length never holds up the port's other windows.
 
 The target is the earliest window of the port, in the current cycle or
 the next, for which a frame waits and which is neither open nor one of
-the next two. A scan of the phase tables finds it, through the current
-cycle's table and then the next cycle's, and it is offered for staging
-once it starts within 64 core cycles. The scan reads an entry at most
-every other core cycle, in cycles that the window walks leave the read
-port free, so for tables of N valid entries it finds a window within
-4 (N + 4) such cycles. The walks read each entry once in each IRT cycle
-and take every read only while they follow a run of short windows. A
-frame for a window behind a run of short windows is therefore in its
-window when its decision comes that long, and 64 cycles more, before the
-window starts.
+the next two. A scan of the phase tables finds it and it is offered for
+staging once it starts within 64 core cycles. Every earlier window of
+the port is open, next or already passed, so in each table the scan
+starts at the port's third coming window, or where the port's walk
+stands when the port has fewer in hand, and with several ports asking at
+the lowest of these entries. It reads the current cycle's table and then
+the next cycle's, one entry at most every other core cycle and only in
+cycles that the window walks leave the read port free, and it starts
+again whenever another frame begins to wait. It therefore finds a window
+within 2 (k + 3) such cycles of the frame's decision, where k is the
+number of entries, of any port, that lie in the table between the port's
+third coming window and the target. The walks read each entry once in
+each IRT cycle and take every read only while they follow a run of short
+windows. A frame for a window behind a run of short windows is
+therefore staged before its window starts when its decision comes that
+long, and the staging read, before the window. With 120 windows of other
+ports earlier in the table and three windows of 1 or 2 cycles ahead on
+the port, a frame whose SFD is 1.8 us ahead of its window has its first
+word in the transmit FIFO 1 cycle after the window start.
 
 A frame that has waited for its window, or at the head of an egress queue,
 for two whole IRT cycles is dropped on that port and counted in

@@ -490,10 +490,10 @@ Each thread context holds its frame's state in flops (phase, receive port,
 frame ID, egress ports and which of them have started, chunk pointers,
 byte count, receive stamp, wait timer) and asks for one action at a time.
 Its action requests, ORed, are its event request. The scheduler keeps the
-event flags in three rows by class (sync frames and threads that can post
-their lookup request first, then IRT and undecided frames, then stored
-non-IRT frames) and picks one flagged thread each cycle, round robin
-within a class. The priority follows the frame, not the thread number.
+event flags in four rows by class (threads that can post their lookup
+request first, then sync frames, then IRT and undecided frames, then
+stored non-IRT frames) and picks one flagged thread each cycle, round
+robin within a class. The priority follows the frame, not the thread number.
 
 The choice is registered one-hot, in eight identical copies (``COPIES``).
 Each copy drives one slice of the AND-OR context multiplexer directly, so
@@ -503,7 +503,11 @@ stages are thread choice, context read, execute (bank, lookup, staging and
 free requests, all registered) and write-back to the chosen context. A
 chosen thread's flag stays clear until its write-back, so it is never
 chosen again while its state is in flight. The ``no_rechoice`` assertion
-in the scheduler checks this in all simulations.
+in the scheduler checks this in all simulations. While ``scan_en`` is
+high every copy reads zero, one AND gate behind each register, so that the
+multiplexer selects nothing and stays still while the chains shift random
+data. The schedule's window IDs and the contexts' own window IDs are held
+at zero in shift in the same way, ahead of the window compares.
 
 Contexts of even threads are clocked by core group 1 and those of odd
 threads by core group 2, with the scheduler and pipeline, so the thread
@@ -590,9 +594,10 @@ order in which they are accepted, and no bypass is needed.
 
 The engine holds one lookup request, which the next thread fills after
 the accept of the one before. That thread is then in the scheduler's
-first class, so the request is posted within a few cycles of the accept
-and not behind the word and staging work of the other IRT threads, and a
-waiting decision finds it posted in its turn. The engine also tells the lookup whether a thread
+first class, of its own, so the request is posted within a few cycles of
+the accept and not behind the word and staging work of the other
+threads, sync frames included, and a waiting decision finds it posted in
+its turn. The engine also tells the lookup whether a thread
 waits in its lookup phase with its request not yet posted
 (``lookup_waiting``). When the
 lookup is idle it starts a pending ring access, then a frame end, then a
@@ -884,9 +889,19 @@ staged before the wrap, and a frame for a window right behind a short one
 while the short one is still to come.
 
 For a frame whose window is none of these three a scan looks further
-ahead. In every read cycle that the walks leave free, while such a frame waits, the
-scan reads the next entry of the current cycle's table, and after its
-last entry those of the next cycle's table, in turn. An entry that lands
+ahead. Each context tells for which ports it waits so (``scan_request``),
+and a context that begins to wait starts the scan again
+(``scan_renew``). A walk places every entry of its port that it passes,
+so a port's target lies at or behind the entry in its slot C, whose index
+is kept with the slot, or behind its walk while C is empty. In each table
+the scan starts at the lowest of these indexes among the asking ports,
+and it skips the current cycle's table when every asking port's slots or
+walk have already reached the next cycle. The scan starts again in the
+cycle after a wrap, from the slots and walks as the wrap has left them.
+In every read cycle that the walks leave
+free, while such a frame waits, the scan reads the next entry of the
+current cycle's table, and after its last entry those of the next
+cycle's table, in turn. An entry that lands
 is held for a cycle, in which every thread compares it with its window
 and egress ports (``scan_window``, ``scan_port``, ``scan_wanted``). A
 wanted entry that has not ended becomes its port's target when the port
@@ -899,7 +914,14 @@ open window. The target ends with its window, a target of the next cycle
 becomes current at the wrap, and a swap drops it. This serves a window
 behind a run of short windows, which the slots would offer only two
 windows ahead, and a run of short windows on several ports, where the walks,
-at one read a cycle for all four, fall behind the windows.
+at one read a cycle for all four, fall behind the windows. Since the scan
+starts behind the slots, the windows earlier in the table cost it no
+reads. A frame behind 120 windows of other ports and three short windows
+of its own, with its SFD 1.8 us ahead of the window, has its first word in
+the transmit FIFO 1 cycle after the window start (``STAT_WINDOW_LATENCY``
+in the cases bench's far_window run). A scan from the first entry would
+read 120 entries first, at two cycles each, and that frame would leave an
+IRT cycle late.
 
 ``gap_cycles`` is held at zero
 while a window of the port is open, and otherwise counts the cycles to
@@ -1168,8 +1190,8 @@ From release 3.0 a register that holds its value is not clocked. Each
 group of at least eight registers that loads on one condition sits behind
 a functional gate, ``clock_gate_test`` around the kit's ``sg13g2_slgcp_1``,
 whose enable is that condition or a registered superset of it, and whose
-test enable is ``scan_en``. The 240 gates clock 8,729 of the 11,511
-registers (75.8%), among them every thread context's fields, the
+test enable is ``scan_en``. The 241 gates clock 8,773 of the 11,591
+registers (75.7%), among them every thread context's fields, the
 pipeline's wide registers, the ring registers, the phase table slices and
 slots, the buffer slices, descriptors and free list, the port FIFOs' core
 side and the time base's upper 96 bits. Counters and stages that load
@@ -1971,10 +1993,10 @@ all eight chains at each edge.
 Results
 -------
 
-The release 3.2 figures come from its record run on the layout of commit
-fda0335 and its release run (run record "Release 3.2"), which built the
-same layout, and the release 3.1 figures from that release's record and
-release runs (run record "Release 3.1"). Both are timed at 6.0 ns. The
+The release 3.3 figures come from its record run on the layout of commit
+6e3f3ae and its release run (run record "Release 3.3"), which built the
+same layout, and the release 3.2 figures from that release's record and
+release runs (run record "Release 3.2"). Both are timed at 6.0 ns. The
 decision gap and window latency are the worst over the chip bench's runs
 and every run of the cases bench.
 
@@ -1983,74 +2005,76 @@ and every run of the cases bench.
 
    * - Target
      - Limit
+     - Release 3.3
      - Release 3.2
-     - Release 3.1
      - Source
    * - core power at the workload, 6.0 ns, pads left out
      - at most 84.526 mW, 0.85 of release 2.1's
-     - 32.44 mW (35.24 mW with the pads)
-     - 31.25 mW (34.04 mW)
+     - 32.54 mW (35.43 mW with the pads)
+     - 32.44 mW (35.24 mW)
      - sign-off ``power``, goal ``core_power_mw``
    * - decision gap
      - 8 cycles
-     - 8 at most over the cases bench; 6 at line rate on three ports;
-       7 in the workload and at 6.0 and 8.0 ns
-     - 8 in the decision-gap case, 10 at line rate on three ports
-     - cases bench ``decision_gap`` and ``waiting_gap``, workload and
-       period runs, ``STAT_DECISION_GAP``
+     - 8 at most over the cases bench; 6 with sync frames at line rate
+       on three ports at THREADS 12 and 9; 7 in the workload and at 6.0
+       and 8.0 ns
+     - 8 in the decision-gap case, 9 with sync frames at line rate
+     - cases bench ``decision_gap``, ``waiting_gap`` and ``sync_gap``,
+       workload and period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
      - 5 at most (workload at 6.0 ns); 1 at 7.5 and 8.0 ns and in every
-       case, runs of short windows included
-     - 5 in the workload; windows behind two or more short ones missed
+       case, a window behind short ones far down a full table included
+     - 5 in the workload; a window behind short ones far down a full
+       table missed
      - workload and period runs, cases bench, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 51,351 after synthesis, 67,400 placed
-     - 48,170, 63,442
+     - 52,950 after synthesis, 71,991 placed
+     - 51,351, 67,400
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
      - not negative, hold at least +0.074 ns
+     - +0.175 ns and +0.089 ns
      - +0.106 ns and +0.101 ns
-     - +0.160 ns and +0.102 ns
      - sign-off ``slack``
    * - utilization, spare cells aside, clock gates counted
      - 56%
+     - 58.690%, over
      - 57.555%, over
-     - 56.179%, over
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 3.830 ns, over
      - 3.424 ns
-     - 3.338 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - ``clk_rmii`` means at the RMII registers
      - within 0.15 ns, no delay cell on an RMII input
+     - 1.782 to 1.824 ns, none
      - 1.833 to 1.853 ns, none
-     - 1.849 to 1.941 ns, none
      - ``make rmii-trees``, ``make rmii-paths``
    * - core transitions, data and clocks
      - a fifth of the period and 0.4 ns
-     - 1.104 ns (limit 1.2 ns) and 0.268 ns
-     - 1.120 ns and 0.282 ns
+     - 1.127 ns (limit 1.2 ns) and 0.297 ns
+     - 1.104 ns and 0.268 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 0.994%
      - 1.180%
-     - 0.985%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.254%, VSS 0.243%
      - VDD 0.361%, VSS 0.219%
-     - VDD 0.483%, VSS 0.338%
      - ``make ir-drop``
    * - static IR drop at the workload's power
      - 1.6%
+     - 0.112%
      - 0.115%
-     - 0.117%
      - sign-off ``ir``
    * - shift power
      - below full-load power
+     - 35.63 mW against 35.98 mW, 0.99 times
      - 36.16 mW against 35.89 mW, 1.01 times, over
-     - 34.31 mW against 34.58 mW
      - ``make shift-power``

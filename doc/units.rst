@@ -432,7 +432,9 @@ Engine and schedule
      - Meaning
    * - ``window_open[3:0]``, ``open_window[N-1]``
      - 4, 8 each
-     - per port: a window is open, and its ID
+     - per port: a window is open, and its ID. The window IDs on this
+       interface read 0 while ``scan_en`` is high, so that the
+       contexts' compares do not toggle in shift
    * - ``window_strobe[3:0]``
      - 4
      - per port: pulse in cycle 1 of a window
@@ -449,10 +451,14 @@ Engine and schedule
      - per port: the earliest later window that a waiting frame wants
        and that is in no slot, and whether it starts within 64 cycles;
        an open target also drives ``window_open`` and ``open_window``
-   * - ``scan_request``
+   * - ``scan_request[3:0]``
+     - 4
+     - from the engine, per port: a frame waits for a window of that
+       port that is in no slot and is not the port's target
+   * - ``scan_renew``
      - 1
-     - from the engine: a frame waits for a window that is in no slot
-       and is not its port's target
+     - from the engine: a thread began to wait so in the cycle before,
+       and the scan starts again
    * - ``scan_window``, ``scan_port``, ``scan_wanted``
      - 8, 2, 1
      - the entry that the scan of the phase tables has found, and the

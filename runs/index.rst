@@ -391,3 +391,36 @@ mode unless the record says otherwise.
      - none (991 edges over the adjusted capacity, all with free tracks)
      - 0
      - 1,252,674, spare cells included
+   * - Release 3.3: two cases that release 3.2's mends leave, and their cost
+     - c4f7bd8 (mended RTL), 6e3f3ae (with the slack-for-area hook)
+     - GDS with seal ring and fill; sign-off slack only
+     - +0.175
+     - 0
+     - +0.089
+     - not read
+     - 0 after detailed routing
+     - 1,297,601, spare cells included
+   * - Release 3.3
+     - b8a25f9 (record run on the layout of 6e3f3ae, and release run)
+     - synthesis to GDS and hand-off views from a clean checkout;
+       SIGNOFF FAIL on mutants alone (20 of 30 by the chip bench),
+       every other check passing; make utilization (58.690%) and make
+       insertion-delay (3.830 ns) failing
+     - +0.175 (all modes and corners)
+     - 0
+     - +0.089
+     - none (773 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 1,297,601, spare cells included
+   * - Release 3.3, a shorter clock tree (not taken)
+     - 4e23c83 (240 um runs in the core tree, RMII trees of strong cells,
+       an antenna diode)
+     - GDS and hand-off views; record run, SIGNOFF FAIL on rebuilt alone
+       (the spare list committed after the run); make shift-power failing
+       (1.00)
+     - +0.146 (all modes and corners)
+     - 0
+     - +0.088
+     - not read
+     - 0
+     - 1,293,497, spare cells included

@@ -19,56 +19,66 @@ clock. Its `sync_out` pulse lasts ten core cycles (60 ns at 6.0 ns).
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 3.2, three more faults at the pins mended.** Release 3.1, driven
-through its pins and the register ring, still broke three rules of the
-interface document on legal input: a frame whose time-out fell at the
-cycle start at which its window opened could leave whole or as a cut
-fragment, a frame for a window behind a run of two or more short
-windows missed it in every cycle, and a waiting decision could complete
-10 cycles after the one before it. Release 3.2 mends each cause in the
-RTL and is laid out once, from synthesis, on the same die, pad ring and
-floorplan. A staged word whose frame has timed out is held at its port,
-a scan of the phase tables gives each port a target window beyond its
-three slots, and a thread that can post its lookup request is scheduled
-first. Each fault has a run of the cases bench (`make cases`) that
-failed on release 3.1's RTL and passes now, and the locked chip bench
-passes on the RTL and both netlists. Run record "Release 3.2: three
-faults that release 3.1 leaves at the pins" gives each cause, mend and
-before-and-after figure, and run record "Release 3.2" the record and
-release runs.
+**Release 3.3, two more cases at the pins mended, shift power below full
+load again.** Release 3.2's mends left two cases of the same causes on
+legal input: a frame for a window behind a run of short windows far down
+a full phase table left a whole IRT cycle late, since the scan of the
+phase tables started at the table's first entry, and a waiting decision
+completed 9 cycles after the one before it when the frames at line rate
+were sync frames, since a lookup post shared the scheduler's first class
+with them. Release 3.3 starts each table's scan behind the asking ports'
+own slots, gives lookup posts a scheduler class of their own above the
+sync frames, and holds the window compares and the context multiplexer
+still while `scan_en` is high, which brings shift power back to 0.99
+times full load. It is laid out once, from synthesis, on the same die,
+pad ring and floorplan. Each case has a run of the cases bench (`make
+cases`: `far_window`, and `sync_gap` at THREADS 12 and 9) that failed on
+release 3.2's RTL and passes now, and the locked chip bench passes on
+the RTL and both netlists. Run record "Release 3.3: two cases that
+release 3.2's mends leave, and their cost" gives each cause, mend,
+before-and-after figure and the three area attempts, and run record
+"Release 3.3" the record and release runs.
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit 7c94077 with an empty build folder, rebuilt the chip
-from synthesis to its GDS and hand-off views in 61 minutes and ended in
-`SIGNOFF FAIL morioka_irt (not signed off): 31 passed; failed: mutants`.
-**Release 3.2 is not signed off**, for three misses. The chip bench
-alone catches 20 of the 30 mutants drawn over all modules, where a
-release needs 26 (with the cases bench the benches catch 26 of 30 in
-development, but a release counts the locked chip bench alone). The
-routed chip fills 57.555% of the core against the specification's 56%,
-so `make utilization` fails, and shift power is 1.01 times full-load
-power, so `make shift-power` fails. Every other check of the sign-off
-command, the record check among them, and every other project script
-passed. The record run at commit 3c5b91f, on the layout of commit
-fda0335, wrote `runs/signoff.csv`, and the release run's synthesized
-netlist, routed netlist, SPEF and DEF are byte for byte the development
-build's. Commits after 7c94077 change the cases bench (a four-port part
-of `waiting_gap`) and documents only.
+checkout of commit b8a25f9 with an empty build folder, on a new machine,
+rebuilt the chip from synthesis to its GDS and hand-off views in 75
+minutes beside other runs and ended in `SIGNOFF FAIL morioka_irt (not
+signed off): 31 passed; failed: mutants`. **Release 3.3 is not signed
+off**, for three misses. The chip bench alone catches 20 of the 30
+mutants drawn over all modules, where a release needs 26 (with the cases
+bench the benches catch 26 of 30 in a CI trial at commit 3eef276, but a
+release counts the locked chip bench alone). The routed chip fills
+58.690% of the core against the specification's 56%, so `make
+utilization` fails, and the core clock reaches its latest flop 3.830 ns
+after the pad against the specification's 3.5 ns, so `make
+insertion-delay` fails. Every other check of the sign-off command, the
+record check among them, and every other project script passed. The
+record run at commit b8a25f9, on the layout of commit 6e3f3ae, wrote
+`runs/signoff.csv`, and the release run's synthesized netlist, routed
+netlist and DEF are byte for byte the development build's. Commits after
+b8a25f9 change the cases bench (`ninth_thread` on every egress port),
+the floorplan check (an item that `signoff/pending` lists prints as
+OPEN) and documents; a shorter clock tree was tried there and undone,
+and commit ae4b7ee leaves the flow and hand-off views as they were at
+b8a25f9.
 
-Earlier releases are rebuilt from their own commits: release 3.1
-(run record "Release 3.1") is commit 3c40c6b, release 3.0 is fb11acf,
-release 2.1 is 390b102, release 2.0 is bcaafec, release 1.2 is 731a290,
-release 1.1 is acfae0a and release 1.0 is 41ff836. Check the commit out
-in a clean folder beside the locked limits and run `make signoff
-SIGNOFF_FLAGS=--release` with an empty build folder; the netlist, SPEF
-and GDS digests in its record identify the result. The lock holds
-release 3.1's bench, so `signoff lock`, the first check of that run,
-fails on every commit before release 3.1, and the run ends in `SIGNOFF
-FAIL` for that reason. We have not rebuilt an earlier release against
-the new lock, so what else such a run gives is not known. No ECO script
-or metal-change patch is kept for an earlier release: release 3.1 and
-release 3.2 were laid out from synthesis and needed none, and release
-3.0 took release 2.1's out of the tree, which run at commit 390b102.
+Earlier releases are rebuilt from their own commits: release 3.2
+(run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
+release 3.0 is fb11acf, release 2.1 is 390b102, release 2.0 is bcaafec,
+release 1.2 is 731a290, release 1.1 is acfae0a and release 1.0 is
+41ff836. Check the commit out in a clean folder beside the locked limits
+and run `make signoff SIGNOFF_FLAGS=--release` with an empty build
+folder; the netlist, SPEF and GDS digests in its record identify the
+result. The lock holds release 3.1's bench, so `signoff lock`, the first
+check of that run, fails on every commit before release 3.1, and the run
+ends in `SIGNOFF FAIL` for that reason. We have not rebuilt an earlier
+release against the new lock, so what else such a run gives is not
+known. No ECO script or metal-change patch is kept for an earlier
+release: releases 3.1 to 3.3 were laid out from synthesis and needed
+none, and release 3.0 took release 2.1's out of the tree, which run at
+commit 390b102. The layout with a shorter core clock tree that release
+3.3 tried and set aside (run record "Release 3.3", Clock tree) is built
+by commit 4e23c83.
 
 ## RTL freeze and outline
 
@@ -84,8 +94,10 @@ whose data could go unused, and the inputs held still in shift; release
 mend the faults of run record "Release 3.1: faults at the pins mended in
 the RTL", and trims the mends' area without a change at the pins.
 Release 3.2 changes the RTL to mend the three faults of run record
-"Release 3.2: three faults that release 3.1 leaves at the pins". The outline comes from the
-routed cell area of the first full pass with the frozen RTL at 56%
+"Release 3.2: three faults that release 3.1 leaves at the pins", and
+release 3.3 to mend the two cases and the shift power of run record
+"Release 3.3: two cases that release 3.2's mends leave, and their cost".
+The outline comes from the routed cell area of the first full pass with the frozen RTL at 56%
 utilization (run record "RTL freeze and the frozen outline"), and the
 locked limits hold the die to it as a goal (`die_area_um2` at most
 7,706,176 um2):
@@ -94,114 +106,139 @@ locked limits hold the die to it as a goal (`die_area_um2` at most
 |---|---|
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
-| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 57.555%, over the specification's 56% (release 3.1: 56.179%) |
-| Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.51% of the cell area, all unused |
+| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 58.690%, over the specification's 56% (release 3.2: 57.555%) |
+| Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.48% of the placed cell area (`make check-floorplan`), all unused |
 
-Synthesis at 6.0 ns and high effort gave 51,381 cells and 11,511
-registers, against release 3.1's 48,170 and 11,244: the scan of the phase
-tables with a target window for each port and the target compares in the
-contexts. The area over 56%, about 61,500 um2 of routed cells, is listed
-in `signoff/pending` (run record "Release 3.2: three faults that release
-3.1 leaves at the pins", Area and timing).
+Synthesis at 6.0 ns and high effort gave 52,980 cells and 11,591
+registers, against release 3.2's 51,381 and 11,511: the index of each
+port's third window and the scan's start, a fourth scheduler class, and
+the AND terms that hold the window compares still in shift. The area
+over 56%, about 106,400 um2 of routed cells, is listed in
+`signoff/pending` (run record "Release 3.3: two cases that release
+3.2's mends leave, and their cost", Area).
 
 ## Targets and results
 
-Every release 3.2 figure below comes from the record run on the layout
-of commit fda0335 and the release run at commit 7c94077, which built the
-same layout (run record "Release 3.2"), and every release 3.1 figure
-from that release's runs at commits 9ea4996 and 3c40c6b (run record
-"Release 3.1"), unless the row names another run. Both are timed at
+Every release 3.3 figure below comes from the record run on the layout
+of commit 6e3f3ae and the release run at commit b8a25f9, which built the
+same layout (run record "Release 3.3"), and every release 3.2 figure
+from that release's runs at commits 3c5b91f and 7c94077 (run record
+"Release 3.2"), unless the row names another run. Both are timed at
 6.0 ns. The decision-gap and window-open rows give the worst figure over
 the chip bench's runs and every run of the cases bench.
 
-| Target | Limit | Release 3.2 | Release 3.1 | Run |
+| Target | Limit | Release 3.3 | Release 3.2 | Run |
 |---|---|---|---|---|
-| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `waiting_gap` at line rate on three ports in all eight phases; 7 in the workload and at 6.0 and 8.0 ns | 8 in `decision_gap`, but 10 in the line-rate case of `waiting_gap` (5 of its 8 phases) | cases bench `decision_gap`, `waiting_gap`; chip bench workload and period runs (RTL and both netlists) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every case of the cases bench, the runs of short windows included | 5 in the workload; frames behind two or more short windows missed their windows | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run` |
-| The faults at the pins of releases 3.0 and 3.1 | the interface's rules | 15 of 15 runs of the cases bench pass | 12 of 15 pass (`timeout_window`, `short_run`, `waiting_gap` fail) | `make cases` (RTL) |
-| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 32.44 mW (35.24 mW with the pads' 2.79 mW) | 31.25 mW (34.04 mW) | sign-off `power` and goal `core_power_mw` |
-| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 31.67 mW | 30.52 mW | `make idle-power` on the record run's layout |
-| Shift power from the shift simulation | below full-load power | 36.16 mW against 35.89 mW (core), 1.01 times: over, see known limits | 34.31 mW against 34.58 mW | `make shift-power` |
-| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,729 of 11,511 (75.8%) behind 240 gates; 3.20% of the pulses on the workload, 0.01% at idle | 8,505 of 11,244 (75.6%) behind 235 gates; 3.29%, 0.01% | `make gate-shares` on the record run's layout |
-| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.431 ns | +0.354 ns | `make gate-enables` |
+| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `sync_gap`, sync frames at line rate on three ports, in all four phases at THREADS 12 and 9; 7 in the workload and at 6.0 and 8.0 ns | 8 in `decision_gap`, but 9 in `sync_gap` in all four phases at both thread counts | cases bench `decision_gap`, `waiting_gap`, `sync_gap`; chip bench workload and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every run of the cases bench, `far_window` behind 120 other entries from 1.8 us included | 5 in the workload; in `far_window` the frames left a cycle late and the long window's first word was not staged at its start | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run`, `far_window` |
+| The faults at the pins of releases 3.0 to 3.2 | the interface's rules | 19 of 19 runs of the cases bench pass | `far_window` (14 of 36 checks) and `sync_gap` at both thread counts fail | `make cases` (RTL) |
+| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 32.54 mW (35.43 mW with the pads' 2.89 mW) | 32.44 mW (35.24 mW) | sign-off `power` and goal `core_power_mw` |
+| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 31.81 mW | 31.67 mW | `make idle-power` on the record run's layout |
+| Shift power from the shift simulation | below full-load power | 35.63 mW against 35.98 mW (core), 0.99 times | 36.16 mW against 35.89 mW, 1.01 times, over | `make shift-power` |
+| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,773 of 11,591 (75.7%) behind 241 gates; 3.19% of the pulses on the workload, 0.01% at idle | 8,729 of 11,511 (75.8%) behind 240 gates; 3.20%, 0.01% | `make gate-shares` on the record run's layout |
+| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.500 ns | +0.431 ns | `make gate-enables` |
 | `sync_out` pulse | ten core cycles | 10 cycles in every bench run | 10 cycles | bench `FIGURE sync_out_cycles`, goal `bench_sync_out_cycles` |
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.106 ns (84 of 84 items pass) | +0.160 ns | sign-off `slack` |
-| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.101 ns | +0.102 ns | sign-off `slack` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.175 ns (84 of 84 items pass) | +0.106 ns | sign-off `slack` |
+| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.089 ns | +0.101 ns | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
 | Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns | the same | bench, period runs |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.424 ns | 3.338 ns | `make insertion-delay` with sign-off's slow-corner extraction |
-| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.833 to 1.853 ns, no delay cell | 1.849 to 1.941 ns, none | `make rmii-trees`, `make rmii-paths` |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.104 ns data, 0.268 ns clocks | 1.120 ns, 0.282 ns | `make core-slew` |
-| Hold buffers | under 8% of cell area | 1.180% | 0.985% | `make hold-buffers` |
-| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 57.555%: over, see known limits | 56.179%, over | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.361%, VSS 0.219% | VDD 0.483%, VSS 0.338% | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.115% | 0.117% | sign-off `ir` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 234,512 bits, 0 mismatches | 211,304 bits, 0 mismatches | `make scan` |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.830 ns: over, see known limits | 3.424 ns | `make insertion-delay` with sign-off's slow-corner extraction |
+| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.782 to 1.824 ns, no delay cell | 1.833 to 1.853 ns, none | `make rmii-trees`, `make rmii-paths` |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.127 ns data, 0.297 ns clocks | 1.104 ns, 0.268 ns | `make core-slew` |
+| Hold buffers | under 8% of cell area | 0.994% | 1.180% | `make hold-buffers` |
+| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 58.690%: over, see known limits | 57.555%, over | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.254%, VSS 0.243% | VDD 0.361%, VSS 0.219% | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.112% | 0.115% | sign-off `ir` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 237,328 bits, 0 mismatches | 234,512 bits, 0 mismatches | `make scan` |
 | Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
 | No unknown control output after reset (four-state) | none | 0 of 22 outputs, on the RTL and its synthesis | 0 of 22 | `make xcheck` |
 | Pinout against the interface document's pad order | match | 73 pads and 4 corners match | the same | `make check-pinout` |
 | The project's checks on bad inputs | each fails | 7 of 7 | 7 of 7 | sign-off `faults` |
 | Committed hand-off views equal the built ones | equal | 12 of 12 | 12 of 12 | sign-off `rebuilt` |
-| Bench on the RTL and both netlists | all pass | 12 of 12 runs on the RTL, 24 of 24 on the netlists | the same | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90% | 98.0% and 96.4% with the cases bench; 96.9% and 94.9% by the chip bench alone | 97.9% and 96.2%; 97.1% and 95.3% | sign-off `coverage` |
-| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the cases bench (development run after commit 86e8c9c); 20 of 30 by the chip bench alone, which a release counts: open | 26 of 30 and 19 of 20 with the cases bench; 23 of 30 by the chip bench alone | sign-off `mutants` |
-| Cells | at most 64,000 | 51,351 after synthesis, 67,400 placed | 48,170, 63,442 | sign-off `size` |
-| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass | sign-off `equiv`, `rtl` |
-| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
-| DRC, kit deck with density, after the fill | no marker | 0 | 0 | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | not run for release 3.2 | 0 counted, drc 3 of 3 (the development build's GDS) | sign-off `drc` with `-D deck_rules=extra` |
+| Bench on the RTL and both netlists | all pass | bench 17 of 17 items on the RTL, gatesim 24 of 24 on the netlists | 12 of 12 runs on the RTL, 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
+| Line and branch coverage | 90% | 98.0% and 96.4% with the cases bench; 96.9% and 94.5% by the chip bench alone | 98.0% and 96.4%; 96.9% and 94.9% | sign-off `coverage` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the cases bench (CI trial at commit 3eef276); 20 of 30 and 17 of 20 by the chip bench alone, which a release counts: open | 26 of 30 and 18 of 20 with the cases bench; 20 of 30 by the chip bench alone: open | sign-off `mutants` |
+| Cells | at most 64,000 | 52,950 after synthesis, 71,991 placed | 51,351, 67,400 | sign-off `size` |
+| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass (equiv 6 of 6, rtl 7 of 7) | sign-off `equiv`, `rtl` |
+| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
+| DRC, kit deck with density, after the fill | no marker | 0 (drc 3 of 3, Metal2 fill in 2.0 um squares) | 0 | sign-off `drc` |
+| DRC with the kit's extra rules | no marker | not run for release 3.3 | not run | sign-off `drc` with `-D deck_rules=extra` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-The worst setup path runs from the ring's command slice into the register
-answer, at +0.106 ns in func at the slow corner, and the next from a
-thread context's window through the staging order into `stage_allowed`,
-at +0.131 ns, which the target rank lengthened. The worst hold is +0.101
-ns at the fast corner, from an RMII reset synchronizer to its transmitter.
+The worst setup path runs in port 4's transmitter, from its queue head
+into its transmit FIFO, at +0.175 ns in func and bist at the slow corner.
+The worst hold is +0.089 ns at the fast corner in shift and capture, from
+a ring register to port 2's ready synchronizer, and +0.104 ns in func,
+into a phase table's BIST address.
 
-## What release 3.2 closes, and what stays open
+## What release 3.3 closes, and what stays open
 
-Closed in release 3.2, each with a run of the cases bench that failed on
-release 3.1's RTL:
+Closed in release 3.3, each with a run of the cases bench that failed on
+release 3.2's RTL:
 
-- A frame whose time-out falls at the cycle start at which its window
-  opens is dropped there, counted once, and sends no byte.
-- A frame for a window behind a run of short windows, on one port or on
-  all four at once, leaves in its window within the 9-cycle bound.
+- A frame for a window behind a run of short windows at the end of a
+  128-entry phase table, decided from the shortest window offset of
+  1.8 us, is staged before its window starts and leaves in it, in its
+  own IRT cycle.
 - A waiting decision completes at most 8 cycles after the one before it
-  with IRT frames at line rate on three ports.
+  when the frames at line rate on three ports are sync frames, at
+  THREADS 12 and 9.
+- Shift power is below full-load power again (0.99 times).
 
 Open: the items under known limits below, first the mutants, the
-utilization and the shift power.
+utilization and the clock insertion delay.
 
 ## Known limits
 
 - Mutants: the chip bench alone catches 20 of the 30 mutants drawn over
-  all modules, where a release needs 26, so release 3.2 is not signed
-  off. With the cases bench and the SRAM enable check the benches catch
-  26 of 30 and 18 of 20 in control logic, which passes in development and
-  in CI; a release counts the chip bench alone, which is locked. Of the
-  four that every bench misses, two leave a functional clock gate open
-  and change power alone (a gate's reset term stuck at 1 in `time_base`,
-  a gate's test enable inverted), the group gate's enable stuck at 1
-  changes nothing from a start of zeros, and `port_rmii_tx`'s take with
-  `shift_end` stuck at 0 needs a FIFO entry behind a frame's end entry in
-  its data state, which the transmit path never writes. The mutant of
-  thread 1's scheduling class is caught only in two 2.5 ns bands of the
-  clock phase in `waiting_gap`'s four-port part (run record "Release
-  3.2: three faults that release 3.1 leaves at the pins", Mutants).
-- Utilization: the routed chip fills 57.555% of the core, against the
-  specification's 56%, on the die fixed at RTL freeze (55.8% at
-  placement, which CI's floorplan check holds to 56%). The mends of
-  releases 3.1 and 3.2 added about 7,200 cells, and about 61,500 um2 of
-  routed cells stand over 56% in `signoff/pending`, so `make
-  utilization` and with it `make signoff` fail.
-- Shift power is 1.01 times full-load power at 6.0 ns (36.16 mW against
-  35.89 mW), where the specification asks for less, so `make
-  shift-power` fails. The registers of the phase-table scan shift like
-  every scan flop and drive their compares in shift; holding their
-  outputs in shift is outside the mends of release 3.2, and the item
-  stands in `signoff/pending`. At 7.5 ns release 3.0 drew 26.99 mW at
-  full load and 32.46 mW in shift; releases 3.1 and 3.2 were not run at
+  all modules, where a release needs 26, so release 3.3 is not signed
+  off. With the cases bench the benches catch 26 of 30 and 18 of 20 in
+  control logic (CI trial at commit 3eef276), which passes in development
+  and in CI; a release counts the chip bench alone, which is locked. Of
+  the four that every bench misses, three touch a clock gate and change
+  power alone (a gate's reset term stuck at 1 in `time_base`, a gate's
+  test enable inverted, the group gate's enable stuck at 1 from a start
+  of zeros), and `port_rmii_tx`'s take with `shift_end` stuck at 0 needs
+  a FIFO entry behind a frame's end entry in its data state, which the
+  transmit path never writes. The two survivors in control logic take
+  the reset off a window walk's flags (`walked_table`, `complete`), which
+  no bench notices.
+- Utilization: the routed chip fills 58.690% of the core, against the
+  specification's 56%, on the die fixed at RTL freeze, and the placement
+  56.2%, which CI's floorplan check reports as OPEN, not as a pass,
+  because `signoff/pending` lists the item; without that row the check
+  fails on it. The mends of releases 3.1 to 3.3
+  added about 8,800 cells, and the timing-driven placement's rebuffering
+  at 6.0 ns adds about 70,000 um2 of buffers. Three attempts at the flow
+  (slack given back for area, kept; the synthesized buffers removed
+  before placement; area priced higher against the period) gave at best
+  57.917% on a trial layout, and the figure stands in `signoff/pending`
+  (run record "Release 3.3: two cases that release 3.2's mends leave,
+  and their cost", Area), so `make utilization` and with it `make
+  signoff` fail.
+- Clock insertion delay: the latest flop of the core clock, a window
+  register of thread 8's context, sits 3.830 ns behind the `clk_core`
+  pad with sign-off's slow-corner extraction, against the
+  specification's 3.5 ns (release 3.2: 3.424 ns), so `make
+  insertion-delay` fails. The whole core tree came out about 0.3 ns later
+  than release 3.2's on the new placement, 41 levels deep. A layout with
+  240 um between the tree's buffers instead of 160 um read 2.79 ns with
+  the flow's extraction, but
+  its smaller tree took 0.5 mW off full-load power and hardly any off
+  shift power, which then read 1.00 times full load, against the
+  specification's "below"; release 3.3 keeps the first layout (run record
+  "Release 3.3", Clock tree). Setup and hold are met with the tree as
+  built.
+- A frame behind a run of short windows meets the 9-cycle bound when the
+  scan reaches its window before the window opens. The scan starts
+  behind the port's third coming window and reads two free cycles an
+  entry, so a table with many entries of other ports between that window
+  and the target, decided at the shortest offset, can still miss. No
+  bench run builds such a table ("Morioka-IRT interface", Windows, gives
+  the bound).
+- Shift power is 0.99 times full-load power at 6.0 ns (35.63 mW against
+  35.98 mW), a margin of 0.35 mW. At 7.5 ns release 3.0 drew 26.99 mW at
+  full load and 32.46 mW in shift; releases 3.1 to 3.3 were not run at
   7.5 ns, and the IR-drop case at 6.0 ns covers both.
 - Branch coverage by the chip bench alone is 94.9% (96.4% with the cases
   bench), and line coverage 96.9% (98.0%), above sign-off's 90%. Inside a
@@ -225,8 +262,9 @@ utilization and the shift power.
   cycles"; it stays a known survivor now that the block is in the RTL.
 - The chip bench's twelve runs took 55 s together on the RTL in the
   record run, against the 40 s that sign-off asks benches to keep to; the
-  gated clocks slow the simulator. The cases bench's fifteen runs take
-  about 70 s in the simulator with parallel runs.
+  gated clocks slow the simulator. `make cases` ran the cases bench's
+  19 runs one after another in 2 minutes 30 seconds, beside a layout run
+  and a CI trial on this machine.
 - The cases bench shortens some of its cases: line-rate streams of 20
   frames, three cycles of the staging case, 8 windows in the
   other-windows case, P = 5 and 7 of the window behind a short one not
@@ -257,7 +295,7 @@ utilization and the shift power.
   so they run in a run of their own (`signoff run ... --only drc -D
   deck_rules=extra`). For release 3.1 that run on the GDS of the
   development build passed (drc 3 of 3, no counted marker, 64 minutes);
-  for release 3.2 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
+  for releases 3.2 and 3.3 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
   the deck does not flag.
 - Sign-off's electrical check holds the core only to the views'
   transition limits: a limit in the constraints also holds the bond pads
@@ -272,10 +310,10 @@ utilization and the shift power.
   placement's density target leaves a quarter of the band free and the
   timing-driven placement draws the ports inwards (specification, "Where
   the units landed").
-- The chain description of release 3.2 holds more flops than release
-  3.1's and orders them differently, so the tester's patterns must be
+- The chain description of release 3.3 holds more flops than release
+  3.2's and orders them differently, so the tester's patterns must be
   generated again, with the functional gates modelled ("Morioka-IRT
-  integration notes", Changes since release 3.1).
+  integration notes", Changes since release 3.2).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
@@ -302,7 +340,7 @@ utilization and the shift power.
 | `make pinout`, `make check-pinout`, `make pad-picture` | the pinout from the routed DEF, its check against the interface document, the pad-ring picture |
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
 | `make coverage` | bench coverage on the RTL |
-| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 and 3.2 mend |
+| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, and `sync_gap` again with the chip built for 9 threads |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
 `bash .ci/run` took 15 minutes 13 seconds on a clean clone of commit
@@ -317,7 +355,7 @@ minutes on this die).
 
 The small hand-off views (LEF, Liberty per corner, SDC per mode, chain
 description, BIST sequence, spare list and pinout) are committed in
-`handoff/` for release 3.0, each naming its generator, and sign-off's
+`handoff/` for release 3.3, each naming its generator, and sign-off's
 `rebuilt` check holds them equal to the ones that `make handoff` builds. The netlist, SPEF and GDS stay build
 outputs; the release record gives each one's size and SHA-256.
 
