@@ -58,9 +58,9 @@ record run at commit b8a25f9, on the layout of commit 6e3f3ae, wrote
 netlist and DEF are byte for byte the development build's. Commits after
 b8a25f9 change the cases bench (`ninth_thread` on every egress port),
 the floorplan check (an item that `signoff/pending` lists prints as
-OPEN) and documents; a shorter clock tree was tried there and undone,
-and commit ae4b7ee leaves the flow and hand-off views as they were at
-b8a25f9.
+OPEN) and documents; a shorter clock tree was tried in commits 3425d04
+to 4e23c83 and undone, and commit ae4b7ee leaves the flow and hand-off
+views as they were at b8a25f9.
 
 Earlier releases are rebuilt from their own commits: release 3.2
 (run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
@@ -183,7 +183,9 @@ release 3.2's RTL:
 - A waiting decision completes at most 8 cycles after the one before it
   when the frames at line rate on three ports are sync frames, at
   THREADS 12 and 9.
-- Shift power is below full-load power again (0.99 times).
+
+Shift power is below full-load power again, at 0.99 times (`make
+shift-power`).
 
 Open: the items under known limits below, first the mutants, the
 utilization and the clock insertion delay.
@@ -340,13 +342,15 @@ utilization and the clock insertion delay.
 | `make pinout`, `make check-pinout`, `make pad-picture` | the pinout from the routed DEF, its check against the interface document, the pad-ring picture |
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
 | `make coverage` | bench coverage on the RTL |
-| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, and `sync_gap` again with the chip built for 9 threads |
+| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, `ninth_thread` for a staging order that the chip bench does not reach, and `sync_gap` again with the chip built for 9 threads |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
-`bash .ci/run` took 15 minutes 13 seconds on a clean clone of commit
-6dcec2e with an empty home folder, on this machine alone (7 checks
-passed); sign-off's bench, coverage and mutant checks run with 8 jobs
-(`BENCH_JOBS`) and take about 12 of those minutes. The cases bench counts in
+`bash .ci/run` took 37 minutes 35 seconds on a clean clone of commit
+ae4b7ee with an empty home folder, on this machine alone (7 checks
+passed, 0 failed); sign-off's bench, coverage and mutant checks run with
+8 jobs (`BENCH_JOBS`) and take about 35 of those minutes, most of it the
+cases bench's long runs (`far_window` simulates 8 ms) under coverage and
+mutation. Later commits change documents and the pending list only. The cases bench counts in
 the coverage and mutant checks, which fail when any of its runs fails.
 
 `signoff run signoff/morioka_irt.toml -D deck_rules=extra` adds the kit's
