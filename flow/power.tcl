@@ -220,19 +220,22 @@ foreach inst [$block getInsts] {
 }
 
 # Vias where the new straps cross the ring, from a second pass over the wires as they stand
-# The bond pads are taken off VDD and VSS for this pass and put back after it. Their pin covers
-# TopMetal1 and TopMetal2 alike, so the pass would otherwise fill each core supply bond pad with
-# TopVia2, which the kit's pad rules (Pad.kR, Pad.gR) advise against under the passivation opening.
-# The bond pad reaches its pad cell on its own metal, and the pad cell keeps its straps.
-set bond_pins {}
+# The bond pads and the supply pad cells are taken off VDD and VSS for this pass and put back after
+# it. A bond pad's pin covers TopMetal1 and TopMetal2 alike, so the pass would otherwise fill each
+# core supply bond pad with TopVia2, which the kit's pad rules (Pad.kR, Pad.gR) advise against under
+# the passivation opening. A pad cell joins its own TopMetal1 and TopMetal2 rails with TopVia2
+# that its abstract does not show, and the pass's vias on those rails would overlap them (TV2.a,
+# TV2.b). The bond pad reaches its pad cell on its own metal, and the pad cell its straps.
+set held_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "COVER"} {
+  if {[[$inst getMaster] getType] ne "COVER"
+      && ![dict exists $pad_strap_layers [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
-      lappend bond_pins [list $iterm $net]
+      lappend held_pins [list $iterm $net]
       $iterm disconnect
     }
   }
@@ -244,7 +247,7 @@ define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
-foreach entry $bond_pins {
+foreach entry $held_pins {
   lassign $entry iterm net
   $iterm connect $net
 }
