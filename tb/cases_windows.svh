@@ -837,3 +837,109 @@
     ninth_case(2, 4, 1, 3, 16'h8E50);
     ninth_case(4, 3, 1, 2, 16'h8E70);
   endtask
+
+  // Item 15. Cycles of 20,000 counts. Every port has windows 0x61 (6,000 to 6,100), 0x62 (7,000 to
+  // 7,100) and 0x63 (9,000 to 12,000). In each cycle IRT frames A and B from two other ports wait
+  // for window 0x63 of one egress port, A decided about 12 us before B. Both are decided while 0x63
+  // is still the port's third window, which is not offered for staging, so the staging order
+  // alone decides which of them leaves first: A at the window start and B behind it. Free threads
+  // are taken lowest first, so non-IRT fillers, dropped for want of a default egress, hold the
+  // threads below A while A starts, and those below B's thread outlast B's start while the others
+  // end before it. B then takes a lower thread than A. The case runs once for each egress port,
+  // with A and B on threads 1 and 0, 2 and 0, 2 and 1, and 3 and 0.
+  localparam int AGE_WINDOW_START = 9000;
+  localparam int AGE_WINDOW_END   = 12000;
+
+  // Fillers of 150 bytes end before B starts, and those of 400 bytes outlast B's decision. B comes
+  // from the port of the filler on its thread.
+  task automatic first_decided_case(realtime base, int c, int egress, input int sources [$], int a_thread,
+                                    int b_thread);
+    realtime cycle;
+    realtime start;
+    realtime stop;
+    realtime short_end;
+    rx_frame fillers [$];
+    rx_frame a_frame;
+    rx_frame b_frame;
+    tx_record a_sent;
+    tx_record b_sent;
+    int sent_count;
+    bit [31:0] free_count;
+    string name;
+    string order;
+
+    cycle = at_timer(base, c, 0);
+    name = $sformatf("egress port %0d, A from port %0d on thread %0d, B from port %0d on thread %0d", egress,
+                     sources[a_thread], a_thread, sources[b_thread], b_thread);
+
+    // fillers and A, one microsecond apart
+    short_end = cycle;
+    for (int k = 0; k < a_thread; k++) begin
+      fillers.push_back(make_frame(sources[k], k < b_thread ? 400 : 150, ETHERTYPE_OTHER));
+      place(fillers[k], SFD_DIBIT, at_timer(cycle, 0, 1000) + k * 1000.0);
+      send(fillers[k]);
+      if (k >= b_thread && fillers[k].t_end > short_end)
+        short_end = fillers[k].t_end;
+    end
+    a_frame = make_frame(sources[a_thread], 64, ETHERTYPE_IRT, {8'h8F, 4'(egress), 4'h1});
+    place(a_frame, SFD_DIBIT, at_timer(cycle, 0, 1000) + a_thread * 1000.0);
+    send(a_frame);
+
+    // B behind the last short filler, with the usual gap
+    b_frame = make_frame(sources[b_thread], 64, ETHERTYPE_IRT, {8'h8F, 4'(egress), 4'h2});
+    place(b_frame, 0, short_end + 49.0 * RMII_NS);
+    send(b_frame);
+    for (int k = 0; k < b_thread; k++)
+      if (fillers[k].t_end < decision_point(b_frame))
+        setup_fault($sformatf("%s: the filler on thread %0d ends before B is decided", name, k));
+    if (decision_point(b_frame) > at_timer(cycle, 0, 6000) - 1000.0)
+      setup_fault($sformatf("%s: B is decided less than 1 us ahead of window 0x61", name));
+    note($sformatf("%s: A's SFD at timer %0.1f, B's at %0.1f", name, timer_at(cycle, a_frame.t_sfd),
+                   timer_at(cycle, b_frame.t_sfd)));
+
+    wait_until(at_timer(cycle, 0, AGE_WINDOW_END + 1000));
+    start = at_timer(cycle, 0, AGE_WINDOW_START);
+    stop = at_timer(cycle, 0, AGE_WINDOW_END);
+    a_sent = sent_on(egress, a_frame);
+    b_sent = sent_on(egress, b_frame);
+    if (a_sent == null || b_sent == null)
+      order = "not both sent";
+    else
+      order = choose(a_sent.t_start < b_sent.t_start, "A first", "B first");
+    note($sformatf("%s: A sent %s, B sent %s, %s", name, at_text(a_sent, cycle), at_text(b_sent, cycle), order));
+
+    check_window_start("15", $sformatf("%s: A, decided first, leaves first in window 0x63", name), a_sent, a_frame, start);
+    check("15", a_sent != null && sent_whole(b_sent, b_frame) && inside_window(b_sent, start, stop) &&
+          b_sent.t_start > a_sent.t_end,
+          $sformatf("%s: B leaves whole inside window 0x63 (%0d to %0d) behind A: A %s to %s, B %s, %s", name,
+                    AGE_WINDOW_START, AGE_WINDOW_END, at_text(a_sent, cycle),
+                    choose(a_sent == null, "never", $sformatf("%0.1f", a_sent == null ? 0.0 : timer_at(cycle, a_sent.t_end))),
+                    at_text(b_sent, cycle), order));
+
+    take_counter(REG_PORT_TX_FRAMES + 15'(egress - 1), sent_count);
+    check("15", sent_count == 2, $sformatf("%s: PORT_TX_FRAMES of port %0d counts A and B alone: it reads %0d", name,
+                                           egress, sent_count));
+    reg_read(REG_STAT_FREE_THREADS, free_count);
+    check("15", free_count == THREADS, $sformatf("%s: every thread is free again: STAT_FREE_THREADS reads %0d of %0d",
+                                                 name, free_count, THREADS));
+  endtask
+
+  task automatic test_first_decided();
+    realtime base;
+
+    bring_up(20000);
+    for (int p = 1; p <= 4; p++) begin
+      load_window(3 * (p - 1), p, 8'h61, 6000, 6100);
+      load_window(3 * (p - 1) + 1, p, 8'h62, 7000, 7100);
+      load_window(3 * (p - 1) + 2, p, 8'h63, AGE_WINDOW_START, AGE_WINDOW_END);
+      load_frame_id({8'h8F, 4'(p), 4'h1}, 4'(1 << (p - 1)), 8'h63);
+      load_frame_id({8'h8F, 4'(p), 4'h2}, 4'(1 << (p - 1)), 8'h63);
+      reg_write(REG_PORT_TX_FRAMES + 15'(p - 1), 0);
+    end
+    swap_tables(base);
+
+    first_decided_case(base, 0, 3, '{1, 2}, 1, 0);
+    first_decided_case(base, 1, 1, '{2, 3, 4}, 2, 0);
+    first_decided_case(base, 2, 2, '{3, 4, 1}, 2, 1);
+    first_decided_case(base, 3, 4, '{1, 4, 2, 3}, 3, 0);
+  endtask

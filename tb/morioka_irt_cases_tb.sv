@@ -769,6 +769,7 @@ module morioka_irt_cases_tb;
       "waiting_gap":    test_waiting_gap();
       "far_window":     test_far_window();
       "ninth_thread":   test_ninth_thread();
+      "first_decided":  test_first_decided();
       "sync_gap":       test_sync_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
