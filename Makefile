@@ -50,7 +50,7 @@ ROUTED_NETLIST := $(BUILD)/pnr/morioka_irt.routed.v
 SIGNOFF_FLAGS ?=
 # the figures time the clock tree with sign-off's own slow-corner extraction
 SIGNOFF_SLOW_SPEF := $(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef
-SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout check-pinout-swapped
+SIGNOFF_SCRIPTS := scan bist bist-fault xcheck shift-power ir-drop figures check-pinout check-pinout-swapped kit-cells-drc
 
 # The simulated activities come first, since the IR script's sign-off fault reads them.
 signoff: gds handoff $(SHIFT_POWER_ACTIVITY) $(LOAD_POWER_ACTIVITY)

@@ -123,3 +123,32 @@ load-shares: $(SHARES_LOG) $(SHARES_NETLIST) $(SHARES_SAIF) tests/power/load_sha
 	python3 tests/power/load_shares.py --netlist $(SHARES_NETLIST) --saif $(SHARES_SAIF) \
 		--vcd $(SHARES_DUMP) --window-log $(SHARES_LOG) \
 		--csv $(SHARES_DIR)/load_shares.csv --table $(SHARES_DIR)/load_shares.rst
+
+# The kit's main and extra DRC rules where its pads and SRAMs meet our own shapes, with the cells'
+# own layouts, which sign-off's drc takes as black boxes. The same cut of the kit's cells alone
+# gives the markers that are theirs, and any other marker fails. The extra rules run on one thread
+# (--density_thr sets their threads), since with 4 and with 15 KLayout 0.30.8 crashed on the kit's
+# cells alone.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_CELLS_DIR := $(TEST_DIR)/kit_cells
+KIT_CELLS_GDS ?= $(FINAL_GDS)
+KIT_CELLS_DEF ?= $(FINAL_DEF)
+KIT_CELLS_JOBS ?= 4
+KIT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: kit-cells-drc
+
+kit-cells-drc: $(KIT_CELLS_GDS) $(KIT_CELLS_DEF)
+	rm -rf $(KIT_CELLS_DIR); mkdir -p $(KIT_CELLS_DIR)
+	for part in design kit; do \
+		klayout -zz -r tests/kit_cells/cut.py -rd input=$(KIT_CELLS_GDS) -rd def_file=$(KIT_CELLS_DEF) \
+			-rd output=$(KIT_CELLS_DIR)/$$part.gds $$([ $$part = kit ] && echo -rd kit_only=1) || exit 1; \
+	done
+	for part in design kit; do \
+		$(KIT_PYTHON) $(KIT_DRC) --path=$(KIT_CELLS_DIR)/$$part.gds --topcell=kit_cells_cut \
+			--run_dir=$(abspath $(KIT_CELLS_DIR))/$$part --mp=$(KIT_CELLS_JOBS) --density_thr=1 --no_density \
+			> $(KIT_CELLS_DIR)/$$part.log 2>&1 & \
+	done; wait
+	$(KIT_PYTHON) tests/kit_cells/markers.py --design $(KIT_CELLS_DIR)/design $(KIT_CELLS_DIR)/design.log \
+		--kit $(KIT_CELLS_DIR)/kit $(KIT_CELLS_DIR)/kit.log --kit-gds $(KIT_CELLS_DIR)/kit.gds
+
