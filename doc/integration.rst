@@ -655,6 +655,16 @@ Known limits
        redundancy rules").
      - none at the pins, because the pins cannot time those races
 
+Changes since release 3.3
+-------------------------
+
+The GDS after release 3.3 leaves out the power grid's TopVia2 on the
+five VDD pad cells' supply rails, which overlapped the pad cells' own and
+broke the kit's rules TV2.a and TV2.b. The pad cells join those rails
+with their own vias. The RTL, pins and registers are release 3.3's,
+and so are the timing figures and the committed hand-off views (sign-off
+``rebuilt``, 12 of 12). This layout has not been through a release run.
+
 Changes since release 3.2
 -------------------------
 

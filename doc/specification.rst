@@ -1779,7 +1779,11 @@ The grid has a core ring on TopMetal1 and TopMetal2 fed by each core
 supply pad, TopMetal1 straps north to south and TopMetal2 straps east to
 west (6 um wide at a 60 um pitch), Metal1 rails on the rows, and Metal5
 straps across the SRAMs' Metal4 supply stripes. Five VDD and five VSS pads
-feed the core, one pair on each side and two on the north.
+feed the core, one pair on each side and two on the north. Each core
+supply pad is joined to its ring by straps of its own. The pad cells
+join their own TopMetal1 and TopMetal2 rails with TopVia2 that their
+abstracts do not show, and the grid's TopVia2 keep clear of them
+(``make kit-cells-drc``).
 
 The requirement is a static drop of at most 2% per rail at 1.25 times the
 larger of the full-load and the random-fill shift current. Static drop is

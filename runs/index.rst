@@ -424,3 +424,16 @@ mode unless the record says otherwise.
      - not read
      - 0
      - 1,293,497, spare cells included
+   * - Grid vias on the VDD pad cells, and the staging order's age pairs
+     - c733fc7 (development build from synthesis)
+     - synthesis to GDS and hand-off views; SIGNOFF PASS (development,
+       32 passed); make kit-cells-drc passing on it and failing on the
+       power stage of release 3.3's scripts (TV2.a, TV2.b); make
+       utilization (58.690%) and make insertion-delay (3.830 ns) failing
+     - +0.175 (all modes and corners)
+     - 0
+     - +0.089
+     - not read
+     - 0, and none beyond the kit's own where its pads and SRAMs meet
+       our shapes
+     - 1,297,601, spare cells included

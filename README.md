@@ -62,6 +62,25 @@ OPEN) and documents; a shorter clock tree was tried in commits 3425d04
 to 4e23c83 and undone, and commit ae4b7ee leaves the flow and hand-off
 views as they were at b8a25f9.
 
+**Since release 3.3.** A fault of release 3.3's layout and a gap in its
+benches passed every check. The power grid put TopVia2 on the five VDD pad cells' supply rails on
+top of the pad cells' own, which breaks the kit's rules TV2.a and TV2.b,
+and sign-off's drc, which takes the kit's pads and SRAMs as black boxes,
+did not see it. The grid script now leaves the supply pad cells out of
+the pass that puts those vias, and `make kit-cells-drc`, part of `make
+signoff`, runs the kit's main and extra rules where the kit's pads and
+SRAMs meet our shapes. An inverted condition in the engine's age pairs
+would send two frames for one window on one port out of their decision
+order when the frame decided first holds the higher thread, and no bench
+run built that case; the cases bench's `first_decided` run fails on that
+change. The RTL is release 3.3's. `make signoff` on the mended layout (commit c733fc7) ended the
+sign-off command in `SIGNOFF PASS morioka_irt: 32 passed`, a development
+run in which the cases bench counts for the mutants, with every figure
+of the table below as release 3.3's but IR drop on VDD (0.256% against
+0.254%), and failed only `make insertion-delay` and `make utilization`
+as release 3.3 did. No release run was made of it (run record "Grid
+vias on the VDD pad cells, and the staging order's age pairs").
+
 Earlier releases are rebuilt from their own commits: release 3.2
 (run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
 release 3.0 is fb11acf, release 2.1 is 390b102, release 2.0 is bcaafec,
@@ -131,7 +150,7 @@ the chip bench's runs and every run of the cases bench.
 |---|---|---|---|---|
 | Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `sync_gap`, sync frames at line rate on three ports, in all four phases at THREADS 12 and 9; 7 in the workload and at 6.0 and 8.0 ns | 8 in `decision_gap`, but 9 in `sync_gap` in all four phases at both thread counts | cases bench `decision_gap`, `waiting_gap`, `sync_gap`; chip bench workload and period runs (RTL and both netlists) |
 | Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every run of the cases bench, `far_window` behind 120 other entries from 1.8 us included | 5 in the workload; in `far_window` the frames left a cycle late and the long window's first word was not staged at its start | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run`, `far_window` |
-| The faults at the pins of releases 3.0 to 3.2 | the interface's rules | 19 of 19 runs of the cases bench pass | `far_window` (14 of 36 checks) and `sync_gap` at both thread counts fail | `make cases` (RTL) |
+| The faults at the pins of releases 3.0 to 3.2 | the interface's rules | 19 of 19 runs of the cases bench pass (20 of 20 with `first_decided`, added after release 3.3) | `far_window` (14 of 36 checks) and `sync_gap` at both thread counts fail | `make cases` (RTL) |
 | Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 32.54 mW (35.43 mW with the pads' 2.89 mW) | 32.44 mW (35.24 mW) | sign-off `power` and goal `core_power_mw` |
 | Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 31.81 mW | 31.67 mW | `make idle-power` on the record run's layout |
 | Shift power from the shift simulation | below full-load power | 35.63 mW against 35.98 mW (core), 0.99 times | 36.16 mW against 35.89 mW, 1.01 times, over | `make shift-power` |
@@ -161,8 +180,9 @@ the chip bench's runs and every run of the cases bench.
 | Cells | at most 64,000 | 52,950 after synthesis, 71,991 placed | 51,351, 67,400 | sign-off `size` |
 | Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass (equiv 6 of 6, rtl 7 of 7) | sign-off `equiv`, `rtl` |
 | Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
-| DRC, kit deck with density, after the fill | no marker | 0 (drc 3 of 3, Metal2 fill in 2.0 um squares) | 0 | sign-off `drc` |
+| DRC, kit deck with density, after the fill | no marker | 0 (drc 3 of 3, Metal2 fill in 2.0 um squares), with the kit's pads and SRAMs as black boxes | 0 | sign-off `drc` |
 | DRC with the kit's extra rules | no marker | not run for release 3.3 | not run | sign-off `drc` with `-D deck_rules=extra` |
+| DRC where the kit's pads and SRAMs meet our own shapes, main and extra rules, with the cells' own layouts | no marker beyond the kit's cells' own | release 3.3: TV2.a and TV2.b, 1,155 grid TopVia2 on or beside the five VDD pad cells' own (3,320 markers on its power stage); after the mend: none (12,905 of the kit's own) | not run | `make kit-cells-drc` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
 The worst setup path runs in port 4's transmitter, from its queue head
@@ -265,8 +285,8 @@ utilization and the clock insertion delay.
 - The chip bench's twelve runs took 55 s together on the RTL in the
   record run, against the 40 s that sign-off asks benches to keep to; the
   gated clocks slow the simulator. `make cases` ran the cases bench's
-  19 runs one after another in 2 minutes 30 seconds, beside a layout run
-  and a CI trial on this machine.
+  20 runs one after another in 3 minutes 35 seconds, beside a layout run
+  and a sign-off run on this machine.
 - The cases bench shortens some of its cases: line-rate streams of 20
   frames, three cycles of the staging case, 8 windows in the
   other-windows case, P = 5 and 7 of the window behind a short one not
@@ -299,7 +319,26 @@ utilization and the clock insertion delay.
   development build passed (drc 3 of 3, no counted marker, 64 minutes);
   for releases 3.2 and 3.3 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
   the deck does not flag.
-- Sign-off's electrical check holds the core only to the views'
+- The cases bench's `first_decided` run puts the frame decided first on
+  the higher thread by holding the lower threads with dropped non-IRT
+  frames, since free threads are taken lowest first. The threads cannot
+  be seen at the pins, so a change to the order in which threads are
+  taken would leave the run passing and blind to an age-pair fault.
+- Sign-off's drc takes the kit's pads and SRAMs as black boxes and
+  checks our shapes against their pins and metal, not against their own
+  vias, so it passed release 3.3 with the grid's TopVia2 on top of the
+  VDD pad cells' own. `signoff/pending` lists the item with a reason
+  that starts with 'tool:', and `make kit-cells-drc` stands in for it
+  (run record "Grid vias on the VDD pad cells, and the staging order's
+  age pairs"). That check covers the pad ring and 10 um around each SRAM,
+  not the rest of the core, which sign-off's drc checks with the
+  standard cells' layouts, and it sets aside top-cell markers farther
+  than 5 um from every kit cell, where the cut leaves out a shape's
+  neighbour (53 on the mended layout, none on the faulty one). It runs
+  the extra rules on one thread, since KLayout 0.30.8 crashed on the
+  kit's cells alone with 4 and 15 threads, and took 48 minutes beside a
+  sign-off run.
+- Sign-off's electrical check holds the core only to the views''
   transition limits: a limit in the constraints also holds the bond pads
   of the board-side output nets, and sign-off cannot list them as it
   lists the pads' own pins. The core's 1.2 ns and 0.4 ns limits are
@@ -341,16 +380,18 @@ utilization and the clock insertion delay.
 | `make figures` | insertion delay, hold buffers, utilization, core transitions and the gate enables' slack |
 | `make pinout`, `make check-pinout`, `make pad-picture` | the pinout from the routed DEF, its check against the interface document, the pad-ring picture |
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
+| `make kit-cells-drc` | the kit's main and extra DRC rules on the pad ring and the SRAMs cut out of the final GDS, with the cells' own layouts, against the same cut of the kit's cells alone |
 | `make coverage` | bench coverage on the RTL |
-| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, `ninth_thread` for a staging order that the chip bench does not reach, and `sync_gap` again with the chip built for 9 threads |
+| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, `ninth_thread` and `first_decided` for staging orders that the chip bench does not reach, and `sync_gap` again with the chip built for 9 threads |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
-`bash .ci/run` took 37 minutes 35 seconds on a clean clone of commit
-ae4b7ee with an empty home folder, on this machine alone (7 checks
-passed, 0 failed); sign-off's bench, coverage and mutant checks run with
+`bash .ci/run` took 45 minutes 48 seconds on a clean clone of commit
+9ad6ef9 with an empty home folder, beside a DRC run on this machine (7
+checks passed, 0 failed), and 37 minutes 35 seconds on commit ae4b7ee
+alone; sign-off's bench, coverage and mutant checks run with
 8 jobs (`BENCH_JOBS`) and take about 35 of those minutes, most of it the
 cases bench's long runs (`far_window` simulates 8 ms) under coverage and
-mutation. Later commits change documents and the pending list only. The cases bench counts in
+mutation. Later commits change documents only. The cases bench counts in
 the coverage and mutant checks, which fail when any of its runs fails.
 
 `signoff run signoff/morioka_irt.toml -D deck_rules=extra` adds the kit's
