@@ -6,8 +6,9 @@
 // 0 are in place at the wrap. The walks share the table's read port, one read
 // a cycle, and a port waits only for its own slots, so its gap follows its own
 // windows. In the read cycles that the walks leave free, a scan runs through
-// both cycles' tables from behind the asking ports' last slots while a frame
-// waits for a window that is in no slot, and keeps for each port the earliest
+// both cycles' tables over the entries that the asking ports' slots and walks
+// leave open while a frame waits for a window that is offered by no slot, and
+// keeps for each port the earliest
 // such window as its target, which is offered for staging shortly before it
 // starts and opens by its own compare.
 module schedule (
@@ -168,7 +169,17 @@ module schedule (
   logic [7:0]       next_start;
   logic             swap_changed;
   logic             wrap_last;
-  logic             scan_jump;
+  logic             scan_reset;
+  logic             scan_behind;
+  logic             scan_ahead;
+  logic [7:0]       scan_target;
+  logic [3:0]       cur_point;
+  logic [3:0]       cur_range;
+  logic [3:0]       next_point;
+  logic [3:0][7:0]  next_range_from;
+  logic [3:0]       accepts;
+  logic [3:0]       ahead;
+  logic [3:0][7:0]  ahead_index;
   logic             scan_again;
   logic             jump_phase;
   logic [7:0]       jump_index;
@@ -584,7 +595,7 @@ module schedule (
         issue_port = issue_turn + 2'(k);
       end
     end
-    scan_issue = scan_on && !scan_flight[0] && !walk_issue && !walk_stop && !ring_on_table[scan_table];
+    scan_issue = scan_on && !scan_flight[0] && !scan_behind && !walk_issue && !walk_stop && !ring_on_table[scan_table];
     issue_table = walk_issue ? walk_table[issue_port] : scan_table;
     if (!walk_issue) begin
       issue_index = scan_index;
@@ -612,30 +623,59 @@ module schedule (
   endfunction
 
   // Scan start
-  // A port's target can only lie at or behind the entry in its slot C, or
-  // behind its walk while C is empty, because the walk places every entry of
-  // the port that it passes. In each table the scan therefore starts at the
+  // A port's walk places every entry of the port that it passes, and while
+  // the port's first window is still to come its slot C is not offered. Its
+  // target can therefore only lie at the entry in its slot C or at or behind
+  // the entry where its walk stands. In each table the scan starts at the
   // lowest such index among the ports that ask. A port whose walk has passed
-  // the current table, or whose slot C already holds a window of the next
-  // cycle, has no window left in the current table, and a walk that has not
-  // reached the next table leaves all of that table.
+  // the current table has only its slot C left there, and a walk that has
+  // not reached the next table leaves all of that table.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      current_asked[p] = scan_asked[p] && (c_valid[p] ? !c_next[p] : !walk_next_cycle[p]);
-      current_from[p] = current_asked[p] ? (c_valid[p] ? c_index[p] : walk_index[p]) : '1;
+      cur_point[p] = scan_asked[p] && c_valid[p] && !c_next[p];
+      cur_range[p] = scan_asked[p] && !walk_next_cycle[p];
+      next_point[p] = scan_asked[p] && c_valid[p] && c_next[p];
+      next_range_from[p] = walk_next_cycle[p] ? walk_index[p] : '0;
+      current_asked[p] = cur_point[p] || cur_range[p];
+      current_from[p] = cur_point[p] ? c_index[p] : (cur_range[p] ? walk_index[p] : '1);
       if (!scan_asked[p]) begin
         next_from[p] = '1;
-      end else if (c_valid[p] && c_next[p]) begin
+      end else if (next_point[p]) begin
         next_from[p] = c_index[p];
-      end else if (walk_next_cycle[p]) begin
-        next_from[p] = walk_index[p];
       end else begin
-        next_from[p] = '0;
+        next_from[p] = next_range_from[p];
       end
     end
     current_wanted = current_asked != '0;
     current_start = lowest(lowest(current_from[0], current_from[1]), lowest(current_from[2], current_from[3]));
     next_start = lowest(lowest(next_from[0], next_from[1]), lowest(next_from[2], next_from[3]));
+  end
+
+  // Between restarts the scan skips the entries that no asking port can
+  // want: those between a port's slot C and its walk, which are other
+  // ports', and those that its walk passes meanwhile. An index that no port
+  // accepts moves the scan on to the nearest one that a port does, or out of
+  // the current table when none is left there. The reads in flight still
+  // land.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic       point;
+      logic       range;
+      logic [7:0] from;
+      logic [7:0] point_ahead;
+      logic [7:0] range_ahead;
+      point = scan_phase ? next_point[p] : cur_point[p];
+      range = scan_phase ? scan_asked[p] : cur_range[p];
+      from = scan_phase ? next_range_from[p] : walk_index[p];
+      accepts[p] = (point && c_index[p] == scan_index) || (range && from <= scan_index);
+      point_ahead = (point && c_index[p] > scan_index) ? c_index[p] : '1;
+      range_ahead = (range && from > scan_index) ? from : '1;
+      ahead[p] = (point && c_index[p] > scan_index) || (range && from > scan_index);
+      ahead_index[p] = lowest(point_ahead, range_ahead);
+    end
+    scan_behind = scan_on && accepts == '0;
+    scan_ahead = ahead != '0;
+    scan_target = lowest(lowest(ahead_index[0], ahead_index[1]), lowest(ahead_index[2], ahead_index[3]));
   end
 
   // Scan
@@ -659,7 +699,7 @@ module schedule (
   // start again, so the next cycle's table is read from its first entry.
   assign swap_changed = next_table != next_table_last;
   assign scan_again = scan_renew || swap_changed || wrap_last || flight_phase[2];
-  assign scan_jump = walk_stop || wrap_last || swap_changed || scan_renew || scan_end;
+  assign scan_reset = walk_stop || wrap_last || swap_changed || scan_renew || scan_end;
   assign jump_phase = !walk_stop && !(scan_again && current_wanted);
   assign jump_index = (walk_stop || swap_changed && !current_wanted) ? '0
       : ((scan_again && current_wanted) ? current_start : next_start);
@@ -686,13 +726,16 @@ module schedule (
       found_valid <= scan_landing && entry_valid && !scan_restart;
       found_check <= found_valid && !scan_restart;
       found_wanted <= scan_wanted;
-      if (scan_jump) begin
+      if (scan_reset) begin
         scan_phase <= jump_phase;
         scan_index <= jump_index;
         scan_flight <= '0;
       end else begin
         scan_flight <= {scan_flight[1:0], scan_issue};
-        if (scan_issue) begin
+        if (scan_behind) begin
+          scan_phase <= scan_phase || !scan_ahead;
+          scan_index <= scan_ahead ? scan_target : next_start;
+        end else if (scan_issue) begin
           scan_index <= scan_index + 8'd1;
         end
       end
