@@ -253,5 +253,6 @@ timescale = "1ns/1ps"
 plusargs = ["+test=open_window", "+test=staged_closed", "+test=staged_next", "+test=early_window", "+test=short_window",
             "+test=other_windows", "+test=line_rate", "+test=thread_reserve", "+test=crs_toggle", "+test=timeout_ports",
             "+test=late_pulse", "+test=decision_gap", "+test=timeout_window", "+test=short_run", "+test=waiting_gap",
-            "+test=far_window", "+test=sync_gap", "+test=ninth_thread", "+test=first_decided"]
+            "+test=far_window", "+test=sync_gap", "+test=ninth_thread", "+test=first_decided",
+            "+test=others_between"]
 

@@ -671,7 +671,7 @@
   // One frame in cycle c from base, with its SFD at the last RMII edge at least offset_ns ahead of
   // the window start. The counter is read after that cycle and after the next one, in which a
   // frame that missed its window would leave.
-  task automatic far_case(string part, realtime base, int c, int source, bit [15:0] frame_id, int egress, int window,
+  task automatic far_case(string item, string part, realtime base, int c, int source, bit [15:0] frame_id, int egress, int window,
                           int window_end, real offset_ns);
     realtime start;
     rx_frame frame;
@@ -714,10 +714,10 @@
     note($sformatf("%s: %s; STAT_WINDOW_LATENCY read %0d after its own cycle and %0d after the next", name, seen, latency,
                    latency_next));
 
-    check("13", sent_whole(record, frame) && inside_window(record, start, at_timer(base, c, window_end)),
+    check(item, sent_whole(record, frame) && inside_window(record, start, at_timer(base, c, window_end)),
           $sformatf("%s: leaves whole inside the window of its own cycle: %s", name, seen));
-    check_window_start("13", name, record, frame, start);
-    check_latency_counted("13", name, latency);
+    check_window_start(item, name, record, frame, start);
+    check_latency_counted(item, name, latency);
 
     // A frame still waiting would take the window of the next case, so the engine reset clears it.
     if (record == null) begin
@@ -738,25 +738,25 @@
     // behind the 120 windows
     far_table(1, 0, base);
     foreach (offsets[k])
-      far_case("behind 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
+      far_case("13", "behind 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
     foreach (offsets[k])
-      far_case("behind 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
+      far_case("13", "behind 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
 
     // window 150 of 400 cycles
     far_table(1, 1, base);
     foreach (offsets[k])
-      far_case("behind 120 windows and three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
+      far_case("13", "behind 120 windows and three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
 
     // the 120 windows left out
     far_table(0, 0, base);
     foreach (offsets[k])
-      far_case("without the 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
+      far_case("13", "without the 120 windows", base, 2 * k, 1, 16'h0D50, 3, 150, 8012, offsets[k]);
     foreach (offsets[k])
-      far_case("without the 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
+      far_case("13", "without the 120 windows", base, 2 * k + 4, 2, 16'h0D51, 4, 151, 8012, offsets[k]);
 
     far_table(0, 1, base);
     foreach (offsets[k])
-      far_case("without the 120 windows, three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
+      far_case("13", "without the 120 windows, three of 2 cycles", base, 2 * k, 1, 16'h0D50, 3, 150, 8400, offsets[k]);
   endtask
 
   // Item 14. Cycles of 24,000 counts. Eight frames from two other ports wait for one long window
@@ -942,4 +942,68 @@
     first_decided_case(base, 1, 1, '{2, 3, 4}, 2, 0);
     first_decided_case(base, 2, 2, '{3, 4, 1}, 2, 1);
     first_decided_case(base, 3, 4, '{1, 4, 2, 3}, 3, 0);
+  endtask
+
+  // Item 16. Cycles of 9,000 counts. Port 3 has windows 100 to 102 of 1 cycle from 7,966, then
+  // ports 1, 2 and 4 have windows of 2 cycles back to back from 7,970 to 7,996, one of each port at
+  // each start and used by no frame, then port 3 has windows 103 to 105 of 1 cycle from 7,997 and
+  // window 150 (8,000 to 8,012). Frame 0x0D52 from port 1 or 2 for window 150 has its SFD 1.8 us
+  // before 8,000. In the second table port 3's first three windows lie at 7,936 and the other
+  // ports' run starts at 7,940, with the SFD 2.5 us before 8,000. Each frame leaves in its window
+  // of its own cycle, its first word in the FIFO within the bound.
+  // The run others_ahead puts all six of port 3's short windows ahead of the other ports' run, so
+  // that the scan has to read the whole run after the frame's decision. It misses the window and
+  // stays out of sign-off's list as a known miss.
+  function automatic void between_entries(int first, int ahead, ref bit [63:0] entries [$]);
+    int others [3] = '{1, 2, 4};
+
+    entries.delete();
+    for (int k = 0; k < ahead; k++)
+      entries.push_back(phase_entry(3, 8'd100 + 8'(k), first - 1 - ahead + k, first - ahead + k));
+    for (int start = first; start < 7996; start += 2)
+      foreach (others[i])
+        entries.push_back(phase_entry(others[i], 8'd20 + 8'((start - first) / 2), start, start + 2));
+    for (int k = ahead; k < 6; k++)
+      entries.push_back(phase_entry(3, 8'd100 + 8'(k), 7994 + k, 7995 + k));
+    entries.push_back(phase_entry(3, 8'd150, FAR_START, 8012));
+    entries.push_back(64'd0);
+  endfunction
+
+  task automatic between_table(int first, int ahead, output realtime base);
+    bit [63:0] entries [$];
+    int written;
+
+    between_entries(first, ahead, entries);
+    written = 0;
+    write_entries(entries, written, 0.0);
+    swap_tables(base);
+    reg_write(REG_STAT_WINDOW_LATENCY, 0);
+  endtask
+
+  task automatic test_others_between();
+    realtime base;
+    string part;
+
+    bring_up(9000);
+    load_frame_id(16'h0D52, 4'b0100, 8'd150);
+
+    between_table(7970, 3, base);
+    part = "behind 3 windows of port 3 and 39 of other ports";
+    far_case("16", part, base, 0, 1, 16'h0D52, 3, 150, 8012, 1800.0);
+    far_case("16", part, base, 2, 2, 16'h0D52, 3, 150, 8012, 1800.0);
+
+    between_table(7940, 3, base);
+    part = "behind 3 windows of port 3 and 84 of other ports";
+    far_case("16", part, base, 0, 1, 16'h0D52, 3, 150, 8012, 2500.0);
+    far_case("16", part, base, 2, 2, 16'h0D52, 3, 150, 8012, 2500.0);
+  endtask
+
+  task automatic test_others_ahead();
+    realtime base;
+
+    bring_up(9000);
+    load_frame_id(16'h0D52, 4'b0100, 8'd150);
+    between_table(7970, 6, base);
+    far_case("16", "behind 39 windows of other ports with port 3's six ahead", base, 0, 1, 16'h0D52, 3, 150, 8012,
+             1800.0);
   endtask

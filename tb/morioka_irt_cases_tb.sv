@@ -747,7 +747,7 @@ module morioka_irt_cases_tb;
     cycle_length = 133333;
     if (test_name == "short_run" || test_name == "waiting_gap")
       watchdog_ns = 8.0e6;
-    if (test_name == "far_window")
+    if (test_name == "far_window" || test_name == "others_between" || test_name == "others_ahead")
       watchdog_ns = 10.0e6;
     clocks_on = 1;
 
@@ -770,6 +770,8 @@ module morioka_irt_cases_tb;
       "far_window":     test_far_window();
       "ninth_thread":   test_ninth_thread();
       "first_decided":  test_first_decided();
+      "others_between": test_others_between();
+      "others_ahead":   test_others_ahead();
       "sync_gap":       test_sync_gap();
       default: setup_fault($sformatf("unknown test %s", test_name));
     endcase
