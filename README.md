@@ -62,24 +62,12 @@ OPEN) and documents; a shorter clock tree was tried in commits 3425d04
 to 4e23c83 and undone, and commit ae4b7ee leaves the flow and hand-off
 views as they were at b8a25f9.
 
-**Since release 3.3.** A fault of release 3.3's layout and a gap in its
-benches passed every check. The power grid put TopVia2 on the five VDD pad cells' supply rails on
-top of the pad cells' own, which breaks the kit's rules TV2.a and TV2.b,
-and sign-off's drc, which takes the kit's pads and SRAMs as black boxes,
-did not see it. The grid script now leaves the supply pad cells out of
-the pass that puts those vias, and `make kit-cells-drc`, part of `make
-signoff`, runs the kit's main and extra rules where the kit's pads and
-SRAMs meet our shapes. An inverted condition in the engine's age pairs
-would send two frames for one window on one port out of their decision
-order when the frame decided first holds the higher thread, and no bench
-run built that case; the cases bench's `first_decided` run fails on that
-change. The RTL is release 3.3's. `make signoff` on the mended layout (commit c733fc7) ended the
-sign-off command in `SIGNOFF PASS morioka_irt: 32 passed`, a development
-run in which the cases bench counts for the mutants, with every figure
-of the table below as release 3.3's but IR drop on VDD (0.256% against
-0.254%), and failed only `make insertion-delay` and `make utilization`
-as release 3.3 did. No release run was made of it (run record "Grid
-vias on the VDD pad cells, and the staging order's age pairs").
+**Since release 3.3.** Main has not had a release run. Its power grid
+keeps its TopVia2 clear of the supply pad cells' own, which `make
+kit-cells-drc`, part of `make signoff`, checks, and the cases bench's
+`first_decided` run holds two frames for one window on one port to their
+decision order. Its RTL starts the phase tables' scan where the asking
+ports' walks stand, and is not yet laid out.
 
 Earlier releases are rebuilt from their own commits: release 3.2
 (run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
@@ -262,10 +250,10 @@ utilization and the clock insertion delay.
   35.98 mW), a margin of 0.35 mW. At 7.5 ns release 3.0 drew 26.99 mW at
   full load and 32.46 mW in shift; releases 3.1 to 3.3 were not run at
   7.5 ns, and the IR-drop case at 6.0 ns covers both.
-- Branch coverage by the chip bench alone is 94.9% (96.4% with the cases
-  bench), and line coverage 96.9% (98.0%), above sign-off's 90%. Inside a
-  gated block, the arm that holds a register runs only when the gate
-  opens for another register of the block.
+- Line and branch coverage stand above sign-off's 90% but short of
+  100% (the targets table gives them). Inside a gated block, the arm that
+  holds a register runs only when the gate opens for another register of
+  the block.
 - The gates' share of the stuck-at coverage is not measured, since the
   project has no fault simulator. Every gate and its enable are exercised
   in capture, where the functional enable decides.
