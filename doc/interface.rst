@@ -449,16 +449,17 @@ The schedule plans transmit windows on each port inside the IRT cycle. An
 IRT frame waits until the window named by its entry is open on an egress
 port, and its first word then enters that port's transmit FIFO within 9
 core cycles of the cycle timer reaching the window start, when the frame
-was decided before the window opened and the port was idle. This holds
-wherever the window lies in the cycle: a frame for a window at timer 0 is
-staged before the wrap, a frame for a window right behind a short one is
-staged before the short one opens, and a frame for a window behind a run
-of short ones is staged before its window starts (see the staging rule
-below). A window is
-open while ``start <= timer < end``. A frame whose window opens while its
+was decided before the window opened and the port was idle. A frame for
+a window at timer 0 is staged before the wrap, and a frame for a window
+right behind a short one is staged before the short one opens. A frame
+for a window behind a run of short ones is staged before its window
+starts when the scan of the phase tables reaches the window in time (see
+the staging rule below).
+A window is open while ``start <= timer < end``. A frame whose window opens while its
 lookup is still running is sent as soon as the decision returns, since
 the decision tests the open level. The shortest window offset after the
-SFD for which the 9-cycle bound holds is 1.8 us (2.1 us behind a VLAN
+SFD for which the 9-cycle bound holds, for a window in the port's slots
+or one that the scan reaches in time, is 1.8 us (2.1 us behind a VLAN
 tag) at 7.5 ns: the frame ID is complete 16 byte times (1.28 us) after
 the SFD, and the lookup and the first-word read take at most 64 core
 cycles (0.48 us) with all four ports deciding together. Rounded up to
@@ -486,24 +487,34 @@ cycle start or has no length never holds up the port's other windows.
 The target is the earliest window of the port, in the current cycle or
 the next, for which a frame waits and which is neither open nor one of
 the next two. A scan of the phase tables finds it and it is offered for
-staging once it starts within 64 core cycles. Every earlier window of
-the port is open, next or already passed, so in each table the scan
-starts at the port's third coming window, or where the port's walk
-stands when the port has fewer in hand, and with several ports asking at
-the lowest of these entries. It reads the current cycle's table and then
-the next cycle's, one entry at most every other core cycle and only in
-cycles that the window walks leave the read port free, and it starts
-again whenever another frame begins to wait. It therefore finds a window
-within 2 (k + 3) such cycles of the frame's decision, where k is the
-number of entries, of any port, that lie in the table between the port's
-third coming window and the target. The walks read each entry once in
-each IRT cycle and take every read only while they follow a run of short
-windows. A frame for a window behind a run of short windows is
-therefore staged before its window starts when its decision comes that
-long, and the staging read, before the window. With 120 windows of other
-ports earlier in the table and three windows of 1 or 2 cycles ahead on
-the port, a frame whose SFD is 1.8 us ahead of its window has its first
-word in the transmit FIFO 1 cycle after the window start.
+staging once it starts within 64 core cycles. A port's walk places every
+entry of the port that it passes, and the port's third coming window is
+offered only once its first is open, so in each table the scan starts at
+the port's third coming window, or where the port's walk stands when the
+port has fewer in hand, and with several ports asking at the lowest of
+these entries. It skips the entries between a port's third coming window
+and its walk, which are other ports', moves on whenever the asking ports'
+walks pass it, reads the current cycle's table and then the next cycle's,
+one entry at most every other core cycle and only in cycles that the
+walks leave the read port free, and starts again whenever another frame
+begins to wait. It therefore finds a window within 2 (k + 4) such cycles
+of the frame's decision, where k is the number of entries, of any port,
+in the table from the port's fourth coming window up to the target. The
+walks read each entry once in each IRT cycle and take every read only
+while they follow a run of short windows.
+
+A frame for a window behind a run of short windows is staged before its
+window starts when the scan reaches the window in time. With 120 windows
+of other ports earlier in the table and three windows of 1 or 2 cycles
+ahead on the port, or with 39 or 84 windows of 2 cycles of other ports
+between the port's first three short windows and its next three, a frame
+whose SFD is 1.8 us (2.5 us with 84) ahead of its window has its first
+word in the transmit FIFO 1 cycle after the window start. The bound does
+not hold from the shortest offset for every legal table. Where the scan
+has many entries to read after the decision, the frame misses its window
+and leaves in it one IRT cycle later. With the port's six windows of 1
+cycle ahead of 39 windows of 2 cycles of other ports, so that k is 42, a
+frame whose SFD is 1.8 us ahead of its window does so.
 
 A frame that has waited for its window, or at the head of an egress queue,
 for two whole IRT cycles is dropped on that port and counted in

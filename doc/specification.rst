@@ -892,12 +892,17 @@ For a frame whose window is none of these three a scan looks further
 ahead. Each context tells for which ports it waits so (``scan_request``),
 and a context that begins to wait starts the scan again
 (``scan_renew``). A walk places every entry of its port that it passes,
-so a port's target lies at or behind the entry in its slot C, whose index
-is kept with the slot, or behind its walk while C is empty. In each table
-the scan starts at the lowest of these indexes among the asking ports,
-and it skips the current cycle's table when every asking port's slots or
-walk have already reached the next cycle. The scan starts again in the
-cycle after a wrap, from the slots and walks as the wrap has left them.
+and slot C is not offered while the port's first window is still to
+come, so a port's target lies at the entry in its slot C, whose index is
+kept with the slot, or at or behind the entry where its walk stands. In
+each table the scan starts at the lowest of these indexes among the
+asking ports, and it skips the current cycle's table when every asking
+port's slots or walk have already reached the next cycle. The scan
+starts again in the cycle after a wrap, from the slots and walks as the
+wrap has left them. Between restarts an index that no asking port can
+want, between a port's slot C and its walk or passed by the walk
+meanwhile, moves the scan on to the nearest one that a port can, in a
+cycle that issues no read, and the reads in flight still land.
 In every read cycle that the walks leave
 free, while such a frame waits, the scan reads the next entry of the
 current cycle's table, and after its last entry those of the next
@@ -915,13 +920,19 @@ becomes current at the wrap, and a swap drops it. This serves a window
 behind a run of short windows, which the slots would offer only two
 windows ahead, and a run of short windows on several ports, where the walks,
 at one read a cycle for all four, fall behind the windows. Since the scan
-starts behind the slots, the windows earlier in the table cost it no
-reads. A frame behind 120 windows of other ports and three short windows
-of its own, with its SFD 1.8 us ahead of the window, has its first word in
-the transmit FIFO 1 cycle after the window start (``STAT_WINDOW_LATENCY``
-in the cases bench's far_window run). A scan from the first entry would
-read 120 entries first, at two cycles each, and that frame would leave an
-IRT cycle late.
+starts at the port's slots and skips what its walk has passed, the
+windows earlier in the table and the other ports' entries between the
+port's slot C and its walk cost it no reads. A frame behind 120 windows
+of other ports and three short windows of its own, or behind three short
+windows of its own, 39 or 84 windows of 2 cycles of other ports and three
+more of its own, with its SFD 1.8 us (2.5 us with 84) ahead of the
+window, has its first word in the transmit FIFO 1 cycle after the window
+start (``STAT_WINDOW_LATENCY`` in the cases bench's far_window and
+others_between runs). The scan still reads every entry from the port's
+walk to the target, two cycles each at best, so a target behind many
+such entries is found too late from the shortest offset: with the port's
+six short windows ahead of the 39 windows of other ports the frame leaves
+an IRT cycle late (the others_ahead run).
 
 ``gap_cycles`` is held at zero
 while a window of the port is open, and otherwise counts the cycles to

@@ -66,8 +66,8 @@ views as they were at b8a25f9.
 keeps its TopVia2 clear of the supply pad cells' own, which `make
 kit-cells-drc`, part of `make signoff`, checks, and the cases bench's
 `first_decided` run holds two frames for one window on one port to their
-decision order. Its RTL starts the phase tables' scan where the asking
-ports' walks stand, and is not yet laid out.
+decision order. Its RTL lets the phase tables' scan skip the entries
+that the asking ports' walks have passed, and is not yet laid out.
 
 Earlier releases are rebuilt from their own commits: release 3.2
 (run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
@@ -239,13 +239,15 @@ utilization and the clock insertion delay.
   specification's "below"; release 3.3 keeps the first layout (run record
   "Release 3.3", Clock tree). Setup and hold are met with the tree as
   built.
-- A frame behind a run of short windows meets the 9-cycle bound when the
-  scan reaches its window before the window opens. The scan starts
-  behind the port's third coming window and reads two free cycles an
-  entry, so a table with many entries of other ports between that window
-  and the target, decided at the shortest offset, can still miss. No
-  bench run builds such a table ("Morioka-IRT interface", Windows, gives
-  the bound).
+- The 9-cycle bound from window open does not hold from the shortest
+  offset for every legal table. The scan reads every entry from the
+  port's walk to the target, two free cycles an entry, so a target
+  behind many entries of any port is found too late. The cases bench's `others_ahead` run, kept out of sign-off's
+  list as a known miss, puts port 3's six windows of 1 cycle ahead of 39
+  windows of 2 cycles of other ports, and its frame, with the SFD 1.8 us
+  ahead of window 150, leaves an IRT cycle late (`make cases
+  CASES_RUNS=others_ahead`). "Morioka-IRT interface", Windows, gives the
+  bound.
 - Shift power is 0.99 times full-load power at 6.0 ns (35.63 mW against
   35.98 mW), a margin of 0.35 mW. At 7.5 ns release 3.0 drew 26.99 mW at
   full load and 32.46 mW in shift; releases 3.1 to 3.3 were not run at
