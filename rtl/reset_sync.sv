@@ -17,8 +17,15 @@ module reset_sync (
     end
   end
 
-  // the scan chains shift with the pad reset held high, so the synchronized
-  // reset is bypassed and the tester controls every register directly
-  assign rst_sync_n = test_mode ? test_rst_n : stage[1];
+  // The scan chains shift with the pad reset held high, so the synchronized
+  // reset is bypassed and the tester controls every register directly. The
+  // bypass is the kit's mux, kept whole, so that the reset crossing check sees
+  // the pad reset stop at its select in the functional modes.
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage[1]),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule
