@@ -55,6 +55,8 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffer_cells \
+  -sink_clustering_buffer $cts_leaf_cells \
   {*}$cts_tool_options
 propagate_clocks
 estimate_parasitics -placement

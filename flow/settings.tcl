@@ -92,6 +92,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 160
 set cts_buffer_distance 160
 set cts_max_skew 0.25
+# The core tree takes buffers and inverters of size 4 and up, and size 2 at its leaves. With the
+# whole list its latest flops were reached through runs of size 1 and 2 cells, at 0.1 to 0.23 ns a
+# stage against 0.04 to 0.1 ns for sizes 4 to 16.
+set cts_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set cts_leaf_cells {sg13g2_inv_2 sg13g2_buf_2 sg13g2_inv_4 sg13g2_buf_4}
 # clk_rmii came out shortest and most even at 400 to 700 um between its buffers
 set rmii_buffer_distance 700
 set sram_clock_pins {A_CLK A_BIST_CLK}
