@@ -223,6 +223,11 @@ period, lists the counts themselves with their values at each period.
        port 3 alone, and of 1 and 3 cycles on all four ports at once.
        Cases bench ``far_window``: windows at the end of a 128-entry
        table behind three short windows, decided 1.8 and 2.5 us ahead.
+       Cases bench ``others_between``: a window behind short windows of
+       its own port with 39 or 84 windows of other ports between them,
+       decided 1.8 and 2.5 us ahead. Not covered: a target with many
+       entries to scan after a decision at the shortest offset, which
+       ``others_ahead`` shows missing its window.
        Cases bench ``ninth_thread``: on each egress port, a frame on the
        ninth thread for the port's third window, decided ahead of one
        for its next window, which leaves first and within the bound.

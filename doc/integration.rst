@@ -658,12 +658,39 @@ Known limits
 Changes since release 3.3
 -------------------------
 
-The GDS after release 3.3 leaves out the power grid's TopVia2 on the
-five VDD pad cells' supply rails, which overlapped the pad cells' own and
-broke the kit's rules TV2.a and TV2.b. The pad cells join those rails
-with their own vias. The RTL, pins and registers are release 3.3's,
-and so are the timing figures and the committed hand-off views (sign-off
-``rebuilt``, 12 of 12). This layout has not been through a release run.
+Release 3.4 mends one case that release 3.3's scan of the phase tables
+left, builds the core clock tree from stronger cells, and takes the power
+grid's TopVia2 off the supply pad cells' own. It keeps the registers,
+their addresses and reset values, the pins and the BIST sequence.
+"Morioka-IRT interface", Windows, gives the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Who
+     - What changed for them
+     - What they must do
+   * - the controller's software and the planner
+     - A frame for a window behind short windows of its own port, with
+       short windows of other ports between them, is staged before its
+       window starts and leaves in it, from the shortest window offset,
+       when the scan reaches the window in time. The interface now says
+       that the bound from the shortest offset does not hold for every
+       legal table, and gives a table that misses.
+     - keep the entries of any port between a port's fourth coming
+       window and a frame's target few where a frame comes at the
+       shortest offset, or give it a longer offset
+   * - tester
+     - a new netlist and chain description (11,573 scan flops on the
+       eight chains), since the RTL and the layout changed
+     - generate the scan patterns again from the release 3.4 netlist and
+       chain description
+   * - package and board
+     - the GDS leaves out the power grid's TopVia2 on the five VDD pad
+       cells' supply rails, which overlapped the pad cells' own; the core
+       clock reaches its latest flop 3.096 ns after the pad (release
+       3.3: 3.830 ns), and full-load core power is 33.97 mW (32.54 mW)
+     - nothing
 
 Changes since release 3.2
 -------------------------

@@ -1220,7 +1220,7 @@ reaches them in simulation too. In shift ``scan_en`` opens every gate, and
 the group gates still clock one group at a time. In capture the
 functional enable decides. Every enable comes from registered strobes
 with little logic, because a gate's clock pin leads its registers by the
-tree behind it, 0.32 to 1.13 ns at the slow corner.
+tree behind it.
 
 Shift toggles every flop while the gates keep full load quiet, so three
 things keep shift power below full-load power: in test mode the SRAM
@@ -1254,7 +1254,11 @@ leaves aim at, and 0.4 ns loosened that aim from 84 to 167 ps.
 
 The ECO holds the core's data nets to 1.07 ns on sign-off's slow-corner
 capacitance (``flow/eco.tcl``), since sign-off's timing of the same wires
-reads about 9% more. In release 2.0's record run the largest data
+reads about 9% more. That margin does not hold on every net. In release
+3.4's record run the largest data transition was 1.296 ns, at the input
+of ``rebuffer4394``, on a 0.52 pF net that the ECO read at 0.93 ns at its
+far end, so release 3.4 misses the 1.2 ns limit; its largest clock
+transition was 0.270 ns. In release 2.0's record run the largest data
 transition was 1.122 ns, at ``_076192_/A1``, and the largest clock
 transition 0.281 ns, at the core-side output of the ``clk_rmii`` pad. The
 largest transitions of release 1.0's frozen layout at the slow corner, in
@@ -1851,6 +1855,14 @@ tree (release 1.0: 6.0 to 6.3 ns and 2.95 to 3.5 ns). On the
 inputs a late clock helps setup (the data come 10 ns before the next
 edge) and costs hold.
 
+On the core's own tree the limit is met by the cells that the tree
+builder may use: sizes 4 to 16 in the tree and 2 and 4 at the leaves
+(``flow/settings.tcl``). With every size it reached the latest flops
+through runs of size 1 and 2 cells, at 0.1 to 0.23 ns a stage, and
+release 3.3 read 3.830 ns; release 3.4 reads 3.096 ns, for about 2 mW
+more clock power at full load (run record "Release 3.4: a window behind
+other ports' short windows, and the core clock tree").
+
 The hold-buffer budget has two parts. The SRAM inputs would need two
 delay cells per pin at strong slews, 3.2% of cell area or 6.5% with the
 BIST pins, and the early SRAM clocks, two BIST pattern bits per collar and
@@ -2008,88 +2020,89 @@ all eight chains at each edge.
 Results
 -------
 
-The release 3.3 figures come from its record run on the layout of commit
-6e3f3ae and its release run (run record "Release 3.3"), which built the
-same layout, and the release 3.2 figures from that release's record and
-release runs (run record "Release 3.2"). Both are timed at 6.0 ns. The
+The release 3.4 figures come from its record run on the layout of commit
+b3493f5 and its release run (run record "Release 3.4"), which built the
+same layout, and the release 3.3 figures from that release's record and
+release runs (run record "Release 3.3"). Both are timed at 6.0 ns. The
 decision gap and window latency are the worst over the chip bench's runs
-and every run of the cases bench.
+and every run of the cases bench that sign-off lists.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
+     - Release 3.4
      - Release 3.3
-     - Release 3.2
      - Source
    * - core power at the workload, 6.0 ns, pads left out
      - at most 84.526 mW, 0.85 of release 2.1's
-     - 32.54 mW (35.43 mW with the pads)
-     - 32.44 mW (35.24 mW)
+     - 33.97 mW (36.74 mW with the pads)
+     - 32.54 mW (35.43 mW)
      - sign-off ``power``, goal ``core_power_mw``
    * - decision gap
      - 8 cycles
      - 8 at most over the cases bench; 6 with sync frames at line rate
        on three ports at THREADS 12 and 9; 7 in the workload and at 6.0
        and 8.0 ns
-     - 8 in the decision-gap case, 9 with sync frames at line rate
+     - the same
      - cases bench ``decision_gap``, ``waiting_gap`` and ``sync_gap``,
        workload and period runs, ``STAT_DECISION_GAP``
    * - window-open latency
      - 9 cycles
      - 5 at most (workload at 6.0 ns); 1 at 7.5 and 8.0 ns and in every
-       case, a window behind short ones far down a full table included
-     - 5 in the workload; a window behind short ones far down a full
-       table missed
+       listed case, a window behind other ports' short windows included;
+       the others_ahead table misses
+     - 5 in the workload; a window behind other ports' short windows
+       missed
      - workload and period runs, cases bench, ``STAT_WINDOW_LATENCY``
    * - standard cells
      - 64,000
-     - 52,950 after synthesis, 71,991 placed
-     - 51,351, 67,400
+     - 53,128 after synthesis, 72,399 placed
+     - 52,950, 71,991
      - sign-off ``size``
    * - setup and hold slack, every mode and corner
      - not negative, hold at least +0.074 ns
+     - +0.108 ns and +0.106 ns
      - +0.175 ns and +0.089 ns
-     - +0.106 ns and +0.101 ns
      - sign-off ``slack``
    * - utilization, spare cells aside, clock gates counted
      - 56%
+     - 58.801%, over
      - 58.690%, over
-     - 57.555%, over
      - ``make utilization``, routed
    * - core clock insertion, to the latest flop
      - 3.5 ns
+     - 3.096 ns
      - 3.830 ns, over
-     - 3.424 ns
      - ``make insertion-delay`` with sign-off's slow-corner SPEF
    * - ``clk_rmii`` means at the RMII registers
      - within 0.15 ns, no delay cell on an RMII input
+     - 1.814 to 1.852 ns, none
      - 1.782 to 1.824 ns, none
-     - 1.833 to 1.853 ns, none
      - ``make rmii-trees``, ``make rmii-paths``
    * - core transitions, data and clocks
      - a fifth of the period and 0.4 ns
-     - 1.127 ns (limit 1.2 ns) and 0.297 ns
-     - 1.104 ns and 0.268 ns
+     - 1.296 ns (limit 1.2 ns), over, and 0.270 ns
+     - 1.127 ns and 0.297 ns
      - ``make core-slew``
    * - hold buffers
      - 8% of cell area
+     - 0.859%
      - 0.994%
-     - 1.180%
      - ``make hold-buffers``, routed
    * - static IR drop at 1.25 times the worse mode
      - 2% per rail
+     - VDD 0.299%, VSS 0.223%
      - VDD 0.254%, VSS 0.243%
-     - VDD 0.361%, VSS 0.219%
      - ``make ir-drop``
    * - static IR drop at the workload's power
      - 1.6%
+     - 0.133%
      - 0.112%
-     - 0.115%
      - sign-off ``ir``
    * - shift power
      - below full-load power
+     - 35.96 mW against 37.29 mW, 0.96 times
      - 35.63 mW against 35.98 mW, 0.99 times
-     - 36.16 mW against 35.89 mW, 1.01 times, over
      - ``make shift-power``

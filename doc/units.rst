@@ -454,7 +454,7 @@ Engine and schedule
    * - ``scan_request[3:0]``
      - 4
      - from the engine, per port: a frame waits for a window of that
-       port that is in no slot and is not the port's target
+       port that no slot offers and that is not the port's target
    * - ``scan_renew``
      - 1
      - from the engine: a thread began to wait so in the cycle before,
