@@ -437,3 +437,28 @@ mode unless the record says otherwise.
      - 0, and none beyond the kit's own where its pads and SRAMs meet
        our shapes
      - 1,297,601, spare cells included
+   * - Release 3.4: a window behind other ports' short windows, and the
+       core clock tree
+     - 8235d76 (scan), 9c7f2e0 (reset bypass), 37fabde (tree cells);
+       tree trials on the placed database of 2704bbb
+     - RTL and cases bench (others_between failing on release 3.3,
+       passing on 3.4); the layout of 9c7f2e0 and the tree trials routed
+       to their figures
+     - +0.27 (layout of 9c7f2e0, flow's view)
+     -
+     - +0.11
+     - not read
+     - 0 after detailed routing
+     - 1,296,153 standard cells (layout of 9c7f2e0)
+   * - Release 3.4
+     - 20e8d6f (record run on the layout of b3493f5, and release run)
+     - synthesis to GDS and hand-off views from a clean checkout;
+       SIGNOFF FAIL on mutants alone (20 of 30 by the chip bench), every
+       other check passing; make utilization (58.801%) and make core-slew
+       (1.296 ns) failing, make insertion-delay (3.096 ns) passing
+     - +0.108 (all modes and corners)
+     - 0
+     - +0.106
+     - not read
+     - 0
+     - 1,301,983, spare cells included

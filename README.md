@@ -19,73 +19,65 @@ clock. Its `sync_out` pulse lasts ten core cycles (60 ns at 6.0 ns).
 
 ![Routed layout](doc/morioka_irt_layout.png)
 
-**Release 3.3, two more cases at the pins mended, shift power below full
-load again.** Release 3.2's mends left two cases of the same causes on
-legal input: a frame for a window behind a run of short windows far down
-a full phase table left a whole IRT cycle late, since the scan of the
-phase tables started at the table's first entry, and a waiting decision
-completed 9 cycles after the one before it when the frames at line rate
-were sync frames, since a lookup post shared the scheduler's first class
-with them. Release 3.3 starts each table's scan behind the asking ports'
-own slots, gives lookup posts a scheduler class of their own above the
-sync frames, and holds the window compares and the context multiplexer
-still while `scan_en` is high, which brings shift power back to 0.99
-times full load. It is laid out once, from synthesis, on the same die,
-pad ring and floorplan. Each case has a run of the cases bench (`make
-cases`: `far_window`, and `sync_gap` at THREADS 12 and 9) that failed on
-release 3.2's RTL and passes now, and the locked chip bench passes on
-the RTL and both netlists. Run record "Release 3.3: two cases that
-release 3.2's mends leave, and their cost" gives each cause, mend,
-before-and-after figure and the three area attempts, and run record
-"Release 3.3" the record and release runs.
-
-The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit b8a25f9 with an empty build folder, on a new machine,
-rebuilt the chip from synthesis to its GDS and hand-off views in 75
-minutes beside other runs and ended in `SIGNOFF FAIL morioka_irt (not
-signed off): 31 passed; failed: mutants`. **Release 3.3 is not signed
-off**, for three misses. The chip bench alone catches 20 of the 30
-mutants drawn over all modules, where a release needs 26 (with the cases
-bench the benches catch 26 of 30 in a CI trial at commit 3eef276, but a
-release counts the locked chip bench alone). The routed chip fills
-58.690% of the core against the specification's 56%, so `make
-utilization` fails, and the core clock reaches its latest flop 3.830 ns
-after the pad against the specification's 3.5 ns, so `make
-insertion-delay` fails. Every other check of the sign-off command, the
-record check among them, and every other project script passed. The
-record run at commit b8a25f9, on the layout of commit 6e3f3ae, wrote
-`runs/signoff.csv`, and the release run's synthesized netlist, routed
-netlist and DEF are byte for byte the development build's. Commits after
-b8a25f9 change the cases bench (`ninth_thread` on every egress port),
-the floorplan check (an item that `signoff/pending` lists prints as
-OPEN) and documents; a shorter clock tree was tried in commits 3425d04
-to 4e23c83 and undone, and commit ae4b7ee leaves the flow and hand-off
-views as they were at b8a25f9.
-
-**Since release 3.3.** Main has not had a release run. Its power grid
-keeps its TopVia2 clear of the supply pad cells' own, which `make
+**Release 3.4, a window behind other ports' short windows mended, the
+core clock insertion met again.** Release 3.3's scan of the phase tables
+read every entry from an asking port's third coming window on, though
+the port's walk had passed them, so a frame for a window behind short
+windows of its own port, with short windows of the other ports between
+them, left a whole IRT cycle late from the shortest window offset.
+Release 3.4's scan skips the entries between each asking port's slot C
+and its walk, and follows the walks as they pass it. The core clock
+tree is built from buffers and inverters of size 4 and up, with size 2
+at the leaves, which brings the latest core flop to 3.096 ns behind the
+pad with shift power at 0.96 times full load. The power grid keeps
+its TopVia2 clear of the supply pad cells' own, which `make
 kit-cells-drc`, part of `make signoff`, checks, and the cases bench's
 `first_decided` run holds two frames for one window on one port to their
-decision order. Its RTL lets the phase tables' scan skip the entries
-that the asking ports' walks have passed, and is not yet laid out.
+decision order. The release is laid out once, from synthesis, on the
+same die, pad ring and floorplan. The cases bench's `others_between` run
+failed on release 3.3's RTL and passes now, and the locked chip bench
+passes on the RTL and both netlists. Run record "Release 3.4: a window
+behind other ports' short windows, and the core clock tree" gives the
+cause, the mend, the three clock tree attempts and their figures, and
+run record "Release 3.4" the record and release runs.
 
-Earlier releases are rebuilt from their own commits: release 3.2
-(run record "Release 3.2") is commit 7c94077, release 3.1 is 3c40c6b,
-release 3.0 is fb11acf, release 2.1 is 390b102, release 2.0 is bcaafec,
-release 1.2 is 731a290, release 1.1 is acfae0a and release 1.0 is
-41ff836. Check the commit out in a clean folder beside the locked limits
-and run `make signoff SIGNOFF_FLAGS=--release` with an empty build
-folder; the netlist, SPEF and GDS digests in its record identify the
-result. The lock holds release 3.1's bench, so `signoff lock`, the first
-check of that run, fails on every commit before release 3.1, and the run
-ends in `SIGNOFF FAIL` for that reason. We have not rebuilt an earlier
-release against the new lock, so what else such a run gives is not
-known. No ECO script or metal-change patch is kept for an earlier
-release: releases 3.1 to 3.3 were laid out from synthesis and needed
-none, and release 3.0 took release 2.1's out of the tree, which run at
-commit 390b102. The layout with a shorter core clock tree that release
-3.3 tried and set aside (run record "Release 3.3", Clock tree) is built
-by commit 4e23c83.
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit 20e8d6f with an empty build folder, rebuilt the chip
+from synthesis to its GDS and hand-off views (synthesized netlist, routed
+netlist, DEF and SPEF byte for byte the record run's) and ended the
+sign-off command in `SIGNOFF FAIL morioka_irt (not signed off): 31
+passed; failed: mutants`; with the project's scripts it took 101
+minutes. **Release 3.4 is not signed off**, for three misses. The chip
+bench alone catches 20 of the 30 mutants drawn over all modules, where a
+release needs 26 (with the cases bench the benches catch 26 of 30 in the
+record run, but a release counts the locked chip bench alone). The
+routed chip fills 58.801% of the core against the specification's 56%,
+more than release 3.3's listed 58.690%, so `make utilization` fails. The
+worst core data pin reads a 1.296 ns transition against the
+specification's 1.2 ns, so `make core-slew` fails. Every other check of
+the sign-off command, the record check against the record run on the
+layout of commit b3493f5 among them, and every other project script
+passed, `make insertion-delay` (3.096 ns) and `make kit-cells-drc`
+(no marker beyond the kit's cells' own) included. Commits after 20e8d6f change documents and
+`signoff/pending` alone.
+
+Earlier releases are rebuilt from their own commits: release 3.3 (run
+record "Release 3.3") is commit b8a25f9, release 3.2 is commit 7c94077,
+release 3.1 is 3c40c6b, release 3.0 is fb11acf, release 2.1 is 390b102,
+release 2.0 is bcaafec, release 1.2 is 731a290, release 1.1 is acfae0a
+and release 1.0 is 41ff836. Check the commit out in a clean folder
+beside the locked limits and run `make signoff SIGNOFF_FLAGS=--release`
+with an empty build folder; the netlist, SPEF and GDS digests in its
+record identify the result. The lock holds release 3.1's bench, so
+`signoff lock`, the first check of that run, fails on every commit
+before release 3.1, and the run ends in `SIGNOFF FAIL` for that reason.
+We have not rebuilt an earlier release against the new lock, so what
+else such a run gives is not known. No ECO script or metal-change patch
+is kept for an earlier release: releases 3.1 to 3.4 were laid out from
+synthesis and needed none, and release 3.0 took release 2.1's out of the
+tree, which run at commit 390b102. The layout with a shorter core clock
+tree that release 3.3 tried and set aside (run record "Release 3.3",
+Clock tree) is built by commit 4e23c83.
 
 ## RTL freeze and outline
 
@@ -101,9 +93,12 @@ whose data could go unused, and the inputs held still in shift; release
 mend the faults of run record "Release 3.1: faults at the pins mended in
 the RTL", and trims the mends' area without a change at the pins.
 Release 3.2 changes the RTL to mend the three faults of run record
-"Release 3.2: three faults that release 3.1 leaves at the pins", and
+"Release 3.2: three faults that release 3.1 leaves at the pins",
 release 3.3 to mend the two cases and the shift power of run record
-"Release 3.3: two cases that release 3.2's mends leave, and their cost".
+"Release 3.3: two cases that release 3.2's mends leave, and their cost",
+and release 3.4 to mend the case of run record "Release 3.4: a window
+behind other ports' short windows, and the core clock tree", with the
+reset synchronizers' bypass made the kit's mux.
 The outline comes from the routed cell area of the first full pass with the frozen RTL at 56%
 utilization (run record "RTL freeze and the frozen outline"), and the
 locked limits hold the die to it as a goal (`die_area_um2` at most
@@ -113,132 +108,131 @@ locked limits hold the die to it as a goal (`die_area_um2` at most
 |---|---|
 | Core | 1,989.60 um by 1,988.28 um |
 | Die | 2,776 um by 2,776 um, 7,706,176 um2 |
-| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 58.690%, over the specification's 56% (release 3.2: 57.555%) |
+| Utilization (functional cells, the clock gates among them, and SRAMs over the core, spare cells aside), routed | 58.801%, over the specification's 56% and release 3.3's 58.690% |
 | Spare cells, counted apart | 448 cells in 16 groups, 5,690 um2, 0.48% of the placed cell area (`make check-floorplan`), all unused |
 
-Synthesis at 6.0 ns and high effort gave 52,980 cells and 11,591
-registers, against release 3.2's 51,381 and 11,511: the index of each
-port's third window and the scan's start, a fourth scheduler class, and
-the AND terms that hold the window compares still in shift. The area
-over 56%, about 106,400 um2 of routed cells, is listed in
-`signoff/pending` (run record "Release 3.3: two cases that release
-3.2's mends leave, and their cost", Area).
+Synthesis at 6.0 ns and high effort gave 53,158 cells and 11,587
+registers (sign-off's `size` counts 53,128), against release 3.3's
+52,980 and 11,591, and 3,036,471 um2 of cells with the SRAMs, about
+700 um2 more than release 3.3. The area over 56%, about 111,000 um2 of
+routed cells, is listed in `signoff/pending` (run record "Release 3.4: a
+window behind other ports' short windows, and the core clock tree",
+Utilization).
 
 ## Targets and results
 
-Every release 3.3 figure below comes from the record run on the layout
-of commit 6e3f3ae and the release run at commit b8a25f9, which built the
-same layout (run record "Release 3.3"), and every release 3.2 figure
-from that release's runs at commits 3c5b91f and 7c94077 (run record
-"Release 3.2"), unless the row names another run. Both are timed at
+Every release 3.4 figure below comes from the record run on the layout
+of commit b3493f5 and the release run at commit 20e8d6f, which built the
+same layout (run record "Release 3.4"), and every release 3.3 figure
+from that release's runs at commits 6e3f3ae and b8a25f9 (run record
+"Release 3.3"), unless the row names another run. Both are timed at
 6.0 ns. The decision-gap and window-open rows give the worst figure over
-the chip bench's runs and every run of the cases bench.
+the chip bench's runs and every run of the cases bench that sign-off
+lists.
 
-| Target | Limit | Release 3.3 | Release 3.2 | Run |
+| Target | Limit | Release 3.4 | Release 3.3 | Run |
 |---|---|---|---|---|
-| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `sync_gap`, sync frames at line rate on three ports, in all four phases at THREADS 12 and 9; 7 in the workload and at 6.0 and 8.0 ns | 8 in `decision_gap`, but 9 in `sync_gap` in all four phases at both thread counts | cases bench `decision_gap`, `waiting_gap`, `sync_gap`; chip bench workload and period runs (RTL and both netlists) |
-| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every run of the cases bench, `far_window` behind 120 other entries from 1.8 us included | 5 in the workload; in `far_window` the frames left a cycle late and the long window's first word was not staged at its start | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run`, `far_window` |
-| The faults at the pins of releases 3.0 to 3.2 | the interface's rules | 19 of 19 runs of the cases bench pass (20 of 20 with `first_decided`, added after release 3.3) | `far_window` (14 of 36 checks) and `sync_gap` at both thread counts fail | `make cases` (RTL) |
-| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 32.54 mW (35.43 mW with the pads' 2.89 mW) | 32.44 mW (35.24 mW) | sign-off `power` and goal `core_power_mw` |
-| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 31.81 mW | 31.67 mW | `make idle-power` on the record run's layout |
-| Shift power from the shift simulation | below full-load power | 35.63 mW against 35.98 mW (core), 0.99 times | 36.16 mW against 35.89 mW, 1.01 times, over | `make shift-power` |
-| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,773 of 11,591 (75.7%) behind 241 gates; 3.19% of the pulses on the workload, 0.01% at idle | 8,729 of 11,511 (75.8%) behind 240 gates; 3.20%, 0.01% | `make gate-shares` on the record run's layout |
-| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.500 ns | +0.431 ns | `make gate-enables` |
+| Decisions while another request waits | at most 8 cycles | 8 at most over the cases bench (`decision_gap`, a ring access and a frame end ahead); 6 in `sync_gap` in all four phases at THREADS 12 and 9; 7 in the workload and at 6.0 and 8.0 ns | the same | cases bench `decision_gap`, `waiting_gap`, `sync_gap`; chip bench workload and period runs (RTL and both netlists) |
+| Window open to first word in the transmit FIFO, no contention | at most 9 cycles | 5 at most (the workload at 6.0 ns); 1 in the workload at 7.5 and 8.0 ns and in every listed run of the cases bench, `others_between` behind 39 or 84 windows of other ports from 1.8 and 2.5 us included; `others_ahead`, a known miss kept out of the list, leaves a cycle late | 5 in the workload; in `others_between` the frames left a cycle late | chip bench workload and period runs; cases bench `early_window`, `short_window`, `short_run`, `far_window`, `others_between` (RTL) |
+| The faults at the pins of releases 3.0 to 3.3 | the interface's rules | the 20 runs that sign-off lists pass in the record run's coverage and mutant checks, and `make cases` passed 21 of 21 (`sync_gap` also at THREADS 9) on commit 8235d76's RTL | `others_between` (12 of 12 checks) fails | `make cases` (RTL) |
+| Core power at the locked workload, 6.0 ns (`power_mw - pad_power_mw`) | at most 84.526 mW | 33.97 mW (36.74 mW with the pads' 2.77 mW) | 32.54 mW (35.43 mW) | sign-off `power` and goal `core_power_mw` |
+| Idle core power (no frames, the cycle timer running, the ring quiet), 6.0 ns | none | 33.24 mW | 31.81 mW | `make idle-power` on the record run's layout |
+| Shift power from the shift simulation | below full-load power | 35.96 mW against 37.29 mW (core), 0.96 times | 35.63 mW against 35.98 mW, 0.99 times | `make shift-power` |
+| Registers behind a functional clock gate, and the pulses the gates pass | none | 8,773 of 11,587 (75.7%) behind 241 gates; 3.19% of the pulses on the workload, 0.01% at idle | 8,773 of 11,591 (75.7%) behind 241 gates; 3.19%, 0.01% | `make gate-shares` on the record run's layout |
+| Gate enables timed to the gate's own clock pin, slow corner | slack >= 0 | +0.483 ns | +0.500 ns | `make gate-enables` |
 | `sync_out` pulse | ten core cycles | 10 cycles in every bench run | 10 cycles | bench `FIGURE sync_out_cycles`, goal `bench_sync_out_cycles` |
-| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.175 ns (84 of 84 items pass) | +0.106 ns | sign-off `slack` |
-| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.089 ns | +0.101 ns | sign-off `slack` |
+| Setup, every mode, slow, typical and fast corners, 5% OCV, extracted | slack >= 0 at 6.0 ns | +0.108 ns (84 of 84 items pass) | +0.175 ns | sign-off `slack` |
+| Hold, every mode and corner | slack >= release 1.0's +0.074 ns | +0.106 ns | +0.089 ns | sign-off `slack` |
 | Die area (locked goal) | at most 7,706,176 um2 | 7,706,176 um2 | 7,706,176 um2 | sign-off `goals` |
 | Non-IRT frame and its gap end before the next window | at every core period from 6.0 to 8.0 ns | smallest margin 402 ns at 6.0 ns and 107 ns at 8.0 ns | the same | bench, period runs |
-| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.830 ns: over, see known limits | 3.424 ns | `make insertion-delay` with sign-off's slow-corner extraction |
-| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.782 to 1.824 ns, no delay cell | 1.833 to 1.853 ns, none | `make rmii-trees`, `make rmii-paths` |
-| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.127 ns data, 0.297 ns clocks | 1.104 ns, 0.268 ns | `make core-slew` |
-| Hold buffers | under 8% of cell area | 0.994% | 1.180% | `make hold-buffers` |
-| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 58.690%: over, see known limits | 57.555%, over | `make utilization` |
-| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.254%, VSS 0.243% | VDD 0.361%, VSS 0.219% | `make ir-drop` |
-| Static IR drop at the workload's power | 1.6% | 0.112% | 0.115% | sign-off `ir` |
-| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 237,328 bits, 0 mismatches | 234,512 bits, 0 mismatches | `make scan` |
+| Core clock insertion delay, slow corner, `clk_core` pad to the latest flop clock pin | at most 3.5 ns | 3.096 ns | 3.830 ns, over | `make insertion-delay` with sign-off's slow-corner extraction |
+| `clk_rmii` at the RMII registers, slow corner, by port | means within 0.15 ns, no delay cell on an RMII input | means 1.814 to 1.852 ns, no delay cell | 1.782 to 1.824 ns, none | `make rmii-trees`, `make rmii-paths` on the record run's layout |
+| Core transitions, slow corner, every mode (specification, "Transition limits") | 1.2 ns on data, 0.4 ns on clocks | 1.296 ns data: over, see known limits; 0.270 ns clocks | 1.127 ns, 0.297 ns | `make core-slew` |
+| Hold buffers | under 8% of cell area | 0.859% | 0.994% | `make hold-buffers` |
+| Core utilization (functional cells with the clock gates, and SRAMs over the core, spare cells aside) | 56% | 58.801%: over, see known limits | 58.690%, over | `make utilization` |
+| Static IR drop per rail at 1.25 times the worse of full load and shift | 2% | VDD 0.299%, VSS 0.223% | VDD 0.254%, VSS 0.243% | `make ir-drop` |
+| Static IR drop at the workload's power | 1.6% | 0.133% | 0.112% | sign-off `ir` |
+| Scan shift, load, capture and unload of two patterns, from the chain description | pass | 237,360 bits, 0 mismatches | 237,328 bits, 0 mismatches | `make scan` |
 | Memory BIST on the routed netlist, played from the tester's BIST file | pass at each grade's core clock, and the documented answers with a planted fault | every answer at 6.0 and 7.5 ns; planted fault 0x008 | the same | `make bist`, `make bist-fault` |
 | No unknown control output after reset (four-state) | none | 0 of 22 outputs, on the RTL and its synthesis | 0 of 22 | `make xcheck` |
 | Pinout against the interface document's pad order | match | 73 pads and 4 corners match | the same | `make check-pinout` |
 | The project's checks on bad inputs | each fails | 7 of 7 | 7 of 7 | sign-off `faults` |
 | Committed hand-off views equal the built ones | equal | 12 of 12 | 12 of 12 | sign-off `rebuilt` |
-| Bench on the RTL and both netlists | all pass | bench 17 of 17 items on the RTL, gatesim 24 of 24 on the netlists | 12 of 12 runs on the RTL, 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
-| Line and branch coverage | 90% | 98.0% and 96.4% with the cases bench; 96.9% and 94.5% by the chip bench alone | 98.0% and 96.4%; 96.9% and 94.9% | sign-off `coverage` |
-| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the cases bench (CI trial at commit 3eef276); 20 of 30 and 17 of 20 by the chip bench alone, which a release counts: open | 26 of 30 and 18 of 20 with the cases bench; 20 of 30 by the chip bench alone: open | sign-off `mutants` |
-| Cells | at most 64,000 | 52,950 after synthesis, 71,991 placed | 51,351, 67,400 | sign-off `size` |
-| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | pass (equiv 6 of 6, rtl 7 of 7) | sign-off `equiv`, `rtl` |
-| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | 14 of 14, 37 of 37 | sign-off `crossings`, `electrical` |
-| DRC, kit deck with density, after the fill | no marker | 0 (drc 3 of 3, Metal2 fill in 2.0 um squares), with the kit's pads and SRAMs as black boxes | 0 | sign-off `drc` |
-| DRC with the kit's extra rules | no marker | not run for release 3.3 | not run | sign-off `drc` with `-D deck_rules=extra` |
-| DRC where the kit's pads and SRAMs meet our own shapes, main and extra rules, with the cells' own layouts | no marker beyond the kit's cells' own | release 3.3: TV2.a and TV2.b, 1,155 grid TopVia2 on or beside the five VDD pad cells' own (3,320 markers on its power stage); after the mend: none (12,905 of the kit's own) | not run | `make kit-cells-drc` |
+| Bench on the RTL and both netlists | all pass | bench 17 of 17 items on the RTL, gatesim 24 of 24 on the netlists | the same | sign-off `bench`, `gatesim` |
+| Line and branch coverage | 90% | 98.0% and 96.6% with the cases bench; 96.9% and 94.5% by the chip bench alone | 98.0% and 96.4%; 96.9% and 94.5% | sign-off `coverage` |
+| Mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the cases bench (record run); 20 of 30 and 17 of 20 by the chip bench alone, which a release counts: open | 26 of 30 and 18 of 20 with the cases bench; 20 of 30 and 17 of 20 by the chip bench alone: open | sign-off `mutants` |
+| Cells | at most 64,000 | 53,128 after synthesis, 72,399 placed | 52,950, 71,991 | sign-off `size` |
+| Equivalence of the netlists with the RTL | proven | pass (equiv 6 of 6, rtl 7 of 7) | the same | sign-off `equiv`, `rtl` |
+| Crossings, slew, capacitance and fanout | pass | 14 of 14, 37 of 37 | the same | sign-off `crossings`, `electrical` |
+| DRC, kit deck with density, after the fill | no marker | 0 (drc 3 of 3), with the kit's pads and SRAMs as black boxes | 0 (drc 3 of 3) | sign-off `drc` |
+| DRC with the kit's extra rules | no marker | not run | not run | sign-off `drc` with `-D deck_rules=extra` |
+| DRC where the kit's pads and SRAMs meet our own shapes, main and extra rules, with the cells' own layouts | no marker beyond the kit's cells' own | none beyond the kit's cells' own (12,905 of the kit's own; 56 top-cell markers farther than 5 um from every kit cell set aside) | TV2.a and TV2.b, 1,155 grid TopVia2 on or beside the five VDD pad cells' own | `make kit-cells-drc` |
 | LVS | clean | pass (26 of 26) | pass (26 of 26) | sign-off `lvs` |
 
-The worst setup path runs in port 4's transmitter, from its queue head
-into its transmit FIFO, at +0.175 ns in func and bist at the slow corner.
-The worst hold is +0.089 ns at the fast corner in shift and capture, from
-a ring register to port 2's ready synchronizer, and +0.104 ns in func,
-into a phase table's BIST address.
+The worst setup path runs in the schedule, from the cycle timer to port
+3's window-open register, at +0.108 ns in func and bist at the slow
+corner. The worst hold is +0.106 ns at the fast corner, the removal check
+from port 3's RMII reset synchronizer to a receive FIFO word's clear, and
++0.108 ns for data, inside port 2's RMII reset synchronizer.
 
-## What release 3.3 closes, and what stays open
+## What release 3.4 closes, and what stays open
 
-Closed in release 3.3, each with a run of the cases bench that failed on
-release 3.2's RTL:
+Closed in release 3.4:
 
-- A frame for a window behind a run of short windows at the end of a
-  128-entry phase table, decided from the shortest window offset of
-  1.8 us, is staged before its window starts and leaves in it, in its
-  own IRT cycle.
-- A waiting decision completes at most 8 cycles after the one before it
-  when the frames at line rate on three ports are sync frames, at
-  THREADS 12 and 9.
-
-Shift power is below full-load power again, at 0.99 times (`make
-shift-power`).
+- A frame for a window behind short windows of its own port, with 39 or
+  84 windows of 2 cycles of other ports between them, decided from the
+  shortest window offset of 1.8 us (2.5 us with 84), is staged before its
+  window starts and leaves in it, in its own IRT cycle. The cases bench's
+  `others_between` run failed on release 3.3's RTL.
+- The core clock insertion delay is 3.096 ns, within the specification's
+  3.5 ns, with shift power at 0.96 times full load.
+- The power grid's TopVia2 keep clear of the supply pad cells' own
+  (`make kit-cells-drc`).
 
 Open: the items under known limits below, first the mutants, the
-utilization and the clock insertion delay.
+utilization, the core data transitions and the window-open bound for
+tables whose scan is too long.
 
 ## Known limits
 
 - Mutants: the chip bench alone catches 20 of the 30 mutants drawn over
-  all modules, where a release needs 26, so release 3.3 is not signed
+  all modules, where a release needs 26, so release 3.4 is not signed
   off. With the cases bench the benches catch 26 of 30 and 18 of 20 in
-  control logic (CI trial at commit 3eef276), which passes in development
-  and in CI; a release counts the chip bench alone, which is locked. Of
-  the four that every bench misses, three touch a clock gate and change
-  power alone (a gate's reset term stuck at 1 in `time_base`, a gate's
-  test enable inverted, the group gate's enable stuck at 1 from a start
-  of zeros), and `port_rmii_tx`'s take with `shift_end` stuck at 0 needs
-  a FIFO entry behind a frame's end entry in its data state, which the
-  transmit path never writes. The two survivors in control logic take
-  the reset off a window walk's flags (`walked_table`, `complete`), which
-  no bench notices.
-- Utilization: the routed chip fills 58.690% of the core, against the
-  specification's 56%, on the die fixed at RTL freeze, and the placement
-  56.2%, which CI's floorplan check reports as OPEN, not as a pass,
-  because `signoff/pending` lists the item; without that row the check
-  fails on it. The mends of releases 3.1 to 3.3
-  added about 8,800 cells, and the timing-driven placement's rebuffering
-  at 6.0 ns adds about 70,000 um2 of buffers. Three attempts at the flow
-  (slack given back for area, kept; the synthesized buffers removed
-  before placement; area priced higher against the period) gave at best
-  57.917% on a trial layout, and the figure stands in `signoff/pending`
-  (run record "Release 3.3: two cases that release 3.2's mends leave,
-  and their cost", Area), so `make utilization` and with it `make
-  signoff` fail.
-- Clock insertion delay: the latest flop of the core clock, a window
-  register of thread 8's context, sits 3.830 ns behind the `clk_core`
-  pad with sign-off's slow-corner extraction, against the
-  specification's 3.5 ns (release 3.2: 3.424 ns), so `make
-  insertion-delay` fails. The whole core tree came out about 0.3 ns later
-  than release 3.2's on the new placement, 41 levels deep. A layout with
-  240 um between the tree's buffers instead of 160 um read 2.79 ns with
-  the flow's extraction, but
-  its smaller tree took 0.5 mW off full-load power and hardly any off
-  shift power, which then read 1.00 times full load, against the
-  specification's "below"; release 3.3 keeps the first layout (run record
-  "Release 3.3", Clock tree). Setup and hold are met with the tree as
-  built.
+  control logic (record run), which passes in development and in CI; a
+  release counts the chip bench alone, which is locked. Of the four that
+  every bench misses, three touch a clock gate and change power alone (a
+  gate's reset term stuck at 1 in `time_base`, a gate's test enable
+  inverted, the group gate's enable stuck at 1 from a start of zeros),
+  and `port_rmii_tx`'s take with `shift_end` stuck at 0 needs a FIFO
+  entry behind a frame's end entry in its data state, which the transmit
+  path never writes. The two survivors in control logic take the reset
+  off a window walk's flags (`walked_table`, `complete`), which no bench
+  notices.
+- Utilization: the routed chip fills 58.801% of the core, against the
+  specification's 56% on the die fixed at RTL freeze, and over release
+  3.3's listed 58.690%. The mends of releases 3.1 to 3.4 added about
+  9,000 cells, and the timing-driven placement's rebuffering at 6.0 ns
+  adds about 70,000 um2 of buffers. Release 3.4's scan mend adds about
+  700 um2 of synthesized cells and its clock tree 0.002 points on the
+  same placement; the rest lies within the spread of one layout to the
+  next (a layout of a smaller first version of the mend read 58.155%).
+  Release 3.3's three attempts at the flow gave at best 57.917% on a
+  trial layout, and none was made in release 3.4. The figure stands in
+  `signoff/pending`, so `make utilization` and with it `make signoff`
+  fail, and CI's floorplan check reports the item as OPEN (run record
+  "Release 3.4: a window behind other ports' short windows, and the core
+  clock tree", Utilization).
+- Core transitions: the worst core data pin, the input of `rebuffer4394`
+  on the path from the pipeline's bank data to bank 0's write data,
+  reads 1.296 ns with sign-off's slow-corner extraction in every mode,
+  against the specification's 1.2 ns (release 3.3: 1.127 ns), so `make
+  core-slew` fails and `signoff/pending` lists it. Its net carries
+  0.52 pF from an `inv_4`, and the routed-chip ECO, which repairs to
+  1.07 ns on the flow's own extraction, read 0.93 ns at its far end, so
+  the ECO's margin of about 9% for sign-off's extraction does not hold
+  for this net. The script reports the worst pin only, so how many pins
+  exceed 1.2 ns was not counted, and the release's layout was not
+  changed for it.
 - The 9-cycle bound from window open does not hold from the shortest
   offset for every legal table. The scan reads every entry from the
   port's walk to the target, two free cycles an entry, so a target
@@ -248,10 +242,11 @@ utilization and the clock insertion delay.
   ahead of window 150, leaves an IRT cycle late (`make cases
   CASES_RUNS=others_ahead`). "Morioka-IRT interface", Windows, gives the
   bound.
-- Shift power is 0.99 times full-load power at 6.0 ns (35.63 mW against
-  35.98 mW), a margin of 0.35 mW. At 7.5 ns release 3.0 drew 26.99 mW at
-  full load and 32.46 mW in shift; releases 3.1 to 3.3 were not run at
-  7.5 ns, and the IR-drop case at 6.0 ns covers both.
+- Shift power is 0.96 times full-load power at 6.0 ns (35.96 mW against
+  37.29 mW), since the core clock tree's stronger cells draw about 2 mW
+  more at full load and hardly more in shift. At 7.5 ns release 3.0 drew
+  26.99 mW at full load and 32.46 mW in shift; releases 3.1 to 3.4 were
+  not run at 7.5 ns, and the IR-drop case at 6.0 ns covers both.
 - Line and branch coverage stand above sign-off's 90% but short of
   100% (the targets table gives them). Inside a gated block, the arm that
   holds a register runs only when the gate opens for another register of
@@ -272,11 +267,11 @@ utilization and the clock insertion delay.
 - Release 2.1's hand-made mutant "`sync_extend` without reset" changes no
   output, as recorded in run record "sync_out stretched to ten core
   cycles"; it stays a known survivor now that the block is in the RTL.
-- The chip bench's twelve runs took 55 s together on the RTL in the
+- The chip bench's twelve runs took 62 s together on the RTL in the
   record run, against the 40 s that sign-off asks benches to keep to; the
-  gated clocks slow the simulator. `make cases` ran the cases bench's
-  20 runs one after another in 3 minutes 35 seconds, beside a layout run
-  and a sign-off run on this machine.
+  gated clocks slow the simulator. The cases bench's 21 runs, started
+  side by side as separate `make cases` calls beside a layout run, had
+  all ended within 3 minutes.
 - The cases bench shortens some of its cases: line-rate streams of 20
   frames, three cycles of the staging case, 8 windows in the
   other-windows case, P = 5 and 7 of the window behind a short one not
@@ -307,7 +302,7 @@ utilization and the clock insertion delay.
   so they run in a run of their own (`signoff run ... --only drc -D
   deck_rules=extra`). For release 3.1 that run on the GDS of the
   development build passed (drc 3 of 3, no counted marker, 64 minutes);
-  for releases 3.2 and 3.3 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
+  for releases 3.2 to 3.4 it was not run. The kit's own bond pad cell holds TopVia2 of its own, which
   the deck does not flag.
 - The cases bench's `first_decided` run puts the frame decided first on
   the higher thread by holding the lower threads with dropped non-IRT
@@ -317,17 +312,18 @@ utilization and the clock insertion delay.
 - Sign-off's drc takes the kit's pads and SRAMs as black boxes and
   checks our shapes against their pins and metal, not against their own
   vias, so it passed release 3.3 with the grid's TopVia2 on top of the
-  VDD pad cells' own. `signoff/pending` lists the item with a reason
+  VDD pad cells' own, and its note in release 3.4's run still lists them
+  as black boxes. `signoff/pending` lists the item with a reason
   that starts with 'tool:', and `make kit-cells-drc` stands in for it
   (run record "Grid vias on the VDD pad cells, and the staging order's
   age pairs"). That check covers the pad ring and 10 um around each SRAM,
   not the rest of the core, which sign-off's drc checks with the
   standard cells' layouts, and it sets aside top-cell markers farther
   than 5 um from every kit cell, where the cut leaves out a shape's
-  neighbour (53 on the mended layout, none on the faulty one). It runs
-  the extra rules on one thread, since KLayout 0.30.8 crashed on the
-  kit's cells alone with 4 and 15 threads, and took 48 minutes beside a
-  sign-off run.
+  neighbour (56 on release 3.4's layout, none on release 3.3's faulty
+  one). It runs the extra rules on one thread, since KLayout 0.30.8
+  crashed on the kit's cells alone with 4 and 15 threads, and took 37
+  minutes in the release run.
 - Sign-off's electrical check holds the core only to the views''
   transition limits: a limit in the constraints also holds the bond pads
   of the board-side output nets, and sign-off cannot list them as it
@@ -341,10 +337,10 @@ utilization and the clock insertion delay.
   placement's density target leaves a quarter of the band free and the
   timing-driven placement draws the ports inwards (specification, "Where
   the units landed").
-- The chain description of release 3.3 holds more flops than release
-  3.2's and orders them differently, so the tester's patterns must be
-  generated again, with the functional gates modelled ("Morioka-IRT
-  integration notes", Changes since release 3.2).
+- The chain description of release 3.4 orders its flops differently from
+  release 3.3's, so the tester's patterns must be generated again, with
+  the functional gates modelled ("Morioka-IRT integration notes",
+  Changes since release 3.3).
 - The hand-off Liberty views cover functional mode only, and their writer
   leaves out exceptions with `-to` or `-through`, the clocks' relation and
   the asynchronous inputs; the per-mode SDC files keep them ("Morioka-IRT
@@ -372,17 +368,18 @@ utilization and the clock insertion delay.
 | `make units-picture`, `make layout-picture`, `make rmii-paths` | the placement picture by unit, the layout picture, the RMII pad-to-register paths with the `clk_rmii` group trees and the delay cells on the RMII inputs |
 | `make kit-cells-drc` | the kit's main and extra DRC rules on the pad ring and the SRAMs cut out of the final GDS, with the cells' own layouts, against the same cut of the kit's cells alone |
 | `make coverage` | bench coverage on the RTL |
-| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.3 mend, `ninth_thread` and `first_decided` for staging orders that the chip bench does not reach, and `sync_gap` again with the chip built for 9 threads |
+| `make cases` | the cases bench on the RTL in the simulator, each run with its expected outcome at the pins and in the registers: one run for each fault that releases 3.1 to 3.4 mend, `ninth_thread` and `first_decided` for staging orders that the chip bench does not reach, and `sync_gap` again with the chip built for 9 threads; `make cases CASES_RUNS=others_ahead` runs the known miss |
 | `make model` | the Murphi models of the lookup and free-list protocol (outside CI) |
 
-`bash .ci/run` took 45 minutes 48 seconds on a clean clone of commit
-9ad6ef9 with an empty home folder, beside a DRC run on this machine (7
-checks passed, 0 failed), and 37 minutes 35 seconds on commit ae4b7ee
-alone; sign-off's bench, coverage and mutant checks run with
-8 jobs (`BENCH_JOBS`) and take about 35 of those minutes, most of it the
-cases bench's long runs (`far_window` simulates 8 ms) under coverage and
-mutation. Later commits change documents only. The cases bench counts in
-the coverage and mutant checks, which fail when any of its runs fails.
+`bash .ci/run` took 49 minutes 37 seconds on a clean clone of commit
+20e8d6f, the release commit, with an empty home folder, beside the
+release run on this machine (7 checks passed, 0 failed). Sign-off's
+bench, coverage and mutant checks run with 8 jobs (`BENCH_JOBS`) and
+take most of that time, most of it the cases bench's long runs
+(`far_window` simulates 8 ms) under coverage and mutation. Later commits
+change documents and `signoff/pending` only. The cases bench counts in
+the coverage and mutant checks, which fail when any of its listed runs
+fails.
 
 `signoff run signoff/morioka_irt.toml -D deck_rules=extra` adds the kit's
 extra DRC rules, which a release leaves out above 10,000 cells (about 100
@@ -390,7 +387,7 @@ minutes on this die).
 
 The small hand-off views (LEF, Liberty per corner, SDC per mode, chain
 description, BIST sequence, spare list and pinout) are committed in
-`handoff/` for release 3.3, each naming its generator, and sign-off's
+`handoff/` for release 3.4, each naming its generator, and sign-off's
 `rebuilt` check holds them equal to the ones that `make handoff` builds. The netlist, SPEF and GDS stay build
 outputs; the release record gives each one's size and SHA-256.
 
